@@ -121,7 +121,8 @@ def pnr(args):
     command = ["nextpnr-ecp5"] + DEVICE + ["--speed", str(args.speed), "--json", netlist, "--lpf", args.lpf,
                                            "--textcfg", config, "--report", report, "--detailed-timing-report",
                                            "--pre-pack", EDGE_CLOCK, "--pre-place", EDGE_CLOCK,
-                                           "--placer", args.placer, "--seed", str(args.seed),
+                                           "--placer", args.placer, "--router", args.router,
+                                           "--threads", str(args.threads), "--seed", str(args.seed),
                                            "--write", os.path.join(outdir, "routed.json"),
                                            "--sdf", os.path.join(outdir, "routed.sdf"),
                                            "--log", os.path.join(outdir, "pnr.log")]
@@ -152,6 +153,9 @@ def main():
     parser.add_argument("--speed", type=int, default=8, choices=[7, 8])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--placer", default="static")
+    # router1 stalled on the congested full-size pool, so router2 is the default
+    parser.add_argument("--router", default="router2", choices=["router1", "router2"])
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--placement-picture", action="store_true")
     parser.add_argument("--cores", type=int, default=0, help="size of the core pool, if not the top's default")
     args = parser.parse_args()

@@ -15,6 +15,7 @@ def checks(quick):
 
     # synthesis of the whole design starts first, it takes longest
     table.append(("synth+pack", "python3 flow/flow.py synth --build build/ci && "
+                                "python3 flow/check_synth_log.py build/ci/synth && "
                                 "python3 flow/flow.py pack --build build/ci", 3000))
     table.append(("lint", "python3 flow/flow.py lint --build build/ci", 600))
     table.append(("constraints", "python3 flow/check_constraints.py", 120))

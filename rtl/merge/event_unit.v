@@ -842,6 +842,7 @@ module event_unit (
     always @(*) begin
         cmd_wr_en = 2'b00;
         cmd_wr_data = {72{1'b0}};
+        out_link = 0;
         if (!restart)
             case (merge_state)
                 M_HEADER: begin
