@@ -33,4 +33,4 @@ model:
 	sh formal/run.sh
 
 cases:
-	PYTHONPATH=model $(PYTHON) -m schedclust gen-cases
+	PYTHONPATH=model $(PYTHON) -m schedclust cases
