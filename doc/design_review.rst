@@ -29,7 +29,6 @@ yet is marked pending.
        one. Its blocks are free again only once the merger has sent them.
      - Murphi model of the event protocol (``formal/protocol.m``, ``make
        model``). Top case ``hand_stall``, link 0 held back 3 us in mid-event
-       (pending)
    * - R2
      - A one-domain reset corrupts a crossing FIFO. The core reset asserts with
        the read pointer at 300 and rx2's write pointer at 310. The read pointer
@@ -43,7 +42,6 @@ yet is marked pending.
      - unit bench ``tests/unit/async_fifo_tb.v`` (one-side resets in traffic,
        a transfer in the first cycle after each). Top cases
        ``hand_reset_<domain>``, each domain reset alone in mid-traffic
-       (pending)
    * - R3
      - A skipped event or an early rejoin leaves an event open forever. Link 3
        sends event 9 and then the header of event 11, so event 10 waits for it
@@ -54,8 +52,9 @@ yet is marked pending.
        the skipped events for that link with empty error trailers, an older
        header is dropped, a link beyond the skew limit is out of sync, and a
        link rejoins only at its join event (see C1).
-     - Murphi model of the event protocol. Top cases ``hand_clock_loss`` and
-       ``hand_framing_loss`` (pending)
+     - Murphi model of the event protocol. Top cases ``skipped_events``,
+       ``skew_limit``, ``rejoin_after_clock_loss`` and
+       ``rejoin_after_framing_loss`` (``doc/testbench.rst``)
    * - R4
      - Reloading per cluster makes module time quadratic. A noisy chip gives
        256 isolated hits in one band. Each pass reads out one single-hit
@@ -69,7 +68,7 @@ yet is marked pending.
        and the latency budget uses the worst case under the cap (2,563
        cycles).
      - core cases ``adversarial`` (isolated band, dense pairs, column stack)
-       and ``cap``. Latency tail of the full-rate run (pending)
+       and ``cap``. Latency tail of the full-rate run (``runs/full-rate.md``)
    * - R5
      - Reloads out of column order split small clusters with no flag. A
        window seeded at column 0, row 50 spills Q (column 4, row 61) and later
@@ -104,7 +103,7 @@ yet is marked pending.
        slot.
      - decoder cases ``hand_link_down`` and ``hand_link_down_filling``. Top
        case ``hand_stall_loss``, a clock stop with the pool full, measuring
-       loss to closure (pending)
+       loss to closure
    * - R8
      - Striping with a two-link barrier overloads one output link. With three
        256-hit modules finishing last in an event of 160 modules, alternate
@@ -116,7 +115,8 @@ yet is marked pending.
        header and no trailer, and sync words are sparse, so a saturated legal
        input needs 1,974 of 2,000 words per event.
      - full-rate run with nothing merging, reporting each link's occupancy
-       (pending)
+       (``runs/full-rate.md``). It fails: such input costs 11.24 cycles per
+       hit and 12 cores take 85 M hits/s
    * - R9
      - The oldest event's module queues behind a running module. The last
        module of an event, 256 hits, takes the second slot of a core that has
@@ -126,7 +126,8 @@ yet is marked pending.
      - Modules go to idle cores first, one idle core is always kept for the
        oldest open event, and a module queues behind a running one only if
        both still fit the latency budget.
-     - latency tail of the full-rate run (pending)
+     - latency tail of the full-rate run (``runs/full-rate.md``), largest
+       15.4 us
    * - R10
      - Grade 7 has no spare cycles per hit. With 24 cores at 80 MHz the 20 %
        margin needs exactly 10.0 cycles per hit. A restructured core with a
@@ -148,8 +149,9 @@ yet is marked pending.
        by more than the skew limit, which the others have not opened yet. The
        link is a member of that event and every later one, and its words
        before it are dropped and counted.
-     - Murphi model of the event protocol (link back). Top case
-       ``hand_framing_loss``, a link lost and found again (pending)
+     - Murphi model of the event protocol (link back). Top cases
+       ``rejoin_after_clock_loss`` and ``rejoin_after_framing_loss``, a
+       trailing link lost and found again
    * - C2
      - Finished modules of later events fill the core slots and stop the pool.
        Link 3 is late with event 20. Links 0 to 2 fill 23 cores with finished
@@ -174,8 +176,9 @@ yet is marked pending.
      - A header opens events only within a forward window beyond the newest
        opened event. A header beyond the window is dropped and counted, and
        only its own link goes out of sync and rejoins later.
-     - Murphi model of the event protocol (upset event header). Top case with
-       a corrupt event header (pending)
+     - Murphi model of the event protocol (upset event header). Top cases
+       ``upset_header_far``, ``upset_header_near``,
+       ``upset_header_window_edge`` and ``upset_header_behind``
    * - C4
      - A register access to a receive domain with a stopped clock hangs the
        control port. Link 2's forwarded clock stops. Its domain is not in

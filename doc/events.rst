@@ -10,11 +10,11 @@ header, the modules given to it and an event trailer. This page fixes the
 rules exactly, so that the RTL, the reference model and the testbench agree
 on every event, including the ones that go wrong.
 
-The unit has three parts. The distributor takes the decoded streams, runs
-the event engine that owns the table and the link states, and dispatches
-modules. The completion store keeps finished modules until their event is
-sent. The merger writes the command FIFOs and takes the freed output blocks
-back. All numbers below are core cycles of 12.5 ns unless a time is given.
+The unit has three parts. The event engine owns the table and the state of
+each input link. The distributor dispatches modules to the cores. The merger
+stores finished modules until their event is sent, writes the command FIFOs
+and takes the freed output blocks back. All numbers below are core cycles of
+12.5 ns unless a time is given.
 
 Events and links
 ----------------
@@ -68,14 +68,15 @@ differences ("N is older than M" means ``N - M`` is negative).
 
 The event is input-closed when ``done`` covers ``member``. It leaves the
 table when both output links are past it, which needs it to be input-closed
-with ``pending`` at zero.
+with ``pending`` at zero. A commit that has been decided but not yet counted
+already makes ``pending`` non-zero for the merger.
 
 Link states
 ~~~~~~~~~~~
 
 Each input link is in one of three states. A live link has a position
-``pos``, the number of the next event it will enter, a flag ``in_event`` that
-is set between an accepted event header and its trailer, and a flag
+``pos``, the number of the next event it will enter, a flag ``in_event``
+that is set between an accepted event header and its trailer, and a flag
 ``joined`` that is set once it has entered an event since it last came up or
 lost sync.
 
@@ -87,46 +88,49 @@ lost sync.
    * - down
      - ``link_down`` is asserted. Every item from the decoder is dropped.
    * - fresh
-     - The unit is restarting (see below). The link waits for the first event
-       after the table has drained.
+     - The unit is restarting (see Restart). The link waits for the first
+       event after the table has drained.
    * - live
      - The link is a member of every event opened with a number at or after
        ``pos``.
 
 A live link is a member of an event exactly when it was live with ``pos`` at
 or before the event's number when the event opened. The events that wait on
-a live link are its current event (``pos - 1``, while ``in_event`` is set) and
-the open events from ``pos`` onwards.
+a live link are its current event (``pos - 1``, while ``in_event`` is set)
+and the open events from ``pos`` onwards.
 
 Normal operation
 ~~~~~~~~~~~~~~~~
 
-The event engine does one operation per cycle, in this priority:
+The event engine does one operation at a time. Each takes six cycles
+(select, compare, decide, prepare, apply, settle), and only the apply cycle
+changes the table or a link's state, so no operation sees another half done.
+The engine picks in this priority:
 
 1. Restart entry (see Restart).
 2. One link change, lowest link first: loss, return, or loss of sync.
 3. One event header or event trailer from the head of a decoded stream,
    taken round robin over the links.
 
-An event trailer from a live link that is inside an event closes its share
-of that event (``done``), clears ``in_event`` and is accepted. A trailer at
-any other time is dropped. The trailer's event number and restored bit are
-not used, because the decoder already closes on a mismatch.
+An event trailer from a live link that is in an event closes its share of
+that event (``done``), clears ``in_event`` and is accepted. A trailer at any
+other time is dropped. The trailer's event number and restored bit are not
+used, because the decoder already closes on a mismatch.
 
-An event header with number N from a live link is taken in steps, one per
-cycle, while the header stays at the head of the stream:
+An event header with number N from a live link is taken in steps, one
+operation each, while the header stays at the head of the stream:
 
-1. If the link is inside an event, its share of that event is closed as if
-   a trailer had come, and the header is looked at again.
+1. If the link is in an event, its share of that event is closed as if a
+   trailer had come, and the header is looked at again.
 2. A header with the restored bit, from a link that has not joined, is
    refused.
 3. If N is older than ``pos``, the header is refused. If N is also more than
    the skew limit behind the newest opened event, the link loses sync.
 4. If ``pos`` is already open: when N equals ``pos`` the link enters the
-   event (``in_event``, ``joined``, ``pos`` = N + 1) and the header is accepted.
-   When N is newer, the link skips event ``pos``: its share closes with
-   ``error`` and the event gets ``skipped``, ``pos`` steps by one, and the
-   header is looked at again.
+   event (``in_event``, ``joined``, ``pos`` = N + 1) and the header is
+   accepted. When N is newer, the link skips event ``pos``: its share closes
+   with ``error`` and the event gets ``skipped``, ``pos`` steps by one, and
+   the header is looked at again.
 5. If ``pos`` is not yet open: when N is more than the forward window ahead
    of the newest opened event, the header is refused and the link loses
    sync. A restored header is refused. Otherwise the next event, newest + 1,
@@ -139,7 +143,8 @@ jumps ahead therefore opens the events in between and skips them itself, so
 the other links still find those events when their headers come. A refused
 header is accepted from the stream and dropped, and so are the module
 headers, hits and trailer that follow it until the next event header,
-because the link is not inside an event.
+because the link is not in an event. An operation that takes an item is not
+applied if the decoder withdrew the item while the operation ran.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +156,7 @@ because the link is not inside an event.
      - 3 events
      - a live link with ``newest - pos + 1 > S`` loses sync
    * - Forward window W
-     - 4 events
+     - 3 events
      - a header more than W ahead of the newest opened event takes its link
        out of sync
    * - Join distance
@@ -172,29 +177,40 @@ and it restarts whenever an item is offered.
 
 The forward window keeps an upset in one header word from touching the other
 links. With all four links at event 100, link 0 sends a well-formed header
-1,100 in place of 101. Link 0 loses sync with ``pos`` = 104, while links 1 to
-3 open 101, 102 and 103 without it. Link 0's headers 101 to 103 are refused,
-and its header 104 opens or enters event 104 as usual.
+1,100 in place of 101. If the header is taken before the other links open
+101, link 0 loses sync with ``pos`` = 104, and links 1 to 3 open 101, 102 and
+103 without it. If 101 is already open, link 0 skips it with ``error`` first,
+then loses sync with ``pos`` = newest + 4. Either way link 0's headers 101 to
+103 are refused, it is a member again from the join event on, and no other
+link sees an error.
+
+The window must not be wider than the skew limit. With W = 4, a header 104
+in the same place would be taken. It opens 101 to 104, and links 1 to 3,
+still at ``pos`` = 101, are then 4 events behind the newest and lose sync, so
+one upset word closes four events with an error on every link. With W = S =
+3 the worst upset that is taken (103) leaves the other links exactly at the
+skew limit.
 
 Link loss and return
 ~~~~~~~~~~~~~~~~~~~~
 
-``link_down`` comes from the link receiver in the core domain. It is
-asserted when the forwarded clock stops (detected within 400 ns) or framing
-is lost (detected within 256 word slots of 20 ns, 5.12 us). When the engine
-sees ``link_down`` on a link that is not down, it closes every event waiting
-on the link with ``error`` in one cycle, for all 16 entries at once, and the
-link goes down. The closure needs no core slot, and the modules already
-dispatched stay counted in ``pending``, so the event still ends only once they
-are sent. The decoder discards the modules it has not given, so nothing
-more arrives for the lost link's events.
+``link_down`` comes from the link receiver in the core domain and stays
+asserted while the link is down. It is asserted when the forwarded clock stops
+(detected within 400 ns) or framing is lost (detected within 256 word slots of
+20 ns, 5.12 us). When the engine sees ``link_down`` on a link that is not
+down, it closes every event waiting on the link with ``error``, all 16
+entries at once, and the link goes down. The closure needs no core slot, and
+the modules already dispatched stay counted in ``pending``, so the event still
+ends only once they are sent. The decoder discards the modules it has not
+given, so nothing more arrives for the lost link's events.
 
 The specification's 20 us bar from a loss to the closure of the link's open
-events is met by this table closure: at most 5.12 us of detection, the
-receiver's synchronizer, and up to four engine cycles if several links
-change at once, about 5.2 us in all. From then on no event waits on the link.
-The error trailer on the output follows when the event leaves, after its
-other members and its dispatched modules.
+events is met by this table closure. It takes at most 5.12 us of detection,
+the receiver's synchronizer, and 24 cycles of engine time (the operation
+under way and one change for each link ahead of it), about 5.4 us in all.
+From then on no event waits on the link. The error trailer on the output
+follows when the event leaves, after its other members and its dispatched
+modules.
 
 When ``link_down`` falls, the link returns as fresh if the unit is
 restarting, and otherwise as live with ``pos = newest + 4``, ``in_event`` and
@@ -231,7 +247,9 @@ A module needs ``max(1, ceil(h/32))`` of its core's 16 output blocks for h
 hits. A core is a reserve core when it is idle (``in_idle``), not receiving a
 module, and has at least 8 free blocks, so it can take any module. The oldest
 open event is the older of the two output links' current events, when that
-event is open.
+event is open. A port whose core is not built reads as busy (``in_slot_free``
+and ``in_idle`` low), so it is never chosen and never counted as a reserve,
+and the rules hold for a pool of any size up to 24.
 
 - A module of the oldest event goes to an idle core with enough free blocks
   if there is one, else it queues on a core that is running one module, has a
@@ -306,13 +324,14 @@ seed hit, which gives ``3h(h+1)/2 + 9h + 2`` including the final Start.
      - 81
 
 ``T(h)`` is the uncapped bound up to 34 hits and the capped bound from 35.
-Units are ``ceil(T(h)/32)``. A module may queue behind a running module of
-h1 hits only if ``units(h1) + units(h2) <= 88``, that is, if the two bounds
-together (2,816 cycles) fit in the worst case of a module on an idle core
-including its transfer (258 + 2,563 = 2,821 cycles). The running module is
-the last one dispatched to the core, because a core with one free slot runs
-exactly that one. Two 25-hit modules may share a core, and a 32-hit module
-may take one of up to 21 hits behind it. Two 32-hit modules may not.
+Units are ``ceil(T(h)/32)``, which from 35 hits is ``65 + floor((h + 1)/16)``.
+A module of h2 hits may queue behind a running module of h1 hits only if
+``units(h1) + units(h2) <= 88``, that is, if the two bounds together (2,816
+cycles) fit in the worst case of a module on an idle core including its
+transfer (259 + 2,563 = 2,822 cycles). The running module is the last one
+dispatched to the core, because a core with one free slot runs exactly that
+one. Two 25-hit modules may share a core, and a 32-hit module may take one of
+up to 21 hits behind it. Two 32-hit modules may not.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -327,11 +346,11 @@ Latency budget
      - assumed
      - 1.0 us
    * - Dispatch pipeline and round robin
-     - 25 cycles
-     - 0.31 us
-   * - Transfer of 256 hits and two descriptor words
-     - 258 cycles
-     - 3.23 us
+     - 30 cycles
+     - 0.38 us
+   * - Transfer of 256 hits, two descriptor words and the preparation cycle
+     - 259 cycles
+     - 3.24 us
    * - Core, 256 hits, T(256)
      - 2,563 cycles
      - 32.04 us
@@ -342,25 +361,27 @@ Latency budget
      - 72 cycles
      - 0.90 us
    * - Pop and commands
-     - 5 cycles
-     - 0.06 us
+     - 6 cycles
+     - 0.08 us
    * - Copy of 256 clusters, module header and event trailer at 100 MHz
      - 258 words
      - 2.58 us
    * - Sum
      -
-     - 40.52 us
+     - 40.62 us
 
-That leaves 9.48 us of the specification's 50 us for words already queued on
-the chosen output link, about 948 words. A queued module replaces the
+That leaves 9.38 us of the specification's 50 us for words already queued on
+the chosen output link, about 938 words. A queued module replaces the
 transfer and core rows by the queue budget, 2,816 cycles or 35.2 us, which
-is the same as transfer plus core.
+is no more than transfer plus core.
 
 Pipeline
 ~~~~~~~~
 
 Dispatch is a four-stage pipeline shared by the four links, so one decision
-can start every cycle.
+can start every cycle. A commit reaches the per-core state one cycle later
+(stage C), and the stage after that (C2) is the first in which the registered
+busy flags show it. C3 is the stage after C2.
 
 .. list-table::
    :header-rows: 1
@@ -368,39 +389,49 @@ can start every cycle.
    * - Stage
      - Work
    * - S0
-     - Pick, round robin, a link whose head item is a module header with at
-       most 256 hits, that is live and inside an event, that has no transfer
-       running and no request in the pipeline. Register its event tag, hit
-       count, block count, units and whether its event is the oldest.
+     - Pick, round robin, a link that last cycle offered a module header with
+       at most 256 hits that had been offered for a cycle already, was live
+       and in an event, and had no transfer running, and that has no request
+       in the pipeline now. Register its event tag, block count and units,
+       and three things registered per link last cycle: whether its event is
+       the oldest, and for each core whether it has enough free blocks and
+       enough queue budget for the link's head module.
    * - S1
-     - From the registered core flags, build the idle, queue and reserve
-       vectors, leaving out busy cores (receiving or committed) and the core
-       of the request in S3. Count the reserve cores, less one if the request
-       in S2 has a reserve core in its vector. Apply the policy and register
-       one candidate vector.
+     - Start from the idle, queue and reserve vectors registered last cycle,
+       and the reserve count registered two cycles ago, all from the core
+       flags and the busy flags. Leave out of the vectors the cores in S3, C
+       and C2. Take from the count those of the cores in S3, C, C2 and C3 that
+       it counted, and one more if the request in S2 has a reserve core in its
+       vector. Apply the policy and register one candidate vector.
    * - S2
      - Mask the core of the request in S3 and pick the lowest core left. With
        none left the request is dropped and the link is picked again later.
+       Check that the link is live and in the request's event.
    * - S3
-     - Take the core's lowest free blocks as the block list and commit:
-       accept the module header, mark the core busy, count ``pending``, record
-       the units and start the transfer. The commit is cancelled when the link
-       is no longer live and inside the same event, ``link_down`` is asserted,
-       or ``dec_valid`` has fallen.
+     - Take the core's lowest free blocks and commit: accept the module
+       header, count ``pending``, and start the transfer. The commit is
+       cancelled when the S2 check failed, the engine has applied an
+       operation to the link since, ``link_down`` is asserted, or the head
+       item is no longer a module header.
 
-Only commits take cores or blocks, and every commit between a request's S1
-and its own S3 is either excluded (the core in S3) or counted (the request in
-S2), so a decision made on two-cycle-old state never double-books a core,
-overruns the blocks or takes the last reserve core. The ordering model checks
-this cycle by cycle.
+Only commits take cores or blocks. Every commit that a request's S1 view does
+not include is excluded there or taken from the count, so a decision made on
+old state never double-books a core, overruns the blocks or takes the last
+reserve core. Blocks come back a cycle after the merger frees them. A core
+leaves the reserve only through a commit, and joins it when it finishes or
+gets blocks back, where a cycle or two of delay only holds a later-event
+module back. The oldest event seen by S0 is a cycle old too, which can only
+make a module of a new oldest event look like a later one for a cycle. The
+ordering model checks all of this cycle by cycle.
 
 Transfer
 ~~~~~~~~
 
-The cycle after the commit puts descriptor word 0 on the chosen core's port,
-then descriptor word 1, then the hits on consecutive cycles. Each link has
-its own dispatch bus, and a core is fed from at most one bus at a time. The
-core stays busy for the distributor until the cycle after its last word.
+After the commit comes one preparation cycle, then descriptor word 0 on the
+chosen core's port, then descriptor word 1, then the hits on consecutive
+cycles. Each link has its own dispatch bus, and a core is fed from at most
+one bus at a time. The core stays busy for the distributor until the cycle
+after its last word.
 
 .. list-table::
    :header-rows: 1
@@ -411,11 +442,16 @@ core stays busy for the distributor until the cycle after its last word.
      - [31:28] event tag, [27:26] link, [25] overflow, [24] trailer restored,
        [23:12] module ID, [11:9] zero, [8:0] hit count
    * - Descriptor 1
-     - the block list, block i in bits ``4i+3 .. 4i``, unused entries zero
+     - the block list, block i in bits ``4i+3 .. 4i``, with every unused entry
+       a copy of entry 0
    * - Hit
      - the decoded hit payload, bits [31:21] zero
 
-A module header with a hit count above 256 is dropped with its hits.
+Because unused entries repeat entry 0, the OR of the eight entries is exactly
+the set of blocks the module owns. The done descriptor carries the cluster
+count, not the hit count, so this is how the merger and the output link know
+which blocks to give back. A module header with a hit count above 256 is
+dropped with its hits.
 
 Completion and merge
 --------------------
@@ -423,16 +459,21 @@ Completion and merge
 Completion store
 ~~~~~~~~~~~~~~~~
 
-``core_done_ready`` is given to one core at a time, round robin, and the
-completion is stored within a few cycles whatever its event, so a core never
-waits on the merger. A core frees its input slot when clustering ends. Its
-output blocks stay taken until the output link has sent the module.
+One core with ``done_valid`` is picked a cycle ahead, round robin, and granted.
+The granted descriptor is latched in the cycle ``core_done_ready`` is high,
+which releases the core, and pushed onto its event's stack from the latch. A
+new grant follows a cycle after each latch, so a core never waits long on the
+merger whatever its event. A core frees its input slot when clustering ends.
+Its output blocks stay taken until the output link has sent the module.
 
-The store is one RAM of 512 words addressed by ``{core, first block}``, which
-no other module can hold while this one waits. Each event tag has a stack
-(last in, first out) threaded through the RAM, because the order of modules
-within an event is free. A push takes one cycle and a pop two (RAM read, then
-head update), and they never overlap.
+The store is one RAM of 512 words (two block RAMs) addressed by ``{core,
+first block}``, which no other module can hold while this one waits. Each
+event tag has a stack (last in, first out) threaded through the RAM, because
+the order of modules within an event is free. A push takes one cycle and a
+pop two (RAM read, then head update), and they never overlap. A push is
+decided from the merger's registered state: it waits when a pop was wanted
+last cycle and it is the pops' turn, and pops and pushes take turns when both
+are wanted.
 
 Merger
 ~~~~~~
@@ -453,7 +494,12 @@ restart. The links move through events independently, each in order.
 
 A link takes a module only while its copy ring has room. Words queued on a
 link count the module header and clusters of every copy not yet returned.
-Every command waits for ``cmd_wr_full`` to be low.
+Every command waits for ``cmd_wr_full`` to be low. Each link reads its
+stack's head from a register that follows every push and pop, and that is
+refreshed from the head registers in the cycle after the link moves on. The
+trailer condition is registered too, and is cleared when the link moves on.
+Once an event is input-closed no module can join it, so the condition never
+falls back. The one-cycle lags cost a cycle per event and per module at most.
 
 .. list-table::
    :header-rows: 1
@@ -479,22 +525,37 @@ An event that every member skipped still goes out as a header and a trailer
 on both links.
 
 The copy command is ``{0001, core, cluster count, 18 zero bits}`` and the
-block-list command is ``{0010, block list}``.
+block-list command is ``{0010, block list}`` with the list as the core
+received it.
 
 Free entries
 ~~~~~~~~~~~~
 
+A copy of c words reads only list entries 0 to ``max(1, ceil(c/32)) - 1``,
+and the output link returns exactly those blocks in its free entry. A module
+usually owns more blocks than its clusters fill, because its blocks were
+sized by its hits. For example, a 70-hit module owns three blocks, and if it
+leaves as 20 clusters its copy reads and returns only the first. The merger
+therefore splits the module's blocks when it writes the copy command. The
+blocks the copy will read go into the ring, and the others are freed at once
+through the free port, since no one reads them again. A copy command that has
+such blocks waits for a cycle in which the port is free and no free FIFO
+entry is read. Free FIFO reads go first because the output side may be
+waiting for room in that FIFO.
+
 Each output link keeps a ring of up to 16 copies written and not yet
-returned: core, block mask and word count. The output link returns one free
-entry ``{core, block mask}`` per copy, in copy order, even for a module with
-no clusters. An entry that equals the head of its link's ring frees those
-blocks and retires the head. Any other entry is dropped and counted. The
-free FIFO is read as first-word-fall-through: ``free_rd_data`` holds the head
-whenever ``free_rd_empty`` is low.
+returned: core, the blocks the copy reads and word count. The output link
+returns one free entry ``{core, block mask}`` per copy, in copy order, even
+for a module with no clusters, whose copy returns entry 0. An entry that
+equals the head of its link's ring frees those blocks and retires the head.
+Any other entry is dropped and counted. The free FIFO is read as
+first-word-fall-through: ``free_rd_data`` holds the head whenever
+``free_rd_empty`` is low.
 
 Blocks come back through one free port, one core per cycle. A module freed
-without sending (a dropped event) or a ring reclaimed after an output reset
-goes first, then the two free FIFOs in turn.
+without sending (a dropped event) goes first, then a ring reclaimed after an
+output reset, then the two free FIFOs in turn, and then the blocks that a
+copy will not read.
 
 Resets
 ------
@@ -510,7 +571,10 @@ are reset with the unit), each link is fresh or down by its ``link_down``,
 and the unit is restarting, so every link starts again at its next event
 header and the first of them opens its event. An event that the output links
 had started is cut short, so the output side must accept an event header at
-any point after a core reset.
+any point after a core reset. From the first cycle after the reset the unit
+takes items again. A hit or a module header outside an event is dropped at
+once, and an event header is taken in the fifth cycle after the reset, when
+the engine applies it.
 
 For 512 cycles after the reset the merger writes no command and drops every
 free entry it reads. A copy that was running on the output side during the
@@ -534,7 +598,8 @@ the unit drops the events in flight and takes their blocks back itself:
    module caught between its module header and its copy command is freed
    directly.
 3. When ``out_in_reset`` is low and both rings are empty, the drain ends and
-   the 512-cycle hold-off starts, as after a core reset.
+   the 512-cycle hold-off starts, as after a core reset. Free entries read in
+   the drain or the hold-off are dropped and counted.
 
 The first event that becomes current after the drain is sent whole on both
 links, so both links restart at an event header. The input side runs on
@@ -581,6 +646,12 @@ Ports
      - out
      - one-cycle pulses for the link monitors
 
+``dec_ready``, ``core_done_ready``, ``cmd_wr_en`` and ``free_rd_en`` are
+decided in the same cycle from registered state and the inputs of that cycle
+(``dec_valid``, ``link_down``, ``cmd_wr_full``, ``free_rd_empty``). None of
+``dec_valid``, ``core_done_valid`` or ``free_rd_empty`` may depend on the
+matching ready or enable in the same cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -597,7 +668,7 @@ Ports
    * - [12]
      - an event opened
    * - [13]
-     - a free entry dropped (hold-off, or not matching its ring)
+     - a free entry dropped (drain, hold-off, or not matching its ring)
    * - [14 + j]
      - an event trailer with a non-zero ``error`` field written on output
        link j
@@ -609,13 +680,18 @@ What the unit relies on
   module header item whenever ``dec_ready`` is high, with no gap, because the
   core port takes no gap. Once the header item is accepted, the decoder gives
   the whole module even if ``link_down`` rises. Before acceptance, the
-  decoder may withdraw an offered item when ``link_down`` rises.
+  decoder may withdraw an offered item only while ``link_down`` is asserted.
+- ``link_down`` stays asserted for at least 8 cycles once it rises.
 - ``in_slot_free`` and ``in_idle`` are registered and count a module from the
   cycle after its first descriptor word.
-- ``done_valid`` rises at most 32 cycles after the module's last core cycle.
-- The output link returns one free entry per copy, in order, and a free
-  entry written before an output reset, or for a copy running during it,
-  reaches the core side within 512 cycles after the reset or drain ends.
+- ``done_valid`` rises at most 32 cycles after the module's last core cycle,
+  and ``done_desc`` holds the block list as the core received it.
+- The output link returns one free entry per copy, in order, with the blocks
+  the copy read as its mask (list entries 0 to ``max(1, ceil(c/32)) - 1`` for
+  c words), and a free entry written before an output reset, or for a copy
+  running during it, reaches the core side within 512 cycles after the drain
+  ends. After a core reset the same holds for the entry of a copy running
+  during the reset.
 
 Ordering model
 --------------
@@ -640,99 +716,216 @@ model is cut to run within five minutes.
        on return; the pool is a module that completes at any later time.
    * - ``dispatch.m``
      - The dispatch pipeline cycle by cycle: three cores, two events, the
-       registered core flags, busy flags, block lists, the reserve count and
-       one engine operation per cycle, with a loss of link 0. A watchdog
-       fails when a module that the policy could place waits more than 12
-       cycles.
+       registered wishes, fits, oldest flags, base vectors, reserve count and
+       core flags, stages S0 to S3 and C to C3, busy flags, block lists, frees
+       a cycle late and one engine operation per cycle, with a loss of link 0.
+       Link 0 sends one-block modules and link 1 one- or two-block modules. A
+       watchdog fails when a module that the unpipelined policy could place
+       waits 20 cycles.
    * - ``merger.m``
      - The merger cycle by cycle: two cores whose two modules reuse one
-       block, two events, the completion arbiter, the stacks, the sequencers,
+       block, two events, the completion candidate, grant and latch, the
+       stacks, the head mirrors and registered flags, the sequencers,
        two-deep command FIFOs, two-deep rings, the free FIFOs and one output
        reset with its synchronizer delay, drain and hold-off.
 
-Deadlock is checked without a liveness search. Every rule changes the state,
-and positions, the newest event and module states only move forward, so the
-state graph has no cycle apart from stalls. A run that can still see a fault
-first picks "calm", after which no fault happens, so a state where only a
-fault could move is also found stuck.
+Deadlock is checked without a liveness search. In the two message models
+every rule changes the state, and positions, the newest event and module
+states only move forward, so the state graph has no cycle apart from stalls.
+A run that can still see a fault first picks "calm", after which no fault
+happens, so a state where only a fault could move is also found stuck. The
+merger model stutters only when stuck, and the dispatch model uses its
+watchdog.
 
 What the models leave out: events with no module on a link (a skip or a loss
 gives the same empty share; with them the pool model takes 245 s), a delayed
 event header on the pool model (the merger model has it), more than one
 loss, upset or skip per run, wrap-around of event numbers, module sizes
 other than one or two blocks and a budget of two small modules, and the
-latency itself. At this size a leading link is at most one event ahead, so
+latency itself. In the merger model every module owns one block, which its
+copy reads, so the early free of blocks that a copy does not read is checked
+only by the unit testbench. The message models keep a window of 2 with a
+skew limit of 1, one wider than the RTL's rule. The window only decides which
+links take an error, not ownership, order or progress, and the top-level case
+``upset_header_window_edge`` checks the edge. At this size a leading link is at most one event ahead, so
 the pool model cannot fill the cores with later events. It checks that the
 reserve rule always holds, and the full-rate testbench case shows why it is
-needed.
+needed. The silence timeout fires in the models only for a link whose sender
+has stopped, so a stream of headers far behind the newest event is covered
+by the testbench, not by the models.
 
-Cases from the ordering model
------------------------------
+The models found these faults in the rules while they were being written:
 
-Each case is a testbench case. Links not named stay idle, with framing, and
-all modules carry 32 hits unless stated. "Expect" lists what the output links
-and ``count_pulse`` must show.
+.. list-table::
+   :header-rows: 1
 
-1. Silent member. After a core reset with all links up, link 0 sends event
-   header 0, a module and event trailer 0, and links 1 to 3 send nothing.
-   Expect event 0 with ``member`` 1111 on both output links once links 1 to 3
-   have been silent for 8,192 cycles, ``error`` 1110, one pulse each on
-   ``count_pulse[11:9]``, and link 0's module on one of the links.
-2. Restored header during a restart. Links 1 to 3 are down and link 0 has
-   just lost sync, so the unit is restarting with events still in the table.
-   Link 0 sends header 10 (refused), then its clock stops for 2 us inside
-   event 11, and it comes back inside a module of event 12, so its decoder
-   restores header 11. Link 1 comes up and sends header 11 after the table
-   has drained. Expect link 1 to open event 11 with link 0 a member, link 0's
-   restored header refused, no module of link 0 in event 11, and link 0
-   closing 11 with ``error`` and ``skipped`` when its header 13 arrives.
-3. A later event never takes the last reserve core. Link 0 sends event 1
-   with one 256-hit module, while links 1 to 3 send events 1 to 3 at full
-   rate with 32-hit modules. Expect at every cycle an idle core with eight
-   free blocks, or a module of event 1 being placed, and no ``dec_ready`` low
-   on links 1 to 3 for longer than one module transfer plus 25 cycles.
-4. Two links collide on one core. After reset, only core 0 is idle (hold
-   ``core_idle`` low on the others, with ``core_slot_free`` low). Links 0 and 1
-   offer a module of the same event in the same cycle. Expect exactly one on
-   core 0, the other dispatched only after core 0 frees a slot, and no two
-   modules on one core's port at once.
-5. Reserve counted across the pipeline. Only cores 0 and 1 are idle, with
-   all blocks free, and the oldest event is event 1. Links 0 and 1 offer
-   modules of event 2 one cycle apart. Expect one of them placed and the
-   other waiting, so that one idle core remains.
-6. No starvation from the reserve count. As in case 5 but with core 2
-   running a module with a free slot and a small queue budget used: links 0
-   and 1 offer 8-hit modules of event 2 back to back. Expect both placed
-   within 12 cycles of each other, one of them queued on core 2.
-7. Push against pop. Two cores finish modules of the event being sent in
-   the same cycle as an output link pops that event's last stacked module.
-   Expect every module sent once.
-8. Stale free entry after an output reset. Assert the output domain reset
-   while a copy is running on link 0, and release it after 1 us. Expect the
-   event current at the reset absent from both links, the next event whole on
-   both links starting with its header, no block reused before the hold-off
-   ends, and ``count_pulse[13]`` for any entry that arrives late.
+   * - Found
+     - Fix
+   * - A live member that falls silent holds its event open for ever when no
+       newer event comes to trip the skew limit.
+     - The silence timeout.
+   * - At a restart, a link that has just come back offers a header its
+       decoder restored from a stale number, and the restart event can match
+       it, filing its modules under the wrong event.
+     - A restored header is taken only from a link that has joined, and never
+       opens an event.
+   * - A later-event module could take an idle core that was not a reserve
+       core while no reserve core was left, so later events could hold the
+       blocks the oldest event needs.
+     - A later-event module is dispatched only if a reserve core remains.
+   * - Lowering the reserve count for every request in S2 lets two links with
+       later-event modules block each other for ever.
+     - The count is lowered only when the S2 request has a reserve core in
+       its vector.
 
-Cases from the design rules
----------------------------
+Two faults were found by reasoning and then confirmed with the models: a
+header far behind the newest event must take its link out of sync, or an
+upset in the first header after a restart stops every link, and a pop must
+not overlap a push on the same stack.
 
-9. Trailing link rejoins. Link 3's headers arrive 200 ns after the others.
-   Its framing is lost for 10 us and comes back. Expect link 3 to be a member
-   again of the fourth event opened after it returned, and of every later
-   one, with its modules in them.
-10. Full pool with finished later modules. At full rate with 32-hit
-    modules, event N has one 256-hit module on link 0. Expect no
-    ``dec_ready`` stall beyond one module transfer, all events of the run on
-    the output, and the last cluster of every event within 50 us of its last
-    hit.
-11. One wrong header. All four links at event 100, link 0 sends header
-    1,100 in place of 101. Expect events 101 to 103 with ``member`` 1110,
-    one pulse on ``count_pulse[8]``, three on ``count_pulse[0]``, and link 0
-    back as a member from event 104.
-12. Link loss under a full pool. Stop link 2's clock in the middle of an
-    event while every core is busy. Expect every event that waited on link 2
-    input-closed within 5.2 us of the clock stopping (observe through the
-    trailers' ``error`` bit 2), and links 0, 1 and 3 never stalled.
-13. Each reset alone in mid-traffic, with a transfer in the first cycle
-    after release: the core domain (every link restarts at its next header,
-    no command for 512 cycles) and the output domain (as case 8).
+Unit testbench
+--------------
+
+``tb/event/event_tb.v`` drives the unit alone. Its decoders, cores and output
+links are models written to the interface rules above. The cores take a
+module only through the port rules, cluster it in a set number of cycles per
+hit, and report a chosen number of clusters. Each output link takes commands
+into a FIFO, copies at 100 M words/s and returns the blocks it read.
+``tb/event/run.py`` builds the bench under Verilator (the default) or Icarus,
+runs every case or the ones named, prints a ``PASS`` or ``FAIL`` line per
+case and exits non-zero on any failure, a time-out or a missing tool.
+
+.. code-block:: sh
+
+   python3 tb/event/run.py
+   python3 tb/event/run.py --sim icarus --jobs 8
+   python3 tb/event/run.py two_links_one_core --seed 3 --rtl path/to/copy
+
+Every case runs these checks all the time:
+
+- each port keeps its protocol: no transfer in reset, no gap in a module on a
+  core port, no module into a full core or a core that reads as busy, no two
+  dispatch buses on one port, descriptors and hits exactly as the decoder
+  gave them;
+- a block is never given while a module owns it, never freed while it is not
+  owned or while an output link still copies it, and every block is back at
+  the end;
+- each output link sends its events in order, each module once, only in its
+  own event, with header, copy and block-list commands that match the core's
+  completion, and trailers whose counts and flags match what was dispatched;
+  both links agree on every trailer;
+- every module that must be sent is sent once;
+- a module of a later event never takes the last reserve core, counting the
+  commits still in the pipeline (the ``protocol.m`` assertion). This check is
+  off in the three reset cases, where dropped events move the output links on
+  without a trailer for the bench to follow.
+
+``--plusarg +trace`` prints every engine operation and every event header and
+trailer into the case's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it exercises and expects
+   * - ``normal_events``
+     - 30 events on four links, modules of 1 to 32 hits and some of 256, a
+       four-entry command FIFO and an output side that idles three cycles in
+       ten. Every link a member of every event and no error.
+   * - ``copy_returns_read_blocks``
+     - One cluster per module, modules of 0 to 256 hits, so copies read fewer
+       blocks than their modules own. Every event out and every block back.
+   * - ``pool_of_twelve``
+     - Ports 12 to 23 held busy, as in the 12-core image, with a mix up to 256
+       hits.
+   * - ``skip_and_jump``
+     - Link 2 skips event 3 and link 3 jumps from 4 to 7. The skipped events
+       carry ``error`` and ``skipped`` for that link only.
+   * - ``one_wrong_header``
+     - All links at event 100, link 0 sends 1,100 in place of 101. No error for
+       links 1 to 3, link 0 no member of 101 to 103 or closing them with
+       ``error``, one pulse on ``count_pulse[8]`` and none on
+       ``count_pulse[11:9]``, link 0 a member again by event 106.
+   * - ``upset_at_window_edge``
+     - Link 0 sends 104 in place of 101 ahead of the other links, one past
+       the window, and later 110 in place of 108, the widest jump taken. The
+       first takes link 0 out of sync, the second makes it skip 108 and 109
+       with ``error``, and no other link loses sync or takes an error.
+   * - ``link_loss_and_return``
+     - Link 2 down for 900 cycles between events while its sender moves on.
+       Its open events close with ``error`` within 30 cycles of the down flag,
+       no other link is touched, and it is a member again by event 20.
+   * - ``trailing_link_rejoins``
+     - Link 3's items arrive 16 cycles after the others, and it is down for
+       800 cycles. It is a member, with its modules, of every event from
+       newest + 4 at its return.
+   * - ``silent_member``
+     - After a reset link 0 sends event 0 and links 1 to 3 send nothing. Event
+       0 goes out with ``member`` 1111 and ``error`` 1110 on both links after
+       the silence time, with one pulse each on ``count_pulse[11:9]``.
+   * - ``restored_header_in_restart``
+     - Links 1 to 3 down, link 0 loses sync while event 5 is still in the
+       table, returns inside event 12 and offers a header restored as 11.
+       Link 1 then opens 11 with link 0 a member, no module of link 0 is filed
+       under 11, and link 0 closes 11 with ``error`` and ``skipped`` at its
+       header 13.
+   * - ``header_far_behind``
+     - The first header after a reset is 1,000 in place of 10. Each other link
+       loses sync on its first header, and every link is back in step by event
+       16.
+   * - ``reserve_core_kept``
+     - Link 0 holds event 1 with a 256-hit module while links 1 to 3 run
+       ahead at full rate with 32-hit modules. Link 0's module is placed at
+       once and no module header of links 1 to 3 waits longer than one
+       transfer and 30 cycles.
+   * - ``two_links_one_core``
+     - Only core 0 takes modules, and links 0 and 1 offer 32-hit modules of
+       the same event together. One goes to core 0 and the other waits until
+       core 0 is idle again.
+   * - ``reserve_counted_across_pipeline``
+     - Only cores 0 and 1 are idle, event 1 is oldest, and links 0 and 1 offer
+       modules of event 2 a cycle apart. One is placed and the other waits
+       with an idle core left, until event 1 closes.
+   * - ``no_starvation_from_reserve_count``
+     - As above with core 2 running an 8-hit module. Both 8-hit modules of
+       event 2 are placed within 20 cycles of each other, one queued on core
+       2.
+   * - ``push_against_pop``
+     - Cores finish in bursts while the output links pop, so pushes and pops
+       meet (the bench counts the cycles where both are wanted). Every module
+       is sent once.
+   * - ``stale_free_entry_after_output_reset``
+     - Output reset for 80 cycles with a return in the free FIFO and a copy
+       running. Both returns arrive after the reset, each is dropped and
+       counted on ``count_pulse[13]``, no block is freed under a copy, and
+       both links drop the same events.
+   * - ``link_loss_under_full_pool``
+     - Link 2 goes down inside an event while every core but the reserve is
+       busy. Every event waiting on it closes within 30 cycles of the down
+       flag, its trailers carry ``error`` bit 2, and links 0, 1 and 3 keep
+       their sync.
+   * - ``core_reset_in_traffic``
+     - Core reset in traffic with an event header waiting at the release. No
+       command for the first 500 cycles, the header taken by the sixth cycle
+       after the reset, and the events after the restart whole.
+   * - ``output_reset_in_traffic``
+     - Output reset for 40 cycles in traffic. Both links drop the same events
+       and every event after the drain is sent whole.
+   * - ``full_pool_later_modules``
+     - Full rate, 32-hit modules on links 1 to 3 and one 256-hit module per
+       event on link 0. Every event out on both links and within 4,000 cycles
+       (50 us) of its release.
+
+The faults found by the ordering models that a unit bench can show are all
+covered. The silent member of the first model is ``silent_member``, the stale
+restored header is ``restored_header_in_restart``, the later event on the last
+reserve core is the reserve check in every case and ``reserve_core_kept``, and
+the header far behind and the push against a pop have their own cases. Of the
+model mutants, a core not masked in S2 fails ``two_links_one_core`` and a
+reserve count without the S2 term fails ``reserve_counted_across_pipeline``
+and the reserve check. A hold-off cut to one cycle fails
+``core_reset_in_traffic`` (a command inside the first 500 cycles). It passes
+``stale_free_entry_after_output_reset``, because the ring check alone drops
+the late returns there, which is the mirror of mutant M10 in the merger model.
+Faults 2 and 3 of the model record were faults of the model's own checks, so
+they have no case.

@@ -217,8 +217,10 @@ send through a 36-bit asynchronous command FIFO, one per output link.
      - Block list
      - [31:0] the block list of the preceding copy
 
-After a copy the output link returns the blocks to the distributor through a
-21-bit free FIFO, ``{core[4:0], block mask[15:0]}``, one per output link.
+After a copy the output link returns the blocks that the copy read to the
+distributor through a 21-bit free FIFO, ``{core[4:0], block mask[15:0]}``, one
+per output link. A module's blocks that its clusters do not reach are never
+read, so the event unit frees them itself when it writes the copy command.
 
 Common cells
 ------------

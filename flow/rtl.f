@@ -17,5 +17,8 @@ rtl/output/output_sequencer.v
 rtl/output/output_path.v
 rtl/link/link_rx.v
 rtl/top/clock_reset.v
-rtl/merge/event_unit.v
+rtl/event/event_table.v
+rtl/event/event_dispatch.v
+rtl/event/event_merger.v
+rtl/event/event_unit.v
 rtl/top/schedule_clust_top.v

@@ -1,8 +1,12 @@
 -- Dispatch pipeline, cycle by cycle. One firing of "cycle" is one clock.
--- S0 picks a link, S1 builds the core vectors from the registered core
--- flags, S2 chooses the core and S3 commits; the stalls and bypasses are
--- those of the distributor RTL. The event engine does one operation per
--- cycle. Decoders, cores and the merger act at each clock edge by choice.
+-- S0 picks a link from last cycle's wishes and carries the link's oldest
+-- flag and block and budget fits registered last cycle, S1 builds the core
+-- vectors from base vectors counted a cycle earlier, S2 chooses the core and
+-- S3 commits.
+-- The commit reaches the per-core state a cycle later (stage C), and S1
+-- leaves out the cores in S3, C and the stage after C. Blocks come back a
+-- cycle after the merger frees them. The event engine does one operation
+-- per cycle. Decoders, cores and the merger act at each clock edge by choice.
 
 const
   LINKS: 2;
@@ -12,7 +16,7 @@ const
   EVENTS: 2;
   RESERVE: 2;
   BUDGET: 2;
-  PATIENCE: 12;
+  PATIENCE: 20;
 
 type
   link_t: 0..LINKS-1;
@@ -47,6 +51,9 @@ type
 
   req_t: record
     valid: boolean;
+    stale: boolean;
+    fit: bits_t;
+    budget: bits_t;
     link: link_t;
     ev: ev_t;
     size: size_t;
@@ -55,7 +62,7 @@ type
     core: core_t;
   end;
 
-  xfer_step: enum { X_NONE, X_DESC0, X_DESC1 };
+  xfer_step: enum { X_NONE, X_PREP, X_DESC0, X_DESC1 };
   xfer_t: record
     step: xfer_step;
     core: core_t;
@@ -90,6 +97,28 @@ var
   s1: req_t;
   s2: req_t;
   s3: req_t;
+  want_r: array[link_t] of boolean;
+  oldest_r: array[link_t] of boolean;
+  fit_r: array[link_t] of bits_t;
+  budget_r: array[link_t] of bits_t;
+  c_valid: boolean;
+  c_core: core_t;
+  c_size: size_t;
+  c_mod: mod_t;
+  c2_valid: boolean;
+  c2_core: core_t;
+  base_idle: bits_t;
+  base_queue: bits_t;
+  base_spare: bits_t;
+  base_count: 0..CORES;
+  snap_spare: bits_t;
+  count_snap: bits_t;
+  c3_valid: boolean;
+  c3_core: core_t;
+  p3_valid: boolean;
+  p3_core: core_t;
+  f_valid: boolean;
+  f_mod: mod_t;
   xf: array[link_t] of xfer_t;
   core: array[core_t] of core_rec;
   calm: boolean;
@@ -135,12 +164,21 @@ begin
   return core[c].used < SLOTS;
 end;
 
+function in_s3(c: core_t): boolean; begin return s3.valid & s3.core = c; end;
+function in_c(c: core_t): boolean; begin return c_valid & c_core = c; end;
+function in_c2(c: core_t): boolean; begin return c2_valid & c2_core = c; end;
+function in_c3(c: core_t): boolean; begin return c3_valid & c3_core = c; end;
+-- the request that was in S3 last cycle, committed or not
+function in_p3(c: core_t): boolean; begin return p3_valid & p3_core = c; end;
+
+-- reserve cores, counting a core whose commit has not reached its state
+-- yet as taken
 function reserve_now(): 0..CORES;
 var n: 0..CORES;
 begin
   n := 0;
   for c: core_t do
-    if core[c].used = 0 & !core[c].busy & free_count(c) >= RESERVE then n := n + 1; end;
+    if core[c].used = 0 & !core[c].busy & free_count(c) >= RESERVE & !in_c(c) then n := n + 1; end;
   end;
   return n;
 end;
@@ -169,32 +207,37 @@ begin
   return false;
 end;
 
--- S1: the core in S3 and busy cores are excluded, and the reserve count
--- assumes the request in S2 takes a reserve core when its vector holds one
+-- S1: from the base vectors of last cycle, leaving out the cores in S3, C
+-- and C2; the reserve count is two cycles old and drops the cores it counted
+-- that are in S3, C2 or C3 or were in S3 last cycle, and one more when the
+-- request in S2 holds a reserve core
+
 function stage1(r: req_t): bits_t;
-var idle_ok: bits_t; queue_ok: bits_t; spare: bits_t; res: 0..CORES;
-    excl: boolean; v: bits_t; size: size_t;
+var idle_ok: bits_t; queue_ok: bits_t; spare: bits_t; need: 0..5; left: 0..CORES;
+    excl: boolean; v: bits_t; size: size_t; adjust: boolean;
 begin
   size := r.size;
-  res := 0;
+  need := 0;
+  adjust := false;
   for c: core_t do
-    excl := core[c].busy | (s3.valid & s3.core = c);
-    idle_ok[c] := flag_idle(c) & !excl & free_count(c) >= size;
-    queue_ok[c] := flag_slot_free(c) & !flag_idle(c) & !excl & free_count(c) >= size
-                   & core[c].units + size <= BUDGET;
-    spare[c] := flag_idle(c) & !excl & free_count(c) >= RESERVE;
-    if spare[c] then res := res + 1; end;
+    excl := in_s3(c) | in_c(c) | in_c2(c);
+    idle_ok[c] := base_idle[c] & !excl & r.fit[c];
+    queue_ok[c] := base_queue[c] & !excl & r.fit[c] & r.budget[c];
+    spare[c] := base_spare[c] & !excl;
+    if count_snap[c] & (in_s3(c) | in_p3(c) | in_c2(c) | in_c3(c)) then need := need + 1; end;
+    if s2.valid & s2.vec[c] & spare[c] then adjust := true; end;
   end;
-  if s2.valid & res > 0 & exists c: core_t do s2.vec[c] & spare[c] end then res := res - 1; end;
+  if adjust then need := need + 1; end;
+  if base_count > need then left := base_count - need; else left := 0; end;
   if r.oldest then
     if any_bit(idle_ok) then return idle_ok; end;
     return queue_ok;
   end;
   for c: core_t do v[c] := false; end;
-  if res = 0 then return v; end;
+  if left = 0 then return v; end;
   for c: core_t do v[c] := idle_ok[c] & !spare[c]; end;
   if any_bit(v) then return v; end;
-  if res >= 2 & any_bit(idle_ok) then return idle_ok; end;
+  if left >= 2 & any_bit(idle_ok) then return idle_ok; end;
   return queue_ok;
 end;
 
@@ -250,6 +293,19 @@ begin
   undefine s1; s1.valid := false;
   undefine s2; s2.valid := false;
   undefine s3; s3.valid := false;
+  for k: link_t do
+    want_r[k] := false;
+    oldest_r[k] := false;
+    for c: core_t do fit_r[k][c] := false; budget_r[k][c] := false; end;
+  end;
+  c_valid := false; undefine c_core; undefine c_size; undefine c_mod;
+  c2_valid := false; undefine c2_core;
+  for c: core_t do base_idle[c] := false; base_queue[c] := false; base_spare[c] := false; end;
+  base_count := 0;
+  for c: core_t do snap_spare[c] := false; count_snap[c] := false; end;
+  c3_valid := false; undefine c3_core;
+  p3_valid := false; undefine p3_core;
+  f_valid := false; undefine f_mod;
   for c: core_t do
     undefine core[c];
     core[c].used := 0;
@@ -261,13 +317,17 @@ begin
 end;
 
 -- one clock. give: the decoders offer their next item; big: a module
--- offered now needs two blocks; finish: that core ends its running module;
+-- offered now by link 1 needs two blocks (link 0 sends one-block modules); finish: that core ends its running module;
 -- send: the merger sends one finished module of the oldest event; lose:
 -- link_down of link 0 rises in this cycle
 ruleset give0: boolean; give1: boolean; big: boolean; finish: 0..CORES; send: boolean;
         lose: boolean do
 rule "cycle"
-  !fin & (!lose | (!calm & !down_in))
+  !fin & (!lose | (!calm & !down_in & snd[0].ev < EVENTS))
+  & (!give0 | snd[0].ev < EVENTS) & (!give1 | snd[1].ev < EVENTS)
+  & (!big | snd[1].kind != I_TRL)
+  & (finish = CORES | core[finish].used > 0)
+  & (!send | exists mm: mod_t do md[mm].st = M_DONE & md[mm].ev = oldest() end)
 ==>
 var
   n_snd: array[link_t] of snd_t;
@@ -281,8 +341,10 @@ var
   n_rr: link_t; n_erw: link_t;
   take: array[link_t] of boolean;
   link_down: array[link_t] of boolean;
-  k: link_t; e: ev_t; c: core_t; m: mod_t; got: 0..BLOCKS; v: bits_t; found: boolean;
+  k: link_t; e: ev_t; c: core_t; m: mod_t; v: bits_t; found: boolean;
   engine_busy: boolean; o: ev_t; later_commit: boolean; committed: boolean;
+  n_c_valid: boolean; n_c_core: core_t; n_c_size: size_t; n_c_mod: mod_t; got: 0..BLOCKS;
+  freeing: mod_t;
 begin
   n_snd := snd; n_dl := dl; n_tab := tab; n_md := md; n_inpipe := inpipe;
   n_xf := xf; n_core := core; n_rr := rr; n_erw := erw;
@@ -294,6 +356,9 @@ begin
   undefine n_s3; n_s3.valid := false;
   later_commit := false;
   committed := false;
+  n_c_valid := false;
+  undefine n_c_core; undefine n_c_size; undefine n_c_mod;
+  undefine freeing;
 
   -- engine: a link event first, else one control item round robin
   engine_busy := false;
@@ -342,25 +407,20 @@ begin
   if s3.valid then
     k := s3.link;
     m := modid(k, s3.ev);
-    if !link_down[k] & !dl[k].down & dl[k].inev & dl[k].cur = s3.ev
+    if !s3.stale & !link_down[k] & !dl[k].down & dl[k].inev & dl[k].cur = s3.ev
        & snd[k].ready & snd[k].kind = I_MOD then
       c := s3.core;
-      if core[c].busy then error "two modules committed to one core"; end;
+      if core[c].busy | in_c(c) | in_c2(c) then error "two modules committed to one core"; end;
       if !tab[s3.ev].open | tab[s3.ev].closed then error "commit into an event that is not open"; end;
-      got := 0;
-      for b: block_t do
-        if got < s3.size & isundefined(core[c].held[b]) then
-          n_core[c].held[b] := m;
-          got := got + 1;
-        end;
-      end;
-      if got != s3.size then error "committed without enough free blocks"; end;
-      n_core[c].busy := true;
-      n_core[c].units := s3.size;
+      if free_count(c) < s3.size then error "committed without enough free blocks"; end;
+      n_c_valid := true;
+      n_c_core := c;
+      n_c_size := s3.size;
+      n_c_mod := m;
       n_tab[s3.ev].pending := tab[s3.ev].pending + 1;
       n_md[m].st := M_CORE;
       n_md[m].core := c;
-      n_xf[k].step := X_DESC0;
+      n_xf[k].step := X_PREP;
       n_xf[k].core := c;
       n_xf[k].module := m;
       take[k] := true;
@@ -379,6 +439,9 @@ begin
       if !found & v[cc] then
         found := true;
         n_s3.valid := true;
+        n_s3.stale := s2.stale;
+        n_s3.fit := s2.fit;
+        n_s3.budget := s2.budget;
         n_s3.link := s2.link;
         n_s3.ev := s2.ev;
         n_s3.size := s2.size;
@@ -392,6 +455,9 @@ begin
   -- S1
   if s1.valid then
     n_s2.valid := true;
+    n_s2.stale := s1.stale;
+    n_s2.fit := s1.fit;
+    n_s2.budget := s1.budget;
     n_s2.link := s1.link;
     n_s2.ev := s1.ev;
     n_s2.size := s1.size;
@@ -399,17 +465,47 @@ begin
     n_s2.vec := stage1(s1);
   end;
 
-  -- S0
+  -- S0, from last cycle's wishes
   for i: link_t do
     k := (rr + i) % LINKS;
-    if !n_s1.valid & wants_dispatch(k) then
+    if !n_s1.valid & want_r[k] & !inpipe[k] then
       n_s1.valid := true;
       n_s1.link := k;
-      n_s1.ev := dl[k].cur;
-      n_s1.size := md[modid(k, dl[k].cur)].size;
-      n_s1.oldest := dl[k].cur = oldest();
+      -- a wish from last cycle may be stale; S3 cancels such a request
+      n_s1.stale := !dl[k].inev;
+      n_s1.ev := (dl[k].inev ? dl[k].cur : 0);
+      n_s1.size := (dl[k].inev ? md[modid(k, dl[k].cur)].size : 1);
+      n_s1.oldest := oldest_r[k];
+      n_s1.fit := fit_r[k];
+      n_s1.budget := budget_r[k];
       n_inpipe[k] := true;
       n_rr := (k + 1) % LINKS;
+    end;
+  end;
+
+  -- stage C: the commit of last cycle reaches the core's state
+  if c_valid then
+    c := c_core;
+    got := 0;
+    for b: block_t do
+      if got < c_size & isundefined(core[c].held[b]) then
+        n_core[c].held[b] := c_mod;
+        got := got + 1;
+      end;
+    end;
+    if got != c_size then error "blocks taken meanwhile"; end;
+    n_core[c].busy := true;
+    n_core[c].units := c_size;
+  end;
+
+  -- blocks freed last cycle come back
+  if f_valid then
+    for cc: core_t do
+      for b: block_t do
+        if !isundefined(core[cc].held[b]) then
+          if core[cc].held[b] = f_mod then undefine n_core[cc].held[b]; end;
+        end;
+      end;
     end;
   end;
 
@@ -433,6 +529,8 @@ begin
   -- transfers: the core takes a slot at the first descriptor word
   for j: link_t do
     switch xf[j].step
+    case X_PREP:
+      n_xf[j].step := X_DESC0;
     case X_DESC0:
       c := xf[j].core;
       if n_core[c].used = SLOTS then error "module written into a full core"; end;
@@ -456,11 +554,7 @@ begin
       if !found & md[mm].st = M_DONE & md[mm].ev = o then
         found := true;
         n_md[mm].st := M_SENT;
-        for b: block_t do
-          if !isundefined(core[md[mm].core].held[b]) then
-            if core[md[mm].core].held[b] = mm then undefine n_core[md[mm].core].held[b]; end;
-          end;
-        end;
+        freeing := mm;
         n_tab[o].pending := n_tab[o].pending - 1;
       end;
     end;
@@ -496,7 +590,7 @@ begin
         if n_snd[j].kind = I_MOD then
           m := modid(j, n_snd[j].ev);
           n_md[m].st := M_PIPE;
-          n_md[m].size := (big ? 2 : 1);
+          n_md[m].size := (big & j = 1 ? 2 : 1);
           n_md[m].ev := n_snd[j].ev;
         end;
       end;
@@ -509,6 +603,43 @@ begin
     n_snd[0].ready := false;
     n_snd[0].ev := EVENTS;
   end;
+
+  -- registered views of this cycle's state for the next: wishes, oldest
+  -- flags, and for each link's head module the cores with enough free
+  -- blocks and queue budget
+  for j: link_t do
+    want_r[j] := wants_dispatch(j);
+    oldest_r[j] := dl[j].inev & dl[j].cur = oldest();
+    for cc: core_t do
+      if snd[j].ready & snd[j].kind = I_MOD & dl[j].inev then
+        fit_r[j][cc] := free_count(cc) >= md[modid(j, snd[j].ev)].size;
+        budget_r[j][cc] := !isundefined(core[cc].units) & core[cc].units + md[modid(j, snd[j].ev)].size <= BUDGET;
+      else
+        fit_r[j][cc] := false;
+        budget_r[j][cc] := false;
+      end;
+    end;
+  end;
+  base_count := 0;
+  for cc: core_t do
+    if snap_spare[cc] then base_count := base_count + 1; end;
+    count_snap[cc] := snap_spare[cc];
+    base_idle[cc] := flag_idle(cc) & !core[cc].busy;
+    base_queue[cc] := flag_slot_free(cc) & !flag_idle(cc) & !core[cc].busy;
+    base_spare[cc] := base_idle[cc] & free_count(cc) >= RESERVE;
+    snap_spare[cc] := base_spare[cc];
+  end;
+  c3_valid := c2_valid;
+  if c2_valid then c3_core := c2_core; else undefine c3_core; end;
+  p3_valid := s3.valid;
+  if s3.valid then p3_core := s3.core; else undefine p3_core; end;
+  c2_valid := c_valid;
+  if c_valid then c2_core := c_core; else undefine c2_core; end;
+  c_valid := n_c_valid;
+  if n_c_valid then c_core := n_c_core; c_size := n_c_size; c_mod := n_c_mod;
+  else undefine c_core; undefine c_size; undefine c_mod; end;
+  f_valid := !isundefined(freeing);
+  if f_valid then f_mod := freeing; else undefine f_mod; end;
 
   snd := n_snd; dl := n_dl; tab := n_tab; md := n_md; inpipe := n_inpipe;
   s1 := n_s1; s2 := n_s2; s3 := n_s3; xf := n_xf; core := n_core;

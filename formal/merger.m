@@ -1,7 +1,11 @@
--- Merger, cycle by cycle. One firing of "cycle" is one clock. Completions
--- enter per-event stacks kept in one RAM with a one-cycle read; a push
--- takes one cycle, a pop reads in its first cycle and moves the head in
--- its second, and nothing else uses the stacks in those two cycles. Each output link
+-- Merger, cycle by cycle. One firing of "cycle" is one clock. A completion
+-- is picked a cycle ahead, granted, latched (which releases the core) and
+-- pushed on its event's stack, kept in one RAM with a one-cycle read. A push
+-- takes one cycle and is decided from last cycle's pop wish; a pop reads in
+-- its first cycle and moves the head in its second, and nothing else uses
+-- the stacks meanwhile. Each link reads its stack head from a mirror that
+-- is refreshed after the link moves on, and its trailer flag and dropping
+-- flag are registered. Each output link
 -- writes header, module commands and trailer into a two-deep command FIFO,
 -- keeps a ring of copies not yet returned, and matches free entries
 -- against it. The output domain may be reset once, with the synchronizer
@@ -27,7 +31,7 @@ type
 
   -- M_WAIT: in a core; M_DONE: done offered; M_STACK: in a stack;
   -- M_SEQ: with a sequencer; M_RING: copy written; M_FREE: blocks back
-  mstat: enum { M_WAIT, M_DONE, M_STACK, M_SEQ, M_RING, M_FREE };
+  mstat: enum { M_WAIT, M_DONE, M_LOAD, M_STACK, M_SEQ, M_RING, M_FREE };
   module_rec: record
     st: mstat;
     next: mod_t;
@@ -76,6 +80,13 @@ var
   dropped: array[ev_t] of boolean;
   grant: core_t;
   granted: boolean;
+  cand: core_t;
+  loaded: mod_t;
+  want_r: boolean;
+  lhead: array[out_t] of mod_t;
+  lhead_ok: array[out_t] of boolean;
+  closed_ok: array[out_t] of boolean;
+  dropping_r: array[out_t] of boolean;
   rrc: core_t;
   lu: pop_step;
   lu_link: out_t;
@@ -159,7 +170,7 @@ var e: ev_t;
 begin
   e := ml[j].cur;
   return e < EVENTS & ml[j].phase = P_BODY & ml[j].seq = Q_IDLE
-         & !(lu != L_IDLE & lu_link = j) & closed_in[e] & pending[e] = 0;
+         & !(lu != L_IDLE & lu_link = j) & closed_ok[j];
 end;
 
 function wants_pop(j: out_t): boolean;
@@ -167,8 +178,8 @@ var e: ev_t;
 begin
   e := ml[j].cur;
   return e < EVENTS & ml[j].phase = P_BODY & ml[j].seq = Q_IDLE
-         & !(lu != L_IDLE & lu_link = j) & ml[j].rn < RING & !isundefined(head[e])
-         & !trailer_ready(j);
+         & !(lu != L_IDLE & lu_link = j) & (ml[j].rn < RING | dropping_r[j])
+         & lhead_ok[j] & !isundefined(lhead[j]) & !trailer_ready(j);
 end;
 
 startstate
@@ -188,6 +199,15 @@ begin
   end;
   undefine grant;
   granted := false;
+  undefine cand;
+  undefine loaded;
+  want_r := false;
+  for j: out_t do
+    undefine lhead[j];
+    lhead_ok[j] := false;
+    closed_ok[j] := false;
+    dropping_r[j] := false;
+  end;
   rrc := 0;
   lu := L_IDLE;
   undefine lu_link;
@@ -241,7 +261,9 @@ var
   port_used: boolean;
   freeing: mod_t;
   c: core_t; m: mod_t; e: ev_t; j: out_t; want: array[out_t] of boolean;
-  push_now: boolean; pop_now: boolean; pop_link: out_t;
+  push_now: boolean; pop_now: boolean; pop_link: out_t; taken: boolean;
+  push_ev: ev_t; push_mod: mod_t; pop_ev: ev_t; pop_next: mod_t;
+  moving: array[out_t] of boolean;
   n_drain: boolean; n_holdoff: 0..HOLDOFF;
 begin
   n_md := md; n_head := head; n_pending := pending; n_tdone := tdone;
@@ -259,16 +281,20 @@ begin
     end;
   end;
 
-  -- list unit: a pop runs two cycles and excludes pushes
+  -- list unit: a pop reads now and moves the head next cycle; a push is
+  -- decided from last cycle's pop wish
   push_now := false;
   pop_now := false;
-  switch lu
-  case L_POP2:
+  undefine push_ev; undefine push_mod; undefine pop_ev; undefine pop_next;
+  for jj: out_t do want[jj] := wants_pop(jj); end;
+  if lu = L_POP2 then
     m := lu_mod;
     e := mev(m);
     if md[m].st != M_STACK then error "pop of a module that is not stacked"; end;
     if e != ml[lu_link].cur then error "pop from the wrong event"; end;
     if isundefined(md[m].next) then undefine n_head[e]; else n_head[e] := md[m].next; end;
+    pop_ev := e;
+    if !isundefined(md[m].next) then pop_next := md[m].next; end;
     n_md[m].st := M_SEQ;
     undefine n_md[m].next;
     n_pending[e] := pending[e] - 1;
@@ -277,59 +303,71 @@ begin
     lu := L_IDLE;
     undefine lu_link;
     undefine lu_mod;
-  case L_IDLE:
-    for jj: out_t do want[jj] := wants_pop(jj); end;
-    if want[0] | want[1] then
-      if want[0] & want[1] then
-        if ml[0].cur = ml[1].cur then pop_link := pick;
-        elsif ml[0].cur < ml[1].cur then pop_link := 0;
-        else pop_link := 1; end;
-      elsif want[0] then pop_link := 0;
+  else
+    push_now := !isundefined(loaded) & !(want_r & prefer_pop);
+    pop_now := !push_now & (want[0] | want[1]);
+    if !isundefined(loaded) & want_r then prefer_pop := !prefer_pop; end;
+    if want[0] & want[1] then
+      if ml[0].cur = ml[1].cur then pop_link := pick;
+      elsif ml[0].cur < ml[1].cur then pop_link := 0;
       else pop_link := 1; end;
-    end;
-    if granted & (want[0] | want[1]) then
-      if prefer_pop then pop_now := true; else push_now := true; end;
-      prefer_pop := !prefer_pop;
-    elsif granted then
-      push_now := true;
-    elsif want[0] | want[1] then
-      pop_now := true;
-    end;
+    elsif want[0] then pop_link := 0;
+    else pop_link := 1; end;
     if pop_now then
       lu := L_POP2;
       lu_link := pop_link;
-      lu_mod := head[ml[pop_link].cur];
+      lu_mod := lhead[pop_link];
+      if lu_mod != head[ml[pop_link].cur] then error "stack head mirror differs from the head"; end;
     end;
   end;
+  want_r := want[0] | want[1];
 
-  -- completion: a granted done is pushed onto its event stack
+  -- completion: the latched done is pushed onto its event stack
   if push_now then
-    m := done_module(grant);
+    m := loaded;
     e := mev(m);
-    if md[m].st != M_DONE then error "push of a module that is not done"; end;
+    if md[m].st != M_LOAD then error "push of a module that is not latched"; end;
     n_md[m].st := M_STACK;
     if !isundefined(head[e]) then n_md[m].next := head[e]; end;
     n_head[e] := m;
+    push_ev := e;
+    push_mod := m;
+  end;
+
+  -- the granted done is latched when the latch is free, which releases the
+  -- core; a grant comes from last cycle's candidate if it is still offered
+  taken := granted & (isundefined(loaded) | push_now);
+  if taken then
+    m := done_module(grant);
+    if md[m].st != M_DONE then error "latching a done that is not offered"; end;
+    n_md[m].st := M_LOAD;
+    loaded := m;
+  elsif push_now then
+    undefine loaded;
+  end;
+  if !granted & !isundefined(cand) then
+    if core_done_valid(cand) then
+      granted := true;
+      grant := cand;
+      rrc := (cand + 1) % CORES;
+    end;
+  elsif taken then
     granted := false;
     undefine grant;
   end;
-  if !granted & !push_now then
-    for i: core_t do
-      c := (rrc + i) % CORES;
-      if !granted & core_done_valid(c) then
-        granted := true;
-        grant := c;
-        rrc := (c + 1) % CORES;
-      end;
-    end;
+  undefine cand;
+  for i: core_t do
+    c := (rrc + i) % CORES;
+    if isundefined(cand) & core_done_valid(c) & !(granted & c = grant) then cand := c; end;
   end;
 
   -- per output link: event header, trailer or the sequencer's next step
+  for jj: out_t do moving[jj] := false; end;
   for jj: out_t do
     e := ml[jj].cur;
     if e < EVENTS then
       if ml[jj].phase = P_HEAD then
-        if dropped[e] | out_drop() then
+        if dropping_r[jj] then
           n_ml[jj].phase := P_BODY;
         elsif !cmd_hold() & ol[jj].qn < CMDQ then
           wrote[jj] := true;
@@ -338,10 +376,11 @@ begin
           n_ml[jj].phase := P_BODY;
         end;
       elsif trailer_ready(jj) then
-        if dropped[e] | out_drop() then
+        if dropping_r[jj] then
           n_tdone[e][jj] := true;
           n_ml[jj].cur := e + 1;
           n_ml[jj].phase := P_HEAD;
+          moving[jj] := true;
         elsif !cmd_hold() & ol[jj].qn < CMDQ then
           wrote[jj] := true;
           cmd[jj].kind := C_TRL;
@@ -349,10 +388,11 @@ begin
           n_tdone[e][jj] := true;
           n_ml[jj].cur := e + 1;
           n_ml[jj].phase := P_HEAD;
+          moving[jj] := true;
         end;
       elsif ml[jj].seq != Q_IDLE then
         m := ml[jj].module;
-        if dropped[mev(m)] | out_drop() then
+        if dropping_r[jj] then
           if ml[jj].seq = Q_LIST then
             n_ml[jj].seq := Q_IDLE;
             undefine n_ml[jj].module;
@@ -546,6 +586,30 @@ begin
     end;
   end;
 
+  -- registered flags: the trailer flag and the dropping flag for the event
+  -- the link is on next cycle, and the stack head mirror
+  for jj: out_t do
+    e := ml[jj].cur;
+    closed_ok[jj] := !moving[jj] & e < EVENTS & closed_in[e] & pending[e] = 0;
+    if moving[jj] then
+      dropping_r[jj] := out_drop() | (e + 1 < EVENTS & dropped[e + 1]);
+      lhead_ok[jj] := false;
+      undefine lhead[jj];
+    else
+      dropping_r[jj] := out_drop() | (e < EVENTS & dropped[e]);
+      if !lhead_ok[jj] then
+        if e < EVENTS & !(push_now & push_ev = e) & !(!isundefined(pop_ev) & pop_ev = e) then
+          if isundefined(head[e]) then undefine lhead[jj]; else lhead[jj] := head[e]; end;
+          lhead_ok[jj] := true;
+        end;
+      elsif push_now & push_ev = e then
+        lhead[jj] := push_mod;
+      elsif !isundefined(pop_ev) & pop_ev = e then
+        if isundefined(pop_next) then undefine lhead[jj]; else lhead[jj] := pop_next; end;
+      end;
+    end;
+  end;
+
   md := n_md; head := n_head; pending := n_pending; tdone := n_tdone;
   ml := n_ml; ol := n_ol;
 end;
@@ -583,7 +647,7 @@ var n: 0..MODS;
 begin
   n := 0;
   for m: mod_t do
-    if mev(m) = e & (md[m].st = M_WAIT | md[m].st = M_DONE | md[m].st = M_STACK) then n := n + 1; end;
+    if mev(m) = e & (md[m].st = M_WAIT | md[m].st = M_DONE | md[m].st = M_LOAD | md[m].st = M_STACK) then n := n + 1; end;
   end;
   return n;
 end;

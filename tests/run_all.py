@@ -24,6 +24,7 @@ def checks(quick):
     # unit benches
     table.append(("unit cells and link_rx", "BUILD_DIR=build/ci/unit sh tests/unit/run.sh", 900))
     table.append(("unit control_port", "BUILD_DIR=build/ci/unit_control sh tests/unit/run_control.sh", 900))
+    table.append(("unit event_unit", "python3 tb/event/run.py --sim verilator", 900))
     table.append(("unit output_path", "BUILD_DIR=build/ci/unit_output sh tests/unit/run_output.sh verilator", 900))
     listed = subprocess.run([sys.executable, "tb/run.py", "--list"], cwd=ROOT, capture_output=True, text=True)
     pairs = [line.split() for line in listed.stdout.splitlines() if len(line.split()) == 2]

@@ -1,0 +1,138 @@
+# Ordering model runs
+
+The event protocol was model-checked with rumur 2025.02.02 before the RTL was
+written, and the two cycle models were brought up to date with the RTL after
+its timing work. Every verifier is built with `gcc -O2 -mcx16 -lpthread` and
+runs on 15 threads. `formal/run.sh` builds and runs all four models and fails
+on an error, a search cut off at 300 s, or a missing tool.
+
+## Final run
+
+`OUT=build/event/formal_final formal/run.sh`, all models passing:
+
+| Model | Detection | States | Rules fired | Time |
+|---|---|---|---|---|
+| protocol.m | stuck | 23,991,768 | 118,062,799 | 110 s |
+| event_rules.m | stuck | 15,959,713 | 57,458,980 | 44 s |
+| dispatch.m | watchdog | 7,861,515 | 117,864,591 | 243 s |
+| merger.m | stuttering | 406,020 | 43,266,185 | 44 s |
+
+The dispatch figure comes from the last version of the model, run next to four
+place-and-route jobs. It is the model closest to the limit, and the one to cut
+first if a slower machine takes it past five minutes.
+
+## Faults found in the rules
+
+The first message model held everything: two links, three cores, three blocks
+per core, three events, header upsets, restored headers, skip, loss and
+rejoin.
+
+1. Deadlock after 4,574,073 states (13 s). After a restart, link 1 was a
+   member of event 0 but sent nothing more, and with no newer event the skew
+   limit never took it out. Fix: the silence timeout (8,192 cycles without an
+   item while an event waits on the link).
+2. "Module behind a restored header sent" after 7,672,115 states. Here the
+   restored number was the right one, so the check was too strict; it now
+   fails only when the restored number differs from the module's event.
+3. "Events out of order on an output link" after 1,717,057 states. A restart
+   after an upset legitimately starts the numbering again; the check was
+   changed to the order in which events open.
+4. "Module behind a wrong restored header sent" after 31,653,323 states
+   (88 s). During a restart a link that had just come back offered a header
+   restored from its decoder's stale number, and the restart event matched it.
+   Fix: a restored header is taken only from a link that has joined since it
+   came up, and never opens an event.
+5. With upsets and restored headers moved to event_rules.m, the pool model
+   found "a later event took the last reserve core" after 46,307,771 states
+   (207 s): a later-event module took an idle core that was not a reserve core
+   while no reserve core was left. Fix: a later-event module is dispatched only
+   if a reserve core remains afterwards.
+
+Two faults were found by reasoning and then confirmed with the models. An
+upset in the first header after a restart opens a far-off event that every
+other link then refuses for ever, so a header far behind the newest event now
+takes its link out of sync. A push must not overlap a pop on the same stack
+(case M11 below).
+
+## Cutting the models down
+
+| Step | Result |
+|---|---|
+| Whole model, one upset, one loss | cut off at 300 s past 100 million states |
+| Upsets and restored headers in their own model, cores as a scalarset | cut off, 67.6 M states |
+| Atomic command FIFOs and completions | cut off, 62.3 M states |
+| Trailer handed over atomically | cut off, 51.5 M states |
+| Two events instead of three, as a probe | 16.3 M states in 112 s, then the liveness pass proved about 4,000 states a second |
+| No liveness property, stuck detection and a "calm" rule, loss on link 0 only | cut off at 600 s, 81.9 M states |
+| Event headers written eagerly, two blocks per core, one skip per run | 75.0 M states, still running at 600 s |
+| Empty events allowed | pass, 77.8 M states in 514 s |
+| No empty events | pass, 43.2 M states in 253 s |
+| "Calm" only while a loss is still possible | pass, 24.0 M states in 121 s (final) |
+| The same with empty events | pass, 43.7 M states in 245 s, too close to the limit to keep |
+
+Rumur's liveness pass was far too slow at these sizes, so deadlock freedom is
+shown with stuck detection. Every rule changes the state and the state graph
+has no cycle apart from stalls, so every path ends in a stuck state, and the
+only stuck state allowed is the finished one.
+
+## Cycle models
+
+The dispatch model first used liveness as well. With two events it explored
+1.08 million states and then proved about 550 states a second, so it was
+replaced by a watchdog: an error when a module that the unpipelined policy
+could place waits too long. A bound of 6 cycles fired on a plain retry after
+a cancelled commit; 12 passed (1,298,508 states, 160 s).
+
+After the RTL's timing work the model was redone to match it: wishes a cycle
+old, per-link block and budget fits and oldest flags a cycle old, reserve
+counts from base vectors a cycle old, stages C and C2 after the commit, the
+preparation cycle of the transfer, and frees a cycle late. The 12-cycle
+watchdog then fired after 3,992,206 states on a legitimate wait (a cancelled
+request followed by a retry through the longer pipeline); the bound became 20
+cycles. Environment choices that cannot change anything were guarded out,
+which cut the time from over 450 s to 130 s.
+
+The merger model's first version passed at once (594,842 states). It did not
+let two modules share a block, so a stale free entry could never match a later
+copy; the model now reuses block 0 of each core. Its second version matches
+the RTL: candidate, grant and latch for completions, pushes decided from last
+cycle's pop wish, registered trailer and dropping flags, and the stack head
+mirror, with a check that the mirror always equals the head.
+
+## Each check seen to fail
+
+Each check was run on a copy of its model with one fault planted
+(`build/event/mut/mutate.py`, not committed).
+
+| Mutant | Model | Result |
+|---|---|---|
+| M1 later events may take the last reserve core | protocol | "a later event took the last reserve core", 14,559 states |
+| M1b the same without that assertion | protocol | no error in 33.5 M states: at this size the pool cannot fill |
+| M2 no closure on loss | protocol | "no event waits on a link that is down", 47 states |
+| M3 no silence timeout | protocol | deadlock, 277,554 states |
+| M4 restored header taken from any link | event_rules | "module behind a wrong restored header sent", 81,607 states |
+| M5 no loss of sync for a header far behind | event_rules | no error: the silence timeout rescues it once the senders stop |
+| M6 join at newest + 1 | event_rules | no error: the join distance decides error bits, not safety |
+| M7 S2 does not mask the core in S3 | dispatch | "two modules committed to one core", 893 states |
+| M8 no S2 term in the reserve count | dispatch | "a later event took the last reserve core", 215,521 states |
+| M9 the S2 term for every request | dispatch | watchdog, 510,800 states |
+| M13 no exclusion of the core in C2 | dispatch | "a later event took the last reserve core", 259,219 states |
+| M10 free entries applied without the ring check | merger | no error: the hold-off alone keeps stale entries out |
+| M11 pop and push in one cycle | merger | stack invariant, 5,018 states |
+| M12 no hold-off | merger | "blocks freed while the output side still copies them", 101,936 states |
+| M14 mirror refreshed while its stack moves | merger | "stack head mirror differs from the head", 5,019 states |
+
+M8 and M13 first passed the second dispatch model. Its reserve check counted
+a core whose commit had not yet reached the core's state as still free; the
+check now counts such a core as taken, and both mutants fail.
+
+`run.sh` itself fails with exit 1 when rumur is missing from `PATH`, when
+`LIMIT=5` cuts every search off, and when `dispatch.m` is replaced by mutant M7
+("two modules committed to one core").
+
+## Not checked
+
+Events with no module on a link (245 s with them), more than one loss, upset
+or skip per run, event numbers wrapping round, latency, and a pool full of
+later events, which the model size cannot reach. The ring check on free
+entries is never needed in the models.
