@@ -324,6 +324,166 @@ The top hand cases name a generated case in ``base.txt`` (``mix_short``) and
 take its link files and ``expect.txt``, so only the faults are written by
 hand.
 
+Event-rule cases
+----------------
+
+These top cases drive the rules of ``doc/events.rst`` at the pins. Each one
+is written by a function in ``model/schedclust/cases.py``, and its expected
+output comes from ``model/schedclust/events.py``. That model runs the decoder
+on every link and then the event engine, one operation at a time, on the
+decoded items at the times the bench delivers them, with the clock stops and
+garbles of ``control.txt``. We know those times only within the ranges below,
+so the engine is run for 63 draws from them. A case is written only if every
+draw gives the same events, members, errors, flags and modules, and only if
+every draw takes the branch the case was written for (a refusal, a skip, a
+loss of sync and so on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Range
+   * - sender slot to the engine
+     - 100 to 600 ns
+   * - clock stop to ``link_down``
+     - 385 to 520 ns
+   * - 256th slot without a sync word to ``link_down``
+     - 40 to 250 ns
+   * - clock restart to the link up, on 80 idle slots
+     - 0.5 to 1.2 us
+   * - end of a garble to the link up
+     - 80 to 600 ns
+   * - core time of a module
+     - 0.9 to 1.3 times the model's cycle count
+   * - last module sent to the event leaving the table
+     - 0.2 to 1.5 us
+
+Their ``expect.txt`` has the line ``strict`` before the first event. The
+checker then relaxes nothing for a clock stop or a garble, because the
+prediction already contains them, so every event must arrive with exactly the
+predicted members, errors, flags and modules. A loss while no expected event
+is open on the link is reported with nothing to time instead of failing.
+Resets are still relaxed as above.
+
+Event numbers are in hex. Events come 3 us apart and every link sends two
+modules of 2 to 6 hits per event unless stated. In the last column, R and C
+are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
+``runs/ordering-model.md`` and the cases as on the events page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks
+     - Covers
+   * - ``rejoin_after_clock_loss``
+     - Link 3 trails by 200 ns and its clock stops inside event 12 for
+       11.4 us. Event 12 shows link 3's error and keeps its two modules.
+       Link 3 is no member of 13 to 19, its headers 17 to 19 are refused, and
+       it is a member of 1A (16, the newest at its return, plus 4) and later
+       events, with its modules.
+     - R3, C1, events page case 9
+   * - ``rejoin_after_framing_loss``
+     - The same with link 3's words garbled for 555 slots from inside event
+       12. Framing is lost 256 slots after its last sync word, so 12 to 14
+       show its error, 15 to 19 have members 7 and it rejoins at 1A.
+     - R3, C1, events page case 9
+   * - ``upset_header_far``
+     - All links have finished event 64 when link 0 sends header 44C in
+       place of 65, 1 us before the others open 65. Link 0 alone loses sync. Events 65 to 67 have
+       members E and no error, link 0's headers 66 and 67 are refused and it
+       is a member again from 68.
+     - C3, events page case 11
+   * - ``upset_header_near``
+     - The same with 67, inside the window. Link 0 opens and skips 65 and 66
+       (error and skipped), enters 67 with the modules it sent behind the
+       wrong header, and its headers 66 and 67 are refused. No other link
+       shows an error.
+     - C3
+   * - ``upset_header_window_edge``
+     - The same with 68, four ahead of the newest. Link 0 alone loses sync and
+       the result is that of ``upset_header_far`` (see the forward window
+       below).
+     - C3
+   * - ``upset_header_behind``
+     - Link 2 trails in event 46, whose header carries 6, more than the skew
+       limit behind the newest. Link 2 loses sync, 46 shows its error, 47 to
+       49 have members B and it rejoins at 4A.
+     - header far behind
+   * - ``skipped_events``
+     - Link 2 sends nothing for 0A, link 1 nothing for 0C and 0D, and link 3
+       nothing for 0F, sending its header 10 before the others open 0F. Each
+       skipped event has the link's error and the skipped flag, link 3 opens
+       0F itself, and no other event changes.
+     - R3
+   * - ``skew_limit``
+     - Link 1 goes quiet inside event 31 and comes back with 37. It loses
+       sync when 35 opens, so 31 to 35 show its error (31 keeps its module),
+       36 to 38 have members D and it rejoins at 39.
+     - skew limit
+   * - ``silent_member``
+     - After the power-on restart link 0 sends event 0 and the other links
+       send nothing. Event 0 leaves only after their 8,192 cycles of silence,
+       with members F and errors E, and events 1 and 2 have link 0 alone.
+     - ordering fault 1, events page case 1
+   * - ``restart_restored_header``
+     - Links 1 to 3 are down from the start. Link 0 opens 8, then its upset
+       header 100 starts a restart while 8 is still in the table, and its
+       header 10 is refused. Its clock stops for 4 us and comes back inside a
+       module, so its decoder restores 11, which must not open an event. Link
+       1 comes back and opens 11 with link 0 a member, link 0's next restored
+       header (12) is refused because link 0 has not joined, and its header 13
+       closes 11 and 12 with error and skipped.
+     - ordering fault 4, events page case 2
+   * - ``restart_upset_header``
+     - After the power-on restart link 0 leads by 1 us and its first header
+       carries 1010. It opens 1010, the other links' headers 10 are far behind
+       and take them out of sync (errors E), link 0's header 11 takes link 0
+       out too, the unit restarts, and the other links open 11.
+     - ordering fault 3, header far behind
+   * - ``restored_header``
+     - Link 2 loses the header word of 22 and trails, so its restored header
+       enters the open event. Link 1 loses that of 24 and leads, so its
+       restored header is refused, its modules are dropped and 24 shows its
+       error and skipped.
+     - ordering fault 2
+   * - ``reserve_core``
+     - Link 0 holds event 50 open and sends its 256-hit module after links 1
+       to 3 have sent 378 one-block modules of 51 to 53, more than 23 cores
+       hold besides the reserve. Every event must come out whole, which needs
+       the idle core kept for the oldest event.
+     - ordering fault 5, events page case 3
+
+Where the events page leaves a point open, the model reads it as follows.
+
+- The forward window equals the skew limit, 3. The case
+  ``upset_header_window_edge`` failed with a window of 4, where the header 68
+  opened 65 to 68 while the other links had finished 64 and put all three
+  past the skew limit. A link that has not yet entered the newest event can
+  still be taken out by an upset three ahead, and a returning link that leads
+  the others by its whole join distance cannot open its own join event. No
+  other case depends on the window, and a model test checks that.
+- The silence timer counts consecutive cycles in which the link is live,
+  some event waits on it and it offers no item. Any other cycle sets it back
+  to zero.
+- A restored event header from a fresh link is refused even once the table
+  is empty, since only a header without the restored bit ends a restart.
+- The decoder keeps its last event number through a link loss, so a link
+  that comes back inside a module restores the number after the last header
+  it saw before the loss.
+- A link whose header lies outside the window loses sync and rejoins at the
+  newest event plus 4. It does not rejoin at its own next header.
+
+Of the cases the events page lists from the ordering model, cases 4 to 7
+(two links on one core, the reserve count across the pipeline, starvation and
+push against pop) need a core's idle flag held low or two completions in the
+cycle of a pop, which the pins cannot arrange. The dispatch and merger models
+cover them. Case 8 needs the out reset to start while a copy runs and a free
+entry waits, and ``hand_reset_out`` resets in mid-traffic without placing the
+edge. Case 3's bound on the ``dec_ready`` stall and every ``count_pulse``
+count are not visible at the pins, so ``reserve_core`` only shows that the
+oldest event gets its core.
+
 Not covered
 -----------
 
@@ -335,7 +495,8 @@ Not covered
   meets the first cycle.
 - The top bench cannot see whether the pool is really full during the stall,
   and it measures loss to closure at the output trailers.
-- The checker does not predict which modules of a lost or reset link get
-  through before the loss, only that the ones shown are right.
+- Outside the strict cases the checker does not predict which modules of a
+  lost or reset link get through before the loss, only that the ones shown
+  are right.
 - The latency tail and the rates at full rate need the long Verilator runs,
   which are not part of these cases.

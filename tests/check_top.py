@@ -51,15 +51,19 @@ class Captured:
 
 
 def read_expect(path):
+    """Expected events, and whether the case is strict."""
     events = []
     module = None
+    strict = False
     for number, line in enumerate(open(path), 1):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
         match = EVENT_LINE.match(line)
         words = line.split()
-        if match:
+        if line == "strict" and not events:
+            strict = True
+        elif match:
             events.append(Expected(*[int(match.group(i), 16) for i in range(1, 7)]))
             module = None
         elif words[0] == "module" and len(words) == 2 and events:
@@ -69,7 +73,7 @@ def read_expect(path):
             module[1].append(int(words[1], 16))
         else:
             raise ValueError("%s line %d: cannot read '%s'" % (path, number, line))
-    return events
+    return events, strict
 
 
 def read_capture(path):
@@ -201,7 +205,7 @@ def main():
 
     errors = []
     try:
-        expected = read_expect(args.expect)
+        expected, strict = read_expect(args.expect)
         captures = [read_capture(os.path.join(args.capture_dir, "capture_tx%d.txt" % link))
                     for link in range(OUTPUT_LINKS)]
     except (OSError, ValueError) as error:
@@ -211,6 +215,8 @@ def main():
         print("FAIL check_top %s: no events expected" % name)
         return 1
     headers, trailers, losses, recovered = read_senders(args.capture_dir)
+    # a strict case was predicted with its losses, so they relax nothing
+    relaxing_losses = {} if strict else losses
     resets = [r for r in read_resets(args.capture_dir) if DOMAIN_NAMES[r[0]] != "eth"]
     may_drop = bool(resets)
 
@@ -273,7 +279,7 @@ def main():
                     free_links, cut_allowed = 0xF, True
             else:
                 link_down(domain, begin_ns, end_ns, REJOIN_NS)
-        for link, lost_ns in losses.items():
+        for link, lost_ns in relaxing_losses.items():
             ends = [end for lost_link, begin, end in recovered if lost_link == link]
             if ends:
                 # the clock or the framing comes back, and the link may rejoin later
@@ -341,6 +347,10 @@ def main():
                    and trailers[link].get(e.number, lost_ns) >= lost_ns]
         closing = [found[out][p] for p in waiting for out in range(OUTPUT_LINKS)
                    if p in found[out] and found[out][p].trailer_ns is not None]
+        if not closing and strict:
+            print("INFO check_top %s: link %d lost at %.1f ns with no expected event open on it, "
+                  "nothing to time" % (name, link, lost_ns))
+            continue
         if not closing:
             errors.append("link %d was lost at %.1f ns with no event open on it"
                           % (link, lost_ns))
@@ -361,8 +371,8 @@ def main():
         print("ERROR " + error)
     if len(errors) > 40:
         print("ERROR ... %d more" % (len(errors) - 40))
-    summary = "%d events expected, %d touched by a reset or loss, %d modules matched, %d words" % (
-        len(expected), touched_events, compared_modules, words)
+    summary = "%d events expected, %d touched by a reset or loss, %d modules matched, %d words%s" % (
+        len(expected), touched_events, compared_modules, words, ", strict" if strict else "")
     if errors:
         print("FAIL check_top %s: %d errors, %s" % (name, len(errors), summary))
         return 1

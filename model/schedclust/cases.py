@@ -3,7 +3,7 @@
 import os
 import random
 
-from . import adversarial, core, frontend, generator, system, words
+from . import adversarial, core, events, frontend, generator, system, words
 from .decoder import COUNTERS, decode
 
 DEFAULT_SEED = 1
@@ -284,6 +284,315 @@ def top_malformed(rng):
     return links
 
 
+# top cases for the event rules
+
+EVENT_PERIOD = 150
+FIRST_EVENT = 50
+EARLY = 50
+
+
+class LinkPlan:
+    """One link's slots laid out by the time they leave the sender, with its
+    clock stops and garbles. A clock stop freezes the sender, so everything
+    placed after it moves up in the file by the length of the stop."""
+
+    def __init__(self, link, rng):
+        self.link = link
+        self.rng = rng
+        self.framer = frontend.Framer()
+        self.framer.idle(frontend.LOCK_SYNCS)
+        self.faults = []
+        self.lost_slots = 0
+        self.modules = 0
+
+    @property
+    def slots(self):
+        return self.framer.slots
+
+    def place(self, time_slot, sequence):
+        slot = time_slot - self.lost_slots
+        if slot < len(self.slots):
+            raise ValueError(f"link {self.link}: slot {slot} is already taken")
+        self.framer.idle_until(slot)
+        self.framer.send_all(sequence)
+
+    def module(self, hits=None):
+        module_id = generator.module_id_for(self.link, self.modules)
+        self.modules += 1
+        return small_module(self.rng, module_id, self.rng.randint(2, 6) if hits is None else hits)
+
+    def event(self, number, modules=2, header=None, trailer=True):
+        sequence = [words.link_event_header(number) if header is None else header]
+        for _ in range(modules):
+            sequence += self.module()
+        if trailer:
+            sequence.append(words.link_event_trailer(number))
+        return sequence
+
+    def stop_clock(self, time_slot, ns=None):
+        self.framer.idle_until(time_slot - self.lost_slots)
+        while any(word != words.SYNC for word in self.slots[-events.QUIET_BEFORE_STOP:]):
+            self.framer.idle(1)
+        self.faults.append(events.Fault(self.link, "stop_clock", len(self.slots), ns))
+        if ns is None:
+            self.framer.idle(16)
+            return
+        if ns % events.SLOT_NS:
+            raise ValueError("a clock stop must last whole slots")
+        self.lost_slots += int(ns // events.SLOT_NS)
+        self.framer.idle(events.SYNCS_AFTER_RETURN)
+
+    def garble(self, time_slot, count):
+        self.faults.append(events.Fault(self.link, "garble", time_slot - self.lost_slots, count))
+
+    def idle_until(self, time_slot):
+        self.framer.idle_until(time_slot - self.lost_slots)
+
+
+def event_slot(index, offset=0):
+    return FIRST_EVENT + index * EVENT_PERIOD + offset
+
+
+def write_event_case(folder, plans, seed, required=()):
+    header = HEADER.format(seed=seed)
+    links_slots = []
+    for plan in plans:
+        plan.framer.idle(16)
+        if not frontend.sync_gaps_ok(plan.slots):
+            raise ValueError(f"link {plan.link} has a gap of 128 slots without sync")
+        links_slots.append(plan.slots)
+    faults = [fault for plan in plans for fault in plan.faults]
+    predicted = events.predict(links_slots, faults, required=required)
+    for link, slots in enumerate(links_slots):
+        write_lines(os.path.join(folder, f"link{link}.hex"), "//", header,
+                    [f"{word:08X}" for word in slots])
+    control = os.path.join(folder, "control.txt")
+    if faults:
+        write_lines(control, "#", header, [events.control_line(fault) for fault in faults])
+    elif os.path.exists(control):
+        os.remove(control)
+    write_lines(os.path.join(folder, "expect.txt"), "#", header,
+                ["# module order within an event and the output link of each module are free; "
+                 "event trailer bits 15..8 are not predicted",
+                 "# strict: the faults of control.txt are in the prediction, so no event is relaxed",
+                 "strict"] + events.expect_lines(predicted))
+    return predicted
+
+
+def regular_plans(rng, first, count, offsets=(0, 0, 0, 0), special=None):
+    """Every link sends events first to first + count - 1 at the period. A
+    (link, index) pair in special is placed by its function instead."""
+    plans = [LinkPlan(link, rng) for link in range(4)]
+    special = special or {}
+    for index in range(count):
+        for link, plan in enumerate(plans):
+            if (link, index) in special:
+                special[link, index](plan, first + index)
+            else:
+                plan.place(event_slot(index, offsets[link]), plan.event(first + index))
+    return plans
+
+
+def nothing(plan, number):
+    pass
+
+
+def rejoin_after_clock_loss(rng):
+    # link 3 trails by 200 ns and loses its clock inside event 12 until 16 is open
+    def stop(plan, number):
+        plan.place(event_slot(2, 10), plan.event(number, trailer=False))
+        plan.stop_clock(event_slot(2, 60), 11400)
+
+    special = {(3, 2): stop}
+    special.update({(3, index): nothing for index in range(3, 7)})
+    plans = regular_plans(rng, 0x10, 13, offsets=(0, 0, 0, 10), special=special)
+    return plans, [("down", 3, None), ("up", 3, 0x1A), ("refuse", 3, (0x17, "older than pos")),
+                   ("enter", 3, 0x1A)]
+
+
+def rejoin_after_framing_loss(rng):
+    # Link 3 trails by 200 ns and its words are garbled from inside event 12
+    # until 16 is open. Framing is lost 256 slots after its last sync word.
+    def garble(plan, number):
+        plan.place(event_slot(2, 10), plan.event(number, trailer=False))
+        plan.idle_until(event_slot(2, 120))
+        plan.garble(event_slot(2, 120), 555)
+
+    plans = regular_plans(rng, 0x10, 13, offsets=(0, 0, 0, 10), special={(3, 2): garble})
+    return plans, [("down", 3, None), ("up", 3, 0x1A), ("refuse", 3, (0x17, "older than pos")),
+                   ("enter", 3, 0x1A)]
+
+
+def upset_plans(rng, wrong):
+    # link 0 finishes event 64 early and sends a wrong number in place of 65
+    def upset(plan, number):
+        plan.place(event_slot(1, -EARLY), plan.event(number, header=words.link_event_header(wrong)))
+
+    return regular_plans(rng, 0x64, 9, special={(0, 1): upset})
+
+
+def upset_header_far(rng):
+    return upset_plans(rng, 0x00044C), [("refuse", 0, (0x44C, "beyond the window")),
+                                        ("sync", 0, "window"), ("enter", 0, 0x68)]
+
+
+def upset_header_near(rng):
+    return upset_plans(rng, 0x000067), [("skip", 0, 0x65), ("skip", 0, 0x66), ("enter", 0, 0x67),
+                                        ("refuse", 0, (0x66, "older than pos"))]
+
+
+def upset_header_window_edge(rng):
+    return upset_plans(rng, 0x000068), [("refuse", 0, (0x68, "beyond the window")),
+                                        ("sync", 0, "window"), ("enter", 0, 0x68)]
+
+
+def upset_header_behind(rng):
+    # link 2 trails in event 46, whose header carries 6
+    def upset(plan, number):
+        plan.place(event_slot(6, EARLY), plan.event(number, header=words.link_event_header(6)))
+
+    plans = regular_plans(rng, 0x40, 12, special={(2, 6): upset})
+    return plans, [("sync", 2, "far behind"), ("enter", 2, 0x4A)]
+
+
+def skipped_events(rng):
+    # Link 2 has nothing for 0A and link 1 nothing for 0C and 0D. Link 3 has
+    # nothing for 0F and sends 10 before the others open 0F.
+    def early(plan, number):
+        plan.place(event_slot(7, -EARLY), plan.event(number + 1))
+
+    special = {(2, 2): nothing, (1, 4): nothing, (1, 5): nothing, (3, 7): early, (3, 8): nothing}
+    plans = regular_plans(rng, 0x08, 10, special=special)
+    return plans, [("skip", 2, 0x0A), ("skip", 1, 0x0C), ("skip", 1, 0x0D), ("open", 3, 0x0F),
+                   ("skip", 3, 0x0F)]
+
+
+def skew_limit(rng):
+    # link 1 goes quiet inside event 31 and comes back with event 37
+    def quiet(plan, number):
+        plan.place(event_slot(1), plan.event(number, modules=1, trailer=False))
+
+    special = {(1, 1): quiet}
+    special.update({(1, index): nothing for index in range(2, 7)})
+    plans = regular_plans(rng, 0x30, 12, special=special)
+    return plans, [("sync", 1, "skew"), ("refuse", 1, (0x37, "older than pos")), ("enter", 1, 0x39)]
+
+
+def silent_member(rng):
+    # links 1 to 3 send nothing, so event 0 waits on them until their silence
+    plans = [LinkPlan(link, rng) for link in range(4)]
+    plans[0].place(event_slot(0), plans[0].event(0x000000))
+    silence_slots = int(events.SILENCE_NS / events.SLOT_NS)
+    for number in (1, 2):
+        plans[0].place(event_slot(number) + silence_slots, plans[0].event(number))
+    for plan in plans[1:]:
+        plan.idle_until(len(plans[0].slots))
+    return plans, [("sync", 1, "silence"), ("sync", 2, "silence"), ("sync", 3, "silence")]
+
+
+def busy_module(rng, module_id, low=250, high=330):
+    """Words of a module that keeps a core busy for low to high cycles."""
+    while True:
+        sequence = small_module(rng, module_id, rng.randint(24, 40))
+        items = decode([words.link_event_header(0)] + sequence).items
+        hits = [words.parse_hit_payload(payload) for kind, payload in items if kind == words.ITEM_HIT]
+        if low <= core.run(hits).cycles <= high:
+            return sequence
+
+
+def restart_restored_header(rng):
+    # Links 1 to 3 are down from the start. Link 0 opens 8, then an upset takes
+    # it out of sync, so the unit restarts while 8 is still in the table.
+    plans = [LinkPlan(link, rng) for link in range(4)]
+    link0, link1 = plans[0], plans[1]
+    for plan in plans[1:]:
+        plan.stop_clock(16, 11000 if plan.link == 1 else None)
+
+    big = busy_module(rng, generator.module_id_for(0, 0x40))
+    link0.place(100, [words.link_event_header(8)] + big + [words.link_event_trailer(8)])
+    link0.place(160, link0.event(0x000100, modules=1))
+    link0.place(210, link0.event(10, modules=1))
+
+    # The clock stops for 4 us and comes back inside a module of event 12, so
+    # the next module header restores 11 and a later one restores 12.
+    link0.stop_clock(300, 4000)
+    link0.place(580, link0.module(3)[-4:])
+    link0.place(600, link0.module(4) + [words.link_event_trailer(12)])
+    link0.place(750, link0.module(4) + [words.link_event_trailer(12)])
+    link0.place(850, link0.event(13))
+    link0.place(975, link0.event(14))
+
+    for number, time_slot in ((11, 675), (12, 800), (13, 925), (14, 1050)):
+        link1.place(time_slot, link1.event(number))
+    return plans, [("restart", None, None), ("refuse", 0, (10, "restart with the table not empty")),
+                   ("refuse", 0, (11, "restored during a restart")),
+                   ("refuse", 0, (12, "restored, not joined")), ("skip", 0, 11), ("skip", 0, 12),
+                   ("enter", 0, 13)]
+
+
+def restart_upset_header(rng):
+    # after the power-on restart link 0 leads by 1 us, and its first header
+    # carries 1010 in place of 10
+    def upset(plan, number):
+        plan.place(event_slot(0, EARLY), plan.event(number, header=words.link_event_header(0x1010)))
+
+    plans = regular_plans(rng, 0x10, 5, offsets=(EARLY, 2 * EARLY, 2 * EARLY, 2 * EARLY),
+                          special={(0, 0): upset})
+    return plans, [("sync", 1, "far behind"), ("sync", 0, "far behind"), ("restart", None, None),
+                   ("skip", 0, 0x11)]
+
+
+def restored_header(rng):
+    # link 2 loses the header word of 22 and trails, link 1 loses that of 24 and leads
+    def trailing(plan, number):
+        plan.place(event_slot(2, EARLY), plan.event(number, header=0xC0000000 | number))
+
+    def leading(plan, number):
+        plan.place(event_slot(4, -EARLY), plan.event(number, header=0xC0000000 | number))
+
+    plans = regular_plans(rng, 0x20, 7, special={(2, 2): trailing, (1, 4): leading})
+    return plans, [("enter", 2, 0x22), ("refuse", 1, (0x24, "restored, not open")),
+                   ("skip", 1, 0x24)]
+
+
+def reserve_core(rng, modules=42):
+    # link 0 holds event 50 open and sends its 256-hit module late, while links
+    # 1 to 3 send more finished one-block modules of 51 to 53 than 23 cores
+    # other than the reserve can hold
+    first = 0x50
+    plans = [LinkPlan(link, rng) for link in range(4)]
+    plans[0].place(event_slot(0), [words.link_event_header(first)])
+    for plan in plans[1:]:
+        plan.place(event_slot(0), plan.event(first, modules=1))
+    for index in range(1, 4):
+        for plan in plans[1:]:
+            sequence = [words.link_event_header(first + index)]
+            for _ in range(modules):
+                sequence += plan.module(rng.randint(2, 4))
+            plan.place(event_slot(2 * index - 1), sequence + [words.link_event_trailer(first + index)])
+    plans[0].place(event_slot(7), plans[0].module(256) + [words.link_event_trailer(first)])
+    for index in range(1, 4):
+        plans[0].place(event_slot(index + 9), plans[0].event(first + index, modules=1))
+    return plans, [("enter", 0, first + 1)]
+
+
+EVENT_CASES = (
+    ("rejoin_after_clock_loss", rejoin_after_clock_loss),
+    ("rejoin_after_framing_loss", rejoin_after_framing_loss),
+    ("upset_header_far", upset_header_far),
+    ("upset_header_near", upset_header_near),
+    ("upset_header_window_edge", upset_header_window_edge),
+    ("upset_header_behind", upset_header_behind),
+    ("skipped_events", skipped_events),
+    ("skew_limit", skew_limit),
+    ("silent_member", silent_member),
+    ("restart_restored_header", restart_restored_header),
+    ("restart_upset_header", restart_upset_header),
+    ("restored_header", restored_header),
+    ("reserve_core", reserve_core),
+)
+
+
 def generate(root, seed=DEFAULT_SEED, log=print):
     def folder(*parts):
         path = os.path.join(root, *parts)
@@ -306,4 +615,7 @@ def generate(root, seed=DEFAULT_SEED, log=print):
     for name, build in (("smoke", top_smoke), ("mix_short", top_mix_short),
                         ("malformed", top_malformed)):
         write_top_case(folder("top", name), build(case_rng(seed, f"top/{name}")), seed)
+    for name, build in EVENT_CASES:
+        plans, required = build(case_rng(seed, f"top/{name}"))
+        write_event_case(folder("top", name), plans, seed, required)
     log(f"wrote case folders under {root}")

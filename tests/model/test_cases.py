@@ -14,7 +14,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 GENERATED = {
     "core": ["mix_small", "adversarial", "cap"],
     "decoder": ["clean", "malformed", "restore", "overflow", "order"],
-    "top": ["smoke", "mix_short", "malformed"],
+    "top": ["smoke", "mix_short", "malformed"] + [name for name, _ in cases.EVENT_CASES],
 }
 
 
@@ -102,7 +102,20 @@ class TopCases(unittest.TestCase):
             _, expect = data_lines(os.path.join(folder, "expect.txt"))
             pattern = (r"event [0-9A-F]{6} members [0-9A-F] errors [0-9A-F] overflow [01] "
                        r"skipped [01] cap [01]|module [0-9A-F]{8}|cluster [0-9A-F]{8}")
+            if expect and expect[0] == "strict":
+                expect = expect[1:]
             self.assertTrue(all(re.fullmatch(pattern, line) for line in expect), name)
+
+    def test_event_cases_are_strict_with_their_faults(self):
+        for name, _ in cases.EVENT_CASES:
+            folder = os.path.join(CASES, "top", name)
+            _, expect = data_lines(os.path.join(folder, "expect.txt"))
+            self.assertEqual(expect[0], "strict", name)
+            control = os.path.join(folder, "control.txt")
+            if os.path.exists(control):
+                _, lines = data_lines(control)
+                pattern = r"link [0-3] (stop_clock|garble) \d+ (\d+|forever)"
+                self.assertTrue(all(re.fullmatch(pattern, line) for line in lines), name)
 
 
 if __name__ == "__main__":
