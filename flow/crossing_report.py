@@ -102,6 +102,9 @@ def main():
         return bit_name.get(bits[0], "?") if bits else "?"
 
     def period_of(clock):
+        # nextpnr renames a clock net that it promotes to a global
+        if clock.startswith("$glbnet$"):
+            clock = clock[len("$glbnet$"):]
         for key, value in periods.items():
             if clock == key or clock.endswith("." + key) or clock.split("$")[0] == key:
                 return value

@@ -18,13 +18,19 @@ def parse_log(path):
             r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text):
         clocks[name] = (float(value), verdict, float(target))
     holds = re.findall(r"(\d+) Hold/min time violations", text)
+    finished = "Routing complete" in text
     utilisation = {}
     section = text.split("Device utilisation:")[-1] if "Device utilisation:" in text else ""
     for kind, used, total in re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)", section.split("Info: Placed")[0]):
         utilisation[kind] = (int(used), int(total))
     cross = re.findall(r"Max delay (posedge \S+|<async>)\s+-> (posedge \S+|<async>)\s*: ([0-9.]+) ns", text)
-    finished = "Routing complete" in text or "Router2 time" in text or "Route time" in text
-    return {"clocks": clocks, "hold": int(holds[-1]) if holds else 0, "utilisation": utilisation,
+    # nextpnr prints the hold count only when it is not zero, so a missing line
+    # means zero only in a log that finished routing and timed every clock
+    if holds:
+        hold = int(holds[-1])
+    else:
+        hold = 0 if finished and clocks else None
+    return {"clocks": clocks, "hold": hold, "utilisation": utilisation,
             "cross": cross, "finished": finished, "found": bool(text)}
 
 
@@ -67,7 +73,7 @@ def main():
             summary.append("  routing did not finish")
         for clock, (value, verdict, target) in sorted(result["clocks"].items()):
             summary.append("  %-40s %8.2f MHz  %s at %.2f MHz" % (clock, value, verdict, target))
-        summary.append("  hold/min violations: %d" % result["hold"])
+        summary.append("  hold/min violations: %s" % ("not timed" if result["hold"] is None else result["hold"]))
         for source, sink, delay in result["cross"]:
             summary.append("  max delay %s -> %s: %s ns" % (source, sink, delay))
         if seed == committed:

@@ -486,9 +486,27 @@ module link_rx #(
         end
     end
 
-    assign gear_reset = (restart == RESET) | (restart == STOP);
-    assign gear_stop  = (restart == STOP) | (restart == RELEASE);
-    assign hold_core  = (restart != RUN) & (restart != CLEAR);
+    // These reach the clock cells and a synchronizer in clk_rx, so they come
+    // from flip-flops; a decode of the state could glitch as it changes.
+    reg gear_reset_core;
+    reg gear_stop_core;
+    reg hold_request;
+
+    always @(posedge clk_core or posedge por) begin
+        if (por) begin
+            gear_reset_core <= 1'b0;
+            gear_stop_core  <= 1'b0;
+            hold_request    <= 1'b1;
+        end else begin
+            gear_reset_core <= (restart == RESET) | (restart == STOP);
+            gear_stop_core  <= (restart == STOP) | (restart == RELEASE);
+            hold_request    <= (restart != RUN) & (restart != CLEAR);
+        end
+    end
+
+    assign gear_reset = gear_reset_core;
+    assign gear_stop  = gear_stop_core;
+    assign hold_core  = hold_request;
 
     always @(posedge clk_core or posedge por) begin
         if (por)

@@ -93,6 +93,9 @@ module link_rx_tb;
 
     initial begin : sender
         integer skip;
+        integer step;
+        reg     word_damaged;
+        word_damaged = 1'b0;
         current = SYNC;
         position = start_offset % 8;
         #3.7;
@@ -110,11 +113,16 @@ module link_rx_tb;
                 end
                 skip = skip + jump_request;
                 jump_request = 0;
-                repeat (skip) begin
+                // every step after the first passes a nibble that is never
+                // sent, and a sync word that loses one is no aligned sync
+                for (step = 1; step <= skip; step = step + 1) begin
+                    if (step > 1)
+                        word_damaged = 1'b1;
                     if (position == 7) begin
-                        if (current == SYNC)
+                        if (current == SYNC && !word_damaged)
                             last_sync_time = $realtime;
                         position = 0;
+                        word_damaged = 1'b0;
                         next_word;
                     end else begin
                         position = position + 1;
