@@ -3,6 +3,8 @@
 PYTHON ?= python3
 SEEDS  ?= 1 2 3 4
 SPEED  ?= 8
+# pool size for the full runs; 0 keeps the top level's own
+CORES  ?= 0
 
 .PHONY: test lint synth pack pnr full perf model cases constraints
 
@@ -22,8 +24,9 @@ pack: synth
 	$(PYTHON) flow/flow.py pack --speed $(SPEED)
 
 # full-size runs: every seed placed and routed side by side, then the reports
-full: synth
-	$(PYTHON) flow/full_run.py --speed $(SPEED) --seeds $(SEEDS)
+full:
+	$(PYTHON) flow/full_run.py --speed $(SPEED) --seeds $(SEEDS) --cores $(CORES) \
+		--build build/full_c$(CORES)
 
 # full-rate run of 300 events at the pins, in Verilator
 perf:

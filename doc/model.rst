@@ -45,6 +45,9 @@ clusters and the latency tail. It needs only the Python 3.11 standard library.
      - the event mix and the adversarial modules
    * - ``system``
      - expected output of the design, full-rate timing model
+   * - ``events``
+     - the event engine of ``doc/events.rst`` on decoded links at the bench's
+       delivery times, for the event-rule cases
    * - ``cases``, ``report``, ``cli``
      - case folders, report figures, command line
 
