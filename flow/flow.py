@@ -153,8 +153,9 @@ def main():
     parser.add_argument("--speed", type=int, default=8, choices=[7, 8])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--placer", default="static")
-    # router1 stalled on the congested full-size pool, so router2 is the default
-    parser.add_argument("--router", default="router2", choices=["router1", "router2"])
+    # router2 never converged on a pool of 8 or 12 cores, where router1 finished
+    # the 8-core pool, so router1 is the default
+    parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--placement-picture", action="store_true")
     parser.add_argument("--cores", type=int, default=0, help="size of the core pool, if not the top's default")
