@@ -23,7 +23,9 @@ def parse_log(path):
     section = text.split("Device utilisation:")[-1] if "Device utilisation:" in text else ""
     for kind, used, total in re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)", section.split("Info: Placed")[0]):
         utilisation[kind] = (int(used), int(total))
-    cross = re.findall(r"Max delay (posedge \S+|<async>)\s+-> (posedge \S+|<async>)\s*: ([0-9.]+) ns", text)
+    # the delays between domains of the routed design, not the placer's estimate
+    routed = text.split("Routing complete")[-1] if finished else ""
+    cross = re.findall(r"Max delay (posedge \S+|<async>)\s+-> (posedge \S+|<async>)\s*: ([0-9.]+) ns", routed)
     # nextpnr prints the hold count only when it is not zero, so a missing line
     # means zero only in a log that finished routing and timed every clock
     if holds:
