@@ -56,6 +56,8 @@ def main():
                 pixels[(y * scale + dy) * width + x * scale + dx] = colour[unit_of(name)]
     write_png(target, width, height, pixels)
     print("%s: %d cells, %d units, %dx%d" % (target, len(cells), len(units), width, height))
+    for unit in units:
+        print("  %-12s #%02x%02x%02x" % ((unit,) + colour[unit]))
 
 
 if __name__ == "__main__":
