@@ -57,7 +57,7 @@ Structure
      - request relay of a receive domain
    * - ``control_bridge_far``
      - core, out
-     - domain end of a bridge
+     - domain end of a bridge, with a late answer for counter reads
    * - ``control_rx_registers``
      - core
      - registers of receive link k
@@ -71,9 +71,12 @@ Structure
      - rx k or out, eth
      - capture state, 2,048 x 32 dual-clock RAM (four block RAMs), status
        crossing
+   * - ``control_counter_bank``
+     - core, out, eth
+     - counters of one clock in block RAM, with their prescalers
    * - ``control_counter``, ``control_crc32``
      - any
-     - one counter, one CRC byte step
+     - ``CLUSTERS``, one CRC byte step
 
 Ports
 -----
@@ -264,12 +267,17 @@ stages of the ``reset_sync`` come on top of the FIFO's handshake, the write
 port opened 88 ns after the eth reset, which is longer than the 64 ns of
 preamble and SFD, and the request in the first cycle after the reset was lost.
 
-The MAC skips 0x55 bytes to the SFD, both of which the FIFO's read side
-flags as it hands the byte over. Bytes from the SFD on are counted, run
-through the CRC and summed into the IPv4 header checksum and the UDP checksum
-(with its pseudo-header), and the first 50 are kept for the field checks. The
-UDP sum covers bytes 34 to 33 + UDP length, with a last odd byte padded. From
-byte 50 on, the reserved bits of each operation are checked as they pass and
+The MAC registers each byte once more as it arrives, because the FIFO sits
+next to the pins and its byte fans out to most of the MAC. It skips 0x55 bytes
+to the SFD, both of which the FIFO's read side flags as it hands the byte
+over. Bytes from the SFD on are counted, run through the CRC and summed into
+the IPv4 header checksum and the UDP checksum (with its pseudo-header), and the
+first 50 are kept for the field checks. The
+UDP sum covers bytes 34 to 33 + UDP length, with a last odd byte padded. The
+IPv4 sum adds ten words and the UDP sum at most 760, so they are kept in 20 and
+28 bits before the fold, and the position flags of the first 64 bytes come from
+a table indexed by the byte count, so they need no carry chains. From byte 50
+on, the reserved bits of each operation are checked as they pass and
 the operation words are written into the receive slot. The field compares are
 registered in the end mark's cycle, every check of the frame table in *Ports
 and registers* is formed on its own in the next cycle, and the cycle after that
@@ -328,11 +336,12 @@ would build in, which happens only when two replies follow each other closely.
 
 Operations start at least eight eth cycles apart, because each one reads its
 two words from the slot, waits for the bus and writes its two reply words. The
-bus answers an eth register after three cycles and a spy window after four, and
-a bridge after a few cycles of each clock. An eth register read takes every
-value in the cycle in which the bus starts the access, and the two cycles after
-it only select and register, because the 14 counters and the spy registers make
-a mux too deep for one 6 ns cycle. The engine puts the address and the write
+bus answers an eth register after three cycles, an eth counter after about
+nine, a spy window after four, and a bridge after a few cycles of each clock.
+An eth register read takes every value in the cycle in which the bus starts the
+access, and the two cycles after it only select and register, because the spy
+registers make a mux too deep for one 6 ns cycle. An eth counter is read from
+its counter bank instead (*Counter banks*, below). The engine puts the address and the write
 bit on the bus a cycle before it starts the access, and the eth registers
 decode their write targets and the status from it into registers in that cycle,
 so the access cycle only gates the writes. A spy word passes a second register
@@ -350,9 +359,12 @@ Transmit path
 
 Replies leave in the order in which they became ready. When an ARP reply and a
 register reply become ready in the same cycle, the ARP reply goes first. The
-transmitter computes the IPv4 header checksum over three cycles, loads the 50
-header bytes (42 for ARP, then zeros) into a shift register, then sends the
-operations from the reply slot and zero padding to 60 bytes, then the FCS.
+transmitter computes the IPv4 header checksum over three cycles, sends the 50
+header bytes (42 for ARP, then zeros), then the operations from the reply slot
+and zero padding to 60 bytes, then the FCS. A header byte is picked from the
+frame's fields by its position, in two registered steps: each group of eight
+positions picks its byte by the low bits of the position, and the next cycle
+chooses the group.
 Each part is counted down on its own, and the CRC is stepped in an output stage
 apart from the byte select. The reply slot is read two bytes ahead, because
 its word passes a second register after the block RAM. A frame is 8 bytes
@@ -380,18 +392,22 @@ same combination.
 Each bridge has a near end in eth and a far end in its domain. The near end
 flips its request toggle with the address, write data and write bit held in
 its own registers. The far end takes the request in the first cycle in which
-its synchronized toggle differs from its acknowledge. In that cycle its
-register file answers: the read data is the value at the start of that cycle,
-and a write takes effect at its end. The far end holds the status and data and
-flips the acknowledge. A far end that is in reset in that cycle answers
-status 3 without effect. The near end takes the answer when the synchronized
-acknowledge is back in step. The toggles, the held data and the
+its synchronized toggle differs from its acknowledge, except for a counter
+read, which it takes in the cycle in which the counter bank grants it a sample.
+In the take cycle the register file answers: the read data is the value at the
+start of that cycle, and a write takes effect at its end. A counter's value
+comes from the bank five cycles later. The far end holds the status and data and
+then flips the acknowledge. A far end that is in reset while a request waits
+answers status 3 without effect. The near end takes the status when the synchronized
+acknowledge is back in step, and the bus takes the read data straight from the
+far end, which holds it until the next request. One time-out counter in the bus
+serves all six near ends, since one access runs at a time. The toggles, the held data and the
 synchronizers are cleared only by ``por``, so an eth reset keeps them.
 
 The time-out rule is exact:
 
-- The near end counts the eth cycles of a forwarded access from the cycle
-  after it started. If the acknowledge is not back in step after 256 cycles
+- The bus counts the eth cycles of a forwarded access from the cycle after it
+  started. If the acknowledge is not back in step after 256 cycles
   (2.048 us), the access ends with status 4 and zero data.
 - A domain is blocked exactly while its request and synchronized acknowledge
   toggles differ and no access waits on it. A timed-out domain is therefore
@@ -431,8 +447,10 @@ pulses during a core reset, so events of that time are not counted.
 Counters and marks
 ------------------
 
-Every counter is a ``control_counter``: on a clear it loads the step of its own
-cycle, so a clear and an increment together leave it at 1, and a saturating
+Every counter but ``CLUSTERS`` sits in a counter bank of its clock (next
+section). ``CLUSTERS`` adds up to 511 in a cycle, so it stays a 32-bit register
+(``control_counter``). Either way a clear keeps the increment of its own cycle,
+so a clear and an increment together leave the counter at 1, and a saturating
 counter holds at 0xFFFFFFFF. A mark cleared by its clear register takes the
 current level, and after a domain reset it takes the current level for two
 cycles.
@@ -471,11 +489,134 @@ The core side counts the changes of that bit over windows of 8,000 core cycles
 100 MHz that is 2,500 changes and a reading of 10,000. The first reading
 appears 100 us after the core reset.
 
-The core-domain address is decoded into a one-hot register a cycle before the
-take, from the held address, and the take cycle only selects. The held address
+The core-domain address is decoded into registers (a kind, a bank index and
+one select line per source) a cycle before the take, from the held address, and
+the take cycle only selects. The held address
 is stable by then, because it was set together with the request toggle, which
 needs two core edges to be seen. That is the delay limit of held bridge data in
 the clock and reset plan.
+
+Counter banks
+-------------
+
+The port has 137 counters of 32 bits. Built as plain registers they took about
+9,000 LUT sites, so each clock keeps its counters in block RAM instead, in a
+``control_counter_bank``. There are three banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Clock
+     - Counters
+     - Groups (clear, reset)
+     - Prescaler
+   * - core
+     - core
+     - 110: indices 0 to 81 the core block in the order of *Counters and
+       marks*, 82 + 7k to 88 + 7k rx k ``WORDS`` to ``FIFO_DROPS``
+     - core (``CORE_CLEAR``, ``rst_core``), rx k (``RX_CLEAR`` or rx k in
+       reset, ``por``)
+     - 7 bits
+   * - out
+     - out
+     - 12: per link ``WORDS``, ``CLUSTERS``, ``MODULES``, ``EVENTS``,
+       ``SYNC_WORDS``, ``CUT_EVENTS``
+     - one (``OUT_CLEAR``, ``rst_out``)
+     - 4 bits
+   * - eth
+     - eth
+     - 14: ``RX_FRAMES`` to ``TX_FRAMES``
+     - one (``ETH_CLEAR``, ``rst_eth``)
+     - 5 bits
+
+Each counter has a prescaler in fabric, a K-bit LFSR with XNOR feedback that
+steps once for each increment. It costs one LUT (the feedback) because its other
+bits only shift, with the increment as clock enable. The bank's RAM holds one
+word per counter: the value, the LFSR position seen when the counter was last
+sampled, and a saturated bit. Every cycle one counter is sampled, in
+round-robin order. Its LFSR state goes through a table to a position (0 to
+2^K - 2, counted from the all-zero state), and the value grows by the position
+now less the position in the word, modulo 2^K - 1. A saturating counter that
+overflows sets the saturated bit and reads 0xFFFFFFFF from then on. The sample
+and the RAM write are five stages apart:
+
+1. sample the LFSR through an AND-OR mux, read the RAM word
+2. RAM word out (zeroed if the counter is still owed a sweep), table lookup
+3. both registered, because the block RAM outputs arrive late
+4. distance of the positions
+5. sum and saturation, RAM write and read answer
+
+A read steals the sample slot of one cycle. That cycle is the take cycle of the
+access, so the answer is the value at the start of it, as *Ports and
+registers* requires, and an increment in the same cycle shows only in the next
+read. The round-robin waits for the steal. A register file asks for a read with
+the counter's bank index. The bank registers the request for a cycle, grants it
+in the next when the rules below allow, and answers five cycles after the take.
+A counter read therefore answers about eight domain cycles after the far end has
+seen the request, against one cycle for the other registers.
+
+Two rules keep the RAM consistent and bound the prescalers:
+
+- Steals are at least eight cycles apart, and when several files ask at once the
+  lowest-numbered (core, then rx 0 to 3) goes first. Normal reads are further
+  apart than that, since each needs a bridge round trip.
+- A counter's RAM word is written five edges after its sample, so no two samples
+  of one counter may come less than five cycles apart. Round-robin samples are
+  N cycles apart. A steal waits while its counter is within four places of the
+  round-robin pointer (next - 4 to next + 3), which costs it at most eight
+  cycles.
+
+An LFSR of K bits counts at most 2^K - 2 increments between two samples, so the
+longest gap between two samples of one counter, in cycles, must not exceed that.
+Between two round-robin samples of a counter there are N - 1 other round-robin
+cycles and S steal cycles, and with the first rule S is at most
+ceil((gap - 1) / 8). So gap = N + S is bounded by the largest gap with
+gap <= N + ceil((gap - 1) / 8). A steal of the counter itself only splits the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - N
+     - Longest gap
+     - 2^K - 2
+   * - core
+     - 110
+     - 126 (110 + 16)
+     - 126 (K = 7)
+   * - out
+     - 12
+     - 14 (12 + 2)
+     - 14 (K = 4)
+   * - eth
+     - 14
+     - 16 (14 + 2)
+     - 30 (K = 5)
+
+The core and out banks meet the bound exactly. One more counter in the core
+bank, or a steal spacing of seven, would need K = 8.
+
+A group clear acts in one cycle. It loads every prescaler of the group with the
+all-zero state and keeps that cycle's increment in a one-bit register beside
+the LFSR, which is added in once at the counter's next sample. The RAM words
+cannot all be cleared at once, so the group owes a sweep: the round-robin
+samples every counter once more, from the one it samples next to the one just
+before. Until its sweep sample, a counter's RAM word is read as zero, and a
+steal of such a counter (from next to the sweep's last, cyclically) does the
+same. A second clear restarts the sweep.
+
+The prescalers have no reset. A group's reset and the first cycle after it count
+as clears, so every prescaler of the group is loaded before a sample of it is
+used, and the increments kept while the group was in reset are dropped. The
+bank's pointer and pipeline are reset only with the bank (``por`` in core and
+out, ``rst_eth`` in eth), so a core reset does not stop the sweep of the rx
+counters, and an answer on its way still reaches its far end.
+
+The RAM is inferred with ``no_rw_check``, because a read and a write of one
+address never meet under the second rule. The receive and reply slots of the MAC
+carry the same attribute, because the MAC never reads the slot that it writes.
+Without it, yosys adds about 40 LUTs of bypass per RAM.
 
 Spy buffers
 -----------
@@ -506,14 +647,19 @@ synchronized into the receive clock, falls while the spy captures. No word
 comes after a loss of framing, so the last word captured is the one before
 the loss. Trigger value 3 acts as 0.
 
-The state, wrapped and the Gray-coded write address come back to eth through a
-``sync_bit`` each. The acknowledges leave two capture cycles after the state
-has changed, so the eth side never sees an arm done before it sees the spy
-running. A window read returns status 6 while the state seen in eth is
-capturing or triggered, or while an arm is on its way, unless the capture
-clock is reported stopped. The last RAM write happens in the capture cycle
-that sets the frozen state, so it is done before that state has passed the
-two synchronizer flops into eth. The write address jumps to 0 at
+The RAM write is registered, so a word lands in the RAM one capture cycle
+after it is taken, because the write enable drives four block RAMs and did not
+meet a third above 100 MHz on grade 7 in one cycle. The state, wrapped and the
+Gray-coded write address that go to eth pass a register of the same delay and
+then a ``sync_bit`` each, so eth never sees a frozen spy or a write address
+ahead of the RAM. If the capture clock stops, the word taken at its last edge
+is neither written nor counted. The acknowledges leave two capture cycles after
+the state that eth sees has changed, so the eth side never sees an arm done
+before it sees the spy running. A window read returns status 6 while the state
+seen in eth is capturing or triggered, or while an arm is on its way, unless
+the capture clock is reported stopped. The busy flag that the bus checks is a
+registered copy, one eth cycle old, which is safe because an arm is written at
+least eight eth cycles before the next access starts. The write address jumps to 0 at
 an arm, which is not a one-bit Gray step, so ``SPY_STATUS`` [26:16] can show
 any value for two eth cycles after an arm takes effect.
 
@@ -568,11 +714,18 @@ Resets
 Size and timing
 ---------------
 
-The unit takes 22 block RAMs, as planned, but about four times the logic that
-the requirements estimate for the port and the spies. Most of it is the 137
-counters of the register map and the core domain's read mux over 84 of them.
-Alone on grade 8 the eth domain runs at 139 to 143 MHz, above its clock but
-short of a third above it, and on grade 7 at 120 MHz, below its clock. The run
+The unit takes 6,216 LUT sites (5,194 LUT4 and 511 CCU2C) synthesized with
+``-noflatten``, and 6,033 in the flattened synthesis of the timing runs,
+against a budget of about 6,000 beside the pool of 12 cores. It also takes 55
+TRELLIS_DPR16X4 (the MAC's slot fields, the elastic FIFO and the out and eth
+counter banks), 6,384 flip-flops and 25 block RAMs: 20 in the spies, one each
+for the receive and reply slots, and three for the core counter bank (two for
+the words, one for the LFSR position table). Before the counter banks it took
+about 17,700 LUT sites.
+
+Alone on grade 8 the eth domain runs at 148 MHz on three seeds, above its
+clock but short of a third above it, and on grade 7 at 130 MHz. The core, out
+and receive domains are a third above their clocks on both grades. The run
 record *Control port, out-of-context timing* has the figures, the changes that
 got there and what is left.
 
@@ -645,15 +798,47 @@ words and the clock rate are checked by property rather than by value.
        access refused by the relay, status 3 until released
    * - every cycle out of power-on reset
      - no unknown control output
+   * - ``CORE_CLEAR``, ``RX_CLEAR`` of rx0 and ``OUT_CLEAR``, each with an
+       increment of one of its counters in the take cycle
+     - the counters read 1
+   * - a core and an out counter read with an increment in the take cycle
+     - the read shows the count before, the next read the count after
+   * - a saturating and a wrapping counter in the core and eth banks, their
+       RAM words loaded with 0xFFFFFFFD and 0xFFFFFFFE from the bench, then
+       pulsed, then ``CORE_CLEAR``
+     - 0xFFFFFFFF and held there, 2 after the wrap, 0 after the clear
+   * - every pulse input of the core, rx and out blocks high for 20,000 core
+       cycles, with all 110 counted registers read twice while they count and
+       once after
+     - each read equals the number of counting cycles before its take cycle
 
 The checks were seen to fail on bad inputs: a wrong expected ID, a near end
 that never reports a blocked domain, a 16-cycle time-out, a MAC that skips the
 FCS check and a MAC that drops the last operation word of a full slot each make
 the bench fail, and a missing primitive model makes the script fail.
 
+For the counter bank cases the bench notes the core and out cycle of every
+take through the far ends' ``take`` signals, and pulses an input in a take
+cycle by watching the same signals. The RAM words are loaded through
+hierarchical references, twice and six cycles apart, with the counter's
+current LFSR position, so that saturation and wrap are reached without 2^32
+pulses. These cases failed on each of these faults in the bank: the kept
+increment of a clear dropped, the grant given a cycle before the sample, the
+grant given a cycle after it, every counter treated as wrapping, every counter
+treated as saturating, the saturated bit kept through a clear, the steal
+window next to the round-robin pointer removed, and a 6-bit prescaler in the
+core bank. Far ends that refuse every access made the take
+checks fail.
+
 Not covered: an elastic FIFO overflow, a core or out far end that finds itself
 in reset when a request arrives (the eth-side check answers first), a time-out of the core or out bridge, a trigger 2 on a hit spy, wrapped spies,
-and the 10 ms PHY reset at its real length.
+and the 10 ms PHY reset at its real length. The eth counters count internal
+events, so they were not driven together for many cycles as the other banks
+were, and saturation of an out counter was not reached, since its only
+saturating counter counts an input that the bench ties to zero. Two steals in
+a row, which only late answers of blocked receive domains can cause, and a
+steal held back by the window next to the round-robin pointer happen in the
+bench only by chance.
 
 Rules settled here
 ------------------
@@ -690,3 +875,14 @@ chose. The register map is unchanged.
 - The word captured in the cycle in which an arm takes effect cannot trigger
   the spy.
 - The data field of a read request is not checked.
+- A counter read is taken in the cycle in which its counter bank samples the
+  counter, and its value is the one at the start of that cycle. The far end
+  offers the request from the cycle in which it sees the toggle, and the bank
+  grants it two cycles later, or up to about twenty when the steal spacing or
+  the window next to the round-robin pointer holds it (*Counter banks*). Other registers are
+  still taken in the first cycle.
+- A counter read in the core or out block answers about eight domain cycles
+  after the far end sees the request instead of one, about 90 ns more in
+  core, so a core counter read takes about 170 ns from the eth side, and up
+  to about twenty cycles more when the bank holds it. *Ports and registers*
+  gives this bound, which is still far below the 2.048 us time-out.

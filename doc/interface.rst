@@ -332,7 +332,9 @@ reset at that moment, in which case it answers without effect. The late
 acknowledge is discarded, so it never answers a newer request. The control
 port and the other domains keep working throughout, and ``DOMAIN_STATUS``
 shows which domains are blocked. A normal access takes a few cycles of each
-clock, well under 100 ns, so the time-out is far from any legal delay.
+clock. A counter read waits up to about twenty more cycles of its domain for
+its counter bank (``doc/control.rst``), so no legal access takes more than
+about 500 ns and the time-out is far from any legal delay.
 
 Register map
 ------------

@@ -15,12 +15,14 @@ module control_bus (
     input  wire [31:0]   write_data,
     output reg           done,
     output reg  [2:0]    status,
+    // read_data has no reset, since it is only used with done
     output reg  [31:0]   read_data,
 
     output wire          eth_access,
     output wire          eth_write,
     output wire [7:0]    eth_address,
     output wire [31:0]   eth_write_data,
+    input  wire          eth_done,
     input  wire [2:0]    eth_status,
     input  wire [31:0]   eth_read_data,
 
@@ -54,7 +56,6 @@ module control_bus (
     localparam [2:0] SPY_OUT  = 3'd3;
     localparam [2:0] BRIDGE   = 3'd4;
     localparam [2:0] ETH      = 3'd5;
-    localparam [2:0] ETH_OUT  = 3'd6;
 
     // decode, a cycle ahead
     // The engine puts the address on the bus a cycle before it starts the
@@ -92,7 +93,21 @@ module control_bus (
     wire [5:0]      near_start;
     wire [5:0]      near_done;
     wire [6*3-1:0]  near_status;
-    wire [6*32-1:0] near_data;
+
+    // One access runs at a time, so the bridges share its time-out counter,
+    // which counts from the cycle after a start. It is cleared only by por,
+    // like the near ends.
+    reg  [7:0]      timer;
+    wire            expire = (timer == 8'd255);
+
+    always @(posedge clk or posedge por) begin
+        if (por)
+            timer <= 8'd0;
+        else if (|near_start)
+            timer <= 8'd0;
+        else
+            timer <= timer + 8'd1;
+    end
 
     genvar index;
     generate
@@ -104,17 +119,16 @@ module control_bus (
                 .write       (write),
                 .address     ((index < 4) ? {2'b00, address[5:0]} : address[7:0]),
                 .write_data  (write_data),
+                .expire      (expire),
                 .done        (near_done[index]),
                 .status      (near_status[3*index +: 3]),
-                .read_data   (near_data[32*index +: 32]),
                 .blocked     (domain_blocked[index]),
                 .request     (bridge_request[index]),
                 .held_write  (bridge_write[index]),
                 .held_address(bridge_address[8*index +: 8]),
                 .held_data   (bridge_data[32*index +: 32]),
                 .acknowledge (bridge_acknowledge[index]),
-                .far_status  (bridge_status[3*index +: 3]),
-                .far_data    (bridge_read_data[32*index +: 32])
+                .far_status  (bridge_status[3*index +: 3])
             );
 
             assign near_start[index] = start & to_bridge & (domain == index) &
@@ -123,29 +137,72 @@ module control_bus (
     endgenerate
 
     // access sequence
+    // The selected spy and bridge are kept one-hot, so the read data of every
+    // source meets in one AND-OR.
     reg [2:0] state;
-    reg [2:0] spy_selected;
-    reg [2:0] bridge_selected;
+    reg [4:0] spy_selected;
+    reg [5:0] bridge_selected;
+
+    wire       bridge_done   = |(near_done & bridge_selected);
+    reg  [2:0] selected_status;
+    integer    status_index;
+
+    always @(*) begin
+        selected_status = 3'd0;
+        for (status_index = 0; status_index < 6; status_index = status_index + 1)
+            selected_status = selected_status | (near_status[3*status_index +: 3] &
+                                             {3{bridge_selected[status_index]}});
+    end
+
+    // Each source is gathered in every cycle of its wait, through registered
+    // one-hot capture lines, and the last cycle's word is kept. An answer
+    // without data clears the word instead.
+    reg        eth_capture;
+    reg [4:0]  spy_capture;
+    reg [5:0]  bridge_capture;
+    reg [31:0] gathered;
+    integer    source;
+
+    always @(*) begin
+        gathered = eth_read_data & {32{eth_capture}};
+        for (source = 0; source < 5; source = source + 1)
+            gathered = gathered | (spy_data[32*source +: 32] & {32{spy_capture[source]}});
+        for (source = 0; source < 6; source = source + 1)
+            gathered = gathered | (bridge_read_data[32*source +: 32] & {32{bridge_capture[source]}});
+    end
+
+    wire capture = eth_capture | (|spy_capture) | (|bridge_capture);
+    wire clear   = ((state == IDLE) & start) |
+                   ((state == BRIDGE) & bridge_done & (selected_status != STATUS_DONE));
+
+    always @(posedge clk) begin
+        if (clear)
+            read_data <= 32'd0;
+        else if (capture)
+            read_data <= gathered;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state           <= IDLE;
-            spy_selected    <= 3'd0;
-            bridge_selected <= 3'd0;
+            spy_selected    <= 5'd0;
+            bridge_selected <= 6'd0;
             spy_address     <= 11'd0;
             done            <= 1'b0;
             status          <= STATUS_DONE;
-            read_data       <= 32'd0;
+            eth_capture     <= 1'b0;
+            spy_capture     <= 5'd0;
+            bridge_capture  <= 6'd0;
         end else begin
             done <= 1'b0;
             case (state)
                 IDLE:
                     if (start) begin
-                        read_data <= 32'd0;
                         if (to_eth) begin
-                            state <= ETH;
+                            state       <= ETH;
+                            eth_capture <= 1'b1;
                         end else if (to_bridge) begin
-                            bridge_selected <= domain;
+                            bridge_selected <= 6'd1 << domain;
                             if (domain_blocked[domain]) begin
                                 done   <= 1'b1;
                                 status <= STATUS_BLOCKED;
@@ -153,10 +210,11 @@ module control_bus (
                                 done   <= 1'b1;
                                 status <= STATUS_IN_RESET;
                             end else begin
-                                state <= BRIDGE;
+                                state          <= BRIDGE;
+                                bridge_capture <= 6'd1 << domain;
                             end
                         end else if (to_spy) begin
-                            spy_selected <= spy_index;
+                            spy_selected <= 5'd1 << spy_index;
                             spy_address  <= address[10:0];
                             if (write) begin
                                 done   <= 1'b1;
@@ -173,38 +231,39 @@ module control_bus (
                         end
                     end
 
-                // the eth registers answer after two stages
+                // the eth registers answer after two stages, a counter later
                 ETH:
-                    state <= ETH_OUT;
-
-                ETH_OUT: begin
-                    state     <= IDLE;
-                    done      <= 1'b1;
-                    status    <= eth_status;
-                    read_data <= eth_read_data;
-                end
+                    if (eth_done) begin
+                        state       <= IDLE;
+                        done        <= 1'b1;
+                        status      <= eth_status;
+                        eth_capture <= 1'b0;
+                    end
 
                 // the spy RAM takes the address on this edge, and its word
                 // passes two registers
                 SPY:
                     state <= SPY_WAIT;
 
-                SPY_WAIT:
-                    state <= SPY_OUT;
-
-                SPY_OUT: begin
-                    state     <= IDLE;
-                    done      <= 1'b1;
-                    status    <= STATUS_DONE;
-                    read_data <= spy_data[32*spy_selected +: 32];
+                SPY_WAIT: begin
+                    state       <= SPY_OUT;
+                    spy_capture <= spy_selected;
                 end
 
+                SPY_OUT: begin
+                    state       <= IDLE;
+                    done        <= 1'b1;
+                    status      <= STATUS_DONE;
+                    spy_capture <= 5'd0;
+                end
+
+                // a time-out or a refusal answers zero data
                 BRIDGE:
-                    if (near_done[bridge_selected]) begin
-                        state     <= IDLE;
-                        done      <= 1'b1;
-                        status    <= near_status[3*bridge_selected +: 3];
-                        read_data <= near_data[32*bridge_selected +: 32];
+                    if (bridge_done) begin
+                        state          <= IDLE;
+                        done           <= 1'b1;
+                        status         <= selected_status;
+                        bridge_capture <= 6'd0;
                     end
 
                 default:

@@ -1,7 +1,8 @@
 // Core-domain registers: per-link state and counters, events and pool
 // The address is held stable from before the request toggle arrives, so it is
-// decoded a cycle ahead into a one-hot register and the take cycle only
-// selects.
+// decoded a cycle ahead into registers and the take cycle only selects. The
+// event counters live in the core counter bank, and a read of one is answered
+// late by the bank.
 module control_core_registers (
     input  wire         clk,
     input  wire         rst,
@@ -14,6 +15,10 @@ module control_core_registers (
     /* verilator lint_on UNUSEDSIGNAL */
     output reg  [2:0]   status,
     output reg  [31:0]  read_data,
+    output wire         late,
+    output reg  [6:0]   bank_index,
+    output reg  [81:0]  count_step,
+    output wire         clear,
 
     // the overflow bits are not shown in this block
     /* verilator lint_off UNUSEDSIGNAL */
@@ -39,9 +44,6 @@ module control_core_registers (
     localparam [2:0] STATUS_NONE      = 3'd1;
     localparam [2:0] STATUS_READ_ONLY = 3'd2;
 
-    localparam COUNTERS = 82;
-    localparam [6:0] CLUSTERS_INDEX = 7'd82;
-
     // address decode, one cycle ahead
     localparam [3:0] KIND_NONE       = 4'd0;
     localparam [3:0] KIND_COUNTER    = 4'd1;
@@ -54,6 +56,7 @@ module control_core_registers (
     localparam [3:0] KIND_POOL       = 4'd8;
     localparam [3:0] KIND_BUSY       = 4'd9;
     localparam [3:0] KIND_LONGEST    = 4'd10;
+    localparam [3:0] KIND_CLUSTERS   = 4'd11;
 
     reg [3:0] kind_next;
     reg [6:0] index_next;
@@ -91,10 +94,7 @@ module control_core_registers (
                     kind_next  = KIND_COUNTER;
                     index_next = 7'd70 + address[6:0];
                 end
-                7'h0B: begin
-                    kind_next  = KIND_COUNTER;
-                    index_next = CLUSTERS_INDEX;
-                end
+                7'h0B: kind_next = KIND_CLUSTERS;
                 7'h0C: kind_next = KIND_LONGEST;
                 7'h0D: begin
                     kind_next  = KIND_COUNTER;
@@ -105,26 +105,21 @@ module control_core_registers (
         end
     end
 
-    reg [3:0]        kind;
-    reg [1:0]        link_index;
-    reg [COUNTERS:0] counter_select;
-    integer          select_index;
+    reg [3:0] kind;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            kind           <= KIND_NONE;
-            link_index     <= 2'd0;
-            counter_select <= {(COUNTERS+1){1'b0}};
+            kind       <= KIND_NONE;
+            bank_index <= 7'd0;
         end else begin
             kind       <= kind_next;
-            link_index <= address[6:5];
-            for (select_index = 0; select_index <= COUNTERS; select_index = select_index + 1)
-                counter_select[select_index] <= (kind_next == KIND_COUNTER) &&
-                                                (index_next == select_index[6:0]);
+            bank_index <= index_next;
         end
     end
 
-    wire clear = take & write & (kind == KIND_CLEAR) & write_data[0];
+    assign late = (kind == KIND_COUNTER) & ~write;
+
+    assign clear = take & write & (kind == KIND_CLEAR) & write_data[0];
 
     // link edges
     reg [3:0] clock_lost_last;
@@ -147,33 +142,20 @@ module control_core_registers (
     // Then 76 to 78 events opened, closed and in error, 79 cap modules, 80
     // split modules and 81 out-reset drops. CLUSTERS adds a count and sits
     // apart.
-    reg [COUNTERS-1:0] steps;
     integer link;
 
     always @(*) begin
         for (link = 0; link < 4; link = link + 1) begin
-            steps[19*link]      = clock_lost[link] & ~clock_lost_last[link];
-            steps[19*link + 1]  = link_down[link] & ~down_last[link];
-            steps[19*link + 2 +: 7]  = decoder_count_pulse[7*link +: 7];
-            steps[19*link + 9 +: 10] = event_count_pulse[10*link +: 10];
+            count_step[19*link]           = clock_lost[link] & ~clock_lost_last[link];
+            count_step[19*link + 1]       = link_down[link] & ~down_last[link];
+            count_step[19*link + 2 +: 7]  = decoder_count_pulse[7*link +: 7];
+            count_step[19*link + 9 +: 10] = event_count_pulse[10*link +: 10];
         end
-        steps[76 +: 6] = event_count_pulse[40 +: 6];
+        count_step[76 +: 6] = event_count_pulse[40 +: 6];
     end
 
-    wire [COUNTERS*32-1:0] values;
-    wire [31:0]            clusters;
-
-    genvar index;
-    generate
-        for (index = 0; index < COUNTERS; index = index + 1) begin : counter
-            // wrap: EVENT_HEADERS, MODULES, HITS, EVENTS_OPENED, EVENTS_CLOSED, SPLIT_MODULES
-            localparam WRAP = ((index < 76) && ((index % 19) >= 9) && ((index % 19) <= 11)) ||
-                              (index == 76) || (index == 77) || (index == 80);
-            control_counter #(.SATURATE(!WRAP)) count (
-                .clk(clk), .rst(rst), .clear(clear), .step(steps[index]),
-                .value(values[32*index +: 32]));
-        end
-    endgenerate
+    // CLUSTERS adds a count each cycle, so it stays a counter of its own
+    wire [31:0] clusters;
 
     control_counter #(.SATURATE(0), .STEP_BITS(9)) cluster_count (
         .clk(clk), .rst(rst), .clear(clear), .step(event_cluster_add), .value(clusters));
@@ -274,44 +256,65 @@ module control_core_registers (
     end
 
     // read and write
-    wire [1:0]  link_state = event_link_state[2*link_index +: 2];
-    wire        rx_in_reset   = link_status[4*link_index + 3];
-    wire        clock_lost_now = link_status[4*link_index + 2];
-    wire        locked        = link_status[4*link_index + 1];
-    wire [23:0] last_header = event_last_header[24*link_index +: 24];
+    // The registered kind and link are expanded into one select line per
+    // source, so the read data is a plain AND-OR of the sources.
+    localparam SELECT_CLUSTERS = 0;
+    localparam SELECT_OPEN     = 1;
+    localparam SELECT_OLDEST   = 2;
+    localparam SELECT_NEWEST   = 3;
+    localparam SELECT_POOL     = 4;
+    localparam SELECT_BUSY     = 5;
+    localparam SELECT_LONGEST  = 6;
+    localparam SELECT_STATE    = 7;
+    localparam SELECT_RATE     = 11;
 
-    // counters, selected by the one-hot decode
-    reg [31:0] counter_value;
-    integer    value_index;
+    reg [14:0] select;
+    integer    select_link;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            select <= 15'd0;
+        end else begin
+            select[SELECT_CLUSTERS] <= (kind_next == KIND_CLUSTERS);
+            select[SELECT_OPEN]     <= (kind_next == KIND_OPEN);
+            select[SELECT_OLDEST]   <= (kind_next == KIND_OLDEST);
+            select[SELECT_NEWEST]   <= (kind_next == KIND_NEWEST);
+            select[SELECT_POOL]     <= (kind_next == KIND_POOL);
+            select[SELECT_BUSY]     <= (kind_next == KIND_BUSY);
+            select[SELECT_LONGEST]  <= (kind_next == KIND_LONGEST);
+            for (select_link = 0; select_link < 4; select_link = select_link + 1) begin
+                select[SELECT_STATE + select_link] <= (kind_next == KIND_LINK_STATE) &&
+                                                      (address[6:5] == select_link[1:0]);
+                select[SELECT_RATE + select_link]  <= (kind_next == KIND_RATE) &&
+                                                      (address[6:5] == select_link[1:0]);
+            end
+        end
+    end
+
+    reg [31:0] selected;
+    integer    source_link;
 
     always @(*) begin
-        counter_value = clusters & {32{counter_select[COUNTERS]}};
-        for (value_index = 0; value_index < COUNTERS; value_index = value_index + 1)
-            counter_value = counter_value | (values[32*value_index +: 32] & {32{counter_select[value_index]}});
+        selected = (clusters & {32{select[SELECT_CLUSTERS]}}) |
+                   ({16'd0, open_most, event_open} & {32{select[SELECT_OPEN]}}) |
+                   ({event_oldest[24], 7'd0, event_oldest[23:0]} & {32{select[SELECT_OLDEST]}}) |
+                   ({event_newest[24], 7'd0, event_newest[23:0]} & {32{select[SELECT_NEWEST]}}) |
+                   ({2'd0, slots_fewest, 2'd0, event_free_slots, 3'd0, idle_fewest, 3'd0, idle_now} &
+                    {32{select[SELECT_POOL]}}) |
+                   ({8'd0, busy} & {32{select[SELECT_BUSY]}}) |
+                   ({16'd0, longest} & {32{select[SELECT_LONGEST]}});
+        for (source_link = 0; source_link < 4; source_link = source_link + 1)
+            selected = selected |
+                       ({event_last_header[24*source_link +: 24], 1'b0, link_status[4*source_link + 3],
+                         link_status[4*source_link + 1], ~link_status[4*source_link + 2], 2'b00,
+                         event_link_state[2*source_link +: 2]} & {32{select[SELECT_STATE + source_link]}}) |
+                       ({16'd0, rates[16*source_link +: 16]} & {32{select[SELECT_RATE + source_link]}});
     end
 
     always @(*) begin
-        status    = STATUS_DONE;
-        read_data = 32'd0;
-        case (kind)
-            KIND_COUNTER:    read_data = counter_value;
-            KIND_LINK_STATE: read_data = {last_header, 1'b0, rx_in_reset, locked,
-                                          ~clock_lost_now, 2'b00, link_state};
-            KIND_RATE:       read_data = {16'd0, rates[16*link_index +: 16]};
-            KIND_CLEAR:      read_data = 32'd0;
-            KIND_OPEN:       read_data = {16'd0, open_most, event_open};
-            KIND_OLDEST:     read_data = {event_oldest[24], 7'd0, event_oldest[23:0]};
-            KIND_NEWEST:     read_data = {event_newest[24], 7'd0, event_newest[23:0]};
-            KIND_POOL:       read_data = {2'd0, slots_fewest, 2'd0, event_free_slots,
-                                          3'd0, idle_fewest, 3'd0, idle_now};
-            KIND_BUSY:       read_data = {8'd0, busy};
-            KIND_LONGEST:    read_data = {16'd0, longest};
-            default:         status = STATUS_NONE;
-        endcase
-        if (write && status == STATUS_DONE && kind != KIND_CLEAR)
-            status = STATUS_READ_ONLY;
-        if (status != STATUS_DONE)
-            read_data = 32'd0;
+        status = (kind == KIND_NONE) ? STATUS_NONE :
+                 (write && kind != KIND_CLEAR) ? STATUS_READ_ONLY : STATUS_DONE;
+        read_data = (status == STATUS_DONE) ? selected : 32'd0;
     end
 
 endmodule

@@ -25,6 +25,7 @@ module control_eth_registers #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]   write_data,
     /* verilator lint_on UNUSEDSIGNAL */
+    output reg           read_done,
     output reg  [2:0]    read_status,
     output reg  [31:0]   read_data,
     output wire          reset_eth_written,
@@ -64,7 +65,7 @@ module control_eth_registers #(
     output wire          spy_link,
     input  wire [5*2-1:0]  spy_state,
     input  wire [4:0]    spy_wrapped,
-    input  wire [5*11-1:0] spy_address,
+    input  wire [5*11-1:0] spy_gray,
     input  wire [4:0]    spy_arm_pending,
     input  wire [4:0]    spy_freeze_pending,
     input  wire [4:0]    spy_clock_stopped,
@@ -103,6 +104,7 @@ module control_eth_registers #(
     reg       target_phy;
     reg       target_mdio;
     reg       target_clear;
+    reg       target_counter;
     reg [4:0] target_control;
     reg [4:0] target_event;
 
@@ -173,21 +175,49 @@ module control_eth_registers #(
     // MDIO command
     assign mdio_start = write_ok & target_mdio;
 
-    // counters, 0x10 to 0x1D in address order
+    // counters, 0x10 to 0x1D in address order, in a counter bank
     wire clear = write_ok & target_clear & write_data[0];
     wire [13:0] steps = {sent_pulse, timeout_pulse, operation_error_pulse, sequence_error_pulse,
                          repeat_pulse, request_pulse, arp_sent_pulse, drop_pulse, frame_pulse};
-    wire [14*32-1:0] values;
 
-    genvar index;
-    generate
-        for (index = 0; index < 14; index = index + 1) begin : counter
-            // wrap: RX_FRAMES, ARP_REPLIES, REQUESTS, TX_FRAMES
-            control_counter #(.SATURATE(index != 0 && index != 7 && index != 8 && index != 13)) count (
-                .clk(clk), .rst(rst), .clear(clear), .step(steps[index]),
-                .value(values[32*index +: 32]));
-        end
-    endgenerate
+    reg         counter_wait;
+    wire        counter_read = access & ~write & target_counter;
+    wire        counter_grant;
+    wire        counter_answer;
+    wire [31:0] counter_value;
+
+    // wrap: RX_FRAMES, ARP_REPLIES, REQUESTS, TX_FRAMES
+    // 14 counters: samples at most 14 + 2 = 16 cycles apart, 2^5 - 2 = 30
+    control_counter_bank #(
+        .COUNTERS     (14),
+        .INDEX_BITS   (4),
+        .PRESCALE_BITS(5),
+        .GROUPS       (1),
+        .GROUP_FIRST  (8'd0),
+        .SATURATE     (14'h1E7E),
+        .REQUESTERS   (1),
+        .BLOCK_RAM    (0)
+    ) bank (
+        .clk          (clk),
+        .rst          (rst),
+        .group_reset  (rst),
+        .group_clear  (clear),
+        .step         (steps),
+        .request      (counter_read | counter_wait),
+        .request_index(address[3:0]),
+        .grant        (counter_grant),
+        .answer       (counter_answer),
+        .result       (counter_value)
+    );
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            counter_wait <= 1'b0;
+        else if (counter_grant)
+            counter_wait <= 1'b0;
+        else if (counter_read)
+            counter_wait <= 1'b1;
+    end
 
     // spy control, three registers per spy from 0x20
     wire [2:0] spy_index  = address[4:2];
@@ -240,17 +270,28 @@ module control_eth_registers #(
             assign spy_event[24*spy +: 24] = trigger_event;
 
             // A window read must wait while the spy runs or an arm is on its
-            // way, unless the capture clock has stopped.
-            assign spy_busy[spy] = ~spy_clock_stopped[spy] &
-                                   ((spy_state[2*spy +: 2] == 2'd1) | (spy_state[2*spy +: 2] == 2'd2) |
-                                    spy_arm_pending[spy] | spy_arm[spy]);
+            // way, unless the capture clock has stopped. The flag is a cycle
+            // old, which is safe because an arm is written at least eight
+            // cycles before the next access starts.
+            reg busy;
+
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    busy <= 1'b0;
+                else
+                    busy <= ~spy_clock_stopped[spy] &
+                            ((spy_state[2*spy +: 2] == 2'd1) | (spy_state[2*spy +: 2] == 2'd2) |
+                             spy_arm_pending[spy] | spy_arm[spy]);
+            end
+
+            assign spy_busy[spy] = busy;
 
             assign control_value[32*spy +: 32] = {5'd0, post, 7'd0, (spy == 4) ? link : 1'b0, 2'd0,
                                                   trigger, 2'd0,
                                                   spy_freeze_pending[spy] | spy_freeze[spy],
                                                   spy_arm_pending[spy] | spy_arm[spy]};
             assign event_value[32*spy +: 32]   = {8'd0, trigger_event};
-            assign status_value[32*spy +: 32]  = {5'd0, spy_address[11*spy +: 11], 11'd0,
+            assign status_value[32*spy +: 32]  = {5'd0, spy_gray[11*spy +: 11], 11'd0,
                                                   spy_in_reset[spy], spy_clock_stopped[spy],
                                                   spy_wrapped[spy], spy_state[2*spy +: 2]};
         end
@@ -265,18 +306,20 @@ module control_eth_registers #(
 
     assign spy_link = link;
 
-    reg [31:0] spy_control;
-    reg [31:0] spy_trigger_event;
-    reg [31:0] spy_status;
+    // One select line per spy register, decoded a cycle ahead like the write
+    // targets, so the read is an AND-OR of the fields. The write address stays
+    // in Gray code up to the last read stage.
+    reg [14:0] spy_select;
+    reg [31:0] spy_selected;
+    integer    spy_source;
 
     always @(*) begin
-        case (spy_index)
-            3'd0:    begin spy_control = control_value[0 +: 32];   spy_trigger_event = event_value[0 +: 32];   spy_status = status_value[0 +: 32];   end
-            3'd1:    begin spy_control = control_value[32 +: 32];  spy_trigger_event = event_value[32 +: 32];  spy_status = status_value[32 +: 32];  end
-            3'd2:    begin spy_control = control_value[64 +: 32];  spy_trigger_event = event_value[64 +: 32];  spy_status = status_value[64 +: 32];  end
-            3'd3:    begin spy_control = control_value[96 +: 32];  spy_trigger_event = event_value[96 +: 32];  spy_status = status_value[96 +: 32];  end
-            default: begin spy_control = control_value[128 +: 32]; spy_trigger_event = event_value[128 +: 32]; spy_status = status_value[128 +: 32]; end
-        endcase
+        spy_selected = 32'd0;
+        for (spy_source = 0; spy_source < 5; spy_source = spy_source + 1)
+            spy_selected = spy_selected |
+                           (control_value[32*spy_source +: 32] & {32{spy_select[3*spy_source]}}) |
+                           (event_value[32*spy_source +: 32] & {32{spy_select[3*spy_source + 1]}}) |
+                           (status_value[32*spy_source +: 32] & {32{spy_select[3*spy_source + 2]}});
     end
 
     // read and write decode
@@ -340,57 +383,81 @@ module control_eth_registers #(
             target_phy     <= 1'b0;
             target_mdio    <= 1'b0;
             target_clear   <= 1'b0;
+            target_counter <= 1'b0;
             target_control <= 5'd0;
             target_event   <= 5'd0;
+            spy_select     <= 15'd0;
         end else begin
             status_early <= status_decode;
             target_soft  <= (address == SOFT_ADDRESS);
             target_phy   <= (address == PHY_ADDRESS);
             target_mdio  <= (address == MDIO_COMMAND);
             target_clear <= (address == CLEAR_ADDRESS);
+            target_counter <= (address >= 8'h10) & (address <= 8'h1D);
             for (spy_target = 0; spy_target < 5; spy_target = spy_target + 1) begin
                 target_control[spy_target] <= spy_space && (spy_index == spy_target[2:0]) && (spy_offset == 2'd0);
                 target_event[spy_target]   <= spy_space && (spy_index == spy_target[2:0]) && (spy_offset == 2'd1);
+                spy_select[3*spy_target]     <= spy_space && (spy_index == spy_target[2:0]) && (spy_offset == 2'd0);
+                spy_select[3*spy_target + 1] <= spy_space && (spy_index == spy_target[2:0]) && (spy_offset == 2'd1);
+                spy_select[3*spy_target + 2] <= spy_space && (spy_index == spy_target[2:0]) && (spy_offset == 2'd2);
             end
         end
     end
 
     // read, in two registered stages
-    // The first stage takes every value in the cycle of the access, so a
-    // counter reads as it was at the start of that cycle. The second stage
-    // only selects, to keep the path from the bus address short.
+    // The first stage takes every value in the cycle of the access. The second
+    // stage only selects, to keep the path from the bus address short. A
+    // counter read is answered instead by the bank, a few cycles later, with
+    // the value at the start of the cycle in which the bank sampled it.
+    reg        stage_valid;
     reg [2:0]  stage_status;
-    reg [1:0]  stage_source;
+    reg        stage_spy_source;
+    reg        stage_gray;
     reg [31:0] stage_fixed;
-    reg [31:0] stage_counter;
     reg [31:0] stage_spy;
+    reg [10:0] binary;
+    integer    bit_index;
+
+    always @(*) begin
+        binary[10] = stage_spy[26];
+        for (bit_index = 9; bit_index >= 0; bit_index = bit_index - 1)
+            binary[bit_index] = binary[bit_index + 1] ^ stage_spy[16 + bit_index];
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            stage_status  <= STATUS_DONE;
-            stage_source  <= SOURCE_FIXED;
-            stage_fixed   <= 32'd0;
-            stage_counter <= 32'd0;
-            stage_spy     <= 32'd0;
-            read_status   <= STATUS_DONE;
-            read_data     <= 32'd0;
+            stage_valid      <= 1'b0;
+            stage_status     <= STATUS_DONE;
+            stage_spy_source <= 1'b0;
+            stage_gray       <= 1'b0;
+            stage_fixed      <= 32'd0;
+            stage_spy        <= 32'd0;
+            read_done        <= 1'b0;
+            read_status      <= STATUS_DONE;
+            read_data        <= 32'd0;
         end else begin
-            stage_status  <= status;
-            stage_source  <= source;
-            stage_fixed   <= fixed_data;
-            stage_counter <= values[32*address[3:0] +: 32];
-            stage_spy     <= (spy_offset == 2'd0) ? spy_control :
-                             (spy_offset == 2'd1) ? spy_trigger_event : spy_status;
+            stage_valid      <= access & ~counter_read;
+            stage_status     <= status;
+            stage_spy_source <= (source == SOURCE_SPY);
+            stage_fixed      <= fixed_data;
+            stage_gray       <= (spy_offset == 2'd2);
+            stage_spy        <= spy_selected;
 
-            read_status <= stage_status;
-            if (stage_status != STATUS_DONE)
-                read_data <= 32'd0;
-            else if (stage_source == SOURCE_COUNTER)
-                read_data <= stage_counter;
-            else if (stage_source == SOURCE_SPY)
-                read_data <= stage_spy;
-            else
-                read_data <= stage_fixed;
+            read_done <= stage_valid | counter_answer;
+            if (counter_answer) begin
+                read_status <= STATUS_DONE;
+                read_data   <= counter_value;
+            end else begin
+                read_status <= stage_status;
+                if (stage_status != STATUS_DONE)
+                    read_data <= 32'd0;
+                else if (stage_spy_source && stage_gray)
+                    read_data <= {stage_spy[31:27], binary, stage_spy[15:0]};
+                else if (stage_spy_source)
+                    read_data <= stage_spy;
+                else
+                    read_data <= stage_fixed;
+            end
         end
     end
 

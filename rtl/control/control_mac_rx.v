@@ -12,12 +12,12 @@ module control_mac_rx #(
 ) (
     input  wire        clk,
     input  wire        rst,
-    input  wire        byte_valid,
-    input  wire        byte_end,
-    input  wire        byte_error,
-    input  wire [7:0]  byte_data,
-    input  wire        byte_sfd,
-    input  wire        byte_preamble,
+    input  wire        arriving_valid,
+    input  wire        arriving_end,
+    input  wire        arriving_error,
+    input  wire [7:0]  arriving_data,
+    input  wire        arriving_sfd,
+    input  wire        arriving_preamble,
 
     output wire        request_valid,
     output wire [47:0] request_mac,
@@ -40,6 +40,33 @@ module control_mac_rx #(
     output reg  [5:0]  drop_pulse
 );
 
+    // The bytes are registered once more on arrival, because the elastic FIFO
+    // sits next to the pins and its byte fans out all over this block.
+    reg       byte_valid;
+    reg       byte_end;
+    reg       byte_error;
+    reg [7:0] byte_data;
+    reg       byte_sfd;
+    reg       byte_preamble;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            byte_valid    <= 1'b0;
+            byte_end      <= 1'b0;
+            byte_error    <= 1'b0;
+            byte_data     <= 8'd0;
+            byte_sfd      <= 1'b0;
+            byte_preamble <= 1'b0;
+        end else begin
+            byte_valid    <= arriving_valid;
+            byte_end      <= arriving_end;
+            byte_error    <= arriving_error;
+            byte_data     <= arriving_data;
+            byte_sfd      <= arriving_sfd;
+            byte_preamble <= arriving_preamble;
+        end
+    end
+
     localparam [1:0] IDLE      = 2'd0;
     localparam [1:0] PREAMBLE  = 2'd1;
     localparam [1:0] FRAME     = 2'd2;
@@ -57,8 +84,8 @@ module control_mac_rx #(
     reg [31:0]  crc;
     reg [399:0] head;
     reg [7:0]   previous;
-    reg [31:0]  ip_sum;
-    reg [31:0]  udp_sum;
+    reg [19:0]  ip_sum;
+    reg [27:0]  udp_sum;
     reg [15:0]  udp_length;
     reg [2:0]   operation_phase;
     reg [23:0]  operation_word;
@@ -94,16 +121,39 @@ module control_mac_rx #(
 
     // flags of the byte after the one at index, with the constants moved by
     // one instead of an adder in the path
+    function [7:0] rule_flags(input [10:0] at);
+        begin
+            rule_flags[FLAG_IP]     = ~at[0] & (at >= 11'd14) & (at <= 11'd32);
+            rule_flags[FLAG_PSEUDO] = ~at[0] & (at >= 11'd26) & (at <= 11'd32);
+            rule_flags[FLAG_LENGTH] = (at == 11'd38);
+            rule_flags[FLAG_UDP]    = ~at[0] & (at >= 11'd34);
+            rule_flags[FLAG_TAIL]   = (at >= 11'd39);
+            rule_flags[FLAG_HEAD]   = (at < 11'd49);
+            rule_flags[FLAG_PICK]   = (at == 11'd48);
+            rule_flags[FLAG_STORE]  = (at >= 11'd49);
+        end
+    endfunction
+
+    // The first 64 positions are looked up in a table made from the rules at
+    // elaboration, so the flags cost no carry chains. Beyond them only the
+    // parity changes.
+    function [64*8-1:0] rule_table(input integer unused);
+        integer n;
+        begin
+            rule_table = {64*8{1'b0}};
+            for (n = 0; n < 64; n = n + 1)
+                rule_table[8*n +: 8] = rule_flags(n[10:0]);
+        end
+    endfunction
+
+    localparam [64*8-1:0] FLAG_TABLE = rule_table(0);
+
     function [7:0] next_flags(input [10:0] at);
         begin
-            next_flags[FLAG_IP]     = ~at[0] & (at >= 11'd14) & (at <= 11'd32);
-            next_flags[FLAG_PSEUDO] = ~at[0] & (at >= 11'd26) & (at <= 11'd32);
-            next_flags[FLAG_LENGTH] = (at == 11'd38);
-            next_flags[FLAG_UDP]    = ~at[0] & (at >= 11'd34);
-            next_flags[FLAG_TAIL]   = (at >= 11'd39);
-            next_flags[FLAG_HEAD]   = (at < 11'd49);
-            next_flags[FLAG_PICK]   = (at == 11'd48);
-            next_flags[FLAG_STORE]  = (at >= 11'd49);
+            if (at[10:6] == 5'd0)
+                next_flags = FLAG_TABLE[8*at[5:0] +: 8];
+            else
+                next_flags = rule_flags({5'd1, 5'd0, at[0]});
         end
     endfunction
 
@@ -123,15 +173,22 @@ module control_mac_rx #(
     reg         udp_last;
     reg  [10:0] store_index;
 
-    wire [15:0] udp_left_next = flags_now[FLAG_LENGTH] ? word - 16'd6 :
-                                (flags_now[FLAG_TAIL] && udp_left != 16'd0) ? udp_left - 16'd1 : udp_left;
+    wire [15:0] udp_left_less = (flags_now[FLAG_TAIL] && udp_left != 16'd0) ? udp_left - 16'd1 : udp_left;
+    wire [15:0] udp_left_next = flags_now[FLAG_LENGTH] ? word - 16'd6 : udp_left_less;
 
-    wire [31:0] ip_add  = flags_now[FLAG_IP] ? {16'd0, word} : 32'd0;
-    wire [31:0] udp_add = flags_now[FLAG_PSEUDO]              ? {16'd0, word} :
-                          flags_now[FLAG_LENGTH]              ? {15'd0, word, 1'b0} :
-                          (flags_now[FLAG_UDP] && udp_inside) ? {16'd0, word} :
-                          udp_last                            ? {16'd0, byte_data, 8'd0} :
-                                                                32'd0;
+    // At the length byte the count is compared through the length itself, so
+    // the new byte does not pass the subtractor on its way to the flags.
+    wire udp_left_zero = flags_now[FLAG_LENGTH] ? (word == 16'd6) : (udp_left_less == 16'd0);
+    wire udp_left_one  = flags_now[FLAG_LENGTH] ? (word == 16'd7) : (udp_left_less == 16'd1);
+
+    // The IPv4 header sums ten words and the UDP sum at most 760, so 20 and
+    // 28 bits hold them before the fold.
+    wire [19:0] ip_add  = flags_now[FLAG_IP] ? {4'd0, word} : 20'd0;
+    wire [27:0] udp_add = flags_now[FLAG_PSEUDO]              ? {12'd0, word} :
+                          flags_now[FLAG_LENGTH]              ? {11'd0, word, 1'b0} :
+                          (flags_now[FLAG_UDP] && udp_inside) ? {12'd0, word} :
+                          udp_last                            ? {12'd0, byte_data, 8'd0} :
+                                                                28'd0;
 
     // byte path
     reg         ending;
@@ -143,8 +200,8 @@ module control_mac_rx #(
     reg [15:0]  udp_total;
 
     // checksum folds, taken at the end mark
-    wire [16:0] ip_fold   = {1'b0, ip_sum[15:0]} + {1'b0, ip_sum[31:16]};
-    wire [16:0] udp_fold  = {1'b0, udp_sum[15:0]} + {1'b0, udp_sum[31:16]};
+    wire [16:0] ip_fold   = {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
+    wire [16:0] udp_fold  = {1'b0, udp_sum[15:0]} + {5'd0, udp_sum[27:16]};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -153,8 +210,8 @@ module control_mac_rx #(
             crc             <= 32'hFFFFFFFF;
             head            <= 400'd0;
             previous        <= 8'd0;
-            ip_sum          <= 32'd0;
-            udp_sum         <= 32'd0;
+            ip_sum          <= 20'd0;
+            udp_sum         <= 28'd0;
             udp_length      <= 16'd0;
             udp_left        <= 16'd0;
             udp_inside      <= 1'b1;
@@ -190,8 +247,8 @@ module control_mac_rx #(
                             state           <= FRAME;
                             index           <= 11'd0;
                             crc             <= 32'hFFFFFFFF;
-                            ip_sum          <= 32'd0;
-                            udp_sum         <= 32'd17;
+                            ip_sum          <= 20'd0;
+                            udp_sum         <= 28'd17;
                             udp_length      <= 16'd0;
                             udp_left        <= 16'd0;
                             udp_inside      <= 1'b1;
@@ -250,8 +307,8 @@ module control_mac_rx #(
                         if (flags_now[FLAG_LENGTH])
                             udp_length <= word;
                         udp_left   <= udp_left_next;
-                        udp_inside <= (index < 11'd39) | (udp_left_next != 16'd0);
-                        udp_last   <= index[0] & (index >= 11'd39) & (udp_left_next == 16'd1);
+                        udp_inside <= (index < 11'd39) | ~udp_left_zero;
+                        udp_last   <= index[0] & (index >= 11'd39) & udp_left_one;
                         if (flags_now[FLAG_STORE]) begin
                             if (store_index != 11'h7FF)
                                 store_index <= store_index + 11'd1;
@@ -268,7 +325,9 @@ module control_mac_rx #(
     end
 
     // operation store, two slots of 256 words
-    reg [31:0] store [0:511];
+    // A frame writes only into a slot that the engine does not read, so a read
+    // and a write of one address never meet, and the RAM needs no bypass.
+    (* no_rw_check *) reg [31:0] store [0:511];
 
     // store_index counts operation bytes, and a frame longer than 128
     // operations writes nothing past its slot

@@ -1,6 +1,6 @@
 // Ethernet transmit: ARP replies and register replies in completion order
-// The 50 header bytes of a frame are loaded into a shift register at its
-// start, the operations of a register reply follow from the reply store, and
+// The 50 header bytes of a frame are selected one by one from the frame's
+// fields, the operations of a register reply follow from the reply store, and
 // the frame is padded to 60 bytes before its FCS. Each part of the frame is
 // counted down on its own, so no byte needs a compare of its position. A frame is reported sent
 // once its inter-frame gap has passed, so actions waiting for the reply start
@@ -112,7 +112,7 @@ module control_mac_tx #(
     reg [15:0]  udp_length;
     reg [3:0]   pad_length;
     reg [15:0]  checksum;
-    reg [399:0] header;
+    reg [5:0]   header_position;
     reg [10:0]  left;
     reg [9:0]   operation_byte;
     reg [31:0]  crc;
@@ -127,12 +127,14 @@ module control_mac_tx #(
 
     // reply store
     // The store is read two bytes ahead, because its word passes a second
-    // register after the block RAM.
+    // register after the block RAM. The engine never builds in the slot that
+    // is being sent, so the RAM needs no bypass for a read and a write of one
+    // address.
     wire [7:0]  ahead_word = operation_byte[9:2] + {7'd0, operation_byte[1]};
     reg  [31:0] store_read;
     reg  [31:0] store_word;
 
-    reg [31:0] store [0:511];
+    (* no_rw_check *) reg [31:0] store [0:511];
 
     always @(posedge clk) begin
         if (store_write)
@@ -143,6 +145,97 @@ module control_mac_tx #(
 
     wire [4:0] lane_shift = {~operation_byte[1:0], 3'b000};
     wire [7:0] store_byte = store_word[lane_shift +: 8];
+
+    // header bytes
+    // The ARP reply is 42 bytes, followed here by 8 zero bytes, and is padded
+    // like a reply without operations. Each group of eight positions picks its
+    // byte into a register by the low bits of the position, and the next cycle
+    // only chooses the group, so no path goes through the whole header.
+    reg [55:0] header_groups;
+    reg [2:0] header_high;
+
+    always @(posedge clk) begin
+        header_high <= header_position[5:3];
+        case (header_position[2:0])
+            3'd0: header_groups[0 +: 8] <= mac[47:40];
+            3'd1: header_groups[0 +: 8] <= mac[39:32];
+            3'd2: header_groups[0 +: 8] <= mac[31:24];
+            3'd3: header_groups[0 +: 8] <= mac[23:16];
+            3'd4: header_groups[0 +: 8] <= mac[15:8];
+            3'd5: header_groups[0 +: 8] <= mac[7:0];
+            3'd6: header_groups[0 +: 8] <= MAC_ADDRESS[47:40];
+            3'd7: header_groups[0 +: 8] <= MAC_ADDRESS[39:32];
+            default: header_groups[0 +: 8] <= 8'd0;
+        endcase
+        case (header_position[2:0])
+            3'd0: header_groups[8 +: 8] <= MAC_ADDRESS[31:24];
+            3'd1: header_groups[8 +: 8] <= MAC_ADDRESS[23:16];
+            3'd2: header_groups[8 +: 8] <= MAC_ADDRESS[15:8];
+            3'd3: header_groups[8 +: 8] <= MAC_ADDRESS[7:0];
+            3'd4: header_groups[8 +: 8] <= 8'h08;
+            3'd5: header_groups[8 +: 8] <= is_arp ? 8'h06 : 8'd0;
+            3'd6: header_groups[8 +: 8] <= is_arp ? 8'd0 : 8'h45;
+            3'd7: header_groups[8 +: 8] <= is_arp ? 8'h01 : 8'd0;
+            default: header_groups[8 +: 8] <= 8'd0;
+        endcase
+        case (header_position[2:0])
+            3'd0: header_groups[16 +: 8] <= is_arp ? 8'h08 : ip_total[15:8];
+            3'd1: header_groups[16 +: 8] <= is_arp ? 8'd0 : ip_total[7:0];
+            3'd2: header_groups[16 +: 8] <= is_arp ? 8'h06 : 8'd0;
+            3'd3: header_groups[16 +: 8] <= is_arp ? 8'h04 : 8'd0;
+            3'd4: header_groups[16 +: 8] <= is_arp ? 8'd0 : 8'h40;
+            3'd5: header_groups[16 +: 8] <= is_arp ? 8'h02 : 8'd0;
+            3'd6: header_groups[16 +: 8] <= is_arp ? MAC_ADDRESS[47:40] : 8'd64;
+            3'd7: header_groups[16 +: 8] <= is_arp ? MAC_ADDRESS[39:32] : 8'd17;
+            default: header_groups[16 +: 8] <= 8'd0;
+        endcase
+        case (header_position[2:0])
+            3'd0: header_groups[24 +: 8] <= is_arp ? MAC_ADDRESS[31:24] : checksum[15:8];
+            3'd1: header_groups[24 +: 8] <= is_arp ? MAC_ADDRESS[23:16] : checksum[7:0];
+            3'd2: header_groups[24 +: 8] <= is_arp ? MAC_ADDRESS[15:8] : IP_ADDRESS[31:24];
+            3'd3: header_groups[24 +: 8] <= is_arp ? MAC_ADDRESS[7:0] : IP_ADDRESS[23:16];
+            3'd4: header_groups[24 +: 8] <= is_arp ? IP_ADDRESS[31:24] : IP_ADDRESS[15:8];
+            3'd5: header_groups[24 +: 8] <= is_arp ? IP_ADDRESS[23:16] : IP_ADDRESS[7:0];
+            3'd6: header_groups[24 +: 8] <= is_arp ? IP_ADDRESS[15:8] : ip[31:24];
+            3'd7: header_groups[24 +: 8] <= is_arp ? IP_ADDRESS[7:0] : ip[23:16];
+            default: header_groups[24 +: 8] <= 8'd0;
+        endcase
+        case (header_position[2:0])
+            3'd0: header_groups[32 +: 8] <= is_arp ? sender_mac[47:40] : ip[15:8];
+            3'd1: header_groups[32 +: 8] <= is_arp ? sender_mac[39:32] : ip[7:0];
+            3'd2: header_groups[32 +: 8] <= is_arp ? sender_mac[31:24] : UDP_PORT[15:8];
+            3'd3: header_groups[32 +: 8] <= is_arp ? sender_mac[23:16] : UDP_PORT[7:0];
+            3'd4: header_groups[32 +: 8] <= is_arp ? sender_mac[15:8] : port[15:8];
+            3'd5: header_groups[32 +: 8] <= is_arp ? sender_mac[7:0] : port[7:0];
+            3'd6: header_groups[32 +: 8] <= is_arp ? ip[31:24] : udp_length[15:8];
+            3'd7: header_groups[32 +: 8] <= is_arp ? ip[23:16] : udp_length[7:0];
+            default: header_groups[32 +: 8] <= 8'd0;
+        endcase
+        case (header_position[2:0])
+            3'd0: header_groups[40 +: 8] <= is_arp ? ip[15:8] : 8'd0;
+            3'd1: header_groups[40 +: 8] <= is_arp ? ip[7:0] : 8'd0;
+            3'd2: header_groups[40 +: 8] <= is_arp ? 8'd0 : 8'h53;
+            3'd3: header_groups[40 +: 8] <= is_arp ? 8'd0 : 8'h43;
+            3'd4: header_groups[40 +: 8] <= is_arp ? 8'd0 : 8'h01;
+            3'd5: header_groups[40 +: 8] <= is_arp ? 8'd0 : flags;
+            3'd6: header_groups[40 +: 8] <= is_arp ? 8'd0 : sequence_number[15:8];
+            3'd7: header_groups[40 +: 8] <= is_arp ? 8'd0 : sequence_number[7:0];
+            default: header_groups[40 +: 8] <= 8'd0;
+        endcase
+        case (header_position[2:0])
+            3'd0: header_groups[48 +: 8] <= 8'd0;
+            3'd1: header_groups[48 +: 8] <= is_arp ? 8'd0 : count;
+            3'd2: header_groups[48 +: 8] <= 8'd0;
+            3'd3: header_groups[48 +: 8] <= 8'd0;
+            3'd4: header_groups[48 +: 8] <= 8'd0;
+            3'd5: header_groups[48 +: 8] <= 8'd0;
+            3'd6: header_groups[48 +: 8] <= 8'd0;
+            3'd7: header_groups[48 +: 8] <= 8'd0;
+            default: header_groups[48 +: 8] <= 8'd0;
+        endcase
+    end
+
+    wire [7:0] header_ahead = header_groups[8*header_high +: 8];
 
     // output stage, which keeps the CRC, so that the byte select and the CRC
     // step are in separate cycles
@@ -213,7 +306,7 @@ module control_mac_tx #(
             sum_fixed       <= 20'd0;
             sum_address     <= 20'd0;
             sum_total       <= 20'd0;
-            header          <= 400'd0;
+            header_position <= 6'd0;
             left            <= 11'd0;
             operation_byte  <= 10'd0;
             crc             <= 32'hFFFFFFFF;
@@ -304,31 +397,27 @@ module control_mac_tx #(
                     left           <= 11'd7;
                     operation_byte <= 10'd0;
                     crc            <= 32'hFFFFFFFF;
-                    if (is_arp)
-                        header <= {mac, MAC_ADDRESS, 16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4,
-                                   16'h0002, MAC_ADDRESS, IP_ADDRESS, sender_mac, ip, 64'd0};
-                    else
-                        header <= {mac, MAC_ADDRESS, 16'h0800, 8'h45, 8'h00, ip_total, 16'h0000,
-                                   8'h40, 8'h00, 8'd64, 8'd17, checksum, IP_ADDRESS, ip,
-                                   UDP_PORT, port, udp_length, 16'h0000, 16'h5343, 8'h01,
-                                   flags, sequence_number, 8'd0, count};
+                    header_position <= 6'd0;
                 end
 
+                // the header byte is selected a cycle ahead, so the position
+                // leads by one from the SFD on
                 PREAMBLE: begin
                     stage_valid <= 1'b1;
                     stage_kind  <= (left == 11'd0) ? KIND_SFD : KIND_PREAMBLE;
                     left        <= left - 11'd1;
                     if (left == 11'd0) begin
-                        state <= HEADER;
-                        left  <= 11'd49;
+                        state           <= HEADER;
+                        left            <= 11'd49;
+                        header_position <= 6'd1;
                     end
                 end
 
                 HEADER: begin
                     stage_valid <= 1'b1;
                     stage_kind  <= KIND_DATA;
-                    stage_byte  <= header[399:392];
-                    header      <= {header[391:0], 8'd0};
+                    stage_byte      <= header_ahead;
+                    header_position <= header_position + 6'd1;
                     left        <= left - 11'd1;
                     if (left == 11'd0) begin
                         state <= after_header;

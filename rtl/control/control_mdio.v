@@ -27,7 +27,9 @@ module control_mdio (
     reg        reading;
     reg [5:0]  bit_count;
     reg [5:0]  phase;
-    reg [63:0] frame;
+    reg [1:0]  held_operation;
+    reg [9:0]  held_address;
+    reg [15:0] held_data;
     reg [15:0] shift_in;
     wire       mdio_seen;
 
@@ -36,9 +38,11 @@ module control_mdio (
 
     wire valid_operation = (operation == OPERATION_WRITE) | (operation == OPERATION_READ);
 
-    // preamble, start, operation, addresses, turnaround, data
-    wire [63:0] frame_bits = {32'hFFFFFFFF, 2'b01, operation, phy_address, phy_register,
-                              (operation == OPERATION_WRITE) ? {2'b10, write_data} : 18'd0};
+    // bit n of the frame: preamble, start, operation, addresses, turnaround,
+    // data, taken from the held fields rather than from a loaded shift register
+    wire [31:0] tail = {2'b01, held_operation, held_address,
+                        reading ? 18'd0 : {2'b10, held_data}};
+    wire        frame_bit = ~bit_count[5] | tail[~bit_count[4:0]];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -46,7 +50,9 @@ module control_mdio (
             reading     <= 1'b0;
             bit_count   <= 6'd0;
             phase       <= 6'd0;
-            frame       <= 64'd0;
+            held_operation <= 2'd0;
+            held_address   <= 10'd0;
+            held_data      <= 16'd0;
             shift_in    <= 16'd0;
             read_data   <= 16'd0;
             mdc         <= 1'b0;
@@ -58,7 +64,9 @@ module control_mdio (
             if (start && valid_operation) begin
                 busy      <= 1'b1;
                 reading   <= (operation == OPERATION_READ);
-                frame     <= frame_bits;
+                held_operation <= operation;
+                held_address   <= {phy_address, phy_register};
+                held_data      <= write_data;
                 bit_count <= 6'd0;
                 phase     <= 6'd0;
             end
@@ -67,9 +75,8 @@ module control_mdio (
             mdc   <= (phase >= 6'd31) && (phase != 6'd63);
 
             if (phase == 6'd0) begin
-                mdio_out    <= frame[63];
+                mdio_out    <= frame_bit;
                 mdio_enable <= !(reading && bit_count >= 6'd46);
-                frame       <= {frame[62:0], 1'b0};
             end
 
             if (phase == 6'd32 && reading && bit_count >= 6'd48)

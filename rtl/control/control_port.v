@@ -98,6 +98,21 @@ module control_port #(
     wire [3:0] relay_forward;
     wire [3:0] relay_refuse;
 
+    // core counter bank: requester 0 is the core block, 1 to 4 the rx blocks
+    // wrap: per link EVENT_HEADERS, MODULES and HITS, EVENTS_OPENED,
+    // EVENTS_CLOSED, SPLIT_MODULES, and WORDS and SYNC_WORDS of each rx block
+    localparam [109:0] CORE_SATURATE = ~(110'h3 << 82 | 110'h3 << 89 | 110'h3 << 96 | 110'h3 << 103 |
+                                         110'h1 << 80 | 110'h3 << 76 |
+                                         110'h7 << 66 | 110'h7 << 47 | 110'h7 << 28 | 110'h7 << 9);
+
+    wire [109:0] bank_step;
+    wire [4:0]   bank_clear;
+    wire [4:0]   bank_request;
+    wire [34:0]  bank_index;
+    wire [4:0]   bank_grant;
+    wire [4:0]   bank_answer;
+    wire [31:0]  bank_result;
+
     wire [5:0]      bridge_request;
     wire [5:0]      bridge_write;
     wire [6*8-1:0]  bridge_address;
@@ -132,7 +147,9 @@ module control_port #(
                 .refuse (relay_refuse[link])
             );
 
+            wire        offer;
             wire        take;
+            wire        late;
             wire [2:0]  file_status;
             wire [31:0] file_data;
 
@@ -142,15 +159,22 @@ module control_port #(
                 .rst        (1'b0),
                 .request    (relay_forward[link]),
                 .refuse     (relay_refuse[link]),
+                .offer      (offer),
+                .ready      (~late | bank_grant[link + 1]),
                 .take       (take),
+                .late       (late),
                 .file_status(file_status),
                 .file_data  (file_data),
+                .late_done  (bank_answer[link + 1]),
+                .late_data  (bank_result),
                 .acknowledge(bridge_acknowledge[link]),
                 .status     (bridge_status[3*link +: 3]),
                 .data       (bridge_read_data[32*link +: 32])
             );
 
-            control_rx_registers registers (
+            control_rx_registers #(
+                .BANK_BASE(82 + 7 * link)
+            ) registers (
                 .clk        (clk_core),
                 .por        (por_core),
                 .take       (take),
@@ -159,16 +183,53 @@ module control_port #(
                 .write_data (bridge_data[32*link +: 32]),
                 .status     (file_status),
                 .read_data  (file_data),
+                .late       (late),
+                .bank_index (bank_index[7*(link + 1) +: 7]),
                 .link_status(link_status[4*link +: 4]),
-                .count_pulse(link_count_pulse[8*link +: 8])
+                .count_pulse(link_count_pulse[8*link +: 8]),
+                .count_step (bank_step[82 + 7*link +: 7]),
+                .clear      (bank_clear[link + 1])
             );
+
+            assign bank_request[link + 1] = offer & late;
         end
     endgenerate
 
     // ------------------------------------------------------------------
+    // core counter bank
+    // The counters of the core block and of the four receive-link blocks share
+    // one bank in clk_core. Group 0 is the core block, cleared by the core
+    // reset, and groups 1 to 4 are the receive links, cleared only by por.
+
+    // 110 counters: samples at most 110 + 16 = 126 cycles apart, 2^7 - 2 = 126
+    control_counter_bank #(
+        .COUNTERS     (110),
+        .INDEX_BITS   (7),
+        .PRESCALE_BITS(7),
+        .GROUPS       (5),
+        .GROUP_FIRST  ({8'd103, 8'd96, 8'd89, 8'd82, 8'd0}),
+        .SATURATE       (CORE_SATURATE),
+        .REQUESTERS     (5),
+        .REQUESTER_GROUP({8'd4, 8'd3, 8'd2, 8'd1, 8'd0})
+    ) core_bank (
+        .clk          (clk_core),
+        .rst          (por_core),
+        .group_reset  ({{4{por_core}}, rst_core}),
+        .group_clear  (bank_clear),
+        .step         (bank_step),
+        .request      (bank_request),
+        .request_index(bank_index),
+        .grant        (bank_grant),
+        .answer       (bank_answer),
+        .result       (bank_result)
+    );
+
+    // ------------------------------------------------------------------
     // core and out bridges
 
+    wire        core_offer;
     wire        core_take;
+    wire        core_late;
     wire [2:0]  core_file_status;
     wire [31:0] core_file_data;
 
@@ -178,13 +239,20 @@ module control_port #(
         .rst        (rst_core),
         .request    (bridge_request[4]),
         .refuse     (1'b0),
+        .offer      (core_offer),
+        .ready      (~core_late | bank_grant[0]),
         .take       (core_take),
+        .late       (core_late),
         .file_status(core_file_status),
         .file_data  (core_file_data),
+        .late_done  (bank_answer[0]),
+        .late_data  (bank_result),
         .acknowledge(bridge_acknowledge[4]),
         .status     (bridge_status[12 +: 3]),
         .data       (bridge_read_data[128 +: 32])
     );
+
+    assign bank_request[0] = core_offer & core_late;
 
     control_core_registers core_registers (
         .clk                (clk_core),
@@ -195,6 +263,10 @@ module control_port #(
         .write_data         (bridge_data[128 +: 32]),
         .status             (core_file_status),
         .read_data          (core_file_data),
+        .late               (core_late),
+        .bank_index         (bank_index[0 +: 7]),
+        .count_step         (bank_step[0 +: 82]),
+        .clear              (bank_clear[0]),
         .link_status        (link_status),
         .link_down          (link_down),
         .rx_activity        (rx_activity),
@@ -212,9 +284,14 @@ module control_port #(
         .core_idle          (core_idle)
     );
 
+    wire        out_offer;
+    wire        out_ready;
     wire        out_take;
+    wire        out_late;
     wire [2:0]  out_file_status;
     wire [31:0] out_file_data;
+    wire        out_late_done;
+    wire [31:0] out_late_data;
 
     control_bridge_far out_far (
         .clk        (clk_out),
@@ -222,9 +299,14 @@ module control_port #(
         .rst        (rst_out),
         .request    (bridge_request[5]),
         .refuse     (1'b0),
+        .offer      (out_offer),
+        .ready      (out_ready),
         .take       (out_take),
+        .late       (out_late),
         .file_status(out_file_status),
         .file_data  (out_file_data),
+        .late_done  (out_late_done),
+        .late_data  (out_late_data),
         .acknowledge(bridge_acknowledge[5]),
         .status     (bridge_status[15 +: 3]),
         .data       (bridge_read_data[160 +: 32])
@@ -233,12 +315,18 @@ module control_port #(
     control_out_registers out_registers (
         .clk        (clk_out),
         .rst        (rst_out),
+        .por        (por_out),
         .take       (out_take),
         .write      (bridge_write[5]),
         .address    (bridge_address[40 +: 8]),
         .write_data (bridge_data[160 +: 32]),
         .status     (out_file_status),
         .read_data  (out_file_data),
+        .late       (out_late),
+        .offer      (out_offer),
+        .ready      (out_ready),
+        .late_done  (out_late_done),
+        .late_data  (out_late_data),
         .count_pulse(output_count_pulse),
         .cut_pulse  (output_cut_pulse),
         .queue_level(output_queue_level)
@@ -282,7 +370,7 @@ module control_port #(
     wire [4:0]      spy_freeze_pending;
     wire [5*2-1:0]  spy_state;
     wire [4:0]      spy_wrapped;
-    wire [5*11-1:0] spy_write_address;
+    wire [5*11-1:0] spy_write_gray;
     wire [10:0]     spy_read_address;
     wire [5*32-1:0] spy_read_data;
     wire [4:0]      spy_busy;
@@ -316,7 +404,7 @@ module control_port #(
                 .freeze_pending(spy_freeze_pending[spy]),
                 .state         (spy_state[2*spy +: 2]),
                 .wrapped       (spy_wrapped[spy]),
-                .write_address (spy_write_address[11*spy +: 11]),
+                .write_gray    (spy_write_gray[11*spy +: 11]),
                 .read_address  (spy_read_address),
                 .read_data     (spy_read_data[32*spy +: 32]),
                 .clk_capture   (spy_clock[spy]),
@@ -382,12 +470,12 @@ module control_port #(
     ) mac_rx (
         .clk              (clk_eth),
         .rst              (rst_eth),
-        .byte_valid       (rx_valid),
-        .byte_end         (rx_end),
-        .byte_error       (rx_error),
-        .byte_data        (rx_byte),
-        .byte_sfd         (rx_sfd),
-        .byte_preamble    (rx_preamble),
+        .arriving_valid   (rx_valid),
+        .arriving_end     (rx_end),
+        .arriving_error   (rx_error),
+        .arriving_data    (rx_byte),
+        .arriving_sfd     (rx_sfd),
+        .arriving_preamble(rx_preamble),
         .request_valid    (request_valid),
         .request_mac      (request_mac),
         .request_ip       (request_ip),
@@ -493,6 +581,7 @@ module control_port #(
     wire        eth_write;
     wire [7:0]  eth_address;
     wire [31:0] eth_write_data;
+    wire        eth_done;
     wire [2:0]  eth_status;
     wire [31:0] eth_read_data;
 
@@ -511,6 +600,7 @@ module control_port #(
         .eth_write         (eth_write),
         .eth_address       (eth_address),
         .eth_write_data    (eth_write_data),
+        .eth_done          (eth_done),
         .eth_status        (eth_status),
         .eth_read_data     (eth_read_data),
         .spy_busy          (spy_busy),
@@ -624,6 +714,7 @@ module control_port #(
         .write                (eth_write),
         .address              (eth_address),
         .write_data           (eth_write_data),
+        .read_done            (eth_done),
         .read_status          (eth_status),
         .read_data            (eth_read_data),
         .reset_eth_written    (reset_eth_written),
@@ -657,7 +748,7 @@ module control_port #(
         .spy_link             (spy_link),
         .spy_state            (spy_state),
         .spy_wrapped          (spy_wrapped),
-        .spy_address          (spy_write_address),
+        .spy_gray             (spy_write_gray),
         .spy_arm_pending      (spy_arm_pending),
         .spy_freeze_pending   (spy_freeze_pending),
         .spy_clock_stopped    (spy_clock_stopped),

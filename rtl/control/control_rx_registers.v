@@ -1,8 +1,12 @@
 // Registers of one receive link, kept in the core domain
 // The receiver hands its events to the core domain, so its counters are kept
-// here, but they are reached through the receive domain's relay and cleared by
-// that domain's own reset as the core domain reports it.
-module control_rx_registers (
+// there in the core counter bank, but they are reached through the receive
+// domain's relay and cleared by that domain's own reset as the core domain
+// reports it.
+module control_rx_registers #(
+    // bank index of WORDS, the first counter of this block
+    parameter BANK_BASE = 82
+) (
     input  wire        clk,
     input  wire        por,
     input  wire        take,
@@ -14,6 +18,8 @@ module control_rx_registers (
     /* verilator lint_on UNUSEDSIGNAL */
     output reg  [2:0]  status,
     output reg  [31:0] read_data,
+    output wire        late,
+    output wire [6:0]  bank_index,
 
     // only the lock and the reset state are used here
     /* verilator lint_off UNUSEDSIGNAL */
@@ -22,8 +28,10 @@ module control_rx_registers (
     // count_pulse[7] counts words discarded at the FIFO head after a loss,
     // which has no register in this block
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [7:0]  count_pulse
+    input  wire [7:0]  count_pulse,
     /* verilator lint_on UNUSEDSIGNAL */
+    output wire [6:0]  count_step,
+    output wire        clear
 );
 
     localparam [2:0] STATUS_DONE      = 3'd0;
@@ -33,20 +41,20 @@ module control_rx_registers (
     wire rx_in_reset = link_status[3];
     wire locked      = link_status[1];
 
+    wire low_block   = (address[7:4] == 4'h0);
+    wire counter     = low_block & (address[3:0] != 4'h0) & (address[3:0] != 4'h1) & (address[3:0] <= 4'h8);
     wire clear_write = take & write & (address == 8'h01) & write_data[0];
-    wire clear       = clear_write | rx_in_reset;
 
-    // counters at offsets 0x02 to 0x08
-    wire [7*32-1:0] values;
+    // counters at offsets 0x02 to 0x08, in the bank from BANK_BASE
+    assign clear      = clear_write | rx_in_reset;
+    assign count_step = count_pulse[6:0];
+    assign late       = counter & ~write;
+    localparam [31:0] BASE = BANK_BASE;
 
-    genvar index;
-    generate
-        for (index = 0; index < 7; index = index + 1) begin : counter
-            control_counter #(.SATURATE(index >= 2)) count (
-                .clk(clk), .rst(por), .clear(clear), .step(count_pulse[index]),
-                .value(values[32*index +: 32]));
-        end
-    endgenerate
+    // offsets 2 to 8 give BASE to BASE+6, with offset 8 wrapping in 3 bits
+    wire [2:0] slot = address[2:0] - 3'd2;
+
+    assign bank_index = BASE[6:0] + {4'd0, slot};
 
     reg lock_lost;
 
@@ -63,15 +71,11 @@ module control_rx_registers (
     always @(*) begin
         status    = STATUS_DONE;
         read_data = 32'd0;
-        case (address)
-            8'h00: read_data = {23'd0, lock_lost, 7'd0, locked};
-            8'h01: read_data = 32'd0;
-            8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08:
-                read_data = values[32*(address - 8'h02) +: 32];
-            // the receiver exports no FIFO level yet
-            8'h09: read_data = 32'd0;
-            default: status = STATUS_NONE;
-        endcase
+        if (address == 8'h00)
+            read_data = {23'd0, lock_lost, 7'd0, locked};
+        // RX_CLEAR reads as zero, and the receiver exports no FIFO level yet
+        else if (!(low_block && (address[3:0] == 4'h1 || address[3:0] == 4'h9)) && !counter)
+            status = STATUS_NONE;
         if (write && status == STATUS_DONE && address != 8'h01)
             status = STATUS_READ_ONLY;
         if (status != STATUS_DONE)

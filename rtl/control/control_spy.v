@@ -19,7 +19,7 @@ module control_spy #(
     output wire        freeze_pending,
     output wire [1:0]  state,
     output wire        wrapped,
-    output wire [10:0] write_address,
+    output wire [10:0] write_gray,
     input  wire [10:0] read_address,
     output reg  [31:0] read_data,
 
@@ -104,8 +104,8 @@ module control_spy #(
     reg        arm_last;
     reg        freeze_last;
     reg        lock_last;
-    reg [1:0]  arm_delay;
-    reg [1:0]  freeze_delay;
+    reg [2:0]  arm_delay;
+    reg [2:0]  freeze_delay;
 
     wire arm_now    = (arm_seen != arm_last);
     wire freeze_now = (freeze_seen != freeze_last);
@@ -132,11 +132,23 @@ module control_spy #(
 
     wire [10:0] address_next = address_armed + {10'd0, capture};
 
+    // The RAM write is registered and lands a cycle after the word is taken,
+    // because the write enable fans out to four block RAMs. What eth sees of
+    // the state, the write address and wrapped is delayed by the same cycle,
+    // so eth never sees a frozen spy or an address ahead of the RAM.
     reg [31:0] memory [0:2047];
+    reg        write_enable;
+    reg [10:0] write_address;
+    reg [31:0] write_data;
+    reg [1:0]  state_view;
+    reg [10:0] gray_view;
+    reg        wrapped_view;
 
     always @(posedge clk_capture) begin
-        if (capture && !rst_capture)
-            memory[address_armed] <= capture_data;
+        write_address <= address_armed;
+        write_data    <= capture_data;
+        if (write_enable)
+            memory[write_address] <= write_data;
     end
 
     always @(posedge clk_capture or posedge por_capture) begin
@@ -153,12 +165,20 @@ module control_spy #(
             arm_last      <= 1'b0;
             freeze_last   <= 1'b0;
             lock_last     <= 1'b0;
-            arm_delay     <= 2'b00;
-            freeze_delay  <= 2'b00;
+            arm_delay     <= 3'b000;
+            freeze_delay  <= 3'b000;
+            write_enable  <= 1'b0;
+            state_view    <= IDLE;
+            gray_view     <= 11'd0;
+            wrapped_view  <= 1'b0;
         end else begin
             lock_last    <= lock_seen;
-            arm_delay    <= {arm_delay[0], arm_last};
-            freeze_delay <= {freeze_delay[0], freeze_last};
+            arm_delay    <= {arm_delay[1:0], arm_last};
+            freeze_delay <= {freeze_delay[1:0], freeze_last};
+            write_enable <= capture & ~rst_capture;
+            state_view   <= capture_state;
+            gray_view    <= address_gray;
+            wrapped_view <= ring_wrapped;
 
             // A reset of the capture domain freezes a running spy. The
             // toggles are left unread, so an arm waits for the reset to end.
@@ -200,40 +220,33 @@ module control_spy #(
 
     // ------------------------------------------------------------------
     // status back to eth
-    // The acknowledges leave two capture cycles after the state has changed,
-    // so the eth side never sees an arm done before it sees the spy running.
+    // The acknowledges leave two capture cycles after the state that eth sees
+    // has changed, so the eth side never sees an arm done before it sees the
+    // spy running.
     wire [1:0]  state_seen;
     wire [10:0] gray_seen;
-    reg  [10:0] binary;
-    integer     bit_index;
 
     sync_bit #(.STAGES(2)) arm_done_sync (
-        .clk(clk_eth), .arst(por_eth), .d(arm_delay[1]), .q(arm_done));
+        .clk(clk_eth), .arst(por_eth), .d(arm_delay[2]), .q(arm_done));
     sync_bit #(.STAGES(2)) freeze_done_sync (
-        .clk(clk_eth), .arst(por_eth), .d(freeze_delay[1]), .q(freeze_done));
+        .clk(clk_eth), .arst(por_eth), .d(freeze_delay[2]), .q(freeze_done));
     sync_bit #(.STAGES(2)) wrapped_sync (
-        .clk(clk_eth), .arst(por_eth), .d(ring_wrapped), .q(wrapped));
+        .clk(clk_eth), .arst(por_eth), .d(wrapped_view), .q(wrapped));
 
     genvar index;
     generate
         for (index = 0; index < 2; index = index + 1) begin : state_bit
             sync_bit #(.STAGES(2)) state_sync (
-                .clk(clk_eth), .arst(por_eth), .d(capture_state[index]), .q(state_seen[index]));
+                .clk(clk_eth), .arst(por_eth), .d(state_view[index]), .q(state_seen[index]));
         end
         for (index = 0; index < 11; index = index + 1) begin : address_bit
             sync_bit #(.STAGES(2)) gray_sync (
-                .clk(clk_eth), .arst(por_eth), .d(address_gray[index]), .q(gray_seen[index]));
+                .clk(clk_eth), .arst(por_eth), .d(gray_view[index]), .q(gray_seen[index]));
         end
     endgenerate
 
-    always @(*) begin
-        binary[10] = gray_seen[10];
-        for (bit_index = 9; bit_index >= 0; bit_index = bit_index - 1)
-            binary[bit_index] = binary[bit_index + 1] ^ gray_seen[bit_index];
-    end
-
-    assign state         = state_seen;
-    assign write_address = binary;
+    assign state      = state_seen;
+    assign write_gray = gray_seen;
 
     // read port, with a second register because the block RAM's own output
     // is late in the cycle

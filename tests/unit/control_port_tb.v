@@ -834,6 +834,204 @@ module control_port_tb;
     end
 
     // ------------------------------------------------------------------
+    // counter banks
+    // The bench counts the cycles of clk_core and clk_out and notes the cycle
+    // in which each bridge takes an access, so a counter read can be checked
+    // against the count at the start of its take cycle.
+
+    integer core_cycle = 0;
+    integer out_cycle  = 0;
+
+    always @(posedge clk_core) core_cycle = core_cycle + 1;
+    always @(posedge clk_out)  out_cycle  = out_cycle + 1;
+
+    // takes per bridge: 0 to 3 the rx blocks, 4 core, 5 out
+    integer take_cycle [0:5][0:255];
+    integer take_count [0:5];
+    reg     note_takes = 1'b0;
+
+    task forget_takes;
+        integer n;
+        for (n = 0; n < 6; n = n + 1)
+            take_count[n] = 0;
+    endtask
+
+    task note_take(input integer bridge, input integer cycle);
+        begin
+            if (take_count[bridge] < 256)
+                take_cycle[bridge][take_count[bridge]] = cycle;
+            take_count[bridge] = take_count[bridge] + 1;
+        end
+    endtask
+
+    always @(posedge clk_core) begin
+        #0.2;
+        if (note_takes) begin
+            if (dut.core_take)      note_take(4, core_cycle);
+            if (dut.rx[0].take)     note_take(0, core_cycle);
+            if (dut.rx[1].take)     note_take(1, core_cycle);
+            if (dut.rx[2].take)     note_take(2, core_cycle);
+            if (dut.rx[3].take)     note_take(3, core_cycle);
+        end
+    end
+
+    always @(posedge clk_out) begin
+        #0.2;
+        if (note_takes && dut.out_take)
+            note_take(5, out_cycle);
+    end
+
+    // bridge of a register address
+    function integer bridge_of(input [15:0] address);
+        bridge_of = (address[15:8] == 8'h01) ? address[7:6] : (address[15:8] == 8'h02) ? 4 : 5;
+    endfunction
+
+    // Pulse one input bit in exactly the cycle in which the next access of a
+    // bridge is taken: 0 a decoder bit, 1 a receiver bit, 2 an output bit.
+    reg     watch_core = 1'b0;
+    reg     watch_rx   = 1'b0;
+    reg     watch_out  = 1'b0;
+    integer watch_bit  = 0;
+
+    always @(posedge clk_core) begin
+        #0.2;
+        if (watch_core && dut.core_take) begin
+            watch_core = 1'b0;
+            decoder_count_pulse[watch_bit] = 1'b1;
+            @(posedge clk_core) #0.1 decoder_count_pulse[watch_bit] = 1'b0;
+        end else if (watch_rx && dut.rx[0].take) begin
+            watch_rx = 1'b0;
+            link_count_pulse[watch_bit] = 1'b1;
+            @(posedge clk_core) #0.1 link_count_pulse[watch_bit] = 1'b0;
+        end
+    end
+
+    always @(posedge clk_out) begin
+        #0.2;
+        if (watch_out && dut.out_take) begin
+            watch_out = 1'b0;
+            output_count_pulse[watch_bit] = 1'b1;
+            @(posedge clk_out) #0.1 output_count_pulse[watch_bit] = 1'b0;
+        end
+    end
+
+    // position of an LFSR state, counted from zero as the banks count it
+    function integer lfsr_position(input integer bits, input [6:0] state);
+        integer    n;
+        reg [6:0]  walk;
+        reg [6:0]  mask;
+        begin
+            mask = (7'd1 << bits) - 7'd1;
+            walk = 7'd0;
+            lfsr_position = -1;
+            for (n = 0; n < (1 << bits) - 1; n = n + 1) begin
+                if (walk == (state & mask))
+                    lfsr_position = n;
+                if (bits == 7)
+                    walk = {walk[5:0], ~(walk[6] ^ walk[5])};
+                else
+                    walk = {2'b00, walk[3:0], ~(walk[4] ^ walk[2])} & mask;
+            end
+        end
+    endfunction
+
+    // Load a counter's RAM word behind the bench's back, so that saturation
+    // and wrap can be reached. The word is written twice, six cycles apart,
+    // so a sample in flight at the first write cannot undo it. The counter
+    // must be quiet and swept.
+    task load_core_counter(input integer index, input [31:0] value);
+        reg [6:0] state;
+        integer   round;
+        begin
+            for (round = 0; round < 2; round = round + 1) begin
+                @(posedge clk_core) #0.3;
+                case (index)
+                    2:       state = dut.core_bank.prescaler[2].lfsr;
+                    default: state = dut.core_bank.prescaler[9].lfsr;
+                endcase
+                dut.core_bank.block_words.words[index] = {1'b0, lfsr_position(7, state), value};
+                repeat (5) @(posedge clk_core);
+            end
+        end
+    endtask
+
+    task load_eth_counter(input integer index, input [31:0] value);
+        reg [6:0] state;
+        integer   round;
+        begin
+            for (round = 0; round < 2; round = round + 1) begin
+                @(posedge clk_eth) #0.3;
+                case (index)
+                    0:       state = {2'b00, dut.registers.bank.prescaler[0].lfsr};
+                    default: state = {2'b00, dut.registers.bank.prescaler[2].lfsr};
+                endcase
+                dut.registers.bank.logic_words.words[index] = {1'b0, lfsr_position(5, state), value};
+                repeat (5) @(posedge clk_eth);
+            end
+        end
+    endtask
+
+    // compare the reads of the last reply with the counts at their takes,
+    // for counters that have counted every cycle from core cycle core_start
+    // and out cycle out_start up to the given stops
+    integer core_start;
+    integer core_stop;
+    integer out_start;
+    integer out_stop;
+
+    task check_counts(input [8*48-1:0] name);
+        integer n;
+        integer bridge;
+        integer seen [0:5];
+        integer cycle;
+        integer expected;
+        begin
+            for (n = 0; n < 6; n = n + 1)
+                seen[n] = 0;
+            for (n = 0; n < op_count; n = n + 1) begin
+                bridge = bridge_of(op_address[n]);
+                cycle  = take_cycle[bridge][seen[bridge]];
+                seen[bridge] = seen[bridge] + 1;
+                if (bridge == 5)
+                    expected = ((cycle < out_stop) ? cycle : out_stop) - out_start;
+                else
+                    expected = ((cycle < core_stop) ? cycle : core_stop) - core_start;
+                checks = checks + 1;
+                if (reply_data(n) !== expected) begin
+                    $display("  %0s: %h reads %0d, expected %0d", name, op_address[n], reply_data(n), expected);
+                    fail({"count at the take: ", name});
+                end
+            end
+            for (n = 0; n < 6; n = n + 1)
+                check(seen[n] == take_count[n], "one take per counter read");
+        end
+    endtask
+
+    // every counter that counts an input pulse, in the core, rx and out blocks
+    task add_counted_reads;
+        integer link;
+        integer offset;
+        begin
+            clear_ops;
+            for (link = 0; link < 4; link = link + 1)
+                for (offset = 4; offset <= 20; offset = offset + 1)
+                    read_any(16'h0200 + 16'h20 * link + offset, 3'd0);
+            read_any(16'h0281, 3'd0);
+            read_any(16'h0282, 3'd0);
+            read_any(16'h0283, 3'd0);
+            read_any(16'h0289, 3'd0);
+            read_any(16'h028A, 3'd0);
+            read_any(16'h028D, 3'd0);
+            for (link = 0; link < 4; link = link + 1)
+                for (offset = 2; offset <= 8; offset = offset + 1)
+                    read_any(16'h0100 + 16'h40 * link + offset, 3'd0);
+            for (link = 0; link < 2; link = link + 1)
+                for (offset = 0; offset < 4; offset = offset + 1)
+                    read_any(16'h0310 + 16'h8 * link + offset, 3'd0);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
     // test sequence
 
     integer    i;
@@ -1228,6 +1426,149 @@ module control_port_tb;
         read_op(16'h01C2, 3'd0, 32'd0);
         read_op(16'h0005, 3'd0, 32'h00000F00);
         transact("rx3 released", 8'h00, 1'b0, 50);
+
+        // counter banks: a clear and an increment in one cycle
+        clear_ops;
+        read_op(16'h0205, 3'd0, 32'd0);
+        transact("out-of-order count before the clear", 8'h00, 1'b0, 50);
+        watch_bit  = 1;
+        watch_core = 1'b1;
+        clear_ops;
+        write_op(16'h0280, 32'd1, 3'd0);
+        transact("core clear with an increment", 8'h00, 1'b0, 50);
+        check(!watch_core, "core clear taken");
+        watch_bit = 1;
+        watch_rx  = 1'b1;
+        clear_ops;
+        write_op(16'h0101, 32'd1, 3'd0);
+        transact("rx0 clear with an increment", 8'h00, 1'b0, 50);
+        check(!watch_rx, "rx0 clear taken");
+        watch_bit = 1;
+        watch_out = 1'b1;
+        clear_ops;
+        write_op(16'h0300, 32'd1, 3'd0);
+        transact("out clear with an increment", 8'h00, 1'b0, 50);
+        check(!watch_out, "out clear taken");
+        clear_ops;
+        read_op(16'h0205, 3'd0, 32'd1);
+        read_op(16'h0103, 3'd0, 32'd1);
+        read_op(16'h0311, 3'd0, 32'd1);
+        transact("counters read 1 after clear and increment", 8'h00, 1'b0, 50);
+
+        // a read and an increment in one cycle: the read sees the count before
+        watch_bit  = 1;
+        watch_core = 1'b1;
+        clear_ops;
+        read_op(16'h0205, 3'd0, 32'd1);
+        transact("read with an increment", 8'h00, 1'b0, 50);
+        check(!watch_core, "core read taken");
+        watch_bit = 1;
+        watch_out = 1'b1;
+        clear_ops;
+        read_op(16'h0311, 3'd0, 32'd1);
+        transact("out read with an increment", 8'h00, 1'b0, 50);
+        check(!watch_out, "out read taken");
+        clear_ops;
+        read_op(16'h0205, 3'd0, 32'd2);
+        read_op(16'h0311, 3'd0, 32'd2);
+        transact("the increments show in the next read", 8'h00, 1'b0, 50);
+
+        // saturation and wrap, from words loaded near the top
+        #3000;
+        load_core_counter(2, 32'hFFFFFFFD);
+        load_core_counter(9, 32'hFFFFFFFD);
+        pulse_decoder(0, 5);
+        pulse_event(0, 5);
+        clear_ops;
+        read_op(16'h0204, 3'd0, 32'hFFFFFFFF);
+        read_op(16'h020B, 3'd0, 32'h00000002);
+        transact("core sat counter stops, wrap counter wraps", 8'h00, 1'b0, 50);
+        pulse_decoder(0, 3);
+        clear_ops;
+        read_op(16'h0204, 3'd0, 32'hFFFFFFFF);
+        transact("saturated counter stays", 8'h00, 1'b0, 50);
+        load_eth_counter(0, 32'hFFFFFFFE);
+        load_eth_counter(2, 32'hFFFFFFFE);
+        clear_ops;
+        write_op(16'h0021, 32'h00000DEF, 3'd0);
+        for (i = 0; i < 3; i = i + 1) begin
+            build_request(HOST_UDP, 8'h00, sequence_next, 1'b0);
+            add_fcs;
+            frame[frame_length - 1] = frame[frame_length - 1] ^ 8'h40;
+            send_frame(-1);
+        end
+        expect_silence("three bad FCS", 20);
+        clear_ops;
+        read_op(16'h0012, 3'd0, 32'hFFFFFFFF);
+        read_op(16'h0010, 3'd0, 32'h00000002);
+        transact("eth sat counter stops, wrap counter wraps", 8'h00, 1'b0, 50);
+        clear_ops;
+        write_op(16'h0280, 32'd1, 3'd0);
+        transact("core clear after saturation", 8'h00, 1'b0, 50);
+        clear_ops;
+        read_op(16'h0204, 3'd0, 32'd0);
+        read_op(16'h020B, 3'd0, 32'd0);
+        transact("a clear ends the saturation", 8'h00, 1'b0, 50);
+
+        // every counted input of the core, rx and out blocks at once, for
+        // 20,000 core cycles, with reads of all of them while they count
+        clear_ops;
+        write_op(16'h0280, 32'd1, 3'd0);
+        write_op(16'h0101, 32'd1, 3'd0);
+        write_op(16'h0141, 32'd1, 3'd0);
+        write_op(16'h0181, 32'd1, 3'd0);
+        write_op(16'h01C1, 32'd1, 3'd0);
+        write_op(16'h0300, 32'd1, 3'd0);
+        transact("clear before the full load", 8'h00, 1'b0, 50);
+        core_stop = 32'h7FFFFFFF;
+        out_stop  = 32'h7FFFFFFF;
+        fork
+            begin
+                @(posedge clk_core) #0.1;
+                core_start = core_cycle;
+                link_count_pulse    = {32{1'b1}};
+                decoder_count_pulse = {28{1'b1}};
+                event_count_pulse   = {46{1'b1}};
+            end
+            begin
+                @(posedge clk_out) #0.1;
+                out_start = out_cycle;
+                output_count_pulse = 8'hFF;
+            end
+        join
+        #20000;
+        for (i = 0; i < 2; i = i + 1) begin
+            forget_takes;
+            note_takes = 1'b1;
+            add_counted_reads;
+            transact("every counter while all count", 8'h00, 1'b0, 100);
+            note_takes = 1'b0;
+            check_counts("every counter while all count");
+            #50000;
+        end
+        while (core_cycle < core_start + 20000)
+            @(posedge clk_core);
+        fork
+            begin
+                @(posedge clk_core) #0.1;
+                core_stop = core_cycle;
+                link_count_pulse    = 32'd0;
+                decoder_count_pulse = 28'd0;
+                event_count_pulse   = 46'd0;
+            end
+            begin
+                @(posedge clk_out) #0.1;
+                out_stop = out_cycle;
+                output_count_pulse = 8'd0;
+            end
+        join
+        #2000;
+        forget_takes;
+        note_takes = 1'b1;
+        add_counted_reads;
+        transact("every counter after the full load", 8'h00, 1'b0, 100);
+        note_takes = 1'b0;
+        check_counts("every counter after the full load");
 
         #5000;
         if (errors == 0 && checks > 40)

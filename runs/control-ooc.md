@@ -128,3 +128,107 @@ done.
 - Paths between clocks are not constrained (all crossings are synchronizers,
   toggles with held data or block RAMs), and this run does not bound their
   routed delays.
+
+## Counter banks and a smaller port
+
+The port did not fit beside the pool of 12 cores. Synthesized alone with
+`synth_ecp5 -nowidelut -noflatten` it took 12,216 LUT4 and 2,746 CCU2C, about
+17,700 LUT sites, and the 137 counters were 9,000 of them. The budget left for
+the port is about 6,000. The counters now sit in three counter banks (core
+clock 110, out 12, eth 14), each counter a 4 to 7-bit LFSR prescaler in fabric
+that is folded round-robin into a RAM word, with reads stealing a sample slot.
+doc/control.rst, *Counter banks*, describes them and proves the prescaler
+widths. On the way we removed some plain waste:
+
+- the bridges' near ends no longer register the read data (the far end holds
+  it), and they share one time-out counter;
+- the MAC's receive and reply slots carry `no_rw_check`, which drops yosys's
+  read-during-write bypass (about 40 LUTs each);
+- the transmitter picks header bytes from the frame's fields instead of loading
+  a 400-bit shift register;
+- the receive position flags come from a 64-entry table, and the IPv4 and UDP
+  sums are 20 and 28 bits instead of 32;
+- MDIO frames are sent from the held fields instead of a 64-bit shift register;
+- the core block's read and the bus's read data are AND-OR muxes on one-hot
+  select registers, and the spy Gray codes are decoded once, after the select.
+
+| Resource (`-noflatten`, the command below) | Before | After |
+|---|---|---|
+| LUT4 | 12,216 | 5,194 |
+| CCU2C | 2,746 | 511 |
+| LUT sites (LUT4 + 2 x CCU2C) | 17,708 | 6,216 |
+| TRELLIS_FF | 9,334 | 6,384 |
+| DP16KD | 22 | 25 |
+| TRELLIS_DPR16X4 | 35 | 55 |
+
+The 20 new TRELLIS_DPR16X4 hold the words of the out and eth banks, and they
+are not in the LUT-site figure. Each takes four LUT sites of storage and a
+slice for its write port. The flattened synthesis of the timing runs comes out at
+5,017 LUT4 and 508 CCU2C (6,033 sites), and nextpnr places 6,726
+TRELLIS_COMB, 6,166 TRELLIS_FF and 55 TRELLIS_RAMW, against 18,468 TRELLIS_COMB
+before. So the port is at the 6,000 budget in the flattened count, and about
+4% over it in the hierarchical one.
+
+```
+yosys -q -p "read_verilog -sv rtl/common/sync_bit.v rtl/common/reset_sync.v rtl/common/async_fifo.v \
+  rtl/control/*.v ddr_fabric.v; chtype -map IDDRX1F iddr_fabric; \
+  chtype -map ODDRX1F oddr_fabric; hierarchy -top control_port; \
+  synth_ecp5 -nowidelut -noflatten -top control_port; tee -o stat.txt stat"
+```
+
+The timing runs use the same command as before, with the same fabric
+stand-ins (`ddr_fabric.v` and `tbuf_fabric.v` are the modules listed at the top
+of this record), on seeds 1 to 3 of grade 8 and seed 1 of grade 7:
+
+```
+yosys -p "read_verilog -sv rtl/common/sync_bit.v rtl/common/reset_sync.v rtl/common/async_fifo.v \
+  rtl/control/*.v ddr_fabric.v; chtype -map IDDRX1F iddr_fabric; chtype -map ODDRX1F oddr_fabric; \
+  hierarchy -top control_port; synth_ecp5 -nowidelut -top control_port; techmap -map tbuf_fabric.v; \
+  opt_clean; write_json control_port.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 167 --seed 1 \
+  --json control_port.json
+```
+
+| Clock | Target | Grade 8, seed 1 | Seed 2 | Seed 3 | Grade 7, seed 1 |
+|---|---|---|---|---|---|
+| clk_eth, before | 167 MHz | 138.79 | 142.96 | 142.29 | 119.73 |
+| clk_eth, after | 167 MHz | 148.72 | 148.65 | 148.48 | 129.87 |
+| clk_core | 107 MHz | 143.00 | 150.74 | 147.91 | 130.57 |
+| clk_out | 133 MHz | 170.10 | 184.30 | 174.28 | 152.51 |
+| clk_rx[0] to [3], worst | 133 MHz | 180.02 | 175.22 | 160.77 | 135.74 |
+| eth_rxc | 167 MHz | 269.47 | 262.40 | 261.10 | 208.77 |
+
+```
+ERROR: Max frequency for clock   'clk_eth': 148.72 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source spies[4].buffer.memory.0.2.DOB0
+Info:      setup  0.00  6.72 Source spies[4].buffer.read_data_TRELLIS_FF_Q_9.M
+Info: 4.26 ns logic, 2.46 ns routing
+```
+
+The eth domain is above its figure of the last run on every seed, by 6 to
+10 MHz, and the core, out and receive clocks are a third above their clocks on
+both grades (out is lower than in the last run on seed 3 and on grade 7, and
+still above 133 MHz, and the worst receive clock on grade 7 has 2.7 MHz to
+spare). The eth domain is still short of 167 MHz. Its worst path on seed 1 and
+on grade 7 is now a spy's block RAM output straight into its second register,
+4.26 ns (5.05 ns on grade 7) of clock-to-output and no logic, so 167 MHz would
+need the RAM's own output register. On seeds 2 and 3 it is the arriving byte
+into the receive slot pick, and the soft-reset level into the bus sequencer.
+
+It took six runs to get there, and a seventh on the final source. The failures and their fixes:
+
+| Run | Change | Failed | eth g8 s1 / s2 / s3 / g7 |
+|---|---|---|---|
+| 1 | banks with a four-stage pipeline | core 105 and 95 MHz: the LFSR position table's block RAM output (4.1 ns, 4.9 ns on grade 7) ran into the distance adder | 137.65 / 133.87 / 143.95 / 108.68 |
+| 2 | a register after the table, five stages | out 126 MHz on grade 7: the out bank's block RAM output alone is 5.05 ns | 138.72 / - / 140.04 / 125.75 |
+| 3 | out and eth banks in distributed RAM, header byte a cycle ahead, spy busy flag registered | out and rx1 128 MHz on grade 7: a spy's write enable fans out to four block RAMs | 150.51 / 146.28 / 143.95 / 126.58 |
+| 4 | spy RAM write registered, with the state seen by eth delayed to match | eth 128 MHz on seed 1: the arriving byte through the UDP length subtractor into the UDP flags | 128.07 / 143.97 / 147.67 / 121.76 |
+| 5 | UDP flags compared through the length, arriving bytes registered once more in the MAC | eth 135 MHz on seed 2: the header byte mux, seven LUTs deep | 147.71 / 134.99 / 140.31 / 125.58 |
+| 6 | header byte picked in two registered steps | none | 139.70 / 144.03 / 142.88 / 124.55 |
+| 7 | the same logic after source tidying (the receive flag table is made by a function), the recorded result | none | 148.72 / 148.65 / 148.48 / 129.87 |
+
+As before, the results move by several MHz between seeds and between runs whose
+changes were elsewhere.
+
+Not checked, as before: hold, the routed delays of the crossings, and the RGMII
+pins, whose cells are fabric stand-ins here. Grade 7 was run on one seed.
