@@ -27,7 +27,7 @@ knows which copies were lost. The top module is ``output_path``.
        RAM gather
    * - ``output_serializer``
      - out, ser
-     - phase FIFO, word and lane registers, ODDRX1F cells
+     - link reset flop, phase FIFO, word and lane registers, ODDRX1F cells
    * - ``output_phase_fifo``
      - out, ser
      - Gray-pointer FIFO for a reader that takes a word every second cycle
@@ -40,12 +40,13 @@ commands*. A send-word command puts its word on the link. A copy-module command
 and the block-list entry after it copy ``count`` words from core ``core``. Word
 j is read at address ``{block[j >> 5], j[4:0]}``, where ``block[i]`` is bits
 ``4i+3`` to ``4i`` of the list. In the cycle in which the read of the last word
-is granted, the link pushes ``{core, mask}`` into its free FIFO. The mask has
+is granted, the link pushes ``{core, mask}`` towards its free FIFO, and a
+register writes it into the FIFO at the end of the next cycle. The mask has
 one bit for each block that the copy read, which is list entries 0 to
 ``max(1, ceil(count / 32)) - 1``. A copy of zero words reads nothing and
-returns entry 0. The RAM takes the last address one out cycle after the push,
-and the return needs at least one full core cycle to cross, so a block is never
-rewritten under its last read.
+returns entry 0. The RAM takes the last address at the clock edge that writes
+the return, and the return needs at least one full core cycle to cross, so a
+block is never rewritten under its last read.
 
 For example, a copy of 70 words from core 5 with the list ``0x00000C93`` reads
 addresses 0x060 to 0x07F (block 3), 0x120 to 0x13F (block 9) and 0x180 to 0x185
@@ -111,8 +112,8 @@ memory plan does not have.
 
 The free FIFO takes at most one return per out cycle and link. A sequencer
 starts the last read of a copy only if the level that it saw in the previous
-cycle was below 15, so it never writes a full FIFO. It waits if the core side
-stops reading.
+cycle, with a return still held in the register, was below 15, so it never
+writes a full FIFO. It waits if the core side stops reading.
 
 The phase FIFO is written with one word every out cycle and read with one word
 every second ser cycle, which is the same rate. Its level stays at a few words.
@@ -123,16 +124,30 @@ Arbitration
 -----------
 
 Each core RAM has one read port and one address register. A conflict is a
-cycle in which both links request a read of the same core. On a conflict one
-priority bit picks the winner and then flips, so the winner alternates and no
-link loses two conflicts in a row. The losing link holds its read for the next
-cycle, and its slot goes out as a sync word. Reads of different cores never
-wait.
+cycle in which both links read the same core. A sequencer issues every read as
+if it were granted. When two new reads meet, one priority bit picks the winner
+and then flips. The arbiter keeps the losing read and replays it into the
+address register in the next cycle, while the losing link stalls. The replay
+beats a new read of the same core, so no link loses two reads in a row, and the
+priority bit flips then as well. The lost slot goes out as a sync word and the
+replayed word follows it. Reads of different cores never wait.
+
+A sequencer learns that it lost only in the replay cycle, from a register
+(``read_lost``). The other link's request therefore never reaches a
+sequencer's queue update in the same cycle, which is what limited the out
+clock in the full design. The link still sends its words and sync words, and
+pushes its returns, in the same cycles as a link that is told at once and holds
+its read. Two details keep it so. A lost last read pushes its return in the
+replay cycle, when it is granted, and in that cycle the queue takes one entry
+less, because the copy has already left its head. The one difference is that a
+replayed last read does not wait for free FIFO room again. Its room was checked
+when it was issued, and at most 15 entries are then written or held, so the
+return still fits.
 
 The worst case is two copies from one core at the same time. Each link then
 gets every second read, so a copy of n words takes at most 2n cycles instead of
 n, and so does the other link's copy. In the unit testbench, with both links
-copying 256-word modules from one core, the links sent 1,483 and 1,485 words in
+copying 256-word modules from one core, the links sent 1,478 and 1,476 words in
 3,000 cycles. A core's address register keeps the last granted address while no
 link reads that core.
 
@@ -250,8 +265,10 @@ Each domain alone
 
 The word phase keeps running through a ser reset and the lanes carry sync
 words during it, so a receiver that stays aligned never takes the reset for
-data. The word on the lanes when the reset starts is replaced by a sync word
-from the next word boundary.
+data. Each serializer takes the stretched ser reset through a flop of its own,
+so the reset reaches the link one ser cycle late and also ends there one cycle
+late. One more word can therefore leave the phase FIFO as the reset starts,
+and from the next word boundary after it the lanes carry sync words.
 
 The core and ser resets are stretched for a second reason. ``async_fifo`` blocks
 its write port only a few cycles into a reset of its read side, and a word
@@ -405,7 +422,13 @@ against planted faults, each in a copy of the RTL:
    * - Fault
      - Outcome
    * - arbiter priority never flips
-     - fails: a link lost two conflicts in a row
+     - passes
+   * - lost read not replayed
+     - fails: words out of order
+   * - lost slot not turned into a sync word
+     - fails: unknown words on the lanes
+   * - free FIFO room ignores the held return
+     - passes
    * - no forced sync slot
      - fails: more than 1,023 words without a sync word
    * - free mask holds only the last block
@@ -425,10 +448,14 @@ against planted faults, each in a copy of the RTL:
    * - phase FIFO empty flag not set by a read
      - passes
 
-The last three guards never act in a zero-delay simulation. The port gate and
-the settle cycles cover a synchronizer that resolves one cycle later than
-another, and the empty flag covers a read in two cycles running, which this
-reader never does.
+The priority bit only decides which link goes first when two new reads meet.
+After that the replay alone makes the links take turns, so a bit that never
+flips does no harm that the testbench could see. The testbench does not bring a
+free FIFO close enough to full to catch a room check that ignores the held
+return. The last three guards never act in a zero-delay simulation. The port
+gate and the settle cycles cover a synchronizer that resolves one cycle later
+than another, and the empty flag covers a read in two cycles running, which
+this reader never does.
 
 Gaps in the interface pages
 ---------------------------

@@ -149,10 +149,13 @@ module output_path (
     wire [2*21-1:0] free_wr_data;
     wire [2*(FREE_DEPTH_LOG2+1)-1:0] free_wr_level;
     reg  [1:0]    free_room;
+    reg  [1:0]    free_push;
+    reg  [2*21-1:0] free_entry;
     wire [1:0]    read_request;
     wire [2*5-1:0] read_core;
     wire [2*9-1:0] read_addr;
     wire [1:0]    read_grant;
+    reg  [1:0]    read_lost;
     wire [2*32-1:0] word_data;
     wire [1:0]    word_valid;
     wire [1:0]    tx_clk;
@@ -191,8 +194,8 @@ module output_path (
                 .por      (por),
                 .wr_clk   (clk_out),
                 .wr_rst   (out_block),
-                .wr_en    (free_wr_en[link]),
-                .wr_data  (free_wr_data[21*link +: 21]),
+                .wr_en    (free_push[link]),
+                .wr_data  (free_entry[21*link +: 21]),
                 .wr_full  (free_wr_full[link]),
                 .wr_level (free_wr_level[(FREE_DEPTH_LOG2+1)*link +: FREE_DEPTH_LOG2+1]),
                 .rd_clk   (clk_core),
@@ -217,6 +220,7 @@ module output_path (
                 .read_core    (read_core[5*link +: 5]),
                 .read_addr    (read_addr[9*link +: 9]),
                 .read_grant   (read_grant[link]),
+                .read_lost    (read_lost[link]),
                 .core_rd_data (core_rd_data),
                 .word_data    (word_data[32*link +: 32]),
                 .word_valid   (word_valid[link])
@@ -237,16 +241,24 @@ module output_path (
         end
     endgenerate
 
-    // free FIFO room
-    // Only the sequencer writes its free FIFO, so a level below 15 seen one
-    // cycle earlier still leaves room for a push now. The registered flag
-    // keeps the FIFO's pointer decode out of the issue path.
+    // free FIFO push and room
+    // A return is written one cycle after its grant, which keeps the arbiter
+    // out of the FIFO's write path. Only the sequencer writes its free FIFO,
+    // so a level below 15, counting the push held here, seen one cycle
+    // earlier still leaves room for a push now. The registered flag keeps the
+    // FIFO's pointer decode out of the issue path.
     always @(posedge clk_out or posedge out_reset) begin
-        if (out_reset)
-            free_room <= 2'b00;
-        else
-            free_room <= {free_wr_level[2*(FREE_DEPTH_LOG2+1)-1 -: FREE_DEPTH_LOG2+1] < 5'd15,
-                          free_wr_level[FREE_DEPTH_LOG2:0] < 5'd15};
+        if (out_reset) begin
+            free_push  <= 2'b00;
+            free_entry <= {2*21{1'b0}};
+            free_room  <= 2'b00;
+        end else begin
+            free_push  <= free_wr_en;
+            free_entry <= free_wr_data;
+            free_room  <= {free_wr_level[2*(FREE_DEPTH_LOG2+1)-1 -: FREE_DEPTH_LOG2+1]
+                               < (free_push[1] ? 5'd14 : 5'd15),
+                           free_wr_level[FREE_DEPTH_LOG2:0] < (free_push[0] ? 5'd14 : 5'd15)};
+        end
     end
 
     // core side ports
@@ -263,20 +275,38 @@ module output_path (
     assign tx1_data_pin = tx_data[15:8];
 
     // read arbitration
-    // Only a read of the same core by both links in one cycle conflicts. The
-    // winner alternates on every conflict, so each link gets at least every
-    // second read of a core that both want.
-    reg  priority_link;
-    wire conflict = read_request[0] & read_request[1] & (read_core[4:0] == read_core[9:5]);
+    // Only reads of the same core in one cycle conflict. A read that loses is
+    // replayed here in the next cycle while its link stalls, and the replay
+    // beats a new read of that core. The priority bit flips on every conflict,
+    // replays included, so the winners are the same as with an answer in the
+    // same cycle. A sequencer's queue update sees the outcome only through
+    // read_lost, one cycle later, which keeps the other link's request out of
+    // it.
+    reg       priority_link;
+    reg [9:0] lost_core;
+    reg [17:0] lost_addr;
 
-    assign read_grant[0] = read_request[0] & ~(conflict & priority_link);
-    assign read_grant[1] = read_request[1] & ~(conflict & ~priority_link);
+    wire conflict    = read_request[0] & read_request[1] & (read_core[4:0] == read_core[9:5]);
+    wire replay_zero = read_lost[0] & (lost_core[4:0] == read_core[9:5]);
+    wire replay_one  = read_lost[1] & (lost_core[9:5] == read_core[4:0]);
+    wire replay_conflict = (replay_zero & read_request[1]) | (replay_one & read_request[0]);
+
+    assign read_grant[0] = read_request[0] & ~(conflict & priority_link) & ~replay_one;
+    assign read_grant[1] = read_request[1] & ~(conflict & ~priority_link) & ~replay_zero;
 
     always @(posedge clk_out or posedge out_reset) begin
-        if (out_reset)
+        if (out_reset) begin
             priority_link <= 1'b0;
-        else if (conflict)
-            priority_link <= ~priority_link;
+            read_lost     <= 2'b00;
+            lost_core     <= 10'd0;
+            lost_addr     <= 18'd0;
+        end else begin
+            if (conflict | replay_conflict)
+                priority_link <= ~priority_link;
+            read_lost <= read_request & ~read_grant;
+            lost_core <= read_core;
+            lost_addr <= read_addr;
+        end
     end
 
     // core read addresses
@@ -287,7 +317,11 @@ module output_path (
             address <= {CORES*9{1'b0}};
         end else begin
             for (core = 0; core < CORES; core = core + 1) begin
-                if (read_grant[0] & (read_core[4:0] == core[4:0]))
+                if (read_lost[0] & (lost_core[4:0] == core[4:0]))
+                    address[9*core +: 9] <= lost_addr[8:0];
+                else if (read_lost[1] & (lost_core[9:5] == core[4:0]))
+                    address[9*core +: 9] <= lost_addr[17:9];
+                else if (read_grant[0] & (read_core[4:0] == core[4:0]))
                     address[9*core +: 9] <= read_addr[8:0];
                 else if (read_grant[1] & (read_core[9:5] == core[4:0]))
                     address[9*core +: 9] <= read_addr[17:9];

@@ -1,10 +1,12 @@
 // Output link sequencer
 // The sequencer pops merger commands into a three-entry queue and issues one
-// word slot per cycle from its head: a literal word, a granted read of a core
-// output RAM, or nothing. Slots pass a fixed three-stage pipeline that lines
-// literal words up with the read data, and an empty slot leaves as a sync word.
-// A copy pushes its free entry in the cycle its last read is granted, and at
-// most 1,023 words go out before a slot is forced empty.
+// word slot per cycle from its head: a literal word, a read of a core output
+// RAM, or nothing. Slots pass a fixed three-stage pipeline that lines literal
+// words up with the read data, and an empty slot leaves as a sync word. A read
+// that loses arbitration is replayed by the arbiter in the next cycle while the
+// sequencer stalls, and the lost slot leaves as a sync word. A copy pushes its
+// free entry when its last read is granted, and at most 1,023 words go out
+// before a slot is forced empty.
 module output_sequencer (
     input  wire             clk,
     input  wire             rst,
@@ -22,6 +24,7 @@ module output_sequencer (
     output wire [4:0]       read_core,
     output wire [8:0]       read_addr,
     input  wire             read_grant,
+    input  wire             read_lost,
     input  wire [24*32-1:0] core_rd_data,
 
     output wire [31:0]      word_data,
@@ -67,8 +70,11 @@ module output_sequencer (
     wire       is_blocks = (code == CMD_BLOCKS);
 
     // The FIFO gates rd_en with its own empty flag, so rd_en is left to
-    // registers only and stays off the FIFO's read-address path.
-    wire ready   = run & ~queue_valid[2];
+    // registers only and stays off the FIFO's read-address path. A lost last
+    // read has already left the queue, so in its replay cycle the queue takes
+    // one entry less, as if the copy were still at its head.
+    reg  issued_last;
+    wire ready   = run & ~queue_valid[2] & ~(read_lost & issued_last & queue_valid[1]);
     wire pop     = ready & ~cmd_rd_empty;
     wire enqueue = pop & (is_send | (is_blocks & pending_valid));
 
@@ -107,8 +113,9 @@ module output_sequencer (
     // issue
     // The last-word flag, the forced-idle flag and the block number of the
     // current word are kept in registers, so that a read request and its
-    // address come straight from flip-flops and the arbiter and the queue
-    // update fit in the same cycle.
+    // address come straight from flip-flops. The arbiter's answer only
+    // arrives as read_lost in the next cycle, which keeps the other link's
+    // request out of this link's queue update.
     reg [7:0]  index;
     reg [15:0] block_mask;
     reg [9:0]  run_length;
@@ -134,20 +141,35 @@ module output_sequencer (
     end
 
     wire [15:0] block_bit = 16'd1 << block;
-    wire        head_send = run & head_valid & ~head_copy;
-    wire        head_read = run & head_valid & head_copy & ~head_none;
+    wire        stall     = read_lost;
+    wire        head_send = run & head_valid & ~head_copy & ~stall;
+    wire        head_read = run & head_valid & head_copy & ~head_none & ~stall;
 
     assign read_request = head_read & ~force_idle & ~(at_last & ~free_room);
     assign read_core    = head_core;
     assign read_addr    = {block, index[4:0]};
 
     wire literal    = head_send & ~force_idle;
-    wire read_go    = read_request & read_grant;
-    wire empty_copy = run & head_valid & head_copy & head_none & free_room;
+    wire read_go    = read_request;
+    wire empty_copy = run & head_valid & head_copy & head_none & free_room & ~stall;
     wire consume    = literal | (read_go & at_last) | empty_copy;
 
-    assign free_wr_en   = (read_go & at_last) | empty_copy;
-    assign free_wr_data = {head_core, block_mask | block_bit};
+    // The return waits for the grant of the last read, so a lost last read
+    // pushes it from the held copy in the replay cycle.
+    reg [20:0] issued_return;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            issued_last   <= 1'b0;
+            issued_return <= 21'd0;
+        end else begin
+            issued_last   <= read_go & at_last;
+            issued_return <= {head_core, block_mask | block_bit};
+        end
+    end
+
+    assign free_wr_en   = (read_go & at_last & read_grant) | empty_copy | (stall & issued_last);
+    assign free_wr_data = stall ? issued_return : {head_core, block_mask | block_bit};
 
     // last-word flag of whichever entry is head next
     wire second_last = queue_slot1[45] | (queue_slot1[39:32] == 8'd0);
@@ -178,7 +200,11 @@ module output_sequencer (
                 if (index[4:0] == 5'd31)
                     block <= next_block;
             end
-            run_length <= (literal | read_go) ? run_length + 10'd1 : 10'd0;
+            // The replayed word starts a new run behind the lost slot.
+            if (stall)
+                run_length <= 10'd1;
+            else
+                run_length <= (literal | read_go) ? run_length + 10'd1 : 10'd0;
             force_idle <= (literal | read_go) & (run_length == RUN_LIMIT - 10'd1);
         end
     end
@@ -230,7 +256,9 @@ module output_sequencer (
     // slot pipeline
     // The read address is registered next to the RAM at the end of the issue
     // cycle and the RAM returns data one cycle later, so the data is on
-    // core_rd_data while the slot is in stage two.
+    // core_rd_data while the slot is in stage two. In a stall the lost read
+    // leaves stage one as an empty slot and the replay takes its place, so its
+    // data still arrives in stage two.
     reg [1:0]  stage1_kind;
     reg [31:0] stage1_word;
     reg [4:0]  stage1_core;
@@ -271,13 +299,15 @@ module output_sequencer (
             stage3_literal  <= SYNC_WORD;
             stage3_valid    <= 1'b0;
         end else begin
-            stage1_kind <= slot_kind;
-            stage1_word <= head_data;
-            stage1_core <= head_core;
+            stage1_kind <= stall ? SLOT_READ : slot_kind;
+            if (~stall) begin
+                stage1_word <= head_data;
+                stage1_core <= head_core;
+            end
 
-            stage2_kind   <= stage1_kind;
+            stage2_kind   <= stall ? SLOT_IDLE : stage1_kind;
             stage2_word   <= stage1_word;
-            stage2_select <= (stage1_kind == SLOT_READ) ? (24'd1 << stage1_core) : 24'd0;
+            stage2_select <= (~stall & (stage1_kind == SLOT_READ)) ? (24'd1 << stage1_core) : 24'd0;
 
             stage3_low    <= group_word[31:0];
             stage3_middle <= group_word[63:32];

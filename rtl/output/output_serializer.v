@@ -13,16 +13,26 @@ module output_serializer (
 
     input  wire        clk_ser,
     input  wire        clk_ser90,
-    // Resets the lane registers and is sampled by the phase FIFO read side.
-    /* verilator lint_off SYNCASYNCNET */
     input  wire        ser_reset,
-    /* verilator lint_on SYNCASYNCNET */
 
     output wire        tx_clk_pin,
     output wire [7:0]  tx_data_pin
 );
 
     localparam [31:0] SYNC_WORD = 32'hF1AC3B5D;
+
+    // link reset
+    // ser_reset passes a flop of this link's own and arrives one ser cycle
+    // late. The two links sit on opposite sides of the die, and a single flop
+    // driving both missed the 200 MHz clock.
+    reg link_reset;
+
+    always @(posedge clk_ser or posedge por) begin
+        if (por)
+            link_reset <= 1'b1;
+        else
+            link_reset <= ser_reset;
+    end
 
     // phase FIFO
     wire        ser_empty;
@@ -37,7 +47,7 @@ module output_serializer (
         .wr_data  (word_data),
         .wr_full  (word_full),
         .rd_clk   (clk_ser),
-        .rd_rst   (ser_reset),
+        .rd_rst   (link_reset),
         .rd_en    (~second_half),
         .rd_data  (ser_word),
         .rd_empty (ser_empty)
@@ -55,7 +65,7 @@ module output_serializer (
         end else begin
             second_half <= ~second_half;
             if (~second_half)
-                word <= (ser_empty | ser_reset) ? SYNC_WORD : ser_word;
+                word <= (ser_empty | link_reset) ? SYNC_WORD : ser_word;
         end
     end
 

@@ -161,3 +161,94 @@ command, free and phase FIFOs by the other clock, and the bit-to-bit skew of
 their Gray pointers, are not checked by these runs. Grade 7 misses 133 MHz on
 the whole unit, with the issue path and the common `async_fifo` read port as
 its two worst paths.
+
+## Out and ser clocks in context
+
+The top level with a pool of 2 cores was synthesized with `flow.py synth
+--cores 2` and placed and routed on grade 8 with `flow.py pnr`. On the
+committed output RTL, seed 1 missed both output clocks:
+
+```
+ERROR: Max frequency for clock               '$glbnet$clk_ser': 186.88 MHz (FAIL at 200.00 MHz)
+ERROR: Max frequency for clock               '$glbnet$clk_out': 98.46 MHz (FAIL at 100.00 MHz)
+```
+
+The ser path started at the one flop of the stretched ser reset, which fed the
+phase FIFO read side of both links. The two serializers are placed near their
+own pins on opposite sides of the die, so that net had to cross it:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_output_path.output_link[0].u_serializer.ser_reset_TRELLIS_FF_Q.Q
+Info:    routing  4.66  5.05 Net u_output_path.ser_reset (43,45) -> (72,74)
+Info: 0.57 ns logic, 4.78 ns routing
+```
+
+The out path ran from link 1's read request through the arbiter's conflict
+compare into link 0's grant, its consume decision and its queue update, nine
+LUT levels in all:
+
+```
+Info:      logic  0.18  3.65 Source u_output_path.conflict_LUT4_Z.F
+Info:      logic  0.18  4.37 Source u_output_path.output_link[0].u_sequencer.slot_kind_LUT4_Z.F
+Info:      setup  0.00 10.16 Source u_output_path.output_link[0].u_sequencer.valid_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+Info: 2.02 ns logic, 8.14 ns routing
+```
+
+We gave each serializer a reset flop of its own, so the reset arrives one ser
+cycle late. A sequencer now issues every read as if it were granted. The
+arbiter replays a lost read in the next cycle while the link stalls, and the
+link learns of the loss from a register (`read_lost`). That removed the
+crossing path, but out of context seed 1 then found the next one, from link 0's
+request through the arbiter into link 1's free FIFO write enable (7.67 ns,
+130.31 MHz). The returns are therefore written into the free FIFO from a
+register one cycle after the grant. For the same commands the words and sync
+words on the lanes keep their cycles. Before the push register was added, the unit testbench
+printed the same figures as with the committed RTL under both simulators,
+apart from its conflict count, which no longer sees a replay as a request.
+
+| Output RTL, 2-core top, grade 8 | clk_out, seeds 1 / 2 | clk_ser, seeds 1 / 2 |
+|---|---|---|
+| committed | 98.46 / not run | 186.88 / not run |
+| link reset flops, replayed reads | 144.43 / 135.69 | 294.12 / 260.96 |
+| and registered free FIFO push (final) | 132.64 / 131.39 | 282.25 / 309.89 |
+
+The final out figures are 31% and 32% above the clock and about 1% short of
+the 133 MHz aim. Both worst paths now stay within one link. On seed 1 it runs
+from `read_lost` through the command FIFO pop into link 1's queue update, and
+on seed 2 from link 0's queue state through its request into a core address
+register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_output_path.output_link[1].u_sequencer.read_lost_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.54 Source u_output_path.output_link[1].u_sequencer.slot1_next_LUT4_Z_42_C_LUT4_Z_C_TRELLIS_FF_Q.DI
+Info: 2.02 ns logic, 5.52 ns routing
+```
+
+The ser clock is now set by the route from link 1's lane registers to their
+IOLOGIC, which the placer keeps near the middle of the die. It also shows that
+nextpnr does check setup at the IOLOGIC data inputs:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_output_path.output_link[1].u_serializer.rise_bits_TRELLIS_FF_Q.Q
+Info:    routing  3.05  3.44 Net u_output_path.output_link[1].u_serializer.rise_bits[7] (74,86) -> (126,92)
+Info:      setup  0.10  3.54 Source tx1_data_p[7]$tr_io$IOL.TXDATA0
+```
+
+Out of context on grade 8, with the final RTL and the runs described above:
+
+| Unit, clock | Aim | Seeds 1 / 2 / 3 |
+|---|---|---|
+| sequencer, out | 133 | 187.69 / 177.56 / 182.58 |
+| output_path, out | 133 | 136.95 / 138.56 / 142.49 |
+| output_path, ser | 266 | 340.72 / 336.47 / 331.24 |
+| output_path, core | 106.7 | 157.93 / 151.70 / 151.98 |
+
+The worst out path of the whole unit (seed 3, 7.02 ns) runs from a queue head
+of link 1 through the arbiter into a core address register. The replay address
+makes each core's address register a four-way choice, and the unit grew from
+2,632 to 3,219 LUT4 and from 1,808 to 1,917 flip-flops.
+
+Grade 7 and in-context seed 3 were not run for this change. Two further steps
+are open: keep the replay-cycle queue room in one flop to take `read_lost` off
+the pop path, and present the replay through the link's own request port so
+that the address registers stay a two-way choice.
