@@ -85,6 +85,17 @@ Levels and pulses are in the clock named in the table. The inputs marked
 *proposed* have no driver in the top level yet and are tied to zero until
 their unit provides them (see the last section).
 
+In the image the top level ties these inputs to zero: ``event_cluster_add``,
+``event_link_state``, ``event_last_header``, ``event_open``,
+``event_oldest``, ``event_newest``, ``output_cut_pulse``,
+``output_queue_level``, and every bit of ``event_count_pulse`` except each
+link's out-of-sync pulse (bit 10k + 8) and events opened (bit 40), because the
+event unit reports only those two. So the registers behind them read zero.
+``event_free_slots`` is the number of cores with a free input slot,
+``event_module_done`` and ``event_module_cycles`` come from the lowest core
+that hands over a module in the cycle, and ``cluster_spy_link`` is left
+unused because the cluster spy takes the words of both output links.
+
 .. list-table::
    :header-rows: 1
 

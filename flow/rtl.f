@@ -21,4 +21,23 @@ rtl/event/event_table.v
 rtl/event/event_dispatch.v
 rtl/event/event_merger.v
 rtl/event/event_unit.v
+rtl/control/control_crc32.v
+rtl/control/control_counter.v
+rtl/control/control_counter_bank.v
+rtl/control/control_rgmii_rx.v
+rtl/control/control_rgmii_tx.v
+rtl/control/control_mac_rx.v
+rtl/control/control_mac_tx.v
+rtl/control/control_mdio.v
+rtl/control/control_bridge_near.v
+rtl/control/control_bridge_far.v
+rtl/control/control_bridge_relay.v
+rtl/control/control_bus.v
+rtl/control/control_spy.v
+rtl/control/control_executor.v
+rtl/control/control_eth_registers.v
+rtl/control/control_rx_registers.v
+rtl/control/control_core_registers.v
+rtl/control/control_out_registers.v
+rtl/control/control_port.v
 rtl/top/schedule_clust_top.v

@@ -19,13 +19,9 @@ module schedule_clust_top #(
     output wire       tx1_clk_p,
     output wire [7:0] tx1_data_p,
 
-    // The control port is not in this image, so its receive pins, clocks and
-    // the monitor and spy signals that it reads are left unused on purpose.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire       eth_rxc,
     input  wire       eth_rx_ctl,
     input  wire [3:0] eth_rxd,
-    /* verilator lint_on UNUSEDSIGNAL */
     output wire       eth_txc,
     output wire       eth_tx_ctl,
     output wire [3:0] eth_txd,
@@ -43,7 +39,6 @@ module schedule_clust_top #(
     wire clk_out;
     wire clk_ser;
     wire clk_ser90;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire clk_eth;
     wire clk_eth90;
     wire por;
@@ -51,11 +46,8 @@ module schedule_clust_top #(
     wire rst_out;
     wire rst_ser;
     wire rst_eth;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0] rst_rx_req;
     wire [6:0] soft_reset;
-
-    assign soft_reset = 7'd0;
 
     clock_reset u_clock_reset (
         .ref_clk    (ref_clk),
@@ -76,7 +68,6 @@ module schedule_clust_top #(
     );
 
     // input links
-    /* verilator lint_off UNUSEDSIGNAL */
     wire        clk_rx0;
     wire        clk_rx1;
     wire        clk_rx2;
@@ -89,7 +80,6 @@ module schedule_clust_top #(
     wire [31:0] link_count_pulse;
     wire [3:0]  hit_spy_valid;
     wire [127:0] hit_spy_data;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     link_rx #(.LINK(0)) u_link_rx0 (
         .rx_clk_pin (rx0_clk_p),
@@ -167,9 +157,7 @@ module schedule_clust_top #(
     wire [3:0]   dec_valid;
     wire [135:0] dec_data;
     wire [3:0]   dec_ready;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [27:0]  decoder_count_pulse;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     genvar link;
     generate
@@ -208,6 +196,7 @@ module schedule_clust_top #(
     wire [41:0]         free_rd_data;
     wire [1:0]          free_rd_empty;
     wire                out_in_reset;
+    // Only out-of-sync and events opened of these pulses reach the registers.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0]         event_count_pulse;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -242,9 +231,7 @@ module schedule_clust_top #(
     wire [PORTS*9-1:0]  core_rd_addr;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [PORTS*32-1:0] core_rd_data;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [PORTS*16-1:0] core_done_cycles;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     genvar core;
     generate
@@ -278,11 +265,9 @@ module schedule_clust_top #(
     endgenerate
 
     // output links
-    /* verilator lint_off UNUSEDSIGNAL */
     wire        cluster_spy_valid;
     wire [31:0] cluster_spy_data;
     wire [7:0]  output_count_pulse;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     output_path u_output_path (
         .por           (por),
@@ -311,14 +296,98 @@ module schedule_clust_top #(
         .count_pulse   (output_count_pulse)
     );
 
-    // control port pins
-    // The control port is not built yet, so its outputs are held at their idle
-    // levels and the PHY is released from reset with the rest of the board.
-    assign eth_txc       = 1'b0;
-    assign eth_tx_ctl    = 1'b0;
-    assign eth_txd       = 4'd0;
-    assign eth_mdc       = 1'b0;
-    assign eth_mdio      = 1'bz;
-    assign eth_phy_rst_n = ~por;
+    // control port status
+    // The event unit reports only its out-of-sync and opened-event pulses, so
+    // the other event counters and the table's levels read as zero for now.
+    wire [45:0] control_event_pulse;
+    wire [5:0]  free_slots;
+    reg         module_done;
+    reg  [15:0] module_cycles;
+    integer     port;
+
+    genvar pulse_link;
+    generate
+        for (pulse_link = 0; pulse_link < 4; pulse_link = pulse_link + 1) begin : event_pulse
+            assign control_event_pulse[10*pulse_link +: 10] =
+                {1'b0, event_count_pulse[8 + pulse_link], 8'd0};
+        end
+    endgenerate
+
+    assign control_event_pulse[40 +: 6] = {5'd0, event_count_pulse[12]};
+
+    function [5:0] ones(input [PORTS-1:0] bits);
+        integer index;
+        begin
+            ones = 6'd0;
+            for (index = 0; index < PORTS; index = index + 1)
+                ones = ones + {5'd0, bits[index]};
+        end
+    endfunction
+
+    assign free_slots = ones(core_slot_free);
+
+    // A module finishing on a lower core in the same cycle hides the others.
+    always @(*) begin
+        module_done   = 1'b0;
+        module_cycles = 16'd0;
+        for (port = PORTS - 1; port >= 0; port = port - 1)
+            if (core_done_valid[port] && core_done_ready[port]) begin
+                module_done   = 1'b1;
+                module_cycles = core_done_cycles[16*port +: 16];
+            end
+    end
+
+    // control port
+    // The cluster spy taps both output links, so its link select is not used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire cluster_spy_link;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    control_port #(
+        .CORES (CORES)
+    ) u_control_port (
+        .por                 (por),
+        .clk_eth             (clk_eth),
+        .clk_eth90           (clk_eth90),
+        .rst_eth             (rst_eth),
+        .eth_rxc             (eth_rxc),
+        .eth_rx_ctl          (eth_rx_ctl),
+        .eth_rxd             (eth_rxd),
+        .eth_txc             (eth_txc),
+        .eth_tx_ctl          (eth_tx_ctl),
+        .eth_txd             (eth_txd),
+        .eth_mdc             (eth_mdc),
+        .eth_mdio            (eth_mdio),
+        .eth_phy_rst_n       (eth_phy_rst_n),
+        .soft_reset          (soft_reset),
+        .clk_core            (clk_core),
+        .rst_core            (rst_core),
+        .link_status         (link_status),
+        .link_down           (link_down),
+        .link_count_pulse    (link_count_pulse),
+        .decoder_count_pulse (decoder_count_pulse),
+        .event_count_pulse   (control_event_pulse),
+        .event_cluster_add   (9'd0),
+        .event_link_state    (8'd0),
+        .event_last_header   (96'd0),
+        .event_open          (8'd0),
+        .event_oldest        (25'd0),
+        .event_newest        (25'd0),
+        .event_free_slots    (free_slots),
+        .event_module_done   (module_done),
+        .event_module_cycles (module_cycles),
+        .core_idle           (core_idle),
+        .clk_out             (clk_out),
+        .rst_out             (rst_out),
+        .output_count_pulse  (output_count_pulse),
+        .output_cut_pulse    (2'd0),
+        .output_queue_level  (12'd0),
+        .cluster_spy_valid   (cluster_spy_valid),
+        .cluster_spy_data    (cluster_spy_data),
+        .cluster_spy_link    (cluster_spy_link),
+        .clk_rx              ({clk_rx3, clk_rx2, clk_rx1, clk_rx0}),
+        .hit_spy_valid       (hit_spy_valid),
+        .hit_spy_data        (hit_spy_data)
+    );
 
 endmodule
