@@ -59,7 +59,7 @@ module event_merger #(
 );
 
     localparam [8:0] EMPTY = 9'h1ff;
-    integer c1, j2, j3, j5, j6, j7, t7;
+    integer c1, j2, j3, j5, j6, j7, j8, t7;
     localparam [1:0] Q_IDLE = 2'd0, Q_HEAD = 2'd1, Q_COPY = 2'd2, Q_LIST = 2'd3;
     localparam integer HW = $clog2(HOLDOFF + 1);
 
@@ -240,6 +240,14 @@ module event_merger #(
             rdata <= store[pop_addr];
     end
 
+    // Each free FIFO is read into a one-entry register whenever that register
+    // is empty, and the free port takes entries from the registers. This keeps
+    // the FIFO's empty flag, which the output side decodes from its pointers
+    // and resets, one LUT away from a flip-flop in the core clock.
+    reg  [1:0]  free_held;
+    reg  [20:0] free_entry [0:1];
+    wire [1:0]  free_fill = ~free_held & ~free_rd_empty & {2{!rst && !out_in_reset}};
+
     // free port, one core per cycle: dropped modules, then ring reclaim,
     // then a free FIFO entry that matches its ring, then the blocks that a
     // copy will not read
@@ -250,7 +258,7 @@ module event_merger #(
     reg        unread_turn [0:1];
     reg        port_busy;
     reg        fifo_link;
-    reg        fifo_read;
+    reg        fifo_take;
     reg        fifo_match;
     reg        fifo_apply;
     reg [20:0] fifo_entry;
@@ -264,11 +272,11 @@ module event_merger #(
         port_claim[1] = out_drop && !seq_free[0] && !seq_free[1] && rcount[0] == 5'd0 && rcount[1] != 5'd0;
         port_busy     = seq_free[0] || seq_free[1] || port_claim[0] || port_claim[1];
 
-        fifo_link  = free_rd_empty[fifo_rr] ? !fifo_rr : fifo_rr;
-        fifo_entry = fifo_link ? free_rd_data[41:21] : free_rd_data[20:0];
+        fifo_link  = free_held[fifo_rr] ? fifo_rr : !fifo_rr;
+        fifo_entry = free_entry[fifo_link];
         fifo_match = rcount[fifo_link] != 5'd0 && fifo_entry == ring_head[fifo_link][29:9];
-        fifo_read  = !out_in_reset && !free_rd_empty[fifo_link] && (cmd_hold || !port_busy);
-        fifo_apply = fifo_read && !cmd_hold && fifo_match;
+        fifo_take  = free_held[fifo_link] && (cmd_hold || !port_busy);
+        fifo_apply = fifo_take && !cmd_hold && fifo_match;
         for (j5 = 0; j5 < 2; j5 = j5 + 1)
             ring_pop[j5] = port_claim[j5] || (fifo_apply && fifo_link == j5[0]);
 
@@ -277,47 +285,61 @@ module event_merger #(
         // because the output side may be waiting for room in that FIFO.
         for (j5 = 0; j5 < 2; j5 = j5 + 1)
             unread_want[j5] = phase[j5] && seq[j5] == Q_COPY && !dropping[j5] && unread[j5];
-        unread_turn[0] = !port_busy && !fifo_read;
+        unread_turn[0] = !port_busy && !fifo_take;
         unread_turn[1] = unread_turn[0] && !unread_want[0];
     end
 
-    assign free_rd_en = fifo_read ? (fifo_link ? 2'b10 : 2'b01) : 2'b00;
+    assign free_rd_en = free_fill;
 
     // command words
+    reg [1:0]  cmd_head_valid;
+    reg [1:0]  cmd_next_valid;
+    reg [35:0] cmd_head [0:1];
+    reg [35:0] cmd_next [0:1];
     reg [35:0] word  [0:1];
     reg        write [0:1];
     reg        ring_in [0:1];
     reg [3:0]  errors [0:1];
+    reg        room [0:1];
+    reg        copy_go [0:1];
+    reg        step [0:1];
     always @* begin
         for (j6 = 0; j6 < 2; j6 = j6 + 1) begin
             errors[j6] = ent_error[4*tag[j6] +: 4];
-            write[j6]  = 1'b0;
             word[j6]   = 36'd0;
-            if (!phase[j6]) begin
-                word[j6]  = {4'b0000, 4'b1000, 4'b0000, cur[j6]};
-                write[j6] = opened[j6] && !dropping[j6];
-            end else if (trailer_ok[j6]) begin
-                word[j6]  = {4'b0000, 4'b1011, ent_member[4*tag[j6] +: 4], errors[j6], ent_overflow[tag[j6]],
+            if (!phase[j6])
+                word[j6] = {4'b0000, 4'b1000, 4'b0000, cur[j6]};
+            else if (trailer_ok[j6])
+                word[j6] = {4'b0000, 4'b1011, ent_member[4*tag[j6] +: 4], errors[j6], ent_overflow[tag[j6]],
                             ent_skipped[tag[j6]], ent_cap[tag[j6]], 1'b0, sent[j6], cur[j6][7:0]};
-                write[j6] = !dropping[j6];
-            end else if (seq[j6] == Q_HEAD) begin
-                word[j6]  = {4'b0000, 4'b1001, sword[j6][25:24], sword[j6][23], sword[j6][9], sword[j6][22],
+            else if (seq[j6] == Q_HEAD)
+                word[j6] = {4'b0000, 4'b1001, sword[j6][25:24], sword[j6][23], sword[j6][9], sword[j6][22],
                             2'b00, sword[j6][8:0], sword[j6][21:10]};
-                write[j6] = !dropping[j6];
-            end else if (seq[j6] == Q_COPY) begin
-                word[j6]  = {4'b0001, score[j6], sword[j6][8:0], 18'd0};
-                write[j6] = !dropping[j6] && (!unread[j6] || unread_turn[j6]);
-            end else if (seq[j6] == Q_LIST) begin
-                word[j6]  = {4'b0010, sword[j6][57:26]};
-                write[j6] = !dropping[j6];
-            end
-            write[j6]   = write[j6] && !cmd_hold && !cmd_wr_full[j6];
-            ring_in[j6] = write[j6] && phase[j6] && !trailer_ok[j6] && seq[j6] == Q_COPY;
+            else if (seq[j6] == Q_COPY)
+                word[j6] = {4'b0001, score[j6], sword[j6][8:0], 18'd0};
+            else if (seq[j6] == Q_LIST)
+                word[j6] = {4'b0010, sword[j6][57:26]};
+
+            // Inside an event the write depends on registers only. The event
+            // header alone waits on the open test, which decodes the current
+            // event number, so that test is kept out of step and moving.
+            room[j6]    = !cmd_hold && !cmd_next_valid[j6];
+            copy_go[j6] = !unread[j6] || unread_turn[j6];
+            step[j6]    = !dropping[j6] && room[j6]
+                          && (trailer_ok[j6] || seq[j6] == Q_HEAD || seq[j6] == Q_LIST
+                              || (seq[j6] == Q_COPY && copy_go[j6]));
+            write[j6]   = phase[j6] ? step[j6] : opened[j6] && !dropping[j6] && room[j6];
+            ring_in[j6] = phase[j6] && !trailer_ok[j6] && seq[j6] == Q_COPY && !dropping[j6] && room[j6]
+                          && copy_go[j6];
         end
     end
 
-    assign cmd_wr_en   = {write[1], write[0]};
-    assign cmd_wr_data = {word[1], word[0]};
+    // Commands go out through a two-word stage per link, and the merger may
+    // write whenever the second word is free. Nothing in the merger then
+    // waits on cmd_wr_full, which the FIFO decodes from its write pointer.
+    // The stage still moves a word per cycle while the FIFO has room.
+    assign cmd_wr_en   = cmd_head_valid & ~cmd_wr_full & {2{!rst && !out_in_reset}};
+    assign cmd_wr_data = {cmd_head[1], cmd_head[0]};
 
     // The pop decision reads registered mirrors: each link's stack head while
     // the link stays on one event, refreshed from the head registers after it
@@ -327,7 +349,7 @@ module event_merger #(
     reg moving [0:1];
     always @* begin
         for (j3 = 0; j3 < 2; j3 = j3 + 1)
-            moving[j3] = phase[j3] && trailer_ok[j3] && (dropping[j3] || write[j3]);
+            moving[j3] = phase[j3] && trailer_ok[j3] && (dropping[j3] || room[j3]);
     end
 
     // oldest event for dispatch, a cycle old: that only makes a module of
@@ -363,6 +385,9 @@ module event_merger #(
             drain       <= 1'b0;
             hold        <= HOLDOFF[HW-1:0];
             fifo_rr     <= 1'b0;
+            free_held   <= 2'b00;
+            cmd_head_valid <= 2'b00;
+            cmd_next_valid <= 2'b00;
             pop_tag     <= 4'd0;
             pop_cap     <= 1'b0;
             pass_tag    <= 8'd0;
@@ -472,25 +497,25 @@ module event_merger #(
                         sent[j7]  <= 8'd0;
                     end
                 end else if (trailer_ok[j7]) begin
-                    if (dropping[j7] || write[j7]) begin
+                    if (dropping[j7] || step[j7]) begin
                         phase[j7]           <= 1'b0;
                         cur[j7]             <= cur[j7] + 24'd1;
                         pass_valid[j7]      <= 1'b1;
                         pass_tag[4*j7 +: 4] <= tag[j7];
-                        pulse_error[j7]     <= write[j7] && errors[j7] != 4'd0;
+                        pulse_error[j7]     <= step[j7] && errors[j7] != 4'd0;
                     end
                 end else begin
                     case (seq[j7])
                         Q_HEAD:
-                            if (dropping[j7] ? port_seq[j7] : write[j7]) begin
+                            if (dropping[j7] ? port_seq[j7] : step[j7]) begin
                                 seq[j7]  <= dropping[j7] ? Q_IDLE : Q_COPY;
                                 sent[j7] <= sent[j7] + {7'd0, !dropping[j7]};
                             end
                         Q_COPY:
-                            if (dropping[j7] ? port_seq[j7] : write[j7])
+                            if (dropping[j7] ? port_seq[j7] : step[j7])
                                 seq[j7] <= dropping[j7] ? Q_IDLE : Q_LIST;
                         Q_LIST:
-                            if (dropping[j7] || write[j7])
+                            if (dropping[j7] || step[j7])
                                 seq[j7] <= Q_IDLE;
                         default: ;
                     endcase
@@ -524,18 +549,42 @@ module event_merger #(
                 free_valid  <= 1'b1;
                 free_core   <= ring_head[port_claim[1]][29:25];
                 free_blocks <= ring_head[port_claim[1]][24:9];
-            end else if ((unread_want[0] && write[0]) || (unread_want[1] && write[1])) begin
+            end else if ((unread_want[0] && step[0]) || (unread_want[1] && step[1])) begin
                 free_valid  <= 1'b1;
-                free_core   <= (unread_want[0] && write[0]) ? score[0] : score[1];
-                free_blocks <= (unread_want[0] && write[0]) ? umask[0] : umask[1];
+                free_core   <= (unread_want[0] && step[0]) ? score[0] : score[1];
+                free_blocks <= (unread_want[0] && step[0]) ? umask[0] : umask[1];
             end else if (fifo_apply) begin
                 free_valid  <= 1'b1;
                 free_core   <= fifo_entry[20:16];
                 free_blocks <= fifo_entry[15:0];
             end
-            if (fifo_read) begin
+            if (fifo_take) begin
                 fifo_rr     <= !fifo_link;
                 pulse_stale <= !fifo_apply;
+            end
+
+            // free FIFO registers
+            for (j7 = 0; j7 < 2; j7 = j7 + 1) begin
+                if (free_fill[j7])
+                    free_held[j7] <= 1'b1;
+                else if (fifo_take && fifo_link == j7[0])
+                    free_held[j7] <= 1'b0;
+            end
+
+            // command stages, dropped with the rest of the output side's
+            // commands when it resets
+            for (j7 = 0; j7 < 2; j7 = j7 + 1) begin
+                if (out_in_reset) begin
+                    cmd_head_valid[j7] <= 1'b0;
+                    cmd_next_valid[j7] <= 1'b0;
+                end else if (cmd_wr_en[j7]) begin
+                    cmd_head_valid[j7] <= cmd_next_valid[j7] || write[j7];
+                    cmd_next_valid[j7] <= 1'b0;
+                end else if (!cmd_head_valid[j7]) begin
+                    cmd_head_valid[j7] <= write[j7];
+                end else if (write[j7]) begin
+                    cmd_next_valid[j7] <= 1'b1;
+                end
             end
 
             // output reset: drain the rings, then hold off
@@ -549,6 +598,18 @@ module event_merger #(
                 cur[0] <= restart_number;
                 cur[1] <= restart_number;
             end
+        end
+    end
+
+    // free entries and command words
+    always @(posedge clk) begin
+        for (j8 = 0; j8 < 2; j8 = j8 + 1) begin
+            if (free_fill[j8])
+                free_entry[j8] <= free_rd_data[21*j8 +: 21];
+            if (!cmd_next_valid[j8])
+                cmd_next[j8] <= word[j8];
+            if (cmd_wr_en[j8] || !cmd_head_valid[j8])
+                cmd_head[j8] <= cmd_next_valid[j8] ? cmd_next[j8] : word[j8];
         end
     end
 
