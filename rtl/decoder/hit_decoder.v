@@ -302,17 +302,23 @@ module hit_decoder #(
     wire        commit;
     reg  [10:0] held_hits;
     reg  [10:0] walk_left;
-    wire [10:0] held_now   = held_hits - (commit ? {2'b00, drain_count} : 11'd0);
     wire        walk_pulse = !word_down && !down_edge && walk_left != 11'd0;
+
+    // commit comes late from the event unit's handshake, so both sums are
+    // formed without it and commit only picks one
+    wire [10:0] held_given = held_hits - {2'b00, drain_count};
+    wire [10:0] held_step  = {10'd0, act && hit_keep};
+    wire [10:0] held_next  = commit ? held_given + held_step : held_hits + held_step;
+    wire [10:0] walk_added = commit ? walk_left + held_given : walk_left + held_hits;
 
     always @(posedge clk) begin
         if (rst) begin
             held_hits <= 11'd0;
             walk_left <= 11'd0;
         end else begin
-            held_hits <= down_edge ? 11'd0 : held_now + {10'd0, act && hit_keep};
+            held_hits <= down_edge ? 11'd0 : held_next;
             if (down_edge)
-                walk_left <= walk_left + held_now;
+                walk_left <= walk_added;
             else if (walk_pulse)
                 walk_left <= walk_left - 11'd1;
         end
