@@ -67,32 +67,6 @@ module schedule_clust_top #(
         .rst_rx_req (rst_rx_req)
     );
 
-    // core reset tree
-    // Each core-domain unit takes the core reset from a flop of its own near
-    // its logic, because one flop cannot reach the whole pool in a core cycle.
-    // The copies assert with rst_core and all release one cycle after it, so
-    // the units still leave reset together. They are kept apart on purpose.
-    localparam RESET_COPIES = 11 + CORES;
-
-    wire [RESET_COPIES-1:0] core_reset;
-
-    genvar copy;
-    generate
-        for (copy = 0; copy < RESET_COPIES; copy = copy + 1) begin : core_reset_tree
-            (* keep *) reg held;
-
-            (* keep *)
-            always @(posedge clk_core or posedge rst_core) begin
-                if (rst_core)
-                    held <= 1'b1;
-                else
-                    held <= 1'b0;
-            end
-
-            assign core_reset[copy] = held;
-        end
-    endgenerate
-
     // input links
     wire        clk_rx0;
     wire        clk_rx1;
@@ -114,7 +88,7 @@ module schedule_clust_top #(
         .rst_rx_req (rst_rx_req[0]),
         .clk_rx     (clk_rx0),
         .clk_core   (clk_core),
-        .rst_core   (core_reset[0]),
+        .rst_core   (rst_core),
         .word_valid (word_valid[0]),
         .word_data  (word_data[31:0]),
         .word_ready (word_ready[0]),
@@ -132,7 +106,7 @@ module schedule_clust_top #(
         .rst_rx_req (rst_rx_req[1]),
         .clk_rx     (clk_rx1),
         .clk_core   (clk_core),
-        .rst_core   (core_reset[1]),
+        .rst_core   (rst_core),
         .word_valid (word_valid[1]),
         .word_data  (word_data[63:32]),
         .word_ready (word_ready[1]),
@@ -150,7 +124,7 @@ module schedule_clust_top #(
         .rst_rx_req (rst_rx_req[2]),
         .clk_rx     (clk_rx2),
         .clk_core   (clk_core),
-        .rst_core   (core_reset[2]),
+        .rst_core   (rst_core),
         .word_valid (word_valid[2]),
         .word_data  (word_data[95:64]),
         .word_ready (word_ready[2]),
@@ -168,7 +142,7 @@ module schedule_clust_top #(
         .rst_rx_req (rst_rx_req[3]),
         .clk_rx     (clk_rx3),
         .clk_core   (clk_core),
-        .rst_core   (core_reset[3]),
+        .rst_core   (rst_core),
         .word_valid (word_valid[3]),
         .word_data  (word_data[127:96]),
         .word_ready (word_ready[3]),
@@ -190,7 +164,7 @@ module schedule_clust_top #(
         for (link = 0; link < 4; link = link + 1) begin : decoder
             hit_decoder #(.LINK(link)) u_hit_decoder (
                 .clk         (clk_core),
-                .rst         (core_reset[4 + link]),
+                .rst         (rst_core),
                 .word_valid  (word_valid[link]),
                 .word_data   (word_data[32*link +: 32]),
                 .word_ready  (word_ready[link]),
@@ -229,7 +203,7 @@ module schedule_clust_top #(
 
     event_unit u_event_unit (
         .clk_core        (clk_core),
-        .rst_core        (core_reset[8]),
+        .rst_core        (rst_core),
         .dec_valid       (dec_valid),
         .dec_data        (dec_data),
         .dec_ready       (dec_ready),
@@ -264,7 +238,7 @@ module schedule_clust_top #(
         for (core = 0; core < CORES; core = core + 1) begin : pool
             core_unit #(.CORE_ID(core)) u_core_unit (
                 .clk_core     (clk_core),
-                .rst_core     (core_reset[11 + core]),
+                .rst_core     (rst_core),
                 .in_valid     (core_in_valid[core]),
                 .in_desc      (core_in_desc[core]),
                 .in_data      (core_in_data[32*core +: 32]),
@@ -298,7 +272,7 @@ module schedule_clust_top #(
     output_path u_output_path (
         .por           (por),
         .clk_core      (clk_core),
-        .rst_core      (core_reset[9]),
+        .rst_core      (rst_core),
         .cmd_wr_en     (cmd_wr_en),
         .cmd_wr_data   (cmd_wr_data),
         .cmd_wr_full   (cmd_wr_full),
@@ -387,7 +361,7 @@ module schedule_clust_top #(
         .eth_phy_rst_n       (eth_phy_rst_n),
         .soft_reset          (soft_reset),
         .clk_core            (clk_core),
-        .rst_core            (core_reset[10]),
+        .rst_core            (rst_core),
         .link_status         (link_status),
         .link_down           (link_down),
         .link_count_pulse    (link_count_pulse),
