@@ -202,7 +202,10 @@ yet is marked pending.
        period, with the clock skew at its source flip-flops included,
        checked on the routed delays.
      - routed crossing report (``flow/crossing_report.py`` in ``make full``)
-       on the committed seed (pending the first routed run)
+       on the committed seed. It passes on the routed top level with 2
+       cores, 51 groups on grade 8 and 77 with the control port on grade 7
+       (``runs/full-size-grade8.md``, runs 7 and 10). The 12-core pool has
+       not routed yet
 
 Device note
 -----------

@@ -245,3 +245,32 @@ PASS check_top full_rate: 300 events expected, 0 touched by a reset or loss, 192
 A version of the distributor that split its pick over two cycles (to shorten
 its timing path) failed this run: links waited longer for a core, a crossing
 FIFO overflowed and event 0x68 lost hits. That change was dropped.
+
+## Rerun with the event unit of rtl/event
+
+The model-checked event unit first stopped this run after 16 copies per
+output link: it matched each returned free entry against all of a module's
+blocks, while the output link returns only the blocks the copy read, so every
+such return was dropped as stale and the copy ring never moved.
+
+```
+FAIL perf_tb: 1 errors, 185 and 136 words captured, 163722 expected
+First word dropped at a crossing FIFO: 81.9 us (34.7 us after the first event header)
+```
+
+With the ring holding only the blocks a copy reads (commit `9ab8f9e`) the run
+passed, and it still passes on the tree of commit `1265640`, which adds the
+output path's replay, the merger's FIFO registers, the reset tree and the
+decoder change:
+
+```
+PASS check_top full_rate: 300 events expected, 0 touched by a reset or loss, 19200 modules matched, 163722 words
+| hits in | 481598 | 3001.9 | 160.4 |
+| last hit to last cluster word | 6.23 | 14.06 | 15.43 | 15.43 |
+| crossing | 512 | 268 | 277 | 301 | 320 |
+| command | 16 | 16 | 16 |  |  |
+```
+
+The command FIFOs now fill to their depth at times, because the merger stages
+two words per link ahead of them, and the crossing FIFOs peak at 320 of 512
+against 238 before. Neither drops a word.

@@ -89,9 +89,218 @@ against 342 to 364 MHz for the output links alone, was not traced further.
 | clk_ser | 200 MHz | 162.95 MHz, fails |
 | clk_rx0 to clk_rx3 | 100 MHz | 150.49 to 206.57 MHz |
 
+## Run 4: router2 on 12 cores, old event unit
+
+Commit `b9d76b5` (the event unit of `rtl/merge`, 12 cores), seeds 1 and 2 with
+`--router router2 --threads 4`, since router1 had stalled in run 3. Placement
+took 28 minutes. Router2 brought the overused wires down to about 6,800 by
+iteration 14 and then let them grow again every iteration:
+
+```
+Info:     iter=14 wires=1286101 overused=6823 overuse=6875 archfail=NA
+Info:     iter=30 wires=1338960 overused=15034 overuse=15237 archfail=NA
+```
+
+Both seeds were stopped at iteration 30 and 15.
+
+## Run 5: 12 cores with the model-checked event unit
+
+The event unit of `rtl/event` replaced the old one (commit `9ab8f9e`), built
+from its working copy just before that commit. It is smaller in context, 50,611
+LUT4 and 7,161 CCU2C for the design against 52,081 and 7,084, but the device
+stays at 85 % of its logic cells:
+
+```
+Info: 	        TRELLIS_COMB:   71303/  83640    85%
+Info: Max frequency for clock              '$glbnet$clk_core': 42.65 MHz (FAIL at 80.00 MHz)
+```
+
+Router2 behaved as in run 4 on both seeds (7,525 overused wires at iteration
+17, 12,486 at iteration 29), and a third job with the HeAP placer instead of
+the static one ended placement with 634,290 of wire against 433,850 and still
+had 41,281 overused wires at iteration 7. All three were stopped.
+
+## Run 6: 8 cores, the first routed top level
+
+To see whether router2 fails on congestion alone, the design was built with
+`--cores 8` (62 % of the logic cells), from the working copy of `rtl/event`
+about an hour later, still before commit `9ab8f9e`. Router2 came down to 165 overused wires
+at iteration 37, then climbed to 1,797 by iteration 111 and was stopped.
+Router1 on the same netlist and seed finished in 961 s:
+
+```
+Info: 	        TRELLIS_COMB:   52415/  83640    62%
+Info: 	              DP16KD:      70/    208    33%
+Info: 	          MULT18X18D:      48/    156    30%
+Info: Routing complete.
+Info: Router1 time 961.09s
+Info: Max frequency for clock               '$glbnet$clk_ser': 250.19 MHz (PASS at 200.00 MHz)
+Info: Max frequency for clock               '$glbnet$clk_out': 133.14 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock              '$glbnet$clk_core': 75.35 MHz (FAIL at 80.00 MHz)
+```
+
+There is no hold violation, and `ecppack` packed a bitstream. The receive
+clocks reach 165.56 to 204.71 MHz. So the flow's default went back to router1
+(commit `8f8e964`). The picture `runs/full-size-grade8-8cores.png` shows this
+placement, one colour a unit:
+
+| Unit | Colour | Unit | Colour |
+|---|---|---|---|
+| core0 to core7 | green, yellow, blue, orange, purple, cyan, magenta, lime | event_unit | cream |
+| decoder0 to decoder3 | pink, teal, lavender, brown | output_path | grey |
+| link_rx0 to link_rx3 | maroon, mint, olive, apricot | clock_reset | red |
+
+The routed crossing report found four problems. Each receiver's hold request
+into its receive domain was decoded from the restart state by a LUT in front
+of the synchronizer, so a glitch as the state changed could be taken as a
+request, and the same decodes drove the `ECLKSYNCB` stop and the divider
+reset. They come from flip-flops since commit `3d83e9a`. Every Gray-pointer
+group passed its skew limit of half the sending period.
+
+The worst core-clock path is the merger's command decision, from the output
+side's reset flop through the free FIFO's read state, the merger's block
+return, the command FIFO's write qualification and back into the merger's
+link state: 13.27 ns, of which 11.08 ns is routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_output_path.core_reset_TRELLIS_FF_Q.Q
+...
+Info:                          Sink u_output_path.output_link[1].u_cmd_fifo.write_LUT4_Z.D
+...
+Info:      setup  0.00 13.27 Source u_event_unit.u_merger.lhead[1]_TRELLIS_FF_Q_8.CE
+Info: 2.19 ns logic, 11.08 ns routing
+```
+
+Out of context the FIFO flags were ports and were not timed, which is why the
+unit alone reached 99.7 to 108.0 MHz.
+
+## Run 7: 2 cores, `make full CORES=2 SEEDS="1 2"`
+
+Commit `10af12b`, router2 (before `8f8e964`), which converged here in 117 and
+177 s. This run exercises every stage of `make full` on the whole top level
+with a small pool.
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| clk_core | 80 MHz | 73.05 MHz, fails | 75.73 MHz, fails |
+| clk_out | 100 MHz | 125.36 MHz | 130.14 MHz |
+| clk_ser | 200 MHz | 256.41 MHz | 240.85 MHz |
+| clk_rx0 to clk_rx3 | 100 MHz | 151.08 to 184.95 MHz | 160.88 to 175.75 MHz |
+| hold violations | | 0 | 0 |
+
+```
+PASS crossings: 51 groups, 0 problems
+bitstream: packed
+```
+
+An earlier 2-core build from just before `3d83e9a`, routed on seed 1, gave
+68.13 MHz on the core clock, 98.46 MHz on out and 186.88 MHz on ser. Its out
+path ran from one output link's sequencer through the shared free-block
+conflict logic into the other link's sequencer, and its ser path was one
+reset flop driving both links' serializers 4.66 ns away.
+
+## Run 8: 12 cores with router1
+
+Commit `8f8e964`, seeds 1 and 2. Placement estimates:
+
+```
+Info: 	        TRELLIS_COMB:   71756/  83640    85%
+Info: Max frequency for clock              '$glbnet$clk_core': 42.19 MHz (FAIL at 80.00 MHz)
+Info: Max frequency for clock               '$glbnet$clk_ser': 169.81 MHz (FAIL at 200.00 MHz)
+```
+
+Seed 1 still had 207,188 arcs to route after 145,000 iterations (1,974 s)
+and was stopped so that seed 2 could have the processor time. Seed 2 came down to about 17,000
+arcs after 576,000 iterations (3,092 s) and then stayed between 17,000 and
+21,000, each thousand iterations taking longer. After 5,824 s of routing it
+still had 18,914 arcs left, at 259 s a thousand iterations, and it had not
+finished when this record was written.
+
+```
+Info:     576000 |   173215     396013 |  257   743 |     17146|       2.32    3092.23|
+Info:     607000 |   183090     417054 |  250   750 |     18228|      93.24    4366.58|
+Info:     618000 |   187363     423781 |  494   506 |     18914|     258.78    5823.50|
+```
+
+Without the control port the design fills 85 % of the logic cells, and the
+router cannot clear the last congested regions. With the control port
+(commit `277ab9d`) it packs at 93 %.
+
+## Run 9: the merger's FIFO flags, a reset tree and the decoder's commit
+
+After run 6 the merger took the output FIFOs' flags through registers
+(commit `849771f`). Built with 2 cores from a copy of the tree of that time
+with the new merger, the core clock reached 83.55 and 93.20 MHz on seeds 1
+and 2, against 86.36 MHz on seed 1 without it, so the 80 MHz clock itself was
+met there. The worst path on seed 1 moved to the core reset, one flop whose
+net crossed the die in 3.6 ns on its way into the event table.
+
+So every core-domain unit now takes the core reset from a flop of its own
+(commit `d0bbc83`). All copies assert with `rst_core` and release in the
+same cycle, one after it, and they carry `keep` so that synthesis does not
+merge them again. With that, seeds 1 and 2 gave 78.67 and 74.47 MHz, and on
+both the worst path was the handshake between a decoder and the event unit:
+from the decoder's output slot through the dispatch pipeline's block fit and
+the table's take decision to `dec_ready`, then through the decoder's commit
+into the two adders of its held-hit count, 12.7 ns in all.
+
+```
+Info:   clk-to-q  0.40  0.40 Source decoder[2].u_hit_decoder.output_stage.slot1_TRELLIS_FF_Q_21.Q
+Info:      logic  0.18  1.19 Source u_event_unit.u_dispatch.s3_item_LUT4_Z_17_D_LUT4_Z_1_D_LUT4_Z.F
+Info:      logic  0.18  5.34 Source u_event_unit.u_table.e_takes_LUT4_B_Z_LUT4_Z.F
+Info:      logic  0.18  8.15 Source decoder[2].u_hit_decoder.commit_LUT4_Z.F
+Info:      logic  0.35  9.93 Source decoder[2].u_hit_decoder.module_info.0.5_DO_2_..._CCU2C_COUT$CCU2_
+```
+
+The decoder now forms both sums without the commit and lets the commit pick
+one (commit `1265640`). The carry chains left the path, but the clock did not
+rise: 72.82 and 75.60 MHz. The same tree without the reset copies gave 86.42
+and 77.56 MHz, so the copies were dropped again (commit `0d31c01`); they had
+only moved the long net in front of themselves. The worst path on all four is
+now the handshake itself, 11.6 to 13 ns from a decoder's output slot through the
+dispatch pipeline's fit test (`want`, `blocks`) and `dec_ready` back into the
+decoder's output stage and its discard counter. The next step is a register
+slice between each decoder and the event unit. It needs care, because the
+decoder may withdraw an offered item while its link is down and a slice
+would have taken it already.
+
+| Netlist, 2 cores, grade 8 | clk_core seed 1 | seed 2 | Worst core path |
+|---|---|---|---|
+| `10af12b` (run 7) | 73.05 MHz | 75.73 MHz | merger and output FIFOs |
+| merger flags registered | 83.55 MHz | 93.20 MHz | core reset net; decoder |
+| and the reset tree | 78.67 MHz | 74.47 MHz | decoder to event unit handshake |
+| and the decoder's commit | 72.82 MHz | 75.60 MHz | the handshake itself |
+| without the reset tree (`0d31c01`) | 86.42 MHz | 77.56 MHz | the handshake itself |
+
+## Run 10: grade 7, 2 cores
+
+`make full CORES=2 SPEED=7 SEEDS=1` on commit `277ab9d` (with the control
+port, before the merger change of run 9). Router1 finished in 312 s.
+
+| Clock | Target | Grade 7, seed 1 |
+|---|---|---|
+| clk_core | 80 MHz | 52.65 MHz, fails |
+| clk_out | 100 MHz | 119.53 MHz |
+| clk_ser | 200 MHz | 237.14 MHz |
+| clk_eth | 125 MHz | 132.45 MHz |
+| clk_rx0 to clk_rx3 | 100 MHz | 132.50 to 154.46 MHz |
+| hold violations | | 0 |
+
+```
+PASS crossings: 77 groups, 0 problems
+bitstream: packed
+```
+
+The core clock's worst path on grade 7 is the same decoder to event unit
+handshake as in run 9, 19 ns long.
+
 ## Not run or not met
 
-- No run has met `clk_core`. The event unit is the known cause, and a core
-  meets 107 MHz out of context only on two seeds of four.
-- Hold, the routed clock-crossing report and the bitstream need a routed run.
-- Grade 7 was not run at full size.
+- No run has reached the core clock's aim of 107 MHz. The 80 MHz clock
+  itself was met only by some 2-core builds of run 9 (83.55 and 93.20 MHz on
+  the first tree with the new merger, 86.42 MHz on seed 1 of the final RTL). Seed 2 of the
+  final RTL gives 77.56 MHz, 8 cores gave 75.35 MHz on grade 8, and 2 cores
+  52.65 MHz on grade 7.
+- The 12-core pool has not finished routing (run 8), and 24 cores do not fit.
+- Grade 7 was run only with 2 cores.
+- No routed run has been simulated at the netlist level.
