@@ -4,8 +4,12 @@ Design review
 The architecture was reviewed against the requirements by working concrete
 cases through it, and then fixed. Rows R1 to R10 are the faults found in the
 architecture, and rows C1 to C5 the faults found afterwards in the fixed plan.
-Tests and runs refer to a fault by its identifier. A cover that does not exist
-yet is marked pending.
+Rows A1 onward come from the same kind of review of the later architecture
+changes: the pool of 12 cores with a waiting module in a busy core's second
+slot, output RAM taken in 32-word blocks, the event table's forward window,
+join event and silence timeout, and the merger's registered FIFO flags with
+one free entry per copy. Tests and runs refer to a fault by its identifier.
+A cover that does not exist yet is marked pending.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +72,9 @@ yet is marked pending.
        and the latency budget uses the worst case under the cap (2,563
        cycles).
      - core cases ``adversarial`` (isolated band, dense pairs, column stack)
-       and ``cap``. Latency tail of the full-rate run (``runs/full-rate.md``)
+       and ``cap``. The latency of a capped module at full rate is pending,
+       because the largest module of the full-rate run (``runs/full-rate.md``)
+       has 201 hits and T = 1,128
    * - R5
      - Reloads out of column order split small clusters with no flag. A
        window seeded at column 0, row 50 spills Q (column 4, row 61) and later
@@ -80,8 +86,9 @@ yet is marked pending.
        column order, and a reload merges them by double column, so no hit is
        ever left of the new origin.
      - model assertion that no loaded hit lies left of the origin, and the
-       same assertion in the core RTL (pending). Core case ``adversarial``
-       (reload order)
+       same check in the core RTL, which stops the simulation in every core
+       case (``doc/core_rtl.rst``, simulation checks). Core case
+       ``adversarial`` (reload order)
    * - R6
      - The split flag is blind beyond window column 7. A nine-column cluster
        still has (8, 51) unread when the load stops at (9, 200), because double
@@ -126,8 +133,10 @@ yet is marked pending.
      - Modules go to idle cores first, one idle core is always kept for the
        oldest open event, and a module queues behind a running one only if
        both still fit the latency budget.
-     - latency tail of the full-rate run (``runs/full-rate.md``), largest
-       15.4 us
+     - event unit cases ``reserve_core_kept`` and
+       ``full_pool_later_modules``, top case ``reserve_core``. The full-rate
+       run (``runs/full-rate.md``, largest 15.4 us) has no module over 201
+       hits, so it never meets this case
    * - R10
      - Grade 7 has no spare cycles per hit. With 24 cores at 80 MHz the 20 %
        margin needs exactly 10.0 cycles per hit. A restructured core with a
@@ -206,6 +215,165 @@ yet is marked pending.
        cores, 51 groups on grade 8 and 77 with the control port on grade 7
        (``runs/full-size-grade8.md``, runs 7 and 10). The 12-core pool has
        not routed yet
+   * - A1
+     - The pool's capacity is counted without the transfer into an idle core.
+       The gate uses the cores' own cycles (4.957 per hit, 193.7 M hits/s for
+       12 cores), but a core that takes a module while idle waits the h + 4
+       cycles of its transfer before the first Start. Under the queue budget
+       a module of 35 hits or more can wait in a second slot only behind a
+       module of at most 17 hits, and such modules carry 55.6 % of the mix's
+       hits. In the full-rate run at 160.4 M hits/s, 5,546 of the 19,200
+       modules went to an idle core, and the cores spent 82.8 % of the time
+       clustering and 9.6 % waiting for their own transfers (core 0 98.7 % in
+       all). That is 5.53 cycles per hit, about 174 M hits/s. Pairing the
+       same modules at random under the budget gives 5.56 cycles per hit and
+       173 M hits/s. The pool is about 10 % short of the 192 M hits/s gate,
+       and its margin over the rated rate is about 8 % instead of 20 %.
+     - serious
+     - The gate is measured as the pool's sustained rate, with the mix sent
+       at 192 M hits/s at the pins. A core starts a module once its first
+       hits are in the slot. The load takes at most one hit per cycle, the
+       rate of the write, so a Start three cycles after the first hit word
+       keeps the write ahead and leaves T unchanged. That removes most of the
+       0.57 cycles per hit of waiting. What is left (the dispatch pipeline
+       and the idle core kept for the oldest event, a twelfth of the pool)
+       must then be measured against the gate.
+     - pending, the mix at 192 M hits/s at the pins (events due every
+       8.33 us). The 160.4 M hits/s run of ``runs/full-rate.md`` passes with
+       the crossing FIFOs at up to 320 of 512
+   * - A2
+     - The 12-core pool leaves no room for the grade-7 core. On the cores'
+       own cycles the gate needs at most 5.00 cycles per hit, and the mix
+       costs 4.957, so a grade-7 core may add only 0.043 cycles per hit, one
+       cycle for every seventh cluster (the mix has 0.298 clusters per hit).
+       The restructured core of R10, with one more cycle per cluster, costs
+       5.26 cycles per hit, 182.7 M hits/s before the losses of A1. The pool
+       cannot grow to make up for it. A core places as 4,328 LUT sites, the
+       12-core image packs at 93 % of the logic cells with the control port
+       and has not routed, and R10's 27 cores would need 116,856 LUT sites
+       for the cores alone, 140 % of the device. The 2-core top level reaches
+       a core clock of 52.65 MHz on grade 7.
+     - serious
+     - A grade-7 core keeps the cycle rules of ``doc/core.rst`` exactly, one
+       cell read per cycle, for example with a first-cell lookahead per
+       column formed a cycle ahead, so that no loop spans the 168 cells. Its
+       cycles per hit and the pool's sustained rate (A1) are the gate for
+       grade 7. A larger pool is no fallback at this core size.
+     - pending, pool capacity measured at each grade (as R10)
+   * - A3
+     - A link's share closes with no error on an event trailer that is
+       restored or does not belong to its event. The decoder gives a trailer
+       item the header's number, and the event unit uses neither the number
+       nor the restored bit. (a) Link 0's header 0x65 has bit 1 flipped and
+       reads 0x67, inside the forward window. Link 0 skips 0x65 and 0x66 with
+       an error and enters 0x67 with its modules of 0x65, its real headers
+       0x66 and 0x67 are refused, and event 0x67 goes out with link 0's hits
+       of 0x65 and no error bit. (b) A slip moves link 2's word boundary one
+       bit time later in mid-event. Each hit then reads with its row bits 5
+       to 2 as the type, so one hit in eight becomes an event header or
+       trailer (rows 32 to 35 and 44 to 47 modulo 64). The first of them
+       closes link 2's share of the open event normally, a fake trailer
+       directly and a fake header through the trailer that the decoder
+       restores in front of it. That comes within a few dozen words, up to
+       5.12 us before the framing loss is detected, so the event leaves cut
+       short with no error although the link lost its framing while it was
+       open.
+     - serious
+     - The decoder marks a trailer item whose word's number differs from the
+       open event (payload bit 30, unused today), and the event unit closes
+       the link's share with an error when that mark or the restored bit is
+       set. Event 0x67 of (a) then shows link 0's error, and in (b) the
+       restored trailer or the fake trailer's number (a match only by chance,
+       1 in 2^24) does the same. A trailer word that is itself corrupted then
+       flags its event too, as the mismatched trailer of top case
+       ``malformed`` will show.
+     - pending. Top case ``upset_header_near`` expects the unflagged event
+       today and changes with the fix. No top case slips in mid-event
+       (``hand_framing_loss`` and ``rejoin_after_framing_loss`` garble the
+       words, which makes every word malformed)
+   * - A4
+     - An upset header inside the forward window takes a trailing link out
+       of sync. Links 0 to 2 have entered event 101, while link 3, after a
+       heavy event 100, is still in 100 with ``pos`` 101, well inside the
+       skew limit. Link 0's next header reads 104 in place of 102. That is
+       the newest (101) plus 3, so it is taken and opens 102 to 104, and link
+       3 is then 104 - 101 + 1 = 4 events behind and loses sync. Events 100
+       to 104 close with link 3's error and link 3 rejoins at 108. It loses
+       the rest of event 100 and all of 101 to 107 for one upset word on
+       another link. The fix of C3 counted on every link having entered the
+       newest event.
+     - moderate
+     - The skew limit and the forward window are measured from the newest
+       event that some link entered at its own header without a skip. A
+       header that jumps ahead still opens the events in between, but it
+       does not move that reference, so one upset word reaches no other
+       link. The rule goes into the event model before the RTL changes.
+     - pending. ``upset_header_window_edge`` has every link in step when the
+       upset comes
+   * - A5
+     - A member that stops sending data, with its clock and framing intact,
+       stops the other links. Link 3 falls silent inside event E at full
+       rate. Links 0 to 2 go on, and their finished modules of E + 1 to E + 3
+       keep their output blocks until E is sent. The 12 cores have 192
+       blocks, and later events may use at most 184 of them, because a
+       reserve core keeps 8. On the 300 events of the mix those nine
+       link-events need 174 to 217 blocks (median 194). Taking the modules in
+       arrival order, the blocks run out before any of links 0 to 2 has
+       finished its share of E + 3 in 42 % of the starting events with 184
+       usable blocks, and in 79 % with 176. Then no link reaches the header
+       of E + 4, and the skew limit, which would close E when E + 4 opens,
+       never trips. E closes only at the silence timeout, 102.4 us after link
+       3's last item. The crossing FIFOs of links 0 to 2 fill about 12 us
+       after dispatch stops and drop words until E closes, some 2,500 a link,
+       and events E to E + 3 leave 70 to 100 us after their last hits. With
+       24 cores later events had 376 blocks, so this did not arise.
+     - serious
+     - The lead of the other links is bounded by the blocks. With S = W = 2
+       (join distance 3) the skew limit closes E when E + 3 opens, and six
+       link-events of the mix need at most 148 blocks. This halves the skew
+       that links may have, and it goes into the event model with A4's
+       rule. A silence time short enough to act first (about 10 us) would
+       also end legitimate stalls such as the 25 us of ``hand_stall_loss``.
+     - pending, a full-rate case with one link's sender stopped and its
+       framing kept
+   * - A6
+     - At the pins a lost link's error trailer cannot come within 20 us. The
+       specification meets the bar in the event table (about 5.4 us), but
+       the requirements ask for the open events to be closed with an error
+       trailer, and a trailer leaves only after every dispatched module of
+       its event. Link 2's clock stops at t = 0 while event E is open, and
+       E's 256-hit module from link 0 went to an idle core at -0.5 us and
+       reaches the cap. It ends after 259 + 2,563 cycles at 34.8 us, and the
+       copy of its 256 clusters puts E's trailer with link 2's error at about
+       38 us. With the mix, ``hand_clock_pause`` measures 27.3 us, because the
+       trailer waits behind the older open events.
+     - serious
+     - Either the table closure is agreed with the customer as the meaning
+       of closed and made visible at a port (the control port's link-state
+       and error-event registers, which read zero in the top level today),
+       or the cycle cap comes down to about 590 cycles so that a capped
+       module ends in time. The lower cap flushes more modules as single-hit
+       clusters (the mix's 99th percentile module takes 497 cycles), and the
+       latency and queue budgets follow it.
+     - top case ``hand_clock_pause``, a known miss at 27.3 us
+       (``tests/known_misses.txt``)
+   * - A7
+     - The budgets page (``doc/budgets.rst``) still plans 24 cores at 10
+       cycles per hit. Its pool capacity (192 M hits/s), its 12.0 cycles per
+       hit with no margin (6.0 for 12 cores) and its grade-7 rows of 27 and
+       29 cores no longer hold. Its LUT plan of 53,200 (63.6 %) is about
+       24,600 below the 12-core image, which packs at 93 % (about 77,800
+       logic cells) with the control port, 46 % over the plan. Block RAMs
+       come to about 95 (4 in the crossing FIFOs, 16 in the decoders, 48 in
+       the cores with their output RAMs, 2 in the merger's store and 25 in
+       the control port and spies) against 140 planned, and the 140 leaves
+       out the merger's store. Multipliers are 48 against 96.
+     - minor
+     - The page is derived again for 12 cores from the measured figures, with
+       the sustained rate of A1 as the pool's capacity. It should say that
+       LUTs, not block RAMs or multipliers, limit the pool.
+     - utilization in ``runs/full-size-grade8.md`` (runs 3 and 8). The page
+       itself pending
 
 Device note
 -----------
