@@ -1,20 +1,23 @@
 #!/bin/sh
 # Full-rate run of schedule_clust_top in Verilator
-# usage: sh tb/perf/run.sh [events] [mix|isolated]
+# usage: sh tb/perf/run.sh [events] [mix|isolated] [event spacing in ns, 10000 by default]
 # TRACE=1 writes perf_tb.vcd
 set -e
 cd "$(dirname "$0")/../.."
 events=${1:-300}
 mix=${2:-mix}
+spacing=${3:-10000}
 build=$(pwd)/build/perf
-case_dir=$build/${mix}_$events
-run_dir=$build/run_${mix}_$events
+name=${mix}_$events
+[ "$spacing" = 10000 ] || name=${name}_${spacing}ns
+case_dir=$build/$name
+run_dir=$build/run_$name
 mkdir -p $build $case_dir $run_dir
 
 # stimulus, expected output and model timing, kept while the model is unchanged
 if [ ! -f $case_dir/modules.txt ] ||
    [ -n "$(find model/schedclust tb/perf/generate.py -name '*.py' -newer $case_dir/modules.txt)" ]; then
-    python3 tb/perf/generate.py --out $case_dir --events $events --mix $mix
+    python3 tb/perf/generate.py --out $case_dir --events $events --mix $mix --event-ns $spacing
 fi
 
 # sources: the design's file list (RTL_LIST replaces flow/rtl.f) and the primitive models
