@@ -308,7 +308,9 @@ timed path between them would go unchecked.
    * - RGMII receive elastic FIFO
      - eth_rx to eth
      - 1
-     - ``async_fifo``, 10 bits (data, valid, error), 16 entries in LUT RAM
+     - the pointers and block handshake of ``async_fifo``, built into
+       ``control_rgmii_rx`` with a read side that feeds its byte registers
+       directly, 10 bits (data, valid, error), 16 entries in LUT RAM
      - 5-bit Gray pointers, two flops per bit
    * - register bus bridges
      - eth to core and out and back. For a receive block eth to a relay in

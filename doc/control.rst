@@ -29,7 +29,8 @@ Structure
      - Contents
    * - ``control_rgmii_rx``
      - eth_rx, eth
-     - five IDDRX1F, frame end marks, elastic FIFO (``async_fifo``, 16 x 10)
+     - five IDDRX1F, frame end marks, elastic FIFO (16 x 10, the pointers of
+       ``async_fifo`` with a read side of its own)
    * - ``control_mac_rx``
      - eth
      - frame checks, drop causes, two receive slots (one block RAM), ARP
@@ -278,6 +279,15 @@ stages of the ``reset_sync`` come on top of the FIFO's handshake, the write
 port opened 88 ns after the eth reset, which is longer than the 64 ns of
 preamble and SFD, and the request in the first cycle after the reset was lost.
 
+The elastic FIFO is not an instance of ``async_fifo``, although it has that
+cell's pointers, synchronizers and block handshake, cycle for cycle, so the
+timing above still holds. Only its read side differs. The eth side takes the
+head whenever there is one, so the word at the read pointer goes straight into
+the byte registers and the empty compare only enables the pointer. The common
+cell re-reads its RAM at the next pointer, which put the empty compare, the
+increment and the RAM read in one path of about 6.2 ns, the worst of the eth
+domain on two seeds.
+
 The MAC registers each byte once more as it arrives, because the FIFO sits
 next to the pins and its byte fans out to most of the MAC. It skips 0x55 bytes
 to the SFD, both of which the FIFO's read side flags as it hands the byte
@@ -354,11 +364,17 @@ access, and the two cycles after it only select and register, because the spy
 registers make a mux too deep for one 6 ns cycle. An eth counter is read from
 its counter bank instead (*Counter banks*, below). The engine puts the address and the write
 bit on the bus a cycle before it starts the access, and the eth registers
-decode their write targets and the status from it into registers in that cycle,
-so the access cycle only gates the writes. A spy word passes a second register
-after its block RAM, whose output comes 4.3 ns into the cycle. The reply data
-is the value read (zero if the read failed), or the value written whatever the
-status. The data field of a read request is ignored.
+decode their write targets, the status, the word of the constant registers and
+a select line for each variable register from it into registers in that cycle,
+so the access cycle only gates the writes and ORs the selected values. The eth
+registers get their own copy of the low address byte, because that decode sits
+apart from the bus. A spy word passes a second register after its block RAM,
+whose output comes 4.3 ns into the cycle. That register, like the eth
+registers' answer, holds zero outside the cycle in which it is taken, so the
+bus ORs them without a select. The reply data is the value read, or the value
+written whatever the status. The bus keeps the last word that it gathered and
+does not clear it, and the engine writes zero data for any status but 0. The
+data field of a read request is ignored.
 
 Writes that ask for an action after the reply (``SOFT_RESET`` bit 6 and
 ``PHY_RESET``) set a flag in the reply descriptor. The transmitter reports the
@@ -398,7 +414,12 @@ blocked gives status 5, in reset gives status 3, and only then is the access
 forwarded. "In reset" is the domain's ``SOFT_RESET`` bit or its reset level
 seen through a ``sync_bit``, so every access after a soft-reset write gets
 status 3 until the release has been seen. ``DOMAIN_STATUS`` [5:0] shows the
-same combination.
+same combination. The bus registers both levels of every domain and decodes
+them with the address, so they are two cycles old when the access starts.
+Neither can begin in that time, because a block starts only with the time-out
+of the previous access and a soft reset with its write, and either is at least
+six cycles before the next start. A block that ends in that time is seen as if
+the late acknowledge had come two cycles later.
 
 Each bridge has a near end in eth and a far end in its domain. The near end
 flips its request toggle with the address, write data and write bit held in
@@ -575,8 +596,10 @@ Two rules keep the RAM consistent and bound the prescalers:
 - A counter's RAM word is written five edges after its sample, so no two samples
   of one counter may come less than five cycles apart. Round-robin samples are
   N cycles apart. A steal waits while its counter is within four places of the
-  round-robin pointer (next - 4 to next + 3), which costs it at most eight
-  cycles.
+  round-robin pointer (next - 4 to next + 3). The bank judges that window a
+  cycle ahead, from the request that becomes the candidate and the pointer of
+  that cycle, and the pointer can move on by one meanwhile, so the window it
+  applies is next - 4 to next + 4 and costs a steal at most nine cycles.
 
 An LFSR of K bits counts at most 2^K - 2 increments between two samples, so the
 longest gap between two samples of one counter, in cycles, must not exceed that.
@@ -725,20 +748,30 @@ Resets
 Size and timing
 ---------------
 
-The unit takes 6,216 LUT sites (5,194 LUT4 and 511 CCU2C) synthesized with
-``-noflatten``, and 6,033 in the flattened synthesis of the timing runs,
-against a budget of about 6,000 beside the pool of 12 cores. It also takes 55
+Synthesized with ``CORES`` at 12, the unit takes 5,852 LUT sites (4,890 LUT4
+and 481 CCU2C) in the flattened synthesis of the timing runs and 6,101 with
+``-noflatten``, and nextpnr packs it into 6,528 TRELLIS_COMB. That is about the
+budget of 6,000 beside the pool of 12 cores, but well over the 4,000 that we
+aimed at so that the 12-core top level can route. It also takes 55
 TRELLIS_DPR16X4 (the MAC's slot fields, the elastic FIFO and the out and eth
-counter banks), 6,384 flip-flops and 25 block RAMs: 20 in the spies, one each
+counter banks), 6,157 flip-flops and 25 block RAMs: 20 in the spies, one each
 for the receive and reply slots, and three for the core counter bank (two for
 the words, one for the LFSR position table). Before the counter banks it took
 about 17,700 LUT sites.
 
-Alone on grade 8 the eth domain runs at 148 MHz on three seeds, above its
-clock but short of a third above it, and on grade 7 at 130 MHz. The core, out
-and receive domains are a third above their clocks on both grades. The run
-record *Control port, out-of-context timing* has the figures, the changes that
-got there and what is left.
+Most of what is left is set by the register map. The core bank alone is about
+1,100 LUT sites. Its sample mux picks 8 bits of one of 110 prescalers and
+takes about 660 LUT4 of them, close to what any LUT4 AND-OR of 880 inputs
+needs, and the prescalers and the pipeline take the rest. The read muxes of
+the core and eth registers and of the bus come next, and they too are set by
+the number of register bits they select from.
+
+Alone on grade 8 the eth domain runs at 168 to 173 MHz on three of seeds 1 to
+4 and at 156 MHz on the fourth, so it meets a third above its clock on three.
+The core, out and receive domains are a third above their clocks on all four.
+On grade 7, seed 1, eth reaches 128 MHz and the worst receive clock 132.6 MHz,
+just short of its aim of 133. The run record *Control port, out-of-context
+timing* has the figures, the changes that got there and what is left.
 
 Verification
 ------------
@@ -851,6 +884,11 @@ a row, which only late answers of blocked receive domains can cause, and a
 steal held back by the window next to the round-robin pointer happen in the
 bench only by chance.
 
+The elastic FIFO's flush at an eth reset is not covered either. A read side
+that keeps its pointer through the block, and one that hands over a byte while
+blocked, both passed the bench, so it has no case with bytes queued in the FIFO when an
+eth reset begins. A read side that holds back the last queued entry fails it.
+
 Rules settled here
 ------------------
 
@@ -881,6 +919,13 @@ chose. The register map is unchanged.
 - The elastic FIFO's write side has only a power-on reset, unlike the eth_rx
   row of the clock and reset plan, so that a frame in the first cycle after an
   eth reset is taken (receive path, above).
+- The elastic FIFO is a copy of the pointer and block logic of ``async_fifo``
+  with a read side of its own, rather than an instance of the common cell,
+  which has one of the longest eth paths (receive path, above).
+- The bus judges a domain blocked or in reset from levels two cycles old
+  (*Register bus and bridges*). A block that ends within those cycles gets
+  status 5 once more, which looks the same as a late acknowledge that came two
+  cycles later.
 - A frame picks its receive slot at byte 49, and an ARP request is busy if the
   ARP reply register is still taken.
 - The word captured in the cycle in which an arm takes effect cannot trigger

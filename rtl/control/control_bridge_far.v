@@ -46,23 +46,30 @@ module control_bridge_far (
             acknowledge <= 1'b0;
             waiting     <= 1'b0;
             status      <= STATUS_DONE;
-            data        <= 32'd0;
         end else if (pending && (rst || refuse)) begin
             acknowledge <= request_seen;
             status      <= STATUS_IN_RESET;
-            data        <= 32'd0;
         end else if (take && !late) begin
             acknowledge <= request_seen;
             status      <= file_status;
-            data        <= file_data;
         end else if (take) begin
             waiting <= 1'b1;
         end else if (waiting && late_done) begin
             acknowledge <= request_seen;
             waiting     <= 1'b0;
             status      <= STATUS_DONE;
-            data        <= late_data;
         end
+    end
+
+    // The data has no reset, because eth reads it only after an acknowledge,
+    // and the refusal's zero then goes through the flop's own clear.
+    always @(posedge clk) begin
+        if (pending && (rst || refuse))
+            data <= 32'd0;
+        else if (take && !late)
+            data <= file_data;
+        else if (waiting && late_done)
+            data <= late_data;
     end
 
 endmodule

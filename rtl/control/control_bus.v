@@ -15,12 +15,12 @@ module control_bus (
     input  wire [31:0]   write_data,
     output reg           done,
     output reg  [2:0]    status,
-    // read_data has no reset, since it is only used with done
+    // read_data has no reset and is not cleared, since the engine uses it
+    // only with done and status 0, and writes zero for any other status
     output reg  [31:0]   read_data,
 
     output wire          eth_access,
     output wire          eth_write,
-    output wire [7:0]    eth_address,
     output wire [31:0]   eth_write_data,
     input  wire          eth_done,
     input  wire [2:0]    eth_status,
@@ -28,6 +28,7 @@ module control_bus (
 
     input  wire [4:0]    spy_busy,
     output reg  [10:0]   spy_address,
+    output wire [4:0]    spy_load,
     input  wire [5*32-1:0] spy_data,
 
     input  wire [5:0]    domain_in_reset,
@@ -60,33 +61,56 @@ module control_bus (
     // decode, a cycle ahead
     // The engine puts the address on the bus a cycle before it starts the
     // access, so the decode is registered from it and the start only uses it.
+    // The domains' blocked and in-reset levels are registered and taken into
+    // the decode too, so they are two cycles old at the start. Neither can
+    // begin in that time: a block begins only with a time-out of the previous
+    // access, and a soft reset with its write, both at least six cycles
+    // earlier. A block that ends in that time is seen two cycles later, as if
+    // the late acknowledge had come two cycles later.
     wire [4:0] spy_block = address[15:11];
+    wire       rx_space    = (address[15:8] == 8'h01);
+    wire [5:0] domain_next = {address[15:8] == 8'h03, address[15:8] == 8'h02,
+                              {4{rx_space}} & (4'd1 << address[7:6])};
     reg        to_eth;
     reg        to_spy;
     reg        to_bridge;
     reg [2:0]  spy_index;
-    reg [2:0]  domain;
+    reg [5:0]  domain;
+    reg        domain_stopped;
+    reg        domain_resetting;
+    reg [5:0]  bridge_open;
+    reg [5:0]  blocked_seen;
+    reg [5:0]  reset_seen;
+
+    always @(posedge clk) begin
+        blocked_seen <= domain_blocked;
+        reset_seen   <= domain_in_reset;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            to_eth    <= 1'b0;
-            to_spy    <= 1'b0;
-            to_bridge <= 1'b0;
-            spy_index <= 3'd0;
-            domain    <= 3'd0;
+            to_eth           <= 1'b0;
+            to_spy           <= 1'b0;
+            to_bridge        <= 1'b0;
+            spy_index        <= 3'd0;
+            domain           <= 6'd0;
+            domain_stopped   <= 1'b0;
+            domain_resetting <= 1'b0;
+            bridge_open      <= 6'd0;
         end else begin
-            to_eth    <= (address[15:8] == 8'h00);
-            to_spy    <= (spy_block >= 5'd2) & (spy_block <= 5'd6);
-            to_bridge <= (address[15:8] == 8'h01) | (address[15:8] == 8'h02) | (address[15:8] == 8'h03);
-            spy_index <= spy_block[2:0] - 3'd2;
-            domain    <= (address[15:8] == 8'h01) ? {1'b0, address[7:6]} :
-                         (address[15:8] == 8'h02) ? 3'd4 : 3'd5;
+            to_eth           <= (address[15:8] == 8'h00);
+            to_spy           <= (spy_block >= 5'd2) & (spy_block <= 5'd6);
+            to_bridge        <= |domain_next;
+            spy_index        <= spy_block[2:0] - 3'd2;
+            domain           <= domain_next;
+            domain_stopped   <= |(domain_next & blocked_seen);
+            domain_resetting <= |(domain_next & reset_seen);
+            bridge_open      <= domain_next & ~blocked_seen & ~reset_seen;
         end
     end
 
     assign eth_access     = start & to_eth;
     assign eth_write      = write;
-    assign eth_address    = address[7:0];
     assign eth_write_data = write_data;
 
     // bridges
@@ -131,8 +155,7 @@ module control_bus (
                 .far_status  (bridge_status[3*index +: 3])
             );
 
-            assign near_start[index] = start & to_bridge & (domain == index) &
-                                       ~domain_blocked[index] & ~domain_in_reset[index];
+            assign near_start[index] = start & bridge_open[index];
         end
     endgenerate
 
@@ -155,8 +178,11 @@ module control_bus (
     end
 
     // Each source is gathered in every cycle of its wait, through registered
-    // one-hot capture lines, and the last cycle's word is kept. An answer
-    // without data clears the word instead.
+    // one-hot capture lines, and the last cycle's word is kept. A spy's word
+    // is zero outside the cycle after its load, and the eth registers' word is
+    // zero outside their answer, so neither needs a capture line here.
+    assign spy_load = spy_selected & {5{state == SPY_WAIT}};
+
     reg        eth_capture;
     reg [4:0]  spy_capture;
     reg [5:0]  bridge_capture;
@@ -164,21 +190,17 @@ module control_bus (
     integer    source;
 
     always @(*) begin
-        gathered = eth_read_data & {32{eth_capture}};
+        gathered = eth_read_data;
         for (source = 0; source < 5; source = source + 1)
-            gathered = gathered | (spy_data[32*source +: 32] & {32{spy_capture[source]}});
+            gathered = gathered | spy_data[32*source +: 32];
         for (source = 0; source < 6; source = source + 1)
             gathered = gathered | (bridge_read_data[32*source +: 32] & {32{bridge_capture[source]}});
     end
 
     wire capture = eth_capture | (|spy_capture) | (|bridge_capture);
-    wire clear   = ((state == IDLE) & start) |
-                   ((state == BRIDGE) & bridge_done & (selected_status != STATUS_DONE));
 
     always @(posedge clk) begin
-        if (clear)
-            read_data <= 32'd0;
-        else if (capture)
+        if (capture)
             read_data <= gathered;
     end
 
@@ -202,16 +224,16 @@ module control_bus (
                             state       <= ETH;
                             eth_capture <= 1'b1;
                         end else if (to_bridge) begin
-                            bridge_selected <= 6'd1 << domain;
-                            if (domain_blocked[domain]) begin
+                            bridge_selected <= domain;
+                            if (domain_stopped) begin
                                 done   <= 1'b1;
                                 status <= STATUS_BLOCKED;
-                            end else if (domain_in_reset[domain]) begin
+                            end else if (domain_resetting) begin
                                 done   <= 1'b1;
                                 status <= STATUS_IN_RESET;
                             end else begin
                                 state          <= BRIDGE;
-                                bridge_capture <= 6'd1 << domain;
+                                bridge_capture <= domain;
                             end
                         end else if (to_spy) begin
                             spy_selected <= 5'd1 << spy_index;

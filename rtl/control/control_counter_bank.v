@@ -150,12 +150,23 @@ module control_counter_bank #(
     // because a sample's RAM write lands five edges after it. The four plain
     // samples before a steal and the four after it are next-4 to next+3, so
     // the candidate waits while its distance from next is in that window.
-    wire [INDEX_BITS:0] offset = {1'b0, candidate_index} - {1'b0, next};
-    wire near = (offset == OFFSET_MINUS_4) || (offset == OFFSET_MINUS_3) || (offset == OFFSET_MINUS_2) ||
-                (offset == OFFSET_MINUS_1) || (offset == 0) || (offset == 1) || (offset == 2) || (offset == 3) ||
-                (offset == N - 4) || (offset == N - 3) || (offset == N - 2) || (offset == N - 1) ||
-                (offset == OFFSET_MINUS_N) || (offset == OFFSET_MINUS_N + 1) ||
-                (offset == OFFSET_MINUS_N + 2) || (offset == OFFSET_MINUS_N + 3);
+    // The window is judged a cycle ahead, from the request that becomes the
+    // candidate and from this cycle's next, and registered, to keep the
+    // subtractor out of the steal path. Next can move on by one meanwhile,
+    // so the window reaches one place further up, to next+4.
+    // A single requester's index is taken as it is, so the request, which
+    // only says whether there is a candidate, stays out of this path.
+    wire [INDEX_BITS-1:0] pick_index = (REQUESTERS == 1) ? request_index[INDEX_BITS-1:0] :
+                                                           pick[INDEX_BITS-1:0];
+    wire [INDEX_BITS:0]   offset     = {1'b0, pick_index} - {1'b0, next};
+    wire near_ahead = (offset == OFFSET_MINUS_4) || (offset == OFFSET_MINUS_3) || (offset == OFFSET_MINUS_2) ||
+                      (offset == OFFSET_MINUS_1) || (offset == 0) || (offset == 1) || (offset == 2) ||
+                      (offset == 3) || (offset == 4) ||
+                      (offset == N - 4) || (offset == N - 3) || (offset == N - 2) || (offset == N - 1) ||
+                      (offset == OFFSET_MINUS_N) || (offset == OFFSET_MINUS_N + 1) ||
+                      (offset == OFFSET_MINUS_N + 2) || (offset == OFFSET_MINUS_N + 3) ||
+                      (offset == OFFSET_MINUS_N + 4);
+    reg near;
 
     wire steal = candidate_valid & (|(candidate & request)) & (cooldown == 3'd0) & ~near;
 
@@ -190,11 +201,13 @@ module control_counter_bank #(
             next_group      <= {{(GROUPS-1){1'b0}}, 1'b1};
             candidate_group <= {GROUPS{1'b0}};
             cooldown        <= 3'd0;
+            near            <= 1'b1;
             candidate_valid <= 1'b0;
             candidate       <= {REQUESTERS{1'b0}};
             candidate_index <= {INDEX_BITS{1'b0}};
         end else begin
             candidate_valid <= pick[REQUESTERS+INDEX_BITS];
+            near            <= near_ahead;
             candidate       <= pick[INDEX_BITS +: REQUESTERS];
             candidate_index <= pick[INDEX_BITS-1:0];
             candidate_group <= group_of_requester(pick[INDEX_BITS +: REQUESTERS]);

@@ -108,8 +108,11 @@ module control_eth_registers #(
     reg [4:0] target_control;
     reg [4:0] target_event;
 
+    // write_early is a write that the decode found allowed, so the access
+    // cycle adds only the MDIO busy check, which can change at any time.
+    reg        write_early;
     wire [2:0] status = (target_mdio && write && mdio_running) ? STATUS_BUSY : status_early;
-    wire       write_ok = access & write & (status == STATUS_DONE);
+    wire       write_ok = access & write_early & ~(target_mdio & mdio_running);
 
     // soft resets and the eth pulse
     reg [5:0] hold;
@@ -326,59 +329,84 @@ module control_eth_registers #(
     wire [31:0] domain_status = {10'd0, domain_blocked, 4'd0, clock_running, 2'd0, domain_in_reset};
 
     // read decode
-    localparam [1:0] SOURCE_FIXED   = 2'd0;
-    localparam [1:0] SOURCE_COUNTER = 2'd1;
-    localparam [1:0] SOURCE_SPY     = 2'd2;
-
-    reg        read_only;
-    reg [1:0]  source;
-    reg [31:0] fixed_data;
+    // The address is decoded into registers in the cycle before the access,
+    // like the write targets: the status, the constant registers' word and
+    // one select line per variable register. The access cycle then takes an
+    // AND-OR of the variable values, so no path runs from the address through
+    // the whole register map.
+    wire low_space     = (address[7:4] == 4'h0);
+    wire counter_space = (address[7:4] == 4'h1) & (address[3:0] <= 4'hD);
+    wire spy_register  = spy_space & (spy_offset != 2'd3);
+    wire valid_address = (low_space & (address[3:0] != 4'hE)) | counter_space | spy_register;
+    wire writable      = (address == SOFT_ADDRESS) | (address == PHY_ADDRESS) | (address == MDIO_COMMAND) |
+                         (address == CLEAR_ADDRESS) | (spy_register & (spy_offset != 2'd2));
 
     always @(*) begin
-        status_decode = STATUS_DONE;
-        read_only     = 1'b1;
-        source        = SOURCE_FIXED;
-        fixed_data    = 32'd0;
-        case (address)
-            ID_ADDRESS:       fixed_data = 32'h53434C55;
-            VERSION_ADDRESS:  fixed_data = {16'd1, SPEED_GRADE, CORES};
-            BUILD_ADDRESS:    fixed_data = BUILD_ID;
-            LIMITS_ADDRESS:   fixed_data = {4'd0, CYCLE_CAP, 7'd0, MODULE_HITS};
-            SOFT_ADDRESS: begin
-                read_only  = 1'b0;
-                fixed_data = {25'd0, eth_pending | eth_pulse_out, hold};
-            end
-            DOMAIN_ADDRESS:   fixed_data = domain_status;
-            PHY_ADDRESS: begin
-                read_only  = 1'b0;
-                fixed_data = {31'd0, phy_pending | ~eth_phy_rst_n};
-            end
-            MDIO_COMMAND:     read_only = 1'b0;
-            MDIO_STATUS:      fixed_data = {mdio_running, 15'd0, mdio_read_data};
-            MAC_HIGH_ADDRESS: fixed_data = {16'd0, MAC_ADDRESS[47:32]};
-            MAC_LOW_ADDRESS:  fixed_data = MAC_ADDRESS[31:0];
-            IP_ADDRESS_REG:   fixed_data = IP_ADDRESS;
-            PORT_ADDRESS:     fixed_data = {16'd0, UDP_PORT};
-            SEQUENCE_ADDRESS: fixed_data = {15'd0, executed, last_sequence};
-            CLEAR_ADDRESS:    read_only = 1'b0;
-            default:
-                if (address >= 8'h10 && address <= 8'h1D)
-                    source = SOURCE_COUNTER;
-                else if (spy_space && spy_offset != 2'd3) begin
-                    source    = SOURCE_SPY;
-                    read_only = (spy_offset == 2'd2);
-                end else
-                    status_decode = STATUS_NONE;
-        endcase
-        if (write && read_only && status_decode == STATUS_DONE)
+        if (!valid_address)
+            status_decode = STATUS_NONE;
+        else if (write && !writable)
             status_decode = STATUS_READ_ONLY;
+        else
+            status_decode = STATUS_DONE;
     end
+
+    reg [31:0] constant_word;
+
+    always @(*) begin
+        case (address)
+            ID_ADDRESS:       constant_word = 32'h53434C55;
+            VERSION_ADDRESS:  constant_word = {16'd1, SPEED_GRADE, CORES};
+            BUILD_ADDRESS:    constant_word = BUILD_ID;
+            LIMITS_ADDRESS:   constant_word = {4'd0, CYCLE_CAP, 7'd0, MODULE_HITS};
+            MAC_HIGH_ADDRESS: constant_word = {16'd0, MAC_ADDRESS[47:32]};
+            MAC_LOW_ADDRESS:  constant_word = MAC_ADDRESS[31:0];
+            IP_ADDRESS_REG:   constant_word = IP_ADDRESS;
+            PORT_ADDRESS:     constant_word = {16'd0, UDP_PORT};
+            default:          constant_word = 32'd0;
+        endcase
+    end
+
+    reg [31:0] fixed_constant;
+    reg        select_soft;
+    reg        select_domain;
+    reg        select_phy;
+    reg        select_mdio;
+    reg        select_sequence;
+    reg        select_spy;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fixed_constant  <= 32'd0;
+            select_soft     <= 1'b0;
+            select_domain   <= 1'b0;
+            select_phy      <= 1'b0;
+            select_mdio     <= 1'b0;
+            select_sequence <= 1'b0;
+            select_spy      <= 1'b0;
+        end else begin
+            fixed_constant  <= constant_word;
+            select_soft     <= (address == SOFT_ADDRESS);
+            select_domain   <= (address == DOMAIN_ADDRESS);
+            select_phy      <= (address == PHY_ADDRESS);
+            select_mdio     <= (address == MDIO_STATUS);
+            select_sequence <= (address == SEQUENCE_ADDRESS);
+            select_spy      <= spy_register;
+        end
+    end
+
+    wire [31:0] fixed_data = fixed_constant |
+                             ({25'd0, eth_pending | eth_pulse_out, hold} & {32{select_soft}}) |
+                             (domain_status & {32{select_domain}}) |
+                             ({31'd0, phy_pending | ~eth_phy_rst_n} & {32{select_phy}}) |
+                             ({mdio_running, 15'd0, mdio_read_data} & {32{select_mdio}}) |
+                             ({15'd0, executed, last_sequence} & {32{select_sequence}});
 
     integer spy_target;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             status_early   <= STATUS_NONE;
+            write_early    <= 1'b0;
             target_soft    <= 1'b0;
             target_phy     <= 1'b0;
             target_mdio    <= 1'b0;
@@ -389,6 +417,7 @@ module control_eth_registers #(
             spy_select     <= 15'd0;
         end else begin
             status_early <= status_decode;
+            write_early  <= write & (status_decode == STATUS_DONE);
             target_soft  <= (address == SOFT_ADDRESS);
             target_phy   <= (address == PHY_ADDRESS);
             target_mdio  <= (address == MDIO_COMMAND);
@@ -434,31 +463,35 @@ module control_eth_registers #(
             stage_spy        <= 32'd0;
             read_done        <= 1'b0;
             read_status      <= STATUS_DONE;
-            read_data        <= 32'd0;
         end else begin
             stage_valid      <= access & ~counter_read;
             stage_status     <= status;
-            stage_spy_source <= (source == SOURCE_SPY);
+            stage_spy_source <= select_spy;
             stage_fixed      <= fixed_data;
             stage_gray       <= (spy_offset == 2'd2);
             stage_spy        <= spy_selected;
 
             read_done <= stage_valid | counter_answer;
-            if (counter_answer) begin
+            if (counter_answer)
                 read_status <= STATUS_DONE;
-                read_data   <= counter_value;
-            end else begin
+            else
                 read_status <= stage_status;
-                if (stage_status != STATUS_DONE)
-                    read_data <= 32'd0;
-                else if (stage_spy_source && stage_gray)
-                    read_data <= {stage_spy[31:27], binary, stage_spy[15:0]};
-                else if (stage_spy_source)
-                    read_data <= stage_spy;
-                else
-                    read_data <= stage_fixed;
-            end
         end
+    end
+
+    // The read data is zero except in the cycle of read_done, so the bus
+    // needs no gate for it.
+    always @(posedge clk) begin
+        if (counter_answer)
+            read_data <= counter_value;
+        else if (!stage_valid || stage_status != STATUS_DONE)
+            read_data <= 32'd0;
+        else if (stage_spy_source && stage_gray)
+            read_data <= {stage_spy[31:27], binary, stage_spy[15:0]};
+        else if (stage_spy_source)
+            read_data <= stage_spy;
+        else
+            read_data <= stage_fixed;
     end
 
 endmodule

@@ -22,6 +22,10 @@ module control_executor (
     output reg         bus_start,
     output reg         bus_write,
     output reg  [15:0] bus_address,
+    // A copy of the low address byte for the eth registers alone, whose
+    // decode is deep and sits apart from the bus.
+    (* keep *)
+    output reg  [7:0]  register_address,
     output reg  [31:0] bus_data,
     input  wire        bus_done,
     input  wire [2:0]  bus_status,
@@ -76,7 +80,6 @@ module control_executor (
     reg [7:0]  stored_flags;
     reg [15:0] stored_sequence;
     reg [7:0]  stored_count;
-    reg [31:0] result_data;
     reg        reset_eth_seen;
     reg        reset_phy_seen;
 
@@ -110,13 +113,13 @@ module control_executor (
             stored_flags          <= 8'd0;
             stored_sequence       <= 16'd0;
             stored_count          <= 8'd0;
-            result_data           <= 32'd0;
             reset_eth_seen        <= 1'b0;
             reset_phy_seen        <= 1'b0;
             request_done          <= 1'b0;
             bus_start             <= 1'b0;
             bus_write             <= 1'b0;
             bus_address           <= 16'd0;
+            register_address      <= 8'd0;
             bus_data              <= 32'd0;
             store_write           <= 1'b0;
             store_address         <= 9'd0;
@@ -223,6 +226,7 @@ module control_executor (
                     state       <= ACCESS;
                     bus_write   <= operation_data[31];
                     bus_address <= operation_data[15:0];
+                    register_address <= operation_data[7:0];
                 end
 
                 ACCESS: begin
@@ -234,8 +238,6 @@ module control_executor (
                 WAIT:
                     if (bus_done) begin
                         state         <= ANSWER;
-                        result_data   <= bus_write ? bus_data :
-                                         (bus_status == 3'd0) ? bus_read_data : 32'd0;
                         store_write   <= 1'b1;
                         store_address <= {build_slot, operation, 1'b0};
                         store_data    <= {bus_write, 7'd0, 5'd0, bus_status, bus_address};
@@ -243,10 +245,12 @@ module control_executor (
                         timeout_pulse         <= (bus_status == STATUS_TIMEOUT);
                     end
 
+                // the bus holds its status and read data until the next access
                 ANSWER: begin
                     store_write   <= 1'b1;
                     store_address <= {build_slot, operation, 1'b1};
-                    store_data    <= result_data;
+                    store_data    <= bus_write ? bus_data :
+                                     (bus_status == 3'd0) ? bus_read_data : 32'd0;
                     second_word   <= 1'b0;
                     if (last_operation) begin
                         state <= FINISH;

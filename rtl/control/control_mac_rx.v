@@ -87,6 +87,7 @@ module control_mac_rx #(
     reg [19:0]  ip_sum;
     reg [27:0]  udp_sum;
     reg [15:0]  udp_length;
+    reg [12:0]  udp_operations;
     reg [2:0]   operation_phase;
     reg [23:0]  operation_word;
     reg         reserved_bad;
@@ -118,10 +119,11 @@ module control_mac_rx #(
     localparam FLAG_HEAD   = 5;
     localparam FLAG_PICK   = 6;
     localparam FLAG_STORE  = 7;
+    localparam FLAG_EARLY  = 8;
 
     // flags of the byte after the one at index, with the constants moved by
     // one instead of an adder in the path
-    function [7:0] rule_flags(input [10:0] at);
+    function [8:0] rule_flags(input [10:0] at);
         begin
             rule_flags[FLAG_IP]     = ~at[0] & (at >= 11'd14) & (at <= 11'd32);
             rule_flags[FLAG_PSEUDO] = ~at[0] & (at >= 11'd26) & (at <= 11'd32);
@@ -131,64 +133,78 @@ module control_mac_rx #(
             rule_flags[FLAG_HEAD]   = (at < 11'd49);
             rule_flags[FLAG_PICK]   = (at == 11'd48);
             rule_flags[FLAG_STORE]  = (at >= 11'd49);
+            rule_flags[FLAG_EARLY]  = (at < 11'd38);
         end
     endfunction
 
     // The first 64 positions are looked up in a table made from the rules at
     // elaboration, so the flags cost no carry chains. Beyond them only the
     // parity changes.
-    function [64*8-1:0] rule_table(input integer unused);
+    function [64*9-1:0] rule_table(input integer unused);
         integer n;
         begin
-            rule_table = {64*8{1'b0}};
+            rule_table = {64*9{1'b0}};
             for (n = 0; n < 64; n = n + 1)
-                rule_table[8*n +: 8] = rule_flags(n[10:0]);
+                rule_table[9*n +: 9] = rule_flags(n[10:0]);
         end
     endfunction
 
-    localparam [64*8-1:0] FLAG_TABLE = rule_table(0);
+    localparam [64*9-1:0] FLAG_TABLE = rule_table(0);
 
-    function [7:0] next_flags(input [10:0] at);
+    function [8:0] next_flags(input [10:0] at);
         begin
             if (at[10:6] == 5'd0)
-                next_flags = FLAG_TABLE[8*at[5:0] +: 8];
+                next_flags = FLAG_TABLE[9*at[5:0] +: 9];
             else
                 next_flags = rule_flags({5'd1, 5'd0, at[0]});
         end
     endfunction
 
     // flags of byte 0
-    localparam [7:0] FIRST_FLAGS = 8'b0010_0000;
+    localparam [8:0] FIRST_FLAGS = 9'b1_0010_0000;
 
-    reg [7:0] flags_now;
+    reg [8:0] flags_now;
 
     // checksum words
     // udp_left counts the UDP bytes from byte 40 on once the length is known at
     // byte 39, so no byte needs a compare against the UDP end.
-    // udp_inside and udp_last belong to the byte being taken and are set one
-    // byte ahead from the count that udp_left will have then.
+    // udp_inside and the UDP addend's selects belong to the byte being taken
+    // and are set one byte ahead from the count that udp_left will have then.
     wire [15:0] word        = {previous, byte_data};
     reg  [15:0] udp_left;
     reg         udp_inside;
-    reg         udp_last;
+    reg         add_word;
+    reg         add_double;
+    reg         add_last;
     reg  [10:0] store_index;
 
-    wire [15:0] udp_left_less = (flags_now[FLAG_TAIL] && udp_left != 16'd0) ? udp_left - 16'd1 : udp_left;
+    // udp_empty is udp_left == 0, kept beside it so that neither the step
+    // nor the compares below pass the subtractor.
+    reg         udp_empty;
+    wire        udp_step      = flags_now[FLAG_TAIL] & ~udp_empty;
+    wire [15:0] udp_left_less = udp_step ? udp_left - 16'd1 : udp_left;
     wire [15:0] udp_left_next = flags_now[FLAG_LENGTH] ? word - 16'd6 : udp_left_less;
 
     // At the length byte the count is compared through the length itself, so
     // the new byte does not pass the subtractor on its way to the flags.
-    wire udp_left_zero = flags_now[FLAG_LENGTH] ? (word == 16'd6) : (udp_left_less == 16'd0);
-    wire udp_left_one  = flags_now[FLAG_LENGTH] ? (word == 16'd7) : (udp_left_less == 16'd1);
+    wire udp_left_zero = flags_now[FLAG_LENGTH] ? (word == 16'd6) :
+                         udp_step ? (udp_left == 16'd1) : udp_empty;
+    wire udp_left_one  = flags_now[FLAG_LENGTH] ? (word == 16'd7) :
+                         udp_step ? (udp_left == 16'd2) : (udp_left == 16'd1);
 
     // The IPv4 header sums ten words and the UDP sum at most 760, so 20 and
     // 28 bits hold them before the fold.
     wire [19:0] ip_add  = flags_now[FLAG_IP] ? {4'd0, word} : 20'd0;
-    wire [27:0] udp_add = flags_now[FLAG_PSEUDO]              ? {12'd0, word} :
-                          flags_now[FLAG_LENGTH]              ? {11'd0, word, 1'b0} :
-                          (flags_now[FLAG_UDP] && udp_inside) ? {12'd0, word} :
-                          udp_last                            ? {12'd0, byte_data, 8'd0} :
-                                                                28'd0;
+    // The UDP addend is the word (pseudo-header and UDP bytes), twice the word
+    // (the length, which the pseudo-header repeats) or a last odd byte. Its
+    // selects are one-hot registers, so the 28-bit adder sees one LUT level.
+    wire [27:0] udp_add = ({12'd0, word} & {28{add_word}}) |
+                          ({11'd0, word, 1'b0} & {28{add_double}}) |
+                          ({12'd0, byte_data, 8'd0} & {28{add_last}});
+
+    wire [8:0] flags_next  = next_flags(index);
+    wire       inside_next = flags_now[FLAG_EARLY] | ~udp_left_zero;
+    wire       last_next   = index[0] & ~flags_now[FLAG_EARLY] & udp_left_one;
 
     // byte path
     reg         ending;
@@ -196,10 +212,12 @@ module control_mac_rx #(
     reg [10:0]  final_length;
     reg [16:0]  final_room;
     reg         framed;
-    reg [15:0]  ip_total;
-    reg [15:0]  udp_total;
+    reg         ip_good;
+    reg         udp_good;
 
     // checksum folds, taken at the end mark
+    // The end-around carry needs no second add: a fold with bit 16 set is at
+    // most 0x10FFE, so the folded sum is 0xFFFF exactly when the fold is.
     wire [16:0] ip_fold   = {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
     wire [16:0] udp_fold  = {1'b0, udp_sum[15:0]} + {5'd0, udp_sum[27:16]};
 
@@ -213,13 +231,17 @@ module control_mac_rx #(
             ip_sum          <= 20'd0;
             udp_sum         <= 28'd0;
             udp_length      <= 16'd0;
+            udp_operations  <= 13'h1FFE;
             udp_left        <= 16'd0;
+            udp_empty       <= 1'b1;
             udp_inside      <= 1'b1;
-            udp_last        <= 1'b0;
+            add_word        <= 1'b0;
+            add_double      <= 1'b0;
+            add_last        <= 1'b0;
             operation_phase <= 3'd0;
             operation_word  <= 24'd0;
             store_index     <= 11'd0;
-            flags_now       <= 8'd0;
+            flags_now       <= 9'd0;
             reserved_bad    <= 1'b0;
             receive_error   <= 1'b0;
             too_long        <= 1'b0;
@@ -230,13 +252,13 @@ module control_mac_rx #(
             final_length    <= 11'd0;
             final_room      <= 17'd0;
             framed          <= 1'b0;
-            ip_total        <= 16'd0;
-            udp_total       <= 16'd0;
+            ip_good         <= 1'b0;
+            udp_good        <= 1'b0;
         end else begin
             ending <= 1'b0;
             if (end_mark) begin
-                ip_total   <= ip_fold[15:0] + {15'd0, ip_fold[16]};
-                udp_total  <= udp_fold[15:0] + {15'd0, udp_fold[16]};
+                ip_good    <= (ip_fold == 17'h0FFFF);
+                udp_good   <= (udp_fold == 17'h0FFFF);
                 final_room <= {6'd0, index} - 17'd18;
             end
 
@@ -250,9 +272,13 @@ module control_mac_rx #(
                             ip_sum          <= 20'd0;
                             udp_sum         <= 28'd17;
                             udp_length      <= 16'd0;
+                            udp_operations  <= 13'h1FFE;
                             udp_left        <= 16'd0;
+                            udp_empty       <= 1'b1;
                             udp_inside      <= 1'b1;
-                            udp_last        <= 1'b0;
+                            add_word        <= 1'b0;
+                            add_double      <= 1'b0;
+                            add_last        <= 1'b0;
                             operation_phase <= 3'd0;
                             store_index     <= 11'd0;
                             flags_now       <= FIRST_FLAGS;
@@ -288,7 +314,7 @@ module control_mac_rx #(
                         final_length <= too_long ? 11'd2047 : index;
                     end else if (data_byte) begin
                         index         <= index + 11'd1;
-                        flags_now     <= next_flags(index);
+                        flags_now     <= flags_next;
                         if (index == 11'd1518)
                             too_long <= 1'b1;
                         crc           <= crc_next;
@@ -304,11 +330,18 @@ module control_mac_rx #(
                         end
                         ip_sum  <= ip_sum + ip_add;
                         udp_sum <= udp_sum + udp_add;
-                        if (flags_now[FLAG_LENGTH])
-                            udp_length <= word;
+                        if (flags_now[FLAG_LENGTH]) begin
+                            udp_length     <= word;
+                            udp_operations <= word[15:3] - 13'd2;
+                        end
                         udp_left   <= udp_left_next;
-                        udp_inside <= (index < 11'd39) | ~udp_left_zero;
-                        udp_last   <= index[0] & (index >= 11'd39) & udp_left_one;
+                        udp_empty  <= udp_left_zero;
+                        udp_inside <= inside_next;
+                        add_word   <= flags_next[FLAG_PSEUDO] |
+                                      (~flags_next[FLAG_LENGTH] & flags_next[FLAG_UDP] & inside_next);
+                        add_double <= ~flags_next[FLAG_PSEUDO] & flags_next[FLAG_LENGTH];
+                        add_last   <= ~flags_next[FLAG_PSEUDO] & ~flags_next[FLAG_LENGTH] &
+                                      ~(flags_next[FLAG_UDP] & inside_next) & last_next;
                         if (flags_now[FLAG_STORE]) begin
                             if (store_index != 11'h7FF)
                                 store_index <= store_index + 11'd1;
@@ -416,7 +449,10 @@ module control_mac_rx #(
             field_shape       <= (field(head, 14) == 8'h45) & (fragment == 14'd0) & (total >= 16'd28) &
                                  (udp_length >= 16'd8);
             field_udp_zero    <= (udp_check == 16'd0);
-            field_protocol    <= (udp_length == 16'd16 + {count[12:0], 3'b000}) & (count[15:13] == 3'd0) &
+            // The length check uses the operation count that the UDP length
+            // implies, (length - 16) / 8, worked out when the length arrived.
+            field_protocol    <= (udp_length[2:0] == 3'd0) & (udp_operations == count[12:0]) &
+                                 (count[15:13] == 3'd0) &
                                  (magic == 16'h5343) & (version == 8'd1) & ((flags & 8'hFD) == 8'd0) &
                                  (count != 16'd0) & (count <= 16'd128);
             field_fcs         <= (crc == 32'hDEBB20E3);
@@ -448,9 +484,9 @@ module control_mac_rx #(
                                                     field_ip  ? ~field_udp_target : 1'b1);
 
             failed[DROP_HEADER] <= ~field_arp &
-                                   (~field_shape | ({1'b0, field_total} > final_room) | (ip_total != 16'hFFFF) |
+                                   (~field_shape | ({1'b0, field_total} > final_room) | ~ip_good |
                                     ({1'b0, udp_length} > field_udp_room) |
-                                    (~field_udp_zero & (udp_total != 16'hFFFF)));
+                                    (~field_udp_zero & ~udp_good));
 
             failed[DROP_PROTOCOL] <= ~field_arp & (~field_protocol | reserved_bad);
 

@@ -372,6 +372,7 @@ module control_port #(
     wire [4:0]      spy_wrapped;
     wire [5*11-1:0] spy_write_gray;
     wire [10:0]     spy_read_address;
+    wire [4:0]      spy_read_load;
     wire [5*32-1:0] spy_read_data;
     wire [4:0]      spy_busy;
 
@@ -406,6 +407,7 @@ module control_port #(
                 .wrapped       (spy_wrapped[spy]),
                 .write_gray    (spy_write_gray[11*spy +: 11]),
                 .read_address  (spy_read_address),
+                .read_load     (spy_read_load[spy]),
                 .read_data     (spy_read_data[32*spy +: 32]),
                 .clk_capture   (spy_clock[spy]),
                 .por_capture   (spy_por[spy]),
@@ -498,6 +500,7 @@ module control_port #(
     wire        bus_start;
     wire        bus_write;
     wire [15:0] bus_address;
+    wire [7:0]  register_address;
     wire [31:0] bus_data;
     wire        bus_done;
     wire [2:0]  bus_status;
@@ -545,6 +548,7 @@ module control_port #(
         .bus_start            (bus_start),
         .bus_write            (bus_write),
         .bus_address          (bus_address),
+        .register_address     (register_address),
         .bus_data             (bus_data),
         .bus_done             (bus_done),
         .bus_status           (bus_status),
@@ -579,7 +583,6 @@ module control_port #(
 
     wire        eth_access;
     wire        eth_write;
-    wire [7:0]  eth_address;
     wire [31:0] eth_write_data;
     wire        eth_done;
     wire [2:0]  eth_status;
@@ -598,13 +601,13 @@ module control_port #(
         .read_data         (bus_read_data),
         .eth_access        (eth_access),
         .eth_write         (eth_write),
-        .eth_address       (eth_address),
         .eth_write_data    (eth_write_data),
         .eth_done          (eth_done),
         .eth_status        (eth_status),
         .eth_read_data     (eth_read_data),
         .spy_busy          (spy_busy),
         .spy_address       (spy_read_address),
+        .spy_load          (spy_read_load),
         .spy_data          (spy_read_data),
         .domain_in_reset   (domain_in_reset),
         .domain_blocked    (domain_blocked),
@@ -712,7 +715,7 @@ module control_port #(
         .por                  (por_eth),
         .access               (eth_access),
         .write                (eth_write),
-        .address              (eth_address),
+        .address              (register_address),
         .write_data           (eth_write_data),
         .read_done            (eth_done),
         .read_status          (eth_status),

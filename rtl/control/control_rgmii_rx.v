@@ -57,17 +57,14 @@ module control_rgmii_rx (
     reg        open;
     reg        damaged;
     wire       wr_full;
-    // only the top bit of the level is used, as the full flag without the block
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [4:0] wr_level;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire       full_raw;
 
     wire       write_byte = data_valid;
     wire       write_end  = ~data_valid & open;
     wire       write      = write_byte | write_end;
     wire [9:0] entry      = write_byte ? {1'b0, data_error, data} : {1'b1, damaged, 8'd0};
     wire       refused    = write & wr_full;
-    wire       overflow   = refused & wr_level[4];
+    wire       overflow   = refused & full_raw;
 
     always @(posedge eth_rxc or posedge rst_eth_rx) begin
         if (rst_eth_rx) begin
@@ -102,32 +99,117 @@ module control_rgmii_rx (
         end
     end
 
-    // elastic FIFO
-    wire [9:0] head;
-    wire       empty;
+    // ------------------------------------------------------------------
+    // elastic FIFO, 16 x 10
+    // Its pointers, synchronizers and block handshake are those of async_fifo,
+    // cycle for cycle. Only the read side differs: the eth side always takes
+    // the head, so the word at the read pointer goes straight into the byte
+    // registers and the empty compare only enables the pointer. The common
+    // FIFO re-reads its RAM at the next pointer, which put the compare, the
+    // increment and the RAM read into one path of about 6.2 ns.
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(
-        .WIDTH     (10),
-        .DEPTH_LOG2(4)
-    ) elastic (
-        .por     (por),
-        .wr_clk  (eth_rxc),
-        .wr_rst  (rst_eth_rx),
-        .wr_en   (write),
-        .wr_data (entry),
-        .wr_full (wr_full),
-        .wr_level(wr_level),
-        .rd_clk  (clk_eth),
-        .rd_rst  (rst_eth),
-        .rd_en   (~empty),
-        .rd_data (head),
-        .rd_empty(empty),
-        .rd_level()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+    function [4:0] to_gray(input [4:0] value);
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    function [4:0] from_gray(input [4:0] gray);
+        integer i;
+        begin
+            from_gray[4] = gray[4];
+            for (i = 3; i >= 0; i = i - 1)
+                from_gray[i] = from_gray[i + 1] ^ gray[i];
+        end
+    endfunction
+
+    // block handshake
+    wire rd_sees_wr_rst;
+    wire wr_sees_rd_block;
+    reg  rd_block;
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sync_wr_rst (
+        .clk(clk_eth), .arst(por), .d(rst_eth_rx), .q(rd_sees_wr_rst));
+
+    always @(posedge clk_eth or posedge por) begin
+        if (por)
+            rd_block <= 1'b1;
+        else
+            rd_block <= rst_eth | rd_sees_wr_rst;
+    end
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sync_rd_block (
+        .clk(eth_rxc), .arst(por), .d(rd_block), .q(wr_sees_rd_block));
+
+    wire wr_block = rst_eth_rx | wr_sees_rd_block;
+
+    // write side
+    reg  [9:0] memory [0:15];
+    reg  [4:0] wr_bin;
+    reg  [4:0] wr_gray;
+    reg  [4:0] rd_bin_at_wr;
+    wire [4:0] rd_gray_at_wr;
+
+    assign full_raw = (wr_bin == {~rd_bin_at_wr[4], rd_bin_at_wr[3:0]});
+    assign wr_full  = full_raw | wr_block;
+
+    wire push = write & ~full_raw & ~wr_block;
+
+    always @(posedge eth_rxc) begin
+        if (push)
+            memory[wr_bin[3:0]] <= entry;
+    end
+
+    always @(posedge eth_rxc or posedge por) begin
+        if (por) begin
+            wr_bin       <= 5'd0;
+            wr_gray      <= 5'd0;
+            rd_bin_at_wr <= 5'd0;
+        end else begin
+            rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+            if (push) begin
+                wr_bin  <= wr_bin + 5'd1;
+                wr_gray <= to_gray(wr_bin + 5'd1);
+            end
+        end
+    end
 
     // read side
+    reg  [4:0] rd_bin;
+    reg  [4:0] rd_gray;
+    reg  [4:0] wr_bin_at_rd;
+    wire [4:0] wr_gray_at_rd;
+
+    wire rd_closed = rd_block | rst_eth;
+    wire pop       = (wr_bin_at_rd != rd_bin) & ~rd_closed;
+    wire [9:0] head = memory[rd_bin[3:0]];
+
+    always @(posedge clk_eth or posedge por) begin
+        if (por) begin
+            wr_bin_at_rd <= 5'd0;
+            rd_bin       <= 5'd0;
+            rd_gray      <= 5'd0;
+        end else begin
+            wr_bin_at_rd <= from_gray(wr_gray_at_rd);
+            if (rd_closed) begin
+                rd_bin  <= wr_bin_at_rd;
+                rd_gray <= to_gray(wr_bin_at_rd);
+            end else if (pop) begin
+                rd_bin  <= rd_bin + 5'd1;
+                rd_gray <= to_gray(rd_bin + 5'd1);
+            end
+        end
+    end
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : pointer_sync
+            sync_bit #(.STAGES(2)) sync_rd_gray (
+                .clk(eth_rxc), .arst(por), .d(rd_gray[bit_index]), .q(rd_gray_at_wr[bit_index]));
+            sync_bit #(.STAGES(2)) sync_wr_gray (
+                .clk(clk_eth), .arst(por), .d(wr_gray[bit_index]), .q(wr_gray_at_rd[bit_index]));
+        end
+    endgenerate
+
+    // byte registers
     // The SFD and a clean preamble byte are flagged here, so the MAC's frame
     // start needs no byte compare.
     always @(posedge clk_eth or posedge rst_eth) begin
@@ -139,7 +221,7 @@ module control_rgmii_rx (
             byte_sfd      <= 1'b0;
             byte_preamble <= 1'b0;
         end else begin
-            byte_valid    <= ~empty;
+            byte_valid    <= pop;
             byte_end      <= head[9];
             byte_error    <= head[8];
             byte_data     <= head[7:0];

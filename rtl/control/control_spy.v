@@ -21,6 +21,7 @@ module control_spy #(
     output wire        wrapped,
     output wire [10:0] write_gray,
     input  wire [10:0] read_address,
+    input  wire        read_load,
     output reg  [31:0] read_data,
 
     input  wire        clk_capture,
@@ -250,11 +251,13 @@ module control_spy #(
 
     // read port, with a second register because the block RAM's own output
     // is late in the cycle
+    // The second register holds zero except in the cycle after a load, so the
+    // bus can OR the five spies.
     reg [31:0] read_word;
 
     always @(posedge clk_eth) begin
         read_word <= memory[read_address];
-        read_data <= read_word;
+        read_data <= read_load ? read_word : 32'd0;
     end
 
 endmodule

@@ -232,3 +232,124 @@ changes were elsewhere.
 
 Not checked, as before: hold, the routed delays of the crossings, and the RGMII
 pins, whose cells are fabric stand-ins here. Grade 7 was run on one seed.
+
+## Closing the eth domain at 167 MHz, and the area left
+
+These runs use `CORES` at 12, the size of the pool that the port now sits
+beside, and nextpnr's static placer, as the top-level runs do. The stand-ins
+for the DDR cells and the MDIO pad are the ones listed at the top of this
+record. The synthesis commands are those of the previous section with
+`-chparam CORES 12` added to the `hierarchy` step, and place and route is run
+on seeds 1 to 4:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 167 \
+  --placer static --json control_port.json --seed N
+```
+
+The committed port placed with eth at 153 to 156 MHz on seeds 1 to 4, and
+every eth path that limited a seed on the way up had four to nine logic
+levels, with most of the delay in routing. The cuts, in the order in which the
+paths came up:
+
+| Worst eth path | Fix |
+|---|---|
+| a near end's synchronized acknowledge through `blocked` and the bus's domain mux into its state (6.41 ns) | the domain's blocked and in-reset levels registered and decoded with the address a cycle ahead |
+| the elastic FIFO's empty compare, pointer increment and LUT RAM read (6.48 ns), inside `async_fifo` | the FIFO's read enable tied high, then a copy of its pointer logic in `control_rgmii_rx` whose head goes straight into the byte registers |
+| the UDP checksum adder behind a four-way addend mux (6.86 ns) | one-hot addend selects registered a byte ahead, UDP count compares without its subtractor, the position compares from the flag table |
+| the eth register read decode, nine LUTs from the address (7.09 ns) | the constant registers' word and a select line per variable register registered from the address, and a copy of the address byte for the eth registers |
+| the allowed-write check from the write bit through the status into the soft-reset enables | the allowed write registered with the decode |
+| the eth bank's steal window, a subtractor from the request into the sample plan | the window judged a cycle ahead and registered, reaching one place further |
+| the bus's read-data clear on the flops' set/reset line | the clear removed, since the engine writes zero data for any status but 0 |
+| the frame's operation count checked against the UDP length through an adder | the count that the length implies worked out when the length arrives |
+
+Results of the committed source (before) and the final one (after), in MHz:
+
+| Clock | Aim | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eth, before | 167 MHz | 156.03 | 154.42 | 153.49 | 154.25 |
+| clk_eth, after | 167 MHz | 167.98 | 168.78 | 156.37 | 173.16 |
+| clk_core, before | 107 MHz | 143.64 | 149.54 | 151.24 | 149.45 |
+| clk_core, after | 107 MHz | 128.55 | 128.75 | 113.51 | 128.47 |
+| clk_out, before | 133 MHz | 173.04 | 172.80 | 172.50 | 142.61 |
+| clk_out, after | 133 MHz | 149.88 | 173.43 | 147.62 | 145.77 |
+| clk_rx[0] to [3] worst, before | 133 MHz | 170.13 | 170.50 | 165.29 | 162.92 |
+| clk_rx[0] to [3] worst, after | 133 MHz | 159.90 | 164.20 | 173.49 | 163.85 |
+| eth_rxc, after | 167 MHz | 251.89 | 259.88 | 238.95 | 249.19 |
+
+```
+Info: Max frequency for clock   'clk_eth': 168.78 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'clk_eth': 173.16 MHz (PASS at 167.00 MHz)
+ERROR: Max frequency for clock   'clk_eth': 156.37 MHz (FAIL at 167.00 MHz)
+```
+
+So eth meets 167 MHz on seeds 1, 2 and 4. On seed 3 its worst path lies inside
+the receive MAC, 6.39 ns through eight logic stages, of which 4.56 ns is
+routing. Its
+cells carry only names that synthesis made up, so we could not tie it to a
+line of the source. The core clock lost margin: its worst path on seed 3 is
+now the core bank's window judged a cycle ahead, from a far end's offer through
+the choice among five requesters and the subtractor (8.81 ns), which still
+meets 107 MHz.
+
+The area moved far less. By module, with `synth_ecp5 -nowidelut -noflatten`
+(LUT sites are LUT4 plus two per CCU2C):
+
+| Module | LUT sites before | after | FF before | after |
+|---|---|---|---|---|
+| MAC receive, with its CRC step | 865 | 788 | 846 | 830 |
+| MAC transmit, with its CRC step | 770 | 791 | 463 | 463 |
+| RGMII receive and elastic FIFO | 84 | 72 | 64 | 54 |
+| protocol engine | 213 | 219 | 350 | 318 |
+| bus and six near ends | 469 | 395 | 375 | 398 |
+| eth registers and eth bank | 763 | 736 | 718 | 742 |
+| core registers and CLUSTERS | 668 | 668 | 269 | 269 |
+| core counter bank | 1,099 | 1,116 | 1,237 | 1,238 |
+| out registers and out bank | 239 | 236 | 338 | 339 |
+| rx registers (4) | 75 | 75 | 4 | 4 |
+| far ends (6) | 264 | 270 | 222 | 222 |
+| spies (5) | 605 | 601 | 1,059 | 1,059 |
+| MDIO | 83 | 83 | 77 | 77 |
+| synchronizers, reset cells, DDR stand-ins, top | 51 | 51 | 362 | 362 |
+| whole unit | 6,248 | 6,101 | 6,384 | 6,375 |
+
+Flattened, as in the timing runs, the unit went from 4,994 LUT4 and 508 CCU2C
+(6,010 LUT sites, 6,166 flip-flops) to 4,890 LUT4 and 481 CCU2C (5,852 sites,
+6,157 flip-flops), and nextpnr's packing from 6,702 to 6,528 TRELLIS_COMB. The
+savings are small ones: the spies' second registers and the eth registers'
+answer hold zero outside their cycle, so the bus ORs them without selects; the
+checksum folds are compared without their second adder; the engine's result
+register and the far ends' data reset are gone. The transmitter's source did
+not change, and its figure moves only with the mapping of the rest.
+
+The aim of 4,000 LUT sites, and 3,000 beyond it, is not met, and we do not see
+a way to meet it without a smaller register map. The largest block, the core
+counter bank, is about 1,100 sites. Synthesized alone it came to 997 LUT4, and
+to 233 with its sample mux cut down to a fixed choice, which also dropped 101
+of the 110 prescalers and their feedback LUTs. So the mux, 8 bits of one of
+110 prescalers, takes about 660 LUT4, or 0.75 LUT per input bit, close to the
+two thirds that a LUT4 AND-OR of this width needs at best (two inputs with
+their selects per LUT, then the OR tree). We tried the mux as explicit pairs
+behind the low select lines and groups behind the high ones, with `keep` on
+each level, and it came out only 35 LUT4 smaller than what abc makes of the
+plain form, so it was left out. The read muxes of the core and eth registers
+and of the bus are limited the same way by the number of register bits that
+they select from.
+
+The flip-flops hardly changed. Most of them hold state that the map or the
+protocol asks for: the prescalers (880 in the core bank), the 400-bit receive
+header, the spies' settings on both sides of their crossing and their write
+and read registers, and the near ends' held data.
+
+On grade 7, seed 1 only, eth went from 127.49 to 128.37 MHz, core from
+123.81 to 112.20 and out from 161.92 to 150.51 MHz, and the worst receive clock
+from 150.67 to 132.63 MHz, which misses its 133 MHz aim. That path is in the
+capture side of spy 1 (the freeze toggle into the state's enables, 7.54 ns),
+whose source did not change, so it moved with the placement.
+
+Not checked: grade 7 beyond that one seed, hold, the routed delays of the
+crossings, and the RGMII pins, which are stand-ins here. The bench passes on the final source (`BUILD_DIR=build/<name>/unit sh
+tests/unit/run_control.sh`, 425 checks in each of the three runs). Two faults
+in the new elastic FIFO's read side, a pointer kept through the block and a
+byte handed over while blocked, pass the bench, so its flush at an eth reset is
+not covered. A read side that holds back the last queued entry fails it.
