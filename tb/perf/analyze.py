@@ -18,6 +18,21 @@ LINK_PULSES = ("written", "sync", "lock", "lock_lost", "misaligned_sync", "sync_
                "discarded")
 DECODER_PULSES = ("malformed", "out_of_order", "overflow_drop", "restored", "mismatched",
                   "context_drop", "down_drop")
+# link states of the dispatch monitor, by the bench's class number, in table order
+LINK_STATES = ((0, "hit moved"), (1, "descriptors and end"), (2, "gap in the hits"), (3, "commit"),
+               (4, "header settling"), (5, "wish register"), (6, "picked in S0"),
+               (7, "another link picked"), (8, "request in S1 to S3"), (9, "no core free"),
+               (10, "blocks short"), (11, "queue budget"), (12, "last reserve core kept"),
+               (20, "no reserve core left to queue behind"), (13, "core taken by the request ahead"),
+               (14, "header not wanted"), (15, "event item at the engine"),
+               (16, "decoder entry not yet out"), (17, "module still arriving"),
+               (18, "crossing FIFO empty"), (19, "other"))
+WAITING = (9, 10, 11, 12, 13, 20)
+STATE_GROUPS = (("moving hits", (0,)), ("per-module steps", (1, 2, 3, 4, 5, 6, 7, 8)),
+                ("waiting for a core", WAITING), ("event items", (14, 15, 19)),
+                ("decoder has nothing", (16, 17, 18)))
+POOL_STATES = ("receiving a module with nothing else to do", "clustering or holding a result",
+               "idle, reserve core", "idle, fewer than 8 free blocks")
 
 
 def percentile(values, fraction):
@@ -137,6 +152,76 @@ def table(rows, header):
     lines = ["| " + " | ".join(header) + " |", "|" + "---|" * len(header)]
     lines += ["| " + " | ".join(str(cell) for cell in row) + " |" for row in rows]
     return "\n".join(lines)
+
+
+def dispatch_stalls(path):
+    """Tables of the dispatch monitor, for information only."""
+    out = ["\n## Dispatch stalls\n"]
+    if not os.path.exists(path):
+        return out + ["No dispatch monitor log in this run."]
+    cycles = {}
+    idle = {}
+    pool = {}
+    inputs = {}
+    counts = collections.defaultdict(lambda: [0, 0, 0, 0])
+    for parts in data_lines(path):
+        values = [int(v) for v in parts[1:]]
+        if parts[0] == "cycles":
+            cycles[values[0]], idle[values[0]] = values[1], values[2]
+        elif parts[0] == "pool":
+            pool[values[0]] = values[1:]
+        elif parts[0] == "input":
+            inputs[(values[0], values[1])] = values[2:]
+        elif parts[0] == "class":
+            counts[(values[0], values[1], values[2])] = values[3:]
+
+    # phase 0 runs up to the first crossing FIFO drop, phase 1 after it
+    spans = [("before the first crossing FIFO drop", (0,)), ("whole run", (0, 1))]
+    if not cycles.get(1):
+        spans = [("whole run, no crossing FIFO drop", (0,))]
+    for title, phases in spans:
+        total = sum(cycles.get(p, 0) for p in phases)
+        if not total:
+            continue
+        out.append(f"{title[0].upper()}{title[1:]}: {total} core cycles, "
+                   f"{sum(idle[p] for p in phases) / total:.2f} idle cores on average\n")
+
+        def link_sum(link, state, column=0):
+            return sum(counts[(p, link, state)][column] for p in phases)
+
+        rows = []
+        for state, name in LINK_STATES:
+            spent = [link_sum(link, state) for link in range(4)]
+            failed = [link_sum(link, state, 3) for link in range(4)]
+            if not any(spent) and not any(failed):
+                continue
+            idle_sum = sum(link_sum(link, state, 1) for link in range(4))
+            rows.append([name] + [f"{count} ({100 * count / total:.1f} %)" for count in spent]
+                        + [f"{idle_sum / sum(spent):.2f}" if any(spent) else "-",
+                           " ".join(str(count) for count in failed) if state in WAITING else ""])
+        out.append(table(rows, ["Link state", "Link 0", "Link 1", "Link 2", "Link 3",
+                                "Idle cores in those cycles", "Requests failed, links 0 to 3"]))
+
+        rows = [[name] + [f"{100 * sum(link_sum(link, s) for s in members) / total:.1f}"
+                          for link in range(4)] for name, members in STATE_GROUPS]
+        held = [[sum(inputs.get((p, link), [0] * 4)[column] for p in phases) for link in range(4)]
+                for column in range(4)]
+        rows.append(["decoder input held, all buffers taken"] + [f"{100 * v / total:.1f}" for v in held[1]])
+        rows.append(["decoder input held, item queue full"] + [f"{100 * v / total:.1f}" for v in held[2]])
+        rows.append(["decoder buffers taken, mean of 4"] + [f"{v / total:.2f}" for v in held[3]])
+        out.append("")
+        out.append(table(rows, ["Share of cycles (%)", "Link 0", "Link 1", "Link 2", "Link 3"]))
+
+        if all(p in pool for p in phases):
+            states = [sum(pool[p][n] for p in phases) for n in range(8)]
+            rows = [[name, f"{100 * count / sum(states[:4]):.1f}"]
+                    for name, count in zip(POOL_STATES, states)]
+            rows += [[f"cycles with {name} idle", f"{100 * count / total:.1f}"]
+                     for name, count in zip(("no core", "1 core", "2 cores", "3 or more cores"), states[4:])]
+            out.append("")
+            out.append(table(rows, ["Pool state", "Share (%)"]))
+        out.append("")
+    return out
 
 
 def main():
@@ -358,6 +443,9 @@ def measure(args):
                f"output pulses {' '.join(summary['output_pulses'][0])}")
     if any(sticky) or any(down):
         failures.append("an overflow sticky bit was set or a link went down")
+
+    # dispatch monitor, no checks
+    out += dispatch_stalls(os.path.join(args.run, "dispatch_stalls.txt"))
 
     print("\n".join(out))
     with open(os.path.join(args.run, "figures.md"), "w") as handle:

@@ -218,6 +218,218 @@ module perf_tb;
     if (start)
       for (int k = 0; k < 8; k++) if (dut.output_count_pulse[k] === 1'b1) output_pulses[k]++;
 
+  // dispatch and pool monitor
+  // It reads internal names of the dispatch and the decoders, so it is built
+  // only with MONITOR=1 (tb/perf/run.sh), and a rename never breaks the run.
+`ifdef DISPATCH_MONITOR
+  // Every core cycle after the start puts each link into one class below,
+  // from what its decoder and dispatch bus did in that cycle. A module header
+  // whose request found no core is charged to that cause until it commits, so
+  // its retries count as waiting. Nothing here drives the design.
+  localparam integer CLASSES = 21;
+  localparam integer HIT = 0, DESCRIPTOR = 1, GAP = 2, COMMIT = 3, SETTLE = 4, WISH = 5, PICKED = 6,
+                     OTHER_PICKED = 7, PIPELINE = 8, NO_CORE = 9, BLOCKS_SHORT = 10, BUDGET = 11,
+                     RESERVE_KEPT = 12, TAKEN_AHEAD = 13, NOT_WANTED = 14, EVENT_ITEM = 15,
+                     ENTRY_WAITING = 16, ARRIVING = 17, FIFO_EMPTY = 18, OTHER = 19,
+                     NO_RESERVE = 20;
+  localparam [2:0] STEP_IDLE = 3'd0, STEP_HITS = 3'd3;
+
+  // counts per phase (0 before the first crossing FIFO drop, 1 after)
+  integer stall_cycles [0:1][0:3][0:CLASSES-1];
+  integer stall_idle   [0:1][0:3][0:CLASSES-1];
+  integer stall_any    [0:1][0:3][0:CLASSES-1];
+  integer request_fail [0:1][0:3][0:CLASSES-1];
+  integer input_valid  [0:1][0:3];
+  integer input_buffer [0:1][0:3];
+  integer input_queue  [0:1][0:3];
+  integer buffers_held [0:1][0:3];
+  integer monitor_cycles [0:1];
+  integer idle_core_sum [0:1];
+  integer waiting_cause [0:3];  // -1 while not waiting
+  integer s1_reason = NO_CORE;
+
+  // pool: receiving with nothing else to do, clustering or holding a result,
+  // idle reserve core, idle with fewer than 8 free blocks; and cycles with
+  // 0, 1, 2 or more idle cores
+  integer pool_state [0:1][0:3];
+  integer idle_histogram [0:1][0:3];
+  reg [23:0] first_transfer = 24'd0;
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      monitor_cycles[p] = 0;
+      idle_core_sum[p] = 0;
+      for (int n = 0; n < 4; n++) begin
+        pool_state[p][n] = 0;
+        idle_histogram[p][n] = 0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        input_valid[p][k] = 0;
+        input_buffer[p][k] = 0;
+        input_queue[p][k] = 0;
+        buffers_held[p][k] = 0;
+        for (int n = 0; n < CLASSES; n++) begin
+          stall_cycles[p][k][n] = 0;
+          stall_idle[p][k][n] = 0;
+          stall_any[p][k][n] = 0;
+          request_fail[p][k][n] = 0;
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) waiting_cause[k] = -1;
+  end
+
+  function integer ones(input [23:0] vector);
+    ones = 0;
+    for (int b = 0; b < 24; b++) ones = ones + vector[b];
+  endfunction
+
+  // decoder state of each link
+  reg [3:0] decoder_entry, decoder_word, decoder_held_buffer, decoder_held_queue;
+  integer decoder_buffers [0:3];
+  generate
+    for (genvar k = 0; k < 4; k++) begin : decoder_probe
+      always @* begin
+        decoder_entry[k] = dut.decoder[k].u_hit_decoder.queue_nonempty;
+        decoder_word[k] = dut.decoder[k].u_hit_decoder.word_valid;
+        decoder_held_buffer[k] = dut.decoder[k].u_hit_decoder.word_valid
+                                 && dut.decoder[k].u_hit_decoder.open_module
+                                 && dut.decoder[k].u_hit_decoder.busy[dut.decoder[k].u_hit_decoder.open_target]
+                                 && !dut.decoder[k].u_hit_decoder.link_down;
+        decoder_held_queue[k] = dut.decoder[k].u_hit_decoder.word_valid
+                                && !dut.decoder[k].u_hit_decoder.word_ready && !decoder_held_buffer[k];
+        decoder_buffers[k] = ones({20'd0, dut.decoder[k].u_hit_decoder.busy});
+      end
+    end
+  endgenerate
+
+  // why the request in S1 gets no core, or TAKEN_AHEAD if it has candidates
+  function integer s1_cause;
+    reg [23:0] free_idle, free_queue;
+    begin
+      free_idle = dut.u_event_unit.u_dispatch.base_idle & ~dut.u_event_unit.u_dispatch.excl;
+      free_queue = dut.u_event_unit.u_dispatch.base_queue & ~dut.u_event_unit.u_dispatch.excl;
+      if (dut.u_event_unit.u_dispatch.vec != 24'd0)
+        s1_cause = TAKEN_AHEAD;
+      else if (!dut.u_event_unit.u_dispatch.s1_oldest && dut.u_event_unit.u_dispatch.idle_ok != 24'd0)
+        s1_cause = RESERVE_KEPT;
+      else if (!dut.u_event_unit.u_dispatch.s1_oldest && !dut.u_event_unit.u_dispatch.res1
+               && dut.u_event_unit.u_dispatch.queue_ok != 24'd0)
+        s1_cause = NO_RESERVE;
+      else if (free_idle != 24'd0)
+        s1_cause = BLOCKS_SHORT;
+      else if ((free_queue & dut.u_event_unit.u_dispatch.s1_fit) != 24'd0)
+        s1_cause = BUDGET;
+      else if (free_queue != 24'd0)
+        s1_cause = BLOCKS_SHORT;
+      else
+        s1_cause = NO_CORE;
+    end
+  endfunction
+
+  function integer link_class(input integer k);
+    reg [2:0] step;
+    reg [1:0] kind;
+    begin
+      step = dut.u_event_unit.u_dispatch.xstep[k];
+      kind = dut.dec_data[34*k+32 +: 2];
+      if (step == STEP_HITS)
+        link_class = dut.dec_valid[k] ? HIT : GAP;
+      else if (step != STEP_IDLE)
+        link_class = DESCRIPTOR;
+      else if (!dut.dec_valid[k])
+        link_class = decoder_entry[k] ? ENTRY_WAITING : decoder_word[k] ? ARRIVING : FIFO_EMPTY;
+      else if (kind == 2'd0 || kind == 2'd3)
+        link_class = EVENT_ITEM;
+      else if (kind != 2'd1)
+        link_class = OTHER;
+      else if (dut.u_event_unit.u_dispatch.commit_k[k])
+        link_class = COMMIT;
+      else if (waiting_cause[k] >= 0)
+        link_class = waiting_cause[k];
+      else if (dut.u_event_unit.u_dispatch.inpipe[k])
+        link_class = PIPELINE;
+      else if (!dut.u_event_unit.u_dispatch.settled[k])
+        link_class = SETTLE;
+      else if (!dut.u_event_unit.u_dispatch.want[k])
+        link_class = NOT_WANTED;
+      else if (!dut.u_event_unit.u_dispatch.want_r[k])
+        link_class = WISH;
+      else if (dut.u_event_unit.u_dispatch.pick_valid && dut.u_event_unit.u_dispatch.pick == k[1:0])
+        link_class = PICKED;
+      else
+        link_class = OTHER_PICKED;
+    end
+  endfunction
+
+  always @(posedge dut.clk_core)
+    if (start && dut.rst_core === 1'b0) begin
+      int phase, idle, state;
+      phase = first_drop_ns == 0.0 ? 0 : 1;
+      idle = ones(dut.core_idle & ~dut.u_event_unit.u_dispatch.busy);
+      monitor_cycles[phase]++;
+      idle_core_sum[phase] += idle;
+      idle_histogram[phase][idle > 3 ? 3 : idle]++;
+
+      // pool, with a transfer into an idle core marked from its commit
+      for (int c = 0; c < dut.CORES; c++) begin
+        if (dut.u_event_unit.u_dispatch.c_valid && dut.u_event_unit.u_dispatch.c_core == c[4:0])
+          first_transfer[c] = dut.core_idle[c];
+        else if (!dut.u_event_unit.u_dispatch.busy[c])
+          first_transfer[c] = 1'b0;
+        if (first_transfer[c])
+          pool_state[phase][0]++;
+        else if (!dut.core_idle[c] || dut.u_event_unit.u_dispatch.busy[c])
+          pool_state[phase][1]++;
+        else if (dut.u_event_unit.u_dispatch.pre_spare[c])
+          pool_state[phase][2]++;
+        else
+          pool_state[phase][3]++;
+      end
+
+      // S2 sees the request that S1 saw a cycle ago
+      if (dut.u_event_unit.u_dispatch.s2_valid && dut.u_event_unit.u_dispatch.left == 24'd0) begin
+        waiting_cause[dut.u_event_unit.u_dispatch.s2_link] = s1_reason;
+        request_fail[phase][dut.u_event_unit.u_dispatch.s2_link][s1_reason]++;
+      end
+      if (dut.u_event_unit.u_dispatch.s1_valid) s1_reason = s1_cause();
+
+      // links
+      for (int k = 0; k < 4; k++) begin
+        state = link_class(k);
+        stall_cycles[phase][k][state]++;
+        stall_idle[phase][k][state] += idle;
+        if (idle > 0) stall_any[phase][k][state]++;
+        if (decoder_word[k]) input_valid[phase][k]++;
+        if (decoder_held_buffer[k]) input_buffer[phase][k]++;
+        if (decoder_held_queue[k]) input_queue[phase][k]++;
+        buffers_held[phase][k] += decoder_buffers[k];
+        if (dut.u_event_unit.u_dispatch.commit_k[k]) waiting_cause[k] = -1;
+      end
+    end
+
+  task write_stalls;
+    integer fd;
+    begin
+      fd = $fopen("dispatch_stalls.txt", "w");
+      for (int p = 0; p < 2; p++) begin
+        $fdisplay(fd, "cycles %0d %0d %0d", p, monitor_cycles[p], idle_core_sum[p]);
+        $fdisplay(fd, "pool %0d %0d %0d %0d %0d %0d %0d %0d %0d", p, pool_state[p][0], pool_state[p][1],
+                  pool_state[p][2], pool_state[p][3], idle_histogram[p][0], idle_histogram[p][1],
+                  idle_histogram[p][2], idle_histogram[p][3]);
+        for (int k = 0; k < 4; k++) begin
+          $fdisplay(fd, "input %0d %0d %0d %0d %0d %0d", p, k, input_valid[p][k], input_buffer[p][k],
+                    input_queue[p][k], buffers_held[p][k]);
+          for (int n = 0; n < CLASSES; n++)
+            $fdisplay(fd, "class %0d %0d %0d %0d %0d %0d %0d", p, k, n, stall_cycles[p][k][n],
+                      stall_idle[p][k][n], stall_any[p][k][n], request_fail[p][k][n]);
+        end
+      end
+      $fclose(fd);
+    end
+  endtask
+`endif
+
   // words expected on the two links, to end the run early
   integer expected_words = 0;
   reg input_ok = 1'b1;
@@ -316,6 +528,9 @@ module perf_tb;
       report($sformatf("%0d words captured, %0d expected", receiver0.words + receiver1.words,
                        expected_words));
 
+`ifdef DISPATCH_MONITOR
+    write_stalls;
+`endif
     summary = $fopen("perf_summary.txt", "w");
     $fdisplay(summary, "errors %0d", errors);
     $fdisplay(summary, "cores %0d", dut.CORES);

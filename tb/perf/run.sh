@@ -1,7 +1,7 @@
 #!/bin/sh
 # Full-rate run of schedule_clust_top in Verilator
 # usage: sh tb/perf/run.sh [events] [mix|isolated] [event spacing in ns, 10000 by default]
-# TRACE=1 writes perf_tb.vcd
+# TRACE=1 writes perf_tb.vcd, MONITOR=1 adds the dispatch stall monitor
 set -e
 cd "$(dirname "$0")/../.."
 events=${1:-300}
@@ -26,7 +26,7 @@ ls sim/ecp5/*.v >> $build/sources.f
 
 # Verilator build
 start=$(date +%s)
-verilator --binary --timing -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2 --threads 1 -j 15 ${TRACE:+--trace} \
+verilator --binary --timing -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2 --threads 1 -j 15 ${TRACE:+--trace} ${MONITOR:++define+DISPATCH_MONITOR} \
     -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
     --top-module perf_tb -Mdir $build/obj -o Vperf_tb \
     tb/perf/perf_tb.v tb/link_sender.v tb/link_receiver.v -f $build/sources.f \

@@ -274,3 +274,152 @@ PASS check_top full_rate: 300 events expected, 0 touched by a reset or loss, 192
 The command FIFOs now fill to their depth at times, because the merger stages
 two words per link ahead of them, and the crossing FIFOs peak at 320 of 512
 against 238 before. Neither drops a word.
+
+## Above the rated rate
+
+We sent the same 300 events closer together, on the tree of commit 0fb031b
+with its pool of 12 cores, to find what limits the rate. The spacing is the
+third argument of `run.sh`, and the Verilator build ran with `-j 4` so as to
+share the machine.
+
+```
+sh tb/perf/run.sh 300 mix 8333
+sh tb/perf/run.sh 300 mix 9000     # and likewise 9500, 9750, 9875 and 9950
+sh tb/perf/run.sh 300 mix 10000
+```
+
+For these runs (built with `MONITOR=1`) the bench also sorts every core cycle after the start, for
+each link, by what its decoder and dispatch bus did, and counts the state of
+every core. It writes `dispatch_stalls.txt`, which `analyze.py` tables under
+*Dispatch stalls*. A module header that has had a request fail for want of a
+core is charged to that cause until it commits. The monitors only read the
+design. At the rated spacing the run gives the same words and figures as
+before and passes, the hit cycles of each link equal its hits (119,369 on
+link 0) and the commits equal its modules (4,800).
+
+| Spacing | Hits in | Result | First crossing FIFO drop after the first event header | Crossing FIFO peak, links 0 to 3 |
+|---|---|---|---|---|
+| 8,333 ns | 181.6 M/s | fails, 552 to 9,405 words dropped per receiver | 121.0 us | 512, 512, 512, 512 |
+| 9,000 ns | 178.0 M/s | fails, 3,865 to 8,808 dropped | 157.6 us | 512, 512, 512, 512 |
+| 9,500 ns | 168.8 M/s | fails, 894 to 1,151 dropped | 348.1 us | 512, 512, 512, 512 |
+| 9,750 ns | 164.5 M/s | fails, 37 dropped on link 1 | 1,033.7 us | 474, 512, 470, 466 |
+| 9,875 ns | 162.4 M/s | fails, 31 dropped on link 1 | 1,069.9 us | 461, 512, 377, 395 |
+| 9,950 ns | 161.2 M/s | passes, largest latency 15.45 us | none | 265, 306, 396, 311 |
+| 10,000 ns | 160.4 M/s | passes, largest latency 15.43 us | none | 268, 277, 301, 320 |
+
+The committed design therefore sustains 161.2 M hits/s on this mix and loses
+words from 162.4 M hits/s. Note that the 8,333 ns case does not offer 192 M
+hits/s at the pins. Each event puts about 401 hits, 16 module headers, 16
+module trailers and its own header and trailer on every link, which with the
+sync words is about 440 slots of 20 ns. In the 8,333 ns case the senders run
+back to back and take 8.84 us per event on average, so this mix tops out at 181.6 M
+hits/s on the four links.
+
+### Cause
+
+The pool is what limits the rate, once we count the whole time that a core is
+taken and not only its clustering cycles T. In the 8,333 ns run before the
+first drop (9,697 core cycles), the cores spent 89.1 % of their cycles
+clustering or holding a result and 4.4 % receiving a module with nothing else
+to do. The other 6.5 % was the reserve core, kept idle for the oldest event.
+No core was idle in 45.5 % of the cycles and exactly one in 47.4 %. The 71.5 %
+busy figure of the same run is the sum of T over 2.6 ms, most of it after the
+drops had broken the stream (14,678 of 19,200 modules done), so it hides this.
+
+Each link spends its cycles as below. A module costs its hits plus 8 cycles on
+its dispatch bus, which is a steady 16 %. Five of them come before the commit
+(the registered wish, S0, S1, S2 and the commit in S3) and three are the
+transfer's own (preparation, second descriptor and end). The hits and these
+steps together fill 65 to 72 % of the cycles, so the bus itself has room. The
+rest goes mostly to waiting for a core, 21 to 29 %. Two thirds of that is a
+module of a later event held back by the reserve rule. Either the last reserve
+core is kept, or no reserve core is left and the module may not queue behind a
+running one. The queue budget adds 4 to 8 %.
+
+While the head module waits, the decoder fills its four buffers (3.3 to 3.5
+taken on average) and holds `word_ready` low with a word waiting in 30 to 37 %
+of the cycles. The link writes a word into the crossing FIFO in about 62 % of
+the core cycles, so the FIFO fills. The decoder's own merge and read-ahead
+cost 0.1 % of the cycles, and its item queue never filled.
+
+| 8,333 ns, before the first drop | Link 0 | Link 1 | Link 2 | Link 3 |
+|---|---|---|---|---|
+| hit moved | 4,746 (48.9 %) | 5,120 (52.8 %) | 4,907 (50.6 %) | 5,307 (54.7 %) |
+| per-module steps | 1,584 (16.3 %) | 1,588 (16.4 %) | 1,564 (16.1 %) | 1,625 (16.8 %) |
+| waiting, last reserve core kept | 1,312 (13.5 %) | 970 (10.0 %) | 1,227 (12.7 %) | 767 (7.9 %) |
+| waiting, no reserve core left to queue behind | 617 (6.4 %) | 538 (5.5 %) | 726 (7.5 %) | 738 (7.6 %) |
+| waiting, queue budget | 749 (7.7 %) | 730 (7.5 %) | 769 (7.9 %) | 425 (4.4 %) |
+| waiting, no core free or core taken by the request ahead | 135 (1.4 %) | 163 (1.7 %) | 68 (0.7 %) | 133 (1.4 %) |
+| event header or trailer at the engine | 142 (1.5 %) | 167 (1.7 %) | 167 (1.7 %) | 179 (1.8 %) |
+| decoder has nothing to offer | 412 (4.2 %) | 421 (4.3 %) | 269 (2.8 %) | 523 (5.4 %) |
+| decoder input held, all four buffers taken | 3,404 (35.1 %) | 3,025 (31.2 %) | 3,605 (37.2 %) | 2,956 (30.5 %) |
+
+The last row overlaps the others, because it counts the decoder's input side.
+At the rated spacing the same causes are there with more slack. Each link
+waits for a core in 18 to 19 % of the cycles (9 % with the reserve core kept,
+4 % with no reserve to queue behind, 4 % on the budget), its decoder has
+nothing to offer in 13 to 15 % and holds its input in 16 to 18 %.
+
+| Pool state, share of core cycles | 10,000 ns, whole run | 8,333 ns, before the first drop |
+|---|---|---|
+| clustering or holding a result | 86.2 % | 89.1 % |
+| receiving a module with nothing else to do | 6.0 % | 4.4 % |
+| idle reserve core | 7.7 % | 6.5 % |
+| idle with fewer than 8 free blocks | 0.0 % | 0.0 % |
+| cycles with no idle core | 33.5 % | 45.5 % |
+| cycles with one idle core | 51.0 % | 47.4 % |
+
+At the rated spacing the pool is taken 92.2 % of the time, 11.06 cores on
+average for 160.4 M hits/s. That is 5.52 core cycles per hit against the
+4.957 of T, with 0.36 for modules written into an idle core, which waits for
+its own transfer, and 0.20 between the end of T and the core reading idle
+again. With every core in use, 12 x 80 MHz / 5.52 gives 174 M hits/s. The
+reserve rule keeps one core back whenever later events wait, which at these
+rates is nearly always, and 11 x 80 MHz / 5.52 gives 159 M hits/s. The runs
+fall between the two, as the table above shows. The pool capacity that
+`analyze.py` reports (12 x 80 MHz / 4.957 = 193.7 M hits/s) counts T alone on
+every core, so it overstates the sustained rate by about a fifth.
+
+Setting `CORES` in an archived copy of the top level confirms this at 8,333
+ns (181.6 M hits/s offered).
+
+| Pool | First crossing FIFO drop after the first event header | Crossing FIFO peak, links 0 to 3 | Pool taken before the drop |
+|---|---|---|---|
+| 12 | 121.0 us | 512, 512, 512, 512 | 93.5 % |
+| 13 | 205.8 us | 512, 512, 512, 512 | 93.1 % |
+| 14 | 1,342.7 us, 67 and 78 words on links 0 and 1 | 512, 512, 405, 176 | 91.2 % |
+| 15 | none | 109, 207, 130, 89 | no drop |
+
+No pool passes this case, because the stimulus itself breaks the skew limit.
+Each sender runs back to back with its own words, so by event 110 the event
+headers of the four links are 2.6 event spacings apart and by event 200 they
+are 6.5 apart. The event unit then takes the lagging links out of sync, which
+every 8,333 ns run shows (14, 6 and 129 losses on links 1 to 3 with 12 cores,
+15, 8 and 136 with 15). The 15-core run loses no word at a crossing FIFO but
+still closes events with errors from event 0x70 on. The first millisecond of
+these runs is clean, and that is what the stall tables and the 12 and 13-core
+drops come from. From 9,000 ns up the senders keep within the limit and no
+link loses sync.
+
+At 9,000 ns (178.0 M hits/s), where the senders stay within the limit, a pool
+of 14 passes with a crossing FIFO peak of 178 and a largest latency of 12.56
+us. A pool of 13 fails there, first dropping words 939.2 us after the first
+event header.
+
+By the same count, 192 M hits/s would need 13.2 cores taken plus the reserve
+core, and a pool of at least 15. Shortening the five dispatch steps before the
+commit would not raise the rate, because there the bus waits for cores. The
+three transfer steps after it are part of what an idle core waits for.
+
+### Not checked
+
+- One stimulus and seed per spacing. The passing margin is thin: 9,950 ns
+  passes with a crossing FIFO peak of 396 of 512, and 9,875 ns drops 31 words
+  on link 1 only, about 1 ms into the run.
+- Below about 8,840 ns the stimulus runs the links back to back, drifts past the
+  skew limit after about 1 ms and cannot pass on any pool.
+- The monitors read internal names of `event_dispatch` and `hit_decoder`, so
+  they are built only with `MONITOR=1 sh tb/perf/run.sh ...`, and they must
+  follow any rename there before they are used again.
+- The what-if pools changed only `CORES`. Their timing and fit were not
+  looked at.
