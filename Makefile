@@ -37,3 +37,18 @@ model:
 
 cases:
 	PYTHONPATH=model $(PYTHON) -m schedclust cases
+
+.PHONY: coverage four-state netlist-smoke
+
+# line coverage of the RTL over every top-level case in Verilator, failing below 90 %
+coverage:
+	$(PYTHON) tests/coverage.py
+
+# top level in Icarus with no unknown control level after each reset
+four-state:
+	sh tests/unit/run_four_state.sh
+
+# the cell models, then the smoke case on the synthesized 2-core netlist
+netlist-smoke:
+	sh tb/netlist/run_cells_check.sh
+	sh tb/netlist/run_smoke.sh

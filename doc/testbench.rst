@@ -484,6 +484,248 @@ edge. Case 3's bound on the ``dec_ready`` stall and every ``count_pulse``
 count are not visible at the pins, so ``reserve_core`` only shows that the
 oldest event gets its core.
 
+Sign-off runs
+-------------
+
+Three runs back the sign-off items on line coverage, unknown levels and the
+synthesized netlist. They are make targets. The four-state run of ``smoke`` is
+also part of ``tests/run_all.py``, and the other two are too long for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Simulator
+     - Time
+   * - ``make coverage``
+     - ``tests/coverage.py``
+     - Verilator
+     - about 5 minutes, 3 cases at a time
+   * - ``make four-state``
+     - ``tests/unit/run_four_state.sh [case]``
+     - Icarus
+     - about 30 s for ``smoke``
+   * - ``make netlist-smoke``
+     - ``tb/netlist/run_cells_check.sh``, then ``tb/netlist/run_smoke.sh [case]``
+     - Icarus for the cells, Verilator for the netlist
+     - about 15 minutes, 5 of them synthesis and 8 the Verilator build
+
+Line coverage
+~~~~~~~~~~~~~
+
+``tests/coverage.py`` builds ``top_tb`` with ``--coverage-line``, runs every
+case under ``tests/cases/top`` with seed 1, merges the coverage files with
+``verilator_coverage`` and prints the covered share of the lines that carry a
+coverage point, per file of ``flow/rtl.f``, per folder and in total. Only the
+top-level cases count, because the sign-off item is about the top-level
+testbench. The benches, the link models and the primitive models under
+``sim/`` are left out of the figure. The run fails below 90 % (``--minimum``),
+and when a case writes no coverage. A case that fails its own checks is still
+counted and named. ``uncovered.txt`` and ``annotated/`` in the build folder
+(``build/coverage`` unless ``--build`` is given) list every uncovered line.
+A file that only instantiates cells, such as ``control_rgmii_tx.v``, has no
+coverage point and is named but not counted.
+
+The committed tree gives 84.3 % (3,269 of 3,880 lines) over the 29 top cases,
+so the target is not met. Every folder except the control port is at 96 % or
+more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Covered
+     - Lines
+     - Percent
+   * - ``rtl/common``, ``rtl/decoder``, ``rtl/core``, ``rtl/top``
+     - 991
+     - 991
+     - 100.0
+   * - ``rtl/event``
+     - 905
+     - 907
+     - 99.8
+   * - ``rtl/output``
+     - 287
+     - 290
+     - 99.0
+   * - ``rtl/link``
+     - 195
+     - 203
+     - 96.1
+   * - ``rtl/control``
+     - 891
+     - 1,489
+     - 59.8
+
+The control port is the whole gap, because the top bench holds the PHY
+receive pins idle (see below). Its worst files are ``control_mac_tx.v`` (167
+lines uncovered), ``control_mac_rx.v`` (108), ``control_executor.v`` (92),
+``control_bus.v`` (56), ``control_eth_registers.v`` (46),
+``control_core_registers.v`` (29), ``control_mdio.v`` (22) and
+``control_spy.v`` (19). Driving request frames at the pins would cover them,
+and without the control port the figure would be 99.5 %. The 13 lines left
+in the data path are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Why no case reaches it
+   * - ``link_rx.v`` 259
+     - a lock attempt that waits 128 words for its next sync word
+   * - ``link_rx.v`` 304, 568
+     - the crossing FIFO full, and its overflow flag
+   * - ``link_rx.v`` 312
+     - a sync word at another offset while locked
+   * - ``link_rx.v`` 476 to 482
+     - a clock or framing fault during the restart handshake
+   * - ``output_path.v`` 108, 111
+     - a new reset while the out side still waits for the last answer
+   * - ``output_sequencer.v`` 106
+     - a copy command of more than 256 words
+   * - ``event_merger.v`` 217
+     - both output links asking to pop modules of different events in one cycle
+   * - ``event_table.v`` 599
+     - the empty default of a case statement
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``tests/unit/run_four_state.sh`` builds ``top_tb`` in Icarus with
+``tests/unit/four_state_monitor.v`` as a second top module and runs one top
+case, ``smoke`` unless another is named, with the pool of the top level.
+Each domain is watched from 16 of its own cycles after its reset reads 0,
+and again 16 cycles after every later reset of that domain. A reset at X
+counts as asserted. While a domain is watched, every signal of its row must
+be 0 or 1 when sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Reset watched
+     - Sampled
+     - Signals
+   * - rx0 to rx3
+     - ``rst_rx`` of each ``link_rx``
+     - falling edge of ``clk_rx``
+     - ``write_valid``, ``wr_full``
+   * - core
+     - ``rst_core``
+     - falling edge of ``clk_core``
+     - ``word_valid``, ``word_ready``, ``link_down``, ``dec_valid``,
+       ``dec_ready``, ``core_in_valid``, ``core_in_desc``,
+       ``core_slot_free``, ``core_idle``, ``core_done_valid``,
+       ``core_done_ready``, ``cmd_wr_en``, ``cmd_wr_full``, ``free_rd_en``,
+       ``free_rd_empty``, ``out_in_reset``, ``module_done``
+   * - out
+     - ``rst_out``
+     - falling edge of ``clk_out``
+     - in ``output_path``: ``cmd_rd_en``, ``cmd_rd_empty``, ``free_push``,
+       ``free_room``, ``read_request``, ``read_grant``, ``word_valid``,
+       ``link_full``, and the cluster spy's valid
+   * - ser
+     - ``rst_ser``
+     - 0.6 ns after each edge of ``clk_ser``
+     - the pins ``tx0_clk_p``, ``tx0_data_p``, ``tx1_clk_p``, ``tx1_data_p``
+   * - eth
+     - ``rst_eth``
+     - 1 ns after each edge of ``clk_eth``
+     - the pins ``eth_txc``, ``eth_tx_ctl``, ``eth_txd``, ``eth_mdc``,
+       ``eth_mdio``, ``eth_phy_rst_n``, and ``mdio_enable``, ``tx_enable``,
+       ``rx_valid``, ``request_valid``, ``reply_valid``, ``arp_valid``,
+       ``soft_reset``
+
+The pins are sampled between edges because they change on both edges of
+their clocks, and the 0.6 ns point stays clear of the ``clk_ser90`` edges.
+The run also fails when a domain is never watched, or when no word is
+written by a receiver, dispatched to a core, completed, commanded and sent
+while the domains are watched. The verdict is the line ``PASS four_state``
+or ``FAIL four_state``. The ``top_tb`` result is printed as well, but it does
+not decide this run.
+
+On the committed tree ``smoke`` passes in about 30 s, with the domains
+watched from 43,195 ns (ser) to 43,587 ns (rx3), and ``hand_reset_core`` and
+``hand_reset_eth`` pass in about 2.5 minutes each. With the ``fill`` reset
+taken out of ``hit_decoder_output.v`` in a copy of the tree, the run failed
+at the first sample: ``ERROR 43338.750 ns: dec_valid is unknown``, followed
+by ``FAIL four_state: 7259 errors``.
+
+Netlist smoke
+~~~~~~~~~~~~~
+
+``tb/netlist/run_smoke.sh`` synthesizes the top level with a pool of two
+cores by the script of ``flow/flow.py synth --cores 2``, with two additions:
+``clock_reset`` keeps its own level, because the bench forces
+``dut.u_clock_reset.soft_reset`` and waits on ``dut.u_clock_reset.por`` by
+name, and the ``$scopeinfo`` cells are deleted before ``write_verilog
+-noattr``. The netlist is kept until the RTL list, a source or yosys changes.
+The script then runs ``tb/run.py top smoke --sim verilator --rtl-list`` with
+the netlist, the I/O and clock models of ``sim/ecp5/`` and the cell models
+of ``tb/netlist/``. The cell models sit under ``tb/`` because ``tb/run.py``
+adds every model under ``sim/`` to the RTL top bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Modeled
+   * - ``LUT4``
+     - ``Z = INIT[{D, C, B, A}]``
+   * - ``CCU2C``
+     - each half's LUT4 is the propagate term and the LUT2 of ``INIT[3:0]``
+       on A and B the generate term, ``INJECT1 = "NO"`` only
+   * - ``TRELLIS_FF``
+     - rising or falling clock, clock enable direct, inverted or tied,
+       asynchronous or synchronous set and reset, starting at the set or
+       reset value as after configuration
+   * - ``TRELLIS_DPR16X4``
+     - asynchronous read, write on the clock edge
+   * - ``DP16KD``
+     - 9, 18 and 36-bit ports without output registers, byte enables on the
+       low address bits, ``NORMAL``, ``WRITETHROUGH`` and
+       ``READBEFOREWRITE``, contents from ``INITVAL``
+   * - ``MULT18X18D``
+     - combinational 18 x 18 product with every register bypassed
+   * - ``$_TBUF_``
+     - the tristate buffer of ``eth_mdio``
+
+A model stops the run when it is given a mode it does not model. The array
+of ``DP16KD`` holds 2,048 words of 9 bits, an 18-bit word n is
+``{word 2n+1, word 2n}`` and a 36-bit word is four of them, low word first on
+``DIA`` and ``DOA``. Each 20-bit group of ``INITVAL`` holds one 18-bit word in
+its low bits, which is what yosys writes for a table of known contents.
+
+``run_cells_check.sh`` checks the models before the netlist run. The first
+bench compares ``LUT4``, ``CCU2C``, ``TRELLIS_FF`` and ``TRELLIS_DPR16X4``
+with yosys's simulation library, renamed in the build folder, for 20,000
+random cycles, and ``MULT18X18D`` with the product of its operands. That
+library has no ``DP16KD``, so the second bench synthesizes
+``tb/netlist/shapes.v`` (a 512 x 36 RAM, a 2,048 x 9 RAM read before write, a
+1,024 x 10 table, a distributed RAM, a multiplier, an adder and a counter) and
+runs its netlist against its RTL. The 9-bit write and 18-bit read port of the
+counter bank's position table is not reached by either bench. A carry model
+with the generate term's inputs swapped failed the first bench, and a block
+RAM with the halves of a 36-bit read swapped failed the second.
+
+On the committed tree the 2-core netlist passes ``smoke`` with 75 and 36
+words captured and 24 modules matched, the same counts as a 2-core RTL run in
+Icarus. The heavier cases do not fit a pool of two cores. In ``mix_short`` the
+four crossing FIFOs of a 2-core RTL run drop 2,158, 2,191, 1,895 and 2,040
+words and the checker fails, and the netlist captures exactly the same words
+at the same times (1,007 and 119), so such a case says nothing about the
+netlist. The RTL run with ``SYNTHESIS`` defined, which takes the hand-placed
+carry chains and flop copies of ``core_grid.v``, gives the same words again.
+
+With the inverted clock enable of ``TRELLIS_FF`` modeled as a plain one, the
+netlist run never left power-on reset, because the settle counter of
+``clock_reset`` counts on an inverted enable. ``tb/run.py`` stopped it after
+1,800 s with ``FAIL top smoke (verilator, seed 1): simulator time-out``. The
+top bench has no time limit before ``por`` falls, so a fault of this kind
+costs the runner's whole time-out.
+
 Not covered
 -----------
 

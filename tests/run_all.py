@@ -26,6 +26,7 @@ def checks(quick):
     table.append(("unit control_port", "BUILD_DIR=build/ci/unit_control sh tests/unit/run_control.sh", 900))
     table.append(("unit event_unit", "python3 tb/event/run.py --sim verilator", 900))
     table.append(("unit output_path", "BUILD_DIR=build/ci/unit_output sh tests/unit/run_output.sh verilator", 900))
+    table.append(("four-state top smoke", "BUILD_DIR=build/ci/four_state sh tests/unit/run_four_state.sh smoke", 900))
     listed = subprocess.run([sys.executable, "tb/run.py", "--list"], cwd=ROOT, capture_output=True, text=True)
     pairs = [line.split() for line in listed.stdout.splitlines() if len(line.split()) == 2]
     if listed.returncode or not pairs:
