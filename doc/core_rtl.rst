@@ -20,14 +20,18 @@ record is raised once its last word is in the RAM.
      - the 8 x 21 cells, the selection chain, the OR tests on carry chains
        and the encode of the cell read
    * - ``rtl/core/core_centroid.v``
-     - the divider, eight stages, four multipliers
+     - the divider, eight stages, seven multipliers
    * - ``rtl/core/core_engine.v``
      - phase sequencer, load pipeline, circular buffer, ToT store, readout
-       pipeline and cluster sums
+       pipeline with one multiplier, and cluster sums
    * - ``rtl/core/core_unit.v``
      - input slots, done queue, output RAM writer, the ports
    * - ``rtl/core/check/centroid_check.c``
      - exhaustive check of the divider arithmetic
+   * - ``tb/core_lockstep_tb.v``, ``tb/core_lockstep.sh``
+     - the core against the core of a git revision, every port in every cycle
+   * - ``tb/core_grid_netlist_tb.v``, ``tb/core_grid_netlist.sh``
+     - the grid against its own synthesized netlist
 
 The files are listed in dependency order. ``CAP`` is a parameter of
 ``core_engine`` (2,048) so that a testbench can run the cap with a smaller
@@ -70,12 +74,21 @@ order they were written, so a start pointer and a free pointer that each flip
 once per module are enough.
 
 A module starts only when its slot is ready and the done queue has a free
-entry. The done queue has two entries, one per module between its start and
-its done handshake. Each entry holds the two descriptor words, T, the cap and
-split flags and the word count. So a third module waits to start until the
+entry. The done queue has two entries, one per module between its start and its
+done handshake. Each entry holds descriptor word 1 (the block list), T, the cap
+and split flags and the word count. So a third module waits to start until the
 oldest done has been taken. That wait comes before the module's first Start
 cycle and is not part of T. Because of it the writer never has to stall, and a
 second done is only presented after the first handshake.
+
+Bits 31 to 12 of descriptor word 0 are only needed for ``done_desc``. They go
+into a ring of four records in distributed RAM, written at the first
+descriptor word and read at the head of the done queue. Modules are written,
+started and done in the same order, so each pointer only counts up. Four are
+enough because at most two modules sit in the slots and two more hold a done
+record. The hit count of each slot and the other two-entry tables are plain
+flops, which cost one LUT per bit to read where a distributed RAM costs one
+and a half.
 
 Window grid
 -----------
@@ -88,13 +101,28 @@ a pick cycle, and every hit in the first leftover cycle. We instantiate the
 carry cells, so the input is formed in the LUT of each carry cell and the chain
 is fed straight from flops. The chain gives ``input - 1``, and a cell of the
 input is the lowest exactly where its bit is 0. One LUT per cell then gives the
-next S and one more the next H.
+next S and two more the next H.
+
+The load write comes in as a one-hot column, a one-hot pair of rows, the row
+parity and a write enable, all flops. One LUT per pair of cells in a column
+ANDs column, pair and enable, so the next H of a cell (hold, clear on a read,
+or set by a write to its row of the pair) stays one LUT after the clear term.
+The occupancy test then takes one pair per carry-cell half, with the pair
+enable and the parity as its other inputs.
 
 A cell that is read keeps S for one cycle with H cleared. It is the only cell
-with S and not H, so the encode in the next cycle takes the one-hot of the
-cell read as ``S & ~H``. Spreading from this marked cell adds nothing, because
+with S and not H, so the encode in the next cycle takes the row of the cell
+read from ``S & ~H``. Spreading from this marked cell adds nothing, because
 its neighbors took S in the cycle it was read. A cluster ends in the first
 cycle in which no cell has both S and H.
+
+The column of the cell read needs no encode tree. The borrow into the first
+cell of column c is set exactly when no chain input below it is set, and it is
+the chain output there XOR the chain input. Those seven borrows are
+registered, and in the next cycle they are a thermometer code of the column of
+the cell read. For example, a read in column 3 leaves the borrows of columns 1
+to 3 set and those of 4 to 7 clear. The column is forced to 0 when nothing was
+read, which the readout pipeline relies on (below).
 
 The Blocked phase grows S, not B. In its first cycle S takes the edge cells,
 and in each later cycle the neighbor network that spreads S during readout
@@ -105,21 +133,25 @@ without gain is the pick. In that cycle B holds the final set, and S drops the
 set as it takes the picked cell.
 
 A pick feeds the free cells into the chain and sets S on the lowest. Whether
-one was found is the chain's carry out, registered. The cycle after a pick
-reads the cluster that was found, or else it is the first leftover cycle. There
-every hit goes into the chain, the lowest is read and all the others take S,
-so the rest of the leftover phase reads from S like a cluster. The flush
+one was found is the chain's carry out, registered. One more carry cell with
+its LUT at constant one puts the inverted carry out on its sum output. The
+first-leftover flops take it straight, with the inverted pick copy on their
+synchronous reset, so no LUT sits between the chain and them. The cycle after a
+pick reads the cluster that was found, or else it is the first leftover cycle.
+There every hit goes into the chain, the lowest is read and all the others take
+S, so the rest of the leftover phase reads from S like a cluster. The flush
 preparation also gives S to every hit, and so does the Blocked exit when the
 cap is due. At the load stop cycle the seed cells take S where they have H (or
 a write in that same cycle) unless the cap is due.
 
-Three wide OR tests run on carry chains of 42 CCU2C, four cells to a carry
-cell: the occupancy of a load write, any cell with S and H, and the Blocked
-gain. The gain chain is split into two halves because it ends in the pick
-flops, and the two neighbor steps in front of it are placed as one LUT each.
-The pick, first-leftover, flush-preparation and Blocked-mode flops drive every
-cell, so each has one copy per pair of columns. The copies are placed as flop
-primitives, because synthesis would merge them back into one.
+Two wide OR tests run on carry chains of 42 CCU2C, four cells to a carry cell:
+any cell with S and H, and the Blocked gain. The occupancy test is the chain of
+44 CCU2C described above. The gain chain is split into two halves because it
+ends in the pick flops, and the two neighbor steps in front of it are placed as
+one LUT each. The pick, first-leftover, flush-preparation and Blocked-mode
+flops drive every cell, so each has one copy per pair of columns. The copies
+are placed as flop primitives, because synthesis would merge them back into
+one.
 
 The carry cells, the placed LUTs and the flop copies sit under ``ifdef
 SYNTHESIS``. Simulation uses the same logic written as ``input - 1``,
@@ -129,9 +161,12 @@ Phases
 ------
 
 The engine's phase register follows ``doc/core.rst`` one state per phase, and
-each phase costs exactly its rule. T is a counter that starts at 0 in the
-first Start cycle and counts every cycle of the module, so ``done_cycles`` is
-the real number of clustering cycles.
+each phase costs exactly its rule. T counts every cycle of the module, so
+``done_cycles`` is the real number of clustering cycles. The counter holds T
+including the current cycle, 1 in the first Start cycle, so the module's last
+cycle hands it over without an adder. It is ``$clog2(CAP + 1024)`` bits wide
+(12 for the cap of 2,048), because a module runs at most a Start, a load and a
+flush of 256 hits past the cap.
 
 .. list-table::
    :header-rows: 1
@@ -178,10 +213,10 @@ idle end cycle. Instead its first cycle prepares S, and the last hit leaves in
 its last cycle, so it still takes one cycle per hit plus one.
 
 The check points compare "T after this cycle" with the cap, which is
-``T >= CAP - 1`` on the counter before the increment. The check before a Start
-always coincides with the check after the Leftover phase (no cycle passes
-between them), and before the first Start T is 0. So the RTL has one check
-there, and a flush from it uses the Leftover order, as the model does.
+``counter >= CAP``. The check before a Start always coincides with the check
+after the Leftover phase (no cycle passes between them), and before the first
+Start T is 0. So the RTL has one check there, and a flush from it uses the
+Leftover order, as the model does.
 
 Load pipeline
 -------------
@@ -196,8 +231,8 @@ A hit takes three stages.
    * - A
      - merge the three heads (leftover before spill when the double columns
        tie, the input slot when both queues are done), test the guard column,
-       pop, and decode the cell as one-hot column, row modulo 4 and row
-       divided by 4
+       pop, decode the cell as one-hot column, one-hot pair of rows and row
+       parity, and register the window test as the write enable
    * - B
      - set H and test whether the cell already held a hit
    * - C
@@ -210,10 +245,13 @@ H is written in stage B, so the last hit's H is in place at the end of the
 stop cycle and the seed readout sees the whole window in its first cycle. Two
 hits on the same pixel in a row are safe, because the second one tests H in
 stage B after the first one set it. The window position of each of the three
-heads is worked out before the merge picks one, which keeps stage A short. The
-first hit of a pass lands at ``(column & 1, 10)`` by definition, so stage A
-uses that instead of the origin, which is only registered at the end of the
-first load cycle.
+heads is worked out before the merge picks one, which keeps stage A short.
+Every consumed hit lies in window columns 0 to 9, so the column difference is
+taken on the low four bits only, and the row difference, -317 to 337, on ten.
+The window test goes into its own enable flop rather than gating the 19
+decode flops. The first hit of a pass lands at ``(column & 1, 10)`` by
+definition, so stage A uses that instead of the origin, which is only
+registered at the end of the first load cycle.
 
 Queues
 ------
@@ -226,24 +264,30 @@ most 168. An entry is ``{mark, ToT, column, row}``. Spill entries are written
 in load stage C and leftover entries in readout stage R3, never in the same
 cycle.
 
-Each source has a three-entry head buffer. A fetch puts the address on the
-read port in cycle x, the data is in the buffer at the end of x + 1 and it can
-be popped in x + 2. The two queues have one read port between them. During a
-load the port first refills the queue that the merge popped in the previous
-cycle, so each pop costs exactly one fetch. Otherwise it tops up the leftover
-buffer and then the spill buffer, to three entries each. A fetch of the entry that is
+Each source has a three-entry head buffer. A fetch puts the address on the read
+port in cycle x, the data is in the buffer at the end of x + 1 and it can be
+popped in x + 2. The two queues have one read port between them. During a load
+the port first refills the queue that the merge popped in the previous cycle,
+so each pop costs exactly one fetch. Otherwise it tops up the leftover buffer
+and then the spill buffer, to three entries each. A fetch of the entry that is
 being written in the same cycle takes the write data. That case matters for a
 pass that leaves a single hit. For example, the leftover read in cycle t is
-written in t + 2, the Leftover end cycle is t + 1, Start takes t + 2 and
-t + 3, and the first load cycle t + 4 needs the entry as the head of its
-buffer, which is just in time. The input slot has its own head buffer and
-fetches ahead within the module.
+written in t + 2, the Leftover end cycle is t + 1, Start takes t + 2 and t + 3,
+and the first load cycle t + 4 needs the entry as the head of its buffer, which
+is just in time. The input slot has its own head buffer and fetches ahead
+within the module.
 
 The flush emits queue entries from the head buffers two cycles after it counts
 them, in the readout stage R3 where cell reads reach the same point. The
 counts (spill, old spill, leftover, input, items left, cells held) are updated
 from registered read flags one cycle after a read, and are only looked at in
-cycles where the last read is at least a cycle old.
+cycles where the last read is at least a cycle old. The merge and the flush
+read flags that say whether a count is not zero. Each flag is worked out from
+the count and its step of at most one, not from the adder, so it equals
+``count != 0`` in every cycle. The flush takes no counts of its own. No load
+write is in flight once it starts and no cluster read is counted, so the
+items left count down by one per flush cycle, and the cells still to read are
+the held count less the read of the last cycle.
 
 Readout pipeline
 ----------------
@@ -257,26 +301,36 @@ Readout pipeline
      - the chain reads a cell, or the phase logic adds a cluster end, a flush
        queue entry or a module end marker (at most one of these per cycle)
    * - R2
-     - one-hot to column and row, ToT store address, touched edge bits of a
-       seed read into the mark set
+     - column from the borrows and row from the read marker, module position
+       (origin plus window position), ToT store address, touched edge bits
    * - R3
      - ToT and mark from the ToT store, leftover write, flush queue pop
    * - R4
      - weight ToT + 1
    * - R5, R6
-     - weighted row and column by shift and add, then the sums
+     - weighted row and column on one multiplier, then the sums
        ``n``, ``W``, ``SR``, ``SC`` and the split flag
 
 The ToT store is a 256 x 5 block RAM addressed by ``{column, row}``, written in
-load stage C and read in R2. The products are built by shift and add so that
-the four multipliers stay free for the divider. A cluster end in R6 sends the
-sums and the window origin to the centroid unit and clears them. A flushed hit
-sends its position as a single-hit record.
+load stage C and read in R2. One multiplier forms both products at once as
+``w * {c, 0000, r}``, with ``w c`` in bits 15 to 9 and ``w r`` below, since
+``w r`` stays under 2^9. A cluster end in R6 sends the sums and the window
+origin to the centroid unit and clears them. A flushed hit sends its position
+as a single-hit record.
 
-The pipeline does not carry the origin. It carries one bit, the parity of the
-pass, and R6 takes the current origin when the parity still matches and the
-previous pass's origin otherwise. A pass is longer than the pipeline, so a
-record is never two passes old, and a simulation check stops if it is.
+The module position formed in R2 is origin plus window position. With no cell
+read the window position is 0, so for a cluster end it is the origin of its own
+pass.
+The pipeline carries that one field for every record, and R6 passes it on
+without a choice between origins.
+
+Each read sets the edge bits it touches in a vector of the pass, by flop
+enables, and the mark set is a copy of that vector taken in the cycle after
+the seed readout ends. The next read reaches R2 at the earliest two cycles
+later (a flush read), so the copy holds exactly the bits touched by the seed
+cluster. The copy goes to the previous pass's mark set at the next Start. The
+edge vectors are set the same way by the spills of load stage C, so none of
+these 156 flops needs a LUT in front of it.
 
 Centroid unit
 -------------
@@ -291,33 +345,41 @@ sum, then ``16 origin + q``. W is at most 2,688, ``32 SR + W`` at most
    * - Stage
      - Work
    * - 1
-     - leading zeros s of W, numerators ``X = 32 S + W``, divisor ``D = 2W``
+     - ``2^s`` one-hot for the s leading zeros of W, the low 14 bits of
+       ``X - D = 32 S - W``, divisor ``D = 2W``
    * - 2
-     - ``Wn = W << s`` in 2,048 to 4,095, ``X << s`` kept to 22 bits, its top
-       18 bits as the estimate operand
+     - ``Wn = W 2^s`` in 2,048 to 4,095 and ``S 2^s`` below 2^17, on three
+       multipliers (5, 6 and 7)
    * - 3
      - seed ``r0`` from a 32-entry table on ``Wn[10:6]``, ``e = Wn r0``
-       (multiplier 1)
+       (multiplier 1), estimate operand ``E = 2 S 2^s + (Wn >> 4)``
    * - 4
      - Newton step ``r1 = (r0 ((2^21 - e) >> 3)) >> 9``, near ``2^28 / Wn``
        (multiplier 2)
    * - 5
-     - estimates ``q0 = (X[21:4] r1) >> 25`` for row and column
+     - estimates ``q0 = (E r1) >> 25`` for row and column
        (multipliers 3 and 4)
    * - 6
      - ``q0 D`` on the same two multipliers
    * - 7
-     - ``q = q0 + 1`` where ``X - q0 D >= D``, on the low 14 bits
+     - the sign of ``X - D - q0 D`` on the low 14 bits
    * - 8
-     - ``16 origin + q``, cluster word
+     - ``16 origin + q0``, plus one as carry in where that sign is clear,
+       cluster word
 
-The table holds ``2^20 / (2048 + 64 i + 32)`` rounded, so ``r0`` is within
-2^-6 of ``2^20 / Wn``. The Newton step squares that error, and it never
-overshoots, so ``r1`` is within about 2^-12 below the exact reciprocal. The
-estimate is then never high and, with q at most 320, at most one low, and the
-back multiply finds and fixes that one. The rest ``X - q0 D`` is then below
-2D, at most 10,751, so stage 7 only needs the low 14 bits of X and of ``q0 D``,
-and only those 14 bits of X travel down the pipeline.
+The normalization by s is a multiply by the one-hot ``2^s``, because three
+barrel shifters cost about 200 LUTs and a multiplier costs none. E is the top
+18 bits of ``X 2^s``, that is ``(X 2^s) >> 4``, and since ``32 S 2^s`` is a
+multiple of 16 it equals ``2 S 2^s + (Wn >> 4)``. The table holds
+``2^20 / (2048 + 64 i + 32)`` rounded, so ``r0`` is within 2^-6 of
+``2^20 / Wn``. The Newton step squares that error, and it never overshoots, so
+``r1`` is within about 2^-12 below the exact reciprocal. The estimate is then
+never high and, with q at most 320, at most one low, and the back multiply
+finds and fixes that one. The rest ``X - q0 D`` is then in 0 to 2D - 1, so
+``X - D - q0 D`` lies in -D to D - 1, inside 14 bits with D at most 5,376.
+Its sign alone says whether q0 is one low, so only the low 14 bits of
+``X - D`` travel down the pipeline, and the correction is the carry in of the
+final add.
 ``rtl/core/check/centroid_check.c`` mirrors every stage at its RTL width and
 reads the table from the RTL source.
 It runs all 97,583,808 quotients of W from 1 to 2,688, SR from 0 to 20 W and
@@ -366,14 +428,14 @@ Simulation checks
 
 Under ``ifndef SYNTHESIS`` the RTL stops the simulation with ``$fatal`` when:
 
-- a consumed hit lies left of the window origin;
+- a consumed hit lies left of the window origin or more than nine columns
+  right of it;
 - a cell is written twice in one load;
 - a load would stop on a queue entry;
 - a spill write and a leftover write fall in one cycle;
-- the flush's cell count and the selection disagree;
+- the flush's cell count and the selection disagree, or a cluster read is
+  counted in a flush preparation or flush cycle;
 - a cluster outside the seed readout touches an edge bit;
-- a new pass starts while a cluster end of the pass before the last one is
-  still in the readout pipeline;
 - a head buffer is popped empty or filled full;
 - two cluster records reach the centroid unit in consecutive cycles;
 - a module of more than 256 hits is written, a module is written with no free
@@ -398,9 +460,9 @@ keep them:
 Resources and timing
 --------------------
 
-Out of context on grade 8 at 107 MHz, ``core_unit`` takes 2,938 LUT4, 495
-CCU2C, 2,302 flops, 25 TRELLIS_DPR16X4, 4 DP16KD and 4 MULT18X18D. That is
-4,328 LUT sites after packing. The grid alone takes 1,568 LUT4 and 210 CCU2C,
-about 11.8 LUT sites a cell, and 526 flops. The core closes at 110.2 and 108.1
-MHz on placer seeds 2 and 3 and misses on seeds 1 and 4 (104.6 and 104.4
-MHz). The runs are in ``runs/core-ooc.md``.
+Out of context on grade 8 at 107 MHz, ``core_unit`` takes 2,506 LUT4, 426
+CCU2C, 2,478 flops, 5 TRELLIS_DPR16X4, 4 DP16KD and 8 MULT18X18D. That is
+3,566 LUT sites after packing. The grid alone takes 1,410 LUT4 and 213 CCU2C,
+about 10.9 LUT sites a cell. With the static placer the core closes on placer
+seeds 1 to 4 at 113.4, 113.8, 112.8 and 111.8 MHz. The runs are in
+``runs/core-ooc.md``.

@@ -1,12 +1,13 @@
 // Centroid unit, the exact rounded ToT-weighted mean in sixteenths
 //
-// Each quotient floor((32 S + W) / 2W) comes from a reciprocal of W, taken from a
-// 32-entry table on the normalized W and one Newton step on two multipliers. The
-// two other multipliers form both quotient estimates and then multiply them back
-// by 2W, and one compare corrects the estimate, which is never high and at most
-// one low. Those two multipliers are busy for two cycles per cluster, so a
-// cluster may enter only every second cycle, while single hits and end markers
-// may follow in any cycle.
+// Each quotient floor((32 S + W) / 2W) comes from a reciprocal of W, taken from
+// a 32-entry table on the normalized W and one Newton step. The normalization by
+// the leading zeros of W is a multiply by a one-hot power of two, so it takes
+// multipliers instead of three barrel shifters. Two more multipliers form both
+// quotient estimates and multiply them back by 2W, and a sign test corrects the
+// estimate, which is never high and at most one low. Those two are busy for two
+// cycles per cluster, so a cluster may enter only every second cycle, while
+// single hits and end markers may follow in any cycle.
 module core_centroid (
     input  wire        clk,
     input  wire        rst,
@@ -39,18 +40,17 @@ module core_centroid (
     reg [STAGES-1:0] single;
     reg [31:0]       word1;
     reg [12:0]       divisor1;
-    reg [20:0]       row_top1;
-    reg [20:0]       column_top1;
+    reg [13:0]       row_low1;
+    reg [13:0]       column_low1;
 
     // delay lines, stage k + 1 at slice k
     reg [6*32-1:0]   word_line;
-    reg [5*13-1:0]   divisor_line;
-    reg [5*14-1:0]   row_top_line;
-    reg [5*14-1:0]   column_top_line;
+    reg [4*13-1:0]   divisor_line;
+    reg [5*14-1:0]   row_low_line;
+    reg [5*14-1:0]   column_low_line;
     wire [12:0]      divisor5 = divisor_line[3*13 +: 13];
-    wire [12:0]      divisor6 = divisor_line[4*13 +: 13];
-    wire [13:0]      row_top6 = row_top_line[4*14 +: 14];
-    wire [13:0]      column_top6 = column_top_line[4*14 +: 14];
+    wire [13:0]      row_low6 = row_low_line[4*14 +: 14];
+    wire [13:0]      column_low6 = column_low_line[4*14 +: 14];
     wire [31:0]      word7 = word_line[5*32 +: 32];
 
     // reciprocal seed, 2^20 / (2048 + 64 i + 32) rounded
@@ -93,56 +93,62 @@ module core_centroid (
         end
     endfunction
 
-    function [3:0] leading_zeros(input [11:0] value);
+    // 2^s for s leading zeros of the weight
+    function [11:0] scale(input [11:0] value);
         integer k;
         reg found;
         begin
-            leading_zeros = 4'd0;
+            scale = 12'd0;
             found = 1'b0;
             for (k = 11; k >= 0; k = k - 1) begin
                 if (!found && value[k])
-                    found = 1'b1;
-                else if (!found)
-                    leading_zeros = leading_zeros + 4'd1;
+                    scale[11-k] = 1'b1;
+                found = found | value[k];
             end
         end
     endfunction
 
-    // stage 1: shift count and numerators
-    reg [3:0]  shift1;
+    // Stage 1 keeps the low 14 bits of X - D = 32 S - W for the correction in
+    // stage 7.
+    reg [11:0] scale1;
     reg [11:0] weight1;
+    reg [15:0] row_sum1;
+    reg [14:0] column_sum1;
     wire [3:0] count_field = (in_count > 8'd15) ? 4'd15 : in_count[3:0];
     wire [31:0] word_in = (in_kind == KIND_SINGLE)
                         ? {1'b0, in_split, 1'b1, in_origin_row[8:0], 4'd0, in_origin_column, 4'd0, 4'd1}
                         : {1'b0, in_split, 1'b0, in_origin_row, in_origin_column, 7'd0, count_field};
 
     always @(posedge clk) begin
-        shift1 <= leading_zeros(in_weight);
+        scale1 <= scale(in_weight);
         weight1 <= in_weight;
-        row_top1 <= {in_row_sum, 5'd0} + {9'd0, in_weight};
-        column_top1 <= {1'b0, in_column_sum, 5'd0} + {9'd0, in_weight};
+        row_sum1 <= in_row_sum;
+        column_sum1 <= in_column_sum;
+        row_low1 <= {in_row_sum[8:0], 5'd0} - {2'd0, in_weight};
+        column_low1 <= {in_column_sum[8:0], 5'd0} - {2'd0, in_weight};
         divisor1 <= {in_weight, 1'b0};
         word1 <= word_in;
     end
 
-    // stage 2: normalize
+    // Stage 2 normalizes on three multipliers. Wn = W 2^s lies in 2,048 to
+    // 4,095 and S 2^s below 2^17, so the dropped product bits are always zero.
     reg [11:0] normal2;
-    reg [17:0] row_estimate2;
-    reg [17:0] column_estimate2;
-    // The low bits dropped below are dropped on purpose. The exhaustive check
-    // covers the effect of every truncation.
+    reg [16:0] row_scaled2;
+    reg [16:0] column_scaled2;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [21:0] row_shifted = {1'b0, row_top1} << shift1;
-    wire [21:0] column_shifted = {1'b0, column_top1} << shift1;
+    wire [23:0] normal_product = weight1 * scale1;
+    wire [27:0] row_scaled_product = row_sum1 * scale1;
+    wire [26:0] column_scaled_product = column_sum1 * scale1;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
-        normal2 <= weight1 << shift1;
-        row_estimate2 <= row_shifted[21:4];
-        column_estimate2 <= column_shifted[21:4];
+        normal2 <= normal_product[11:0];
+        row_scaled2 <= row_scaled_product[16:0];
+        column_scaled2 <= column_scaled_product[16:0];
     end
 
-    // stage 3: seed and W times seed
+    // Stage 3 looks up the seed and forms the estimate operand
+    // (X 2^s) >> 4 = 2 S 2^s + (Wn >> 4), the top 18 bits of X 2^s.
     reg [8:0]  seed3;
     reg [20:0] product3;
     reg [17:0] row_estimate3;
@@ -152,8 +158,8 @@ module core_centroid (
     always @(posedge clk) begin
         seed3 <= seed2;
         product3 <= normal2 * seed2;
-        row_estimate3 <= row_estimate2;
-        column_estimate3 <= column_estimate2;
+        row_estimate3 <= {row_scaled2, 1'b0} + {10'd0, normal2[11:4]};
+        column_estimate3 <= {column_scaled2, 1'b0} + {10'd0, normal2[11:4]};
     end
 
     // stage 4: Newton step, 1/W near 2^28 / W
@@ -191,24 +197,31 @@ module core_centroid (
         column_quotient6 <= column_product[33:25];
     end
 
-    // Stage 7 corrects the estimate. The rest X - q0 D lies in 0 to 2D - 1, which
-    // is below 2^14, so only the low 14 bits of X and of q0 D are carried.
-    wire [13:0] row_rest = row_top6 - row_product[13:0];
-    wire [13:0] column_rest = column_top6 - column_product[13:0];
+    // Stage 7 corrects the estimate. X - D - q0 D lies in -D to D - 1, inside
+    // 14 bits, so its sign on the low 14 bits says whether q0 is one low.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [13:0] row_rest = row_low6 - row_product[13:0];
+    wire [13:0] column_rest = column_low6 - column_product[13:0];
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [8:0]  row_quotient7;
     reg  [8:0]  column_quotient7;
+    reg         row_low7;
+    reg         column_low7;
 
     always @(posedge clk) begin
-        row_quotient7 <= row_quotient6 + {8'd0, row_rest >= {1'b0, divisor6}};
-        column_quotient7 <= column_quotient6 + {8'd0, column_rest >= {1'b0, divisor6}};
+        row_quotient7 <= row_quotient6;
+        column_quotient7 <= column_quotient6;
+        row_low7 <= !row_rest[13];
+        column_low7 <= !column_rest[13];
     end
 
-    // Stage 8 places the centroid in the module. 16 origin_row is negative for a
-    // window above the module, but the sum never is.
+    // Stage 8 adds the correction as the carry in and places the centroid in
+    // the module. 16 origin_row is negative for a window above the module, but
+    // the sum never is.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [13:0] row16 = {word7[28:19], 4'd0} + {5'd0, row_quotient7};
+    wire [13:0] row16 = {word7[28:19], 4'd0} + {5'd0, row_quotient7} + {13'd0, row_low7};
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [11:0] column16 = {word7[18:11], 4'd0} + {3'd0, column_quotient7};
+    wire [11:0] column16 = {word7[18:11], 4'd0} + {3'd0, column_quotient7} + {11'd0, column_low7};
 
     // pipeline registers
     always @(posedge clk) begin
@@ -220,9 +233,9 @@ module core_centroid (
         cluster <= {cluster[STAGES-2:0], in_kind == KIND_CLUSTER};
         single <= {single[STAGES-2:0], in_kind == KIND_SINGLE};
         word_line <= {word_line[5*32-1:0], word1};
-        divisor_line <= {divisor_line[4*13-1:0], divisor1};
-        row_top_line <= {row_top_line[4*14-1:0], row_top1[13:0]};
-        column_top_line <= {column_top_line[4*14-1:0], column_top1[13:0]};
+        divisor_line <= {divisor_line[3*13-1:0], divisor1};
+        row_low_line <= {row_low_line[4*14-1:0], row_low1};
+        column_low_line <= {column_low_line[4*14-1:0], column_low1};
     end
 
     always @(posedge clk) begin

@@ -68,11 +68,15 @@ module core_engine #(
     reg [3:0] state_next;
     reg [7:0] cells_held;
     reg       first_load;
-    reg [15:0] cycle_count;
+    // T including the current cycle. A module runs at most a Start, a load and
+    // a flush of 256 hits past the cap, so 1,024 above it is enough.
+    localparam COUNT_BITS = $clog2(CAP + 1024);
+    localparam [COUNT_BITS-1:0] CAP_COUNT = CAP;
+    reg [COUNT_BITS-1:0] cycle_count;
     reg       slot;
     reg [8:0] hits_total;
 
-    wire cap_due = (cycle_count >= CAP - 1);
+    wire cap_due = (cycle_count >= CAP_COUNT);
 
     // The Blocked phase ends in the first cycle that gains nothing, but the
     // 168-cell gain test is too slow to steer the phase in that cycle. The grid
@@ -96,8 +100,9 @@ module core_engine #(
     wire [38:0] read_touch;
     wire        seed_enable;
     reg  [7:0]  load_column_hot;
-    reg  [3:0]  load_row_low;
-    reg  [5:0]  load_row_high;
+    reg  [10:0] load_row_pair;
+    reg         load_write;
+    reg         load_row_odd;
     reg  [22:0] edge_right;
     reg  [7:0]  edge_above;
     reg  [7:0]  edge_below;
@@ -106,8 +111,9 @@ module core_engine #(
         .clk             (clk),
         .rst             (rst),
         .load_column_hot (load_column_hot),
-        .load_row_low    (load_row_low),
-        .load_row_high   (load_row_high),
+        .load_row_pair   (load_row_pair),
+        .load_row_odd    (load_row_odd),
+        .load_write      (load_write),
         .load_occupied   (occupied),
         .seed_enable     (seed_enable),
         .block_next      (block_next),
@@ -133,8 +139,9 @@ module core_engine #(
     reg [7:0]        origin_column;
     reg [8:0]        guard_column;
     reg signed [9:0] last_origin_row;
-    reg [7:0]        last_origin_column;
-    reg              pass_parity;
+    reg [3:0]        last_origin_column;
+    reg [38:0]       touched;
+    reg              seed_done;
     reg [38:0]       marks;
     reg [38:0]       last_marks;
 
@@ -144,8 +151,6 @@ module core_engine #(
     reg [8:0] left_count;
     reg [8:0] input_left;
     reg [8:0] items_left;
-    reg [8:0] flush_left;
-    reg [7:0] flush_cells;
 
     // head buffers: {mark, tot[3:0], column[7:0], row[8:0]}
     wire [21:0] spill_head;
@@ -159,6 +164,7 @@ module core_engine #(
     // load, stage A: merge the heads and consume one
 
     // the merge reads flops that say a count is not zero
+    reg  spill_any;
     reg  spill_ready;
     reg  left_ready;
     reg  input_ready;
@@ -189,25 +195,27 @@ module core_engine #(
         end
     endfunction
 
-    // position of each head in the window, worked out before the merge picks one
-    function [20:0] place(input [8:0] row, input [7:0] column, input signed [9:0] base_row,
-                          input [7:0] base_column);
-        reg signed [10:0] rel_row;
-        reg signed [8:0]  rel_column;
-        reg               in_window;
+    // Position of each head in the window, worked out before the merge picks one.
+    // A consumed hit lies in window columns 0 to 9, so four bits of the column
+    // difference are enough, and rows -317 to 337 fit ten.
+    function [14:0] place(input [8:0] row, input [3:0] column, input signed [9:0] base_row,
+                          input [3:0] base_column);
+        reg [9:0] rel_row;
+        reg [3:0] rel_column;
+        reg       in_window;
         begin
-            rel_row = $signed({2'b00, row}) - {base_row[9], base_row};
-            rel_column = $signed({1'b0, column}) - $signed({1'b0, base_column});
-            in_window = (rel_column[8:3] == 6'd0) && (rel_row[10:5] == 6'd0) && !beyond_row20(rel_row[4:0]);
+            rel_row = {1'b0, row} - base_row;
+            rel_column = column - base_column;
+            in_window = !rel_column[3] && (rel_row[9:5] == 5'd0) && !beyond_row20(rel_row[4:0]);
             place = {in_window, rel_column, rel_row};
         end
     endfunction
 
-    wire [20:0] left_place = place(left_head[8:0], left_head[16:9], origin_row, origin_column);
-    wire [20:0] spill_place = place(spill_head[8:0], spill_head[16:9], origin_row, origin_column);
-    wire [20:0] input_place = place(input_head[8:0], input_head[16:9], origin_row, origin_column);
-    wire [20:0] first_place = {1'b1, 8'd0, take_head[9], 11'd10};
-    wire [20:0] take_place = first_load ? first_place
+    wire [14:0] left_place = place(left_head[8:0], left_head[12:9], origin_row, origin_column[3:0]);
+    wire [14:0] spill_place = place(spill_head[8:0], spill_head[12:9], origin_row, origin_column[3:0]);
+    wire [14:0] input_place = place(input_head[8:0], input_head[12:9], origin_row, origin_column[3:0]);
+    wire [14:0] first_place = {1'b1, 3'd0, take_head[9], 10'd10};
+    wire [14:0] take_place = first_load ? first_place
                            : take_left ? left_place
                            : take_spill ? spill_place
                            : input_place;
@@ -217,50 +225,50 @@ module core_engine #(
     reg [21:0]        lb_hit;
     reg               lb_from_spill;
     reg               lb_inside;
-    reg signed [8:0]  lb_column;
-    reg signed [10:0] lb_row;
+    reg [3:0]         lb_column;
+    reg [9:0]         lb_row;
 
     // the cell is decoded in stage A so that the occupancy test starts from flops
     wire       take_any = take_left || take_spill || take_input;
-    wire       take_inside = take_any && take_place[20];
-    wire [2:0] take_column = take_place[13:11];
+    wire       take_inside = take_any && take_place[14];
+    wire [2:0] take_column = take_place[12:10];
     wire [4:0] take_row = take_place[4:0];
 
+    // The decode is not gated. The write enable is a flop of its own, which
+    // keeps the window test off the 19 decode flops.
     always @(posedge clk) begin
-        if (rst) begin
-            load_column_hot <= 8'd0;
-            load_row_low <= 4'd0;
-            load_row_high <= 6'd0;
-        end else begin
-            load_column_hot <= take_inside ? (8'd1 << take_column) : 8'd0;
-            load_row_low <= 4'd1 << take_row[1:0];
-            load_row_high <= take_inside ? (6'd1 << take_row[4:2]) : 6'd0;
-        end
+        if (rst)
+            load_write <= 1'b0;
+        else
+            load_write <= take_inside;
+        load_column_hot <= 8'd1 << take_column;
+        load_row_pair <= 11'd1 << take_row[4:1];
+        load_row_odd <= take_row[0];
     end
 
     // rows -1 to 21, the reach of the right edge vector
-    function edge_rows(input signed [10:0] row);
+    function edge_rows(input [9:0] row);
         begin
-            edge_rows = (row == -11'sd1) || (row[10:5] == 6'd0 && !beyond_row21(row[4:1]));
+            edge_rows = (row == 10'h3FF) || (row[9:5] == 5'd0 && !beyond_row21(row[4:1]));
         end
     endfunction
 
     // previous pass marks, looked up for old spill entries
-    function mark_lookup(input [8:0] row, input [7:0] column, input signed [9:0] base_row,
-                         input [7:0] base_column, input [38:0] set);
-        reg signed [10:0] rel_row;
-        reg signed [8:0]  rel_column;
-        reg        [4:0]  right_bit;
+    function mark_lookup(input [8:0] row, input [3:0] column, input signed [9:0] base_row,
+                         input [3:0] base_column, input [38:0] set);
+        reg [9:0] rel_row;
+        reg [3:0] rel_column;
+        reg [4:0] right_bit;
         begin
-            rel_row = $signed({2'b00, row}) - {base_row[9], base_row};
-            rel_column = $signed({1'b0, column}) - $signed({1'b0, base_column});
+            rel_row = {1'b0, row} - base_row;
+            rel_column = column - base_column;
             right_bit = rel_row[4:0] + 5'd1;
             mark_lookup = 1'b0;
-            if (rel_column == 9'sd8 && edge_rows(rel_row))
+            if (rel_column == 4'd8 && edge_rows(rel_row))
                 mark_lookup = set[{1'b0, right_bit[4:0]}];
-            else if (rel_column[8:3] == 6'd0 && rel_row == -11'sd1)
+            else if (!rel_column[3] && rel_row == 10'h3FF)
                 mark_lookup = set[6'd23 + {3'd0, rel_column[2:0]}];
-            else if (rel_column[8:3] == 6'd0 && rel_row == 11'sd21)
+            else if (!rel_column[3] && rel_row == 10'd21)
                 mark_lookup = set[6'd31 + {3'd0, rel_column[2:0]}];
         end
     endfunction
@@ -270,8 +278,8 @@ module core_engine #(
     reg [21:0]        lc_hit;
     reg               lc_inside;
     reg               lc_occupied;
-    reg signed [8:0]  lc_column;
-    reg signed [10:0] lc_row;
+    reg [3:0]         lc_column;
+    reg [9:0]         lc_row;
 
     wire lc_write_cell = lc_valid && lc_inside && !lc_occupied;
     wire lc_spill = lc_valid && !lc_write_cell;
@@ -287,7 +295,7 @@ module core_engine #(
         lb_hit <= take_head;
         lb_from_spill <= take_spill;
         {lb_inside, lb_column, lb_row} <= take_place;
-        lc_hit <= {lb_hit[21] | (lb_from_spill & mark_lookup(lb_hit[8:0], lb_hit[16:9], last_origin_row,
+        lc_hit <= {lb_hit[21] | (lb_from_spill & mark_lookup(lb_hit[8:0], lb_hit[12:9], last_origin_row,
                                                              last_origin_column, last_marks)),
                    lb_hit[20:0]};
         lc_inside <= lb_inside;
@@ -410,8 +418,9 @@ module core_engine #(
     reg  [8:0] input_fetch_pointer;
     reg        input_fill;
     wire       input_room = ({1'b0, input_buffered} + {2'b00, input_fill}) <= 3'd2;
-    wire       fetch_input = input_room && (input_fetch_pointer < hits_total)
-                             && (state != ST_IDLE);
+    reg        fetch_more;
+    wire       fetch_input = input_room && fetch_more && (state != ST_IDLE);
+    wire [8:0] input_fetch_next = input_fetch_pointer + 9'd1;
 
     assign slot_address = {slot, input_fetch_pointer[7:0]};
 
@@ -476,13 +485,14 @@ module core_engine #(
     assign prepare_early = cap_due && (load_stop || (picked_none && cells_held == 8'd0));
     assign prepare_on_empty = cap_due && (reading || state == ST_LEFT);
     wire cluster_end = reading && select_empty;
-    wire source_empty = (spill_count == 9'd0) && (left_count == 9'd0) && (input_left == 9'd0);
-    wire flush_queue = (state == ST_FLUSH) && (flush_cells == 8'd0);
-    wire [1:0] flush_source = (left_count != 9'd0) ? SRC_LEFT
-                            : (spill_count != 9'd0) ? SRC_SPILL : SRC_INPUT;
+    wire source_empty = !spill_any && !left_ready && !input_ready;
+    // The flush reads the cells first. No load write is in flight by then, so
+    // the cells not yet read are the held count less the read of the last cycle.
+    wire flush_queue = (state == ST_FLUSH) && (cells_held[7:1] == 7'd0) && (cells_held[0] == read_valid);
+    wire [1:0] flush_source = left_ready ? SRC_LEFT : spill_any ? SRC_SPILL : SRC_INPUT;
     wire last_cycle = ((state == ST_START2) && source_empty)
                     || (preparing && (items_left == 9'd0))
-                    || ((state == ST_FLUSH) && (flush_left == 9'd1));
+                    || ((state == ST_FLUSH) && (items_left == 9'd1));
     wire begin_module = module_ready && ((state == ST_IDLE) || last_cycle);
 
     always @(*) begin
@@ -515,7 +525,7 @@ module core_engine #(
     end
 
     assign module_end = last_cycle;
-    assign module_cycles = cycle_count + 16'd1;
+    assign module_cycles = {{(16-COUNT_BITS){1'b0}}, cycle_count};
     assign module_cap = preparing || (state == ST_FLUSH);
 
     // the end marker enters R1 in the cycle after the last one, which never reads
@@ -537,21 +547,25 @@ module core_engine #(
     always @(posedge clk) begin
         if (rst) begin
             first_load <= 1'b0;
-            cycle_count <= 16'd0;
+            cycle_count <= {COUNT_BITS{1'b0}};
             slot <= 1'b0;
             hits_total <= 9'd0;
             input_fetch_pointer <= 9'd0;
+            fetch_more <= 1'b0;
         end else begin
             if (begin_module) begin
-                cycle_count <= 16'd0;
-                    slot <= module_slot;
+                cycle_count <= {{(COUNT_BITS-1){1'b0}}, 1'b1};
+                slot <= module_slot;
                 hits_total <= module_hits;
                 input_fetch_pointer <= 9'd0;
+                fetch_more <= (module_hits != 9'd0);
             end else begin
                 if (state != ST_IDLE)
-                    cycle_count <= cycle_count + 16'd1;
-                if (fetch_input)
-                    input_fetch_pointer <= input_fetch_pointer + 9'd1;
+                    cycle_count <= cycle_count + 1'b1;
+                if (fetch_input) begin
+                    input_fetch_pointer <= input_fetch_next;
+                    fetch_more <= (input_fetch_next != hits_total);
+                end
             end
             if (state == ST_START2)
                 first_load <= 1'b1;
@@ -566,25 +580,52 @@ module core_engine #(
 
     // origin, marks and edge vectors
     wire [8:0] first_row = take_head[8:0];
+    // Edge bits set by a spill. Right bit k stands for window row k - 1, and
+    // the bits are set by their enables like the touched vector below.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] spill_row_hot = 32'd1 << lc_row[4:0];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [7:0]  spill_column_hot = 8'd1 << lc_column[2:0];
+    wire        right_spill = lc_spill && lc_column == 4'd8 && edge_rows(lc_row);
+    wire        above_spill = lc_spill && !lc_column[3] && lc_row == 10'h3FF;
+    wire        below_spill = lc_spill && !lc_column[3] && lc_row == 10'd21;
+    wire [22:0] right_set = {23{right_spill}} & {spill_row_hot[21:0], spill_row_hot[31]};
+    wire [7:0]  above_set = {8{above_spill}} & spill_column_hot;
+    wire [7:0]  below_set = {8{below_spill}} & spill_column_hot;
+
+    // Every read of the pass sets the edge bits it touches, and the mark set is
+    // a copy taken in the cycle after the seed readout ends, before any other
+    // read reaches R2. The bits are set by their enables and cleared by the
+    // synchronous reset, so none of them needs a LUT.
+    integer bit_index;
     always @(posedge clk) begin
+        if (rst || begin_module || state == ST_START1) begin
+            touched <= 39'd0;
+        end else begin
+            for (bit_index = 0; bit_index < 39; bit_index = bit_index + 1)
+                if (read_touch[bit_index])
+                    touched[bit_index] <= 1'b1;
+        end
+
+        if (rst)
+            seed_done <= 1'b0;
+        else
+            seed_done <= (state == ST_SEED) && select_empty;
+
         if (rst || begin_module) begin
             marks <= 39'd0;
             last_marks <= 39'd0;
-        end else if (state == ST_START1) begin
-            last_marks <= marks;
-            marks <= 39'd0;
-        end else if (r2_seed_read) begin
-            marks <= marks | read_touch;
+        end else begin
+            if (seed_done)
+                marks <= touched;
+            if (state == ST_START1)
+                last_marks <= marks;
         end
 
         if (state == ST_START1) begin
             last_origin_row <= origin_row;
-            last_origin_column <= origin_column;
+            last_origin_column <= origin_column[3:0];
         end
-        if (rst)
-            pass_parity <= 1'b0;
-        else if (loading && first_load)
-            pass_parity <= !pass_parity;
         if (loading && first_load) begin
             origin_row <= $signed({1'b0, first_row}) - 10'sd10;
             origin_column <= {take_head[16:10], 1'b0};
@@ -595,13 +636,16 @@ module core_engine #(
             edge_right <= 23'd0;
             edge_above <= 8'd0;
             edge_below <= 8'd0;
-        end else if (lc_spill) begin
-            if (lc_column == 9'sd8 && edge_rows(lc_row))
-                edge_right[lc_row[4:0] + 5'd1] <= 1'b1;
-            if (lc_column[8:3] == 6'd0 && lc_row == -11'sd1)
-                edge_above[lc_column[2:0]] <= 1'b1;
-            if (lc_column[8:3] == 6'd0 && lc_row == 11'sd21)
-                edge_below[lc_column[2:0]] <= 1'b1;
+        end else begin
+            for (bit_index = 0; bit_index < 23; bit_index = bit_index + 1)
+                if (right_set[bit_index])
+                    edge_right[bit_index] <= 1'b1;
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
+                if (above_set[bit_index])
+                    edge_above[bit_index] <= 1'b1;
+                if (below_set[bit_index])
+                    edge_below[bit_index] <= 1'b1;
+            end
         end
     end
 
@@ -615,9 +659,27 @@ module core_engine #(
     wire take_queue_spill = take_spill || (queue_item && flush_source == SRC_SPILL);
     wire take_queue_input = take_input || (queue_item && flush_source == SRC_INPUT);
 
-    wire [8:0] spill_count_next = spill_count + {8'd0, lc_spill} - {8'd0, take_queue_spill};
+    // up and down by one on a single adder
+    function [8:0] step(input up, input down);
+        begin
+            step = {{8{down & ~up}}, up ^ down};
+        end
+    endfunction
+
+    // Whether a count is non-zero after a step of at most one, without waiting
+    // for the adder. The flags equal count != 0 in every cycle.
+    function nonzero_after(input [8:0] count, input up, input down);
+        begin
+            nonzero_after = (count[8:1] != 8'd0) || (count[0] && !(down && !up)) || (up && !down);
+        end
+    endfunction
+
+    wire [8:0] spill_count_next = spill_count + step(lc_spill, take_queue_spill);
     wire [8:0] spill_old_next = (state == ST_START1) ? spill_count : spill_old - {8'd0, take_spill};
-    wire [8:0] left_count_next = left_count + {8'd0, left_read} - {8'd0, take_queue_left};
+    wire [8:0] left_count_next = left_count + step(left_read, take_queue_left);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [8:0] held_step = step(lc_write_cell, read_valid);
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [8:0] input_left_next = begin_module ? module_hits : input_left - {8'd0, take_queue_input};
 
     always @(posedge clk) begin
@@ -626,39 +688,30 @@ module core_engine #(
             spill_old <= 9'd0;
             left_count <= 9'd0;
             input_left <= 9'd0;
+            spill_any <= 1'b0;
             spill_ready <= 1'b0;
             left_ready <= 1'b0;
             input_ready <= 1'b0;
             items_left <= 9'd0;
             cells_held <= 8'd0;
             spill_old_end <= 8'd0;
-            flush_left <= 9'd0;
-            flush_cells <= 8'd0;
         end else begin
             spill_count <= spill_count_next;
             spill_old <= spill_old_next;
             left_count <= left_count_next;
             input_left <= input_left_next;
-            spill_ready <= (spill_old_next != 9'd0);
-            left_ready <= (left_count_next != 9'd0);
-            input_ready <= (input_left_next != 9'd0);
+            spill_any <= nonzero_after(spill_count, lc_spill, take_queue_spill);
+            spill_ready <= (state == ST_START1) ? spill_any : nonzero_after(spill_old, 1'b0, take_spill);
+            left_ready <= nonzero_after(left_count, left_read, take_queue_left);
+            input_ready <= begin_module ? (module_hits != 9'd0) : nonzero_after(input_left, 1'b0, take_queue_input);
             if (state == ST_START1)
                 spill_old_end <= spill_write_pointer;
-            cells_held <= cells_held + {7'd0, lc_write_cell} - {7'd0, read_valid};
+            cells_held <= cells_held + held_step[7:0];
+            // the flush emits one hit in each of its cycles
             if (begin_module)
                 items_left <= module_hits;
             else
-                items_left <= items_left - {8'd0, cluster_read};
-
-            // the flush emits one hit in each of its cycles, cells first
-            if (preparing) begin
-                flush_left <= items_left;
-                flush_cells <= cells_held + {7'd0, lc_write_cell};
-            end else if (state == ST_FLUSH) begin
-                flush_left <= flush_left - 9'd1;
-                if (flush_cells != 8'd0)
-                    flush_cells <= flush_cells - 8'd1;
-            end
+                items_left <= items_left - {8'd0, cluster_read || state == ST_FLUSH};
         end
     end
 
@@ -692,12 +745,13 @@ module core_engine #(
     reg [1:0]  r3_mode;
     reg [2:0]  r3_column;
     reg [4:0]  r3_row;
-    reg [8:0]  r3_abs_row;
+    reg [9:0]  r3_abs_row;
     reg [7:0]  r3_abs_column;
     reg        r3_touch;
-    reg        r3_pass;
 
-    wire [8:0] r2_abs_row = origin_row[8:0] + {4'd0, read_row};
+    // With no cell read, the position is zero and the sum is the origin, which
+    // is what a cluster end carries down the pipeline.
+    wire [9:0] r2_abs_row = origin_row + {5'd0, read_row};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -718,11 +772,10 @@ module core_engine #(
         r3_abs_row <= r2_abs_row;
         r3_abs_column <= origin_column + {5'd0, read_column};
         r3_touch <= r2_seed_read && (read_touch != 39'd0);
-        r3_pass <= pass_parity;
     end
 
     assign left_write = r3_read && (r3_mode == MODE_LEFT);
-    assign left_write_data = {tot_read, r3_abs_column, r3_abs_row};
+    assign left_write_data = {tot_read, r3_abs_column, r3_abs_row[8:0]};
     assign flush_pop_left = r3_queue && (r3_source == SRC_LEFT);
     assign flush_pop_spill = r3_queue && (r3_source == SRC_SPILL);
     assign flush_pop_input = r3_queue && (r3_source == SRC_INPUT);
@@ -741,9 +794,8 @@ module core_engine #(
     reg [2:0]  r4_column;
     reg [4:0]  r4_row;
     reg        r4_split;
-    reg [8:0]  r4_single_row;
-    reg [7:0]  r4_single_column;
-    reg        r4_pass;
+    reg [9:0]  r4_place_row;
+    reg [7:0]  r4_place_column;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -761,34 +813,22 @@ module core_engine #(
         r4_column <= r3_column;
         r4_row <= r3_row;
         r4_split <= r3_queue ? queue_mark : (tot_read[4] | r3_touch);
-        r4_single_row <= r3_queue ? queue_place[8:0] : r3_abs_row;
-        r4_single_column <= r3_queue ? queue_place[16:9] : r3_abs_column;
-        r4_pass <= r3_pass;
+        r4_place_row <= r3_queue ? {1'b0, queue_place[8:0]} : r3_abs_row;
+        r4_place_column <= r3_queue ? queue_place[16:9] : r3_abs_column;
     end
 
-    // Weighted positions by shift and add, to keep the block multipliers for the
-    // divider. R5 forms pairs of partial products and R6 adds them up.
-    function [6:0] times_two_bits(input [4:0] weight, input [1:0] bits);
-        begin
-            times_two_bits = (bits[0] ? {2'd0, weight} : 7'd0) + (bits[1] ? {1'd0, weight, 1'b0} : 7'd0);
-        end
-    endfunction
-
-    // R5
+    // R5 and R6. One multiplier forms both weighted positions at once, w c in
+    // bits 15..9 and w r in bits 8..0, since w r stays below 2^9.
     reg        r5_accumulate;
     reg        r5_single;
     reg        r5_end;
     reg        r5_module_end;
     reg [4:0]  r5_weight;
-    reg [6:0]  r5_row_low;
-    reg [6:0]  r5_row_middle;
-    reg [4:0]  r5_row_high;
-    reg [6:0]  r5_column_low;
-    reg [4:0]  r5_column_high;
+    reg [2:0]  r5_column;
+    reg [4:0]  r5_row;
     reg        r5_split;
-    reg [8:0]  r5_single_row;
-    reg [7:0]  r5_single_column;
-    reg        r5_pass;
+    reg [9:0]  r5_place_row;
+    reg [7:0]  r5_place_column;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -803,18 +843,17 @@ module core_engine #(
             r5_module_end <= r4_module_end;
         end
         r5_weight <= r4_weight;
-        r5_row_low <= times_two_bits(r4_weight, r4_row[1:0]);
-        r5_row_middle <= times_two_bits(r4_weight, r4_row[3:2]);
-        r5_row_high <= r4_row[4] ? r4_weight : 5'd0;
-        r5_column_low <= times_two_bits(r4_weight, r4_column[1:0]);
-        r5_column_high <= r4_column[2] ? r4_weight : 5'd0;
+        r5_column <= r4_column;
+        r5_row <= r4_row;
         r5_split <= r4_split;
-        r5_single_row <= r4_single_row;
-        r5_single_column <= r4_single_column;
-        r5_pass <= r4_pass;
+        r5_place_row <= r4_place_row;
+        r5_place_column <= r4_place_column;
     end
 
-    // R6
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [16:0] r5_product = r5_weight * {r5_column, 4'd0, r5_row};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     reg        r6_accumulate;
     reg        r6_single;
     reg        r6_end;
@@ -823,9 +862,8 @@ module core_engine #(
     reg [8:0]  r6_row_product;
     reg [6:0]  r6_column_product;
     reg        r6_split;
-    reg [8:0]  r6_single_row;
-    reg [7:0]  r6_single_column;
-    reg        r6_pass;
+    reg [9:0]  r6_place_row;
+    reg [7:0]  r6_place_column;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -840,12 +878,11 @@ module core_engine #(
             r6_module_end <= r5_module_end;
         end
         r6_weight <= r5_weight;
-        r6_row_product <= {2'd0, r5_row_low} + {r5_row_middle, 2'd0} + {r5_row_high, 4'd0};
-        r6_column_product <= r5_column_low + {r5_column_high, 2'd0};
+        r6_row_product <= r5_product[8:0];
+        r6_column_product <= r5_product[15:9];
         r6_split <= r5_split;
-        r6_single_row <= r5_single_row;
-        r6_single_column <= r5_single_column;
-        r6_pass <= r5_pass;
+        r6_place_row <= r5_place_row;
+        r6_place_column <= r5_place_column;
     end
 
     // cluster sums
@@ -871,10 +908,6 @@ module core_engine #(
         end
     end
 
-    // The pipeline carries the parity of the pass instead of its origin. A pass
-    // is longer than the pipeline, so the origin is the current one or the
-    // previous one.
-    wire r6_same_pass = (r6_pass == pass_parity);
 
     // records
     always @(posedge clk) begin
@@ -883,8 +916,8 @@ module core_engine #(
         else
             record_valid <= r6_end || r6_single || r6_module_end;
         record_kind <= r6_end ? KIND_CLUSTER : r6_single ? KIND_SINGLE : KIND_END;
-        record_origin_row <= r6_single ? {1'b0, r6_single_row} : r6_same_pass ? origin_row : last_origin_row;
-        record_origin_column <= r6_single ? r6_single_column : r6_same_pass ? origin_column : last_origin_column;
+        record_origin_row <= r6_place_row;
+        record_origin_column <= r6_place_column;
         record_count <= r6_single ? 8'd1 : sum_count;
         record_weight <= sum_weight;
         record_row_sum <= sum_row;
@@ -901,7 +934,7 @@ module core_engine #(
         else if (lc_write_cell)
             written[{lc_column[2:0], lc_row[4:0]}] <= 1'b1;
 
-        if (!rst && lb_valid && lb_column < 0)
+        if (!rst && lb_valid && (lb_hit[16:9] < origin_column || lb_hit[16:9] > origin_column + 8'd9))
             $fatal(1, "core_engine: loaded hit (row %0d, column %0d) lies left of origin column %0d",
                    lb_hit[8:0], lb_hit[16:9], origin_column);
         if (!rst && lc_write_cell && written[{lc_column[2:0], lc_row[4:0]}])
@@ -910,11 +943,10 @@ module core_engine #(
             $fatal(1, "core_engine: load would stop on a queue entry");
         if (!rst && lc_spill && left_write)
             $fatal(1, "core_engine: spill and leftover writes in one cycle");
-        if (!rst && state == ST_FLUSH && ((flush_cells != 8'd0) != !select_empty))
+        if (!rst && state == ST_FLUSH && ((cells_held != {7'd0, read_valid}) != !select_empty))
             $fatal(1, "core_engine: flush cell count and selection disagree");
-        if (!rst && loading && first_load && ((r3_end && r3_pass != pass_parity) || (r4_end && r4_pass != pass_parity)
-                                              || (r5_end && r5_pass != pass_parity) || (r6_end && r6_pass != pass_parity)))
-            $fatal(1, "core_engine: a cluster of the previous pass is still in the readout pipeline");
+        if (!rst && cluster_read && (preparing || state == ST_FLUSH))
+            $fatal(1, "core_engine: cluster read counted in the flush");
         if (!rst && read_valid && r2_mode == MODE_OTHER && read_touch != 39'd0)
             $fatal(1, "core_engine: cluster next to an edge hit outside the seed readout");
     end

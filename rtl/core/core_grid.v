@@ -11,11 +11,11 @@ module core_grid (
     input  wire         clk,
     input  wire         rst,
 
-    // load write: one-hot column, and the row as one-hot r % 4 and r / 4,
-    // column and row groups all zero when nothing is written
+    // load write: one-hot column, one-hot r / 2 and r % 2, and the enable
     input  wire [7:0]   load_column_hot,
-    input  wire [3:0]   load_row_low,
-    input  wire [5:0]   load_row_high,
+    input  wire [10:0]  load_row_pair,
+    input  wire         load_row_odd,
+    input  wire         load_write,
     output wire         load_occupied,
 
     // phase of this cycle and of the next one
@@ -62,20 +62,28 @@ module core_grid (
     reg        block_grow;
     integer    copy;
 
-    // load write strobes
+    // Load write strobes. One LUT per pair of rows enables the pair, so the
+    // next H of a cell and the occupancy test of a pair each stay one LUT.
+    localparam PAIRS = (ROWS + 1) / 2;
+    wire [COLUMNS*PAIRS-1:0] pair_write;
     wire [CELLS-1:0] write;
     genvar c, r;
     generate
         for (c = 0; c < COLUMNS; c = c + 1) begin : g_write_column
+            for (r = 0; r < PAIRS; r = r + 1) begin : g_write_pair
+                assign pair_write[PAIRS*c+r] = load_write & load_column_hot[c] & load_row_pair[r];
+            end
             for (r = 0; r < ROWS; r = r + 1) begin : g_write_row
-                assign write[ROWS*c+r] = load_column_hot[c] & load_row_low[r%4] & load_row_high[r/4];
+                assign write[ROWS*c+r] = pair_write[PAIRS*c+r/2] & (load_row_odd == (r % 2 == 1));
             end
         end
     endgenerate
 
     // Wide OR tests on carry chains, four cells to a carry cell. Each bit
     // takes a pair of cells as C and D (the enables) and A and B (the values),
-    // which keeps INIT[3:0], the generate term, all ones.
+    // which keeps INIT[3:0], the generate term, all ones. The occupancy test
+    // takes one pair of rows per bit, with the pair enable as C and the row
+    // parity as D.
     wire [CELLS-1:0] grow;
     wire select_any;
     wire gain_low;
@@ -84,22 +92,40 @@ module core_grid (
 `ifdef SYNTHESIS
     localparam [15:0] AND_INIT = 16'h135F;
     localparam [15:0] AND_NOT_INIT = 16'h8CAF;
-    wire [CELLS/4:0] occupied_carry;
+    localparam [15:0] PAIR_INIT = 16'h3F5F;
+    wire [COLUMNS*PAIRS/2:0] occupied_carry;
     wire [CELLS/4:0] select_carry;
     wire [CELLS/4+1:0] gain_carry;
     assign occupied_carry[0] = 1'b0;
     assign select_carry[0] = 1'b0;
     assign gain_carry[0] = 1'b0;
     assign gain_carry[CELLS/8+1] = 1'b0;
+    // hits by pair of rows, the odd row zero past the last row
+    wire [COLUMNS*PAIRS-1:0] pair_even;
+    wire [COLUMNS*PAIRS-1:0] pair_odd;
     generate
-        for (c = 0; c < CELLS / 4; c = c + 1) begin : g_any
-            CCU2C #(.INIT0(AND_INIT), .INIT1(AND_INIT), .INJECT1_0("NO"), .INJECT1_1("NO")) u_occupied (
+        for (c = 0; c < COLUMNS; c = c + 1) begin : g_pair_column
+            for (r = 0; r < PAIRS; r = r + 1) begin : g_pair
+                assign pair_even[PAIRS*c+r] = hit[ROWS*c+2*r];
+                if (2 * r + 1 < ROWS) begin : g_two
+                    assign pair_odd[PAIRS*c+r] = hit[ROWS*c+2*r+1];
+                end else begin : g_one
+                    assign pair_odd[PAIRS*c+r] = 1'b0;
+                end
+            end
+        end
+
+        for (c = 0; c < COLUMNS * PAIRS / 2; c = c + 1) begin : g_occupied
+            CCU2C #(.INIT0(PAIR_INIT), .INIT1(PAIR_INIT), .INJECT1_0("NO"), .INJECT1_1("NO")) u_occupied (
                 .CIN (occupied_carry[c]),
-                .A0  (hit[4*c]),   .B0 (hit[4*c+1]),   .C0 (write[4*c]),   .D0 (write[4*c+1]),
-                .A1  (hit[4*c+2]), .B1 (hit[4*c+3]),   .C1 (write[4*c+2]), .D1 (write[4*c+3]),
+                .A0  (pair_even[2*c]),   .B0 (pair_odd[2*c]),   .C0 (pair_write[2*c]),   .D0 (load_row_odd),
+                .A1  (pair_even[2*c+1]), .B1 (pair_odd[2*c+1]), .C1 (pair_write[2*c+1]), .D1 (load_row_odd),
                 .S0  (), .S1 (),
                 .COUT(occupied_carry[c+1])
             );
+        end
+
+        for (c = 0; c < CELLS / 4; c = c + 1) begin : g_any
             CCU2C #(.INIT0(AND_INIT), .INIT1(AND_INIT), .INJECT1_0("NO"), .INJECT1_1("NO")) u_select (
                 .CIN (select_carry[c]),
                 .A0  (hit[4*c]),   .B0 (hit[4*c+1]),   .C0 (sel[4*c]),     .D0 (sel[4*c+1]),
@@ -117,7 +143,7 @@ module core_grid (
             );
         end
     endgenerate
-    assign load_occupied = occupied_carry[CELLS/4];
+    assign load_occupied = occupied_carry[COLUMNS*PAIRS/2];
     assign select_any = select_carry[CELLS/4];
     assign gain_low = gain_carry[CELLS/8];
     assign gain_high = gain_carry[CELLS/4+1];
@@ -166,7 +192,20 @@ module core_grid (
             );
         end
     endgenerate
-    assign chain_found = carry[CELLS/2];
+    // One more carry cell with its LUT at constant one gives the carry out
+    // inverted on S0 and passes it on to COUT. The first-leftover flops take the
+    // inverted carry straight, so no LUT sits between the chain and them.
+    wire chain_none;
+    wire found_carry;
+    CCU2C #(.INIT0(16'hFFFF), .INIT1(16'hFFFF), .INJECT1_0("NO"), .INJECT1_1("NO")) u_found (
+        .CIN  (carry[CELLS/2]),
+        .A0   (1'b0), .B0 (1'b0), .C0 (1'b0), .D0 (1'b0),
+        .A1   (1'b0), .B1 (1'b0), .C1 (1'b0), .D1 (1'b0),
+        .S0   (chain_none),
+        .S1   (),
+        .COUT (found_carry)
+    );
+    assign chain_found = found_carry;
 `else
     wire [CELLS-1:0] chain_in = (hit & sel & {CELLS{~block_mode}}) | candidate;
     wire [CELLS:0]   chain_less = {1'b0, chain_in} - {{CELLS{1'b0}}, 1'b1};
@@ -275,7 +314,6 @@ module core_grid (
     wire pick_d;
     wire prepare_d;
     wire exit_d;
-    wire left_d = pick[0] && !chain_found;
 `ifdef SYNTHESIS
     LUT4 #(.INIT(16'hAAAE)) u_pick_d (.A (pick_next), .B (exit_pick), .C (gain_low), .D (gain_high), .Z (pick_d));
     LUT4 #(.INIT(16'hAAAE)) u_prepare_d (.A (prepare_select), .B (exit_cap), .C (gain_low), .D (gain_high), .Z (prepare_d));
@@ -289,6 +327,7 @@ module core_grid (
     // The copies are placed as flop primitives, which synthesis does not
     // merge back into one flop.
 `ifdef SYNTHESIS
+    wire [3:0] left_clear = ~pick | {4{rst}};
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_copy
             (* keep *) TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"),
@@ -296,7 +335,7 @@ module core_grid (
                 u_pick (.CLK (clk), .LSR (rst), .CE (1'b1), .DI (pick_d), .Q (pick[c]));
             (* keep *) TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"),
                                     .SRMODE("LSR_OVER_CE"))
-                u_left (.CLK (clk), .LSR (rst), .CE (1'b1), .DI (left_d), .Q (left_first[c]));
+                u_left (.CLK (clk), .LSR (left_clear[c]), .CE (1'b1), .DI (chain_none), .Q (left_first[c]));
             (* keep *) TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"),
                                     .SRMODE("LSR_OVER_CE"))
                 u_prepare (.CLK (clk), .LSR (rst), .CE (1'b1), .DI (prepare_d), .Q (prepare[c]));
@@ -306,6 +345,7 @@ module core_grid (
         end
     endgenerate
 `else
+    wire left_d = pick[0] && !chain_found;
     reg pick_one;
     reg left_one;
     reg prepare_one;
@@ -347,13 +387,26 @@ module core_grid (
     // Only the cell read in the previous cycle has S without H.
     wire [CELLS-1:0] read_onehot = sel & ~hit;
 
-    // encode of the cell read
-    wire [COLUMNS-1:0] column_any;
+    // The column of the cell read comes from the chain itself. The borrow into
+    // the first cell of column c is set exactly when no chain input below it is
+    // set, so the borrows at the seven column starts, registered, give the
+    // column as a thermometer. The borrow is the chain output XOR its input.
+    reg [COLUMNS-1:1] column_reached;
+    wire [COLUMNS-1:1] borrow_at_column;
+    generate
+        for (c = 1; c < COLUMNS; c = c + 1) begin : g_column_start
+            localparam K = ROWS * c;
+            assign borrow_at_column[c] = less[K] ^ (candidate[K] | (hit[K] & sel[K] & ~block_copy[(K/2)/21]));
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        column_reached <= borrow_at_column;
+    end
+
+    // encode of the cell read, the row from the read marker
     wire [ROWS-1:0] row_any;
     generate
-        for (c = 0; c < COLUMNS; c = c + 1) begin : g_column_any
-            assign column_any[c] = |read_onehot[ROWS*c +: ROWS];
-        end
         for (r = 0; r < ROWS; r = r + 1) begin : g_row_any
             wire [COLUMNS-1:0] row_bits;
             for (c = 0; c < COLUMNS; c = c + 1) begin : g_row_bit
@@ -363,12 +416,13 @@ module core_grid (
         end
     endgenerate
 
-    function [2:0] encode_column(input [COLUMNS-1:0] onehot);
+    function [2:0] encode_column(input [COLUMNS-1:1] reached);
         integer k;
         begin
             encode_column = 3'd0;
-            for (k = 0; k < COLUMNS; k = k + 1)
-                encode_column = encode_column | (onehot[k] ? k[2:0] : 3'd0);
+            for (k = 1; k < COLUMNS; k = k + 1)
+                if (reached[k])
+                    encode_column = k[2:0];
         end
     endfunction
 
@@ -381,7 +435,7 @@ module core_grid (
         end
     endfunction
 
-    assign read_column = encode_column(column_any);
+    assign read_column = read_valid ? encode_column(column_reached) : 3'd0;
     assign read_row = encode_row(row_any);
 
     // edge bits next to the cell read: right 0..22, above 23..30, below 31..38

@@ -29,13 +29,15 @@ module core_unit #(
 
     reg  [1:0]  slot_used;
     reg  [1:0]  slot_ready;
-    reg  [31:0] slot_desc0 [0:1];
-    reg  [31:0] slot_desc1 [0:1];
+    // Two-entry tables are kept in flops, which are cheaper to read than a
+    // distributed RAM.
+    (* ram_style = "logic" *) reg [8:0]  slot_hits [0:1];
+    (* ram_style = "logic" *) reg [31:0] slot_desc1 [0:1];
     reg         write_slot;
     reg         start_slot;
     reg         free_slot;
     reg  [1:0]  write_phase;
-    reg  [8:0]  write_left;
+    reg  [8:0]  write_hits;
     reg  [7:0]  write_index;
 
     localparam WRITE_IDLE = 2'd0;
@@ -53,6 +55,19 @@ module core_unit #(
         slot_read <= slot_ram[slot_address];
     end
 
+    // Word 0 of the descriptor goes into a ring of four records, written in
+    // module order and read at the head of the done queue. At most four modules
+    // are between their first word and their done handshake, two in the slots
+    // and two done records.
+    reg  [19:0] desc_ring [0:3];
+    reg  [1:0]  desc_write;
+    reg  [1:0]  desc_done;
+
+    always @(posedge clk_core) begin
+        if (in_valid && in_desc && write_phase == WRITE_IDLE)
+            desc_ring[desc_write] <= in_data[31:12];
+    end
+
     wire        module_start;
     wire        module_end;
     wire [15:0] module_cycles;
@@ -66,22 +81,24 @@ module core_unit #(
             start_slot <= 1'b0;
             free_slot <= 1'b0;
             write_phase <= WRITE_IDLE;
-            write_left <= 9'd0;
+            write_hits <= 9'd0;
             write_index <= 8'd0;
+            desc_write <= 2'd0;
         end else begin
             case (write_phase)
                 WRITE_IDLE:
                     if (in_valid && in_desc) begin
                         slot_used[write_slot] <= 1'b1;
-                        slot_desc0[write_slot] <= in_data;
-                        write_left <= in_data[8:0];
+                        slot_hits[write_slot] <= in_data[8:0];
+                        write_hits <= in_data[8:0];
                         write_phase <= WRITE_DESC1;
                     end
                 WRITE_DESC1:
                     if (in_valid) begin
                         slot_desc1[write_slot] <= in_data;
+                        desc_write <= desc_write + 2'd1;
                         write_index <= 8'd0;
-                        if (write_left == 9'd0) begin
+                        if (write_hits == 9'd0) begin
                             slot_ready[write_slot] <= 1'b1;
                             write_slot <= ~write_slot;
                             write_phase <= WRITE_IDLE;
@@ -92,8 +109,7 @@ module core_unit #(
                 default:
                     if (slot_write) begin
                         write_index <= write_index + 8'd1;
-                        write_left <= write_left - 9'd1;
-                        if (write_left == 9'd1) begin
+                        if ({1'b0, write_index} + 9'd1 == write_hits) begin
                             slot_ready[write_slot] <= 1'b1;
                             write_slot <= ~write_slot;
                             write_phase <= WRITE_IDLE;
@@ -121,12 +137,11 @@ module core_unit #(
     reg         queue_write;
     reg         queue_done;
     reg  [1:0]  entry_complete;
-    reg  [31:0] entry_desc0 [0:1];
     reg  [31:0] entry_desc1 [0:1];
     reg  [8:0]  entry_words [0:1];
     reg  [1:0]  entry_split;
     reg  [1:0]  entry_cap;
-    reg  [15:0] entry_cycles [0:1];
+    (* ram_style = "logic" *) reg [15:0] entry_cycles [0:1];
 
     wire module_ready = slot_ready[start_slot] && (queue_count != 2'd2);
     wire handshake = done_valid && done_ready;
@@ -149,7 +164,7 @@ module core_unit #(
         .rst                  (rst_core),
         .module_ready         (module_ready),
         .module_slot          (start_slot),
-        .module_hits          (slot_desc0[start_slot][8:0]),
+        .module_hits          (slot_hits[start_slot]),
         .module_start         (module_start),
         .module_end           (module_end),
         .module_cycles        (module_cycles),
@@ -220,11 +235,11 @@ module core_unit #(
             entry_complete <= 2'b00;
             word_index <= 9'd0;
             word_split <= 1'b0;
+            desc_done <= 2'd0;
         end else begin
             queue_count <= queue_count + {1'b0, module_start} - {1'b0, handshake};
 
             if (module_start) begin
-                entry_desc0[queue_start] <= slot_desc0[start_slot];
                 entry_desc1[queue_start] <= slot_desc1[start_slot];
                 queue_start <= ~queue_start;
             end
@@ -251,6 +266,7 @@ module core_unit #(
             if (handshake) begin
                 entry_complete[queue_done] <= 1'b0;
                 queue_done <= ~queue_done;
+                desc_done <= desc_done + 2'd1;
             end
         end
     end
@@ -261,7 +277,7 @@ module core_unit #(
     assign in_slot_free = !rst_core && (slot_used != 2'b11);
     assign in_idle = !rst_core && (slot_used == 2'b00) && (queue_count != 2'd2);
     assign done_valid = !rst_core && entry_complete[queue_done];
-    assign done_desc = {entry_desc1[queue_done], entry_desc0[queue_done][31:12], entry_cap[queue_done],
+    assign done_desc = {entry_desc1[queue_done], desc_ring[desc_done], entry_cap[queue_done],
                         entry_split[queue_done], 1'b0, entry_words[queue_done]};
     assign done_cycles = entry_cycles[queue_done];
 

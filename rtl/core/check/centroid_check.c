@@ -80,20 +80,26 @@ static unsigned divide(unsigned weight, unsigned sum, struct divider *status)
 {
     /* stage 1 */
     unsigned shift = leading_zeros12(weight);
-    uint64_t top = ((uint64_t)sum << 5) + weight;          /* 21 bits */
+    unsigned scale = 1u << shift;                            /* one-hot, 12 bits */
+    uint64_t top = ((uint64_t)sum << 5) + weight;           /* X, for the reference */
+    unsigned low = (unsigned)(((sum & 0x1FFu) << 5) - weight) & 0x3FFFu;  /* X - D, 14 bits */
     unsigned divisor = weight << 1;                          /* 13 bits */
-    if (top >> 21)
+    if (sum >> 16)
         status->overflow++;
 
-    /* stage 2 */
-    unsigned normal = (weight << shift) & 0xFFFu;
-    uint64_t shifted = top << shift;                         /* kept to 22 bits */
-    if (shifted >> 22)
+    /* stage 2, three multipliers */
+    uint64_t normal_product = (uint64_t)weight * scale;
+    uint64_t scaled_product = (uint64_t)sum * scale;
+    if ((normal_product >> 12) || (scaled_product >> 17))
         status->overflow++;
-    unsigned estimate = (unsigned)((shifted >> 4) & 0x3FFFFu);
+    unsigned normal = (unsigned)(normal_product & 0xFFFu);
+    unsigned scaled = (unsigned)(scaled_product & 0x1FFFFu);
 
     /* stage 3 */
     unsigned seed = seed_table[(normal >> 6) & 31u];
+    unsigned estimate = ((scaled << 1) + (normal >> 4)) & 0x3FFFFu;
+    if (((uint64_t)scaled << 1) + (normal >> 4) != (top << shift) >> 4)
+        status->overflow++;
     uint64_t product = (uint64_t)normal * seed;              /* 21 bits */
     if (product >> 21)
         status->overflow++;
@@ -118,15 +124,15 @@ static unsigned divide(unsigned weight, unsigned sum, struct divider *status)
     if (back >> 22)
         status->overflow++;
 
-    /* stage 7, 14-bit subtract and compare as in the RTL, exact while the
-       rest stays in 0 to 2 D - 1 */
+    /* stage 7, the sign of X - D - q0 D on 14 bits as in the RTL, exact while
+       X - q0 D stays in 0 to 2 D - 1 */
     int64_t rest = (int64_t)top - (int64_t)back;
     if (rest < 0)
         status->rest_negative++;
-    if (rest >= 2 * (int64_t)divisor || rest >= (1 << 14))
+    if (rest >= 2 * (int64_t)divisor || (int64_t)divisor >= (1 << 13))
         status->rest_high++;
-    unsigned rest14 = (unsigned)((top - back) & 0x3FFFu);
-    return (quotient + (rest14 >= divisor ? 1u : 0u)) & 0x1FFu;
+    unsigned rest14 = (unsigned)((low - back) & 0x3FFFu);
+    return (quotient + ((rest14 >> 13) ? 0u : 1u)) & 0x1FFu;
 }
 
 int main(int argc, char **argv)

@@ -141,3 +141,94 @@ The area target is not met. Run 10 is 4,328 LUT sites and 2,302 flops against 3,
 Grade 8 at 107 MHz passes on placer seeds 2 and 3 and fails on seeds 1 and 4 (104.56 and 104.42 MHz). Run 0 passes all four seeds with this tool set, and run S, which leaves the grid alone, passes three. So a seed must be chosen for the core, and the near-critical paths (the cluster end into the pick copies, the load merge) need work before the core is packed sixteen times.
 
 Not run: grade 7 for any run of this table, hold checks, and a full-design place and route. The netlist check covered the grid alone, because yosys has no simulation model for DP16KD and MULT18X18D.
+
+## Second area reduction
+
+The 12-core top level packs at 93 % of the logic cells and does not route, and one `core_unit` is about a twelfth of that. The target for this round was at most 3,600 LUT sites for one core (3,300 as a stretch), with the same output words, order, T and done timing in every cycle, no added cycle per hit, and 107 MHz on grade 8 with at least two of placer seeds 1 to 4. All runs below use `--placer static`, and LUT sites are the TRELLIS_COMB count after packing.
+
+```sh
+yosys -p "read_verilog -sv rtl/core/core_fetch.v rtl/core/core_grid.v rtl/core/core_centroid.v \
+  rtl/core/core_engine.v rtl/core/core_unit.v; synth_ecp5 -nowidelut -top core_unit -json core_unit.json; stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 107 --placer static --json core_unit.json --seed N
+```
+
+The largest single item was the centroid's normalization. Its three barrel shifters (W and both numerators by the leading zeros of W) took about 210 LUTs. They are now multiplies by a one-hot `2^s` on three more multipliers, and the readout pipeline's shift-and-add products moved onto one multiplier as well, so the core uses 8 MULT18X18D instead of 4. That is 96 for 12 cores, as many as the 24 cores of 4 in `doc/budgets.rst`. The other changes trade LUTs for flops, which are not the limit, or drop logic that duplicated something already present:
+
+- the column of the cell read comes from seven chain borrows instead of eight 42-input OR trees;
+- the load write uses a pair-of-rows enable, which removes a LUT per cell;
+- the descriptor and done tables use flops, and descriptor word 0 a four-record ring, instead of 25 distributed RAMs at six LUT sites each;
+- the mark set is built by flop enables and a copy after the seed readout;
+- the module position of a record is carried down the pipeline, so R6 no longer picks between origins;
+- the flush reuses the items-left and cells-held counts, and the ready flags no longer wait for the count adders.
+
+Every version below passed the core bench cases in Icarus. Runs 1 to 4 and 7 to 9 were also run in the lockstep comparison (`tb/core_lockstep.sh`, which builds the committed core under other module names and compares every port in every cycle), with caps of 64, 100 and 300 and the full cap, with and without resets in mid traffic. Runs 5 and 6 were only built on, not compared on their own.
+
+| Run | Change before the run | LUT4 | CCU2C | FF | LUT sites | Grade 8, seeds 1, 2, 3, 4 |
+|---|---|---|---|---|---|---|
+| 0 | committed core (run 10 of the table above) | 2,938 | 495 | 2,302 | 4,328 | 105.42, 106.29, 100.33, 109.55 |
+| 1 | normalization and products on multipliers, sign test for the correction, T counter one ahead, up-down counts on one adder | 2,696 | 476 | 2,351 | 4,028 | 110.36, 108.21 |
+| 2 | descriptor ring and flop tables, pair-of-rows write enables | 2,720 | 478 | 2,473 | 3,936 | 104.68, 105.33 |
+| 3 | four-bit column and ten-bit row differences, count flags without adders | 2,693 | 459 | 2,462 | 3,855 | 106.54, 102.62 |
+| 4 | column from chain borrows, position carried instead of parity, flush counts reused, 12-bit T | 2,542 | 442 | 2,435 | 3,654 | 105.81, 107.27 |
+| 5 | correction as carry in, inverted carry out straight into the first-leftover flops | 2,549 | 437 | 2,437 | 3,643 | 110.98, 104.81 |
+| 6 | fetch flag, one write counter in the unit | 2,554 | 433 | 2,438 | 3,636 | 102.26 |
+| 7 | mark set by flop enables | 2,514 | 429 | 2,478 | 3,584 | 105.00 |
+| 8 | window test as a write enable flop of its own | 2,518 | 429 | 2,478 | 3,588 | 107.70, 109.37, 113.28, 110.77 |
+| 9 | spill edge bits set by flop enables (kept) | 2,506 | 426 | 2,478 | 3,566 | 113.39, 113.78, 112.82, 111.79 |
+
+Run 0 shows that the committed core misses 107 MHz on three of the four seeds with the static placer. Its worst paths are the ones the first round ended on: the chain into the first-leftover copies (seeds 1 and 4) and the load merge into the ready flags (seeds 2 and 3):
+
+```
+  clk-to-q  0.40   0.40 u_engine.u_spill_head.entry0_TRELLIS_FF_Q_9.Q
+  setup     0.00   9.97 u_engine.left_ready_TRELLIS_FF_Q.DI
+    2.66 ns logic, 7.30 ns routing
+ERROR: Max frequency for clock 'clk_core': 100.33 MHz (FAIL at 107.00 MHz)
+```
+
+Runs 2 to 7 were limited by the same two paths, moving between them with the seed. Run 5 took the chain path down by one LUT, because the first-leftover flops now take the inverted carry out from one more carry cell, with the pick copy on their synchronous reset. Run 3 and run 8 shortened the load merge. In run 3 the ready flags are worked out from the count and its step rather than from the adder. In run 8 the window test no longer gates the 19 decode flops through their reset input. It goes into one enable flop, and the grid ANDs it into the pair enables, which had a spare input. After run 8 the load merge still ends the worst path on seeds 1 and 4, and the mark lookup of load stage B on seeds 2 and 3. Run 9 places differently again. Its worst path on seed 1 is the readout loop itself, from a pick copy through the chain into the next H, and on seed 2 the mark lookup. The run 8 report on seed 1 shows the load merge after the change:
+
+```
+  clk-to-q  0.40   0.40 u_engine.u_spill_head.entry0_TRELLIS_FF_Q_10.Q
+  setup     0.00   9.28 u_engine.load_column_hot_TRELLIS_FF_Q.M
+    2.02 ns logic, 7.27 ns routing
+Info: Max frequency for clock 'clk_core': 107.70 MHz (PASS at 107.00 MHz)
+```
+
+Run 9 is the version in the tree. By module (synthesized without flattening) it is:
+
+| Module | LUT4 | CCU2C | FF | Other |
+|---|---|---|---|---|
+| `core_grid` | 1,410 | 213 | 533 | |
+| `core_engine` | 574 | 133 | 738 | 1 MULT18X18D, 2 DP16KD |
+| `core_centroid` | 142 | 70 | 761 | 7 MULT18X18D |
+| `core_unit` | 247 | 10 | 253 | 5 TRELLIS_DPR16X4, 2 DP16KD |
+| three `core_fetch` | 149 | 0 | 201 | |
+
+| | Run 0 | Run 9 |
+|---|---|---|
+| LUT sites | 4,328 | 3,566 |
+| LUT4 | 2,938 | 2,506 |
+| CCU2C | 495 | 426 |
+| FF | 2,302 | 2,478 |
+| TRELLIS_DPR16X4 | 25 | 5 |
+| MULT18X18D | 4 | 8 |
+| DP16KD | 4 | 4 |
+| Grade 8 seeds passing 107 MHz | 1 of 4 | 4 of 4 |
+
+The grid is now about 10.9 LUT sites a cell. Eight of them are per cell: the two spread steps, the candidate, the chain, the next S, the clear term, the next H, and one site for the two OR chains. About one more is the pair enables with the occupancy chain, and the rest is the row encode, the edge logic and the phase flops. We found no further per-cell saving within this structure.
+
+The centroid arithmetic was checked again with `rtl/core/check/centroid_check.c`, which now mirrors the multiplier normalization and the sign test. It passes all 97,583,808 quotients, and it fails when one table entry is changed (entry 0 from 504 to 440 gives 2,762,453 quotients more than one low). The grid with its hand-set carry cells was checked as a netlist against its RTL with `tb/core_grid_netlist.sh` on 20,000 random cycles, and the check fails when the occupancy INIT is swapped. The lockstep comparison fails when the centroid correction is removed.
+
+The version in the tree passes every `core` and `core_reset` case in Icarus and in Verilator, and the top-level cases `smoke`, `hand_reset_core` and `mix_short` in Verilator. The four-state run of the top level (`tests/unit/run_four_state.sh`) shows no unknown control level, and the planted fault in `core_grid.v` (`flow/mutate.py check --id F4`) is still caught. In lockstep against the committed core it passed six runs of 100 or 200 modules (caps of 64, 100 and 300 and the full cap, five of them with resets in mid traffic), with no cycle of write skew, and the last run also compared the `clk_out` read port in every cycle.
+
+Each core is 762 LUT sites smaller, so 12 cores save about 9,100. Applied to the 12-core top level that packed at 93 %, that is about 82 % of the logic cells, but that run was not repeated here. With 8 multipliers a core, the device holds at most 19 cores by multipliers, against 39 with 4. The multipliers can be traded back one use at a time. By estimate from the synthesis runs, the normalization of W is worth about 35 LUT sites, that of the two numerators about 170 and the readout products about 90.
+
+In context, the committed top level with this core and a pool of 2 cores (`flow/flow.py synth --cores 2`, then `pnr --seed 1` on grade 8) meets every clock and prints no hold violation. It packs at 29,765 LUT sites with 16 MULT18X18D, and `clk_core` reaches 80.37 MHz, limited by a path from a hit decoder into the event unit's dispatch, outside the core:
+
+```
+Info: Max frequency for clock              '$glbnet$clk_core': 80.37 MHz (PASS at 80.00 MHz)
+```
+
+With the default heap placer, run 9 reaches 111.86 and 112.70 MHz on seeds 1 and 2. Grade 7 was run for the first and last versions only, on seed 1 with the static placer: 93.18 MHz for run 0 and 96.27 MHz for run 9, both short of 107 MHz.
+
+Not reached: the stretch target of 3,300 LUT sites. Not run: grade 7 on the other seeds and versions, the heap placer on seeds 3 and 4, hold checks out of context (nextpnr does not report them there), a 12-core place and route, and the full-rate capacity run. The cycles per hit cannot have changed, because T and the done timing stayed identical to the committed core in every lockstep run.
