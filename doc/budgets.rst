@@ -2,8 +2,9 @@ Budgets
 =======
 
 This page derives the rates, the latency, the link-loss closure, the pool
-capacity and the device resources from the specification's limits. Figures
-that need a run are marked pending, with the run that will give them.
+capacity and the device resources from the specification's limits. A measured
+figure names its run record, the section and the commit that the record gives.
+A figure that no run has given yet is marked pending.
 
 The limits we work from are 160 M hits/s sustained over four links, a 100 kHz
 event rate, modules capped at 256 hits, the core cycle cap of 2,048 cycles
@@ -63,11 +64,11 @@ to 2 per event).
      - Sync
      - Total of 2,000
    * - the model's event mix
-     - C (pending)
+     - 477.7
      - 64
      - 4
      - 2
-     - C + 70 (pending)
+     - 547.7 (27.4 %)
    * - rated input, nothing merging
      - 1,600
      - 64
@@ -81,10 +82,11 @@ to 2 per event).
      - 2
      - 1,974 (98.7 %)
 
-C, the clusters per event on the model's mix, is pending the model's report
-(``PYTHONPATH=model python3 -m schedclust report``, kept in
-``runs/model-mix.md``). With nothing merging every hit becomes a cluster
-word, which is the worst case of any input at the rated hit rate.
+The cluster words of the mix are measured on the 300 events of the full-rate
+run, which carry 1,605 hits per event and give 143,322 cluster words, 477.7 per
+event (``runs/full-rate.md``, *Stimulus* and *Results on 4923e99*). With
+nothing merging every hit becomes a cluster word, which is the worst case of
+any input at the rated hit rate.
 
 The saturated legal input is the input that gets the most output words out of
 full input links. A link has 500 slots per event, at least 4 of them sync, so it
@@ -110,76 +112,169 @@ read port one slot, so two copies from one core at the same time run at half
 rate on both links. A collision of two 256-word copies costs each link 256
 slots, more than the 165 spare slots per link and event at the rated input, so
 such collisions must stay rare or be kept off by the merger
-(``doc/events.rst``). The full-rate run reports each link's occupancy
-(pending). Note that such an
-input has 198 M hits/s, more than the pool's 192 M hits/s, so with a saturated
-input the pool is the limit and the crossing FIFOs overflow and drop (and
-count) words long before the output links fill.
+(``doc/events.rst``).
+
+On the mix the output links are far from full. In the same full-rate run link
+0 was occupied 34.0 % of the time and link 1 20.5 %, and 55.3 % and 42.5 % in
+their busiest 10 us. Link 0 carries more because the merger breaks a tie in
+queued blocks towards it. Note that a saturated legal input has 198 M hits/s,
+well above the 161.2 M hits/s that the pool sustains (see *Pool capacity*), so
+with such an input the crossing FIFOs overflow and drop (and count) words long
+before the output links fill.
 
 Pool capacity
 -------------
+
+The pool has 12 cores (``CORES`` in ``rtl/top/schedule_clust_top.v``) at
+80 MHz. On the model's mix a core spends T = 4.957 cycles per hit clustering,
+the sum of ``done_cycles`` over the sum of hits in the full-rate run
+(``runs/full-rate.md``, *Results on 4923e99*). The RTL's T equals the model's
+for every one of that run's 19,200 modules, and the model gives 4.967 over
+1,000 events (``runs/model-mix.md``, *Cycles per hit*). The smaller core of
+``runs/core-ooc.md``, *Second area reduction*, keeps T and the done timing of
+the earlier core in every cycle, so these figures still hold. Counting T
+alone, the pool clusters 12 x 80 MHz / 4.957 = 193.7 M hits/s.
+
+That count overstates what the pool sustains, because a core is taken for
+longer than T. At the rated rate the pool is taken for 5.52 core cycles per
+hit. That is T, plus 0.36 while an idle core waits for its own transfer, plus
+0.20 from the end of T until the core reads idle again. The reserve rule of
+``doc/events.rst`` keeps one core back whenever a later event waits, which at
+these rates is nearly always. The pool therefore sustains between
+11 x 80 MHz / 5.52 = 159 M hits/s and 12 x 80 MHz / 5.52 = 174 M hits/s.
+Sending the same 300 events closer together puts the measured rate near the
+low end. A spacing of 9,950 ns (161.2 M hits/s) passes, and 9,875 ns
+(162.4 M hits/s) drops words at a crossing FIFO (``runs/full-rate.md``,
+*Above the rated rate*, commit ``0fb031b``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Derivation
-   * - pool capacity
-     - 192 M hits/s
-     - 24 cores x 80 MHz / 10 cycles per hit
+     - Derivation or run
+   * - pool
+     - 12 cores at 80 MHz
+     - ``CORES`` in ``rtl/top/schedule_clust_top.v``
+   * - cycles per hit on the model's mix, T
+     - 4.957
+     - ``runs/full-rate.md``, *Results on 4923e99*
+   * - pool cycles per hit at the rated rate
+     - 5.52
+     - 4.957 + 0.36 + 0.20, ``runs/full-rate.md``, *Above the rated rate*
+   * - capacity counting T alone
+     - 193.7 M hits/s
+     - 12 x 80 MHz / 4.957
+   * - sustained rate
+     - 161.2 M hits/s
+     - the closest spacing that passes, ``runs/full-rate.md``, *Above the
+       rated rate*, commit ``0fb031b``
    * - margin over the rated rate
-     - 20 %
-     - 192 / 160 = 1.20
-   * - cycles per hit with no margin
-     - 12.0
-     - 24 x 80 MHz / 160 M hits/s
-   * - cycles per hit on the model's mix
-     - pending
-     - the model's report over the event mix (``runs/model-mix.md``), by the
-       cycle rules of ``doc/core.rst``
+     - 0.75 %
+     - 161.2 / 160 = 1.0075
+   * - pool cycles per hit that meet the gate
+     - 5.0, or 4.58 with one core in reserve
+     - 12 (or 11) x 80 MHz / 192 M hits/s
+   * - pool cycles per hit with no margin
+     - 6.0, or 5.5 with one core in reserve
+     - 12 (or 11) x 80 MHz / 160 M hits/s
    * - dispatch bus load per link
-     - 43.2 M words/s of 80 M
-     - 40 M hits plus 2 descriptor words for each of 1.6 M modules/s
+     - 52.8 M cycles/s of 80 M (66 %)
+     - 40 M hits plus 8 bus cycles for each of 1.6 M modules/s
+       (``runs/full-rate.md``, *Above the rated rate*, *Cause*)
 
-The gate for each grade is a pool capacity of at least 192 M hits/s measured
-on the model's mix. The grade-7 image keeps the 80 MHz clock and the 20 %
-margin. If its restructured core needs c cycles per hit, the pool needs
-``ceil(2.4 c)`` cores:
+The 20 % margin is not met. The specification's gate is 192 M hits/s on the
+mix, and the pool sustains 161.2 M hits/s, which is 16 % short of the gate and
+0.75 % above the rated rate. Even T alone falls short once the reserve core is
+counted, at 11 x 80 MHz / 4.957 = 177.5 M hits/s. At today's 5.52 cycles per
+hit, 192 M hits/s needs 192 / 80 x 5.52 = 13.2 cores taken plus the reserve
+core, so a pool of at least 15.
+
+Two changes are needed to close the margin, and neither is done. The fix of
+row A1 of ``doc/design_review.rst`` starts a core once the first hits of a
+module are in its slot, which should remove most of the 0.36 cycles per hit
+that an idle core spends waiting for its transfer. At 5.16 cycles per hit the
+pool then needs 14 cores. With no overhead at all, T alone needs 13. So the
+pool must grow in every case, and at today's core size the logic cells do not
+allow it (see the next section and *Device resources*).
+
+The gate cannot be shown by sending this mix at 192 M hits/s at the pins.
+Each event takes about 440 slots of every link, so the four links carry at
+most about 181.6 M hits/s of the mix (``runs/full-rate.md``, *Above the rated
+rate*, the 8,333 ns case). We therefore count the pool's capacity from its
+cycles per hit measured at the rated rate, as above, and confirm it with the
+closest event spacing that passes.
+
+An input with nothing merging fails at the rated rate for the same reason.
+Such modules cost 11.24 cycles per hit, so 12 cores take about 85 M hits/s,
+and the first word is dropped 25 us after the first event
+(``runs/full-rate.md``, *Failures and fixes*, commit ``4923e99``).
+
+Grade 7 and the pool size
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade-7 image keeps the 80 MHz clock and the gate. Row A2 of
+``doc/design_review.rst`` asks its core to keep the cycle rules of
+``doc/core.rst`` exactly, so T stays at 4.957. A restructured core with one
+more cycle per cluster would cost 5.26. If the overhead stays at 0.56 cycles
+per hit (0.20 after the fix of A1), a pool needs ``ceil(2.4 x (T + overhead))``
+cores taken (192 / 80 = 2.4) plus the reserve core:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycles per hit
-     - Cores
-     - Capacity
-     - Block RAMs
+   * - T
+     - Overhead
+     - Pool cycles per hit
+     - 12 cores, one in reserve
+     - Cores for 192 M hits/s
+     - Logic cells, by count
      - Multipliers
-     - LUTs at the estimates
-   * - 10
-     - 24
-     - 192.0 M hits/s
-     - 140
-     - 96
-     - 53,200 (63.6 %)
-   * - 11
-     - 27
-     - 196.4 M hits/s
-     - 152
-     - 108
-     - 57,850 (69.2 %)
-   * - 12
-     - 29
-     - 193.3 M hits/s
-     - 160
-     - 116
-     - 60,950 (72.9 %)
+     - Block RAMs
+   * - 4.957
+     - 0.56
+     - 5.52
+     - 159.4 M hits/s
+     - 15
+     - 79,400 (94.9 %)
+     - 120
+     - 107
+   * - 4.957
+     - 0.20
+     - 5.16
+     - 170.6 M hits/s
+     - 14
+     - 75,800 (90.7 %)
+     - 112
+     - 103
+   * - 5.26
+     - 0.56
+     - 5.82
+     - 151.2 M hits/s
+     - 15
+     - 79,400 (94.9 %)
+     - 120
+     - 107
+   * - 5.26
+     - 0.20
+     - 5.46
+     - 161.2 M hits/s
+     - 15
+     - 79,400 (94.9 %)
+     - 120
+     - 107
 
-Each core takes 4 block RAMs (3 in the core and its output RAM) and 4
-multipliers, and the rest of the design takes 44 block RAMs, so the device
-holds at most 41 cores by block RAM and 39 by multipliers. The LUT column uses
-the requirements' unit estimates (1,550 LUTs per core with its centroid unit,
-16,000 for everything else), which are estimates and not targets.
+The logic cells are a count, not a run. The 12-core image of
+``runs/full-size-grade8.md``, *Run 8*, packed at 93 % (about 77,800 cells)
+with the control port and cores of 4,328 cells, which leaves about 25,900
+cells for the rest of the design. Each core now takes 3,566
+(``runs/core-ooc.md``, *Second area reduction*). A larger pool does not fit at
+today's core size. Every row needs at least 14 cores, about 91 % of the logic
+cells, and the 12-core image of *Run 8* did not finish routing at 85 %. A core
+takes 4 block RAMs and 8 multipliers and the rest of the design 47 block RAMs
+and no multiplier, so the device holds 40 cores by block RAM, 19 by
+multipliers and about 16 by logic cells, packed full. The logic cells, not the
+block RAMs or the multipliers, limit the pool.
 
 Latency
 -------
@@ -243,13 +338,52 @@ The waits are what the fixed terms leave. Two of them can be bounded:
   (1,670 - 257) / 2 = 707 of them, 7.1 us.
 
 Together that is 10.3 us of the 11.4 us, which leaves 1.1 us. A module queues
-behind a running module only if the running module's remaining worst case and
-its own still fit the 32.3 us core allotment (``doc/events.rst``). Words of
+behind a running module only if the two worst cases together (2,816 cycles)
+fit in the transfer and core time of a module on an idle core (2,822 cycles),
+so a queued module stays within the allotments of the dispatch write and the
+module time (``doc/events.rst``, *Cycle bound and queue budget*). Words of
 older events still queued on the output link are not bounded by this
-arithmetic. The latency tail at full rate is pending two runs: the model's
-full-rate timing in its report (``runs/model-mix.md``), which measures to the
-event trailer and so a little past the last cluster, and the full-length
-Verilator run of the top-level testbench.
+arithmetic.
+
+The measured tail is well inside the bar. On the mix at the rated rate, the
+full-length Verilator run of the top level gives the figures below, from an
+event's last hit at the sender to the last bit of its last cluster word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Median
+     - 99th percentile
+     - Largest
+   * - 160.4 M hits/s, ``runs/full-rate.md``, *Rerun with the event unit of
+       rtl/event*, commit ``1265640``
+     - 6.23 us
+     - 14.06 us
+     - 15.43 us
+   * - 161.2 M hits/s, ``runs/full-rate.md``, *Above the rated rate*, commit
+       ``0fb031b``
+     -
+     -
+     - 15.45 us
+   * - the model with 24 cores, 1,000 events, ``runs/model-mix.md``, *Latency
+       at full rate*
+     - 5.27 us
+     - 13.95 us
+     - 18.40 us
+   * - the model with 24 cores and a capped module in every 10th event, same
+       section
+     - 20.64 us
+     - 48.25 us
+     - 56.68 us
+
+The model measures to the event trailer, a little past the last cluster, and
+it holds an input slot until its module has been sent and never lets a module
+wait in a second slot. Its timing therefore no longer follows the distributor
+and overstates the latency of a small pool (``runs/full-rate.md``, *The
+model's full-rate timing*). No RTL run has sent capped modules at full rate, so
+the worst case that this budget covers is not measured, and the model's
+56.68 us for that case is not a figure of the design as built.
 
 Link-loss closure
 -----------------
@@ -272,22 +406,28 @@ what closure means).
    * - down flag into the core domain
      - 3 core cycles, 0.04 us
      - 1 core cycle, 0.01 us
-   * - a dispatch already under way on the link's bus finishes
-     - 258 core cycles, 3.23 us
-     - 3.23 us
-   * - one error trailer per waiting event into the event table, one per core
-       cycle, for the event table's open events (16 assumed, ``doc/events.rst``)
-     - 0.20 us
-     - 0.20 us
+   * - the event engine closes every one of the 16 table entries that waits on
+       the link at once, after the operation under way and one change for each
+       link ahead of it (``doc/events.rst``, *Link loss and return*)
+     - 24 core cycles, 0.30 us
+     - 0.30 us
    * - total
-     - 8.65 us
-     - 3.92 us
+     - 5.52 us
+     - 0.79 us
 
-The error trailers go straight to the event table and need no core slot, so
-the total holds whatever the pool is doing. The decoder's walk over the hits of
-the link's undispatched modules (at most four buffers of 256 hits, 12.8 us at
-one hit per cycle) only counts them and holds up nothing else
-(``doc/decoder_rtl.rst``), so it is not part of the sum.
+The closure happens in the event table and needs no core slot, so the total
+holds whatever the pool is doing. It does not wait for a dispatch already
+under way on the link's bus. The decoder's walk over the hits of the link's
+undispatched modules (at most four buffers of 256 hits, 12.8 us at one hit per
+cycle) only counts them and holds up nothing else (``doc/decoder_rtl.rst``),
+so it is not part of the sum.
+
+At the output pins the error shows only in the event trailer, and that leaves
+with its event, after the event's other members and dispatched modules. Top
+case ``hand_clock_pause`` stops the clock of link 0 for 2 us, and the link's
+last error trailer leaves 27.2 us after the clock stops, over the 20 us bar.
+It is a known miss (``tests/known_misses.txt``), and row A6 of
+``doc/design_review.rst`` gives the two ways to close it.
 
 Device resources
 ----------------
@@ -297,27 +437,29 @@ Device resources
 
    * - Resource
      - Device
-     - Planned
+     - Used or counted, 12 cores
      - Notes
-   * - LUT4
+   * - logic cells (LUT4 sites)
      - 83,640
-     - 53,200 (63.6 %), estimate
-     - the requirements' unit estimates, not targets. Synthesized figure
-       pending the full-size synthesis
+     - not yet recorded with today's core, see ``runs/full-size-grade8.md``
+     - 3,566 a core. The requirements' unit estimates, 53,200 (63.6 %) for 24
+       cores, are estimates and not targets. Recorded figures are below
    * - flip-flops
      - 83,640
-     - pending
-     - at least 4 bits per window cell, 672 per core and 16,128 for the pool
-       (19.3 %). Synthesized figure pending the full-size synthesis
+     - not yet recorded with today's core, see ``runs/full-size-grade8.md``
+     - 2,478 a core, 29,736 (35.6 %) for 12 cores, and 6,157 in the control
+       port
    * - block RAM (DP16KD)
      - 208
-     - 140 (67.3 %)
-     - 4 crossing FIFOs, 16 in the decoders, 72 in the cores, 24 output RAMs,
-       20 in the spies, 4 in the Ethernet port
+     - 95 (45.7 %), counted from the RTL
+     - 4 crossing FIFOs, 16 in the decoders, 48 in the cores (slot RAM, ring,
+       ToT store and output RAM of each), 2 in the merger's completion store
+       and 25 in the control port, 20 of them in the five spies
    * - MULT18X18D
      - 156
      - 96 (61.5 %)
-     - 4 per centroid unit
+     - 8 a core, 7 in the centroid unit and 1 in the readout pipeline, none
+       elsewhere
    * - PLL (EHXPLLL)
      - 4
      - 3
@@ -352,6 +494,62 @@ Device resources
      - 259 bonded PIOs in CABGA554
      - 93
      - 38 LVDS pairs and 17 single-ended pins (``doc/pins.rst``)
+
+The figures recorded so far come from units alone, from a top level with a
+small pool, and from 12-core images built with the earlier core of 4,328 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Run
+     - Logic cells
+     - Flip-flops
+     - DP16KD
+     - MULT18X18D
+   * - one core, out of context
+     - ``runs/core-ooc.md``, *Second area reduction*, run 9
+     - 3,566
+     - 2,478
+     - 4
+     - 8
+   * - control port alone, beside a pool of 12
+     - ``runs/control-ooc.md``, *Closing the eth domain at 167 MHz, and the
+       area left*
+     - 6,528
+     - 6,157 (synthesis)
+     - 25
+     - 0
+   * - top level, 2 cores, in context
+     - ``runs/core-ooc.md``, *Second area reduction*
+     - 29,765
+     -
+     -
+     - 16
+   * - top level, 12 earlier cores, no control port
+     - ``runs/full-size-grade8.md``, *Run 3*, commit ``3ade51b``
+     - 72,239 (86 %)
+     - 36,328 (43 %)
+     - 72
+     - 48
+   * - the same
+     - ``runs/full-size-grade8.md``, *Run 8*, commit ``8f8e964``
+     - 71,756 (85 %)
+     -
+     -
+     -
+   * - the same with the control port
+     - ``runs/full-size-grade8.md``, *Run 8*, commit ``277ab9d``
+     - 93 %
+     -
+     -
+     -
+
+Run 3 had the event unit of that time and reports 72 block RAMs, where
+today's RTL counts 70 without the control port. The 12-core image with
+today's core has not been packed. Applied to the 93 % of *Run 8*, the saving
+of 762 cells a core gives about 82 % (``runs/core-ooc.md``, *Second area
+reduction*), an estimate that no run has checked.
 
 The device figures are the ones nextpnr reports for the LFE5U-85F, and the
 bonded pin count is from the Trellis database. The merger's command FIFOs, the
@@ -391,5 +589,7 @@ The receive side passes if the clock-to-data skew at the capture cells plus
 the cell's setup time fits in the 1.2 ns before the edge and its hold time in
 the 1.2 ns after. The transmit side leaves 2.0 - 1.0 = 1.0 ns on each side of
 the PHY's window, less the output skew. The assumed PHY figures are replaced
-by the data sheet's when the PHY is chosen, and the control port is built
-later, so this budget is pending as a whole.
+by the data sheet's when the PHY is chosen. The control port is built, but its
+out-of-context runs put fabric stand-ins in place of the DDR cells
+(``runs/control-ooc.md``), and no run has yet reported these pin paths, so
+this budget is still pending as a whole.
