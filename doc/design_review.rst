@@ -373,7 +373,7 @@ A cover that does not exist yet is marked pending.
        the sustained rate of A1 as the pool's capacity. It should say that
        LUTs, not block RAMs or multipliers, limit the pool.
      - utilization in ``runs/full-size-grade8.md`` (runs 3 and 8). The page
-       itself pending
+       is now derived for the 12-core pool with the sustained rate of A1
 
 Device note
 -----------
