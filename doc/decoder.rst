@@ -109,6 +109,10 @@ Ports
    * - ``out_valid``, ``out_data[33:0]``, ``out_ready``
      - out, out, in
      - the decoded module stream ``{kind, payload}``
+   * - ``out_commit``
+     - in
+     - the module header sent last was taken by the event unit, one cycle
+       after the take
    * - ``count_pulse[6:0]``
      - out
      - one-cycle pulses, one per counted event: malformed, out of order,

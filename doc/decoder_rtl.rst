@@ -106,7 +106,9 @@ simply skipped.
 The output stage is a two-entry buffer. The sequencer pushes only when the
 stage holds fewer than two items, which again is registered, so ``out_ready``
 never reaches the sequencer. With ``out_ready`` high the stage holds one item
-and passes one per cycle.
+and passes one per cycle. ``out_ready`` is itself a register of the event
+unit's input slice, and ``out_commit`` too, so every path between the two
+units starts or ends at a flip-flop next to the boundary.
 
 Throughput
 ----------
@@ -127,9 +129,9 @@ one module's drain is taken at one word per cycle.
 The output gives one item per cycle while ``out_ready`` is high and items are
 waiting. When a module completes while the output has nothing else to send,
 its header goes out at once and its first hit two cycles later (the read-ahead
-latency). The output also idles behind a module of one hit (one cycle) or no
-hits (two cycles), because such a module is finished only once its header has
-been taken.
+latency). A module is finished only once its header has been taken, at the
+earliest in the cycle its ``out_commit`` arrives, so the output idles behind a
+module of a few hits until the event unit takes its header.
 
 Rules of the decoder page
 -------------------------
@@ -168,19 +170,24 @@ Rules of the decoder page
        returns to idle. The held hit count becomes the walk described below.
    * - no transfer in reset
      - ``word_ready`` and ``out_valid`` are gated by ``rst``, and
-       ``count_pulse`` is a register cleared by it.
+       ``count_pulse`` is a register cleared by it. The output stage's
+       ``space`` is not, because everything it feeds is reset in the same
+       cycle.
 
 Link down
 ---------
 
-A module counts as given to the distributor once its header item has been
-taken (``out_valid`` and ``out_ready`` high), and not before. Until then, the
-header and any hit queued behind it in the output stage carry a tag. On a down
-edge the tagged items are removed from the tail of the output stage, the
-sequencer forgets the header it sent, and the buffer is discarded like the
-others. A header taken in the edge cycle itself counts as given. A module is
-finished only after it is given, so nothing untagged can sit behind a tagged
-item, and nothing is pushed for an ungiven module in the edge cycle.
+A module counts as given to the distributor once the event unit has taken its
+header from its input slice, which ``out_commit`` reports one cycle later, and
+not before. Until then, the header and any hit queued behind it in the output
+stage carry a tag. The event unit takes no header while ``link_down`` is high,
+so in the edge cycle ``given`` or ``out_commit`` covers every take. On a down
+edge without either, the tagged items still in the output stage are removed
+from its tail, the sequencer forgets the header it sent, and the buffer is
+discarded like the others. A tagged item that moves into the slice in the edge
+cycle is not counted here, because the slice drops it. A module is finished
+only after it is given, so nothing untagged can sit behind a tagged item, and
+nothing is pushed for an ungiven module in the edge cycle.
 
 As a result, ``out_valid`` can fall without a transfer, but only in the cycle
 after a rising edge of ``link_down``. Event headers and trailers already in the
@@ -214,10 +221,11 @@ and the reference model agrees on every point it covers.
   the queue holds, and a run of empty events can fill the queue while the
   buffers are free. So a word waits only for what it needs, as described under
   Throughput.
-- "Given to the distributor" means the module header item has been taken. This
-  is what lets a module held back by ``out_ready`` be discarded on a down edge.
-  It is also why ``out_valid`` can fall without a transfer in the cycle after
-  that edge.
+- "Given to the distributor" means the event unit has taken the module header
+  item from its input slice, as ``out_commit`` reports. This is what lets a
+  module held back in the slice or in the output stage be discarded on a down
+  edge. It is also why ``out_valid`` can fall without a transfer in the cycle
+  after that edge.
 - There are four module buffers, not two. The discard on a down edge can
   therefore cover up to four modules (1,024 hits).
 - The sync constant is counted as malformed if it ever reaches the decoder.
@@ -235,12 +243,20 @@ takes 4 DP16KD, 1,048 LUT4, 94 CCU2C, 14 TRELLIS_DPR16X4 and 781 flip-flops
 (1,400 logic cells in nextpnr). The worst path is the merge, from a read-ahead
 queue index through the head multiplexers and the double-column compare into
 the output stage. The runs and the figures for every seed are in
-``runs/decoder-ooc.md``.
+``runs/decoder-ooc.md``. Those runs predate ``out_commit``, which removed
+the event unit's take from the output stage's paths, and the unit has not
+been timed alone since. The four decoders are timed together with the event
+unit in the wrapper described on the event unit page.
 
 Verification
 ------------
 
 ``tb/decoder_tb.v`` drives the cases in ``tests/cases/decoder`` and compares
-every item and all seven counters with the reference model. It stalls both
-sides at random, and it exercises link down, with and without a held output,
-and a reset in mid-traffic. All cases pass in Icarus and Verilator.
+every item and all seven counters with the reference model. The event unit's
+input slice (``event_slice``) sits between the decoder and the bench, which
+takes items from the slice and never takes a module header while
+``link_down`` is high, so the commit and withdraw rules are those of the top
+level. It stalls both sides at random, and it exercises link down, with and
+without a held output, and a reset in mid-traffic. All cases pass in Icarus.
+With a slice that keeps its tagged entries on a down edge, ``hand_link_down``
+fails with 11 items received against 9 expected.

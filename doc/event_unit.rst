@@ -28,15 +28,48 @@ Modules
      - the completion arbiter, the per-event stacks in one 512-word RAM, the
        two output sequencers, the copy rings, the free port, the FIFO port
        registers and the output reset drain and hold-off
+   * - ``event_slice.v``
+     - ``event_slice``
+     - the input slice of each decoded stream
    * - ``event_unit.v``
      - ``event_unit``
-     - the three parts wired together, ``dec_ready`` and ``count_pulse``
+     - the three parts wired together with the slices and ``count_pulse``
 
 The table registers live in ``event_table``. The engine alone changes
 ``member``, ``done`` and ``error``. The commits of dispatch and the pops,
 passes and drop marks of the merger come in as one-cycle strobes and update
 ``pending``, ``overflow``, ``cap``, ``dropped`` and ``sent`` in the same
 always block.
+
+Input slices
+------------
+
+Each decoded stream enters through ``event_slice``, a head register and a
+skid register with a registered ``dec_ready``. The engine and the
+distributor see only the head, and their take moves only the slice. Without
+the slice, the take decision (the dispatch's ``commit_k`` and ``drop``, the
+table's take, ``s3_ok``, ``link_touched``) ran from a decoder's output stage
+to ``dec_ready`` and back into the decoder's output stage, its ``commit``,
+``given``, ``withdraw`` and held-hit counters, all in one cycle. On the
+routed 2-core top level that loop was the worst core-clock path on every
+recent build (11.6 to 13 ns, almost all routing), and the core reset reached
+it too through ``dec_ready = rst ? 0 : ...``.
+
+The slice must not give a module away on its own. A module header and the
+hits behind it are tagged when they enter. The tags clear when the unit takes
+the tagged header, and ``dec_commit`` tells the decoder one cycle later. The
+unit takes no module header while ``link_down`` is high, so on a down edge
+the commit already covers every take, and the slice and the decoder drop
+their tagged items in the same cycle. A plain skid buffer would have taken
+the header, the decoder would have counted the module as dispatched for its
+trailers, and if the link went down before the unit took it, the module
+would have been lost with its event left open.
+
+In the hits of a given module the slice passes one item per cycle with one
+entry in use, and it is full only while the distributor waits between the
+commit and its first hit. After a stall the skid entry covers the cycle in
+which ``dec_ready`` is still low, so the core port sees no gap. The slice adds
+one cycle of latency to every item.
 
 Returned blocks
 ---------------
@@ -188,9 +221,155 @@ those paths is the core reset, which leaves one register and fans out over
 the whole core domain, so its routing alone took 3.6 to 7.5 ns in these runs. It enters
 the event table and the decoders as a synchronous reset.
 
+Handshake slice and 12-core area
+--------------------------------
+
+The 12-core top level packs at 93 % of the logic cells, so the unit was also
+synthesized flat with ports 12 to 23 tied off as the top level ties them
+(``yosys synth_ecp5 -nowidelut``), and packed out of context by
+``nextpnr-ecp5 --pack-only``, whose TRELLIS_COMB count is the figure that
+matters for the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - LUT4
+     - CCU2C
+     - TRELLIS_COMB
+     - TRELLIS_FF
+   * - Before the slices
+     - 8,921
+     - 782
+     - 11,347
+     - 3,307
+   * - With the slices, fit and budget for the picked link only, one
+       pending adder per entry
+     - 8,699
+     - 602
+     - 10,477
+     - 3,511
+
+Each part alone, with ``CORES`` set to 12 where it has the parameter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Before (LUT4, CCU2C, FF)
+     - After (LUT4, CCU2C, FF)
+   * - ``event_dispatch``
+     - 4,072, 333, 1,335
+     - 3,653, 153, 1,239
+   * - ``event_merger``
+     - 2,985, 185, 951
+     - unchanged
+   * - ``event_table``
+     - 1,998, 256, 1,021
+     - 1,866, 256, 1,021
+   * - ``event_slice``, four
+     - none
+     - 208, 0, 304
+
+Below, LUT sites are LUT4 plus two per CCU2C. Taking one piece out at a time
+shows where the rest goes. The 12 core data ports (four buses into 32 bits
+each) take about 1,200 LUT4 of the dispatch, the completion descriptor
+multiplexer of the merger (12 x 64 bits) about 540, and the block list built
+after a commit about 300. The per-link, per-core fit and budget comparators
+took about 890 LUT sites. They now compare only the link that S0 picks, and
+the dispatch is 779 sites smaller. A ``CORES`` parameter on the unit would
+save almost nothing, because the flat netlist already drops the logic of
+tied-off ports. The aim of 6,000 LUT sites is not met (9,903 sites, 10,477
+packed cells). The core data ports and the completion multiplexer alone are
+about 1,750 LUT4 with four buses and 64-bit completions, so the rest of the
+gap needs a change of those interfaces, for example a completion descriptor
+that the merger reads from a copy the dispatch keeps.
+
+The slices removed the decoder loop from the core clock. The in-context
+figures are for the 2-core top level on grade 8 (``flow/flow.py synth --cores
+2``, then ``flow/flow.py pnr``), and the out-of-context ones for a wrapper of
+four decoders and the unit (``tb/event/event_handshake_top.v``) at 107 MHz.
+The final in-context runs are on a later tree with a smaller clustering core.
+On the earlier tree, before the decoder's earlier module finish described
+below, the unit gave 90.60 MHz (11.04 ns) on seed 1 and 91.68 MHz (10.91 ns)
+on seed 2, on the same slice path, and the wrapper 99.41 MHz (S0 pick to
+``s1_fit``) and 100.27 MHz (inside decoder 2). No run reported a hold
+violation, and neither seed of the wrapper reaches 107 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - Slices only
+     - Final
+   * - In context, seed 1
+     - 86.42 MHz, 11.57 ns: decoder 0 output stage ``read_index`` through
+       the dispatch's take to the decoder's ``commit`` and a ``slot1``
+       enable
+     - 85.14 MHz, 11.74 ns: inside core 1 (``block_cap`` to
+       ``cycle_count``)
+     - 90.45 MHz, 11.06 ns: slice 2 head through the dispatch's take to
+       the slice's ``skid_valid``
+   * - In context, seed 2
+     - 77.56 MHz, 12.89 ns: the same loop through decoder 2
+     - 78.95 MHz, 12.67 ns: slice 2 head through the dispatch's take to the
+       slice's ``ready``
+     - 89.12 MHz, 11.22 ns: the same path
+   * - Wrapper, seed 1
+     - 76.58 MHz, 13.06 ns: table link state through the dispatch's take to
+       decoder 3's ``commit`` and an output stage enable
+     - not run
+     - 103.26 MHz, 9.68 ns: S0 pick to ``s1_fit``
+   * - Wrapper, seed 2
+     - 90.00 MHz, 11.11 ns: decoder 2 ``slot0`` through the dispatch's take
+       and back to a ``slot0`` enable
+     - not run
+     - 98.95 MHz, 10.11 ns: slice 3 head through the dispatch's take to
+       the slice's ``skid_valid``
+
+In the final netlist the take of a link also looks only at that link's own
+commit (``commit_k``), and ``ready`` ignores the down edge. The loop from a
+slice head through the take back into the slice stays inside the unit, but
+the placer puts the slices next to the decoders, so it is mostly routing
+(8.7 of 11.1 ns on seed 1). The next cut is to register a decode of the head
+(kind, oversized) in the slice. The pick-to-fit path is the price of the
+smaller comparators.
+
+The full-rate run (``tb/perf/run.sh``, 300 events of the model's mix, 12
+cores) matches the model word for word with no drop on both netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the slices
+     - With the slices
+   * - Hits in
+     - 160.4 M/s
+     - 160.4 M/s
+   * - Latency, last hit to last cluster word, median
+     - 6.23 us
+     - 6.26 us
+   * - Latency, largest
+     - 15.43 us
+     - 15.76 us
+   * - Crossing FIFO peak, of 512
+     - 320 (link 3)
+     - 333 (link 3)
+
+With the commit a cycle late, a module of a few hits ends one cycle later in
+its decoder, and a first version that finished a module only on the
+registered ``given`` took the crossing peak to 371. The decoder now finishes
+a module in the cycle the commit arrives.
+
 Verification
 ------------
 
 ``tb/event/run.py`` runs the unit testbench, whose cases are listed on the
-events page. The top-level cases and the full-rate run in ``tb/perf/`` run
-the unit with the rest of the design.
+events page. A slice that keeps its tagged entries on a down edge fails
+``down_with_header_in_slice`` (items out of order at the slice head), and a
+commit one cycle later fails ``header_taken_before_down`` (the decoder model
+withdraws a taken module and the core port sees gaps). The top-level cases
+and the full-rate run in ``tb/perf/`` run the unit with the rest of the
+design.

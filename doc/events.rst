@@ -564,16 +564,17 @@ Core domain
 ~~~~~~~~~~~
 
 ``rst_core`` is synchronous and active high. While it is asserted no port
-accepts a transfer: ``dec_ready``, ``core_in_valid``, ``core_done_ready``,
-``cmd_wr_en`` and ``free_rd_en`` are low. The reset drops every event in
+accepts a transfer: ``core_in_valid``, ``core_done_ready``, ``cmd_wr_en`` and
+``free_rd_en`` are low, and ``dec_ready``, a register, is low from the second
+cycle of the reset while the decoders offer nothing. The reset drops every event in
 flight. The table is cleared, all 16 blocks of every core are free (the cores
 are reset with the unit), each link is fresh or down by its ``link_down``,
 and the unit is restarting, so every link starts again at its next event
 header and the first of them opens its event. An event that the output links
 had started is cut short, so the output side must accept an event header at
-any point after a core reset. From the first cycle after the reset the unit
-takes items again. A hit or a module header outside an event is dropped at
-once, and an event header is taken in the fifth cycle after the reset, when
+any point after a core reset. From the second cycle after the reset the input
+slices accept items again. A hit or a module header outside an event is dropped at
+once, and an event header is taken six cycles after the reset ends, when
 the engine applies it.
 
 For 512 cycles after the reset the merger writes no command and drops every
@@ -619,7 +620,10 @@ Ports
      - core clock, synchronous reset
    * - ``dec_valid[k]``, ``dec_data[34k+33:34k]``, ``dec_ready[k]``
      - in, in, out
-     - decoded stream of link k
+     - decoded stream of link k, into its input slice
+   * - ``dec_commit[k]``
+     - out
+     - the unit took link k's module header in the cycle before
    * - ``link_down[k]``
      - in
      - link k down, core domain
@@ -646,11 +650,18 @@ Ports
      - out
      - one-cycle pulses for the link monitors
 
-``dec_ready``, ``core_done_ready``, ``cmd_wr_en`` and ``free_rd_en`` are
-decided in the same cycle from registered state and the inputs of that cycle
-(``dec_valid``, ``link_down``, ``cmd_wr_full``, ``free_rd_empty``). None of
-``dec_valid``, ``core_done_valid`` or ``free_rd_empty`` may depend on the
-matching ready or enable in the same cycle.
+``dec_ready`` and ``dec_commit`` are registers. ``core_done_ready``,
+``cmd_wr_en`` and ``free_rd_en`` are decided in the same cycle from registered
+state and the inputs of that cycle (``cmd_wr_full``, ``free_rd_empty``). None
+of ``core_done_valid`` or ``free_rd_empty`` may depend on the matching ready
+or enable in the same cycle.
+
+Each decoded stream enters the unit through a two-entry slice, and the rules
+on this page apply to the item at the head of the slice. The engine and the
+distributor read only the slice's registers, and a take only moves the slice,
+so no path runs from a decoder register through a decision back into the
+decoder in one cycle. The slice costs one cycle of latency per item and keeps
+one item per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -676,11 +687,17 @@ matching ready or enable in the same cycle.
 What the unit relies on
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The decoder gives a module's hit items on the cycles straight after its
-  module header item whenever ``dec_ready`` is high, with no gap, because the
-  core port takes no gap. Once the header item is accepted, the decoder gives
-  the whole module even if ``link_down`` rises. Before acceptance, the
-  decoder may withdraw an offered item only while ``link_down`` is asserted.
+- A module is given when the unit takes its header from the slice, and
+  ``dec_commit`` reports the take one cycle later. The unit takes no module
+  header while ``link_down`` is high. The decoder and the slice tag the
+  header and the hits behind it until the commit, and in the first cycle of
+  ``link_down`` both drop their tagged items, unless ``dec_commit`` is high in
+  that cycle (``doc/formats.rst``, Handshake). Nothing else is ever withdrawn.
+- Once its header is given, the decoder offers a module's hits one per cycle
+  whenever ``dec_ready`` is high, even while ``link_down`` is high, because
+  the core port takes no gap. The slice then holds at least one hit in every
+  cycle of the transfer.
+- The decoder offers nothing while ``rst_core`` is asserted.
 - ``link_down`` stays asserted for at least 8 cycles once it rises.
 - ``in_slot_free`` and ``in_idle`` are registered and count a module from the
   cycle after its first descriptor word.
@@ -787,7 +804,10 @@ Unit testbench
 --------------
 
 ``tb/event/event_tb.v`` drives the unit alone. Its decoders, cores and output
-links are models written to the interface rules above. The cores take a
+links are models written to the interface rules above. A decoder model pushes
+items into its slice and keeps the module header that has no commit yet. On a
+down edge it steps back to that header, as the slice drops it, and the bench
+follows the unit's own takes at the head of each slice. The cores take a
 module only through the port rules, cluster it in a set number of cycles per
 hit, and report a chosen number of clusters. Each output link takes commands
 into a FIFO, copies at 100 M words/s and returns the blocks it read.
@@ -803,7 +823,9 @@ case and exits non-zero on any failure, a time-out or a missing tool.
 
 Every case runs these checks all the time:
 
-- each port keeps its protocol: no transfer in reset, no gap in a module on a
+- each port keeps its protocol: no transfer in reset and ``dec_ready`` low
+  from the second cycle of a reset, a commit only for a module header in the
+  slice, items out of each slice in order, no gap in a module on a
   core port, no module into a full core or a core that reads as busy, no two
   dispatch buses on one port, descriptors and hits exactly as the decoder
   gave them;
@@ -915,6 +937,19 @@ trailer into the case's log.
      - Full rate, 32-hit modules on links 1 to 3 and one 256-hit module per
        event on link 0. Every event out on both links and within 4,000 cycles
        (50 us) of its release.
+   * - ``down_with_header_in_slice``
+     - Every core reads as busy, so link 2's module header waits in a full
+       slice with a hit behind it, and link 2 goes down. Both are dropped
+       without a commit, the module never reaches a core, and event 0 closes
+       with ``error`` for link 2 only.
+   * - ``header_taken_before_down``
+     - ``link_down`` of link 1 rises in the cycle after the unit takes its
+       module header. The commit arrives in the edge cycle, nothing is
+       withdrawn, and the module reaches its core whole and without a gap.
+   * - ``hits_in_slice_at_down``
+     - ``link_down`` of link 3 rises two cycles after the take of its module
+       header, while the slice holds two hits of that module. They stay, and
+       the module reaches its core whole.
 
 The faults found by the ordering models that a unit bench can show are all
 covered. The silent member of the first model is ``silent_member``, the stale

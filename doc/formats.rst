@@ -107,6 +107,37 @@ The hits of a module follow its header in ascending double-column order. Within
 a double column the hits of rows 0 to 163 come first, in the reverse of their
 arrival order, and then the hits of rows 164 to 327 in arrival order.
 
+Handshake
+~~~~~~~~~
+
+An item moves from the decoder into the event unit's input slice in a cycle
+where ``out_valid`` and ``out_ready`` are both high. ``out_ready`` is a
+register of the slice, so it never depends on ``out_valid`` or on anything the
+event unit decides in that cycle. It is low from the second cycle of a core
+reset to the first cycle after it, and the decoder holds ``out_valid`` low
+while ``rst`` is asserted.
+
+A transfer into the slice does not give a module to the distributor. The
+module is given when the event unit takes its header from the slice, and the
+slice reports that take on ``out_commit`` in the next cycle. Until then the
+header and every hit behind it are tagged on both sides. The rules are:
+
+- The event unit never takes a module header while ``link_down`` is high.
+- In the first cycle of ``link_down`` (the down edge) the decoder removes its
+  tagged items, unless ``out_commit`` is high in that cycle, and the slice
+  drops its own tagged entries, including a tagged item that moves across in
+  that cycle. Both sides see the same edge, so a module is either given on
+  both sides or discarded on both.
+- Once a header is given, the decoder offers the hits of its module one per
+  cycle while ``out_ready`` is high, even while ``link_down`` is high, and the
+  slice passes one item per cycle, so the core port sees no gap.
+
+For example, if the event unit takes a header in cycle t and ``link_down``
+rises in cycle t + 1, ``out_commit`` is high in cycle t + 1, the decoder
+counts the module as given and sends the rest of its hits. If ``link_down``
+rises in cycle t instead, the take cannot happen, and the header and its hits
+are dropped in both places.
+
 Core input port
 ---------------
 

@@ -112,7 +112,11 @@ Decoder bench
 ~~~~~~~~~~~~~
 
 The bench offers the words of ``in.hex`` (8 hex digits a line) with random
-gaps, stalls ``out_ready`` at random, and compares every item taken with
+gaps. The decoder's items pass through the event unit's input slice
+(``event_slice``), as in the top level, and the bench takes from the slice
+when ``out_ready`` is high, which it stalls at random. It never takes a module
+header while ``link_down`` is high, as the event unit does, and compares every
+item taken with
 ``expect.hex`` (kind in the top digit, payload below). It counts the pulses of
 each ``count_pulse`` bit and compares the totals with ``counts.txt``, whose
 lines give a counter name and value in the order of bits 0 to 6. Junk is
@@ -587,7 +591,7 @@ in the data path are these:
      - a copy command of more than 256 words
    * - ``event_merger.v`` 217
      - both output links asking to pop modules of different events in one cycle
-   * - ``event_table.v`` 599
+   * - ``event_table.v`` 609
      - the empty default of a case statement
 
 Four-state run

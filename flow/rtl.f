@@ -20,6 +20,7 @@ rtl/top/clock_reset.v
 rtl/event/event_table.v
 rtl/event/event_dispatch.v
 rtl/event/event_merger.v
+rtl/event/event_slice.v
 rtl/event/event_unit.v
 rtl/control/control_crc32.v
 rtl/control/control_counter.v

@@ -30,13 +30,28 @@ module decoder_tb;
   wire word_ready, out_valid;
   wire [33:0] out_data;
   wire [6:0] count_pulse;
+  wire dec_valid, dec_ready, dec_commit;
+  wire [33:0] dec_data;
 
   hit_decoder dut (
     .clk(clk), .rst(rst),
     .word_valid(word_valid), .word_data(word_data), .word_ready(word_ready),
     .link_down(link_down),
-    .out_valid(out_valid), .out_data(out_data), .out_ready(out_ready),
+    .out_valid(dec_valid), .out_data(dec_data), .out_ready(dec_ready),
+    .out_commit(dec_commit),
     .count_pulse(count_pulse));
+
+  // The event unit's input slice sits between the decoder and the bench, so
+  // the commit and withdraw rules are those of the top level. The bench takes
+  // items from the slice and never takes a module header while link_down is
+  // high, as the event unit does.
+  wire take = out_ready && !(link_down && out_data[33:32] == 2'd1);
+
+  event_slice slice (
+    .clk(clk), .rst(rst), .link_down(link_down),
+    .in_valid(dec_valid), .in_data(dec_data), .in_ready(dec_ready),
+    .commit(dec_commit),
+    .out_valid(out_valid), .out_data(out_data), .out_take(take));
 
   // random source
   reg [31:0] random_state;
@@ -211,7 +226,7 @@ module decoder_tb;
       out_ready = ready_draw[0];
       if (reset_edges > 0) begin
         if (word_ready !== 1'b0) report("word_ready not low in reset");
-        if (out_valid !== 1'b0) report("out_valid not low in reset");
+        if (dec_valid !== 1'b0) report("out_valid not low in reset");
         if (count_pulse !== 7'd0) report("count_pulse not zero in reset");
       end
     end else begin
@@ -228,7 +243,7 @@ module decoder_tb;
 
       if (out_valid === 1'b1) begin
         quiet_cycles = 0;
-        if (out_ready) begin
+        if (out_ready && !(link_down && out_data[33:32] == 2'd1)) begin
           if (received >= item_count)
             report($sformatf("item %0d %h beyond the %0d expected", received, out_data, item_count));
           else if (out_data !== {expect_item[received][33:32], expect_item[received][31:0]})

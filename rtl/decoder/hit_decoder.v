@@ -21,6 +21,7 @@ module hit_decoder #(
     output wire        out_valid,
     output wire [33:0] out_data,
     input  wire        out_ready,
+    input  wire        out_commit,
     output reg  [6:0]  count_pulse
 );
 
@@ -299,13 +300,12 @@ module hit_decoder #(
     // adds them to the walk, and the walk pauses in the edge cycle and in any
     // cycle in which a dropped word already pulses the down counter.
     wire [8:0]  drain_count;
-    wire        commit;
+    wire        commit = out_commit;
     reg  [10:0] held_hits;
     reg  [10:0] walk_left;
     wire        walk_pulse = !word_down && !down_edge && walk_left != 11'd0;
 
-    // commit comes late from the event unit's handshake, so both sums are
-    // formed without it and commit only picks one
+    // both sums are formed ahead and commit only picks one
     wire [10:0] held_given = held_hits - {2'b00, drain_count};
     wire [10:0] held_step  = {10'd0, act && hit_keep};
     wire [10:0] held_next  = commit ? held_given + held_step : held_hits + held_step;
@@ -374,10 +374,12 @@ module hit_decoder #(
     wire [23:0] entry_event   = entry[23:0];
 
     // Drain sequencer
-    // A module is given once its header has been taken. Until then its items
-    // in the output buffer are tagged, and a down edge withdraws them. The
-    // module is only finished after it is given, so nothing else queues
-    // behind a tagged item.
+    // A module is given once the event unit has taken its header, which it
+    // reports a cycle later on out_commit. Until then its items in the output
+    // buffer are tagged, and a down edge withdraws them. The event unit takes
+    // no header while link_down is high, so the commit seen in the edge cycle
+    // covers every take. The module is only finished after it is given, so
+    // nothing else queues behind a tagged item.
     reg         module_done;
     reg         trailer_done;
     reg         header_sent;
@@ -413,13 +415,13 @@ module hit_decoder #(
     wire send_module  = at_module && !discarded[drain_buffer] && !header_sent &&
                         emit_space && !down_edge;
     wire send_hit     = at_module && header_sent && hits_left != 9'd0 &&
-                        emit_space && hit_ready && (given || !down_edge);
+                        emit_space && hit_ready && (given_now || !down_edge);
     wire send_trailer = at_trailer && emit_space;
     wire send_header  = at_header && emit_space;
     wire withdraw     = down_edge && header_sent && !given && !commit;
 
     assign module_finish = skip_module ||
-                           (given && (hits_left == 9'd0 || (send_hit && hits_left == 9'd1)));
+                           (given_now && (hits_left == 9'd0 || (send_hit && hits_left == 9'd1)));
     wire entry_finish  = (module_finish && !entry_trailer && !entry_header) ||
                          (send_trailer && !entry_header) || send_header;
     assign queue_pop = entry_finish;

@@ -1,7 +1,7 @@
 // Two-entry output buffer of the hit decoder.
 // Items of a module whose header has not yet been taken carry a tag. They are
 // always the newest entries, so a withdraw drops them from the tail. The tags
-// clear when the tagged header is taken (commit).
+// clear when the event unit reports the take of the tagged header (commit).
 module hit_decoder_output (
     input  wire        clk,
     input  wire        rst,
@@ -10,7 +10,7 @@ module hit_decoder_output (
     input  wire [33:0] push_data,
     output wire        space,
     input  wire        withdraw,
-    output wire        commit,
+    input  wire        commit,
     output wire        out_valid,
     input  wire        out_ready,
     output wire [33:0] out_data
@@ -24,19 +24,21 @@ module hit_decoder_output (
     reg        write_index;
     reg [1:0]  fill;
 
-    // Neither side moves in reset. Space counts registered state only, so
-    // out_ready never reaches the sequencer.
-    assign space     = !rst && fill != 2'd2;
+    // Space counts registered state only, so out_ready never reaches the
+    // sequencer. Only the output is gated in reset, which keeps the reset net
+    // off the sequencer's paths.
+    assign space     = fill != 2'd2;
     assign out_valid = !rst && fill != 2'd0;
     assign out_data  = read_index ? slot1 : slot0;
 
     wire head_tag = read_index ? tag1 : tag0;
     wire pop      = out_valid && out_ready;
-    assign commit = pop && head_tag;
 
     // Withdraw
+    // A tagged item that leaves in the withdraw cycle is dropped by the
+    // event unit's input slice, so only the tagged items left here count.
     wire       drop    = withdraw && !commit;
-    wire [1:0] removed = drop ? {1'b0, tag0} + {1'b0, tag1} : 2'd0;
+    wire [1:0] removed = drop ? {1'b0, tag0} + {1'b0, tag1} - {1'b0, pop && head_tag} : 2'd0;
     wire       slot    = write_index ^ removed[0];
     wire       new_tag = push_tag && !commit;
 

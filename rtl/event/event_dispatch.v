@@ -130,11 +130,6 @@ module event_dispatch #(
     reg  [3:0]  settled;
     reg  [6:0]  units_r  [0:3];
     reg  [3:0]  blocks_r [0:3];
-    // for each link's head module and each core: enough free blocks, and
-    // room in the queue budget; a core loses blocks only through commits,
-    // which S1 leaves out, so the cycle of lag is safe
-    reg  [CORES-1:0] fit_r    [0:3];
-    reg  [CORES-1:0] budget_r [0:3];
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_head
@@ -261,6 +256,16 @@ module event_dispatch #(
         pre_count = count24(spare_snap);
     end
 
+    // Fit and budget are compared for the picked link only. A core loses
+    // blocks and room only through commits, which S1 leaves out.
+    reg [CORES-1:0] pick_fit, pick_budget;
+    always @* begin
+        for (c4 = 0; c4 < CORES; c4 = c4 + 1) begin
+            pick_fit[c4]    = nfree[c4] >= {1'b0, blocks_r[pick]};
+            pick_budget[c4] = units_r[pick] <= room[c4];
+        end
+    end
+
     // S1: candidate vector
     reg [CORES-1:0] excl, idle_ok, queue_ok, spare, nonres, vec;
     reg             adjust, res1, res2;
@@ -366,12 +371,13 @@ module event_dispatch #(
     reg [3:0] drop;
     always @* begin
         for (k5 = 0; k5 < 4; k5 = k5 + 1) begin
-            drop[k5] = dec_valid[k5] && xstep[k5] == X_IDLE && !(commit && s3_link == k5[1:0])
-                      && (link_is_down[k5]
-                          || kind[k5] == 2'd2
-                          || (kind[k5] == 2'd1 && (!link_inside[k5] || hits[k5] > 9'd256)));
-            take_r[k5] = drop[k5] || (xstep[k5] == X_HITS)
-                        || (commit && s3_link == k5[1:0]);
+            // a module header is never taken while link_down is high, because
+            // the decoder may withdraw it on the down edge
+            drop[k5] = dec_valid[k5] && xstep[k5] == X_IDLE && !commit_k[k5]
+                      && (kind[k5] == 2'd1 ? !link_down[k5] && (link_is_down[k5] || !link_inside[k5]
+                                                                || hits[k5] > 9'd256)
+                                           : link_is_down[k5] || kind[k5] == 2'd2);
+            take_r[k5] = drop[k5] || (xstep[k5] == X_HITS) || commit_k[k5];
         end
     end
     assign take = take_r;
@@ -383,8 +389,6 @@ module event_dispatch #(
             want_r     <= 4'd0;
             is_oldest_r <= 4'd0;
             for (k2 = 0; k2 < 4; k2 = k2 + 1) begin
-                fit_r[k2]    <= {CORES{1'b0}};
-                budget_r[k2] <= {CORES{1'b0}};
                 units_r[k2]  <= 7'd0;
                 blocks_r[k2] <= 4'd0;
             end
@@ -414,10 +418,6 @@ module event_dispatch #(
                 settled[k2]  <= dec_valid[k2] && !take_r[k2];
                 units_r[k2]  <= lunits[k2];
                 blocks_r[k2] <= blocks[k2];
-                for (c4 = 0; c4 < CORES; c4 = c4 + 1) begin
-                    fit_r[k2][c4]    <= nfree[c4] >= {1'b0, blocks[k2]};
-                    budget_r[k2][c4] <= lunits[k2] <= room[c4];
-                end
             end
 
             base_idle  <= pre_idle;
@@ -442,8 +442,8 @@ module event_dispatch #(
                 s1_link   <= pick;
                 s1_blocks <= blocks_r[pick];
                 s1_units  <= units_r[pick];
-                s1_fit    <= fit_r[pick];
-                s1_budget <= budget_r[pick];
+                s1_fit    <= pick_fit;
+                s1_budget <= pick_budget;
                 s1_tag    <= ltag[pick];
                 s1_oldest <= is_oldest_r[pick];
                 rr        <= pick + 2'd1;

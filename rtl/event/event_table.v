@@ -327,6 +327,18 @@ module event_table #(
     reg [3:0]  a_member;
     wire apply_en = apply_reset || apply_change || apply_item;
 
+    // one adder per entry: +1 for a commit, -1 for a pop, 0 for both
+    reg [8:0] pending_step [0:15];
+    always @* begin
+        for (t6 = 0; t6 < 16; t6 = t6 + 1) begin
+            pending_step[t6] = 9'd0;
+            if (commit_valid && commit_tag == t6[3:0] && !(pop_valid && pop_tag == t6[3:0]))
+                pending_step[t6] = 9'd1;
+            if (pop_valid && pop_tag == t6[3:0] && !(commit_valid && commit_tag == t6[3:0]))
+                pending_step[t6] = 9'h1ff;
+        end
+    end
+
     // table
     always @(posedge clk) begin
         if (rst) begin
@@ -359,9 +371,7 @@ module event_table #(
                 end
 
                 // counts from dispatch and merger
-                t_pending[t6] <= t_pending[t6]
-                                + {8'd0, commit_valid && commit_tag == t6[3:0]}
-                                - {8'd0, pop_valid && pop_tag == t6[3:0]};
+                t_pending[t6] <= t_pending[t6] + pending_step[t6];
                 if (commit_valid && commit_tag == t6[3:0] && commit_overflow)
                     t_overflow[t6] <= 1'b1;
                 if (pop_valid && pop_tag == t6[3:0] && pop_cap)

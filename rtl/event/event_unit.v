@@ -1,4 +1,4 @@
-// Event unit: event table, module dispatch and event-order merger.
+// Event unit: input slices, event table, module dispatch and event-order merger.
 
 module event_unit (
     input  wire              clk_core,
@@ -6,6 +6,7 @@ module event_unit (
     input  wire [3:0]        dec_valid,
     input  wire [4*34-1:0]   dec_data,
     output wire [3:0]        dec_ready,
+    output wire [3:0]        dec_commit,
     input  wire [3:0]        link_down,
     output wire [23:0]       core_in_valid,
     output wire [23:0]       core_in_desc,
@@ -48,14 +49,34 @@ module event_unit (
     wire           pulse_open, pulse_stale;
     wire [1:0]     pulse_error;
 
-    // nothing is accepted while the core domain is in reset
-    assign dec_ready = rst_core ? 4'd0 : (table_take | dispatch_take);
+    // input slices
+    wire [3:0]     item_valid;
+    wire [4*34-1:0] item_data;
+    wire [3:0]     item_take = table_take | dispatch_take;
+
+    genvar link;
+    generate
+        for (link = 0; link < 4; link = link + 1) begin : g_slice
+            event_slice u_slice (
+                .clk       (clk_core),
+                .rst       (rst_core),
+                .link_down (link_down[link]),
+                .in_valid  (dec_valid[link]),
+                .in_data   (dec_data[34*link +: 34]),
+                .in_ready  (dec_ready[link]),
+                .commit    (dec_commit[link]),
+                .out_valid (item_valid[link]),
+                .out_data  (item_data[34*link +: 34]),
+                .out_take  (item_take[link])
+            );
+        end
+    endgenerate
 
     event_table u_table (
         .clk             (clk_core),
         .rst             (rst_core),
-        .dec_valid       (dec_valid),
-        .dec_data        (dec_data),
+        .dec_valid       (item_valid),
+        .dec_data        (item_data),
         .link_down       (link_down),
         .take            (table_take),
         .link_is_down    (link_is_down),
@@ -94,8 +115,8 @@ module event_unit (
     event_dispatch u_dispatch (
         .clk             (clk_core),
         .rst             (rst_core),
-        .dec_valid       (dec_valid),
-        .dec_data        (dec_data),
+        .dec_valid       (item_valid),
+        .dec_data        (item_data),
         .link_down       (link_down),
         .take            (dispatch_take),
         .link_is_down    (link_is_down),

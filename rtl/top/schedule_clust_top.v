@@ -157,6 +157,7 @@ module schedule_clust_top #(
     wire [3:0]   dec_valid;
     wire [135:0] dec_data;
     wire [3:0]   dec_ready;
+    wire [3:0]   dec_commit;
     wire [27:0]  decoder_count_pulse;
 
     genvar link;
@@ -172,6 +173,7 @@ module schedule_clust_top #(
                 .out_valid   (dec_valid[link]),
                 .out_data    (dec_data[34*link +: 34]),
                 .out_ready   (dec_ready[link]),
+                .out_commit  (dec_commit[link]),
                 .count_pulse (decoder_count_pulse[7*link +: 7])
             );
         end
@@ -207,6 +209,7 @@ module schedule_clust_top #(
         .dec_valid       (dec_valid),
         .dec_data        (dec_data),
         .dec_ready       (dec_ready),
+        .dec_commit      (dec_commit),
         .link_down       (link_down),
         .core_in_valid   (core_in_valid),
         .core_in_desc    (core_in_desc),

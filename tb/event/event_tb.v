@@ -13,6 +13,8 @@ module event_tb;
     reg  rst = 1'b1;
     integer now = 0;
     always @(posedge clk) now <= now + 1;
+    integer reset_cycles = 0;
+    always @(posedge clk) reset_cycles <= rst ? reset_cycles + 1 : 0;
 
     integer errors = 0;
     task fail(input [8*72-1:0] what);
@@ -38,6 +40,7 @@ module event_tb;
     wire [3:0]          dec_valid;
     wire [4*34-1:0]     dec_data;
     wire [3:0]          dec_ready;
+    wire [3:0]          dec_commit;
     reg  [3:0]          link_down = 4'd0;
     wire [PORTS-1:0]    core_in_valid, core_in_desc;
     wire [PORTS*32-1:0] core_in_data;
@@ -61,6 +64,7 @@ module event_tb;
         .dec_valid       (dec_valid),
         .dec_data        (dec_data),
         .dec_ready       (dec_ready),
+        .dec_commit      (dec_commit),
         .link_down       (link_down),
         .core_in_valid   (core_in_valid),
         .core_in_desc    (core_in_desc),
@@ -101,6 +105,24 @@ module event_tb;
     integer     queued [0:3];
     integer     taken  [0:3];
     integer     owed   [0:3];
+    // The decoder model offers at pushed and the unit takes at taken, from
+    // its input slice. The header of a module that is not yet committed sits
+    // at open_at, and a down edge moves pushed back to it, because the slice
+    // and the decoder both drop the module then.
+    integer     pushed [0:3];
+    integer     open_at [0:3];
+    integer     push_owed [0:3];
+    reg         skipped [0:4*QMAX-1];
+    reg  [3:0]  down_seen = 4'd0;
+    integer     commits [0:3];
+    // a case can raise link_down a set number of cycles after the unit takes
+    // a link's next module header, and see what the slice held at the edge
+    integer     down_after [0:3];
+    integer     down_take_at [0:3];
+    integer     down_lag [0:3];
+    reg  [3:0]  edge_open = 4'd0;
+    reg  [3:0]  edge_hit = 4'd0;
+    reg  [3:0]  edge_full = 4'd0;
     reg  [3:0]  resync = 4'd0;
 
     // Every port that the bench drives is a register written with a
@@ -113,8 +135,14 @@ module event_tb;
     reg  [1:0]       cmd_full_next = 2'b00;
     reg  [1:0]       free_empty_next = 2'b11;
     reg  [2*21-1:0]  free_data_next = {2*21{1'b0}};
-    assign dec_valid = offer;
+    // the decoder offers nothing in reset
+    assign dec_valid = offer & ~{4{rst}};
     assign dec_data  = offer_data;
+
+    // the unit's own take, behind the input slices
+    wire [3:0]      item_valid = dut.item_valid;
+    wire [4*34-1:0] item_data  = dut.item_data;
+    wire [3:0]      item_take  = dut.item_take;
 
     // module keys and what happened to each module
     // want: 0 must not be sent, 1 must be sent once, 2 either
@@ -335,7 +363,7 @@ module event_tb;
             if (count_pulse[i])
                 pulses[i] = pulses[i] + 1;
         for (k = 0; k < 4; k = k + 1) begin
-            if (dec_valid[k] && !dec_ready[k] && dec_data[34*k+33 -: 2] == 2'd1 && !rst) begin
+            if (item_valid[k] && !item_take[k] && item_data[34*k+33 -: 2] == 2'd1 && !rst) begin
                 header_wait[k] = header_wait[k] + 1;
                 if (header_wait[k] > header_wait_max[k])
                     header_wait_max[k] = header_wait[k];
@@ -363,14 +391,58 @@ module event_tb;
             wcur[1]   = dut.restart_number;
             started   = 1'b1;
         end
-        if (rst && (|dec_ready || |core_in_valid || |core_done_ready || |cmd_wr_en || |free_rd_en))
+        // dec_ready is a register and falls in the second cycle of a reset
+        if (rst && (|(dec_valid & dec_ready) || |core_in_valid || |core_done_ready || |cmd_wr_en || |free_rd_en))
             fail("a port took a transfer in reset");
+        if (rst && reset_cycles > 0 && |dec_ready)
+            fail("dec_ready high in reset");
+
+        // decoder model: commits, pushes into the slice, and the withdraw
+        for (k = 0; k < 4; k = k + 1) begin
+            if (dec_commit[k]) begin
+                if (open_at[k] < 0)
+                    fail("commit without a module header in the slice");
+                open_at[k] = -1;
+                commits[k] = commits[k] + 1;
+            end
+            i = QMAX * k + pushed[k];
+            if (dec_valid[k] && dec_ready[k]) begin
+                if (items[i][33:32] == 2'd1) begin
+                    open_at[k]   = pushed[k];
+                    push_owed[k] = items[i][29:21];
+                end else if (items[i][33:32] == 2'd2 && push_owed[k] > 0) begin
+                    push_owed[k] = push_owed[k] - 1;
+                end
+                pushed[k] = pushed[k] + 1;
+            end else if (pushed[k] < queued[k] && link_down[k] && down_seen[k] && lost[i]
+                         && !(open_at[k] < 0 && push_owed[k] > 0)) begin
+                skipped[i] = 1'b1;
+                pushed[k] = pushed[k] + 1;
+            end
+            if (link_down[k] && !down_seen[k]) begin
+                edge_open[k] = open_at[k] >= 0;
+                edge_hit[k]  = item_valid[k] && item_data[34*k+33 -: 2] == 2'd2;
+                edge_full[k] = dut.item_valid[k] && !dut.dec_ready[k];
+            end
+            if (link_down[k] && !down_seen[k] && open_at[k] >= 0) begin
+                pushed[k]    = open_at[k];
+                open_at[k]   = -1;
+                push_owed[k] = 0;
+            end
+            down_seen[k] = link_down[k];
+        end
 
         // streams: take, skip lost items while down, resync after a reset
         for (k = 0; k < 4; k = k + 1) begin
+            while (taken[k] < pushed[k] && skipped[QMAX * k + taken[k]])
+                taken[k] = taken[k] + 1;
             i = QMAX * k + taken[k];
-            if (dec_valid[k] && dec_ready[k]) begin
+            if (item_valid[k] && item_take[k]) begin
+                if (item_data[34*k +: 34] !== items[i])
+                    fail("the slice gave an item out of order");
                 if (items[i][33:32] == 2'd1) begin
+                    if (down_after[k] > 0 && down_take_at[k] == -1)
+                        down_take_at[k] = now;
                     owed[k]       = items[i][29:21];
                     take_at[k]    = now;
                     take_event[k] = item_event[i];
@@ -386,11 +458,13 @@ module event_tb;
                 if (items[i][33:32] == 2'd0 && first_header_take < 0 && reset_release >= 0)
                     first_header_take = now - reset_release;
                 taken[k] = taken[k] + 1;
-            end else if (taken[k] < queued[k] && link_down[k] && owed[k] == 0 && lost[i]) begin
-                taken[k] = taken[k] + 1;
             end else if (resync[k]) begin
+                // what the slice held is gone with the reset
                 while (taken[k] < queued[k] && items[QMAX * k + taken[k]][33:32] != 2'd0)
                     taken[k] = taken[k] + 1;
+                pushed[k]    = taken[k];
+                open_at[k]   = -1;
+                push_owed[k] = 0;
                 resync[k] = 1'b0;
             end
         end
@@ -677,9 +751,9 @@ module event_tb;
         // ports for the next cycle; a rising link_down withdraws an offered
         // item one cycle late, which the decoder rules allow
         for (k = 0; k < 4; k = k + 1) begin
-            offer[k] <= taken[k] < queued[k] && now + 1 >= ready_at[QMAX * k + taken[k]] && !resync[k]
-                        && (!link_down[k] || owed[k] > 0);
-            offer_data[34*k +: 34] <= items[QMAX * k + taken[k]];
+            offer[k] <= pushed[k] < queued[k] && now + 1 >= ready_at[QMAX * k + pushed[k]] && !resync[k]
+                        && (!link_down[k] || (open_at[k] < 0 && push_owed[k] > 0));
+            offer_data[34*k +: 34] <= items[QMAX * k + pushed[k]];
         end
         for (j = 0; j < 2; j = j + 1) begin
             cmd_full_next[j]          <= cmd_n[j] >= cmd_depth;
@@ -699,6 +773,15 @@ module event_tb;
             started = 1'b0;
         end
     end
+
+    always @(negedge clk)
+        for (k = 0; k < 4; k = k + 1)
+            if (down_take_at[k] >= 0 && now - down_take_at[k] >= down_after[k]) begin
+                link_down[k]    = 1'b1;
+                down_at[k]      = now;
+                down_lag[k]     = now - down_take_at[k];
+                down_take_at[k] = -2;
+            end
 
     always @* begin
         cmd_wr_full   = cmd_full_next | {2{out_in_reset}};
@@ -723,10 +806,14 @@ module event_tb;
             end
             for (x = 0; x < 512; x = x + 1)
                 trailer_seen[x] = 1'b0;
-            for (x = 0; x < 4 * QMAX; x = x + 1)
+            for (x = 0; x < 4 * QMAX; x = x + 1) begin
                 lost[x] = 1'b0;
+                skipped[x] = 1'b0;
+            end
             for (x = 0; x < 4; x = x + 1) begin
                 queued[x] = 0; taken[x] = 0; owed[x] = 0; take_at[x] = 0; take_later[x] = 1'b0;
+                pushed[x] = 0; open_at[x] = -1; push_owed[x] = 0; commits[x] = 0;
+                down_after[x] = 0; down_take_at[x] = -1; down_lag[x] = -1;
                 header_wait[x] = 0; header_wait_max[x] = 0; down_at[x] = -1; take_event[x] = 0;
                 take_key[x] = 0; take_id[x] = 12'd0; take_hits[x] = 9'd0; take_flag[x] = 1'b0;
                 placed_at[x] = -1;
@@ -1496,6 +1583,115 @@ module event_tb;
         end
     endtask
 
+    // Link 2's module header waits in the slice, with a hit behind it, while
+    // every core reads as busy, and link 2 goes down. The slice drops both,
+    // no commit comes back, and the module never reaches a core.
+    task down_with_header_in_slice;
+        begin
+            held = {PORTS{1'b1}};
+            start;
+            for (e = 0; e < 12; e = e + 1) begin
+                release_at = (e == 0) ? now + 4 : now + 600 + 300 * e;
+                for (q = 0; q < 4; q = q + 1)
+                    if (q == 2 && e == 0) begin
+                        header(2, 0, 1'b0);
+                        base = mark(2);
+                        module_on(2, 0, 0, 8, 1'b0, 0);
+                        lose_range(2, base, mark(2));
+                        trailer(2, 0);
+                    end else begin
+                        event_on(q, e, 1, 8, (q == 2) ? 2 : 1);
+                    end
+            end
+            t0 = 0;
+            while ((taken[2] != base || pushed[2] < base + 2) && t0 < 2000) begin
+                tick(1);
+                t0 = t0 + 1;
+            end
+            expect_true(taken[2] == base && pushed[2] >= base + 2, "module header and a hit in the slice");
+            link_down[2] = 1'b1;
+            down_at[2] = now;
+            tick(40);
+            held = {PORTS{1'b0}};
+            tick(200);
+            link_down[2] = 1'b0;
+            drain(300000);
+            $display("INFO at the edge: module open %0d, slice full %0d, commits on link 2 %0d",
+                     edge_open[2], edge_full[2], commits[2]);
+            expect_true(edge_open[2] && edge_full[2], "the uncommitted module filled the slice at the edge");
+            expect_true(skipped[QMAX * 2 + base], "the module header dropped, not taken");
+            expect_true(field(trailer_of(0, 0), 22, 22) == 1, "link 2 closed event 0 with an error");
+            for (e = 0; e < 12; e = e + 1)
+                expect_true((field(trailer_of(0, e), 23, 20) & 4'b1011) == 0, "no other link touched");
+        end
+    endtask
+
+    // The unit takes link 1's module header in the cycle before its down
+    // flag. The commit reaches the decoder in the edge cycle, so nothing is
+    // withdrawn and the whole module goes to its core without a gap.
+    task header_taken_before_down;
+        begin
+            start;
+            for (e = 0; e < 12; e = e + 1) begin
+                release_at = now + 4 + 300 * e;
+                for (q = 0; q < 4; q = q + 1)
+                    if (q == 1 && e == 0) begin
+                        header(1, 0, 1'b0);
+                        module_on(1, 0, 0, 24, 1'b0, 1);
+                        module_on(1, 0, 1, 24, 1'b0, 2);
+                        trailer(1, 0);
+                    end else begin
+                        event_on(q, e, 2, 16, (q == 1) ? 2 : 1);
+                    end
+            end
+            down_after[1] = 1;
+            while (!link_down[1])
+                tick(1);
+            tick(300);
+            link_down[1] = 1'b0;
+            drain(300000);
+            $display("INFO at the edge: module open %0d, down flag %0d cycle after the take", edge_open[1], down_lag[1]);
+            expect_true(!edge_open[1], "the take seen through the commit at the edge");
+            expect_true(down_lag[1] == 1, "down flag in the cycle after the take");
+            expect_true(field(trailer_of(0, 0), 21, 21) == 1, "link 1 closed event 0 with an error");
+            for (e = 0; e < 12; e = e + 1)
+                expect_true((field(trailer_of(0, e), 23, 20) & 4'b1101) == 0, "no other link touched");
+        end
+    endtask
+
+    // Link 3's down flag comes two cycles after the take of its module
+    // header, while the slice holds hits of that module. They stay, and the
+    // module goes to its core whole.
+    task hits_in_slice_at_down;
+        begin
+            start;
+            for (e = 0; e < 12; e = e + 1) begin
+                release_at = now + 4 + 300 * e;
+                for (q = 0; q < 4; q = q + 1)
+                    if (q == 3 && e == 0) begin
+                        header(3, 0, 1'b0);
+                        module_on(3, 0, 0, 20, 1'b0, 1);
+                        module_on(3, 0, 1, 20, 1'b0, 2);
+                        trailer(3, 0);
+                    end else begin
+                        event_on(q, e, 2, 16, (q == 3) ? 2 : 1);
+                    end
+            end
+            down_after[3] = 2;
+            while (!link_down[3])
+                tick(1);
+            tick(300);
+            link_down[3] = 1'b0;
+            drain(300000);
+            $display("INFO at the edge: module open %0d, hit at the slice head %0d, slice full %0d",
+                     edge_open[3], edge_hit[3], edge_full[3]);
+            expect_true(!edge_open[3] && edge_hit[3] && edge_full[3], "two hits of the taken module in the slice");
+            expect_true(field(trailer_of(0, 0), 23, 23) == 1, "link 3 closed event 0 with an error");
+            for (e = 0; e < 12; e = e + 1)
+                expect_true((field(trailer_of(0, e), 23, 20) & 4'b0111) == 0, "no other link touched");
+        end
+    endtask
+
     task run_case;
         begin
             if (case_name == "normal_events")                            normal_events;
@@ -1519,6 +1715,9 @@ module event_tb;
             else if (case_name == "core_reset_in_traffic")               core_reset_in_traffic;
             else if (case_name == "output_reset_in_traffic")             output_reset_in_traffic;
             else if (case_name == "full_pool_later_modules")             full_pool_later_modules;
+            else if (case_name == "down_with_header_in_slice")           down_with_header_in_slice;
+            else if (case_name == "header_taken_before_down")            header_taken_before_down;
+            else if (case_name == "hits_in_slice_at_down")               hits_in_slice_at_down;
             else begin
                 $display("FAIL %0s: no such case", case_name);
                 $finish;

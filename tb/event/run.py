@@ -33,9 +33,12 @@ CASES = [
     "core_reset_in_traffic",
     "output_reset_in_traffic",
     "full_pool_later_modules",
+    "down_with_header_in_slice",
+    "header_taken_before_down",
+    "hits_in_slice_at_down",
 ]
 
-UNIT = ["event_table.v", "event_dispatch.v", "event_merger.v", "event_unit.v"]
+UNIT = ["event_table.v", "event_dispatch.v", "event_merger.v", "event_slice.v", "event_unit.v"]
 
 
 def build(sim, rtl, folder):
