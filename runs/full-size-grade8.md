@@ -294,6 +294,76 @@ bitstream: packed
 The core clock's worst path on grade 7 is the same decoder to event unit
 handshake as in run 9, 19 ns long.
 
+## Run 11: where the 12-core image congests
+
+Commit `0a57aef`, 12 cores with the control port, seed 1, placed with the
+static placer and routed with router2 (`--router2-heatmap`) only to see where
+the overuse sits. It packed at 94 % of the logic cells:
+
+```
+Info: 	          TRELLIS_FF:   42788/  83640    51%
+Info: 	        TRELLIS_COMB:   79433/  83640    94%
+Info:     iter=9 wires=1413951 overused=20337 overuse=20611 archfail=NA
+```
+
+The job was stopped at iteration 9. Summed over the overused wires of
+iteration 8 by the unit that owns each net, the clustering cores take most
+(grids 13,984, centroid units 6,042, the rest of the cores 9,472), then the
+dispatch (3,625), the decoders (2,905) and the core data buses (1,008). By
+place, the overuse of an 8 x 8-tile block is 100 to 400 over most of the die
+and 1,000 to 1,500 in a patch at the middle, where the event unit, the
+decoders and the twelve core buses meet. So the fix was area first: the core
+and the event unit were made smaller (runs 12 and 13). A synthesis without
+`-nowidelut` was also tried on the tree of run 13 before the event unit
+change; it packed at 85 % against 83 % and was dropped.
+
+## Run 12: a working copy at 82 %
+
+A copy of the working tree at about 05:20 UTC (the smaller core and control
+port in progress, before commit `ac83431`), 12 cores, seeds 1 and 2, router1.
+It packed at 82 % (69,112 logic cells). Seed 1 still had 132,484 arcs to route
+after 1,646 s of routing, and seed 2 284,208, at 7 and 91 s a thousand
+iterations. Both were stopped for the runs of the committed tree. The
+placer's estimate on seed 1 was 59.47 MHz for the core clock and 156.18 MHz
+for the ser clock.
+
+## Run 13: 2 cores on the committed tree, every clock met
+
+`make full CORES=2 SEEDS="1 2"` on commit `55adb72`, which has the register
+slice between each decoder and the event unit, the smaller core and the
+control port changes. Both seeds meet every clock with no hold violation, the
+routed crossing report passes and the bitstream packs.
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| clk_core | 80 MHz | 90.45 MHz | 89.12 MHz |
+| clk_out | 100 MHz | 130.50 MHz | 140.25 MHz |
+| clk_ser | 200 MHz | 259.74 MHz | 315.96 MHz |
+| clk_eth | 125 MHz | 166.14 MHz | 159.92 MHz |
+| clk_rx0 to clk_rx3 | 100 MHz | 140.21 to 177.75 MHz | 152.02 to 172.77 MHz |
+| hold violations | | 0 | 0 |
+
+```
+PASS crossings: 77 groups, 0 problems
+bitstream: packed
+```
+
+The decoder and event-unit loop of run 9 is gone. The worst core-clock path
+now starts and ends in the event unit, from a slice's head register through
+the dispatch's wish and take decision back into the slice's skid register,
+11.06 ns with 8.68 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_event_unit.g_slice[2].u_slice.head_TRELLIS_FF_Q_23.Q
+Info:      logic  0.18  3.98 Source u_event_unit.u_dispatch.want_LUT4_Z_2_D_LUT4_Z_D_LUT4_Z.F
+Info:      setup  0.00 11.06 Source u_event_unit.g_slice[2].u_slice.skid_valid_TRELLIS_FF_Q.DI
+Info: 2.38 ns logic, 8.68 ns routing
+```
+
+So the 80 MHz clock is met with 11 % to spare on both seeds, but not the
+107 MHz aim, and clk_eth misses its 167 MHz aim in context. A decode of the
+slice head (kind, oversized) registered on entry is the next step.
+
 ## Not run or not met
 
 - No run has reached the core clock's aim of 107 MHz. The 80 MHz clock
