@@ -71,6 +71,40 @@ commit and its first hit. After a stall the skid entry covers the cycle in
 which ``dec_ready`` is still low, so the core port sees no gap. The slice adds
 one cycle of latency to every item.
 
+The take decisions read four flags that the slice decodes when an item
+enters and keeps beside it in the head and skid registers (``out_info``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+     - Read by
+   * - 0
+     - module header (kind 1)
+     - dispatch wish, commit and drop
+   * - 1
+     - module header of more than 256 hits
+     - dispatch wish and drop
+   * - 2
+     - hit (kind 2)
+     - dispatch drop
+   * - 3
+     - event header or trailer (kind 0 or 3)
+     - engine item select
+
+The slice works out its next state twice, once for a take and once without,
+and the take only selects between the two. The skid entry is written on every
+push, because a push always finds it empty, so the take does not reach its
+enable. On the dispatch side every input of the take is now a flip-flop or a
+LUT of flip-flops: the transfer step is one-hot, and the commit test of S3 is
+registered per link (``s3_go``). The commit registers (``c_tag`` to
+``c_units``) and a link's module fields (``xleft``, ``xcore``, ``xdesc0``)
+are loaded on every cycle in which they are free, because they are read only
+after a commit, which takes more than a hundred enables off the commit. The
+engine prepares its take one-hot in the cycle before the apply, so only
+``gone`` gates it.
+
 Returned blocks
 ---------------
 
@@ -332,9 +366,8 @@ In the final netlist the take of a link also looks only at that link's own
 commit (``commit_k``), and ``ready`` ignores the down edge. The loop from a
 slice head through the take back into the slice stays inside the unit, but
 the placer puts the slices next to the decoders, so it is mostly routing
-(8.7 of 11.1 ns on seed 1). The next cut is to register a decode of the head
-(kind, oversized) in the slice. The pick-to-fit path is the price of the
-smaller comparators.
+(8.7 of 11.1 ns on seed 1). The pick-to-fit path is the price of the
+smaller comparators. The head decode below takes the loop off the top.
 
 The full-rate run (``tb/perf/run.sh``, 300 events of the model's mix, 12
 cores) matches the model word for word with no drop on both netlists.
@@ -362,6 +395,62 @@ With the commit a cycle late, a module of a few hits ends one cycle later in
 its decoder, and a first version that finished a module only on the
 registered ``given`` took the crossing peak to 371. The decoder now finishes
 a module in the cycle the commit arrives.
+
+Head decode
+~~~~~~~~~~~
+
+The item flags and the two-way next state of the slice (see Input slices)
+were timed on the same 2-core top level, grade 8, router1, before and after,
+on the same tree. The before runs reproduce the final column above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - Seed 1
+     - 90.45 MHz, 11.06 ns: slice 2 ``head`` through the dispatch's take to
+       ``skid_valid``, 8.68 ns routing
+     - 99.36 MHz, 10.06 ns: decoder 0 output-stage reset register through
+       core 0's handshake into a counter of the control port
+   * - Seed 2
+     - 89.12 MHz, 11.22 ns: slice 2 ``head`` to ``skid_valid``, 8.85 ns
+       routing
+     - 91.63 MHz, 10.91 ns: merger ``sword[0]`` to ``unread``, 8.54 ns
+       routing
+   * - Worst path ending in a slice
+     - 11.06 and 11.22 ns
+     - 8.27 ns (seed 1) and 8.60 ns (seed 2), from the table's ``st``
+       through the take
+
+::
+
+    before  Info: Max frequency for clock '$glbnet$clk_core': 90.45 MHz (PASS at 80.00 MHz)
+    before  Info: Max frequency for clock '$glbnet$clk_core': 89.12 MHz (PASS at 80.00 MHz)
+    after   Info: Max frequency for clock '$glbnet$clk_core': 99.36 MHz (PASS at 80.00 MHz)
+    after   Info: Max frequency for clock '$glbnet$clk_core': 91.63 MHz (PASS at 80.00 MHz)
+
+After synthesis the top level has 64 more LUT4 and 39 more flip-flops
+(22,268 and 19,693). No run reported a hold violation. The per-endpoint
+figures come from a longest-path search over the routed SDF, which gives
+nextpnr's figure for the worst path. The next paths inside the unit, on both seeds, are the
+engine's item select from a slice ``head_valid`` to ``e_item`` and ``rr``
+(10.01 ns), the merger path above, and the S0 pick to ``s1_fit`` and
+``s1_budget`` and S3's ``s3_mask`` to ``c_alloc`` (9.35 to 9.85 ns). The
+worst path of seed 1 and the decoder output stages (10.20 ns on seed 2) lie
+outside the unit. 107 MHz is not reached.
+
+Out of context at 107 MHz, the unit after the change gives 100.39 MHz
+(9.96 ns) on seed 1 and 95.86 MHz (10.43 ns) on seed 2, both on the S0 pick
+to ``s1_budget`` (from ``want_r`` and ``inpipe``), with 11,698 LUT4, 723
+CCU2C and 4,115 flip-flops. These runs are on a later tree than the table
+under Size and timing and were not repeated before the change.
+
+The full-rate run gives the same figures as before the change (median
+latency 6.26 us, largest 15.76 us, crossing peak 333 on link 3), every word
+equal to the model and no drop, as expected from a change that keeps every
+take in the same cycle.
 
 Verification
 ------------

@@ -15,6 +15,7 @@ module event_dispatch #(
 
     input  wire [3:0]           dec_valid,
     input  wire [4*34-1:0]      dec_data,
+    input  wire [4*4-1:0]       dec_info,
     input  wire [3:0]           link_down,
     output wire [3:0]           take,
 
@@ -42,7 +43,9 @@ module event_dispatch #(
     output reg  [3:0]           pulse_dropped
 );
 
-    localparam [2:0] X_IDLE = 3'd0, X_PREP = 3'd1, X_DESC1 = 3'd2, X_HITS = 3'd3, X_END = 3'd4;
+    // one-hot, so that the take tests one bit
+    localparam [4:0] X_IDLE = 5'b00001, X_PREP = 5'b00010, X_DESC1 = 5'b00100, X_HITS = 5'b01000,
+                     X_END = 5'b10000;
     integer c2, c3, c4, c7, k1, k2, k5, k6, k7, k8, k9, p4, q5, r6;
 
     // worst-case cycles of a module in units of 32 cycles
@@ -120,7 +123,7 @@ module event_dispatch #(
     endfunction
 
     // stream heads
-    wire [1:0]  kind     [0:3];
+    wire [3:0]  header, oversized, hit;
     wire [31:0] payload  [0:3];
     wire [8:0]  hits     [0:3];
     wire [3:0]  blocks   [0:3];
@@ -133,18 +136,20 @@ module event_dispatch #(
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_head
-            assign items[g]   = dec_data[34*g+33:34*g];
-            assign kind[g]    = items[g][33:32];
-            assign payload[g] = items[g][31:0];
-            assign ltag[g]    = link_tag[4*g+3:4*g];
-            assign lunits[g]  = units(hits[g]);
-            assign hits[g]    = payload[g][29:21];
-            assign blocks[g]  = (hits[g] == 9'd0) ? 4'd1 : hits[g][8:5] + {3'd0, hits[g][4:0] != 5'd0};
+            assign items[g]     = dec_data[34*g+33:34*g];
+            assign header[g]    = dec_info[4*g];
+            assign oversized[g] = dec_info[4*g+1];
+            assign hit[g]       = dec_info[4*g+2];
+            assign payload[g]   = items[g][31:0];
+            assign ltag[g]      = link_tag[4*g+3:4*g];
+            assign lunits[g]    = units(hits[g]);
+            assign hits[g]      = payload[g][29:21];
+            assign blocks[g]    = (hits[g] == 9'd0) ? 4'd1 : hits[g][8:5] + {3'd0, hits[g][4:0] != 5'd0};
         end
     endgenerate
 
     // link and core state
-    reg [2:0]  xstep [0:3];
+    reg [4:0]  xstep [0:3];
     reg [31:0] xdesc0 [0:3];
     reg [31:0] xlist  [0:3];
     reg [8:0]  xleft [0:3];
@@ -185,7 +190,7 @@ module event_dispatch #(
     reg [4:0]  s3_core;
     reg [CORES-1:0] s3_hot;
     reg [15:0] s3_mask;
-    reg        s3_ok;
+    reg [3:0]  s3_go;
 
     reg [1:0]  rr;
 
@@ -211,8 +216,8 @@ module event_dispatch #(
     reg [3:0] turned;
     always @* begin
         for (k1 = 0; k1 < 4; k1 = k1 + 1)
-            want[k1] = settled[k1] && dec_valid[k1] && kind[k1] == 2'd1 && hits[k1] <= 9'd256 && link_inside[k1]
-                      && !link_down[k1] && xstep[k1] == X_IDLE && !inpipe[k1];
+            want[k1] = settled[k1] && dec_valid[k1] && header[k1] && !oversized[k1] && link_inside[k1]
+                      && !link_down[k1] && xstep[k1][0] && !inpipe[k1];
         cand   = want_r & ~inpipe;
         case (rr)
             2'd0:    turned = cand;
@@ -351,13 +356,13 @@ module event_dispatch #(
     // Bits of the header that the descriptor does not carry are folded into
     // a wire named unused_, which Verilator's UNUSED check leaves alone.
     wire        unused_item = &{1'b0, s3_item[33:32], s3_item[20:12]};
+    wire        unused_info = &{1'b0, dec_info[15], dec_info[11], dec_info[7], dec_info[3]};
     // the link state was checked in S2; a change the engine applied since
     // then cancels the commit, and the head item must still be there
     reg [3:0] commit_k;
     always @* begin
         for (k9 = 0; k9 < 4; k9 = k9 + 1)
-            commit_k[k9] = s3_valid && s3_link == k9[1:0] && s3_ok && !link_touched[k9]
-                           && !link_down[k9] && dec_valid[k9] && kind[k9] == 2'd1;
+            commit_k[k9] = s3_go[k9] && !link_touched[k9] && !link_down[k9] && dec_valid[k9] && header[k9];
     end
     wire        commit   = |commit_k;
     wire [31:0] desc0    = {s3_tag, s3_link, s3_item[31], s3_item[30], s3_item[11:0], 3'd0, s3_item[29:21]};
@@ -368,16 +373,17 @@ module event_dispatch #(
 
     // stream handshakes: commit, hits, drops
     reg [3:0] take_r;
+    reg [3:0] unwanted;
     reg [3:0] drop;
     always @* begin
         for (k5 = 0; k5 < 4; k5 = k5 + 1) begin
             // a module header is never taken while link_down is high, because
             // the decoder may withdraw it on the down edge
-            drop[k5] = dec_valid[k5] && xstep[k5] == X_IDLE && !commit_k[k5]
-                      && (kind[k5] == 2'd1 ? !link_down[k5] && (link_is_down[k5] || !link_inside[k5]
-                                                                || hits[k5] > 9'd256)
-                                           : link_is_down[k5] || kind[k5] == 2'd2);
-            take_r[k5] = drop[k5] || (xstep[k5] == X_HITS) || commit_k[k5];
+            unwanted[k5] = dec_valid[k5] && xstep[k5][0]
+                           && (header[k5] ? !link_down[k5] && (link_is_down[k5] || !link_inside[k5] || oversized[k5])
+                                          : link_is_down[k5] || hit[k5]);
+            drop[k5]   = unwanted[k5] && !commit_k[k5];
+            take_r[k5] = unwanted[k5] || xstep[k5][3] || commit_k[k5];
         end
     end
     assign take = take_r;
@@ -404,6 +410,7 @@ module event_dispatch #(
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
             s3_valid <= 1'b0;
+            s3_go    <= 4'd0;
             inpipe   <= 4'd0;
             rr       <= 2'd0;
         end else begin
@@ -464,7 +471,8 @@ module event_dispatch #(
             s3_core   <= hot_index;
             s3_hot    <= hot;
             s3_mask   <= hot_mask;
-            s3_ok     <= link_inside[s2_link] && ltag[s2_link] == s2_tag;
+            for (k6 = 0; k6 < 4; k6 = k6 + 1)
+                s3_go[k6] <= s2_valid && |left && s2_link == k6[1:0] && link_inside[k6] && ltag[k6] == s2_tag;
 
             // a request leaves at S3, or at S2 when no core is left
             for (k6 = 0; k6 < 4; k6 = k6 + 1)
@@ -501,17 +509,17 @@ module event_dispatch #(
             f_core   <= free_core;
             f_blocks <= free_blocks;
             f_count  <= count24({8'd0, free_blocks});
-            if (commit) begin
-                c_tag      <= s3_tag;
-                c_overflow <= s3_item[31];
-                c_core     <= s3_core;
-                c_hot      <= s3_hot;
-                c_alloc    <= alloc;
-                for (c7 = 0; c7 < 16; c7 = c7 + 1)
-                    c_rank[4*c7 +: 4] <= rank[c7];
-                c_blocks   <= s3_blocks;
-                c_units    <= s3_units;
-            end
+            // Loaded every cycle and read only with c_valid, to keep these
+            // registers off the fanout of the commit decision.
+            c_tag      <= s3_tag;
+            c_overflow <= s3_item[31];
+            c_core     <= s3_core;
+            c_hot      <= s3_hot;
+            c_alloc    <= alloc;
+            for (c7 = 0; c7 < 16; c7 = c7 + 1)
+                c_rank[4*c7 +: 4] <= rank[c7];
+            c_blocks   <= s3_blocks;
+            c_units    <= s3_units;
             for (c7 = 0; c7 < CORES; c7 = c7 + 1) begin
                 nfree[c7] <= nfree[c7]
                              - ((c_valid && c_core == c7[4:0]) ? {1'b0, c_blocks} : 5'd0)
@@ -524,7 +532,7 @@ module event_dispatch #(
                 end
             end
             for (k7 = 0; k7 < 4; k7 = k7 + 1)
-                if (xstep[k7] == X_END)
+                if (xstep[k7][4])
                     busy[xcore[k7]] <= 1'b0;
         end
     end
@@ -548,13 +556,13 @@ module event_dispatch #(
             for (k8 = 0; k8 < 4; k8 = k8 + 1) begin
                 case (xstep[k8])
                     X_IDLE: begin
+                        // the module's fields are loaded while idle, and only the step waits on the commit
                         bvalid[k8] <= 1'b0;
-                        if (commit_k[k8]) begin
-                            xstep[k8]  <= X_PREP;
-                            xleft[k8]  <= s3_item[29:21];
-                            xcore[k8]  <= s3_core;
-                            xdesc0[k8] <= desc0;
-                        end
+                        xleft[k8]  <= s3_item[29:21];
+                        xcore[k8]  <= s3_core;
+                        xdesc0[k8] <= desc0;
+                        if (commit_k[k8])
+                            xstep[k8] <= X_PREP;
                     end
                     X_PREP: begin
                         xlist[k8]   <= list;

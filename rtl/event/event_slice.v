@@ -4,7 +4,8 @@
 // cycle it is made. A module header and the hits behind it carry a tag until
 // the event unit takes the header, and the take goes back to the decoder as a
 // registered commit. On a rising link_down the tagged entries are dropped, as
-// the decoder withdraws its own.
+// the decoder withdraws its own. The item flags that the take decision reads
+// are decoded on entry and travel with the item.
 
 module event_slice (
     input  wire        clk,
@@ -16,11 +17,13 @@ module event_slice (
     output reg         commit,
     output wire        out_valid,
     output wire [33:0] out_data,
+    output wire [3:0]  out_info,
     input  wire        out_take
 );
 
     reg        head_valid, skid_valid;
     reg [33:0] head, skid;
+    reg [3:0]  head_info, skid_info;
     reg        head_tag, skid_tag;
     reg        open;
     reg        down_last;
@@ -32,53 +35,40 @@ module event_slice (
     assign in_ready  = ready;
     assign out_valid = head_valid;
     assign out_data  = head;
+    assign out_info  = head_info;
 
-    wire push = in_valid && ready;
-    wire pop  = head_valid && out_take;
+    // item flags: event header or trailer, hit, oversized module header, module header
+    wire       in_header = in_data[33:32] == 2'd1;
+    wire       in_hit    = in_data[33:32] == 2'd2;
+    wire [3:0] in_info   = {in_data[33] == in_data[32], in_hit, in_header && in_data[29:21] > 9'd256, in_header};
+
+    wire push      = in_valid && ready;
     wire edge_down = link_down && !down_last;
 
-    // a header taken now clears every tag, including that of a hit arriving
-    wire given    = pop && head_tag;
-    wire tag_in   = in_data[33:32] == 2'd1 || (in_data[33:32] == 2'd2 && open && !given);
-    wire move     = pop || !head_valid;
+    // The next state is worked out twice, for a take and for none, and the
+    // take only selects, to keep it one LUT from every register here. With
+    // the head empty both halves agree.
+    wire given_if = head_valid && head_tag;
+    wire tag_open = in_hit && open;
 
-    // next state before the down edge
-    reg        head_valid_next, skid_valid_next, head_tag_next, skid_tag_next;
-    always @* begin
-        head_valid_next = head_valid;
-        skid_valid_next = skid_valid;
-        head_tag_next   = head_tag && !given;
-        skid_tag_next   = skid_tag && !given;
-        if (move) begin
-            if (skid_valid) begin
-                head_valid_next = 1'b1;
-                head_tag_next   = skid_tag && !given;
-                skid_valid_next = 1'b0;
-            end else begin
-                head_valid_next = push;
-                head_tag_next   = tag_in;
-            end
-        end else if (push) begin
-            skid_valid_next = 1'b1;
-            skid_tag_next   = tag_in;
-        end
-    end
+    // taken, or head empty
+    wire head_valid_t = skid_valid || push;
+    wire head_tag_t   = skid_valid ? skid_tag && !given_if : in_header || (tag_open && !given_if);
+    wire skid_tag_t   = skid_tag && !given_if;
+    wire head_keep_t  = head_valid_t && !(edge_down && head_tag_t);
+    wire open_t       = !edge_down && ((push && in_header) || (open && !given_if));
 
-    always @(posedge clk) begin
-        if (move) begin
-            if (skid_valid)
-                head <= skid;
-            else if (push)
-                head <= in_data;
-        end else if (push) begin
-            skid <= in_data;
-        end
-    end
+    // not taken
+    wire head_valid_k = head_valid || head_valid_t;
+    wire head_tag_k   = head_valid ? head_tag : head_tag_t;
+    wire skid_valid_k = head_valid && (skid_valid || push);
+    wire skid_tag_k   = head_valid ? (push ? in_header || tag_open : skid_tag) : skid_tag_t;
+    wire head_keep_k  = head_valid_k && !(edge_down && head_tag_k);
+    wire skid_keep_k  = skid_valid_k && !(edge_down && (head_tag_k || skid_tag_k));
+    wire open_k       = !edge_down && ((push && in_header) || open);
 
     // Tagged entries always sit behind the untagged ones, so a down edge
     // keeps a prefix. A tagged header is never taken while link_down is high.
-    wire skid_keep = skid_valid_next && !(edge_down && (head_tag_next || skid_tag_next));
-
     always @(posedge clk) begin
         if (rst) begin
             ready      <= 1'b0;
@@ -90,22 +80,32 @@ module event_slice (
             down_last  <= 1'b0;
             commit     <= 1'b0;
         end else begin
-            down_last <= link_down;
-            commit    <= given;
-            ready     <= !skid_valid_next;
-            skid_valid <= skid_keep;
-            head_tag  <= head_tag_next;
-            skid_tag  <= skid_tag_next;
-            if (edge_down) begin
-                head_valid <= head_valid_next && !head_tag_next;
-                open       <= 1'b0;
-            end else begin
-                head_valid <= head_valid_next;
-                if (given)
-                    open <= 1'b0;
-                if (push && in_data[33:32] == 2'd1)
-                    open <= 1'b1;
+            down_last  <= link_down;
+            commit     <= out_take && given_if;
+            ready      <= out_take || !skid_valid_k;
+            skid_valid <= !out_take && skid_keep_k;
+            head_valid <= out_take ? head_keep_t : head_keep_k;
+            head_tag   <= out_take ? head_tag_t : head_tag_k;
+            skid_tag   <= out_take ? skid_tag_t : skid_tag_k;
+            open       <= out_take ? open_t : open_k;
+        end
+    end
+
+    // The skid entry is written on every push. A push finds it empty, and
+    // with a take or an empty head the item goes to the head as well.
+    always @(posedge clk) begin
+        if (out_take || !head_valid) begin
+            if (skid_valid) begin
+                head      <= skid;
+                head_info <= skid_info;
+            end else if (push) begin
+                head      <= in_data;
+                head_info <= in_info;
             end
+        end
+        if (push) begin
+            skid      <= in_data;
+            skid_info <= in_info;
         end
     end
 

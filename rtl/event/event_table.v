@@ -17,6 +17,7 @@ module event_table #(
     // stream heads
     input  wire [3:0]        dec_valid,
     input  wire [4*34-1:0]   dec_data,
+    input  wire [3:0]        dec_event,
     input  wire [3:0]        link_down,
     output wire [3:0]        take,
 
@@ -194,7 +195,7 @@ module event_table #(
         item_link = 2'd0;
         for (i2 = 3; i2 >= 0; i2 = i2 - 1) begin
             idx = rr + i2[1:0];
-            if (dec_valid[idx] && st[idx] != DOWN && items[idx][32] == items[idx][33]) begin
+            if (dec_valid[idx] && st[idx] != DOWN && dec_event[idx]) begin
                 do_item   = 1'b1;
                 item_link = idx;
             end
@@ -265,7 +266,9 @@ module event_table #(
     wire apply_change = apply_any && e_kind == K_CHANGE;
     wire apply_item   = apply_any && e_kind == K_ITEM && !(e_takes && gone);
 
-    assign take = (apply_item && e_takes) ? (4'd1 << e_link) : 4'd0;
+    // the take is prepared a cycle ahead, one-hot, and is high in the apply cycle only
+    reg [3:0] a_take;
+    assign take = gone ? 4'd0 : a_take;
 
     // the merger starts both output links at the restart event on the same edge
     assign restart_load   = apply_item && e_op == OP_RESTART;
@@ -451,6 +454,7 @@ module event_table #(
             a_skip         <= 16'd0;
             a_open         <= 16'd0;
             a_member       <= 4'd0;
+            a_take         <= 4'd0;
             for (k8 = 0; k8 < 4; k8 = k8 + 1) begin
                 a_done[k8]  <= 16'd0;
                 a_error[k8] <= 16'd0;
@@ -470,6 +474,7 @@ module event_table #(
             end
 
             gone <= phase != E_SELECT && (gone || link_down[e_link] || !dec_valid[e_link]);
+            a_take <= 4'd0;
 
             case (phase)
                 E_SELECT: begin
@@ -508,6 +513,7 @@ module event_table #(
                     a_skip        <= d_skip;
                     a_open        <= d_open;
                     a_member      <= d_member;
+                    a_take        <= (e_kind == K_ITEM && e_takes) ? (4'd1 << e_link) : 4'd0;
                     phase         <= E_APPLY;
                 end
                 E_DECIDE: begin

@@ -52,6 +52,8 @@ module event_unit (
     // input slices
     wire [3:0]     item_valid;
     wire [4*34-1:0] item_data;
+    wire [4*4-1:0] item_info;
+    wire [3:0]     item_event = {item_info[15], item_info[11], item_info[7], item_info[3]};
     wire [3:0]     item_take = table_take | dispatch_take;
 
     genvar link;
@@ -67,6 +69,7 @@ module event_unit (
                 .commit    (dec_commit[link]),
                 .out_valid (item_valid[link]),
                 .out_data  (item_data[34*link +: 34]),
+                .out_info  (item_info[4*link +: 4]),
                 .out_take  (item_take[link])
             );
         end
@@ -77,6 +80,7 @@ module event_unit (
         .rst             (rst_core),
         .dec_valid       (item_valid),
         .dec_data        (item_data),
+        .dec_event       (item_event),
         .link_down       (link_down),
         .take            (table_take),
         .link_is_down    (link_is_down),
@@ -117,6 +121,7 @@ module event_unit (
         .rst             (rst_core),
         .dec_valid       (item_valid),
         .dec_data        (item_data),
+        .dec_info        (item_info),
         .link_down       (link_down),
         .take            (dispatch_take),
         .link_is_down    (link_is_down),

@@ -58,7 +58,7 @@ def build(sim, rtl, folder):
     else:
         image = folder / "obj" / "Vevent_tb"
         # stimulus loops are kept rolled, or the C++ of the inlined tasks grows huge
-        command = ["verilator", "--binary", "--timing", "--unroll-count", "4", "-j", "8", "-Wno-fatal",
+        command = ["verilator", "--binary", "--timing", "--unroll-count", "4", "-j", "2", "-Wno-fatal",
                    "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
                    "--top-module", "event_tb", "-Mdir", str(folder / "obj")] + sources
         run = [str(image)]
