@@ -195,9 +195,10 @@ Top bench
 ~~~~~~~~~
 
 The top bench drives the pins of ``schedule_clust_top``. The 25 MHz reference
-runs from time zero and ``rst_n`` is released after 1 us. The control port is
-held idle with ``eth_rxc`` running, ``eth_rx_ctl`` and ``eth_rxd`` low and a
-pull-up on ``eth_mdio``. The four senders run at their own offsets and send
+runs from time zero and ``rst_n`` is released after 1 us. The RGMII pins
+belong to a PHY and host model (``tb/rgmii_host.v``, compiled with
+``top_tb.v``), which keeps ``eth_rxc`` running and the receive pins idle
+unless the case sends requests. ``eth_mdio`` has a pull-up. The four senders run at their own offsets and send
 sync words until 4 us after the power-on reset (``dut.u_clock_reset.por``)
 falls, then the words of ``link<k>.hex``. The receivers capture both output
 links.
@@ -272,6 +273,88 @@ from the loss to the last output trailer of the events that link k had open,
 and fails above the specification's 20 us link-loss closure. This time is
 taken at the output, so it can only be longer than the closure itself.
 
+Control port requests
+~~~~~~~~~~~~~~~~~~~~~
+
+The PHY side of ``tb/rgmii_host.v`` runs its own 125 MHz clock, 100 ppm slow
+against the port, and delays ``eth_rxc`` by 2 ns after the data edges as a PHY
+with its receive clock delay on does. Each byte goes out as two nibbles, the
+low one with ``RX_DV`` on the rising edge and the high one with ``RX_DV`` xor
+``RX_ER`` on the falling edge, behind seven preamble bytes and the start
+delimiter, with 12 idle cycles after the FCS. The model ignores
+``eth_phy_rst_n``, so requests need not wait out the 10 ms PHY reset. On the
+transmit side it takes a byte on each pair of ``eth_txc`` edges while
+``eth_tx_ctl`` is high, fails if ``eth_tx_ctl`` changes between the two
+halves of a cycle, and compares each reply with the frame that
+``doc/interface.rst`` gives for the request, byte for byte, after checking the
+preamble, the length and the FCS. A register value that depends on timing is
+compared under a mask. In every top case the bench fails on a frame at the
+transmit pins that no request asked for.
+
+A ``control.txt`` line ``requests`` runs the sequence below from the moment
+the senders start. Its case, ``top/control_requests``, takes the links and
+``expect.txt`` of ``mix_short``, and the data path is checked as in every
+other case. The first half runs while the links carry traffic, and the
+counters are read once every expected word has been captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Expected at the pins
+   * - ARP request for our address, to the broadcast address
+     - ARP reply to the host
+   * - ``ID``, ``VERSION`` [31:8], a write and read back of
+       ``SPY_TRIGGER_EVENT`` of spy 2, a write to ``ID``, a read of 0x000E,
+       rx0 ``LINK_STATUS`` locked, core ``LINK_STATE`` of link 0,
+       ``SEQUENCE``
+     - 0x53434C55, 0x000108, the value written twice, status 2, status 1,
+       bit 0 set, bits 4 and 5 set, bit 16 and the request's own number
+   * - the same request again
+     - the stored reply, not executed again
+   * - a request with one FCS byte flipped, then one with magic 0x5344
+     - no frame for 5 us after each
+   * - arm hit spy 0 with no trigger and read its window, and arm hit spy 1
+       for the header of event 3 with four words after it
+     - status 6 for the window read
+   * - freeze spy 0 after 3 us, then read ``SPY_STATUS`` and words 0 to 7
+     - frozen, not wrapped, and eight words that are a run of link 0's data
+       words, which fixes every other word of the window
+   * - the last three words below the spy 0 write address
+     - the link 0 data words that the run predicts
+   * - ``MDIO_COMMAND`` read, ``MDIO_STATUS``, a second command at once
+     - status 0, bit 31 set, status 6
+   * - ``MDIO_STATUS`` after 34 us
+     - 0x0000FFFF, because only the pull-up drives ``eth_mdio``
+   * - a request seven numbers ahead
+     - a header-only reply with flags 0x05, N = 0 and the expected number
+   * - after the traffic, ``SPY_STATUS`` of spy 1 and the five words below
+       its write address
+     - frozen, then the header 0x80000003 and the four link 1 data words after
+       it
+   * - rx ``WORDS`` of every link, rx0 ``LOCKS`` and ``LOCK_LOSSES``,
+       ``EVENTS_OPENED``, ``WORDS`` and ``EVENTS`` of both output links
+     - the data words of each link file, 1, 0, the events of ``expect.txt``,
+       the words each receiver captured, the events of ``expect.txt``
+   * - a write of 0x08 to ``SOFT_RESET``, then a read of rx3 ``WORDS``, a
+       write to ``RX_CLEAR`` of rx3 and a read of rx2 ``WORDS``
+     - status 0, status 3 with data 0, status 3 with the data written, and
+       rx2's count
+   * - 1 us later ``DOMAIN_STATUS``, rx3 ``WORDS`` again, and a write of 0 to
+       ``SOFT_RESET``
+     - rx3 in reset and no domain blocked, status 3, status 0
+   * - 5 us later rx3 ``LINK_STATUS`` and ``WORDS``, ``DOMAIN_STATUS`` and
+       every control port counter
+     - locked, 0, no domain in reset or blocked and every receive clock
+       running, and each counter equal to the frames, requests, replies and
+       failed operations of the sequence so far
+
+The reset of rx3 clears its counters anyway, so a write to ``RX_CLEAR``
+carried out by mistake would look the same. The bench can only check that the
+refused accesses were not forwarded: no domain is blocked and ``TIMEOUTS``
+stays 0. The reset comes after the last event, so the checker needs no
+freedom for it.
+
 Hand cases
 ----------
 
@@ -323,6 +406,10 @@ Hand cases
    * - ``top/hand_reset_<domain>``
      - each of rx0 to rx3, core, out and eth reset alone for 500 ns in
        mid-traffic
+   * - ``top/control_requests``
+     - register requests, ARP, dropped frames, two spies, MDIO and an rx3
+       reset through the control port pins while the links run (see control
+       port requests above)
 
 The top hand cases name a generated case in ``base.txt`` (``mix_short``) and
 take its link files and ``expect.txt``, so only the faults are written by
@@ -531,46 +618,51 @@ counted and named. ``uncovered.txt`` and ``annotated/`` in the build folder
 A file that only instantiates cells, such as ``control_rgmii_tx.v``, has no
 coverage point and is named but not counted.
 
-The committed tree gives 84.3 % (3,269 of 3,880 lines) over the 29 top cases,
-so the target is not met. Every folder except the control port is at 96 % or
-more.
+``make coverage`` on the commit that adds ``top/control_requests`` to commit
+0413895, 30 top cases in all, gives 96.7 % (3,871 of 4,004 lines), so the
+target is met. The column without the new case comes from a run on commit
+ff4c49d, which gave 85.0 % (3,402 lines), with the control port at 62.3 %.
 
 .. list-table::
    :header-rows: 1
 
    * - Folder
-     - Covered
      - Lines
-     - Percent
+     - Covered without ``control_requests``
+     - Covered with it
+     - Percent with it
    * - ``rtl/common``, ``rtl/decoder``, ``rtl/core``, ``rtl/top``
-     - 991
-     - 991
+     - 999
+     - 999
+     - 999
      - 100.0
    * - ``rtl/event``
-     - 905
-     - 907
-     - 99.8
+     - 959
+     - 953
+     - 953
+     - 99.4
    * - ``rtl/output``
-     - 287
      - 290
+     - 287
+     - 287
      - 99.0
    * - ``rtl/link``
-     - 195
      - 203
+     - 195
+     - 195
      - 96.1
    * - ``rtl/control``
-     - 891
-     - 1,489
-     - 59.8
+     - 1,553
+     - 968
+     - 1,437
+     - 92.5
 
-The control port is the whole gap, because the top bench holds the PHY
-receive pins idle (see below). Its worst files are ``control_mac_tx.v`` (167
-lines uncovered), ``control_mac_rx.v`` (108), ``control_executor.v`` (92),
-``control_bus.v`` (56), ``control_eth_registers.v`` (46),
-``control_core_registers.v`` (29), ``control_mdio.v`` (22) and
-``control_spy.v`` (19). Driving request frames at the pins would cover them,
-and without the control port the figure would be 99.5 %. The 13 lines left
-in the data path are these:
+The 116 lines left in the control port are mostly paths that only the
+control port's unit bench takes: the time-out and blocked state of a stopped
+receive clock, the eth reset and ``PHY_RESET`` through the port, counter
+saturation, an RGMII receive error, a write to a spy window, and the
+core-domain event and pool registers, which the request sequence does not
+read. The 17 lines left in the data path are these:
 
 .. list-table::
    :header-rows: 1
@@ -591,6 +683,9 @@ in the data path are these:
      - a copy command of more than 256 words
    * - ``event_merger.v`` 217
      - both output links asking to pop modules of different events in one cycle
+   * - ``event_merger.v`` 548 to 551
+     - a queued module dropped while the out side is in reset or draining,
+       with no sequenced block freed in the same cycle
    * - ``event_table.v`` 609
      - the empty default of a case statement
 
@@ -733,8 +828,12 @@ costs the runner's whole time-out.
 Not covered
 -----------
 
-- The control port and its register protocol are not driven. The eth reset
-  case only shows that the data path keeps running.
+- At the top level the control port is driven only by
+  ``top/control_requests``. The time-out of a stopped receive clock, the
+  eth reset and ``PHY_RESET`` through the port, the cluster spy, a held and a
+  dropped third request and a request of 128 operations are left to the
+  control port's unit bench. The eth reset case only shows that the data path
+  keeps running.
 - "A transfer in the first cycle after the reset ends" is forced only in the
   unit benches. At the top level the links keep sending at the full slot rate
   through every release, but the bench does not look inside to see that a word

@@ -59,7 +59,7 @@ BENCHES = {
     },
     "top": {
         "top": "top_tb",
-        "sources": ["tb/top_tb.v"] + LANE_SOURCES,
+        "sources": ["tb/top_tb.v", "tb/rgmii_host.v"] + LANE_SOURCES,
         "cases": "top",
         "files": {"link0": "link0.hex", "link1": "link1.hex", "link2": "link2.hex",
                   "link3": "link3.hex", "expect": "expect.txt"},

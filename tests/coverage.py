@@ -11,7 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "top"
-BENCH = ["tb/top_tb.v", "tb/link_sender.v", "tb/link_receiver.v"]
+BENCH = ["tb/top_tb.v", "tb/rgmii_host.v", "tb/link_sender.v", "tb/link_receiver.v"]
 CASE_FILES = {"link0": "link0.hex", "link1": "link1.hex", "link2": "link2.hex",
               "link3": "link3.hex", "expect": "expect.txt"}
 

@@ -26,7 +26,7 @@ rtl=$(sed -e 's#//.*##' flow/rtl.f | grep -v '^[[:space:]]*$')
 [ -n "$rtl" ] || { echo "FAIL four_state: flow/rtl.f lists no sources"; exit 1; }
 
 if ! iverilog -g2012 -s top_tb -s four_state_monitor -I tb -o "$build/four_state.vvp" \
-    tb/top_tb.v tb/link_sender.v tb/link_receiver.v tests/unit/four_state_monitor.v \
+    tb/top_tb.v tb/rgmii_host.v tb/link_sender.v tb/link_receiver.v tests/unit/four_state_monitor.v \
     $rtl sim/ecp5/*.v >"$build/build.log" 2>&1; then
     cat "$build/build.log"
     echo "FAIL four_state: build, see $build/build.log"
