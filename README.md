@@ -55,91 +55,111 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `make test` on a clean checkout of commit
-`0d31c01`: 62 passed, 0 failed, one known miss, in 16 minutes.
+`12691f4`: 64 passed, 0 failed, 1 known miss (`hand_clock_pause`), in
+about 21 minutes.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| Pool capacity on the model's mix | 4.97 cycles per hit, 12 cores at 80 MHz give 193 M hits/s (gate 192) | `runs/model-mix.md`, commit `970223a` |
-| Split clusters | 0.81 % of whole-module components split, every part flagged | `runs/model-mix.md` |
+| Core alone, grade 8 at 107 MHz | 3,566 LUT sites, 113.39, 113.78, 112.82 and 111.79 MHz on seeds 1 to 4 | `runs/core-ooc.md`, second area reduction |
 | Centroid divider | exact on all 97,583,808 quotients | `rtl/core/check/`, `doc/core_rtl.rst` |
-| Core alone, grade 8 at 107 MHz | 110.24 and 108.10 MHz on seeds 2 and 3 | `runs/core-ooc.md` |
-| Hit decoder alone, grade 8 at 107 MHz | 109 to 126 MHz on four seeds | `runs/decoder-ooc.md` |
-| Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz; in the 2-core top level: out 131.4 and 132.6 MHz, ser 282 and 310 MHz (aims 133 and 266) | `runs/output-ooc.md`, commit `22cbea7` |
-| Receivers on their pins, grade 8 | 151 to 205 MHz in every routed top level (clock 100 MHz) | `runs/full-size-grade8.md`, runs 6 and 7 |
-| Routed top level with a small pool | 2 cores on grades 8 and 7 and 8 cores on grade 8 route with no hold violation and a packed bitstream; with 2 cores every crossing group is within its limits (51 groups, 77 with the control port) | `runs/full-size-grade8.md`, runs 6, 7 and 10 |
+| Split clusters | 0.81 % of whole-module components split, every part flagged | `runs/model-mix.md` |
+| Hit decoder alone, grade 8 at 107 MHz | 109 to 126 MHz on four seeds, before the register slice | `runs/decoder-ooc.md` |
+| Control port alone, grade 8 | clk_eth 167.98, 168.78 and 173.16 MHz on seeds 1, 2 and 4 (aim 167), every other clock of the unit over its aim on all four seeds | `runs/control-ooc.md` |
+| Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
+| Routed top level with 2 cores, grade 8 | every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
+| Routed top level with 2 cores, grade 7 | every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
+| 12-core image placed and routed, grade 8 | seed 1 routed: no hold violation, every clock but clk_core met (core 76.91 MHz against 80), crossings pass, bitstream packed | run 18, commit `0413895` |
 | Pins | every port with its pin and I/O standard, checked against the package database | `doc/pins.rst`, `flow/check_constraints.py` |
-| Event rules | checked with rumur before the RTL (`runs/ordering-model.md`); the RTL follows `doc/events.rst` and passes 21 unit cases and 13 strict top-level cases of those rules | `tb/event/`, `doc/testbench.rst` |
-| Top-level cases at the pins | 29 cases: clean and malformed traffic, clock and framing loss, stalls, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core | `make test` |
-| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every output word equal to the model, latency median 6.23 us and largest 15.43 us (bar 50 us), crossing FIFO peak 320 of 512, no drop | `runs/full-rate.md`, tree of commit `1265640` |
-| Control port | in the image since `277ab9d`, 6,216 LUT sites alone, bench of 425 checks | `runs/control-ooc.md` |
+| Event rules | checked with rumur before the RTL (`runs/ordering-model.md`); the RTL follows `doc/events.rst` and passes 24 unit cases and 13 strict top-level cases of those rules | `tb/event/`, `doc/testbench.rst` |
+| Top-level cases at the pins | 30 cases: clean and malformed traffic, clock and framing loss, stalls, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, register requests at the control port's pins | `make test` |
+| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every output word equal to the model, latency median 6.26 us and largest 15.76 us (bar 50 us), crossing FIFO peak 333 of 512, no drop | `runs/full-rate.md` and `doc/event_unit.rst`, the tree of commit `55adb72` |
+| Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
+| Line coverage | 96.7 % of RTL lines over the 30 top cases (bar 90 %) | `make coverage` on commit `12691f4`, `doc/testbench.rst` |
+| Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models | `make netlist-smoke`, `doc/testbench.rst` |
 
 ### Open
 
 These are the known issues, each with its reason.
 
-1. **24 cores do not fit.** A core places as 4,328 LUT sites, and 24 of the
-   earlier cores needed 180 % of the device's LUTs (`runs/full-size-grade8.md`,
-   run 1). The pool is 12 cores, which meets the capacity gate on the mix with
-   no margin.
-2. **The 12-core design has not routed.** With the control port it packs at
-   93 % of the logic cells, and without it at 85 %. Router2 diverged on 8 and
-   12 cores, and router1 still had about 19,000 arcs to route after 97
-   minutes on the better seed (`runs/full-size-grade8.md`, runs 4, 5 and 8).
-3. **The core clock does not close in context.** Out of context the core meets
-   107 MHz on two seeds of four and the event unit on one of four (110.49
-   MHz on seed 1, 97.3 to 99.2 MHz on the others, `doc/event_unit.rst`). In the
-   routed top level with 2 cores the final RTL (commit `0d31c01`) gives
-   86.42 and 77.56 MHz on seeds 1 and 2, so the 80 MHz clock passes on one
-   seed of two and the 107 MHz aim on neither, and 8 cores gave 75.35 MHz on
-   an earlier one. The worst path is the handshake between
-   a decoder and the event unit, from the decoder's output slot through the
-   dispatch fit test and `dec_ready` back into the decoder, 11.6 to 13 ns. A
-   register slice there is the next step (`runs/full-size-grade8.md`,
-   run 9).
-4. **Grade 7.** Only the top level with 2 cores was run on grade 7
-   (`runs/full-size-grade8.md`, run 10, commit `277ab9d`). It routes with no
-   hold violation and every crossing within its limit, and every clock but
-   the core clock meets its frequency (core 52.65 MHz against 80 MHz, on the
-   same handshake path).
-5. **Control port registers fed by the event unit read zero.** The event unit
-   reports only out-of-sync and opened events, so the other event counters,
-   the link states, the last headers and the table levels are tied to zero in
-   the top level (`doc/control.rst`, Ports). No top-level case drives the
-   control port; it is checked by its unit bench. Its eth domain reaches
-   148.5 to 148.7 MHz alone on grade 8 against the 167 MHz aim (129.9 MHz on
-   grade 7).
-6. **Link-loss closure at the output.** The event table closes a lost link's
+1. **The pool's margin is not met.** The requirements ask for 192 M hits/s of
+   capacity, 20 % over the rated rate. Counting the cores' clustering cycles
+   alone (4.957 a hit on the mix) 12 cores give 193.7 M hits/s, but a core is
+   taken 5.52 cycles a hit once the wait of an idle core for its own transfer
+   and the step back to idle are counted, and the reserve rule keeps one core
+   back. The design sustains 161.2 M hits/s and drops words from 162.4 M
+   hits/s (`runs/full-rate.md`, "Above the rated rate"), so the margin is
+   under 1 %. At today's overheads 192 M hits/s needs a pool of 15, which does
+   not fit (`doc/budgets.rst`, review rows A1 and A2 of
+   `doc/design_review.rst`).
+2. **24 cores do not fit, and 12 is the pool.** A core places as 3,566 LUT
+   sites with its centroid unit, against about 1,550 in the requirements'
+   estimate. The 12-core image with the control port packs at 82 % of the
+   logic cells (68,935 of 83,640).
+3. **The 12-core image misses the core clock.** The full pool routed on
+   seed 1 only, after 3.7 hours of router1 (`runs/full-size-grade8.md`, run
+   18, commit `0413895`): every other clock met, no hold violation, 77
+   crossing groups within their limits, bitstream packed, but clk_core reaches
+   76.91 MHz against 80. Its worst path is the merger's `load_valid` into the
+   control port's core-domain register enables, 10.81 ns of 13.00 ns in
+   routing. Seeds 2 to 4 did not finish routing. 10 cores give 75.39 MHz
+   (run 17).
+4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
+   80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
+   `0413895`). The worst paths are a decoder's output-stage reset and the
+   merger's `load_valid` into the control port's core-domain counter enables,
+   and the merger's `sword` into its `unread` flag, 8 to 11 ns of routing each.
+   clk_eth reaches 166.44 and 159.41 MHz in context against its 167 MHz aim,
+   and 129.40 MHz with 12 cores.
+5. **Grade 7.** Only the top level with 2 cores was run on grade 7 (run 16,
+   commit `0413895`): every clock met on seeds 1 and 2 with no hold violation,
+   core 83.06 and 81.99 MHz against 80. The full pool was not run on grade 7,
+   and the review finds no room in the 12-core pool for a slower core (row
+   A2).
+6. **Control port.** Registers fed by the event unit read zero, because the
+   event unit reports only out-of-sync and opened events (`doc/control.rst`,
+   Ports). It takes 5,852 LUT sites against about 2,500 in the estimate. Its
+   bench did not catch two faulty read sides of the new RGMII receive FIFO
+   (one keeping its pointer through an eth reset, one handing over a byte
+   during it), so that FIFO's flush at an eth reset is not covered.
+7. **Control port at the top level.** `top/control_requests` drives
+   requests at the RGMII pins, but the time-out of a stopped receive clock,
+   the eth reset and `PHY_RESET` through the port and the cluster spy are
+   left to the control port's unit bench (`doc/testbench.rst`).
+8. **Link-loss closure at the output.** The event table closes a lost link's
    share within 24 cycles of the down flag, but the last error trailer of
-   `hand_clock_pause` leaves the output 27.3 us after the clock stops. The case
-   is a known miss in `tests/known_misses.txt`.
-7. **Nothing merging.** An input with nothing merging costs 11.24 cycles per
-   hit, so 12 cores then take only 85 M hits/s (`runs/full-rate.md`). The
-   model's full-rate timing no longer follows the distributor (it holds a slot
-   until a module is sent), so its latency figures (a 388 us median on the
-   mix against 6.23 us at the pins, 56.68 us in its stress run) are not used.
-8. **Decoder input rate.** A 256-hit module followed by four or more
-   near-empty ones, repeated, is taken at about 0.51 words per cycle, slower
-   than a link delivers (`doc/decoder_rtl.rst`).
-9. **Weaknesses found and left.** A crossing FIFO lets words written during a
-   read-side reset of three cycles or less through (every reset in the design
-   lasts at least eight). With the forward window equal to the skew limit, an
-   upset header three events ahead still takes out a link that has not yet
-   entered the newest event. In the event merger one register can be written
-   twice in a cycle in a combination that the cases never reach. The output
-   bench does not catch a stuck priority bit or a free-FIFO room check that
-   ignores the held return (`doc/output.rst`). The Murphi models keep a window
-   of 2 and a skew limit of 1, `formal/merger.m` does not model the merger's
-   new FIFO registers, and the models were not rerun after the RTL's last
-   changes.
-10. **Not done:** the netlist smoke test, coverage of the RTL's lines, the
-    four-state run of the control outputs after reset, and a second review of
-    the architecture changes (block allocation, the forward window, the join
-    event, the pool of 12 cores).
-11. **Resource estimates.** The requirements' per-unit LUT figures are
-    estimates. The decoder takes about 1,400 logic cells against 900, the
-    output links 3,219 LUT4, and the event unit 12,190 LUT4 alone.
+   `hand_clock_pause` leaves the output 27.2 us after the clock stops. The case
+   is a known miss in `tests/known_misses.txt` (review row A6).
+9. **Review faults pending.** Rows A1 to A6 of `doc/design_review.rst` have no
+   fix in the RTL yet: the capacity count (A1), no grade-7 room (A2), a
+   share closed on a restored or wrong trailer (A3), an upset header that
+   takes out a link still one event behind (A4), a silent link that starves
+   the output blocks until the silence timeout (A5), and the closure at the
+   pins (A6).
+10. **Nothing merging.** An input with nothing merging costs 11.24 cycles per
+    hit, so 12 cores then take only 85 M hits/s (`runs/full-rate.md`). The
+    model's full-rate timing no longer follows the distributor, so its
+    latency figures are not used.
+11. **Decoder input rate.** A 256-hit module followed by four or more
+    near-empty ones, repeated, is taken at about 0.51 words per cycle, slower
+    than a link delivers (`doc/decoder_rtl.rst`). The decoder has not been
+    timed alone since the register slice.
+12. **Weaknesses found and left.** A crossing FIFO lets words written during a
+    read-side reset of three cycles or less through (every reset in the design
+    lasts at least eight). In the event merger one register can be written
+    twice in a cycle in a combination that the cases never reach. The output
+    bench does not catch a stuck priority bit or a free-FIFO room check that
+    ignores the held return (`doc/output.rst`). The Murphi models keep a window
+    of 2 and a skew limit of 1, `formal/merger.m` does not model the merger's
+    FIFO registers or the input slices, and the models were not rerun after
+    the RTL's last changes. The netlist smoke test covers only a 2-core pool
+    and the `smoke` case. The perf bench's stall monitor (`MONITOR=1`) reads
+    internal names and is not built by default.
+13. **Resource estimates.** The requirements' per-unit LUT figures are
+    estimates. The event unit takes about 10,500 logic cells at 12 cores
+    against 4,000 for the distributor and merger, and a core 3,566 against
+    1,550.
 
 Packages: every tool is used where it is installed on the machine (yosys,
 nextpnr-ecp5, ecppack, Icarus Verilog, Verilator, Python 3 with its standard

@@ -141,8 +141,8 @@ ERROR: Max frequency for clock              '$glbnet$clk_core': 75.35 MHz (FAIL 
 
 There is no hold violation, and `ecppack` packed a bitstream. The receive
 clocks reach 165.56 to 204.71 MHz. So the flow's default went back to router1
-(commit `8f8e964`). The picture `runs/full-size-grade8-8cores.png` shows this
-placement, one colour a unit:
+(commit `8f8e964`). Its picture was replaced by that of run 18, which
+uses the same colours, one a unit:
 
 | Unit | Colour | Unit | Colour |
 |---|---|---|---|
@@ -321,11 +321,11 @@ change; it packed at 85 % against 83 % and was dropped.
 
 A copy of the working tree at about 05:20 UTC (the smaller core and control
 port in progress, before commit `ac83431`), 12 cores, seeds 1 and 2, router1.
-It packed at 82 % (69,112 logic cells). Seed 1 still had 132,484 arcs to route
-after 1,646 s of routing, and seed 2 284,208, at 7 and 91 s a thousand
-iterations. Both were stopped for the runs of the committed tree. The
-placer's estimate on seed 1 was 59.47 MHz for the core clock and 156.18 MHz
-for the ser clock.
+It packed at 82 % (69,112 logic cells). Seed 1 came down from 132,484 arcs
+left after 1,646 s of routing to 44,990 after 5,306 s, and seed 2 stayed near
+171,600. Both were stopped then, seed 1 by mistake while it was still gaining,
+so this copy has no routed result. The placer's estimate on seed 1 was 59.47
+MHz for the core clock and 156.18 MHz for the ser clock.
 
 ## Run 13: 2 cores on the committed tree, every clock met
 
@@ -364,13 +364,144 @@ So the 80 MHz clock is met with 11 % to spare on both seeds, but not the
 107 MHz aim, and clk_eth misses its 167 MHz aim in context. A decode of the
 slice head (kind, oversized) registered on entry is the next step.
 
+## Run 14: 12 cores on the committed tree
+
+`make full CORES=12 SEEDS="1 2 3 4"` on commit `55adb72`. It packs at 82 %
+of the logic cells, with 95 block RAMs and 96 multipliers:
+
+```
+Info: 	              DP16KD:      95/    208    45%
+Info: 	          MULT18X18D:      96/    156    61%
+Info: 	          TRELLIS_FF:   45091/  83640    53%
+Info: 	        TRELLIS_COMB:   68935/  83640    82%
+Info: Routing 312145 arcs.
+```
+
+Placement took 819 s on seed 1, with estimates of 57.95 MHz for the core clock,
+136.80 MHz for ser and 118.53 MHz for eth. Router1 then stalled on all four
+seeds at about 170,000 arcs (280,000 on seed 3), at 64 to 111 s a thousand
+iterations, and the jobs were stopped after about 1,600 to 1,760 s of routing:
+
+```
+seed 1:  259000 |  62486  196322 |  478  522 |  171474 |  111.31  1565.92
+seed 2:  248000 |  56946  190804 |  485  515 |  170614 |   99.35  1758.63
+seed 3:   99000 |  29902   69097 |  443  557 |  280461 |   64.36  1735.16
+seed 4:  258000 |  57927  199865 |  414  586 |  169565 |   91.10  1621.19
+```
+
+This is the third attempt at routing the 12-core image, after router2 (runs 4
+and 5) and router1 at 85 % (run 8). Cutting the core and the event unit took
+the image from 94 % to 82 %, which was not enough for router1 on these seeds.
+
+## Run 15: 2 cores with the decoded slice head, grade 8
+
+`make full CORES=2 SEEDS="1 2"` on commit `0413895`, which decodes each item
+once as it enters the event unit's input slice. Router1 finished in 172 s and
+267 s. Both seeds meet every clock with no hold violation, the routed
+crossing report passes and the bitstream packs. The image takes 29,619 logic
+cells, 19,693 flip-flops, 55 block RAMs and 16 multipliers.
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| clk_core | 80 MHz | 99.36 MHz | 91.63 MHz |
+| clk_out | 100 MHz | 143.39 MHz | 139.10 MHz |
+| clk_ser | 200 MHz | 269.98 MHz | 280.03 MHz |
+| clk_eth | 125 MHz | 166.44 MHz | 159.41 MHz |
+| clk_rx0 to clk_rx3 | 100 MHz | 155.09 to 165.76 MHz | 155.57 to 169.09 MHz |
+| hold violations | | 0 | 0 |
+
+```
+PASS crossings: 77 groups, 0 problems
+bitstream: packed
+```
+
+The slice-to-dispatch path of run 13 is gone. The worst core-clock paths are
+now a decoder's output-stage reset into the control port's core-domain
+counter enables (seed 1, 10.06 ns, 7.86 ns of it routing) and the merger's
+`sword` register into its `unread` flag (seed 2, 10.91 ns, 8.54 ns routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source decoder[0].u_hit_decoder.output_stage.rst_TRELLIS_FF_Q.Q
+Info:      setup  0.00  10.06 Source u_control_port.core_far.take_LUT4_D_Z_CCU2C_S0_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_B0_TRELLIS_FF_Q.CE
+Info: 2.20 ns logic, 7.86 ns routing
+```
+
+The core clock has 24 % and 15 % to spare, still short of the 107 MHz aim.
+
+## Run 16: 2 cores with the decoded slice head, grade 7
+
+`python3 flow/full_run.py --speed 7 --seeds 1 2 --cores 2` (the same stages as
+`make full CORES=2 SPEED=7 SEEDS="1 2"`) on commit `0413895`. Router1 finished
+in 175 s and 232 s. Both seeds meet every clock on grade 7 with no hold
+violation; the crossing report passes and the bitstream packs. This is the
+first grade-7 image that meets the core clock (run 10: 52.65 MHz).
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| clk_core | 80 MHz | 83.06 MHz | 81.99 MHz |
+| clk_out | 100 MHz | 123.73 MHz | 113.97 MHz |
+| clk_ser | 200 MHz | 226.40 MHz | 246.79 MHz |
+| clk_eth | 125 MHz | 141.22 MHz | 137.46 MHz |
+| clk_rx0 to clk_rx3 | 100 MHz | 133.74 to 150.31 MHz | 137.70 to 150.13 MHz |
+| hold violations | | 0 | 0 |
+
+The margin is 4 % and 2 %. The worst core-clock paths are the merger's
+`load_valid` into the control port's core-domain counter enables (seed 1,
+12.04 ns, 9.71 ns routing) and a decoder's LIFO read index into its output
+stage (seed 2, 12.20 ns, 9.45 ns routing). A 2-core image is not the product:
+the full pool has not been run on grade 7.
+
+## Run 17: 10 cores, grade 8
+
+`make full CORES=10 SEEDS="1 2"` on commit `0413895`. It packs at 72 % of the
+logic cells (61,018), 87 block RAMs and 80 multipliers. Router1 finished seed 1
+in 5,780 s; seed 2 still had 136,052 arcs left after 10,619 s and was stopped,
+so it is not timed. Seed 1 meets every clock but the core clock, with no hold
+violation; the crossing report passes and the bitstream packs.
+
+| Clock | Target | Seed 1 |
+|---|---|---|
+| clk_core | 80 MHz | 75.39 MHz, fails |
+| clk_out | 100 MHz | 131.20 MHz |
+| clk_ser | 200 MHz | 235.74 MHz |
+| clk_eth | 125 MHz | 155.16 MHz |
+| clk_rx0 to clk_rx3 | 100 MHz | 158.73 to 174.70 MHz |
+| hold violations | | 0 |
+
+## Run 18: 12 cores, the full pool, routed on grade 8
+
+`make full CORES=12 SEEDS="1 2 3 4"` on commit `0413895`, the fourth attempt
+at the 12-core image. It packs at 82 % of the logic cells (68,874 of 83,640),
+95 block RAMs and 96 multipliers. Router1 finished seed 1 after 13,329 s
+(3.7 hours). Seeds 2 to 4 stalled between 170,000 and 250,000 arcs left
+after about 5,200 s and were stopped once seed 1 had finished, so only seed 1
+is timed. This is the first routed image of the full pool:
+
+```
+Info: Max frequency for clock              '$glbnet$clk_rx0': 153.80 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock              '$glbnet$clk_rx1': 158.63 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock              '$glbnet$clk_rx2': 154.15 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock              '$glbnet$clk_rx3': 150.97 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock              '$glbnet$clk_ser': 241.43 MHz (PASS at 200.00 MHz)
+Info: Max frequency for clock              '$glbnet$clk_out': 130.80 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock              '$glbnet$clk_eth': 129.40 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock             '$glbnet$clk_core': 76.91 MHz (FAIL at 80.00 MHz)
+PASS crossings: 77 groups, 0 problems
+bitstream: packed
+```
+
+Hold: 0 violations. The core clock misses 80 MHz by 4 %. Its worst path runs
+from the merger's `load_valid` into the control port's core-domain register
+enables, 13.00 ns of which 10.81 ns is routing: the control port's core-side
+registers are placed far from the event unit. A register stage on the control
+port's core-domain inputs would take that path apart. The placement picture is
+`full-size-grade8-12cores.png`.
+
 ## Not run or not met
 
-- No run has reached the core clock's aim of 107 MHz. The 80 MHz clock
-  itself was met only by some 2-core builds of run 9 (83.55 and 93.20 MHz on
-  the first tree with the new merger, 86.42 MHz on seed 1 of the final RTL). Seed 2 of the
-  final RTL gives 77.56 MHz, 8 cores gave 75.35 MHz on grade 8, and 2 cores
-  52.65 MHz on grade 7.
-- The 12-core pool has not finished routing (run 8), and 24 cores do not fit.
+- The core clock is not met at full pool size: 76.91 MHz with 12 cores (run
+  18) and 75.39 MHz with 10 (run 17) against 80 MHz; the 107 MHz aim is met by
+  no top-level run. With 2 cores it is met on grades 8 and 7 (runs 15, 16).
+- 24 cores do not fit (run 1). Only one seed of four routed the 12-core image.
 - Grade 7 was run only with 2 cores.
 - No routed run has been simulated at the netlist level.
