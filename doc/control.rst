@@ -487,6 +487,13 @@ counter holds at 0xFFFFFFFF. A mark cleared by its clear register takes the
 current level, and after a domain reset it takes the current level for two
 cycles.
 
+Every core-domain input from the data path (the link status and pulses, the
+decoder and event pulses and levels, ``core_idle``) is registered once where
+it enters the port, so the core and rx blocks see it one cycle late. This
+keeps the long route from the event unit and the decoders off the counter
+bank's grant, which was the worst core-clock path of the 12-core image. A read
+then shows the pulses of the cycles before the one ahead of its take cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -854,7 +861,8 @@ words and the clock rate are checked by property rather than by value.
    * - every pulse input of the core, rx and out blocks high for 20,000 core
        cycles, with all 110 counted registers read twice while they count and
        once after
-     - each read equals the number of counting cycles before its take cycle
+     - each read equals the number of counting cycles before its take cycle,
+       less the last one for a core or rx counter
 
 The checks were seen to fail on bad inputs: a wrong expected ID, a near end
 that never reports a blocked domain, a 16-cycle time-out, a MAC that skips the

@@ -88,6 +88,58 @@ module control_port #(
     reset_sync out_power  (.clk(clk_out),  .arst(por), .rst(por_out));
 
     // ------------------------------------------------------------------
+    // core-domain inputs
+    // Every status input from the data path is registered once on entry. The
+    // registers and counters then see it a cycle late, which changes no count,
+    // and the long route from the event unit and the decoders ends at a flop
+    // instead of running on into the counter bank's grant.
+
+    reg [15:0] link_status_q;
+    reg [3:0]  link_down_q;
+    reg [31:0] link_count_pulse_q;
+    reg [27:0] decoder_count_pulse_q;
+    reg [45:0] event_count_pulse_q;
+    reg [8:0]  event_cluster_add_q;
+    reg        event_module_done_q;
+    reg [7:0]  event_link_state_q;
+    reg [95:0] event_last_header_q;
+    reg [7:0]  event_open_q;
+    reg [24:0] event_oldest_q;
+    reg [24:0] event_newest_q;
+    reg [5:0]  event_free_slots_q;
+    reg [15:0] event_module_cycles_q;
+    reg [23:0] core_idle_q;
+
+    always @(posedge clk_core or posedge por_core) begin
+        if (por_core) begin
+            link_count_pulse_q    <= 32'd0;
+            decoder_count_pulse_q <= 28'd0;
+            event_count_pulse_q   <= 46'd0;
+            event_cluster_add_q   <= 9'd0;
+            event_module_done_q   <= 1'b0;
+        end else begin
+            link_count_pulse_q    <= link_count_pulse;
+            decoder_count_pulse_q <= decoder_count_pulse;
+            event_count_pulse_q   <= event_count_pulse;
+            event_cluster_add_q   <= event_cluster_add;
+            event_module_done_q   <= event_module_done;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        link_status_q         <= link_status;
+        link_down_q           <= link_down;
+        event_link_state_q    <= event_link_state;
+        event_last_header_q   <= event_last_header;
+        event_open_q          <= event_open;
+        event_oldest_q        <= event_oldest;
+        event_newest_q        <= event_newest;
+        event_free_slots_q    <= event_free_slots;
+        event_module_cycles_q <= event_module_cycles;
+        core_idle_q           <= core_idle;
+    end
+
+    // ------------------------------------------------------------------
     // receive domains
     // rst_rx is made exactly as the receiver makes its own domain reset, from
     // por and the domain's soft-reset bit in its own clock.
@@ -185,8 +237,8 @@ module control_port #(
                 .read_data  (file_data),
                 .late       (late),
                 .bank_index (bank_index[7*(link + 1) +: 7]),
-                .link_status(link_status[4*link +: 4]),
-                .count_pulse(link_count_pulse[8*link +: 8]),
+                .link_status(link_status_q[4*link +: 4]),
+                .count_pulse(link_count_pulse_q[8*link +: 8]),
                 .count_step (bank_step[82 + 7*link +: 7]),
                 .clear      (bank_clear[link + 1])
             );
@@ -267,21 +319,21 @@ module control_port #(
         .bank_index         (bank_index[0 +: 7]),
         .count_step         (bank_step[0 +: 82]),
         .clear              (bank_clear[0]),
-        .link_status        (link_status),
-        .link_down          (link_down),
+        .link_status        (link_status_q),
+        .link_down          (link_down_q),
         .rx_activity        (rx_activity),
-        .decoder_count_pulse(decoder_count_pulse),
-        .event_count_pulse  (event_count_pulse),
-        .event_cluster_add  (event_cluster_add),
-        .event_link_state   (event_link_state),
-        .event_last_header  (event_last_header),
-        .event_open         (event_open),
-        .event_oldest       (event_oldest),
-        .event_newest       (event_newest),
-        .event_free_slots   (event_free_slots),
-        .event_module_done  (event_module_done),
-        .event_module_cycles(event_module_cycles),
-        .core_idle          (core_idle)
+        .decoder_count_pulse(decoder_count_pulse_q),
+        .event_count_pulse  (event_count_pulse_q),
+        .event_cluster_add  (event_cluster_add_q),
+        .event_link_state   (event_link_state_q),
+        .event_last_header  (event_last_header_q),
+        .event_open         (event_open_q),
+        .event_oldest       (event_oldest_q),
+        .event_newest       (event_newest_q),
+        .event_free_slots   (event_free_slots_q),
+        .event_module_done  (event_module_done_q),
+        .event_module_cycles(event_module_cycles_q),
+        .core_idle          (core_idle_q)
     );
 
     wire        out_offer;

@@ -973,7 +973,8 @@ module control_port_tb;
 
     // compare the reads of the last reply with the counts at their takes,
     // for counters that have counted every cycle from core cycle core_start
-    // and out cycle out_start up to the given stops
+    // and out cycle out_start up to the given stops; a core-domain pulse is
+    // registered on entry, so it counts from the cycle after it arrives
     integer core_start;
     integer core_stop;
     integer out_start;
@@ -995,7 +996,7 @@ module control_port_tb;
                 if (bridge == 5)
                     expected = ((cycle < out_stop) ? cycle : out_stop) - out_start;
                 else
-                    expected = ((cycle < core_stop) ? cycle : core_stop) - core_start;
+                    expected = ((cycle - 1 < core_stop) ? cycle - 1 : core_stop) - core_start;
                 checks = checks + 1;
                 if (reply_data(n) !== expected) begin
                     $display("  %0s: %h reads %0d, expected %0d", name, op_address[n], reply_data(n), expected);
