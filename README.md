@@ -143,8 +143,9 @@ These are the known issues, each with its reason.
     latency figures are not used.
 11. **Decoder input rate.** A 256-hit module followed by four or more
     near-empty ones, repeated, is taken at about 0.51 words per cycle, slower
-    than a link delivers (`doc/decoder_rtl.rst`). The decoder has not been
-    timed alone since the register slice.
+    than a link delivers (`doc/decoder_rtl.rst`). Timed alone after the register
+    slice it reaches 110.50 and 110.98 MHz on seeds 1 and 2 of grade 8
+    (`runs/decoder-ooc.md`, commit `8214504`).
 12. **Weaknesses found and left.** A crossing FIFO lets words written during a
     read-side reset of three cycles or less through (every reset in the design
     lasts at least eight). In the event merger one register can be written

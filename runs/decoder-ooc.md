@@ -78,6 +78,22 @@ non-empty flag is registered as well.
 | before | 114.04 MHz | 104.40 MHz (fail) | 107.92 MHz | 109.78 MHz | 1,384 |
 | after | 109.06 MHz | 113.53 MHz | 126.44 MHz | 118.68 MHz | 1,400 |
 
+## Rerun after the register slice
+
+The decoder's output stage changed with the register slice between each
+decoder and the event unit (commit `55adb72`), and the decoder was timed alone
+again on commit `8214504`, whose decoder RTL is that of `55adb72`. The same
+synthesis was placed with `--placer static` on seeds 1 and 2 of grade 8:
+
+| Grade 8 | Seed 1 | Seed 2 |
+|---|---|---|
+| clk | 110.50 MHz | 110.98 MHz |
+
+Both meet 107 MHz, with 3 % and 4 % to spare. The worst path of seed 1 now
+runs from a LIFO queue's fill count through `module_finish` and the item
+queue's pop, 2.48 ns of logic and 6.57 ns of routing. Seeds 3 and 4 and
+grade 7 were not rerun.
+
 ## Buffer count
 
 The first version had two module buffers. A throwaway testbench, which is not
