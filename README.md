@@ -65,7 +65,7 @@ about 21 minutes.
 | Core alone, grade 8 at 107 MHz | 3,566 LUT sites, 113.39, 113.78, 112.82 and 111.79 MHz on seeds 1 to 4 | `runs/core-ooc.md`, second area reduction |
 | Centroid divider | exact on all 97,583,808 quotients | `rtl/core/check/`, `doc/core_rtl.rst` |
 | Split clusters | 0.81 % of whole-module components split, every part flagged | `runs/model-mix.md` |
-| Hit decoder alone, grade 8 at 107 MHz | 109 to 126 MHz on four seeds, before the register slice | `runs/decoder-ooc.md` |
+| Hit decoder alone, grade 8 at 107 MHz | 110.50 and 110.98 MHz on seeds 1 and 2 after the register slice (109 to 126 MHz on four seeds before it) | `runs/decoder-ooc.md`, commit `8214504` |
 | Control port alone, grade 8 | clk_eth 167.98, 168.78 and 173.16 MHz on seeds 1, 2 and 4 (aim 167), every other clock of the unit over its aim on all four seeds | `runs/control-ooc.md` |
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
@@ -77,7 +77,7 @@ about 21 minutes.
 | Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every output word equal to the model, latency median 6.26 us and largest 15.76 us (bar 50 us), crossing FIFO peak 333 of 512, no drop | `runs/full-rate.md` and `doc/event_unit.rst`, the tree of commit `55adb72` |
 | Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
 | Line coverage | 96.7 % of RTL lines over the 30 top cases (bar 90 %) | `make coverage` on commit `12691f4`, `doc/testbench.rst` |
-| Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models | `make netlist-smoke`, `doc/testbench.rst` |
+| Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models | `make netlist-smoke` on commit `ebbb101`, `doc/testbench.rst` |
 
 ### Open
 
