@@ -174,7 +174,7 @@ def cap_search(rng, module_id, wanted=("load", "seed", "blocked", "other", "left
         if len(found) == len(wanted) + 1:
             break
         columns = rng.randint(2, 10)
-        count = rng.randint(120, HIT_CAP)
+        count = rng.randint(20, HIT_CAP)
         lattice = rng.random() < 0.3
         module = core_order(column_stack(rng, module_id, columns, count, lattice), rng)
         result = core.run(module.hits)

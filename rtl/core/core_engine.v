@@ -9,7 +9,7 @@
 // Cells that are read go down a six-stage pipeline (R1 select, R2 encode, R3 ToT
 // store, R4 weight, R5 and R6 products and sums) that ends in one record per cluster.
 module core_engine #(
-    parameter CAP = 2048
+    parameter CAP = 256
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -68,15 +68,19 @@ module core_engine #(
     reg [3:0] state_next;
     reg [7:0] cells_held;
     reg       first_load;
-    // T including the current cycle. A module runs at most a Start, a load and
-    // a flush of 256 hits past the cap, so 1,024 above it is enough.
-    localparam COUNT_BITS = $clog2(CAP + 1024);
-    localparam [COUNT_BITS-1:0] CAP_COUNT = CAP;
+    // T including the current cycle. After the last check below the cap a
+    // module runs at most a Start, a load of 256 hits and a flush of 256 hits,
+    // so T stays below CAP + 516.
+    localparam COUNT_BITS = $clog2(CAP + 516);
+    localparam [COUNT_BITS-1:0] CAP_LAST = CAP - 1;
     reg [COUNT_BITS-1:0] cycle_count;
     reg       slot;
     reg [8:0] hits_total;
 
-    wire cap_due = (cycle_count >= CAP_COUNT);
+    // cap_due always equals cycle_count >= CAP. It is a flop set as the count
+    // passes CAP - 1, because a compare in front of the check points would add
+    // a level to the phase and grid logic that it steers.
+    reg       cap_due;
 
     // The Blocked phase ends in the first cycle that gains nothing, but the
     // 168-cell gain test is too slow to steer the phase in that cycle. The grid
@@ -548,6 +552,7 @@ module core_engine #(
         if (rst) begin
             first_load <= 1'b0;
             cycle_count <= {COUNT_BITS{1'b0}};
+            cap_due <= (CAP == 0);
             slot <= 1'b0;
             hits_total <= 9'd0;
             input_fetch_pointer <= 9'd0;
@@ -555,13 +560,17 @@ module core_engine #(
         end else begin
             if (begin_module) begin
                 cycle_count <= {{(COUNT_BITS-1){1'b0}}, 1'b1};
+                cap_due <= (CAP <= 1);
                 slot <= module_slot;
                 hits_total <= module_hits;
                 input_fetch_pointer <= 9'd0;
                 fetch_more <= (module_hits != 9'd0);
             end else begin
-                if (state != ST_IDLE)
+                if (state != ST_IDLE) begin
                     cycle_count <= cycle_count + 1'b1;
+                    if (cycle_count == CAP_LAST)
+                        cap_due <= 1'b1;
+                end
                 if (fetch_input) begin
                     input_fetch_pointer <= input_fetch_next;
                     fetch_more <= (input_fetch_next != hits_total);

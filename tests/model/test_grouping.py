@@ -9,9 +9,13 @@ from schedclust import adversarial, core, generator, grouping  # noqa: E402
 from schedclust.words import Hit  # noqa: E402
 
 
-def report_for(module):
+# far above any module's T, for the clustering rules without the cap
+NO_CAP = 1 << 20
+
+
+def report_for(module, cap=core.CAP):
     report = grouping.SplitReport()
-    report.add(module.hits, core.run(module.hits))
+    report.add(module.hits, core.run(module.hits, cap))
     return report
 
 
@@ -37,9 +41,14 @@ class Report(unittest.TestCase):
         rng = random.Random(52)
         for build in (adversarial.dense_pairs, adversarial.reload_order,
                       adversarial.double_column_pairs, adversarial.module_corners):
-            report = report_for(adversarial.core_order(build(rng, 1), rng))
+            module = adversarial.core_order(build(rng, 1), rng)
+            report = report_for(module, NO_CAP)
             self.assertEqual(report.split, 0, build.__name__)
             self.assertEqual(report.flagged_clusters, 0, build.__name__)
+
+            # dense_pairs reaches the cap, and every part it splits is flagged
+            report = report_for(module)
+            self.assertEqual(report.split_unflagged, 0, build.__name__)
 
     def test_duplicate_is_an_unflagged_split(self):
         rng = random.Random(53)
@@ -56,12 +65,15 @@ class Report(unittest.TestCase):
     def test_mix_splits_are_flagged(self):
         rng = random.Random(55)
         report = grouping.SplitReport()
+        uncapped = grouping.SplitReport()
         for index in range(300):
             module = adversarial.core_order(generator.mix_module(rng, index)[0], rng)
             report.add(module.hits, core.run(module.hits))
+            uncapped.add(module.hits, core.run(module.hits, NO_CAP))
         self.assertEqual(report.split_unflagged, 0)
         self.assertEqual(report.flagged_whole, 0)
-        self.assertLessEqual(report.split, report.oversized)
+        self.assertGreater(report.capped, 0)
+        self.assertLessEqual(uncapped.split, uncapped.oversized)
 
 
 if __name__ == "__main__":
