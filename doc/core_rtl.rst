@@ -34,7 +34,7 @@ record is raised once its last word is in the RAM.
      - the grid against its own synthesized netlist
 
 The files are listed in dependency order. ``CAP`` is a parameter of
-``core_engine`` (2,048) so that a testbench can run the cap with a smaller
+``core_engine`` (256) so that a testbench can run the cap with another
 value.
 
 Ports
@@ -164,9 +164,10 @@ The engine's phase register follows ``doc/core.rst`` one state per phase, and
 each phase costs exactly its rule. T counts every cycle of the module, so
 ``done_cycles`` is the real number of clustering cycles. The counter holds T
 including the current cycle, 1 in the first Start cycle, so the module's last
-cycle hands it over without an adder. It is ``$clog2(CAP + 1024)`` bits wide
-(12 for the cap of 2,048), because a module runs at most a Start, a load and a
-flush of 256 hits past the cap.
+cycle hands it over without an adder. It is ``$clog2(CAP + 516)`` bits wide
+(10 for the cap of 256), because after the last check below the cap a module
+runs at most a Start, a load of 256 hits and a flush of 256 hits, so T stays
+below ``CAP + 516``.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +214,11 @@ idle end cycle. Instead its first cycle prepares S, and the last hit leaves in
 its last cycle, so it still takes one cycle per hit plus one.
 
 The check points compare "T after this cycle" with the cap, which is
-``counter >= CAP``. The check before a Start always coincides with the check
+``counter >= CAP``. That result is kept in a flop, ``cap_due``, which is set in
+the cycle in which the counter steps from ``CAP - 1`` to ``CAP`` and cleared
+when a module begins. The check points and the grid's phase flops then read a
+flop rather than a compare, and the equality test sits beside the counter's
+carry chain. The check before a Start always coincides with the check
 after the Leftover phase (no cycle passes between them), and before the first
 Start T is 0. So the RTL has one check there, and a flush from it uses the
 Leftover order, as the model does.

@@ -67,14 +67,14 @@ A cover that does not exist yet is marked pending.
        on an idle core.
      - serious
      - A pass reads out every cluster that it can show complete inside the
-       window before it reloads. A module stops at the cycle cap of 2,048
-       cycles and flushes its remaining hits as flagged single-hit clusters,
-       and the latency budget uses the worst case under the cap (2,563
-       cycles).
+       window before it reloads. A module stops at the cycle cap, now 256
+       cycles (row A6), and flushes its remaining hits as flagged single-hit
+       clusters, and the latency budget uses the worst case under the cap
+       (771 cycles).
      - core cases ``adversarial`` (isolated band, dense pairs, column stack)
-       and ``cap``. The latency of a capped module at full rate is pending,
-       because the largest module of the full-rate run (``runs/full-rate.md``)
-       has 201 hits and T = 1,128
+       and ``cap``. The latency of a capped module at full rate is pending.
+       The full-rate run (``runs/full-rate.md``) had the cap of 2,048, under
+       which its largest module (201 hits) took T = 1,128
    * - R5
      - Reloads out of column order split small clusters with no flag. A
        window seeded at column 0, row 50 spills Q (column 4, row 61) and later
@@ -348,15 +348,22 @@ A cover that does not exist yet is marked pending.
        38 us. With the mix, ``hand_clock_pause`` measures 27.3 us, because the
        trailer waits behind the older open events.
      - serious
-     - Either the table closure is agreed with the customer as the meaning
-       of closed and made visible at a port (the control port's link-state
-       and error-event registers, which read zero in the top level today),
-       or the cycle cap comes down to about 590 cycles so that a capped
-       module ends in time. The lower cap flushes more modules as single-hit
-       clusters (the mix's 99th percentile module takes 497 cycles), and the
-       latency and queue budgets follow it.
-     - top case ``hand_clock_pause``, a known miss at 27.3 us
-       (``tests/known_misses.txt``)
+     - The table closure cannot stand for closed, so the cycle cap comes
+       down from 2,048 to 256 cycles. A capped 256-hit module then ends
+       1,031 cycles after its dispatch, and with three more capped modules
+       ending beside it the trailer leaves 19.39 us after the loss
+       (``doc/budgets.rst``, *Link-loss closure*). On the model's mix 10.2 %
+       of the modules reach the new cap, and 7.14 % of the components are
+       split against 0.81 % (``report --cap``, ``runs/model-mix.md``). The
+       latency and queue budgets follow the cap. The dispatch keeps the
+       queue units of the old cap, which remain safe.
+     - partly. The cap is derived by arithmetic, and no top case yet sends a
+       capped 256-hit module as the last of an event while a link is lost.
+       ``hand_clock_pause`` measures 21.9 us, against 27.3 us with the cap
+       of 2,048 (both ``tb/run.py top hand_clock_pause --sim verilator``).
+       Its last trailer is of an event that opened without link 0 and waits
+       for link 1's words, which leave the sender 15.7 us after the loss, so
+       it stays a known miss (``tests/known_misses.txt``)
    * - A7
      - The budgets page (``doc/budgets.rst``) still plans 24 cores at 10
        cycles per hit. Its pool capacity (192 M hits/s), its 12.0 cycles per

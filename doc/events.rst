@@ -263,7 +263,7 @@ and the rules hold for a pool of any size up to 24.
 The reserve core exists because finished modules of later events keep their
 output blocks until their event is sent, while the links cannot be paused.
 At full rate with 32-hit modules, one 256-hit module in the oldest event runs
-about 32 us. If finished later modules were allowed to keep their slots as
+up to 9.6 us. If finished later modules were allowed to keep their slots as
 well, the other 47 slots would fill after 1,504 hits (9.4 us) and the pool
 would take nothing more. With slots freed when clustering ends and a reserve
 core kept for the oldest event, the oldest event always finds a core.
@@ -272,66 +272,94 @@ Cycle bound and queue budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A module of h hits can keep a core busy for at most ``T(h)`` cycles. With the
-cap (the clustering core page), the last check point below ``CAP = 2048``
-can be followed by a Start and a Load that consume every hit (``h + 3``
-cycles) and then a Flush of every hit (``h + 1``), so the capped bound is
-``2048 + 2h + 3``. Without the cap, a pass over s remaining hits that reads r
+cap (the clustering core page), the last check point below ``CAP`` can be
+followed by a Start and a Load that consume every hit (``h + 3`` cycles) and
+then a Flush of every hit (``h + 1``), so the capped bound is
+``CAP + 2h + 3``. Without the cap, a pass over s remaining hits that reads r
 of them costs at most ``8 + 3s + r`` cycles, and a pass reads at least its
 seed hit, which gives ``3h(h+1)/2 + 9h + 2`` including the final Start.
+
+The dispatch counts these bounds in units of 32 cycles and lets a module of
+h2 hits queue behind a running module of h1 hits only if
+``units(h1) + units(h2) <= 88``. Its units still come from the cap of 2,048
+that the core had before (``units`` and ``BUDGET`` in
+``rtl/event/event_dispatch.v``), so they are ``ceil(T(h)/32)`` with
+``CAP = 2048``, which from 35 hits is ``65 + floor((h + 1)/16)``. The table
+gives both caps.
 
 .. list-table::
    :header-rows: 1
 
    * - Hits
      - Uncapped bound
-     - Capped bound
-     - T(h)
-     - Units
+     - T(h), cap 2,048
+     - Units in the dispatch
+     - T(h), cap 256
    * - 0
      - 2
-     - 2,051
      - 2
      - 1
+     - 2
    * - 8
      - 182
-     - 2,067
      - 182
      - 6
+     - 182
+   * - 10
+     - 257
+     - 257
+     - 9
+     - 257
+   * - 11
+     - 299
+     - 299
+     - 10
+     - 281
    * - 16
      - 554
-     - 2,083
      - 554
      - 18
+     - 291
    * - 32
      - 1,874
-     - 2,115
      - 1,874
      - 59
+     - 323
    * - 34
      - 2,093
-     - 2,119
      - 2,093
      - 66
+     - 327
    * - 35
      - 2,207
      - 2,121
-     - 2,121
      - 67
+     - 329
    * - 256
      - 100,994
      - 2,563
-     - 2,563
      - 81
+     - 771
 
-``T(h)`` is the uncapped bound up to 34 hits and the capped bound from 35.
-Units are ``ceil(T(h)/32)``, which from 35 hits is ``65 + floor((h + 1)/16)``.
-A module of h2 hits may queue behind a running module of h1 hits only if
-``units(h1) + units(h2) <= 88``, that is, if the two bounds together (2,816
-cycles) fit in the worst case of a module on an idle core including its
-transfer (259 + 2,563 = 2,822 cycles). The running module is the last one
+With the cap of 256, ``T(h)`` is the uncapped bound up to 10 hits and the
+capped bound from 11. The budget of 88 units was set so that the two bounds
+together (2,816 cycles) fit in the worst case of a module on an idle core
+including its transfer, which was 259 + 2,563 = 2,822 cycles. Every bound of
+the dispatch is at least the one of the cap of 256, so the rule is still
+safe. Over every pair that it admits, the two bounds with the cap of 256 come
+to at most 992 cycles (10 and 238 hits), inside the 259 + 771 = 1,030 cycles
+of a 256-hit module on an idle core. The running module is the last one
 dispatched to the core, because a core with one free slot runs exactly that
 one. Two 25-hit modules may share a core, and a 32-hit module may take one of
 up to 21 hits behind it. Two 32-hit modules may not.
+
+The rule admits fewer pairs than the cap of 256 would allow. Counted with
+that cap the budget would be ``floor(1,030/32) = 32`` units, with
+``ceil(T(h)/32)`` from the last column (11 units at 35 hits, 25 at 256), so
+that any module of up to 206 hits could queue behind one of 35. The dispatch
+has not been changed to these units. More queueing would cut the time that
+idle cores wait for their transfers, which is part of the capacity shortfall
+of review row A1.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -352,8 +380,8 @@ Latency budget
      - 259 cycles
      - 3.24 us
    * - Core, 256 hits, T(256)
-     - 2,563 cycles
-     - 32.04 us
+     - 771 cycles
+     - 9.64 us
    * - Centroid to ``done_valid``
      - assumed 32 cycles
      - 0.40 us
@@ -368,12 +396,12 @@ Latency budget
      - 2.58 us
    * - Sum
      -
-     - 40.62 us
+     - 18.22 us
 
-That leaves 9.38 us of the specification's 50 us for words already queued on
-the chosen output link, about 938 words. A queued module replaces the
-transfer and core rows by the queue budget, 2,816 cycles or 35.2 us, which
-is no more than transfer plus core.
+That leaves 31.78 us of the specification's 50 us for words already queued on
+the chosen output link, about 3,178 words. A queued module replaces the
+transfer and core rows by the pair of bounds admitted by the queue budget, at
+most 992 cycles or 12.4 us, which is no more than transfer plus core.
 
 Pipeline
 ~~~~~~~~

@@ -16,7 +16,8 @@ clusters and the latency tail. It needs only the Python 3.11 standard library.
    * - ``PYTHONPATH=model python3 -m schedclust cases``
      - regenerates every generated folder under ``tests/cases`` from seed 1
    * - ``PYTHONPATH=model python3 -m schedclust report``
-     - the figures of ``runs/model-mix.md``
+     - the figures of ``runs/model-mix.md``, with ``--cap N`` for another
+       cycle cap than the core's
    * - ``PYTHONPATH=model python3 -m schedclust core FILE``
      - prints the ``expect.hex`` records of a core ``in.hex``
    * - ``python3 -m unittest discover -s tests/model -t .``
@@ -63,7 +64,7 @@ reading the lowest cell index that has S and H and growing S and B by one
 neighbor step per cycle. Both check the cap at the same check points, and the
 tests require them to give the same cluster words, the same hits in each
 cluster, the same order and the same T on about 1,500 random modules of five
-kinds, at caps from 2048 down to 0, and on every adversarial module.
+kinds, at caps from 400 down to 0, and on every adversarial module.
 
 A single isolated hit costs 12 cycles: Start 2, load 2, seed readout 2, Blocked
 2, the pick cycle that finds nothing 1, Leftover 1, and the final Start 2. A
@@ -326,8 +327,7 @@ on any link to the end of its event trailer on the later output link.
      - one module at a time per link, h + 2 core cycles on the bus, to a core
        that is not clustering and has a free slot, an idle core first. A
        module of a later event than the oldest open one leaves at least one
-       such core free. A module never queues behind a running one, because two
-       caps of 2048 cycles come to 51.2 us.
+       such core free. A module never queues behind a running one.
    * - Core
      - starts when the whole module is in its slot, runs T cycles at 80 MHz
        from the fast core model, and is done 8 cycles later.

@@ -107,7 +107,7 @@ Limits
    * - hits per module
      - 256, later hits dropped and the module flagged
    * - core cycle cap per module
-     - 2,048 core cycles (``doc/core.rst``)
+     - 256 core cycles (``doc/core.rst``), set by the link-loss closure
    * - latency
      - 50 us from an event's last hit to its last cluster, at full rate
    * - link-loss closure
@@ -266,9 +266,12 @@ dispatched. The other links never stall.
 The 20 us bar runs from the loss (the last clock edge, or the break in the
 framing) to the moment every event that waited on the link has the link's
 error trailer, so that no event waits on the link any longer. The event
-trailer that shows the error leaves when the event's other members and its
-dispatched modules are done, under the latency bar. The budget is in
-``doc/budgets.rst``.
+trailer that shows the error leaves the output pins when the event's other
+members and its dispatched modules are done. For an event whose other members
+have sent every word by the time of the loss, that is within 20 us as well,
+and this sets the core cycle cap. An event that still waits on another
+member's words leaves under the latency bar counted from that member's last
+hit. The budget is in ``doc/budgets.rst``.
 
 Resets
 ------

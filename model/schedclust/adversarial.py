@@ -164,7 +164,7 @@ def decoder_module(decoder):
 
 
 def cap_search(rng, module_id, wanted=("load", "seed", "blocked", "other", "leftover"),
-               tries=4000):
+               tries=4000, cap=core.CAP):
     """Modules that reach the cycle cap at each kind of check point with hits
     left to flush, found by trying column stacks of varied width and fill. A
     module that reaches the cap with nothing left to flush is kept as well,
@@ -177,7 +177,7 @@ def cap_search(rng, module_id, wanted=("load", "seed", "blocked", "other", "left
         count = rng.randint(20, HIT_CAP)
         lattice = rng.random() < 0.3
         module = core_order(column_stack(rng, module_id, columns, count, lattice), rng)
-        result = core.run(module.hits)
+        result = core.run(module.hits, cap)
         point = result.cap_point
         if point is None:
             continue

@@ -42,10 +42,11 @@ def command_core(arguments):
 
 
 def command_report(arguments):
-    from . import report
+    from . import core, report
+    cap = core.CAP if arguments.cap is None else arguments.cap
     report.run(arguments.seed, arguments.events, arguments.stress_every,
                {"reserve": arguments.reserve, "cores": arguments.cores, "slots": arguments.slots},
-               lambda text: print(text, flush=True))
+               lambda text: print(text, flush=True), cap)
 
 
 def main(argv=None):
@@ -68,6 +69,7 @@ def main(argv=None):
     figures.add_argument("--reserve", type=int, default=1)
     figures.add_argument("--cores", type=int, default=24)
     figures.add_argument("--slots", type=int, default=2)
+    figures.add_argument("--cap", type=int, help="core cycle cap, the core's CAP if not given")
     figures.set_defaults(run=command_report)
 
     arguments = parser.parse_args(argv)

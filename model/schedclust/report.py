@@ -32,6 +32,8 @@ def mix_section(model):
     per_hit = cycles / hits
     counts = [len(record.hits) for record in records]
     module_cycles = [record.cycles for record in records]
+    capped = sum(1 for record in records if record.capped)
+    capped_hits = sum(len(record.hits) for record in records if record.capped)
     report = grouping.SplitReport()
     sizes = {}
     for record in records:
@@ -53,7 +55,9 @@ def mix_section(model):
         f"{len(model.cores) * CORE_MHZ / per_hit:.1f} M hits/s (gate {GATE:.0f}) |",
         f"| Module T, median, 99th percentile, largest | {percentile(module_cycles, 0.5)}, "
         f"{percentile(module_cycles, 0.99)}, {max(module_cycles)} |",
-        f"| Modules that reached the cap | {sum(1 for r in records if r.capped)} |",
+        f"| Modules that reached the cap, of all modules and of all hits | "
+        f"{capped} ({100 * capped / len(records):.2f} %), "
+        f"{100 * capped_hits / hits:.2f} % |",
     ]
     size_line = ", ".join(f"{size}{'+' if size == 16 else ''}: {100 * count / components:.1f}"
                           for size, count in sorted(sizes.items()))
@@ -97,20 +101,20 @@ def latency_section(model):
     return lines
 
 
-def adversarial_section(seed):
+def adversarial_section(seed, cap=core.CAP):
     rng = random.Random(f"{seed}:adversarial")
     rows = ["| Module | Hits | Clusters | T | Cap check point |", "|---|---|---|---|---|"]
     worst = None
     for number, (name, build) in enumerate(adversarial.ADVERSARIAL):
         module = adversarial.core_order(build(rng, 0x800 + number), rng)
-        result = core.run(module.hits)
+        result = core.run(module.hits, cap)
         rows.append(f"| {name} | {len(module.hits)} | {len(result.clusters)} | {result.cycles} | "
                     f"{result.cap_point or 'not reached'} |")
         if worst is None or result.cycles > worst[1]:
             worst = (name, result.cycles, result.cap_point)
-    found = adversarial.cap_search(rng, 0x900)
+    found = adversarial.cap_search(rng, 0x900, cap=cap)
     for point, (module, description) in sorted(found.items()):
-        result = core.run(module.hits)
+        result = core.run(module.hits, cap)
         rows.append(f"| cap search, {description} | {len(module.hits)} | {len(result.clusters)} | "
                     f"{result.cycles} | {result.cap_point} |")
         if result.cycles > worst[1]:
@@ -118,9 +122,12 @@ def adversarial_section(seed):
     return rows, worst
 
 
-def run(seed, count, stress_every, pool, out):
+def run(seed, count, stress_every, pool, out, cap=core.CAP):
+    def run_core(hits):
+        return core.run(hits, cap)
+
     events = mix_events(seed, count)
-    model = system.FullRate(events, random.Random(f"{seed}:order"), **pool).run()
+    model = system.FullRate(events, random.Random(f"{seed}:order"), run_core=run_core, **pool).run()
     mix, split, sizes, per_hit = mix_section(model)
     out("## Mix\n")
     out("\n".join(mix) + "\n")
@@ -132,10 +139,10 @@ def run(seed, count, stress_every, pool, out):
     out("\n".join(latency_section(model)) + "\n")
     if stress_every:
         stressed = system.FullRate(mix_events(seed, count, stress_every),
-                                   random.Random(f"{seed}:order"), **pool).run()
+                                   random.Random(f"{seed}:order"), run_core=run_core, **pool).run()
         out(f"## Latency with a 256-hit capped module every {stress_every} events\n")
         out("\n".join(latency_section(stressed)) + "\n")
-    rows, worst = adversarial_section(seed)
+    rows, worst = adversarial_section(seed, cap)
     out("## Adversarial modules\n")
     out("\n".join(rows) + "\n")
     out(f"Worst: {worst[0]}, T = {worst[1]}, cap {worst[2] or 'not reached'}\n")
