@@ -238,8 +238,9 @@ Case files
 
 The generated folders are ``core/mix_small``, ``core/adversarial``,
 ``core/cap``, ``decoder/clean``, ``decoder/malformed``, ``decoder/restore``,
-``decoder/overflow``, ``decoder/order``, ``top/smoke``, ``top/mix_short`` and
-``top/malformed``. Folders whose names start with ``hand_`` are written by hand
+``decoder/overflow``, ``decoder/order``, ``top/smoke``, ``top/mix_short``,
+``top/malformed`` and ``top/cap_loss``. Folders whose names start with
+``hand_`` are written by hand
 and the generator never touches them. Every generated file starts with a line
 that says it is generated and by which command. That line is a ``//`` comment in
 hex files and a ``#`` comment in text files.

@@ -397,6 +397,11 @@ Hand cases
      - link 2's clock stops for good in mid-event
    * - ``top/hand_clock_pause``
      - link 0's clock stops for 2 us, which is a loss, and comes back
+   * - ``top/hand_cap_clock_loss``
+     - on ``cap_loss``, link 2's clock stops for good in the middle of event
+       21 just after link 0 has sent that event's last module, a 256-hit
+       column stack that reaches the cycle cap, and loss to closure is
+       measured
    * - ``top/hand_clock_glitch``
      - link 3's clock stops for 100 ns, too short to be a loss, and the output
        is unchanged
@@ -411,9 +416,11 @@ Hand cases
        reset through the control port pins while the links run (see control
        port requests above)
 
-The top hand cases name a generated case in ``base.txt`` (``mix_short``) and
-take its link files and ``expect.txt``, so only the faults are written by
-hand.
+The top hand cases name a generated case in ``base.txt`` (``mix_short``, or
+``cap_loss`` for ``hand_cap_clock_loss``) and take its link files and
+``expect.txt``, so only the faults are written by hand. In ``cap_loss`` link
+2 carries 12 and 16 modules in events 20 and 21 against 4 on each other link
+(5 on link 0 with the column stack), so it runs an event behind them.
 
 Event-rule cases
 ----------------

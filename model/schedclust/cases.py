@@ -252,6 +252,24 @@ def top_mix_short(rng, count=8, first=0xFFFFFC):
     return [frame_events(events, gap=rng.randint(0, 3)) for events in links]
 
 
+def top_cap_loss(rng):
+    # Link 2 runs an event behind the others. Link 0 ends event 21 with a
+    # 256-hit column stack that reaches the cycle cap, and hand_cap_clock_loss
+    # stops link 2 in the middle of its event 21 just after that module.
+    links = []
+    for link in range(4):
+        first = mix_event_words(rng, 0x000020, link, modules_per_link=12 if link == 2 else 4)
+        modules = []
+        for index in range(16 if link == 2 else 4):
+            module, _ = generator.mix_module(rng, generator.module_id_for(link, index))
+            modules.append((module.module_id, frontend.frontend_order(module.hits, rng)))
+        if link == 0:
+            stack = adversarial.column_stack(rng, generator.module_id_for(link, 15))
+            modules.append((stack.module_id, frontend.frontend_order(stack.hits, rng)))
+        links.append(frame_events([first, list(frontend.event_words(0x000021, modules))]))
+    return links
+
+
 def top_malformed(rng):
     hit = words.link_hit
     links = []
@@ -613,7 +631,7 @@ def generate(root, seed=DEFAULT_SEED, log=print):
         write_decoder_case(folder("decoder", name), build(case_rng(seed, f"decoder/{name}")), seed)
 
     for name, build in (("smoke", top_smoke), ("mix_short", top_mix_short),
-                        ("malformed", top_malformed)):
+                        ("malformed", top_malformed), ("cap_loss", top_cap_loss)):
         write_top_case(folder("top", name), build(case_rng(seed, f"top/{name}")), seed)
     for name, build in EVENT_CASES:
         plans, required = build(case_rng(seed, f"top/{name}"))

@@ -14,7 +14,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 GENERATED = {
     "core": ["mix_small", "adversarial", "cap"],
     "decoder": ["clean", "malformed", "restore", "overflow", "order"],
-    "top": ["smoke", "mix_short", "malformed"] + [name for name, _ in cases.EVENT_CASES],
+    "top": ["smoke", "mix_short", "malformed", "cap_loss"] + [name for name, _ in cases.EVENT_CASES],
 }
 
 
