@@ -545,6 +545,14 @@ component is flagged. The flushed hits raise the output clusters by 20.9 %
 and the split components from 0.81 % to 7.14 % of 474,144. The mix's T falls
 by 6.5 %, because the capped modules end early.
 
+Top case ``hand_cap_clock_loss`` puts one such module at the pins. Link 2
+runs an event behind the others, and its clock stops for good 49 ns after
+link 0's sender has finished event 21, whose last module is a 256-hit column
+stack (T = 516 with the cap of 256). The error trailer of event 21 leaves
+12.9 us after the stop. With the model and the core set back to the cap of
+2,048 (T = 2,292) the same case fails at 35.1 us. Both figures are from
+``tb/run.py top hand_cap_clock_loss --sim verilator``.
+
 Top case ``hand_clock_pause`` stops the clock of link 0 for 2 us and
 measures 21.9 us from the stop to the last trailer of an event that link 0's
 sender had opened, against 27.3 us with the cap of 2,048. That event is

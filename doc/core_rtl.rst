@@ -465,9 +465,10 @@ keep them:
 Resources and timing
 --------------------
 
-Out of context on grade 8 at 107 MHz, ``core_unit`` takes 2,506 LUT4, 426
-CCU2C, 2,478 flops, 5 TRELLIS_DPR16X4, 4 DP16KD and 8 MULT18X18D. That is
-3,566 LUT sites after packing. The grid alone takes 1,410 LUT4 and 213 CCU2C,
-about 10.9 LUT sites a cell. With the static placer the core closes on placer
-seeds 1 to 4 at 113.4, 113.8, 112.8 and 111.8 MHz. The runs are in
-``runs/core-ooc.md``.
+Out of context on grade 8 at 107 MHz, ``core_unit`` takes 2,502 LUT4, 425
+CCU2C, 2,473 flops, 5 TRELLIS_DPR16X4, 4 DP16KD and 8 MULT18X18D. That is
+3,560 LUT sites after packing. The grid alone takes 1,410 LUT4 and 213 CCU2C,
+about 10.9 LUT sites a cell. With the static placer the core reaches 109.3,
+109.3, 105.2 and 111.4 MHz on placer seeds 1 to 4, so seed 3 misses the
+107 MHz aim, and with the heap placer 114.8 and 113.9 MHz on seeds 1 and 2.
+The runs are in ``runs/core-ooc.md``, *Cycle cap of 256*.

@@ -357,13 +357,15 @@ A cover that does not exist yet is marked pending.
        split against 0.81 % (``report --cap``, ``runs/model-mix.md``). The
        latency and queue budgets follow the cap. The dispatch keeps the
        queue units of the old cap, which remain safe.
-     - partly. The cap is derived by arithmetic, and no top case yet sends a
-       capped 256-hit module as the last of an event while a link is lost.
-       ``hand_clock_pause`` measures 21.9 us, against 27.3 us with the cap
-       of 2,048 (both ``tb/run.py top hand_clock_pause --sim verilator``).
-       Its last trailer is of an event that opened without link 0 and waits
-       for link 1's words, which leave the sender 15.7 us after the loss, so
-       it stays a known miss (``tests/known_misses.txt``)
+     - partly. Top case ``hand_cap_clock_loss`` loses link 2 just after the
+       last module of its open event, a capped 256-hit column stack, and
+       measures 12.9 us (35.1 us with the cap of 2,048). The four-module
+       worst case of the sum is arithmetic only. ``hand_clock_pause``
+       measures 21.9 us, against 27.3 us with the cap of 2,048 (both with
+       ``tb/run.py top <case> --sim verilator``). Its last trailer is of an
+       event that opened without link 0 and waits for link 1's words, which
+       leave the sender 15.7 us after the loss, so it stays a known miss
+       (``tests/known_misses.txt``)
    * - A7
      - The budgets page (``doc/budgets.rst``) still plans 24 cores at 10
        cycles per hit. Its pool capacity (192 M hits/s), its 12.0 cycles per

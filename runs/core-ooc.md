@@ -232,3 +232,28 @@ Info: Max frequency for clock              '$glbnet$clk_core': 80.37 MHz (PASS a
 With the default heap placer, run 9 reaches 111.86 and 112.70 MHz on seeds 1 and 2. Grade 7 was run for the first and last versions only, on seed 1 with the static placer: 93.18 MHz for run 0 and 96.27 MHz for run 9, both short of 107 MHz.
 
 Not reached: the stretch target of 3,300 LUT sites. Not run: grade 7 on the other seeds and versions, the heap placer on seeds 3 and 4, hold checks out of context (nextpnr does not report them there), a 12-core place and route, and the full-rate capacity run. The cycles per hit cannot have changed, because T and the done timing stayed identical to the committed core in every lockstep run.
+
+## Cycle cap of 256
+
+The cycle cap came down from 2,048 to 256 cycles for the link-loss closure (doc/budgets.rst, "Link-loss closure"). With the old cap, `cap_due` was bit 11 of the 12-bit cycle counter. A cap of 256 is no single bit of a counter that must reach 771, so `cap_due` is now a flop set as the counter passes 255, and the counter is 10 bits. The commands are those of the second area reduction, on the committed core of main and on this one, with the same tools.
+
+| | main, cap 2,048 | cap 256 |
+|---|---|---|
+| LUT4 | 2,506 | 2,502 |
+| CCU2C | 426 | 425 |
+| FF | 2,478 | 2,473 |
+| LUT sites (TRELLIS_COMB) | 3,566 | 3,560 |
+| Static placer, seeds 1 to 4 | 113.39, 113.78, 112.82, 111.79 MHz | 109.28, 109.29, 105.19, 111.40 MHz |
+| Heap placer, seeds 1 and 2 | 111.86, 112.70 MHz (run 9) | 114.80, 113.87 MHz |
+
+```
+Info: Max frequency for clock 'clk_core': 109.28 MHz (PASS at 107.00 MHz)
+ERROR: Max frequency for clock 'clk_core': 105.19 MHz (FAIL at 107.00 MHz)
+Info: 2.99 ns logic, 6.52 ns routing
+```
+
+The main core gave exactly the recorded figures of run 9 again. The new core is 6 LUT sites smaller. With the static placer it passes 107 MHz on seeds 1, 2 and 4 and misses on seed 3 at 105.19 MHz, where the worst path runs from `last_origin_row` through the load merge (`lb_from_spill`) into `lc_hit`, 6.52 of 9.51 ns in routing. None of the worst paths on the four seeds touches the cap logic. They are load pipeline paths that placement has spread out. Two other encodings of the same check, run only to see the spread, gave 103.44 and 112.87 MHz (an offset counter whose top bit is the cap) and 108.27 and 103.32 MHz (a compare on the counter) on seeds 1 and 2. So the loss on the static placer is a placement effect of a changed netlist, and the heap placer does better than before on both seeds that it ran.
+
+The core in the tree passes every `core` and `core_reset` case in Icarus. In lockstep against the core of main (`tb/core_lockstep.sh main`, 200 modules each) it matched every port in every cycle with caps of 64, 256 and 300, and of 100 with resets in mid traffic.
+
+Not run: grade 7, the heap placer on seeds 3 and 4, the unit cases in Verilator, and a place and route of the top level with this core.
