@@ -450,9 +450,9 @@ stop at t = 0 while its open event E has every other word in, and E's last
 module, 256 hits, has just gone to an idle core. That module reaches the cap.
 With it end three more capped 256-hit modules, one from each other input
 link, of E or of older open events. Each link's bus transfers one module at
-a time, so four is the most that can end together. A module that
-waits in a second slot ends no later than one on an idle core (see
-*Latency*), so the sum holds for it as well.
+a time, so four is the most that can end together. A module that waits in a
+second slot ends no later than one on an idle core (see *Latency*), so the
+sum holds for it as well.
 
 .. list-table::
    :header-rows: 1
@@ -556,9 +556,8 @@ stack (T = 516 with the cap of 256). The error trailer of event 21 leaves
 Top case ``hand_clock_pause`` stops the clock of link 0 for 2 us and
 measures 21.9 us from the stop to the last trailer of an event that link 0's
 sender had opened, against 27.3 us with the cap of 2,048. That event is
-``000000``. Link 0's header for it was still on its way when the link went
-down, so the event opened without link 0, and its trailer shows link 0 as
-neither member nor error. The trailer waits for link 1, whose sender is most
+``000000``. It opened in the event table only after link 0 was down, so its
+trailer shows link 0 as neither member nor error. The trailer waits for link 1, whose sender is most
 of an event behind and sends its last word of ``000000`` 15.7 us after the
 stop. The trailer leaves 6.2 us after that word. No cap can bring such an
 event under 20 us, since the other members' words arrive too late. The case
