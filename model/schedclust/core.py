@@ -10,7 +10,7 @@ from collections import deque, namedtuple
 from . import centroid, words
 from .words import double_column
 
-CAP = 256
+CAP = 512
 WINDOW_COLUMNS = 8
 WINDOW_ROWS = 21
 MID_ROW = 10

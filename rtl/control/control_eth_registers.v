@@ -10,7 +10,7 @@ module control_eth_registers #(
     parameter [31:0] BUILD_ID         = 32'd0,
     parameter [7:0]  SPEED_GRADE      = 8'd8,
     parameter [7:0]  CORES            = 8'd24,
-    parameter [11:0] CYCLE_CAP        = 12'd256,
+    parameter [11:0] CYCLE_CAP        = 12'd512,
     parameter [8:0]  MODULE_HITS      = 9'd256,
     parameter [20:0] PHY_RESET_CYCLES = 21'd1250000
 ) (

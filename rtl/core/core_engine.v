@@ -9,7 +9,7 @@
 // Cells that are read go down a six-stage pipeline (R1 select, R2 encode, R3 ToT
 // store, R4 weight, R5 and R6 products and sums) that ends in one record per cluster.
 module core_engine #(
-    parameter CAP = 256
+    parameter CAP = 512
 ) (
     input  wire        clk,
     input  wire        rst,
