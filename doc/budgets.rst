@@ -8,10 +8,10 @@ A figure that no run has given yet is marked pending.
 
 The limits we work from are 160 M hits/s sustained over four links, a 100 kHz
 event rate, modules capped at 256 hits, the 50 us latency bar and the 20 us
-link-loss bar. The core cycle cap of 256 cycles (``doc/core.rst``) follows
-from the link-loss bar (see *Link-loss closure*). At
-full rate an event has 160 M / 100 k = 1,600 hits, 400 per link, and in the
-event mix of ``doc/model.rst`` each link carries 16 modules per event.
+link-loss bar. The core cycle cap of 512 cycles (``doc/core.rst``) follows
+from the link-loss bar (see *Link-loss closure*). At full rate an event has
+160 M / 100 k = 1,600 hits, 400 per link, and in the event mix of
+``doc/model.rst`` each link carries 16 modules per event.
 
 Input word slots
 ----------------
@@ -86,10 +86,10 @@ to 2 per event).
 The cluster words of the mix are measured on the 300 events of the full-rate
 run, which carry 1,605 hits per event and give 143,322 cluster words, 477.7 per
 event (``runs/full-rate.md``, *Stimulus* and *Results on 4923e99*). That run had
-the cycle cap of 2,048. With the cap of 256 the model gives 20.9 % more
+the cycle cap of 2,048. With the cap of 512 the model gives 1.9 % more
 clusters on the same mix, because the flushed hits of capped modules leave as
-single-hit clusters (``runs/model-mix.md``), which is about 578 cluster words
-and 648 of the 2,000 slots per event (32.4 %). With nothing merging every hit
+single-hit clusters (``runs/model-mix.md``). That is about 487 cluster words
+and 557 of the 2,000 slots per event (27.8 %). With nothing merging every hit
 becomes a cluster word, which is the worst case of any input at the rated hit
 rate.
 
@@ -140,9 +140,9 @@ for every one of that run's 19,200 modules, and the model gives 4.967 over
 the earlier core in every cycle, so these figures still hold. Counting T
 alone, the pool clusters 12 x 80 MHz / 4.957 = 193.7 M hits/s.
 
-These runs had the cycle cap of 2,048. With the cap of 256 a tenth of the
+These runs had the cycle cap of 2,048. With the cap of 512, 0.86 % of the
 mix's modules stop early, and the model's T on its 1,000 events falls from
-4.967 to 4.642 cycles per hit (``runs/model-mix.md``, *Cycle cap*). The RTL
+4.967 to 4.938 cycles per hit (``runs/model-mix.md``, *Cycle cap*). The RTL
 runs of this section have not been repeated with the lower cap, so the
 figures below still count the old T.
 
@@ -300,11 +300,12 @@ Worst-case module time
 The core checks its cycle count T against the cap at fixed check points
 (``doc/core.rst``). The longest stretch between two check points is a Start and
 a full load, 2 + 256 + 1 = 259 cycles (a seed readout, a Blocked phase, one
-other cluster or a Leftover phase is at most 170). A module whose T is 255 at
-one check point therefore reaches the next at T = 514 at most, and then
-flushes at most 256 hits in 257 cycles. So a module takes at most 771 cycles,
-and a module that never meets the cap at most 257. We allow 21 more cycles
-for the centroid unit to write the last cluster word, 792 cycles or 9.9 us.
+other cluster or a Leftover phase is at most 170). A module whose T is 511 at
+one check point therefore reaches the next at T = 770 at most, and then
+flushes at most 256 hits in 257 cycles. So a module takes at most 1,027
+cycles, and a module that never meets the cap at most 513. We allow 21 more
+cycles for the centroid unit to write the last cluster word, 1,048 cycles or
+13.1 us.
 
 Sum
 ~~~
@@ -324,19 +325,19 @@ Sum
      - 258 core cycles plus pipeline
      - 3.4 us
    * - module time on an idle core
-     - 792 core cycles
-     - 9.9 us
+     - 1,048 core cycles
+     - 13.1 us
    * - output of the module: its header and 256 clusters on one link, with the
        command crossing and the output pipeline
      - 257 words at 100 M/s, 2.57 us
      - 2.7 us
    * - fixed terms
      -
-     - 16.2 us
+     - 19.4 us
    * - waits: for a core or its bus, and behind earlier words on the output
        link
      - see below
-     - 33.8 us
+     - 30.6 us
 
 The waits are what the fixed terms leave. Two of them can be bounded:
 
@@ -348,13 +349,13 @@ The waits are what the fixed terms leave. Two of them can be bounded:
   event finished at the same moment, the lighter link holds at most
   (1,670 - 257) / 2 = 707 of them, 7.1 us.
 
-Together that is 10.3 us of the 33.8 us, which leaves 23.5 us. A module
+Together that is 10.3 us of the 30.6 us, which leaves 20.3 us. A module
 queues behind a running module only if the bounds of both fit in the
 transfer and core time of a module on an idle core. The dispatch still counts
-the bounds of the earlier cap of 2,048, and with the cap of 256 every pair
-that they admit ends within 992 cycles, inside the 1,030 cycles of a 256-hit
-module on an idle core with its transfer. A queued module therefore stays
-within the allotments of the dispatch write and the module time
+the bounds of the earlier cap of 2,048, and with the cap of 512 every pair
+that they admit ends within 1,274 cycles, inside the 1,286 cycles of a
+256-hit module on an idle core with its transfer. A queued module therefore
+stays within the allotments of the dispatch write and the module time
 (``doc/events.rst``, *Cycle bound and queue budget*). Words of older events
 still queued on the output link are not bounded by this arithmetic.
 
@@ -362,7 +363,7 @@ The measured tail is well inside the bar. On the mix at the rated rate, the
 full-length Verilator run of the top level gives the figures below, from an
 event's last hit at the sender to the last bit of its last cluster word. The
 Verilator runs were made with the cap of 2,048 and have not been repeated with
-the cap of 256. The model rows are with the cap of 256.
+the cap of 512. The model rows are with the cap of 512.
 
 .. list-table::
    :header-rows: 1
@@ -383,21 +384,21 @@ the cap of 256. The model rows are with the cap of 256.
      - 15.45 us
    * - the model with 24 cores, 1,000 events, ``runs/model-mix.md``, *Latency
        at full rate*
-     - 4.03 us
-     - 6.87 us
-     - 8.70 us
+     - 4.92 us
+     - 9.28 us
+     - 11.56 us
    * - the model with 24 cores and a capped module in every 10th event, same
        section
-     - 4.02 us
-     - 7.02 us
-     - 8.53 us
+     - 5.09 us
+     - 10.27 us
+     - 11.29 us
 
 The model measures to the event trailer, a little past the last cluster, and
 it holds an input slot until its module has been sent and never lets a module
 wait in a second slot. Its timing therefore no longer follows the distributor
 and overstates the latency of a small pool (``runs/full-rate.md``, *The
 model's full-rate timing*). With the cap of 2,048 the model gave 56.68 us for
-the case with capped modules, and 8.53 us with the cap of 256. No RTL run has
+the case with capped modules, and 11.29 us with the cap of 512. No RTL run has
 sent capped 256-hit modules at full rate, so the worst case that this budget
 covers is not measured, and the model's figures are not figures of the design
 as built.
@@ -444,15 +445,11 @@ At the output pins
 
 At the pins the error shows only in the event trailer, and that leaves with
 its event, after the event's other members and dispatched modules. The cycle
-cap is chosen so that the trailer still leaves within 20 us when the slowest
-module of the event is the last one dispatched. We take link 2's clock to
-stop at t = 0 while its open event E has every other word in, and E's last
-module, 256 hits, has just gone to an idle core. That module reaches the cap.
-With it end three more capped 256-hit modules, one from each other input
-link, of E or of older open events. Each link's bus transfers one module at
-a time, so four is the most that can end together. A module that waits in a
-second slot ends no later than one on an idle core (see *Latency*), so the
-sum holds for it as well.
+cap sets how late that can be. We take link 2's clock to stop at t = 0 while
+its open event E has every other word in, and E's last module, 256 hits, has
+just gone to an idle core. That module reaches the cap. A module that waits
+in a second slot ends no later than one on an idle core (see *Latency*), so
+the sum holds for it as well.
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +461,8 @@ sum holds for it as well.
      - 260 cycles
      - 3.25 us
    * - run up to the last check point below the cap, at most ``CAP - 1``
-     - 255 cycles
-     - 3.19 us
+     - 511 cycles
+     - 6.39 us
    * - Start and full load past that check point
      - 259 cycles
      - 3.24 us
@@ -479,90 +476,113 @@ sum holds for it as well.
        (``doc/events.rst``, *Latency budget*)
      - 78 cycles
      - 0.98 us
-   * - the slower output link: two modules of a header and 256 clusters,
-       and the event header and trailer of E and of two older events
-     - 520 words
-     - 5.20 us
+   * - the output link: E's module header, 256 clusters and E's trailer
+     - 258 words
+     - 2.58 us
    * - command crossing and output pipeline, as in the latency sum
      -
      - 0.13 us
    * - total
-     - 1,125 cycles and 520 words
-     - 19.39 us
+     - 1,381 cycles and 258 words
+     - 19.97 us
 
 Every cycle of cap adds 12.5 ns, so the bar holds for
-``(CAP + 869) x 12.5 ns + 5.33 us <= 20 us``, that is for a cap of at most
-304 cycles. We take 256. It leaves 0.61 us for the merger and output terms,
-which are allotted rather than measured, and the counter of the core stays
-at 10 bits. The loss detection and the table closure above (at most 5.52 us)
-run while the module does, so they add nothing.
+``(CAP + 869) x 12.5 ns + 2.71 us <= 20 us``, that is for a cap of at most
+514 cycles. We take 512, and the counter of the core grows to 11 bits. Note
+that this leaves only 0.03 us, and the merger and output terms are allotted
+rather than measured. The loss detection and the table closure above (at
+most 5.52 us) run while the module does, so they add nothing.
 
-Counting E's own module alone, the copy would be 258 words and the cap could
-be 514 cycles. A second capped module from another link costs nothing,
+The sum is not met when other capped modules end beside E's own. Three more
+capped 256-hit modules can end with it, one from each other input link, of E
+or of older open events. Each link's bus transfers one module at a time, so
+four is the most that can end together. A second module costs nothing,
 because the other output link takes it, but a third and fourth put two
-modules on one link. The sum also assumes that the output links hold no
-older backlog when these modules end, for example from capped modules that
-ended a little earlier or from a burst of buffered modules after a stall. On
-the mix the links run at about a third of their slots, but a saturated legal
-input (98.7 % of the slots, see *Output word slots*) leaves no room to drain
-a backlog, and that case is not bounded here.
+modules on one link. The slower link then carries two modules of a header
+and 256 clusters and the event header and trailer of E and of two older
+events, 520 words or 5.20 us. The sum becomes
+``(CAP + 869) x 12.5 ns + 5.33 us``, which is 22.59 us with the cap of 512
+and misses the bar by 2.59 us. Meeting it needs a cap of at most 304 cycles.
+The mix stops 2.97 % of its modules at a cap of 384 and 10.19 % at 256 (see
+the table below), so a cap of 304 would stop several percent of them and
+split their clusters. We keep 512, and the four-module case stays an unmet
+target (review row A6).
 
-The lower cap costs clustering quality. On the model's mix of 1,000 events
-and 64,000 modules (``runs/model-mix.md``), whose 99th percentile module takes
-497 cycles uncapped, the cap of 256 is reached by 10.2 % of the modules, which
-carry 28.9 % of the hits.
+Both sums also assume that the output links hold no older backlog when these
+modules end, for example from capped modules that ended a little earlier or
+from a burst of buffered modules after a stall. On the mix the links run at
+about a third of their slots, but a saturated legal input (98.7 % of the
+slots, see *Output word slots*) leaves no room to drain a backlog, and that
+case is not bounded here.
+
+A lower cap costs clustering quality. The table gives the model's mix of
+1,000 events and 64,000 modules at four caps (``runs/model-mix.md``). The
+mix's 99th percentile module takes 497 cycles uncapped.
 
 .. list-table::
    :header-rows: 1
 
    * - Cap
      - Modules capped
+     - Hits in capped modules
      - Split components
      - Output clusters
      - Cycles per hit
      - Largest T
    * - 2,048
      - 0
+     - 0 %
      - 3,848 (0.81 %)
      - 478,699
      - 4.967
      - 1,161
    * - 512
      - 553 (0.86 %)
+     - 3.92 %
      - 6,442 (1.36 %)
      - 487,610
      - 4.938
      - 647
+   * - 384
+     - 1,900 (2.97 %)
+     - 11.01 %
+     - 12,403 (2.62 %)
+     - 507,716
+     - 4.871
+     - 579
    * - 256
      - 6,520 (10.19 %)
+     - 28.86 %
      - 33,854 (7.14 %)
      - 578,842
      - 4.642
      - 440
 
 Every part of a split component is still flagged (split or cap), and no whole
-component is flagged. The flushed hits raise the output clusters by 20.9 %
-and the split components from 0.81 % to 7.14 % of 474,144. The mix's T falls
-by 6.5 %, because the capped modules end early.
+component is flagged. With the cap of 512 the flushed hits raise the output
+clusters by 1.9 % and the split components from 0.81 % to 1.36 % of 474,144.
+At 256 they are 20.9 % and 7.14 %.
 
-Top case ``hand_cap_clock_loss`` puts one such module at the pins. Link 2
+Top case ``hand_cap_clock_loss`` puts one capped module at the pins. Link 2
 runs an event behind the others, and its clock stops for good 49 ns after
 link 0's sender has finished event 21, whose last module is a 256-hit column
-stack (T = 516 with the cap of 256). The error trailer of event 21 leaves
-12.9 us after the stop. With the model and the core set back to the cap of
-2,048 (T = 2,292) the same case fails at 35.1 us. Both figures are from
+stack (T = 791 with the cap of 512). The error trailer of event 21 leaves
+16.3 us after the stop. The same case gave 12.9 us with the cap of 256 and
+failed at 35.1 us with the cap of 2,048 (T = 2,292). The figures are from
 ``tb/run.py top hand_cap_clock_loss --sim verilator``.
 
 Top case ``hand_clock_pause`` stops the clock of link 0 for 2 us and
-measures 21.9 us from the stop to the last trailer of an event that link 0's
-sender had opened, against 27.3 us with the cap of 2,048. That event is
-``000000``. It opened in the event table only after link 0 was down, so its
-trailer shows link 0 as neither member nor error. The trailer waits for link 1, whose sender is most
-of an event behind and sends its last word of ``000000`` 15.7 us after the
-stop. The trailer leaves 6.2 us after that word. No cap can bring such an
-event under 20 us, since the other members' words arrive too late. The case
-stays a known miss (``tests/known_misses.txt``). The event that did wait on
-link 0 (``FFFFFF``) leaves with link 0's error 8.9 us after the stop.
+measures 24.5 us from the stop to the last trailer of an event that link 0's
+sender had opened. That event is ``000000``. It opened in the event table
+only after link 0 was down, so its trailer shows link 0 as neither member
+nor error. The trailer waits for link 1, whose sender is most of an event
+behind and sends its last word of ``000000`` 15.7 us after the stop. The
+trailer leaves 8.8 us after that word. The event also holds a 147-hit module
+of link 1 that reaches the cap (T = 595). With the cap of 256 the case
+measured 21.9 us and with 2,048 27.3 us, so it misses at every cap tried,
+because link 1's own words arrive late. It stays a known miss
+(``tests/known_misses.txt``). The event that did wait on link 0
+(``FFFFFF``) leaves with link 0's error 9.1 us after the stop.
 
 Device resources
 ----------------

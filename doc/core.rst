@@ -171,7 +171,7 @@ Cycle cap
 
 The module's cycle count T starts at 0 in the first Start cycle of its first
 pass and counts every cycle of the module. The core compares T with the cap,
-``CAP = 256``, at these check points: before each Start, after the load stop
+``CAP = 512``, at these check points: before each Start, after the load stop
 cycle, after each cluster's end cycle, after the Blocked phase, and after the
 Leftover phase. When ``T >= CAP`` at a check point, the module goes to Flush.
 
@@ -188,8 +188,8 @@ Flush takes one cycle per hit and one end cycle, and the module then ends.
 The cap is set by the link-loss closure at the output pins, where a capped
 256-hit module must end in time for its event's error trailer
 (``doc/budgets.rst``, *Link-loss closure*). A module runs at most
-``CAP + 515`` cycles, 771 with the cap of 256. On the model's mix about one
-module in ten reaches it.
+``CAP + 515`` cycles, 1,027 with the cap of 512. On the model's mix 0.86 % of
+the modules reach it.
 
 Module end
 ----------

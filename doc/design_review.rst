@@ -67,10 +67,10 @@ A cover that does not exist yet is marked pending.
        on an idle core.
      - serious
      - A pass reads out every cluster that it can show complete inside the
-       window before it reloads. A module stops at the cycle cap, now 256
+       window before it reloads. A module stops at the cycle cap, now 512
        cycles (row A6), and flushes its remaining hits as flagged single-hit
        clusters, and the latency budget uses the worst case under the cap
-       (771 cycles).
+       (1,027 cycles).
      - core cases ``adversarial`` (isolated band, dense pairs, column stack)
        and ``cap``. The latency of a capped module at full rate is pending.
        The full-rate run (``runs/full-rate.md``) had the cap of 2,048, under
@@ -349,19 +349,22 @@ A cover that does not exist yet is marked pending.
        trailer waits behind the older open events.
      - serious
      - The table closure cannot stand for closed, so the cycle cap comes
-       down from 2,048 to 256 cycles. A capped 256-hit module then ends
-       1,031 cycles after its dispatch, and with three more capped modules
-       ending beside it the trailer leaves 19.39 us after the loss
-       (``doc/budgets.rst``, *Link-loss closure*). On the model's mix 10.2 %
-       of the modules reach the new cap, and 7.14 % of the components are
-       split against 0.81 % (``report --cap``, ``runs/model-mix.md``). The
-       latency and queue budgets follow the cap. The dispatch keeps the
-       queue units of the old cap, which remain safe.
+       down from 2,048 to 512 cycles. A capped 256-hit module then ends
+       1,287 cycles after its dispatch, and when it is the event's own last
+       module the trailer leaves 19.97 us after the loss (``doc/budgets.rst``,
+       *Link-loss closure*). With three more capped modules ending beside it
+       the sum is 22.59 us, which is not met. That needs a cap of 304 or
+       less, and the model's mix already stops 2.97 % of its modules at 384
+       and 10.19 % at 256 (1,000 events, ``report --cap``,
+       ``runs/model-mix.md``). At 512, 0.86 % are stopped and 1.36 % of the
+       components are split against 0.81 %. The latency and queue budgets
+       follow the cap. The dispatch keeps the queue units of the old cap,
+       which remain safe.
      - partly. Top case ``hand_cap_clock_loss`` loses link 2 just after the
        last module of its open event, a capped 256-hit column stack, and
-       measures 12.9 us (35.1 us with the cap of 2,048). The four-module
-       worst case of the sum is arithmetic only. ``hand_clock_pause``
-       measures 21.9 us, against 27.3 us with the cap of 2,048 (both with
+       measures 16.3 us (35.1 us with the cap of 2,048). The four-module
+       case is arithmetic only and stays unmet. ``hand_clock_pause``
+       measures 24.5 us, against 27.3 us with the cap of 2,048 (both with
        ``tb/run.py top <case> --sim verilator``). Its last trailer is of an
        event that opened without link 0 and waits for link 1's words, which
        leave the sender 15.7 us after the loss, so it stays a known miss

@@ -263,7 +263,7 @@ and the rules hold for a pool of any size up to 24.
 The reserve core exists because finished modules of later events keep their
 output blocks until their event is sent, while the links cannot be paused.
 At full rate with 32-hit modules, one 256-hit module in the oldest event runs
-up to 9.6 us. If finished later modules were allowed to keep their slots as
+up to 12.8 us. If finished later modules were allowed to keep their slots as
 well, the other 47 slots would fill after 1,504 hits (9.4 us) and the pool
 would take nothing more. With slots freed when clustering ends and a reserve
 core kept for the oldest event, the oldest event always finds a core.
@@ -294,7 +294,7 @@ gives both caps.
      - Uncapped bound
      - T(h), cap 2,048
      - Units in the dispatch
-     - T(h), cap 256
+     - T(h), cap 512
    * - 0
      - 2
      - 2
@@ -305,58 +305,53 @@ gives both caps.
      - 182
      - 6
      - 182
-   * - 10
-     - 257
-     - 257
-     - 9
-     - 257
-   * - 11
-     - 299
-     - 299
-     - 10
-     - 281
+   * - 15
+     - 497
+     - 497
+     - 16
+     - 497
    * - 16
      - 554
      - 554
      - 18
-     - 291
+     - 547
    * - 32
      - 1,874
      - 1,874
      - 59
-     - 323
+     - 579
    * - 34
      - 2,093
      - 2,093
      - 66
-     - 327
+     - 583
    * - 35
      - 2,207
      - 2,121
      - 67
-     - 329
+     - 585
    * - 256
      - 100,994
      - 2,563
      - 81
-     - 771
+     - 1,027
 
-With the cap of 256, ``T(h)`` is the uncapped bound up to 10 hits and the
-capped bound from 11. The budget of 88 units was set so that the two bounds
+With the cap of 512, ``T(h)`` is the uncapped bound up to 15 hits and the
+capped bound from 16. The budget of 88 units was set so that the two bounds
 together (2,816 cycles) fit in the worst case of a module on an idle core
 including its transfer, which was 259 + 2,563 = 2,822 cycles. Every bound of
-the dispatch is at least the one of the cap of 256, so the rule is still
-safe. Over every pair that it admits, the two bounds with the cap of 256 come
-to at most 992 cycles (10 and 238 hits), inside the 259 + 771 = 1,030 cycles
-of a 256-hit module on an idle core. The running module is the last one
-dispatched to the core, because a core with one free slot runs exactly that
-one. Two 25-hit modules may share a core, and a 32-hit module may take one of
-up to 21 hits behind it. Two 32-hit modules may not.
+the dispatch is at least the one of the cap of 512, so the rule is still
+safe. Over every pair that it admits, the two bounds with the cap of 512 come
+to at most 1,274 cycles (14 and 158 hits), inside the 259 + 1,027 = 1,286
+cycles of a 256-hit module on an idle core. The running module is the last
+one dispatched to the core, because a core with one free slot runs exactly
+that one. Two 25-hit modules may share a core, and a 32-hit module may take
+one of up to 21 hits behind it. Two 32-hit modules may not.
 
-The rule admits fewer pairs than the cap of 256 would allow. Counted with
-that cap the budget would be ``floor(1,030/32) = 32`` units, with
-``ceil(T(h)/32)`` from the last column (11 units at 35 hits, 25 at 256), so
-that any module of up to 206 hits could queue behind one of 35. The dispatch
+The rule admits fewer pairs than the cap of 512 would allow. Counted with
+that cap the budget would be ``floor(1,286/32) = 40`` units, with
+``ceil(T(h)/32)`` from the last column (19 units at 35 hits, 33 at 256), so
+that any module of up to 78 hits could queue behind one of 35. The dispatch
 has not been changed to these units. More queueing would cut the time that
 idle cores wait for their transfers, which is part of the capacity shortfall
 of review row A1.
@@ -380,8 +375,8 @@ Latency budget
      - 259 cycles
      - 3.24 us
    * - Core, 256 hits, T(256)
-     - 771 cycles
-     - 9.64 us
+     - 1,027 cycles
+     - 12.84 us
    * - Centroid to ``done_valid``
      - assumed 32 cycles
      - 0.40 us
@@ -396,12 +391,12 @@ Latency budget
      - 2.58 us
    * - Sum
      -
-     - 18.22 us
+     - 21.42 us
 
-That leaves 31.78 us of the specification's 50 us for words already queued on
-the chosen output link, about 3,178 words. A queued module replaces the
+That leaves 28.58 us of the specification's 50 us for words already queued on
+the chosen output link, about 2,858 words. A queued module replaces the
 transfer and core rows by the pair of bounds admitted by the queue budget, at
-most 992 cycles or 12.4 us, which is no more than transfer plus core.
+most 1,274 cycles or 15.9 us, which is no more than transfer plus core.
 
 Pipeline
 ~~~~~~~~

@@ -393,7 +393,7 @@ Identification, resets and status (eth)
    * - 0x0003
      - ``LIMITS``
      - RO
-     - [27:16] core cycle cap (256), [8:0] hits per module (256)
+     - [27:16] core cycle cap (512), [8:0] hits per module (256)
    * - 0x0004
      - ``SOFT_RESET``
      - RW, W1

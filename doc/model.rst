@@ -64,7 +64,7 @@ reading the lowest cell index that has S and H and growing S and B by one
 neighbor step per cycle. Both check the cap at the same check points, and the
 tests require them to give the same cluster words, the same hits in each
 cluster, the same order and the same T on about 1,500 random modules of five
-kinds, at caps from 400 down to 0, and on every adversarial module.
+kinds, at caps from 512 down to 0, and on every adversarial module.
 
 A single isolated hit costs 12 cycles: Start 2, load 2, seed readout 2, Blocked
 2, the pick cycle that finds nothing 1, Leftover 1, and the final Start 2. A

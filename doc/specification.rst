@@ -107,7 +107,7 @@ Limits
    * - hits per module
      - 256, later hits dropped and the module flagged
    * - core cycle cap per module
-     - 256 core cycles (``doc/core.rst``), set by the link-loss closure
+     - 512 core cycles (``doc/core.rst``), set by the link-loss closure
    * - latency
      - 50 us from an event's last hit to its last cluster, at full rate
    * - link-loss closure
@@ -268,10 +268,12 @@ framing) to the moment every event that waited on the link has the link's
 error trailer, so that no event waits on the link any longer. The event
 trailer that shows the error leaves the output pins when the event's other
 members and its dispatched modules are done. For an event whose other members
-have sent every word by the time of the loss, that is within 20 us as well,
-and this sets the core cycle cap. An event that still waits on another
-member's words leaves under the latency bar counted from that member's last
-hit. The budget is in ``doc/budgets.rst``.
+have sent every word by the time of the loss, the 20 us bar holds at the pins
+as well, and this sets the core cycle cap. With the cap of 512 it is met when
+the event's own last module is the one that reaches the cap. It is not met
+when four capped 256-hit modules end together, which can take 22.6 us. An
+event that still waits on another member's words leaves under the latency bar
+counted from that member's last hit. The budget is in ``doc/budgets.rst``.
 
 Resets
 ------

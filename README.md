@@ -62,9 +62,9 @@ about 21 minutes.
 
 | Item | Figure | Run |
 |---|---|---|
-| Core alone, grade 8 at 107 MHz | 3,560 LUT sites, 109.28, 109.29 and 111.40 MHz on static placer seeds 1, 2 and 4 (seed 3 105.19), 114.80 and 113.87 MHz on heap placer seeds 1 and 2 | `runs/core-ooc.md`, cycle cap of 256 |
+| Core alone, grade 8 at 107 MHz | 3,568 LUT sites, 109.08, 112.20, 109.53 and 115.23 MHz on static placer seeds 1 to 4 | `runs/core-ooc.md`, cycle cap of 512 |
 | Centroid divider | exact on all 97,583,808 quotients | `rtl/core/check/`, `doc/core_rtl.rst` |
-| Split clusters | 7.14 % of whole-module components split with the cycle cap of 256 (0.81 % with 2,048), every part flagged | `runs/model-mix.md` |
+| Split clusters | 1.36 % of whole-module components split with the cycle cap of 512 (0.81 % with 2,048), every part flagged | `runs/model-mix.md` |
 | Hit decoder alone, grade 8 at 107 MHz | 110.50 and 110.98 MHz on seeds 1 and 2 after the register slice (109 to 126 MHz on four seeds before it) | `runs/decoder-ooc.md`, commit `8214504` |
 | Control port alone, grade 8 | clk_eth 167.98, 168.78 and 173.16 MHz on seeds 1, 2 and 4 (aim 167), every other clock of the unit over its aim on all four seeds | `runs/control-ooc.md` |
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
@@ -128,14 +128,19 @@ These are the known issues, each with its reason.
    the eth reset and `PHY_RESET` through the port and the cluster spy are
    left to the control port's unit bench (`doc/testbench.rst`).
 8. **Link-loss closure at the output.** The core's cycle cap is down from
-   2,048 to 256 cycles so that a capped module's event trailer leaves within
-   20 us of a loss (`doc/budgets.rst`, *Link-loss closure*), and
-   `hand_cap_clock_loss` measures 12.9 us. `hand_clock_pause` still measures
-   21.9 us (27.3 us before). Its last trailer belongs to an event that opened
+   2,048 to 512 cycles. When the event's own last module is the capped one,
+   its trailer leaves within 19.97 us of a loss by the sum in
+   `doc/budgets.rst` (*Link-loss closure*), and `hand_cap_clock_loss`
+   measures 16.3 us. Not met: when four capped 256-hit modules end together
+   the sum gives (512 + 869) x 12.5 ns + 5.33 us = 22.6 us. Meeting it needs
+   a cap of at most 304 cycles, which would stop several percent of the
+   mix's modules (2.97 % at 384 and 10.19 % at 256) and split their clusters.
+   At 512, 0.86 % are stopped and 1.36 % of the components are split against
+   0.81 %. `hand_clock_pause` measures 24.5 us (27.3 us with the cap of 2,048
+   and 21.9 us with 256). Its last trailer belongs to an event that opened
    without link 0 and waits for link 1's sender, which sends its last word of
-   it 15.7 us after the stop, so no cap can close it in time. The case stays a
-   known miss in `tests/known_misses.txt` (review row A6). The lower cap splits
-   7.14 % of the mix's components against 0.81 %.
+   it 15.7 us after the stop. The case stays a known miss in
+   `tests/known_misses.txt` (review row A6).
 9. **Review faults pending.** Rows A1 to A5 of `doc/design_review.rst` have no
    fix in the RTL yet: the capacity count (A1), no grade-7 room (A2), a
    share closed on a restored or wrong trailer (A3), an upset header that

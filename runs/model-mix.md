@@ -6,45 +6,46 @@ core's cycles per hit, the split clusters against whole-module grouping, the
 latency tail through the design, and the cost of every adversarial module. Each
 run takes about four minutes.
 
-The core's cycle cap is now 256 cycles, set by the link-loss closure at the
-output pins (doc/budgets.rst, "Link-loss closure"). The figures below are for
-that cap unless a row names another. The figures for the cap of 2,048 are
-those of the earlier record of this run, and the rerun with `--cap 2048`
-reproduced every one of them except the cap search rows, whose search now
-also tries smaller column stacks.
+The core's cycle cap is 512 cycles, set by the link-loss closure at the output
+pins (doc/budgets.rst, "Link-loss closure"). The figures below are for that cap
+unless a row names another.
 
 ```
 PYTHONPATH=model python3 -m schedclust report
-PYTHONPATH=model python3 -m schedclust report --cap 512
-PYTHONPATH=model python3 -m schedclust report --cap 2048
+PYTHONPATH=model python3 -m schedclust report --cap 384
 PYTHONPATH=model python3 -m schedclust report --events 300 --slots 3 --cores 24
 ```
 
 The first command produced every figure below except the other caps and the
-pool comparison. The pool comparison comes from the last one, with `--slots`
-and `--cores` set as in each row. The defaults are seed 1, 1,000 events, a
-stressed run with a capped module every 10th event, 24 cores with two slots
-each, and a reserve of one core. The assumptions of the timing model are in
-doc/model.rst, "Full-rate timing".
+pool comparison. The cap of 384 comes from the second. The pool comparison
+comes from the last one, with `--slots` and `--cores` set as in each row. The
+defaults are seed 1, 1,000 events, a stressed run with a capped module every
+10th event, 24 cores with two slots each, and a reserve of one core. The
+assumptions of the timing model are in doc/model.rst, "Full-rate timing".
+
+The rows for the caps of 256 and 2,048 are from the earlier runs of this
+record at commit 6731c62, where 256 was the default cap and 2,048 was given
+with `--cap 2048`. They were not repeated, because only the model's default
+cap has changed since, and `--cap` sets the cap of every part of the run.
 
 ## Cycles per hit
 
 ```
 | Hits per module, mean and standard deviation | 25.05, 21.3 |
-| Cycles per hit (sum of T over sum of hits) | 4.642 |
-| Pool capacity, 24 x 80 MHz / cycles per hit | 413.6 M hits/s (gate 192) |
-| Module T, median, 99th percentile, largest | 97, 312, 440 |
-| Modules that reached the cap, of all modules and of all hits | 6520 (10.19 %), 28.86 % |
+| Cycles per hit (sum of T over sum of hits) | 4.938 |
+| Pool capacity, 24 x 80 MHz / cycles per hit | 388.8 M hits/s (gate 192) |
+| Module T, median, 99th percentile, largest | 97, 497, 647 |
+| Modules that reached the cap, of all modules and of all hits | 553 (0.86 %), 3.92 % |
 ```
 
-The mix costs 4.64 cycles per hit, so 24 cores at 80 MHz give 413.6 M hits/s,
+The mix costs 4.94 cycles per hit, so 24 cores at 80 MHz give 388.8 M hits/s,
 about twice the 192 M hits/s gate. The reference design estimated roughly 10
 cycles per hit (A Multi-Core FPGA-based Clustering Algorithm for Real-Time
 Image Processing, "Results"). Our core is cheaper on this mix because it reads
 every complete cluster of a window in one pass, and the mix spreads tracks
 uniformly, so a pass rarely holds more than one or two clusters. The figure
 belongs to this mix and this cap. Dense modules cost more until the cap stops
-them, and a 256-hit module takes at most 771 cycles, 3.0 cycles per hit.
+them, and a 256-hit module takes at most 1,027 cycles, 4.0 cycles per hit.
 
 ## Cycle cap
 
@@ -52,24 +53,26 @@ them, and a 256-hit module takes at most 771 cycles, 3.0 cycles per hit.
 |---|---|---|---|---|---|---|
 | 2,048 | 0 | 0 % | 3,848 (0.81 %) | 478,699 | 4.967 | 497, 1,161 |
 | 512 | 553 (0.86 %) | 3.92 % | 6,442 (1.36 %) | 487,610 | 4.938 | 497, 647 |
+| 384 | 1,900 (2.97 %) | 11.01 % | 12,403 (2.62 %) | 507,716 | 4.871 | 413, 579 |
 | 256 | 6,520 (10.19 %) | 28.86 % | 33,854 (7.14 %) | 578,842 | 4.642 | 312, 440 |
 
-With the cap of 2,048 no module of the mix was capped. At 256 a tenth of the
-modules are, mostly the larger ones, which hold 28.9 % of the hits. Their
-unread hits leave as single-hit clusters with the cap bit, so the output has
-20.9 % more clusters and 7.14 % of the components are split instead of
-0.81 %. The cap of 512 would cost far less, but it does not meet the link-loss
-bar once other capped modules share the output links.
+With the cap of 2,048 no module of the mix was capped. The capped modules are
+mostly the larger ones, so they hold a larger share of the hits than of the
+modules. Their unread hits leave as single-hit clusters with the cap bit,
+which adds output clusters and split components. At 512 the cost is small,
+1.9 % more clusters and 1.36 % split components against 0.81 %. At 256 it is
+20.9 % and 7.14 %. The link-loss sum with four capped modules ending together
+would need a cap of 304 or less, between the last two rows.
 
 ## Split clusters
 
 ```
 | Whole-module components | 474144 |
-| Components split over more than one cluster | 33854 (7.14 %) |
-| Split components with every part flagged (split or cap) | 33854 |
+| Components split over more than one cluster | 6442 (1.36 %) |
+| Split components with every part flagged (split or cap) | 6442 |
 | Split components with an unflagged part | 0 |
 | Components wider than 8 columns or taller than 21 rows | 3793 (0.80 %), 3793 split |
-| Output clusters, of them flagged split | 578842, 7328 |
+| Output clusters, of them flagged split | 487610, 8297 |
 | Whole components flagged split | 0 |
 ```
 
@@ -77,46 +80,49 @@ Every part of every split component carries the split or cap bit, and no
 component that left whole was flagged. Every oversized component is split. With
 the cap of 2,048, 55 more components were split although they fit in 8 x 21.
 These are tall components of 12 to 21 rows, which reach more than 10 rows to
-one side of the first hit that the core loads. The 30,006 further splits at
-the cap of 256 all lie in capped modules, broken up by the flush. For
-comparison, 1.6 % of clusters reached the end of the window in the dense
-top-quark sample (Performance of a Real-time Multipurpose 2-Dimensional
-Clustering Algorithm Developed for the ATLAS Experiment, section III.B). Our
-oversized rate is our own choice of 1 % of tracks.
+one side of the first hit that the core loads. The 2,594 further splits at
+the cap of 512 all lie in the 553 capped modules, broken up by the flush. A
+one-off run, not kept in the tree, clustered every module of the mix again
+with the cap out of the way and compared the split components module by
+module. For comparison,
+1.6 % of clusters reached the end of the window in the dense top-quark sample
+(Performance of a Real-time Multipurpose 2-Dimensional Clustering Algorithm
+Developed for the ATLAS Experiment, section III.B). Our oversized rate is our
+own choice of 1 % of tracks.
 
 ## Latency at full rate
 
 | Figure | Mix | Mix with a capped module every 10th event | Same, cap of 2,048 |
 |---|---|---|---|
-| Latency, median | 4.03 us | 4.02 us | 20.64 us |
-| Latency, 99th percentile | 6.87 us | 7.02 us | 48.25 us |
-| Latency, largest | 8.70 us | 8.53 us | 56.68 us |
-| Wait for a core, largest | 5.01 us | 7.39 us | 55.20 us |
-| Core pool busy | 50.4 % | 50.7 % | 54.2 % |
-| Undispatched words on one link, peak | 212 | 307 | 2,427 |
+| Latency, median | 4.92 us | 5.09 us | 20.64 us |
+| Latency, 99th percentile | 9.28 us | 10.27 us | 48.25 us |
+| Latency, largest | 11.56 us | 11.29 us | 56.68 us |
+| Wait for a core, largest | 6.83 us | 8.56 us | 55.20 us |
+| Core pool busy | 52.9 % | 53.3 % | 54.2 % |
+| Undispatched words on one link, peak | 341 | 424 | 2,427 |
 
 The mix alone gave 5.27 us, 13.95 us and 18.40 us with the cap of 2,048. The
 stressed run replaces one module of every 10th event with the 256-hit column
-stack, which now runs into the cap at T = 516. With the cap of 2,048 it took
-T = 2,326, its largest latency was 56.68 us, over the bar, and the peak of
-undispatched words was far beyond the 512-word crossing FIFO.
+stack, which runs into the cap at T = 792 with the cap of 512. With the cap of
+2,048 it took T = 2,326, its largest latency was 56.68 us, over the bar, and
+the peak of undispatched words was far beyond the 512-word crossing FIFO.
 
 The cause was slot holding. In the model a slot stays taken until the merger
 has sent its module, and the merger sends in event order. While one long
 module keeps the oldest event open, the modules of later events finish and
 fill the 48 slots, and dispatch then stalls on every link. With the cap of
-256 no module keeps an event open long enough for that. The design frees a
+512 no module keeps an event open long enough for that. The design frees a
 slot when clustering ends (doc/events.rst), which the model does not follow.
 
-On 300 events of the same seed, more slots or cores now change only the wait
+On 300 events of the same seed, more slots or cores now change mainly the wait
 for a core.
 
 | Pool | Mix, 99th percentile | Mix, wait for a core | Stressed, 99th percentile | Stressed, largest | Stressed, undispatched words |
 |---|---|---|---|---|---|
-| 24 cores, 2 slots, as designed | 7.12 us | 5.01 us | 7.73 us | 8.53 us | 303 |
-| 24 cores, 3 slots | 7.12 us | 2.43 us | 7.73 us | 8.53 us | 159 |
-| 24 cores, 4 slots | 7.12 us | 2.43 us | 7.73 us | 8.53 us | 159 |
-| 27 cores, 2 slots | 7.12 us | 3.08 us | 7.73 us | 8.53 us | 250 |
+| 24 cores, 2 slots, as designed | 9.35 us | 6.20 us | 10.92 us | 11.24 us | 531 |
+| 24 cores, 3 slots | 9.32 us | 2.43 us | 10.27 us | 11.04 us | 273 |
+| 24 cores, 4 slots | 9.32 us | 2.43 us | 10.27 us | 11.04 us | 159 |
+| 27 cores, 2 slots | 9.32 us | 5.29 us | 10.45 us | 11.04 us | 385 |
 
 With the cap of 2,048 the same rows gave a stressed largest latency of
 47.64 us with two slots and 30.22 us with three or four.
@@ -125,24 +131,23 @@ With the cap of 2,048 the same rows gave a stressed largest latency of
 
 | Module | Hits | T | Cap check point |
 |---|---|---|---|
-| isolated_band | 256 | 477 | load |
-| dense_pairs | 256 | 470 | load |
-| over_cap (256 kept of 300) | 256 | 511 | load |
-| column_stack | 256 | 516 | load |
-| cap search, 8 columns, 29 hits | 29 | 270 | seed |
-| cap search, 7 columns, 22 hits | 22 | 259 | blocked |
-| cap search, 7 columns, 221 hits | 221 | 465 | other |
-| cap search, 7 columns, 53 hits on a lattice | 53 | 294 | leftover |
-| cap search, 4 columns, 180 hits | 180 | 557 | load |
-| cap search, 3 columns, 20 hits on a lattice, nothing left to flush | 20 | 258 | seed |
+| isolated_band | 256 | 682 | other |
+| dense_pairs | 256 | 664 | load |
+| over_cap (256 kept of 300) | 256 | 755 | load |
+| column_stack | 256 | 792 | load |
+| cap search, 8 columns, 79 hits | 79 | 562 | blocked |
+| cap search, 4 columns, 150 hits | 150 | 631 | leftover |
+| cap search, 4 columns, 180 hits | 180 | 734 | load |
+| cap search, 7 columns, 221 hits | 221 | 704 | other |
+| cap search, 7 columns, 237 hits | 237 | 726 | seed |
+| cap search, 10 columns, 34 hits on a lattice, nothing left to flush | 34 | 513 | leftover |
 
-The worst module is a 180-hit column stack of the cap search, with T = 557
-cycles (7.0 us at 80 MHz) after reaching the cap at the load check point. With
-the cap of 2,048 the column stack was the worst at T = 2,326. Every edge,
-corner, reload and boundary module costs under 120 cycles and none of them is
-capped. No module can reach the cap at the check point before a Start, because
-that check always sees the same T as the check after the Leftover phase just
-before it.
+The worst module is the column stack, with T = 792 cycles (9.9 us at 80 MHz)
+after reaching the cap at the load check point. With the cap of 2,048 it took
+T = 2,326. Every edge, corner, reload and boundary module costs under 120
+cycles and none of them is capped. No module can reach the cap at the check
+point before a Start, because that check always sees the same T as the check
+after the Leftover phase just before it.
 
 ## Not checked
 
@@ -153,6 +158,6 @@ before it.
 - The latency starts at the last hit slot at the receiver, so any queueing in
   the senders is left out.
 - Link loss, resets and skipped events are not in the timing model.
-- On a tie the merger gives a module to output link 0, which carries 406,383
-  words against 240,459 on link 1 over the run. Neither link is near its rate.
+- On a tie the merger gives a module to output link 0, which carries 350,958
+  words against 204,652 on link 1 over the run. Neither link is near its rate.
 - No RTL was compared in this run. The testbenches do that from the case folders.
