@@ -34,7 +34,7 @@ record is raised once its last word is in the RAM.
      - the grid against its own synthesized netlist
 
 The files are listed in dependency order. ``CAP`` is a parameter of
-``core_engine`` (256) so that a testbench can run the cap with another
+``core_engine`` (512) so that a testbench can run the cap with another
 value.
 
 Ports
@@ -165,7 +165,7 @@ each phase costs exactly its rule. T counts every cycle of the module, so
 ``done_cycles`` is the real number of clustering cycles. The counter holds T
 including the current cycle, 1 in the first Start cycle, so the module's last
 cycle hands it over without an adder. It is ``$clog2(CAP + 516)`` bits wide
-(10 for the cap of 256), because after the last check below the cap a module
+(11 for the cap of 512), because after the last check below the cap a module
 runs at most a Start, a load of 256 hits and a flush of 256 hits, so T stays
 below ``CAP + 516``.
 
@@ -465,10 +465,9 @@ keep them:
 Resources and timing
 --------------------
 
-Out of context on grade 8 at 107 MHz, ``core_unit`` takes 2,502 LUT4, 425
-CCU2C, 2,473 flops, 5 TRELLIS_DPR16X4, 4 DP16KD and 8 MULT18X18D. That is
-3,560 LUT sites after packing. The grid alone takes 1,410 LUT4 and 213 CCU2C,
-about 10.9 LUT sites a cell. With the static placer the core reaches 109.3,
-109.3, 105.2 and 111.4 MHz on placer seeds 1 to 4, so seed 3 misses the
-107 MHz aim, and with the heap placer 114.8 and 113.9 MHz on seeds 1 and 2.
-The runs are in ``runs/core-ooc.md``, *Cycle cap of 256*.
+Out of context on grade 8 at 107 MHz, ``core_unit`` takes 2,508 LUT4, 426
+CCU2C, 2,476 flops, 5 TRELLIS_DPR16X4, 4 DP16KD and 8 MULT18X18D. That is
+3,568 LUT sites after packing. The grid alone takes 1,410 LUT4 and 213 CCU2C,
+about 10.9 LUT sites a cell. With the static placer the core reaches 109.1,
+112.2, 109.5 and 115.2 MHz on placer seeds 1 to 4. The runs are in
+``runs/core-ooc.md``, *Cycle cap of 512*.

@@ -257,3 +257,27 @@ The main core gave exactly the recorded figures of run 9 again. The new core is 
 The core in the tree passes every `core` and `core_reset` case in Icarus. In lockstep against the core of main (`tb/core_lockstep.sh main`, 200 modules each) it matched every port in every cycle with caps of 64, 256 and 300, and of 100 with resets in mid traffic.
 
 Not run: grade 7, the heap placer on seeds 3 and 4, the unit cases in Verilator, and a place and route of the top level with this core.
+
+## Cycle cap of 512
+
+The cap went up again from 256 to 512 cycles, because 256 stopped a tenth of the mix's modules (runs/model-mix.md, "Cycle cap"). The counter is now 11 bits, and `cap_due` stays a flop of its own, set as the counter passes 511. The commands are those above, with the static placer on seeds 1 to 4.
+
+| | main, cap 2,048 | cap 256 | cap 512 |
+|---|---|---|---|
+| LUT4 | 2,506 | 2,502 | 2,508 |
+| CCU2C | 426 | 425 | 426 |
+| FF | 2,478 | 2,473 | 2,476 |
+| LUT sites (TRELLIS_COMB) | 3,566 | 3,560 | 3,568 |
+| Static placer, seeds 1 to 4 | 113.39, 113.78, 112.82, 111.79 MHz | 109.28, 109.29, 105.19, 111.40 MHz | 109.08, 112.20, 109.53, 115.23 MHz |
+
+```
+Info: Max frequency for clock 'clk_core': 109.08 MHz (PASS at 107.00 MHz)
+Info: Max frequency for clock 'clk_core': 112.20 MHz (PASS at 107.00 MHz)
+Info: 2.12 ns logic, 7.05 ns routing
+```
+
+The core meets 107 MHz on all four seeds and is 2 LUT sites larger than that of main. The worst path on seed 1 runs from the phase register (`state`) through the module start logic into the reset of the `touched` flops, on seed 2 through the load merge from `left_head` into `load_column_hot`, on seed 3 from the grid's `hit` into a copy flop, and on seed 4 from `lb_hit` into `lc_hit`. None of them starts or ends at `cycle_count` or `cap_due`. The seed 3 miss of the cap of 256 is gone, which fits the reading that it was a placement effect.
+
+The core passes every `core` and `core_reset` case in Icarus. In lockstep against the core of main (`tb/core_lockstep.sh main`, 200 modules each) it matched every port in every cycle with a cap of 512 on seed 1 (63 modules capped, largest T 769) and with a cap of 100 and resets in mid traffic on seed 2 (115 capped, 5 resets).
+
+Not run: the heap placer, grade 7, the unit cases in Verilator, and a place and route of the top level with this core.
