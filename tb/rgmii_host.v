@@ -242,9 +242,18 @@ module rgmii_host #(
     integer   line_tail = 0;
     integer   frames_sent = 0;
 
+    // pin times of the last frame sent, from its first preamble byte to the
+    // first idle cycle after its FCS
+    integer   frame_first_entry = -1;
+    integer   frame_last_entry = -1;
+    realtime  frame_start_time = 0.0;
+    realtime  frame_end_time = 0.0;
+
     task send_frame;
         integer i;
         begin
+            frame_first_entry = line_tail;
+            frame_last_entry = line_tail + 8 + frame_length;
             for (i = 0; i < 7; i = i + 1) begin
                 line[line_tail % 16384] = {2'b10, 8'h55};
                 line_tail = line_tail + 1;
@@ -272,6 +281,10 @@ module rgmii_host #(
 
     always @(posedge phy_clock) begin
         if (line_head < line_tail) begin
+            if (line_head == frame_first_entry)
+                frame_start_time = $realtime;
+            if (line_head == frame_last_entry)
+                frame_end_time = $realtime;
             line_now  = line[line_head % 16384];
             line_head = line_head + 1;
         end else begin
@@ -291,6 +304,8 @@ module rgmii_host #(
     reg [7:0] capture [0:16383];
     integer   capture_start  [0:63];
     integer   capture_length [0:63];
+    realtime  capture_start_time [0:63];
+    realtime  capture_end_time   [0:63];
     integer   captured = 0;
     integer   consumed = 0;
     integer   capture_fill = 0;
@@ -312,12 +327,14 @@ module rgmii_host #(
                 tx_active     = 1'b1;
                 capture_bytes = 0;
                 capture_start[captured % 64] = capture_fill;
+                capture_start_time[captured % 64] = $realtime;
             end
             capture[(capture_fill + capture_bytes) % 16384] = {eth_txd, low_nibble};
             capture_bytes = capture_bytes + 1;
         end else if (tx_active) begin
             tx_active = 1'b0;
             capture_length[captured % 64] = capture_bytes;
+            capture_end_time[captured % 64] = $realtime;
             capture_fill = capture_fill + capture_bytes;
             captured = captured + 1;
         end
@@ -328,6 +345,8 @@ module rgmii_host #(
     reg [7:0] expected_mask [0:2047];
     integer   expected_length = 0;
     integer   reply_base = 0;
+    realtime  reply_start_time = 0.0;
+    realtime  reply_end_time = 0.0;
 
     task build_reply(input [7:0] flags, input [15:0] sequence_number, input integer operations);
         integer i;
@@ -424,6 +443,8 @@ module rgmii_host #(
             end else begin
                 start  = capture_start[consumed % 64];
                 length = capture_length[consumed % 64];
+                reply_start_time = capture_start_time[consumed % 64];
+                reply_end_time = capture_end_time[consumed % 64];
                 reply_base = start + 8;
                 consumed = consumed + 1;
                 mismatch = 1'b0;
@@ -526,6 +547,22 @@ module rgmii_host #(
             send_frame;
             build_arp_reply;
             expect_frame("ARP request", timeout_us);
+        end
+    endtask
+
+    // a request whose reply is awaited later, or never
+    task send_request(input [7:0] flags, input [15:0] sequence_number);
+        begin
+            build_request(16'h5343, flags, sequence_number);
+            add_fcs;
+            send_frame;
+        end
+    endtask
+
+    task expect_reply(input string name, input [15:0] sequence_number, input integer timeout_us);
+        begin
+            build_reply(8'h01, sequence_number, op_count);
+            expect_frame(name, timeout_us);
         end
     endtask
 

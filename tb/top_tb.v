@@ -45,6 +45,12 @@ module top_tb;
     sender3 (.start(start), .clk_p(rx_clk[3]), .data_p(rx3_data), .sent(sent3),
              .finished(finished[3]), .clock_stopped(stopped[3]));
 
+  // A held receive clock stays low at the pin while its sender runs on. The
+  // hold is set and cleared only while the clock is low, so no runt pulse
+  // reaches the receiver.
+  reg [3:0] rx_clock_hold = 4'd0;
+  wire [3:0] rx_clk_pin = rx_clk & ~rx_clock_hold;
+
   // output links
   wire tx0_clk, tx1_clk;
   wire [7:0] tx0_data, tx1_data;
@@ -58,10 +64,10 @@ module top_tb;
 
   schedule_clust_top dut (
     .ref_clk(ref_clk), .rst_n(rst_n),
-    .rx0_clk_p(rx_clk[0]), .rx0_data_p(rx0_data),
-    .rx1_clk_p(rx_clk[1]), .rx1_data_p(rx1_data),
-    .rx2_clk_p(rx_clk[2]), .rx2_data_p(rx2_data),
-    .rx3_clk_p(rx_clk[3]), .rx3_data_p(rx3_data),
+    .rx0_clk_p(rx_clk_pin[0]), .rx0_data_p(rx0_data),
+    .rx1_clk_p(rx_clk_pin[1]), .rx1_data_p(rx1_data),
+    .rx2_clk_p(rx_clk_pin[2]), .rx2_data_p(rx2_data),
+    .rx3_clk_p(rx_clk_pin[3]), .rx3_data_p(rx3_data),
     .tx0_clk_p(tx0_clk), .tx0_data_p(tx0_data),
     .tx1_clk_p(tx1_clk), .tx1_data_p(tx1_data),
     .eth_rxc(eth_rxc), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
@@ -82,6 +88,7 @@ module top_tb;
   integer expected_words = 0;
   integer expected_events = 0;
   reg register_requests = 1'b0;
+  string request_sequence = "";
   integer reset_count = 0;
   integer reset_bit [0:MAX_RESETS-1];
   integer reset_word [0:MAX_RESETS-1];
@@ -146,7 +153,16 @@ module top_tb;
           status = $fgets(line, fd);
           if (status > 0)
             status = $sscanf(line, "%s %s %s %s", first_token, second_token, third_token, fourth_token);
-          if (first_token == "requests") register_requests = 1'b1;
+          if (first_token == "requests") begin
+            register_requests = 1'b1;
+            request_sequence = second_token;
+            if (second_token != "" && second_token != "timeout" && second_token != "eth_reset"
+                && second_token != "eth_reset_cut" && second_token != "phy_reset"
+                && second_token != "cluster_spy") begin
+              $display("ERROR unknown request sequence '%s'", second_token);
+              input_ok = 1'b0;
+            end
+          end
           if (first_token == "reset" && reset_count < MAX_RESETS) begin
             reset_bit[reset_count] = -1;
             if (second_token == "rx0") reset_bit[reset_count] = 0;
@@ -428,9 +444,420 @@ module top_tb;
     end
   endtask
 
+  // eth domain reset seen at the boundary of the clock and reset unit
+  realtime eth_reset_rise = 0.0;
+  realtime eth_reset_fall = 0.0;
+
+  always @(posedge dut.u_clock_reset.rst_eth)
+    if (start === 1'b1) eth_reset_rise = $realtime;
+
+  always @(negedge dut.u_clock_reset.rst_eth)
+    if (start === 1'b1) eth_reset_fall = $realtime;
+
+  // The eth reset must start after the reply that asked for it has left the
+  // pins and last 256 eth cycles. The reset_sync adds up to three cycles.
+  task check_eth_reset(input string name);
+    real length_ns;
+    begin
+      wait (eth_reset_fall > eth_reset_rise && eth_reset_rise > host.reply_end_time);
+      length_ns = (eth_reset_fall - eth_reset_rise) / 1000.0;
+      $display("INFO eth reset after %s: starts %0.1f ns after the reply, lasts %0.1f ns", name,
+               (eth_reset_rise - host.reply_end_time) / 1000.0, length_ns);
+      if (eth_reset_rise - host.reply_end_time > 1000000.0)
+        report($sformatf("eth reset after %s started %0.1f ns after the reply", name,
+                         (eth_reset_rise - host.reply_end_time) / 1000.0));
+      if (length_ns < 2047.0 || length_ns > 2073.0)
+        report($sformatf("eth reset after %s lasted %0.1f ns, not 256 cycles", name, length_ns));
+    end
+  endtask
+
+  // RGMII transmit and MDIO pins while the eth domain is in reset
+  integer txc_edges_in_reset = 0;
+  integer tx_ctl_in_reset = 0;
+  integer mdc_edges_after_reset = 0;
+  integer mdio_low_after_reset = 0;
+  integer phy_reset_changes_in_reset = 0;
+  reg watch_mdio = 1'b0;
+
+  always @(eth_txc)
+    if (dut.u_clock_reset.rst_eth === 1'b1 && start === 1'b1) begin
+      txc_edges_in_reset = txc_edges_in_reset + 1;
+      if (eth_tx_ctl !== 1'b0) tx_ctl_in_reset = tx_ctl_in_reset + 1;
+    end
+
+  // MDC falls as the reset cuts the frame and must not rise again
+  always @(posedge eth_mdc)
+    if (watch_mdio && eth_reset_rise > 0.0) begin
+      if (mdc_edges_after_reset == 0)
+        $display("INFO MDC rises at %0.3f ns after the eth reset of %0.3f ns", $realtime / 1000.0,
+                 eth_reset_rise / 1000.0);
+      mdc_edges_after_reset = mdc_edges_after_reset + 1;
+    end
+
+  always @(eth_mdio)
+    if (watch_mdio && eth_reset_rise > 0.0 && eth_mdio !== 1'b1)
+      mdio_low_after_reset = mdio_low_after_reset + 1;
+
+  always @(eth_phy_rst_n)
+    if (dut.u_clock_reset.rst_eth === 1'b1 && start === 1'b1)
+      phy_reset_changes_in_reset = phy_reset_changes_in_reset + 1;
+
+  // rx2's clock stopped at the pin after the traffic, a time-out, and the
+  // domain blocked until the clock comes back
+  realtime timeout_latency, blocked_latency;
+
+  task timeout_operations(input [2:0] clear_status, input [31:0] domain_status,
+                          input [31:0] timeouts);
+    begin
+      host.clear_ops;
+      host.read_op(16'h0102, 3'd0, link_words[0]);
+      host.write_op(16'h0181, 32'h00000001, clear_status);
+      host.read_op(16'h0182, 3'd5, 32'd0);
+      host.read_op(16'h0142, 3'd0, link_words[1]);
+      host.read_op(16'h0281, 3'd0, expected_events);
+      host.read_op(16'h0310, 3'd0, receiver0.words);
+      host.read_op(16'h0000, 3'd0, 32'h53434C55);
+      host.read_masked(16'h0005, 3'd0, domain_status, 32'h003F0F3F);
+      host.read_op(16'h001C, 3'd0, timeouts);
+    end
+  endtask
+
+  task run_timeout;
+    real difference_ns;
+    begin
+      wait (sender0.loaded && sender1.loaded && sender2.loaded && sender3.loaded);
+      count_link_words;
+      wait (traffic_done === 1'b1);
+
+      host.clear_ops;
+      host.read_op(16'h0182, 3'd0, link_words[2]);
+      host.read_masked(16'h0005, 3'd0, 32'h00000F00, 32'h003F0F3F);
+      host.transact("rx2 before its clock stops", 20);
+
+      @(negedge rx_clk[2]);
+      rx_clock_hold[2] = 1'b1;
+      $display("INFO rx2 clock held low at %0.3f ns", $realtime / 1000.0);
+      #2000000;
+
+      // the RX_CLEAR times out, every other domain answers
+      timeout_operations(3'd4, 32'h00040B00, 32'd1);
+      host.transact("time-out of rx2", 20);
+      timeout_latency = host.reply_start_time - host.frame_end_time;
+
+      // the same list again, now refused at once
+      timeout_operations(3'd5, 32'h00040B00, 32'd1);
+      host.transact("rx2 blocked", 20);
+      blocked_latency = host.reply_start_time - host.frame_end_time;
+      difference_ns = (timeout_latency - blocked_latency) / 1000.0;
+      $display("INFO reply after %0.1f ns with the time-out, %0.1f ns without", timeout_latency / 1000.0,
+               blocked_latency / 1000.0);
+      if (difference_ns < 2000.0 || difference_ns > 2300.0)
+        report($sformatf("the time-out added %0.1f ns to the reply, not 256 eth cycles", difference_ns));
+
+      // an eth reset keeps the block
+      host.clear_ops;
+      host.write_op(16'h0004, 32'h00000040, 3'd0);
+      host.transact("eth reset while rx2 is blocked", 20);
+      check_eth_reset("the eth reset while rx2 is blocked");
+      #1000000;
+      host.clear_ops;
+      host.read_masked(16'h0005, 3'd0, 32'h00040B00, 32'h003F0F3F);
+      host.write_op(16'h0181, 32'h00000001, 3'd5);
+      host.read_op(16'h001C, 3'd0, 32'd0);
+      host.read_masked(16'h000D, 3'd0, {16'h0001, host.sequence_next}, 32'h0001FFFF);
+      host.transact("rx2 still blocked after the eth reset", 20);
+
+      // the clock comes back and the timed-out clear is carried out
+      @(negedge rx_clk[2]);
+      rx_clock_hold[2] = 1'b0;
+      $display("INFO rx2 clock back at %0.3f ns", $realtime / 1000.0);
+      #5000000;
+      host.clear_ops;
+      host.read_masked(16'h0005, 3'd0, 32'h00000F00, 32'h003F0F3F);
+      host.read_op(16'h0182, 3'd0, 32'd0);
+      host.read_op(16'h0142, 3'd0, link_words[1]);
+      host.read_masked(16'h0180, 3'd0, 32'h00000001, 32'h00000001);
+      host.read_op(16'h001C, 3'd0, 32'd0);
+      host.transact("rx2 back", 20);
+    end
+  endtask
+
+  // eth reset through SOFT_RESET while the links run: a frame inside the
+  // reset is dropped, and a request in the first cycle after it is executed
+  // although it repeats the number before the reset
+  reg [15:0] reset_number;
+
+  task first_after_reset(input [15:0] number, input integer frames, input integer requests,
+                         input integer transmitted);
+    begin
+      host.clear_ops;
+      host.read_op(16'h000D, 3'd0, {16'h0001, number});
+      host.read_op(16'h0010, 3'd0, frames);
+      host.read_op(16'h0011, 3'd0, 32'd0);
+      host.read_op(16'h0012, 3'd0, 32'd0);
+      host.read_op(16'h0013, 3'd0, 32'd0);
+      host.read_op(16'h0014, 3'd0, 32'd0);
+      host.read_op(16'h0015, 3'd0, 32'd0);
+      host.read_op(16'h0016, 3'd0, 32'd0);
+      host.read_op(16'h0018, 3'd0, requests);
+      host.read_op(16'h0019, 3'd0, 32'd0);
+      host.read_op(16'h001A, 3'd0, 32'd0);
+      host.read_op(16'h001D, 3'd0, transmitted);
+      host.read_op(16'h0004, 3'd0, 32'd0);
+      host.read_masked(16'h0005, 3'd0, 32'h00000F00, 32'h003F0F3F);
+      host.read_masked(16'h0008, 3'd0, 32'h00000000, 32'h80000000);
+    end
+  endtask
+
+  task run_eth_reset;
+    integer i;
+    begin
+      wait (sender0.loaded && sender1.loaded && sender2.loaded && sender3.loaded);
+      count_link_words;
+
+      // an MDIO frame is started, then cut by the reset
+      host.clear_ops;
+      host.read_op(16'h0000, 3'd0, 32'h53434C55);
+      host.write_op(16'h0007, 32'h20221000, 3'd0);
+      host.write_op(16'h0004, 32'h00000040, 3'd0);
+      reset_number = host.sequence_next;
+      host.transact("eth reset", 20);
+      watch_mdio = 1'b1;
+
+      // a whole frame inside the reset
+      wait (eth_reset_rise > host.reply_end_time);
+      #400000;
+      host.clear_ops;
+      host.read_op(16'h0000, 3'd0, 32'h53434C55);
+      host.send_request(8'h00, host.sequence_next);
+      if (host.frame_last_entry - host.frame_first_entry > 150)
+        report("the frame sent during the eth reset is too long to fit in it");
+      check_eth_reset("the first eth reset");
+
+      // the same number again, from the first cycle after the reset
+      first_after_reset(reset_number, 1, 1, 0);
+      host.send_request(8'h00, reset_number);
+      host.expect_reply("the first request after the eth reset", reset_number, 20);
+      $display("INFO first request after the reset on the pins %0.1f ns after the release",
+               (host.frame_start_time - eth_reset_fall) / 1000.0);
+      if (host.frame_start_time - eth_reset_fall > 8000.0)
+        report("the first request after the eth reset started late");
+      host.sequence_next = reset_number + 16'd1;
+      if (txc_edges_in_reset < 500) report($sformatf("TXC made %0d edges in the eth reset", txc_edges_in_reset));
+      if (tx_ctl_in_reset != 0) report("TX_CTL not low in the eth reset");
+      if (phy_reset_changes_in_reset != 0) report("eth_phy_rst_n changed in the eth reset");
+
+      // the frame inside the reset got no reply, and the next number follows
+      host.clear_ops;
+      host.read_masked(16'h000D, 3'd0, {16'h0001, host.sequence_next}, 32'h0001FFFF);
+      host.read_op(16'h0010, 3'd0, 32'd2);
+      host.read_op(16'h001D, 3'd0, 32'd1);
+      host.transact("the request after it", 20);
+
+      // a second reset cuts a frame that starts as the reply leaves
+      host.clear_ops;
+      host.write_op(16'h0004, 32'h00000040, 3'd0);
+      host.send_request(8'h00, host.sequence_next);
+      wait (host.tx_active === 1'b1);
+      host.clear_ops;
+      for (i = 0; i < 16; i = i + 1) host.read_op(16'h0000, 3'd0, 32'h53434C55);
+      host.send_request(8'h00, host.sequence_next + 16'd1);
+      host.clear_ops;
+      host.write_op(16'h0004, 32'h00000040, 3'd0);
+      host.expect_reply("the second eth reset", host.sequence_next, 20);
+      host.sequence_next = host.sequence_next + 16'd1;
+      wait (eth_reset_rise > host.reply_end_time);
+      if (host.line_head >= host.frame_last_entry || host.line_head <= host.frame_first_entry + 8)
+        report("the frame meant to be cut by the eth reset was not on the pins when it started");
+      check_eth_reset("the second eth reset");
+      #1000000;
+      first_after_reset(16'h7000, 1, 1, 0);
+      host.send_request(8'h00, 16'h7000);
+      host.expect_reply("the request after the reset that cut a frame", 16'h7000, 20);
+      host.sequence_next = 16'h7001;
+      if (mdc_edges_after_reset != 0 || eth_mdc !== 1'b0) report("MDC moved after the eth reset cut its frame");
+      if (mdio_low_after_reset != 0) report("MDIO driven low after the eth reset cut its frame");
+      watch_mdio = 1'b0;
+      wait (traffic_done === 1'b1);
+    end
+  endtask
+
+  // A reset that cuts a frame, then a request in the first cycle after it,
+  // four times about 20 us apart. The PHY clock is 100 ppm slow, so its
+  // phase against clk_eth moves about 2 ns from one round to the next.
+  task run_eth_reset_cut;
+    integer round, i, missed;
+    realtime round_start;
+    reg [15:0] number;
+    begin
+      wait (sender0.loaded && sender1.loaded && sender2.loaded && sender3.loaded);
+      missed = 0;
+      for (round = 0; round < 4; round = round + 1) begin
+        round_start = $realtime;
+        host.clear_ops;
+        host.write_op(16'h0004, 32'h00000040, 3'd0);
+        host.send_request(8'h00, host.sequence_next);
+        wait (host.tx_active === 1'b1);
+        host.clear_ops;
+        for (i = 0; i < 16; i = i + 1) host.read_op(16'h0000, 3'd0, 32'h53434C55);
+        host.send_request(8'h00, host.sequence_next + 16'd1);
+        host.clear_ops;
+        host.write_op(16'h0004, 32'h00000040, 3'd0);
+        host.expect_reply($sformatf("eth reset %0d", round), host.sequence_next, 20);
+        wait (eth_reset_rise > host.reply_end_time);
+        if (host.line_head >= host.frame_last_entry || host.line_head <= host.frame_first_entry + 8)
+          report("the frame meant to be cut by the eth reset was not on the pins when it started");
+        check_eth_reset($sformatf("eth reset %0d", round));
+
+        number = 16'h7000 + round[15:0];
+        first_after_reset(number, 1, 1, 0);
+        host.send_request(8'h00, number);
+        i = host.captured;
+        host.expect_reply($sformatf("the first request after eth reset %0d", round), number, 10);
+        if (host.captured == i) begin
+          missed = missed + 1;
+
+          // what the port counted instead
+          host.clear_ops;
+          host.read_any(16'h0010, 3'd0);
+          host.read_any(16'h0011, 3'd0);
+          host.transact("the counters after a lost request", 20);
+          $display("INFO eth reset %0d: RX_FRAMES %0d and RX_DROP_SIZE %0d after the lost request", round,
+                   host.reply_data(0), host.reply_data(1));
+        end
+        host.sequence_next = number + 16'd1;
+        wait ($realtime > round_start + 20000000.0);
+      end
+      $display("INFO %0d of 4 requests in the first cycle after a reset that cut a frame were lost", missed);
+      wait (traffic_done === 1'b1);
+    end
+  endtask
+
+  // PHY_RESET through the port. The power-on pulse is timed in full, and
+  // the requested one only as far as its start, because each 10 ms costs
+  // about four minutes of Verilator.
+  localparam real PHY_RESET_NS = 10000000.0;
+  realtime phy_rise, por_fall;
+  realtime phy_fall = 0.0;
+
+  task run_phy_reset;
+    begin
+      wait (eth_phy_rst_n === 1'b1);
+      phy_rise = $realtime;
+      $display("INFO eth_phy_rst_n high %0.1f ns after the power-on reset", (phy_rise - por_fall) / 1000.0);
+      if (phy_rise - por_fall < PHY_RESET_NS * 1000.0
+          || phy_rise - por_fall > (PHY_RESET_NS + 100.0) * 1000.0)
+        report("eth_phy_rst_n did not rise 10 ms after the power-on reset");
+
+      host.clear_ops;
+      host.write_op(16'h0006, 32'h00000001, 3'd0);
+      host.transact("PHY reset", 20);
+      wait (phy_fall > phy_rise);
+      $display("INFO eth_phy_rst_n low %0.1f ns after the reply", (phy_fall - host.reply_end_time) / 1000.0);
+      if (phy_fall < host.reply_end_time) report("eth_phy_rst_n fell before the reply had left");
+      if (phy_fall - host.reply_end_time > 1000000.0) report("eth_phy_rst_n fell late after the reply");
+
+      // the port still answers, and PHY_RESET reads 1 while the pin is low
+      host.clear_ops;
+      host.read_op(16'h0006, 3'd0, 32'd1);
+      host.transact("PHY reset running", 20);
+      #100000000;
+      if (eth_phy_rst_n !== 1'b0 || phy_fall < phy_rise) report("eth_phy_rst_n not held low");
+      host.clear_ops;
+      host.read_op(16'h0006, 3'd0, 32'd1);
+      host.transact("PHY reset still running", 20);
+    end
+  endtask
+
+  always @(negedge dut.u_clock_reset.por) por_fall = $realtime;
+  always @(negedge eth_phy_rst_n) phy_fall = $realtime;
+
+  // cluster spy armed for the header of event 0 on output link 1, compared
+  // with the words that link carried
+  localparam integer SPY_AFTER = 200;
+  integer spy_header, spy_write, other_header;
+  integer from_selected = 0;
+  integer from_other = 0;
+  integer from_neither = 0;
+
+  // When the words differ, say where they came from: words near event 0 on
+  // link 1, on link 0, or neither.
+  function integer found_near(input integer link, input integer centre, input [31:0] word);
+    integer i;
+    begin
+      found_near = 0;
+      for (i = centre - 400; i < centre + 800; i = i + 1)
+        if (i >= 0 && i < 65536) begin
+          if (link == 1 && i < receiver1.words && receiver1.captured[i] === word) found_near = 1;
+          if (link == 0 && i < receiver0.words && receiver0.captured[i] === word) found_near = 1;
+        end
+    end
+  endfunction
+
+  task sort_spy_words(input integer count);
+    integer i;
+    reg [31:0] word;
+    begin
+      for (i = 0; i < count; i = i + 1) begin
+        word = host.reply_data(i);
+        if (found_near(1, spy_header, word)) from_selected = from_selected + 1;
+        else if (other_header >= 0 && found_near(0, other_header, word)) from_other = from_other + 1;
+        else from_neither = from_neither + 1;
+      end
+    end
+  endtask
+
+  task run_cluster_spy;
+    integer i, k;
+    begin
+      host.clear_ops;
+      host.write_op(16'h0031, 32'h00000000, 3'd0);
+      host.write_op(16'h0030, 32'h00000111 | (SPY_AFTER << 16), 3'd0);
+      host.read_op(16'h3000, 3'd6, 32'd0);
+      host.transact("cluster spy arm", 20);
+
+      wait (traffic_done === 1'b1);
+      spy_header = -1;
+      for (i = 0; i < receiver1.words && i < 65536; i = i + 1)
+        if (receiver1.captured[i] === 32'h80000000 && spy_header < 0) spy_header = i;
+      if (spy_header < 0 || spy_header + SPY_AFTER >= receiver1.words)
+        report("output link 1 did not carry the header of event 0 and the words after it");
+      other_header = -1;
+      for (i = 0; i < receiver0.words && i < 65536; i = i + 1)
+        if (receiver0.captured[i] === 32'h80000000 && other_header < 0) other_header = i;
+      host.clear_ops;
+      host.read_masked(16'h0032, 3'd0, 32'h00000003, 32'h0000001B);
+      host.transact("cluster spy status", 20);
+      spy_write = (host.reply_data(0) >> 16) & 32'h7FF;
+      $display("INFO cluster spy frozen at write address %0d, header of event 0 is word %0d of link 1",
+               spy_write, spy_header);
+
+      // the trigger word and the words after it, 128 reads at most a request
+      k = 0;
+      while (k <= SPY_AFTER) begin
+        host.clear_ops;
+        for (i = k; i <= SPY_AFTER && i < k + 128; i = i + 1)
+          host.read_op(16'h3000 + ((spy_write - SPY_AFTER - 1 + i) & 32'h7FF), 3'd0,
+                       receiver1.captured[spy_header + i]);
+        host.transact($sformatf("cluster spy words %0d to %0d", k, i - 1), 60);
+        sort_spy_words(i - k);
+        k = i;
+      end
+      $display("INFO cluster spy words from the trigger on: %0d carried by link 1, %0d only by link 0, %0d by neither",
+               from_selected, from_other, from_neither);
+    end
+  endtask
+
   initial begin
     wait (start === 1'b1);
-    if (register_requests) run_requests;
+    if (register_requests) begin
+      if (request_sequence == "timeout") run_timeout;
+      else if (request_sequence == "eth_reset") run_eth_reset;
+      else if (request_sequence == "eth_reset_cut") run_eth_reset_cut;
+      else if (request_sequence == "phy_reset") run_phy_reset;
+      else if (request_sequence == "cluster_spy") run_cluster_spy;
+      else run_requests;
+    end
     requests_done = 1'b1;
   end
 
@@ -470,6 +897,7 @@ module top_tb;
       if (max_value == 0)
         max_ns = $realtime / 1000.0 + 200000.0 + 22.0 * max_words(sender0.word_count, sender1.word_count,
                                                                   sender2.word_count, sender3.word_count);
+      if (request_sequence == "phy_reset") max_ns = max_ns + PHY_RESET_NS;
 
       while ((finished | stopped) !== 4'b1111 && $realtime < max_ns * 1000.0) #100000;
 

@@ -1036,6 +1036,8 @@ module control_port_tb;
     // test sequence
 
     integer    i;
+    integer    cut_first;
+    integer    cut_last;
     reg [31:0] status_word;
     reg [10:0] frozen_at;
     time       sent_at;
@@ -1570,6 +1572,43 @@ module control_port_tb;
         transact("every counter after the full load", 8'h00, 1'b0, 100);
         note_takes = 1'b0;
         check_counts("every counter after the full load");
+
+        // eth reset with bytes queued in the elastic FIFO: a frame that
+        // starts as the reply leaves is cut by the reset, and nothing of it
+        // may reach the MAC afterwards
+        clear_ops;
+        write_op(16'h0004, 32'h00000040, 3'd0);
+        build_request(HOST_UDP, 8'h00, sequence_next, 1'b0);
+        add_fcs;
+        send_frame(-1);
+        wait (tx_active === 1'b1);
+        clear_ops;
+        for (i = 0; i < 16; i = i + 1)
+            read_op(16'h0000, 3'd0, 32'h53434C55);
+        build_request(HOST_UDP, 8'h00, sequence_next + 16'd1, 1'b0);
+        add_fcs;
+        cut_first = line_tail;
+        send_frame(-1);
+        cut_last = line_tail - 12;
+        clear_ops;
+        write_op(16'h0004, 32'h00000040, 3'd0);
+        build_reply(HOST_UDP, 8'h01, sequence_next, op_count);
+        expect_frame("eth reset with a frame coming in", 50);
+        wait (rst_eth === 1'b1);
+        check(line_head > cut_first + 8 && line_head < cut_last, "frame coming in as the eth reset starts");
+        // The request waits 1 us, because one sent in the first cycle after
+        // a reset that cut a frame is dropped (top case control_eth_reset_cut,
+        // a known miss).
+        @(negedge rst_eth);
+        #1000;
+        clear_ops;
+        read_op(16'h000D, 3'd0, 32'h00015555);
+        read_op(16'h0010, 3'd0, 32'd1);
+        for (i = 16'h0011; i <= 16'h0016; i = i + 1)
+            read_op(i[15:0], 3'd0, 32'd0);
+        read_op(16'h0018, 3'd0, 32'd1);
+        sequence_next = 16'h5555;
+        transact("request after the reset that cut a frame", 8'h00, 1'b0, 50);
 
         #5000;
         if (errors == 0 && checks > 40)
