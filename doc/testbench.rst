@@ -355,6 +355,150 @@ refused accesses were not forwarded: no domain is blocked and ``TIMEOUTS``
 stays 0. The reset comes after the last event, so the checker needs no
 freedom for it.
 
+Control port cases
+~~~~~~~~~~~~~~~~~~
+
+A second word on the ``requests`` line picks one of the sequences below. Like
+``control_requests``, each case takes the links and ``expect.txt`` of
+``mix_short``, so the data path is checked in the same run. Two bench
+additions serve them. ``rx_clock_hold`` in ``top_tb.v`` holds a forwarded
+receive clock low at its pin while the sender runs on, and it is set and
+cleared only while that clock is low, so no runt pulse reaches the receiver.
+The host model notes the pin time of the first and last byte of every frame
+that it sends and captures, so the bench can time replies and resets against
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case and step
+     - Expected at the pins
+   * - ``control_timeout``: after the traffic, rx2's clock held low for 2 us,
+       then a request that writes rx2 ``RX_CLEAR`` between reads of rx0 and
+       rx1 ``WORDS``, ``EVENTS_OPENED``, out ``WORDS``, ``ID``,
+       ``DOMAIN_STATUS`` and ``TIMEOUTS``, with a read of rx2 ``WORDS`` after
+       the write
+     - status 4 for the write, status 5 for the rx2 read, every other value
+       as read before, rx2 blocked with its clock not running, ``TIMEOUTS`` 1
+   * - the same request again
+     - status 5 for the write, and the reply 2.0 to 2.3 us sooner after the
+       request than the first one (256 eth cycles are 2.048 us)
+   * - a write of 0x40 to ``SOFT_RESET``, then ``DOMAIN_STATUS``, a write to
+       rx2 ``RX_CLEAR``, ``TIMEOUTS`` and ``SEQUENCE`` 1 us after the reset
+     - rx2 still blocked, status 5, 0, and the request's own number
+   * - rx2's clock back for 5 us, then ``DOMAIN_STATUS`` and rx2 and rx1
+       ``WORDS`` and rx2 ``LINK_STATUS``
+     - nothing blocked and every clock running, rx2 ``WORDS`` 0 because the
+       timed-out clear was carried out, rx1 unchanged, rx2 locked
+   * - ``control_eth_reset``: while the links carry traffic, a request that
+       starts an MDIO read and writes 0x40 to ``SOFT_RESET``
+     - the reply, then the eth reset, which starts after the reply has left
+       and lasts 256 cycles (the bench watches ``rst_eth`` of the clock and
+       reset unit and allows three more cycles for its ``reset_sync``)
+   * - a request sent 400 ns into the reset
+     - no reply
+   * - the pins through the reset and after it
+     - ``eth_tx_ctl`` low with ``eth_txc`` running, ``eth_phy_rst_n``
+       unchanged, ``eth_mdc`` low from the reset on and never rising again,
+       ``eth_mdio`` never driven low
+   * - a request on the pins in the first cycle after the reset, with the
+       number of the request that asked for it
+     - executed: ``SEQUENCE`` with that number, ``RX_FRAMES`` 1, every drop
+       counter 0, ``REQUESTS`` 1, ``REPEATS`` and ``SEQUENCE_ERRORS`` 0,
+       ``TX_FRAMES`` 0, ``SOFT_RESET`` 0, ``DOMAIN_STATUS`` with every clock
+       running, ``MDIO_STATUS`` bit 31 clear
+   * - the next number
+     - ``RX_FRAMES`` 2, ``TX_FRAMES`` 1
+   * - a second eth reset that cuts a request of 16 reads, which the host
+       starts as the reply begins and which must be past its SFD and not yet
+       at its FCS when the reset starts, then a request 1 us after the reset
+     - no reply to the cut request, and the same counters as after the first
+       reset, so nothing of the cut frame was counted
+   * - ``control_eth_reset_cut``: the same cut four times, about 20 us apart,
+       each followed by a request in the first cycle after the reset
+     - each request executed. The PHY clock is 100 ppm slow, so its phase
+       against ``clk_eth`` moves about 2 ns between rounds
+   * - ``control_phy_reset``: ``eth_phy_rst_n`` from the power-on reset
+     - high 10 ms after ``dut.u_clock_reset.por`` falls, within 100 ns
+   * - a write of 1 to ``PHY_RESET``, then reads of it
+     - ``eth_phy_rst_n`` falls after the reply has left and within 1 us of
+       it, ``PHY_RESET`` reads 1 while the pin is low, and the pin is still
+       low 100 us later
+   * - ``control_cluster_spy``: ``SPY_TRIGGER_EVENT`` of spy 4 set to 0, spy 4
+       armed with trigger 1, link 1 and 200 words after the trigger, and a
+       window read
+     - status 6 for the window read
+   * - after the traffic, ``SPY_STATUS`` and the 201 words below its write
+       address
+     - frozen, then the header of event 0 and the 200 words after it as
+       receiver 1 captured them on output link 1, which the checker matches
+       with the model
+
+The end of a requested PHY reset is not waited for, because each 10 ms costs
+about four minutes of Verilator. Even so ``control_phy_reset`` simulates
+10.2 ms, which took 272 s on a loaded machine, longer than the other top
+cases. One run of the whole sequence (20 ms, 454 s) measured the power-on
+pulse ending 10,000,032 ns after ``por`` falls and the requested pulse at
+10,000,008 ns.
+
+Two of these cases fail on the RTL as it is and are listed in
+``tests/known_misses.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Measured
+   * - ``control_eth_reset_cut``
+     - 3 of the 4 requests get no reply. Read afterwards, ``RX_FRAMES`` is 2
+       and ``RX_DROP_SIZE`` 1, so the request was taken as the rest of the cut
+       frame and dropped with its damaged end mark. With the request in the
+       first cycle the unit bench lost it at all three of its PHY phases.
+   * - ``control_cluster_spy``
+     - The spy froze at write address 1,772 instead of 1,121 (the header of
+       event 0 is word 920 of link 1). Of the 201 words from the trigger on,
+       82 were carried by link 1 and 119 only by link 0, because the spy
+       takes the merged stream of both links (``doc/control.rst``, *Rules
+       settled here*).
+
+The other three cases were seen to fail on a fault planted in a copy of the
+RTL, which was not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Result
+   * - ``control_timeout``
+     - bus time-out after 128 cycles (``control_bus.v``)
+     - ``the time-out added 1096.5 ns to the reply, not 256 eth cycles``
+   * - ``control_eth_reset``
+     - eth reset pulse of 16 cycles (``control_eth_registers.v``)
+     - the request sent into the reset is answered after it, so the next
+       reply is 72 bytes where 182 were expected, and the reset lasts 152 ns
+   * - ``control_phy_reset``
+     - PHY reset started by the write instead of after the reply
+       (``control_eth_registers.v``)
+     - ``eth_phy_rst_n fell before the reply had left`` (686 ns before its
+       end)
+
+The passing cases give 2,104.6 ns for the time-out's share of the reply, an
+eth reset that starts 82 ns after its reply and lasts 2,072 ns (259 cycles),
+and a first request on the pins 6.4 ns after the release.
+
+The control port's unit bench ends with the same cut, with the request 1 us
+after the reset and ``RX_FRAMES`` 1 and every drop counter 0 expected. It
+fails on a read side of the elastic FIFO that keeps its pointer through the
+reset, because the bytes left in the FIFO then reach the MAC as a frame of
+their own (``RX_FRAMES`` reads 2, at both Icarus phases). Four read sides that
+hand over a byte while blocked pass it: the pop not gated by the block, the
+pop gated by the eth reset alone, the pop not gated and the byte registers
+reset only by ``por``, and a block without its eth reset term. The MAC and the
+byte registers are held in the same eth reset for every cycle of the block
+but the last, and nothing can be queued in that cycle, so we count these
+faults as equivalent.
+
 Hand cases
 ----------
 
@@ -410,6 +554,20 @@ Hand cases
      - register requests, ARP, dropped frames, two spies, MDIO and an rx3
        reset through the control port pins while the links run (see control
        port requests above)
+   * - ``top/control_timeout``
+     - a stopped rx2 clock: time-out, block kept through an eth reset, and
+       the timed-out write carried out when the clock returns
+   * - ``top/control_eth_reset``
+     - two eth resets through ``SOFT_RESET`` while the links run, a frame
+       inside one, a frame cut by the other, the first request after each
+   * - ``top/control_eth_reset_cut``
+     - a request in the first cycle after an eth reset that cut a frame, at
+       four PHY phases (known miss)
+   * - ``top/control_phy_reset``
+     - ``eth_phy_rst_n`` after power-on and after ``PHY_RESET``
+   * - ``top/control_cluster_spy``
+     - the cluster spy on output link 1 against what that link carried (known
+       miss)
 
 The top hand cases name a generated case in ``base.txt`` (``mix_short``) and
 take its link files and ``expect.txt``, so only the faults are written by
@@ -828,12 +986,10 @@ costs the runner's whole time-out.
 Not covered
 -----------
 
-- At the top level the control port is driven only by
-  ``top/control_requests``. The time-out of a stopped receive clock, the
-  eth reset and ``PHY_RESET`` through the port, the cluster spy, a held and a
-  dropped third request and a request of 128 operations are left to the
-  control port's unit bench. The eth reset case only shows that the data path
-  keeps running.
+- A held and a dropped third request, a request of 128 operations, the
+  end of a requested PHY reset, and a soft reset of a blocked receive domain
+  are left to the control port's unit bench. ``hand_reset_eth`` only shows
+  that the data path keeps running through a forced eth reset.
 - "A transfer in the first cycle after the reset ends" is forced only in the
   unit benches. At the top level the links keep sending at the full slot rate
   through every release, but the bench does not look inside to see that a word

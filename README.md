@@ -119,14 +119,25 @@ These are the known issues, each with its reason.
    A2).
 6. **Control port.** Registers fed by the event unit read zero, because the
    event unit reports only out-of-sync and opened events (`doc/control.rst`,
-   Ports). It takes 5,852 LUT sites against about 2,500 in the estimate. Its
-   bench did not catch two faulty read sides of the new RGMII receive FIFO
-   (one keeping its pointer through an eth reset, one handing over a byte
-   during it), so that FIFO's flush at an eth reset is not covered.
-7. **Control port at the top level.** `top/control_requests` drives
-   requests at the RGMII pins, but the time-out of a stopped receive clock,
-   the eth reset and `PHY_RESET` through the port and the cluster spy are
-   left to the control port's unit bench (`doc/testbench.rst`).
+   Ports). It takes 5,852 LUT sites against about 2,500 in the estimate. A
+   request that starts in the first cycle after an eth reset that cut an
+   incoming frame is lost in 3 of 4 rounds of `top/control_eth_reset_cut`
+   (a known miss): the port counts it as part of the cut frame and drops it
+   as damaged. The elastic FIFO's flush at an eth reset has a case in the
+   unit bench, which fails on a read side that keeps its pointer through the
+   reset. A read side that hands over a byte while blocked passed in all four
+   forms that we tried, because the MAC is held in the same eth reset for
+   every cycle of the block but the last, and nothing can be queued in that
+   cycle. We count it as equivalent.
+7. **Control port at the top level.** Top cases drive the time-out of a
+   stopped receive clock, the eth reset, `PHY_RESET` and the cluster spy at
+   the pins (`doc/testbench.rst`, control port cases). The cluster spy takes the words
+   of both output links instead of the link selected in `SPY_CONTROL`, so
+   `top/control_cluster_spy` is a known miss. `top/control_phy_reset` times
+   the power-on pulse of `eth_phy_rst_n` in full but the pulse of a
+   `PHY_RESET` request only for its first 100 us, because each 10 ms costs
+   about four minutes of Verilator. One run of the whole pulse measured
+   10,000,008 ns.
 8. **Link-loss closure at the output.** The event table closes a lost link's
    share within 24 cycles of the down flag, but the last error trailer of
    `hand_clock_pause` leaves the output 27.2 us after the clock stops. The case
