@@ -609,8 +609,31 @@ module top_tb;
     end
   endtask
 
-  task run_eth_reset;
+  // An eth reset whose reply the host answers at once with a request of 16
+  // reads, which must be past its SFD and short of its FCS when the reset
+  // starts.
+  task reset_cutting_frame(input string name);
     integer i;
+    begin
+      host.clear_ops;
+      host.write_op(16'h0004, 32'h00000040, 3'd0);
+      host.send_request(8'h00, host.sequence_next);
+      wait (host.tx_active === 1'b1);
+      host.clear_ops;
+      for (i = 0; i < 16; i = i + 1) host.read_op(16'h0000, 3'd0, 32'h53434C55);
+      host.send_request(8'h00, host.sequence_next + 16'd1);
+      host.clear_ops;
+      host.write_op(16'h0004, 32'h00000040, 3'd0);
+      host.expect_reply(name, host.sequence_next, 20);
+      host.sequence_next = host.sequence_next + 16'd1;
+      wait (eth_reset_rise > host.reply_end_time);
+      if (host.line_head >= host.frame_last_entry || host.line_head <= host.frame_first_entry + 8)
+        report($sformatf("the frame meant to be cut by %s was not on the pins when it started", name));
+      check_eth_reset(name);
+    end
+  endtask
+
+  task run_eth_reset;
     begin
       wait (sender0.loaded && sender1.loaded && sender2.loaded && sender3.loaded);
       count_link_words;
@@ -654,22 +677,8 @@ module top_tb;
       host.read_op(16'h001D, 3'd0, 32'd1);
       host.transact("the request after it", 20);
 
-      // a second reset cuts a frame that starts as the reply leaves
-      host.clear_ops;
-      host.write_op(16'h0004, 32'h00000040, 3'd0);
-      host.send_request(8'h00, host.sequence_next);
-      wait (host.tx_active === 1'b1);
-      host.clear_ops;
-      for (i = 0; i < 16; i = i + 1) host.read_op(16'h0000, 3'd0, 32'h53434C55);
-      host.send_request(8'h00, host.sequence_next + 16'd1);
-      host.clear_ops;
-      host.write_op(16'h0004, 32'h00000040, 3'd0);
-      host.expect_reply("the second eth reset", host.sequence_next, 20);
-      host.sequence_next = host.sequence_next + 16'd1;
-      wait (eth_reset_rise > host.reply_end_time);
-      if (host.line_head >= host.frame_last_entry || host.line_head <= host.frame_first_entry + 8)
-        report("the frame meant to be cut by the eth reset was not on the pins when it started");
-      check_eth_reset("the second eth reset");
+      // a second reset cuts a frame
+      reset_cutting_frame("the second eth reset");
       #1000000;
       first_after_reset(16'h7000, 1, 1, 0);
       host.send_request(8'h00, 16'h7000);
@@ -686,7 +695,7 @@ module top_tb;
   // four times about 20 us apart. The PHY clock is 100 ppm slow, so its
   // phase against clk_eth moves about 2 ns from one round to the next.
   task run_eth_reset_cut;
-    integer round, i, missed;
+    integer round, replies_before, missed;
     realtime round_start;
     reg [15:0] number;
     begin
@@ -694,27 +703,14 @@ module top_tb;
       missed = 0;
       for (round = 0; round < 4; round = round + 1) begin
         round_start = $realtime;
-        host.clear_ops;
-        host.write_op(16'h0004, 32'h00000040, 3'd0);
-        host.send_request(8'h00, host.sequence_next);
-        wait (host.tx_active === 1'b1);
-        host.clear_ops;
-        for (i = 0; i < 16; i = i + 1) host.read_op(16'h0000, 3'd0, 32'h53434C55);
-        host.send_request(8'h00, host.sequence_next + 16'd1);
-        host.clear_ops;
-        host.write_op(16'h0004, 32'h00000040, 3'd0);
-        host.expect_reply($sformatf("eth reset %0d", round), host.sequence_next, 20);
-        wait (eth_reset_rise > host.reply_end_time);
-        if (host.line_head >= host.frame_last_entry || host.line_head <= host.frame_first_entry + 8)
-          report("the frame meant to be cut by the eth reset was not on the pins when it started");
-        check_eth_reset($sformatf("eth reset %0d", round));
+        reset_cutting_frame($sformatf("eth reset %0d", round));
 
         number = 16'h7000 + round[15:0];
         first_after_reset(number, 1, 1, 0);
         host.send_request(8'h00, number);
-        i = host.captured;
+        replies_before = host.captured;
         host.expect_reply($sformatf("the first request after eth reset %0d", round), number, 10);
-        if (host.captured == i) begin
+        if (host.captured == replies_before) begin
           missed = missed + 1;
 
           // what the port counted instead
@@ -724,8 +720,9 @@ module top_tb;
           host.transact("the counters after a lost request", 20);
           $display("INFO eth reset %0d: RX_FRAMES %0d and RX_DROP_SIZE %0d after the lost request", round,
                    host.reply_data(0), host.reply_data(1));
+        end else begin
+          host.sequence_next = number + 16'd1;
         end
-        host.sequence_next = number + 16'd1;
         wait ($realtime > round_start + 20000000.0);
       end
       $display("INFO %0d of 4 requests in the first cycle after a reset that cut a frame were lost", missed);
