@@ -916,8 +916,8 @@ Netlist smoke
 ``tb/netlist/run_smoke.sh`` synthesizes the top level with a pool of two
 cores by the script of ``flow/flow.py synth --cores 2``, with two additions:
 ``clock_reset`` keeps its own level, because the bench forces
-``dut.u_clock_reset.soft_reset`` and waits on ``dut.u_clock_reset.por`` by
-name, and the ``$scopeinfo`` cells are deleted before ``write_verilog
+``dut.u_clock_reset.soft_reset`` and watches ``dut.u_clock_reset.por`` and
+``dut.u_clock_reset.rst_eth`` by name, and the ``$scopeinfo`` cells are deleted before ``write_verilog
 -noattr``. The netlist is kept until the RTL list, a source or yosys changes.
 The script then runs ``tb/run.py top smoke --sim verilator --rtl-list`` with
 the netlist, the I/O and clock models of ``sim/ecp5/`` and the cell models

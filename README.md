@@ -121,8 +121,8 @@ These are the known issues, each with its reason.
    event unit reports only out-of-sync and opened events (`doc/control.rst`,
    Ports). It takes 5,852 LUT sites against about 2,500 in the estimate. A
    request that starts in the first cycle after an eth reset that cut an
-   incoming frame is lost in 3 of 4 rounds of `top/control_eth_reset_cut`
-   (a known miss): the port counts it as part of the cut frame and drops it
+   incoming frame is lost in 3 of 4 rounds of `top/control_eth_reset_cut`,
+   a known miss. The port takes it as the rest of the cut frame and drops it
    as damaged. The elastic FIFO's flush at an eth reset has a case in the
    unit bench, which fails on a read side that keeps its pointer through the
    reset. A read side that hands over a byte while blocked passed in all four
@@ -131,13 +131,14 @@ These are the known issues, each with its reason.
    cycle. We count it as equivalent.
 7. **Control port at the top level.** Top cases drive the time-out of a
    stopped receive clock, the eth reset, `PHY_RESET` and the cluster spy at
-   the pins (`doc/testbench.rst`, control port cases). The cluster spy takes the words
-   of both output links instead of the link selected in `SPY_CONTROL`, so
-   `top/control_cluster_spy` is a known miss. `top/control_phy_reset` times
-   the power-on pulse of `eth_phy_rst_n` in full but the pulse of a
-   `PHY_RESET` request only for its first 100 us, because each 10 ms costs
-   about four minutes of Verilator. One run of the whole pulse measured
-   10,000,008 ns.
+   the pins (`doc/testbench.rst`, control port cases). The cluster spy takes
+   the words of both output links instead of the link selected in
+   `SPY_CONTROL`, so `top/control_cluster_spy` is a known miss.
+   `top/control_phy_reset` times the power-on pulse of `eth_phy_rst_n` in
+   full but the pulse of a `PHY_RESET` request only for its first 100 us,
+   because each 10 ms costs about four minutes of Verilator. Even so it is
+   the longest top case, at about four minutes. One run of the whole pulse
+   measured 10,000,008 ns.
 8. **Link-loss closure at the output.** The event table closes a lost link's
    share within 24 cycles of the down flag, but the last error trailer of
    `hand_clock_pause` leaves the output 27.2 us after the clock stops. The case
