@@ -133,7 +133,7 @@ module link_sender #(
 
   // faults that start before a file word
   integer garble_left = 0;
-  reg slip_pending = 1'b0;
+  integer slip_bits = 0;
   real resume_at;
   integer f;
 
@@ -177,7 +177,7 @@ module link_sender #(
             end
             default: begin
               note_fault("slip");
-              slip_pending = 1'b1;
+              slip_bits = fault_amount[f];
             end
           endcase
         end
@@ -198,12 +198,13 @@ module link_sender #(
         if (garble_left == 0) note_fault("garble_end");
       end
 
-      if (slip_pending) begin
+      // a slip repeats the last bit time, or with a negative amount leaves
+      // out the last bit times of this word, and the clock runs on
+      for (t = 0; t < slip_bits; t = t + 1)
         send_bit_time(data_p);
-        slip_pending = 1'b0;
-      end
-      for (t = 0; t < BIT_TIMES; t = t + 1)
+      for (t = 0; t < BIT_TIMES + (slip_bits < 0 ? slip_bits : 0); t = t + 1)
         send_bit_time(word[32 - LANES - LANES * t +: LANES]);
+      slip_bits = 0;
     end
   endtask
 

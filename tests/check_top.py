@@ -23,6 +23,23 @@ CORE_SETTLE_NS = 2000.0
 REJOIN_NS = 40000.0
 LOSS_SETTLE_NS = 6000.0
 CLOCK_LOSS_NS = 400.0
+SLIP_FOUND_NS = 6000.0
+
+# Facts of the event rules that a case must show at the output whatever its
+# expect.txt says, so that a model and RTL that share a fault still fail:
+#   ("error", event, link)         the trailer has the input link as a member
+#                                  with its error
+#   ("clean", link)                the input link is a member of every event,
+#                                  never with an error
+#   ("closed_before", event, later) the event's trailers leave before any
+#                                  input link sends the header of later
+CASE_RULES = {
+    "upset_header_near": [("error", 0x000067, 0)],
+    "slip_fake_header": [("error", 0x000022, 2)],
+    "slip_fake_trailer": [("error", 0x000022, 2)],
+    "silent_link_full_rate": [("error", 0x000300, 3), ("closed_before", 0x000300, 0x000304)],
+    "upset_header_trailing": [("clean", 3)],
+}
 
 EVENT_LINE = re.compile(r"event ([0-9A-Fa-f]{6}) members ([0-9A-Fa-f]) errors ([0-9A-Fa-f]) "
                         r"overflow ([01]) skipped ([01]) cap ([01])$")
@@ -115,6 +132,10 @@ def read_senders(capture_dir):
             elif len(parts) >= 4 and parts[0] == "garble":
                 losses.setdefault(link, float(parts[3]))
                 recovered.append([link, float(parts[3]), None])
+            elif len(parts) >= 4 and parts[0] == "slip":
+                # framing is found again at the new boundary soon after it is lost
+                losses.setdefault(link, float(parts[3]))
+                recovered.append([link, float(parts[3]), float(parts[3]) + SLIP_FOUND_NS])
             elif len(parts) >= 4 and parts[0] == "garble_end" and recovered:
                 recovered[-1][2] = float(parts[3])
         if stopped is not None:
@@ -189,6 +210,56 @@ def trailer_faults(captured, expected, free_links):
                    ("cap", (word >> 17) & 1, expected.cap)]
     return ["%s %X, expected %X" % (name, got, wanted) for name, got, wanted in fields
             if got != wanted]
+
+
+def rule_faults(name, rules, expected, found, headers):
+    """Breaches of the case's rules in expect.txt and in the captured trailers."""
+    faults = []
+    position_of = {event.number: position for position, event in enumerate(expected)}
+
+    def trailers(number):
+        position = position_of.get(number)
+        if position is None:
+            faults.append("event %06X is not in expect.txt" % number)
+            return []
+        shown = [("expect.txt", expected[position].members, expected[position].errors, None)]
+        for link in range(OUTPUT_LINKS):
+            captured = found[link].get(position)
+            if captured is not None and captured.trailer is not None:
+                shown.append(("link %d" % link, (captured.trailer >> 24) & 0xF,
+                              (captured.trailer >> 20) & 0xF, captured.trailer_ns))
+        return shown
+
+    for rule in rules:
+        if rule[0] == "error":
+            _, number, link = rule
+            for where, members, errors, _ in trailers(number):
+                if not (members & errors) >> link & 1:
+                    faults.append("%s event %06X: input link %d must be a member with its error, "
+                                  "members %X errors %X" % (where, number, link, members, errors))
+        elif rule[0] == "clean":
+            _, link = rule
+            for event in expected:
+                for where, members, errors, _ in trailers(event.number):
+                    if not members >> link & 1 or errors >> link & 1:
+                        faults.append("%s event %06X: input link %d must be a member without an "
+                                      "error, members %X errors %X"
+                                      % (where, event.number, link, members, errors))
+        elif rule[0] == "closed_before":
+            _, number, later = rule
+            sent = [headers[link][later] for link in range(INPUT_LINKS) if later in headers[link]]
+            left = [time_ns for where, _, _, time_ns in trailers(number) if time_ns is not None]
+            if not sent:
+                faults.append("no input link sent the header of %06X" % later)
+            elif len(left) < OUTPUT_LINKS:
+                faults.append("event %06X has no trailer on some output link" % number)
+            elif max(left) >= min(sent):
+                faults.append("event %06X left at %.1f ns, after the header of %06X was sent at "
+                              "%.1f ns" % (number, max(left), later, min(sent)))
+            else:
+                print("INFO check_top %s: event %06X left %.1f ns before the header of %06X was sent"
+                      % (name, number, min(sent) - max(left), later))
+    return faults
 
 
 def module_text(module):
@@ -339,6 +410,8 @@ def main():
             if module not in want or (must_absent >> ((module[0] >> 26) & 3)) & 1:
                 errors.append("event %06X: module %s is not expected"
                               % (wanted.number, module_text(module)))
+
+    errors += rule_faults(name, CASE_RULES.get(name, []), expected, found, headers)
 
     # loss to closure, taken at the output trailers, which can only be later
     for link, lost_ns in sorted(losses.items()):

@@ -348,6 +348,38 @@ class LinkPlan:
     def idle_until(self, time_slot):
         self.framer.idle_until(time_slot - self.lost_slots)
 
+    def slip(self, slot, bit_times=-1):
+        self.faults.append(events.Fault(self.link, "slip", slot, bit_times))
+
+    def received(self):
+        """Slots and faults as the event model takes them. The model knows no
+        slip, so the words read at the old boundary are written out, and the
+        framing loss becomes a garble of the idle slots where the link hunts."""
+        slots = list(self.slots)
+        faults = []
+        for fault in self.faults:
+            if fault.action != "slip":
+                faults.append(fault)
+                continue
+            if fault.amount != -1:
+                raise ValueError(f"link {self.link}: only a slip of -1 bit time is predicted")
+            last_sync = max(i for i in range(fault.slot) if slots[i] == words.SYNC)
+            lost = last_sync + events.FRAMING_SLOTS
+            for index in range(fault.slot, lost):
+                word = self.slots[index]
+                word = word & ~0xF if index == fault.slot else (word << 4) & 0xFFFFFFFF
+                slots[index] = word | self.slots[index + 1] >> 28
+                if slots[index] == words.SYNC:
+                    raise ValueError(f"link {self.link}: slot {index} reads as a sync word")
+            faults.append(events.Fault(self.link, "garble", lost, SLIP_HUNT_SLOTS))
+        return slots, faults
+
+
+# Slots after a slip's framing loss that the model treats as garbled. The
+# receiver locks again on the first four idle slots, and the model lets the
+# link come back up to 600 ns after these.
+SLIP_HUNT_SLOTS = 10
+
 
 def event_slot(index, offset=0):
     return FIRST_EVENT + index * EVENT_PERIOD + offset
@@ -362,7 +394,10 @@ def write_event_case(folder, plans, seed, required=()):
             raise ValueError(f"link {plan.link} has a gap of 128 slots without sync")
         links_slots.append(plan.slots)
     faults = [fault for plan in plans for fault in plan.faults]
-    predicted = events.predict(links_slots, faults, required=required)
+    received = [plan.received() for plan in plans]
+    predicted = events.predict([slots for slots, _ in received],
+                               [fault for _, link_faults in received for fault in link_faults],
+                               required=required)
     for link, slots in enumerate(links_slots):
         write_lines(os.path.join(folder, f"link{link}.hex"), "//", header,
                     [f"{word:08X}" for word in slots])
@@ -576,6 +611,95 @@ def reserve_core(rng, modules=42):
     return plans, [("enter", 0, first + 1)]
 
 
+def slip_plans(rng, fake_row):
+    # Inside event 22 link 2 leaves out one bit time, and every later word is
+    # read from the last 28 bits of its slot and the first 4 of the next. A hit
+    # then takes row bits 5 to 2 as its type, so fake_row gives an event header
+    # (rows 32 to 35) or an event trailer (rows 44 to 47). The other hits read
+    # as hits or as malformed words, never as other control words.
+    hits = [(10, 120, 3), (12, 110, 7), (20, 100, 2), (8, 96, 9), (fake_row, 90, 5),
+            (4, 80, 6), (52, 70, 1), (16, 60, 4)]
+
+    def slip(plan, number):
+        sequence = [words.link_event_header(number)] + plan.module()
+        module_id = generator.module_id_for(plan.link, plan.modules)
+        plan.modules += 1
+        sequence += [words.link_module_header(module_id)] + [words.link_hit(*hit) for hit in hits]
+        sequence += [words.link_module_trailer(module_id), words.link_event_trailer(number)]
+        plan.place(event_slot(2), sequence)
+        plan.slip(plan.slots.index(words.link_hit(*hits[2])))
+
+    special = {(2, 2): slip, (2, 3): nothing, (2, 4): nothing}
+    return regular_plans(rng, 0x20, 10, special=special)
+
+
+def slip_fake_header(rng):
+    return slip_plans(rng, 33), [("sync", 2, "window"), ("down", 2, None)]
+
+
+def slip_fake_trailer(rng):
+    return slip_plans(rng, 45), [("trailer", 2, 0x22), ("down", 2, None)]
+
+
+def two_block_module(plan):
+    """Words of a module of the mix with 33 to 64 hits, two output blocks."""
+    module_id = generator.module_id_for(plan.link, plan.modules)
+    plan.modules += 1
+    while True:
+        module, _ = generator.mix_module(plan.rng, module_id)
+        if 33 <= len(module.hits) <= 64:
+            return list(frontend.module_words(module_id,
+                                              frontend.frontend_order(module.hits, plan.rng)))
+
+
+def silent_link_full_rate(rng, first=0x300, count=5, modules=13, period=700):
+    # Links 0 to 2 send about 42 M hits/s in two-block modules, so that the
+    # finished modules of three later events outgrow the 184 blocks open to
+    # them and those of two do not. Link 3 stops after two modules of the
+    # first event and sends sync words only.
+    plans = [LinkPlan(link, rng) for link in range(4)]
+    for index in range(count):
+        for plan in plans[:3]:
+            sequence = [words.link_event_header(first + index)]
+            for _ in range(modules):
+                sequence += two_block_module(plan)
+            start = max(FIRST_EVENT + index * period, len(plan.slots))
+            plan.place(start, sequence + [words.link_event_trailer(first + index)])
+    silent = plans[3]
+    silent.place(FIRST_EVENT, [words.link_event_header(first)] + silent.module() + silent.module())
+    silent.idle_until(len(plans[0].slots))
+    return plans, [("sync", 3, "skew")]
+
+
+def upset_header_trailing(rng):
+    # Link 3 is still in its heavy event 64 when links 0 to 2 have entered 65
+    # and link 0's header of 66 reads 68. Link 3's modules are all taken before
+    # the upset and its trailer comes after it, and then link 3 catches up.
+    def heavy_event(plan, number):
+        plan.place(event_slot(0), plan.event(number, modules=0, trailer=False))
+        plan.place(len(plan.slots), plan.module(100) + plan.module(60))
+        plan.place(event_slot(2, -20), [words.link_event_trailer(number)])
+        plan.place(len(plan.slots), plan.event(number + 1, modules=1))
+        plan.place(len(plan.slots), plan.event(number + 2, modules=1))
+
+    def upset(plan, number):
+        plan.place(event_slot(2, -70), plan.event(number, header=words.link_event_header(0x68)))
+
+    special = {(3, 0): heavy_event, (3, 1): nothing, (3, 2): nothing, (0, 2): upset}
+    plans = regular_plans(rng, 0x64, 10, special=special)
+    return plans, [("enter", 3, 0x64)]
+
+
+# cases of the design review's later rows, kept apart from EVENT_CASES because
+# the model's own tests predict those from the raw faults
+REVIEW_CASES = (
+    ("slip_fake_header", slip_fake_header),
+    ("slip_fake_trailer", slip_fake_trailer),
+    ("silent_link_full_rate", silent_link_full_rate),
+    ("upset_header_trailing", upset_header_trailing),
+)
+
+
 EVENT_CASES = (
     ("rejoin_after_clock_loss", rejoin_after_clock_loss),
     ("rejoin_after_framing_loss", rejoin_after_framing_loss),
@@ -615,7 +739,7 @@ def generate(root, seed=DEFAULT_SEED, log=print):
     for name, build in (("smoke", top_smoke), ("mix_short", top_mix_short),
                         ("malformed", top_malformed)):
         write_top_case(folder("top", name), build(case_rng(seed, f"top/{name}")), seed)
-    for name, build in EVENT_CASES:
+    for name, build in EVENT_CASES + REVIEW_CASES:
         plans, required = build(case_rng(seed, f"top/{name}"))
         write_event_case(folder("top", name), plans, seed, required)
     log(f"wrote case folders under {root}")
