@@ -70,7 +70,10 @@ the event trailer item, and a restored event header sets bit 31 of the event
 header item. A module trailer whose module ID differs from its header, and an
 event trailer whose event number differs from the open event, still close the
 module or event and are counted as mismatched. The items carry the numbers of
-the header.
+the header. A mismatched event trailer also sets bit 30 of its item, and the
+event unit closes the link's share of the event with an error on either bit.
+For example, event header 0x67 followed by event trailer 0x65 gives a
+trailer item of kind 3 with payload 0x40000067.
 
 Cap
 ---

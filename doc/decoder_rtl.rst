@@ -58,7 +58,7 @@ header and first hit of the next without a gap.
      - 512 x 21 each
      - one DP16KD each
    * - item queue
-     - 16 x 29
+     - 16 x 30
      - 8 TRELLIS_DPR16X4
    * - module info (count, overflow, trailer restored, module ID)
      - 4 x 23
@@ -73,7 +73,8 @@ Item queue
 ----------
 
 Every word that completes something makes exactly one queue entry:
-``{module, trailer, trailer restored, header, header restored, header event}``.
+``{module, trailer, trailer restored, trailer mismatched, header, header
+restored, header event}``.
 The parts always go out in that order, which covers every case of the
 restoration table. For example, an event header 0x11 that arrives while module
 7 of event 0x10 is filling makes the single entry {module, restored trailer,
@@ -159,7 +160,9 @@ Rules of the decoder page
    * - mismatched trailers
      - a module trailer's ID is compared with the module's and an event
        trailer's number with the open event's. Either pulses bit 4 and still
-       closes. Items carry the header's numbers.
+       closes. Items carry the header's numbers. The event trailer's result
+       is also written into its queue entry and goes out as bit 30 of the
+       trailer item.
    * - link down while asserted
      - every word taken while ``link_down`` is high is dropped and pulses bit 6.
        Because a word is decoded in the cycle it is taken, the level applies to

@@ -105,6 +105,20 @@ after a commit, which takes more than a hundred enables off the commit. The
 engine prepares its take one-hot in the cycle before the apply, so only
 ``gone`` gates it.
 
+Suspect trailers
+----------------
+
+A trailer item with its restored bit or its mismatch mark closes the share
+with ``error``. The engine works this out in the decide cycle, beside
+``e_op``, into two registers: ``e_error_set`` (the operation sets an error
+bit) and ``e_error_tag`` (the entry it goes to, ``pos - 1`` for a trailer
+and ``pos`` for a skip). The prepare cycle sets the error bit from these
+two registers for a skip as well, so it no longer reads the ``pos``
+multiplexer for its error bits, and no path of the engine grew. The decoder
+does the number compare it already made for its mismatch counter and
+carries the result in the item (bit 30), so the unit has no comparator for
+it.
+
 Returned blocks
 ---------------
 

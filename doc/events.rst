@@ -114,8 +114,25 @@ The engine picks in this priority:
 
 An event trailer from a live link that is in an event closes its share of
 that event (``done``), clears ``in_event`` and is accepted. A trailer at any
-other time is dropped. The trailer's event number and restored bit are not
-used, because the decoder already closes on a mismatch.
+other time is dropped. The share closes with ``error`` as well when the
+trailer item has its restored bit (payload bit 31) or its mismatch mark
+(payload bit 30) set. The decoder sets the mark when the trailer word's event
+number differs from the event it has open, and the item itself always
+carries the open event's number, so the engine never compares numbers.
+
+A suspect trailer is the only sign of some faults that leave the framing
+intact for a while. For example, link 0's header 0x65 has bit 1 flipped and
+reads 0x67, which is inside the forward window. Link 0 skips 0x65 and 0x66
+with ``error`` and enters 0x67 with its modules of 0x65. Its trailer word
+still says 0x65, so the decoder marks it, and event 0x67 goes out with
+link 0 in ``error`` rather than as a clean event holding the wrong hits. A
+slip of the word boundary in mid-event turns about one hit in eight into a
+control word. The first fake trailer or header closes the open event long
+before the framing loss is detected, either through a trailer that the
+decoder restores or through a fake trailer whose number matches only by
+chance (1 in 2^24), so that event closes with ``error`` too. A trailer word
+that is itself corrupted flags its event in the same way, although the
+event's hits are whole.
 
 An event header with number N from a live link is taken in steps, one
 operation each, while the header stays at the head of the stream:

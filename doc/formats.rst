@@ -101,7 +101,7 @@ its header already carries its hit count.
      - [20:12] row, [11:4] column, [3:0] ToT
    * - 3
      - Event trailer
-     - [31] trailer restored, [23:0] event number
+     - [31] trailer restored, [30] mismatched (the trailer word named another event), [23:0] event number
 
 The hits of a module follow its header in ascending double-column order. Within
 a double column the hits of rows 0 to 163 come first, in the reverse of their

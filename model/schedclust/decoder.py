@@ -50,8 +50,8 @@ class Decoder:
         self.last_event = event
         self.state = "event"
 
-    def close_event(self, restored=False):
-        self.items.append(words.item_event_trailer(self.event, restored))
+    def close_event(self, restored=False, mismatched=False):
+        self.items.append(words.item_event_trailer(self.event, restored, mismatched))
         self.state = "idle"
 
     def open_module(self, module_id):
@@ -156,9 +156,10 @@ class Decoder:
                 return
             if self.state == "module":
                 self.restore_module_trailer()
-            if parsed.value != self.event:
+            mismatched = parsed.value != self.event
+            if mismatched:
                 self.count("mismatched")
-            self.close_event()
+            self.close_event(mismatched=mismatched)
 
     def link_down(self):
         """Rising edge of link_down: the open module is discarded."""
@@ -191,7 +192,8 @@ def modules_by_event(items):
         if kind == words.ITEM_EVENT_HEADER:
             current = {"event": words.field(payload, 23, 0),
                        "header_restored": bool(payload >> 31),
-                       "trailer_restored": False, "modules": [], "closed": False}
+                       "trailer_restored": False, "trailer_mismatched": False,
+                       "modules": [], "closed": False}
             events.append(current)
         elif kind == words.ITEM_MODULE_HEADER:
             module = DecodedModule(words.field(payload, 11, 0), [],
@@ -203,5 +205,6 @@ def modules_by_event(items):
             module.hits.append(words.parse_hit_payload(payload))
         else:
             current["trailer_restored"] = bool(payload >> 31)
+            current["trailer_mismatched"] = bool(words.field(payload, 30, 30))
             current["closed"] = True
     return events

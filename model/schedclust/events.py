@@ -188,7 +188,9 @@ def link_timeline(link, slots, faults):
             elif kind == words.ITEM_HIT:
                 items[-1].value.hits.append(words.parse_hit_payload(payload))
             else:
-                items.append(Item(time, "trailer", None, epoch))
+                # a restored trailer, or one whose word named another event
+                suspect = bool(words.field(payload, 31, 30))
+                items.append(Item(time, "trailer", suspect, epoch))
     result = []
     for item in items:
         if item.kind == "module":
@@ -434,12 +436,13 @@ class Engine:
         state.pos = (number + 1) & 0xFFFFFF
         self.log.append(("enter", link, number))
 
-    def trailer(self, link, now):
+    def trailer(self, link, suspect, now):
         state = self.links[link]
         if state.state == "live" and state.in_event:
-            self.close_share(self.entry((state.pos - 1) & 0xFFFFFF), link, now)
+            number = (state.pos - 1) & 0xFFFFFF
+            self.close_share(self.entry(number), link, now, error=suspect)
             state.in_event = False
-            self.log.append(("trailer", link, (state.pos - 1) & 0xFFFFFF))
+            self.log.append(("suspect trailer" if suspect else "trailer", link, number))
         else:
             self.log.append(("drop trailer", link, None))
 
@@ -521,7 +524,7 @@ class Engine:
         if item.kind == "module":
             self.module(link, item.value, now)
         elif item.kind == "trailer":
-            self.trailer(link, now)
+            self.trailer(link, item.value, now)
             self.link_free[link] = now + OPERATION_NS
         else:
             raise AssertionError("headers are taken step by step")

@@ -34,9 +34,14 @@ def expected_events(links_words):
                 if module.expected != len(module.hits):
                     raise AssertionError("module header hit count differs from its hits")
                 modules.append((link, module, core.run(module.hits)))
+        # a trailer that names another event closes its link's share with an error
+        errors = 0
+        for link, events in enumerate(per_link):
+            if events[position]["trailer_mismatched"]:
+                errors |= 1 << link
         flags = {
             "members": ALL_LINKS,
-            "errors": 0,
+            "errors": errors,
             "overflow": any(module.overflow for _, module, _ in modules),
             "skipped": False,
             "cap": any(outcome.cap_reached for _, _, outcome in modules),

@@ -115,8 +115,9 @@ def item_hit(hit):
     return ITEM_HIT, hit_payload(*hit)
 
 
-def item_event_trailer(event, restored=False):
-    return ITEM_EVENT_TRAILER, put(int(restored), 31, 31) | put(event, 23, 0)
+def item_event_trailer(event, restored=False, mismatched=False):
+    return (ITEM_EVENT_TRAILER,
+            put(int(restored), 31, 31) | put(int(mismatched), 30, 30) | put(event, 23, 0))
 
 
 def parse_hit_payload(payload):

@@ -85,8 +85,8 @@ module hit_decoder #(
                         (is_module_trailer && !in_module) ||
                         (is_event_trailer && in_idle) ||
                         (is_module_header && in_idle && !have_event);
-    wire mismatch = (is_module_trailer && in_module && word[11:0] != module_id) ||
-                    (is_event_trailer && !in_idle && word[23:0] != event_number);
+    wire event_mismatch = is_event_trailer && !in_idle && word[23:0] != event_number;
+    wire mismatch = (is_module_trailer && in_module && word[11:0] != module_id) || event_mismatch;
     wire [1:0] restored_new = {1'b0, close_module && !is_module_trailer} +
                               {1'b0, is_event_header && !in_idle} +
                               {1'b0, restore_header};
@@ -325,10 +325,10 @@ module hit_decoder #(
     end
 
     // Item queue
-    // Entry is {module, trailer, trailer restored, header, header restored,
-    // header event}. One word makes at most one entry, and its parts go out
-    // in that order.
-    reg  [28:0] queue_ram [0:15];
+    // Entry is {module, trailer, trailer restored, trailer mismatched, header,
+    // header restored, header event}. One word makes at most one entry, and
+    // its parts go out in that order.
+    reg  [29:0] queue_ram [0:15];
     reg  [3:0]  queue_write;
     reg  [3:0]  queue_read;
     reg  [4:0]  queue_fill;
@@ -341,7 +341,7 @@ module hit_decoder #(
 
     always @(posedge clk) begin
         if (queue_push)
-            queue_ram[queue_write] <= {close_module, push_trailer, is_event_header,
+            queue_ram[queue_write] <= {close_module, push_trailer, is_event_header, event_mismatch,
                                        push_header, restore_header, header_event};
     end
 
@@ -364,11 +364,12 @@ module hit_decoder #(
         end
     end
 
-    wire [28:0] entry = queue_ram[queue_read];
+    wire [29:0] entry = queue_ram[queue_read];
     wire        entry_present = queue_nonempty;
-    wire        entry_module  = entry[28];
-    wire        entry_trailer = entry[27];
-    wire        entry_trailer_restored = entry[26];
+    wire        entry_module  = entry[29];
+    wire        entry_trailer = entry[28];
+    wire        entry_trailer_restored = entry[27];
+    wire        entry_trailer_mismatched = entry[26];
     wire        entry_header  = entry[25];
     wire        entry_header_restored = entry[24];
     wire [23:0] entry_event   = entry[23:0];
@@ -482,7 +483,8 @@ module hit_decoder #(
         else if (send_hit)
             emit_data = {KIND_HIT, 11'd0, merged_hit};
         else if (send_trailer)
-            emit_data = {KIND_EVENT_TRAILER, entry_trailer_restored, 7'd0, last_event};
+            emit_data = {KIND_EVENT_TRAILER, entry_trailer_restored, entry_trailer_mismatched,
+                         6'd0, last_event};
         else
             emit_data = {KIND_EVENT_HEADER, entry_header_restored, 7'd0, entry_event};
     end

@@ -205,9 +205,10 @@ module event_table #(
     // the item step
     // reserved header bits and the sign-only use of back_by go to unused_
     // wires, which Verilator's UNUSED check leaves alone
-    wire        unused_item = &{1'b0, e_item[30:24]};
+    wire        unused_item = &{1'b0, e_item[29:24]};
     wire        is_header = e_item[33:32] == 2'b00;
     wire        restored  = e_item[31];
+    wire        mismatched = e_item[30];
     wire [23:0] number    = e_item[23:0];
     wire [23:0] ipos      = pos[e_link];
     wire [23:0] back_by   = number - ipos;
@@ -224,6 +225,8 @@ module event_table #(
     reg [3:0] op;
     reg [3:0] e_op;
     reg       e_takes;
+    reg       e_error_set;
+    reg [3:0] e_error_tag;
     reg [23:0] e_number, e_number_next, e_pos_next, e_join, e_newest_next;
 
     always @* begin
@@ -311,9 +314,8 @@ module event_table #(
                 OP_ACCEPT, OP_CLOSE:
                     d_done[e_link][close_tag] = 1'b1;
                 OP_SKIP: begin
-                    d_done[e_link][skip_tag]  = 1'b1;
-                    d_error[e_link][skip_tag] = 1'b1;
-                    d_skip[skip_tag]          = 1'b1;
+                    d_done[e_link][skip_tag] = 1'b1;
+                    d_skip[skip_tag]         = 1'b1;
                 end
                 OP_OPEN:
                     d_open[c_next_tag] = 1'b1;
@@ -321,6 +323,8 @@ module event_table #(
                     d_open[number[3:0]] = 1'b1;
                 default: ;
             endcase
+            if (e_error_set)
+                d_error[e_link][e_error_tag] = 1'b1;
         end
     end
 
@@ -437,6 +441,8 @@ module event_table #(
             e_item         <= 34'd0;
             e_op           <= OP_NONE;
             e_takes        <= 1'b0;
+            e_error_set    <= 1'b0;
+            e_error_tag    <= 4'd0;
             gone           <= 1'b0;
             pos_opened     <= 1'b0;
             too_old        <= 1'b0;
@@ -519,6 +525,11 @@ module event_table #(
                 E_DECIDE: begin
                     e_op          <= op;
                     e_takes       <= takes_item;
+                    // A skip, and a trailer that was restored or named another
+                    // event, close the share with an error. The target is
+                    // registered here so that prepare reads no pos multiplexer.
+                    e_error_set   <= op == OP_SKIP || (op == OP_ACCEPT && (restored || mismatched));
+                    e_error_tag   <= is_header ? ipos[3:0] : ipos[3:0] - 4'd1;
                     e_number      <= number;
                     e_number_next <= number + 24'd1;
                     e_pos_next    <= ipos + 24'd1;

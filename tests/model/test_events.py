@@ -81,7 +81,7 @@ class Rules(unittest.TestCase):
         plans, required = cases.restart_upset_header(random.Random(9))
         predicted = predict(plans, required=required)
         self.assertEqual([e.number for e in predicted], [0x1010, 0x11, 0x12, 0x13, 0x14])
-        self.assertEqual(fields(predicted)[0], (0x1010, 0xF, 0xE, 0))
+        self.assertEqual(fields(predicted)[0], (0x1010, 0xF, 0xF, 0))
 
     def test_join_event_is_four_past_the_newest(self):
         plans, required = cases.rejoin_after_clock_loss(random.Random(10))
