@@ -473,7 +473,8 @@ def upset_header_far(rng):
 
 def upset_header_near(rng):
     return upset_plans(rng, 0x000067), [("skip", 0, 0x65), ("skip", 0, 0x66), ("enter", 0, 0x67),
-                                        ("refuse", 0, (0x66, "older than pos"))]
+                                        ("refuse", 0, (0x66, "older than pos")),
+                                        ("suspect trailer", 0, 0x67)]
 
 
 def upset_header_window_edge(rng):
@@ -634,11 +635,12 @@ def slip_plans(rng, fake_row):
 
 
 def slip_fake_header(rng):
-    return slip_plans(rng, 33), [("sync", 2, "window"), ("down", 2, None)]
+    return slip_plans(rng, 33), [("suspect trailer", 2, 0x22), ("sync", 2, "window"),
+                                 ("down", 2, None)]
 
 
 def slip_fake_trailer(rng):
-    return slip_plans(rng, 45), [("trailer", 2, 0x22), ("down", 2, None)]
+    return slip_plans(rng, 45), [("suspect trailer", 2, 0x22), ("down", 2, None)]
 
 
 def two_block_module(plan):
