@@ -174,8 +174,10 @@ the file slot given:
      - the type of each word is set to ``1100``, so every word is malformed
        and no sync word goes out
    * - ``slip``
-     - ignored
-     - one extra bit time, which moves the word alignment
+     - bit times
+     - a positive amount repeats the last bit time that many times before the
+       word, and a negative one leaves out that many bit times at the end of
+       the word. The clock runs on, and the word boundary moves.
 
 Each sender logs its faults and the time of every event header and trailer it
 sends in ``sender_link<k>.txt``. ``tb/link_receiver.v`` samples the lanes on
@@ -456,9 +458,30 @@ predicted members, errors, flags and modules. A loss while no expected event
 is open on the link is reported with nothing to time instead of failing.
 Resets are still relaxed as above.
 
+Some cases also carry rules of their own in ``CASE_RULES`` of
+``tests/check_top.py``. A rule names an event that must show a given input
+link's error, an input link that must be a member of every event without an
+error, or an event whose trailers must leave before any input link sends a
+later event's header. The checker applies each rule to ``expect.txt`` and to
+both output links, so a model and an RTL that lack the same rule still fail.
+The same facts go into the case's ``required`` log entries where the model
+logs them. Every word of these cases is in the prediction, so a word dropped
+by a crossing FIFO shows up as a missing or changed module.
+
+The event model knows no slip. For a slip that leaves out one bit time, the
+case generator gives the model the words as the receiver reads them at the
+old boundary, each made of the last 28 bits of its slot and the first 4 bits
+of the next, up to the framing loss 256 slots after the last sync word. A
+hit then carries its row bits 5 to 2 as its type. The loss itself is handed
+to the model as a garble of 10 idle slots, so the link comes back 0.2 to
+0.8 us after it, on idle slots at the new boundary. The slip cases are listed
+in ``REVIEW_CASES`` of ``model/schedclust/cases.py`` with the other cases of
+review rows A3 to A5, apart from ``EVENT_CASES``, because the model's own
+tests give the faults of ``EVENT_CASES`` straight to the event model.
+
 Event numbers are in hex. Events come 3 us apart and every link sends two
-modules of 2 to 6 hits per event unless stated. In the last column, R and C
-are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
+modules of 2 to 6 hits per event unless stated. In the last column, R, C and
+A are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
 ``runs/ordering-model.md`` and the cases as on the events page.
 
 .. list-table::
@@ -488,9 +511,10 @@ are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
    * - ``upset_header_near``
      - The same with 67, inside the window. Link 0 opens and skips 65 and 66
        (error and skipped), enters 67 with the modules it sent behind the
-       wrong header, and its headers 66 and 67 are refused. No other link
-       shows an error.
-     - C3
+       wrong header, and its headers 66 and 67 are refused. Its trailer
+       still says 65, so 67 must show link 0's error (a rule of the case). No
+       other link shows an error.
+     - C3, A3
    * - ``upset_header_window_edge``
      - The same with 68, four ahead of the newest. Link 0 alone loses sync and
        the result is that of ``upset_header_far`` (see the forward window
@@ -544,6 +568,36 @@ are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
        hold besides the reserve. Every event must come out whole, which needs
        the idle core kept for the oldest event.
      - ordering fault 5, events page case 3
+   * - ``slip_fake_header``
+     - Link 2 leaves out one bit time inside its second module of event 22.
+       Two words after the slip a hit of row 33 reads as event header
+       694000, so the decoder restores the module and event trailers in
+       front of it, and 22 must show link 2's error with that module cut
+       short. The fake header lies beyond the window and takes link 2 out of
+       sync. Framing is lost 256 slots after the last sync word, and link 2
+       is a member again from its join event.
+     - A3
+   * - ``slip_fake_trailer``
+     - The same with a hit of row 45, which reads as an event trailer. 22
+       must show link 2's error. Link 2 keeps its sync until the framing
+       loss, so 23, opened before it, shows link 2's error too.
+     - A3
+   * - ``silent_link_full_rate``
+     - Links 0 to 2 send events 300 to 304 at about 42 M hits/s, each with
+       13 modules of the mix of 33 to 64 hits, two output blocks each. Link
+       3 sends two modules of 300 and then only sync words, with its clock
+       and framing kept. The finished modules of three later events on links
+       0 to 2 need 234 blocks, more than the 184 open to later events, and
+       those of two need 156. 300 must show link 3's error and leave before
+       any link sends the header of 304.
+     - A5
+   * - ``upset_header_trailing``
+     - Link 3 sends a heavy event 64, modules of 100 and 60 hits and its
+       trailer 5.6 us after its header, and is still in 64 when links 0 to 2
+       have entered 65 and link 0's header of 66 reads 68. Link 3 then sends
+       65 and 66 at once. It must be a member of every event and never show
+       an error.
+     - A4
 
 Where the events page leaves a point open, the model reads it as follows.
 
