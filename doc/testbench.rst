@@ -568,6 +568,13 @@ A are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
        hold besides the reserve. Every event must come out whole, which needs
        the idle core kept for the oldest event.
      - ordering fault 5, events page case 3
+   * - ``upset_header_bit_flip``
+     - Link 0 trails in event 65, and its header has bit 1 flipped and reads
+       67. The other links have opened 65, so 67 is two past the newest and
+       inside the window. Link 0 skips 65 and 66 and enters 67 with its
+       modules of 65. Its trailer still says 65, so 67 must show link 0's
+       error, and no other link may show an error.
+     - A3
    * - ``slip_fake_header``
      - Link 2 leaves out one bit time inside its second module of event 22.
        Two words after the slip a hit of row 33 reads as event header
@@ -594,9 +601,9 @@ A are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
    * - ``upset_header_trailing``
      - Link 3 sends a heavy event 64, modules of 100 and 60 hits and its
        trailer 5.6 us after its header, and is still in 64 when links 0 to 2
-       have entered 65 and link 0's header of 66 reads 68. Link 3 then sends
-       65 and 66 at once. It must be a member of every event and never show
-       an error.
+       have entered 65 and link 0's header of 66 reads 65 + W, the widest
+       jump that the window takes. Link 3 then sends 65 and 66 at once. It
+       must be a member of every event and never show an error.
      - A4
 
 Where the events page leaves a point open, the model reads it as follows.

@@ -35,6 +35,7 @@ SLIP_FOUND_NS = 6000.0
 #                                  input link sends the header of later
 CASE_RULES = {
     "upset_header_near": [("error", 0x000067, 0)],
+    "upset_header_bit_flip": [("error", 0x000067, 0), ("clean", 1), ("clean", 2), ("clean", 3)],
     "slip_fake_header": [("error", 0x000022, 2)],
     "slip_fake_trailer": [("error", 0x000022, 2)],
     "silent_link_full_rate": [("error", 0x000300, 3), ("closed_before", 0x000300, 0x000304)],

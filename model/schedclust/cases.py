@@ -612,6 +612,17 @@ def reserve_core(rng, modules=42):
     return plans, [("enter", 0, first + 1)]
 
 
+def upset_header_bit_flip(rng):
+    # Link 0 trails, and its header of 65 has bit 1 flipped and reads 67. The
+    # others have opened 65, so 67 is two past the newest.
+    def upset(plan, number):
+        plan.place(event_slot(1, EARLY), plan.event(number, header=words.link_event_header(0x67)))
+
+    plans = regular_plans(rng, 0x64, 9, special={(0, 1): upset})
+    return plans, [("skip", 0, 0x65), ("skip", 0, 0x66), ("enter", 0, 0x67),
+                   ("suspect trailer", 0, 0x67), ("refuse", 0, (0x66, "older than pos"))]
+
+
 def slip_plans(rng, fake_row):
     # Inside event 22 link 2 leaves out one bit time, and every later word is
     # read from the last 28 bits of its slot and the first 4 of the next. A hit
@@ -675,8 +686,9 @@ def silent_link_full_rate(rng, first=0x300, count=5, modules=13, period=700):
 
 def upset_header_trailing(rng):
     # Link 3 is still in its heavy event 64 when links 0 to 2 have entered 65
-    # and link 0's header of 66 reads 68. Link 3's modules are all taken before
-    # the upset and its trailer comes after it, and then link 3 catches up.
+    # and link 0's header of 66 reads the widest jump that the window takes.
+    # Link 3's modules are all taken before the upset and its trailer comes
+    # after it, and then link 3 catches up.
     def heavy_event(plan, number):
         plan.place(event_slot(0), plan.event(number, modules=0, trailer=False))
         plan.place(len(plan.slots), plan.module(100) + plan.module(60))
@@ -685,7 +697,8 @@ def upset_header_trailing(rng):
         plan.place(len(plan.slots), plan.event(number + 2, modules=1))
 
     def upset(plan, number):
-        plan.place(event_slot(2, -70), plan.event(number, header=words.link_event_header(0x68)))
+        wrong = words.link_event_header(0x65 + events.FORWARD_WINDOW)
+        plan.place(event_slot(2, -70), plan.event(number, header=wrong))
 
     special = {(3, 0): heavy_event, (3, 1): nothing, (3, 2): nothing, (0, 2): upset}
     plans = regular_plans(rng, 0x64, 10, special=special)
@@ -695,6 +708,7 @@ def upset_header_trailing(rng):
 # cases of the design review's later rows, kept apart from EVENT_CASES because
 # the model's own tests predict those from the raw faults
 REVIEW_CASES = (
+    ("upset_header_bit_flip", upset_header_bit_flip),
     ("slip_fake_header", slip_fake_header),
     ("slip_fake_trailer", slip_fake_trailer),
     ("silent_link_full_rate", silent_link_full_rate),
