@@ -333,11 +333,17 @@ A cover that does not exist yet is marked pending.
      - The lead of the other links is bounded by the blocks. With S = W = 2
        (join distance 3) the skew limit closes E when E + 3 opens, and six
        link-events of the mix need at most 148 blocks. This halves the skew
-       that links may have, and it goes into the event model with A4's
-       rule. A silence time short enough to act first (about 10 us) would
-       also end legitimate stalls such as the 25 us of ``hand_stall_loss``.
-     - pending, a full-rate case with one link's sender stopped and its
-       framing kept
+       that links may have. A silence time short enough to act first (about
+       10 us) would also end legitimate stalls such as the 25 us of
+       ``hand_stall_loss``. Done in the event table, the model and the
+       Murphi models, with the derivation on the events page.
+     - top cases ``skew_limit`` (sync lost when E + 3 opens),
+       ``upset_header_near`` and ``upset_header_window_edge`` (window 2),
+       ``upset_header_far``, ``upset_header_behind`` and the two rejoin
+       cases (join distance 3), ``reserve_core`` (later events at most two
+       ahead), event unit cases ``one_wrong_header`` and
+       ``upset_at_window_edge``. A full-rate case with one link's sender
+       stopped and its framing kept is still pending
    * - A6
      - At the pins a lost link's error trailer cannot come within 20 us. The
        specification meets the bar in the event table (about 5.4 us), but

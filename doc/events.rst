@@ -121,9 +121,10 @@ number differs from the event it has open, and the item itself always
 carries the open event's number, so the engine never compares numbers.
 
 A suspect trailer is the only sign of some faults that leave the framing
-intact for a while. For example, link 0's header 0x65 has bit 1 flipped and
-reads 0x67, which is inside the forward window. Link 0 skips 0x65 and 0x66
-with ``error`` and enters 0x67 with its modules of 0x65. Its trailer word
+intact for a while. For example, link 1 has opened 0x65 when link 0's header
+0x65 arrives with bit 1 flipped. It reads 0x67, two past the newest and so
+inside the forward window. Link 0 skips 0x65 and 0x66 with ``error`` and
+enters 0x67 with its modules of 0x65. Its trailer word
 still says 0x65, so the decoder marks it, and event 0x67 goes out with
 link 0 in ``error`` rather than as a clean event holding the wrong hits. A
 slip of the word boundary in mid-event turns about one hit in eight into a
@@ -170,15 +171,15 @@ applied if the decoder withdrew the item while the operation ran.
      - Value
      - Use
    * - Skew limit S
-     - 3 events
+     - 2 events
      - a live link with ``newest - pos + 1 > S`` loses sync
    * - Forward window W
-     - 3 events
+     - 2 events
      - a header more than W ahead of the newest opened event takes its link
        out of sync
    * - Join distance
-     - S + 1 = 4 events
-     - a link that returns or loses sync gets ``pos = newest + 4``
+     - S + 1 = 3 events
+     - a link that returns or loses sync gets ``pos = newest + 3``
    * - Silence time
      - 8,192 cycles (102.4 us)
      - a live link that has an event waiting on it and offers no item for
@@ -186,7 +187,7 @@ applied if the decoder withdrew the item while the operation ran.
 
 Loss of sync closes every event waiting on the link with ``error`` (that is
 ``done`` and ``error`` for each open event where the link is a member and not
-done), clears ``in_event`` and ``joined``, and sets ``pos = newest + 4``. The
+done), clears ``in_event`` and ``joined``, and sets ``pos = newest + 3``. The
 link stays live, so it becomes a member again from that event on and its
 items are dropped until then. The silence timer runs only while the link's
 decoder offers no item (``dec_valid`` low) and some event waits on the link,
@@ -195,18 +196,32 @@ and it restarts whenever an item is offered.
 The forward window keeps an upset in one header word from touching the other
 links. With all four links at event 100, link 0 sends a well-formed header
 1,100 in place of 101. If the header is taken before the other links open
-101, link 0 loses sync with ``pos`` = 104, and links 1 to 3 open 101, 102 and
-103 without it. If 101 is already open, link 0 skips it with ``error`` first,
-then loses sync with ``pos`` = newest + 4. Either way link 0's headers 101 to
-103 are refused, it is a member again from the join event on, and no other
+101, link 0 loses sync with ``pos`` = 103, and links 1 to 3 open 101 and 102
+without it. If 101 is already open, link 0 skips it with ``error`` first,
+then loses sync with ``pos`` = newest + 3. Either way link 0's headers 101 and
+102 are refused, it is a member again from the join event on, and no other
 link sees an error.
 
-The window must not be wider than the skew limit. With W = 4, a header 104
-in the same place would be taken. It opens 101 to 104, and links 1 to 3,
-still at ``pos`` = 101, are then 4 events behind the newest and lose sync, so
-one upset word closes four events with an error on every link. With W = S =
-3 the worst upset that is taken (103) leaves the other links exactly at the
+The window must not be wider than the skew limit. With W = 3, a header 103
+in the same place would be taken. It opens 101 to 103, and links 1 to 3,
+still at ``pos`` = 101, are then 3 events behind the newest and lose sync, so
+one upset word closes three events with an error on every link. With W = S =
+2 the worst upset that is taken (102) leaves the other links exactly at the
 skew limit.
+
+The skew limit also bounds how far the other links run ahead of a member
+that stops sending while its clock and framing stay intact. If link 3 falls
+silent inside event E, the skew limit closes E with link 3's ``error`` when
+E + 3 opens. Until then the finished modules of E + 1 and E + 2 from links 0
+to 2 keep their output blocks, because E is not sent. On the first 300
+events of the model's mix (seed 1) those six link-events need 113 to 148
+blocks (median 130), and the 12-core pool has 184 blocks for later events
+once the reserve core keeps its 8. So the other links always reach the
+header of E + 3. With S = 3 the nine link-events up to E + 3 needed 176 to
+216 blocks (median 194), the blocks could run out first, no link reached
+E + 4, and E closed only at the silence timeout, 102.4 us later. The silence
+time cannot simply be cut to about 10 us instead, because it would also end
+legitimate stalls such as the 25 us of ``hand_stall_loss``.
 
 Link loss and return
 ~~~~~~~~~~~~~~~~~~~~
@@ -230,10 +245,10 @@ follows when the event leaves, after its other members and its dispatched
 modules.
 
 When ``link_down`` falls, the link returns as fresh if the unit is
-restarting, and otherwise as live with ``pos = newest + 4``, ``in_event`` and
+restarting, and otherwise as live with ``pos = newest + 3``, ``in_event`` and
 ``joined`` clear. The join event is fixed when the link returns, so a link
 with a longer cable that delivers each header 200 ns after the others still
-rejoins. It is a member of event newest + 4 when that event opens, whichever
+rejoins. It is a member of event newest + 3 when that event opens, whichever
 link opens it, and enters it when its own header arrives. Its items before
 then are dropped. A link that returns inside a module gets a header restored
 by its decoder from the decoder's last event number. That header is refused
@@ -741,7 +756,7 @@ model is cut to run within five minutes.
      - Scope
    * - ``protocol.m``
      - Two links, three cores of two slots and two blocks, three events,
-       a two-entry table, skew limit 1, window 2. Link skip, one loss of
+       a two-entry table, skew limit 2, window 2. Link skip, one loss of
        link 0 with return, silence, restart. Units act atomically. Checks
        block and slot ownership, each module sent once and in its own event,
        event order on each output link, the reserve rule, and deadlock.
@@ -778,13 +793,11 @@ loss, upset or skip per run, wrap-around of event numbers, module sizes
 other than one or two blocks and a budget of two small modules, and the
 latency itself. In the merger model every module owns one block, which its
 copy reads, so the early free of blocks that a copy does not read is checked
-only by the unit testbench. The message models keep a window of 2 with a
-skew limit of 1, one wider than the RTL's rule. The window only decides which
-links take an error, not ownership, order or progress, and the top-level case
-``upset_header_window_edge`` checks the edge. At this size a leading link is at most one event ahead, so
-the pool model cannot fill the cores with later events. It checks that the
-reserve rule always holds, and the full-rate testbench case shows why it is
-needed. The silence timeout fires in the models only for a link whose sender
+only by the unit testbench. The message models use the RTL's skew limit
+and window of 2, so with three events a leading link is at most two events
+ahead, and in the pool model that is not enough to fill the cores with later
+events. It checks that the reserve rule always holds, and the full-rate
+testbench case shows why it is needed. The silence timeout fires in the models only for a link whose sender
 has stopped, so a stream of headers far behind the newest event is covered
 by the testbench, not by the models.
 
@@ -882,14 +895,14 @@ trailer into the case's log.
        carry ``error`` and ``skipped`` for that link only.
    * - ``one_wrong_header``
      - All links at event 100, link 0 sends 1,100 in place of 101. No error for
-       links 1 to 3, link 0 no member of 101 to 103 or closing them with
+       links 1 to 3, link 0 no member of 101 and 102 or closing them with
        ``error``, one pulse on ``count_pulse[8]`` and none on
-       ``count_pulse[11:9]``, link 0 a member again by event 106.
+       ``count_pulse[11:9]``, link 0 a member again by event 105.
    * - ``upset_at_window_edge``
-     - Link 0 sends 104 in place of 101 ahead of the other links, one past
-       the window, and later 110 in place of 108, the widest jump taken. The
-       first takes link 0 out of sync, the second makes it skip 108 and 109
-       with ``error``, and no other link loses sync or takes an error.
+     - Link 0 sends 103 in place of 101 ahead of the other links, one past
+       the window, and later 109 in place of 108, the widest jump taken. The
+       first takes link 0 out of sync, the second makes it skip 108 with
+       ``error``, and no other link loses sync or takes an error.
    * - ``link_loss_and_return``
      - Link 2 down for 900 cycles between events while its sender moves on.
        Its open events close with ``error`` within 30 cycles of the down flag,
@@ -897,7 +910,7 @@ trailer into the case's log.
    * - ``trailing_link_rejoins``
      - Link 3's items arrive 16 cycles after the others, and it is down for
        800 cycles. It is a member, with its modules, of every event from
-       newest + 4 at its return.
+       newest + 3 at its return.
    * - ``silent_member``
      - After a reset link 0 sends event 0 and links 1 to 3 send nothing. Event
        0 goes out with ``member`` 1111 and ``error`` 1110 on both links after

@@ -7,7 +7,7 @@ const
   LINKS: 2;
   EVENTS: 3;
   TABLE: 2;
-  SKEW: 1;
+  SKEW: 2;
   WINDOW: 2;
   BOGUS: 6;
   MAXNUM: 12;

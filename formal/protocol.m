@@ -10,7 +10,7 @@ const
   BLOCKS: 2;
   EVENTS: 3;
   TABLE: 2;
-  SKEW: 1;
+  SKEW: 2;
   WINDOW: 2;
   RESERVE: 2;
   BUDGET: 2;

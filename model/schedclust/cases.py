@@ -406,8 +406,8 @@ def rejoin_after_clock_loss(rng):
     special = {(3, 2): stop}
     special.update({(3, index): nothing for index in range(3, 7)})
     plans = regular_plans(rng, 0x10, 13, offsets=(0, 0, 0, 10), special=special)
-    return plans, [("down", 3, None), ("up", 3, 0x1A), ("refuse", 3, (0x17, "older than pos")),
-                   ("enter", 3, 0x1A)]
+    return plans, [("down", 3, None), ("up", 3, 0x19), ("refuse", 3, (0x17, "older than pos")),
+                   ("enter", 3, 0x19)]
 
 
 def rejoin_after_framing_loss(rng):
@@ -419,8 +419,8 @@ def rejoin_after_framing_loss(rng):
         plan.garble(event_slot(2, 120), 555)
 
     plans = regular_plans(rng, 0x10, 13, offsets=(0, 0, 0, 10), special={(3, 2): garble})
-    return plans, [("down", 3, None), ("up", 3, 0x1A), ("refuse", 3, (0x17, "older than pos")),
-                   ("enter", 3, 0x1A)]
+    return plans, [("down", 3, None), ("up", 3, 0x19), ("refuse", 3, (0x17, "older than pos")),
+                   ("enter", 3, 0x19)]
 
 
 def upset_plans(rng, wrong):
@@ -433,17 +433,17 @@ def upset_plans(rng, wrong):
 
 def upset_header_far(rng):
     return upset_plans(rng, 0x00044C), [("refuse", 0, (0x44C, "beyond the window")),
-                                        ("sync", 0, "window"), ("enter", 0, 0x68)]
+                                        ("sync", 0, "window"), ("enter", 0, 0x67)]
 
 
 def upset_header_near(rng):
-    return upset_plans(rng, 0x000067), [("skip", 0, 0x65), ("skip", 0, 0x66), ("enter", 0, 0x67),
+    return upset_plans(rng, 0x000066), [("skip", 0, 0x65), ("enter", 0, 0x66),
                                         ("refuse", 0, (0x66, "older than pos"))]
 
 
 def upset_header_window_edge(rng):
-    return upset_plans(rng, 0x000068), [("refuse", 0, (0x68, "beyond the window")),
-                                        ("sync", 0, "window"), ("enter", 0, 0x68)]
+    return upset_plans(rng, 0x000067), [("refuse", 0, (0x67, "beyond the window")),
+                                        ("sync", 0, "window"), ("enter", 0, 0x67)]
 
 
 def upset_header_behind(rng):
@@ -452,30 +452,36 @@ def upset_header_behind(rng):
         plan.place(event_slot(6, EARLY), plan.event(number, header=words.link_event_header(6)))
 
     plans = regular_plans(rng, 0x40, 12, special={(2, 6): upset})
-    return plans, [("sync", 2, "far behind"), ("enter", 2, 0x4A)]
+    return plans, [("sync", 2, "far behind"), ("enter", 2, 0x49)]
 
 
 def skipped_events(rng):
-    # Link 2 has nothing for 0A and link 1 nothing for 0C and 0D. Link 3 has
-    # nothing for 0F and sends 10 before the others open 0F.
+    # Link 2 has nothing for 0A. Link 1 has nothing for 0C and 0D and sends 0E
+    # before the others open it, because with a skew limit of 2 the opening of
+    # 0E by another link would take it out of sync. Link 3 has nothing for 0F
+    # and sends 10 before the others open 0F.
     def early(plan, number):
-        plan.place(event_slot(7, -EARLY), plan.event(number + 1))
+        plan.place(event_slot(number - 0x08, -EARLY), plan.event(number))
 
-    special = {(2, 2): nothing, (1, 4): nothing, (1, 5): nothing, (3, 7): early, (3, 8): nothing}
+    def early_next(plan, number):
+        plan.place(event_slot(number - 0x08, -EARLY), plan.event(number + 1))
+
+    special = {(2, 2): nothing, (1, 4): nothing, (1, 5): nothing, (1, 6): early,
+               (3, 7): early_next, (3, 8): nothing}
     plans = regular_plans(rng, 0x08, 10, special=special)
-    return plans, [("skip", 2, 0x0A), ("skip", 1, 0x0C), ("skip", 1, 0x0D), ("open", 3, 0x0F),
-                   ("skip", 3, 0x0F)]
+    return plans, [("skip", 2, 0x0A), ("skip", 1, 0x0C), ("skip", 1, 0x0D), ("open", 1, 0x0E),
+                   ("open", 3, 0x0F), ("skip", 3, 0x0F)]
 
 
 def skew_limit(rng):
-    # link 1 goes quiet inside event 31 and comes back with event 37
+    # link 1 goes quiet inside event 31 and comes back with event 36
     def quiet(plan, number):
         plan.place(event_slot(1), plan.event(number, modules=1, trailer=False))
 
     special = {(1, 1): quiet}
-    special.update({(1, index): nothing for index in range(2, 7)})
+    special.update({(1, index): nothing for index in range(2, 6)})
     plans = regular_plans(rng, 0x30, 12, special=special)
-    return plans, [("sync", 1, "skew"), ("refuse", 1, (0x37, "older than pos")), ("enter", 1, 0x39)]
+    return plans, [("sync", 1, "skew"), ("refuse", 1, (0x36, "older than pos")), ("enter", 1, 0x37)]
 
 
 def silent_member(rng):
@@ -555,24 +561,27 @@ def restored_header(rng):
                    ("skip", 1, 0x24)]
 
 
-def reserve_core(rng, modules=42):
-    # link 0 holds event 50 open and sends its 256-hit module late, while links
-    # 1 to 3 send more finished one-block modules of 51 to 53 than 23 cores
-    # other than the reserve can hold
+def reserve_core(rng, modules=63):
+    # Link 0 holds event 50 open and sends its 256-hit module late, while links
+    # 1 to 3 send more finished one-block modules of 51 and 52 than 23 cores
+    # other than the reserve can hold. They lead by no more than the skew
+    # limit, so 53 comes only after link 0 has entered 51.
     first = 0x50
     plans = [LinkPlan(link, rng) for link in range(4)]
     plans[0].place(event_slot(0), [words.link_event_header(first)])
     for plan in plans[1:]:
         plan.place(event_slot(0), plan.event(first, modules=1))
-    for index in range(1, 4):
+    for index in range(1, 3):
         for plan in plans[1:]:
             sequence = [words.link_event_header(first + index)]
             for _ in range(modules):
                 sequence += plan.module(rng.randint(2, 4))
-            plan.place(event_slot(2 * index - 1), sequence + [words.link_event_trailer(first + index)])
-    plans[0].place(event_slot(7), plans[0].module(256) + [words.link_event_trailer(first)])
+            plan.place(event_slot(3 * index - 2), sequence + [words.link_event_trailer(first + index)])
+    plans[0].place(event_slot(8), plans[0].module(256) + [words.link_event_trailer(first)])
     for index in range(1, 4):
         plans[0].place(event_slot(index + 9), plans[0].event(first + index, modules=1))
+    for plan in plans[1:]:
+        plan.place(event_slot(12), plan.event(first + 3, modules=1))
     return plans, [("enter", 0, first + 1)]
 
 

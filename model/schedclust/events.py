@@ -18,10 +18,10 @@ SLOT_NS = 20.0
 CYCLE_NS = 12.5
 OPERATION_NS = 6 * CYCLE_NS
 
-SKEW_LIMIT = 3
+SKEW_LIMIT = 2
 # No wider than the skew limit, because a header further ahead pushes links
 # that have finished the newest event past the skew limit.
-FORWARD_WINDOW = 3
+FORWARD_WINDOW = 2
 JOIN_DISTANCE = SKEW_LIMIT + 1
 SILENCE_NS = 8192 * CYCLE_NS
 TABLE_ENTRIES = 16

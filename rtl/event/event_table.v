@@ -7,8 +7,8 @@
 // sent) in parallel.
 
 module event_table #(
-    parameter [23:0]  SKEW    = 24'd3,
-    parameter [23:0]  WINDOW  = 24'd3,
+    parameter [23:0]  SKEW    = 24'd2,
+    parameter [23:0]  WINDOW  = 24'd2,
     parameter integer SILENCE = 8192
 ) (
     input  wire              clk,

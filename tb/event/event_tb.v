@@ -1059,22 +1059,22 @@ module event_tb;
                         module_on(0, 1100, 77, 4, 1'b0, 0);
                         trailer(0, 1100);
                     end else begin
-                        event_on(q, e, 1, 4, (q == 0 && e > 101 && e < 106) ? 2 : 1);
+                        event_on(q, e, 1, 4, (q == 0 && e > 101 && e < 105) ? 2 : 1);
                     end
             end
             drain(200000);
             for (e = 100; e < 112; e = e + 1)
                 expect_true(field(trailer_of(0, e), 23, 21) == 0, "no error for links 1 to 3");
-            for (e = 101; e < 104; e = e + 1)
+            for (e = 101; e < 103; e = e + 1)
                 expect_true(field(trailer_of(0, e), 24, 24) == 0 || field(trailer_of(0, e), 20, 20) == 1,
                             "link 0 no member or closed with an error");
-            for (e = 106; e < 112; e = e + 1)
-                expect_true(field(trailer_of(0, e), 27, 20) == 8'hF0, "link 0 a member again by event 106");
+            for (e = 105; e < 112; e = e + 1)
+                expect_true(field(trailer_of(0, e), 27, 20) == 8'hF0, "link 0 a member again by event 105");
             expect_true(pulses[8] == 1 && pulses[9] + pulses[10] + pulses[11] == 0, "one loss of sync, on link 0");
         end
     endtask
 
-    // link 0 sends 104 in place of 101, one past the window, and later 110
+    // link 0 sends 103 in place of 101, one past the window, and later 109
     // in place of 108, the widest jump that is taken
     task upset_at_window_edge;
         begin
@@ -1083,15 +1083,15 @@ module event_tb;
                 for (q = 0; q < 4; q = q + 1) begin
                     release_at = now + 4 + (e - 100) * 400 - ((q == 0 && (e == 101 || e == 108)) ? 100 : 0);
                     if (q == 0 && e == 101) begin
-                        header(0, 104, 1'b0);
-                        module_on(0, 104, 90, 4, 1'b0, 0);
-                        trailer(0, 104);
+                        header(0, 103, 1'b0);
+                        module_on(0, 103, 90, 4, 1'b0, 0);
+                        trailer(0, 103);
                     end else if (q == 0 && e == 108) begin
-                        header(0, 110, 1'b0);
-                        module_on(0, 110, 91, 4, 1'b0, 2);
-                        trailer(0, 110);
+                        header(0, 109, 1'b0);
+                        module_on(0, 109, 91, 4, 1'b0, 2);
+                        trailer(0, 109);
                     end else begin
-                        event_on(q, e, 1, 4, (q == 0 && ((e > 101 && e < 105) || e == 109 || e == 110)) ? 2 : 1);
+                        event_on(q, e, 1, 4, (q == 0 && ((e > 101 && e < 104) || e == 109)) ? 2 : 1);
                     end
                 end
             drain(200000);
@@ -1099,8 +1099,7 @@ module event_tb;
                 expect_true(field(trailer_of(0, e), 23, 21) == 0, "no error for links 1 to 3");
             expect_true(field(trailer_of(0, 101), 24, 24) == 0 || field(trailer_of(0, 101), 20, 20) == 1,
                         "link 0 out of 101 or closing it with an error");
-            for (e = 108; e < 110; e = e + 1)
-                expect_true(field(trailer_of(0, e), 27, 20) == 8'hF1, "link 0 skips 108 and 109");
+            expect_true(field(trailer_of(0, 108), 27, 20) == 8'hF1, "link 0 skips 108");
             expect_true(pulses[8] == 1 && pulses[9] + pulses[10] + pulses[11] == 0,
                         "one loss of sync, on link 0");
         end
@@ -1165,7 +1164,7 @@ module event_tb;
             drain(300000);
             for (e = join_event; e < 40; e = e + 1)
                 expect_true(field(trailer_of(0, e), 27, 20) == 8'hF0, "link 3 a member from the join event on");
-            expect_true(join_event > 10 && join_event < 20, "join event four past the newest");
+            expect_true(join_event > 10 && join_event < 20, "join event just past the newest");
         end
     endtask
 

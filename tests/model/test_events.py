@@ -51,7 +51,7 @@ class Rules(unittest.TestCase):
 
     def test_far_header_takes_only_its_link_out(self):
         predicted = predict(cases.upset_plans(random.Random(4), 0x000500))
-        self.assertEqual([e.members for e in predicted], [0xF, 0xE, 0xE, 0xE, 0xF, 0xF, 0xF, 0xF, 0xF])
+        self.assertEqual([e.members for e in predicted], [0xF, 0xE, 0xE, 0xF, 0xF, 0xF, 0xF, 0xF, 0xF])
         self.assertTrue(all(e.errors == 0 for e in predicted))
 
     def test_header_behind_pos_is_refused_without_sync_loss(self):
@@ -83,13 +83,13 @@ class Rules(unittest.TestCase):
         self.assertEqual([e.number for e in predicted], [0x1010, 0x11, 0x12, 0x13, 0x14])
         self.assertEqual(fields(predicted)[0], (0x1010, 0xF, 0xF, 0))
 
-    def test_join_event_is_four_past_the_newest(self):
+    def test_join_event_is_three_past_the_newest(self):
         plans, required = cases.rejoin_after_clock_loss(random.Random(10))
         predicted = predict(plans, required=required)
         members = {e.number: e.members for e in predicted}
-        self.assertEqual(members[0x19], 0x7)
-        self.assertEqual(members[0x1A], 0xF)
-        self.assertEqual(len(modules_of(predicted[0x1A - 0x10], 3)), 2)
+        self.assertEqual(members[0x18], 0x7)
+        self.assertEqual(members[0x19], 0xF)
+        self.assertEqual(len(modules_of(predicted[0x19 - 0x10], 3)), 2)
 
 
 class Window(unittest.TestCase):
@@ -97,13 +97,15 @@ class Window(unittest.TestCase):
         for name, build in cases.EVENT_CASES:
             plans, _ = build(cases.case_rng(1, f"top/{name}"))
             slots, faults = finished(plans)
-            narrow = events.event_key(events.predict(slots, faults, draws=3, window=3))
-            wide = events.event_key(events.predict(slots, faults, draws=3, window=4))
+            narrow = events.event_key(events.predict(slots, faults, draws=3,
+                                                     window=events.FORWARD_WINDOW))
+            wide = events.event_key(events.predict(slots, faults, draws=3,
+                                                   window=events.FORWARD_WINDOW + 1))
             self.assertEqual(narrow != wide, name == "upset_header_window_edge", name)
 
     def test_page_window_takes_the_level_links_out(self):
         plans, _ = cases.upset_header_window_edge(random.Random(11))
-        predicted = predict(plans, window=4)
+        predicted = predict(plans, window=events.FORWARD_WINDOW + 1)
         self.assertEqual(predicted[1].errors, 0xF)
         self.assertEqual(predicted[1].modules, [])
 
