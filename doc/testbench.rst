@@ -493,48 +493,50 @@ A are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
    * - ``rejoin_after_clock_loss``
      - Link 3 trails by 200 ns and its clock stops inside event 12 for
        11.4 us. Event 12 shows link 3's error and keeps its two modules.
-       Link 3 is no member of 13 to 19, its headers 17 to 19 are refused, and
-       it is a member of 1A (16, the newest at its return, plus 4) and later
-       events, with its modules.
+       Link 3 is no member of 13 to 18, its headers 17 and 18 are refused,
+       and it is a member of 19 (16, the newest at its return, plus 3) and
+       later events, with its modules.
      - R3, C1, events page case 9
    * - ``rejoin_after_framing_loss``
      - The same with link 3's words garbled for 555 slots from inside event
        12. Framing is lost 256 slots after its last sync word, so 12 to 14
-       show its error, 15 to 19 have members 7 and it rejoins at 1A.
+       show its error, 15 to 18 have members 7 and it rejoins at 19.
      - R3, C1, events page case 9
    * - ``upset_header_far``
      - All links have finished event 64 when link 0 sends header 44C in
-       place of 65, 1 us before the others open 65. Link 0 alone loses sync. Events 65 to 67 have
-       members E and no error, link 0's headers 66 and 67 are refused and it
-       is a member again from 68.
+       place of 65, 1 us before the others open 65. Link 0 alone loses sync.
+       Events 65 and 66 have members E and no error, link 0's header 66 is
+       refused and it is a member again from 67.
      - C3, events page case 11
    * - ``upset_header_near``
-     - The same with 67, inside the window. Link 0 opens and skips 65 and 66
-       (error and skipped), enters 67 with the modules it sent behind the
-       wrong header, and its headers 66 and 67 are refused. Its trailer
-       still says 65, so 67 must show link 0's error (a rule of the case). No
-       other link shows an error.
+     - The same with 66, two past the newest and inside the window. Link 0
+       opens and skips 65 (error and skipped), enters 66 with the modules it
+       sent behind the wrong header, and its own header 66 is refused. Its
+       trailer still says 65, so 66 must show link 0's error. No other link
+       shows an error.
      - C3, A3
    * - ``upset_header_window_edge``
-     - The same with 68, four ahead of the newest. Link 0 alone loses sync and
-       the result is that of ``upset_header_far`` (see the forward window
+     - The same with 67, three ahead of the newest. Link 0 alone loses sync
+       and the result is that of ``upset_header_far`` (see the forward window
        below).
      - C3
    * - ``upset_header_behind``
      - Link 2 trails in event 46, whose header carries 6, more than the skew
-       limit behind the newest. Link 2 loses sync, 46 shows its error, 47 to
-       49 have members B and it rejoins at 4A.
+       limit behind the newest. Link 2 loses sync, 46 shows its error, 47 and
+       48 have members B and it rejoins at 49.
      - header far behind
    * - ``skipped_events``
-     - Link 2 sends nothing for 0A, link 1 nothing for 0C and 0D, and link 3
-       nothing for 0F, sending its header 10 before the others open 0F. Each
-       skipped event has the link's error and the skipped flag, link 3 opens
-       0F itself, and no other event changes.
+     - Link 2 sends nothing for 0A. Link 1 sends nothing for 0C and 0D and
+       its header 0E before the others open 0E, because it would lose sync
+       if another link opened 0E first. Link 3 sends nothing for 0F and its
+       header 10 before the others open 0F. Each skipped event has the link's
+       error and the skipped flag, links 1 and 3 open 0E and 0F themselves,
+       and no other event changes.
      - R3
    * - ``skew_limit``
-     - Link 1 goes quiet inside event 31 and comes back with 37. It loses
-       sync when 35 opens, so 31 to 35 show its error (31 keeps its module),
-       36 to 38 have members D and it rejoins at 39.
+     - Link 1 goes quiet inside event 31 and comes back with 36. It loses
+       sync when 34 opens, so 31 to 34 show its error (31 keeps its module),
+       35 and 36 have members D and it rejoins at 37.
      - skew limit
    * - ``silent_member``
      - After the power-on restart link 0 sends event 0 and the other links
@@ -564,9 +566,10 @@ A are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
      - ordering fault 2
    * - ``reserve_core``
      - Link 0 holds event 50 open and sends its 256-hit module after links 1
-       to 3 have sent 378 one-block modules of 51 to 53, more than 23 cores
-       hold besides the reserve. Every event must come out whole, which needs
-       the idle core kept for the oldest event.
+       to 3 have sent 378 one-block modules of 51 and 52, more than 23 cores
+       hold besides the reserve. They send 53 only after link 0 has entered
+       51, to stay within the skew limit. Every event must come out whole,
+       which needs the idle core kept for the oldest event.
      - ordering fault 5, events page case 3
    * - ``upset_header_bit_flip``
      - Link 0 trails in event 65, and its header has bit 1 flipped and reads
@@ -606,13 +609,51 @@ A are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
        must be a member of every event and never show an error.
      - A4
 
+The cases of review rows A3 to A5 were run under Verilator (seed 1) on the
+tree before each rule and on the tree with it. Before a rule the model and
+the RTL agree, so the strict comparison passes and the case fails on its own
+rule, except where the table says more. Times are bench times, and the links
+start at 47.06 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before the rule
+     - With the rule
+   * - ``upset_header_near``
+     - 67 (the case then sent 67 with a window of 3) leaves with errors 0
+     - passes
+   * - ``upset_header_bit_flip``
+     - 67 leaves with trailer BF000467, errors 0
+     - passes
+   * - ``slip_fake_header``, ``slip_fake_trailer``
+     - 22 leaves with errors 0 and link 2's second module cut short
+     - pass, 22's trailers leave 1.9 us after the slip
+   * - ``silent_link_full_rate``
+     - 300 leaves at 151.4 us, 103.1 us after link 3's last word, when its
+       silence times out. The crossing FIFOs of links 0 to 2 drop 368, 498
+       and 304 words from 106.3 us on, and 304 never completes.
+     - passes, 300 leaves 13.6 us before any link sends the header of 304,
+       and no crossing FIFO drops a word
+   * - ``upset_header_trailing``
+     - link 3 loses sync, so 64 to 67 show its error and 68 and 69 leave
+       without it (64 to 68 and 69 to 6B with limits of 3)
+     - not run, the rule of row A4 is not in the RTL
+
+The drop counts come from a probe of the drop pulse of each crossing FIFO
+(bit 6 of each link's ``count_pulse``), added to ``top_tb`` for those two
+runs only. The bench does not keep it, because the netlist run of ``top_tb``
+cannot name internal nets.
+
 Where the events page leaves a point open, the model reads it as follows.
 
-- The forward window equals the skew limit, 3. The case
-  ``upset_header_window_edge`` failed with a window of 4, where the header 68
-  opened 65 to 68 while the other links had finished 64 and put all three
-  past the skew limit. A link that has not yet entered the newest event can
-  still be taken out by an upset three ahead, and a returning link that leads
+- The forward window equals the skew limit, 2. The case
+  ``upset_header_window_edge`` fails with a window one wider than the skew
+  limit, where the header three ahead opens every event up to it while the
+  other links have finished 64 and puts all three past the skew limit. A
+  link that has not yet entered the newest event can still be taken out by
+  an upset two ahead (``upset_header_trailing``), and a returning link that leads
   the others by its whole join distance cannot open its own join event. No
   other case depends on the window, and a model test checks that.
 - The silence timer counts consecutive cycles in which the link is live,
@@ -624,7 +665,7 @@ Where the events page leaves a point open, the model reads it as follows.
   that comes back inside a module restores the number after the last header
   it saw before the loss.
 - A link whose header lies outside the window loses sync and rejoins at the
-  newest event plus 4. It does not rejoin at its own next header.
+  newest event plus 3. It does not rejoin at its own next header.
 
 Of the cases the events page lists from the ordering model, cases 4 to 7
 (two links on one core, the reserve count across the pipeline, starvation and
