@@ -309,9 +309,16 @@ A cover that does not exist yet is marked pending.
        event that some link entered at its own header without a skip. A
        header that jumps ahead still opens the events in between, but it
        does not move that reference, so one upset word reaches no other
-       link. The rule goes into the event model before the RTL changes.
-     - pending. ``upset_header_window_edge`` has every link in step when the
-       upset comes
+       link. Done in ``formal/event_rules.m`` and ``formal/protocol.m``
+       first, then in the model and the event table. With the window from
+       A5 the case reads: link 0's header 103 in place of 102, two past the
+       reference 101, and link 3 stays in sync.
+     - ``formal/event_rules.m``, which fails after 13,457 states with the
+       old rule ("an upset header took another link out of sync"), and the
+       model test ``test_upset_inside_the_window_spares_a_trailing_link``.
+       No top case yet: every existing case gives the same output, and
+       ``upset_header_window_edge`` has every link in step when the upset
+       comes
    * - A5
      - A member that stops sending data, with its clock and framing intact,
        stops the other links. Link 3 falls silent inside event E at full

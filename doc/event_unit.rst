@@ -119,6 +119,46 @@ does the number compare it already made for its mismatch counter and
 carries the result in the item (bit 30), so the unit has no comparator for
 it.
 
+Reference event
+---------------
+
+The skew limit and the forward window are measured from the reference event
+(``reference``), which only the engine's enter and restart operations write.
+The registers below carry the new condition so that no existing path of
+the engine gets deeper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Written
+     - Contents
+   * - ``reference``
+     - 24
+     - apply
+     - the reference event
+   * - ``jumped``
+     - 4
+     - apply
+     - per link, the header being taken has skipped an event
+   * - ``past_reference``
+     - 1
+     - compare
+     - the item's number is newer than ``reference``
+   * - ``e_moves_reference``
+     - 1
+     - decide
+     - ``past_reference``, no restored bit and no ``jumped`` for the link
+
+The skew test subtracts ``pos`` from ``reference`` (``lag``) instead of from
+``newest``, beside the ``lead`` subtraction that the member and waiting
+tests still use, so it costs four 24-bit subtractors and no depth. The far
+behind and window tests of the compare cycle subtract from ``reference``
+instead of ``newest``, and ``past_reference`` shares the window's
+subtraction. The apply of an enter writes ``reference`` from
+``e_moves_reference`` alone.
+
 Returned blocks
 ---------------
 

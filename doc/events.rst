@@ -143,17 +143,26 @@ operation each, while the header stays at the head of the stream:
 2. A header with the restored bit, from a link that has not joined, is
    refused.
 3. If N is older than ``pos``, the header is refused. If N is also more than
-   the skew limit behind the newest opened event, the link loses sync.
+   the skew limit behind the reference event, the link loses sync.
 4. If ``pos`` is already open: when N equals ``pos`` the link enters the
    event (``in_event``, ``joined``, ``pos`` = N + 1) and the header is
    accepted. When N is newer, the link skips event ``pos``: its share closes
    with ``error`` and the event gets ``skipped``, ``pos`` steps by one, and
    the header is looked at again.
 5. If ``pos`` is not yet open: when N is more than the forward window ahead
-   of the newest opened event, the header is refused and the link loses
-   sync. A restored header is refused. Otherwise the next event, newest + 1,
-   is opened, and the header is looked at again. The open waits while that
+   of the reference event, the header is refused and the link loses sync.
+   A restored header is refused. Otherwise the next event, newest + 1, is
+   opened, and the header is looked at again. The open waits while that
    event's table entry still holds the event 16 numbers older.
+
+The reference event is the newest event that some link entered at its own
+header without a skip. An entry in step 4 makes N the reference when N is
+newer than it, unless the header has the restored bit or skipped an event
+in an earlier step. The event opened at a restart is the reference after
+it. A header that jumps ahead still opens and skips the events in between,
+but it leaves the reference where it was. In normal running the leading
+link opens and enters each event, so the reference equals the newest opened
+event and the rules read as if they were measured from the newest.
 
 An event opens with ``member`` set for every live link whose ``pos`` is at or
 before the new number, and every other field clear. A link whose header
@@ -172,11 +181,10 @@ applied if the decoder withdrew the item while the operation ran.
      - Use
    * - Skew limit S
      - 2 events
-     - a live link with ``newest - pos + 1 > S`` loses sync
+     - a live link with ``reference - pos + 1 > S`` loses sync
    * - Forward window W
      - 2 events
-     - a header more than W ahead of the newest opened event takes its link
-       out of sync
+     - a header more than W ahead of the reference takes its link out of sync
    * - Join distance
      - S + 1 = 3 events
      - a link that returns or loses sync gets ``pos = newest + 3``
@@ -188,8 +196,9 @@ applied if the decoder withdrew the item while the operation ran.
 Loss of sync closes every event waiting on the link with ``error`` (that is
 ``done`` and ``error`` for each open event where the link is a member and not
 done), clears ``in_event`` and ``joined``, and sets ``pos = newest + 3``. The
-link stays live, so it becomes a member again from that event on and its
-items are dropped until then. The silence timer runs only while the link's
+join event is counted from the newest opened event, not from the reference,
+because it must not be open yet. The link stays live, so it becomes a member
+again from that event on and its items are dropped until then. The silence timer runs only while the link's
 decoder offers no item (``dec_valid`` low) and some event waits on the link,
 and it restarts whenever an item is offered.
 
@@ -202,12 +211,25 @@ then loses sync with ``pos`` = newest + 3. Either way link 0's headers 101 and
 102 are refused, it is a member again from the join event on, and no other
 link sees an error.
 
-The window must not be wider than the skew limit. With W = 3, a header 103
-in the same place would be taken. It opens 101 to 103, and links 1 to 3,
-still at ``pos`` = 101, are then 3 events behind the newest and lose sync, so
-one upset word closes three events with an error on every link. With W = S =
-2 the worst upset that is taken (102) leaves the other links exactly at the
-skew limit.
+An upset inside the window reaches no other link either, because it does
+not move the reference. Links 0 to 2 have entered 101, and link 3, after a
+heavy event 100, is still in 100 with ``pos`` 101. The reference is 101.
+Link 0's next header reads 103 in place of 102, two past the reference, so
+it is taken. Link 0 opens and skips 102, then opens and enters 103, and the
+reference stays at 101, so link 3 is 101 - 101 + 1 = 1 event behind it and
+keeps its sync. The reference moves on as links 1 and 2 enter 102 and 103.
+Link 0's own headers 102 and 103 are refused as older than ``pos``, event
+103 shows link 0's ``error`` through its marked trailer, and link 0 enters
+104 at its own header. Measured from the newest event, link 3 would have
+been 103 - 101 + 1 = 3 events behind and lost sync. Events 100 to 103
+would have closed with its error, and it would have rejoined only at 106,
+for one upset word on another link.
+
+The window bounds how far one header can open events beyond the reference,
+so the newest opened event is never more than W past it. Before the
+reference was used, the window also had to be no wider than the skew limit,
+since a header taken W ahead of the newest put the level links W events
+behind it.
 
 The skew limit also bounds how far the other links run ahead of a member
 that stops sending while its clock and framing stay intact. If link 3 falls
@@ -761,8 +783,11 @@ model is cut to run within five minutes.
        block and slot ownership, each module sent once and in its own event,
        event order on each output link, the reserve rule, and deadlock.
    * - ``event_rules.m``
-     - The same links and table with one header upset and headers restored
-       on return; the pool is a module that completes at any later time.
+     - The same links with a three-entry table, one header upset per run
+       (the next number on link 0, a number far ahead on link 1) and
+       headers restored on return. The pool is a module that completes at
+       any later time. Besides the checks above it fails when an upset
+       header takes another link out of sync.
    * - ``dispatch.m``
      - The dispatch pipeline cycle by cycle: three cores, two events, the
        registered wishes, fits, oldest flags, base vectors, reserve count and
@@ -797,9 +822,13 @@ only by the unit testbench. The message models use the RTL's skew limit
 and window of 2, so with three events a leading link is at most two events
 ahead, and in the pool model that is not enough to fill the cores with later
 events. It checks that the reserve rule always holds, and the full-rate
-testbench case shows why it is needed. The silence timeout fires in the models only for a link whose sender
-has stopped, so a stream of headers far behind the newest event is covered
-by the testbench, not by the models.
+testbench case shows why it is needed. The silence timeout fires in the
+models only for a link whose sender has stopped, so a stream of headers far
+behind the newest event is covered by the testbench, not by the models.
+``event_rules.m`` gives each link one kind of upset, because both kinds on
+both links took 415 s with four threads (47 million states). The models do
+not check the error bits of an event, so the error of a suspect trailer
+(restored or mismatched) is checked by the testbenches only.
 
 The models found these faults in the rules while they were being written:
 
@@ -828,7 +857,11 @@ The models found these faults in the rules while they were being written:
 Two faults were found by reasoning and then confirmed with the models: a
 header far behind the newest event must take its link out of sync, or an
 upset in the first header after a restart stops every link, and a pop must
-not overlap a push on the same stack.
+not overlap a push on the same stack. A third, an upset inside the window
+that takes a trailing link out of sync, was found in review. With the skew
+limit and the window measured from the newest event, ``event_rules.m``
+reports it after 13,457 states: link 0 leads by one event and its upset
+header opens two more. With the reference event it passes.
 
 Unit testbench
 --------------

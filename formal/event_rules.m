@@ -1,12 +1,13 @@
 -- Event rules at message level: two links with skip, loss, rejoin, header
--- upsets, headers restored by the decoder, the skew limit, the forward
--- window, the silence timeout and restarts. The pool is abstracted: a
--- dispatched module completes at any later time.
+-- upsets near and far, headers restored by the decoder, the skew limit and
+-- forward window measured from the reference event, the silence timeout and
+-- restarts. The pool is abstracted: a dispatched module completes at any
+-- later time.
 
 const
   LINKS: 2;
   EVENTS: 3;
-  TABLE: 2;
+  TABLE: 3;
   SKEW: 2;
   WINDOW: 2;
   BOGUS: 6;
@@ -29,6 +30,7 @@ type
     kind: item_kind;
     num: num_t;
     restored: boolean;
+    upset: boolean;
     module: mod_t;
   end;
 
@@ -47,6 +49,7 @@ type
     pos: num_t;
     inev: boolean;
     joined: boolean;
+    jumped: boolean;
   end;
 
   entry_t: record
@@ -84,6 +87,7 @@ var
   dl: array[link_t] of dlink_t;
   tab: array[tag_t] of entry_t;
   newest: num_t;
+  ref: num_t;
   restart: boolean;
   md: array[mod_t] of module_rec;
   ml: array[out_t] of mlink_t;
@@ -92,6 +96,8 @@ var
   losses: 0..LOSSES;
   skips: 0..SKIPS;
   upsets: 0..UPSETS;
+  upset_step: boolean;
+  upset_link: link_t;
 
 -- helpers
 
@@ -185,6 +191,7 @@ begin
   dl[k].pos := newest + SKEW + 1;
   dl[k].inev := false;
   dl[k].joined := false;
+  dl[k].jumped := false;
 end;
 
 -- skew and restart rules, applied after every change
@@ -193,7 +200,12 @@ var any_joined: boolean;
 begin
   for k: link_t do
     if dl[k].st = L_LIVE then
-      if newest + 1 > dl[k].pos + SKEW then out_of_sync(k); end;
+      if ref + 1 > dl[k].pos + SKEW then
+        if upset_step & k != upset_link then
+          error "an upset header took another link out of sync";
+        end;
+        out_of_sync(k);
+      end;
     end;
   end;
   if !restart then
@@ -210,6 +222,7 @@ begin
           undefine dl[k].pos;
           dl[k].inev := false;
           dl[k].joined := false;
+          dl[k].jumped := false;
         end;
       end;
     end;
@@ -238,6 +251,7 @@ begin
     undefine ol[j].last;
   end;
   open_event(x);
+  ref := x;
   dl[k].inev := true;
   dl[k].pos := x + 1;
   dl[k].joined := true;
@@ -252,7 +266,7 @@ begin
   if dl[k].st != L_LIVE | dl[k].inev then return false; end;
   n := head[k].num;
   p := dl[k].pos;
-  if n < p | opened(p) | n > newest + WINDOW | head[k].restored then return false; end;
+  if n < p | opened(p) | n > ref + WINDOW | head[k].restored then return false; end;
   if !dl[k].joined & head[k].restored then return false; end;
   return tab[tag_of(newest + 1)].open;
 end;
@@ -286,12 +300,14 @@ begin
     undefine dl[k].pos;
     dl[k].inev := false;
     dl[k].joined := false;
+    dl[k].jumped := false;
   end;
   for t: tag_t do
     undefine tab[t];
     tab[t].open := false;
   end;
   undefine newest;
+  undefine ref;
   restart := true;
   for m: mod_t do
     undefine md[m];
@@ -307,6 +323,8 @@ begin
   losses := 0;
   skips := 0;
   upsets := 0;
+  upset_step := false;
+  undefine upset_link;
 end;
 
 -- senders and decoders
@@ -320,23 +338,30 @@ ruleset k: link_t do
     head[k].kind := I_HDR;
     head[k].num := snd[k].ev;
     head[k].restored := false;
+    head[k].upset := false;
     snd[k].label := snd[k].ev;
     snd[k].last := snd[k].ev;
     snd[k].phase := S_MOD;
   end;
 
-  -- one header word per run is hit by an upset to a number far ahead
+  -- One header word per run is hit by an upset. On link 0 it reads the
+  -- next number, which is inside the window when the link leads, and on
+  -- link 1 a number far ahead. Both kinds on both links took 415 s on four
+  -- threads.
   rule "upset event header"
     !calm & upsets < UPSETS & !snd[k].down & snd[k].ev < EVENTS & snd[k].phase = S_HDR
     & isundefined(head[k].kind)
   ==>
+  var x: num_t;
   begin
     upsets := upsets + 1;
+    x := (k = 1) ? BOGUS : snd[k].ev + 1;
     head[k].kind := I_HDR;
-    head[k].num := BOGUS;
+    head[k].num := x;
     head[k].restored := false;
-    snd[k].label := BOGUS;
-    snd[k].last := BOGUS;
+    head[k].upset := true;
+    snd[k].label := x;
+    snd[k].last := x;
     snd[k].phase := S_MOD;
   end;
 
@@ -360,6 +385,7 @@ ruleset k: link_t do
     head[k].kind := I_MOD;
     head[k].module := m;
     head[k].restored := false;
+    head[k].upset := false;
     snd[k].phase := S_TRL;
   end;
 
@@ -393,6 +419,7 @@ ruleset k: link_t do
     undefine dl[k].pos;
     dl[k].inev := false;
     dl[k].joined := false;
+    dl[k].jumped := false;
     settle();
   end;
 
@@ -412,6 +439,7 @@ ruleset k: link_t do
         head[k].kind := I_HDR;
         head[k].num := snd[k].last + 1;
         head[k].restored := true;
+        head[k].upset := false;
         snd[k].label := snd[k].last + 1;
         snd[k].last := snd[k].last + 1;
         snd[k].phase := S_MOD;
@@ -449,6 +477,8 @@ ruleset k: link_t do
   var n: num_t; p: num_t;
   begin
     n := head[k].num;
+    upset_step := head[k].upset;
+    upset_link := k;
     switch dl[k].st
     case L_DOWN:
       error "item from a link that is down";
@@ -467,18 +497,24 @@ ruleset k: link_t do
         undefine head[k];
       elsif n < p then
         undefine head[k];
-        if newest > n + SKEW then out_of_sync(k); end;
+        dl[k].jumped := false;
+        if ref > n + SKEW then out_of_sync(k); end;
       elsif opened(p) then
         if n = p then
+          -- only an entry at the link's own header without a skip moves
+          -- the reference
+          if !dl[k].jumped & !head[k].restored & n > ref then ref := n; end;
           dl[k].inev := true;
           dl[k].pos := p + 1;
           dl[k].joined := true;
+          dl[k].jumped := false;
           undefine head[k];
         else
           close_share(p, k, true);
           dl[k].pos := p + 1;
+          dl[k].jumped := true;
         end;
-      elsif n > newest + WINDOW then
+      elsif n > ref + WINDOW then
         undefine head[k];
         out_of_sync(k);
       elsif head[k].restored then
@@ -488,6 +524,8 @@ ruleset k: link_t do
       end;
     end;
     settle();
+    upset_step := false;
+    undefine upset_link;
   end;
 
   rule "dispatch module"
@@ -551,7 +589,11 @@ ruleset j: out_t do
       t := tag_of(ml[j].cur);
       if !ol[j].inev | ol[j].num != md[m].num then error "module outside its event"; end;
       if md[m].num != md[m].label then error "module sent in another event than its link announced"; end;
-      if md[m].label != m % EVENTS & md[m].label != BOGUS then error "module behind a wrong restored header sent"; end;
+      -- a near upset files its modules one event ahead, a restored number
+      -- can only be behind
+      if md[m].label != m % EVENTS & md[m].label != m % EVENTS + 1 & md[m].label != BOGUS then
+        error "module behind a wrong restored header sent";
+      end;
       md[m].st := M_SENT;
       if tab[t].pending = 0 then error "pending count below zero"; end;
       tab[t].pending := tab[t].pending - 1;
@@ -642,3 +684,6 @@ invariant "a link inside an event is waited for"
        & !tab[tag_of(dl[k].pos - 1)].done[k])
   end;
 
+
+invariant "the reference is an opened event and the window holds"
+  isundefined(ref) | (ref <= newest & newest <= ref + WINDOW)

@@ -1,7 +1,8 @@
 -- Dispatch, completion and merge at message level: two links, the event
 -- table, three cores of two slots and two output blocks, the completion
 -- store, the merger and two output links, with link skip, loss, rejoin and
--- the silence timeout. Upsets and restored headers are in event_rules.m.
+-- the silence timeout. The skew limit and the window are measured from the
+-- reference event. Upsets and restored headers are in event_rules.m.
 
 const
   LINKS: 2;
@@ -52,6 +53,7 @@ type
     pos: num_t;
     inev: boolean;
     joined: boolean;
+    jumped: boolean;
   end;
 
   entry_t: record
@@ -91,6 +93,7 @@ var
   dl: array[link_t] of dlink_t;
   tab: array[tag_t] of entry_t;
   newest: num_t;
+  ref: num_t;
   restart: boolean;
   md: array[mod_t] of module_rec;
   slot: array[core_t] of array[slot_t] of mod_t;
@@ -277,6 +280,7 @@ begin
   dl[k].pos := newest + SKEW + 1;
   dl[k].inev := false;
   dl[k].joined := false;
+  dl[k].jumped := false;
 end;
 
 -- skew and restart rules, applied after every change
@@ -285,7 +289,7 @@ var any_joined: boolean;
 begin
   for k: link_t do
     if dl[k].st = L_LIVE then
-      if newest + 1 > dl[k].pos + SKEW then out_of_sync(k); end;
+      if ref + 1 > dl[k].pos + SKEW then out_of_sync(k); end;
     end;
   end;
   if !restart then
@@ -302,6 +306,7 @@ begin
           undefine dl[k].pos;
           dl[k].inev := false;
           dl[k].joined := false;
+          dl[k].jumped := false;
         end;
       end;
     end;
@@ -330,6 +335,7 @@ begin
     undefine ol[j].last;
   end;
   open_event(x);
+  ref := x;
   dl[k].inev := true;
   dl[k].pos := x + 1;
   dl[k].joined := true;
@@ -344,7 +350,7 @@ begin
   if dl[k].st != L_LIVE | dl[k].inev then return false; end;
   n := head[k].num;
   p := dl[k].pos;
-  if n < p | opened(p) | n > newest + WINDOW then return false; end;
+  if n < p | opened(p) | n > ref + WINDOW then return false; end;
   return tab[tag_of(newest + 1)].open;
 end;
 
@@ -375,12 +381,14 @@ begin
     undefine dl[k].pos;
     dl[k].inev := false;
     dl[k].joined := false;
+    dl[k].jumped := false;
   end;
   for t: tag_t do
     undefine tab[t];
     tab[t].open := false;
   end;
   undefine newest;
+  undefine ref;
   restart := true;
   for m: mod_t do
     undefine md[m];
@@ -468,6 +476,7 @@ ruleset k: link_t do
     undefine dl[k].pos;
     dl[k].inev := false;
     dl[k].joined := false;
+    dl[k].jumped := false;
     settle();
   end;
 
@@ -529,18 +538,22 @@ ruleset k: link_t do
         dl[k].inev := false;
       elsif n < p then
         undefine head[k];
-        if newest > n + SKEW then out_of_sync(k); end;
+        dl[k].jumped := false;
+        if ref > n + SKEW then out_of_sync(k); end;
       elsif opened(p) then
         if n = p then
+          if !dl[k].jumped & n > ref then ref := n; end;
           dl[k].inev := true;
           dl[k].pos := p + 1;
           dl[k].joined := true;
+          dl[k].jumped := false;
           undefine head[k];
         else
           close_share(p, k, true);
           dl[k].pos := p + 1;
+          dl[k].jumped := true;
         end;
-      elsif n > newest + WINDOW then
+      elsif n > ref + WINDOW then
         undefine head[k];
         out_of_sync(k);
       else
@@ -767,3 +780,5 @@ invariant "a link inside an event is waited for"
        & !tab[tag_of(dl[k].pos - 1)].done[k])
   end;
 
+invariant "the reference is an opened event and the window holds"
+  isundefined(ref) | (ref <= newest & newest <= ref + WINDOW)

@@ -228,6 +228,8 @@ class LinkState:
         self.pos = None
         self.in_event = False
         self.joined = False
+        # the header being taken has skipped an event
+        self.jumped = False
         self.quiet_from = None
         self.epoch = 0
 
@@ -254,6 +256,8 @@ class Engine:
         self.round_robin = 0
         self.restarting = True
         self.newest = None
+        # newest event that a link entered at its own header without a skip
+        self.reference = None
         self.opened = []
         self.log = []
 
@@ -330,6 +334,7 @@ class Engine:
             self.close_share(entry, link, now, error=True)
         state.in_event = False
         state.joined = False
+        state.jumped = False
         state.pos = (self.newest + JOIN_DISTANCE) & 0xFFFFFF
         self.log.append(("sync", link, cause))
 
@@ -340,6 +345,7 @@ class Engine:
         state.state = "down"
         state.in_event = False
         state.joined = False
+        state.jumped = False
         state.epoch += 1
         self.log.append(("down", link, None))
 
@@ -369,7 +375,7 @@ class Engine:
         state = self.links[link]
         if state.state != "live" or self.newest is None:
             return None
-        if event_difference(self.newest, state.pos) + 1 > SKEW_LIMIT:
+        if event_difference(self.reference, state.pos) + 1 > SKEW_LIMIT:
             return "skew"
         if state.quiet_from is not None and now - state.quiet_from >= SILENCE_NS:
             return "silence"
@@ -386,13 +392,14 @@ class Engine:
             if not self.table_empty(now):
                 return self.refuse(link, number, "restart with the table not empty")
             entry = self.open_event(number, now, link)
+            self.reference = None
             for other, other_state in enumerate(self.links):
                 if other_state.state == "fresh":
                     other_state.state = "live"
                     other_state.pos = number
                     entry.member |= 1 << other
             self.restarting = False
-            self.enter(link, number)
+            self.enter(link, number, restored)
             return True
         if state.in_event:
             self.close_share(self.entry((state.pos - 1) & 0xFFFFFF), link, now)
@@ -403,20 +410,21 @@ class Engine:
             return self.refuse(link, number, "restored, not joined")
         if self.older(number, state.pos):
             self.refuse(link, number, "older than pos")
-            if event_difference(self.newest, number) > SKEW_LIMIT:
+            if event_difference(self.reference, number) > SKEW_LIMIT:
                 self.lose_sync(link, now, "far behind")
             return True
         if event_difference(state.pos, self.newest) <= 0:
             if number == state.pos:
-                self.enter(link, number)
+                self.enter(link, number, restored)
                 return True
             entry = self.entry(state.pos)
             self.close_share(entry, link, now, error=True)
             entry.skipped = True
             self.log.append(("skip", link, state.pos))
             state.pos = (state.pos + 1) & 0xFFFFFF
+            state.jumped = True
             return False
-        if event_difference(number, self.newest) > self.window:
+        if event_difference(number, self.reference) > self.window:
             self.refuse(link, number, "beyond the window")
             self.lose_sync(link, now, "window")
             return True
@@ -429,12 +437,19 @@ class Engine:
         self.log.append(("refuse", link, (number, reason)))
         return True
 
-    def enter(self, link, number):
+    def enter(self, link, number, restored):
         state = self.links[link]
         state.in_event = True
         state.joined = True
         state.pos = (number + 1) & 0xFFFFFF
         self.log.append(("enter", link, number))
+
+        # A jump or a guessed number moves no reference, so one upset word
+        # cannot push the other links past the skew limit.
+        if not state.jumped and not restored and (
+                self.reference is None or event_difference(number, self.reference) > 0):
+            self.reference = number
+            self.log.append(("reference", link, number))
 
     def trailer(self, link, suspect, now):
         state = self.links[link]
@@ -571,6 +586,7 @@ class Engine:
             if self.header_step(link, number, restored, now):
                 self.head[link] += 1
                 self.link_free[link] = now + OPERATION_NS
+                state.jumped = False
             return
 
     def result(self):

@@ -82,6 +82,8 @@ module event_table #(
     reg [23:0] pos    [0:3];
     reg [3:0]  in_event;
     reg [3:0]  joined;
+    reg [3:0]  jumped;
+    reg [23:0] reference;
     reg [TW-1:0] quiet [0:3];
     reg        restart;
     reg [1:0]  rr;
@@ -126,9 +128,11 @@ module event_table #(
     // members of a newly opened event: pos at or before newest + 1
     reg [3:0]  members;
     reg [23:0] lead [0:3];
+    reg [23:0] lag  [0:3];
     always @* begin
         for (k5 = 0; k5 < 4; k5 = k5 + 1) begin
             lead[k5]    = newest - pos[k5];
+            lag[k5]     = reference - pos[k5];
             members[k5] = st[k5] == LIVE && (!lead[k5][23] || &lead[k5]);
         end
     end
@@ -143,8 +147,8 @@ module event_table #(
     always @* begin
         any_joined = 1'b0;
         for (k1 = 0; k1 < 4; k1 = k1 + 1) begin
-            // newest - pos >= SKEW means more than SKEW opened events not entered
-            behind[k1]  = newest_valid && ge_small(lead[k1], SKEW[4:0]);
+            // reference - pos >= SKEW means more than SKEW events behind the reference
+            behind[k1]  = newest_valid && ge_small(lag[k1], SKEW[4:0]);
             waiting[k1] = in_event[k1] || (newest_valid && !lead[k1][23]);
             silent[k1]  = quiet[k1] == TW'(SILENCE - 1);
             loss[k1]    = link_down[k1] && st[k1] != DOWN;
@@ -216,7 +220,8 @@ module event_table #(
     wire [23:0] next_num  = newest + 24'd1;
     wire [3:0]  next_tag  = next_num[3:0];
     wire        table_empty = t_open == 16'd0;
-    reg         pos_opened, too_old, far_behind, too_far, at_pos, next_free;
+    reg         pos_opened, too_old, far_behind, too_far, past_reference, at_pos, next_free;
+    wire [23:0] ahead_by  = number - reference;
     reg  [3:0]  c_next_tag, c_members;
 
     localparam [3:0] OP_NONE = 4'd0, OP_ACCEPT = 4'd1, OP_REFUSE = 4'd2, OP_DROP = 4'd3,
@@ -227,6 +232,7 @@ module event_table #(
     reg       e_takes;
     reg       e_error_set;
     reg [3:0] e_error_tag;
+    reg       e_moves_reference;
     reg [23:0] e_number, e_number_next, e_pos_next, e_join, e_newest_next;
 
     always @* begin
@@ -443,6 +449,10 @@ module event_table #(
             e_takes        <= 1'b0;
             e_error_set    <= 1'b0;
             e_error_tag    <= 4'd0;
+            e_moves_reference <= 1'b0;
+            past_reference <= 1'b0;
+            jumped         <= 4'd0;
+            reference      <= 24'd0;
             gone           <= 1'b0;
             pos_opened     <= 1'b0;
             too_old        <= 1'b0;
@@ -479,6 +489,14 @@ module event_table #(
                     quiet[k8] <= {TW{1'b0}};
             end
 
+            // a header that skipped an event keeps the flag until it is taken
+            for (k8 = 0; k8 < 4; k8 = k8 + 1) begin
+                if (apply_reset || (e_link == k8[1:0] && (apply_change || (apply_item && e_takes))))
+                    jumped[k8] <= 1'b0;
+                else if (e_link == k8[1:0] && apply_item && e_op == OP_SKIP)
+                    jumped[k8] <= 1'b1;
+            end
+
             gone <= phase != E_SELECT && (gone || link_down[e_link] || !dec_valid[e_link]);
             a_take <= 4'd0;
 
@@ -503,8 +521,9 @@ module event_table #(
                 E_COMPARE: begin
                     pos_opened <= newest_valid && !lead[e_link][23];
                     too_old    <= back_by[23];
-                    far_behind <= ge_small(newest - number, SKEW[4:0] + 5'd1);
-                    too_far    <= ge_small(number - newest, WINDOW[4:0] + 5'd1);
+                    far_behind <= ge_small(reference - number, SKEW[4:0] + 5'd1);
+                    too_far    <= ge_small(ahead_by, WINDOW[4:0] + 5'd1);
+                    past_reference <= ge_small(ahead_by, 5'd1);
                     at_pos     <= number == ipos;
                     next_free  <= !t_open[next_tag];
                     c_next_tag <= next_tag;
@@ -530,6 +549,9 @@ module event_table #(
                     // registered here so that prepare reads no pos multiplexer.
                     e_error_set   <= op == OP_SKIP || (op == OP_ACCEPT && (restored || mismatched));
                     e_error_tag   <= is_header ? ipos[3:0] : ipos[3:0] - 4'd1;
+                    // Only an entry at the link's own header, with no skip
+                    // before it and no restored number, moves the reference.
+                    e_moves_reference <= past_reference && !restored && !jumped[e_link];
                     e_number      <= number;
                     e_number_next <= number + 24'd1;
                     e_pos_next    <= ipos + 24'd1;
@@ -597,6 +619,8 @@ module event_table #(
                         in_event[e_link] <= 1'b1;
                         joined[e_link]   <= 1'b1;
                         pos[e_link]      <= e_number_next;
+                        if (e_moves_reference)
+                            reference <= e_number;
                     end
                     OP_SKIP:
                         pos[e_link] <= e_pos_next;
@@ -619,6 +643,7 @@ module event_table #(
                                 joined[k8]   <= 1'b0;
                             end
                         newest           <= e_number;
+                        reference        <= e_number;
                         newest_valid     <= 1'b1;
                         restart          <= 1'b0;
                         pulse_open       <= 1'b1;

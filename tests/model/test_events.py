@@ -103,11 +103,25 @@ class Window(unittest.TestCase):
                                                    window=events.FORWARD_WINDOW + 1))
             self.assertEqual(narrow != wide, name == "upset_header_window_edge", name)
 
-    def test_page_window_takes_the_level_links_out(self):
+    def test_wider_window_takes_no_other_link_out(self):
         plans, _ = cases.upset_header_window_edge(random.Random(11))
         predicted = predict(plans, window=events.FORWARD_WINDOW + 1)
-        self.assertEqual(predicted[1].errors, 0xF)
-        self.assertEqual(predicted[1].modules, [])
+        self.assertEqual(fields(predicted)[1:4], [(0x65, 0xF, 0x1, 1), (0x66, 0xF, 0x1, 1),
+                                                  (0x67, 0xF, 0x1, 0)])
+
+    def test_upset_inside_the_window_spares_a_trailing_link(self):
+        # link 3 trails by almost an event, and link 0 sends 13 in place of 12
+        # while link 3 is still before 11
+        def upset(plan, number):
+            plan.place(cases.event_slot(2, -60), plan.event(number, header=words.link_event_header(0x13)))
+
+        plans = cases.regular_plans(random.Random(18), 0x10, 6, offsets=(0, 0, 0, 140),
+                                    special={(0, 2): upset})
+        slots, faults = finished(plans)
+        predicted = events.predict(slots, faults, draws=10,
+                                   required=[("skip", 0, 0x12), ("enter", 0, 0x13)])
+        self.assertTrue(all(e.errors & 0x8 == 0 for e in predicted))
+        self.assertTrue(all(e.members == 0xF for e in predicted))
 
 
 class Prediction(unittest.TestCase):
