@@ -282,15 +282,16 @@ A cover that does not exist yet is marked pending.
      - Fixed in the decoder, the event engine and the model. The decoder
        marks an event trailer item whose word's number differs from the
        open event (payload bit 30), and the engine closes the link's share
-       with an error when that mark or the restored bit is set. Event 0x67
-       of (a) shows link 0's error, and in (b) the restored trailer or the
-       fake trailer's number (a match only by chance, 1 in 2^24) does the
-       same. A trailer word that is itself corrupted flags its event too.
-     - top cases ``upset_header_near`` (0x67 with link 0's error),
-       ``malformed`` (0x502 with an error on every link, from its
-       mismatched trailer) and ``restart_upset_header`` (0x1010 with link
-       0's error as well), decoder case ``restore`` (the mark on a trailer
-       item). No top case slips in mid-event (``hand_framing_loss`` and
+       with an error when that mark or the restored bit is set. Where the
+       header of (a) is taken, event 0x67 shows link 0's error, and in (b)
+       the restored trailer or the fake trailer's number (a match only by
+       chance, 1 in 2^24) does the same. A trailer word that is itself
+       corrupted flags its event too.
+     - top cases ``upset_header_near`` (0x66, taken in place of 0x65, with
+       link 0's error), ``malformed`` (0x502 with an error on every link,
+       from its mismatched trailer) and ``restart_upset_header`` (0x1010
+       with link 0's error as well), decoder case ``restore`` (the mark on
+       a trailer item). No top case slips in mid-event (``hand_framing_loss`` and
        ``rejoin_after_framing_loss`` garble the words, which makes every
        word malformed)
    * - A4

@@ -159,6 +159,10 @@ instead of ``newest``, and ``past_reference`` shares the window's
 subtraction. The apply of an enter writes ``reference`` from
 ``e_moves_reference`` alone.
 
+The unit has not been synthesized or timed since the suspect-trailer and
+reference registers were added, so the figures under Size and timing are
+from before them.
+
 Returned blocks
 ---------------
 

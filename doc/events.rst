@@ -121,15 +121,15 @@ number differs from the event it has open, and the item itself always
 carries the open event's number, so the engine never compares numbers.
 
 A suspect trailer is the only sign of some faults that leave the framing
-intact for a while. For example, link 1 has opened 0x65 when link 0's header
-0x65 arrives with bit 1 flipped. It reads 0x67, two past the newest and so
-inside the forward window. Link 0 skips 0x65 and 0x66 with ``error`` and
-enters 0x67 with its modules of 0x65. Its trailer word
-still says 0x65, so the decoder marks it, and event 0x67 goes out with
-link 0 in ``error`` rather than as a clean event holding the wrong hits. A
-slip of the word boundary in mid-event turns about one hit in eight into a
-control word. The first fake trailer or header closes the open event long
-before the framing loss is detected, either through a trailer that the
+intact for a while. For example, link 1 has entered 0x65 when link 0's
+header 0x65 arrives with bit 1 flipped. It reads 0x67, two past the
+reference event (below) and so inside the forward window. Link 0 skips 0x65
+and 0x66 with ``error`` and enters 0x67 with its modules of 0x65. Its
+trailer word still says 0x65, so the decoder marks it, and event 0x67 goes
+out with link 0 in ``error`` rather than as a clean event holding the wrong
+hits. A slip of the word boundary in mid-event turns about one hit in eight
+into a control word. The first fake trailer or header closes the open event
+long before the framing loss is detected, either through a trailer that the
 decoder restores or through a fake trailer whose number matches only by
 chance (1 in 2^24), so that event closes with ``error`` too. A trailer word
 that is itself corrupted flags its event in the same way, although the
@@ -198,9 +198,10 @@ Loss of sync closes every event waiting on the link with ``error`` (that is
 done), clears ``in_event`` and ``joined``, and sets ``pos = newest + 3``. The
 join event is counted from the newest opened event, not from the reference,
 because it must not be open yet. The link stays live, so it becomes a member
-again from that event on and its items are dropped until then. The silence timer runs only while the link's
-decoder offers no item (``dec_valid`` low) and some event waits on the link,
-and it restarts whenever an item is offered.
+again from that event on and its items are dropped until then. The silence
+timer runs only while the link's decoder offers no item (``dec_valid`` low)
+and some event waits on the link, and it restarts whenever an item is
+offered.
 
 The forward window keeps an upset in one header word from touching the other
 links. With all four links at event 100, link 0 sends a well-formed header
@@ -824,7 +825,7 @@ ahead, and in the pool model that is not enough to fill the cores with later
 events. It checks that the reserve rule always holds, and the full-rate
 testbench case shows why it is needed. The silence timeout fires in the
 models only for a link whose sender has stopped, so a stream of headers far
-behind the newest event is covered by the testbench, not by the models.
+behind the reference is covered by the testbench, not by the models.
 ``event_rules.m`` gives each link one kind of upset, because both kinds on
 both links took 415 s with four threads (47 million states). The models do
 not check the error bits of an event, so the error of a suspect trailer
