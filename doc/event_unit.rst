@@ -159,9 +159,10 @@ instead of ``newest``, and ``past_reference`` shares the window's
 subtraction. The apply of an enter writes ``reference`` from
 ``e_moves_reference`` alone.
 
-The unit has not been synthesized or timed since the suspect-trailer and
-reference registers were added, so the figures under Size and timing are
-from before them.
+With both changes ``event_table`` alone (``yosys synth_ecp5 -nowidelut``)
+grows from 1,845 LUT4, 256 CCU2C and 1,025 flip-flops to 1,931, 303 and
+1,061. The unit has not been placed, routed or timed since, so the figures
+under Size and timing are from before these registers.
 
 Returned blocks
 ---------------
