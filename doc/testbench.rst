@@ -639,7 +639,7 @@ start at 47.06 us.
    * - ``upset_header_trailing``
      - link 3 loses sync, so 64 to 67 show its error and 68 and 69 leave
        without it (64 to 68 and 69 to 6B with limits of 3)
-     - not run, the rule of row A4 is not in the RTL
+     - passes, link 0 skips 66 and enters 67 and link 3 stays in step
 
 The drop counts come from a probe of the drop pulse of each crossing FIFO
 (bit 6 of each link's ``count_pulse``), added to ``top_tb`` for those two
@@ -648,14 +648,15 @@ cannot name internal nets.
 
 Where the events page leaves a point open, the model reads it as follows.
 
-- The forward window equals the skew limit, 2. The case
+- The forward window equals the skew limit, 2, and both are measured from
+  the reference event of the events page. The case
   ``upset_header_window_edge`` fails with a window one wider than the skew
   limit, where the header three ahead opens every event up to it while the
   other links have finished 64 and puts all three past the skew limit. A
-  link that has not yet entered the newest event can still be taken out by
-  an upset two ahead (``upset_header_trailing``), and a returning link that leads
-  the others by its whole join distance cannot open its own join event. No
-  other case depends on the window, and a model test checks that.
+  link still in an older event is not taken out by an upset that the window
+  takes (``upset_header_trailing``). A returning link that leads the others
+  by its whole join distance cannot open its own join event. No other case
+  of ``EVENT_CASES`` depends on the window, and a model test checks that.
 - The silence timer counts consecutive cycles in which the link is live,
   some event waits on it and it offers no item. Any other cycle sets it back
   to zero.

@@ -711,7 +711,8 @@ def upset_header_trailing(rng):
 
     special = {(3, 0): heavy_event, (3, 1): nothing, (3, 2): nothing, (0, 2): upset}
     plans = regular_plans(rng, 0x64, 10, special=special)
-    return plans, [("enter", 3, 0x64)]
+    return plans, [("skip", 0, 0x66), ("enter", 0, 0x67), ("enter", 3, 0x65), ("enter", 3, 0x66),
+                   ("enter", 3, 0x67)]
 
 
 # cases of the design review's later rows, kept apart from EVENT_CASES because
