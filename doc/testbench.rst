@@ -268,9 +268,10 @@ relaxes the comparison for those events only, using the reset times in
   event opened later, nor send modules for it.
 
 A clock stopped for good, a clock stopped for 400 ns or more (the clock
-monitor's 32 core cycles) and a garble are losses. A link whose clock or
-framing comes back stays free until 40 us after that, because it rejoins only
-at a join event. The checker reports the time
+monitor's 32 core cycles), a garble and a slip are losses, timed from the
+fault. A link whose clock or framing comes back stays free until 40 us after
+that, because it rejoins only at a join event. For a slip the framing is
+taken to be back 6 us after it, past the 5.12 us of the framing loss. The checker reports the time
 from the loss to the last output trailer of the events that link k had open,
 and fails above the specification's 20 us link-loss closure. This time is
 taken at the output, so it can only be longer than the closure itself.
@@ -473,7 +474,7 @@ case generator gives the model the words as the receiver reads them at the
 old boundary, each made of the last 28 bits of its slot and the first 4 bits
 of the next, up to the framing loss 256 slots after the last sync word. A
 hit then carries its row bits 5 to 2 as its type. The loss itself is handed
-to the model as a garble of 10 idle slots, so the link comes back 0.2 to
+to the model as a garble of 10 idle slots, so the link comes back 0.3 to
 0.8 us after it, on idle slots at the new boundary. The slip cases are listed
 in ``REVIEW_CASES`` of ``model/schedclust/cases.py`` with the other cases of
 review rows A3 to A5, apart from ``EVENT_CASES``, because the model's own
