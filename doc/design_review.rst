@@ -313,10 +313,15 @@ A cover that does not exist yet is marked pending.
        link. Done in ``formal/event_rules.m`` and ``formal/protocol.m``
        first, then in the model and the event table. With the window from
        A5 the case reads: link 0's header 103 in place of 102, two past the
-       reference 101, and link 3 stays in sync.
-     - ``formal/event_rules.m``, which fails after 13,457 states with the
-       old rule ("an upset header took another link out of sync"), and the
-       model test ``test_upset_inside_the_window_spares_a_trailing_link``.
+       reference 101, and link 3 stays in sync. Taken literally the rule
+       lets an event number missing on every link leave the reference
+       behind, and the next header of every link falls outside the window.
+       So a link that enters after skipping only events that other headers
+       opened does move the reference (events page, Normal operation).
+     - ``formal/event_rules.m``, which fails within a second with the old
+       rule ("an upset header took another link out of sync"), and the
+       model tests ``test_upset_inside_the_window_spares_a_trailing_link``
+       and ``test_event_missing_on_every_link_moves_the_reference``.
        No top case yet: every existing case gives the same output, and
        ``upset_header_window_edge`` has every link in step when the upset
        comes

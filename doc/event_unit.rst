@@ -142,6 +142,10 @@ the engine gets deeper.
      - 4
      - apply
      - per link, the header being taken has skipped an event
+   * - ``opened_here``
+     - 4
+     - apply
+     - per link, the header being taken has opened an event
    * - ``past_reference``
      - 1
      - compare
@@ -149,7 +153,8 @@ the engine gets deeper.
    * - ``e_moves_reference``
      - 1
      - decide
-     - ``past_reference``, no restored bit and no ``jumped`` for the link
+     - ``past_reference``, no restored bit, and not both ``jumped`` and
+       ``opened_here`` for the link
 
 The skew test subtracts ``pos`` from ``reference`` (``lag``) instead of from
 ``newest``, beside the ``lead`` subtraction that the member and waiting
@@ -160,8 +165,8 @@ subtraction. The apply of an enter writes ``reference`` from
 ``e_moves_reference`` alone.
 
 With both changes ``event_table`` alone (``yosys synth_ecp5 -nowidelut``)
-grows from 1,845 LUT4, 256 CCU2C and 1,025 flip-flops to 1,931, 303 and
-1,061. The unit has not been placed, routed or timed since, so the figures
+grows from 1,845 LUT4, 256 CCU2C and 1,025 flip-flops to 1,910, 303 and
+1,065. The unit has not been placed, routed or timed since, so the figures
 under Size and timing are from before these registers.
 
 Returned blocks

@@ -156,13 +156,23 @@ operation each, while the header stays at the head of the stream:
    event's table entry still holds the event 16 numbers older.
 
 The reference event is the newest event that some link entered at its own
-header without a skip. An entry in step 4 makes N the reference when N is
-newer than it, unless the header has the restored bit or skipped an event
-in an earlier step. The event opened at a restart is the reference after
-it. A header that jumps ahead still opens and skips the events in between,
-but it leaves the reference where it was. In normal running the leading
-link opens and enters each event, so the reference equals the newest opened
-event and the rules read as if they were measured from the newest.
+header without jumping ahead. An entry in step 4 makes N the reference when
+N is newer than it, unless the header has the restored bit, or the header
+both skipped an event and opened an event in its earlier steps. The event
+opened at a restart is the reference after it. A header that jumps ahead
+therefore still opens and skips the events in between, but it leaves the
+reference where it was. In normal running the leading link opens and enters
+each event, so the reference equals the newest opened event and the rules
+read as if they were measured from the newest.
+
+An entry after skipping only events that other headers opened does move the
+reference. Without that, an event number that is missing on every link
+would leave the reference behind for good. For example, no link sends 0x12.
+Link 2's header 0x13 opens 0x12, skips it, opens 0x13 and enters it,
+leaving the reference at 0x11. Link 3's header 0x13 then skips 0x12, which
+link 2 opened, and enters 0x13, and that entry makes 0x13 the reference. If
+it did not, every header 0x14 would be three past the reference and take its
+link out of sync.
 
 An event opens with ``member`` set for every live link whose ``pos`` is at or
 before the new number, and every other field clear. A link whose header
@@ -861,8 +871,9 @@ upset in the first header after a restart stops every link, and a pop must
 not overlap a push on the same stack. A third, an upset inside the window
 that takes a trailing link out of sync, was found in review. With the skew
 limit and the window measured from the newest event, ``event_rules.m``
-reports it after 13,457 states: link 0 leads by one event and its upset
-header opens two more. With the reference event it passes.
+reports it within a second (after 1,115 and 13,457 states in two runs on
+four threads): link 0 leads by one event and its upset header opens two
+more. With the reference event it passes.
 
 Unit testbench
 --------------

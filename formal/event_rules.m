@@ -50,6 +50,7 @@ type
     inev: boolean;
     joined: boolean;
     jumped: boolean;
+    opened_here: boolean;
   end;
 
   entry_t: record
@@ -192,6 +193,7 @@ begin
   dl[k].inev := false;
   dl[k].joined := false;
   dl[k].jumped := false;
+  dl[k].opened_here := false;
 end;
 
 -- skew and restart rules, applied after every change
@@ -223,6 +225,7 @@ begin
           dl[k].inev := false;
           dl[k].joined := false;
           dl[k].jumped := false;
+          dl[k].opened_here := false;
         end;
       end;
     end;
@@ -301,6 +304,7 @@ begin
     dl[k].inev := false;
     dl[k].joined := false;
     dl[k].jumped := false;
+    dl[k].opened_here := false;
   end;
   for t: tag_t do
     undefine tab[t];
@@ -420,6 +424,7 @@ ruleset k: link_t do
     dl[k].inev := false;
     dl[k].joined := false;
     dl[k].jumped := false;
+    dl[k].opened_here := false;
     settle();
   end;
 
@@ -497,17 +502,15 @@ ruleset k: link_t do
         undefine head[k];
       elsif n < p then
         undefine head[k];
-        dl[k].jumped := false;
         if ref > n + SKEW then out_of_sync(k); end;
       elsif opened(p) then
         if n = p then
-          -- only an entry at the link's own header without a skip moves
-          -- the reference
-          if !dl[k].jumped & !head[k].restored & n > ref then ref := n; end;
+          -- a header that skips and opens the event it enters, or a
+          -- restored one, leaves the reference alone
+          if !(dl[k].jumped & dl[k].opened_here) & !head[k].restored & n > ref then ref := n; end;
           dl[k].inev := true;
           dl[k].pos := p + 1;
           dl[k].joined := true;
-          dl[k].jumped := false;
           undefine head[k];
         else
           close_share(p, k, true);
@@ -521,7 +524,13 @@ ruleset k: link_t do
         undefine head[k];
       else
         open_event(newest + 1);
+        dl[k].opened_here := true;
       end;
+    end;
+    -- the flags belong to the header being taken
+    if isundefined(head[k].kind) then
+      dl[k].jumped := false;
+      dl[k].opened_here := false;
     end;
     settle();
     upset_step := false;

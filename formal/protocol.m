@@ -54,6 +54,7 @@ type
     inev: boolean;
     joined: boolean;
     jumped: boolean;
+    opened_here: boolean;
   end;
 
   entry_t: record
@@ -281,6 +282,7 @@ begin
   dl[k].inev := false;
   dl[k].joined := false;
   dl[k].jumped := false;
+  dl[k].opened_here := false;
 end;
 
 -- skew and restart rules, applied after every change
@@ -307,6 +309,7 @@ begin
           dl[k].inev := false;
           dl[k].joined := false;
           dl[k].jumped := false;
+          dl[k].opened_here := false;
         end;
       end;
     end;
@@ -382,6 +385,7 @@ begin
     dl[k].inev := false;
     dl[k].joined := false;
     dl[k].jumped := false;
+    dl[k].opened_here := false;
   end;
   for t: tag_t do
     undefine tab[t];
@@ -477,6 +481,7 @@ ruleset k: link_t do
     dl[k].inev := false;
     dl[k].joined := false;
     dl[k].jumped := false;
+    dl[k].opened_here := false;
     settle();
   end;
 
@@ -538,15 +543,13 @@ ruleset k: link_t do
         dl[k].inev := false;
       elsif n < p then
         undefine head[k];
-        dl[k].jumped := false;
         if ref > n + SKEW then out_of_sync(k); end;
       elsif opened(p) then
         if n = p then
-          if !dl[k].jumped & n > ref then ref := n; end;
+          if !(dl[k].jumped & dl[k].opened_here) & n > ref then ref := n; end;
           dl[k].inev := true;
           dl[k].pos := p + 1;
           dl[k].joined := true;
-          dl[k].jumped := false;
           undefine head[k];
         else
           close_share(p, k, true);
@@ -558,7 +561,13 @@ ruleset k: link_t do
         out_of_sync(k);
       else
         open_event(newest + 1);
+        dl[k].opened_here := true;
       end;
+    end;
+    -- the flags belong to the header being taken
+    if isundefined(head[k].kind) then
+      dl[k].jumped := false;
+      dl[k].opened_here := false;
     end;
     settle();
   end;

@@ -228,8 +228,9 @@ class LinkState:
         self.pos = None
         self.in_event = False
         self.joined = False
-        # the header being taken has skipped an event
+        # the header being taken has skipped an event, or opened one
         self.jumped = False
+        self.opened_here = False
         self.quiet_from = None
         self.epoch = 0
 
@@ -335,6 +336,7 @@ class Engine:
         state.in_event = False
         state.joined = False
         state.jumped = False
+        state.opened_here = False
         state.pos = (self.newest + JOIN_DISTANCE) & 0xFFFFFF
         self.log.append(("sync", link, cause))
 
@@ -346,6 +348,7 @@ class Engine:
         state.in_event = False
         state.joined = False
         state.jumped = False
+        state.opened_here = False
         state.epoch += 1
         self.log.append(("down", link, None))
 
@@ -431,6 +434,7 @@ class Engine:
         if restored:
             return self.refuse(link, number, "restored, not open")
         self.open_event((self.newest + 1) & 0xFFFFFF, now, link)
+        state.opened_here = True
         return False
 
     def refuse(self, link, number, reason):
@@ -444,9 +448,12 @@ class Engine:
         state.pos = (number + 1) & 0xFFFFFF
         self.log.append(("enter", link, number))
 
-        # A jump or a guessed number moves no reference, so one upset word
-        # cannot push the other links past the skew limit.
-        if not state.jumped and not restored and (
+        # A header that skips and opens the event it enters, or a guessed
+        # number, moves no reference, so one upset word cannot push the other
+        # links past the skew limit. An entry after skipping events that
+        # other headers opened does move it, or an event missing on every
+        # link would leave the reference behind for good.
+        if not (state.jumped and state.opened_here) and not restored and (
                 self.reference is None or event_difference(number, self.reference) > 0):
             self.reference = number
             self.log.append(("reference", link, number))
@@ -587,6 +594,7 @@ class Engine:
                 self.head[link] += 1
                 self.link_free[link] = now + OPERATION_NS
                 state.jumped = False
+                state.opened_here = False
             return
 
     def result(self):

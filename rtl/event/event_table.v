@@ -83,6 +83,7 @@ module event_table #(
     reg [3:0]  in_event;
     reg [3:0]  joined;
     reg [3:0]  jumped;
+    reg [3:0]  opened_here;
     reg [23:0] reference;
     reg [TW-1:0] quiet [0:3];
     reg        restart;
@@ -452,6 +453,7 @@ module event_table #(
             e_moves_reference <= 1'b0;
             past_reference <= 1'b0;
             jumped         <= 4'd0;
+            opened_here    <= 4'd0;
             reference      <= 24'd0;
             gone           <= 1'b0;
             pos_opened     <= 1'b0;
@@ -489,12 +491,17 @@ module event_table #(
                     quiet[k8] <= {TW{1'b0}};
             end
 
-            // a header that skipped an event keeps the flag until it is taken
+            // the header being taken has skipped or opened an event
             for (k8 = 0; k8 < 4; k8 = k8 + 1) begin
-                if (apply_reset || (e_link == k8[1:0] && (apply_change || (apply_item && e_takes))))
-                    jumped[k8] <= 1'b0;
-                else if (e_link == k8[1:0] && apply_item && e_op == OP_SKIP)
-                    jumped[k8] <= 1'b1;
+                if (apply_reset || (e_link == k8[1:0] && (apply_change || (apply_item && e_takes)))) begin
+                    jumped[k8]      <= 1'b0;
+                    opened_here[k8] <= 1'b0;
+                end else if (e_link == k8[1:0] && apply_item) begin
+                    if (e_op == OP_SKIP)
+                        jumped[k8] <= 1'b1;
+                    if (e_op == OP_OPEN)
+                        opened_here[k8] <= 1'b1;
+                end
             end
 
             gone <= phase != E_SELECT && (gone || link_down[e_link] || !dec_valid[e_link]);
@@ -549,9 +556,13 @@ module event_table #(
                     // registered here so that prepare reads no pos multiplexer.
                     e_error_set   <= op == OP_SKIP || (op == OP_ACCEPT && (restored || mismatched));
                     e_error_tag   <= is_header ? ipos[3:0] : ipos[3:0] - 4'd1;
-                    // Only an entry at the link's own header, with no skip
-                    // before it and no restored number, moves the reference.
-                    e_moves_reference <= past_reference && !restored && !jumped[e_link];
+                    // A header that skips and opens the event it enters, or
+                    // a restored one, leaves the reference alone. An entry
+                    // after skipping events that other headers opened moves
+                    // it, or an event missing on every link would leave the
+                    // reference behind.
+                    e_moves_reference <= past_reference && !restored
+                                         && !(jumped[e_link] && opened_here[e_link]);
                     e_number      <= number;
                     e_number_next <= number + 24'd1;
                     e_pos_next    <= ipos + 24'd1;

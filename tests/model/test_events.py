@@ -123,6 +123,13 @@ class Window(unittest.TestCase):
         self.assertTrue(all(e.errors & 0x8 == 0 for e in predicted))
         self.assertTrue(all(e.members == 0xF for e in predicted))
 
+    def test_event_missing_on_every_link_moves_the_reference(self):
+        special = {(link, 2): cases.nothing for link in range(4)}
+        plans = cases.regular_plans(random.Random(19), 0x10, 6, special=special)
+        predicted = predict(plans)
+        self.assertEqual(fields(predicted), [(0x10, 0xF, 0, 0), (0x11, 0xF, 0, 0), (0x12, 0xF, 0xF, 1),
+                                             (0x13, 0xF, 0, 0), (0x14, 0xF, 0, 0), (0x15, 0xF, 0, 0)])
+
 
 class Prediction(unittest.TestCase):
     def test_return_close_to_an_open_is_not_predicted(self):
