@@ -244,8 +244,9 @@ behind it.
 
 The skew limit also bounds how far the other links run ahead of a member
 that stops sending while its clock and framing stay intact. If link 3 falls
-silent inside event E, the skew limit closes E with link 3's ``error`` when
-E + 3 opens. Until then the finished modules of E + 1 and E + 2 from links 0
+silent inside event E, the skew limit closes E with link 3's ``error`` as
+soon as another link enters E + 3 at its own header, which is the operation
+after the one that opens E + 3. Until then the finished modules of E + 1 and E + 2 from links 0
 to 2 keep their output blocks, because E is not sent. On the first 300
 events of the model's mix (seed 1) those six link-events need 113 to 148
 blocks (median 130), and the 12-core pool has 184 blocks for later events
