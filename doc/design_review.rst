@@ -279,18 +279,21 @@ A cover that does not exist yet is marked pending.
        short with no error although the link lost its framing while it was
        open.
      - serious
-     - The decoder marks a trailer item whose word's number differs from the
-       open event (payload bit 30, unused today), and the event unit closes
-       the link's share with an error when that mark or the restored bit is
-       set. Event 0x67 of (a) then shows link 0's error, and in (b) the
-       restored trailer or the fake trailer's number (a match only by chance,
-       1 in 2^24) does the same. A trailer word that is itself corrupted then
-       flags its event too, as the mismatched trailer of top case
-       ``malformed`` will show.
-     - pending. Top case ``upset_header_near`` expects the unflagged event
-       today and changes with the fix. No top case slips in mid-event
-       (``hand_framing_loss`` and ``rejoin_after_framing_loss`` garble the
-       words, which makes every word malformed)
+     - Fixed in the decoder, the event engine and the model. The decoder
+       marks an event trailer item whose word's number differs from the
+       open event (payload bit 30), and the engine closes the link's share
+       with an error when that mark or the restored bit is set. Where the
+       header of (a) is taken, event 0x67 shows link 0's error, and in (b)
+       the restored trailer or the fake trailer's number (a match only by
+       chance, 1 in 2^24) does the same. A trailer word that is itself
+       corrupted flags its event too.
+     - top cases ``upset_header_near`` (0x66, taken in place of 0x65, with
+       link 0's error), ``malformed`` (0x502 with an error on every link,
+       from its mismatched trailer) and ``restart_upset_header`` (0x1010
+       with link 0's error as well), decoder case ``restore`` (the mark on
+       a trailer item). No top case slips in mid-event (``hand_framing_loss`` and
+       ``rejoin_after_framing_loss`` garble the words, which makes every
+       word malformed)
    * - A4
      - An upset header inside the forward window takes a trailing link out
        of sync. Links 0 to 2 have entered event 101, while link 3, after a
@@ -307,9 +310,21 @@ A cover that does not exist yet is marked pending.
        event that some link entered at its own header without a skip. A
        header that jumps ahead still opens the events in between, but it
        does not move that reference, so one upset word reaches no other
-       link. The rule goes into the event model before the RTL changes.
-     - pending. ``upset_header_window_edge`` has every link in step when the
-       upset comes
+       link. Done in ``formal/event_rules.m`` and ``formal/protocol.m``
+       first, then in the model and the event table. With the window from
+       A5 the case reads: link 0's header 103 in place of 102, two past the
+       reference 101, and link 3 stays in sync. Taken literally the rule
+       lets an event number missing on every link leave the reference
+       behind, and the next header of every link falls outside the window.
+       So a link that enters after skipping only events that other headers
+       opened does move the reference (events page, Normal operation).
+     - ``formal/event_rules.m``, which fails within a second with the old
+       rule ("an upset header took another link out of sync"), and the
+       model tests ``test_upset_inside_the_window_spares_a_trailing_link``
+       and ``test_event_missing_on_every_link_moves_the_reference``.
+       No top case yet: every existing case gives the same output, and
+       ``upset_header_window_edge`` has every link in step when the upset
+       comes
    * - A5
      - A member that stops sending data, with its clock and framing intact,
        stops the other links. Link 3 falls silent inside event E at full
@@ -331,11 +346,17 @@ A cover that does not exist yet is marked pending.
      - The lead of the other links is bounded by the blocks. With S = W = 2
        (join distance 3) the skew limit closes E when E + 3 opens, and six
        link-events of the mix need at most 148 blocks. This halves the skew
-       that links may have, and it goes into the event model with A4's
-       rule. A silence time short enough to act first (about 10 us) would
-       also end legitimate stalls such as the 25 us of ``hand_stall_loss``.
-     - pending, a full-rate case with one link's sender stopped and its
-       framing kept
+       that links may have. A silence time short enough to act first (about
+       10 us) would also end legitimate stalls such as the 25 us of
+       ``hand_stall_loss``. Done in the event table, the model and the
+       Murphi models, with the derivation on the events page.
+     - top cases ``skew_limit`` (sync lost when E + 3 opens),
+       ``upset_header_near`` and ``upset_header_window_edge`` (window 2),
+       ``upset_header_far``, ``upset_header_behind`` and the two rejoin
+       cases (join distance 3), ``reserve_core`` (later events at most two
+       ahead), event unit cases ``one_wrong_header`` and
+       ``upset_at_window_edge``. A full-rate case with one link's sender
+       stopped and its framing kept is still pending
    * - A6
      - At the pins a lost link's error trailer cannot come within 20 us. The
        specification meets the bar in the event table (about 5.4 us), but

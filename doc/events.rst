@@ -114,8 +114,26 @@ The engine picks in this priority:
 
 An event trailer from a live link that is in an event closes its share of
 that event (``done``), clears ``in_event`` and is accepted. A trailer at any
-other time is dropped. The trailer's event number and restored bit are not
-used, because the decoder already closes on a mismatch.
+other time is dropped. The share closes with ``error`` as well when the
+trailer item has its restored bit (payload bit 31) or its mismatch mark
+(payload bit 30) set. The decoder sets the mark when the trailer word's event
+number differs from the event it has open, and the item itself always
+carries the open event's number, so the engine never compares numbers.
+
+A suspect trailer is the only sign of some faults that leave the framing
+intact for a while. For example, link 1 has entered 0x65 when link 0's
+header 0x65 arrives with bit 1 flipped. It reads 0x67, two past the
+reference event (below) and so inside the forward window. Link 0 skips 0x65
+and 0x66 with ``error`` and enters 0x67 with its modules of 0x65. Its
+trailer word still says 0x65, so the decoder marks it, and event 0x67 goes
+out with link 0 in ``error`` rather than as a clean event holding the wrong
+hits. A slip of the word boundary in mid-event turns about one hit in eight
+into a control word. The first fake trailer or header closes the open event
+long before the framing loss is detected, either through a trailer that the
+decoder restores or through a fake trailer whose number matches only by
+chance (1 in 2^24), so that event closes with ``error`` too. A trailer word
+that is itself corrupted flags its event in the same way, although the
+event's hits are whole.
 
 An event header with number N from a live link is taken in steps, one
 operation each, while the header stays at the head of the stream:
@@ -125,17 +143,36 @@ operation each, while the header stays at the head of the stream:
 2. A header with the restored bit, from a link that has not joined, is
    refused.
 3. If N is older than ``pos``, the header is refused. If N is also more than
-   the skew limit behind the newest opened event, the link loses sync.
+   the skew limit behind the reference event, the link loses sync.
 4. If ``pos`` is already open: when N equals ``pos`` the link enters the
    event (``in_event``, ``joined``, ``pos`` = N + 1) and the header is
    accepted. When N is newer, the link skips event ``pos``: its share closes
    with ``error`` and the event gets ``skipped``, ``pos`` steps by one, and
    the header is looked at again.
 5. If ``pos`` is not yet open: when N is more than the forward window ahead
-   of the newest opened event, the header is refused and the link loses
-   sync. A restored header is refused. Otherwise the next event, newest + 1,
-   is opened, and the header is looked at again. The open waits while that
+   of the reference event, the header is refused and the link loses sync.
+   A restored header is refused. Otherwise the next event, newest + 1, is
+   opened, and the header is looked at again. The open waits while that
    event's table entry still holds the event 16 numbers older.
+
+The reference event is the newest event that some link entered at its own
+header without jumping ahead. An entry in step 4 makes N the reference when
+N is newer than it, unless the header has the restored bit, or the header
+both skipped an event and opened an event in its earlier steps. The event
+opened at a restart is the reference after it. A header that jumps ahead
+therefore still opens and skips the events in between, but it leaves the
+reference where it was. In normal running the leading link opens and enters
+each event, so the reference equals the newest opened event and the rules
+read as if they were measured from the newest.
+
+An entry after skipping only events that other headers opened does move the
+reference. Without that, an event number that is missing on every link
+would leave the reference behind for good. For example, no link sends 0x12.
+Link 2's header 0x13 opens 0x12, skips it, opens 0x13 and enters it,
+leaving the reference at 0x11. Link 3's header 0x13 then skips 0x12, which
+link 2 opened, and enters 0x13, and that entry makes 0x13 the reference. If
+it did not, every header 0x14 would be three past the reference and take its
+link out of sync.
 
 An event opens with ``member`` set for every live link whose ``pos`` is at or
 before the new number, and every other field clear. A link whose header
@@ -153,15 +190,14 @@ applied if the decoder withdrew the item while the operation ran.
      - Value
      - Use
    * - Skew limit S
-     - 3 events
-     - a live link with ``newest - pos + 1 > S`` loses sync
+     - 2 events
+     - a live link with ``reference - pos + 1 > S`` loses sync
    * - Forward window W
-     - 3 events
-     - a header more than W ahead of the newest opened event takes its link
-       out of sync
+     - 2 events
+     - a header more than W ahead of the reference takes its link out of sync
    * - Join distance
-     - S + 1 = 4 events
-     - a link that returns or loses sync gets ``pos = newest + 4``
+     - S + 1 = 3 events
+     - a link that returns or loses sync gets ``pos = newest + 3``
    * - Silence time
      - 8,192 cycles (102.4 us)
      - a live link that has an event waiting on it and offers no item for
@@ -169,27 +205,57 @@ applied if the decoder withdrew the item while the operation ran.
 
 Loss of sync closes every event waiting on the link with ``error`` (that is
 ``done`` and ``error`` for each open event where the link is a member and not
-done), clears ``in_event`` and ``joined``, and sets ``pos = newest + 4``. The
-link stays live, so it becomes a member again from that event on and its
-items are dropped until then. The silence timer runs only while the link's
-decoder offers no item (``dec_valid`` low) and some event waits on the link,
-and it restarts whenever an item is offered.
+done), clears ``in_event`` and ``joined``, and sets ``pos = newest + 3``. The
+join event is counted from the newest opened event, not from the reference,
+because it must not be open yet. The link stays live, so it becomes a member
+again from that event on and its items are dropped until then. The silence
+timer runs only while the link's decoder offers no item (``dec_valid`` low)
+and some event waits on the link, and it restarts whenever an item is
+offered.
 
 The forward window keeps an upset in one header word from touching the other
 links. With all four links at event 100, link 0 sends a well-formed header
 1,100 in place of 101. If the header is taken before the other links open
-101, link 0 loses sync with ``pos`` = 104, and links 1 to 3 open 101, 102 and
-103 without it. If 101 is already open, link 0 skips it with ``error`` first,
-then loses sync with ``pos`` = newest + 4. Either way link 0's headers 101 to
-103 are refused, it is a member again from the join event on, and no other
+101, link 0 loses sync with ``pos`` = 103, and links 1 to 3 open 101 and 102
+without it. If 101 is already open, link 0 skips it with ``error`` first,
+then loses sync with ``pos`` = newest + 3. Either way link 0's headers 101 and
+102 are refused, it is a member again from the join event on, and no other
 link sees an error.
 
-The window must not be wider than the skew limit. With W = 4, a header 104
-in the same place would be taken. It opens 101 to 104, and links 1 to 3,
-still at ``pos`` = 101, are then 4 events behind the newest and lose sync, so
-one upset word closes four events with an error on every link. With W = S =
-3 the worst upset that is taken (103) leaves the other links exactly at the
-skew limit.
+An upset inside the window reaches no other link either, because it does
+not move the reference. Links 0 to 2 have entered 101, and link 3, after a
+heavy event 100, is still in 100 with ``pos`` 101. The reference is 101.
+Link 0's next header reads 103 in place of 102, two past the reference, so
+it is taken. Link 0 opens and skips 102, then opens and enters 103, and the
+reference stays at 101, so link 3 is 101 - 101 + 1 = 1 event behind it and
+keeps its sync. The reference moves on as links 1 and 2 enter 102 and 103.
+Link 0's own headers 102 and 103 are refused as older than ``pos``, event
+103 shows link 0's ``error`` through its marked trailer, and link 0 enters
+104 at its own header. Measured from the newest event, link 3 would have
+been 103 - 101 + 1 = 3 events behind and lost sync. Events 100 to 103
+would have closed with its error, and it would have rejoined only at 106,
+for one upset word on another link.
+
+The window bounds how far one header can open events beyond the reference,
+so the newest opened event is never more than W past it. Before the
+reference was used, the window also had to be no wider than the skew limit,
+since a header taken W ahead of the newest put the level links W events
+behind it.
+
+The skew limit also bounds how far the other links run ahead of a member
+that stops sending while its clock and framing stay intact. If link 3 falls
+silent inside event E, the skew limit closes E with link 3's ``error`` as
+soon as another link enters E + 3 at its own header, which is the operation
+after the one that opens E + 3. Until then the finished modules of E + 1 and E + 2 from links 0
+to 2 keep their output blocks, because E is not sent. On the first 300
+events of the model's mix (seed 1) those six link-events need 113 to 148
+blocks (median 130), and the 12-core pool has 184 blocks for later events
+once the reserve core keeps its 8. So the other links always reach the
+header of E + 3. With S = 3 the nine link-events up to E + 3 needed 176 to
+216 blocks (median 194), the blocks could run out first, no link reached
+E + 4, and E closed only at the silence timeout, 102.4 us later. The silence
+time cannot simply be cut to about 10 us instead, because it would also end
+legitimate stalls such as the 25 us of ``hand_stall_loss``.
 
 Link loss and return
 ~~~~~~~~~~~~~~~~~~~~
@@ -213,10 +279,10 @@ follows when the event leaves, after its other members and its dispatched
 modules.
 
 When ``link_down`` falls, the link returns as fresh if the unit is
-restarting, and otherwise as live with ``pos = newest + 4``, ``in_event`` and
+restarting, and otherwise as live with ``pos = newest + 3``, ``in_event`` and
 ``joined`` clear. The join event is fixed when the link returns, so a link
 with a longer cable that delivers each header 200 ns after the others still
-rejoins. It is a member of event newest + 4 when that event opens, whichever
+rejoins. It is a member of event newest + 3 when that event opens, whichever
 link opens it, and enters it when its own header arrives. Its items before
 then are dropped. A link that returns inside a module gets a header restored
 by its decoder from the decoder's last event number. That header is refused
@@ -747,13 +813,16 @@ model is cut to run within five minutes.
      - Scope
    * - ``protocol.m``
      - Two links, three cores of two slots and two blocks, three events,
-       a two-entry table, skew limit 1, window 2. Link skip, one loss of
+       a two-entry table, skew limit 2, window 2. Link skip, one loss of
        link 0 with return, silence, restart. Units act atomically. Checks
        block and slot ownership, each module sent once and in its own event,
        event order on each output link, the reserve rule, and deadlock.
    * - ``event_rules.m``
-     - The same links and table with one header upset and headers restored
-       on return; the pool is a module that completes at any later time.
+     - The same links with a three-entry table, one header upset per run
+       (the next number on link 0, a number far ahead on link 1) and
+       headers restored on return. The pool is a module that completes at
+       any later time. Besides the checks above it fails when an upset
+       header takes another link out of sync.
    * - ``dispatch.m``
      - The dispatch pipeline cycle by cycle: three cores, two events, the
        registered wishes, fits, oldest flags, base vectors, reserve count and
@@ -784,15 +853,17 @@ loss, upset or skip per run, wrap-around of event numbers, module sizes
 other than one or two blocks and a budget of two small modules, and the
 latency itself. In the merger model every module owns one block, which its
 copy reads, so the early free of blocks that a copy does not read is checked
-only by the unit testbench. The message models keep a window of 2 with a
-skew limit of 1, one wider than the RTL's rule. The window only decides which
-links take an error, not ownership, order or progress, and the top-level case
-``upset_header_window_edge`` checks the edge. At this size a leading link is at most one event ahead, so
-the pool model cannot fill the cores with later events. It checks that the
-reserve rule always holds, and the full-rate testbench case shows why it is
-needed. The silence timeout fires in the models only for a link whose sender
-has stopped, so a stream of headers far behind the newest event is covered
-by the testbench, not by the models.
+only by the unit testbench. The message models use the RTL's skew limit
+and window of 2, so with three events a leading link is at most two events
+ahead, and in the pool model that is not enough to fill the cores with later
+events. It checks that the reserve rule always holds, and the full-rate
+testbench case shows why it is needed. The silence timeout fires in the
+models only for a link whose sender has stopped, so a stream of headers far
+behind the reference is covered by the testbench, not by the models.
+``event_rules.m`` gives each link one kind of upset, because both kinds on
+both links took 415 s with four threads (47 million states). The models do
+not check the error bits of an event, so the error of a suspect trailer
+(restored or mismatched) is checked by the testbenches only.
 
 The models found these faults in the rules while they were being written:
 
@@ -821,7 +892,12 @@ The models found these faults in the rules while they were being written:
 Two faults were found by reasoning and then confirmed with the models: a
 header far behind the newest event must take its link out of sync, or an
 upset in the first header after a restart stops every link, and a pop must
-not overlap a push on the same stack.
+not overlap a push on the same stack. A third, an upset inside the window
+that takes a trailing link out of sync, was found in review. With the skew
+limit and the window measured from the newest event, ``event_rules.m``
+reports it within a second (after 1,115 and 13,457 states in two runs on
+four threads): link 0 leads by one event and its upset header opens two
+more. With the reference event it passes.
 
 Unit testbench
 --------------
@@ -888,14 +964,14 @@ trailer into the case's log.
        carry ``error`` and ``skipped`` for that link only.
    * - ``one_wrong_header``
      - All links at event 100, link 0 sends 1,100 in place of 101. No error for
-       links 1 to 3, link 0 no member of 101 to 103 or closing them with
+       links 1 to 3, link 0 no member of 101 and 102 or closing them with
        ``error``, one pulse on ``count_pulse[8]`` and none on
-       ``count_pulse[11:9]``, link 0 a member again by event 106.
+       ``count_pulse[11:9]``, link 0 a member again by event 105.
    * - ``upset_at_window_edge``
-     - Link 0 sends 104 in place of 101 ahead of the other links, one past
-       the window, and later 110 in place of 108, the widest jump taken. The
-       first takes link 0 out of sync, the second makes it skip 108 and 109
-       with ``error``, and no other link loses sync or takes an error.
+     - Link 0 sends 103 in place of 101 ahead of the other links, one past
+       the window, and later 109 in place of 108, the widest jump taken. The
+       first takes link 0 out of sync, the second makes it skip 108 with
+       ``error``, and no other link loses sync or takes an error.
    * - ``link_loss_and_return``
      - Link 2 down for 900 cycles between events while its sender moves on.
        Its open events close with ``error`` within 30 cycles of the down flag,
@@ -903,7 +979,7 @@ trailer into the case's log.
    * - ``trailing_link_rejoins``
      - Link 3's items arrive 16 cycles after the others, and it is down for
        800 cycles. It is a member, with its modules, of every event from
-       newest + 4 at its return.
+       newest + 3 at its return.
    * - ``silent_member``
      - After a reset link 0 sends event 0 and links 1 to 3 send nothing. Event
        0 goes out with ``member`` 1111 and ``error`` 1110 on both links after

@@ -174,8 +174,10 @@ the file slot given:
      - the type of each word is set to ``1100``, so every word is malformed
        and no sync word goes out
    * - ``slip``
-     - ignored
-     - one extra bit time, which moves the word alignment
+     - bit times
+     - a positive amount repeats the last bit time that many times before the
+       word, and a negative one leaves out that many bit times at the end of
+       the word. The clock runs on, and the word boundary moves.
 
 Each sender logs its faults and the time of every event header and trailer it
 sends in ``sender_link<k>.txt``. ``tb/link_receiver.v`` samples the lanes on
@@ -266,9 +268,10 @@ relaxes the comparison for those events only, using the reset times in
   event opened later, nor send modules for it.
 
 A clock stopped for good, a clock stopped for 400 ns or more (the clock
-monitor's 32 core cycles) and a garble are losses. A link whose clock or
-framing comes back stays free until 40 us after that, because it rejoins only
-at a join event. The checker reports the time
+monitor's 32 core cycles), a garble and a slip are losses, timed from the
+fault. A link whose clock or framing comes back stays free until 40 us after
+that, because it rejoins only at a join event. For a slip the framing is
+taken to be back 6 us after it, past the 5.12 us of the framing loss. The checker reports the time
 from the loss to the last output trailer of the events that link k had open,
 and fails above the specification's 20 us link-loss closure. This time is
 taken at the output, so it can only be longer than the closure itself.
@@ -621,9 +624,30 @@ predicted members, errors, flags and modules. A loss while no expected event
 is open on the link is reported with nothing to time instead of failing.
 Resets are still relaxed as above.
 
+Some cases also carry rules of their own in ``CASE_RULES`` of
+``tests/check_top.py``. A rule names an event that must show a given input
+link's error, an input link that must be a member of every event without an
+error, or an event whose trailers must leave before any input link sends a
+later event's header. The checker applies each rule to ``expect.txt`` and to
+both output links, so a model and an RTL that lack the same rule still fail.
+The same facts go into the case's ``required`` log entries where the model
+logs them. Every word of these cases is in the prediction, so a word dropped
+by a crossing FIFO shows up as a missing or changed module.
+
+The event model knows no slip. For a slip that leaves out one bit time, the
+case generator gives the model the words as the receiver reads them at the
+old boundary, each made of the last 28 bits of its slot and the first 4 bits
+of the next, up to the framing loss 256 slots after the last sync word. A
+hit then carries its row bits 5 to 2 as its type. The loss itself is handed
+to the model as a garble of 10 idle slots, so the link comes back 0.3 to
+0.8 us after it, on idle slots at the new boundary. The slip cases are listed
+in ``REVIEW_CASES`` of ``model/schedclust/cases.py`` with the other cases of
+review rows A3 to A5, apart from ``EVENT_CASES``, because the model's own
+tests give the faults of ``EVENT_CASES`` straight to the event model.
+
 Event numbers are in hex. Events come 3 us apart and every link sends two
-modules of 2 to 6 hits per event unless stated. In the last column, R and C
-are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
+modules of 2 to 6 hits per event unless stated. In the last column, R, C and
+A are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
 ``runs/ordering-model.md`` and the cases as on the events page.
 
 .. list-table::
@@ -635,47 +659,50 @@ are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
    * - ``rejoin_after_clock_loss``
      - Link 3 trails by 200 ns and its clock stops inside event 12 for
        11.4 us. Event 12 shows link 3's error and keeps its two modules.
-       Link 3 is no member of 13 to 19, its headers 17 to 19 are refused, and
-       it is a member of 1A (16, the newest at its return, plus 4) and later
-       events, with its modules.
+       Link 3 is no member of 13 to 18, its headers 17 and 18 are refused,
+       and it is a member of 19 (16, the newest at its return, plus 3) and
+       later events, with its modules.
      - R3, C1, events page case 9
    * - ``rejoin_after_framing_loss``
      - The same with link 3's words garbled for 555 slots from inside event
        12. Framing is lost 256 slots after its last sync word, so 12 to 14
-       show its error, 15 to 19 have members 7 and it rejoins at 1A.
+       show its error, 15 to 18 have members 7 and it rejoins at 19.
      - R3, C1, events page case 9
    * - ``upset_header_far``
      - All links have finished event 64 when link 0 sends header 44C in
-       place of 65, 1 us before the others open 65. Link 0 alone loses sync. Events 65 to 67 have
-       members E and no error, link 0's headers 66 and 67 are refused and it
-       is a member again from 68.
+       place of 65, 1 us before the others open 65. Link 0 alone loses sync.
+       Events 65 and 66 have members E and no error, link 0's header 66 is
+       refused and it is a member again from 67.
      - C3, events page case 11
    * - ``upset_header_near``
-     - The same with 67, inside the window. Link 0 opens and skips 65 and 66
-       (error and skipped), enters 67 with the modules it sent behind the
-       wrong header, and its headers 66 and 67 are refused. No other link
+     - The same with 66, two past the newest and inside the window. Link 0
+       opens and skips 65 (error and skipped), enters 66 with the modules it
+       sent behind the wrong header, and its own header 66 is refused. Its
+       trailer still says 65, so 66 must show link 0's error. No other link
        shows an error.
-     - C3
+     - C3, A3
    * - ``upset_header_window_edge``
-     - The same with 68, four ahead of the newest. Link 0 alone loses sync and
-       the result is that of ``upset_header_far`` (see the forward window
+     - The same with 67, three ahead of the newest. Link 0 alone loses sync
+       and the result is that of ``upset_header_far`` (see the forward window
        below).
      - C3
    * - ``upset_header_behind``
      - Link 2 trails in event 46, whose header carries 6, more than the skew
-       limit behind the newest. Link 2 loses sync, 46 shows its error, 47 to
-       49 have members B and it rejoins at 4A.
+       limit behind the newest. Link 2 loses sync, 46 shows its error, 47 and
+       48 have members B and it rejoins at 49.
      - header far behind
    * - ``skipped_events``
-     - Link 2 sends nothing for 0A, link 1 nothing for 0C and 0D, and link 3
-       nothing for 0F, sending its header 10 before the others open 0F. Each
-       skipped event has the link's error and the skipped flag, link 3 opens
-       0F itself, and no other event changes.
+     - Link 2 sends nothing for 0A. Link 1 sends nothing for 0C and 0D and
+       its header 0E before the others open 0E, because it would lose sync
+       if another link opened 0E first. Link 3 sends nothing for 0F and its
+       header 10 before the others open 0F. Each skipped event has the link's
+       error and the skipped flag, links 1 and 3 open 0E and 0F themselves,
+       and no other event changes.
      - R3
    * - ``skew_limit``
-     - Link 1 goes quiet inside event 31 and comes back with 37. It loses
-       sync when 35 opens, so 31 to 35 show its error (31 keeps its module),
-       36 to 38 have members D and it rejoins at 39.
+     - Link 1 goes quiet inside event 31 and comes back with 36. It loses
+       sync when 34 opens, so 31 to 34 show its error (31 keeps its module),
+       35 and 36 have members D and it rejoins at 37.
      - skew limit
    * - ``silent_member``
      - After the power-on restart link 0 sends event 0 and the other links
@@ -705,20 +732,97 @@ are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
      - ordering fault 2
    * - ``reserve_core``
      - Link 0 holds event 50 open and sends its 256-hit module after links 1
-       to 3 have sent 378 one-block modules of 51 to 53, more than 23 cores
-       hold besides the reserve. Every event must come out whole, which needs
-       the idle core kept for the oldest event.
+       to 3 have sent 378 one-block modules of 51 and 52, more than 23 cores
+       hold besides the reserve. They send 53 only after link 0 has entered
+       51, to stay within the skew limit. Every event must come out whole,
+       which needs the idle core kept for the oldest event.
      - ordering fault 5, events page case 3
+   * - ``upset_header_bit_flip``
+     - Link 0 trails in event 65, and its header has bit 1 flipped and reads
+       67. The other links have opened 65, so 67 is two past the newest and
+       inside the window. Link 0 skips 65 and 66 and enters 67 with its
+       modules of 65. Its trailer still says 65, so 67 must show link 0's
+       error, and no other link may show an error.
+     - A3
+   * - ``slip_fake_header``
+     - Link 2 leaves out one bit time inside its second module of event 22.
+       Two words after the slip a hit of row 33 reads as event header
+       694000, so the decoder restores the module and event trailers in
+       front of it, and 22 must show link 2's error with that module cut
+       short. The fake header lies beyond the window and takes link 2 out of
+       sync. Framing is lost 256 slots after the last sync word, and link 2
+       is a member again from its join event.
+     - A3
+   * - ``slip_fake_trailer``
+     - The same with a hit of row 45, which reads as an event trailer. 22
+       must show link 2's error. Link 2 keeps its sync until the framing
+       loss, so 23, opened before it, shows link 2's error too.
+     - A3
+   * - ``silent_link_full_rate``
+     - Links 0 to 2 send events 300 to 304 at about 42 M hits/s, each with
+       13 modules of the mix of 33 to 64 hits, two output blocks each. Link
+       3 sends two modules of 300 and then only sync words, with its clock
+       and framing kept. The finished modules of three later events on links
+       0 to 2 need 234 blocks, more than the 184 open to later events, and
+       those of two need 156. 300 must show link 3's error and leave before
+       any link sends the header of 304.
+     - A5
+   * - ``upset_header_trailing``
+     - Link 3 sends a heavy event 64, modules of 100 and 60 hits and its
+       trailer 5.6 us after its header, and is still in 64 when links 0 to 2
+       have entered 65 and link 0's header of 66 reads 65 + W, the widest
+       jump that the window takes. Link 3 then sends 65 and 66 at once. It
+       must be a member of every event and never show an error.
+     - A4
+
+The cases of review rows A3 to A5 were run under Verilator (seed 1) on the
+tree before each rule and on the tree with it. Before a rule the model and
+the RTL agree, so the strict comparison passes and the case fails on its own
+rule, except where the table says more. Times are bench times, and the links
+start at 47.06 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before the rule
+     - With the rule
+   * - ``upset_header_near``
+     - 67 (the case then sent 67 with a window of 3) leaves with errors 0
+     - passes
+   * - ``upset_header_bit_flip``
+     - 67 leaves with trailer BF000467, errors 0
+     - passes
+   * - ``slip_fake_header``, ``slip_fake_trailer``
+     - 22 leaves with errors 0 and link 2's second module cut short
+     - pass, 22's trailers leave 1.9 us after the slip
+   * - ``silent_link_full_rate``
+     - 300 leaves at 151.4 us, 103.1 us after link 3's last word, when its
+       silence times out. The crossing FIFOs of links 0 to 2 drop 368, 498
+       and 304 words from 106.3 us on, and 304 never completes.
+     - passes, 300 leaves 13.6 us before any link sends the header of 304,
+       and no crossing FIFO drops a word
+   * - ``upset_header_trailing``
+     - link 3 loses sync, so 64 to 67 show its error and 68 and 69 leave
+       without it (64 to 68 and 69 to 6B with limits of 3)
+     - passes, link 0 skips 66 and enters 67 and link 3 stays in step
+
+The drop counts come from a probe of the drop pulse of each crossing FIFO
+(bit 6 of each link's ``count_pulse``), added to ``top_tb`` for those two
+runs only. The bench does not keep it, because the netlist run of ``top_tb``
+cannot name internal nets.
 
 Where the events page leaves a point open, the model reads it as follows.
 
-- The forward window equals the skew limit, 3. The case
-  ``upset_header_window_edge`` failed with a window of 4, where the header 68
-  opened 65 to 68 while the other links had finished 64 and put all three
-  past the skew limit. A link that has not yet entered the newest event can
-  still be taken out by an upset three ahead, and a returning link that leads
-  the others by its whole join distance cannot open its own join event. No
-  other case depends on the window, and a model test checks that.
+- The forward window equals the skew limit, 2, and both are measured from
+  the reference event of the events page. The case
+  ``upset_header_window_edge`` fails with a window one wider than the skew
+  limit, where the header three ahead opens every event up to it while the
+  other links have finished 64 and puts all three past the skew limit. A
+  link still in an older event is not taken out by an upset that the window
+  takes (``upset_header_trailing``). A returning link that leads the others
+  by its whole join distance cannot open its own join event. No other case
+  of ``EVENT_CASES`` depends on the window, and a model test checks that.
 - The silence timer counts consecutive cycles in which the link is live,
   some event waits on it and it offers no item. Any other cycle sets it back
   to zero.
@@ -728,7 +832,7 @@ Where the events page leaves a point open, the model reads it as follows.
   that comes back inside a module restores the number after the last header
   it saw before the loss.
 - A link whose header lies outside the window loses sync and rejoins at the
-  newest event plus 4. It does not rejoin at its own next header.
+  newest event plus 3. It does not rejoin at its own next header.
 
 Of the cases the events page lists from the ordering model, cases 4 to 7
 (two links on one core, the reserve count across the pipeline, starvation and

@@ -1,7 +1,8 @@
 -- Dispatch, completion and merge at message level: two links, the event
 -- table, three cores of two slots and two output blocks, the completion
 -- store, the merger and two output links, with link skip, loss, rejoin and
--- the silence timeout. Upsets and restored headers are in event_rules.m.
+-- the silence timeout. The skew limit and the window are measured from the
+-- reference event. Upsets and restored headers are in event_rules.m.
 
 const
   LINKS: 2;
@@ -10,7 +11,7 @@ const
   BLOCKS: 2;
   EVENTS: 3;
   TABLE: 2;
-  SKEW: 1;
+  SKEW: 2;
   WINDOW: 2;
   RESERVE: 2;
   BUDGET: 2;
@@ -52,6 +53,8 @@ type
     pos: num_t;
     inev: boolean;
     joined: boolean;
+    jumped: boolean;
+    opened_here: boolean;
   end;
 
   entry_t: record
@@ -91,6 +94,7 @@ var
   dl: array[link_t] of dlink_t;
   tab: array[tag_t] of entry_t;
   newest: num_t;
+  ref: num_t;
   restart: boolean;
   md: array[mod_t] of module_rec;
   slot: array[core_t] of array[slot_t] of mod_t;
@@ -277,6 +281,8 @@ begin
   dl[k].pos := newest + SKEW + 1;
   dl[k].inev := false;
   dl[k].joined := false;
+  dl[k].jumped := false;
+  dl[k].opened_here := false;
 end;
 
 -- skew and restart rules, applied after every change
@@ -285,7 +291,7 @@ var any_joined: boolean;
 begin
   for k: link_t do
     if dl[k].st = L_LIVE then
-      if newest + 1 > dl[k].pos + SKEW then out_of_sync(k); end;
+      if ref + 1 > dl[k].pos + SKEW then out_of_sync(k); end;
     end;
   end;
   if !restart then
@@ -302,6 +308,8 @@ begin
           undefine dl[k].pos;
           dl[k].inev := false;
           dl[k].joined := false;
+          dl[k].jumped := false;
+          dl[k].opened_here := false;
         end;
       end;
     end;
@@ -330,6 +338,7 @@ begin
     undefine ol[j].last;
   end;
   open_event(x);
+  ref := x;
   dl[k].inev := true;
   dl[k].pos := x + 1;
   dl[k].joined := true;
@@ -344,7 +353,7 @@ begin
   if dl[k].st != L_LIVE | dl[k].inev then return false; end;
   n := head[k].num;
   p := dl[k].pos;
-  if n < p | opened(p) | n > newest + WINDOW then return false; end;
+  if n < p | opened(p) | n > ref + WINDOW then return false; end;
   return tab[tag_of(newest + 1)].open;
 end;
 
@@ -375,12 +384,15 @@ begin
     undefine dl[k].pos;
     dl[k].inev := false;
     dl[k].joined := false;
+    dl[k].jumped := false;
+    dl[k].opened_here := false;
   end;
   for t: tag_t do
     undefine tab[t];
     tab[t].open := false;
   end;
   undefine newest;
+  undefine ref;
   restart := true;
   for m: mod_t do
     undefine md[m];
@@ -468,6 +480,8 @@ ruleset k: link_t do
     undefine dl[k].pos;
     dl[k].inev := false;
     dl[k].joined := false;
+    dl[k].jumped := false;
+    dl[k].opened_here := false;
     settle();
   end;
 
@@ -529,9 +543,10 @@ ruleset k: link_t do
         dl[k].inev := false;
       elsif n < p then
         undefine head[k];
-        if newest > n + SKEW then out_of_sync(k); end;
+        if ref > n + SKEW then out_of_sync(k); end;
       elsif opened(p) then
         if n = p then
+          if !(dl[k].jumped & dl[k].opened_here) & n > ref then ref := n; end;
           dl[k].inev := true;
           dl[k].pos := p + 1;
           dl[k].joined := true;
@@ -539,13 +554,20 @@ ruleset k: link_t do
         else
           close_share(p, k, true);
           dl[k].pos := p + 1;
+          dl[k].jumped := true;
         end;
-      elsif n > newest + WINDOW then
+      elsif n > ref + WINDOW then
         undefine head[k];
         out_of_sync(k);
       else
         open_event(newest + 1);
+        dl[k].opened_here := true;
       end;
+    end;
+    -- the flags belong to the header being taken
+    if isundefined(head[k].kind) then
+      dl[k].jumped := false;
+      dl[k].opened_here := false;
     end;
     settle();
   end;
@@ -767,3 +789,5 @@ invariant "a link inside an event is waited for"
        & !tab[tag_of(dl[k].pos - 1)].done[k])
   end;
 
+invariant "the reference is an opened event and the window holds"
+  isundefined(ref) | (ref <= newest & newest <= ref + WINDOW)

@@ -18,10 +18,10 @@ SLOT_NS = 20.0
 CYCLE_NS = 12.5
 OPERATION_NS = 6 * CYCLE_NS
 
-SKEW_LIMIT = 3
+SKEW_LIMIT = 2
 # No wider than the skew limit, because a header further ahead pushes links
 # that have finished the newest event past the skew limit.
-FORWARD_WINDOW = 3
+FORWARD_WINDOW = 2
 JOIN_DISTANCE = SKEW_LIMIT + 1
 SILENCE_NS = 8192 * CYCLE_NS
 TABLE_ENTRIES = 16
@@ -188,7 +188,9 @@ def link_timeline(link, slots, faults):
             elif kind == words.ITEM_HIT:
                 items[-1].value.hits.append(words.parse_hit_payload(payload))
             else:
-                items.append(Item(time, "trailer", None, epoch))
+                # a restored trailer, or one whose word named another event
+                suspect = bool(words.field(payload, 31, 30))
+                items.append(Item(time, "trailer", suspect, epoch))
     result = []
     for item in items:
         if item.kind == "module":
@@ -226,6 +228,9 @@ class LinkState:
         self.pos = None
         self.in_event = False
         self.joined = False
+        # the header being taken has skipped an event, or opened one
+        self.jumped = False
+        self.opened_here = False
         self.quiet_from = None
         self.epoch = 0
 
@@ -252,6 +257,8 @@ class Engine:
         self.round_robin = 0
         self.restarting = True
         self.newest = None
+        # newest event that a link entered at its own header without a skip
+        self.reference = None
         self.opened = []
         self.log = []
 
@@ -328,6 +335,8 @@ class Engine:
             self.close_share(entry, link, now, error=True)
         state.in_event = False
         state.joined = False
+        state.jumped = False
+        state.opened_here = False
         state.pos = (self.newest + JOIN_DISTANCE) & 0xFFFFFF
         self.log.append(("sync", link, cause))
 
@@ -338,6 +347,8 @@ class Engine:
         state.state = "down"
         state.in_event = False
         state.joined = False
+        state.jumped = False
+        state.opened_here = False
         state.epoch += 1
         self.log.append(("down", link, None))
 
@@ -367,7 +378,7 @@ class Engine:
         state = self.links[link]
         if state.state != "live" or self.newest is None:
             return None
-        if event_difference(self.newest, state.pos) + 1 > SKEW_LIMIT:
+        if event_difference(self.reference, state.pos) + 1 > SKEW_LIMIT:
             return "skew"
         if state.quiet_from is not None and now - state.quiet_from >= SILENCE_NS:
             return "silence"
@@ -384,13 +395,14 @@ class Engine:
             if not self.table_empty(now):
                 return self.refuse(link, number, "restart with the table not empty")
             entry = self.open_event(number, now, link)
+            self.reference = None
             for other, other_state in enumerate(self.links):
                 if other_state.state == "fresh":
                     other_state.state = "live"
                     other_state.pos = number
                     entry.member |= 1 << other
             self.restarting = False
-            self.enter(link, number)
+            self.enter(link, number, restored)
             return True
         if state.in_event:
             self.close_share(self.entry((state.pos - 1) & 0xFFFFFF), link, now)
@@ -401,45 +413,58 @@ class Engine:
             return self.refuse(link, number, "restored, not joined")
         if self.older(number, state.pos):
             self.refuse(link, number, "older than pos")
-            if event_difference(self.newest, number) > SKEW_LIMIT:
+            if event_difference(self.reference, number) > SKEW_LIMIT:
                 self.lose_sync(link, now, "far behind")
             return True
         if event_difference(state.pos, self.newest) <= 0:
             if number == state.pos:
-                self.enter(link, number)
+                self.enter(link, number, restored)
                 return True
             entry = self.entry(state.pos)
             self.close_share(entry, link, now, error=True)
             entry.skipped = True
             self.log.append(("skip", link, state.pos))
             state.pos = (state.pos + 1) & 0xFFFFFF
+            state.jumped = True
             return False
-        if event_difference(number, self.newest) > self.window:
+        if event_difference(number, self.reference) > self.window:
             self.refuse(link, number, "beyond the window")
             self.lose_sync(link, now, "window")
             return True
         if restored:
             return self.refuse(link, number, "restored, not open")
         self.open_event((self.newest + 1) & 0xFFFFFF, now, link)
+        state.opened_here = True
         return False
 
     def refuse(self, link, number, reason):
         self.log.append(("refuse", link, (number, reason)))
         return True
 
-    def enter(self, link, number):
+    def enter(self, link, number, restored):
         state = self.links[link]
         state.in_event = True
         state.joined = True
         state.pos = (number + 1) & 0xFFFFFF
         self.log.append(("enter", link, number))
 
-    def trailer(self, link, now):
+        # A header that skips and opens the event it enters, or a guessed
+        # number, moves no reference, so one upset word cannot push the other
+        # links past the skew limit. An entry after skipping events that
+        # other headers opened does move it, or an event missing on every
+        # link would leave the reference behind for good.
+        if not (state.jumped and state.opened_here) and not restored and (
+                self.reference is None or event_difference(number, self.reference) > 0):
+            self.reference = number
+            self.log.append(("reference", link, number))
+
+    def trailer(self, link, suspect, now):
         state = self.links[link]
         if state.state == "live" and state.in_event:
-            self.close_share(self.entry((state.pos - 1) & 0xFFFFFF), link, now)
+            number = (state.pos - 1) & 0xFFFFFF
+            self.close_share(self.entry(number), link, now, error=suspect)
             state.in_event = False
-            self.log.append(("trailer", link, (state.pos - 1) & 0xFFFFFF))
+            self.log.append(("suspect trailer" if suspect else "trailer", link, number))
         else:
             self.log.append(("drop trailer", link, None))
 
@@ -521,7 +546,7 @@ class Engine:
         if item.kind == "module":
             self.module(link, item.value, now)
         elif item.kind == "trailer":
-            self.trailer(link, now)
+            self.trailer(link, item.value, now)
             self.link_free[link] = now + OPERATION_NS
         else:
             raise AssertionError("headers are taken step by step")
@@ -568,6 +593,8 @@ class Engine:
             if self.header_step(link, number, restored, now):
                 self.head[link] += 1
                 self.link_free[link] = now + OPERATION_NS
+                state.jumped = False
+                state.opened_here = False
             return
 
     def result(self):

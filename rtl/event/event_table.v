@@ -7,8 +7,8 @@
 // sent) in parallel.
 
 module event_table #(
-    parameter [23:0]  SKEW    = 24'd3,
-    parameter [23:0]  WINDOW  = 24'd3,
+    parameter [23:0]  SKEW    = 24'd2,
+    parameter [23:0]  WINDOW  = 24'd2,
     parameter integer SILENCE = 8192
 ) (
     input  wire              clk,
@@ -82,6 +82,9 @@ module event_table #(
     reg [23:0] pos    [0:3];
     reg [3:0]  in_event;
     reg [3:0]  joined;
+    reg [3:0]  jumped;
+    reg [3:0]  opened_here;
+    reg [23:0] reference;
     reg [TW-1:0] quiet [0:3];
     reg        restart;
     reg [1:0]  rr;
@@ -126,9 +129,11 @@ module event_table #(
     // members of a newly opened event: pos at or before newest + 1
     reg [3:0]  members;
     reg [23:0] lead [0:3];
+    reg [23:0] lag  [0:3];
     always @* begin
         for (k5 = 0; k5 < 4; k5 = k5 + 1) begin
             lead[k5]    = newest - pos[k5];
+            lag[k5]     = reference - pos[k5];
             members[k5] = st[k5] == LIVE && (!lead[k5][23] || &lead[k5]);
         end
     end
@@ -143,8 +148,8 @@ module event_table #(
     always @* begin
         any_joined = 1'b0;
         for (k1 = 0; k1 < 4; k1 = k1 + 1) begin
-            // newest - pos >= SKEW means more than SKEW opened events not entered
-            behind[k1]  = newest_valid && ge_small(lead[k1], SKEW[4:0]);
+            // reference - pos >= SKEW means more than SKEW events behind the reference
+            behind[k1]  = newest_valid && ge_small(lag[k1], SKEW[4:0]);
             waiting[k1] = in_event[k1] || (newest_valid && !lead[k1][23]);
             silent[k1]  = quiet[k1] == TW'(SILENCE - 1);
             loss[k1]    = link_down[k1] && st[k1] != DOWN;
@@ -205,9 +210,10 @@ module event_table #(
     // the item step
     // reserved header bits and the sign-only use of back_by go to unused_
     // wires, which Verilator's UNUSED check leaves alone
-    wire        unused_item = &{1'b0, e_item[30:24]};
+    wire        unused_item = &{1'b0, e_item[29:24]};
     wire        is_header = e_item[33:32] == 2'b00;
     wire        restored  = e_item[31];
+    wire        mismatched = e_item[30];
     wire [23:0] number    = e_item[23:0];
     wire [23:0] ipos      = pos[e_link];
     wire [23:0] back_by   = number - ipos;
@@ -215,7 +221,8 @@ module event_table #(
     wire [23:0] next_num  = newest + 24'd1;
     wire [3:0]  next_tag  = next_num[3:0];
     wire        table_empty = t_open == 16'd0;
-    reg         pos_opened, too_old, far_behind, too_far, at_pos, next_free;
+    reg         pos_opened, too_old, far_behind, too_far, past_reference, at_pos, next_free;
+    wire [23:0] ahead_by  = number - reference;
     reg  [3:0]  c_next_tag, c_members;
 
     localparam [3:0] OP_NONE = 4'd0, OP_ACCEPT = 4'd1, OP_REFUSE = 4'd2, OP_DROP = 4'd3,
@@ -224,6 +231,9 @@ module event_table #(
     reg [3:0] op;
     reg [3:0] e_op;
     reg       e_takes;
+    reg       e_error_set;
+    reg [3:0] e_error_tag;
+    reg       e_moves_reference;
     reg [23:0] e_number, e_number_next, e_pos_next, e_join, e_newest_next;
 
     always @* begin
@@ -311,9 +321,8 @@ module event_table #(
                 OP_ACCEPT, OP_CLOSE:
                     d_done[e_link][close_tag] = 1'b1;
                 OP_SKIP: begin
-                    d_done[e_link][skip_tag]  = 1'b1;
-                    d_error[e_link][skip_tag] = 1'b1;
-                    d_skip[skip_tag]          = 1'b1;
+                    d_done[e_link][skip_tag] = 1'b1;
+                    d_skip[skip_tag]         = 1'b1;
                 end
                 OP_OPEN:
                     d_open[c_next_tag] = 1'b1;
@@ -321,6 +330,8 @@ module event_table #(
                     d_open[number[3:0]] = 1'b1;
                 default: ;
             endcase
+            if (e_error_set)
+                d_error[e_link][e_error_tag] = 1'b1;
         end
     end
 
@@ -437,6 +448,13 @@ module event_table #(
             e_item         <= 34'd0;
             e_op           <= OP_NONE;
             e_takes        <= 1'b0;
+            e_error_set    <= 1'b0;
+            e_error_tag    <= 4'd0;
+            e_moves_reference <= 1'b0;
+            past_reference <= 1'b0;
+            jumped         <= 4'd0;
+            opened_here    <= 4'd0;
+            reference      <= 24'd0;
             gone           <= 1'b0;
             pos_opened     <= 1'b0;
             too_old        <= 1'b0;
@@ -473,6 +491,19 @@ module event_table #(
                     quiet[k8] <= {TW{1'b0}};
             end
 
+            // the header being taken has skipped or opened an event
+            for (k8 = 0; k8 < 4; k8 = k8 + 1) begin
+                if (apply_reset || (e_link == k8[1:0] && (apply_change || (apply_item && e_takes)))) begin
+                    jumped[k8]      <= 1'b0;
+                    opened_here[k8] <= 1'b0;
+                end else if (e_link == k8[1:0] && apply_item) begin
+                    if (e_op == OP_SKIP)
+                        jumped[k8] <= 1'b1;
+                    if (e_op == OP_OPEN)
+                        opened_here[k8] <= 1'b1;
+                end
+            end
+
             gone <= phase != E_SELECT && (gone || link_down[e_link] || !dec_valid[e_link]);
             a_take <= 4'd0;
 
@@ -497,8 +528,9 @@ module event_table #(
                 E_COMPARE: begin
                     pos_opened <= newest_valid && !lead[e_link][23];
                     too_old    <= back_by[23];
-                    far_behind <= ge_small(newest - number, SKEW[4:0] + 5'd1);
-                    too_far    <= ge_small(number - newest, WINDOW[4:0] + 5'd1);
+                    far_behind <= ge_small(reference - number, SKEW[4:0] + 5'd1);
+                    too_far    <= ge_small(ahead_by, WINDOW[4:0] + 5'd1);
+                    past_reference <= ge_small(ahead_by, 5'd1);
                     at_pos     <= number == ipos;
                     next_free  <= !t_open[next_tag];
                     c_next_tag <= next_tag;
@@ -519,6 +551,18 @@ module event_table #(
                 E_DECIDE: begin
                     e_op          <= op;
                     e_takes       <= takes_item;
+                    // A skip, and a trailer that was restored or named another
+                    // event, close the share with an error. The target is
+                    // registered here so that prepare reads no pos multiplexer.
+                    e_error_set   <= op == OP_SKIP || (op == OP_ACCEPT && (restored || mismatched));
+                    e_error_tag   <= is_header ? ipos[3:0] : ipos[3:0] - 4'd1;
+                    // A header that skips and opens the event it enters, or
+                    // a restored one, leaves the reference alone. An entry
+                    // after skipping events that other headers opened moves
+                    // it, or an event missing on every link would leave the
+                    // reference behind.
+                    e_moves_reference <= past_reference && !restored
+                                         && !(jumped[e_link] && opened_here[e_link]);
                     e_number      <= number;
                     e_number_next <= number + 24'd1;
                     e_pos_next    <= ipos + 24'd1;
@@ -586,6 +630,8 @@ module event_table #(
                         in_event[e_link] <= 1'b1;
                         joined[e_link]   <= 1'b1;
                         pos[e_link]      <= e_number_next;
+                        if (e_moves_reference)
+                            reference <= e_number;
                     end
                     OP_SKIP:
                         pos[e_link] <= e_pos_next;
@@ -608,6 +654,7 @@ module event_table #(
                                 joined[k8]   <= 1'b0;
                             end
                         newest           <= e_number;
+                        reference        <= e_number;
                         newest_valid     <= 1'b1;
                         restart          <= 1'b0;
                         pulse_open       <= 1'b1;

@@ -51,7 +51,7 @@ class Rules(unittest.TestCase):
 
     def test_far_header_takes_only_its_link_out(self):
         predicted = predict(cases.upset_plans(random.Random(4), 0x000500))
-        self.assertEqual([e.members for e in predicted], [0xF, 0xE, 0xE, 0xE, 0xF, 0xF, 0xF, 0xF, 0xF])
+        self.assertEqual([e.members for e in predicted], [0xF, 0xE, 0xE, 0xF, 0xF, 0xF, 0xF, 0xF, 0xF])
         self.assertTrue(all(e.errors == 0 for e in predicted))
 
     def test_header_behind_pos_is_refused_without_sync_loss(self):
@@ -81,15 +81,15 @@ class Rules(unittest.TestCase):
         plans, required = cases.restart_upset_header(random.Random(9))
         predicted = predict(plans, required=required)
         self.assertEqual([e.number for e in predicted], [0x1010, 0x11, 0x12, 0x13, 0x14])
-        self.assertEqual(fields(predicted)[0], (0x1010, 0xF, 0xE, 0))
+        self.assertEqual(fields(predicted)[0], (0x1010, 0xF, 0xF, 0))
 
-    def test_join_event_is_four_past_the_newest(self):
+    def test_join_event_is_three_past_the_newest(self):
         plans, required = cases.rejoin_after_clock_loss(random.Random(10))
         predicted = predict(plans, required=required)
         members = {e.number: e.members for e in predicted}
-        self.assertEqual(members[0x19], 0x7)
-        self.assertEqual(members[0x1A], 0xF)
-        self.assertEqual(len(modules_of(predicted[0x1A - 0x10], 3)), 2)
+        self.assertEqual(members[0x18], 0x7)
+        self.assertEqual(members[0x19], 0xF)
+        self.assertEqual(len(modules_of(predicted[0x19 - 0x10], 3)), 2)
 
 
 class Window(unittest.TestCase):
@@ -97,15 +97,38 @@ class Window(unittest.TestCase):
         for name, build in cases.EVENT_CASES:
             plans, _ = build(cases.case_rng(1, f"top/{name}"))
             slots, faults = finished(plans)
-            narrow = events.event_key(events.predict(slots, faults, draws=3, window=3))
-            wide = events.event_key(events.predict(slots, faults, draws=3, window=4))
+            narrow = events.event_key(events.predict(slots, faults, draws=3,
+                                                     window=events.FORWARD_WINDOW))
+            wide = events.event_key(events.predict(slots, faults, draws=3,
+                                                   window=events.FORWARD_WINDOW + 1))
             self.assertEqual(narrow != wide, name == "upset_header_window_edge", name)
 
-    def test_page_window_takes_the_level_links_out(self):
+    def test_wider_window_takes_no_other_link_out(self):
         plans, _ = cases.upset_header_window_edge(random.Random(11))
-        predicted = predict(plans, window=4)
-        self.assertEqual(predicted[1].errors, 0xF)
-        self.assertEqual(predicted[1].modules, [])
+        predicted = predict(plans, window=events.FORWARD_WINDOW + 1)
+        self.assertEqual(fields(predicted)[1:4], [(0x65, 0xF, 0x1, 1), (0x66, 0xF, 0x1, 1),
+                                                  (0x67, 0xF, 0x1, 0)])
+
+    def test_upset_inside_the_window_spares_a_trailing_link(self):
+        # link 3 trails by almost an event, and link 0 sends 13 in place of 12
+        # while link 3 is still before 11
+        def upset(plan, number):
+            plan.place(cases.event_slot(2, -60), plan.event(number, header=words.link_event_header(0x13)))
+
+        plans = cases.regular_plans(random.Random(18), 0x10, 6, offsets=(0, 0, 0, 140),
+                                    special={(0, 2): upset})
+        slots, faults = finished(plans)
+        predicted = events.predict(slots, faults, draws=10,
+                                   required=[("skip", 0, 0x12), ("enter", 0, 0x13)])
+        self.assertTrue(all(e.errors & 0x8 == 0 for e in predicted))
+        self.assertTrue(all(e.members == 0xF for e in predicted))
+
+    def test_event_missing_on_every_link_moves_the_reference(self):
+        special = {(link, 2): cases.nothing for link in range(4)}
+        plans = cases.regular_plans(random.Random(19), 0x10, 6, special=special)
+        predicted = predict(plans)
+        self.assertEqual(fields(predicted), [(0x10, 0xF, 0, 0), (0x11, 0xF, 0, 0), (0x12, 0xF, 0xF, 1),
+                                             (0x13, 0xF, 0, 0), (0x14, 0xF, 0, 0), (0x15, 0xF, 0, 0)])
 
 
 class Prediction(unittest.TestCase):
