@@ -19,8 +19,7 @@ CYCLE_NS = 12.5
 OPERATION_NS = 6 * CYCLE_NS
 
 SKEW_LIMIT = 2
-# No wider than the skew limit, because a header further ahead pushes links
-# that have finished the newest event past the skew limit.
+# how far past the reference event one header may open events
 FORWARD_WINDOW = 2
 JOIN_DISTANCE = SKEW_LIMIT + 1
 SILENCE_NS = 8192 * CYCLE_NS
@@ -257,7 +256,7 @@ class Engine:
         self.round_robin = 0
         self.restarting = True
         self.newest = None
-        # newest event that a link entered at its own header without a skip
+        # newest event that a link entered at its own header without jumping ahead
         self.reference = None
         self.opened = []
         self.log = []
