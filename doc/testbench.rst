@@ -488,7 +488,10 @@ RTL, which was not committed.
 
 The passing cases give 2,104.6 ns for the time-out's share of the reply, an
 eth reset that starts 82 ns after its reply and lasts 2,072 ns (259 cycles),
-and a first request on the pins 6.4 ns after the release.
+and a first request on the pins 6.4 ns after the release. The top-level
+runs of this section were made with the cycle cap of 2,048, so their data
+path was checked against the ``mix_short`` expectation of that cap. A rerun
+with the cap of 512 is pending.
 
 The control port's unit bench ends with the same cut, with the request 1 us
 after the reset and ``RX_FRAMES`` 1 and every drop counter 0 expected. It
@@ -501,6 +504,33 @@ reset only by ``por``, and a block without its eth reset term. The MAC and the
 byte registers are held in the same eth reset for every cycle of the block
 but the last, and nothing can be queued in that cycle, so we count these
 faults as equivalent.
+
+Generated cases
+---------------
+
+The model writes these top cases from seed 1 (``doc/model.rst``, *Case
+files*). Every link carries the same events, so every link is a member of
+every event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+   * - ``top/smoke``
+     - events 1 to 3, with one to three modules of up to 6 hits per link
+   * - ``top/mix_short``
+     - eight events of the mix, 16 modules per link, numbered FFFFFC to 000003
+       so that the event number wraps
+   * - ``top/malformed``
+     - events 500 to 503 with four mix modules per link and malformed words,
+       a stray hit, out-of-order hits, a missing and a mismatched module
+       trailer, an event trailer that reads 599 in 502, and in 503 a module of
+       270 hits or more per link, which overflows and reaches the cap. Event
+       502 must show every link's error.
+   * - ``top/cap_loss``
+     - events 20 and 21, with link 2 an event behind the others and a 256-hit
+       column stack that reaches the cap at the end of link 0's event 21
 
 Hand cases
 ----------
@@ -555,9 +585,11 @@ Hand cases
    * - ``top/hand_framing_loss``
      - link 1 sends 600 malformed words with no sync word, so its framing is
        lost and found again
-   * - ``top/hand_reset_<domain>``
-     - each of rx0 to rx3, core, out and eth reset alone for 500 ns in
-       mid-traffic
+   * - ``top/hand_reset_rx0``, ``top/hand_reset_rx1``,
+       ``top/hand_reset_rx2``, ``top/hand_reset_rx3``,
+       ``top/hand_reset_core``, ``top/hand_reset_out``,
+       ``top/hand_reset_eth``
+     - the named domain reset alone for 500 ns in mid-traffic
    * - ``top/control_requests``
      - register requests, ARP, dropped frames, two spies, MDIO and an rx3
        reset through the control port pins while the links run (see control
@@ -675,21 +707,21 @@ A are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
        refused and it is a member again from 67.
      - C3, events page case 11
    * - ``upset_header_near``
-     - The same with 66, two past the newest and inside the window. Link 0
-       opens and skips 65 (error and skipped), enters 66 with the modules it
-       sent behind the wrong header, and its own header 66 is refused. Its
-       trailer still says 65, so 66 must show link 0's error. No other link
-       shows an error.
+     - The same with 66, two past the reference event (64) and inside the
+       window. Link 0 opens and skips 65 (error and skipped), enters 66 with
+       the modules it sent behind the wrong header, and its own header 66 is
+       refused. Its trailer still says 65, so 66 must show link 0's error. No
+       other link shows an error.
      - C3, A3
    * - ``upset_header_window_edge``
-     - The same with 67, three ahead of the newest. Link 0 alone loses sync
+     - The same with 67, three past the reference. Link 0 alone loses sync
        and the result is that of ``upset_header_far`` (see the forward window
        below).
      - C3
    * - ``upset_header_behind``
      - Link 2 trails in event 46, whose header carries 6, more than the skew
-       limit behind the newest. Link 2 loses sync, 46 shows its error, 47 and
-       48 have members B and it rejoins at 49.
+       limit behind the reference. Link 2 loses sync, 46 shows its error, 47
+       and 48 have members B and it rejoins at 49.
      - header far behind
    * - ``skipped_events``
      - Link 2 sends nothing for 0A. Link 1 sends nothing for 0C and 0D and
@@ -739,8 +771,8 @@ A are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
      - ordering fault 5, events page case 3
    * - ``upset_header_bit_flip``
      - Link 0 trails in event 65, and its header has bit 1 flipped and reads
-       67. The other links have opened 65, so 67 is two past the newest and
-       inside the window. Link 0 skips 65 and 66 and enters 67 with its
+       67. The other links have entered 65, so 67 is two past the reference
+       and inside the window. Link 0 skips 65 and 66 and enters 67 with its
        modules of 65. Its trailer still says 65, so 67 must show link 0's
        error, and no other link may show an error.
      - A3
@@ -772,7 +804,9 @@ A are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
        trailer 5.6 us after its header, and is still in 64 when links 0 to 2
        have entered 65 and link 0's header of 66 reads 65 + W, the widest
        jump that the window takes. Link 3 then sends 65 and 66 at once. It
-       must be a member of every event and never show an error.
+       must be a member of every event and never show an error. Both of link
+       3's modules of 64 reach the cycle cap of 512, so 64 carries the cap
+       flag.
      - A4
 
 The cases of review rows A3 to A5 were run under Verilator (seed 1) on the
@@ -812,17 +846,24 @@ The drop counts come from a probe of the drop pulse of each crossing FIFO
 runs only. The bench does not keep it, because the netlist run of ``top_tb``
 cannot name internal nets.
 
+These runs were made with the cycle cap of 2,048. For the cap of 512,
+``upset_header_trailing`` has been regenerated with the cap flag in 64, and
+the expectations of the other five cases have not changed. A rerun of the
+six cases with the cap of 512 is pending.
+
 Where the events page leaves a point open, the model reads it as follows.
 
 - The forward window equals the skew limit, 2, and both are measured from
-  the reference event of the events page. The case
-  ``upset_header_window_edge`` fails with a window one wider than the skew
-  limit, where the header three ahead opens every event up to it while the
-  other links have finished 64 and puts all three past the skew limit. A
-  link still in an older event is not taken out by an upset that the window
-  takes (``upset_header_trailing``). A returning link that leads the others
-  by its whole join distance cannot open its own join event. No other case
-  of ``EVENT_CASES`` depends on the window, and a model test checks that.
+  the reference event of the events page. With a window of 3, link 0's
+  header 67 in ``upset_header_window_edge`` is taken. Link 0 then skips 65
+  and 66 and enters 67 with an error in each, and no other link loses sync,
+  because the jump leaves the reference at 64. Before the reference event
+  was used, the same header put the other three links past the skew limit.
+  A link still in an older event is not taken out by an upset that the
+  window takes (``upset_header_trailing``). A returning link that leads the
+  others by its whole join distance cannot open its own join event. No
+  other case of ``EVENT_CASES`` depends on the window. Model tests check
+  both points.
 - The silence timer counts consecutive cycles in which the link is live,
   some event waits on it and it offers no item. Any other cycle sets it back
   to zero.
@@ -861,7 +902,8 @@ also part of ``tests/run_all.py``, and the other two are too long for it.
    * - ``make coverage``
      - ``tests/coverage.py``
      - Verilator
-     - about 5 minutes, 3 cases at a time
+     - about 5 minutes for the 30 cases of commit 12691f4, 3 cases at a
+       time
    * - ``make four-state``
      - ``tests/unit/run_four_state.sh [case]``
      - Icarus
@@ -887,10 +929,15 @@ counted and named. ``uncovered.txt`` and ``annotated/`` in the build folder
 A file that only instantiates cells, such as ``control_rgmii_tx.v``, has no
 coverage point and is named but not counted.
 
-``make coverage`` on the commit that adds ``top/control_requests`` to commit
-0413895, 30 top cases in all, gives 96.7 % (3,871 of 4,004 lines), so the
-target is met. The column without the new case comes from a run on commit
-ff4c49d, which gave 85.0 % (3,402 lines), with the control port at 62.3 %.
+``make coverage`` on commit 12691f4, which adds ``top/control_requests`` to
+commit 0413895, 30 top cases in all, gave 96.7 % (3,871 of 4,004 lines), so
+the target was met there. The column without the new case comes from a run on
+commit ff4c49d, which gave 85.0 % (3,402 lines), with the control port at
+62.3 %. These figures predate the twelve top cases added since (the five
+control port cases, the five cases of review rows A3 to A5, ``cap_loss`` and
+``hand_cap_clock_loss``) and the RTL changes for the trailer error, the
+reference event, the limits of 2 and the cycle cap of 512. The line numbers
+below are those of commit 0413895. A run on the current tree is pending.
 
 .. list-table::
    :header-rows: 1
@@ -926,12 +973,13 @@ ff4c49d, which gave 85.0 % (3,402 lines), with the control port at 62.3 %.
      - 1,437
      - 92.5
 
-The 116 lines left in the control port are mostly paths that only the
-control port's unit bench takes: the time-out and blocked state of a stopped
-receive clock, the eth reset and ``PHY_RESET`` through the port, counter
-saturation, an RGMII receive error, a write to a spy window, and the
+The 116 lines left in the control port were mostly paths that only the
+control port's unit bench took at that commit: the time-out and blocked state
+of a stopped receive clock, the eth reset and ``PHY_RESET`` through the port,
+counter saturation, an RGMII receive error, a write to a spy window, and the
 core-domain event and pool registers, which the request sequence does not
-read. The 17 lines left in the data path are these:
+read. The control port cases now reach the time-out, the eth reset and
+``PHY_RESET`` at the pins. The 17 lines left in the data path were these:
 
 .. list-table::
    :header-rows: 1
