@@ -239,9 +239,9 @@ Case files
 The generated folders are ``core/mix_small``, ``core/adversarial``,
 ``core/cap``, ``decoder/clean``, ``decoder/malformed``, ``decoder/restore``,
 ``decoder/overflow``, ``decoder/order``, ``top/smoke``, ``top/mix_short``,
-``top/malformed`` and ``top/cap_loss``. Folders whose names start with
-``hand_`` are written by hand
-and the generator never touches them. Every generated file starts with a line
+``top/malformed``, ``top/cap_loss`` and the event-rule cases of the testbench
+page. Folders whose names start with ``hand_`` or ``control_`` are written by
+hand and the generator never touches them. Every generated file starts with a line
 that says it is generated and by which command. That line is a ``//`` comment in
 hex files and a ``#`` comment in text files.
 
@@ -280,10 +280,19 @@ Module order within an event, the output link of a module and event trailer
 bits 15..8 are free, and ``expect.txt`` says so in its second line. The top
 model predicts only streams in which every link carries the same events in the
 same order with no restored event header or trailer, so every member field is
-``F`` and the error and skip fields are 0. It raises ``NotPredicted`` for any
-other stream. ``top/malformed`` therefore contains malformed words, stray hits,
-out-of-order hits, missing and mismatched module trailers, a mismatched event
-trailer and capped modules, but no event-level restoration.
+``F`` and the skip field is 0. It raises ``NotPredicted`` for any other
+stream. An event trailer word that names another event than the one open on
+its link closes that link's share with an error, as in the event unit, so the
+model sets the link's bit in the error field. ``top/malformed`` therefore
+contains malformed words, stray hits, out-of-order hits, missing and
+mismatched module trailers, capped modules and a mismatched event trailer on
+every link in event 502, which shows error ``F``, but no event-level
+restoration.
+
+The ``events`` model of the event-rule cases also takes restored event
+headers and trailers. There a trailer item with its restored bit or its
+mismatch mark closes the link's share with an error, and the events that a
+link skips or loses show its error too.
 
 Generation is deterministic. Each folder draws from its own generator seeded
 with the string ``"<seed>:<bench>/<name>"``, so a change to one folder leaves
