@@ -174,7 +174,9 @@ detected within 256 slots, 5.12 us. The receiver then drops the lock and hunts
 again. Words received between the break and its detection reach the decoder,
 which drops what is malformed. The forward window for opening events
 (``doc/events.rst``) keeps a corrupt event number from opening events far
-ahead.
+ahead. A trailer or header faked by the break ends the link's share of its
+open event with an error, by the trailer rule under Events, dispatch and
+merge.
 
 A monitor in the core domain watches each receive clock. A clock that shows no
 activity for 32 core cycles (400 ns) is lost. A clock loss does not reset the
@@ -209,18 +211,28 @@ Events, dispatch and merge
 An event opens when the first link delivers its header, and its member links
 are the links that are live at that moment. It closes when every member has
 delivered its event trailer or an error trailer, and every module counted in
-those trailers has been sent. A member that delivers the header of a newer
-event has skipped the events in between and closes each of them with an empty
-error trailer. A header older than the oldest open event is dropped and
-counted. A header beyond the forward window is dropped and counted, and its
-link is out of sync, so one corrupt event number takes only its own link out.
-A live link that falls behind the newest opened event by more than the skew
-limit is out of sync too, and is handled like a lost link.
+those trailers has been sent. An event trailer that the decoder restored, or
+whose word names another event than the one open on the link, counts as an
+error trailer, because the link's modules of that event may be cut short or
+belong to another event. A member that delivers the header of a newer event
+has skipped the events in between and closes each of them with an empty error
+trailer. A header older than the link's next event is dropped and counted.
 
-A link that was down or out of sync rejoins at a join event, chosen ahead of
-the newest opened event by more than the skew limit, so that a link that
-trails the others can still reach it. Until then its words are dropped and
-counted.
+The skew limit and the forward window are both 2 events, measured from a
+reference event. The reference is the newest event that some link entered at
+its own header, except that a header that both skipped an event and opened
+one does not move it, and neither does a restored header. In normal running
+it is the newest opened event. A header more than the forward window ahead
+of the reference, or more than the skew limit behind it, is dropped and
+counted, and its link is out of sync. A header inside the window that jumps
+ahead leaves the reference alone, so one corrupt event number takes only its
+own link out. A live link that falls more than the skew limit behind the
+reference is out of sync too, and is handled like a lost link.
+
+A link that was down or out of sync rejoins at its join event, which lies
+three events past the newest opened event (the skew limit plus one), so that
+a link that trails the others can still reach it. Until then its words are
+dropped and counted.
 
 Modules go to idle cores first, and the distributor always keeps one idle core
 with room for the oldest open event. A module queues behind a running module
