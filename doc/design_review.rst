@@ -184,7 +184,8 @@ A cover that does not exist yet is marked pending.
      - serious
      - A header opens events only within a forward window beyond the newest
        opened event. A header beyond the window is dropped and counted, and
-       only its own link goes out of sync and rejoins later.
+       only its own link goes out of sync and rejoins later. Since row A4
+       the window is counted from the reference event.
      - Murphi model of the event protocol (upset event header). Top cases
        ``upset_header_far``, ``upset_header_near``,
        ``upset_header_window_edge`` and ``upset_header_behind``
@@ -277,7 +278,10 @@ A cover that does not exist yet is marked pending.
        restores in front of it. That comes within a few dozen words, up to
        5.12 us before the framing loss is detected, so the event leaves cut
        short with no error although the link lost its framing while it was
-       open.
+       open. Case (a) was written for the window of 3, which takes 0x67 even
+       while every link is still at 0x64. With the window of 2 it is taken
+       only once another link has entered 0x65, so the top case has link 0
+       trailing.
      - serious
      - Fixed in the decoder, the event engine and the model. The decoder
        marks an event trailer item whose word's number differs from the
@@ -287,13 +291,16 @@ A cover that does not exist yet is marked pending.
        the restored trailer or the fake trailer's number (a match only by
        chance, 1 in 2^24) does the same. A trailer word that is itself
        corrupted flags its event too.
-     - top cases ``upset_header_near`` (0x66, taken in place of 0x65, with
-       link 0's error), ``malformed`` (0x502 with an error on every link,
-       from its mismatched trailer) and ``restart_upset_header`` (0x1010
-       with link 0's error as well), decoder case ``restore`` (the mark on
-       a trailer item). No top case slips in mid-event (``hand_framing_loss`` and
-       ``rejoin_after_framing_loss`` garble the words, which makes every
-       word malformed)
+     - top cases ``upset_header_bit_flip`` (case (a), 0x67 with link 0's
+       error and no other error), ``upset_header_near`` (0x66, taken in
+       place of 0x65, with link 0's error), ``slip_fake_header`` and
+       ``slip_fake_trailer`` (case (b), 0x22 with link 2's error after a
+       slip that fakes a header or a trailer), ``malformed`` (0x502 with an
+       error on every link, from its mismatched trailer) and
+       ``restart_upset_header`` (0x1010 with link 0's error as well), and
+       decoder case ``restore`` (the mark on a trailer item). The four
+       cases named first fail on the tree without the fix
+       (``doc/testbench.rst``, *Event-rule cases*)
    * - A4
      - An upset header inside the forward window takes a trailing link out
        of sync. Links 0 to 2 have entered event 101, while link 3, after a
@@ -310,7 +317,7 @@ A cover that does not exist yet is marked pending.
        event that some link entered at its own header without a skip. A
        header that jumps ahead still opens the events in between, but it
        does not move that reference, so one upset word reaches no other
-       link. Done in ``formal/event_rules.m`` and ``formal/protocol.m``
+       link. Fixed in ``formal/event_rules.m`` and ``formal/protocol.m``
        first, then in the model and the event table. With the window from
        A5 the case reads: link 0's header 103 in place of 102, two past the
        reference 101, and link 3 stays in sync. Taken literally the rule
@@ -318,13 +325,15 @@ A cover that does not exist yet is marked pending.
        behind, and the next header of every link falls outside the window.
        So a link that enters after skipping only events that other headers
        opened does move the reference (events page, Normal operation).
-     - ``formal/event_rules.m``, which fails within a second with the old
-       rule ("an upset header took another link out of sync"), and the
-       model tests ``test_upset_inside_the_window_spares_a_trailing_link``
-       and ``test_event_missing_on_every_link_moves_the_reference``.
-       No top case yet: every existing case gives the same output, and
-       ``upset_header_window_edge`` has every link in step when the upset
-       comes
+     - top case ``upset_header_trailing``, in which link 3 is still in 0x64
+       when link 0's header of 0x66 reads 0x67. Link 3 must be a member of
+       every event with no error. Without the fix it loses sync and 0x64 to
+       0x67 show its error. ``formal/event_rules.m`` fails within a second
+       with the old rule ("an upset header took another link out of sync"),
+       and the model tests
+       ``test_upset_inside_the_window_spares_a_trailing_link`` and
+       ``test_event_missing_on_every_link_moves_the_reference`` cover the
+       rule in the model
    * - A5
      - A member that stops sending data, with its clock and framing intact,
        stops the other links. Link 3 falls silent inside event E at full
@@ -348,15 +357,20 @@ A cover that does not exist yet is marked pending.
        link-events of the mix need at most 148 blocks. This halves the skew
        that links may have. A silence time short enough to act first (about
        10 us) would also end legitimate stalls such as the 25 us of
-       ``hand_stall_loss``. Done in the event table, the model and the
+       ``hand_stall_loss``. Fixed in the event table, the model and the
        Murphi models, with the derivation on the events page.
      - top cases ``skew_limit`` (sync lost when E + 3 opens),
        ``upset_header_near`` and ``upset_header_window_edge`` (window 2),
        ``upset_header_far``, ``upset_header_behind`` and the two rejoin
        cases (join distance 3), ``reserve_core`` (later events at most two
        ahead), event unit cases ``one_wrong_header`` and
-       ``upset_at_window_edge``. A full-rate case with one link's sender
-       stopped and its framing kept is still pending
+       ``upset_at_window_edge``. Top case ``silent_link_full_rate`` has link
+       3 fall silent in 0x300 with its clock and framing kept while links 0
+       to 2 run at about 42 M hits/s each. 0x300 must show link 3's error
+       and leave before any link sends the header of 0x304. Under Verilator
+       with the cap of 2,048 it left 13.6 us before that header, and with
+       the limits of 3 only at the silence timeout, while the crossing FIFOs
+       dropped words
    * - A6
      - At the pins a lost link's error trailer cannot come within 20 us. The
        specification meets the bar in the event table (about 5.4 us), but
@@ -381,15 +395,17 @@ A cover that does not exist yet is marked pending.
        components are split against 0.81 %. The latency and queue budgets
        follow the cap. The dispatch keeps the queue units of the old cap,
        which remain safe.
-     - partly. Top case ``hand_cap_clock_loss`` loses link 2 just after the
-       last module of its open event, a capped 256-hit column stack, and
-       measures 16.3 us (35.1 us with the cap of 2,048). The four-module
-       case is arithmetic only and stays unmet. ``hand_clock_pause``
-       measures 24.5 us, against 27.3 us with the cap of 2,048 (both with
+     - partly. Met where the event's own last module is the capped one. Top
+       case ``hand_cap_clock_loss`` loses link 2 just after the last module
+       of its open event, a capped 256-hit column stack, and measures
+       16.3 us (35.1 us with the cap of 2,048). Not met with four capped
+       modules ending together (22.59 us), which is arithmetic only and has
+       no case. Not met either in ``hand_clock_pause``, which measures
+       24.5 us, against 27.3 us with the cap of 2,048 (both with
        ``tb/run.py top <case> --sim verilator``). Its last trailer is of an
        event that opened without link 0 and waits for link 1's words, which
-       leave the sender 15.7 us after the loss, so it stays a known miss
-       (``tests/known_misses.txt``)
+       leave the sender 15.7 us after the loss, so no cap removes the miss,
+       and it stays a known miss (``tests/known_misses.txt``)
    * - A7
      - The budgets page (``doc/budgets.rst``) still plans 24 cores at 10
        cycles per hit. Its pool capacity (192 M hits/s), its 12.0 cycles per
