@@ -6,7 +6,7 @@ its timing work. Every verifier is built with `gcc -O2 -mcx16 -lpthread` and
 runs on 15 threads. `formal/run.sh` builds and runs all four models and fails
 on an error, a search cut off at 300 s, or a missing tool.
 
-## Final run
+## Run of all four models
 
 `OUT=build/event/formal_final formal/run.sh`, all models passing:
 
@@ -20,6 +20,46 @@ on an error, a search cut off at 300 s, or a missing tool.
 The dispatch figure comes from the last version of the model, run next to four
 place-and-route jobs. It is the model closest to the limit, and the one to cut
 first if a slower machine takes it past five minutes.
+
+The protocol.m and event_rules.m rows are of the message models before the
+skew limit of 2 and the reference event, described below. Both models then
+had a skew limit of 1, and event_rules.m a two-entry table.
+
+## Skew limit of 2 and the reference event
+
+The message models followed two later changes to the event rules. First the
+skew limit went from 1 to 2 in both, to match the RTL's limits of 2 (review
+row A5). Then the skew limit and the forward window were measured from the
+reference event (review row A4), with the `jumped` and `opened_here` flags of
+the event table in each link record. For that change event_rules.m got a
+three-entry table, an upset to the next number on link 0, which lands inside
+the window when link 0 leads, an upset far ahead on link 1, and an error
+when an upset header takes another link out of sync. Measured from the
+newest event, that error fires within a second. The last step lets an entry
+after skipping only events that other headers opened move the reference,
+because otherwise an event number missing on every link leaves the reference
+behind.
+
+These runs used rumur on four threads, so their times cannot be compared with
+the 15 threads of the table above. Rules fired were not recorded.
+
+| Model | Version | Result | States | Time |
+|---|---|---|---|---|
+| protocol.m | skew limit 2 | pass | 17,858,881 | 212 s |
+| event_rules.m | skew limit 2, two-entry table | pass | 13,428,679 | 91 s |
+| event_rules.m | three-entry table, limits from the newest event | "an upset header took another link out of sync" | 13,457 | under 1 s |
+| event_rules.m | limits from the reference event | pass | 29,252,510 | 255 s |
+| event_rules.m | the same, both kinds of upset on both links | over the 300 s limit, not kept | about 47 million | 415 s |
+| protocol.m | limits from the reference event | pass | 18,201,270 | 226 s |
+| event_rules.m | reference moved by an entry after other links' skips (final) | pass | 30,848,747 | 275 s |
+| protocol.m | the same (final) | pass | 19,142,978 | 248 s |
+| event_rules.m | final, limits from the newest event | "an upset header took another link out of sync" | 1,115 | under 1 s |
+
+Each link keeps one kind of upset because both kinds on both links ran past
+the five-minute limit. The final event_rules.m takes 275 s on four threads,
+close to that limit. dispatch.m and merger.m did not change and were not
+rerun. No run of `formal/run.sh` over all four models is recorded since these
+changes.
 
 ## Faults found in the rules
 
@@ -135,4 +175,6 @@ check now counts such a core as taken, and both mutants fail.
 Events with no module on a link (245 s with them), more than one loss, upset
 or skip per run, event numbers wrapping round, latency, and a pool full of
 later events, which the model size cannot reach. The ring check on free
-entries is never needed in the models.
+entries is never needed in the models. The models do not check an event's
+error bits, so the error from a restored or mismatched trailer (review row
+A3) is checked only by the testbenches.
