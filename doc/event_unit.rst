@@ -122,7 +122,10 @@ it.
 Reference event
 ---------------
 
-The skew limit and the forward window are measured from the reference event
+The limits are parameters of ``event_table``: ``SKEW`` and ``WINDOW``, both
+2, and ``SILENCE``, 8,192 cycles, with the join distance derived as ``JOIN =
+SKEW + 1``. ``event_unit`` instantiates the table with these defaults. The
+skew limit and the forward window are measured from the reference event
 (``reference``), which only the engine's enter and restart operations write.
 The registers below carry the new condition so that no existing path of
 the engine gets deeper.
