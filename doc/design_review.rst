@@ -353,13 +353,14 @@ A cover that does not exist yet is marked pending.
        24 cores later events had 376 blocks, so this did not arise.
      - serious
      - The lead of the other links is bounded by the blocks. With S = W = 2
-       (join distance 3) the skew limit closes E when E + 3 opens, and six
-       link-events of the mix need at most 148 blocks. This halves the skew
-       that links may have. A silence time short enough to act first (about
-       10 us) would also end legitimate stalls such as the 25 us of
-       ``hand_stall_loss``. Fixed in the event table, the model and the
-       Murphi models, with the derivation on the events page.
-     - top cases ``skew_limit`` (sync lost when E + 3 opens),
+       (join distance 3) the skew limit closes E as soon as another link
+       enters E + 3 at its own header, and six link-events of the mix need
+       at most 148 blocks. This halves the skew that links may have. A
+       silence time short enough to act first (about 10 us) would also end
+       legitimate stalls such as the 25 us of ``hand_stall_loss``. Fixed in
+       the event table, the model and the Murphi models, with the derivation
+       on the events page.
+     - top cases ``skew_limit`` (sync lost as E + 3 is entered),
        ``upset_header_near`` and ``upset_header_window_edge`` (window 2),
        ``upset_header_far``, ``upset_header_behind`` and the two rejoin
        cases (join distance 3), ``reserve_core`` (later events at most two

@@ -733,8 +733,8 @@ A are rows of ``doc/design_review.rst``, the ordering faults are numbered as in
      - R3
    * - ``skew_limit``
      - Link 1 goes quiet inside event 31 and comes back with 36. It loses
-       sync when 34 opens, so 31 to 34 show its error (31 keeps its module),
-       35 and 36 have members D and it rejoins at 37.
+       sync when another link enters 34, so 31 to 34 show its error (31
+       keeps its module), 35 and 36 have members D and it rejoins at 37.
      - skew limit
    * - ``silent_member``
      - After the power-on restart link 0 sends event 0 and the other links
