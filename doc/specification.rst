@@ -224,9 +224,9 @@ its own header, except that a header that both skipped an event and opened
 one does not move it, and neither does a restored header. In normal running
 it is the newest opened event. A header more than the forward window ahead
 of the reference, or more than the skew limit behind it, is dropped and
-counted, and its link is out of sync. A header inside the window that jumps
-ahead leaves the reference alone, so one corrupt event number takes only its
-own link out. A live link that falls more than the skew limit behind the
+counted, and its link is out of sync. A corrupt header that runs ahead of
+the other links inside the window skips events and opens new ones, so it
+leaves the reference alone and takes only its own link out. A live link that falls more than the skew limit behind the
 reference is out of sync too, and is handled like a lost link.
 
 A link that was down or out of sync rejoins at its join event, which lies
