@@ -63,7 +63,7 @@ module event_table #(
 );
 
     localparam [1:0] DOWN = 2'd0, FRESH = 2'd1, LIVE = 2'd2;
-    integer i2, k1, k4, k5, k7, k8, t4, t6;
+    integer i2, k1, k4, k5, k7, k8, t4, t5, t6;
     localparam [23:0] JOIN = SKEW + 24'd1;
 
     // d >= k for a signed difference d and a small constant k, without a
@@ -344,12 +344,12 @@ module event_table #(
     // one adder per entry: +1 for a commit, -1 for a pop, 0 for both
     reg [8:0] pending_step [0:15];
     always @* begin
-        for (t6 = 0; t6 < 16; t6 = t6 + 1) begin
-            pending_step[t6] = 9'd0;
-            if (commit_valid && commit_tag == t6[3:0] && !(pop_valid && pop_tag == t6[3:0]))
-                pending_step[t6] = 9'd1;
-            if (pop_valid && pop_tag == t6[3:0] && !(commit_valid && commit_tag == t6[3:0]))
-                pending_step[t6] = 9'h1ff;
+        for (t5 = 0; t5 < 16; t5 = t5 + 1) begin
+            pending_step[t5] = 9'd0;
+            if (commit_valid && commit_tag == t5[3:0] && !(pop_valid && pop_tag == t5[3:0]))
+                pending_step[t5] = 9'd1;
+            if (pop_valid && pop_tag == t5[3:0] && !(commit_valid && commit_tag == t5[3:0]))
+                pending_step[t5] = 9'h1ff;
         end
     end
 
