@@ -260,8 +260,7 @@ the following falling edge on Q1, so a byte is ``{Q1 of RXD, Q0 of RXD}``,
 RX_DV is Q0 of RX_CTL and RX_ER is the exclusive-or of the two halves. Every
 byte with RX_DV goes into the elastic FIFO as ``{0, error, byte}``, and after
 the last one an end mark ``{1, damaged, 0}`` follows. A byte that the FIFO
-refuses after the frame has started, or because the FIFO is full, marks the
-frame damaged. The eth side reads one entry per cycle whenever there is one,
+refuses because it is full marks the frame damaged. The eth side reads one entry per cycle whenever there is one,
 so the MAC sees bytes with occasional gaps when the PHY's clock is the slower.
 
 The write side of the elastic FIFO and the capture registers have only a
@@ -272,6 +271,17 @@ first preamble byte is on the pins in the first cycle after the eth reset then
 reaches the MAC with three of its seven preamble bytes and its SFD, at each of
 the four PHY clock phases that we tried. The MAC needs only the SFD, so a
 shortened preamble is accepted.
+
+While the block is on, the write side also closes any frame it had open,
+without an end mark, because the read side discards everything queued before
+the block. A frame cut by the eth reset therefore leaves nothing behind. If it
+is still arriving when the block lifts, its remainder enters the FIFO as a
+frame without an SFD, and the MAC counts it in ``RX_FRAMES`` and
+``RX_DROP_SIZE``. The write side must not keep the cut frame open through the
+block. It did at first, and then a request that started in the first cycle
+after the reset was appended to the cut frame whenever its first bytes came
+before the block lifted, and was dropped with the damaged end mark. The top
+case ``control_eth_reset_cut`` lost 3 of its 4 requests that way.
 
 This differs from the clock and reset plan, whose reset table releases eth_rx
 after eth through its own ``reset_sync``. We tried that first. The three
@@ -892,10 +902,11 @@ a row, which only late answers of blocked receive domains can cause, and a
 steal held back by the window next to the round-robin pointer happen in the
 bench only by chance.
 
-The elastic FIFO's flush at an eth reset is not covered either. A read side
-that keeps its pointer through the block, and one that hands over a byte while
-blocked, both passed the bench, so it has no case with bytes queued in the FIFO when an
-eth reset begins. A read side that holds back the last queued entry fails it.
+The elastic FIFO's flush at an eth reset has one case, a frame cut by the
+reset followed by a request 1 us after it. It fails on a read side that keeps
+its pointer through the block. A read side that hands over a byte while
+blocked passes it. The request in the first cycle after the reset is left to
+the top case ``control_eth_reset_cut``, which sweeps four PHY clock phases.
 
 Rules settled here
 ------------------

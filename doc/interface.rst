@@ -292,6 +292,11 @@ of the table.
    * - ``RX_DROP_BUSY``
      - both receive buffers taken
 
+Bytes on the RGMII pins during an eth reset are lost. A frame whose first
+preamble byte is on the pins in the first cycle after the reset ends is
+received in full. If a frame that began during the reset is still arriving
+when it ends, its remainder is counted in ``RX_FRAMES`` and ``RX_DROP_SIZE``.
+
 PHY management
 ~~~~~~~~~~~~~~
 

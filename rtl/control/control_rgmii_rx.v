@@ -56,15 +56,14 @@ module control_rgmii_rx (
     reg  [7:0] data;
     reg        open;
     reg        damaged;
-    wire       wr_full;
     wire       full_raw;
+    wire       wr_block;
 
     wire       write_byte = data_valid;
     wire       write_end  = ~data_valid & open;
     wire       write      = write_byte | write_end;
     wire [9:0] entry      = write_byte ? {1'b0, data_error, data} : {1'b1, damaged, 8'd0};
-    wire       refused    = write & wr_full;
-    wire       overflow   = refused & full_raw;
+    wire       overflow   = write & full_raw;
 
     always @(posedge eth_rxc or posedge rst_eth_rx) begin
         if (rst_eth_rx) begin
@@ -78,23 +77,21 @@ module control_rgmii_rx (
             data_error <= rise[4] ^ fall[4];
             data       <= {fall[3:0], rise[3:0]};
 
-            // A byte refused after the frame has started, or for a full FIFO,
-            // spoils the frame. Bytes refused before the start are lost
-            // preamble. A refused end marker spoils whatever follows it.
-            if (write_byte) begin
-                if (!refused)
-                    open <= 1'b1;
-                else if (open || overflow) begin
-                    open    <= 1'b1;
+            // The block forgets the frame on the write side, because the read
+            // side throws away everything queued before it. A frame kept open
+            // here would swallow the next one, which may start while the
+            // block is still on. The tail of a frame that runs past the block
+            // arrives with no SFD and the MAC drops it.
+            if (wr_block) begin
+                open    <= 1'b0;
+                damaged <= 1'b0;
+            end else if (write_byte) begin
+                open <= 1'b1;
+                if (overflow)
                     damaged <= 1'b1;
-                end
             end else if (write_end) begin
-                if (!refused) begin
-                    open    <= 1'b0;
-                    damaged <= 1'b0;
-                end else begin
-                    damaged <= 1'b1;
-                end
+                open    <= overflow;
+                damaged <= overflow;
             end
         end
     end
@@ -139,7 +136,7 @@ module control_rgmii_rx (
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sync_rd_block (
         .clk(eth_rxc), .arst(por), .d(rd_block), .q(wr_sees_rd_block));
 
-    wire wr_block = rst_eth_rx | wr_sees_rd_block;
+    assign wr_block = rst_eth_rx | wr_sees_rd_block;
 
     // write side
     reg  [9:0] memory [0:15];
@@ -149,7 +146,6 @@ module control_rgmii_rx (
     wire [4:0] rd_gray_at_wr;
 
     assign full_raw = (wr_bin == {~rd_bin_at_wr[4], rd_bin_at_wr[3:0]});
-    assign wr_full  = full_raw | wr_block;
 
     wire push = write & ~full_raw & ~wr_block;
 
