@@ -94,8 +94,8 @@ link's out-of-sync pulse (bit 10k + 8) and events opened (bit 40), because the
 event unit reports only those two. So the registers behind them read zero.
 ``event_free_slots`` is the number of cores with a free input slot,
 ``event_module_done`` and ``event_module_cycles`` come from the lowest core
-that hands over a module in the cycle, and ``cluster_spy_link`` is left
-unused because the cluster spy takes the words of both output links.
+that hands over a module in the cycle, and ``cluster_spy_link`` steers the
+output path's spy tap to one link.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +233,7 @@ unused because the cluster spy takes the words of both output links.
      - out
      - 1
      - out
-     - proposed: the output link that the cluster spy was armed for
+     - the output link that the cluster spy was armed for
    * - ``clk_rx``, ``hit_spy_valid``, ``hit_spy_data``
      - in
      - 4, 4, 128
@@ -718,6 +718,17 @@ any value for two eth cycles after an arm takes effect.
 spy and 0 for the cluster spy, whose clock stops only with its PLL, which
 asserts ``por``.
 
+The cluster spy's link select is a capture-side register loaded when the arm
+takes effect, and it leaves the port as ``cluster_spy_link``. The output path
+registers it once more next to the links and then taps the selected link into
+its registered spy word, so the words that reach the spy in the arm cycle and
+in the two cycles after it were chosen by the old select. The cluster spy
+captures nothing in those three cycles. A hit spy has no select and captures
+from the arm cycle on. With the tap on one link, the spy takes every word of
+that link at full rate. Before, the tap merged both links through a one-word
+hold per link, and the top case ``control_cluster_spy`` found 119 of 201 words
+from link 0 with the spy armed for link 1.
+
 Two toggles from separate writes never reach a capture domain in one cycle,
 because operations are at least eight eth cycles (64 ns) apart, more than two
 capture periods plus a synchronizer's uncertainty.
@@ -930,11 +941,8 @@ chose. The register map is unchanged.
   free slots from the proposed ``event_free_slots``.
 - ``CUT_EVENTS`` and ``QUEUE_HIGH_WATER`` need the proposed
   ``output_cut_pulse`` and ``output_queue_level``.
-- The output path taps both links into one spy stream and drops words when
-  both are busy. The cluster spy can only capture "every word sent on the
-  selected link" if the output path taps that link alone, so the spy drives
-  ``cluster_spy_link`` for it to use. Until then the spy captures the merged
-  stream.
+- The cluster spy skips the three out cycles after an arm takes effect,
+  while its new link select reaches the output path's tap (*Spy buffers*).
 - The elastic FIFO's write side has only a power-on reset, unlike the eth_rx
   row of the clock and reset plan, so that a frame in the first cycle after an
   eth reset is taken (receive path, above).

@@ -280,12 +280,11 @@ are longer than that on every FIFO here.
 Spy tap
 -------
 
-``spy_valid`` and ``spy_data`` carry the words that the phase FIFOs take, sync
-words excepted, from both links. Each link has a one-word hold. One word per
-cycle leaves for the spy, and the holds take turns when both are full. A word
-that finds its link's hold still full is not tapped. A single busy link is
-tapped completely, and two full-rate links are tapped at about half their words
-each. The words of each link stay in order.
+``spy_valid`` and ``spy_data`` carry the words that the phase FIFO of the
+link selected by ``spy_link`` takes, sync words excepted, one cycle after the
+words and pulses are registered. Every word of that link is tapped, in order.
+``spy_link`` comes from the control port, and it is registered here before it
+steers the tap, so a new select acts two out cycles after it arrives.
 
 Event pulses
 ------------
@@ -382,6 +381,11 @@ Ports
      - 1, 8
      - ser
      - output link 1, from ODDRX1F cells
+   * - ``spy_link``
+     - in
+     - 1
+     - out
+     - link to tap for the spy
    * - ``spy_valid``, ``spy_data``
      - out
      - 1, 32
@@ -467,10 +471,8 @@ These rules are decided here because the interface pages do not settle them.
   link returns the blocks that it read. Any further blocks of the module must
   be freed by the event unit itself, for example when it writes the copy.
 - **Spy link select.** *Ports and registers*, section *Spy buffers*, has the
-  cluster spy capture one link chosen when it is armed. ``output_path`` has no
-  input for that choice, so the tap carries both links as above. *Control
-  port*, section *Ports*, proposes ``cluster_spy_link`` for it. With that bit as
-  an out-domain input the tap would carry exactly the chosen link with no loss.
+  cluster spy capture one link chosen when it is armed. The control port's
+  ``cluster_spy_link`` drives ``spy_link`` for that choice.
 - **Counters.** The out-domain counters of *Ports and registers* need more
   than eight pulses. The sync word count follows from bit ``4j`` as above. The
   highest command FIFO level and the events cut short by a core reset have no

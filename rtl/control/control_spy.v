@@ -116,8 +116,15 @@ module control_spy #(
     wire [10:0] address_armed = arm_now ? 11'd0 : address;
     wire        wrapped_armed = arm_now ? 1'b0 : ring_wrapped;
 
+    // The output path registers the cluster spy's link select once more and
+    // then taps with it, so its words of the arm cycle and the two after it
+    // may still come from the other link. They are not captured.
+    reg link_quiet_first;
+    reg link_quiet;
+    wire link_settling = (HIT == 0) & (arm_now | link_quiet);
+
     wire running = (state_armed == CAPTURING) | (state_armed == TRIGGERED);
-    wire capture = running & capture_valid;
+    wire capture = running & capture_valid & ~link_settling;
 
     // The trigger looks at the registered settings, so the word of the arm
     // cycle is captured but cannot trigger. This keeps the arm out of the
@@ -165,6 +172,8 @@ module control_spy #(
             link_select   <= 1'b0;
             arm_last      <= 1'b0;
             freeze_last   <= 1'b0;
+            link_quiet_first <= 1'b0;
+            link_quiet    <= 1'b0;
             lock_last     <= 1'b0;
             arm_delay     <= 3'b000;
             freeze_delay  <= 3'b000;
@@ -191,6 +200,8 @@ module control_spy #(
                 freeze_last <= freeze_seen;
                 if (arm_now)
                     link_select <= held_link;
+                link_quiet_first <= arm_now;
+                link_quiet       <= arm_now | link_quiet_first;
                 if (arm_now) begin
                     mode         <= held_trigger;
                     post         <= held_post;

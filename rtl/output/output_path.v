@@ -28,6 +28,7 @@ module output_path (
     output wire [7:0]        tx0_data_pin,
     output wire              tx1_clk_pin,
     output wire [7:0]        tx1_data_pin,
+    input  wire              spy_link,
     output wire              spy_valid,
     output wire [31:0]       spy_data,
     output wire [7:0]        count_pulse
@@ -354,42 +355,22 @@ module output_path (
     wire [1:0] tapped = sent & {sent_word[63:60] != 4'b1111, sent_word[31:28] != 4'b1111};
 
     // cluster spy tap
-    // One word per cycle leaves for the spy. Each link has a one-word hold,
-    // the two holds take turns when both are full, and a word that finds its
-    // hold still full is not tapped.
-    reg  [1:0]    hold_valid;
-    reg  [2*32-1:0] hold_word;
-    reg           spy_turn;
-    reg           spy_out_valid;
-    reg  [31:0]   spy_out_word;
-
-    wire       take_zero = hold_valid[0] & (~hold_valid[1] | ~spy_turn);
-    wire       take_one  = hold_valid[1] & ~take_zero;
-    wire [1:0] hold_free = ~hold_valid | {take_one, take_zero};
+    // The link select comes from the control port and is registered here
+    // before it steers the tap, so the long route ends at a flop. The spy
+    // skips the words of the cycles this costs after an arm.
+    reg        spy_link_seen;
+    reg        spy_out_valid;
+    reg [31:0] spy_out_word;
 
     always @(posedge clk_out or posedge out_reset) begin
         if (out_reset) begin
-            hold_valid    <= 2'b00;
-            hold_word     <= {2*32{1'b0}};
-            spy_turn      <= 1'b0;
+            spy_link_seen <= 1'b0;
             spy_out_valid <= 1'b0;
             spy_out_word  <= 32'd0;
         end else begin
-            spy_out_valid <= take_zero | take_one;
-            if (take_zero)
-                spy_out_word <= hold_word[31:0];
-            else if (take_one)
-                spy_out_word <= hold_word[63:32];
-            if (take_zero & hold_valid[1])
-                spy_turn <= 1'b1;
-            else if (take_one & hold_valid[0])
-                spy_turn <= 1'b0;
-
-            hold_valid <= (hold_valid & ~{take_one, take_zero}) | (tapped & hold_free);
-            if (tapped[0] & hold_free[0])
-                hold_word[31:0] <= sent_word[31:0];
-            if (tapped[1] & hold_free[1])
-                hold_word[63:32] <= sent_word[63:32];
+            spy_link_seen <= spy_link;
+            spy_out_valid <= spy_link_seen ? tapped[1] : tapped[0];
+            spy_out_word  <= spy_link_seen ? sent_word[63:32] : sent_word[31:0];
         end
     end
 

@@ -268,6 +268,7 @@ module schedule_clust_top #(
     endgenerate
 
     // output links
+    wire        cluster_spy_link;
     wire        cluster_spy_valid;
     wire [31:0] cluster_spy_data;
     wire [7:0]  output_count_pulse;
@@ -294,6 +295,7 @@ module schedule_clust_top #(
         .tx0_data_pin  (tx0_data_p),
         .tx1_clk_pin   (tx1_clk_p),
         .tx1_data_pin  (tx1_data_p),
+        .spy_link      (cluster_spy_link),
         .spy_valid     (cluster_spy_valid),
         .spy_data      (cluster_spy_data),
         .count_pulse   (output_count_pulse)
@@ -341,11 +343,6 @@ module schedule_clust_top #(
     end
 
     // control port
-    // The cluster spy taps both output links, so its link select is not used.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire cluster_spy_link;
-    /* verilator lint_on UNUSEDSIGNAL */
-
     control_port #(
         .CORES (CORES)
     ) u_control_port (

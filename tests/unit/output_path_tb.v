@@ -111,6 +111,7 @@ module output_path_tb;
         .tx0_data_pin  (tx0_data_pin),
         .tx1_clk_pin   (tx1_clk_pin),
         .tx1_data_pin  (tx1_data_pin),
+        .spy_link      (1'b0),
         .spy_valid     (spy_valid),
         .spy_data      (spy_data),
         .count_pulse   (count_pulse)
