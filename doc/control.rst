@@ -918,6 +918,16 @@ reset followed by a request 1 us after it. It fails on a read side that keeps
 its pointer through the block. A read side that hands over a byte while
 blocked passes it. The request in the first cycle after the reset is left to
 the top case ``control_eth_reset_cut``, which sweeps four PHY clock phases.
+In a copy of the bench with the 1 us wait removed, which was not committed,
+the request was answered at all three phases, and on the write side that
+kept the cut frame open it got no reply at any of them.
+
+No committed case re-arms the cluster spy for the other link while both links
+carry words. We ran it once, in a copy of the output path bench with a cluster
+spy whose link select drives ``spy_link`` and which is re-armed for the other
+link every 300 eth cycles. Over 237 arms it captured 47,783 words, all from
+the selected link. With the three-cycle skip removed, 597 words of the other
+link were captured.
 
 Rules settled here
 ------------------
