@@ -353,3 +353,43 @@ tests/unit/run_control.sh`, 425 checks in each of the three runs). Two faults
 in the new elastic FIFO's read side, a pointer kept through the block and a
 byte handed over while blocked, pass the bench, so its flush at an eth reset is
 not covered. A read side that holds back the last queued entry fails it.
+
+## Eth reset flush and the cluster spy's link select
+
+Two faults found by top cases were fixed in the port. The elastic FIFO's write
+side kept a frame cut by an eth reset open through the FIFO's block, so a
+request that began before the block lifted was appended to it and dropped.
+The block now closes the frame. The cluster spy took the merged words of both
+output links. The output path now taps the link in ``cluster_spy_link``, and
+the spy skips the three out cycles after an arm while the new select arrives.
+That adds two flip-flops and one register input to the capture enable of spy
+4. The write side's next state keeps the inputs it had.
+
+We ran the synthesis and place and route of the previous section (`CORES` at
+12, static placer, grade 8) on seed 1 only, for the source before the fixes
+(commit `1ba85cb`) and after them (commit `f5224e3`):
+
+```
+Info: Max frequency for clock   'clk_eth': 172.15 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'clk_out': 175.38 MHz (PASS at 167.00 MHz)
+ERROR: Max frequency for clock  'clk_core': 130.02 MHz (FAIL at 167.00 MHz)
+```
+
+| Clock | Aim | Before | After |
+|---|---|---|---|
+| clk_eth | 167 MHz | 150.58 | 172.15 |
+| clk_core | 107 MHz | 128.47 | 130.02 |
+| clk_out | 133 MHz | 167.25 | 175.38 |
+| clk_rx[0] to [3], worst | 133 MHz | 167.48 | 162.97 |
+| eth_rxc | 167 MHz | 255.30 | 291.38 |
+| LUT4, CCU2C, flip-flops | | 4,861, 481, 6,493 | 4,883, 481, 6,495 |
+
+Note that the source before the fixes misses the eth aim on seed 1. Its worst
+eth path, 6.65 ns with 4.63 ns of routing, lies inside the receive MAC, whose
+source neither fix touches, and the path after the fixes (5.81 ns) runs from
+the engine's operation register into the transmitter. So we read the eth
+figures as placement scatter, and the 167.98 MHz on seed 1 in the table
+above belongs to the source before the core-domain inputs were registered.
+
+Not checked: seeds 2 to 4, grade 7, hold, and the output path alone, whose
+spy tap changed from two holds to a two-way select.
