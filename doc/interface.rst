@@ -841,8 +841,8 @@ after removing sync words, whether or not the crossing FIFO takes it. Spy 4
 captures every word sent on the output link selected by ``SPY_CONTROL`` bit 8,
 sync words excepted, and never a word of the other link. The link select is
 taken when the spy is armed. Words sent in the first three out cycles after
-the arm takes effect are not captured, because the new select needs them to
-reach the output links.
+the arm takes effect are not captured, because the new select takes that
+long to reach the tap at the output links.
 
 A spy is idle after power-on. Arming it sets its write address to 0, clears
 the wrapped bit and starts capture. Each captured word is written at the write
