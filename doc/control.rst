@@ -94,8 +94,8 @@ link's out-of-sync pulse (bit 10k + 8) and events opened (bit 40), because the
 event unit reports only those two. So the registers behind them read zero.
 ``event_free_slots`` is the number of cores with a free input slot,
 ``event_module_done`` and ``event_module_cycles`` come from the lowest core
-that hands over a module in the cycle, and ``cluster_spy_link`` is left
-unused because the cluster spy takes the words of both output links.
+that hands over a module in the cycle, and ``cluster_spy_link`` steers the
+output path's spy tap to one link.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +233,7 @@ unused because the cluster spy takes the words of both output links.
      - out
      - 1
      - out
-     - proposed: the output link that the cluster spy was armed for
+     - the output link that the cluster spy was armed for
    * - ``clk_rx``, ``hit_spy_valid``, ``hit_spy_data``
      - in
      - 4, 4, 128
@@ -260,8 +260,7 @@ the following falling edge on Q1, so a byte is ``{Q1 of RXD, Q0 of RXD}``,
 RX_DV is Q0 of RX_CTL and RX_ER is the exclusive-or of the two halves. Every
 byte with RX_DV goes into the elastic FIFO as ``{0, error, byte}``, and after
 the last one an end mark ``{1, damaged, 0}`` follows. A byte that the FIFO
-refuses after the frame has started, or because the FIFO is full, marks the
-frame damaged. The eth side reads one entry per cycle whenever there is one,
+refuses because it is full marks the frame damaged. The eth side reads one entry per cycle whenever there is one,
 so the MAC sees bytes with occasional gaps when the PHY's clock is the slower.
 
 The write side of the elastic FIFO and the capture registers have only a
@@ -272,6 +271,17 @@ first preamble byte is on the pins in the first cycle after the eth reset then
 reaches the MAC with three of its seven preamble bytes and its SFD, at each of
 the four PHY clock phases that we tried. The MAC needs only the SFD, so a
 shortened preamble is accepted.
+
+While the block is on, the write side also closes any frame it had open,
+without an end mark, because the read side discards everything queued before
+the block. A frame cut by the eth reset therefore leaves nothing behind. If it
+is still arriving when the block lifts, its remainder enters the FIFO as a
+frame without an SFD, and the MAC counts it in ``RX_FRAMES`` and
+``RX_DROP_SIZE``. The write side must not keep the cut frame open through the
+block. It did at first, and then a request that started in the first cycle
+after the reset was appended to the cut frame whenever its first bytes came
+before the block lifted, and was dropped with the damaged end mark. The top
+case ``control_eth_reset_cut`` lost 3 of its 4 requests that way.
 
 This differs from the clock and reset plan, whose reset table releases eth_rx
 after eth through its own ``reset_sync``. We tried that first. The three
@@ -708,6 +718,17 @@ any value for two eth cycles after an arm takes effect.
 spy and 0 for the cluster spy, whose clock stops only with its PLL, which
 asserts ``por``.
 
+The cluster spy's link select is a capture-side register loaded when the arm
+takes effect, and it leaves the port as ``cluster_spy_link``. The output path
+registers it once more next to the links and then taps the selected link into
+its registered spy word, so the words that reach the spy in the arm cycle and
+in the two cycles after it were chosen by the old select. The cluster spy
+captures nothing in those three cycles. A hit spy has no select and captures
+from the arm cycle on. With the tap on one link, the spy takes every word of
+that link at full rate. Before, the tap merged both links through a one-word
+hold per link, and the top case ``control_cluster_spy`` found 119 of 201 words
+from link 0 with the spy armed for link 1.
+
 Two toggles from separate writes never reach a capture domain in one cycle,
 because operations are at least eight eth cycles (64 ns) apart, more than two
 capture periods plus a synchronizer's uncertainty.
@@ -892,10 +913,21 @@ a row, which only late answers of blocked receive domains can cause, and a
 steal held back by the window next to the round-robin pointer happen in the
 bench only by chance.
 
-The elastic FIFO's flush at an eth reset is not covered either. A read side
-that keeps its pointer through the block, and one that hands over a byte while
-blocked, both passed the bench, so it has no case with bytes queued in the FIFO when an
-eth reset begins. A read side that holds back the last queued entry fails it.
+The elastic FIFO's flush at an eth reset has one case, a frame cut by the
+reset followed by a request 1 us after it. It fails on a read side that keeps
+its pointer through the block. A read side that hands over a byte while
+blocked passes it. The request in the first cycle after the reset is left to
+the top case ``control_eth_reset_cut``, which sweeps four PHY clock phases.
+In a copy of the bench with the 1 us wait removed, which was not committed,
+the request was answered at all three phases, and on the write side that
+kept the cut frame open it got no reply at any of them.
+
+No committed case re-arms the cluster spy for the other link while both links
+carry words. We ran it once, in a copy of the output path bench with a cluster
+spy whose link select drives ``spy_link`` and which is re-armed for the other
+link every 300 eth cycles. Over 237 arms it captured 47,783 words, all from
+the selected link. With the three-cycle skip removed, 597 words of the other
+link were captured.
 
 Rules settled here
 ------------------
@@ -919,11 +951,8 @@ chose. The register map is unchanged.
   free slots from the proposed ``event_free_slots``.
 - ``CUT_EVENTS`` and ``QUEUE_HIGH_WATER`` need the proposed
   ``output_cut_pulse`` and ``output_queue_level``.
-- The output path taps both links into one spy stream and drops words when
-  both are busy. The cluster spy can only capture "every word sent on the
-  selected link" if the output path taps that link alone, so the spy drives
-  ``cluster_spy_link`` for it to use. Until then the spy captures the merged
-  stream.
+- The cluster spy skips the three out cycles after an arm takes effect,
+  while its new link select reaches the output path's tap (*Spy buffers*).
 - The elastic FIFO's write side has only a power-on reset, unlike the eth_rx
   row of the clock and reset plan, so that a frame in the first cycle after an
   eth reset is taken (receive path, above).

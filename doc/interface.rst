@@ -292,6 +292,11 @@ of the table.
    * - ``RX_DROP_BUSY``
      - both receive buffers taken
 
+Bytes on the RGMII pins during an eth reset are lost. A frame whose first
+preamble byte is on the pins in the first cycle after the reset ends is
+received in full. If a frame that began during the reset is still arriving
+when it ends, its remainder is counted in ``RX_FRAMES`` and ``RX_DROP_SIZE``.
+
 PHY management
 ~~~~~~~~~~~~~~
 
@@ -834,7 +839,10 @@ Each spy buffer is a 2,048-word ring written in its capture domain and read in
 the eth domain. Spies 0 to 3 capture every word that receiver 0 to 3 passes on
 after removing sync words, whether or not the crossing FIFO takes it. Spy 4
 captures every word sent on the output link selected by ``SPY_CONTROL`` bit 8,
-sync words excepted. The link select is taken when the spy is armed.
+sync words excepted, and never a word of the other link. The link select is
+taken when the spy is armed. Words sent in the first three out cycles after
+the arm takes effect are not captured, because the new select takes that
+long to reach the tap at the output links.
 
 A spy is idle after power-on. Arming it sets its write address to 0, clears
 the wrapped bit and starts capture. Each captured word is written at the write
