@@ -54,9 +54,9 @@ when its inputs' content is unchanged, so a build folder can be reused.
 ## Status
 
 Figures below come from the runs named with them, on the commits named there.
-The test figures are from `make test` on a clean checkout of commit
-`12691f4`: 64 passed, 0 failed, 1 known miss (`hand_clock_pause`), in
-about 21 minutes.
+The test figures are from `python3 tests/run_all.py` on commit `fd9c92f`
+(a working checkout, not a clean one): 76 passed, 0 failed, 1 known miss
+(`hand_clock_pause`).
 
 ### Met
 
@@ -66,17 +66,18 @@ about 21 minutes.
 | Centroid divider | exact on all 97,583,808 quotients | `rtl/core/check/`, `doc/core_rtl.rst` |
 | Split clusters | 1.36 % of whole-module components split with the cycle cap of 512 (0.81 % with 2,048), every part flagged | `runs/model-mix.md` |
 | Hit decoder alone, grade 8 at 107 MHz | 110.50 and 110.98 MHz on seeds 1 and 2 after the register slice (109 to 126 MHz on four seeds before it) | `runs/decoder-ooc.md`, commit `8214504` |
-| Control port alone, grade 8 | clk_eth 167.98, 168.78 and 173.16 MHz on seeds 1, 2 and 4 (aim 167), every other clock of the unit over its aim on all four seeds | `runs/control-ooc.md` |
+| Control port alone, grade 8 | seed 1 after the receive-FIFO and cluster-spy fixes: clk_eth 172.15 MHz (aim 167), core 130.02, out 175.38, rx 162.97 at worst | `runs/control-ooc.md` |
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
 | Routed top level with 2 cores, grade 7 | every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
 | 12-core image placed and routed, grade 8 | seed 1 routed: no hold violation, every clock but clk_core met (core 76.91 MHz against 80), crossings pass, bitstream packed | run 18, commit `0413895` |
+| 12-core image placed and routed, grade 7 | seed 1 routed: no hold violation, rx, out and ser met, crossings pass, bitstream packed; core and eth not met (item 5) | run 20, commit `8214504` |
 | Pins | every port with its pin and I/O standard, checked against the package database | `doc/pins.rst`, `flow/check_constraints.py` |
-| Event rules | checked with rumur before the RTL (`runs/ordering-model.md`); the RTL follows `doc/events.rst` and passes 24 unit cases and 13 strict top-level cases of those rules | `tb/event/`, `doc/testbench.rst` |
-| Top-level cases at the pins | 30 cases: clean and malformed traffic, clock and framing loss, stalls, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, register requests at the control port's pins | `make test` |
-| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every output word equal to the model, latency median 6.26 us and largest 15.76 us (bar 50 us), crossing FIFO peak 333 of 512, no drop | `runs/full-rate.md` and `doc/event_unit.rst`, the tree of commit `55adb72` |
+| Event rules | checked with rumur before the RTL with the limits of 2 and the reference event (`runs/ordering-model.md`); the RTL follows `doc/events.rst`, including review rows A3 to A5, and passes 24 unit cases and the strict top-level cases of those rules | `tb/event/`, `doc/testbench.rst` |
+| Top-level cases at the pins | 42 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset and cluster spy at its pins | `make test` |
+| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every output word equal to the model, latency median 6.26 us and largest 15.76 us (bar 50 us), crossing FIFO peak 333 of 512, no drop | `runs/full-rate.md` and `doc/event_unit.rst`, the tree of commit `55adb72` (cycle cap of 2,048) |
 | Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
-| Line coverage | 96.7 % of RTL lines over the 30 top cases (bar 90 %) | `make coverage` on commit `12691f4`, `doc/testbench.rst` |
+| Line coverage | 96.7 % of RTL lines over the 30 top cases of that commit (bar 90 %) | `make coverage` on commit `12691f4`, `doc/testbench.rst` |
 | Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models | `make netlist-smoke` on commit `ebbb101`, `doc/testbench.rst` |
 
 ### Open
@@ -89,56 +90,56 @@ These are the known issues, each with its reason.
    taken 5.52 cycles a hit once the wait of an idle core for its own transfer
    and the step back to idle are counted, and the reserve rule keeps one core
    back. The design sustains 161.2 M hits/s and drops words from 162.4 M
-   hits/s (`runs/full-rate.md`, "Above the rated rate"), so the margin is
-   under 1 %. At today's overheads 192 M hits/s needs a pool of 15, which does
-   not fit (`doc/budgets.rst`, review rows A1 and A2 of
+   hits/s (`runs/full-rate.md`, "Above the rated rate", cycle cap of 2,048),
+   so the margin is under 1 %. At those overheads 192 M hits/s needs a pool
+   of 15, which does not fit (`doc/budgets.rst`, review rows A1 and A2 of
    `doc/design_review.rst`).
-2. **24 cores do not fit, and 12 is the pool.** A core places as 3,566 LUT
+2. **24 cores do not fit, and 12 is the pool.** A core places as 3,568 LUT
    sites with its centroid unit, against about 1,550 in the requirements'
    estimate. The 12-core image with the control port packs at 82 % of the
-   logic cells (68,935 of 83,640).
-3. **The 12-core image misses the core clock.** The full pool routed on
-   seed 1 only, after 3.7 hours of router1 (`runs/full-size-grade8.md`, run
-   18, commit `0413895`): every other clock met, no hold violation, 77
+   logic cells (68,948 of 83,640 in run 20).
+3. **The 12-core image misses the core clock on grade 8.** The full pool
+   routed on seed 1 only, after 3.7 hours of router1 (`runs/full-size-grade8.md`,
+   run 18, commit `0413895`): every other clock met, no hold violation, 77
    crossing groups within their limits, bitstream packed, but clk_core reaches
-   76.91 MHz against 80. Its worst path is the merger's `load_valid` into the
-   control port's core-domain register enables, 10.81 ns of 13.00 ns in
-   routing. Seeds 2 to 4 did not finish routing. 10 cores give 75.39 MHz
-   (run 17).
+   76.91 MHz against 80. Its worst path ran from the merger's `load_valid`
+   into the control port's core-domain register enables, which commit
+   `8214504` takes apart with a register stage on the port's inputs. The
+   12-core runs of that commit and of the merged tree are recorded in
+   `runs/full-size-grade8.md` (runs 19 and 21) as far as they finished. Seeds
+   2 to 4 of the 12-core image have never finished routing.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
-   `0413895`). The worst paths are a decoder's output-stage reset and the
-   merger's `load_valid` into the control port's core-domain counter enables,
-   and the merger's `sword` into its `unread` flag, 8 to 11 ns of routing each.
-   clk_eth reaches 166.44 and 159.41 MHz in context against its 167 MHz aim,
-   and 129.40 MHz with 12 cores.
-5. **Grade 7.** Only the top level with 2 cores was run on grade 7 (run 16,
-   commit `0413895`): every clock met on seeds 1 and 2 with no hold violation,
-   core 83.06 and 81.99 MHz against 80. The full pool was not run on grade 7,
-   and the review finds no room in the 12-core pool for a slower core (row
-   A2).
+   `0413895`). The worst paths were a decoder's output-stage reset and the
+   merger's `load_valid` into the control port's core-domain counter enables
+   (both now end at the port's input register), and the merger's `sword` into
+   its `unread` flag, 8 to 11 ns of routing each. clk_eth reaches 166.44 and
+   159.41 MHz in context against its 167 MHz aim, and 129.40 MHz with 12 cores.
+5. **Grade 7.** The full pool routed on grade 7, seed 1 (run 20, commit
+   `8214504`): no hold violation, crossings pass, bitstream packed, but
+   clk_core reaches 69.68 MHz against 80 and clk_eth 122.52 MHz against 125.
+   The worst core path runs inside a decoder, from `module_done` through the
+   drain sequencer into the synchronous clear of `trailer_done`, 14.35 ns of
+   which 11.66 ns is routing. The 2-core top level meets every clock on grade
+   7 (run 16). The review finds no room in the 12-core pool for a slower core
+   (row A2).
 6. **Control port.** Registers fed by the event unit read zero, because the
    event unit reports only out-of-sync and opened events (`doc/control.rst`,
-   Ports). It takes 5,852 LUT sites against about 2,500 in the estimate. A
-   request that starts in the first cycle after an eth reset that cut an
-   incoming frame is lost in 3 of 4 rounds of `top/control_eth_reset_cut`,
-   a known miss. The port takes it as the rest of the cut frame and drops it
-   as damaged. The elastic FIFO's flush at an eth reset has a case in the
-   unit bench, which fails on a read side that keeps its pointer through the
-   reset. A read side that hands over a byte while blocked passed in all four
-   forms that we tried, because the MAC is held in the same eth reset for
-   every cycle of the block but the last, and nothing can be queued in that
-   cycle. We count it as equivalent.
+   Ports). It takes 5,852 LUT sites against about 2,500 in the estimate. The
+   elastic FIFO's flush at an eth reset has a case in the unit bench, which
+   fails on a read side that keeps its pointer through the reset. A read side
+   that hands over a byte while blocked passed in all four forms that we
+   tried, because the MAC is held in the same eth reset for every cycle of the
+   block but the last, and nothing can be queued in that cycle. We count it as
+   equivalent. The LIMITS register's default is read by no test.
 7. **Control port at the top level.** Top cases drive the time-out of a
-   stopped receive clock, the eth reset, `PHY_RESET` and the cluster spy at
-   the pins (`doc/testbench.rst`, control port cases). The cluster spy takes
-   the words of both output links instead of the link selected in
-   `SPY_CONTROL`, so `top/control_cluster_spy` is a known miss.
-   `top/control_phy_reset` times the power-on pulse of `eth_phy_rst_n` in
-   full but the pulse of a `PHY_RESET` request only for its first 100 us,
-   because each 10 ms costs about four minutes of Verilator. Even so it is
-   the longest top case, at about four minutes. One run of the whole pulse
-   measured 10,000,008 ns.
+   stopped receive clock, the eth reset (also cutting an incoming frame), the
+   `PHY_RESET` request and the cluster spy at the pins (`doc/testbench.rst`,
+   control port cases). `top/control_phy_reset` times the power-on pulse of
+   `eth_phy_rst_n` in full but the pulse of a `PHY_RESET` request only for its
+   first 100 us, because each 10 ms costs about four minutes of Verilator. No
+   committed case re-arms the cluster spy for the other link while words
+   flow.
 8. **Link-loss closure at the output.** The core's cycle cap is down from
    2,048 to 512 cycles. When the event's own last module is the capped one,
    its trailer leaves within 19.97 us of a loss by the sum in
@@ -153,37 +154,36 @@ These are the known issues, each with its reason.
    without link 0 and waits for link 1's sender, which sends its last word of
    it 15.7 us after the stop. The case stays a known miss in
    `tests/known_misses.txt` (review row A6).
-9. **Review faults pending.** Rows A1 to A5 of `doc/design_review.rst` have no
-   fix in the RTL yet: the capacity count (A1), no grade-7 room (A2), a
-   share closed on a restored or wrong trailer (A3), an upset header that
-   takes out a link still one event behind (A4), and a silent link that
-   starves the output blocks until the silence timeout (A5). The closure at
-   the pins (A6) is fixed in part (item 8).
+9. **Review faults pending.** Rows A1 (the capacity count) and A2 (no grade-7
+   room) of `doc/design_review.rst` have no fix in the RTL. Rows A3 to A5 are
+   fixed and covered by top cases, and A6 is fixed in part (item 8).
 10. **Nothing merging.** An input with nothing merging costs 11.24 cycles per
     hit with the cycle cap of 2,048, so 12 cores then take only 85 M hits/s
     (`runs/full-rate.md`). The lower cap stops such modules earlier, but that
-    run has not been repeated. The
-    model's full-rate timing no longer follows the distributor, so its
-    latency figures are not used.
+    run has not been repeated. The model's full-rate timing no longer follows
+    the distributor, so its latency figures are not used.
 11. **Decoder input rate.** A 256-hit module followed by four or more
     near-empty ones, repeated, is taken at about 0.51 words per cycle, slower
-    than a link delivers (`doc/decoder_rtl.rst`). Timed alone after the register
-    slice it reaches 110.50 and 110.98 MHz on seeds 1 and 2 of grade 8
-    (`runs/decoder-ooc.md`, commit `8214504`).
+    than a link delivers (`doc/decoder_rtl.rst`).
 12. **Weaknesses found and left.** A crossing FIFO lets words written during a
     read-side reset of three cycles or less through (every reset in the design
     lasts at least eight). In the event merger one register can be written
     twice in a cycle in a combination that the cases never reach. The output
     bench does not catch a stuck priority bit or a free-FIFO room check that
-    ignores the held return (`doc/output.rst`). The Murphi models keep a window
-    of 2 and a skew limit of 1, `formal/merger.m` does not model the merger's
-    FIFO registers or the input slices, and the models were not rerun after
-    the RTL's last changes. The netlist smoke test covers only a 2-core pool
-    and the `smoke` case. The perf bench's stall monitor (`MONITOR=1`) reads
-    internal names and is not built by default.
+    ignores the held return (`doc/output.rst`). `formal/merger.m` does not
+    model the merger's FIFO registers or the input slices, and `dispatch.m`
+    and `merger.m` were not rerun after the RTL's last changes. With a skew
+    limit of 2, a link with no data for two events in a row loses sync unless
+    its header arrives before another link opens the second. A lost trailer
+    word flags its event although its hits are whole. Only a slip of exactly
+    one bit time can be predicted by the model. The netlist smoke test covers
+    only a 2-core pool and the `smoke` case. The perf bench's stall monitor
+    (`MONITOR=1`) reads internal names and is not built by default. The
+    full-rate run, the pool capacity and line coverage were not repeated
+    after the cycle cap, the event-rule and the control-port changes.
 13. **Resource estimates.** The requirements' per-unit LUT figures are
     estimates. The event unit takes about 10,500 logic cells at 12 cores
-    against 4,000 for the distributor and merger, and a core 3,566 against
+    against 4,000 for the distributor and merger, and a core 3,568 against
     1,550.
 
 Packages: every tool is used where it is installed on the machine (yosys,

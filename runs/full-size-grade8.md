@@ -497,11 +497,76 @@ registers are placed far from the event unit. A register stage on the control
 port's core-domain inputs would take that path apart. The placement picture is
 `full-size-grade8-12cores.png`.
 
+## Run 19: 12 cores with the control port's inputs registered, grade 8
+
+`make full CORES=12 SEEDS="1 2 3 4"` on commit `8214504`, which registers
+every core-domain status input of the control port where it enters the port.
+Placement estimates for clk_core were 62.41, 55.73, 62.54 and 58.99 MHz on
+seeds 1 to 4 (57.95 MHz on seed 1 of run 14). Router1 brought seed 1 from
+312,371 arcs to about 25,000 in 6,300 s and then slowed. Seeds 2 to 4 stalled
+again and were stopped after about 5,600 s:
+
+```
+seed 2:  368000 | 109924  257130 |  521  479 |  155580 |  58.91  5578.03
+seed 3:  259000 |  92822  166177 |  572  428 |  253814 |  92.01  5635.42
+seed 4:  319000 |  95152  223757 |  618  382 |  184343 | 148.77  5543.06
+```
+
+Seed 1 was still routing when this record was written.
+
+## Run 20: 12 cores on grade 7
+
+`make full SPEED=7 CORES=12 SEEDS=1` on commit `8214504`, the first grade-7
+run of the full pool. It packs at 82 % of the logic cells (68,948), 95 block
+RAMs and 96 multipliers. Router1 finished in 4,880 s. No hold violation, the
+crossing report passes (77 groups) and the bitstream packs, but the core and
+eth clocks miss:
+
+```
+Info: Max frequency for clock               '$glbnet$clk_rx0': 135.91 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock               '$glbnet$clk_rx1': 134.08 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock               '$glbnet$clk_rx2': 135.54 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock               '$glbnet$clk_rx3': 140.02 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock               '$glbnet$clk_ser': 243.25 MHz (PASS at 200.00 MHz)
+Info: Max frequency for clock               '$glbnet$clk_out': 111.57 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock               '$glbnet$clk_eth': 122.52 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock              '$glbnet$clk_core': 69.68 MHz (FAIL at 80.00 MHz)
+PASS crossings: 77 groups, 0 problems
+bitstream: packed
+```
+
+The worst core path no longer touches the control port. It runs inside
+decoder 0, from `module_done` through the drain sequencer (`header_sent`, a
+pair's `fifo_issuing`, `module_finish`, `queue_pop`) into the synchronous
+clear of `trailer_done`, nine LUTs and 14.35 ns, 11.66 ns of it routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source decoder[0].u_hit_decoder.module_done_TRELLIS_FF_Q.Q
+Info:      setup  0.36 14.35 Source decoder[0].u_hit_decoder.trailer_done_TRELLIS_FF_Q.LSR
+Info: 2.69 ns logic, 11.66 ns routing
+```
+
+The same chain is the worst path of the decoder alone on grade 8 (110.50 MHz,
+`runs/decoder-ooc.md`). Cutting it, for example by registering the last-hit
+condition of `module_finish` a cycle ahead, is the next step for the decoder.
+The eth path runs through the transmit MAC's slot logic, 8.16 ns with 6.45 ns
+of routing. The review expects no room for a slower core in this pool (row
+A2), and this run was not used to judge the core's grade-7 cycle count.
+
+## Run 21: 12 cores on the merged tree, grade 8
+
+`make full CORES=12 SEEDS="1 2 3 4"` on commit `e9b80b3`, which adds to
+`8214504` the trailer error of review row A3, the limits of 2 and the
+reference event of rows A5 and A4, and the cycle cap of 512. The control-port
+fixes that followed (commits up to `fd9c92f`) are not in it. It was still
+placing and routing when this record was written.
+
 ## Not run or not met
 
 - The core clock is not met at full pool size: 76.91 MHz with 12 cores (run
   18) and 75.39 MHz with 10 (run 17) against 80 MHz; the 107 MHz aim is met by
   no top-level run. With 2 cores it is met on grades 8 and 7 (runs 15, 16).
 - 24 cores do not fit (run 1). Only one seed of four routed the 12-core image.
-- Grade 7 was run only with 2 cores.
+- The full pool on grade 7 misses the core clock (69.68 MHz) and the eth
+  clock (122.52 MHz) on seed 1 (run 20), and was run on one seed only.
 - No routed run has been simulated at the netlist level.
