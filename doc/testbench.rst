@@ -937,7 +937,15 @@ commit ff4c49d, which gave 85.0 % (3,402 lines), with the control port at
 control port cases, the five cases of review rows A3 to A5, ``cap_loss`` and
 ``hand_cap_clock_loss``) and the RTL changes for the trailer error, the
 reference event, the limits of 2 and the cycle cap of 512. The line numbers
-below are those of commit 0413895. A run on the current tree is pending.
+below are those of commit 0413895.
+
+``make coverage`` on commit 104e53b, with all 42 top cases and the RTL of the
+trailer error, the reference event, the limits of 2, the cycle cap of 512 and
+the control port fixes, gives 97.4 % (3,929 of 4,035 lines). The lowest files
+are the control port's core and out register blocks (80.3 % and 76.2 %),
+whose event-unit inputs are still tied off at the top level, and the far end
+of its bridges (79.2 %). ``hand_clock_pause`` fails its own checks there and
+is counted, as listed.
 
 .. list-table::
    :header-rows: 1

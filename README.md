@@ -54,9 +54,9 @@ when its inputs' content is unchanged, so a build folder can be reused.
 ## Status
 
 Figures below come from the runs named with them, on the commits named there.
-The test figures are from `python3 tests/run_all.py` on commit `fd9c92f`
-(a working checkout, not a clean one): 76 passed, 0 failed, 1 known miss
-(`hand_clock_pause`).
+The test figures are from `make test` on a clean checkout of commit
+`104e53b`: 76 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
+8 minutes.
 
 ### Met
 
@@ -77,7 +77,7 @@ The test figures are from `python3 tests/run_all.py` on commit `fd9c92f`
 | Top-level cases at the pins | 42 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset and cluster spy at its pins | `make test` |
 | Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every output word equal to the model, latency median 6.26 us and largest 15.76 us (bar 50 us), crossing FIFO peak 333 of 512, no drop | `runs/full-rate.md` and `doc/event_unit.rst`, the tree of commit `55adb72` (cycle cap of 2,048) |
 | Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
-| Line coverage | 96.7 % of RTL lines over the 30 top cases of that commit (bar 90 %) | `make coverage` on commit `12691f4`, `doc/testbench.rst` |
+| Line coverage | 97.4 % of RTL lines (3,929 of 4,035) over the 42 top cases (bar 90 %) | `make coverage` on commit `104e53b`, `doc/testbench.rst` |
 | Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models | `make netlist-smoke` on commit `ebbb101`, `doc/testbench.rst` |
 
 ### Open
@@ -179,8 +179,8 @@ These are the known issues, each with its reason.
     one bit time can be predicted by the model. The netlist smoke test covers
     only a 2-core pool and the `smoke` case. The perf bench's stall monitor
     (`MONITOR=1`) reads internal names and is not built by default. The
-    full-rate run, the pool capacity and line coverage were not repeated
-    after the cycle cap, the event-rule and the control-port changes.
+    full-rate run and the pool capacity were not repeated after the cycle
+    cap, the event-rule and the control-port changes.
 13. **Resource estimates.** The requirements' per-unit LUT figures are
     estimates. The event unit takes about 10,500 logic cells at 12 cores
     against 4,000 for the distributor and merger, and a core 3,568 against
