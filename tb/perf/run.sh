@@ -1,13 +1,16 @@
 #!/bin/sh
 # Full-rate run of schedule_clust_top in Verilator
 # usage: sh tb/perf/run.sh [events] [mix|isolated] [event spacing in ns, 10000 by default]
-# TRACE=1 writes perf_tb.vcd, MONITOR=1 adds the dispatch stall monitor
+# TRACE=1 writes perf_tb.vcd, MONITOR=1 adds the dispatch stall monitor,
+# PERF_DIR (from the top of the checkout) replaces build/perf, so that runs of two versions
+# can go at once, and JOBS sets make -j
 set -e
 cd "$(dirname "$0")/../.."
 events=${1:-300}
 mix=${2:-mix}
 spacing=${3:-10000}
-build=$(pwd)/build/perf
+build=${PERF_DIR:-build/perf}
+mkdir -p $build && build=$(cd $build && pwd)
 name=${mix}_$events
 [ "$spacing" = 10000 ] || name=${name}_${spacing}ns
 case_dir=$build/$name
@@ -26,7 +29,7 @@ ls sim/ecp5/*.v >> $build/sources.f
 
 # Verilator build
 start=$(date +%s)
-verilator --binary --timing -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2 --threads 1 -j 15 ${TRACE:+--trace} ${MONITOR:++define+DISPATCH_MONITOR} \
+verilator --binary --timing -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2 --threads 1 -j ${JOBS:-15} ${TRACE:+--trace} ${MONITOR:++define+DISPATCH_MONITOR} \
     -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
     --top-module perf_tb -Mdir $build/obj -o Vperf_tb \
     tb/perf/perf_tb.v tb/link_sender.v tb/link_receiver.v -f $build/sources.f \
