@@ -8,7 +8,7 @@
 
 module event_dispatch #(
     parameter integer CORES  = 24,
-    parameter integer BUDGET = 88
+    parameter integer BUDGET = 40
 ) (
     input  wire                 clk,
     input  wire                 rst,
@@ -49,6 +49,8 @@ module event_dispatch #(
     integer c2, c3, c4, c7, k1, k2, k5, k6, k7, k8, k9, p4, q5, r6;
 
     // worst-case cycles of a module in units of 32 cycles
+    // The table follows the core's cycle cap of 512 and must be derived again
+    // whenever the cap changes, or the queue budget no longer bounds latency.
     function [6:0] units;
         input [8:0] h;
         begin
@@ -66,27 +68,8 @@ module event_dispatch #(
                 9'd13: units = 7'd13;
                 9'd14: units = 7'd14;
                 9'd15: units = 7'd16;
-                9'd16: units = 7'd18;
-                9'd17: units = 7'd20;
-                9'd18: units = 7'd22;
-                9'd19: units = 7'd24;
-                9'd20: units = 7'd26;
-                9'd21: units = 7'd28;
-                9'd22: units = 7'd30;
-                9'd23: units = 7'd33;
-                9'd24: units = 7'd35;
-                9'd25: units = 7'd38;
-                9'd26: units = 7'd41;
-                9'd27: units = 7'd44;
-                9'd28: units = 7'd46;
-                9'd29: units = 7'd49;
-                9'd30: units = 7'd53;
-                9'd31: units = 7'd56;
-                9'd32: units = 7'd59;
-                9'd33: units = 7'd62;
-                9'd34: units = 7'd66;
-                // (2051 + 2h + 31) / 32 = 65 + (h + 1) / 16
-                default: units = 7'd65 + {2'd0, h[8:4]} + {6'd0, h[3:0] == 4'hf};
+                // capped from 16 hits, (512 + 2h + 3 + 31) / 32 = 17 + (h + 1) / 16
+                default: units = 7'd17 + {2'd0, h[8:4]} + {6'd0, h[3:0] == 4'hf};
             endcase
         end
     endfunction

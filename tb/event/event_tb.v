@@ -1288,6 +1288,8 @@ module event_tb;
     endtask
 
     // only core 0 takes modules, and links 0 and 1 offer at once
+    // Two 64-hit modules come to 42 units, over the queue budget, so the
+    // second cannot wait in core 0's free slot.
     task two_links_one_core;
         begin
             held = ~24'd1;
@@ -1297,7 +1299,7 @@ module event_tb;
                 header(q, 7, 1'b0);
                 if (q < 2) begin
                     release_at = now + 100;
-                    module_on(q, 7, 0, 32, 1'b0, 1);
+                    module_on(q, 7, 0, 64, 1'b0, 1);
                 end
                 trailer(q, 7);
             end
@@ -1308,6 +1310,32 @@ module event_tb;
             $display("INFO modules placed at %0d and %0d, first done at %0d", placed_at[0], placed_at[1], t0);
             expect_true(placed_at[0] > 0 && placed_at[1] > 0, "both modules placed");
             expect_true(placed_at[0] > t0 - 40 || placed_at[1] > t0 - 40, "the second module waits for core 0");
+            expect_true(field(trailer_of(0, 7), 27, 20) == 8'hF0, "event 7 whole");
+        end
+    endtask
+
+    // as above with 62-hit modules, 40 units together, which is exactly the
+    // queue budget
+    task pair_within_budget;
+        begin
+            held = ~24'd1;
+            start;
+            for (q = 0; q < 4; q = q + 1) begin
+                release_at = now + 4;
+                header(q, 7, 1'b0);
+                if (q < 2) begin
+                    release_at = now + 100;
+                    module_on(q, 7, 0, 62, 1'b0, 1);
+                end
+                trailer(q, 7);
+            end
+            while (!core_done_valid[0])
+                tick(1);
+            t0 = now;
+            drain(20000);
+            $display("INFO modules placed at %0d and %0d, first done at %0d", placed_at[0], placed_at[1], t0);
+            expect_true(placed_at[0] > 0 && placed_at[1] > 0, "both modules placed");
+            expect_true(placed_at[0] < t0 - 40 && placed_at[1] < t0 - 40, "the second module queues on core 0");
             expect_true(field(trailer_of(0, 7), 27, 20) == 8'hF0, "event 7 whole");
         end
     endtask
@@ -1330,7 +1358,7 @@ module event_tb;
                 release_at = now + 4;
                 header(q, 2, 1'b0);
                 release_at = now + 200 + q;
-                module_on(q, 2, 0, 32, 1'b0, 1);
+                module_on(q, 2, 0, 64, 1'b0, 1);
                 trailer(q, 2);
             end
             for (q = 2; q < 4; q = q + 1) begin
@@ -1706,6 +1734,7 @@ module event_tb;
             else if (case_name == "header_far_behind")                   header_far_behind;
             else if (case_name == "reserve_core_kept")                   reserve_core_kept;
             else if (case_name == "two_links_one_core")                  two_links_one_core;
+            else if (case_name == "pair_within_budget")                  pair_within_budget;
             else if (case_name == "reserve_counted_across_pipeline")     reserve_counted_across_pipeline;
             else if (case_name == "no_starvation_from_reserve_count")    no_starvation_from_reserve_count;
             else if (case_name == "push_against_pop")                    push_against_pop;

@@ -25,6 +25,7 @@ CASES = [
     "header_far_behind",
     "reserve_core_kept",
     "two_links_one_core",
+    "pair_within_budget",
     "reserve_counted_across_pipeline",
     "no_starvation_from_reserve_count",
     "push_against_pop",
