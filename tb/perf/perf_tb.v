@@ -232,7 +232,7 @@ module perf_tb;
                      RESERVE_KEPT = 12, TAKEN_AHEAD = 13, NOT_WANTED = 14, EVENT_ITEM = 15,
                      ENTRY_WAITING = 16, ARRIVING = 17, FIFO_EMPTY = 18, OTHER = 19,
                      NO_RESERVE = 20;
-  localparam [2:0] STEP_IDLE = 3'd0, STEP_HITS = 3'd3;
+  localparam [4:0] STEP_IDLE = 5'b00001, STEP_HITS = 5'b01000;
 
   // counts per phase (0 before the first crossing FIFO drop, 1 after)
   integer stall_cycles [0:1][0:3][0:CLASSES-1];
@@ -328,7 +328,7 @@ module perf_tb;
   endfunction
 
   function integer link_class(input integer k);
-    reg [2:0] step;
+    reg [4:0] step;
     reg [1:0] kind;
     begin
       step = dut.u_event_unit.u_dispatch.xstep[k];
