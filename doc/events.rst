@@ -343,84 +343,82 @@ followed by a Start and a Load that consume every hit (``h + 3`` cycles) and
 then a Flush of every hit (``h + 1``), so the capped bound is
 ``CAP + 2h + 3``. Without the cap, a pass over s remaining hits that reads r
 of them costs at most ``8 + 3s + r`` cycles, and a pass reads at least its
-seed hit, which gives ``3h(h+1)/2 + 9h + 2`` including the final Start.
+seed hit, which gives ``3h(h+1)/2 + 9h + 2`` including the final Start. With
+the cap of 512, ``T(h)`` is the uncapped bound up to 15 hits and
+``515 + 2h`` from 16.
 
-The dispatch counts these bounds in units of 32 cycles and lets a module of
-h2 hits queue behind a running module of h1 hits only if
-``units(h1) + units(h2) <= 88``. Its units still come from the cap of 2,048
-that the core had before (``units`` and ``BUDGET`` in
-``rtl/event/event_dispatch.v``), so they are ``ceil(T(h)/32)`` with
-``CAP = 2048``, which from 35 hits is ``65 + floor((h + 1)/16)``. The table
-gives both caps.
+The dispatch counts these bounds in units of 32 cycles,
+``units(h) = ceil(T(h)/32)``, which from 16 hits is
+``17 + floor((h + 1)/16)`` (``units`` in ``rtl/event/event_dispatch.v``). A
+module of h2 hits may queue behind a running module of h1 hits only if
+``units(h1) + units(h2) <= 40``. The running module is the last one
+dispatched to the core, because a core with one free slot runs exactly that
+one.
+
+The budget comes from the latency sum. Both bounds together must fit in the
+worst case of a module on an idle core including its transfer, which is
+259 + 1,027 = 1,286 cycles, and ``floor(1,286/32) = 40``. Over every pair that
+the rule admits the two bounds come to at most 1,278 cycles (94 and 30 hits),
+so a queued module ends no later than a 256-hit module given to an idle core.
 
 .. list-table::
    :header-rows: 1
 
    * - Hits
      - Uncapped bound
-     - T(h), cap 2,048
-     - Units in the dispatch
      - T(h), cap 512
+     - Units
+     - Largest module that may queue behind it
    * - 0
      - 2
      - 2
      - 1
-     - 2
+     - 256
    * - 8
      - 182
      - 182
      - 6
-     - 182
+     - 256
    * - 15
      - 497
      - 497
      - 16
-     - 497
+     - 126
    * - 16
      - 554
-     - 554
-     - 18
      - 547
+     - 18
+     - 94
    * - 32
      - 1,874
-     - 1,874
-     - 59
      - 579
-   * - 34
-     - 2,093
-     - 2,093
-     - 66
-     - 583
-   * - 35
-     - 2,207
-     - 2,121
-     - 67
-     - 585
+     - 19
+     - 78
+   * - 62
+     - 6,419
+     - 639
+     - 20
+     - 62
+   * - 63
+     - 6,617
+     - 641
+     - 21
+     - 46
+   * - 94
+     - 14,243
+     - 703
+     - 22
+     - 30
    * - 256
      - 100,994
-     - 2,563
-     - 81
      - 1,027
+     - 33
+     - 9
 
-With the cap of 512, ``T(h)`` is the uncapped bound up to 15 hits and the
-capped bound from 16. The budget of 88 units was set so that the two bounds
-together (2,816 cycles) fit in the worst case of a module on an idle core
-including its transfer, which was 259 + 2,563 = 2,822 cycles. Every bound of
-the dispatch is at least the one of the cap of 512, so the rule is still
-safe. Over every pair that it admits, the two bounds with the cap of 512 come
-to at most 1,274 cycles (14 and 158 hits), inside the 259 + 1,027 = 1,286
-cycles of a 256-hit module on an idle core. The running module is the last
-one dispatched to the core, because a core with one free slot runs exactly
-that one. Two 25-hit modules may share a core, and a 32-hit module may take
-one of up to 21 hits behind it. Two 32-hit modules may not.
-
-The rule admits fewer pairs than the cap of 512 would allow. Counted with
-that cap the budget would be ``floor(1,286/32) = 40`` units, with
-``ceil(T(h)/32)`` from the last column (19 units at 35 hits, 33 at 256), so
-that any module of up to 78 hits could queue behind one of 35. The dispatch
-has not been changed to these units. More queueing would cut the time that
-idle cores wait for their transfers, which is part of the capacity shortfall
-of review row A1.
+For example, two 62-hit modules may share a core and two 63-hit modules may
+not, and a 256-hit module takes at most a 9-hit module behind it. The table
+must be derived again whenever the cap changes, because a bound that is too
+small would let a queued module run past the latency bar.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -462,7 +460,7 @@ Latency budget
 That leaves 28.58 us of the specification's 50 us for words already queued on
 the chosen output link, about 2,858 words. A queued module replaces the
 transfer and core rows by the pair of bounds admitted by the queue budget, at
-most 1,274 cycles or 15.9 us, which is no more than transfer plus core.
+most 1,278 cycles or 16.0 us, which is no more than transfer plus core.
 
 Pipeline
 ~~~~~~~~
@@ -1000,12 +998,15 @@ trailer into the case's log.
        once and no module header of links 1 to 3 waits longer than one
        transfer and 30 cycles.
    * - ``two_links_one_core``
-     - Only core 0 takes modules, and links 0 and 1 offer 32-hit modules of
-       the same event together. One goes to core 0 and the other waits until
-       core 0 is idle again.
+     - Only core 0 takes modules, and links 0 and 1 offer 64-hit modules of
+       the same event together (42 units, over the queue budget). One goes to
+       core 0 and the other waits until core 0 is idle again.
+   * - ``pair_within_budget``
+     - As above with 62-hit modules (40 units). The second queues in core 0's
+       free slot well before the first is done.
    * - ``reserve_counted_across_pipeline``
      - Only cores 0 and 1 are idle, event 1 is oldest, and links 0 and 1 offer
-       modules of event 2 a cycle apart. One is placed and the other waits
+       64-hit modules of event 2 a cycle apart. One is placed and the other waits
        with an idle core left, until event 1 closes.
    * - ``no_starvation_from_reserve_count``
      - As above with core 2 running an 8-hit module. Both 8-hit modules of
