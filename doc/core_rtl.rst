@@ -68,10 +68,20 @@ Input slots
 
 Both slots sit in one block RAM of 512 x 21 bits, slot s at addresses
 ``{s, index}``, each word being ``{ToT, column, row}``. A write pointer takes
-the free slot at the first descriptor word. The slot is ready after its last
-hit (or after descriptor word 1 for an empty module). Slots are started in the
-order they were written, so a start pointer and a free pointer that each flip
-once per module are enough.
+the free slot at the first descriptor word. The slot is ready once its first
+hit is written (or after descriptor word 1 for an empty module), so a module
+can start while the rest of its hits are still arriving. Slots are started in
+the order they were written, so a start pointer and a free pointer that each
+flip once per module are enough.
+
+The early start is safe because the read can never pass the write. The hits
+come on consecutive cycles, and the engine fetches from the slot at most one
+hit a cycle (``input_fetch_pointer`` moves by one per fetch). If hit 0 is
+written in cycle w, the slot reads ready in w + 1, the module starts in
+w + 1 at the earliest, and the engine fetches hit k no earlier than
+w + 2 + k, two cycles after hit k was written in w + k. T does not change,
+because the engine never waits on the write. A gap in the hits would break
+this, so the core stops the simulation on one.
 
 A module starts only when its slot is ready and the done queue has a free
 entry. The done queue has two entries, one per module between its start and its
@@ -444,15 +454,15 @@ Under ``ifndef SYNTHESIS`` the RTL stops the simulation with ``$fatal`` when:
 - a head buffer is popped empty or filled full;
 - two cluster records reach the centroid unit in consecutive cycles;
 - a module of more than 256 hits is written, a module is written with no free
-  slot, a word arrives outside a module, or a descriptor word arrives among the
-  hits;
+  slot, a word arrives outside a module, a descriptor word arrives among the
+  hits, or the hits have a gap;
 - a module starts with a full done queue, or words arrive for a done entry
   that is still queued.
 
 Rules added here
 ----------------
 
-Three rules of the ports are not stated elsewhere, and the distributor must
+Four rules of the ports are not stated elsewhere, and the distributor must
 keep them:
 
 - ``in_idle`` is also low while two done records are outstanding, because the
@@ -460,7 +470,9 @@ keep them:
 - a module that is written while two done records are outstanding waits to
   start until the older one is taken, and the wait is not counted in T;
 - the slot is free in the cycle after the module's last cycle, and the done
-  record follows 16 cycles after that last cycle.
+  record follows 16 cycles after that last cycle;
+- the hits of a module come without a gap, because the module may start
+  from its first hit.
 
 Resources and timing
 --------------------

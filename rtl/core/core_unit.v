@@ -1,10 +1,10 @@
 // Clustering core with its input slots, centroid unit and output RAM
 //
 // The distributor writes whole modules into two input slots. The engine takes
-// them in order, and its records pass through the centroid unit into the
-// output RAM at the module's blocks. Each started module holds one entry of a
-// two-entry done queue, so a third module waits to start until the oldest done
-// has been taken.
+// them in order, starting each once its first hit is in, and its records pass
+// through the centroid unit into the output RAM at the module's blocks. Each
+// started module holds one entry of a two-entry done queue, so a third module
+// waits to start until the oldest done has been taken.
 module core_unit #(
     parameter CORE_ID = 0
 ) (
@@ -109,8 +109,14 @@ module core_unit #(
                 default:
                     if (slot_write) begin
                         write_index <= write_index + 8'd1;
-                        if ({1'b0, write_index} + 9'd1 == write_hits) begin
+                        // Ready from the first hit, so a module can start
+                        // while the rest is still arriving. The engine fetches
+                        // at most one hit a cycle from the cycle after the
+                        // start, and the hits come on consecutive cycles, so
+                        // every read finds its hit written.
+                        if (write_index == 8'd0)
                             slot_ready[write_slot] <= 1'b1;
+                        if ({1'b0, write_index} + 9'd1 == write_hits) begin
                             write_slot <= ~write_slot;
                             write_phase <= WRITE_IDLE;
                         end
@@ -291,6 +297,8 @@ module core_unit #(
             $fatal(1, "core %0d: hit word outside a module", CORE_ID);
         if (!rst_core && in_valid && in_desc && write_phase == WRITE_HITS)
             $fatal(1, "core %0d: descriptor word inside a module's hits", CORE_ID);
+        if (!rst_core && !in_valid && write_phase == WRITE_HITS)
+            $fatal(1, "core %0d: gap in a module's hits", CORE_ID);
         if (!rst_core && module_start && queue_count == 2'd2)
             $fatal(1, "core %0d: module started with a full done queue", CORE_ID);
         if (!rst_core && word_valid && entry_complete[queue_write])
