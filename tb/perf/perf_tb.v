@@ -362,6 +362,21 @@ module perf_tb;
     end
   endfunction
 
+  // engine starts, for a pool of 12 cores
+  wire [23:0] core_started;
+  generate
+    for (genvar c = 0; c < 24; c++) begin : start_probe
+      if (c < 12) begin : built
+        assign core_started[c] = dut.pool[c].u_core_unit.module_start;
+      end else begin : absent
+        assign core_started[c] = 1'b0;
+      end
+    end
+  endgenerate
+
+  initial
+    if (dut.CORES != 12) $fatal(1, "the dispatch monitor expects a pool of 12 cores");
+
   always @(posedge dut.clk_core)
     if (start && dut.rst_core === 1'b0) begin
       int phase, idle, state;
@@ -371,11 +386,12 @@ module perf_tb;
       idle_core_sum[phase] += idle;
       idle_histogram[phase][idle > 3 ? 3 : idle]++;
 
-      // pool, with a transfer into an idle core marked from its commit
+      // pool, with a transfer into an idle core marked from its commit until
+      // the core starts the module or the transfer ends
       for (int c = 0; c < dut.CORES; c++) begin
         if (dut.u_event_unit.u_dispatch.c_valid && dut.u_event_unit.u_dispatch.c_core == c[4:0])
           first_transfer[c] = dut.core_idle[c];
-        else if (!dut.u_event_unit.u_dispatch.busy[c])
+        else if (!dut.u_event_unit.u_dispatch.busy[c] || core_started[c])
           first_transfer[c] = 1'b0;
         if (first_transfer[c])
           pool_state[phase][0]++;
