@@ -423,3 +423,111 @@ three transfer steps after it are part of what an idle core waits for.
   follow any rename there before they are used again.
 - The what-if pools changed only `CORES`. Their timing and fit were not
   looked at.
+
+## Queue budget and early start
+
+At the rated spacing the pool was taken for 5.51 core cycles per hit, against
+T = 4.928 with the cap of 512, and 0.38 of them were an idle core waiting for
+its own transfer. Two things kept cores waiting. The dispatch still counted
+its queue units from the cap of 2,048, so a module of 35 hits or more could
+queue only behind one of at most 17 hits, and most modules went to an idle
+core instead of a free second slot. And an idle core did not start a module
+until its last hit was in the slot.
+
+We fixed both. Commit `7e25dd2` derives the units and the budget from the cap
+of 512, which gives a budget of 40 units, so two modules of up to 62 hits can
+share a core (*Events, dispatch and merge*, *Cycle bound and queue budget*).
+Commit `2ff087b` marks a slot ready once its first hit is written, and the
+engine starts while the rest arrives (*Clustering core implementation*, *Input slots*).
+The engine fetches at most one hit a cycle and the hits come without a gap,
+so every fetch finds its hit. T is 4.928 on all three trees, and every one of
+the 19,200 modules has the model's T.
+
+Each tree was archived and run with its own build folder, so the three could
+run side by side, all with the monitor built in:
+
+```
+git archive 2ff087b rtl sim flow/rtl.f | tar -x -C build/perf_after2/head
+sed -e 's#//.*##' -e '/^[[:space:]]*$/d' -e "s#^#$(pwd)/build/perf_after2/head/#" \
+    build/perf_after2/head/flow/rtl.f > build/perf_after2/head/rtl.f
+MONITOR=1 PERF_DIR=build/perf_after2 RTL_LIST=build/perf_after2/head/rtl.f \
+    sh tb/perf/run.sh 300 mix 9060
+```
+
+`fd9c92f` is the tree before either change. A dash means the spacing was not
+run on that tree. A drop time is counted from the first event header.
+
+| Spacing | Hits in | `fd9c92f` | `7e25dd2`, budget | `2ff087b`, budget and early start |
+|---|---|---|---|---|
+| 10,000 ns | 160.4 M/s | passes | passes | passes |
+| 9,950 ns | 161.2 M/s | passes | - | - |
+| 9,875 ns | 162.4 M/s | passes | - | - |
+| 9,800 ns | 163.7 M/s | passes | - | - |
+| 9,750 ns | 164.5 M/s | drops words at 1,014.0 us | - | - |
+| 9,700 ns | 165.4 M/s | drops words at 1,029.0 us | - | - |
+| 9,500 ns | 168.8 M/s | - | passes | - |
+| 9,375 ns | 171.0 M/s | - | passes | - |
+| 9,300 ns | 172.4 M/s | - | passes, crossing FIFO peak 511 of 512 | - |
+| 9,250 ns | 173.3 M/s | - | drops words at 978.4 us | passes |
+| 9,125 ns | 175.6 M/s | - | - | passes |
+| 9,060 ns | 176.9 M/s | - | - | passes |
+| 9,030 ns | 177.4 M/s | - | - | passes |
+| 9,000 ns | 178.0 M/s | - | drops words at 329.2 us | link 3 loses sync, no word dropped |
+| 8,333 ns | 181.6 M/s | drops words at 149.8 us | drops words at 177.3 us | drops words at 324.0 us |
+
+The sustained rate goes from 163.7 to 172.4 M hits/s with the budget and to
+177.4 M hits/s with the early start as well, 10.9 % above the rated rate. The
+gate of 192 M hits/s is still missed, by 7.6 %. At 9,030 ns the last lines of
+the report read:
+
+```
+| RTL, done_cycles at each done handshake | 19200 | 481598 | 2373480 | 4.928 | 194.8 |
+| last hit to last cluster word | 4.36 | 7.74 | 8.19 | 8.19 |
+| crossing | 512 | 279 | 339 | 292 | 195 |
+PASS full-rate: 300 events, every check met
+```
+
+At the rated spacing the pool states of the monitor give the figures below.
+Pool cycles per hit are the share of the pool taken times 12 x 80 MHz over
+160.4 M hits/s.
+
+| 10,000 ns | `fd9c92f` | `7e25dd2` | `2ff087b` |
+|---|---|---|---|
+| idle core waiting for its own transfer | 6.4 % | 6.1 % | 1.8 % |
+| clustering or holding a result | 85.7 % | 84.7 % | 82.5 % |
+| idle reserve core | 7.9 % | 9.2 % | 15.7 % |
+| pool cycles per hit | 5.51 | 5.43 | 5.04 |
+| of which waiting for a transfer | 0.38 | 0.37 | 0.11 |
+| largest latency | 11.02 us | 10.37 us | 8.19 us |
+| crossing FIFO peak | 321 | 132 | 98 |
+
+The 9,000 ns case fails in a new way on `2ff087b`. No word is dropped, but
+link 3 loses sync once (`count_pulse[11]`), and events 0xAD and 0xAE and
+the modules that link 3 had of them leave with its error. At event 0xAE the
+sender of link 3 is 2.2 event spacings behind that of link 0
+(`sender_times.txt`), and in the whole run the crossing FIFO of link 3 was
+empty in 7.3 % of the cycles with 4.35 cores idle on average. So the link
+was short of input, and it fell out of the skew limit because the other links
+now enter their events sooner. With this stimulus the mix cannot be carried
+much above 177 M hits/s whatever the pool does.
+
+### Not checked
+
+- One stimulus and seed per spacing, and steps of 30 to 125 ns near each
+  limit. The 9,300 ns run on `7e25dd2` passed with a crossing FIFO one word
+  short of full.
+- The monitor's link-state table still charges the cycles that a link waits
+  for a core to "other" (its waiting classes read names that have since
+  changed), so it is not quoted here. Its pool states read only the core
+  flags and the dispatch's busy flags. The monitor on `fd9c92f` and the
+  first `7e25dd2` runs ended an idle core's wait at the end of its transfer,
+  and later ones at the engine's start, which for those two trees differ by
+  about a cycle a module.
+- Neither change has been synthesized or placed. The dispatch change is a
+  smaller table and a smaller constant, and the core's ready flag is still a
+  flop, set from an 8-bit zero test instead of a 9-bit compare, but no timing
+  run confirms that no 80 MHz path grew longer.
+- Capped 256-hit modules and the nothing-merging input were not run again.
+- The model's full-rate timing (`system.FullRate`) follows neither change. It
+  never queues a module in a second slot and it adds the whole transfer
+  before T, so its latency column is unchanged.
