@@ -123,7 +123,7 @@ On the mix the output links are far from full. In the same full-rate run link
 0 was occupied 34.0 % of the time and link 1 20.5 %, and 55.3 % and 42.5 % in
 their busiest 10 us. Link 0 carries more because the merger breaks a tie in
 queued blocks towards it. Note that a saturated legal input has 198 M hits/s,
-well above the 161.2 M hits/s that the pool sustains (see *Pool capacity*), so
+well above the 177.4 M hits/s that the pool sustains (see *Pool capacity*), so
 with such an input the crossing FIFOs overflow and drop (and count) words long
 before the output links fill.
 
@@ -131,32 +131,31 @@ Pool capacity
 -------------
 
 The pool has 12 cores (``CORES`` in ``rtl/top/schedule_clust_top.v``) at
-80 MHz. On the model's mix a core spends T = 4.957 cycles per hit clustering,
-the sum of ``done_cycles`` over the sum of hits in the full-rate run
-(``runs/full-rate.md``, *Results on 4923e99*). The RTL's T equals the model's
-for every one of that run's 19,200 modules, and the model gives 4.967 over
-1,000 events (``runs/model-mix.md``, *Cycles per hit*). The smaller core of
-``runs/core-ooc.md``, *Second area reduction*, keeps T and the done timing of
-the earlier core in every cycle, so these figures still hold. Counting T
-alone, the pool clusters 12 x 80 MHz / 4.957 = 193.7 M hits/s.
-
-These runs had the cycle cap of 2,048. With the cap of 512, 0.86 % of the
-mix's modules stop early, and the model's T on its 1,000 events falls from
-4.967 to 4.938 cycles per hit (``runs/model-mix.md``, *Cycle cap*). The RTL
-runs of this section have not been repeated with the lower cap, so the
-figures below still count the old T.
+80 MHz. On the model's mix with the cap of 512 a core spends T = 4.928 cycles
+per hit clustering, the sum of ``done_cycles`` over the sum of hits in the
+full-rate run, and the RTL's T equals the model's for every one of its 19,200
+modules (``runs/full-rate.md``, *Queue budget and early start*). Counting T
+alone, the pool clusters 12 x 80 MHz / 4.928 = 194.8 M hits/s.
 
 That count overstates what the pool sustains, because a core is taken for
-longer than T. At the rated rate the pool is taken for 5.52 core cycles per
-hit. That is T, plus 0.36 while an idle core waits for its own transfer, plus
-0.20 from the end of T until the core reads idle again. The reserve rule of
-``doc/events.rst`` keeps one core back whenever a later event waits, which at
-these rates is nearly always. The pool therefore sustains between
-11 x 80 MHz / 5.52 = 159 M hits/s and 12 x 80 MHz / 5.52 = 174 M hits/s.
-Sending the same 300 events closer together puts the measured rate near the
-low end. A spacing of 9,950 ns (161.2 M hits/s) passes, and 9,875 ns
-(162.4 M hits/s) drops words at a crossing FIFO (``runs/full-rate.md``,
-*Above the rated rate*, commit ``0fb031b``).
+longer than T. A module given to an idle core waits a few cycles for the
+commit, its descriptors and its first hit, and the core reads idle again a
+little after T ends. A module of a later event may also not take the last
+reserve core (``doc/events.rst``), which at these rates keeps one core back
+nearly all the time. Two changes cut the waiting. The queue budget counts
+its units with the cap of 512, so two modules of up to 62 hits can share a
+core, and a core starts a module once its first hit is in the slot rather
+than after the last one. At the rated rate the pool is now taken for 5.04
+core cycles per hit, of which 0.11 is an idle core waiting for its transfer,
+against 5.51 and 0.38 before. The pool then sustains between
+11 x 80 MHz / 5.04 = 174.5 M hits/s and 12 x 80 MHz / 5.04 = 190.3 M hits/s.
+
+We measure the sustained rate by sending the same 300 events closer together
+and taking the closest spacing that passes. A spacing of 9,030 ns
+(177.4 M hits/s) passes, with a largest latency of 8.19 us and a crossing
+FIFO peak of 339 of 512. At 9,000 ns (178.0 M hits/s) no word is dropped, but
+link 3 loses sync at the skew limit because its own sender has fallen more
+than two events behind, so this mix cannot show a higher rate at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -168,120 +167,92 @@ low end. A spacing of 9,950 ns (161.2 M hits/s) passes, and 9,875 ns
      - 12 cores at 80 MHz
      - ``CORES`` in ``rtl/top/schedule_clust_top.v``
    * - cycles per hit on the model's mix, T
-     - 4.957
-     - ``runs/full-rate.md``, *Results on 4923e99*
+     - 4.928
+     - ``runs/full-rate.md``, *Queue budget and early start*
    * - pool cycles per hit at the rated rate
-     - 5.52
-     - 4.957 + 0.36 + 0.20, ``runs/full-rate.md``, *Above the rated rate*
+     - 5.04 (5.51 before the two changes)
+     - the same section, pool states at 10,000 ns
    * - capacity counting T alone
-     - 193.7 M hits/s
-     - 12 x 80 MHz / 4.957
+     - 194.8 M hits/s
+     - 12 x 80 MHz / 4.928
    * - sustained rate
-     - 161.2 M hits/s
-     - the closest spacing that passes, ``runs/full-rate.md``, *Above the
-       rated rate*, commit ``0fb031b``
+     - 177.4 M hits/s (163.7 before the two changes)
+     - the closest spacing that passes, 9,030 ns, commit ``2ff087b``
    * - margin over the rated rate
-     - 0.75 %
-     - 161.2 / 160 = 1.0075
+     - 10.9 %
+     - 177.4 / 160 = 1.109
    * - pool cycles per hit that meet the gate
      - 5.0, or 4.58 with one core in reserve
      - 12 (or 11) x 80 MHz / 192 M hits/s
-   * - pool cycles per hit with no margin
-     - 6.0, or 5.5 with one core in reserve
-     - 12 (or 11) x 80 MHz / 160 M hits/s
    * - dispatch bus load per link
      - 52.8 M cycles/s of 80 M (66 %)
      - 40 M hits plus 8 bus cycles for each of 1.6 M modules/s
        (``runs/full-rate.md``, *Above the rated rate*, *Cause*)
 
 The 20 % margin is not met. The specification's gate is 192 M hits/s on the
-mix, and the pool sustains 161.2 M hits/s, which is 16 % short of the gate and
-0.75 % above the rated rate. Even T alone falls short once the reserve core is
-counted, at 11 x 80 MHz / 4.957 = 177.5 M hits/s. At today's 5.52 cycles per
-hit, 192 M hits/s needs 192 / 80 x 5.52 = 13.2 cores taken plus the reserve
-core, so a pool of at least 15.
-
-Two changes are needed to close the margin, and neither is done. The fix of
-row A1 of ``doc/design_review.rst`` starts a core once the first hits of a
-module are in its slot, which should remove most of the 0.36 cycles per hit
-that an idle core spends waiting for its transfer. At 5.16 cycles per hit the
-pool then needs 14 cores. With no overhead at all, T alone needs 13. So the
-pool must grow in every case, and at today's core size the logic cells do not
-allow it (see the next section and *Device resources*).
+mix, and the pool sustains 177.4 M hits/s, which is 7.6 % short of the gate.
+Even T alone falls short once the reserve core is counted, at
+11 x 80 MHz / 4.928 = 178.6 M hits/s. At 5.04 cycles per hit, 192 M hits/s
+needs 192 / 80 x 5.04 = 12.1 cores taken plus the reserve core, so a pool of
+at least 14, and at today's core size the logic cells do not allow it (see
+the next section and *Device resources*).
 
 The gate cannot be shown by sending this mix at 192 M hits/s at the pins.
 Each event takes about 440 slots of every link, so the four links carry at
-most about 181.6 M hits/s of the mix (``runs/full-rate.md``, *Above the rated
-rate*, the 8,333 ns case). We therefore count the pool's capacity from its
+most about 181.6 M hits/s of the mix, and below about 9,000 ns the senders
+drift past the skew limit (``runs/full-rate.md``, *Above the rated rate* and
+*Queue budget and early start*). We therefore give the pool's capacity as its
 cycles per hit measured at the rated rate, as above, and confirm it with the
 closest event spacing that passes.
 
-An input with nothing merging fails at the rated rate for the same reason.
-Such modules cost 11.24 cycles per hit, so 12 cores take about 85 M hits/s,
-and the first word is dropped 25 us after the first event
-(``runs/full-rate.md``, *Failures and fixes*, commit ``4923e99``).
+An input with nothing merging fails at the rated rate. Such modules cost
+11.24 cycles per hit, so 12 cores take about 85 M hits/s, and the first word
+is dropped 25 us after the first event (``runs/full-rate.md``, *Failures and
+fixes*, commit ``4923e99``). That run has not been repeated since.
 
 Grade 7 and the pool size
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade-7 image keeps the 80 MHz clock and the gate. Row A2 of
 ``doc/design_review.rst`` asks its core to keep the cycle rules of
-``doc/core.rst`` exactly, so T stays at 4.957. A restructured core with one
-more cycle per cluster would cost 5.26. If the overhead stays at 0.56 cycles
-per hit (0.20 after the fix of A1), a pool needs ``ceil(2.4 x (T + overhead))``
-cores taken (192 / 80 = 2.4) plus the reserve core:
+``doc/core.rst`` exactly, so T stays at 4.928. A restructured core with one
+more cycle per cluster would cost about 0.30 more, at 0.30 clusters per hit.
+With the measured overhead
+of 0.11 cycles per hit, a pool needs ``ceil(2.4 x (T + 0.11))`` cores taken
+(192 / 80 = 2.4) plus the reserve core:
 
 .. list-table::
    :header-rows: 1
 
    * - T
-     - Overhead
      - Pool cycles per hit
      - 12 cores, one in reserve
      - Cores for 192 M hits/s
      - Logic cells, by count
      - Multipliers
      - Block RAMs
-   * - 4.957
-     - 0.56
-     - 5.52
-     - 159.4 M hits/s
-     - 15
-     - 79,400 (94.9 %)
-     - 120
-     - 107
-   * - 4.957
-     - 0.20
-     - 5.16
-     - 170.6 M hits/s
+   * - 4.928
+     - 5.04
+     - 174.5 M hits/s
      - 14
      - 75,800 (90.7 %)
      - 112
      - 103
-   * - 5.26
-     - 0.56
-     - 5.82
-     - 151.2 M hits/s
-     - 15
-     - 79,400 (94.9 %)
-     - 120
-     - 107
-   * - 5.26
-     - 0.20
-     - 5.46
-     - 161.2 M hits/s
-     - 15
-     - 79,400 (94.9 %)
-     - 120
-     - 107
+   * - 5.23
+     - 5.34
+     - 164.8 M hits/s
+     - 14
+     - 75,800 (90.7 %)
+     - 112
+     - 103
 
 The logic cells are a count, not a run. The 12-core image of
 ``runs/full-size-grade8.md``, *Run 8*, packed at 93 % (about 77,800 cells)
 with the control port and cores of 4,328 cells, which leaves about 25,900
 cells for the rest of the design. Each core now takes 3,566
 (``runs/core-ooc.md``, *Second area reduction*). A larger pool does not fit at
-today's core size. Every row needs at least 14 cores, about 91 % of the logic
-cells, and the 12-core image of *Run 8* did not finish routing at 85 %. A core
+today's core size. Both rows need 14 cores, about 91 % of the logic cells,
+and the 12-core image of *Run 8* did not finish routing at 85 %. A core
 takes 4 block RAMs and 8 multipliers and the rest of the design 47 block RAMs
 and no multiplier, so the device holds 40 cores by block RAM, 19 by
 multipliers and about 16 by logic cells, packed full. The logic cells, not the
@@ -351,19 +322,18 @@ The waits are what the fixed terms leave. Two of them can be bounded:
 
 Together that is 10.3 us of the 30.6 us, which leaves 20.3 us. A module
 queues behind a running module only if the bounds of both fit in the
-transfer and core time of a module on an idle core. The dispatch still counts
-the bounds of the earlier cap of 2,048, and with the cap of 512 every pair
-that they admit ends within 1,274 cycles, inside the 1,286 cycles of a
-256-hit module on an idle core with its transfer. A queued module therefore
-stays within the allotments of the dispatch write and the module time
-(``doc/events.rst``, *Cycle bound and queue budget*). Words of older events
-still queued on the output link are not bounded by this arithmetic.
+transfer and core time of a module on an idle core. The dispatch counts the
+bounds with the cap of 512, and every pair that it admits ends within 1,278
+cycles, inside the 1,286 cycles of a 256-hit module on an idle core with its
+transfer. A queued module therefore stays within the allotments of the
+dispatch write and the module time (``doc/events.rst``, *Cycle bound and
+queue budget*). Words of older events still queued on the output link are
+not bounded by this arithmetic.
 
-The measured tail is well inside the bar. On the mix at the rated rate, the
-full-length Verilator run of the top level gives the figures below, from an
-event's last hit at the sender to the last bit of its last cluster word. The
-Verilator runs were made with the cap of 2,048 and have not been repeated with
-the cap of 512. The model rows are with the cap of 512.
+The measured tail is well inside the bar. On the mix, the full-length
+Verilator run of the top level gives the figures below, from an
+event's last hit at the sender to the last bit of its last cluster word. All
+rows are with the cap of 512.
 
 .. list-table::
    :header-rows: 1
@@ -372,16 +342,19 @@ the cap of 512. The model rows are with the cap of 512.
      - Median
      - 99th percentile
      - Largest
-   * - 160.4 M hits/s, ``runs/full-rate.md``, *Rerun with the event unit of
-       rtl/event*, commit ``1265640``
-     - 6.23 us
-     - 14.06 us
-     - 15.43 us
-   * - 161.2 M hits/s, ``runs/full-rate.md``, *Above the rated rate*, commit
-       ``0fb031b``
-     -
-     -
-     - 15.45 us
+   * - 160.4 M hits/s, before the queue budget and early start, commit
+       ``fd9c92f`` (``runs/full-rate.md``, *Queue budget and early start*)
+     - 5.81 us
+     - 10.53 us
+     - 11.02 us
+   * - 160.4 M hits/s, commit ``2ff087b``, same section
+     - 4.53 us
+     - 8.07 us
+     - 8.19 us
+   * - 177.4 M hits/s, commit ``2ff087b``, same section
+     - 4.36 us
+     - 7.74 us
+     - 8.19 us
    * - the model with 24 cores, 1,000 events, ``runs/model-mix.md``, *Latency
        at full rate*
      - 4.92 us
