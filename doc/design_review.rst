@@ -231,17 +231,21 @@ A cover that does not exist yet is marked pending.
        173 M hits/s. The pool is about 10 % short of the 192 M hits/s gate,
        and its margin over the rated rate is about 8 % instead of 20 %.
      - serious
-     - The gate is measured as the pool's sustained rate, with the mix sent
-       at 192 M hits/s at the pins. A core starts a module once its first
-       hits are in the slot. The load takes at most one hit per cycle, the
-       rate of the write, so a Start three cycles after the first hit word
-       keeps the write ahead and leaves T unchanged. That removes most of the
-       0.57 cycles per hit of waiting. What is left (the dispatch pipeline
-       and the idle core kept for the oldest event, a twelfth of the pool)
-       must then be measured against the gate.
-     - pending, the mix at 192 M hits/s at the pins (events due every
-       8.33 us). The 160.4 M hits/s run of ``runs/full-rate.md`` passes with
-       the crossing FIFOs at up to 320 of 512
+     - The gate is measured as the pool's sustained rate, the closest event
+       spacing of the mix that passes at the pins. A core starts a module
+       once its first hit is in the slot. The engine fetches at most one hit
+       per cycle, the rate of the write, so every fetch stays two cycles
+       behind its write and T is unchanged. The queue budget is counted with
+       the cap of 512 (40 units), so two modules of up to 62 hits can share
+       a core. At the rated rate the pool now takes 5.04 cycles per hit, 0.11
+       of them waiting for a transfer, against 5.51 and 0.38. The reserve
+       core is still kept, and the gate is still missed.
+     - partly fixed, 177.4 M hits/s sustained against 163.7 before, 7.6 %
+       short of the gate (``runs/full-rate.md``, *Queue budget and early
+       start*). The mix at 192 M hits/s at the pins (8.33 us) drops words on
+       every tree, and at 178.0 M hits/s link 3's own sender falls out of the
+       skew limit. ``pair_within_budget`` and the gap check of the core cover
+       the two changes
    * - A2
      - The 12-core pool leaves no room for the grade-7 core. On the cores'
        own cycles the gate needs at most 5.00 cycles per hit, and the mix
