@@ -105,6 +105,12 @@ after a commit, which takes more than a hundred enables off the commit. The
 engine prepares its take one-hot in the cycle before the apply, so only
 ``gone`` gates it.
 
+The queue units of a link's head module are looked up from its hit count,
+with a case up to 15 hits and ``17 + floor((h + 1)/16)`` from 16, and
+registered with the module's other fields. The table follows the core's
+cycle cap of 512 and must be derived again if the cap changes
+(``doc/events.rst``, *Cycle bound and queue budget*).
+
 Suspect trailers
 ----------------
 
