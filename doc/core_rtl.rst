@@ -77,11 +77,12 @@ flip once per module are enough.
 The early start is safe because the read can never pass the write. The hits
 come on consecutive cycles, and the engine fetches from the slot at most one
 hit a cycle (``input_fetch_pointer`` moves by one per fetch). If hit 0 is
-written in cycle w, the slot reads ready in w + 1, the module starts in
-w + 1 at the earliest, and the engine fetches hit k no earlier than
+written in cycle w, the slot reads ready in w + 1, the engine can take the
+module in that cycle at the earliest, and it fetches hit k no earlier than
 w + 2 + k, two cycles after hit k was written in w + k. T does not change,
-because the engine never waits on the write. A gap in the hits would break
-this, so the core stops the simulation on one.
+because nothing in the engine looks at the write and every fetch finds its
+hit. A gap in the hits would break this, so the core stops the simulation on
+one.
 
 A module starts only when its slot is ready and the done queue has a free
 entry. The done queue has two entries, one per module between its start and its
