@@ -541,7 +541,10 @@ runs an event behind the others, and its clock stops for good 49 ns after
 link 0's sender has finished event 21, whose last module is a 256-hit column
 stack (T = 791 with the cap of 512). The error trailer of event 21 leaves
 16.3 us after the stop. The same case gave 12.9 us with the cap of 256 and
-failed at 35.1 us with the cap of 2,048 (T = 2,292). The figures are from
+failed at 35.1 us with the cap of 2,048 (T = 2,292). With the queue budget
+and early start of commit ``2ff087b``, the last error trailer of event 21 is
+captured 13.1 us after the stop (``stop_clock`` at 55,897.5 ns, trailer at
+69,003.8 ns on output link 0). The figures are from
 ``tb/run.py top hand_cap_clock_loss --sim verilator``.
 
 Top case ``hand_clock_pause`` stops the clock of link 0 for 2 us and
