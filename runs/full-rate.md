@@ -524,10 +524,12 @@ much above 177 M hits/s whatever the pool does.
   first `7e25dd2` runs ended an idle core's wait at the end of its transfer,
   and later ones at the engine's start, which for those two trees differ by
   about a cycle a module.
-- Neither change has been synthesized or placed. The dispatch change is a
-  smaller table and a smaller constant, and the core's ready flag is still a
-  flop, set from an 8-bit zero test instead of a 9-bit compare, but no timing
-  run confirms that no 80 MHz path grew longer.
+- Neither change has been placed or timed. Synthesized alone
+  (`yosys synth_ecp5 -nowidelut`), `event_dispatch` with `CORES` at 12 goes
+  from 3,690 to 3,486 LUT4 and from 1,242 to 1,234 flops, and `core_unit`
+  from 2,508 to 2,513 LUT4 and from 426 to 430 CCU2C with the same 2,476
+  flops. The core's ready flag is still a flop, now also set from an 8-bit
+  zero test, but no timing run confirms that no 80 MHz path grew longer.
 - Capped 256-hit modules and the nothing-merging input were not run again.
 - The model's full-rate timing (`system.FullRate`) follows neither change. It
   never queues a module in a second slot and it adds the whole transfer
