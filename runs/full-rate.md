@@ -439,10 +439,9 @@ of 512, which gives a budget of 40 units, so two modules of up to 62 hits can
 share a core (*Events, dispatch and merge*, *Cycle bound and queue budget*).
 Commit `2ff087b` marks a slot ready once its first hit is written, and the
 engine starts while the rest arrives (*Clustering core implementation*,
-*Input slots*).
-The engine fetches at most one hit a cycle and the hits come without a gap,
-so every fetch finds its hit. T is 4.928 on all three trees, and every one of
-the 19,200 modules has the model's T.
+*Input slots*). The engine fetches at most one hit a cycle and the hits come
+without a gap, so every fetch finds its hit. T is 4.928 on all three trees,
+and every one of the 19,200 modules has the model's T.
 
 Each tree was archived and run with its own build folder, so the three could
 run side by side, all with the monitor built in:
