@@ -55,7 +55,12 @@ module event_merger #(
     output reg  [3:0]           oldest_tag,
 
     output reg                  pulse_stale,
-    output reg  [1:0]           pulse_error
+    output reg  [1:0]           pulse_error,
+
+    // control port status
+    output reg  [8:0]           status_clusters,
+    output reg                  pulse_cap,
+    output reg                  pulse_split
 );
 
     localparam [8:0] EMPTY = 9'h1ff;
@@ -121,15 +126,17 @@ module event_merger #(
         end
     endgenerate
     wire [63:0] gdesc     = descs[grant_core];
-    // split and the zero bit of the done descriptor are not sent on (unused_
-    // names are left alone by Verilator's UNUSED check)
-    wire        unused_desc = &{1'b0, gdesc[10:9]};
+    // the zero bit of the done descriptor is not sent on (unused_ names are
+    // left alone by Verilator's UNUSED check)
+    wire        unused_desc = &{1'b0, gdesc[9]};
 
     // the granted completion is latched, which releases the core, and is
     // pushed from the latch
     reg         load_valid;
     reg  [4:0]  load_core;
     reg  [65:0] load_desc;
+    reg         load_split;
+    reg         loaded;
     wire [3:0]  gtag      = load_desc[65:62];
     wire [8:0]  push_addr = {load_core, load_desc[61:58]};
     wire        take_done;
@@ -375,6 +382,11 @@ module event_merger #(
             load_valid  <= 1'b0;
             load_core   <= 5'd0;
             load_desc   <= 66'd0;
+            load_split  <= 1'b0;
+            loaded      <= 1'b0;
+            status_clusters <= 9'd0;
+            pulse_cap   <= 1'b0;
+            pulse_split <= 1'b0;
             lu_busy     <= 1'b0;
             lu_link     <= 1'b0;
             lu_tag      <= 4'd0;
@@ -451,12 +463,20 @@ module event_merger #(
                 load_valid  <= 1'b1;
                 load_core   <= grant_core;
                 load_desc   <= {gdesc[31:28], gdesc[35:32], gdesc[63:32], gdesc[27:12], gdesc[11], gdesc[8:0]};
+                load_split  <= gdesc[10];
                 grant_valid <= 1'b0;
             end else if (push_now) begin
                 load_valid  <= 1'b0;
             end
             if (push_now)
                 head[gtag] <= push_addr;
+
+            // counts of the completion latched last cycle, taken from the
+            // latch so that take_done gains one load only
+            loaded          <= take_done;
+            status_clusters <= loaded ? load_desc[8:0] : 9'd0;
+            pulse_cap       <= loaded && load_desc[9];
+            pulse_split     <= loaded && load_split;
             cand_valid <= |pick_hot;
             cand_core  <= pick_core;
             cand_hot   <= pick_hot;

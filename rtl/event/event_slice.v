@@ -15,6 +15,8 @@ module event_slice (
     input  wire [33:0] in_data,
     output wire        in_ready,
     output reg         commit,
+    output reg         commit_overflow,
+    output reg         taken_hit,
     output wire        out_valid,
     output wire [33:0] out_data,
     output wire [3:0]  out_info,
@@ -79,9 +81,13 @@ module event_slice (
             open       <= 1'b0;
             down_last  <= 1'b0;
             commit     <= 1'b0;
+            commit_overflow <= 1'b0;
+            taken_hit  <= 1'b0;
         end else begin
             down_last  <= link_down;
             commit     <= out_take && given_if;
+            commit_overflow <= out_take && given_if && head[31];
+            taken_hit  <= out_take && head_valid && head_info[2];
             ready      <= out_take || !skid_valid_k;
             skid_valid <= !out_take && skid_keep_k;
             head_valid <= out_take ? head_keep_t : head_keep_k;

@@ -59,7 +59,23 @@ module event_table #(
     output reg  [3:0]        pulse_refused,
     output reg  [3:0]        pulse_dropped,
     output reg  [3:0]        pulse_sync,
-    output reg               pulse_open
+    output reg               pulse_open,
+
+    // control port status
+    output reg  [3:0]        pulse_header,
+    output reg  [3:0]        pulse_skip,
+    output reg  [3:0]        pulse_error_share,
+    output reg  [3:0]        pulse_old,
+    output reg  [3:0]        pulse_far,
+    output reg  [3:0]        pulse_rejoin,
+    output reg               pulse_closed,
+    output reg               pulse_error_event,
+    output reg               pulse_drop_event,
+    output reg  [7:0]        status_link_state,
+    output wire [4*24-1:0]   status_last_header,
+    output reg  [7:0]        status_open,
+    output reg  [24:0]       status_oldest,
+    output reg  [24:0]       status_newest
 );
 
     localparam [1:0] DOWN = 2'd0, FRESH = 2'd1, LIVE = 2'd2;
@@ -75,6 +91,16 @@ module event_table #(
             ge_small = !d[23] && (|d[22:5] || d[4:0] >= k);
         end
     endfunction
+
+    function [4:0] ones16;
+        input [15:0] v;
+        integer b;
+        begin
+            ones16 = 5'd0;
+            for (b = 0; b < 16; b = b + 1)
+                ones16 = ones16 + {4'd0, v[b]};
+        end
+    endfunction
     localparam integer TW = $clog2(SILENCE);
 
     // link state
@@ -84,6 +110,8 @@ module event_table #(
     reg [3:0]  joined;
     reg [3:0]  jumped;
     reg [3:0]  opened_here;
+    reg [3:0]  rejoining;
+    reg [3:0]  unsynced;
     reg [23:0] reference;
     reg [TW-1:0] quiet [0:3];
     reg        restart;
@@ -229,7 +257,9 @@ module event_table #(
                      OP_CLOSE = 4'd4, OP_ENTER = 4'd5, OP_SKIP = 4'd6, OP_OPEN = 4'd7,
                      OP_UNSYNC = 4'd8, OP_RESTART = 4'd9;
     reg [3:0] op;
+    reg       old_header, far_header;
     reg [3:0] e_op;
+    reg       e_old, e_far;
     reg       e_takes;
     reg       e_error_set;
     reg [3:0] e_error_tag;
@@ -237,7 +267,9 @@ module event_table #(
     reg [23:0] e_number, e_number_next, e_pos_next, e_join, e_newest_next;
 
     always @* begin
-        op = OP_NONE;
+        op         = OP_NONE;
+        old_header = 1'b0;
+        far_header = 1'b0;
         if (st[e_link] == FRESH) begin
             if (!is_header)
                 op = OP_DROP;
@@ -252,11 +284,13 @@ module event_table #(
         end else if (restored && !joined[e_link]) begin
             op = OP_REFUSE;
         end else if (too_old) begin
-            op = far_behind ? OP_UNSYNC : OP_REFUSE;
+            op         = far_behind ? OP_UNSYNC : OP_REFUSE;
+            old_header = 1'b1;
         end else if (pos_opened) begin
             op = at_pos ? OP_ENTER : OP_SKIP;
         end else if (too_far) begin
-            op = OP_UNSYNC;
+            op         = OP_UNSYNC;
+            far_header = 1'b1;
         end else if (restored) begin
             op = OP_REFUSE;
         end else if (next_free) begin
@@ -423,6 +457,11 @@ module event_table #(
         pulse_dropped <= 4'd0;
         pulse_sync    <= 4'd0;
         pulse_open    <= 1'b0;
+        pulse_header  <= 4'd0;
+        pulse_skip    <= 4'd0;
+        pulse_old     <= 4'd0;
+        pulse_far     <= 4'd0;
+        pulse_rejoin  <= 4'd0;
         link_touched  <= apply_reset ? 4'hf : (apply_change || apply_item) ? (4'd1 << e_link) : 4'd0;
 
         if (rst) begin
@@ -447,6 +486,8 @@ module event_table #(
             e_change       <= C_LOSS;
             e_item         <= 34'd0;
             e_op           <= OP_NONE;
+            e_old          <= 1'b0;
+            e_far          <= 1'b0;
             e_takes        <= 1'b0;
             e_error_set    <= 1'b0;
             e_error_tag    <= 4'd0;
@@ -454,6 +495,8 @@ module event_table #(
             past_reference <= 1'b0;
             jumped         <= 4'd0;
             opened_here    <= 4'd0;
+            rejoining      <= 4'd0;
+            unsynced       <= 4'd0;
             reference      <= 24'd0;
             gone           <= 1'b0;
             pos_opened     <= 1'b0;
@@ -550,6 +593,8 @@ module event_table #(
                 end
                 E_DECIDE: begin
                     e_op          <= op;
+                    e_old         <= old_header;
+                    e_far         <= far_header;
                     e_takes       <= takes_item;
                     // A skip, and a trailer that was restored or named another
                     // event, close the share with an error. The target is
@@ -581,7 +626,9 @@ module event_table #(
             restart_r <= restart_enter;
 
             if (apply_reset) begin
-                restart <= 1'b1;
+                restart   <= 1'b1;
+                rejoining <= 4'd0;
+                unsynced  <= 4'd0;
                 for (k8 = 0; k8 < 4; k8 = k8 + 1)
                     if (st[k8] == LIVE) begin
                         st[k8]       <= FRESH;
@@ -593,21 +640,27 @@ module event_table #(
             if (apply_change) begin
                 case (e_change)
                     C_LOSS: begin
-                        st[e_link]       <= DOWN;
-                        in_event[e_link] <= 1'b0;
-                        joined[e_link]   <= 1'b0;
+                        st[e_link]        <= DOWN;
+                        in_event[e_link]  <= 1'b0;
+                        joined[e_link]    <= 1'b0;
+                        rejoining[e_link] <= 1'b0;
+                        unsynced[e_link]  <= 1'b0;
                     end
                     C_BACK: begin
-                        st[e_link]       <= restart ? FRESH : LIVE;
-                        pos[e_link]      <= e_join;
-                        in_event[e_link] <= 1'b0;
-                        joined[e_link]   <= 1'b0;
+                        st[e_link]        <= restart ? FRESH : LIVE;
+                        pos[e_link]       <= e_join;
+                        in_event[e_link]  <= 1'b0;
+                        joined[e_link]    <= 1'b0;
+                        rejoining[e_link] <= !restart;
+                        unsynced[e_link]  <= 1'b0;
                     end
                     default: begin
                         pos[e_link]        <= e_join;
                         in_event[e_link]   <= 1'b0;
                         joined[e_link]     <= 1'b0;
                         pulse_sync[e_link] <= 1'b1;
+                        rejoining[e_link]  <= 1'b1;
+                        unsynced[e_link]   <= 1'b1;
                     end
                 endcase
             end
@@ -618,23 +671,35 @@ module event_table #(
                         in_event[e_link] <= 1'b0;
                     OP_DROP:
                         pulse_dropped[e_link] <= 1'b1;
-                    OP_REFUSE:
+                    OP_REFUSE: begin
                         pulse_refused[e_link] <= 1'b1;
+                        pulse_old[e_link]     <= e_old;
+                    end
                     OP_UNSYNC: begin
                         pulse_refused[e_link] <= 1'b1;
                         pulse_sync[e_link]    <= 1'b1;
+                        pulse_old[e_link]     <= e_old;
+                        pulse_far[e_link]     <= e_far;
                         pos[e_link]           <= e_join;
                         joined[e_link]        <= 1'b0;
+                        rejoining[e_link]     <= 1'b1;
+                        unsynced[e_link]      <= 1'b1;
                     end
                     OP_ENTER: begin
-                        in_event[e_link] <= 1'b1;
-                        joined[e_link]   <= 1'b1;
-                        pos[e_link]      <= e_number_next;
+                        in_event[e_link]     <= 1'b1;
+                        joined[e_link]       <= 1'b1;
+                        pos[e_link]          <= e_number_next;
+                        pulse_header[e_link] <= 1'b1;
+                        pulse_rejoin[e_link] <= rejoining[e_link];
+                        rejoining[e_link]    <= 1'b0;
+                        unsynced[e_link]     <= 1'b0;
                         if (e_moves_reference)
                             reference <= e_number;
                     end
-                    OP_SKIP:
-                        pos[e_link] <= e_pos_next;
+                    OP_SKIP: begin
+                        pos[e_link]        <= e_pos_next;
+                        pulse_skip[e_link] <= 1'b1;
+                    end
                     OP_OPEN: begin
                         newest     <= e_newest_next;
                         pulse_open <= 1'b1;
@@ -658,10 +723,122 @@ module event_table #(
                         newest_valid     <= 1'b1;
                         restart          <= 1'b0;
                         pulse_open       <= 1'b1;
+                        pulse_header[e_link] <= 1'b1;
+                        rejoining        <= 4'd0;
+                        unsynced         <= 4'd0;
                     end
                     default: ;
                 endcase
             end
+        end
+    end
+
+
+    // control port status
+    // Every status output is a flop, and nothing here feeds back into the
+    // engine or the table, so none of their paths grows.
+
+    // error shares, skips excepted; a loss closes up to 16 at once, so the
+    // count is kept and paid out one pulse per cycle
+    reg [4:0] error_new     [0:3];
+    reg [5:0] error_backlog [0:3];
+    integer   k9;
+    always @(posedge clk) begin
+        for (k9 = 0; k9 < 4; k9 = k9 + 1) begin
+            if (rst) begin
+                error_new[k9]     <= 5'd0;
+                error_backlog[k9] <= 6'd0;
+                pulse_error_share[k9] <= 1'b0;
+            end else begin
+                error_new[k9]     <= (apply_en && !(e_kind == K_ITEM && e_op == OP_SKIP)) ? ones16(a_error[k9]) : 5'd0;
+                error_backlog[k9] <= error_backlog[k9] + {1'b0, error_new[k9]} - {5'd0, error_backlog[k9] != 6'd0};
+                pulse_error_share[k9] <= error_backlog[k9] != 6'd0;
+            end
+        end
+    end
+
+    // events leaving the table: link 0's pass or link 1's, whichever comes
+    // second; both can retire an event in one cycle
+    wire [3:0] pass0 = pass_tag[3:0];
+    wire [3:0] pass1 = pass_tag[7:4];
+    wire leave0 = pass_valid[0] && t_open[pass0] && (t_sent[pass0][1] || (pass_valid[1] && pass1 == pass0));
+    wire leave1 = pass_valid[1] && t_open[pass1] && t_sent[pass1][0];
+    reg  [1:0] left, left_error, left_dropped;
+    reg  [2:0] closed_backlog, error_backlog_events, drop_backlog;
+    always @(posedge clk) begin
+        if (rst) begin
+            left                 <= 2'd0;
+            left_error           <= 2'd0;
+            left_dropped         <= 2'd0;
+            closed_backlog       <= 3'd0;
+            error_backlog_events <= 3'd0;
+            drop_backlog         <= 3'd0;
+            pulse_closed         <= 1'b0;
+            pulse_error_event    <= 1'b0;
+            pulse_drop_event     <= 1'b0;
+        end else begin
+            left         <= {leave1, leave0};
+            left_error   <= {leave1 && t_error[pass1] != 4'd0, leave0 && t_error[pass0] != 4'd0};
+            left_dropped <= {leave1 && t_dropped[pass1], leave0 && t_dropped[pass0]};
+            closed_backlog       <= closed_backlog + {2'd0, left[0]} + {2'd0, left[1]}
+                                    - {2'd0, closed_backlog != 3'd0};
+            error_backlog_events <= error_backlog_events + {2'd0, left_error[0]} + {2'd0, left_error[1]}
+                                    - {2'd0, error_backlog_events != 3'd0};
+            drop_backlog         <= drop_backlog + {2'd0, left_dropped[0]} + {2'd0, left_dropped[1]}
+                                    - {2'd0, drop_backlog != 3'd0};
+            pulse_closed         <= closed_backlog != 3'd0;
+            pulse_error_event    <= error_backlog_events != 3'd0;
+            pulse_drop_event     <= drop_backlog != 3'd0;
+        end
+    end
+
+    // link state codes and last entered headers
+    reg [23:0] last_header [0:3];
+    always @(posedge clk) begin
+        for (k9 = 0; k9 < 4; k9 = k9 + 1) begin
+            if (rst)
+                last_header[k9] <= 24'd0;
+            else if (apply_item && e_link == k9[1:0] && (e_op == OP_ENTER || e_op == OP_RESTART))
+                last_header[k9] <= e_number;
+
+            if (rst)
+                status_link_state[2*k9 +: 2] <= 2'd0;
+            else if (st[k9] == DOWN)
+                status_link_state[2*k9 +: 2] <= 2'd1;
+            else if (st[k9] == FRESH || (rejoining[k9] && !unsynced[k9]))
+                status_link_state[2*k9 +: 2] <= 2'd3;
+            else if (rejoining[k9])
+                status_link_state[2*k9 +: 2] <= 2'd2;
+            else
+                status_link_state[2*k9 +: 2] <= 2'd0;
+        end
+    end
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_last
+            assign status_last_header[24*g +: 24] = last_header[g];
+        end
+    endgenerate
+
+    // The open events are a run ending at the newest, so the oldest is
+    // newest - open + 1. The count and the newest are sampled together.
+    reg [4:0]  open_count;
+    reg [23:0] newest_seen;
+    reg        newest_seen_valid;
+    always @(posedge clk) begin
+        if (rst) begin
+            open_count        <= 5'd0;
+            newest_seen       <= 24'd0;
+            newest_seen_valid <= 1'b0;
+            status_open       <= 8'd0;
+            status_oldest     <= 25'd0;
+            status_newest     <= 25'd0;
+        end else begin
+            open_count        <= ones16(t_open);
+            newest_seen       <= newest;
+            newest_seen_valid <= newest_valid;
+            status_open       <= {3'd0, open_count};
+            status_oldest     <= {open_count != 5'd0, newest_seen - {19'd0, open_count} + 24'd1};
+            status_newest     <= {newest_seen_valid, newest_seen};
         end
     end
 

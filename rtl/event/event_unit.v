@@ -23,7 +23,16 @@ module event_unit (
     input  wire [2*21-1:0]   free_rd_data,
     input  wire [1:0]        free_rd_empty,
     input  wire              out_in_reset,
-    output wire [15:0]       count_pulse
+    output wire [15:0]       count_pulse,
+
+    // control port status
+    output wire [45:0]       status_pulse,
+    output wire [8:0]        status_clusters,
+    output wire [7:0]        status_link_state,
+    output wire [4*24-1:0]   status_last_header,
+    output wire [7:0]        status_open,
+    output wire [24:0]       status_oldest,
+    output wire [24:0]       status_newest
 );
 
     wire [3:0]     table_take, dispatch_take;
@@ -48,6 +57,9 @@ module event_unit (
     wire [3:0]     pulse_refused, pulse_table_drop, pulse_dispatch_drop, pulse_sync;
     wire           pulse_open, pulse_stale;
     wire [1:0]     pulse_error;
+    wire [3:0]     pulse_header, pulse_skip, pulse_error_share, pulse_old, pulse_far, pulse_rejoin;
+    wire           pulse_closed, pulse_error_event, pulse_drop_event, pulse_cap, pulse_split;
+    wire [3:0]     commit_overflow_k, taken_hit;
 
     // input slices
     wire [3:0]     item_valid;
@@ -67,6 +79,8 @@ module event_unit (
                 .in_data   (dec_data[34*link +: 34]),
                 .in_ready  (dec_ready[link]),
                 .commit    (dec_commit[link]),
+                .commit_overflow (commit_overflow_k[link]),
+                .taken_hit (taken_hit[link]),
                 .out_valid (item_valid[link]),
                 .out_data  (item_data[34*link +: 34]),
                 .out_info  (item_info[4*link +: 4]),
@@ -113,7 +127,21 @@ module event_unit (
         .pulse_refused   (pulse_refused),
         .pulse_dropped   (pulse_table_drop),
         .pulse_sync      (pulse_sync),
-        .pulse_open      (pulse_open)
+        .pulse_open      (pulse_open),
+        .pulse_header    (pulse_header),
+        .pulse_skip      (pulse_skip),
+        .pulse_error_share (pulse_error_share),
+        .pulse_old       (pulse_old),
+        .pulse_far       (pulse_far),
+        .pulse_rejoin    (pulse_rejoin),
+        .pulse_closed    (pulse_closed),
+        .pulse_error_event (pulse_error_event),
+        .pulse_drop_event (pulse_drop_event),
+        .status_link_state (status_link_state),
+        .status_last_header (status_last_header),
+        .status_open     (status_open),
+        .status_oldest   (status_oldest),
+        .status_newest   (status_newest)
     );
 
     event_dispatch u_dispatch (
@@ -183,10 +211,44 @@ module event_unit (
         .oldest_valid    (oldest_valid),
         .oldest_tag      (oldest_tag),
         .pulse_stale     (pulse_stale),
-        .pulse_error     (pulse_error)
+        .pulse_error     (pulse_error),
+        .status_clusters (status_clusters),
+        .pulse_cap       (pulse_cap),
+        .pulse_split     (pulse_split)
     );
 
     assign count_pulse = {pulse_error, pulse_stale, pulse_open, pulse_sync,
                           pulse_table_drop | pulse_dispatch_drop, pulse_refused};
+
+    // dispatched modules and hits
+    // The slice reports every module header and hit that leaves it, and the
+    // dispatch's drop pulse of the same cycle removes those dropped.
+    reg [3:0] pulse_module, pulse_hit, pulse_overflow;
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            pulse_module   <= 4'd0;
+            pulse_hit      <= 4'd0;
+            pulse_overflow <= 4'd0;
+        end else begin
+            pulse_module   <= dec_commit & ~pulse_dispatch_drop;
+            pulse_hit      <= taken_hit & ~pulse_dispatch_drop;
+            pulse_overflow <= commit_overflow_k & ~pulse_dispatch_drop;
+        end
+    end
+
+    // control port order: ten pulses per link, then the event pulses
+    genvar pulse_link;
+    generate
+        for (pulse_link = 0; pulse_link < 4; pulse_link = pulse_link + 1) begin : g_status
+            assign status_pulse[10*pulse_link +: 10] = {
+                pulse_rejoin[pulse_link], pulse_sync[pulse_link], pulse_far[pulse_link],
+                pulse_old[pulse_link], pulse_error_share[pulse_link], pulse_skip[pulse_link],
+                pulse_overflow[pulse_link], pulse_hit[pulse_link], pulse_module[pulse_link],
+                pulse_header[pulse_link]};
+        end
+    endgenerate
+
+    assign status_pulse[40 +: 6] = {pulse_drop_event, pulse_split, pulse_cap, pulse_error_event,
+                                    pulse_closed, pulse_open};
 
 endmodule

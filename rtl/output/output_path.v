@@ -31,7 +31,9 @@ module output_path (
     input  wire              spy_link,
     output wire              spy_valid,
     output wire [31:0]       spy_data,
-    output wire [7:0]        count_pulse
+    output wire [7:0]        count_pulse,
+    output wire [1:0]        cut_pulse,
+    output wire [11:0]       queue_level
 );
 
     localparam CORES = 24;
@@ -164,10 +166,11 @@ module output_path (
     wire [1:0]    cmd_full_raw;
     wire [1:0]    free_empty_raw;
 
+    wire [2*(CMD_DEPTH_LOG2+1)-1:0]  cmd_rd_level;
+
     // FIFO outputs not used here
     /* verilator lint_off UNUSEDSIGNAL */
     wire [2*(CMD_DEPTH_LOG2+1)-1:0]  cmd_wr_level;
-    wire [2*(CMD_DEPTH_LOG2+1)-1:0]  cmd_rd_level;
     wire [2*(FREE_DEPTH_LOG2+1)-1:0] free_rd_level;
     wire [1:0]                       free_wr_full;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -380,21 +383,55 @@ module output_path (
     // event pulses
     // Per link j, bits 4j to 4j+3 mark a word, a cluster word, a module header
     // and an event trailer taken by the phase FIFO. Sync words are not marked.
-    reg [7:0] pulse;
+    reg [7:0]  pulse;
+    reg [1:0]  header_pulse;
+    reg [11:0] level;
     integer bit_link;
     always @(posedge clk_out or posedge out_reset) begin
         if (out_reset) begin
-            pulse <= 8'd0;
+            pulse        <= 8'd0;
+            header_pulse <= 2'b00;
+            level        <= 12'd0;
         end else begin
             for (bit_link = 0; bit_link < 2; bit_link = bit_link + 1) begin
                 pulse[4*bit_link]   <= tapped[bit_link];
                 pulse[4*bit_link+1] <= tapped[bit_link] & ~sent_word[32*bit_link+31];
                 pulse[4*bit_link+2] <= tapped[bit_link] & (sent_word[32*bit_link+28 +: 4] == 4'b1001);
                 pulse[4*bit_link+3] <= tapped[bit_link] & (sent_word[32*bit_link+28 +: 4] == 4'b1011);
+                header_pulse[bit_link] <= tapped[bit_link] & (sent_word[32*bit_link+28 +: 4] == 4'b1000);
             end
+            level <= {1'b0, cmd_rd_level[9:5], 1'b0, cmd_rd_level[4:0]};
         end
     end
 
     assign count_pulse = pulse;
+    assign queue_level = level;
+
+    // events cut by a core reset
+    // A link is inside an event from the pulse of its event header to the
+    // pulse of its trailer, as the counters see them. These flops are kept
+    // through out_reset, which rises together with core_reset_at_out, so the
+    // cut is taken at the next edge before they clear. Any other reset of the
+    // output side clears them without a cut, and rst_out, which also clears
+    // the counters, resets them.
+    reg [1:0] in_event;
+    reg [1:0] cut;
+    reg       core_reset_last;
+    always @(posedge clk_out or posedge rst_out) begin
+        if (rst_out) begin
+            in_event        <= 2'b00;
+            cut             <= 2'b00;
+            core_reset_last <= 1'b1;
+        end else begin
+            core_reset_last <= core_reset_at_out;
+            cut             <= in_event & {2{core_reset_at_out & ~core_reset_last}};
+            if (out_reset)
+                in_event <= 2'b00;
+            else
+                in_event <= (in_event | header_pulse) & ~{pulse[7], pulse[3]};
+        end
+    end
+
+    assign cut_pulse = cut;
 
 endmodule

@@ -198,10 +198,18 @@ module schedule_clust_top #(
     wire [41:0]         free_rd_data;
     wire [1:0]          free_rd_empty;
     wire                out_in_reset;
-    // Only out-of-sync and events opened of these pulses reach the registers.
+    // the unit's own pulses are for the unit bench; the registers take the
+    // status outputs
     /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0]         event_count_pulse;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [45:0]         event_status_pulse;
+    wire [8:0]          event_cluster_add;
+    wire [7:0]          event_link_state;
+    wire [95:0]         event_last_header;
+    wire [7:0]          event_open;
+    wire [24:0]         event_oldest;
+    wire [24:0]         event_newest;
 
     event_unit u_event_unit (
         .clk_core        (clk_core),
@@ -226,7 +234,14 @@ module schedule_clust_top #(
         .free_rd_data    (free_rd_data),
         .free_rd_empty   (free_rd_empty),
         .out_in_reset    (out_in_reset),
-        .count_pulse     (event_count_pulse)
+        .count_pulse     (event_count_pulse),
+        .status_pulse    (event_status_pulse),
+        .status_clusters (event_cluster_add),
+        .status_link_state (event_link_state),
+        .status_last_header (event_last_header),
+        .status_open     (event_open),
+        .status_oldest   (event_oldest),
+        .status_newest   (event_newest)
     );
 
     // clustering cores
@@ -272,6 +287,8 @@ module schedule_clust_top #(
     wire        cluster_spy_valid;
     wire [31:0] cluster_spy_data;
     wire [7:0]  output_count_pulse;
+    wire [1:0]  output_cut_pulse;
+    wire [11:0] output_queue_level;
 
     output_path u_output_path (
         .por           (por),
@@ -298,27 +315,16 @@ module schedule_clust_top #(
         .spy_link      (cluster_spy_link),
         .spy_valid     (cluster_spy_valid),
         .spy_data      (cluster_spy_data),
-        .count_pulse   (output_count_pulse)
+        .count_pulse   (output_count_pulse),
+        .cut_pulse     (output_cut_pulse),
+        .queue_level   (output_queue_level)
     );
 
     // control port status
-    // The event unit reports only its out-of-sync and opened-event pulses, so
-    // the other event counters and the table's levels read as zero for now.
-    wire [45:0] control_event_pulse;
     wire [5:0]  free_slots;
     reg         module_done;
     reg  [15:0] module_cycles;
     integer     port;
-
-    genvar pulse_link;
-    generate
-        for (pulse_link = 0; pulse_link < 4; pulse_link = pulse_link + 1) begin : event_pulse
-            assign control_event_pulse[10*pulse_link +: 10] =
-                {1'b0, event_count_pulse[8 + pulse_link], 8'd0};
-        end
-    endgenerate
-
-    assign control_event_pulse[40 +: 6] = {5'd0, event_count_pulse[12]};
 
     function [5:0] ones(input [PORTS-1:0] bits);
         integer index;
@@ -366,13 +372,13 @@ module schedule_clust_top #(
         .link_down           (link_down),
         .link_count_pulse    (link_count_pulse),
         .decoder_count_pulse (decoder_count_pulse),
-        .event_count_pulse   (control_event_pulse),
-        .event_cluster_add   (9'd0),
-        .event_link_state    (8'd0),
-        .event_last_header   (96'd0),
-        .event_open          (8'd0),
-        .event_oldest        (25'd0),
-        .event_newest        (25'd0),
+        .event_count_pulse   (event_status_pulse),
+        .event_cluster_add   (event_cluster_add),
+        .event_link_state    (event_link_state),
+        .event_last_header   (event_last_header),
+        .event_open          (event_open),
+        .event_oldest        (event_oldest),
+        .event_newest        (event_newest),
         .event_free_slots    (free_slots),
         .event_module_done   (module_done),
         .event_module_cycles (module_cycles),
@@ -380,8 +386,8 @@ module schedule_clust_top #(
         .clk_out             (clk_out),
         .rst_out             (rst_out),
         .output_count_pulse  (output_count_pulse),
-        .output_cut_pulse    (2'd0),
-        .output_queue_level  (12'd0),
+        .output_cut_pulse    (output_cut_pulse),
+        .output_queue_level  (output_queue_level),
         .cluster_spy_valid   (cluster_spy_valid),
         .cluster_spy_data    (cluster_spy_data),
         .cluster_spy_link    (cluster_spy_link),
