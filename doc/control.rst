@@ -82,16 +82,10 @@ Structure
 Ports
 -----
 
-Levels and pulses are in the clock named in the table. The inputs marked
-*proposed* have no driver in the top level yet and are tied to zero until
-their unit provides them (see the last section).
-
-In the image the top level ties these inputs to zero: ``event_cluster_add``,
-``event_link_state``, ``event_last_header``, ``event_open``,
-``event_oldest``, ``event_newest``, ``output_cut_pulse``,
-``output_queue_level``, and every bit of ``event_count_pulse`` except each
-link's out-of-sync pulse (bit 10k + 8) and events opened (bit 40), because the
-event unit reports only those two. So the registers behind them read zero.
+Levels and pulses are in the clock named in the table. The event unit drives
+``event_count_pulse``, ``event_cluster_add`` and the event levels from its
+status outputs, and the output path drives ``output_cut_pulse`` and
+``output_queue_level``. Each of them leaves its unit from a flip-flop.
 ``event_free_slots`` is the number of cores with a free input slot,
 ``event_module_done`` and ``event_module_cycles`` come from the lowest core
 that hands over a module in the cycle, and ``cluster_spy_link`` steers the
@@ -175,34 +169,34 @@ output path's spy tap to one link.
      - in
      - 46
      - core
-     - proposed, below
+     - event counts, below
    * - ``event_cluster_add``
      - in
      - 9
      - core
-     - proposed: cluster words to add to ``CLUSTERS`` in this cycle
+     - cluster words to add to ``CLUSTERS`` in this cycle
    * - ``event_link_state``, ``event_last_header``
      - in
      - 8, 96
      - core
-     - proposed: per link the ``LINK_STATE`` state code and the number of the
-       last event header passed on
+     - per link the ``LINK_STATE`` state code and the number of the last
+       event header entered
    * - ``event_open``, ``event_oldest``, ``event_newest``
      - in
      - 8, 25, 25
      - core
-     - proposed: open events now, and ``{valid, number}`` of the oldest and
+     - events in the table now, and ``{valid, number}`` of the oldest and
        newest
    * - ``event_free_slots``
      - in
      - 6
      - core
-     - proposed: free input slots now
+     - free input slots now
    * - ``event_module_done``, ``event_module_cycles``
      - in
      - 1, 16
      - core
-     - proposed: a module was taken from a core, with its core cycles
+     - a module was taken from a core, with its core cycles
    * - ``core_idle``
      - in
      - 24
@@ -222,8 +216,8 @@ output path's spy tap to one link.
      - in
      - 2, 12
      - out
-     - proposed: an event cut short on link j, and each link's command FIFO
-       level (6 bits)
+     - an event cut short on link j, and each link's command FIFO level
+       (6 bits)
    * - ``cluster_spy_valid``, ``cluster_spy_data``
      - in
      - 1, 32
@@ -245,7 +239,9 @@ order of offsets 0x0B to 0x14 of the core block (event headers, modules, hits,
 overflow modules, skipped events, error trailers, old headers, far headers, out
 of sync, rejoins), then bits 40 to 45 for events opened, events closed, error
 events, cap modules, split modules and out-reset drops. Each bit is a
-one-cycle pulse per event.
+one-cycle pulse per count, and a count that comes several at once (the error
+shares of a link loss, two events leaving the table together) is paid out one
+per cycle.
 
 The parameters are ``MAC_ADDRESS`` (02:53:43:00:00:01), ``IP_ADDRESS``
 (192.168.10.50), ``BUILD_ID`` (0), ``SPEED_GRADE`` (8), ``CORES`` (24) and
@@ -940,17 +936,11 @@ chose. The register map is unchanged.
   counter events only in the core domain.
 - ``LINK_STATUS`` [3:1] (the lock offset) and ``FIFO_HIGH_WATER`` read as zero,
   because the receiver does not export the offset or the FIFO level.
-- The event unit's counters and levels need the proposed inputs in the port
-  table. Until they are driven, those registers read as zero. The event unit's
-  own 16 pulses give only some of them: its bit 8 + k is our bit 10k + 8
-  (``OUT_OF_SYNC``) and its bit 12 is our bit 40 (``EVENTS_OPENED``). Its
-  refused-header pulse joins ``OLD_HEADERS`` and ``FAR_HEADERS`` with other
-  causes, and the register map has no counter for its item drops, free-entry
-  drops or error trailers per output link.
+- The register map has no counter for the event unit's item drops, its
+  free-entry drops or its error trailers per output link, which stay on its
+  own ``count_pulse`` for the unit bench.
 - ``CORE_BUSY`` is the inverse of ``core_idle``, and ``POOL_STATUS`` takes its
-  free slots from the proposed ``event_free_slots``.
-- ``CUT_EVENTS`` and ``QUEUE_HIGH_WATER`` need the proposed
-  ``output_cut_pulse`` and ``output_queue_level``.
+  free slots from ``event_free_slots``.
 - The cluster spy skips the three out cycles after an arm takes effect,
   while its new link select reaches the output path's tap (*Spy buffers*).
 - The elastic FIFO's write side has only a power-on reset, unlike the eth_rx

@@ -227,6 +227,79 @@ command that waits on the open test, which compares the current event number
 with the table's newest, and that test does not reach ``moving``, ``seq`` or
 the stack-head mirror.
 
+Status outputs
+--------------
+
+The control port's event counters and levels (*Ports and registers*, event
+counters) come from status outputs of the unit, next to ``count_pulse``,
+which stays as it was for the unit bench. Each status output is a flip-flop
+loaded from registers of the unit, and no status register feeds back into a
+decision, so no existing path of the engine, the dispatch or the merger is
+longer. The new loads are on ``take_done``, the slice's take, the engine's
+apply-cycle registers and the merger's pass strobes, one or a few flops
+each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Loaded from
+   * - ``pulse_header``, ``pulse_skip``, ``pulse_old``, ``pulse_far``,
+       ``pulse_rejoin``
+     - ``event_table``
+     - the applied operation (enter or restart, skip, a refusal with its
+       cause registered beside ``e_op`` as ``e_old`` and ``e_far``, an entry
+       with ``rejoining`` set)
+   * - ``rejoining``, ``unsynced``
+     - ``event_table``
+     - set by a return or a loss of sync, cleared by an entry, a loss or a
+       restart. They give the ``LINK_STATE`` code and the rejoin count
+   * - ``error_new``, ``error_backlog``, ``pulse_error_share``
+     - ``event_table``
+     - the ones of the prepared ``a_error`` bits in the apply cycle, skips
+       excepted, paid out one per cycle from a 6-bit backlog per link
+   * - ``left``, ``left_error``, ``left_dropped``, three 3-bit backlogs,
+       ``pulse_closed``, ``pulse_error_event``, ``pulse_drop_event``
+     - ``event_table``
+     - the merger's pass strobes against ``t_sent``. Both links can retire
+       an event in one cycle, so each count has a backlog
+   * - ``last_header``, ``status_link_state``
+     - ``event_table``
+     - the number of an entered header, and the link state code
+   * - ``open_count``, ``newest_seen``, ``status_open``, ``status_oldest``,
+       ``status_newest``
+     - ``event_table``
+     - the ones of ``t_open`` and the newest event, sampled together, then
+       the oldest as newest less the count plus one
+   * - ``commit_overflow``, ``taken_hit``
+     - ``event_slice``
+     - the take of a module header with its overflow bit, and of a hit
+   * - ``pulse_module``, ``pulse_hit``, ``pulse_overflow``
+     - ``event_unit``
+     - the slice's commit, hit and overflow pulses less the dispatch's drop
+       pulse of the same item
+   * - ``loaded``, ``load_split``, ``status_clusters``, ``pulse_cap``,
+       ``pulse_split``
+     - ``event_merger``
+     - the completion latch, a cycle after ``take_done``
+
+The output path adds ``header_pulse`` beside its count pulses, the
+registered command FIFO levels and, for ``CUT_EVENTS``, an ``in_event`` flag
+per link with the core reset edge. Those last flops are reset by ``rst_out``
+only, because ``out_reset`` rises with the core reset whose cut they report.
+
+The status outputs were checked in the top-level cases with a monitor that
+was not committed. It counted every pulse and printed the levels at the end
+of ``mix_short``, ``skipped_events``, ``hand_clock_loss``,
+``hand_reset_core``, ``upset_header_far``, ``upset_header_behind``,
+``rejoin_after_clock_loss`` and ``hand_reset_out``, and the counts matched
+the events, modules, skips and errors of each case's expected output. For
+example, in ``upset_header_behind`` link 2 entered 9 of the 12 events and
+showed 3 old headers, one loss of sync, one rejoin and one error share, and
+in ``hand_reset_core`` both output links counted one cut event. Reading the
+registers at the pins is left to a top-level counter case.
+
 Size and timing
 ---------------
 

@@ -618,10 +618,9 @@ The offsets are from 0x0200 + 0x20 x k for input link k.
    * - 0x00
      - ``LINK_STATE``
      - RO
-     - [1:0] 0 live, 1 down, 2 out of sync, 3 waiting for its join event
-       (``doc/events.rst``), [4] receive clock running, [5] receiver locked,
-       [6] receive domain in reset, [31:8] number of the last event header
-       passed on
+     - [1:0] link state (below), [4] receive clock running, [5] receiver
+       locked, [6] receive domain in reset, [31:8] number of the last event
+       header entered
    * - 0x01
      - ``CLOCK_RATE``
      - RO
@@ -666,43 +665,43 @@ The offsets are from 0x0200 + 0x20 x k for input link k.
    * - 0x0B
      - ``EVENT_HEADERS``
      - wrap
-     - event headers passed on
+     - event headers entered
    * - 0x0C
      - ``MODULES``
      - wrap
-     - modules dispatched
+     - modules dispatched to a core
    * - 0x0D
      - ``HITS``
      - wrap
-     - hits dispatched
+     - hits dispatched to a core
    * - 0x0E
      - ``OVERFLOW_MODULES``
      - sat
-     - modules with the overflow bit
+     - dispatched modules with the overflow bit
    * - 0x0F
      - ``SKIPPED_EVENTS``
      - sat
-     - events closed for this link with an empty error trailer after a jump
+     - events skipped
    * - 0x10
      - ``ERROR_TRAILERS``
      - sat
-     - error trailers entered for this link on a link loss
+     - shares closed with an error for any cause but a skip
    * - 0x11
      - ``OLD_HEADERS``
      - sat
-     - headers older than the oldest open event, dropped
+     - event headers older than the link's position, refused
    * - 0x12
      - ``FAR_HEADERS``
      - sat
-     - headers beyond the forward window
+     - event headers beyond the forward window, refused
    * - 0x13
      - ``OUT_OF_SYNC``
      - sat
-     - times the link fell out of sync
+     - losses of sync
    * - 0x14
      - ``REJOINS``
      - sat
-     - times the link rejoined at a join event
+     - first entries after a return or a loss of sync
 
 Core domain, events and pool
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -725,19 +724,19 @@ Core domain, events and pool
    * - 0x0282
      - ``EVENTS_CLOSED``
      - wrap
-     - events closed
+     - events that left the table
    * - 0x0283
      - ``ERROR_EVENTS``
      - sat
-     - events closed with an error link or a skipped member
+     - events that left the table with a non-zero ``error`` field
    * - 0x0284
      - ``OPEN_EVENTS``
      - RO
-     - [7:0] open events now, [15:8] most since the last clear
+     - [7:0] events in the table now, [15:8] most since the last clear
    * - 0x0285
      - ``OLDEST_EVENT``
      - RO
-     - [31] any event open, [23:0] number of the oldest open event
+     - [31] any event in the table, [23:0] number of the oldest one
    * - 0x0286
      - ``NEWEST_EVENT``
      - RO
@@ -756,15 +755,15 @@ Core domain, events and pool
    * - 0x0289
      - ``CAP_MODULES``
      - sat
-     - modules that reached the cycle cap
+     - modules finished with the cap bit
    * - 0x028A
      - ``SPLIT_MODULES``
      - wrap
-     - modules with a split cluster
+     - modules finished with the split bit
    * - 0x028B
      - ``CLUSTERS``
      - wrap
-     - cluster words written by all cores
+     - cluster words of the modules finished
    * - 0x028C
      - ``LONGEST_MODULE``
      - RO
@@ -772,7 +771,7 @@ Core domain, events and pool
    * - 0x028D
      - ``OUT_RESET_DROPS``
      - sat
-     - events dropped on the output side by an out-domain reset
+     - events that left the table dropped by an output reset
 
 Out domain
 ~~~~~~~~~~
@@ -811,11 +810,83 @@ mark when bit 0 is written with 1. The registers of output link j are at
    * - 0x05
      - ``QUEUE_HIGH_WATER``
      - RO
-     - [5:0] highest command FIFO level since the last clear (0 to 16)
+     - [5:0] highest level of the link's command FIFO, as its read side
+       sees it, since the last clear (0 to 16)
    * - 0x06
      - ``CUT_EVENTS``
      - sat
-     - events cut short by a core-domain reset
+     - events cut short by a core-domain reset (below)
+
+Event counters
+~~~~~~~~~~~~~~
+
+The event counters follow the rules of the events page, where the terms
+(share, position, reference event, forward window, join event) are defined.
+Each count is taken where the event unit decides the event, not when its
+words leave, so an event that an output reset drops is still counted in the
+core block.
+
+Per input link, an event header is entered when the link enters an event at
+its own header, or when the header opens the event that ends a restart.
+``LINK_STATE`` [31:8] holds the number of the last header entered, and zero
+until the first. A refused header counts in no per-link counter but
+``OLD_HEADERS`` and ``FAR_HEADERS``. ``OLD_HEADERS`` counts every header
+refused as older than the link's position, also when it is far enough behind
+the reference to take the link out of sync, and ``FAR_HEADERS`` counts the
+headers more than the forward window ahead of the reference. A header
+refused only because it is restored, or because the unit is restarting,
+counts in neither.
+
+``MODULES`` and ``HITS`` count the module headers and hits that the dispatch
+sends to a core. A module header above 256 hits, or one that arrives outside
+an event or while the link is down, is dropped with its hits and counted
+nowhere here. A module of no hits counts as a module.
+
+Each share closed with an error sets one error bit in the table and is
+counted once, in ``SKIPPED_EVENTS`` if the link skipped the event, and in
+``ERROR_TRAILERS`` for every other cause: a restored or mismatched trailer, a
+link loss, a loss of sync and a restart entry. A link loss that closes five
+waiting events adds five. ``REJOINS`` counts the first event that a link
+enters after it returned from down or lost sync. A link that returns during
+a restart comes back fresh and does not count a rejoin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LINK_STATE`` [1:0]
+     - State
+   * - 0
+     - live and in step (after a restart, also before its first entry)
+   * - 1
+     - down
+   * - 2
+     - lost sync and waiting for its join event
+   * - 3
+     - returned from down and waiting for its join event, or fresh during a
+       restart
+
+An event is in the table from its opening until both output links are past
+it, whether it was sent or dropped. ``EVENTS_CLOSED``, ``ERROR_EVENTS`` and
+``OUT_RESET_DROPS`` count events as they leave the table. The events in the
+table are consecutive, so ``OLDEST_EVENT`` is ``NEWEST_EVENT`` less
+``OPEN_EVENTS`` [7:0] plus one. ``CAP_MODULES``, ``SPLIT_MODULES`` and
+``CLUSTERS`` count at the completion of a module, from the cap bit, the
+split bit and the cluster count of its done descriptor.
+
+On the output side, a link is inside an event from its event header to its
+trailer. ``CUT_EVENTS`` counts a link that is inside an event when a core
+reset reaches the output side. An out or ser reset clears the out counters
+with the rest of the domain.
+
+For example, after traffic with no reset, loss or error has drained,
+``EVENTS_OPENED`` equals ``EVENTS_CLOSED``, ``OPEN_EVENTS`` [7:0] is zero,
+each link's ``EVENT_HEADERS`` equals the number of events, the ``MODULES``
+of the four links add up to the ``MODULES`` of the two output links, and the
+core ``CLUSTERS`` equals the sum of the out ``CLUSTERS``.
+
+An event-unit count reaches its counter at most 20 core cycles after the
+operation that caused it. A link loss or a restart entry pays out its error
+shares one per cycle, and the other counts take at most five cycles.
 
 Counters
 --------
