@@ -882,7 +882,11 @@ For example, after traffic with no reset, loss or error has drained,
 ``EVENTS_OPENED`` equals ``EVENTS_CLOSED``, ``OPEN_EVENTS`` [7:0] is zero,
 each link's ``EVENT_HEADERS`` equals the number of events, the ``MODULES``
 of the four links add up to the ``MODULES`` of the two output links, and the
-core ``CLUSTERS`` equals the sum of the out ``CLUSTERS``.
+core ``CLUSTERS`` equals the sum of the out ``CLUSTERS``. A link's
+``SKIPPED_EVENTS`` and ``ERROR_TRAILERS`` then add up to the number of events
+whose trailer has the link's bit set in its ``error`` field, so a case with
+restored trailers on every link counts one error share per link for each such
+event.
 
 An event-unit count reaches its counter at most 20 core cycles after the
 operation that caused it. A link loss or a restart entry pays out its error

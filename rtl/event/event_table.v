@@ -101,6 +101,7 @@ module event_table #(
                 ones16 = ones16 + {4'd0, v[b]};
         end
     endfunction
+
     localparam integer TW = $clog2(SILENCE);
 
     // link state
