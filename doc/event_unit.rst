@@ -232,10 +232,9 @@ Status outputs
 
 The control port's event counters and levels (*Ports and registers*, event
 counters) come from status outputs of the unit, next to ``count_pulse``,
-which stays as it was for the unit bench. Each status output is a flip-flop
-loaded from registers of the unit, and no status register feeds back into a
-decision, so no existing path of the engine, the dispatch or the merger is
-longer. The new loads are on ``take_done``, the slice's take, the engine's
+which stays as it was for the unit bench. Each status output is a flip-flop,
+and no status register feeds back into a decision, so no existing path of
+the engine, the dispatch or the merger is longer. The new loads are on ``take_done``, the slice's take, the engine's
 apply-cycle registers and the merger's pass strobes, one or a few flops
 each.
 
@@ -255,10 +254,12 @@ each.
      - ``event_table``
      - set by a return or a loss of sync, cleared by an entry, a loss or a
        restart. They give the ``LINK_STATE`` code and the rejoin count
-   * - ``error_new``, ``error_backlog``, ``pulse_error_share``
+   * - ``error_applied``, ``error_ones``, ``error_backlog``,
+       ``pulse_error_share``
      - ``event_table``
-     - the ones of the prepared ``a_error`` bits in the apply cycle, skips
-       excepted, paid out one per cycle from a 6-bit backlog per link
+     - the ones of the prepared ``a_error`` bits, counted in the apply cycle
+       and added in the next unless the operation was a skip, then paid out
+       one per cycle from a 6-bit backlog per link
    * - ``left``, ``left_error``, ``left_dropped``, three 3-bit backlogs,
        ``pulse_closed``, ``pulse_error_event``, ``pulse_drop_event``
      - ``event_table``

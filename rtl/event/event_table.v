@@ -739,20 +739,28 @@ module event_table #(
     // Every status output is a flop, and nothing here feeds back into the
     // engine or the table, so none of their paths grows.
 
-    // error shares, skips excepted; a loss closes up to 16 at once, so the
-    // count is kept and paid out one pulse per cycle
-    reg [4:0] error_new     [0:3];
+    // Error shares, skips excepted. A loss closes up to 16 at once, so the
+    // count is kept in a backlog and paid out one pulse per cycle. The ones
+    // of a_error are counted in the apply cycle and added in the next, which
+    // keeps the count and the add in separate cycles.
+    reg       error_applied;
+    reg [4:0] error_ones    [0:3];
     reg [5:0] error_backlog [0:3];
     integer   k9;
     always @(posedge clk) begin
+        if (rst)
+            error_applied <= 1'b0;
+        else
+            error_applied <= apply_en && !(e_kind == K_ITEM && e_op == OP_SKIP);
+
         for (k9 = 0; k9 < 4; k9 = k9 + 1) begin
+            error_ones[k9] <= ones16(a_error[k9]);
             if (rst) begin
-                error_new[k9]     <= 5'd0;
-                error_backlog[k9] <= 6'd0;
+                error_backlog[k9]     <= 6'd0;
                 pulse_error_share[k9] <= 1'b0;
             end else begin
-                error_new[k9]     <= (apply_en && !(e_kind == K_ITEM && e_op == OP_SKIP)) ? ones16(a_error[k9]) : 5'd0;
-                error_backlog[k9] <= error_backlog[k9] + {1'b0, error_new[k9]} - {5'd0, error_backlog[k9] != 6'd0};
+                error_backlog[k9]     <= error_backlog[k9] + (error_applied ? {1'b0, error_ones[k9]} : 6'd0)
+                                         - {5'd0, error_backlog[k9] != 6'd0};
                 pulse_error_share[k9] <= error_backlog[k9] != 6'd0;
             end
         end
