@@ -285,6 +285,11 @@ each.
      - ``event_merger``
      - the completion latch, a cycle after ``take_done``
 
+With ``yosys synth_ecp5 -nowidelut`` on the unit alone (24 core ports) the
+status registers take the unit from 11,859 LUT4, 770 CCU2C and 4,155
+flip-flops to 12,326, 809 and 4,474. The unit has not been placed or timed
+with them.
+
 The output path adds ``header_pulse`` beside its count pulses, the
 registered command FIFO levels and, for ``CUT_EVENTS``, an ``in_event`` flag
 per link with the core reset edge. Those last flops are reset by ``rst_out``

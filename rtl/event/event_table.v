@@ -803,23 +803,24 @@ module event_table #(
 
     // link state codes and last entered headers
     reg [23:0] last_header [0:3];
+    integer    k10;
     always @(posedge clk) begin
-        for (k9 = 0; k9 < 4; k9 = k9 + 1) begin
+        for (k10 = 0; k10 < 4; k10 = k10 + 1) begin
             if (rst)
-                last_header[k9] <= 24'd0;
-            else if (apply_item && e_link == k9[1:0] && (e_op == OP_ENTER || e_op == OP_RESTART))
-                last_header[k9] <= e_number;
+                last_header[k10] <= 24'd0;
+            else if (apply_item && e_link == k10[1:0] && (e_op == OP_ENTER || e_op == OP_RESTART))
+                last_header[k10] <= e_number;
 
             if (rst)
-                status_link_state[2*k9 +: 2] <= 2'd0;
-            else if (st[k9] == DOWN)
-                status_link_state[2*k9 +: 2] <= 2'd1;
-            else if (st[k9] == FRESH || (rejoining[k9] && !unsynced[k9]))
-                status_link_state[2*k9 +: 2] <= 2'd3;
-            else if (rejoining[k9])
-                status_link_state[2*k9 +: 2] <= 2'd2;
+                status_link_state[2*k10 +: 2] <= 2'd0;
+            else if (st[k10] == DOWN)
+                status_link_state[2*k10 +: 2] <= 2'd1;
+            else if (st[k10] == FRESH || (rejoining[k10] && !unsynced[k10]))
+                status_link_state[2*k10 +: 2] <= 2'd3;
+            else if (rejoining[k10])
+                status_link_state[2*k10 +: 2] <= 2'd2;
             else
-                status_link_state[2*k9 +: 2] <= 2'd0;
+                status_link_state[2*k10 +: 2] <= 2'd0;
         end
     end
     generate
