@@ -491,6 +491,11 @@ module rgmii_host #(
         end
     endfunction
 
+    // status field of operation i of the last reply taken
+    function [7:0] reply_status(input integer i);
+        reply_status = capture[(reply_base + 51 + 8 * i) % 16384];
+    endfunction
+
     task expect_silence(input string name, input integer time_us);
         begin
             #(time_us * 1000000.0);

@@ -158,7 +158,7 @@ module top_tb;
             request_sequence = second_token;
             if (second_token != "" && second_token != "timeout" && second_token != "eth_reset"
                 && second_token != "eth_reset_cut" && second_token != "phy_reset"
-                && second_token != "cluster_spy") begin
+                && second_token != "cluster_spy" && second_token != "counters") begin
               $display("ERROR unknown request sequence '%s'", second_token);
               input_ok = 1'b0;
             end
@@ -845,6 +845,90 @@ module top_tb;
     end
   endtask
 
+  // Every rx, core and out register of the links, events and pool is read
+  // after the traffic, after a clock loss on link 3 and after CORE_CLEAR and
+  // OUT_CLEAR. The values go to registers.txt, and tests/check_top.py
+  // compares them with what the case files give.
+  integer register_log = 0;
+
+  task log_reply(input string phase, input integer replies_before);
+    integer i;
+    begin
+      if (host.consumed > replies_before)
+        for (i = 0; i < host.op_count; i = i + 1)
+          if (!host.op_write[i])
+            $fdisplay(register_log, "read %s %04x %0d %08x", phase, host.op_address[i],
+                      host.reply_status(i), host.reply_data(i));
+    end
+  endtask
+
+  task counter_phase(input string phase, input integer clear);
+    integer k, offset, syncs0, syncs1, replies;
+    begin
+      syncs0 = receiver0.syncs;
+      syncs1 = receiver1.syncs;
+
+      // core block
+      host.clear_ops;
+      if (clear) begin
+        host.write_op(16'h0280, 32'h00000001, 3'd0);
+        host.write_op(16'h0300, 32'h00000001, 3'd0);
+      end
+      for (k = 0; k < 4; k = k + 1)
+        for (offset = 0; offset <= 16'h14; offset = offset + 1)
+          host.read_any(16'h0200 + 16'h0020 * k[15:0] + offset[15:0], 3'd0);
+      for (offset = 16'h0281; offset <= 16'h028D; offset = offset + 1)
+        host.read_any(offset[15:0], 3'd0);
+      replies = host.consumed;
+      host.transact({phase, " core block"}, 300);
+      log_reply(phase, replies);
+
+      // rx and out blocks, RX_CLEAR left out
+      host.clear_ops;
+      host.read_any(16'h0001, 3'd0);
+      for (k = 0; k < 4; k = k + 1)
+        for (offset = 0; offset <= 9; offset = offset + 1)
+          if (offset != 1) host.read_any(16'h0100 + 16'h0040 * k[15:0] + offset[15:0], 3'd0);
+      for (k = 0; k < 2; k = k + 1)
+        for (offset = 0; offset <= 6; offset = offset + 1)
+          host.read_any(16'h0310 + 16'h0008 * k[15:0] + offset[15:0], 3'd0);
+      replies = host.consumed;
+      host.transact({phase, " rx and out blocks"}, 300);
+      log_reply(phase, replies);
+
+      $fdisplay(register_log, "syncs %s %0d %0d %0d %0d", phase, syncs0, syncs1, receiver0.syncs,
+                receiver1.syncs);
+      $fdisplay(register_log, "time %s %0.1f", phase, $realtime / 1000.0);
+      $fflush(register_log);
+    end
+  endtask
+
+  task run_counters;
+    begin
+      register_log = $fopen("registers.txt", "w");
+      wait (traffic_done === 1'b1);
+
+      // The first CLOCK_RATE window after the power-on reset read 9,964 on
+      // every link, so we read once two whole windows have passed.
+      wait ($realtime > por_fall + 260000000.0);
+      counter_phase("traffic", 0);
+
+      // link 3 loses its clock for 2 us with no event open, then relocks
+      @(negedge rx_clk[3]);
+      rx_clock_hold[3] = 1'b1;
+      $display("INFO rx3 clock held low at %0.3f ns", $realtime / 1000.0);
+      #2000000;
+      @(negedge rx_clk[3]);
+      rx_clock_hold[3] = 1'b0;
+      $display("INFO rx3 clock back at %0.3f ns", $realtime / 1000.0);
+      #10000000;
+      counter_phase("loss", 0);
+
+      counter_phase("clear", 1);
+      $fclose(register_log);
+    end
+  endtask
+
   initial begin
     wait (start === 1'b1);
     if (register_requests) begin
@@ -853,6 +937,7 @@ module top_tb;
       else if (request_sequence == "eth_reset_cut") run_eth_reset_cut;
       else if (request_sequence == "phy_reset") run_phy_reset;
       else if (request_sequence == "cluster_spy") run_cluster_spy;
+      else if (request_sequence == "counters") run_counters;
       else run_requests;
     end
     requests_done = 1'b1;
@@ -895,6 +980,7 @@ module top_tb;
         max_ns = $realtime / 1000.0 + 200000.0 + 22.0 * max_words(sender0.word_count, sender1.word_count,
                                                                   sender2.word_count, sender3.word_count);
       if (request_sequence == "phy_reset") max_ns = max_ns + PHY_RESET_NS;
+      if (request_sequence == "counters") max_ns = max_ns + 400000.0;
 
       while ((finished | stopped) !== 4'b1111 && $realtime < max_ns * 1000.0) #100000;
 

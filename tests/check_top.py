@@ -42,6 +42,9 @@ CASE_RULES = {
     "upset_header_trailing": [("clean", 3)],
 }
 
+# cases whose bench reads the control port's counters into registers.txt
+COUNTER_CASES = ("control_counters",)
+
 EVENT_LINE = re.compile(r"event ([0-9A-Fa-f]{6}) members ([0-9A-Fa-f]) errors ([0-9A-Fa-f]) "
                         r"overflow ([01]) skipped ([01]) cap ([01])$")
 
@@ -263,6 +266,215 @@ def rule_faults(name, rules, expected, found, headers):
     return faults
 
 
+def read_link_file(path):
+    words = []
+    for line in open(path):
+        line = line.split("//", 1)[0].strip()
+        if line:
+            words.append(int(line, 16))
+    return words
+
+
+def read_registers(path):
+    """Register reads by phase and address, with the receivers' sync counts and the time."""
+    reads = collections.defaultdict(dict)
+    syncs = {}
+    times = {}
+    for number, line in enumerate(open(path), 1):
+        parts = line.split()
+        if len(parts) == 5 and parts[0] == "read":
+            reads[parts[1]][int(parts[2], 16)] = (int(parts[3]), int(parts[4], 16))
+        elif len(parts) == 6 and parts[0] == "syncs":
+            syncs[parts[1]] = [int(p) for p in parts[2:]]
+        elif len(parts) == 3 and parts[0] == "time":
+            times[parts[1]] = float(parts[2])
+        else:
+            raise ValueError("%s line %d: cannot read '%s'" % (path, number, line.strip()))
+    return reads, syncs, times
+
+
+RX_NAMES = {0x0: "LINK_STATUS", 0x2: "WORDS", 0x3: "SYNC_WORDS", 0x4: "LOCKS", 0x5: "LOCK_LOSSES",
+            0x6: "MISALIGNED_SYNC", 0x7: "SYNC_GAPS", 0x8: "FIFO_DROPS", 0x9: "FIFO_HIGH_WATER"}
+LINK_NAMES = ("LINK_STATE", "CLOCK_RATE", "CLOCK_LOSSES", "DOWN_EVENTS", "MALFORMED", "OUT_OF_ORDER",
+              "OVERFLOW_DROPS", "RESTORED", "MISMATCHED", "CONTEXT_DROPS", "DOWN_DROPS",
+              "EVENT_HEADERS", "MODULES", "HITS", "OVERFLOW_MODULES", "SKIPPED_EVENTS",
+              "ERROR_TRAILERS", "OLD_HEADERS", "FAR_HEADERS", "OUT_OF_SYNC", "REJOINS")
+CORE_NAMES = {0x281: "EVENTS_OPENED", 0x282: "EVENTS_CLOSED", 0x283: "ERROR_EVENTS",
+              0x284: "OPEN_EVENTS", 0x285: "OLDEST_EVENT", 0x286: "NEWEST_EVENT",
+              0x287: "POOL_STATUS", 0x288: "CORE_BUSY", 0x289: "CAP_MODULES",
+              0x28A: "SPLIT_MODULES", 0x28B: "CLUSTERS", 0x28C: "LONGEST_MODULE",
+              0x28D: "OUT_RESET_DROPS"}
+OUT_NAMES = ("WORDS", "CLUSTERS", "MODULES", "EVENTS", "SYNC_WORDS", "QUEUE_HIGH_WATER", "CUT_EVENTS")
+DECODER_COUNTERS = ("malformed", "out_of_order", "overflow_drop", "restored", "mismatched",
+                    "context_drop", "down_drop")
+
+# margins of the counts that depend on timing
+CLOCK_RATE_NOMINAL = 10000
+CLOCK_RATE_MARGIN = 8
+SYNC_SLACK = 200
+SLOT_NS = 20.0
+CYCLE_CAP = 512
+LOST_LINK = 3
+
+
+def register_name(address):
+    if 0x100 <= address < 0x200:
+        return "rx%d %s" % ((address - 0x100) >> 6, RX_NAMES.get(address & 0x3F, "?"))
+    if 0x200 <= address < 0x280:
+        offset = address & 0x1F
+        return "link %d %s" % ((address - 0x200) >> 5, LINK_NAMES[offset] if offset < 21 else "?")
+    if address in CORE_NAMES:
+        return CORE_NAMES[address]
+    if 0x310 <= address < 0x320:
+        offset = address & 7
+        return "out%d %s" % ((address - 0x310) >> 3, OUT_NAMES[offset] if offset < 7 else "?")
+    return "%04X" % address
+
+
+def counter_faults(expect_path, capture_dir, expected, captures):
+    """Every counter and level read at the control port against the case files.
+
+    The bench reads the registers after the traffic ("traffic"), after link 3
+    has lost its clock for 2 us with no event open ("loss"), and once more
+    after CORE_CLEAR and OUT_CLEAR ("clear")."""
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+    from schedclust import decoder
+
+    reads, syncs, times = read_registers(os.path.join(capture_dir, "registers.txt"))
+    source = os.path.dirname(os.path.abspath(expect_path))
+    faults = []
+
+    # per input link: the file's words, its decoded items and its events
+    links = []
+    for link in range(INPUT_LINKS):
+        words = read_link_file(os.path.join(source, "link%d.hex" % link))
+        data = [w for w in words if w != SYNC]
+        decoded = decoder.decode(data)
+        headers = [p for kind, p in decoded.items if kind == 1]
+        expect_modules = [m for e in expected for m in e.modules if (m[0] >> 26) & 3 == link]
+        events = [e.number for e in expected if e.members >> link & 1]
+        if len(headers) != len(expect_modules):
+            faults.append("link %d: the decoder model gives %d modules, expect.txt %d"
+                          % (link, len(headers), len(expect_modules)))
+        links.append({
+            "words": len(data),
+            "syncs": len(words) - len(data),
+            "counts": [decoded.counts[name] for name in DECODER_COUNTERS],
+            "headers": len(events),
+            "last": events[-1] if events else 0,
+            "modules": len(expect_modules),
+            "hits": sum((p >> 21) & 0x1FF for p in headers),
+            "overflow": sum(1 for m in expect_modules if m[0] >> 25 & 1),
+        })
+    if any(e.skipped for e in expected):
+        faults.append("skipped events cannot be given per link from expect.txt")
+    modules = [m for e in expected for m in e.modules]
+    last_event = expected[-1].number
+
+    def check(phase, address, test, text):
+        status, value = reads[phase].get(address, (None, None))
+        if status is None:
+            faults.append("%s: %s (%04X) was not read" % (phase, register_name(address), address))
+        elif status != 0:
+            faults.append("%s: %s (%04X) status %d" % (phase, register_name(address), address, status))
+        elif not test(value):
+            faults.append("%s: %s (%04X) reads %d (0x%X), expected %s"
+                          % (phase, register_name(address), address, value, value, text))
+
+    def equal(phase, address, wanted):
+        check(phase, address, lambda v: v == wanted, "%d (0x%X)" % (wanted, wanted))
+
+    def within(phase, address, low, high, step=1):
+        check(phase, address, lambda v: low <= v <= high and v % step == 0,
+              "%d to %d" % (low, high) + (" in steps of %d" % step if step > 1 else ""))
+
+    phases = ("traffic", "loss", "clear")
+    for phase in phases:
+        if phase not in reads or phase not in syncs:
+            faults.append("no register reads of phase %s" % phase)
+            return faults
+    cores = reads["traffic"].get(0x0001, (0, 0))[1] & 0xFF
+    if not 1 <= cores <= 24:
+        faults.append("VERSION gives %d cores" % cores)
+        return faults
+
+    for phase in phases:
+        lost = phase != "traffic"
+        cleared = phase == "clear"
+
+        # receive blocks, which neither CORE_CLEAR nor OUT_CLEAR touches
+        for link, facts in enumerate(links):
+            base = 0x100 + 0x40 * link
+            again = lost and link == LOST_LINK
+            check(phase, base + 0x0, lambda v, a=again: v & ~0xE == (0x101 if a else 0x001),
+                  "bit 0 set and bit 8 %s" % ("set" if again else "clear"))
+            equal(phase, base + 0x2, facts["words"])
+            within(phase, base + 0x3, facts["syncs"], int(times[phase] / SLOT_NS))
+            equal(phase, base + 0x4, 2 if again else 1)
+            equal(phase, base + 0x5, 1 if again else 0)
+            for offset in (0x6, 0x7, 0x8):
+                equal(phase, base + offset, 0)
+            within(phase, base + 0x9, 1, 512)
+
+        # core block, per input link
+        for link, facts in enumerate(links):
+            base = 0x200 + 0x20 * link
+            again = lost and link == LOST_LINK
+            equal(phase, base + 0x00, facts["last"] << 8 | 0x30 | (3 if again else 0))
+            if not again:
+                within(phase, base + 0x01, CLOCK_RATE_NOMINAL - CLOCK_RATE_MARGIN,
+                       CLOCK_RATE_NOMINAL + CLOCK_RATE_MARGIN, 4)
+            counts = [0] * 19 if cleared else (
+                [1 if again else 0, 1 if again else 0] + facts["counts"]
+                + [facts["headers"], facts["modules"], facts["hits"], facts["overflow"]]
+                + [0] * 6)
+            for offset, wanted in enumerate(counts, 2):
+                equal(phase, base + offset, wanted)
+
+        # events and pool
+        for address, wanted in (
+                (0x281, 0 if cleared else len(expected)),
+                (0x282, 0 if cleared else len(expected)),
+                (0x283, 0 if cleared else sum(1 for e in expected if e.errors or e.skipped)),
+                (0x286, 0x80000000 | last_event),
+                (0x288, 0),
+                (0x289, 0 if cleared else sum(1 for m in modules if m[0] >> 24 & 1)),
+                (0x28A, 0 if cleared else sum(1 for m in modules if any(c >> 30 & 1 for c in m[1]))),
+                (0x28B, 0 if cleared else sum(len(m[1]) for m in modules)),
+                (0x28D, 0)):
+            equal(phase, address, wanted)
+        if cleared:
+            equal(phase, 0x284, 0)
+            equal(phase, 0x287, cores * 0x01010101)
+            equal(phase, 0x28C, 0)
+        else:
+            within(phase, 0x284, 0x100, 0x1000, 0x100)
+            check(phase, 0x287, lambda v: v & 0x3F001F == cores * 0x10001 and (v >> 8 & 0xFF) < cores
+                  and (v >> 24) < cores,
+                  "%d idle cores and free slots now, fewer at some time" % cores)
+            low = CYCLE_CAP if any(m[0] >> 24 & 1 for m in modules) else 1
+            within(phase, 0x28C, low, 0xFFFF)
+        check(phase, 0x285, lambda v: v >> 24 == 0, "bit 31 clear with no event open")
+
+        # output links, counted from the captures
+        before, after = syncs[phase][:2], syncs[phase][2:]
+        for link, words in enumerate(captures):
+            base = 0x310 + 8 * link
+            kinds = [w >> 28 for w, _ in words]
+            counts = [len(words), sum(1 for k in kinds if k < 8), kinds.count(TYPE_MODULE_HEADER),
+                      kinds.count(TYPE_EVENT_TRAILER)]
+            for offset, wanted in enumerate(counts):
+                equal(phase, base + offset, 0 if cleared else wanted)
+            if cleared:
+                within(phase, base + 4, 1, after[link] - before[link] + SYNC_SLACK)
+                equal(phase, base + 5, 0)
+            else:
+                within(phase, base + 4, before[link], after[link] + SYNC_SLACK)
+                within(phase, base + 5, 1, 16)
+            equal(phase, base + 6, 0)
+    return faults
+
+
 def module_text(module):
     return "%08X with clusters %s" % (module[0], " ".join("%08X" % w for w in module[1]) or "none")
 
@@ -435,6 +647,18 @@ def main():
         if delay > LOSS_LIMIT_NS:
             errors.append("link %d: error trailers %.1f ns after the loss, the limit is %.0f ns"
                           % (link, delay, LOSS_LIMIT_NS))
+
+    if name in COUNTER_CASES:
+        try:
+            faults = counter_faults(args.expect, args.capture_dir, expected, captures)
+        except (OSError, ValueError, ImportError) as error:
+            faults = ["register reads cannot be checked: %s" % error]
+        for fault in faults:
+            print("ERROR register " + fault)
+        if faults:
+            errors.append("%d register reads differ from the case files" % len(faults))
+        else:
+            print("INFO check_top %s: every register read matches the case files" % name)
 
     words = sum(len(c) for c in captures)
     if words == 0:
