@@ -652,7 +652,7 @@ def main():
         try:
             faults = counter_faults(args.expect, args.capture_dir, expected, captures)
         except (OSError, ValueError, ImportError) as error:
-            faults = ["register reads cannot be checked: %s" % error]
+            faults = ["no usable registers.txt (%s)" % error]
         for fault in faults:
             print("ERROR register " + fault)
         if faults:
