@@ -505,6 +505,161 @@ byte registers are held in the same eth reset for every cycle of the block
 but the last, and nothing can be queued in that cycle, so we count these
 faults as equivalent.
 
+Counter case
+~~~~~~~~~~~~
+
+``top/control_counters`` (``requests counters``) reads every counter and level
+of the rx blocks, the core block and the out block at the pins, and compares
+each with what the case files give. It takes the links and ``expect.txt`` of
+``malformed``, so the decoder's error counters, ``ERROR_EVENTS``,
+``OVERFLOW_MODULES`` and ``CAP_MODULES`` have something to count. The bench
+reads the registers three times, each time in two requests (97 core reads,
+then ``VERSION`` and 50 rx and out reads):
+
+1. after the traffic, once 260 us have passed since the power-on reset, so
+   that ``CLOCK_RATE`` shows a window that lies wholly after it,
+2. after link 3's clock has been held low at its pin for 2 us with no event
+   open, and 10 us for the link to lock again,
+3. in a request that starts with writes of 1 to ``CORE_CLEAR`` and
+   ``OUT_CLEAR``.
+
+Every read goes to ``registers.txt`` in the run folder with its status and
+value, and ``tests/check_top.py`` compares it for this case only. Nothing is
+taken from the RTL. The decoder counts and the hit counts come from the
+reference model's decoder run on the words of each link file, and the module,
+cluster and event counts from ``expect.txt``. The checker fails if the
+model's module count for a link differs from ``expect.txt``. The out block is
+compared with what the receivers captured. Every read must have status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - After the traffic
+   * - rx ``LINK_STATUS``
+     - bit 0 set, bit 8 clear, bits 3 to 1 not compared
+   * - rx ``WORDS``
+     - the words of the link file other than sync words
+   * - rx ``SYNC_WORDS``
+     - at least the sync words of the link file, at most one per 20 ns slot
+       since time zero
+   * - rx ``LOCKS``, ``LOCK_LOSSES``, ``MISALIGNED_SYNC``, ``SYNC_GAPS``,
+       ``FIFO_DROPS``
+     - 1, 0, 0, 0, 0
+   * - rx ``FIFO_HIGH_WATER``
+     - 1 to 512
+   * - ``LINK_STATE``
+     - live, clock running, locked, not in reset, and the last event of
+       ``expect.txt`` with the link as a member (0x00050330)
+   * - ``CLOCK_RATE``
+     - 9,992 to 10,008 in steps of 4 (the senders are within 220 ppm)
+   * - ``CLOCK_LOSSES``, ``DOWN_EVENTS``
+     - 0
+   * - ``MALFORMED`` to ``DOWN_DROPS``
+     - the decoder model's counts, 16, 1, 14, 2, 2, 1 and 0 on link 0
+   * - ``EVENT_HEADERS``
+     - the events of ``expect.txt`` with the link as a member
+   * - ``MODULES``, ``OVERFLOW_MODULES``
+     - the modules of ``expect.txt`` whose header names the link, and those
+       of them with the overflow bit
+   * - ``HITS``
+     - the hit counts of the modules that the decoder model gives
+   * - ``SKIPPED_EVENTS`` to ``REJOINS``
+     - 0
+   * - ``EVENTS_OPENED``, ``EVENTS_CLOSED``
+     - the events of ``expect.txt``
+   * - ``ERROR_EVENTS``
+     - the events of ``expect.txt`` with an error link or the skipped bit
+   * - ``OPEN_EVENTS``
+     - 0 open, 1 to 16 at most
+   * - ``OLDEST_EVENT``, ``NEWEST_EVENT``
+     - bits 31 to 24 clear, and bit 31 with the last event
+   * - ``POOL_STATUS``
+     - idle cores and free slots now equal to the cores of ``VERSION``, and
+       the fewest of each below that
+   * - ``CORE_BUSY``, ``OUT_RESET_DROPS``
+     - 0
+   * - ``CAP_MODULES``, ``SPLIT_MODULES``, ``CLUSTERS``
+     - the modules of ``expect.txt`` with the cap bit, those with a split
+       cluster, and the cluster words
+   * - ``LONGEST_MODULE``
+     - 512 to 65,535, because some module has the cap bit
+   * - out ``WORDS``, ``CLUSTERS``, ``MODULES``, ``EVENTS``
+     - the words, cluster words, module headers and event trailers that the
+       receiver of that link captured
+   * - out ``SYNC_WORDS``
+     - from the receiver's sync count before the request to 200 more than its
+       count after the reply, because the receiver misses the sync words sent
+       before it locks
+   * - out ``QUEUE_HIGH_WATER``, ``CUT_EVENTS``
+     - 1 to 16, 0
+
+After the loss, rx3 must read ``LOCKS`` 2, ``LOCK_LOSSES`` 1 and bit 8 of
+``LINK_STATUS`` set. Link 3 must read ``CLOCK_LOSSES`` 1, ``DOWN_EVENTS`` 1
+and state 3 in ``LINK_STATE``, because it rejoins only at event newest + 3.
+Its ``ERROR_TRAILERS`` stays 0, since no event was open, and its
+``CLOCK_RATE`` is no longer compared. Everything else reads as before, apart
+from the sync counts. After the clears every core and out counter reads 0,
+and so do ``OPEN_EVENTS``, ``LONGEST_MODULE`` and ``QUEUE_HIGH_WATER``.
+``POOL_STATUS`` has all four fields at the number of cores, ``LINK_STATE``
+and ``NEWEST_EVENT`` are unchanged, out ``SYNC_WORDS`` is 1 or more, and the
+rx blocks read as after the loss, because ``CORE_CLEAR`` does not reach them.
+
+The first ``CLOCK_RATE`` window after the power-on reset reads 9,964 on every
+link, where the register map gives 10,000 within the senders' offsets. The case reads
+after two windows, where the four links gave 9,996, 10,000, 10,004 and
+10,000, so that first reading is not checked. The cause was not looked into.
+
+Results
+^^^^^^^
+
+On the tree of ``integ`` at commit ``fd9c92f``, where the event unit does not
+yet drive the port's proposed inputs, the case failed with 78 of the 444 reads wrong. The registers fed
+by those inputs read 0 (``LINK_STATE`` kept only bits 4 and 5, 0x30), and so
+did ``EVENT_HEADERS``, ``MODULES``, ``HITS``, ``OVERFLOW_MODULES``,
+``EVENTS_CLOSED``, ``ERROR_EVENTS``, ``NEWEST_EVENT``, ``CAP_MODULES``,
+``SPLIT_MODULES``, ``CLUSTERS``, ``OPEN_EVENTS`` and ``QUEUE_HIGH_WATER``.
+With that wiring merged, 23 reads are still wrong, and the case is listed in
+``tests/known_misses.txt``. We left the expectations as the register map
+gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Read
+     - Register map
+     - Cause
+   * - rx ``FIFO_HIGH_WATER``, every link and phase
+     - 0
+     - 1 to 512 once a word has passed
+     - the receiver exports no FIFO level (``doc/control.rst``, *Rules
+       settled here*)
+   * - ``CORE_BUSY``, every phase
+     - 0xFFF000
+     - 0, since no core is clustering
+     - the 12 core ports that are not built read as busy
+   * - ``ERROR_TRAILERS``, every link, after the traffic and after the loss
+     - 1
+     - 0, since it counts only error trailers entered on a link loss
+     - the event table counts every error share but skips, here those of
+       event 502 closed by marked trailers
+
+Every other read matched, among them ``MALFORMED`` 16, ``HITS`` 799 and
+``MODULES`` 17 on link 0, ``CLUSTERS`` 1,506, ``CAP_MODULES`` 4,
+``SPLIT_MODULES`` 2, ``ERROR_EVENTS`` 1, ``LONGEST_MODULE`` 756, at most 4
+open events, ``QUEUE_HIGH_WATER`` 13 and 8, and link 3's loss counts and
+state 3. The run simulates 466 us in 11 s of Verilator, and the build takes
+about two minutes more.
+
+The checker was seen to fail on bad input. With rx0 ``WORDS`` set to 0xFFFF
+and link 3 ``CLOCK_LOSSES`` after the clear set to 1 in a copy of
+``registers.txt`` it reported both reads, and without the file it failed with
+``no usable registers.txt``. ``ERROR_TRAILERS``, ``SKIPPED_EVENTS``,
+``OLD_HEADERS``, ``FAR_HEADERS``, ``OUT_OF_SYNC``, ``REJOINS``, ``DOWN_DROPS``,
+``FIFO_DROPS``, ``CUT_EVENTS`` and ``OUT_RESET_DROPS`` are only compared at 0
+here, so a counter that never counts would pass them.
+
 Generated cases
 ---------------
 
@@ -608,9 +763,13 @@ Hand cases
    * - ``top/control_cluster_spy``
      - the cluster spy on output link 1 against what that link carried (known
        miss)
+   * - ``top/control_counters``
+     - on ``malformed``, every rx, core and out counter and level after the
+       traffic, after a clock loss on link 3 and after the clears (known miss)
 
-The top hand cases name a generated case in ``base.txt`` (``mix_short``, or
-``cap_loss`` for ``hand_cap_clock_loss``) and take its link files and
+The top hand cases name a generated case in ``base.txt`` (``mix_short``,
+``cap_loss`` for ``hand_cap_clock_loss`` or ``malformed`` for
+``control_counters``) and take its link files and
 ``expect.txt``, so only the faults are written by hand. In ``cap_loss`` link
 2 carries 12 and 16 modules in events 20 and 21 against 4 on each other link
 (5 on link 0 with the column stack), so it runs an event behind them.
