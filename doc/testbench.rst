@@ -606,17 +606,18 @@ and ``NEWEST_EVENT`` are unchanged, out ``SYNC_WORDS`` is 1 or more, and the
 rx blocks read as after the loss, because ``CORE_CLEAR`` does not reach them.
 
 The first ``CLOCK_RATE`` window after the power-on reset reads 9,964 on every
-link, where the register map gives 10,000 within the senders' offsets. The case reads
-after two windows, where the four links gave 9,996, 10,000, 10,004 and
-10,000, so that first reading is not checked. The cause was not looked into.
+link, where the register map gives 10,000 within the senders' offsets. The
+case reads after two windows, where the four links gave 9,996, 10,000, 10,004
+and 10,000, so that first reading is not checked. We have not looked into its
+cause.
 
 Results
 ^^^^^^^
 
 On the tree of ``integ`` at commit ``fd9c92f``, where the event unit does not
-yet drive the port's proposed inputs, the case failed with 78 of the 444 reads wrong. The registers fed
-by those inputs read 0 (``LINK_STATE`` kept only bits 4 and 5, 0x30), and so
-did ``EVENT_HEADERS``, ``MODULES``, ``HITS``, ``OVERFLOW_MODULES``,
+yet drive the port's proposed inputs, the case failed with 78 of the 444 reads
+wrong. The registers fed by those inputs read 0 (``LINK_STATE`` kept only bits
+4 and 5, 0x30), and so did ``EVENT_HEADERS``, ``MODULES``, ``HITS``, ``OVERFLOW_MODULES``,
 ``EVENTS_CLOSED``, ``ERROR_EVENTS``, ``NEWEST_EVENT``, ``CAP_MODULES``,
 ``SPLIT_MODULES``, ``CLUSTERS``, ``OPEN_EVENTS`` and ``QUEUE_HIGH_WATER``.
 With that wiring merged, 23 reads are still wrong, and the case is listed in
