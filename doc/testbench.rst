@@ -616,13 +616,13 @@ Results
 
 On the tree of ``integ`` at commit ``fd9c92f``, where the event unit does not
 yet drive the port's proposed inputs, the case failed with 78 of the 444 reads
-wrong. The registers fed by those inputs read 0 (``LINK_STATE`` kept only bits
-4 and 5, 0x30), and so did ``EVENT_HEADERS``, ``MODULES``, ``HITS``,
-``OVERFLOW_MODULES``, ``EVENTS_CLOSED``, ``ERROR_EVENTS``, ``NEWEST_EVENT``,
-``CAP_MODULES``, ``SPLIT_MODULES``, ``CLUSTERS``, ``OPEN_EVENTS`` and
-``QUEUE_HIGH_WATER``. With that wiring merged, 23 reads are still wrong, and
-the case is listed in ``tests/known_misses.txt``. We left the expectations as
-the register map gives them.
+wrong. Every register fed by those inputs read 0: ``EVENT_HEADERS``,
+``MODULES``, ``HITS``, ``OVERFLOW_MODULES``, ``EVENTS_CLOSED``,
+``ERROR_EVENTS``, ``NEWEST_EVENT``, ``CAP_MODULES``, ``SPLIT_MODULES``,
+``CLUSTERS``, ``OPEN_EVENTS`` and ``QUEUE_HIGH_WATER``, and ``LINK_STATE`` kept
+only bits 4 and 5 (0x30). With that wiring merged, 23 reads are still wrong,
+and the case is listed in ``tests/known_misses.txt``. We left the expectations
+as the register map gives them.
 
 .. list-table::
    :header-rows: 1
