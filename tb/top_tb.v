@@ -883,7 +883,7 @@ module top_tb;
       host.transact({phase, " core block"}, 300);
       log_reply(phase, replies);
 
-      // rx and out blocks, RX_CLEAR left out
+      // VERSION, rx and out blocks, RX_CLEAR left out
       host.clear_ops;
       host.read_any(16'h0001, 3'd0);
       for (k = 0; k < 4; k = k + 1)
