@@ -365,6 +365,7 @@ def counter_faults(expect_path, capture_dir, expected, captures):
             "modules": len(expect_modules),
             "hits": sum((p >> 21) & 0x1FF for p in headers),
             "overflow": sum(1 for m in expect_modules if m[0] >> 25 & 1),
+            "error_trailers": sum(1 for e in expected if e.errors >> link & 1),
         })
     if any(e.skipped for e in expected):
         faults.append("skipped events cannot be given per link from expect.txt")
@@ -427,7 +428,7 @@ def counter_faults(expect_path, capture_dir, expected, captures):
             counts = [0] * 19 if cleared else (
                 [1 if again else 0, 1 if again else 0] + facts["counts"]
                 + [facts["headers"], facts["modules"], facts["hits"], facts["overflow"]]
-                + [0] * 6)
+                + [0, facts["error_trailers"]] + [0] * 4)
             for offset, wanted in enumerate(counts, 2):
                 equal(phase, base + offset, wanted)
 

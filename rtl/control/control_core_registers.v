@@ -3,7 +3,9 @@
 // decoded a cycle ahead into registers and the take cycle only selects. The
 // event counters live in the core counter bank, and a read of one is answered
 // late by the bank.
-module control_core_registers (
+module control_core_registers #(
+    parameter [7:0] CORES = 8'd24
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         take,
@@ -214,6 +216,9 @@ module control_core_registers (
     reg [1:0]  fresh;
     reg [4:0]  idle_now;
     reg [23:0] busy;
+
+    // ports of cores that are not built read as neither idle nor busy
+    localparam [23:0] BUILT = (CORES >= 8'd24) ? 24'hFFFFFF : ((24'd1 << CORES) - 24'd1);
     reg [7:0]  open_most;
     reg [4:0]  idle_fewest;
     reg [5:0]  slots_fewest;
@@ -240,7 +245,7 @@ module control_core_registers (
         end else begin
             fresh    <= {fresh[0], 1'b0};
             idle_now <= idle_sum;
-            busy     <= ~core_idle;
+            busy     <= ~core_idle & BUILT;
 
             if (fresh[1] || clear || event_open > open_most)
                 open_most <= event_open;

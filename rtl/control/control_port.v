@@ -42,6 +42,7 @@ module control_port #(
     input  wire [15:0]  link_status,
     input  wire [3:0]   link_down,
     input  wire [31:0]  link_count_pulse,
+    input  wire [39:0]  link_fifo_level,
     input  wire [27:0]  decoder_count_pulse,
     input  wire [45:0]  event_count_pulse,
     input  wire [8:0]   event_cluster_add,
@@ -97,6 +98,7 @@ module control_port #(
     reg [15:0] link_status_q;
     reg [3:0]  link_down_q;
     reg [31:0] link_count_pulse_q;
+    reg [39:0] link_fifo_level_q;
     reg [27:0] decoder_count_pulse_q;
     reg [45:0] event_count_pulse_q;
     reg [8:0]  event_cluster_add_q;
@@ -128,6 +130,7 @@ module control_port #(
 
     always @(posedge clk_core) begin
         link_status_q         <= link_status;
+        link_fifo_level_q     <= link_fifo_level;
         link_down_q           <= link_down;
         event_link_state_q    <= event_link_state;
         event_last_header_q   <= event_last_header;
@@ -239,6 +242,7 @@ module control_port #(
                 .bank_index (bank_index[7*(link + 1) +: 7]),
                 .link_status(link_status_q[4*link +: 4]),
                 .count_pulse(link_count_pulse_q[8*link +: 8]),
+                .fifo_level (link_fifo_level_q[10*link +: 10]),
                 .count_step (bank_step[82 + 7*link +: 7]),
                 .clear      (bank_clear[link + 1])
             );
@@ -306,7 +310,9 @@ module control_port #(
 
     assign bank_request[0] = core_offer & core_late;
 
-    control_core_registers core_registers (
+    control_core_registers #(
+        .CORES(CORES)
+    ) core_registers (
         .clk                (clk_core),
         .rst                (rst_core),
         .take               (core_take),

@@ -30,6 +30,7 @@ module control_rx_registers #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]  count_pulse,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [9:0]  fifo_level,
     output wire [6:0]  count_step,
     output wire        clear
 );
@@ -67,14 +68,26 @@ module control_rx_registers #(
             lock_lost <= 1'b1;
     end
 
+    // crossing FIFO high-water mark, which takes the current level on a clear
+    reg [9:0] high_water;
+
+    always @(posedge clk or posedge por) begin
+        if (por)
+            high_water <= 10'd0;
+        else if (clear || fifo_level > high_water)
+            high_water <= fifo_level;
+    end
+
     // read and write decode
     always @(*) begin
         status    = STATUS_DONE;
         read_data = 32'd0;
         if (address == 8'h00)
             read_data = {23'd0, lock_lost, 7'd0, locked};
-        // RX_CLEAR reads as zero, and the receiver exports no FIFO level yet
-        else if (!(low_block && (address[3:0] == 4'h1 || address[3:0] == 4'h9)) && !counter)
+        else if (address == 8'h09)
+            read_data = {22'd0, high_water};
+        // RX_CLEAR reads as zero
+        else if (!(low_block && address[3:0] == 4'h1) && !counter)
             status = STATUS_NONE;
         if (write && status == STATUS_DONE && address != 8'h01)
             status = STATUS_READ_ONLY;

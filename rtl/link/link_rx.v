@@ -26,6 +26,7 @@ module link_rx #(
     output wire        link_down,
     output wire [3:0]  status,
     output wire [7:0]  count_pulse,
+    output reg  [9:0]  fifo_level,
     output wire        spy_valid,
     output wire [31:0] spy_data
 );
@@ -324,9 +325,8 @@ module link_rx #(
     wire [33:0] head;
     wire        head_empty;
     wire        read;
+    wire [9:0]  read_level;
 
-    // the read level is not needed
-    /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(
         .WIDTH     (34),
         .DEPTH_LOG2(9)
@@ -343,9 +343,12 @@ module link_rx #(
         .rd_en   (read),
         .rd_data (head),
         .rd_empty(head_empty),
-        .rd_level()
+        .rd_level(read_level)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
+
+    // level for the control port's high-water mark
+    always @(posedge clk_core)
+        fifo_level <= read_level;
 
     // ------------------------------------------------------------------
     // core side: status levels and events

@@ -78,6 +78,7 @@ module schedule_clust_top #(
     wire [3:0]  link_down;
     wire [15:0] link_status;
     wire [31:0] link_count_pulse;
+    wire [39:0] link_fifo_level;
     wire [3:0]  hit_spy_valid;
     wire [127:0] hit_spy_data;
 
@@ -95,6 +96,7 @@ module schedule_clust_top #(
         .link_down  (link_down[0]),
         .status     (link_status[3:0]),
         .count_pulse(link_count_pulse[7:0]),
+        .fifo_level (link_fifo_level[9:0]),
         .spy_valid  (hit_spy_valid[0]),
         .spy_data   (hit_spy_data[31:0])
     );
@@ -113,6 +115,7 @@ module schedule_clust_top #(
         .link_down  (link_down[1]),
         .status     (link_status[7:4]),
         .count_pulse(link_count_pulse[15:8]),
+        .fifo_level (link_fifo_level[19:10]),
         .spy_valid  (hit_spy_valid[1]),
         .spy_data   (hit_spy_data[63:32])
     );
@@ -131,6 +134,7 @@ module schedule_clust_top #(
         .link_down  (link_down[2]),
         .status     (link_status[11:8]),
         .count_pulse(link_count_pulse[23:16]),
+        .fifo_level (link_fifo_level[29:20]),
         .spy_valid  (hit_spy_valid[2]),
         .spy_data   (hit_spy_data[95:64])
     );
@@ -149,6 +153,7 @@ module schedule_clust_top #(
         .link_down  (link_down[3]),
         .status     (link_status[15:12]),
         .count_pulse(link_count_pulse[31:24]),
+        .fifo_level (link_fifo_level[39:30]),
         .spy_valid  (hit_spy_valid[3]),
         .spy_data   (hit_spy_data[127:96])
     );
@@ -371,6 +376,7 @@ module schedule_clust_top #(
         .link_status         (link_status),
         .link_down           (link_down),
         .link_count_pulse    (link_count_pulse),
+        .link_fifo_level     (link_fifo_level),
         .decoder_count_pulse (decoder_count_pulse),
         .event_count_pulse   (event_status_pulse),
         .event_cluster_add   (event_cluster_add),

@@ -286,6 +286,7 @@ module control_port_tb;
         .link_status        (link_status),
         .link_down          (link_down),
         .link_count_pulse   (link_count_pulse),
+        .link_fifo_level    (40'd0),
         .decoder_count_pulse(decoder_count_pulse),
         .event_count_pulse  (event_count_pulse),
         .event_cluster_add  (9'd0),
