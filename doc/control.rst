@@ -934,13 +934,17 @@ chose. The register map is unchanged.
 - The receive-link blocks are kept in the core domain and reached through a
   relay in the receive clock, as above, because the receiver exports its
   counter events only in the core domain.
-- ``LINK_STATUS`` [3:1] (the lock offset) and ``FIFO_HIGH_WATER`` read as zero,
-  because the receiver does not export the offset or the FIFO level.
+- ``LINK_STATUS`` [3:1] (the lock offset) reads as zero, because the
+  receiver does not export the offset. ``FIFO_HIGH_WATER`` follows the
+  crossing FIFO's read-side level, which the receiver registers in the core
+  domain, so the mark can lag the FIFO by the two cycles of its own and the
+  port's input register.
 - The register map has no counter for the event unit's item drops, its
   free-entry drops or its error trailers per output link, which stay on its
   own ``count_pulse`` for the unit bench.
-- ``CORE_BUSY`` is the inverse of ``core_idle``, and ``POOL_STATUS`` takes its
-  free slots from ``event_free_slots``.
+- ``CORE_BUSY`` is the inverse of ``core_idle`` for the cores that are built,
+  and reads 0 for the others. ``POOL_STATUS`` takes its free slots from
+  ``event_free_slots``.
 - The cluster spy skips the three out cycles after an arm takes effect,
   while its new link select reaches the output path's tap (*Spy buffers*).
 - The elastic FIFO's write side has only a power-on reset, unlike the eth_rx

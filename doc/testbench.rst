@@ -620,31 +620,16 @@ wrong. Every register fed by those inputs read 0: ``EVENT_HEADERS``,
 ``MODULES``, ``HITS``, ``OVERFLOW_MODULES``, ``EVENTS_CLOSED``,
 ``ERROR_EVENTS``, ``NEWEST_EVENT``, ``CAP_MODULES``, ``SPLIT_MODULES``,
 ``CLUSTERS``, ``OPEN_EVENTS`` and ``QUEUE_HIGH_WATER``, and ``LINK_STATE`` kept
-only bits 4 and 5 (0x30). With that wiring merged, 23 reads are still wrong,
-and the case is listed in ``tests/known_misses.txt``. We left the expectations
-as the register map gives them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Read
-     - Register map
-     - Cause
-   * - rx ``FIFO_HIGH_WATER``, every link and phase
-     - 0
-     - 1 to 512 once a word has passed
-     - the receiver exports no FIFO level (``doc/control.rst``, *Rules
-       settled here*)
-   * - ``CORE_BUSY``, every phase
-     - 0xFFF000
-     - 0, since no core is clustering
-     - the 12 core ports that are not built read as busy
-   * - ``ERROR_TRAILERS``, every link, after the traffic and after the loss
-     - 1
-     - 0, since it counts only error trailers entered on a link loss
-     - the event table counts every error share but skips, here those of
-       event 502 closed by marked trailers
+only bits 4 and 5 (0x30). With that wiring merged, 23 reads were still wrong:
+rx ``FIFO_HIGH_WATER`` read 0 on every link, because the receiver exported no
+FIFO level, ``CORE_BUSY`` read 0xFFF000, because the 12 core ports that are
+not built read as busy, and ``ERROR_TRAILERS`` read 1 on every link, where
+the case still expected the older definition (error trailers entered on a
+link loss only). The receiver now registers its crossing FIFO's read level for
+the port, ``CORE_BUSY`` masks the ports that are not built, and the case
+expects ``ERROR_TRAILERS`` as the register map now defines it (every error
+share but a skip, here those of event 502 closed by marked trailers). On
+commit ``0ebb9d8`` every one of the 444 reads matches.
 
 Every other read matched, among them ``MALFORMED`` 16, ``HITS`` 799 and
 ``MODULES`` 17 on link 0, ``CLUSTERS`` 1,506, ``CAP_MODULES`` 4,
@@ -758,15 +743,14 @@ Hand cases
        inside one, a frame cut by the other, the first request after each
    * - ``top/control_eth_reset_cut``
      - a request in the first cycle after an eth reset that cut a frame, at
-       four PHY phases (known miss)
+       four PHY phases
    * - ``top/control_phy_reset``
      - ``eth_phy_rst_n`` after power-on and after ``PHY_RESET``
    * - ``top/control_cluster_spy``
-     - the cluster spy on output link 1 against what that link carried (known
-       miss)
+     - the cluster spy on output link 1 against what that link carried
    * - ``top/control_counters``
      - on ``malformed``, every rx, core and out counter and level after the
-       traffic, after a clock loss on link 3 and after the clears (known miss)
+       traffic, after a clock loss on link 3 and after the clears
 
 The top hand cases name a generated case in ``base.txt`` (``mix_short``,
 ``cap_loss`` for ``hand_cap_clock_loss`` or ``malformed`` for
