@@ -88,6 +88,8 @@ module output_path_tb;
     wire             spy_valid;
     wire [31:0]      spy_data;
     wire [7:0]       count_pulse;
+    wire [1:0]       cut_pulse;
+    wire [11:0]      queue_level;
 
     output_path dut (
         .por           (por),
@@ -114,7 +116,9 @@ module output_path_tb;
         .spy_link      (1'b0),
         .spy_valid     (spy_valid),
         .spy_data      (spy_data),
-        .count_pulse   (count_pulse)
+        .count_pulse   (count_pulse),
+        .cut_pulse     (cut_pulse),
+        .queue_level   (queue_level)
     );
 
     // core output RAMs

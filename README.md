@@ -74,8 +74,8 @@ The test figures are from `make test` on a clean checkout of commit
 | 12-core image placed and routed, grade 7 | seed 1 routed: no hold violation, rx, out and ser met, crossings pass, bitstream packed; core and eth not met (item 5) | run 20, commit `8214504` |
 | Pins | every port with its pin and I/O standard, checked against the package database | `doc/pins.rst`, `flow/check_constraints.py` |
 | Event rules | checked with rumur before the RTL with the limits of 2 and the reference event (`runs/ordering-model.md`); the RTL follows `doc/events.rst`, including review rows A3 to A5, and passes 24 unit cases and the strict top-level cases of those rules | `tb/event/`, `doc/testbench.rst` |
-| Top-level cases at the pins | 42 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset and cluster spy at its pins | `make test` |
-| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every output word equal to the model, latency median 6.26 us and largest 15.76 us (bar 50 us), crossing FIFO peak 333 of 512, no drop | `runs/full-rate.md` and `doc/event_unit.rst`, the tree of commit `55adb72` (cycle cap of 2,048) |
+| Top-level cases at the pins | 43 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset, cluster spy and every counter and level at its pins | `make test` |
+| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b` |
 | Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
 | Line coverage | 97.4 % of RTL lines (3,929 of 4,035) over the 42 top cases (bar 90 %) | `make coverage` on commit `104e53b`, `doc/testbench.rst` |
 | Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models | `make netlist-smoke` on commit `ebbb101`, `doc/testbench.rst` |
@@ -85,15 +85,17 @@ The test figures are from `make test` on a clean checkout of commit
 These are the known issues, each with its reason.
 
 1. **The pool's margin is not met.** The requirements ask for 192 M hits/s of
-   capacity, 20 % over the rated rate. Counting the cores' clustering cycles
-   alone (4.957 a hit on the mix) 12 cores give 193.7 M hits/s, but a core is
-   taken 5.52 cycles a hit once the wait of an idle core for its own transfer
-   and the step back to idle are counted, and the reserve rule keeps one core
-   back. The design sustains 161.2 M hits/s and drops words from 162.4 M
-   hits/s (`runs/full-rate.md`, "Above the rated rate", cycle cap of 2,048),
-   so the margin is under 1 %. At those overheads 192 M hits/s needs a pool
-   of 15, which does not fit (`doc/budgets.rst`, review rows A1 and A2 of
-   `doc/design_review.rst`).
+   capacity, 20 % over the rated rate. The dispatch's queue budget is now
+   derived from the cycle cap of 512 (two modules of up to 62 hits may share
+   a core), and an idle core starts a module once its first hit is in the
+   slot. With both, the pool is taken 5.04 core cycles a hit at the rated
+   rate (5.51 before), and the design sustains 177.4 M hits/s, 10.9 % over
+   the rated rate, against 163.7 M hits/s before (`runs/full-rate.md`,
+   *Queue budget and early start*, commit `2ff087b`). The gate is missed by
+   7.6 %. Above 177 M hits/s the stimulus itself runs a link out of the skew
+   limit, and at 181.6 M hits/s, the most the mix offers at the pins, words
+   are dropped. Neither change has been placed and routed (review rows A1 and
+   A2 of `doc/design_review.rst`).
 2. **24 cores do not fit, and 12 is the pool.** A core places as 3,568 LUT
    sites with its centroid unit, against about 1,550 in the requirements'
    estimate. The 12-core image with the control port packs at 82 % of the
@@ -123,9 +125,12 @@ These are the known issues, each with its reason.
    which 11.66 ns is routing. The 2-core top level meets every clock on grade
    7 (run 16). The review finds no room in the 12-core pool for a slower core
    (row A2).
-6. **Control port.** Registers fed by the event unit read zero, because the
-   event unit reports only out-of-sync and opened events (`doc/control.rst`,
-   Ports). It takes 5,852 LUT sites against about 2,500 in the estimate. The
+6. **Control port.** Every counter and level of the register map now has
+   its source, and `top/control_counters` reads all of them at the pins after
+   traffic, after a clock loss and after the clears, each equal to the value
+   the register map gives for the stimulus. `LINK_STATUS` [3:1], the lock
+   offset, still reads zero, and several error counters are compared only at
+   zero (`doc/testbench.rst`, counter case). The port takes 5,852 LUT sites against about 2,500 in the estimate. The
    elastic FIFO's flush at an eth reset has a case in the unit bench, which
    fails on a read side that keeps its pointer through the reset. A read side
    that hands over a byte while blocked passed in all four forms that we
@@ -154,9 +159,9 @@ These are the known issues, each with its reason.
    without link 0 and waits for link 1's sender, which sends its last word of
    it 15.7 us after the stop. The case stays a known miss in
    `tests/known_misses.txt` (review row A6).
-9. **Review faults pending.** Rows A1 (the capacity count) and A2 (no grade-7
-   room) of `doc/design_review.rst` have no fix in the RTL. Rows A3 to A5 are
-   fixed and covered by top cases, and A6 is fixed in part (item 8).
+9. **Review faults pending.** Row A1 (the capacity count) is fixed in part
+   (item 1), and row A2 (no grade-7 room) has no fix in the RTL. Rows A3 to
+   A5 are fixed and covered by top cases, and A6 is fixed in part (item 8).
 10. **Nothing merging.** An input with nothing merging costs 11.24 cycles per
     hit with the cycle cap of 2,048, so 12 cores then take only 85 M hits/s
     (`runs/full-rate.md`). The lower cap stops such modules earlier, but that
@@ -179,8 +184,8 @@ These are the known issues, each with its reason.
     one bit time can be predicted by the model. The netlist smoke test covers
     only a 2-core pool and the `smoke` case. The perf bench's stall monitor
     (`MONITOR=1`) reads internal names and is not built by default. The
-    full-rate run and the pool capacity were not repeated after the cycle
-    cap, the event-rule and the control-port changes.
+    RTL after commit `e9b80b3` (the control-port fixes and wiring, the queue
+    budget and the early start) has not been placed and routed.
 13. **Resource estimates.** The requirements' per-unit LUT figures are
     estimates. The event unit takes about 10,500 logic cells at 12 cores
     against 4,000 for the distributor and merger, and a core 3,568 against

@@ -281,3 +281,20 @@ The core meets 107 MHz on all four seeds and is 2 LUT sites larger than that of 
 The core passes every `core` and `core_reset` case in Icarus. In lockstep against the core of main (`tb/core_lockstep.sh main`, 200 modules each) it matched every port in every cycle with a cap of 512 on seed 1 (63 modules capped, largest T 769) and with a cap of 100 and resets in mid traffic on seed 2 (115 capped, 5 resets).
 
 Not run: the heap placer, grade 7, the unit cases in Verilator, and a place and route of the top level with this core.
+
+## Early start
+
+Commit `2ff087b` lets the engine start once the first hit of a module is in
+its slot (`doc/core_rtl.rst`, *Input slots*), which adds an 8-bit zero test in
+front of the slot's ready flop. The core was synthesized and placed alone
+again with the commands above, static placer, seeds 1 and 2 of grade 8:
+
+| Seed | Cap of 512 | With the early start |
+|---|---|---|
+| 1 | 109.08 MHz | 109.76 MHz |
+| 2 | 112.20 MHz | 113.31 MHz |
+
+Both still meet 107 MHz. The worst path of seed 1 now runs from `lb_hit`
+through the spill merge's carry chain, 2.48 ns of logic and 6.63 ns of
+routing, and does not pass through the ready flag. Seeds 3 and 4 were not
+rerun.
