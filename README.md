@@ -96,8 +96,8 @@ These are the known issues, each with its reason.
    limit, and at 181.6 M hits/s, the most the mix offers at the pins, words
    are dropped. Neither change has been placed and routed (review rows A1 and
    A2 of `doc/design_review.rst`).
-2. **24 cores do not fit, and 12 is the pool.** A core places as 3,568 LUT
-   sites with its centroid unit, against about 1,550 in the requirements'
+2. **24 cores do not fit, and 12 is the pool.** A core places as 3,585 LUT
+   sites with its centroid unit (`runs/core-ooc.md`, *Early start*), against about 1,550 in the requirements'
    estimate. The 12-core image with the control port packs at 82 % of the
    logic cells (68,948 of 83,640 in run 20).
 3. **The 12-core image misses the core clock on grade 8.** The full pool
@@ -188,7 +188,7 @@ These are the known issues, each with its reason.
     budget and the early start) has not been placed and routed.
 13. **Resource estimates.** The requirements' per-unit LUT figures are
     estimates. The event unit takes about 10,500 logic cells at 12 cores
-    against 4,000 for the distributor and merger, and a core 3,568 against
+    against 4,000 for the distributor and merger, and a core 3,585 against
     1,550.
 
 Packages: every tool is used where it is installed on the machine (yosys,

@@ -294,7 +294,8 @@ again with the commands above, static placer, seeds 1 and 2 of grade 8:
 | 1 | 109.08 MHz | 109.76 MHz |
 | 2 | 112.20 MHz | 113.31 MHz |
 
-Both still meet 107 MHz. The worst path of seed 1 now runs from `lb_hit`
+The core places as 3,585 LUT sites (3,568 before). Both seeds still meet
+107 MHz. The worst path of seed 1 now runs from `lb_hit`
 through the spill merge's carry chain, 2.48 ns of logic and 6.63 ns of
 routing, and does not pass through the ready flag. Seeds 3 and 4 were not
 rerun.
