@@ -62,7 +62,7 @@ The test figures are from `make test` on a clean checkout of commit
 
 | Item | Figure | Run |
 |---|---|---|
-| Core alone, grade 8 at 107 MHz | 3,568 LUT sites, 109.08, 112.20, 109.53 and 115.23 MHz on static placer seeds 1 to 4 | `runs/core-ooc.md`, cycle cap of 512 |
+| Core alone, grade 8 at 107 MHz | 3,585 LUT sites with the early start, 109.76 and 113.31 MHz on static placer seeds 1 and 2 (3,568 sites and 109.08 to 115.23 MHz on four seeds before it) | `runs/core-ooc.md`, *Early start*, commit `2ff087b` |
 | Centroid divider | exact on all 97,583,808 quotients | `rtl/core/check/`, `doc/core_rtl.rst` |
 | Split clusters | 1.36 % of whole-module components split with the cycle cap of 512 (0.81 % with 2,048), every part flagged | `runs/model-mix.md` |
 | Hit decoder alone, grade 8 at 107 MHz | 110.50 and 110.98 MHz on seeds 1 and 2 after the register slice (109 to 126 MHz on four seeds before it) | `runs/decoder-ooc.md`, commit `8214504` |
