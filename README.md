@@ -55,8 +55,8 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `make test` on a clean checkout of commit
-`104e53b`: 76 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
-8 minutes.
+`9df2968`: 77 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
+9 minutes.
 
 ### Met
 
