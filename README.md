@@ -107,9 +107,11 @@ These are the known issues, each with its reason.
    76.91 MHz against 80. Its worst path ran from the merger's `load_valid`
    into the control port's core-domain register enables, which commit
    `8214504` takes apart with a register stage on the port's inputs. The
-   12-core runs of that commit and of the merged tree are recorded in
-   `runs/full-size-grade8.md` (runs 19 and 21) as far as they finished. Seeds
-   2 to 4 of the 12-core image have never finished routing.
+   12-core runs of that commit (run 19) and of the merged tree (run 21) did
+   not finish routing on any seed: the best left about 12,700 and 29,500
+   arcs after 14,000 and 7,400 s of router1, and the others stalled near
+   180,000 arcs and were stopped. Five attempts at routing the 12-core image
+   on grade 8 have given one routed seed.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
    `0413895`). The worst paths were a decoder's output-stage reset and the

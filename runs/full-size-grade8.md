@@ -512,7 +512,17 @@ seed 3:  259000 |  92822  166177 |  572  428 |  253814 |  92.01  5635.42
 seed 4:  319000 |  95152  223757 |  618  382 |  184343 | 148.77  5543.06
 ```
 
-Seed 1 was still routing when this record was written.
+Seed 1 came down to 3,349 arcs after 10,490 s, then climbed back to
+between 9,000 and 12,700 arcs at 60 to 165 s a thousand iterations, and was
+still routing after 14,000 s, when this record was written:
+
+```
+Info:    1131000 |   453495     669451 |  504   477 |      3349|      23.80   10489.85|
+Info:    1164000 |   471553     684386 |  525   475 |     12680|     123.44   14060.96|
+```
+
+So this commit has no routed 12-core image on grade 8, and its core clock
+with the input register is not known.
 
 ## Run 20: 12 cores on grade 7
 
@@ -558,15 +568,35 @@ A2), and this run was not used to judge the core's grade-7 cycle count.
 `make full CORES=12 SEEDS="1 2 3 4"` on commit `e9b80b3`, which adds to
 `8214504` the trailer error of review row A3, the limits of 2 and the
 reference event of rows A5 and A4, and the cycle cap of 512. The control-port
-fixes that followed (commits up to `fd9c92f`) are not in it. It was still
-placing and routing when this record was written.
+fixes that followed (commits up to `fd9c92f`) are not in it. Placement
+finished on all four seeds, and router1 then left seeds 1, 2 and 4 at
+176,000 to 201,000 arcs after about 6,000 s, so they were stopped:
+
+```
+seed 1:  367000 | 111700  255068 |  522  478 |  176120 |  58.41  5796.38
+seed 2:  309000 |  85772  223130 |  577  423 |  181857 | 148.70  6028.75
+seed 4:  313000 | 100878  212112 |  537  463 |  201045 |  79.16  5972.52
+```
+
+Seed 3 kept gaining and had 29,512 arcs left after 7,361 s, when this record
+was written. Neither the committed seed nor a second seed of the merged tree
+has routed.
+
+This is the fifth attempt at routing the 12-core image on grade 8 (runs 8,
+14, 18, 19 and 21, after router2 in runs 4 and 5). Only run 18 finished, on
+one seed. At 82 % of the logic cells router1 converges on one seed in four at
+best, and the core clock of the full pool on grade 8 stays open at 76.91 MHz
+(run 18). The overuse of run 11 sat in the cores' grids and the middle of the
+die, so the next step is area again, or a floorplan that keeps each core's
+grid in its own region, rather than another seed.
 
 ## Not run or not met
 
 - The core clock is not met at full pool size: 76.91 MHz with 12 cores (run
   18) and 75.39 MHz with 10 (run 17) against 80 MHz; the 107 MHz aim is met by
   no top-level run. With 2 cores it is met on grades 8 and 7 (runs 15, 16).
-- 24 cores do not fit (run 1). Only one seed of four routed the 12-core image.
+- 24 cores do not fit (run 1). Only one seed of four routed the 12-core image
+  (run 18), and neither run 19 nor run 21 routed a seed.
 - The full pool on grade 7 misses the core clock (69.68 MHz) and the eth
   clock (122.52 MHz) on seed 1 (run 20), and was run on one seed only.
 - No routed run has been simulated at the netlist level.
