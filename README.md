@@ -108,8 +108,8 @@ These are the known issues, each with its reason.
    into the control port's core-domain register enables, which commit
    `8214504` takes apart with a register stage on the port's inputs. The
    12-core runs of that commit (run 19) and of the merged tree (run 21) did
-   not finish routing on any seed: the best left about 12,700 and 29,500
-   arcs after 14,000 and 7,400 s of router1, and the others stalled near
+   not finish routing on any seed: the best left about 12,700 and 11,400
+   arcs after 14,000 and 11,000 s of router1, and the others stalled near
    180,000 arcs and were stopped. Five attempts at routing the 12-core image
    on grade 8 have given one routed seed.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets

@@ -578,8 +578,15 @@ seed 2:  309000 |  85772  223130 |  577  423 |  181857 | 148.70  6028.75
 seed 4:  313000 | 100878  212112 |  537  463 |  201045 |  79.16  5972.52
 ```
 
-Seed 3 kept gaining and had 29,512 arcs left after 7,361 s, when this record
-was written. Neither the committed seed nor a second seed of the merged tree
+Seed 3 kept gaining to 11,431 arcs left after 11,018 s, then slowed to about
+150 s a thousand iterations, as seed 1 of run 19 had, and was still routing
+when this record was written:
+
+```
+Info:     937000 |   365191     565332 |  591   409 |     29512|      52.33    7360.92|
+Info:    1091000 |   447636     636599 |  667   333 |     11431|     148.33   11018.35|
+```
+ Neither the committed seed nor a second seed of the merged tree
 has routed.
 
 This is the fifth attempt at routing the 12-core image on grade 8 (runs 8,
