@@ -5,6 +5,8 @@ SEEDS  ?= 1 2 3 4
 SPEED  ?= 8
 # pool size for the full runs; 0 keeps the top level's own
 CORES  ?= 0
+# FLOORPLAN=1 keeps each core in its own rectangle (flow/floorplan.py)
+FLOORPLAN ?= 0
 
 .PHONY: test lint synth pack pnr full perf model cases constraints
 
@@ -26,7 +28,7 @@ pack: synth
 # full-size runs: every seed placed and routed side by side, then the reports
 full:
 	$(PYTHON) flow/full_run.py --speed $(SPEED) --seeds $(SEEDS) --cores $(CORES) \
-		--build build/full_c$(CORES)
+		--build build/full_c$(CORES) $(if $(filter 1,$(FLOORPLAN)),--floorplan)
 
 # full-rate run of 300 events at the pins, in Verilator
 perf:

@@ -13,6 +13,7 @@ BUILD = os.path.join(ROOT, "build")
 LPF = os.path.join(ROOT, "flow", "constraints", "schedule_clust.lpf")
 TOP = "schedule_clust_top"
 EDGE_CLOCK = os.path.join(ROOT, "rtl", "link", "edge_clock.py")
+FLOORPLAN = os.path.join(ROOT, "flow", "floorplan.py")
 DEVICE = ["--85k", "--package", "CABGA554"]
 
 
@@ -115,7 +116,7 @@ def pack(args):
 
 def pnr(args):
     netlist = os.path.join(args.build, "synth", "schedule_clust.json")
-    outdir = os.path.join(args.build, "pnr", "grade%d_seed%d" % (args.speed, args.seed))
+    outdir = pnr_folder(args)
     config = os.path.join(outdir, "schedule_clust.config")
     report = os.path.join(outdir, "report.json")
     command = ["nextpnr-ecp5"] + DEVICE + ["--speed", str(args.speed), "--json", netlist, "--lpf", args.lpf,
@@ -126,16 +127,26 @@ def pnr(args):
                                            "--write", os.path.join(outdir, "routed.json"),
                                            "--sdf", os.path.join(outdir, "routed.sdf"),
                                            "--log", os.path.join(outdir, "pnr.log")]
+    inputs = [netlist, args.lpf, EDGE_CLOCK]
+    if args.floorplan:
+        command += ["--pre-place", FLOORPLAN]
+        inputs.append(FLOORPLAN)
     env = None
     if args.placement_picture:
         command += ["--post-route", os.path.join(ROOT, "flow", "placement_picture.py")]
         env = {"PLACEMENT_CSV": os.path.join(outdir, "placement.csv")}
-    return run_stage("pnr seed %d grade %d" % (args.seed, args.speed), outdir, [netlist, args.lpf, EDGE_CLOCK],
+    return run_stage("pnr seed %d grade %d%s" % (args.seed, args.speed, " floorplan" if args.floorplan else ""),
+                     outdir, inputs,
                      [config, report], command, "nextpnr-ecp5", os.path.join(outdir, "pnr.out"), env=env)
 
 
+def pnr_folder(args):
+    return os.path.join(args.build, "pnr", "grade%d_seed%d%s" % (args.speed, args.seed,
+                                                                "_floorplan" if args.floorplan else ""))
+
+
 def bitstream(args):
-    outdir = os.path.join(args.build, "pnr", "grade%d_seed%d" % (args.speed, args.seed))
+    outdir = pnr_folder(args)
     config = os.path.join(outdir, "schedule_clust.config")
     bit = os.path.join(outdir, "schedule_clust.bit")
     command = ["ecppack", "--compress", config, bit]
@@ -158,6 +169,7 @@ def main():
     parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--placement-picture", action="store_true")
+    parser.add_argument("--floorplan", action="store_true", help="keep each core in its own rectangle")
     parser.add_argument("--cores", type=int, default=0, help="size of the core pool, if not the top's default")
     args = parser.parse_args()
     stages = {"lint": lint, "synth": synth, "pack": pack, "pnr": pnr, "bitstream": bitstream}

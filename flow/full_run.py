@@ -42,7 +42,10 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
     parser.add_argument("--build", default=BUILD)
     parser.add_argument("--cores", type=int, default=0)
+    parser.add_argument("--floorplan", action="store_true", help="keep each core in its own rectangle")
     args = parser.parse_args()
+    suffix = "_floorplan" if args.floorplan else ""
+    options = ["--floorplan"] if args.floorplan else []
     flow = [sys.executable, os.path.join(ROOT, "flow", "flow.py")]
 
     synth = flow + ["synth", "--build", args.build] + (["--cores", str(args.cores)] if args.cores else [])
@@ -51,7 +54,7 @@ def main():
 
     jobs = []
     for index, seed in enumerate(args.seeds):
-        command = flow + ["pnr", "--build", args.build, "--speed", str(args.speed), "--seed", str(seed)]
+        command = flow + ["pnr", "--build", args.build, "--speed", str(args.speed), "--seed", str(seed)] + options
         if index == 0:
             command.append("--placement-picture")
         jobs.append((seed, subprocess.Popen(command)))
@@ -62,7 +65,7 @@ def main():
     all_met = True
     committed = args.seeds[0]
     for seed in args.seeds:
-        folder = os.path.join(args.build, "pnr", "grade%d_seed%d" % (args.speed, seed))
+        folder = os.path.join(args.build, "pnr", "grade%d_seed%d%s" % (args.speed, seed, suffix))
         result = parse_log(os.path.join(folder, "pnr.log"))
         met = result["finished"] and result["clocks"] and all(v[1] == "PASS" for v in result["clocks"].values()) \
             and result["hold"] == 0
@@ -83,7 +86,7 @@ def main():
                 if used:
                     summary.append("  %-16s %6d / %6d" % (kind, used, total))
 
-    folder = os.path.join(args.build, "pnr", "grade%d_seed%d" % (args.speed, committed))
+    folder = os.path.join(args.build, "pnr", "grade%d_seed%d%s" % (args.speed, committed, suffix))
     crossing = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "crossing_report.py"),
                                os.path.join(folder, "routed.json"), os.path.join(folder, "routed.sdf"), LPF,
                                "--out", os.path.join(folder, "crossings.md")], capture_output=True, text=True)
@@ -93,11 +96,11 @@ def main():
         subprocess.run([sys.executable, os.path.join(ROOT, "flow", "draw_placement.py"), csv,
                         os.path.join(folder, "placement.png")])
     bit = subprocess.run(flow + ["bitstream", "--build", args.build, "--speed", str(args.speed),
-                                 "--seed", str(committed)])
+                                 "--seed", str(committed)] + options)
     summary.append("bitstream: %s" % ("packed" if bit.returncode == 0 else "FAILED"))
 
     text = "\n".join(summary) + "\n"
-    open(os.path.join(args.build, "pnr", "summary_grade%d.txt" % args.speed), "w").write(text)
+    open(os.path.join(args.build, "pnr", "summary_grade%d%s.txt" % (args.speed, suffix)), "w").write(text)
     print(text)
     return 0 if all_met and crossing.returncode == 0 and bit.returncode == 0 else 1
 
