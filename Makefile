@@ -5,7 +5,7 @@ SEEDS  ?= 1 2 3 4
 SPEED  ?= 8
 # pool size for the full runs; 0 keeps the top level's own
 CORES  ?= 0
-# FLOORPLAN=1 keeps each core in its own rectangle (flow/floorplan.py)
+# FLOORPLAN=1 fixes each core's multipliers and block RAMs in a rectangle of its own
 FLOORPLAN ?= 0
 
 .PHONY: test lint synth pack pnr full perf model cases constraints

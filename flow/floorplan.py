@@ -1,17 +1,17 @@
-# nextpnr-ecp5 --pre-place script: gives each clustering core a rectangle of
-# its own on the LFE5U-85F and fixes the core's multipliers and block RAMs in
-# that rectangle.
+# nextpnr-ecp5 --pre-place script: fixes each clustering core's multipliers
+# and block RAMs in a rectangle of its own on the LFE5U-85F.
 #
 # The cores take three bands of rows, each with one multiplier row and one
 # block-RAM row (y 2-22, 23-46 and 47-70), four cores a band. In the two lower
-# bands the four rectangles leave a stripe of columns 54-72 free for the event
-# unit and the decoders. The rows below y 70 are left free of cores for the
-# control port, the output path and the rest. Every cell whose name holds
-# "pool[i]." is kept in rectangle i. The multipliers and block RAMs of a core
-# are placed on the bels of its rectangle, spread from left to right, so that
-# the global placement pulls the core's logic towards its own rectangle.
+# bands the four rectangles leave columns 54-72 free for the event unit and
+# the decoders, and the rows below y 70 are left free of cores. A core's
+# multipliers, and its block RAMs, go on a contiguous run of bels at the middle
+# of its rectangle. The static placer then pulls the core's logic towards them,
+# while the placer's own legalisation of these blocks scattered the cores.
 #
-# Cores past the twelfth, or a design without cores, stop the run.
+# Only the blocks are fixed. Keeping every cell of a core in its rectangle with
+# a region constraint left the static placer's legalisation running for over
+# an hour, because its global placement does not see regions.
 
 import re
 
@@ -54,8 +54,6 @@ def main():
 
     for core in sorted(members):
         x0, y0, x1, y1 = rectangle(core)
-        region = "core%d" % core
-        ctx.createRectangularRegion(region, x0, y0, x1, y1)
         fixed = 0
         for kind in free:
             cells = sorted(n for n, c in members[core] if c.type == kind)
@@ -63,16 +61,13 @@ def main():
                           key=lambda b: (b[0], b[2]))
             if len(bels) < len(cells):
                 stop("core %d needs %d %s, its rectangle has %d" % (core, len(cells), kind, len(bels)))
-            # spread the cells evenly over the bels of the rectangle
+            start = (len(bels) - len(cells)) // 2
             for index, name in enumerate(cells):
-                pick = bels[(index * len(bels)) // len(cells)]
+                pick = bels[start + index]
                 ctx.cells[name].setAttr("BEL", str(pick[3]))
                 free[kind].remove(pick)
                 fixed += 1
-        for name, cell in members[core]:
-            ctx.constrainCellToRegion(name, region)
-        print("floorplan.py: core %d in x %d-%d, y %d-%d, %d cells, %d fixed"
-              % (core, x0, x1, y0, y1, len(members[core]), fixed))
+        print("floorplan.py: core %d in x %d-%d, y %d-%d, %d blocks fixed" % (core, x0, x1, y0, y1, fixed))
 
 
 main()

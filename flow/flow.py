@@ -169,7 +169,8 @@ def main():
     parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--placement-picture", action="store_true")
-    parser.add_argument("--floorplan", action="store_true", help="keep each core in its own rectangle")
+    parser.add_argument("--floorplan", action="store_true",
+                        help="fix each core's multipliers and block RAMs in a rectangle of its own")
     parser.add_argument("--cores", type=int, default=0, help="size of the core pool, if not the top's default")
     args = parser.parse_args()
     stages = {"lint": lint, "synth": synth, "pack": pack, "pnr": pnr, "bitstream": bitstream}

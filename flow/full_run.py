@@ -42,7 +42,8 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
     parser.add_argument("--build", default=BUILD)
     parser.add_argument("--cores", type=int, default=0)
-    parser.add_argument("--floorplan", action="store_true", help="keep each core in its own rectangle")
+    parser.add_argument("--floorplan", action="store_true",
+                        help="fix each core's multipliers and block RAMs in a rectangle of its own")
     args = parser.parse_args()
     suffix = "_floorplan" if args.floorplan else ""
     options = ["--floorplan"] if args.floorplan else []
