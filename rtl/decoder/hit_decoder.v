@@ -251,12 +251,15 @@ module hit_decoder #(
         end
     end
 
-    // Info per buffer is {hit count, overflow, trailer restored, module ID}.
-    reg  [22:0] module_info [0:3];
+    // Info per buffer is {one hit, no hit, hit count, overflow, trailer
+    // restored, module ID}. The two count flags are formed at the close, so
+    // the drain never compares the count.
+    reg  [24:0] module_info [0:3];
 
     always @(posedge clk) begin
         if (act && close_module)
-            module_info[fill_buffer] <= {kept, overflow, !is_module_trailer, module_id};
+            module_info[fill_buffer] <= {kept == 9'd1, kept == 9'd0, kept, overflow,
+                                         !is_module_trailer, module_id};
     end
 
     wire [41:0] lifo_head;
@@ -386,10 +389,12 @@ module hit_decoder #(
     reg         header_sent;
     reg         given;
     reg  [8:0]  hits_left;
+    reg         no_hit_left;
+    reg         one_hit_left;
     reg  [23:0] last_event;
     wire        emit_space;
 
-    wire [22:0] drain_info = module_info[drain_buffer];
+    wire [24:0] drain_info = module_info[drain_buffer];
     wire        drain_pair = drain_buffer[0];
     assign      drain_count = drain_info[22:14];
     assign      given_now   = given || commit;
@@ -415,14 +420,18 @@ module hit_decoder #(
     wire skip_module  = at_module && discarded[drain_buffer];
     wire send_module  = at_module && !discarded[drain_buffer] && !header_sent &&
                         emit_space && !down_edge;
-    wire send_hit     = at_module && header_sent && hits_left != 9'd0 &&
+    wire send_hit     = at_module && header_sent && !no_hit_left &&
                         emit_space && hit_ready && (given_now || !down_edge);
     wire send_trailer = at_trailer && emit_space;
     wire send_header  = at_header && emit_space;
     wire withdraw     = down_edge && header_sent && !given && !commit;
 
-    assign module_finish = skip_module ||
-                           (given_now && (hits_left == 9'd0 || (send_hit && hits_left == 9'd1)));
+    // The last hit is sent in the cycle its module finishes. This term is
+    // send_hit with one hit left and the module given, written out so that
+    // the finish never waits for the count compare or the down edge.
+    wire last_hit = at_module && header_sent && one_hit_left && emit_space && hit_ready;
+
+    assign module_finish = skip_module || (given_now && (no_hit_left || last_hit));
     wire entry_finish  = (module_finish && !entry_trailer && !entry_header) ||
                          (send_trailer && !entry_header) || send_header;
     assign queue_pop = entry_finish;
@@ -439,14 +448,21 @@ module hit_decoder #(
             header_sent  <= 1'b0;
             given        <= 1'b0;
             hits_left    <= 9'd0;
+            no_hit_left  <= 1'b1;
+            one_hit_left <= 1'b0;
             last_event   <= 24'd0;
         end else begin
             if (send_module) begin
-                header_sent <= 1'b1;
-                hits_left   <= drain_count;
+                header_sent  <= 1'b1;
+                hits_left    <= drain_count;
+                no_hit_left  <= drain_info[23];
+                one_hit_left <= drain_info[24];
             end
-            if (send_hit)
-                hits_left <= hits_left - 9'd1;
+            if (send_hit) begin
+                hits_left    <= hits_left - 9'd1;
+                no_hit_left  <= one_hit_left;
+                one_hit_left <= hits_left == 9'd2;
+            end
             if (commit)
                 given <= 1'b1;
             if (withdraw)
@@ -473,16 +489,18 @@ module hit_decoder #(
     end
 
     // Output buffer
+    // The data and tag are chosen by the part being sent alone, because they
+    // only matter in a cycle that pushes.
     reg  [33:0] emit_data;
     wire        emit = send_module || send_hit || send_trailer || send_header;
 
     always @(*) begin
-        if (send_module)
+        if (at_module && !header_sent)
             emit_data = {KIND_MODULE_HEADER, drain_info[13], drain_info[12],
                          drain_count, 9'd0, drain_info[11:0]};
-        else if (send_hit)
+        else if (at_module)
             emit_data = {KIND_HIT, 11'd0, merged_hit};
-        else if (send_trailer)
+        else if (at_trailer)
             emit_data = {KIND_EVENT_TRAILER, entry_trailer_restored, entry_trailer_mismatched,
                          6'd0, last_event};
         else
@@ -491,7 +509,7 @@ module hit_decoder #(
 
     hit_decoder_output output_stage (
         .clk(clk), .rst(rst),
-        .push(emit), .push_tag(send_module || (send_hit && !given)),
+        .push(emit), .push_tag(at_module && !(header_sent && given)),
         .push_data(emit_data), .space(emit_space),
         .withdraw(withdraw), .commit(commit),
         .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data));

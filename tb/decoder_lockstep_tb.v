@@ -1,0 +1,189 @@
+// Lockstep comparison of a reference hit_decoder (ref_hit_decoder) with the one in the tree
+`timescale 1ps/1ps
+module decoder_lockstep_tb;
+  reg clk = 1'b0;
+  always #5000 clk = ~clk;
+
+  reg rst = 1'b1;
+  reg word_valid = 1'b0;
+  reg [31:0] word_data = 32'd0;
+  reg link_down = 1'b0;
+  reg take = 1'b0;
+
+  wire a_word_ready, b_word_ready, a_valid, b_valid, a_ready, b_ready, a_commit, b_commit;
+  wire [33:0] a_data, b_data;
+  wire [6:0] a_pulse, b_pulse;
+  wire a_slice_valid, b_slice_valid;
+  wire [33:0] a_slice_data, b_slice_data;
+
+  ref_hit_decoder a (
+    .clk(clk), .rst(rst), .word_valid(word_valid), .word_data(word_data), .word_ready(a_word_ready),
+    .link_down(link_down), .out_valid(a_valid), .out_data(a_data), .out_ready(a_ready),
+    .out_commit(a_commit), .count_pulse(a_pulse));
+  hit_decoder b (
+    .clk(clk), .rst(rst), .word_valid(word_valid), .word_data(word_data), .word_ready(b_word_ready),
+    .link_down(link_down), .out_valid(b_valid), .out_data(b_data), .out_ready(b_ready),
+    .out_commit(b_commit), .count_pulse(b_pulse));
+
+  // Each decoder has its own event slice, and the bench takes from both at
+  // once, never a module header while link_down is high.
+  wire slice_take = take && !(link_down && a_slice_data[33:32] == 2'd1);
+
+  event_slice a_slice (
+    .clk(clk), .rst(rst), .link_down(link_down),
+    .in_valid(a_valid), .in_data(a_data), .in_ready(a_ready), .commit(a_commit),
+    .commit_overflow(), .taken_hit(), .out_info(),
+    .out_valid(a_slice_valid), .out_data(a_slice_data), .out_take(slice_take));
+  event_slice b_slice (
+    .clk(clk), .rst(rst), .link_down(link_down),
+    .in_valid(b_valid), .in_data(b_data), .in_ready(b_ready), .commit(b_commit),
+    .commit_overflow(), .taken_hit(), .out_info(),
+    .out_valid(b_slice_valid), .out_data(b_slice_data), .out_take(slice_take));
+
+  reg [31:0] random_state;
+  function [31:0] draw(input integer limit);
+    begin
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 17);
+      random_state = random_state ^ (random_state << 5);
+      draw = (limit <= 1) ? 0 : random_state % limit;
+    end
+  endfunction
+
+  integer errors = 0;
+  integer items = 0, words = 0, downs = 0, resets = 0, pulses = 0, cycle = 0;
+
+  // compare every output of both sides before each edge
+  always @(negedge clk) begin
+    cycle = cycle + 1;
+    if (a_word_ready !== b_word_ready || a_valid !== b_valid || a_pulse !== b_pulse ||
+        a_commit !== b_commit || (a_valid && a_data !== b_data) ||
+        a_slice_valid !== b_slice_valid || (a_slice_valid && a_slice_data !== b_slice_data)) begin
+      errors = errors + 1;
+      if (errors <= 10)
+        $display("ERROR cycle %0d: ready %b/%b valid %b/%b data %h/%h pulse %h/%h commit %b/%b",
+                 cycle, a_word_ready, b_word_ready, a_valid, b_valid, a_data, b_data,
+                 a_pulse, b_pulse, a_commit, b_commit);
+    end
+    if (!rst && a_valid && a_ready) items = items + 1;
+    if (a_pulse != 7'd0) pulses = pulses + 1;
+  end
+
+  // word source
+  // Mostly well-formed events of random modules, with a few upsets, stalls,
+  // link-down pulses and resets mixed in.
+  reg [23:0] event_number = 24'd1;
+  reg [11:0] module_id = 12'd0;
+  reg [8:0] row;
+  reg [7:0] column;
+  integer seed, target, hits, k, kind, ready_bias, burst;
+
+  task send(input [31:0] value);
+    begin
+      word_data = value;
+      word_valid = 1'b1;
+      @(negedge clk);
+      while (!a_word_ready) @(negedge clk);
+      @(posedge clk);
+      #1;
+      words = words + 1;
+      word_valid = 1'b0;
+      if (draw(6) == 0) begin
+        repeat (draw(4)) @(posedge clk);
+        #1;
+      end
+    end
+  endtask
+
+  task send_hit(input integer index, input integer count);
+    begin
+      // lower rows with falling double columns, then upper rows with rising
+      if (index < count / 2) begin
+        row = draw(164);
+        column = 143 - (index * 140 / (count + 1)) - draw(2);
+      end else begin
+        row = 164 + draw(164);
+        column = (index * 140 / (count + 1)) + draw(2);
+      end
+      if (draw(40) == 0) row = draw(400);
+      send({1'b0, row, column, draw(16) == 0 ? 4'd0 : draw(16) & 32'hf, 10'd0});
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("events=%d", target)) target = 300;
+    random_state = 32'h1234567 ^ seed;
+    if (random_state == 0) random_state = 1;
+    ready_bias = 12;
+    repeat (6) @(posedge clk);
+    #1 rst = 1'b0;
+    for (k = 0; k < target; k = k + 1) begin
+      if (draw(20) != 0) send({4'b1000, 4'd0, event_number});
+      repeat (draw(5)) begin
+        module_id = draw(4096);
+        kind = draw(10);
+        hits = kind == 0 ? 0 : kind == 1 ? 1 : kind == 2 ? 256 + draw(20) : kind == 3 ? 2 : draw(60);
+        if (draw(25) != 0) send({4'b1001, 16'd0, module_id});
+        for (burst = 0; burst < hits; burst = burst + 1)
+          send_hit(burst, hits);
+        if (draw(20) != 0) send({4'b1010, 16'd0, draw(30) == 0 ? module_id ^ 12'h1 : module_id});
+        if (draw(50) == 0) send(draw(32'h7fffffff) | 32'h80000000);
+      end
+      if (draw(15) != 0) send({4'b1011, 4'd0, draw(30) == 0 ? event_number + 24'd3 : event_number});
+      event_number = event_number + 1;
+      if (draw(25) == 0) begin
+        repeat (draw(30)) @(posedge clk);
+        #1 link_down = 1'b1;
+        downs = downs + 1;
+        repeat (1 + draw(20)) begin
+          if (draw(2) == 0) send({draw(2) == 0, draw(32'h7fffffff)} & 32'hffffffff);
+          else @(posedge clk);
+        end
+        #1 link_down = 1'b0;
+      end
+      if (draw(60) == 0) begin
+        repeat (draw(40)) @(posedge clk);
+        #1 rst = 1'b1;
+        resets = resets + 1;
+        repeat (1 + draw(4)) @(posedge clk);
+        #1 rst = 1'b0;
+      end
+      if (draw(10) == 0) ready_bias = 2 + draw(15);
+    end
+    word_valid = 1'b0;
+    repeat (3000) @(posedge clk);
+    $display("events %0d, words %0d, items %0d, pulse cycles %0d, link downs %0d, resets %0d, cycles %0d",
+             target, words, items, pulses, downs, resets, cycle);
+    if (errors == 0 && items > 0) $display("LOCKSTEP PASS");
+    else $display("LOCKSTEP FAIL: %0d mismatched cycles", errors);
+    $finish;
+  end
+
+  // watchdog
+  integer idle = 0;
+  always @(posedge clk) begin
+    idle = (word_valid && !a_word_ready) ? idle + 1 : 0;
+    if (idle > 20000) begin
+      $display("ERROR cycle %0d: word %h waits for 20000 cycles", cycle, word_data);
+      $display("busy %b full %b disc %b drain %0d fill %0d qfill %0d valid %b sv %b take %b down %b hs %b given %b hl %0d",
+        a.busy, a.full, a.discarded, a.drain_buffer, a.fill_buffer, a.queue_fill, a_valid, a_slice_valid, take,
+        link_down, a.header_sent, a.given, a.hits_left);
+      $display("LOCKSTEP FAIL: stuck");
+      $finish;
+    end
+  end
+
+  // taker, with stalls of random length
+  integer stall = 0;
+  always @(posedge clk) begin
+    #2;
+    if (stall > 0) begin
+      stall = stall - 1;
+      take = 1'b0;
+    end else begin
+      take = draw(16) < ready_bias;
+      if (draw(64) == 0) stall = draw(300);
+    end
+  end
+endmodule
