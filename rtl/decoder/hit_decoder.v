@@ -328,38 +328,48 @@ module hit_decoder #(
     end
 
     // Item queue
-    // Entry is {module, trailer, trailer restored, trailer mismatched, header,
-    // header restored, header event}. One word makes at most one entry, and
-    // its parts go out in that order.
-    reg  [29:0] queue_ram [0:15];
+    // An entry has up to three parts (module, trailer, header), which go out
+    // in that order. One word makes at most one entry. The parts are kept in
+    // their own table and the rest is {trailer restored, trailer mismatched,
+    // header restored, header event}.
+    reg  [26:0] queue_ram [0:15];
+    reg  [2:0]  queue_parts [0:15];
     reg  [3:0]  queue_write;
     reg  [3:0]  queue_read;
+    reg  [3:0]  queue_behind;
     reg  [4:0]  queue_fill;
     reg         queue_nonempty;
     wire        queue_push = act && push_entry;
     wire        queue_pop;
     wire [23:0] header_event = is_event_header ? word[23:0] : next_event;
+    wire [2:0]  push_parts = {close_module, push_trailer, push_header};
 
     assign queue_full = queue_fill[4];
 
+    // The parts table is read one entry behind the head, so the sequencer
+    // can load the next entry's parts into registers.
     always @(posedge clk) begin
-        if (queue_push)
-            queue_ram[queue_write] <= {close_module, push_trailer, is_event_header, event_mismatch,
-                                       push_header, restore_header, header_event};
+        if (queue_push) begin
+            queue_ram[queue_write]   <= {is_event_header, event_mismatch, restore_header, header_event};
+            queue_parts[queue_write] <= push_parts;
+        end
     end
 
     always @(posedge clk) begin
         if (rst) begin
             queue_write    <= 4'd0;
             queue_read     <= 4'd0;
+            queue_behind   <= 4'd1;
             queue_fill     <= 5'd0;
             queue_nonempty <= 1'b0;
         end else begin
             queue_nonempty <= queue_push || queue_fill > 5'd1 || (queue_fill[0] && !queue_pop);
             if (queue_push)
                 queue_write <= queue_write + 4'd1;
-            if (queue_pop)
-                queue_read <= queue_read + 4'd1;
+            if (queue_pop) begin
+                queue_read   <= queue_behind;
+                queue_behind <= queue_behind + 4'd1;
+            end
             if (queue_push && !queue_pop)
                 queue_fill <= queue_fill + 5'd1;
             else if (queue_pop && !queue_push)
@@ -367,15 +377,29 @@ module hit_decoder #(
         end
     end
 
-    wire [29:0] entry = queue_ram[queue_read];
-    wire        entry_present = queue_nonempty;
-    wire        entry_module  = entry[29];
-    wire        entry_trailer = entry[28];
-    wire        entry_trailer_restored = entry[27];
-    wire        entry_trailer_mismatched = entry[26];
-    wire        entry_header  = entry[25];
+    wire [26:0] entry = queue_ram[queue_read];
+    wire        entry_trailer_restored = entry[26];
+    wire        entry_trailer_mismatched = entry[25];
     wire        entry_header_restored = entry[24];
     wire [23:0] entry_event   = entry[23:0];
+
+    // Head parts
+    // The head entry's {module, trailer, header} bits are registered. After
+    // a pop they come from the entry behind it, or from the word being
+    // pushed when that entry is written in the same cycle.
+    reg  [2:0]  head_parts;
+    wire [2:0]  behind_parts = queue_fill[4:1] != 4'd0 ? queue_parts[queue_behind] : push_parts;
+    wire        entry_trailer = head_parts[1];
+    wire        entry_header  = head_parts[0];
+
+    always @(posedge clk) begin
+        if (rst)
+            head_parts <= 3'b000;
+        else if (queue_pop)
+            head_parts <= behind_parts;
+        else if (!queue_nonempty)
+            head_parts <= push_parts;
+    end
 
     // Drain sequencer
     // A module is given once the event unit has taken its header, which it
@@ -386,6 +410,9 @@ module hit_decoder #(
     // nothing else queues behind a tagged item.
     reg         module_done;
     reg         trailer_done;
+    reg         at_module;
+    reg         at_trailer;
+    reg         at_header;
     reg         header_sent;
     reg         given;
     reg  [8:0]  hits_left;
@@ -399,9 +426,6 @@ module hit_decoder #(
     assign      drain_count = drain_info[22:14];
     assign      given_now   = given || commit;
 
-    wire at_module  = entry_present && entry_module && !module_done;
-    wire at_trailer = entry_present && !at_module && entry_trailer && !trailer_done;
-    wire at_header  = entry_present && !at_module && !at_trailer && entry_header;
 
     // Merge by double column, ties to the LIFO
     wire [20:0] lifo_top   = drain_pair ? lifo_head[41:21] : lifo_head[20:0];
@@ -485,6 +509,34 @@ module hit_decoder #(
                 if (send_trailer)
                     trailer_done <= 1'b1;
             end
+        end
+    end
+
+    // Part registers
+    // at_module, at_trailer and at_header say which part of the head entry
+    // is being sent. They are formed for the next cycle, both for the entry
+    // behind the head and for the head as it stands, and entry_finish only
+    // picks one, so the finish decision never passes through the queue.
+    wire       present_popped = queue_push || queue_fill[4:1] != 4'd0;
+    wire       present_held   = queue_push || queue_nonempty;
+    wire [2:0] parts_held     = queue_nonempty ? head_parts : push_parts;
+    wire       module_held    = present_held && parts_held[2] && !(module_done || module_finish);
+    wire       trailer_held   = present_held && !module_held && parts_held[1] &&
+                                !(trailer_done || send_trailer);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            at_module  <= 1'b0;
+            at_trailer <= 1'b0;
+            at_header  <= 1'b0;
+        end else if (entry_finish) begin
+            at_module  <= present_popped && behind_parts[2];
+            at_trailer <= present_popped && !behind_parts[2] && behind_parts[1];
+            at_header  <= present_popped && behind_parts == 3'b001;
+        end else begin
+            at_module  <= module_held;
+            at_trailer <= trailer_held;
+            at_header  <= present_held && !module_held && !trailer_held && parts_held[0];
         end
     end
 
