@@ -51,7 +51,7 @@ module decoder_lockstep_tb;
   endfunction
 
   integer errors = 0;
-  integer items = 0, words = 0, downs = 0, resets = 0, pulses = 0, cycle = 0;
+  integer items = 0, upper_items = 0, words = 0, downs = 0, resets = 0, pulses = 0, cycle = 0;
 
   // compare every output of both sides before each edge
   always @(negedge clk) begin
@@ -65,7 +65,10 @@ module decoder_lockstep_tb;
                  cycle, a_word_ready, b_word_ready, a_valid, b_valid, a_data, b_data,
                  a_pulse, b_pulse, a_commit, b_commit);
     end
-    if (!rst && a_valid && a_ready) items = items + 1;
+    if (!rst && a_valid && a_ready) begin
+      items = items + 1;
+      if (a_data[33:32] == 2'd2 && a_data[20:12] >= 9'd164) upper_items = upper_items + 1;
+    end
     if (a_pulse != 7'd0) pulses = pulses + 1;
   end
 
@@ -76,6 +79,7 @@ module decoder_lockstep_tb;
   reg [11:0] module_id = 12'd0;
   reg [8:0] row;
   reg [7:0] column;
+  reg [3:0] tot;
   integer seed, target, hits, k, kind, ready_bias, burst;
 
   task send(input [31:0] value);
@@ -100,13 +104,15 @@ module decoder_lockstep_tb;
       // lower rows with falling double columns, then upper rows with rising
       if (index < count / 2) begin
         row = draw(164);
-        column = 143 - (index * 140 / (count + 1)) - draw(2);
+        column = 143 - (index * 140 / (count + 1)) - (draw(20) == 0);
       end else begin
         row = 164 + draw(164);
-        column = (index * 140 / (count + 1)) + draw(2);
+        column = (index * 140 / (count + 1)) + (draw(20) == 0);
       end
       if (draw(40) == 0) row = draw(400);
-      send({1'b0, row, column, draw(16) == 0 ? 4'd0 : draw(16) & 32'hf, 10'd0});
+      if (draw(60) == 0) column = draw(256);
+      tot = draw(16);
+      send({1'b0, row, column, tot, draw(50) == 0 ? 10'd1 : 10'd0});
     end
   endtask
 
@@ -153,8 +159,8 @@ module decoder_lockstep_tb;
     end
     word_valid = 1'b0;
     repeat (3000) @(posedge clk);
-    $display("events %0d, words %0d, items %0d, pulse cycles %0d, link downs %0d, resets %0d, cycles %0d",
-             target, words, items, pulses, downs, resets, cycle);
+    $display("events %0d, words %0d, items %0d (%0d hits of rows 164 to 327), pulse cycles %0d, link downs %0d, resets %0d, cycles %0d",
+             target, words, items, upper_items, pulses, downs, resets, cycle);
     if (errors == 0 && items > 0) $display("LOCKSTEP PASS");
     else $display("LOCKSTEP FAIL: %0d mismatched cycles", errors);
     $finish;
