@@ -94,6 +94,88 @@ runs from a LIFO queue's fill count through `module_finish` and the item
 queue's pop, 2.48 ns of logic and 6.57 ns of routing. Seeds 3 and 4 and
 grade 7 were not rerun.
 
+## Drain sequencer cut
+
+In the routed 12-core image on grade 7 (run 20 of the full-size record) the
+worst core path ran inside decoder 0, from `module_done` through the drain
+sequencer into the synchronous clear of `trailer_done`, nine LUTs and 14.35 ns.
+The same decision sat under every sequencer register. The head entry's parts
+were read from the item queue's LUT RAM and decoded into `at_module`,
+`at_trailer` and `at_header` against `module_done` and `trailer_done`. From
+there `send_hit` compared the 9-bit hit count with zero and `module_finish`
+compared it with one, and `entry_finish` then cleared `module_done`,
+`trailer_done`, and through `buffer_free` the buffer flags.
+
+We moved that work a cycle ahead, without changing any output cycle:
+
+- The module info carries one-hit and no-hit flags formed at the close, and
+  the sequencer keeps `no_hit_left` and `one_hit_left` as registers beside
+  `hits_left`.
+- The last hit is its own term (`last_hit`), so the finish waits for neither
+  the count nor the down edge.
+- The parts of each entry sit in a 16 x 3 table of their own, read one entry
+  behind the head, and the head's parts are registered.
+- `at_module`, `at_trailer` and `at_header` are registers. Their next values
+  are formed both for the entry behind the head and for the head as it
+  stands, and `entry_finish` picks one.
+- The output data and tag are chosen by the part being sent, not by the send
+  decision.
+
+In the synthesized netlist `module_done` and `queue_read` no longer reach the
+clear of `trailer_done` at all. The longest chain into a sequencer clear now
+starts at a read-ahead queue's fill count and runs through `hit_ready`, eight
+levels against nine. A lockstep bench (`tb/decoder_lockstep.sh`) runs the new
+decoder and that of `main` side by side on random traffic with stalls, link
+downs and resets, and compares every port in every cycle. It passes on seeds
+1 to 5 with 300 events each. With `one_hit_left` loaded from a compare with 3
+in place of 2, it fails from cycle 434 on seed 1.
+
+Both versions were synthesized and placed as above with `--placer static`
+(before: `main` at commit `2df24b0`, after: commit `a2d4246`).
+
+| Run | Before | After |
+|---|---|---|
+| grade 8, seed 1 | 117.32 MHz | 128.60 MHz |
+| grade 8, seed 2 | 114.46 MHz | 127.50 MHz |
+| grade 7, seed 1 | 103.28 MHz (fail at 107) | 112.30 MHz |
+
+```
+before, grade 7 seed 1
+Info:   clk-to-q  0.46  0.46 Source pair[0].store.lifo_queue.read_index_TRELLIS_FF_Q.Q
+Info:      setup  0.00  9.68 Source output_stage.slot0_TRELLIS_FF_Q_15.M
+Info: 3.04 ns logic, 6.65 ns routing
+after, grade 8 seed 1
+Info:   clk-to-q  0.40  0.40 Source pair[1].store.fifo_queue.read_index_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.78 Source output_stage.slot0_TRELLIS_FF_Q_18.M
+Info: 2.02 ns logic, 5.76 ns routing
+after, grade 8 seed 2
+Info:   clk-to-q  0.40  0.40 Source pair[0].store.fifo_queue.fill_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.84 Source queue_fill_TRELLIS_FF_Q_1.DI
+Info: 2.02 ns logic, 5.83 ns routing
+after, grade 7 seed 1
+Info:   clk-to-q  0.46  0.46 Source pair[1].store.fifo_issuing_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.90 Source output_stage.tag0_TRELLIS_FF_Q.CE
+Info: 2.33 ns logic, 6.57 ns routing
+```
+
+The worst paths left are the merge (a read-ahead queue's index through the
+head multiplexers and the double-column compare into the output stage) and
+`hit_ready` into the pop and the output stage's tags, nine logic levels each.
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 | 1,055 | 1,065 |
+| CCU2C | 110 | 106 |
+| TRELLIS_DPR16X4 | 14 | 15 |
+| Flip-flops | 781 | 797 |
+| Logic cells (nextpnr TRELLIS_COMB) | 1,451 | 1,453 |
+
+We also tried registering `hit_ready` itself, formed for each outcome of the
+two pops. That made the compare of the merge feed the new register through
+the pops (ten levels), and grade 7 seed 1 fell to 100.79 and 100.62 MHz in two
+forms of it, so it was dropped. Seeds 3 and 4 were not run, and the decoder has not been placed in
+context with these changes.
+
 ## Buffer count
 
 The first version had two module buffers. A throwaway testbench, which is not
