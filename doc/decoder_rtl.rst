@@ -57,23 +57,30 @@ header and first hit of the next without a gap.
    * - FIFO halves, pair 0 and 1
      - 512 x 21 each
      - one DP16KD each
-   * - item queue
-     - 16 x 30
-     - 8 TRELLIS_DPR16X4
-   * - module info (count, overflow, trailer restored, module ID)
-     - 4 x 23
-     - 6 TRELLIS_DPR16X4
+   * - item queue, parts
+     - 16 x 3
+     - 1 TRELLIS_DPR16X4
+   * - item queue, rest of the entry
+     - 16 x 27
+     - 7 TRELLIS_DPR16X4
+   * - module info (one hit, no hit, count, overflow, trailer restored,
+       module ID)
+     - 4 x 25
+     - 7 TRELLIS_DPR16X4
 
 The decoder keeps one set of write counters for the module it is filling
 (``kept``, ``lifo_count``, ``fifo_count``), because only one module fills at a
 time. At the close it copies the LIFO and FIFO counts into the slot, and the
-rest of the module header into the module info.
+rest of the module header into the module info. The module info also gets
+two flags, a count of exactly one and a count of zero, so the drain never
+compares the count.
 
 Item queue
 ----------
 
-Every word that completes something makes exactly one queue entry:
-``{module, trailer, trailer restored, trailer mismatched, header, header
+Every word that completes something makes exactly one queue entry. Its
+parts ``{module, trailer, header}`` are kept in a table of their own, and the
+rest of the entry is ``{trailer restored, trailer mismatched, header
 restored, header event}``.
 The parts always go out in that order, which covers every case of the
 restoration table. For example, an event header 0x11 that arrives while module
@@ -88,6 +95,46 @@ side keeps the number of the last event header it sent, and a trailer item
 always closes that event. The queue is 16 deep, the natural depth of LUT RAM.
 That is enough for four buffered modules, each with the event trailer and
 header that can follow it.
+
+Drain sequencer
+---------------
+
+The sequencer works on the head entry one part at a time. A module's last
+hit, its finish, the pop of the item queue and the freeing of its buffer all
+happen in one cycle, so what that decision reads is kept in registers formed
+a cycle ahead, not decoded from the queue's LUT RAM and the hit count. Each
+register below holds the value that such a decode would give in the same
+cycle, and the item stream is unchanged by them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Meaning
+   * - ``head_parts``
+     - the head entry's ``{module, trailer, header}``, loaded on a pop from
+       the parts table one entry behind the head, or from the word being
+       pushed when the queue is empty or that entry is written in the same
+       cycle
+   * - ``at_module``, ``at_trailer``, ``at_header``
+     - the part being sent. Each is formed for the next cycle both after a pop
+       and for the head as it stands, and ``entry_finish`` picks one.
+   * - ``module_done``, ``trailer_done``
+     - the head entry's module or trailer has gone out
+   * - ``header_sent``, ``given``
+     - the module header item was pushed, and the event unit has taken it
+   * - ``hits_left``, ``one_hit_left``, ``no_hit_left``
+     - hits still to send, and whether that is one or none, loaded from the
+       module info when the header item is pushed
+
+A module finishes when it is discarded, or when it is given and has no hit
+left or sends its last one (``last_hit``). For example, take a module of
+two hits whose header the event unit has taken, with one hit sent. When the
+second hit is at the head of the merge and the output stage has room,
+``last_hit`` and ``module_finish`` are asserted in the same cycle. The hit
+is pushed, the buffer is freed, and if the entry has no trailer or header
+the queue pops, so the next entry's part registers are loaded for the
+following cycle.
 
 Drain and merge
 ---------------
@@ -241,15 +288,16 @@ and the reference model agrees on every point it covers.
 Timing and resources
 --------------------
 
-The unit closes its out-of-context target of 107 MHz on speed grade 8. It
-takes 4 DP16KD, 1,048 LUT4, 94 CCU2C, 14 TRELLIS_DPR16X4 and 781 flip-flops
-(1,400 logic cells in nextpnr). The worst path is the merge, from a read-ahead
-queue index through the head multiplexers and the double-column compare into
-the output stage. The runs and the figures for every seed are in
-``runs/decoder-ooc.md``. Those runs predate ``out_commit``, which removed
-the event unit's take from the output stage's paths, and the unit has not
-been timed alone since. The four decoders are timed together with the event
-unit in the wrapper described on the event unit page.
+Out of context, with the static placer, the unit reaches 128.60 and
+127.50 MHz on speed grade 8 (seeds 1 and 2) against its target of 107 MHz,
+and 112.30 MHz on grade 7 (seed 1). It takes 4 DP16KD, 1,065 LUT4, 106
+CCU2C, 15 TRELLIS_DPR16X4 and 797 flip-flops (1,453 logic cells in nextpnr).
+The worst paths are the merge, from a read-ahead queue index through the
+head multiplexers and the double-column compare into the output stage, and
+``hit_ready`` into the pops and the output stage's tags. The runs are in
+``runs/decoder-ooc.md``. The decoder has not been placed in context since
+the sequencer's registers were added. The four decoders are timed together
+with the event unit in the wrapper described on the event unit page.
 
 Verification
 ------------
@@ -263,3 +311,13 @@ level. It stalls both sides at random, and it exercises link down, with and
 without a held output, and a reset in mid-traffic. All cases pass in Icarus.
 With a slice that keeps its tagged entries on a down edge, ``hand_link_down``
 fails with 11 items received against 9 expected.
+
+``tb/decoder_lockstep.sh`` runs the decoder in the tree beside the decoder of
+a git revision (``HEAD`` unless given) and compares every port, and the
+output of each one's event slice, in every cycle. The word stream is random
+traffic in merge order with malformed and out-of-order words, modules of 0,
+1, 2 and over 256 hits, link-down pulses and resets, and the bench takes at a
+random rate with long stalls. It is not part of the test suite, because it
+needs the reference revision. It was used to show that the sequencer's
+registers left the item stream unchanged, and it fails from cycle 434 of
+seed 1 if ``one_hit_left`` is loaded from a compare with 3 in place of 2.
