@@ -23,7 +23,7 @@ iverilog -g2012 -o "$work/lockstep.vvp" "$root/tb/decoder_lockstep_tb.v" \
     "$root/rtl/decoder/hit_decoder_output.v" "$root/rtl/decoder/hit_decoder.v" \
     "$root/rtl/event/event_slice.v"
 vvp -n "$work/lockstep.vvp" +seed=$seed +events=$events > "$work/log.txt"
-grep -E "^(events|LOCKSTEP|ERROR)" "$work/log.txt" | head -20
+grep -E "^(events|pops|LOCKSTEP|ERROR)" "$work/log.txt" | head -20
 if grep -q "LOCKSTEP PASS" "$work/log.txt"; then
     rm -rf "$work"
 else

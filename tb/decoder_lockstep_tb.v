@@ -72,6 +72,18 @@ module decoder_lockstep_tb;
     if (a_pulse != 7'd0) pulses = pulses + 1;
   end
 
+  // cases of the sequencer seen in the tree's decoder
+  integer pops_behind = 0, pops_pushed = 0, last_hits = 0, skips = 0, withdraws = 0;
+  always @(negedge clk) begin
+    if (!rst) begin
+      if (b.queue_pop && b.queue_fill > 5'd1) pops_behind = pops_behind + 1;
+      if (b.queue_pop && b.queue_fill == 5'd1 && b.queue_push) pops_pushed = pops_pushed + 1;
+      if (b.last_hit && b.module_finish) last_hits = last_hits + 1;
+      if (b.skip_module) skips = skips + 1;
+      if (b.withdraw) withdraws = withdraws + 1;
+    end
+  end
+
   // word source
   // Mostly well-formed events of random modules, with a few upsets, stalls,
   // link-down pulses and resets mixed in.
@@ -161,6 +173,8 @@ module decoder_lockstep_tb;
     repeat (3000) @(posedge clk);
     $display("events %0d, words %0d, items %0d (%0d hits of rows 164 to 327), pulse cycles %0d, link downs %0d, resets %0d, cycles %0d",
              target, words, items, upper_items, pulses, downs, resets, cycle);
+    $display("pops from behind the head %0d, pops with a push into the next entry %0d, last hits %0d, skipped modules %0d, withdraws %0d",
+             pops_behind, pops_pushed, last_hits, skips, withdraws);
     if (errors == 0 && items > 0) $display("LOCKSTEP PASS");
     else $display("LOCKSTEP FAIL: %0d mismatched cycles", errors);
     $finish;
