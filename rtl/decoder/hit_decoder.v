@@ -426,7 +426,6 @@ module hit_decoder #(
     assign      drain_count = drain_info[22:14];
     assign      given_now   = given || commit;
 
-
     // Merge by double column, ties to the LIFO
     wire [20:0] lifo_top   = drain_pair ? lifo_head[41:21] : lifo_head[20:0];
     wire [20:0] fifo_top   = drain_pair ? fifo_head[41:21] : fifo_head[20:0];
