@@ -173,6 +173,20 @@ head multiplexers and the double-column compare into the output stage) and
 | Flip-flops | 781 | 797 |
 | Logic cells (nextpnr TRELLIS_COMB) | 1,451 | 1,453 |
 
+The four decoders were also placed with the event unit in its timing wrapper
+(`tb/event/event_handshake_top.v`, synthesized as above with the event
+sources, static placer, seed 1). There the worst core path is in the event
+unit's dispatch (`want_r`, `inpipe` or `rr` to `s1_fit`) before and after,
+so that run shows no decoder path and only bounds what a decoder path can be.
+
+| Wrapper, seed 1 | Before | After |
+|---|---|---|
+| grade 8 | 102.09 MHz, 2.57 ns logic, 7.22 ns routing | 96.96 MHz, 2.57 ns logic, 7.74 ns routing |
+| grade 7 | 85.32 MHz, 2.97 ns logic, 8.75 ns routing | 83.63 MHz, 2.97 ns logic, 8.98 ns routing |
+
+The dispatch path has the same logic in both and differs only in routing,
+because the decoders' cells moved around it.
+
 We also tried registering `hit_ready` itself, formed for each outcome of the
 two pops. That made the compare of the merge feed the new register through
 the pops (ten levels), and grade 7 seed 1 fell to 100.79 and 100.62 MHz in two
