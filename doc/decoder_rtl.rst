@@ -288,9 +288,9 @@ and the reference model agrees on every point it covers.
 Timing and resources
 --------------------
 
-Out of context, with the static placer, the unit reaches 128.60 and
-127.50 MHz on speed grade 8 (seeds 1 and 2) against its target of 107 MHz,
-and 112.30 MHz on grade 7 (seed 1). It takes 4 DP16KD, 1,065 LUT4, 106
+Out of context, with the static placer, the unit reaches 122.76 to
+132.38 MHz on speed grade 8 (seeds 1 to 4) against its target of 107 MHz,
+and 107.76 to 112.30 MHz on grade 7. It takes 4 DP16KD, 1,065 LUT4, 106
 CCU2C, 15 TRELLIS_DPR16X4 and 797 flip-flops (1,453 logic cells in nextpnr).
 The worst paths are the merge, from a read-ahead queue index through the
 head multiplexers and the double-column compare into the output stage, and

@@ -140,7 +140,16 @@ Both versions were synthesized and placed as above with `--placer static`
 |---|---|---|
 | grade 8, seed 1 | 117.32 MHz | 128.60 MHz |
 | grade 8, seed 2 | 114.46 MHz | 127.50 MHz |
-| grade 7, seed 1 | 103.28 MHz (fail at 107) | 112.30 MHz |
+| grade 8, seed 3 | 117.43 MHz | 132.38 MHz |
+| grade 8, seed 4 | 115.82 MHz | 122.76 MHz |
+| grade 7, seed 1 | 103.28 MHz | 112.30 MHz |
+| grade 7, seed 2 | 103.39 MHz | 110.86 MHz |
+| grade 7, seed 3 | 107.86 MHz | 107.76 MHz |
+| grade 7, seed 4 | 102.83 MHz | 111.72 MHz |
+
+Every grade-8 seed gains 7 to 15 MHz. On grade 7 three of the four seeds
+now pass 107 MHz where they failed, and seed 3, which already passed, stays
+where it was.
 
 ```
 before, grade 7 seed 1
@@ -190,8 +199,8 @@ because the decoders' cells moved around it.
 We also tried registering `hit_ready` itself, formed for each outcome of the
 two pops. That made the compare of the merge feed the new register through
 the pops (ten levels), and grade 7 seed 1 fell to 100.79 and 100.62 MHz in two
-forms of it, so it was dropped. Seeds 3 and 4 were not run, and the decoder has not been placed in
-context with these changes.
+forms of it, so it was dropped. The decoder has not been placed in the full
+image with these changes, and hold was not checked.
 
 ## Buffer count
 
