@@ -130,8 +130,8 @@ downs and resets, and compares every port in every cycle. It passes on seeds
 1 to 5 with 300 events each, and on seed 6 with 1,000 events, in which the
 new decoder pops 3,427 times from behind the head and 24 times while the next
 entry is being pushed, finishes 1,128 modules on their last hit, skips 83
-discarded modules and withdraws 14 headers. With `one_hit_left` loaded from a compare with 3
-in place of 2, it fails from cycle 434 on seed 1.
+discarded modules and withdraws 14 headers. With `one_hit_left` loaded from
+a compare with 3 in place of 2, it fails from cycle 434 on seed 1.
 
 Both versions were synthesized and placed as above with `--placer static`
 (before: `main` at commit `2df24b0`, after: commit `a2d4246`).
@@ -172,7 +172,7 @@ Info: 2.33 ns logic, 6.57 ns routing
 
 The worst paths left are the merge (a read-ahead queue's index through the
 head multiplexers and the double-column compare into the output stage) and
-`hit_ready` into the pop and the output stage's tags, nine logic levels each.
+`hit_ready` into the pop and the output stage's tags, nine logic cells each.
 
 | Resource | Before | After |
 |---|---|---|
@@ -193,8 +193,8 @@ so that run shows no decoder path and only bounds what a decoder path can be.
 | grade 8 | 102.09 MHz, 2.57 ns logic, 7.22 ns routing | 96.96 MHz, 2.57 ns logic, 7.74 ns routing |
 | grade 7 | 85.32 MHz, 2.97 ns logic, 8.75 ns routing | 83.63 MHz, 2.97 ns logic, 8.98 ns routing |
 
-The dispatch path has the same logic in both and differs only in routing,
-because the decoders' cells moved around it.
+The dispatch paths have the same logic delay in both and differ only in
+routing.
 
 We also tried registering `hit_ready` itself, formed for each outcome of the
 two pops. That made the compare of the merge feed the new register through
