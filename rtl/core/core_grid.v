@@ -277,15 +277,25 @@ module core_grid (
                 // The edge cells enter only in the first Blocked cycle, which is
                 // never tested for gain, so they stay off the gain chain.
                 wire edge_load = hit[I] & block_load & edge_near;
-                assign candidate[I] = hit[I] & ((pick[c/2] & ~blocked[I]) | left_first[c/2]);
 
                 // A read cell keeps S for one cycle as the marker of the read.
                 // S read here never includes the Blocked set, and the first
                 // leftover cycle reads from the candidates.
-                wire read_enable = (sel[I] & ~block_copy[c/2]) | left_first[c/2];
+                assign candidate[I] = hit[I] & ((pick[c/2] & ~blocked[I]) | left_first[c/2]);
                 assign sel_next[I] = ((grow[I] | edge_load) & ~pick[c/2]) | (candidate[I] & ~less[I])
                                    | (seed_cells[I] & seed_enable & (hit[I] | write[I]));
+`ifdef SYNTHESIS
+                wire keep;
+                LUT4 #(.INIT(16'hFF0D)) u_keep (
+                    .A (sel[I]), .B (block_copy[c/2]), .C (left_first[c/2]), .D (less[I]), .Z (keep)
+                );
+                LUT4 #(.INIT(r % 2 == 1 ? 16'hD888 : 16'h88D8)) u_hit (
+                    .A (hit[I]), .B (keep), .C (pair_write[PAIRS*c+r/2]), .D (load_row_odd), .Z (hit_next[I])
+                );
+`else
+                wire read_enable = (sel[I] & ~block_copy[c/2]) | left_first[c/2];
                 assign hit_next[I] = hit[I] ? (~read_enable | less[I]) : write[I];
+`endif
             end
         end
     endgenerate
