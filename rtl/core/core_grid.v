@@ -58,7 +58,6 @@ module core_grid (
     wire [3:0] prepare;
     wire [3:0] block_copy;
     reg        block_mode;
-    reg        block_load;
     reg        block_grow;
     integer    copy;
 
@@ -216,6 +215,30 @@ module core_grid (
     // Every hit takes S in the first leftover cycle and in the flush preparation.
     wire [3:0] take_all = left_first | prepare;
 
+    // Edge loads of the first Blocked cycle. A top or bottom cell next to an
+    // edge hit takes S through the column spread of its row neighbors, so
+    // those flops hold the edge bits themselves. The right column takes its
+    // own term on the grow input that has no right neighbor. All of them are
+    // zero in every other cycle, and S is empty in the first Blocked cycle,
+    // so neither spread sees them otherwise.
+    reg [COLUMNS-1:0] top_load;
+    reg [COLUMNS-1:0] bottom_load;
+    reg [ROWS-1:0]    right_load;
+    integer           row;
+
+    always @(posedge clk) begin
+        if (rst || !block_next || block_mode) begin
+            top_load <= {COLUMNS{1'b0}};
+            bottom_load <= {COLUMNS{1'b0}};
+            right_load <= {ROWS{1'b0}};
+        end else begin
+            top_load <= edge_above;
+            bottom_load <= edge_below;
+            for (row = 0; row < ROWS; row = row + 1)
+                right_load[row] <= |edge_right[row+:3];
+        end
+    end
+
     // Neighbor spread of S, column-wise then across columns. Both steps are
     // placed as one LUT each, because they start the gain path into the pick
     // flops and the mapper otherwise spreads them over more levels.
@@ -228,8 +251,8 @@ module core_grid (
         for (c = 0; c < COLUMNS; c = c + 1) begin : g_spread_column
             for (r = 0; r < ROWS; r = r + 1) begin : g_spread_row
                 localparam I = ROWS * c + r;
-                wire above = (r == 0) ? 1'b0 : sel[(r == 0) ? I : I-1];
-                wire below = (r == ROWS - 1) ? 1'b0 : sel[(r == ROWS - 1) ? I : I+1];
+                wire above = (r == 0) ? top_load[c] : sel[(r == 0) ? I : I-1];
+                wire below = (r == ROWS - 1) ? bottom_load[c] : sel[(r == ROWS - 1) ? I : I+1];
 `ifdef SYNTHESIS
                 LUT4 #(.INIT(16'hFFFE)) u_spread (
                     .A (above), .B (sel[I]), .C (below), .D (take_all[c/2]), .Z (column_spread[I])
@@ -244,7 +267,7 @@ module core_grid (
             for (r = 0; r < ROWS; r = r + 1) begin : g_cell_row
                 localparam I = ROWS * c + r;
                 wire left = (c == 0) ? 1'b0 : column_spread[(c == 0) ? I : I-ROWS];
-                wire right = (c == COLUMNS - 1) ? 1'b0 : column_spread[(c == COLUMNS - 1) ? I : I+ROWS];
+                wire right = (c == COLUMNS - 1) ? right_load[r] : column_spread[(c == COLUMNS - 1) ? I : I+ROWS];
 `ifdef SYNTHESIS
                 LUT4 #(.INIT(16'hAAA8)) u_grow (
                     .A (hit[I]), .B (left), .C (column_spread[I]), .D (right), .Z (grow[I])
@@ -253,37 +276,15 @@ module core_grid (
                 assign grow[I] = hit[I] & (left | column_spread[I] | right);
 `endif
 
-                // hits just outside the window next to this cell
-                wire right_near;
-                wire above_near;
-                wire below_near;
-                if (c == COLUMNS - 1) begin : g_right_edge
-                    assign right_near = |edge_right[r+2:r];
-                end else begin : g_no_right_edge
-                    assign right_near = 1'b0;
-                end
-                if (r == 0) begin : g_above_edge
-                    assign above_near = |edge_above[(c == COLUMNS - 1 ? c : c + 1):(c == 0 ? 0 : c - 1)];
-                end else begin : g_no_above_edge
-                    assign above_near = 1'b0;
-                end
-                if (r == ROWS - 1) begin : g_below_edge
-                    assign below_near = |edge_below[(c == COLUMNS - 1 ? c : c + 1):(c == 0 ? 0 : c - 1)];
-                end else begin : g_no_below_edge
-                    assign below_near = 1'b0;
-                end
-                wire edge_near = right_near | above_near | below_near;
-
-                // The edge cells enter only in the first Blocked cycle, which is
-                // never tested for gain, so they stay off the gain chain.
-                wire edge_load = hit[I] & block_load & edge_near;
 
                 // A read cell keeps S for one cycle as the marker of the read.
                 // S read here never includes the Blocked set, and the first
                 // leftover cycle reads from the candidates.
                 assign candidate[I] = hit[I] & ((pick[c/2] & ~blocked[I]) | left_first[c/2]);
-                assign sel_next[I] = ((grow[I] | edge_load) & ~pick[c/2]) | (candidate[I] & ~less[I])
+                assign sel_next[I] = (grow[I] & ~pick[c/2]) | (candidate[I] & ~less[I])
                                    | (seed_cells[I] & seed_enable & (hit[I] | write[I]));
+                // Both LUTs of the next H are placed, because the mapper
+                // otherwise splits the write select off in many cells.
 `ifdef SYNTHESIS
                 wire keep;
                 LUT4 #(.INIT(16'hFF0D)) u_keep (
@@ -379,14 +380,12 @@ module core_grid (
     always @(posedge clk) begin
         if (rst) begin
             block_mode <= 1'b0;
-            block_load <= 1'b0;
             block_grow <= 1'b0;
             block_exit <= 1'b0;
             found <= 1'b0;
             read_valid <= 1'b0;
         end else begin
             block_mode <= block_next;
-            block_load <= block_next && !block_mode;
             block_grow <= block_next && block_mode;
             block_exit <= exit_d;
             found <= chain_found;
