@@ -120,6 +120,7 @@ module core_engine #(
         .load_write      (load_write),
         .load_occupied   (occupied),
         .seed_enable     (seed_enable),
+        .seed_readout    ((state == ST_SEED) && !cap_due),
         .block_next      (block_next),
         .pick_next       (pick_next),
         .prepare_early   (prepare_early),

@@ -5,8 +5,8 @@
 // S and H while clusters are read, the free cells (H and not B) in a pick cycle
 // and every hit in the first leftover cycle. S also does the Blocked growth, so
 // the one neighbor network serves both spreads, and B copies S until the exit.
-// A cell that is read keeps S for one cycle with H cleared, which marks it for
-// the encode in the next cycle.
+// A read sets the cell's read mark flop for one cycle, and the encode takes the
+// row from the marks. S is cleared at the Blocked exit, so no pick reads a cell.
 module core_grid (
     input  wire         clk,
     input  wire         rst,
@@ -20,6 +20,7 @@ module core_grid (
 
     // phase of this cycle and of the next one
     input  wire         seed_enable,
+    input  wire         seed_readout,
     input  wire         block_next,
     input  wire         pick_next,
     input  wire         prepare_early,
@@ -206,7 +207,7 @@ module core_grid (
     );
     assign chain_found = found_carry;
 `else
-    wire [CELLS-1:0] chain_in = (hit & sel & {CELLS{~block_mode}}) | candidate;
+    wire [CELLS-1:0] chain_in = (hit & sel & {CELLS{~block_copy[0]}}) | candidate;
     wire [CELLS:0]   chain_less = {1'b0, chain_in} - {{CELLS{1'b0}}, 1'b1};
     assign less = chain_less[CELLS-1:0];
     assign chain_found = ~chain_less[CELLS];
@@ -220,14 +221,17 @@ module core_grid (
     // those flops hold the edge bits themselves. The right column takes its
     // own term on the grow input that has no right neighbor. All of them are
     // zero in every other cycle, and S is empty in the first Blocked cycle,
-    // so neither spread sees them otherwise.
+    // so neither spread sees them otherwise. The flops are loaded at the end of
+    // the seed readout, taken from the phase and the S-and-H chain rather than
+    // from block_next, which is a longer path.
+    wire edge_clear = rst || !seed_readout || !select_empty;
     reg [COLUMNS-1:0] top_load;
     reg [COLUMNS-1:0] bottom_load;
     reg [ROWS-1:0]    right_load;
     integer           row;
 
     always @(posedge clk) begin
-        if (rst || !block_next || block_mode) begin
+        if (edge_clear) begin
             top_load <= {COLUMNS{1'b0}};
             bottom_load <= {COLUMNS{1'b0}};
             right_load <= {ROWS{1'b0}};
@@ -245,6 +249,7 @@ module core_grid (
     wire [CELLS-1:0] column_spread;
     wire [CELLS-1:0] sel_next;
     wire [CELLS-1:0] hit_next;
+    wire [CELLS-1:0] read_now;
     wire [CELLS-1:0] seed_cells = {{(CELLS-ROWS-MID_ROW-1){1'b0}}, 1'b1, {(ROWS-1){1'b0}}, 1'b1, {MID_ROW{1'b0}}};
 
     generate
@@ -276,51 +281,64 @@ module core_grid (
                 assign grow[I] = hit[I] & (left | column_spread[I] | right);
 `endif
 
-
-                // A read cell keeps S for one cycle as the marker of the read.
                 // S read here never includes the Blocked set, and the first
                 // leftover cycle reads from the candidates.
                 assign candidate[I] = hit[I] & ((pick[c/2] & ~blocked[I]) | left_first[c/2]);
                 assign sel_next[I] = (grow[I] & ~pick[c/2]) | (candidate[I] & ~less[I])
                                    | (seed_cells[I] & seed_enable & (hit[I] | write[I]));
-                // Both LUTs of the next H are placed, because the mapper
-                // otherwise splits the write select off in many cells.
+
+                // The cell read in this cycle is the lowest chain input with H
+                // and S, or with H alone in the first leftover cycle. S is empty
+                // in every pick, so no pick reads. Both LUTs of the next H are
+                // placed, because the mapper otherwise splits the write select off
+                // in many cells.
 `ifdef SYNTHESIS
-                wire keep;
-                LUT4 #(.INIT(16'hFF0D)) u_keep (
-                    .A (sel[I]), .B (block_copy[c/2]), .C (left_first[c/2]), .D (less[I]), .Z (keep)
+                LUT4 #(.INIT(16'h00A8)) u_read (
+                    .A (hit[I]), .B (sel[I]), .C (left_first[c/2]), .D (less[I]), .Z (read_now[I])
                 );
-                LUT4 #(.INIT(r % 2 == 1 ? 16'hD888 : 16'h88D8)) u_hit (
-                    .A (hit[I]), .B (keep), .C (pair_write[PAIRS*c+r/2]), .D (load_row_odd), .Z (hit_next[I])
+                LUT4 #(.INIT(r % 2 == 1 ? 16'h40EA : 16'h04AE)) u_hit (
+                    .A (hit[I]), .B (pair_write[PAIRS*c+r/2]), .C (load_row_odd), .D (read_now[I]), .Z (hit_next[I])
                 );
 `else
-                wire read_enable = (sel[I] & ~block_copy[c/2]) | left_first[c/2];
-                assign hit_next[I] = hit[I] ? (~read_enable | less[I]) : write[I];
+                assign read_now[I] = hit[I] & (sel[I] | left_first[c/2]) & ~less[I];
+                assign hit_next[I] = hit[I] ? ~read_now[I] : write[I];
 `endif
             end
         end
     endgenerate
 
     // cell state
+    reg [CELLS-1:0] read_mark;
+    wire [3:0]      select_clear;
+
     always @(posedge clk) begin
         if (rst) begin
             hit <= {CELLS{1'b0}};
-            sel <= {CELLS{1'b0}};
             blocked <= {CELLS{1'b0}};
+            read_mark <= {CELLS{1'b0}};
         end else begin
             hit <= hit_next;
-            sel <= sel_next;
+            read_mark <= read_now;
             for (copy = 0; copy < CELLS; copy = copy + 1)
                 if (block_copy[copy/(2*ROWS)])
                     blocked[copy] <= sel[copy];
         end
+
+        for (copy = 0; copy < CELLS; copy = copy + 1)
+            if (select_clear[copy/(2*ROWS)])
+                sel[copy] <= 1'b0;
+            else
+                sel[copy] <= sel_next[copy];
     end
 
     // The Blocked phase ends in the first cycle that gains nothing, and the next
     // cycle is the pick (or the flush preparation). The gain test goes straight
-    // into the phase flops, with one LUT after each OR chain.
-    wire exit_pick = block_grow && !block_exit && !cap_due;
-    wire exit_cap = block_grow && !block_exit && cap_due;
+    // into the phase flops, with one LUT after each OR chain. The same test
+    // clears S through the flops' reset and stops the B copy, so B keeps the
+    // final set and the pick cycle starts with S empty.
+    wire exit_any = block_grow && !block_exit;
+    wire exit_pick = exit_any && !cap_due;
+    wire exit_cap = exit_any && cap_due;
     wire prepare_select = prepare_early || (prepare_on_empty && select_empty);
     wire pick_d;
     wire prepare_d;
@@ -329,6 +347,8 @@ module core_grid (
     LUT4 #(.INIT(16'hAAAE)) u_pick_d (.A (pick_next), .B (exit_pick), .C (gain_low), .D (gain_high), .Z (pick_d));
     LUT4 #(.INIT(16'hAAAE)) u_prepare_d (.A (prepare_select), .B (exit_cap), .C (gain_low), .D (gain_high), .Z (prepare_d));
     LUT4 #(.INIT(16'h000E)) u_exit_d (.A (exit_pick), .B (exit_cap), .C (gain_low), .D (gain_high), .Z (exit_d));
+    wire block_d;
+    LUT4 #(.INIT(16'hAAA2)) u_block_d (.A (block_next), .B (exit_any), .C (gain_low), .D (gain_high), .Z (block_d));
 `else
     assign pick_d = pick_next || (exit_pick && !gain_low && !gain_high);
     assign prepare_d = prepare_select || (exit_cap && !gain_low && !gain_high);
@@ -352,7 +372,10 @@ module core_grid (
                 u_prepare (.CLK (clk), .LSR (rst), .CE (1'b1), .DI (prepare_d), .Q (prepare[c]));
             (* keep *) TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"),
                                     .SRMODE("LSR_OVER_CE"))
-                u_block (.CLK (clk), .LSR (rst), .CE (1'b1), .DI (block_next), .Q (block_copy[c]));
+                u_block (.CLK (clk), .LSR (rst), .CE (1'b1), .DI (block_d), .Q (block_copy[c]));
+            (* keep *) LUT4 #(.INIT(16'hFF02)) u_clear (
+                .A (exit_any), .B (gain_low), .C (gain_high), .D (rst), .Z (select_clear[c])
+            );
         end
     endgenerate
 `else
@@ -374,7 +397,15 @@ module core_grid (
     assign pick = {4{pick_one}};
     assign left_first = {4{left_one}};
     assign prepare = {4{prepare_one}};
-    assign block_copy = {4{block_mode}};
+    reg block_one;
+    always @(posedge clk) begin
+        if (rst)
+            block_one <= 1'b0;
+        else
+            block_one <= block_next && !exit_d;
+    end
+    assign block_copy = {4{block_one}};
+    assign select_clear = {4{rst || exit_d}};
 `endif
 
     always @(posedge clk) begin
@@ -393,9 +424,6 @@ module core_grid (
         end
     end
 
-    // Only the cell read in the previous cycle has S without H.
-    wire [CELLS-1:0] read_onehot = sel & ~hit;
-
     // The column of the cell read comes from the chain itself. The borrow into
     // the first cell of column c is set exactly when no chain input below it is
     // set, so the borrows at the seven column starts, registered, give the
@@ -413,13 +441,13 @@ module core_grid (
         column_reached <= borrow_at_column;
     end
 
-    // encode of the cell read, the row from the read marker
+    // encode of the cell read, the row from the read marks
     wire [ROWS-1:0] row_any;
     generate
         for (r = 0; r < ROWS; r = r + 1) begin : g_row_any
             wire [COLUMNS-1:0] row_bits;
             for (c = 0; c < COLUMNS; c = c + 1) begin : g_row_bit
-                assign row_bits[c] = read_onehot[ROWS*c+r];
+                assign row_bits[c] = read_mark[ROWS*c+r];
             end
             assign row_any[r] = |row_bits;
         end
@@ -452,15 +480,15 @@ module core_grid (
         for (r = 0; r < 23; r = r + 1) begin : g_touch_right
             wire touch_near;
             if (r == 0) begin : g_first
-                assign touch_near = read_onehot[ROWS*7];
+                assign touch_near = read_mark[ROWS*7];
             end else if (r == 1) begin : g_second
-                assign touch_near = read_onehot[ROWS*7] | read_onehot[ROWS*7+1];
+                assign touch_near = read_mark[ROWS*7] | read_mark[ROWS*7+1];
             end else if (r == 21) begin : g_second_last
-                assign touch_near = read_onehot[ROWS*7+19] | read_onehot[ROWS*7+20];
+                assign touch_near = read_mark[ROWS*7+19] | read_mark[ROWS*7+20];
             end else if (r == 22) begin : g_last
-                assign touch_near = read_onehot[ROWS*7+20];
+                assign touch_near = read_mark[ROWS*7+20];
             end else begin : g_inner
-                assign touch_near = |read_onehot[ROWS*7+r : ROWS*7+r-2];
+                assign touch_near = |read_mark[ROWS*7+r : ROWS*7+r-2];
             end
             assign read_touch[r] = edge_right[r] & touch_near;
         end
@@ -468,15 +496,15 @@ module core_grid (
             wire near_top;
             wire near_bottom;
             if (c == 0) begin : g_first
-                assign near_top = read_onehot[0] | read_onehot[ROWS];
-                assign near_bottom = read_onehot[ROWS-1] | read_onehot[2*ROWS-1];
+                assign near_top = read_mark[0] | read_mark[ROWS];
+                assign near_bottom = read_mark[ROWS-1] | read_mark[2*ROWS-1];
             end else if (c == COLUMNS - 1) begin : g_last
-                assign near_top = read_onehot[ROWS*(c-1)] | read_onehot[ROWS*c];
-                assign near_bottom = read_onehot[ROWS*c-1] | read_onehot[ROWS*(c+1)-1];
+                assign near_top = read_mark[ROWS*(c-1)] | read_mark[ROWS*c];
+                assign near_bottom = read_mark[ROWS*c-1] | read_mark[ROWS*(c+1)-1];
             end else begin : g_inner
-                assign near_top = read_onehot[ROWS*(c-1)] | read_onehot[ROWS*c] | read_onehot[ROWS*(c+1)];
-                assign near_bottom = read_onehot[ROWS*c-1] | read_onehot[ROWS*(c+1)-1]
-                                   | read_onehot[ROWS*(c+2)-1];
+                assign near_top = read_mark[ROWS*(c-1)] | read_mark[ROWS*c] | read_mark[ROWS*(c+1)];
+                assign near_bottom = read_mark[ROWS*c-1] | read_mark[ROWS*(c+1)-1]
+                                   | read_mark[ROWS*(c+2)-1];
             end
             assign read_touch[23+c] = edge_above[c] & near_top;
             assign read_touch[31+c] = edge_below[c] & near_bottom;
