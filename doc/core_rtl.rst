@@ -112,20 +112,24 @@ a pick cycle, and every hit in the first leftover cycle. We instantiate the
 carry cells, so the input is formed in the LUT of each carry cell and the chain
 is fed straight from flops. The chain gives ``input - 1``, and a cell of the
 input is the lowest exactly where its bit is 0. One LUT per cell then gives the
-next S and two more the next H.
+next S, and two more give the cell read and the next H.
 
 The load write comes in as a one-hot column, a one-hot pair of rows, the row
 parity and a write enable, all flops. One LUT per pair of cells in a column
 ANDs column, pair and enable, so the next H of a cell (hold, clear on a read,
-or set by a write to its row of the pair) stays one LUT after the clear term.
-The occupancy test then takes one pair per carry-cell half, with the pair
-enable and the parity as its other inputs.
+or set by a write to its row of the pair) stays one LUT after the read term.
+Both LUTs of the next H are placed, because the mapper otherwise splits the
+write select into a LUT of its own in many cells. The occupancy test then takes
+one pair per carry-cell half, with the pair enable and the parity as its other
+inputs.
 
-A cell that is read keeps S for one cycle with H cleared. It is the only cell
-with S and not H, so the encode in the next cycle takes the row of the cell
-read from ``S & ~H``. Spreading from this marked cell adds nothing, because
-its neighbors took S in the cycle it was read. A cluster ends in the first
-cycle in which no cell has both S and H.
+The read term of a cell is H, and S or the first-leftover flag, at the lowest
+chain input. It also sets a read mark flop, which holds the one-hot position of
+the cell read for the next cycle. The row encode and the edge touch test take
+one input per cell from these marks. A cell that is read keeps S for one cycle
+with H cleared, and spreading from it adds nothing, because its neighbors took
+S in the cycle it was read. A cluster ends in the first cycle in which no cell
+has both S and H.
 
 The column of the cell read needs no encode tree. The borrow into the first
 cell of column c is set exactly when no chain input below it is set, and it is
@@ -140,8 +144,22 @@ and in each later cycle the neighbor network that spreads S during readout
 spreads it over H. The chain ignores S during the phase, so nothing is read,
 and B copies S in every cycle. The gain test (S grew somewhere) is made in the
 same cycle and registered in the pick flops, so the cycle after the first one
-without gain is the pick. In that cycle B holds the final set, and S drops the
-set as it takes the picked cell.
+without gain is the pick. The same test clears S through the synchronous reset
+of the S flops and drops the B copy flops, so in the pick B holds the final
+set and S is empty. S is then empty in every pick, and the read term needs no
+Blocked flag.
+
+The edge cells need no term of their own. A top or bottom cell has no
+neighbor above or below, so its column spread has a spare input, which takes a
+flop holding the edge bit of its column. Through the spread of its row
+neighbors, a top cell then sees the edge bits of its own and the two adjacent
+columns, which is exactly its edge test. A cell of the right column has no
+right neighbor, so its grow LUT takes a flop holding the OR of the three edge
+bits next to it. These flops are loaded at the end of the seed readout and are
+clear in every other cycle. S is empty in the first Blocked cycle, so the spread
+then gives S to exactly the edge cells with a hit, as the rule wants. The flops
+are loaded from the seed phase and the S-and-H chain rather than from the
+Blocked-mode decode, which is a longer path.
 
 A pick feeds the free cells into the chain and sets S on the lowest. Whether
 one was found is the chain's carry out, registered. One more carry cell with
@@ -317,7 +335,7 @@ Readout pipeline
      - the chain reads a cell, or the phase logic adds a cluster end, a flush
        queue entry or a module end marker (at most one of these per cycle)
    * - R2
-     - column from the borrows and row from the read marker, module position
+     - column from the borrows and row from the read marks, module position
        (origin plus window position), ToT store address, touched edge bits
    * - R3
      - ToT and mark from the ToT store, leftover write, flush queue pop
@@ -435,9 +453,9 @@ Reset
 -----
 
 ``rst_core`` clears the slots, the done queue, the phase register, every
-count, pointer and pipeline valid bit, and H, S and B. RAM contents are not
-cleared and need not be. A module whose words were partly written is lost
-with its done entry.
+count, pointer and pipeline valid bit, and H, S, B and the read marks. RAM
+contents are not cleared and need not be. A module whose words were partly
+written is lost with its done entry.
 
 Simulation checks
 -----------------
@@ -478,9 +496,10 @@ keep them:
 Resources and timing
 --------------------
 
-Out of context on grade 8 at 107 MHz, ``core_unit`` takes 2,508 LUT4, 426
-CCU2C, 2,476 flops, 5 TRELLIS_DPR16X4, 4 DP16KD and 8 MULT18X18D. That is
-3,568 LUT sites after packing. The grid alone takes 1,410 LUT4 and 213 CCU2C,
-about 10.9 LUT sites a cell. With the static placer the core reaches 109.1,
-112.2, 109.5 and 115.2 MHz on placer seeds 1 to 4. The runs are in
-``runs/core-ooc.md``, *Cycle cap of 512*.
+Out of context on grade 8 at 107 MHz, ``core_unit`` takes 2,378 LUT4, 430
+CCU2C, 2,680 flops, 5 TRELLIS_DPR16X4, 4 DP16KD and 8 MULT18X18D. That is
+3,450 LUT sites after packing. The grid alone takes 1,277 LUT4, 213 CCU2C and
+737 flops in a synthesis without flattening, about 10.1 LUT sites a cell. With
+the static placer the core reaches 108.2, 110.5, 109.3 and 109.4 MHz on placer
+seeds 1 to 4, and 90.5 and 92.2 MHz on seeds 1 and 2 of grade 7. The runs are
+in ``runs/core-ooc.md``, *Grid area*.

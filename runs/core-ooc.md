@@ -299,3 +299,128 @@ The core places as 3,585 LUT sites (3,568 before). Both seeds still meet
 through the spill merge's carry chain, 2.48 ns of logic and 6.63 ns of
 routing, and does not pass through the ready flag. Seeds 3 and 4 were not
 rerun.
+
+## Grid area
+
+The 12-core image packs at 82 % of the logic cells and routes on few seeds,
+with most of the congestion inside the grids. A synthesis of `core_unit`
+without flattening put the grid at 1,410 LUT4 and 213 CCU2C, more than half of
+the core, so this round went through the grid cell by cell. Each idea was
+measured with that synthesis first and kept only if it saved LUTs. The core
+was then placed alone with the commands of the second area reduction (static
+placer, 107 MHz). Runs 0 to 2 and 7 are commits, the others were tried on the
+way.
+
+```sh
+yosys -p "read_verilog -sv rtl/core/core_fetch.v rtl/core/core_grid.v rtl/core/core_centroid.v \
+  rtl/core/core_engine.v rtl/core/core_unit.v; synth_ecp5 -nowidelut -noflatten -top core_unit; stat"
+```
+
+Three changes were kept:
+
+- The next H of a cell is two placed LUTs, the read term and the write select.
+  The mapper had put the write select into a LUT of its own in many cells.
+- The edge cells of the Blocked load lost their own term in the next S. A top
+  or bottom cell has no neighbor above or below, so its column spread takes a
+  flop holding the edge bit of its column, and the row neighbors' spread
+  covers the two adjacent columns. A right column cell takes the OR of its
+  three edge bits on the grow input that has no right neighbor. The flops are
+  set only for the first Blocked cycle, when S is empty.
+- The read LUT of each cell drives a read mark flop, so the row encode and the
+  edge touch test take one input per cell instead of S and not H. This needs
+  the read term without the Blocked flag, so the Blocked exit now clears S
+  through the flops' reset and drops the B copy in the same cycle. S is then
+  empty in every pick. The grid gains 168 flops, which are not the limit.
+
+| Run | Change before the run | LUT4 | CCU2C | FF | LUT sites | Grade 8, seeds 1, 2, 3, 4 | Grade 7, seed 1 |
+|---|---|---|---|---|---|---|---|
+| 0 | committed core (early start), rerun | 2,513 | 430 | 2,476 | 3,585 | 109.76, 113.31 | 97.60 |
+| 1 | next H as two placed LUTs | 2,485 | 430 | 2,476 | 3,557 | 109.46, 107.62 | 91.88 |
+| 2 | edge loads on the spare spread and grow inputs | 2,440 | 430 | 2,512 | 3,512 | 110.93, 110.95, 111.96, 109.03 | 95.77 |
+| 3 | read mark flops, S cleared at the Blocked exit | 2,378 | 430 | 2,680 | 3,450 | 105.30, 106.16, 106.97, 109.49 | 95.88 |
+| 4 | run 3 with the phase flops copied per column | 2,383 | 430 | 2,696 | 3,455 | 102.51, 105.69, 107.20, 99.19 | |
+| 5 | run 3 with the edge load flops set from the seed phase | 2,378 | 430 | 2,680 | 3,450 | 107.28, 106.94, 108.70, 109.39 | |
+| 6 | run 5 with the phase flops copied per column | 2,388 | 430 | 2,696 | 3,460 | 106.43, 108.20, 106.53, 109.31 | |
+| 7 | run 5 with the read term on input D of the next H (kept) | 2,378 | 430 | 2,680 | 3,450 | 108.21, 110.53, 109.28, 109.37 | 90.50 |
+
+LUT4, CCU2C and FF are from the flattened synthesis, LUT sites are the
+TRELLIS_COMB count after packing. Run 0 gave exactly the recorded figures of
+*Early start* again. On seed 2 of grade 7, run 0 reaches 97.26 MHz and run 7
+92.21 MHz.
+
+Run 3 lost the margin on grade 8. Its worst path is the readout loop, from a
+first-leftover copy through the candidate LUT, the chain and the read LUT into
+the next H of a cell at the end of the chain. Copying the phase flops per
+column (runs 4 and 6) did not help. In run 4 the worst path was a new one,
+from the S-and-H chain through `block_next` in the engine to the reset of the
+edge load flops:
+
+```
+  clk-to-q  0.40   0.40 u_engine.u_grid.hit_TRELLIS_FF_Q_1.Q
+  setup     0.29  10.08 u_engine.u_grid.g_spread_column[0].g_spread_row[20].below_TRELLIS_FF_Q.LSR
+    4.38 ns logic, 5.70 ns routing
+ERROR: Max frequency for clock 'clk_core': 99.19 MHz (FAIL at 107.00 MHz)
+```
+
+Run 5 takes that reset from a decode of the phase register and the chain
+output in the grid, which the first Blocked cycle follows exactly. Run 5 then
+missed by 0.06 MHz on seed 2, again on the readout loop:
+
+```
+  clk-to-q  0.40   0.40 u_engine.u_grid.g_copy[0].u_left.Q
+  setup     0.00   9.35 u_engine.u_grid.hit_TRELLIS_FF_Q_159.DI
+    5.73 ns logic, 3.62 ns routing
+```
+
+Run 7 puts the read term on input D of the next-H LUT, the fastest LUT input,
+and passes all four seeds. Its worst paths on seeds 1 and 2 are in the
+engine's load merge, mostly routing, and no longer in the grid:
+
+```
+  clk-to-q  0.40   0.40 u_engine.u_spill_head.entry0_TRELLIS_FF_Q_13.Q
+  setup     0.00   9.24 u_engine.load_row_pair_TRELLIS_FF_Q.M
+    2.19 ns logic, 7.05 ns routing
+Info: Max frequency for clock 'clk_core': 108.21 MHz (PASS at 107.00 MHz)
+Info: Max frequency for clock 'clk_core': 110.53 MHz (PASS at 107.00 MHz)
+```
+
+By module, without flattening:
+
+| Module | LUT4 before | LUT4 after | CCU2C | FF before | FF after |
+|---|---|---|---|---|---|
+| `core_grid` | 1,410 | 1,277 | 213 | 533 | 737 |
+| `core_engine` | 571 | 577 | 133 | 738 | 738 |
+| `core_centroid` | 142 | 142 | 70 | 761 | 761 |
+| `core_unit` | 249 | 249 | 10 | 253 | 253 |
+| three `core_fetch` | 149 | 149 | 0 | 201 | 201 |
+
+The grid is now about 10.1 LUT sites a cell. The row encode went from 118 LUTs
+to 71 and the touch test from 62 to 40. Two other ideas were measured and
+dropped: the candidate and the next S as placed LUTs (5 LUT4 more), and the
+top and bottom touch bits from the column thermometer (1 LUT4 fewer, before the
+read marks). We found no way to drop the candidate LUT. The chain LUT would
+need H, S, B and two mode bits, because the read, the pick, the first leftover
+cycle and the Blocked phase each need a different chain input.
+
+Each kept version passed the grid netlist check (`tb/core_grid_netlist.sh`,
+20,000 random cycles) and every `core` and `core_reset` case. Runs 2 and 7 were
+run in lockstep against the core of main (`tb/core_lockstep.sh main`, 200
+modules each), run 2 with the full cap and caps of 64 and 100, run 7 also with
+a cap of 300, both with resets in mid traffic in one or two of the runs. They
+matched every port in every cycle. The core cases fail when S is
+left set at the Blocked exit (32 errors in `mix_small`, 11 in `adversarial`),
+and the lockstep run stops on the engine's edge check when the top and bottom
+edge loads are swapped. The final version also passes lint, the planted fault
+F4 is still caught, and the top-level cases `smoke`, `mix_short`,
+`hand_stall`, `hand_cap_clock_loss`, `silent_link_full_rate`, `cap_loss`,
+`hand_reset_core` and `reserve_core` pass in Verilator.
+
+Each core is 135 LUT sites smaller, about 1,600 for 12 cores. Grade 7 fell
+from 97.60 and 97.26 MHz to 90.50 and 92.21 MHz on seeds 1 and 2. On seed 2 the
+worst path is the readout loop, on seed 1 the load merge, both still above the
+80 MHz core clock but further from a third above it.
+
+Not run: the heap placer, grade 7 on seeds 3 and 4, hold checks out of
+context, a place and route of the 12-core image with this core, and the
+full-rate capacity run. T and the done timing cannot have changed, because
+they matched the core of main in every lockstep cycle.
