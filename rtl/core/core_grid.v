@@ -216,14 +216,13 @@ module core_grid (
     // Every hit takes S in the first leftover cycle and in the flush preparation.
     wire [3:0] take_all = left_first | prepare;
 
-    // Edge loads of the first Blocked cycle. A top or bottom cell next to an
-    // edge hit takes S through the column spread of its row neighbors, so
-    // those flops hold the edge bits themselves. The right column takes its
-    // own term on the grow input that has no right neighbor. All of them are
-    // zero in every other cycle, and S is empty in the first Blocked cycle,
-    // so neither spread sees them otherwise. The flops are loaded at the end of
-    // the seed readout, taken from the phase and the S-and-H chain rather than
-    // from block_next, which is a longer path.
+    // Edge loads of the first Blocked cycle. A top or bottom cell takes its
+    // column's edge bit on the spare input of its column spread, which its row
+    // neighbors also see, and a right cell takes its three edge bits on the
+    // spare grow input. The flops are clear in every other cycle, and S is
+    // empty in the first Blocked cycle, so the spread adds nothing else. They
+    // are loaded from the seed phase and the S-and-H chain, because
+    // block_next is a longer path.
     wire edge_clear = rst || !seed_readout || !select_empty;
     reg [COLUMNS-1:0] top_load;
     reg [COLUMNS-1:0] bottom_load;
@@ -291,7 +290,8 @@ module core_grid (
                 // and S, or with H alone in the first leftover cycle. S is empty
                 // in every pick, so no pick reads. Both LUTs of the next H are
                 // placed, because the mapper otherwise splits the write select off
-                // in many cells.
+                // in many cells. The read term takes input D, the fastest one,
+                // because it ends the readout loop.
 `ifdef SYNTHESIS
                 LUT4 #(.INIT(16'h00A8)) u_read (
                     .A (hit[I]), .B (sel[I]), .C (left_first[c/2]), .D (less[I]), .Z (read_now[I])
