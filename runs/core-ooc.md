@@ -406,12 +406,14 @@ Each kept version passed the grid netlist check (`tb/core_grid_netlist.sh`,
 20,000 random cycles) and every `core` and `core_reset` case. Runs 2 and 7 were
 run in lockstep against the core of main (`tb/core_lockstep.sh main`, 200
 modules each), run 2 with the full cap and caps of 64 and 100, run 7 also with
-a cap of 300, both with resets in mid traffic in one or two of the runs. They
+a cap of 300, both with resets in mid traffic in one or two of the runs. Run 7
+also ran with a cap of 256 and once more with the full cap and resets. They
 matched every port in every cycle. The core cases fail when S is
 left set at the Blocked exit (32 errors in `mix_small`, 11 in `adversarial`),
 and the lockstep run stops on the engine's edge check when the top and bottom
-edge loads are swapped. The final version also passes lint, the planted fault
-F4 is still caught, and the top-level cases `smoke`, `mix_short`,
+edge loads are swapped. The final version also passes lint and the four-state
+run of `smoke` (`tests/unit/run_four_state.sh`), the planted fault F4 is still
+caught, and the top-level cases `smoke`, `mix_short`,
 `hand_stall`, `hand_cap_clock_loss`, `silent_link_full_rate`, `cap_loss`,
 `hand_reset_core` and `reserve_core` pass in Verilator.
 
