@@ -373,6 +373,7 @@ module control_eth_registers #(
     reg        select_mdio;
     reg        select_sequence;
     reg        select_spy;
+    reg        select_gray;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -383,6 +384,7 @@ module control_eth_registers #(
             select_mdio     <= 1'b0;
             select_sequence <= 1'b0;
             select_spy      <= 1'b0;
+            select_gray     <= 1'b0;
         end else begin
             fixed_constant  <= constant_word;
             select_soft     <= (address == SOFT_ADDRESS);
@@ -391,6 +393,7 @@ module control_eth_registers #(
             select_mdio     <= (address == MDIO_STATUS);
             select_sequence <= (address == SEQUENCE_ADDRESS);
             select_spy      <= spy_register;
+            select_gray     <= spy_register & (spy_offset == 2'd2);
         end
     end
 
@@ -434,31 +437,37 @@ module control_eth_registers #(
     end
 
     // read, in two registered stages
-    // The first stage takes every value in the cycle of the access. The second
-    // stage only selects, to keep the path from the bus address short. A
-    // counter read is answered instead by the bank, a few cycles later, with
-    // the value at the start of the cycle in which the bank sampled it.
+    // The first stage takes every value in the cycle of the access, and with
+    // it the choice of source as one-hot lines. The second stage only ORs the
+    // chosen words, to keep the path from the bus address short. A counter
+    // read is answered instead by the bank, a few cycles later, with the value
+    // at the start of the cycle in which the bank sampled it.
     reg        stage_valid;
     reg [2:0]  stage_status;
-    reg        stage_spy_source;
-    reg        stage_gray;
+    reg        stage_use_fixed;
+    reg        stage_use_spy;
+    reg        stage_use_binary;
     reg [31:0] stage_fixed;
     reg [31:0] stage_spy;
     reg [10:0] binary;
     integer    bit_index;
 
+    wire stage_take = access & ~counter_read & (status == STATUS_DONE);
+
+    // each bit its own XOR tree, since a chain of ten XORs was the deepest
+    // path of the read
     always @(*) begin
-        binary[10] = stage_spy[26];
-        for (bit_index = 9; bit_index >= 0; bit_index = bit_index - 1)
-            binary[bit_index] = binary[bit_index + 1] ^ stage_spy[16 + bit_index];
+        for (bit_index = 0; bit_index < 11; bit_index = bit_index + 1)
+            binary[bit_index] = ^(stage_spy[26:16] >> bit_index);
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             stage_valid      <= 1'b0;
             stage_status     <= STATUS_DONE;
-            stage_spy_source <= 1'b0;
-            stage_gray       <= 1'b0;
+            stage_use_fixed  <= 1'b0;
+            stage_use_spy    <= 1'b0;
+            stage_use_binary <= 1'b0;
             stage_fixed      <= 32'd0;
             stage_spy        <= 32'd0;
             read_done        <= 1'b0;
@@ -466,9 +475,10 @@ module control_eth_registers #(
         end else begin
             stage_valid      <= access & ~counter_read;
             stage_status     <= status;
-            stage_spy_source <= select_spy;
+            stage_use_fixed  <= stage_take & ~select_spy;
+            stage_use_spy    <= stage_take & select_spy;
+            stage_use_binary <= stage_take & select_gray;
             stage_fixed      <= fixed_data;
-            stage_gray       <= (spy_offset == 2'd2);
             stage_spy        <= spy_selected;
 
             read_done <= stage_valid | counter_answer;
@@ -479,19 +489,16 @@ module control_eth_registers #(
         end
     end
 
+    wire [31:0] spy_word = {stage_spy[31:27], stage_use_binary ? binary : stage_spy[26:16],
+                            stage_spy[15:0]};
+
     // The read data is zero except in the cycle of read_done, so the bus
     // needs no gate for it.
     always @(posedge clk) begin
         if (counter_answer)
             read_data <= counter_value;
-        else if (!stage_valid || stage_status != STATUS_DONE)
-            read_data <= 32'd0;
-        else if (stage_spy_source && stage_gray)
-            read_data <= {stage_spy[31:27], binary, stage_spy[15:0]};
-        else if (stage_spy_source)
-            read_data <= stage_spy;
         else
-            read_data <= stage_fixed;
+            read_data <= (stage_fixed & {32{stage_use_fixed}}) | (spy_word & {32{stage_use_spy}});
     end
 
 endmodule

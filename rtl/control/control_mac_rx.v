@@ -137,33 +137,40 @@ module control_mac_rx #(
         end
     endfunction
 
-    // The first 64 positions are looked up in a table made from the rules at
-    // elaboration, so the flags cost no carry chains. Beyond them only the
-    // parity changes.
-    function [64*9-1:0] rule_table(input integer unused);
+    // The flags of the byte after next are looked up in a table of the first
+    // 64 positions, made from the rules at elaboration, so they cost no carry
+    // chains. Beyond them only the parity changes, and the index wraps to 0
+    // after 2047 as the original count did.
+    function [64*9-1:0] rule_table(input [10:0] shift);
         integer n;
         begin
             rule_table = {64*9{1'b0}};
             for (n = 0; n < 64; n = n + 1)
-                rule_table[9*n +: 9] = rule_flags(n[10:0]);
+                rule_table[9*n +: 9] = rule_flags(n[10:0] + shift);
         end
     endfunction
 
-    localparam [64*9-1:0] FLAG_TABLE = rule_table(0);
+    localparam [64*9-1:0] LATER_TABLE = rule_table(11'd1);
 
-    function [8:0] next_flags(input [10:0] at);
+    function [8:0] later_flags(input [10:0] at);
         begin
             if (at[10:6] == 5'd0)
-                next_flags = FLAG_TABLE[9*at[5:0] +: 9];
+                later_flags = LATER_TABLE[9*at[5:0] +: 9];
+            else if (&at)
+                later_flags = rule_flags(11'd0);
             else
-                next_flags = rule_flags({5'd1, 5'd0, at[0]});
+                later_flags = rule_flags({5'd1, 5'd0, ~at[0]});
         end
     endfunction
 
-    // flags of byte 0
-    localparam [8:0] FIRST_FLAGS = 9'b1_0010_0000;
+    // flags of bytes 0 and 1
+    localparam [8:0] FIRST_FLAGS  = 9'b1_0010_0000;
+    localparam [8:0] SECOND_FLAGS = rule_flags(11'd0);
 
+    // flags_next belongs to the byte after the one being taken, so it is a
+    // register too and the UDP selects below start from flops.
     reg [8:0] flags_now;
+    reg [8:0] flags_next;
 
     // checksum words
     // udp_left counts the UDP bytes from byte 40 on once the length is known at
@@ -178,9 +185,12 @@ module control_mac_rx #(
     reg         add_last;
     reg  [10:0] store_index;
 
-    // udp_empty is udp_left == 0, kept beside it so that neither the step
-    // nor the compares below pass the subtractor.
+    // udp_empty, udp_one and udp_two are udp_left at 0, 1 and 2, kept beside
+    // it so that neither the step nor the flags below pass the subtractor or
+    // a compare of the count.
     reg         udp_empty;
+    reg         udp_one;
+    reg         udp_two;
     wire        udp_step      = flags_now[FLAG_TAIL] & ~udp_empty;
     wire [15:0] udp_left_less = udp_step ? udp_left - 16'd1 : udp_left;
     wire [15:0] udp_left_next = flags_now[FLAG_LENGTH] ? word - 16'd6 : udp_left_less;
@@ -188,9 +198,11 @@ module control_mac_rx #(
     // At the length byte the count is compared through the length itself, so
     // the new byte does not pass the subtractor on its way to the flags.
     wire udp_left_zero = flags_now[FLAG_LENGTH] ? (word == 16'd6) :
-                         udp_step ? (udp_left == 16'd1) : udp_empty;
+                         udp_step ? udp_one : udp_empty;
     wire udp_left_one  = flags_now[FLAG_LENGTH] ? (word == 16'd7) :
-                         udp_step ? (udp_left == 16'd2) : (udp_left == 16'd1);
+                         udp_step ? udp_two : udp_one;
+    wire udp_left_two  = flags_now[FLAG_LENGTH] ? (word == 16'd8) :
+                         udp_step ? (udp_left == 16'd3) : udp_two;
 
     // The IPv4 header sums ten words and the UDP sum at most 760, so 20 and
     // 28 bits hold them before the fold.
@@ -202,7 +214,6 @@ module control_mac_rx #(
                           ({11'd0, word, 1'b0} & {28{add_double}}) |
                           ({12'd0, byte_data, 8'd0} & {28{add_last}});
 
-    wire [8:0] flags_next  = next_flags(index);
     wire       inside_next = flags_now[FLAG_EARLY] | ~udp_left_zero;
     wire       last_next   = index[0] & ~flags_now[FLAG_EARLY] & udp_left_one;
 
@@ -234,6 +245,8 @@ module control_mac_rx #(
             udp_operations  <= 13'h1FFE;
             udp_left        <= 16'd0;
             udp_empty       <= 1'b1;
+            udp_one         <= 1'b0;
+            udp_two         <= 1'b0;
             udp_inside      <= 1'b1;
             add_word        <= 1'b0;
             add_double      <= 1'b0;
@@ -242,6 +255,7 @@ module control_mac_rx #(
             operation_word  <= 24'd0;
             store_index     <= 11'd0;
             flags_now       <= 9'd0;
+            flags_next      <= 9'd0;
             reserved_bad    <= 1'b0;
             receive_error   <= 1'b0;
             too_long        <= 1'b0;
@@ -275,6 +289,8 @@ module control_mac_rx #(
                             udp_operations  <= 13'h1FFE;
                             udp_left        <= 16'd0;
                             udp_empty       <= 1'b1;
+                            udp_one         <= 1'b0;
+                            udp_two         <= 1'b0;
                             udp_inside      <= 1'b1;
                             add_word        <= 1'b0;
                             add_double      <= 1'b0;
@@ -282,6 +298,7 @@ module control_mac_rx #(
                             operation_phase <= 3'd0;
                             store_index     <= 11'd0;
                             flags_now       <= FIRST_FLAGS;
+                            flags_next      <= SECOND_FLAGS;
                             too_long        <= 1'b0;
                             reserved_bad    <= 1'b0;
                             receive_error   <= byte_error;
@@ -315,6 +332,7 @@ module control_mac_rx #(
                     end else if (data_byte) begin
                         index         <= index + 11'd1;
                         flags_now     <= flags_next;
+                        flags_next    <= later_flags(index);
                         if (index == 11'd1518)
                             too_long <= 1'b1;
                         crc           <= crc_next;
@@ -336,6 +354,8 @@ module control_mac_rx #(
                         end
                         udp_left   <= udp_left_next;
                         udp_empty  <= udp_left_zero;
+                        udp_one    <= udp_left_one;
+                        udp_two    <= udp_left_two;
                         udp_inside <= inside_next;
                         add_word   <= flags_next[FLAG_PSEUDO] |
                                       (~flags_next[FLAG_LENGTH] & flags_next[FLAG_UDP] & inside_next);

@@ -113,8 +113,9 @@ module control_mac_tx #(
     reg [3:0]   pad_length;
     reg [15:0]  checksum;
     reg [5:0]   header_position;
-    reg [10:0]  left;
+    reg [11:0]  left;
     reg [9:0]   operation_byte;
+    reg [9:0]   ahead_byte;
     reg [31:0]  crc;
 
     // header checksum, three cycles
@@ -127,10 +128,11 @@ module control_mac_tx #(
 
     // reply store
     // The store is read two bytes ahead, because its word passes a second
-    // register after the block RAM. The engine never builds in the slot that
-    // is being sent, so the RAM needs no bypass for a read and a write of one
-    // address.
-    wire [7:0]  ahead_word = operation_byte[9:2] + {7'd0, operation_byte[1]};
+    // register after the block RAM, and ahead_byte counts those two bytes in
+    // front of operation_byte so that the RAM address comes from flops. The
+    // engine never builds in the slot that is being sent, so the RAM needs no
+    // bypass for a read and a write of one address.
+    wire [7:0]  ahead_word = ahead_byte[9:2];
     reg  [31:0] store_read;
     reg  [31:0] store_word;
 
@@ -275,10 +277,14 @@ module control_mac_tx #(
     // After the header the frame goes on with the operations, the padding to
     // 60 bytes or the FCS, whichever comes first. Both choices are made before
     // the frame starts.
+    // Each part is counted down from its length less two, so that its last
+    // byte is the one at which left turns negative and the end of a part is a
+    // single flop, left[11].
     reg [3:0]  after_header;
     reg [3:0]  after_data;
-    reg [10:0] header_next_left;
-    reg [10:0] data_next_left;
+    reg [11:0] header_next_left;
+    reg [11:0] data_next_left;
+    wire       part_end = left[11];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -300,15 +306,16 @@ module control_mac_tx #(
             pad_length      <= 4'd0;
             after_header     <= FCS;
             after_data       <= FCS;
-            header_next_left <= 11'd0;
-            data_next_left   <= 11'd0;
+            header_next_left <= 12'd0;
+            data_next_left   <= 12'd0;
             checksum        <= 16'd0;
             sum_fixed       <= 20'd0;
             sum_address     <= 20'd0;
             sum_total       <= 20'd0;
             header_position <= 6'd0;
-            left            <= 11'd0;
+            left            <= 12'd0;
             operation_byte  <= 10'd0;
+            ahead_byte      <= 10'd2;
             crc             <= 32'hFFFFFFFF;
             stage_valid     <= 1'b0;
             stage_kind      <= KIND_PREAMBLE;
@@ -382,9 +389,9 @@ module control_mac_tx #(
                     sum_total        <= sum_fixed + sum_address;
                     after_header     <= (count != 8'd0) ? OPERATIONS : (pad_length != 4'd0) ? PAD : FCS;
                     after_data       <= (pad_length != 4'd0) ? PAD : FCS;
-                    header_next_left <= (count != 8'd0) ? {count, 3'b000} - 11'd1 :
-                                        (pad_length != 4'd0) ? {7'd0, pad_length} - 11'd1 : 11'd3;
-                    data_next_left   <= (pad_length != 4'd0) ? {7'd0, pad_length} - 11'd1 : 11'd3;
+                    header_next_left <= (count != 8'd0) ? {1'b0, count, 3'b000} - 12'd2 :
+                                        (pad_length != 4'd0) ? {8'd0, pad_length} - 12'd2 : 12'd2;
+                    data_next_left   <= (pad_length != 4'd0) ? {8'd0, pad_length} - 12'd2 : 12'd2;
                 end
 
                 FOLD: begin
@@ -394,8 +401,9 @@ module control_mac_tx #(
 
                 LOAD: begin
                     state          <= PREAMBLE;
-                    left           <= 11'd7;
+                    left           <= 12'd6;
                     operation_byte <= 10'd0;
+                    ahead_byte     <= 10'd2;
                     crc            <= 32'hFFFFFFFF;
                     header_position <= 6'd0;
                 end
@@ -404,11 +412,11 @@ module control_mac_tx #(
                 // leads by one from the SFD on
                 PREAMBLE: begin
                     stage_valid <= 1'b1;
-                    stage_kind  <= (left == 11'd0) ? KIND_SFD : KIND_PREAMBLE;
-                    left        <= left - 11'd1;
-                    if (left == 11'd0) begin
+                    stage_kind  <= part_end ? KIND_SFD : KIND_PREAMBLE;
+                    left        <= left - 12'd1;
+                    if (part_end) begin
                         state           <= HEADER;
-                        left            <= 11'd49;
+                        left            <= 12'd48;
                         header_position <= 6'd1;
                     end
                 end
@@ -418,8 +426,8 @@ module control_mac_tx #(
                     stage_kind  <= KIND_DATA;
                     stage_byte      <= header_ahead;
                     header_position <= header_position + 6'd1;
-                    left        <= left - 11'd1;
-                    if (left == 11'd0) begin
+                    left        <= left - 12'd1;
+                    if (part_end) begin
                         state <= after_header;
                         left  <= header_next_left;
                     end
@@ -430,8 +438,9 @@ module control_mac_tx #(
                     stage_kind     <= KIND_DATA;
                     stage_byte     <= store_byte;
                     operation_byte <= operation_byte + 10'd1;
-                    left           <= left - 11'd1;
-                    if (left == 11'd0) begin
+                    ahead_byte     <= ahead_byte + 10'd1;
+                    left           <= left - 12'd1;
+                    if (part_end) begin
                         state <= after_data;
                         left  <= data_next_left;
                     end
@@ -441,28 +450,28 @@ module control_mac_tx #(
                     stage_valid <= 1'b1;
                     stage_kind  <= KIND_DATA;
                     stage_byte  <= 8'd0;
-                    left        <= left - 11'd1;
-                    if (left == 11'd0) begin
+                    left        <= left - 12'd1;
+                    if (part_end) begin
                         state <= FCS;
-                        left  <= 11'd3;
+                        left  <= 12'd2;
                     end
                 end
 
                 FCS: begin
                     stage_valid <= 1'b1;
                     stage_kind  <= KIND_FCS;
-                    stage_fcs   <= 2'd3 - left[1:0];
-                    left        <= left - 11'd1;
-                    if (left == 11'd0) begin
+                    stage_fcs   <= 2'd2 - left[1:0];
+                    left        <= left - 12'd1;
+                    if (part_end) begin
                         state <= GAP;
-                        left  <= 11'd12;
+                        left  <= 12'd11;
                     end
                 end
 
                 // one cycle for the last FCS byte, then 12 idle cycles
                 default: begin
-                    left <= left - 11'd1;
-                    if (left == 11'd0) begin
+                    left <= left - 12'd1;
+                    if (part_end) begin
                         state           <= IDLE;
                         sent_pulse      <= 1'b1;
                         arp_sent_pulse  <= is_arp;
