@@ -224,7 +224,9 @@ module control_eth_registers #(
 
     // spy control, three registers per spy from 0x20
     wire [2:0] spy_index  = address[4:2];
-    wire       spy_space  = (address >= 8'h20) & (address <= 8'h33);
+    // The ranges are matched bit by bit, because yosys makes a range compare
+    // into a carry chain, which was the deepest part of the decode.
+    wire       spy_space  = (address[7:4] == 4'h2) | (address[7:2] == 6'b001100);
     wire [1:0] spy_offset = address[1:0];
     reg        link;
 
@@ -335,7 +337,7 @@ module control_eth_registers #(
     // AND-OR of the variable values, so no path runs from the address through
     // the whole register map.
     wire low_space     = (address[7:4] == 4'h0);
-    wire counter_space = (address[7:4] == 4'h1) & (address[3:0] <= 4'hD);
+    wire counter_space = (address[7:4] == 4'h1) & (address[3:1] != 3'b111);
     wire spy_register  = spy_space & (spy_offset != 2'd3);
     wire valid_address = (low_space & (address[3:0] != 4'hE)) | counter_space | spy_register;
     wire writable      = (address == SOFT_ADDRESS) | (address == PHY_ADDRESS) | (address == MDIO_COMMAND) |
@@ -425,7 +427,7 @@ module control_eth_registers #(
             target_phy   <= (address == PHY_ADDRESS);
             target_mdio  <= (address == MDIO_COMMAND);
             target_clear <= (address == CLEAR_ADDRESS);
-            target_counter <= (address >= 8'h10) & (address <= 8'h1D);
+            target_counter <= counter_space;
             for (spy_target = 0; spy_target < 5; spy_target = spy_target + 1) begin
                 target_control[spy_target] <= spy_space && (spy_index == spy_target[2:0]) && (spy_offset == 2'd0);
                 target_event[spy_target]   <= spy_space && (spy_index == spy_target[2:0]) && (spy_offset == 2'd1);
