@@ -303,7 +303,11 @@ first 50 are kept for the field checks. The
 UDP sum covers bytes 34 to 33 + UDP length, with a last odd byte padded. The
 IPv4 sum adds ten words and the UDP sum at most 760, so they are kept in 20 and
 28 bits before the fold, and the position flags of the first 64 bytes come from
-a table indexed by the byte count, so they need no carry chains. From byte 50
+a table indexed by the byte count, so they need no carry chains. The table gives
+the flags of the byte after next, so the flags of the byte being taken and of
+the one after it are both registers. The UDP byte count keeps three flags beside
+it (0, 1 and 2 bytes left), and the checksum selects of the next byte are worked
+out from these flags rather than from a compare of the count. From byte 50
 on, the reserved bits of each operation are checked as they pass and
 the operation words are written into the receive slot. The field compares are
 registered in the end mark's cycle, every check of the frame table in *Ports
@@ -398,8 +402,11 @@ and zero padding to 60 bytes, then the FCS. A header byte is picked from the
 frame's fields by its position, in two registered steps: each group of eight
 positions picks its byte by the low bits of the position, and the next cycle
 chooses the group.
-Each part is counted down on its own, and the CRC is stepped in an output stage
-apart from the byte select. The reply slot is read two bytes ahead, because
+Each part is counted down on its own from its length less two, so its last
+byte is the one at which the counter turns negative and the end of a part is
+the counter's sign bit. The CRC is stepped in an output stage
+apart from the byte select. The reply slot is read two bytes ahead, from a byte
+counter kept two ahead of the one sent, because
 its word passes a second register after the block RAM. A frame is 8 bytes
 of preamble and SFD, at least 60 bytes of data and 4 of FCS, then 12 idle
 cycles. The largest reply, 128 operations, is 1,074 data bytes plus the FCS,
@@ -415,7 +422,10 @@ Register bus and bridges
 
 The bus decodes each address to the eth registers, a spy window, a bridge or
 nothing (status 1 at once). It registers that decode in the cycle before the
-access starts, from the address that the engine has already put on it. For a bridged block it checks the domain first:
+access starts, from the address and write bit that the engine has already put
+on it, and with it the status of an access that ends at once and the busy
+flag of the addressed spy, so the start decides from registered flags through
+one gate. For a bridged block it checks the domain first:
 blocked gives status 5, in reset gives status 3, and only then is the access
 forwarded. "In reset" is the domain's ``SOFT_RESET`` bit or its reset level
 seen through a ``sync_bit``, so every access after a soft-reset write gets
@@ -587,7 +597,8 @@ overflows sets the saturated bit and reads 0xFFFFFFFF from then on. The sample
 and the RAM write are five stages apart:
 
 1. sample the LFSR through an AND-OR mux, read the RAM word
-2. RAM word out (zeroed if the counter is still owed a sweep), table lookup
+2. RAM word out (zeroed if the counter is still owed a sweep, which is judged
+   from the sweep compares registered in stage 1), table lookup
 3. both registered, because the block RAM outputs arrive late
 4. distance of the positions
 5. sum and saturation, RAM write and read answer
@@ -705,8 +716,9 @@ the state that eth sees has changed, so the eth side never sees an arm done
 before it sees the spy running. A window read returns status 6 while the state
 seen in eth is capturing or triggered, or while an arm is on its way, unless
 the capture clock is reported stopped. The busy flag that the bus checks is a
-registered copy, one eth cycle old, which is safe because an arm is written at
-least eight eth cycles before the next access starts. The write address jumps to 0 at
+registered copy, and the bus takes it with the address decode, so it is two eth
+cycles old at the start. That is safe because an arm is written at least eight
+eth cycles before the next access starts. The write address jumps to 0 at
 an arm, which is not a one-bit Gray step, so ``SPY_STATUS`` [26:16] can show
 any value for two eth cycles after an arm takes effect.
 

@@ -81,6 +81,13 @@ module control_bus (
     reg [5:0]  bridge_open;
     reg [5:0]  blocked_seen;
     reg [5:0]  reset_seen;
+    reg [2:0]  quick_status;
+
+    // The busy flag of the addressed spy is taken with the decode as well, so
+    // it is two cycles old at the start. That is safe because an arm is
+    // written at least eight cycles before the next access starts.
+    reg        spy_held;
+    wire [7:0] busy_lines = {3'b000, spy_busy};
 
     always @(posedge clk) begin
         blocked_seen <= domain_blocked;
@@ -97,6 +104,8 @@ module control_bus (
             domain_stopped   <= 1'b0;
             domain_resetting <= 1'b0;
             bridge_open      <= 6'd0;
+            quick_status     <= STATUS_NONE;
+            spy_held         <= 1'b0;
         end else begin
             to_eth           <= (address[15:8] == 8'h00);
             to_spy           <= (spy_block >= 5'd2) & (spy_block <= 5'd6);
@@ -106,8 +115,22 @@ module control_bus (
             domain_stopped   <= |(domain_next & blocked_seen);
             domain_resetting <= |(domain_next & reset_seen);
             bridge_open      <= domain_next & ~blocked_seen & ~reset_seen;
+            spy_held         <= busy_lines[spy_block[2:0] - 3'd2];
+            if (|domain_next)
+                quick_status <= |(domain_next & blocked_seen) ? STATUS_BLOCKED : STATUS_IN_RESET;
+            else if ((spy_block >= 5'd2) && (spy_block <= 5'd6))
+                quick_status <= write ? STATUS_READ_ONLY : STATUS_BUSY;
+            else
+                quick_status <= STATUS_NONE;
         end
     end
+
+    // outcome of a start
+    // An access runs on the eth registers, a spy or a bridge, or ends at once
+    // with quick_status. Each is one gate of registered flags.
+    wire run_bridge = to_bridge & ~domain_stopped & ~domain_resetting;
+    wire run_spy    = to_spy & ~write & ~spy_held;
+    wire quick      = ~to_eth & ~run_bridge & ~run_spy;
 
     assign eth_access     = start & to_eth;
     assign eth_write      = write;
@@ -220,36 +243,25 @@ module control_bus (
             case (state)
                 IDLE:
                     if (start) begin
+                        if (to_bridge)
+                            bridge_selected <= domain;
+                        if (to_spy) begin
+                            spy_selected <= 5'd1 << spy_index;
+                            spy_address  <= address[10:0];
+                        end
                         if (to_eth) begin
                             state       <= ETH;
                             eth_capture <= 1'b1;
-                        end else if (to_bridge) begin
-                            bridge_selected <= domain;
-                            if (domain_stopped) begin
-                                done   <= 1'b1;
-                                status <= STATUS_BLOCKED;
-                            end else if (domain_resetting) begin
-                                done   <= 1'b1;
-                                status <= STATUS_IN_RESET;
-                            end else begin
-                                state          <= BRIDGE;
-                                bridge_capture <= domain;
-                            end
-                        end else if (to_spy) begin
-                            spy_selected <= 5'd1 << spy_index;
-                            spy_address  <= address[10:0];
-                            if (write) begin
-                                done   <= 1'b1;
-                                status <= STATUS_READ_ONLY;
-                            end else if (spy_busy[spy_index]) begin
-                                done   <= 1'b1;
-                                status <= STATUS_BUSY;
-                            end else begin
-                                state <= SPY;
-                            end
-                        end else begin
+                        end
+                        if (run_bridge) begin
+                            state          <= BRIDGE;
+                            bridge_capture <= domain;
+                        end
+                        if (run_spy)
+                            state <= SPY;
+                        if (quick) begin
                             done   <= 1'b1;
-                            status <= STATUS_NONE;
+                            status <= quick_status;
                         end
                     end
 

@@ -335,11 +335,7 @@ module control_counter_bank #(
     // a stolen counter is still owed if it lies from next to last, cyclically
     wire owed_from_next = (plan_index >= next);
     wire owed_to_last   = (plan_index <= plan_last);
-    wire owed = (next <= plan_last) ? (owed_from_next & owed_to_last) : (owed_from_next | owed_to_last);
-
-    // A group in reset, or in its first cycle after, has no sweep bounds yet
-    // and owes everything.
-    wire plan_cleared = plan_fresh | (plan_sweeping & (~plan_steal | owed));
+    wire owed_wraps     = (next > plan_last);
 
     // ------------------------------------------------------------------
     // pipeline
@@ -351,7 +347,9 @@ module control_counter_bank #(
     reg [REQUESTERS-1:0] answer1, answer2, answer3, answer4;
     reg [INDEX_BITS-1:0] index1, index2, index3, index4;
     reg [K-1:0]          lfsr1;
-    reg                  kept1, cleared1, kind1;
+    reg                  kept1, kind1;
+    reg                  fresh1, sweeping1, steal1;
+    reg                  from_next1, to_last1, wraps1;
     reg [WORD-1:0]       word1;
     reg [WORD-1:0]       word2;
     reg [WORD-1:0]       word3;
@@ -461,12 +459,24 @@ module control_counter_bank #(
     end
 
     // the words of counters still to be swept read as zero
+    // The sweep compares are registered on their own and combined in stage
+    // 2, because the compares and the combination did not fit one eth cycle.
+    // A group in reset, or in its first cycle after, has no sweep bounds yet
+    // and owes everything.
+    wire owed1    = wraps1 ? (from_next1 | to_last1) : (from_next1 & to_last1);
+    wire cleared1 = fresh1 | (sweeping1 & (~steal1 | owed1));
+
     always @(posedge clk) begin
-        index1   <= plan_index;
-        lfsr1    <= sample[K-1:0];
-        kept1    <= sample[K] & plan_kept_valid;
-        cleared1 <= plan_cleared;
-        kind1    <= SATURATE[plan_index];
+        index1     <= plan_index;
+        lfsr1      <= sample[K-1:0];
+        kept1      <= sample[K] & plan_kept_valid;
+        fresh1     <= plan_fresh;
+        sweeping1  <= plan_sweeping;
+        steal1     <= plan_steal;
+        from_next1 <= owed_from_next;
+        to_last1   <= owed_to_last;
+        wraps1     <= owed_wraps;
+        kind1      <= SATURATE[plan_index];
 
         index2 <= index1;
         kind2  <= kind1;

@@ -100,7 +100,17 @@ module control_executor (
         else
             build_free <= ~(slot_busy & (busy_slot == build_slot));
     end
-    wire last_operation = ({1'b0, operation} + 8'd1 == request_count);
+
+    // The last-operation compare is registered, since operation and the
+    // count settle at least four cycles before ANSWER uses it.
+    reg last_operation;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            last_operation <= 1'b0;
+        else
+            last_operation <= ({1'b0, operation} + 8'd1 == request_count);
+    end
 
     assign operation_address = {operation, second_word};
 
