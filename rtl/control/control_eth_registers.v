@@ -336,12 +336,19 @@ module control_eth_registers #(
     // one select line per variable register. The access cycle then takes an
     // AND-OR of the variable values, so no path runs from the address through
     // the whole register map.
-    wire low_space     = (address[7:4] == 4'h0);
-    wire counter_space = (address[7:4] == 4'h1) & (address[3:1] != 3'b111);
-    wire spy_register  = spy_space & (spy_offset != 2'd3);
-    wire valid_address = (low_space & (address[3:0] != 4'hE)) | counter_space | spy_register;
-    wire writable      = (address == SOFT_ADDRESS) | (address == PHY_ADDRESS) | (address == MDIO_COMMAND) |
-                         (address == CLEAR_ADDRESS) | (spy_register & (spy_offset != 2'd2));
+    // Both checks are written as a choice by the high nibble among terms of
+    // the low one, to keep the decode shallow.
+    wire       low_space     = (address[7:4] == 4'h0);
+    wire       counter_space = (address[7:4] == 4'h1) & (address[3:1] != 3'b111);
+    wire       spy_register  = spy_space & (spy_offset != 2'd3);
+    wire [3:0] low           = address[3:0];
+    wire       valid_address = low_space & (low != 4'hE) | counter_space |
+                               (address[7:4] == 4'h2) & (low[1:0] != 2'd3) |
+                               (address[7:4] == 4'h3) & (low[3:2] == 2'd0) & (low[1:0] != 2'd3);
+    wire       writable      = low_space & ((low == SOFT_ADDRESS[3:0]) | (low == PHY_ADDRESS[3:0]) |
+                                            (low == MDIO_COMMAND[3:0]) | (low == CLEAR_ADDRESS[3:0])) |
+                               (address[7:4] == 4'h2) & ~low[1] |
+                               (address[7:4] == 4'h3) & (low[3:2] == 2'd0) & ~low[1];
 
     always @(*) begin
         if (!valid_address)
@@ -422,7 +429,7 @@ module control_eth_registers #(
             spy_select     <= 15'd0;
         end else begin
             status_early <= status_decode;
-            write_early  <= write & (status_decode == STATUS_DONE);
+            write_early  <= write & valid_address & writable;
             target_soft  <= (address == SOFT_ADDRESS);
             target_phy   <= (address == PHY_ADDRESS);
             target_mdio  <= (address == MDIO_COMMAND);
