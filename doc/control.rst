@@ -368,7 +368,7 @@ would build in, which happens only when two replies follow each other closely.
 Operations start at least eight eth cycles apart, because each one reads its
 two words from the slot, waits for the bus and writes its two reply words. The
 bus answers an eth register after three cycles, an eth counter after about
-nine, a spy window after four, and a bridge after a few cycles of each clock.
+nine, a spy window after five, and a bridge after a few cycles of each clock.
 An eth register read takes every value in the cycle in which the bus starts the
 access, and the two cycles after it only select and register, because the spy
 registers make a mux too deep for one 6 ns cycle. An eth counter is read from
@@ -378,10 +378,11 @@ decode their write targets, the status, the word of the constant registers and
 a select line for each variable register from it into registers in that cycle,
 so the access cycle only gates the writes and ORs the selected values. The eth
 registers get their own copy of the low address byte, because that decode sits
-apart from the bus. A spy word passes a second register after its block RAM,
-whose output comes 4.3 ns into the cycle. That register, like the eth
-registers' answer, holds zero outside the cycle in which it is taken, so the
-bus ORs them without a select. The reply data is the value read, or the value
+apart from the bus. A spy word passes two registers after its block RAM,
+whose output comes 4.3 ns into the cycle (5.05 ns on grade 7). The first of
+them drives nothing else, so it can be placed next to the RAM. The second,
+like the eth registers' answer, holds zero outside the cycle in which it is
+taken, so the bus ORs them without a select. The reply data is the value read, or the value
 written whatever the status. The bus keeps the last word that it gathered and
 does not clear it, and the engine writes zero data for any status but 0. The
 data field of a read request is ignored.

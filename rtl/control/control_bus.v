@@ -57,6 +57,7 @@ module control_bus (
     localparam [2:0] SPY_OUT  = 3'd3;
     localparam [2:0] BRIDGE   = 3'd4;
     localparam [2:0] ETH      = 3'd5;
+    localparam [2:0] SPY_HOLD = 3'd6;
 
     // decode, a cycle ahead
     // The engine puts the address on the bus a cycle before it starts the
@@ -81,7 +82,6 @@ module control_bus (
     reg [5:0]  bridge_open;
     reg [5:0]  blocked_seen;
     reg [5:0]  reset_seen;
-    reg [2:0]  quick_status;
 
     // The busy flag of the addressed spy is taken with the decode as well, so
     // it is two cycles old at the start. That is safe because an arm is
@@ -104,7 +104,6 @@ module control_bus (
             domain_stopped   <= 1'b0;
             domain_resetting <= 1'b0;
             bridge_open      <= 6'd0;
-            quick_status     <= STATUS_NONE;
             spy_held         <= 1'b0;
         end else begin
             to_eth           <= (address[15:8] == 8'h00);
@@ -116,21 +115,17 @@ module control_bus (
             domain_resetting <= |(domain_next & reset_seen);
             bridge_open      <= domain_next & ~blocked_seen & ~reset_seen;
             spy_held         <= busy_lines[spy_block[2:0] - 3'd2];
-            if (|domain_next)
-                quick_status <= |(domain_next & blocked_seen) ? STATUS_BLOCKED : STATUS_IN_RESET;
-            else if ((spy_block >= 5'd2) && (spy_block <= 5'd6))
-                quick_status <= write ? STATUS_READ_ONLY : STATUS_BUSY;
-            else
-                quick_status <= STATUS_NONE;
         end
     end
 
     // outcome of a start
     // An access runs on the eth registers, a spy or a bridge, or ends at once
     // with quick_status. Each is one gate of registered flags.
-    wire run_bridge = to_bridge & ~domain_stopped & ~domain_resetting;
-    wire run_spy    = to_spy & ~write & ~spy_held;
-    wire quick      = ~to_eth & ~run_bridge & ~run_spy;
+    wire       run_bridge   = to_bridge & ~domain_stopped & ~domain_resetting;
+    wire       run_spy      = to_spy & ~write & ~spy_held;
+    wire       quick        = ~to_eth & ~run_bridge & ~run_spy;
+    wire [2:0] quick_status = to_bridge ? (domain_stopped ? STATUS_BLOCKED : STATUS_IN_RESET) :
+                              to_spy    ? (write ? STATUS_READ_ONLY : STATUS_BUSY) : STATUS_NONE;
 
     assign eth_access     = start & to_eth;
     assign eth_write      = write;
@@ -204,7 +199,7 @@ module control_bus (
     // one-hot capture lines, and the last cycle's word is kept. A spy's word
     // is zero outside the cycle after its load, and the eth registers' word is
     // zero outside their answer, so neither needs a capture line here.
-    assign spy_load = spy_selected & {5{state == SPY_WAIT}};
+    assign spy_load = spy_selected & {5{state == SPY_HOLD}};
 
     reg        eth_capture;
     reg [4:0]  spy_capture;
@@ -275,11 +270,14 @@ module control_bus (
                     end
 
                 // the spy RAM takes the address on this edge, and its word
-                // passes two registers
+                // passes three registers
                 SPY:
                     state <= SPY_WAIT;
 
-                SPY_WAIT: begin
+                SPY_WAIT:
+                    state <= SPY_HOLD;
+
+                SPY_HOLD: begin
                     state       <= SPY_OUT;
                     spy_capture <= spy_selected;
                 end

@@ -260,15 +260,18 @@ module control_spy #(
     assign state      = state_seen;
     assign write_gray = gray_seen;
 
-    // read port, with a second register because the block RAM's own output
+    // read port, with two more registers because the block RAM's own output
     // is late in the cycle
-    // The second register holds zero except in the cycle after a load, so the
-    // bus can OR the five spies.
+    // read_hold drives nothing but read_data, so it can be placed beside the
+    // RAM, which read_data, pulled towards the bus, was not. read_data holds
+    // zero except in the cycle after a load, so the bus can OR the five spies.
     reg [31:0] read_word;
+    reg [31:0] read_hold;
 
     always @(posedge clk_eth) begin
         read_word <= memory[read_address];
-        read_data <= read_load ? read_word : 32'd0;
+        read_hold <= read_word;
+        read_data <= read_load ? read_hold : 32'd0;
     end
 
 endmodule
