@@ -336,24 +336,29 @@ module control_eth_registers #(
     // one select line per variable register. The access cycle then takes an
     // AND-OR of the variable values, so no path runs from the address through
     // the whole register map.
-    // Both checks are written as a choice by the high nibble among terms of
-    // the low one, to keep the decode shallow.
-    wire       low_space     = (address[7:4] == 4'h0);
+    // Both checks are a choice by the high nibble among terms of the low one.
+    // The nibble terms are kept as LUT outputs, because abc otherwise shares
+    // them with the rest of the decode, which left the status seven LUTs deep.
     wire       counter_space = (address[7:4] == 4'h1) & (address[3:1] != 3'b111);
     wire       spy_register  = spy_space & (spy_offset != 2'd3);
     wire [3:0] low           = address[3:0];
-    wire       valid_address = low_space & (low != 4'hE) | counter_space |
-                               (address[7:4] == 4'h2) & (low[1:0] != 2'd3) |
-                               (address[7:4] == 4'h3) & (low[3:2] == 2'd0) & (low[1:0] != 2'd3);
-    wire       writable      = low_space & ((low == SOFT_ADDRESS[3:0]) | (low == PHY_ADDRESS[3:0]) |
-                                            (low == MDIO_COMMAND[3:0]) | (low == CLEAR_ADDRESS[3:0])) |
-                               (address[7:4] == 4'h2) & ~low[1] |
-                               (address[7:4] == 4'h3) & (low[3:2] == 2'd0) & ~low[1];
+
+    (* keep *) wire [3:0] high_space   = {address[7:4] == 4'h3, address[7:4] == 4'h2,
+                                          address[7:4] == 4'h1, address[7:4] == 4'h0};
+    (* keep *) wire [3:0] low_valid    = {(low[3:2] == 2'd0) & (low[1:0] != 2'd3), low[1:0] != 2'd3,
+                                          low[3:1] != 3'b111, low != 4'hE};
+    (* keep *) wire [3:0] low_writable = {(low[3:2] == 2'd0) & ~low[1], ~low[1], 1'b0,
+                                          (low == SOFT_ADDRESS[3:0]) | (low == PHY_ADDRESS[3:0]) |
+                                          (low == MDIO_COMMAND[3:0]) | (low == CLEAR_ADDRESS[3:0])};
+
+    wire valid_address = |(high_space & low_valid);
+    wire writable      = |(high_space & low_writable);
+    wire read_only     = |(high_space & low_valid & ~low_writable);
 
     always @(*) begin
         if (!valid_address)
             status_decode = STATUS_NONE;
-        else if (write && !writable)
+        else if (write && read_only)
             status_decode = STATUS_READ_ONLY;
         else
             status_decode = STATUS_DONE;
