@@ -368,11 +368,12 @@ would build in, which happens only when two replies follow each other closely.
 Operations start at least eight eth cycles apart, because each one reads its
 two words from the slot, waits for the bus and writes its two reply words. The
 bus answers an eth register after three cycles, an eth counter after about
-nine, a spy window after five, and a bridge after a few cycles of each clock.
+ten, a spy window after five, and a bridge after a few cycles of each clock.
 An eth register read takes every value in the cycle in which the bus starts the
 access, and the two cycles after it only select and register, because the spy
 registers make a mux too deep for one 6 ns cycle. An eth counter is read from
-its counter bank instead (*Counter banks*, below). The engine puts the address and the write
+its counter bank instead (*Counter banks*, below), which is asked from the
+cycle after the access so that the start does not reach the bank's steal. The engine puts the address and the write
 bit on the bus a cycle before it starts the access, and the eth registers
 decode their write targets, the status, the word of the constant registers and
 a select line for each variable register from it into registers in that cycle,

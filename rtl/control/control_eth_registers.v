@@ -183,6 +183,8 @@ module control_eth_registers #(
     wire [13:0] steps = {sent_pulse, timeout_pulse, operation_error_pulse, sequence_error_pulse,
                          repeat_pulse, request_pulse, arp_sent_pulse, drop_pulse, frame_pulse};
 
+    // The bank is asked from the cycle after the access, through counter_wait
+    // alone, so that the bus start does not run on into the bank's steal.
     reg         counter_wait;
     wire        counter_read = access & ~write & target_counter;
     wire        counter_grant;
@@ -206,7 +208,7 @@ module control_eth_registers #(
         .group_reset  (rst),
         .group_clear  (clear),
         .step         (steps),
-        .request      (counter_read | counter_wait),
+        .request      (counter_wait),
         .request_index(address[3:0]),
         .grant        (counter_grant),
         .answer       (counter_answer),
