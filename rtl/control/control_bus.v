@@ -69,13 +69,16 @@ module control_bus (
     // earlier. A block that ends in that time is seen two cycles later, as if
     // the late acknowledge had come two cycles later.
     wire [4:0] spy_block = address[15:11];
+    wire [4:0] spy_next  = {spy_block == 5'd6, spy_block == 5'd5, spy_block == 5'd4,
+                            spy_block == 5'd3, spy_block == 5'd2};
     wire       rx_space    = (address[15:8] == 8'h01);
     wire [5:0] domain_next = {address[15:8] == 8'h03, address[15:8] == 8'h02,
                               {4{rx_space}} & (4'd1 << address[7:6])};
     reg        to_eth;
     reg        to_spy;
     reg        to_bridge;
-    reg [2:0]  spy_index;
+    reg [4:0]  spy_hit;
+    reg        spy_writing;
     reg [5:0]  domain;
     reg        domain_stopped;
     reg        domain_resetting;
@@ -87,7 +90,6 @@ module control_bus (
     // it is two cycles old at the start. That is safe because an arm is
     // written at least eight cycles before the next access starts.
     reg        spy_held;
-    wire [7:0] busy_lines = {3'b000, spy_busy};
 
     always @(posedge clk) begin
         blocked_seen <= domain_blocked;
@@ -99,7 +101,8 @@ module control_bus (
             to_eth           <= 1'b0;
             to_spy           <= 1'b0;
             to_bridge        <= 1'b0;
-            spy_index        <= 3'd0;
+            spy_hit          <= 5'd0;
+            spy_writing      <= 1'b0;
             domain           <= 6'd0;
             domain_stopped   <= 1'b0;
             domain_resetting <= 1'b0;
@@ -107,25 +110,28 @@ module control_bus (
             spy_held         <= 1'b0;
         end else begin
             to_eth           <= (address[15:8] == 8'h00);
-            to_spy           <= (spy_block >= 5'd2) & (spy_block <= 5'd6);
+            to_spy           <= |spy_next;
             to_bridge        <= |domain_next;
-            spy_index        <= spy_block[2:0] - 3'd2;
+            spy_hit          <= spy_next;
+            spy_writing      <= |spy_next & write;
             domain           <= domain_next;
             domain_stopped   <= |(domain_next & blocked_seen);
             domain_resetting <= |(domain_next & reset_seen);
             bridge_open      <= domain_next & ~blocked_seen & ~reset_seen;
-            spy_held         <= busy_lines[spy_block[2:0] - 3'd2];
+            spy_held         <= |(spy_next & spy_busy);
         end
     end
 
     // outcome of a start
     // An access runs on the eth registers, a spy or a bridge, or ends at once
-    // with quick_status. Each is one gate of registered flags.
+    // with quick_status. Each is one gate of registered flags, and the write
+    // bit is taken with the decode too, because it comes from the far side of
+    // the engine.
     wire       run_bridge   = to_bridge & ~domain_stopped & ~domain_resetting;
-    wire       run_spy      = to_spy & ~write & ~spy_held;
+    wire       run_spy      = to_spy & ~spy_writing & ~spy_held;
     wire       quick        = ~to_eth & ~run_bridge & ~run_spy;
     wire [2:0] quick_status = to_bridge ? (domain_stopped ? STATUS_BLOCKED : STATUS_IN_RESET) :
-                              to_spy    ? (write ? STATUS_READ_ONLY : STATUS_BUSY) : STATUS_NONE;
+                              to_spy    ? (spy_writing ? STATUS_READ_ONLY : STATUS_BUSY) : STATUS_NONE;
 
     assign eth_access     = start & to_eth;
     assign eth_write      = write;
@@ -241,7 +247,7 @@ module control_bus (
                         if (to_bridge)
                             bridge_selected <= domain;
                         if (to_spy) begin
-                            spy_selected <= 5'd1 << spy_index;
+                            spy_selected <= spy_hit;
                             spy_address  <= address[10:0];
                         end
                         if (to_eth) begin
