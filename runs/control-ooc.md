@@ -393,3 +393,91 @@ above belongs to the source before the core-domain inputs were registered.
 
 Not checked: seeds 2 to 4, grade 7, hold, and the output path alone, whose
 spy tap changed from two holds to a two-way select.
+
+## Eth paths for grade 7
+
+In the routed 12-core image clk_eth reached 129.40 MHz on grade 8 and
+122.52 MHz on grade 7, where its worst path ran through the transmitter's
+slot logic (8.16 ns, 6.45 ns of it routing). Alone, the port of commit
+`2df24b0` gave 127.28 and 131.68 MHz on grade 7 (seeds 1 and 2) and
+147.86 MHz on grade 8 (seed 1), against the aim of 167 MHz on both grades.
+These runs use the synthesis of the previous sections (`CORES` at 12, the same
+stand-ins) and the static placer, with `--speed 7` for grade 7:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 167 \
+  --placer static --json control_port.json --seed 1 --report report.json
+```
+
+As before, each run's worst eth path was cut and the run repeated. Once the
+block RAM outputs led on every run, we also timed copies of the source in
+which the eth read ports of the RAMs were moved to clk_core, so that their
+paths left the eth report and the next logic paths showed. Those copies only
+found paths; every figure below is from the real source.
+
+| Worst eth path | Fix |
+|---|---|
+| eth register read: the spy write address decoded from Gray code through a chain of ten XORs into the answer (7.86 ns on grade 7, 6.76 ns on grade 8) | an XOR tree per bit, and the source choice registered as one-hot lines |
+| receive MAC: the UDP count compared with 1 and 2, through the flag table into the UDP addend selects (7.59 ns, eight LUTs) | flags for 0, 1 and 2 bytes left kept beside the count, and the flags of the next byte registered from a table of the byte after next |
+| transmitter, in the grade-7 image: through the slot logic and a carry chain, with made-up cell names that do not tie it to a line of the source | the reply store's read address taken from a byte counter kept two ahead instead of through an adder, and each part counted down to -1 so that its end is a sign bit |
+| eth register decode: the spy and counter range compares made into carry chains (6.91 ns), then the valid and writable checks seven LUTs deep (6.93 ns) | bit patterns, then the nibble terms kept as LUT outputs |
+| engine: operation + 1 compared with the count into the operation enables (6.60 ns) | the compare registered, since it settles four cycles before use |
+| eth counter bank: the sweep compares into the zeroing of the RAM word (6.44 ns) | the compares registered in stage 1 and combined in stage 2, in all three banks |
+| bus: the spy busy mux, the domain checks and the write bit into the sequencer at a start (6.69 ns) | the busy flag of the addressed spy, the spy write and the spy select registered with the address decode |
+| a spy's block RAM output into its second register, which also feeds the bus (5.05 ns clock-to-output and 1.6 to 2.2 ns of routing on grade 7) | a third register that feeds only the second |
+| eth counter bank: the bus start through the read request into the steal (5.82 ns on grade 8) | the bank asked from the cycle after the access |
+
+Three of these move a cycle inside the port. A spy window read answers five
+cycles after its start instead of four, an eth counter read about ten instead
+of nine, and the spy busy flag that the bus checks is two cycles old at the
+start instead of one. Nothing on the wire changes. The control unit bench
+passes (428 checks in each of its three runs), and so do the top cases
+control_timeout, control_eth_reset, control_eth_reset_cut, control_cluster_spy
+and control_counters under Verilator.
+
+Results of commit `2df24b0` (before) and of the final source (after), in MHz.
+The aims are each clock plus a third.
+
+| Clock | Aim | Grade 7, seed 1 | Grade 7, seed 2 | Grade 8, seed 1 |
+|---|---|---|---|---|
+| clk_eth, before | 167 | 127.28 | 131.68 | 147.86 |
+| clk_eth, after | 167 | 155.57 | 156.67 | 180.12 |
+| clk_core, before | 107 | 115.57 | 111.93 | 131.87 |
+| clk_core, after | 107 | 114.06 | 115.75 | 123.27 |
+| clk_out, before | 133 | 166.22 | 156.52 | 176.93 |
+| clk_out, after | 133 | 143.47 | 140.71 | 172.21 |
+| clk_rx[0] to [3] worst, before | 133 | 141.68 | 140.43 | 169.03 |
+| clk_rx[0] to [3] worst, after | 133 | 123.08 | 135.76 | 161.66 |
+| eth_rxc, before | 167 | 256.67 | 254.32 | 321.34 |
+| eth_rxc, after | 167 | 256.08 | 271.00 | 305.62 |
+
+```
+ERROR: Max frequency for clock   'clk_eth': 155.57 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock   'clk_eth': 156.67 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock   'clk_eth': 180.12 MHz (PASS at 167.00 MHz)
+```
+
+So eth meets its aim on grade 8, seed 1, and is 155.57 and 156.67 MHz on
+grade 7. Its worst grade-7 paths are now a receive MAC path through a carry
+chain (6.43 ns, 4.51 ns of routing, which its made-up cell names do not tie to
+a line of the source) and the engine's reply-valid into the transmitter
+(6.38 ns, 4.88 ns of routing). The block RAM outputs come right behind them. A
+DP16KD without its output register has 5.05 ns of clock-to-output on grade 7,
+which leaves 0.94 ns of routing in a 167 MHz cycle, and the runs showed 1.3 to
+1.6 ns even into a register that drives nothing else. So 167 MHz on grade 7
+needs the RAMs' output registers (REGMODE "OUTREG") in the spies, the receive
+slots and the reply slots. yosys never infers them, so the RAMs would have to
+be instantiated, and the DP16KD model of the netlist testbench, which stops on
+any mode but NOREG, would have to model the register. Neither was done.
+
+The other clocks moved with the placement. The worst receive clock on grade 7,
+seed 1, now misses its aim: spy 2's capture state, from the synchronized arm
+through nine LUTs into capture_state (8.13 ns, 5.79 ns of routing), whose
+source did not change. The unit grew from 4,926 LUT4, 501 CCU2C and 6,563
+flip-flops to 4,906 LUT4, 494 CCU2C and 6,760 flip-flops, most of the new
+flip-flops being the spies' third read registers (160).
+
+Not checked: grade 7 beyond seeds 1 and 2, grade 8 beyond seed 1, hold, the
+routed delays of the crossings, the RGMII pins (stand-ins here), and the port
+in the full image, so whether the transmitter path of the grade-7 image is
+gone there is not known.
