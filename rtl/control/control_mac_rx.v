@@ -139,8 +139,8 @@ module control_mac_rx #(
 
     // The flags of the byte after next are looked up in a table of the first
     // 64 positions, made from the rules at elaboration, so they cost no carry
-    // chains. Beyond them only the parity changes, and the index wraps to 0
-    // after 2047 as the original count did.
+    // chains. Beyond them only the parity changes, until the index wraps from
+    // 2047 to 0.
     function [64*9-1:0] rule_table(input [10:0] shift);
         integer n;
         begin
