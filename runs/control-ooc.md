@@ -436,20 +436,21 @@ control_timeout, control_eth_reset, control_eth_reset_cut, control_cluster_spy
 and control_counters under Verilator.
 
 Results of commit `2df24b0` (before) and of the final source (after), in MHz.
-The aims are each clock plus a third.
+The aims are each clock plus a third. Seed 3 of grade 7 and seed 2 of grade 8
+were run on the same netlists after the others, for the scatter.
 
-| Clock | Aim | Grade 7, seed 1 | Grade 7, seed 2 | Grade 8, seed 1 |
-|---|---|---|---|---|
-| clk_eth, before | 167 | 127.28 | 131.68 | 147.86 |
-| clk_eth, after | 167 | 155.57 | 156.67 | 180.12 |
-| clk_core, before | 107 | 115.57 | 111.93 | 131.87 |
-| clk_core, after | 107 | 114.06 | 115.75 | 123.27 |
-| clk_out, before | 133 | 166.22 | 156.52 | 176.93 |
-| clk_out, after | 133 | 143.47 | 140.71 | 172.21 |
-| clk_rx[0] to [3] worst, before | 133 | 141.68 | 140.43 | 169.03 |
-| clk_rx[0] to [3] worst, after | 133 | 123.08 | 135.76 | 161.66 |
-| eth_rxc, before | 167 | 256.67 | 254.32 | 321.34 |
-| eth_rxc, after | 167 | 256.08 | 271.00 | 305.62 |
+| Clock | Aim | G7 seed 1 | G7 seed 2 | G7 seed 3 | G8 seed 1 | G8 seed 2 |
+|---|---|---|---|---|---|---|
+| clk_eth, before | 167 | 127.28 | 131.68 | 146.58 | 147.86 | 154.80 |
+| clk_eth, after | 167 | 155.57 | 156.67 | 153.30 | 180.12 | 182.38 |
+| clk_core, before | 107 | 115.57 | 111.93 | 119.27 | 131.87 | 136.46 |
+| clk_core, after | 107 | 114.06 | 115.75 | 114.53 | 123.27 | 143.25 |
+| clk_out, before | 133 | 166.22 | 156.52 | 155.64 | 176.93 | 171.73 |
+| clk_out, after | 133 | 143.47 | 140.71 | 146.95 | 172.21 | 174.25 |
+| clk_rx[0] to [3] worst, before | 133 | 141.68 | 140.43 | 148.19 | 169.03 | 159.64 |
+| clk_rx[0] to [3] worst, after | 133 | 123.08 | 135.76 | 144.65 | 161.66 | 153.40 |
+| eth_rxc, before | 167 | 256.67 | 254.32 | 263.57 | 321.34 | 278.55 |
+| eth_rxc, after | 167 | 256.08 | 271.00 | 272.85 | 305.62 | 312.79 |
 
 ```
 ERROR: Max frequency for clock   'clk_eth': 155.57 MHz (FAIL at 167.00 MHz)
@@ -457,11 +458,12 @@ ERROR: Max frequency for clock   'clk_eth': 156.67 MHz (FAIL at 167.00 MHz)
 Info: Max frequency for clock   'clk_eth': 180.12 MHz (PASS at 167.00 MHz)
 ```
 
-So eth meets its aim on grade 8, seed 1, and is 155.57 and 156.67 MHz on
-grade 7. Its worst grade-7 paths are now a receive MAC path through a carry
-chain (6.43 ns, 4.51 ns of routing, which its made-up cell names do not tie to
-a line of the source) and the engine's reply-valid into the transmitter
-(6.38 ns, 4.88 ns of routing). The block RAM outputs come right behind them. A
+So eth meets its aim on both grade-8 seeds, and is 153 to 157 MHz on
+grade 7. The worst grade-7 paths are now a receive MAC path through a carry
+chain on seed 1 (6.43 ns, 4.51 ns of routing, which its made-up cell names do
+not tie to a line of the source), the engine's reply-valid into the
+transmitter on seed 2 (6.38 ns, 4.88 ns of routing) and the receive slots'
+block RAM output into the engine on seed 3 (6.52 ns, 1.48 ns of routing). A
 DP16KD without its output register has 5.05 ns of clock-to-output on grade 7,
 which leaves 0.94 ns of routing in a 167 MHz cycle, and the runs showed 1.3 to
 1.6 ns even into a register that drives nothing else. So 167 MHz on grade 7
@@ -470,14 +472,15 @@ slots and the reply slots. yosys never infers them, so the RAMs would have to
 be instantiated, and the DP16KD model of the netlist testbench, which stops on
 any mode but NOREG, would have to model the register. Neither was done.
 
-The other clocks moved with the placement. The worst receive clock on grade 7,
-seed 1, now misses its aim: spy 2's capture state, from the synchronized arm
-through nine LUTs into capture_state (8.13 ns, 5.79 ns of routing), whose
-source did not change. The unit grew from 4,926 LUT4, 501 CCU2C and 6,563
-flip-flops to 4,906 LUT4, 494 CCU2C and 6,760 flip-flops, most of the new
-flip-flops being the spies' third read registers (160).
+The other clocks moved with the placement. The out clock on grade 7 fell from
+156 to 166 MHz to 141 to 147 MHz, still above its aim. The worst receive clock
+on grade 7, seed 1, now misses its aim: spy 2's capture state, from the
+synchronized arm through nine LUTs into capture_state (8.13 ns, 5.79 ns of
+routing), whose source did not change. The unit went from 4,926 LUT4, 501
+CCU2C and 6,563 flip-flops to 4,906 LUT4, 494 CCU2C and 6,760 flip-flops, most
+of the new flip-flops being the spies' third read registers (160).
 
-Not checked: grade 7 beyond seeds 1 and 2, grade 8 beyond seed 1, hold, the
+Not checked: grade 7 beyond seeds 1 to 3, grade 8 beyond seeds 1 and 2, hold, the
 routed delays of the crossings, the RGMII pins (stand-ins here), and the port
 in the full image, so whether the transmitter path of the grade-7 image is
 gone there is not known.
