@@ -425,9 +425,9 @@ Register bus and bridges
 The bus decodes each address to the eth registers, a spy window, a bridge or
 nothing (status 1 at once). It registers that decode in the cycle before the
 access starts, from the address and write bit that the engine has already put
-on it, and with it the status of an access that ends at once and the busy
-flag of the addressed spy, so the start decides from registered flags through
-one gate. For a bridged block it checks the domain first:
+on it, and with it whether the access writes a spy window and the busy flag
+of the addressed spy, so the start decides from registered flags through one
+gate. For a bridged block it checks the domain first:
 blocked gives status 5, in reset gives status 3, and only then is the access
 forwarded. "In reset" is the domain's ``SOFT_RESET`` bit or its reset level
 seen through a ``sync_bit``, so every access after a soft-reset write gets
