@@ -57,6 +57,7 @@ module control_bus (
     localparam [2:0] SPY_OUT  = 3'd3;
     localparam [2:0] BRIDGE   = 3'd4;
     localparam [2:0] ETH      = 3'd5;
+    localparam [2:0] SPY_HOLD = 3'd6;
 
     // decode, a cycle ahead
     // The engine puts the address on the bus a cycle before it starts the
@@ -68,19 +69,27 @@ module control_bus (
     // earlier. A block that ends in that time is seen two cycles later, as if
     // the late acknowledge had come two cycles later.
     wire [4:0] spy_block = address[15:11];
+    wire [4:0] spy_next  = {spy_block == 5'd6, spy_block == 5'd5, spy_block == 5'd4,
+                            spy_block == 5'd3, spy_block == 5'd2};
     wire       rx_space    = (address[15:8] == 8'h01);
     wire [5:0] domain_next = {address[15:8] == 8'h03, address[15:8] == 8'h02,
                               {4{rx_space}} & (4'd1 << address[7:6])};
     reg        to_eth;
     reg        to_spy;
     reg        to_bridge;
-    reg [2:0]  spy_index;
+    reg [4:0]  spy_hit;
+    reg        spy_writing;
     reg [5:0]  domain;
     reg        domain_stopped;
     reg        domain_resetting;
     reg [5:0]  bridge_open;
     reg [5:0]  blocked_seen;
     reg [5:0]  reset_seen;
+
+    // The busy flag of the addressed spy is taken with the decode as well, so
+    // it is two cycles old at the start. That is safe because an arm is
+    // written at least eight cycles before the next access starts.
+    reg        spy_held;
 
     always @(posedge clk) begin
         blocked_seen <= domain_blocked;
@@ -92,22 +101,37 @@ module control_bus (
             to_eth           <= 1'b0;
             to_spy           <= 1'b0;
             to_bridge        <= 1'b0;
-            spy_index        <= 3'd0;
+            spy_hit          <= 5'd0;
+            spy_writing      <= 1'b0;
             domain           <= 6'd0;
             domain_stopped   <= 1'b0;
             domain_resetting <= 1'b0;
             bridge_open      <= 6'd0;
+            spy_held         <= 1'b0;
         end else begin
             to_eth           <= (address[15:8] == 8'h00);
-            to_spy           <= (spy_block >= 5'd2) & (spy_block <= 5'd6);
+            to_spy           <= |spy_next;
             to_bridge        <= |domain_next;
-            spy_index        <= spy_block[2:0] - 3'd2;
+            spy_hit          <= spy_next;
+            spy_writing      <= |spy_next & write;
             domain           <= domain_next;
             domain_stopped   <= |(domain_next & blocked_seen);
             domain_resetting <= |(domain_next & reset_seen);
             bridge_open      <= domain_next & ~blocked_seen & ~reset_seen;
+            spy_held         <= |(spy_next & spy_busy);
         end
     end
+
+    // outcome of a start
+    // An access runs on the eth registers, a spy or a bridge, or ends at once
+    // with quick_status. Each is one gate of registered flags, and the write
+    // bit is taken with the decode too, because it comes from the far side of
+    // the engine.
+    wire       run_bridge   = to_bridge & ~domain_stopped & ~domain_resetting;
+    wire       run_spy      = to_spy & ~spy_writing & ~spy_held;
+    wire       quick        = ~to_eth & ~run_bridge & ~run_spy;
+    wire [2:0] quick_status = to_bridge ? (domain_stopped ? STATUS_BLOCKED : STATUS_IN_RESET) :
+                              to_spy    ? (spy_writing ? STATUS_READ_ONLY : STATUS_BUSY) : STATUS_NONE;
 
     assign eth_access     = start & to_eth;
     assign eth_write      = write;
@@ -181,7 +205,7 @@ module control_bus (
     // one-hot capture lines, and the last cycle's word is kept. A spy's word
     // is zero outside the cycle after its load, and the eth registers' word is
     // zero outside their answer, so neither needs a capture line here.
-    assign spy_load = spy_selected & {5{state == SPY_WAIT}};
+    assign spy_load = spy_selected & {5{state == SPY_HOLD}};
 
     reg        eth_capture;
     reg [4:0]  spy_capture;
@@ -220,36 +244,25 @@ module control_bus (
             case (state)
                 IDLE:
                     if (start) begin
+                        if (to_bridge)
+                            bridge_selected <= domain;
+                        if (to_spy) begin
+                            spy_selected <= spy_hit;
+                            spy_address  <= address[10:0];
+                        end
                         if (to_eth) begin
                             state       <= ETH;
                             eth_capture <= 1'b1;
-                        end else if (to_bridge) begin
-                            bridge_selected <= domain;
-                            if (domain_stopped) begin
-                                done   <= 1'b1;
-                                status <= STATUS_BLOCKED;
-                            end else if (domain_resetting) begin
-                                done   <= 1'b1;
-                                status <= STATUS_IN_RESET;
-                            end else begin
-                                state          <= BRIDGE;
-                                bridge_capture <= domain;
-                            end
-                        end else if (to_spy) begin
-                            spy_selected <= 5'd1 << spy_index;
-                            spy_address  <= address[10:0];
-                            if (write) begin
-                                done   <= 1'b1;
-                                status <= STATUS_READ_ONLY;
-                            end else if (spy_busy[spy_index]) begin
-                                done   <= 1'b1;
-                                status <= STATUS_BUSY;
-                            end else begin
-                                state <= SPY;
-                            end
-                        end else begin
+                        end
+                        if (run_bridge) begin
+                            state          <= BRIDGE;
+                            bridge_capture <= domain;
+                        end
+                        if (run_spy)
+                            state <= SPY;
+                        if (quick) begin
                             done   <= 1'b1;
-                            status <= STATUS_NONE;
+                            status <= quick_status;
                         end
                     end
 
@@ -263,11 +276,14 @@ module control_bus (
                     end
 
                 // the spy RAM takes the address on this edge, and its word
-                // passes two registers
+                // passes three registers
                 SPY:
                     state <= SPY_WAIT;
 
-                SPY_WAIT: begin
+                SPY_WAIT:
+                    state <= SPY_HOLD;
+
+                SPY_HOLD: begin
                     state       <= SPY_OUT;
                     spy_capture <= spy_selected;
                 end

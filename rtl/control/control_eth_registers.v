@@ -183,6 +183,8 @@ module control_eth_registers #(
     wire [13:0] steps = {sent_pulse, timeout_pulse, operation_error_pulse, sequence_error_pulse,
                          repeat_pulse, request_pulse, arp_sent_pulse, drop_pulse, frame_pulse};
 
+    // The bank is asked from the cycle after the access, through counter_wait
+    // alone, so that the bus start does not run on into the bank's steal.
     reg         counter_wait;
     wire        counter_read = access & ~write & target_counter;
     wire        counter_grant;
@@ -206,7 +208,7 @@ module control_eth_registers #(
         .group_reset  (rst),
         .group_clear  (clear),
         .step         (steps),
-        .request      (counter_read | counter_wait),
+        .request      (counter_wait),
         .request_index(address[3:0]),
         .grant        (counter_grant),
         .answer       (counter_answer),
@@ -224,7 +226,9 @@ module control_eth_registers #(
 
     // spy control, three registers per spy from 0x20
     wire [2:0] spy_index  = address[4:2];
-    wire       spy_space  = (address >= 8'h20) & (address <= 8'h33);
+    // The ranges are matched bit by bit, because yosys makes a range compare
+    // into a carry chain, which was the deepest part of the decode.
+    wire       spy_space  = (address[7:4] == 4'h2) | (address[7:2] == 6'b001100);
     wire [1:0] spy_offset = address[1:0];
     reg        link;
 
@@ -334,17 +338,29 @@ module control_eth_registers #(
     // one select line per variable register. The access cycle then takes an
     // AND-OR of the variable values, so no path runs from the address through
     // the whole register map.
-    wire low_space     = (address[7:4] == 4'h0);
-    wire counter_space = (address[7:4] == 4'h1) & (address[3:0] <= 4'hD);
-    wire spy_register  = spy_space & (spy_offset != 2'd3);
-    wire valid_address = (low_space & (address[3:0] != 4'hE)) | counter_space | spy_register;
-    wire writable      = (address == SOFT_ADDRESS) | (address == PHY_ADDRESS) | (address == MDIO_COMMAND) |
-                         (address == CLEAR_ADDRESS) | (spy_register & (spy_offset != 2'd2));
+    // Both checks are a choice by the high nibble among terms of the low one.
+    // The nibble terms are kept as LUT outputs, because abc otherwise shares
+    // them with the rest of the decode, which left the status seven LUTs deep.
+    wire       counter_space = (address[7:4] == 4'h1) & (address[3:1] != 3'b111);
+    wire       spy_register  = spy_space & (spy_offset != 2'd3);
+    wire [3:0] low           = address[3:0];
+
+    (* keep *) wire [3:0] high_space   = {address[7:4] == 4'h3, address[7:4] == 4'h2,
+                                          address[7:4] == 4'h1, address[7:4] == 4'h0};
+    (* keep *) wire [3:0] low_valid    = {(low[3:2] == 2'd0) & (low[1:0] != 2'd3), low[1:0] != 2'd3,
+                                          low[3:1] != 3'b111, low != 4'hE};
+    (* keep *) wire [3:0] low_writable = {(low[3:2] == 2'd0) & ~low[1], ~low[1], 1'b0,
+                                          (low == SOFT_ADDRESS[3:0]) | (low == PHY_ADDRESS[3:0]) |
+                                          (low == MDIO_COMMAND[3:0]) | (low == CLEAR_ADDRESS[3:0])};
+
+    wire valid_address = |(high_space & low_valid);
+    wire writable      = |(high_space & low_writable);
+    wire read_only     = |(high_space & low_valid & ~low_writable);
 
     always @(*) begin
         if (!valid_address)
             status_decode = STATUS_NONE;
-        else if (write && !writable)
+        else if (write && read_only)
             status_decode = STATUS_READ_ONLY;
         else
             status_decode = STATUS_DONE;
@@ -373,6 +389,7 @@ module control_eth_registers #(
     reg        select_mdio;
     reg        select_sequence;
     reg        select_spy;
+    reg        select_gray;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -383,6 +400,7 @@ module control_eth_registers #(
             select_mdio     <= 1'b0;
             select_sequence <= 1'b0;
             select_spy      <= 1'b0;
+            select_gray     <= 1'b0;
         end else begin
             fixed_constant  <= constant_word;
             select_soft     <= (address == SOFT_ADDRESS);
@@ -391,6 +409,7 @@ module control_eth_registers #(
             select_mdio     <= (address == MDIO_STATUS);
             select_sequence <= (address == SEQUENCE_ADDRESS);
             select_spy      <= spy_register;
+            select_gray     <= spy_register & (spy_offset == 2'd2);
         end
     end
 
@@ -417,12 +436,12 @@ module control_eth_registers #(
             spy_select     <= 15'd0;
         end else begin
             status_early <= status_decode;
-            write_early  <= write & (status_decode == STATUS_DONE);
+            write_early  <= write & valid_address & writable;
             target_soft  <= (address == SOFT_ADDRESS);
             target_phy   <= (address == PHY_ADDRESS);
             target_mdio  <= (address == MDIO_COMMAND);
             target_clear <= (address == CLEAR_ADDRESS);
-            target_counter <= (address >= 8'h10) & (address <= 8'h1D);
+            target_counter <= counter_space;
             for (spy_target = 0; spy_target < 5; spy_target = spy_target + 1) begin
                 target_control[spy_target] <= spy_space && (spy_index == spy_target[2:0]) && (spy_offset == 2'd0);
                 target_event[spy_target]   <= spy_space && (spy_index == spy_target[2:0]) && (spy_offset == 2'd1);
@@ -434,31 +453,37 @@ module control_eth_registers #(
     end
 
     // read, in two registered stages
-    // The first stage takes every value in the cycle of the access. The second
-    // stage only selects, to keep the path from the bus address short. A
-    // counter read is answered instead by the bank, a few cycles later, with
-    // the value at the start of the cycle in which the bank sampled it.
+    // The first stage takes every value in the cycle of the access, and with
+    // it the choice of source as one-hot lines. The second stage only ORs the
+    // chosen words, to keep the path from the bus address short. A counter
+    // read is answered instead by the bank, a few cycles later, with the value
+    // at the start of the cycle in which the bank sampled it.
     reg        stage_valid;
     reg [2:0]  stage_status;
-    reg        stage_spy_source;
-    reg        stage_gray;
+    reg        stage_use_fixed;
+    reg        stage_use_spy;
+    reg        stage_use_binary;
     reg [31:0] stage_fixed;
     reg [31:0] stage_spy;
     reg [10:0] binary;
     integer    bit_index;
 
+    wire stage_take = access & ~counter_read & (status == STATUS_DONE);
+
+    // each bit its own XOR tree, since a chain of ten XORs was the deepest
+    // path of the read
     always @(*) begin
-        binary[10] = stage_spy[26];
-        for (bit_index = 9; bit_index >= 0; bit_index = bit_index - 1)
-            binary[bit_index] = binary[bit_index + 1] ^ stage_spy[16 + bit_index];
+        for (bit_index = 0; bit_index < 11; bit_index = bit_index + 1)
+            binary[bit_index] = ^(stage_spy[26:16] >> bit_index);
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             stage_valid      <= 1'b0;
             stage_status     <= STATUS_DONE;
-            stage_spy_source <= 1'b0;
-            stage_gray       <= 1'b0;
+            stage_use_fixed  <= 1'b0;
+            stage_use_spy    <= 1'b0;
+            stage_use_binary <= 1'b0;
             stage_fixed      <= 32'd0;
             stage_spy        <= 32'd0;
             read_done        <= 1'b0;
@@ -466,9 +491,10 @@ module control_eth_registers #(
         end else begin
             stage_valid      <= access & ~counter_read;
             stage_status     <= status;
-            stage_spy_source <= select_spy;
+            stage_use_fixed  <= stage_take & ~select_spy;
+            stage_use_spy    <= stage_take & select_spy;
+            stage_use_binary <= stage_take & select_gray;
             stage_fixed      <= fixed_data;
-            stage_gray       <= (spy_offset == 2'd2);
             stage_spy        <= spy_selected;
 
             read_done <= stage_valid | counter_answer;
@@ -479,19 +505,16 @@ module control_eth_registers #(
         end
     end
 
+    wire [31:0] spy_word = {stage_spy[31:27], stage_use_binary ? binary : stage_spy[26:16],
+                            stage_spy[15:0]};
+
     // The read data is zero except in the cycle of read_done, so the bus
     // needs no gate for it.
     always @(posedge clk) begin
         if (counter_answer)
             read_data <= counter_value;
-        else if (!stage_valid || stage_status != STATUS_DONE)
-            read_data <= 32'd0;
-        else if (stage_spy_source && stage_gray)
-            read_data <= {stage_spy[31:27], binary, stage_spy[15:0]};
-        else if (stage_spy_source)
-            read_data <= stage_spy;
         else
-            read_data <= stage_fixed;
+            read_data <= (stage_fixed & {32{stage_use_fixed}}) | (spy_word & {32{stage_use_spy}});
     end
 
 endmodule
