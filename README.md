@@ -54,19 +54,19 @@ when its inputs' content is unchanged, so a build folder can be reused.
 ## Status
 
 Figures below come from the runs named with them, on the commits named there.
-The test figures are from `make test` on a clean checkout of commit
-`9df2968`: 77 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
-9 minutes.
+The test figures are from `.ci/run` on a clean checkout of commit
+`563b5e8`: 77 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
+7 minutes.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| Core alone, grade 8 at 107 MHz | 3,585 LUT sites with the early start, 109.76 and 113.31 MHz on static placer seeds 1 and 2 (3,568 sites and 109.08 to 115.23 MHz on four seeds before it) | `runs/core-ooc.md`, *Early start*, commit `2ff087b` |
+| Core alone, grade 8 at 107 MHz | 3,450 LUT sites after the grid area cut, 108.21, 110.53, 109.28 and 109.37 MHz on static placer seeds 1 to 4 (3,585 sites and 109.76, 113.31 MHz on seeds 1 and 2 before it); grade 7 seed 1 90.50 MHz, above 80 but not a third above | `runs/core-ooc.md`, *Grid area*, run 7, commit `73cb035` |
 | Centroid divider | exact on all 97,583,808 quotients | `rtl/core/check/`, `doc/core_rtl.rst` |
 | Split clusters | 1.36 % of whole-module components split with the cycle cap of 512 (0.81 % with 2,048), every part flagged | `runs/model-mix.md` |
-| Hit decoder alone, grade 8 at 107 MHz | 110.50 and 110.98 MHz on seeds 1 and 2 after the register slice (109 to 126 MHz on four seeds before it) | `runs/decoder-ooc.md`, commit `8214504` |
-| Control port alone, grade 8 | seed 1 after the receive-FIFO and cluster-spy fixes: clk_eth 172.15 MHz (aim 167), core 130.02, out 175.38, rx 162.97 at worst | `runs/control-ooc.md` |
+| Hit decoder alone, grade 8 and 7 at 107 MHz | after the drain sequencer cut, 128.60, 127.50, 132.38 and 122.76 MHz on grade 8 seeds 1 to 4, and 107.76 to 112.30 MHz on grade 7 seeds 1 to 4 | `runs/decoder-ooc.md`, *Drain sequencer cut*, commit `a2d4246` |
+| Control port alone, grade 8 | after the eth path cuts, seeds 1 and 2: clk_eth 180.12 and 182.38 MHz (aim 167), core 123.27 and 143.25, out 172.21 and 174.25, rx 161.66 and 153.40 at worst (grade 7 in item 6) | `runs/control-ooc.md`, *Eth paths for grade 7*, commit `3a5c69e` |
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
 | Routed top level with 2 cores, grade 7 | every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
@@ -96,8 +96,8 @@ These are the known issues, each with its reason.
    limit, and at 181.6 M hits/s, the most the mix offers at the pins, words
    are dropped. Neither change has been placed and routed (review rows A1 and
    A2 of `doc/design_review.rst`).
-2. **24 cores do not fit, and 12 is the pool.** A core places as 3,585 LUT
-   sites with its centroid unit (`runs/core-ooc.md`, *Early start*), against about 1,550 in the requirements'
+2. **24 cores do not fit, and 12 is the pool.** A core places as 3,450 LUT
+   sites with its centroid unit (`runs/core-ooc.md`, *Grid area*), against about 1,550 in the requirements'
    estimate. The 12-core image with the control port packs at 82 % of the
    logic cells (68,948 of 83,640 in run 20).
 3. **The 12-core image misses the core clock on grade 8.** The full pool
@@ -132,7 +132,12 @@ These are the known issues, each with its reason.
    traffic, after a clock loss and after the clears, each equal to the value
    the register map gives for the stimulus. `LINK_STATUS` [3:1], the lock
    offset, still reads zero, and several error counters are compared only at
-   zero (`doc/testbench.rst`, counter case). The port takes 5,852 LUT sites against about 2,500 in the estimate. The
+   zero (`doc/testbench.rst`, counter case). Alone on grade 7 the port
+   reaches 153.30 to 156.67 MHz for clk_eth on seeds 1 to 3 against the aim
+   of 167 MHz, and 123.08 MHz for a receive clock on seed 1 against 133. The
+   eth paths left start at block RAM outputs, whose clock-to-output without the
+   output register is 5.05 ns on grade 7 (`runs/control-ooc.md`, *Eth paths
+   for grade 7*). The port takes 5,852 LUT sites against about 2,500 in the estimate. The
    elastic FIFO's flush at an eth reset has a case in the unit bench, which
    fails on a read side that keeps its pointer through the reset. A read side
    that hands over a byte while blocked passed in all four forms that we
@@ -190,7 +195,7 @@ These are the known issues, each with its reason.
     budget and the early start) has not been placed and routed.
 13. **Resource estimates.** The requirements' per-unit LUT figures are
     estimates. The event unit takes about 10,500 logic cells at 12 cores
-    against 4,000 for the distributor and merger, and a core 3,585 against
+    against 4,000 for the distributor and merger, and a core 3,450 against
     1,550.
 
 Packages: every tool is used where it is installed on the machine (yosys,
