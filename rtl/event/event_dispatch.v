@@ -46,7 +46,7 @@ module event_dispatch #(
     // one-hot, so that the take tests one bit
     localparam [4:0] X_IDLE = 5'b00001, X_PREP = 5'b00010, X_DESC1 = 5'b00100, X_HITS = 5'b01000,
                      X_END = 5'b10000;
-    integer c2, c3, c4, c7, k1, k2, k5, k6, k7, k8, k9, p4, q5, r6;
+    integer c2, c3, c4, c7, k1, k2, k3, k5, k6, k7, k8, k9, p4, q5, r6;
 
     // worst-case cycles of a module in units of 32 cycles
     // The table follows the core's cycle cap of 512 and must be derived again
@@ -74,16 +74,39 @@ module event_dispatch #(
         end
     endfunction
 
-    // set bits of mask below position p
-    function [3:0] prefix;
-        input [15:0] mask;
-        input [3:0]  p;
-        integer b;
+    // Hits that a module queued behind a running one must stay below, for
+    // room units left in the budget: units(h) <= room exactly when
+    // h < hit_room(room). The budget test then compares the head's hit count
+    // directly, without the units lookup on its path.
+    function [9:0] hit_room;
+        input [6:0] r;
         begin
-            prefix = 4'd0;
-            for (b = 0; b < 15; b = b + 1)
-                if (b < p)
-                    prefix = prefix + {3'd0, mask[b]};
+            case (r)
+                7'd0:  hit_room = 10'd0;
+                7'd1:  hit_room = 10'd3;
+                7'd2:  hit_room = 10'd4;
+                7'd3:  hit_room = 10'd6;
+                7'd4:  hit_room = 10'd7;
+                7'd5:  hit_room = 10'd8;
+                7'd6:  hit_room = 10'd9;
+                7'd7, 7'd8: hit_room = 10'd10;
+                7'd9:  hit_room = 10'd11;
+                7'd10: hit_room = 10'd12;
+                7'd11, 7'd12: hit_room = 10'd13;
+                7'd13: hit_room = 10'd14;
+                7'd14, 7'd15: hit_room = 10'd15;
+                7'd16, 7'd17: hit_room = 10'd16;
+                // from 18 units, h < 16 (r - 17) + 15
+                default: hit_room = (r > 7'd48) ? 10'd512 : {1'b0, r[4:0] - 5'd17, 4'hf};
+            endcase
+        end
+    endfunction
+
+    // set bits of a nibble
+    function [2:0] ones4;
+        input [3:0] v;
+        begin
+            ones4 = {&v, (v[0] & v[1]) ^ (v[2] & v[3]) ^ ((v[0] ^ v[1]) & (v[2] ^ v[3])), ^v};
         end
     endfunction
 
@@ -144,7 +167,7 @@ module event_dispatch #(
     reg [CORES-1:0] btarget [0:3];
 
     reg [CORES-1:0] busy;
-    reg [6:0]  room   [0:CORES-1];
+    reg [9:0]  room   [0:CORES-1];
     reg [15:0] fmask  [0:CORES-1];
     reg [4:0]  nfree  [0:CORES-1];
 
@@ -187,7 +210,7 @@ module event_dispatch #(
     reg [15:0]      c_alloc;
     reg [63:0]      c_rank;
     reg [3:0]       c_blocks;
-    reg [6:0]       c_units;
+    reg [9:0]       c_room;
 
     // S0: round robin over links with a module header to place. The wish is
     // a cycle old: such a head changes only by its own commit, by a state
@@ -244,14 +267,17 @@ module event_dispatch #(
         pre_count = count24(spare_snap);
     end
 
-    // Fit and budget are compared for the picked link only. A core loses
-    // blocks and room only through commits, which S1 leaves out.
-    reg [CORES-1:0] pick_fit, pick_budget;
-    always @* begin
-        for (c4 = 0; c4 < CORES; c4 = c4 + 1) begin
-            pick_fit[c4]    = nfree[c4] >= {1'b0, blocks_r[pick]};
-            pick_budget[c4] = units_r[pick] <= room[c4];
-        end
+    // Fit and budget of each link's head module, registered with its size.
+    // They are a cycle older than the core state, so a commit in C3 is
+    // missed here. That core is already busy in the base vectors.
+    reg [CORES-1:0] fit_r    [0:3];
+    reg [CORES-1:0] budget_r [0:3];
+    always @(posedge clk) begin
+        for (k3 = 0; k3 < 4; k3 = k3 + 1)
+            for (c4 = 0; c4 < CORES; c4 = c4 + 1) begin
+                fit_r[k3][c4]    <= nfree[c4] >= {1'b0, blocks[k3]};
+                budget_r[k3][c4] <= {1'b0, hits[k3]} < room[c4];
+            end
     end
 
     // S1: candidate vector
@@ -300,12 +326,22 @@ module event_dispatch #(
     end
 
     // S3: lowest free blocks, and the commit
-    reg [3:0]  rank [0:15];
+    // A block's rank is the free blocks below it in its own nibble plus those
+    // of the whole nibbles below. Separate running counts per block were
+    // merged by synthesis into one chain of 15 adders.
+    reg [2:0]  nibble [0:3];
+    reg [3:0]  below  [0:3];
+    reg [3:0]  rank   [0:15];
     reg [15:0] alloc;
     always @* begin
-        // independent prefix counts keep this shallow
+        for (p4 = 0; p4 < 4; p4 = p4 + 1)
+            nibble[p4] = ones4(s3_mask[4*p4 +: 4]);
+        below[0] = 4'd0;
+        below[1] = {1'b0, nibble[0]};
+        below[2] = {1'b0, nibble[0]} + {1'b0, nibble[1]};
+        below[3] = {1'b0, nibble[0]} + {1'b0, nibble[1]} + {1'b0, nibble[2]};
         for (p4 = 0; p4 < 16; p4 = p4 + 1) begin
-            rank[p4]  = prefix(s3_mask, p4[3:0]);
+            rank[p4]  = below[p4 / 4] + {1'b0, ones4(s3_mask[4*(p4/4) +: 4] & ~(4'hf << (p4 % 4)))};
             alloc[p4] = s3_mask[p4] && rank[p4] < s3_blocks;
         end
     end
@@ -432,8 +468,8 @@ module event_dispatch #(
                 s1_link   <= pick;
                 s1_blocks <= blocks_r[pick];
                 s1_units  <= units_r[pick];
-                s1_fit    <= pick_fit;
-                s1_budget <= pick_budget;
+                s1_fit    <= fit_r[pick];
+                s1_budget <= budget_r[pick];
                 s1_tag    <= ltag[pick];
                 s1_oldest <= is_oldest_r[pick];
                 rr        <= pick + 2'd1;
@@ -484,7 +520,7 @@ module event_dispatch #(
             for (c7 = 0; c7 < CORES; c7 = c7 + 1) begin
                 fmask[c7] <= 16'hffff;
                 nfree[c7] <= 5'd16;
-                room[c7]  <= 7'd0;
+                room[c7]  <= 10'd0;
             end
         end else begin
             c_valid  <= commit;
@@ -502,7 +538,7 @@ module event_dispatch #(
             for (c7 = 0; c7 < 16; c7 = c7 + 1)
                 c_rank[4*c7 +: 4] <= rank[c7];
             c_blocks   <= s3_blocks;
-            c_units    <= s3_units;
+            c_room     <= hit_room(BUDGET[6:0] - s3_units);
             for (c7 = 0; c7 < CORES; c7 = c7 + 1) begin
                 nfree[c7] <= nfree[c7]
                              - ((c_valid && c_core == c7[4:0]) ? {1'b0, c_blocks} : 5'd0)
@@ -511,7 +547,7 @@ module event_dispatch #(
                              | ((f_valid && f_core == c7[4:0]) ? f_blocks : 16'd0);
                 if (c_valid && c_core == c7[4:0]) begin
                     busy[c7] <= 1'b1;
-                    room[c7] <= BUDGET[6:0] - c_units;
+                    room[c7] <= c_room;
                 end
             end
             for (k7 = 0; k7 < 4; k7 = k7 + 1)

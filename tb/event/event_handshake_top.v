@@ -1,5 +1,7 @@
 // Four hit decoders and the event unit, for out-of-context timing of their handshake
-module event_handshake_top (
+module event_handshake_top #(
+    parameter integer CORES = 12
+) (
     input  wire              clk_core,
     input  wire              rst_core,
     input  wire [3:0]        word_valid,
@@ -29,6 +31,14 @@ module event_handshake_top (
     wire [135:0] dec_data;
     wire [3:0]   dec_ready;
     wire [3:0]   dec_commit;
+
+    // pool size of the full image; the event unit sees the other ports tied off
+    wire [23:0]      slot_free, idle, done_valid;
+    wire [24*64-1:0] done_desc;
+    assign slot_free  = core_slot_free & {{(24-CORES){1'b0}}, {CORES{1'b1}}};
+    assign idle       = core_idle & {{(24-CORES){1'b0}}, {CORES{1'b1}}};
+    assign done_valid = core_done_valid & {{(24-CORES){1'b0}}, {CORES{1'b1}}};
+    assign done_desc  = core_done_desc & {{(24-CORES)*64{1'b0}}, {CORES*64{1'b1}}};
 
     genvar link;
     generate
@@ -60,10 +70,10 @@ module event_handshake_top (
         .core_in_valid   (core_in_valid),
         .core_in_desc    (core_in_desc),
         .core_in_data    (core_in_data),
-        .core_slot_free  (core_slot_free),
-        .core_idle       (core_idle),
-        .core_done_valid (core_done_valid),
-        .core_done_desc  (core_done_desc),
+        .core_slot_free  (slot_free),
+        .core_idle       (idle),
+        .core_done_valid (done_valid),
+        .core_done_desc  (done_desc),
         .core_done_ready (core_done_ready),
         .cmd_wr_en       (cmd_wr_en),
         .cmd_wr_data     (cmd_wr_data),
