@@ -99,7 +99,7 @@ push, because a push always finds it empty, so the take does not reach its
 enable. On the dispatch side every input of the take is now a flip-flop or a
 LUT of flip-flops: the transfer step is one-hot, and the commit test of S3 is
 registered per link (``s3_go``). The commit registers (``c_tag`` to
-``c_units``) and a link's module fields (``xleft``, ``xcore``, ``xdesc0``)
+``c_room``) and a link's module fields (``xleft``, ``xcore``, ``xdesc0``)
 are loaded on every cycle in which they are free, because they are read only
 after a commit, which takes more than a hundred enables off the commit. The
 engine prepares its take one-hot in the cycle before the apply, so only
@@ -109,7 +109,14 @@ The queue units of a link's head module are looked up from its hit count,
 with a case up to 15 hits and ``17 + floor((h + 1)/16)`` from 16, and
 registered with the module's other fields. The table follows the core's
 cycle cap of 512 and must be derived again if the cap changes
-(``doc/events.rst``, *Cycle bound and queue budget*).
+(``doc/events.rst``, *Cycle bound and queue budget*). The budget test itself
+does not look units up. At the commit, S3 turns the units left to a core
+(``40 - units(h1)``) into a hit room, the smallest hit count that no longer
+fits, and the per-core ``room`` register holds that. A head of h hits passes
+when ``h < room``, which is exactly ``units(h) <= 40 - units(h1)``. For
+example, a running 62-hit module (20 units) leaves 20 units and a room of 63
+hits, so a 62-hit module may queue behind it and a 63-hit module may not.
+``hit_room`` must be derived again with ``units``.
 
 Suspect trailers
 ----------------
@@ -462,8 +469,9 @@ shows where the rest goes. The 12 core data ports (four buses into 32 bits
 each) take about 1,200 LUT4 of the dispatch, the completion descriptor
 multiplexer of the merger (12 x 64 bits) about 540, and the block list built
 after a commit about 300. The per-link, per-core fit and budget comparators
-took about 890 LUT sites. They now compare only the link that S0 picks, and
-the dispatch is 779 sites smaller. A ``CORES`` parameter on the unit would
+took about 890 LUT sites. Comparing only the link that S0 picks made the
+dispatch 779 sites smaller. They were later brought back at 12 cores for
+timing (see Dispatch and merger paths). A ``CORES`` parameter on the unit would
 save almost nothing, because the flat netlist already drops the logic of
 tied-off ports. The aim of 6,000 LUT sites is not met (9,903 sites, 10,477
 packed cells). The core data ports and the completion multiplexer alone are

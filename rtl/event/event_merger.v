@@ -172,6 +172,7 @@ module event_merger #(
     reg  [4:0]  rrd    [0:1];
     reg         drain;
     reg  [HW-1:0] hold;
+    reg           holding;
     reg         fifo_rr;
     reg  [8:0]  lhead  [0:1];
     reg  [1:0]  lhead_ok;
@@ -181,7 +182,7 @@ module event_merger #(
     reg         second_lighter;
 
     wire out_drop = out_in_reset || drain;
-    wire cmd_hold = out_drop || hold != {HW{1'b0}};
+    wire cmd_hold = out_drop || holding;
 
     wire [29:0] ring_head [0:1];
     assign ring_head[0] = ring0[rrd[0][3:0]];
@@ -193,6 +194,7 @@ module event_merger #(
     reg         input_done [0:1];
     reg         dropping   [0:1];
     reg  [4:0]  rcount     [0:1];
+    reg  [1:0]  ring_used;
     reg         want_r;
     reg         trailer_ok [0:1];
     reg         want_pop   [0:1];
@@ -264,6 +266,7 @@ module event_merger #(
     reg        unread_want [0:1];
     reg        unread_turn [0:1];
     reg        port_busy;
+    reg        port_free;
     reg        fifo_link;
     reg        fifo_take;
     reg        fifo_match;
@@ -275,13 +278,16 @@ module event_merger #(
             seq_free[j5] = (seq[j5] == Q_HEAD || seq[j5] == Q_COPY) && dropping[j5];
         port_seq[0]   = seq_free[0];
         port_seq[1]   = seq_free[1] && !seq_free[0];
-        port_claim[0] = out_drop && !seq_free[0] && !seq_free[1] && rcount[0] != 5'd0;
-        port_claim[1] = out_drop && !seq_free[0] && !seq_free[1] && rcount[0] == 5'd0 && rcount[1] != 5'd0;
+        port_claim[0] = out_drop && !seq_free[0] && !seq_free[1] && ring_used[0];
+        port_claim[1] = out_drop && !seq_free[0] && !seq_free[1] && !ring_used[0] && ring_used[1];
         port_busy     = seq_free[0] || seq_free[1] || port_claim[0] || port_claim[1];
+        // the same as !port_busy && !fifo_take, written flat for depth
+        port_free     = !seq_free[0] && !seq_free[1] && !(out_drop && ring_used != 2'b00)
+                        && free_held == 2'b00;
 
         fifo_link  = free_held[fifo_rr] ? fifo_rr : !fifo_rr;
         fifo_entry = free_entry[fifo_link];
-        fifo_match = rcount[fifo_link] != 5'd0 && fifo_entry == ring_head[fifo_link][29:9];
+        fifo_match = ring_used[fifo_link] && fifo_entry == ring_head[fifo_link][29:9];
         fifo_take  = free_held[fifo_link] && (cmd_hold || !port_busy);
         fifo_apply = fifo_take && !cmd_hold && fifo_match;
         for (j5 = 0; j5 < 2; j5 = j5 + 1)
@@ -292,8 +298,8 @@ module event_merger #(
         // because the output side may be waiting for room in that FIFO.
         for (j5 = 0; j5 < 2; j5 = j5 + 1)
             unread_want[j5] = phase[j5] && seq[j5] == Q_COPY && !dropping[j5] && unread[j5];
-        unread_turn[0] = !port_busy && !fifo_take;
-        unread_turn[1] = unread_turn[0] && !unread_want[0];
+        unread_turn[0] = port_free;
+        unread_turn[1] = port_free && !unread_want[0];
     end
 
     assign free_rd_en = free_fill;
@@ -396,6 +402,7 @@ module event_merger #(
             phase       <= 2'b00;
             drain       <= 1'b0;
             hold        <= HOLDOFF[HW-1:0];
+            holding     <= HOLDOFF != 0;
             fifo_rr     <= 1'b0;
             free_held   <= 2'b00;
             cmd_head_valid <= 2'b00;
@@ -432,6 +439,7 @@ module event_merger #(
                 rwr[j7]    <= 5'd0;
                 rrd[j7]    <= 5'd0;
                 rcount[j7] <= 5'd0;
+                ring_used[j7] <= 1'b0;
             end
         end else begin
             for (j7 = 0; j7 < 2; j7 = j7 + 1) begin
@@ -553,7 +561,15 @@ module event_merger #(
                     rwr[j7] <= rwr[j7] + 5'd1;
                 if (ring_pop[j7])
                     rrd[j7] <= rrd[j7] + 5'd1;
-                rcount[j7] <= rcount[j7] + {4'd0, ring_in[j7]} - {4'd0, ring_pop[j7]};
+                // ring_in and ring_pop come late, so they only select a sum;
+                // ring_used is rcount != 0, registered for the free port
+                if (ring_in[j7] && !ring_pop[j7]) begin
+                    rcount[j7]    <= rcount[j7] + 5'd1;
+                    ring_used[j7] <= 1'b1;
+                end else if (ring_pop[j7] && !ring_in[j7]) begin
+                    rcount[j7]    <= rcount[j7] - 5'd1;
+                    ring_used[j7] <= rcount[j7] != 5'd1;
+                end
                 if (ring_in[j7])
                     qin[j7] <= qin[j7] + {7'd0, sword[j7][8:0]} + 16'd1;
                 if (ring_pop[j7])
@@ -608,11 +624,16 @@ module event_merger #(
             end
 
             // output reset: drain the rings, then hold off
-            drain <= (drain || out_in_reset) && !(!out_in_reset && rcount[0] == 5'd0 && rcount[1] == 5'd0);
-            if ((drain || out_in_reset) && !out_in_reset && rcount[0] == 5'd0 && rcount[1] == 5'd0)
-                hold <= HOLDOFF[HW-1:0];
-            else if (hold != {HW{1'b0}})
-                hold <= hold - 1'b1;
+            drain <= (drain || out_in_reset) && !(!out_in_reset && ring_used == 2'b00);
+            // holding is hold != 0, registered beside it to keep the count
+            // compare off every command decision
+            if ((drain || out_in_reset) && !out_in_reset && ring_used == 2'b00) begin
+                hold    <= HOLDOFF[HW-1:0];
+                holding <= HOLDOFF != 0;
+            end else if (hold != {HW{1'b0}}) begin
+                hold    <= hold - 1'b1;
+                holding <= hold != {{(HW-1){1'b0}}, 1'b1};
+            end
 
             if (restart_load) begin
                 cur[0] <= restart_number;
