@@ -508,14 +508,19 @@ module event_merger #(
             if (lu_busy) begin
                 lu_busy        <= 1'b0;
                 head[lu_tag]   <= rdata[66:58];
-                seq[lu_link]   <= Q_HEAD;
-                sword[lu_link] <= rdata[57:0];
-                smask[lu_link] <= mask_of(rdata[57:26]);
-                score[lu_link] <= lu_core;
                 pop_valid      <= 1'b1;
                 pop_tag        <= lu_tag;
                 pop_cap        <= rdata[9];
             end
+            // one write per link, so that a link's sequencer does not wait
+            // on the other's through a decoded write index
+            for (j7 = 0; j7 < 2; j7 = j7 + 1)
+                if (lu_busy && lu_link == j7[0]) begin
+                    seq[j7]   <= Q_HEAD;
+                    sword[j7] <= rdata[57:0];
+                    smask[j7] <= mask_of(rdata[57:26]);
+                    score[j7] <= lu_core;
+                end
 
             // output links
             for (j7 = 0; j7 < 2; j7 = j7 + 1) begin
