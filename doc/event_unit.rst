@@ -612,6 +612,60 @@ latency 6.26 us, largest 15.76 us, crossing peak 333 on link 3), every word
 equal to the model and no drop, as expected from a change that keeps every
 take in the same cycle.
 
+Dispatch and merger paths
+-------------------------
+
+With the 12-core wrapper (ports 12 to 23 tied off) every seed had the S0 pick
+at the top, from ``want_r``, ``inpipe`` and ``rr`` through the picked link's
+size to 12 fit and 12 budget comparators and into ``s1_fit`` and
+``s1_budget``. Behind it came S3's ranks and the merger's free port. The
+changes below keep every decision in the cycle it was made in before, except
+that the fits see the core state one cycle later.
+
+Fit and budget are again registered per link, one bit per core, from the head
+item (``fit_r`` and ``budget_r``). S0 only selects a link's two vectors into
+``s1_fit`` and ``s1_budget``. The registered bits read ``nfree`` and ``room``
+of the cycle before, so a commit in C3 is not in them. S1 does not need it
+there, because the busy flag that the commit set is already in the base
+vectors. Blocks that come back in that cycle count one cycle later, which can
+only hold a module back. The budget test is ``hits < room``, with ``room`` the
+hit room described under Input slices, so it has no lookup on its path.
+
+S3 adds the free blocks below a block in its own nibble to the counts of the
+whole nibbles below, instead of counting each block's rank separately, which
+synthesis had merged into one chain of 15 adders.
+
+In the merger the unread turn reads ``port_free``, which is ``!port_busy &&
+!fifo_take`` written flat (the FIFO take with the port free is just one of the
+two registers held). ``holding`` is the hold-off count's nonzero flag and
+``ring_used`` each ring's nonzero count, both registered beside their counts.
+``ring_in`` and ``ring_pop`` only select the next ring count. A pop writes
+each link's ``seq``, ``sword``, ``smask`` and ``score`` from that link's own
+condition, because the write through ``lu_link`` had tied one link's
+sequencer to the other's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run at 107 MHz, static placer
+     - Before
+     - After
+   * - Grade 8, seed 1
+     - 104.53 MHz, ``want_r`` to ``s1_fit``
+     - 111.51 MHz, inside decoder 2
+   * - Grade 8, seed 2
+     - 105.62 MHz, ``want_r`` to ``s1_fit``
+     - 107.96 MHz, inside decoder 1
+   * - Grade 7, seed 1
+     - 94.16 MHz, ``want_r`` to ``s1_fit``
+     - 94.30 MHz, slice head to the table's ``e_item``
+
+On grade 7 the decoders follow the table at 10.2 ns, so the unit alone does
+not reach 107 MHz there. The per-link comparators cost about 710 LUT sites of
+the dispatch at 12 cores (3,486 LUT4 and 153 CCU2C before, 3,639 and 432
+after). The runs, the intermediate netlists and the checks of the hit room
+and the ranks are in ``runs/event-ooc.md``.
+
 Verification
 ------------
 

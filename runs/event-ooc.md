@@ -1,0 +1,144 @@
+# Event unit out of context, 12 cores
+
+The event unit was placed with the four hit decoders in its timing wrapper
+(`tb/event/event_handshake_top.v`), at 107 MHz, which is the 80 MHz core clock
+with the third that the full device takes back. The wrapper now ties core
+ports 12 to 23 low, as the 12-core top level does, so the flat netlist drops
+their logic. Earlier wrapper figures (for example 96.96 MHz on grade 8 in the
+decoder record) had all 24 ports live and are not comparable with these.
+
+```
+yosys -p "read_verilog -sv rtl/decoder/hit_decoder_prefetch.v rtl/decoder/hit_decoder_buffer.v \
+  rtl/decoder/hit_decoder_output.v rtl/decoder/hit_decoder.v rtl/event/event_slice.v \
+  rtl/event/event_table.v rtl/event/event_dispatch.v rtl/event/event_merger.v \
+  rtl/event/event_unit.v tb/event/event_handshake_top.v; \
+  synth_ecp5 -nowidelut -top event_handshake_top -json build/ooc/event.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed G --out-of-context --placer static \
+  --freq 107 --json build/ooc/event.json --seed N --sdf build/ooc/event.sdf
+```
+
+The worst path per endpoint register was read from the routed SDF with a
+longest-path search (a throwaway script, not kept in the repository). Its worst
+figure agrees with nextpnr's critical path to 0.01 ns.
+
+## Result
+
+Before is main at 563b5e8 with the 12-core wrapper, after is 44aaecc.
+
+| Run | Before | After |
+|---|---|---|
+| grade 8, seed 1 | 104.53 MHz, 2.75 ns logic, 6.81 ns routing | 111.51 MHz, 2.19 ns logic, 6.77 ns routing |
+| grade 8, seed 2 | 105.62 MHz, 2.52 ns logic, 6.95 ns routing | 107.96 MHz, 2.19 ns logic, 7.07 ns routing |
+| grade 7, seed 1 | 94.16 MHz, 3.12 ns logic, 7.50 ns routing | 94.30 MHz, 2.54 ns logic, 8.06 ns routing |
+
+| Worst path ending in the event unit | Before | After |
+|---|---|---|
+| grade 8, seed 1 | 9.57 ns, `want_r` to `s1_fit` | 8.88 ns, merger ring read address |
+| grade 8, seed 2 | 9.47 ns, `want_r` to `s1_fit` | 8.44 ns, `inpipe` to `s1_fit` |
+| grade 7, seed 1 | 10.62 ns, `want_r` to `s1_fit` | 10.61 ns, slice head to the table's `e_item` |
+
+Both grade-8 seeds now pass 107 MHz, and their worst paths are inside the
+decoders (`drain_pair` to a FIFO queue fill, a LIFO read index to the output
+stage's `slot0`). On grade 7 the unit's worst path is now the event table's
+item select. It was 9.43 ns before, so it grew by 1.2 ns with the placement
+alone, and decoder 2 has two paths at 10.2 ns behind it. Grade 7 therefore
+stays near 94 MHz whatever the dispatch does.
+
+```
+before, grade 8 seed 1
+Info:   clk-to-q  0.40  0.40 Source u_event_unit.u_dispatch.want_r_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  9.57 Source u_event_unit.u_dispatch.s1_fit_TRELLIS_FF_Q_11.DI
+Info: 2.75 ns logic, 6.81 ns routing
+after, grade 8 seed 1
+Info:   clk-to-q  0.40  0.40 Source decoder[2].u_hit_decoder.drain_pair_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.97 Source decoder[2].u_hit_decoder.pair[0].store.fifo_queue.fill_TRELLIS_FF_Q_1.CE
+Info: 2.19 ns logic, 6.77 ns routing
+after, grade 7 seed 1
+Info:   clk-to-q  0.46  0.46 Source u_event_unit.g_slice[2].u_slice.head_info_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  10.60 Source u_event_unit.u_table.e_item_TRELLIS_FF_Q_20.DI
+Info: 2.54 ns logic, 8.06 ns routing
+```
+
+## Cause
+
+Before the change every run had the same two paths at the top. S0 picked a
+link from `want_r`, `inpipe` and `rr`, selected that link's block count and
+queue units, and fed them to 12 five-bit and 12 seven-bit comparators against
+`nfree` and `room`, all in one cycle. The picked size fanned out to carry
+chains spread over the dispatch, and on grade 8 seed 1 the last hop from the
+size multiplexer to a comparator alone was 1.35 ns. Behind them came S3's
+block ranks (`s3_mask` to `c_alloc`, 9.94 ns on grade 7), which synthesis had
+built as one chain of 15 adders, and the merger's free port (`dropping_r`,
+`rcount` or `hold` through the port arbitration and the unread turn into the
+other link's `seq`, up to 12 LUT levels).
+
+## Fix
+
+- Fit and budget are registered per link and core (`fit_r`, `budget_r`) from
+  the head item, as the events page and the dispatch model already describe,
+  and S0 only selects one link's two vectors. They read the core state a cycle
+  earlier than before. The only commit that this misses is one in C3, and that
+  core is already busy in the base vectors.
+- The budget compares the head's hit count with a per-core hit room, worked out
+  at S3 from the units left after the running module. An exhaustive check over
+  every room value (0 to 127) and hit count (0 to 511) found `units(h) <= r`
+  equal to `h < hit_room(r)` everywhere. A first table that was one too large
+  above 17 units failed it with 31 mismatches.
+- S3 counts ranks from nibble counts. An exhaustive check of `rank` and
+  `alloc` over all 65,536 masks and 16 block counts found no mismatch.
+- The merger tests a flat `port_free` in place of the port busy flag and the
+  FIFO take, keeps `holding` (hold-off count not zero) and `ring_used` (ring
+  count not zero) as registers, and uses `ring_in` and `ring_pop` only to pick
+  the next ring count. Each link's sequencer and pop registers are written
+  from their own link's condition instead of through `lu_link`.
+
+The intermediate netlists show how much the seeds move. A step that takes one
+path away often lets the placer lengthen another by a few hundred
+picoseconds, so only the last column is a result.
+
+| Netlist | grade 8 s1 | grade 8 s2 | grade 7 s1 |
+|---|---|---|---|
+| main | 104.53 | 105.62 | 94.16 |
+| registered fit and budget | 100.90 | 109.78 | 90.41 |
+| and the hit room | 94.82 | 101.37 | 92.46 |
+| and nibble ranks | 107.65 | 95.35 | 87.36 |
+| and the flat port test, `holding` | 106.84 | 109.63 | 92.24 |
+| and `ring_used` | 114.81 | 114.01 | 92.06 |
+| and one write per link (44aaecc) | 111.51 | 107.96 | 94.30 |
+
+The worst paths of the second and third rows were `budget_r` from the slice
+head through the units lookup (9.91 ns), and in the three rows after that the
+merger's `seq[1]` (9.86 to 11.45 ns).
+
+## Size
+
+| Netlist | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_COMB (nextpnr) |
+|---|---|---|---|---|
+| wrapper, main | 12,784 | 1,089 | 6,770 | 16,260 |
+| wrapper, 44aaecc | 12,979 | 1,366 | 6,911 | |
+| wrapper, `ring_used` netlist | 12,942 | 1,366 | 6,907 | 17,264 |
+| `event_dispatch` alone, 12 cores, main | 3,486 | 153 | 1,234 | |
+| `event_dispatch` alone, 12 cores, 44aaecc | 3,639 | 432 | 1,368 | |
+
+Almost all of the growth is the 96 per-link comparators, which synthesis puts
+on carry chains. The dispatch grows by about 710 LUT sites (LUT4 plus two per
+CCU2C) and the wrapper by about 1,000 packed cells. Writing the comparators as
+plain gates saved 130 LUT sites of the dispatch in synthesis. It was not
+placed, so it was not kept.
+
+## Checks
+
+- Event unit bench, `python3 tb/event/run.py --sim verilator`: 25 of 25 pass on
+  every netlist above. Its printed figures (module placement cycles, header
+  waits) are the same as on main.
+- Lint, `python3 flow/flow.py lint --build build`: passes.
+
+## Not checked
+
+- Hold, because the out-of-context run reports setup only.
+- The full image. The 12-core image was not placed with this unit.
+- Grade 8 seeds 3 and 4, and grade 7 seeds other than 1.
+- `formal/dispatch.m` was not rerun. It already registers fit and budget per
+  link, so the RTL now follows it more closely than before.
+- The merger's `sword` to `unread` path, long in context, was not changed. Out
+  of context it is 8.58 ns on grade 8 seed 1 of the `ring_used` netlist.
