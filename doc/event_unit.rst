@@ -636,8 +636,9 @@ whole nibbles below, instead of counting each block's rank separately, which
 synthesis had merged into one chain of 15 adders.
 
 In the merger the unread turn reads ``port_free``, which is ``!port_busy &&
-!fifo_take`` written flat (the FIFO take with the port free is just one of the
-two registers held). ``holding`` is the hold-off count's nonzero flag and
+!fifo_take`` written flat. While the port is free, the FIFO take only asks
+whether either free register is held, so ``port_free`` needs neither the
+take's link choice nor the hold-off. ``holding`` is the hold-off count's nonzero flag and
 ``ring_used`` each ring's nonzero count, both registered beside their counts.
 ``ring_in`` and ``ring_pop`` only select the next ring count. A pop writes
 each link's ``seq``, ``sword``, ``smask`` and ``score`` from that link's own

@@ -566,8 +566,8 @@ module event_merger #(
                     rwr[j7] <= rwr[j7] + 5'd1;
                 if (ring_pop[j7])
                     rrd[j7] <= rrd[j7] + 5'd1;
-                // ring_in and ring_pop come late, so they only select a sum;
-                // ring_used is rcount != 0, registered for the free port
+                // ring_in and ring_pop come late, so they only select a sum.
+                // ring_used is rcount != 0, registered for the free port.
                 if (ring_in[j7] && !ring_pop[j7]) begin
                     rcount[j7]    <= rcount[j7] + 5'd1;
                     ring_used[j7] <= 1'b1;

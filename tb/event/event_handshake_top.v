@@ -32,7 +32,7 @@ module event_handshake_top #(
     wire [3:0]   dec_ready;
     wire [3:0]   dec_commit;
 
-    // pool size of the full image; the event unit sees the other ports tied off
+    // ports past the 12-core pool of the full image are tied off
     wire [23:0]      slot_free, idle, done_valid;
     wire [24*64-1:0] done_desc;
     assign slot_free  = core_slot_free & {{(24-CORES){1'b0}}, {CORES{1'b1}}};
