@@ -132,6 +132,19 @@ placed, so it was not kept.
   every netlist above. Its printed figures (module placement cycles, header
   waits) are the same as on main.
 - Lint, `python3 flow/flow.py lint --build build`: passes.
+- Top-level cases with Verilator (`python3 tb/run.py top <case> --sim
+  verilator`), 13 of 13 pass: `mix_short`, `hand_stall`, `hand_stall_loss`,
+  `reserve_core`, `skipped_events`, `silent_member`, `hand_clock_loss`,
+  `hand_framing_loss`, `rejoin_after_clock_loss`, `restart_restored_header`,
+  `restart_upset_header`, `hand_reset_core` and `hand_reset_out`.
+- Full-rate run, `sh tb/perf/run.sh` (300 events of the mix, 12 cores): every
+  check passes, all 166,401 words match the model, and no word is dropped.
+  The largest latency is 8.19 us (median 4.53 us) and the largest crossing FIFO
+  peak 98 words (link 2). The same run on main's RTL (passed in with
+  `RTL_LIST`, as in the full-rate record) gives a report that is identical line
+  for line, including the core loads and every FIFO peak, so the later view of
+  the core state delayed no module in this run. Both runs show the merger's
+  command FIFOs reaching 16 of 16, with no write offered while full.
 
 ## Not checked
 
