@@ -46,7 +46,7 @@ module event_dispatch #(
     // one-hot, so that the take tests one bit
     localparam [4:0] X_IDLE = 5'b00001, X_PREP = 5'b00010, X_DESC1 = 5'b00100, X_HITS = 5'b01000,
                      X_END = 5'b10000;
-    integer c2, c3, c4, c7, k1, k2, k3, k5, k6, k7, k8, k9, p4, q5, r6;
+    integer c2, c3, c4, c7, k0, k1, k2, k3, k4, k5, k6, k7, k8, k9, p4, q5, r6;
 
     // worst-case cycles of a module in units of 32 cycles
     // The table follows the core's cycle cap of 512 and must be derived again
@@ -166,6 +166,9 @@ module event_dispatch #(
     reg [31:0] bdata [0:3];
     reg [CORES-1:0] btarget [0:3];
 
+    reg [CORES-1:0] fit_r    [0:3];
+    reg [CORES-1:0] budget_r [0:3];
+
     reg [CORES-1:0] busy;
     reg [9:0]  room   [0:CORES-1];
     reg [15:0] fmask  [0:CORES-1];
@@ -219,25 +222,47 @@ module event_dispatch #(
     reg       pick_valid;
     reg [1:0] pick;
     reg [3:0] cand;
-    reg [3:0] turned;
+    reg [3:0] grant;
+    reg [1:0] turns;
     always @* begin
         for (k1 = 0; k1 < 4; k1 = k1 + 1)
             want[k1] = settled[k1] && dec_valid[k1] && header[k1] && !oversized[k1] && link_inside[k1]
                       && !link_down[k1] && xstep[k1][0] && !inpipe[k1];
-        cand   = want_r & ~inpipe;
-        case (rr)
-            2'd0:    turned = cand;
-            2'd1:    turned = {cand[0], cand[3:1]};
-            2'd2:    turned = {cand[1:0], cand[3:2]};
-            default: turned = {cand[2:0], cand[3]};
-        endcase
+        cand = want_r & ~inpipe;
+
+        // one-hot grant, the first candidate from rr on
+        for (k1 = 0; k1 < 4; k1 = k1 + 1) begin
+            turns     = k1[1:0] - rr;
+            grant[k1] = cand[k1];
+            for (k4 = 1; k4 < 4; k4 = k4 + 1)
+                if (k4[1:0] <= turns)
+                    grant[k1] = grant[k1] && !cand[k1[1:0] - k4[1:0]];
+        end
         pick_valid = |cand;
-        casez (turned)
-            4'b???1: pick = rr;
-            4'b??10: pick = rr + 2'd1;
-            4'b?100: pick = rr + 2'd2;
-            default: pick = rr + 2'd3;
-        endcase
+        pick       = {grant[3] || grant[2], grant[3] || grant[1]};
+    end
+
+    // the picked link's fields, as an AND-OR of the grant
+    reg [CORES-1:0] pick_fit, pick_budget;
+    reg [3:0]       pick_blocks, pick_tag;
+    reg [6:0]       pick_units;
+    reg             pick_oldest;
+    always @* begin
+        pick_fit    = {CORES{1'b0}};
+        pick_budget = {CORES{1'b0}};
+        pick_blocks = 4'd0;
+        pick_tag    = 4'd0;
+        pick_units  = 7'd0;
+        pick_oldest = 1'b0;
+        for (k0 = 0; k0 < 4; k0 = k0 + 1)
+            if (grant[k0]) begin
+                pick_fit    = pick_fit | fit_r[k0];
+                pick_budget = pick_budget | budget_r[k0];
+                pick_blocks = pick_blocks | blocks_r[k0];
+                pick_tag    = pick_tag | ltag[k0];
+                pick_units  = pick_units | units_r[k0];
+                pick_oldest = pick_oldest | is_oldest_r[k0];
+            end
     end
 
     // The candidate vectors are registered a cycle ahead and the reserve
@@ -270,8 +295,6 @@ module event_dispatch #(
     // Fit and budget of each link's head module, registered with its size.
     // They are a cycle older than the core state, so a commit in C3 is
     // missed here. That core is already busy in the base vectors.
-    reg [CORES-1:0] fit_r    [0:3];
-    reg [CORES-1:0] budget_r [0:3];
     always @(posedge clk) begin
         for (k3 = 0; k3 < 4; k3 = k3 + 1)
             for (c4 = 0; c4 < CORES; c4 = c4 + 1) begin
@@ -463,17 +486,18 @@ module event_dispatch #(
                           + {2'd0, c2_valid && |(c2_hot & spare_snap)};
             s2_spare   <= vec & pre_spare;
 
-            s1_valid <= pick_valid;
-            if (pick_valid) begin
-                s1_link   <= pick;
-                s1_blocks <= blocks_r[pick];
-                s1_units  <= units_r[pick];
-                s1_fit    <= fit_r[pick];
-                s1_budget <= budget_r[pick];
-                s1_tag    <= ltag[pick];
-                s1_oldest <= is_oldest_r[pick];
-                rr        <= pick + 2'd1;
-            end
+            // The S1 fields are loaded on every cycle and read only with
+            // s1_valid, which keeps pick_valid off their enables.
+            s1_valid  <= pick_valid;
+            s1_link   <= pick;
+            s1_blocks <= pick_blocks;
+            s1_units  <= pick_units;
+            s1_fit    <= pick_fit;
+            s1_budget <= pick_budget;
+            s1_tag    <= pick_tag;
+            s1_oldest <= pick_oldest;
+            if (pick_valid)
+                rr <= pick + 2'd1;
 
             s2_valid  <= s1_valid;
             s2_link   <= s1_link;
@@ -495,7 +519,7 @@ module event_dispatch #(
 
             // a request leaves at S3, or at S2 when no core is left
             for (k6 = 0; k6 < 4; k6 = k6 + 1)
-                if (pick_valid && pick == k6[1:0])
+                if (grant[k6])
                     inpipe[k6] <= 1'b1;
                 else if ((s3_valid && s3_link == k6[1:0]) || (s2_valid && s2_link == k6[1:0] && !(|left)))
                     inpipe[k6] <= 1'b0;
