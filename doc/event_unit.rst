@@ -635,15 +635,21 @@ S3 adds the free blocks below a block in its own nibble to the counts of the
 whole nibbles below, instead of counting each block's rank separately, which
 synthesis had merged into one chain of 15 adders.
 
+S0 builds a one-hot ``grant`` from ``want_r``, ``inpipe`` and ``rr`` and
+selects the picked link's fields with it by AND-OR. ``pick`` is encoded from
+the grant only for ``s1_link`` and ``rr``. The S1 fields are loaded on every
+cycle and read only with ``s1_valid``, so ``pick_valid`` enables nothing but
+``rr``.
+
 In the merger the unread turn reads ``port_free``, which is ``!port_busy &&
 !fifo_take`` written flat. While the port is free, the FIFO take only asks
 whether either free register is held, so ``port_free`` needs neither the
-take's link choice nor the hold-off. ``holding`` is the hold-off count's nonzero flag and
-``ring_used`` each ring's nonzero count, both registered beside their counts.
-``ring_in`` and ``ring_pop`` only select the next ring count. A pop writes
-each link's ``seq``, ``sword``, ``smask`` and ``score`` from that link's own
-condition, because the write through ``lu_link`` had tied one link's
-sequencer to the other's.
+take's link choice nor the hold-off. ``holding`` is the hold-off count's
+nonzero flag and ``ring_used`` each ring's nonzero count, both registered
+beside their counts. ``ring_in`` and ``ring_pop`` only select the next ring
+count. A pop writes each link's ``seq``, ``sword``, ``smask`` and ``score``
+from that link's own condition, because the write through ``lu_link`` had
+tied one link's sequencer to the other's.
 
 .. list-table::
    :header-rows: 1
@@ -653,19 +659,28 @@ sequencer to the other's.
      - After
    * - Grade 8, seed 1
      - 104.53 MHz, ``want_r`` to ``s1_fit``
-     - 111.51 MHz, inside decoder 2
+     - 111.94 MHz, inside decoder 1
    * - Grade 8, seed 2
      - 105.62 MHz, ``want_r`` to ``s1_fit``
-     - 107.96 MHz, inside decoder 1
+     - 110.38 MHz, inside decoder 3
+   * - Grade 8, seed 3
+     - 107.83 MHz, ``inpipe`` to ``s1_fit``
+     - 112.59 MHz, inside decoder 1
    * - Grade 7, seed 1
      - 94.16 MHz, ``want_r`` to ``s1_fit``
-     - 94.30 MHz, slice head to the table's ``e_item``
+     - 88.46 MHz, inside decoder 3
+   * - Grade 7, seed 2
+     - 89.47 MHz, ``want_r`` to ``s1_fit``
+     - 91.35 MHz, inside decoder 3
 
-On grade 7 the decoders follow the table at 10.2 ns, so the unit alone does
-not reach 107 MHz there. The per-link comparators cost about 710 LUT sites of
-the dispatch at 12 cores (3,486 LUT4 and 153 CCU2C before, 3,639 and 432
-after). The runs, the intermediate netlists and the checks of the hit room
-and the ranks are in ``runs/event-ooc.md``.
+The dispatch is no longer among the worst paths of any of these runs. The
+unit's own worst path is 8.65 to 8.74 ns on grade 8 and 10.26 to 10.52 ns on
+grade 7, where it is the event table's item select from a slice head. On
+grade 7 the wrapper is limited by decoder 3 (10.95 and 11.31 ns), so its
+figure follows the decoders' placement. The per-link comparators cost about
+690 LUT sites of the dispatch at 12 cores (3,486 LUT4 and 153 CCU2C before,
+3,616 and 432 after). The runs, the intermediate netlists and the exhaustive
+checks of the hit room, the ranks and the grant are in ``runs/event-ooc.md``.
 
 Verification
 ------------

@@ -23,40 +23,53 @@ figure agrees with nextpnr's critical path to 0.01 ns.
 
 ## Result
 
-Before is main at 563b5e8 with the 12-core wrapper, after is 44aaecc.
+Before is main at 563b5e8 with the 12-core wrapper, after is 1d65782. The
+brief set was grade 8 seeds 1 and 2 and grade 7 seed 1. Grade 8 seed 3 and
+grade 7 seed 2 were added because the seeds move by several MHz.
 
 | Run | Before | After |
 |---|---|---|
-| grade 8, seed 1 | 104.53 MHz, 2.75 ns logic, 6.81 ns routing | 111.51 MHz, 2.19 ns logic, 6.77 ns routing |
-| grade 8, seed 2 | 105.62 MHz, 2.52 ns logic, 6.95 ns routing | 107.96 MHz, 2.19 ns logic, 7.07 ns routing |
-| grade 7, seed 1 | 94.16 MHz, 3.12 ns logic, 7.50 ns routing | 94.30 MHz, 2.54 ns logic, 8.06 ns routing |
+| grade 8, seed 1 | 104.53 MHz, 2.75 ns logic, 6.81 ns routing | 111.94 MHz, 2.81 ns logic, 6.12 ns routing |
+| grade 8, seed 2 | 105.62 MHz, 2.52 ns logic, 6.95 ns routing | 110.38 MHz, 2.02 ns logic, 7.05 ns routing |
+| grade 8, seed 3 | 107.83 MHz, 2.52 ns logic, 6.76 ns routing | 112.59 MHz, 2.19 ns logic, 6.69 ns routing |
+| grade 7, seed 1 | 94.16 MHz, 3.12 ns logic, 7.50 ns routing | 88.46 MHz, 2.75 ns logic, 8.56 ns routing |
+| grade 7, seed 2 | 89.47 MHz, 3.18 ns logic, 8.00 ns routing | 91.35 MHz, 2.75 ns logic, 8.20 ns routing |
 
 | Worst path ending in the event unit | Before | After |
 |---|---|---|
-| grade 8, seed 1 | 9.57 ns, `want_r` to `s1_fit` | 8.88 ns, merger ring read address |
-| grade 8, seed 2 | 9.47 ns, `want_r` to `s1_fit` | 8.44 ns, `inpipe` to `s1_fit` |
-| grade 7, seed 1 | 10.62 ns, `want_r` to `s1_fit` | 10.61 ns, slice head to the table's `e_item` |
+| grade 8, seed 1 | 9.57 ns, `want_r` to `s1_fit` | 8.74 ns, merger `free_held` to `ring_used` |
+| grade 8, seed 2 | 9.47 ns, `want_r` to `s1_fit` | 8.65 ns, merger `sword` to `unread` |
+| grade 8, seed 3 | 9.27 ns, `inpipe` to `s1_fit` | 8.67 ns, table `st` to a slice's `head_valid` |
+| grade 7, seed 1 | 10.62 ns, `want_r` to `s1_fit` | 10.52 ns, slice head to the table's `e_item` |
+| grade 7, seed 2 | 11.18 ns, `want_r` to `s1_fit` | 10.26 ns, slice head to the table's `mismatched` |
 
-Both grade-8 seeds now pass 107 MHz, and their worst paths are inside the
-decoders (`drain_pair` to a FIFO queue fill, a LIFO read index to the output
-stage's `slot0`). On grade 7 the unit's worst path is now the event table's
-item select. It was 9.43 ns before, so it grew by 1.2 ns with the placement
-alone, and decoder 2 has two paths at 10.2 ns behind it. Grade 7 therefore
-stays near 94 MHz whatever the dispatch does.
+Every grade-8 run now passes 107 MHz, and its worst path is inside a decoder
+(a LIFO or FIFO read index to a queue fill or to the output stage's `slot0`).
+The dispatch is not among the worst paths of any run. On grade 7 the worst
+path of the wrapper is in decoder 3 on both seeds (11.31 and 10.95 ns, from a
+LIFO fill count to the output stage's `tag1` enable), so the grade-7 figure
+now follows the decoders' placement and seed 1 is lower than before. Inside
+the unit the worst grade-7 path is the event table's item select from a slice
+head, 10.26 to 10.52 ns. It was 9.43 ns on seed 1 before and grew with the
+placement alone.
 
 ```
 before, grade 8 seed 1
 Info:   clk-to-q  0.40  0.40 Source u_event_unit.u_dispatch.want_r_TRELLIS_FF_Q_1.Q
 Info:      setup  0.00  9.57 Source u_event_unit.u_dispatch.s1_fit_TRELLIS_FF_Q_11.DI
 Info: 2.75 ns logic, 6.81 ns routing
+before, grade 7 seed 2
+Info:   clk-to-q  0.46  0.46 Source u_event_unit.u_dispatch.want_r_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  11.18 Source u_event_unit.u_dispatch.s1_fit_TRELLIS_FF_Q_1.DI
+Info: 3.18 ns logic, 8.00 ns routing
 after, grade 8 seed 1
-Info:   clk-to-q  0.40  0.40 Source decoder[2].u_hit_decoder.drain_pair_TRELLIS_FF_Q.Q
-Info:      setup  0.00  8.97 Source decoder[2].u_hit_decoder.pair[0].store.fifo_queue.fill_TRELLIS_FF_Q_1.CE
-Info: 2.19 ns logic, 6.77 ns routing
+Info:   clk-to-q  0.40  0.40 Source decoder[1].u_hit_decoder.pair[1].store.lifo_queue.read_index_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  8.93 Source decoder[1].u_hit_decoder.pair[1].store.lifo_queue.fill_TRELLIS_FF_Q_1.CE
+Info: 2.81 ns logic, 6.12 ns routing
 after, grade 7 seed 1
-Info:   clk-to-q  0.46  0.46 Source u_event_unit.g_slice[2].u_slice.head_info_TRELLIS_FF_Q_3.Q
-Info:      setup  0.00  10.60 Source u_event_unit.u_table.e_item_TRELLIS_FF_Q_20.DI
-Info: 2.54 ns logic, 8.06 ns routing
+Info:   clk-to-q  0.46  0.46 Source decoder[3].u_hit_decoder.pair[1].store.lifo_queue.fill_TRELLIS_FF_Q.Q
+Info:      setup  0.00  11.31 Source decoder[3].u_hit_decoder.output_stage.tag1_TRELLIS_FF_Q.CE
+Info: 2.75 ns logic, 8.56 ns routing
 ```
 
 ## Cause
@@ -86,6 +99,12 @@ other link's `seq`, up to 12 LUT levels).
   above 17 units failed it with 31 mismatches.
 - S3 counts ranks from nibble counts. An exhaustive check of `rank` and
   `alloc` over all 65,536 masks and 16 block counts found no mismatch.
+- S0 builds a one-hot grant from the wishes, `inpipe` and `rr`, and selects
+  the picked link's fields with it by AND-OR. The old pick rebuilt the link
+  number with an adder after the rotated priority. The S1 fields are loaded
+  on every cycle, because they are read only with `s1_valid`. An exhaustive
+  check of the grant against the rotated priority over all 1,024 wishes,
+  requests and turns found no mismatch.
 - The merger tests a flat `port_free` in place of the port busy flag and the
   FIFO take, keeps `holding` (hold-off count not zero) and `ring_used` (ring
   count not zero) as registers, and uses `ring_in` and `ring_pop` only to pick
@@ -105,44 +124,55 @@ picoseconds, so only the last column is a result.
 | and the flat port test, `holding` | 106.84 | 109.63 | 92.24 |
 | and `ring_used` | 114.81 | 114.01 | 92.06 |
 | and one write per link (44aaecc) | 111.51 | 107.96 | 94.30 |
+| and the one-hot grant (1d65782) | 111.94 | 110.38 | 88.46 |
 
 The worst paths of the second and third rows were `budget_r` from the slice
 head through the units lookup (9.91 ns), and in the three rows after that the
-merger's `seq[1]` (9.86 to 11.45 ns).
+merger's `seq[1]` (9.86 to 11.45 ns). On 44aaecc, grade 8 seed 3 gave
+116.00 MHz and grade 7 seed 2 97.04 MHz, the latter limited by the S0 pick
+(`want_r` to `s1_tag`, 10.31 ns), which the grant then removed.
 
 ## Size
 
 | Netlist | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_COMB (nextpnr) |
 |---|---|---|---|---|
 | wrapper, main | 12,784 | 1,089 | 6,770 | 16,260 |
-| wrapper, 44aaecc | 12,979 | 1,366 | 6,911 | |
-| wrapper, `ring_used` netlist | 12,942 | 1,366 | 6,907 | 17,264 |
+| wrapper, 1d65782 | 12,965 | 1,366 | 6,911 | 17,287 |
 | `event_dispatch` alone, 12 cores, main | 3,486 | 153 | 1,234 | |
-| `event_dispatch` alone, 12 cores, 44aaecc | 3,639 | 432 | 1,368 | |
+| `event_dispatch` alone, 12 cores, 1d65782 | 3,616 | 432 | 1,368 | |
 
 Almost all of the growth is the 96 per-link comparators, which synthesis puts
-on carry chains. The dispatch grows by about 710 LUT sites (LUT4 plus two per
-CCU2C) and the wrapper by about 1,000 packed cells. Writing the comparators as
-plain gates saved 130 LUT sites of the dispatch in synthesis. It was not
-placed, so it was not kept.
+on carry chains. The dispatch grows by about 690 LUT sites (LUT4 plus two per
+CCU2C) and the wrapper by 1,027 packed cells, about 1.2 % of the device.
+Writing the comparators as plain gates saved 130 LUT sites of the dispatch in
+synthesis. It was not placed, so it was not kept.
+
+We also tried keeping the merger's `unread` flag in a spare bit of the stack
+RAM, worked out from the latched completion at the push, to take the 16-bit
+reduction off the `sword` to `unread` path. The unit bench passed, but the
+wrapper grew by 242 LUT4, because the flag no longer shared `read_mask_of`
+with `rmask` and `umask`. It was not placed and was dropped.
 
 ## Checks
 
 - Event unit bench, `python3 tb/event/run.py --sim verilator`: 25 of 25 pass on
   every netlist above. Its printed figures (module placement cycles, header
   waits) are the same as on main.
+- The exhaustive checks of the hit room, the ranks and the grant (above) were
+  throwaway Icarus benches that force the dispatch's registers and call its
+  functions. They are not kept in the repository.
 - Lint, `python3 flow/flow.py lint --build build`: passes.
 - Top-level cases with Verilator (`python3 tb/run.py top <case> --sim
-  verilator`), 13 of 13 pass: `mix_short`, `hand_stall`, `hand_stall_loss`,
+  verilator`), 13 of 13 pass on 44aaecc and again on 1d65782: `mix_short`, `hand_stall`, `hand_stall_loss`,
   `reserve_core`, `skipped_events`, `silent_member`, `hand_clock_loss`,
   `hand_framing_loss`, `rejoin_after_clock_loss`, `restart_restored_header`,
   `restart_upset_header`, `hand_reset_core` and `hand_reset_out`.
-- Full-rate run, `sh tb/perf/run.sh` (300 events of the mix, 12 cores): every
-  check passes, all 166,401 words match the model, and no word is dropped.
+- Full-rate run, `sh tb/perf/run.sh` (300 events of the mix, 12 cores), on
+  44aaecc and again on 1d65782: every check passes, all 166,401 words match the model, and no word is dropped.
   The largest latency is 8.19 us (median 4.53 us) and the largest crossing FIFO
   peak 98 words (link 2). The same run on main's RTL (passed in with
   `RTL_LIST`, as in the full-rate record) gives a report that is identical line
-  for line, including the core loads and every FIFO peak, so the later view of
+  for line to both, including the core loads and every FIFO peak, so the later view of
   the core state delayed no module in this run. Both runs show the merger's
   command FIFOs reaching 16 of 16, with no write offered while full.
 
@@ -150,8 +180,8 @@ placed, so it was not kept.
 
 - Hold, because the out-of-context run reports setup only.
 - The full image. The 12-core image was not placed with this unit.
-- Grade 8 seeds 3 and 4, and grade 7 seeds other than 1.
+- Grade 8 seed 4, grade 7 seeds 3 and 4.
 - `formal/dispatch.m` was not rerun. It already registers fit and budget per
   link, so the RTL now follows it more closely than before.
 - The merger's `sword` to `unread` path, long in context, was not changed. Out
-  of context it is 8.58 ns on grade 8 seed 1 of the `ring_used` netlist.
+  of context it is 8.65 ns on grade 8 seed 2.
