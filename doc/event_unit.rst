@@ -632,8 +632,8 @@ only hold a module back. The budget test is ``hits < room``, with ``room`` the
 hit room described under Input slices, so it has no lookup on its path.
 
 S3 adds the free blocks below a block in its own nibble to the counts of the
-whole nibbles below, instead of counting each block's rank separately, which
-synthesis had merged into one chain of 15 adders.
+whole nibbles below. Separate counts per block had been shared by synthesis
+into one long chain through the ranks.
 
 S0 builds a one-hot ``grant`` from ``want_r``, ``inpipe`` and ``rr`` and
 selects the picked link's fields with it by AND-OR. ``pick`` is encoded from

@@ -351,7 +351,7 @@ module event_dispatch #(
     // S3: lowest free blocks, and the commit
     // A block's rank is the free blocks below it in its own nibble plus those
     // of the whole nibbles below. Separate running counts per block were
-    // merged by synthesis into one chain of 15 adders.
+    // shared by synthesis into one long chain through the ranks.
     reg [2:0]  nibble [0:3];
     reg [3:0]  below  [0:3];
     reg [3:0]  rank   [0:15];

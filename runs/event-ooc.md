@@ -23,9 +23,9 @@ figure agrees with nextpnr's critical path to 0.01 ns.
 
 ## Result
 
-Before is main at 563b5e8 with the 12-core wrapper, after is 1d65782. The
-brief set was grade 8 seeds 1 and 2 and grade 7 seed 1. Grade 8 seed 3 and
-grade 7 seed 2 were added because the seeds move by several MHz.
+Before is main at 563b5e8 with the 12-core wrapper, after is 1d65782. Grade 8
+seeds 1 and 2 and grade 7 seed 1 were run at every step. Grade 8 seed 3 and
+grade 7 seed 2 were added at the end, because the seeds move by several MHz.
 
 | Run | Before | After |
 |---|---|---|
@@ -44,8 +44,8 @@ grade 7 seed 2 were added because the seeds move by several MHz.
 | grade 7, seed 2 | 11.18 ns, `want_r` to `s1_fit` | 10.26 ns, slice head to the table's `mismatched` |
 
 Every grade-8 run now passes 107 MHz, and its worst path is inside a decoder
-(a LIFO or FIFO read index to a queue fill or to the output stage's `slot0`).
-The dispatch is not among the worst paths of any run. On grade 7 the worst
+(a LIFO or FIFO read index to a queue fill). In no run is a dispatch path the
+worst of the unit. On grade 7 the worst
 path of the wrapper is in decoder 3 on both seeds (11.31 and 10.95 ns, from a
 LIFO fill count to the output stage's `tag1` enable), so the grade-7 figure
 now follows the decoders' placement and seed 1 is lower than before. Inside
@@ -80,8 +80,9 @@ queue units, and fed them to 12 five-bit and 12 seven-bit comparators against
 `nfree` and `room`, all in one cycle. The picked size fanned out to carry
 chains spread over the dispatch, and on grade 8 seed 1 the last hop from the
 size multiplexer to a comparator alone was 1.35 ns. Behind them came S3's
-block ranks (`s3_mask` to `c_alloc`, 9.94 ns on grade 7), which synthesis had
-built as one chain of 15 adders, and the merger's free port (`dropping_r`,
+block ranks (`s3_mask` to `c_alloc`, 9.94 ns on grade 7), whose separate
+counts synthesis had shared into one chain (seven LUT levels from `rank[4]` to
+`rank[14]`), and the merger's free port (`dropping_r`,
 `rcount` or `hold` through the port arbitration and the unread turn into the
 other link's `seq`, up to 12 LUT levels).
 
@@ -156,25 +157,28 @@ with `rmask` and `umask`. It was not placed and was dropped.
 ## Checks
 
 - Event unit bench, `python3 tb/event/run.py --sim verilator`: 25 of 25 pass on
-  every netlist above. Its printed figures (module placement cycles, header
+  every netlist above, except that the nibble ranks were first simulated
+  together with the next row's changes. Its printed figures (module placement cycles, header
   waits) are the same as on main.
 - The exhaustive checks of the hit room, the ranks and the grant (above) were
   throwaway Icarus benches that force the dispatch's registers and call its
   functions. They are not kept in the repository.
 - Lint, `python3 flow/flow.py lint --build build`: passes.
 - Top-level cases with Verilator (`python3 tb/run.py top <case> --sim
-  verilator`), 13 of 13 pass on 44aaecc and again on 1d65782: `mix_short`, `hand_stall`, `hand_stall_loss`,
-  `reserve_core`, `skipped_events`, `silent_member`, `hand_clock_loss`,
-  `hand_framing_loss`, `rejoin_after_clock_loss`, `restart_restored_header`,
+  verilator`), 13 of 13 pass on 44aaecc and again on 1d65782: `mix_short`,
+  `hand_stall`, `hand_stall_loss`, `reserve_core`, `skipped_events`,
+  `silent_member`, `hand_clock_loss`, `hand_framing_loss`,
+  `rejoin_after_clock_loss`, `restart_restored_header`,
   `restart_upset_header`, `hand_reset_core` and `hand_reset_out`.
 - Full-rate run, `sh tb/perf/run.sh` (300 events of the mix, 12 cores), on
-  44aaecc and again on 1d65782: every check passes, all 166,401 words match the model, and no word is dropped.
-  The largest latency is 8.19 us (median 4.53 us) and the largest crossing FIFO
-  peak 98 words (link 2). The same run on main's RTL (passed in with
-  `RTL_LIST`, as in the full-rate record) gives a report that is identical line
-  for line to both, including the core loads and every FIFO peak, so the later view of
-  the core state delayed no module in this run. Both runs show the merger's
-  command FIFOs reaching 16 of 16, with no write offered while full.
+  44aaecc and again on 1d65782: every check passes, all 166,401 words match
+  the model, and no word is dropped. The largest latency is 8.19 us (median
+  4.53 us) and the largest crossing FIFO peak 98 words (link 2). The same run
+  on main's RTL (passed in with `RTL_LIST`, as in the full-rate record) gives a
+  report that is identical line for line to both, including the core loads
+  and every FIFO peak, so the later view of the core state delayed no module
+  in this run. All three runs show the merger's command FIFOs reaching 16 of
+  16, with no write offered while full.
 
 ## Not checked
 
