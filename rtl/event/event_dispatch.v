@@ -74,10 +74,10 @@ module event_dispatch #(
         end
     endfunction
 
-    // Hits that a module queued behind a running one must stay below, for
-    // room units left in the budget: units(h) <= room exactly when
-    // h < hit_room(room). The budget test then compares the head's hit count
-    // directly, without the units lookup on its path.
+    // Hit count that a module queued behind a running one must stay below,
+    // given the units r left in the budget. units(h) <= r holds exactly when
+    // h < hit_room(r), so the budget test compares the head's hit count
+    // without the units lookup on its path.
     function [9:0] hit_room;
         input [6:0] r;
         begin
