@@ -99,7 +99,7 @@ push, because a push always finds it empty, so the take does not reach its
 enable. On the dispatch side every input of the take is now a flip-flop or a
 LUT of flip-flops: the transfer step is one-hot, and the commit test of S3 is
 registered per link (``s3_go``). The commit registers (``c_tag`` to
-``c_units``) and a link's module fields (``xleft``, ``xcore``, ``xdesc0``)
+``c_room``) and a link's module fields (``xleft``, ``xcore``, ``xdesc0``)
 are loaded on every cycle in which they are free, because they are read only
 after a commit, which takes more than a hundred enables off the commit. The
 engine prepares its take one-hot in the cycle before the apply, so only
@@ -109,7 +109,14 @@ The queue units of a link's head module are looked up from its hit count,
 with a case up to 15 hits and ``17 + floor((h + 1)/16)`` from 16, and
 registered with the module's other fields. The table follows the core's
 cycle cap of 512 and must be derived again if the cap changes
-(``doc/events.rst``, *Cycle bound and queue budget*).
+(``doc/events.rst``, *Cycle bound and queue budget*). The budget test itself
+does not look units up. At the commit, S3 turns the units left to a core
+(``40 - units(h1)``) into a hit room, the smallest hit count that no longer
+fits, and the per-core ``room`` register holds that. A head of h hits passes
+when ``h < room``, which is exactly ``units(h) <= 40 - units(h1)``. For
+example, a running 62-hit module (20 units) leaves 20 units and a room of 63
+hits, so a 62-hit module may queue behind it and a 63-hit module may not.
+``hit_room`` must be derived again with ``units``.
 
 Suspect trailers
 ----------------
@@ -462,8 +469,9 @@ shows where the rest goes. The 12 core data ports (four buses into 32 bits
 each) take about 1,200 LUT4 of the dispatch, the completion descriptor
 multiplexer of the merger (12 x 64 bits) about 540, and the block list built
 after a commit about 300. The per-link, per-core fit and budget comparators
-took about 890 LUT sites. They now compare only the link that S0 picks, and
-the dispatch is 779 sites smaller. A ``CORES`` parameter on the unit would
+took about 890 LUT sites. Comparing only the link that S0 picks made the
+dispatch 779 sites smaller. They were later brought back at 12 cores for
+timing (see Dispatch and merger paths). A ``CORES`` parameter on the unit would
 save almost nothing, because the flat netlist already drops the logic of
 tied-off ports. The aim of 6,000 LUT sites is not met (9,903 sites, 10,477
 packed cells). The core data ports and the completion multiplexer alone are
@@ -603,6 +611,76 @@ The full-rate run gives the same figures as before the change (median
 latency 6.26 us, largest 15.76 us, crossing peak 333 on link 3), every word
 equal to the model and no drop, as expected from a change that keeps every
 take in the same cycle.
+
+Dispatch and merger paths
+-------------------------
+
+With the 12-core wrapper (ports 12 to 23 tied off) every seed had the S0 pick
+at the top, from ``want_r``, ``inpipe`` and ``rr`` through the picked link's
+size to 12 fit and 12 budget comparators and into ``s1_fit`` and
+``s1_budget``. Behind it came S3's ranks and the merger's free port. The
+changes below keep every decision in the cycle it was made in before, except
+that the fits see the core state one cycle later.
+
+Fit and budget are again registered per link, one bit per core, from the head
+item (``fit_r`` and ``budget_r``). S0 only selects a link's two vectors into
+``s1_fit`` and ``s1_budget``. The registered bits read ``nfree`` and ``room``
+of the cycle before, so a commit in C3 is not in them. S1 does not need it
+there, because the busy flag that the commit set is already in the base
+vectors. Blocks that come back in that cycle count one cycle later, which can
+only hold a module back. The budget test is ``hits < room``, with ``room`` the
+hit room described under Input slices, so it has no lookup on its path.
+
+S3 adds the free blocks below a block in its own nibble to the counts of the
+whole nibbles below. Separate counts per block had been shared by synthesis
+into one long chain through the ranks.
+
+S0 builds a one-hot ``grant`` from ``want_r``, ``inpipe`` and ``rr`` and
+selects the picked link's fields with it by AND-OR. ``pick`` is encoded from
+the grant only for ``s1_link`` and ``rr``. The S1 fields are loaded on every
+cycle and read only with ``s1_valid``, so ``pick_valid`` enables nothing but
+``rr``.
+
+In the merger the unread turn reads ``port_free``, which is ``!port_busy &&
+!fifo_take`` written flat. While the port is free, the FIFO take only asks
+whether either free register is held, so ``port_free`` needs neither the
+take's link choice nor the hold-off. ``holding`` is the hold-off count's
+nonzero flag and ``ring_used`` each ring's nonzero count, both registered
+beside their counts. ``ring_in`` and ``ring_pop`` only select the next ring
+count. A pop writes each link's ``seq``, ``sword``, ``smask`` and ``score``
+from that link's own condition, because the write through ``lu_link`` had
+tied one link's sequencer to the other's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run at 107 MHz, static placer
+     - Before
+     - After
+   * - Grade 8, seed 1
+     - 104.53 MHz, ``want_r`` to ``s1_fit``
+     - 111.94 MHz, inside decoder 1
+   * - Grade 8, seed 2
+     - 105.62 MHz, ``want_r`` to ``s1_fit``
+     - 110.38 MHz, inside decoder 3
+   * - Grade 8, seed 3
+     - 107.83 MHz, ``inpipe`` to ``s1_fit``
+     - 112.59 MHz, inside decoder 1
+   * - Grade 7, seed 1
+     - 94.16 MHz, ``want_r`` to ``s1_fit``
+     - 88.46 MHz, inside decoder 3
+   * - Grade 7, seed 2
+     - 89.47 MHz, ``want_r`` to ``s1_fit``
+     - 91.35 MHz, inside decoder 3
+
+The dispatch is no longer among the worst paths of any of these runs. The
+unit's own worst path is 8.65 to 8.74 ns on grade 8 and 10.26 to 10.52 ns on
+grade 7, where it is the event table's item select from a slice head. On
+grade 7 the wrapper is limited by decoder 3 (10.95 and 11.31 ns), so its
+figure follows the decoders' placement. The per-link comparators cost about
+690 LUT sites of the dispatch at 12 cores (3,486 LUT4 and 153 CCU2C before,
+3,616 and 432 after). The runs, the intermediate netlists and the exhaustive
+checks of the hit room, the ranks and the grant are in ``runs/event-ooc.md``.
 
 Verification
 ------------
