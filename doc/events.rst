@@ -504,7 +504,8 @@ busy flags show it. C3 is the stage after C2.
 Only commits take cores or blocks. Every commit that a request's S1 view does
 not include is excluded there or taken from the count, so a decision made on
 old state never double-books a core, overruns the blocks or takes the last
-reserve core. Blocks come back a cycle after the merger frees them. A core
+reserve core. Blocks come back a cycle after the merger frees them, and the
+registered fit and budget vectors see them one cycle later again. A core
 leaves the reserve only through a commit, and joins it when it finishes or
 gets blocks back, where a cycle or two of delay only holds a later-event
 module back. The oldest event seen by S0 is a cycle old too, which can only
