@@ -55,8 +55,8 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
-`563b5e8`: 77 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
-7 minutes.
+`b4c5beb`: 77 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
+8 minutes beside running place-and-route jobs.
 
 ### Met
 
@@ -66,6 +66,7 @@ The test figures are from `.ci/run` on a clean checkout of commit
 | Centroid divider | exact on all 97,583,808 quotients | `rtl/core/check/`, `doc/core_rtl.rst` |
 | Split clusters | 1.36 % of whole-module components split with the cycle cap of 512 (0.81 % with 2,048), every part flagged | `runs/model-mix.md` |
 | Hit decoder alone, grade 8 and 7 at 107 MHz | after the drain sequencer cut, 128.60, 127.50, 132.38 and 122.76 MHz on grade 8 seeds 1 to 4, and 107.76 to 112.30 MHz on grade 7 seeds 1 to 4 | `runs/decoder-ooc.md`, *Drain sequencer cut*, commit `a2d4246` |
+| Event unit with the four decoders, grade 8 at 107 MHz | after the dispatch and merger path cuts, 111.94, 110.38 and 112.59 MHz on seeds 1 to 3 (104.53 to 107.83 MHz before); grade 7 88.46 and 91.35 MHz on seeds 1 and 2 | `runs/event-ooc.md`, commit `1d65782` |
 | Control port alone, grade 8 | after the eth path cuts, seeds 1 and 2: clk_eth 180.12 and 182.38 MHz (aim 167), core 123.27 and 143.25, out 172.21 and 174.25, rx 161.66 and 153.40 at worst (grade 7 in item 6) | `runs/control-ooc.md`, *Eth paths for grade 7*, commit `3a5c69e` |
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
@@ -190,7 +191,11 @@ These are the known issues, each with its reason.
     word flags its event although its hits are whole. Only a slip of exactly
     one bit time can be predicted by the model. The netlist smoke test covers
     only a 2-core pool and the `smoke` case. The perf bench's stall monitor
-    (`MONITOR=1`) reads internal names and is not built by default. The
+    (`MONITOR=1`) reads internal names and is not built by default. In the
+    full-rate run the merger's command FIFOs now reach 16 of their 16 entries
+    (no write is offered while full), against 5 in `runs/full-rate.md` on an
+    older commit. The dispatch's registered fit and budget vectors cost about
+    690 LUT sites at 12 cores (`runs/event-ooc.md`). The
     RTL after commit `e9b80b3` (the control-port fixes and wiring, the queue
     budget and the early start) has not been placed and routed.
 13. **Resource estimates.** The requirements' per-unit LUT figures are
