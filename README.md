@@ -44,7 +44,7 @@ Other targets, run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make full` | synthesis, place and route of seeds 1 to 4 side by side on grade 8 (`SPEED=7` for grade 7, `CORES=8` for a smaller pool, `SEEDS="1 2"`), timing of every clock with hold, utilization, the routed clock-crossing report, a placement picture and the bitstream, in `build/full_c<CORES>` |
+| `make full` | synthesis, place and route of seeds 1 to 4 side by side on grade 8 (`SPEED=7` for grade 7, `CORES=8` for a smaller pool, `SEEDS="1 2"`, `FLOORPLAN=1` to fix each core's multipliers and block RAMs in its own rectangle), timing of every clock with hold, utilization, the routed clock-crossing report, a placement picture and the bitstream, in `build/full_c<CORES>` |
 | `make model` | the Murphi models of the event protocol (needs the `rumur` package) |
 | `make cases` | regenerates every generated test case from the reference model |
 
@@ -100,7 +100,8 @@ These are the known issues, each with its reason.
 2. **24 cores do not fit, and 12 is the pool.** A core places as 3,450 LUT
    sites with its centroid unit (`runs/core-ooc.md`, *Grid area*), against about 1,550 in the requirements'
    estimate. The 12-core image with the control port packs at 82 % of the
-   logic cells (68,948 of 83,640 in run 20).
+   logic cells (69,025 of 83,640 in run 23, commit `563b5e8`), before the
+   dispatch's added 690 LUT sites.
 3. **The 12-core image misses the core clock on grade 8.** The full pool
    routed on seed 1 only, after 3.7 hours of router1 (`runs/full-size-grade8.md`,
    run 18, commit `0413895`): every other clock met, no hold violation, 77
@@ -111,8 +112,17 @@ These are the known issues, each with its reason.
    12-core runs of that commit (run 19) and of the merged tree (run 21) did
    not finish routing on any seed: the best left about 12,700 and 11,400
    arcs after 14,000 and 11,000 s of router1, and the others stalled near
-   180,000 arcs and were stopped. Five attempts at routing the 12-core image
-   on grade 8 have given one routed seed.
+   180,000 arcs and were stopped. Runs 22 and 23 placed the present RTL
+   (commits `2df24b0` and `563b5e8`) and routed them with router1 on eight
+   grade-8 and three grade-7 jobs, with and without a floorplan that fixes
+   each core's multipliers and block RAMs in a rectangle of its own
+   (`FLOORPLAN=1`). The floorplan cuts the
+   placer's wirelength by about 18 %, but router1 stalled on every job, the
+   best at 16,725 arcs after 14,749 s, and none finished. Router2 diverged
+   after iteration 9 on the floorplanned placement, as before. Seven
+   attempts at routing the 12-core image on grade 8 have given one routed
+   seed, so the next step is area (the device is at 82 % of its logic
+   cells) rather than placement or seeds.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
    `0413895`). The worst paths were a decoder's output-stage reset and the
@@ -125,7 +135,10 @@ These are the known issues, each with its reason.
    clk_core reaches 69.68 MHz against 80 and clk_eth 122.52 MHz against 125.
    The worst core path runs inside a decoder, from `module_done` through the
    drain sequencer into the synchronous clear of `trailer_done`, 14.35 ns of
-   which 11.66 ns is routing. The 2-core top level meets every clock on grade
+   which 11.66 ns is routing. Commit `a2d4246` takes that chain apart (the
+   decoder alone reaches 107.76 to 112.30 MHz on grade 7), but the grade-7
+   jobs of runs 22 and 23 did not finish routing, so the image's figure on
+   grade 7 is still that of run 20. The 2-core top level meets every clock on grade
    7 (run 16). The review finds no room in the 12-core pool for a slower core
    (row A2).
 6. **Control port.** Every counter and level of the register map now has
@@ -196,8 +209,9 @@ These are the known issues, each with its reason.
     (no write is offered while full), against 5 in `runs/full-rate.md` on an
     older commit. The dispatch's registered fit and budget vectors cost about
     690 LUT sites at 12 cores (`runs/event-ooc.md`). The
-    RTL after commit `e9b80b3` (the control-port fixes and wiring, the queue
-    budget and the early start) has not been placed and routed.
+    RTL after commit `e9b80b3` has been placed (runs 22 and 23) but no
+    12-core job of it finished routing, and the dispatch and merger changes
+    of commit `1d65782` have been timed only with the event unit alone.
 13. **Resource estimates.** The requirements' per-unit LUT figures are
     estimates. The event unit takes about 10,500 logic cells at 12 cores
     against 4,000 for the distributor and merger, and a core 3,450 against

@@ -3,9 +3,9 @@
 These runs put the whole design on the LFE5U-85F in CABGA554, speed grade 8,
 with `python3 flow/full_run.py --cores N --seeds S` (synthesis with
 `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --placer static` with the pin
-constraints and the edge-clock script). The control port is not in the image
-(see the README), so the figures cover the data path with its clocks and real
-I/O.
+constraints and the edge-clock script). The control port is in the image
+from commit `277ab9d` on, and the runs before that cover the data path with
+its clocks and real I/O only. Grade-7 runs are recorded here too.
 
 ## Run 1: 24 cores do not fit
 
@@ -596,6 +596,66 @@ best, and the core clock of the full pool on grade 8 stays open at 76.91 MHz
 (run 18). The overuse of run 11 sat in the cores' grids and the middle of the
 die, so the next step is area again, or a floorplan that keeps each core's
 grid in its own region, rather than another seed.
+
+## Run 22: the present RTL, and a floorplan, on commit 2df24b0
+
+`make full CORES=12 SEEDS="1 2"` and `make full SPEED=7 CORES=12 SEEDS=1` on
+commit `2df24b0`, the first place and route of the control-port fixes and
+wiring, the queue budget and the early start. It packs at 84 % of the logic
+cells (70,287 of 83,640), 95 block RAMs and 96 multipliers.
+
+The placer's log showed where the wire went. After the static placer's first
+legalisation, which puts only the multipliers and block RAMs on their bels,
+the wirelength rose by about 230,000 (538,001 on seed 1, from about 308,000),
+and the logic legalisation added another 210,000. The blocks of a core were
+scattered, and the logic followed them. So the same netlist was also placed
+with `flow/floorplan.py`, which gives each core a rectangle (four cores to each
+band of rows that holds a multiplier row, with a stripe of columns left free
+for the event unit in the lower two bands) in three forms:
+
+- Every cell of a core kept in its rectangle by a region constraint. The
+  static placer's global placement does not see regions, and its
+  legalisation was still running after an hour, so it was stopped.
+- Only the core's multipliers and block RAMs fixed, spread over the
+  rectangle.
+- Only the blocks fixed, on a contiguous run at the middle of the rectangle.
+  This is the committed form (`FLOORPLAN=1`, commit `d844120`).
+
+| Grade, seed | Floorplan | Placer wirelength | clk_core estimate | Router1, arcs left |
+|---|---|---|---|---|
+| 8, 1 | none | 616,186 | 58.58 MHz | 212,128 after 5,111 s, stopped |
+| 8, 2 | none | 632,549 | 55.52 MHz | 17,569 after 13,109 s |
+| 7, 1 | none | 608,895 | 51.27 MHz | 21,341 after 13,147 s |
+| 8, 1 | regions | | | legalisation not finished after an hour, stopped |
+| 8, 1 | blocks spread | 514,543 | 49.89 MHz | 108,528 after 3,383 s, stopped |
+| 8, 1 | blocks at the middle | 503,981 | 57.52 MHz | 45,262 after 10,164 s |
+| 8, 2 | blocks at the middle | 506,477 | 66.45 MHz | 138,069 after 8,712 s, stopped |
+| 7, 1 | blocks at the middle | 514,377 | 45.42 MHz | 85,343 after 9,476 s |
+
+Fixing the blocks cuts the placer's wirelength by about 18 %, but it did not
+make router1 converge faster. The arcs left fell at about the same pace as
+without it and stalled in the same way, and the best two jobs of this run
+are the unplanned seed 2 of grade 8 and seed 1 of grade 7.
+
+## Run 23: the smaller core, the decoder and the eth paths, commit 563b5e8
+
+`make full CORES=12 SEEDS="1 2" FLOORPLAN=1`, `make full SPEED=7 CORES=12
+SEEDS=1 FLOORPLAN=1` and seed 1 of grade 8 without the floorplan, on commit
+`563b5e8` (the grid area cut, the decoder's drain sequencer cut and the
+control port's eth path cuts). It packs at 82 % of the logic cells (69,025),
+1,262 fewer than run 22.
+
+| Grade, seed | Floorplan | Placer wirelength | clk_core estimate | Router1, arcs left |
+|---|---|---|---|---|
+| 8, 1 | none | 656,081 | 59.76 MHz | 173,361 after 5,216 s, stopped |
+| 8, 1 | blocks at the middle | 549,329 | 46.04 MHz | 52,576 after 6,484 s |
+| 8, 2 | blocks at the middle | 569,726 | 53.34 MHz | 149,899 after 5,175 s, stopped |
+| 7, 1 | blocks at the middle | 554,263 | 41.17 MHz | 288,470 after 5,101 s, stopped |
+
+Router2 (`--router router2 --threads 6`) was tried once more, on the
+floorplanned placement of seed 1. The overused wires fell to 21,115 at
+iteration 9 and then grew every iteration to 34,942 at iteration 22, as in
+runs 4 and 5, so it was stopped.
 
 ## Not run or not met
 
