@@ -663,7 +663,12 @@ runs 4 and 5, so it was stopped.
   18) and 75.39 MHz with 10 (run 17) against 80 MHz; the 107 MHz aim is met by
   no top-level run. With 2 cores it is met on grades 8 and 7 (runs 15, 16).
 - 24 cores do not fit (run 1). Only one seed of four routed the 12-core image
-  (run 18), and neither run 19 nor run 21 routed a seed.
+  (run 18), and no job of runs 19, 21, 22 and 23 finished routing, with or
+  without the floorplan.
 - The full pool on grade 7 misses the core clock (69.68 MHz) and the eth
-  clock (122.52 MHz) on seed 1 (run 20), and was run on one seed only.
+  clock (122.52 MHz) on seed 1 (run 20). The grade-7 jobs of runs 22 and 23
+  did not finish routing, so the decoder and eth path cuts are not measured
+  in the image.
+- The dispatch and merger changes of commit `1d65782` have not been placed in
+  the image.
 - No routed run has been simulated at the netlist level.
