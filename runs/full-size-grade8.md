@@ -657,6 +657,26 @@ floorplanned placement of seed 1. The overused wires fell to 21,115 at
 iteration 9 and then grew every iteration to 34,942 at iteration 22, as in
 runs 4 and 5, so it was stopped.
 
+### Where the logic goes
+
+With the dispatch and merger changes (commit `7f39178`) the image packs at
+83 % of the logic cells (69,943 of 83,640, `flow/flow.py pack`). Counting the
+LUT4 and twice the CCU2C of the synthesized netlist by the unit in each cell's
+name gives the split below. The names that abc gives follow the driving net,
+so a few hundred LUTs can land in a neighboring unit.
+
+| Unit | LUT sites | Share | FF |
+|---|---|---|---|
+| 12 cores with centroid units | 39,618 | 61.3 % | 32,160 |
+| control port | 5,954 | 9.2 % | 6,645 |
+| 4 decoders | 4,969 | 7.7 % | 3,197 |
+| event table | 3,646 | 5.6 % | 1,342 |
+| dispatch | 3,256 | 5.0 % | 1,368 |
+| merger | 2,808 | 4.3 % | 968 |
+| output path | 2,400 | 3.7 % | 1,635 |
+| 4 receivers | 1,469 | 2.3 % | 1,379 |
+| rest | 550 | 0.9 % | 437 |
+
 ## Not run or not met
 
 - The core clock is not met at full pool size: 76.91 MHz with 12 cores (run
