@@ -100,8 +100,10 @@ These are the known issues, each with its reason.
 2. **24 cores do not fit, and 12 is the pool.** A core places as 3,450 LUT
    sites with its centroid unit (`runs/core-ooc.md`, *Grid area*), against about 1,550 in the requirements'
    estimate. The 12-core image with the control port packs at 82 % of the
-   logic cells (69,025 of 83,640 in run 23, commit `563b5e8`), before the
-   dispatch's added 690 LUT sites.
+   logic cells (69,025 of 83,640 in run 23, commit `563b5e8`), and at 83 %
+   (69,943) with the dispatch's registered fit and budget vectors (commit
+   `7f39178`). The cores take 61 % of the LUT sites
+   (`runs/full-size-grade8.md`, *Where the logic goes*).
 3. **The 12-core image misses the core clock on grade 8.** The full pool
    routed on seed 1 only, after 3.7 hours of router1 (`runs/full-size-grade8.md`,
    run 18, commit `0413895`): every other clock met, no hold violation, 77
