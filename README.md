@@ -55,7 +55,7 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
-`b4c5beb`: 77 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
+`7f39178`: 77 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
 8 minutes beside running place-and-route jobs.
 
 ### Met
