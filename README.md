@@ -119,8 +119,8 @@ These are the known issues, each with its reason.
    grade-8 and three grade-7 jobs, with and without a floorplan that fixes
    each core's multipliers and block RAMs in a rectangle of its own
    (`FLOORPLAN=1`). The floorplan cuts the
-   placer's wirelength by about 18 %, but router1 stalled on every job, the
-   best at 16,725 arcs after 14,749 s, and none finished. Router2 diverged
+   placer's wirelength by about 18 %, but router1 slowed to a crawl on every
+   job, the best at 11,338 arcs left after 17,102 s, and none finished. Router2 diverged
    after iteration 9 on the floorplanned placement, as before. Seven
    attempts at routing the 12-core image on grade 8 have given one routed
    seed, so the next step is area (the device is at 82 % of its logic

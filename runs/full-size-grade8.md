@@ -624,18 +624,20 @@ for the event unit in the lower two bands) in three forms:
 | Grade, seed | Floorplan | Placer wirelength | clk_core estimate | Router1, arcs left |
 |---|---|---|---|---|
 | 8, 1 | none | 616,186 | 58.58 MHz | 212,128 after 5,111 s, stopped |
-| 8, 2 | none | 632,549 | 55.52 MHz | 17,569 after 13,109 s |
-| 7, 1 | none | 608,895 | 51.27 MHz | 21,341 after 13,147 s |
+| 8, 2 | none | 632,549 | 55.52 MHz | 11,338 after 17,102 s, still routing |
+| 7, 1 | none | 608,895 | 51.27 MHz | 11,326 after 17,118 s, still routing |
 | 8, 1 | regions | | | legalisation not finished after an hour, stopped |
 | 8, 1 | blocks spread | 514,543 | 49.89 MHz | 108,528 after 3,383 s, stopped |
-| 8, 1 | blocks at the middle | 503,981 | 57.52 MHz | 45,262 after 10,164 s |
+| 8, 1 | blocks at the middle | 503,981 | 57.52 MHz | 47,347 after 14,019 s, still routing |
 | 8, 2 | blocks at the middle | 506,477 | 66.45 MHz | 138,069 after 8,712 s, stopped |
-| 7, 1 | blocks at the middle | 514,377 | 45.42 MHz | 85,343 after 9,476 s |
+| 7, 1 | blocks at the middle | 514,377 | 45.42 MHz | 88,386 after 13,345 s, still routing |
 
 Fixing the blocks cuts the placer's wirelength by about 18 %, but it did not
 make router1 converge faster. The arcs left fell at about the same pace as
 without it and stalled in the same way, and the best two jobs of this run
-are the unplanned seed 2 of grade 8 and seed 1 of grade 7.
+are the unplanned seed 2 of grade 8 and seed 1 of grade 7. The jobs marked as
+still routing had not finished when this record was written, at 01:28 UTC,
+and end with the session, so none of them is timed.
 
 ## Run 23: the smaller core, the decoder and the eth paths, commit 563b5e8
 
@@ -648,7 +650,7 @@ control port's eth path cuts). It packs at 82 % of the logic cells (69,025),
 | Grade, seed | Floorplan | Placer wirelength | clk_core estimate | Router1, arcs left |
 |---|---|---|---|---|
 | 8, 1 | none | 656,081 | 59.76 MHz | 173,361 after 5,216 s, stopped |
-| 8, 1 | blocks at the middle | 549,329 | 46.04 MHz | 52,576 after 6,484 s |
+| 8, 1 | blocks at the middle | 549,329 | 46.04 MHz | 39,467 after 10,486 s, still routing |
 | 8, 2 | blocks at the middle | 569,726 | 53.34 MHz | 149,899 after 5,175 s, stopped |
 | 7, 1 | blocks at the middle | 554,263 | 41.17 MHz | 288,470 after 5,101 s, stopped |
 
