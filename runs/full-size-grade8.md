@@ -637,7 +637,7 @@ make router1 converge faster. The arcs left fell at about the same pace as
 without it and stalled in the same way, and the best two jobs of this run
 are the unplanned seed 2 of grade 8 and seed 1 of grade 7. The jobs marked as
 still routing had not finished when this record was written, at 01:28 UTC,
-and end with the session, so none of them is timed.
+and were then stopped, so none of them is timed.
 
 ## Run 23: the smaller core, the decoder and the eth paths, commit 563b5e8
 
