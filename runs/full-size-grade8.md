@@ -57,7 +57,7 @@ Commit `3ade51b` (the default pool of 12 cores, before the allocator was
 pipelined), seeds 1 and 2 side by side. Both placed. The router then made very
 slow progress: on seed 1, after 1,307 s it still had 295,756 of its 299,231
 arcs to route, with most routed arcs ripped up again. It had not finished
-when this session ended, so there is no routed timing, hold figure, crossing
+when it was stopped, so there is no routed timing, hold figure, crossing
 report or bitstream from this run.
 
 ```
