@@ -40,6 +40,7 @@ module control_port #(
     input  wire         rst_core,
     /* verilator lint_on SYNCASYNCNET */
     input  wire [15:0]  link_status,
+    input  wire [15:0]  link_lock_report,
     input  wire [3:0]   link_down,
     input  wire [31:0]  link_count_pulse,
     input  wire [39:0]  link_fifo_level,
@@ -96,6 +97,7 @@ module control_port #(
     // instead of running on into the counter bank's grant.
 
     reg [15:0] link_status_q;
+    reg [15:0] link_lock_report_q;
     reg [3:0]  link_down_q;
     reg [31:0] link_count_pulse_q;
     reg [39:0] link_fifo_level_q;
@@ -130,6 +132,7 @@ module control_port #(
 
     always @(posedge clk_core) begin
         link_status_q         <= link_status;
+        link_lock_report_q    <= link_lock_report;
         link_fifo_level_q     <= link_fifo_level;
         link_down_q           <= link_down;
         event_link_state_q    <= event_link_state;
@@ -241,6 +244,7 @@ module control_port #(
                 .late       (late),
                 .bank_index (bank_index[7*(link + 1) +: 7]),
                 .link_status(link_status_q[4*link +: 4]),
+                .lock_report(link_lock_report_q[4*link +: 4]),
                 .count_pulse(link_count_pulse_q[8*link +: 8]),
                 .fifo_level (link_fifo_level_q[10*link +: 10]),
                 .count_step (bank_step[82 + 7*link +: 7]),

@@ -21,10 +21,12 @@ module control_rx_registers #(
     output wire        late,
     output wire [6:0]  bank_index,
 
-    // only the lock and the reset state are used here
+    // only the reset state is used here
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [3:0]  link_status,
     /* verilator lint_on UNUSEDSIGNAL */
+    // {offset, locked}, both zero while unlocked
+    input  wire [3:0]  lock_report,
     // count_pulse[7] counts words discarded at the FIFO head after a loss,
     // which has no register in this block
     /* verilator lint_off UNUSEDSIGNAL */
@@ -40,7 +42,6 @@ module control_rx_registers #(
     localparam [2:0] STATUS_READ_ONLY = 3'd2;
 
     wire rx_in_reset = link_status[3];
-    wire locked      = link_status[1];
 
     wire low_block   = (address[7:4] == 4'h0);
     wire counter     = low_block & (address[3:0] != 4'h0) & (address[3:0] != 4'h1) & (address[3:0] <= 4'h8);
@@ -83,7 +84,7 @@ module control_rx_registers #(
         status    = STATUS_DONE;
         read_data = 32'd0;
         if (address == 8'h00)
-            read_data = {23'd0, lock_lost, 7'd0, locked};
+            read_data = {23'd0, lock_lost, 4'd0, lock_report};
         else if (address == 8'h09)
             read_data = {22'd0, high_water};
         // RX_CLEAR reads as zero

@@ -25,6 +25,7 @@ module link_rx #(
     input  wire        word_ready,
     output wire        link_down,
     output wire [3:0]  status,
+    output wire [3:0]  lock_report,
     output wire [7:0]  count_pulse,
     output reg  [9:0]  fifo_level,
     output wire        spy_valid,
@@ -188,6 +189,7 @@ module link_rx #(
     reg [8:0]  gap;
     reg        first_pending;
     reg        lock_parity;
+    reg [2:0]  lock_offset;
     reg        misaligned_seen;
     reg        write_valid;
     reg        write_first;
@@ -285,10 +287,13 @@ module link_rx #(
 
     // receiver events, one toggle each, at most one change per slot
     // lock_parity flips with every lock, so a marked word from an older lock can
-    // be told from the first word of the current one.
+    // be told from the first word of the current one. lock_offset is loaded on
+    // the same edge and left alone until the next lock, so the core side can
+    // read it once it sees the lock.
     always @(posedge clk_rx or posedge rx_por) begin
         if (rx_por) begin
             lock_parity       <= 1'b0;
+            lock_offset       <= 3'd0;
             words_toggle      <= 1'b0;
             sync_toggle       <= 1'b0;
             gain_toggle       <= 1'b0;
@@ -308,6 +313,7 @@ module link_rx #(
             if (!locked && !hold_rx && count == 3'd3 && offset_sync) begin
                 gain_toggle <= ~gain_toggle;
                 lock_parity <= ~lock_parity;
+                lock_offset <= {offset_phase, offset_start};
             end
             if (locked && !hold_rx && at_offset && (misaligned_seen || other_sync))
                 misaligned_toggle <= ~misaligned_toggle;
@@ -370,6 +376,16 @@ module link_rx #(
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) ack_to_core (
         .clk(clk_core), .arst(por), .d(hold_ack), .q(ack_core));
 
+    wire [2:0] offset_core;
+
+    genvar offset_bit;
+    generate
+        for (offset_bit = 0; offset_bit < 3; offset_bit = offset_bit + 1) begin : lock_offset_sync
+            sync_bit #(.STAGES(2)) offset_to_core (
+                .clk(clk_core), .arst(por), .d(lock_offset[offset_bit]), .q(offset_core[offset_bit]));
+        end
+    endgenerate
+
     wire [6:0] event_toggle = {full_toggle, drop_toggle, gap_toggle, misaligned_toggle,
                                gain_toggle, sync_toggle, words_toggle};
     wire [6:0] event_core;
@@ -398,6 +414,29 @@ module link_rx #(
     // receive domain counts as well.
     wire [6:0] event_pulse = event_core ^ event_last;
     wire       lock_lost   = locked_last & ~locked_core;
+
+    // lock and offset for the status register
+    // The offset is taken one cycle after the lock level arrives. Its bits left
+    // the receiver on the edge that set locked, so by then each has passed its
+    // synchronizer, and it cannot change again before a new lock, which needs
+    // four sync words after this one is lost. Both read zero while unlocked.
+    reg       report_locked;
+    reg [2:0] report_offset;
+
+    always @(posedge clk_core or posedge por) begin
+        if (por) begin
+            report_locked <= 1'b0;
+            report_offset <= 3'd0;
+        end else if (!locked_core) begin
+            report_locked <= 1'b0;
+            report_offset <= 3'd0;
+        end else if (locked_last && !report_locked) begin
+            report_locked <= 1'b1;
+            report_offset <= offset_core;
+        end
+    end
+
+    assign lock_report = {report_offset, report_locked};
 
     // ------------------------------------------------------------------
     // clock monitor and input-cell restart

@@ -77,6 +77,7 @@ module schedule_clust_top #(
     wire [3:0]  word_ready;
     wire [3:0]  link_down;
     wire [15:0] link_status;
+    wire [15:0] link_lock_report;
     wire [31:0] link_count_pulse;
     wire [39:0] link_fifo_level;
     wire [3:0]  hit_spy_valid;
@@ -95,6 +96,7 @@ module schedule_clust_top #(
         .word_ready (word_ready[0]),
         .link_down  (link_down[0]),
         .status     (link_status[3:0]),
+        .lock_report(link_lock_report[3:0]),
         .count_pulse(link_count_pulse[7:0]),
         .fifo_level (link_fifo_level[9:0]),
         .spy_valid  (hit_spy_valid[0]),
@@ -114,6 +116,7 @@ module schedule_clust_top #(
         .word_ready (word_ready[1]),
         .link_down  (link_down[1]),
         .status     (link_status[7:4]),
+        .lock_report(link_lock_report[7:4]),
         .count_pulse(link_count_pulse[15:8]),
         .fifo_level (link_fifo_level[19:10]),
         .spy_valid  (hit_spy_valid[1]),
@@ -133,6 +136,7 @@ module schedule_clust_top #(
         .word_ready (word_ready[2]),
         .link_down  (link_down[2]),
         .status     (link_status[11:8]),
+        .lock_report(link_lock_report[11:8]),
         .count_pulse(link_count_pulse[23:16]),
         .fifo_level (link_fifo_level[29:20]),
         .spy_valid  (hit_spy_valid[2]),
@@ -152,6 +156,7 @@ module schedule_clust_top #(
         .word_ready (word_ready[3]),
         .link_down  (link_down[3]),
         .status     (link_status[15:12]),
+        .lock_report(link_lock_report[15:12]),
         .count_pulse(link_count_pulse[31:24]),
         .fifo_level (link_fifo_level[39:30]),
         .spy_valid  (hit_spy_valid[3]),
@@ -374,6 +379,7 @@ module schedule_clust_top #(
         .clk_core            (clk_core),
         .rst_core            (rst_core),
         .link_status         (link_status),
+        .link_lock_report    (link_lock_report),
         .link_down           (link_down),
         .link_count_pulse    (link_count_pulse),
         .link_fifo_level     (link_fifo_level),
