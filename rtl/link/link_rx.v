@@ -289,7 +289,8 @@ module link_rx #(
     // lock_parity flips with every lock, so a marked word from an older lock can
     // be told from the first word of the current one. lock_offset is loaded on
     // the same edge and left alone until the next lock, so the core side can
-    // read it once it sees the lock.
+    // read it once it sees the lock. It counts from the first bit time of a
+    // phase-0 capture, while the history starts one bit time later, hence the 1.
     always @(posedge clk_rx or posedge rx_por) begin
         if (rx_por) begin
             lock_parity       <= 1'b0;
@@ -313,7 +314,7 @@ module link_rx #(
             if (!locked && !hold_rx && count == 3'd3 && offset_sync) begin
                 gain_toggle <= ~gain_toggle;
                 lock_parity <= ~lock_parity;
-                lock_offset <= {offset_phase, offset_start};
+                lock_offset <= {offset_phase, offset_start} + 3'd1;
             end
             if (locked && !hold_rx && at_offset && (misaligned_seen || other_sync))
                 misaligned_toggle <= ~misaligned_toggle;
@@ -416,23 +417,30 @@ module link_rx #(
     wire       lock_lost   = locked_last & ~locked_core;
 
     // lock and offset for the status register
-    // The offset is taken one cycle after the lock level arrives. Its bits left
-    // the receiver on the edge that set locked, so by then each has passed its
-    // synchronizer, and it cannot change again before a new lock, which needs
-    // four sync words after this one is lost. Both read zero while unlocked.
+    // The offset bits leave the receiver on the edge that sets locked, but may
+    // reach their synchronizers up to a core period later than the lock bit. So
+    // the offset is taken two cycles after the lock level arrives, and it cannot
+    // change before a new lock, which needs four sync words after this one is
+    // lost. Both read zero while unlocked.
+    reg       lock_waited;
     reg       report_locked;
     reg [2:0] report_offset;
 
     always @(posedge clk_core or posedge por) begin
         if (por) begin
+            lock_waited   <= 1'b0;
             report_locked <= 1'b0;
             report_offset <= 3'd0;
         end else if (!locked_core) begin
+            lock_waited   <= 1'b0;
             report_locked <= 1'b0;
             report_offset <= 3'd0;
-        end else if (locked_last && !report_locked) begin
-            report_locked <= 1'b1;
-            report_offset <= offset_core;
+        end else begin
+            lock_waited <= locked_last;
+            if (lock_waited && !report_locked) begin
+                report_locked <= 1'b1;
+                report_offset <= offset_core;
+            end
         end
     end
 
