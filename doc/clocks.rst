@@ -245,6 +245,12 @@ timed path between them would go unchecked.
      - 3 per link
      - levels: locked, lock parity, receive domain in reset
      - ``sync_bit``, two flops
+   * - lock offset
+     - rx0..rx3 to core
+     - 3 per link
+     - a register written only on the edge that sets the lock, taken two core
+       cycles after the synchronized lock level rises
+     - ``sync_bit``, two flops
    * - receiver events
      - rx0..rx3 to core
      - 8 per link

@@ -563,8 +563,8 @@ domain, time-out included.
    * - 0x00
      - ``LINK_STATUS``
      - RO
-     - [0] locked, [3:1] bit-time offset of the lock, [8] lock lost since the
-       last clear
+     - [0] locked, [3:1] bit-time offset of the lock (0 to 7, zero while
+       unlocked), [8] lock lost since the last clear
    * - 0x01
      - ``RX_CLEAR``
      - WO
@@ -602,6 +602,21 @@ domain, time-out included.
      - ``FIFO_HIGH_WATER``
      - RO
      - [9:0] highest crossing FIFO level since the last clear (0 to 512)
+
+The bit-time offset in ``LINK_STATUS`` is the bit time of the slot at which
+every word of the current lock starts, as the receiver numbers them (capture
+in ``doc/link.rst``). A read gives bits [3:0] from one lock, so [3:1] is
+non-zero only while [0] is set. It stays the same for the whole lock, because
+the receive clock is the forwarded clock. When a framing loss is followed by a
+new lock with no reset of rx k and no clock loss in between, the new offset is
+the old one plus the sender's slip in bit times, modulo 8. For example, a
+sender that leaves out one bit time of a word turns an offset of 4 into 3. A
+reset of rx k or a clock loss restarts the receive cycles, so the next lock can
+have any offset. Bit [0] follows ``LINK_STATE`` [5] three core cycles
+(37.5 ns) later on a gain and one core cycle later on a loss, so it clears in
+the same cycle as [8] is set. A lock that the core domain sees for less than
+three cycles, which only a reset of rx k right after the lock can cause, never
+sets [0].
 
 Core domain, per input link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -36,11 +36,21 @@ word and bits 3 to 0 in the last. The receive pipeline has six stages:
 #. the framer, which keeps the lock state and forms the FIFO write
 #. the FIFO write
 
-A word can start at any of eight bit times in a slot. We name an offset by the
-receive-cycle phase (a bit that flips every cycle) and the window (0 to 3), so
-``{phase, window}`` covers all eight. For example, with the lock at phase 1,
-window 2, every cycle with phase 1 takes bit times 2 to 9 of the history as a
-word.
+A word can start at any of eight bit times in a slot. The receive cycles
+alternate in phase, a flop that is 0 in the first cycle after the
+receive-domain reset and flips on every edge. We number the bit times of a slot
+at the capture register: 0 to 3 are the nibbles of a phase-0 cycle, earliest
+first, and 4 to 7 those of the phase-1 cycle after it. The bit time at which
+the words of a lock start is its bit-time offset, which ``LINK_STATUS``
+reports.
+
+The framer itself names an offset by the phase of the cycle in which it
+compares and the window (0 to 3), ``{phase, window}``. The oldest nibble of the
+history it compares is bit time 1 of the capture four cycles earlier, which has
+the same phase, so window w of phase p starts at bit time 4p + w + 1, modulo 8.
+For example, with the lock at phase 1, window 2, every cycle with phase 1 takes
+bit times 2 to 9 of the history as a word, and the offset is 7. At phase 1,
+window 3 it is 0.
 
 The framer needs every lane to group its bits on the same edge-clock edges,
 because it searches the four lanes together. As a precaution the core side
@@ -303,6 +313,10 @@ Ports
      - out
      - core
      - levels, below
+   * - ``lock_report[3:0]``
+     - out
+     - core
+     - [0] locked, [3:1] bit-time offset of the lock, both zero while unlocked
    * - ``count_pulse[7:0]``
      - out
      - core
@@ -357,6 +371,13 @@ when a reset follows a lock at once) may show a gain and no loss. Bit 7 comes
 from the core side. All bits are low while ``rst_core`` is high. While locked,
 bits 0, 1 and 6 together pulse once per slot, so their sum over a known number
 of core cycles measures the receive clock, since a slot is two receive cycles.
+
+``lock_report`` is set three core cycles after ``status`` bit 1 rises and
+cleared one cycle after it falls. The offset is held in a receive-domain
+register that is written only on the edge that sets the lock, and each of its
+three bits crosses through a ``sync_bit``. The core side takes it two cycles
+after the synchronized lock level rises, so every bit has settled, and keeps it
+for the rest of the lock.
 
 Input timing budget
 -------------------
@@ -512,6 +533,13 @@ common FIFO against its contract at 80 and 100 MHz and at 100 and 125 MHz in
 both directions. ``clock_reset_tb`` checks the PLL periods and phases, the
 ``por`` release, the soft resets and the release order, and
 ``ecp5_models_tb`` the bit order, reset and stop of the models.
+
+``link_rx_tb`` does not check ``lock_report``. We compared the offset once with
+the position of the sync word in the capture register, using a probe bound
+into ``link_rx`` that is not kept, in the top cases ``smoke``,
+``slip_fake_header``, ``hand_framing_loss`` and ``hand_reset_rx2`` (Verilator,
+seed 1). It matched on every lock, and the slip of one bit time in
+``slip_fake_header`` moved link 2 from 4 to 3.
 
 The models in ``sim/ecp5`` are our own and follow the documented behavior
 stated in each file. They have no clock insertion delay, so the DELAYG model
