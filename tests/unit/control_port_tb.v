@@ -114,6 +114,7 @@ module control_port_tb;
     reg  [3:0]  clock_lost = 4'd0;
     reg  [3:0]  locked     = 4'hF;
     wire [15:0] link_status;
+    wire [15:0] link_lock_report;
     wire [3:0]  link_down;
 
     generate
@@ -131,6 +132,7 @@ module control_port_tb;
 
             assign rx_reset_core[link]   = seen[1];
             assign link_status[4*link +: 4] = {rx_reset_core[link], clock_lost[link], locked[link], 1'b0};
+            assign link_lock_report[4*link +: 4] = {3'd0, locked[link]};
             assign link_down[link]       = rx_reset_core[link] | clock_lost[link] | ~locked[link];
         end
     endgenerate
@@ -284,6 +286,7 @@ module control_port_tb;
         .clk_core           (clk_core),
         .rst_core           (rst_core),
         .link_status        (link_status),
+        .link_lock_report   (link_lock_report),
         .link_down          (link_down),
         .link_count_pulse   (link_count_pulse),
         .link_fifo_level    (40'd0),

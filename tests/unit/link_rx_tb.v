@@ -143,6 +143,7 @@ module link_rx_tb;
     reg         word_ready = 1'b1;
     wire        link_down;
     wire [3:0]  status;
+    wire [3:0]  lock_report;
     wire [7:0]  count_pulse;
     wire        spy_valid;
     wire [31:0] spy_data;
@@ -160,6 +161,7 @@ module link_rx_tb;
         .word_ready (word_ready),
         .link_down  (link_down),
         .status     (status),
+        .lock_report(lock_report),
         .count_pulse(count_pulse),
         .spy_valid  (spy_valid),
         .spy_data   (spy_data)
