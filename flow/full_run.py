@@ -32,8 +32,16 @@ def parse_log(path):
         hold = int(holds[-1])
     else:
         hold = 0 if finished and clocks else None
-    return {"clocks": clocks, "hold": hold, "utilisation": utilisation,
+    # nextpnr skips a buffer that finds no global left and lets the router take
+    # its whole clock net through the fabric, so every DCCA must be listed here
+    globals_routed = re.findall(r"routing clock net (\S+) using global (\d+)", text)
+    return {"clocks": clocks, "hold": hold, "utilisation": utilisation, "globals": globals_routed,
             "cross": cross, "finished": finished, "found": bool(text)}
+
+
+def globals_complete(result):
+    buffers = result["utilisation"].get("DCCA", (0, 0))[0]
+    return buffers > 0 and len(result["globals"]) == buffers
 
 
 def main():
@@ -69,7 +77,7 @@ def main():
         folder = os.path.join(args.build, "pnr", "grade%d_seed%d%s" % (args.speed, seed, suffix))
         result = parse_log(os.path.join(folder, "pnr.log"))
         met = result["finished"] and result["clocks"] and all(v[1] == "PASS" for v in result["clocks"].values()) \
-            and result["hold"] == 0
+            and result["hold"] == 0 and globals_complete(result)
         all_met &= bool(met) if seed == committed else True
         summary.append("seed %d: %s" % (seed, "met" if met else "NOT met"))
         if not result["found"]:
@@ -77,6 +85,9 @@ def main():
             continue
         if not result["finished"]:
             summary.append("  routing did not finish")
+        summary.append("  global buffers routed on a global: %d of %d%s" % (
+            len(result["globals"]), result["utilisation"].get("DCCA", (0, 0))[0],
+            "" if globals_complete(result) else ", NOT all"))
         for clock, (value, verdict, target) in sorted(result["clocks"].items()):
             summary.append("  %-40s %8.2f MHz  %s at %.2f MHz" % (clock, value, verdict, target))
         summary.append("  hold/min violations: %s" % ("not timed" if result["hold"] is None else result["hold"]))

@@ -27,6 +27,9 @@ module clock_reset (
     wire core_locked;
     wire out_locked;
     wire eth_locked;
+    wire ser_pll;
+    wire ser90_pll;
+    wire eth90_pll;
 
     // core PLL, 25 MHz / 5 * 16 = 80 MHz, VCO 560 MHz
     (* FREQUENCY_PIN_CLKI = "25" *)
@@ -122,8 +125,8 @@ module clock_reset (
         .ENCLKOS2    (1'b0),
         .ENCLKOS3    (1'b0),
         .CLKOP       (clk_out),
-        .CLKOS       (clk_ser),
-        .CLKOS2      (clk_ser90),
+        .CLKOS       (ser_pll),
+        .CLKOS2      (ser90_pll),
         .CLKOS3      (),
         .LOCK        (out_locked),
         .INTLOCK     (),
@@ -174,7 +177,7 @@ module clock_reset (
         .ENCLKOS2    (1'b0),
         .ENCLKOS3    (1'b0),
         .CLKOP       (clk_eth),
-        .CLKOS       (clk_eth90),
+        .CLKOS       (eth90_pll),
         .CLKOS2      (),
         .CLKOS3      (),
         .LOCK        (eth_locked),
@@ -184,6 +187,14 @@ module clock_reset (
     );
 
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Global buffers for the clocks that reach only I/O cells and flip-flops.
+    // nextpnr serves buffers in the reverse order of their creation and only
+    // globals 0 to 7 reach block RAM clocks, so these must come from the
+    // netlist, after which the buffers it inserts for the RAM clocks go first.
+    DCCA ser_global   (.CLKI(ser_pll),   .CE(1'b1), .CLKO(clk_ser));
+    DCCA ser90_global (.CLKI(ser90_pll), .CE(1'b1), .CLKO(clk_ser90));
+    DCCA eth90_global (.CLKI(eth90_pll), .CE(1'b1), .CLKO(clk_eth90));
 
     // power-on reset
     wire por_request = ~rst_n_pin | ~core_locked | ~out_locked | ~eth_locked;

@@ -49,6 +49,10 @@ module schedule_clust_top #(
     wire [3:0] rst_rx_req;
     wire [6:0] soft_reset;
 
+    // receive clock of the PHY on its own global buffer (see clock_reset)
+    wire eth_rx_clock;
+    DCCA eth_rx_global (.CLKI(eth_rxc), .CE(1'b1), .CLKO(eth_rx_clock));
+
     clock_reset u_clock_reset (
         .ref_clk    (ref_clk),
         .rst_n_pin  (rst_n),
@@ -366,7 +370,7 @@ module schedule_clust_top #(
         .clk_eth             (clk_eth),
         .clk_eth90           (clk_eth90),
         .rst_eth             (rst_eth),
-        .eth_rxc             (eth_rxc),
+        .eth_rxc             (eth_rx_clock),
         .eth_rx_ctl          (eth_rx_ctl),
         .eth_rxd             (eth_rxd),
         .eth_txc             (eth_txc),

@@ -35,7 +35,7 @@ lint() {
 }
 
 lint link_rx rtl/link/link_rx.v $common $models
-lint clock_reset rtl/top/clock_reset.v $common sim/ecp5/EHXPLLL.v
+lint clock_reset rtl/top/clock_reset.v $common sim/ecp5/EHXPLLL.v sim/ecp5/DCCA.v
 for model in $models; do
     lint "$(basename "$model" .v)" "$model"
 done
@@ -58,7 +58,7 @@ build_tb() {
 
 build_tb ecp5_models_tb $models
 build_tb async_fifo_tb $common
-build_tb clock_reset_tb rtl/top/clock_reset.v $common sim/ecp5/EHXPLLL.v
+build_tb clock_reset_tb rtl/top/clock_reset.v $common sim/ecp5/EHXPLLL.v sim/ecp5/DCCA.v
 build_tb link_rx_tb rtl/link/link_rx.v $common $models
 
 # Run one case in one simulator. A case expected to fail is a known fault of a
