@@ -644,7 +644,98 @@ and link 3 ``CLOCK_LOSSES`` after the clear set to 1 in a copy of
 ``no usable registers.txt``. ``ERROR_TRAILERS``, ``SKIPPED_EVENTS``,
 ``OLD_HEADERS``, ``FAR_HEADERS``, ``OUT_OF_SYNC``, ``REJOINS``, ``DOWN_DROPS``,
 ``FIFO_DROPS``, ``CUT_EVENTS`` and ``OUT_RESET_DROPS`` are only compared at 0
-here, so a counter that never counts would pass them.
+here. The error counter cases below give most of them a non-zero value.
+
+Error counter cases
+~~~~~~~~~~~~~~~~~~~
+
+Four more cases read the counters after faults at the pins and compare each
+with the value that the register map gives for the stimulus. Three of them
+(``requests error_counters``) read the same registers as ``control_counters``
+once, after the traffic, and the checker applies the same rules. The faults of
+each case add the counts below, and everything else is as in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Counts added
+   * - ``control_error_counters``
+     - the links of ``skipped_events``, with idle sync words replaced slot for
+       slot by malformed words: pairs that carry the sync word across their
+       boundary at a nibble shift of 1, 2, 4, 5 or 7 bit times, and runs of
+       130 malformed words between two sync words
+     - rx ``MISALIGNED_SYNC`` 1, 2, 3 and 5 and ``SYNC_GAPS`` 2, 1, 0 and 3
+       on links 0 to 3, ``SKIPPED_EVENTS`` 2, 1 and 1 on links 1 to 3, and
+       the malformed words in ``MALFORMED``
+   * - ``control_old_headers``
+     - ``upset_header_behind``
+     - link 2: ``OLD_HEADERS`` 3, ``OUT_OF_SYNC`` 1, ``REJOINS`` 1,
+       ``ERROR_TRAILERS`` 1
+   * - ``control_far_headers``
+     - ``upset_header_far``
+     - link 0: ``FAR_HEADERS`` 1, ``OUT_OF_SYNC`` 1, ``OLD_HEADERS`` 1,
+       ``REJOINS`` 1
+   * - ``control_reset_counters``
+     - ``mix_short``, a core reset of 500 ns once both output links have
+       carried an event header and eight words after it, and an out reset of
+       2 us at the next such point
+     - out ``CUT_EVENTS`` 1 on each link after the core reset, 0 after the out
+       reset, and ``OUT_RESET_DROPS`` 1
+
+The link files of ``control_error_counters`` are written by its
+``make_links.py``, which keeps every word in its slot, so the case keeps the
+strict prediction of ``skipped_events``. The script checks that the decoder
+model gives the same items as before. The checker counts the misaligned sync
+words and the sync gaps in the link files themselves: a sync word whose
+nibbles do not start on a word boundary counts once for its slot, and a run of
+128 to 255 slots without a sync word counts once. It reads the link files from
+the case folder, and takes the hits of each module of ``expect.txt`` from the
+decoder model's module of the same event and ID, because in the header cases
+some modules are dropped with their refused headers.
+
+The event counts follow the steps of ``doc/events.rst``. In
+``skipped_events`` link 1 skips 0C and 0D, link 2 skips 0A and link 3 skips
+0F, so each of those links enters that many fewer headers than it is a member
+of events. In ``upset_header_behind`` link 2 is in 46 when its header reads
+6. The header is older than its position and more than the skew limit behind
+the reference, so it counts in ``OLD_HEADERS`` and the link loses sync with
+46 waiting on it, which closes 46 with its error. Its position becomes the
+newest event, 46, plus 3, so its headers 47 and 48 are older than its
+position and refused, and 49 is its rejoin. In ``upset_header_far`` header 44C
+comes when 64 is the newest event and nothing waits on link 0, so it is
+beyond the forward window and link 0 loses sync with position 67 and no
+error. Its header 66 is then refused as old, and 67 is its rejoin.
+
+``control_reset_counters`` uses the output pins for both counts. A link
+that is inside an event when the core reset reaches the output side shows
+that event with no trailer, so ``CUT_EVENTS`` must equal the events that each
+receiver captured cut short, read 10 us after the core reset. The core reset
+clears the core counters and the out reset clears the out counters, so
+``CUT_EVENTS`` is read between the two resets and must be 0 after the out
+reset. ``OUT_RESET_DROPS`` must equal the events opened after the core reset
+has settled that did not leave whole on both output links. The checker fails
+when the core reset cut no event or the out reset dropped none, because the
+counts would then prove nothing.
+
+All four pass on the present RTL. Each was seen to fail on bad input. With
+the link files of ``skipped_events`` in place of its own, the checker of
+``control_error_counters`` reported every planted count (``MISALIGNED_SYNC``,
+``SYNC_GAPS``, ``WORDS`` and ``MALFORMED`` of each link). In copies of
+``registers.txt`` with rx1 ``MISALIGNED_SYNC``, rx3 ``SYNC_GAPS``, link 1
+``SKIPPED_EVENTS``, link 2 ``OLD_HEADERS``, link 0 ``FAR_HEADERS``, out1
+``CUT_EVENTS`` and ``OUT_RESET_DROPS`` set to 0, each was reported.
+
+Two counters cannot be given an exact value at the pins. ``FIFO_DROPS``
+counts only the words dropped after a core reset ends and before the write
+side sees the release, because the receiver sends no pulses during the reset
+itself. In ``control_reset_counters`` it read 2, 3, 3 and 3 on links 0 to
+3, which depends on the phase of the synchronizers, and a full FIFO needs the
+decoder held back for 512 words, which only an overloaded pool does. The case
+does not compare it. ``CORE_BUSY`` is a level of the cores that reads 0 once
+the traffic has drained, and what it shows during the traffic depends on
+timing, so it is still compared only at 0.
 
 Generated cases
 ---------------
@@ -751,11 +842,17 @@ Hand cases
    * - ``top/control_counters``
      - on ``malformed``, every rx, core and out counter and level after the
        traffic, after a clock loss on link 3 and after the clears
+   * - ``top/control_error_counters``, ``top/control_old_headers``,
+       ``top/control_far_headers``, ``top/control_reset_counters``
+     - the error counters after misaligned sync words, sync gaps, skipped
+       events, refused headers, a loss of sync, a core reset and an out reset
+       (see error counter cases above)
 
 The top hand cases name a generated case in ``base.txt`` (``mix_short``,
-``cap_loss`` for ``hand_cap_clock_loss`` or ``malformed`` for
-``control_counters``) and take its link files and
-``expect.txt``, so only the faults are written by hand. In ``cap_loss`` link
+``cap_loss`` for ``hand_cap_clock_loss``, ``malformed`` for
+``control_counters``, or an event-rule case for the error counter cases) and
+take its link files and ``expect.txt``, so only the faults are written by
+hand. A link file in the case folder itself replaces the one of the base. In ``cap_loss`` link
 2 carries 12 and 16 modules in events 20 and 21 against 4 on each other link
 (5 on link 0 with the column stack), so it runs an event behind them.
 

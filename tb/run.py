@@ -246,7 +246,7 @@ def run_case(bench, case, sim, seed, rtl_list, extra):
     if passed and spec.get("checker"):
         checker = [sys.executable, str(ROOT / spec["checker"]), "--expect",
                    str(case_file(spec["files"]["expect"])), "--capture-dir", str(run_dir),
-                   "--name", case]
+                   "--name", case, "--link-dir", str(case_file("link0.hex").parent)]
         code, output = run_logged(checker, log, 600)
         for line in output.splitlines():
             print(line)

@@ -158,7 +158,8 @@ module top_tb;
             request_sequence = second_token;
             if (second_token != "" && second_token != "timeout" && second_token != "eth_reset"
                 && second_token != "eth_reset_cut" && second_token != "phy_reset"
-                && second_token != "cluster_spy" && second_token != "counters") begin
+                && second_token != "cluster_spy" && second_token != "counters"
+                && second_token != "error_counters" && second_token != "reset_counters") begin
               $display("ERROR unknown request sequence '%s'", second_token);
               input_ok = 1'b0;
             end
@@ -929,6 +930,105 @@ module top_tb;
     end
   endtask
 
+  // the same registers read once after the traffic of a case with faults
+  task run_error_counters;
+    begin
+      register_log = $fopen("registers.txt", "w");
+      wait (traffic_done === 1'b1);
+      wait ($realtime > por_fall + 260000000.0);
+      counter_phase("traffic", 0);
+      $fclose(register_log);
+    end
+  endtask
+
+  // words after the open event header on each output link, -1 outside an event
+  integer scan0 = 0, scan1 = 0, after0 = -1, after1 = -1;
+
+  task follow_events;
+    reg [31:0] word;
+    begin
+      while (scan0 < receiver0.words && scan0 < (1 << 20)) begin
+        word = receiver0.captured[scan0];
+        if (word[31:28] == 4'h8) after0 = 0;
+        else if (word[31:28] == 4'hB) after0 = -1;
+        else if (after0 >= 0) after0 = after0 + 1;
+        scan0 = scan0 + 1;
+      end
+      while (scan1 < receiver1.words && scan1 < (1 << 20)) begin
+        word = receiver1.captured[scan1];
+        if (word[31:28] == 4'h8) after1 = 0;
+        else if (word[31:28] == 4'hB) after1 = -1;
+        else if (after1 >= 0) after1 = after1 + 1;
+        scan1 = scan1 + 1;
+      end
+    end
+  endtask
+
+  // Wait until both output links show an event header at the pins that was
+  // captured after this call, followed by at least the given words and no
+  // trailer.
+  task wait_inside_events(input integer words);
+    begin
+      follow_events;
+      after0 = -1;
+      after1 = -1;
+      while (after0 < words || after1 < words) begin
+        #50000;
+        follow_events;
+      end
+    end
+  endtask
+
+  task pin_timed_reset(input integer bit_index, input real length_ns);
+    real reset_start_ns;
+    begin
+      reset_start_ns = $realtime / 1000.0;
+      $display("INFO reset of soft-reset bit %0d for %0.1f ns at %0.3f ns", bit_index, length_ns,
+               reset_start_ns);
+      apply_soft(bit_index, 1);
+      #(length_ns * 1000.0);
+      apply_soft(bit_index, 0);
+      if (reset_log == 0) reset_log = $fopen("resets.txt", "w");
+      $fdisplay(reset_log, "reset %0d %0.3f %0.3f", bit_index, reset_start_ns, $realtime / 1000.0);
+      $fflush(reset_log);
+    end
+  endtask
+
+  // the out block alone, in one short request
+  task out_block_phase(input string phase);
+    integer k, offset, replies;
+    begin
+      host.clear_ops;
+      for (k = 0; k < 2; k = k + 1)
+        for (offset = 0; offset <= 6; offset = offset + 1)
+          host.read_any(16'h0310 + 16'h0008 * k[15:0] + offset[15:0], 3'd0);
+      replies = host.consumed;
+      host.transact({phase, " out block"}, 300);
+      log_reply(phase, replies);
+      $fdisplay(register_log, "time %s %0.1f", phase, $realtime / 1000.0);
+      $fflush(register_log);
+    end
+  endtask
+
+  // A core reset while both output links are inside an event cuts it short
+  // on both, and an out reset in mid-event drops the events current then.
+  // Each reset clears the other's counter, so CUT_EVENTS is read between them.
+  task run_reset_counters;
+    begin
+      register_log = $fopen("registers.txt", "w");
+      wait_inside_events(8);
+      pin_timed_reset(4, 500.0);
+      #10000000;
+      out_block_phase("core_reset");
+
+      wait_inside_events(8);
+      pin_timed_reset(5, 2000.0);
+      wait (traffic_done === 1'b1);
+      counter_phase("traffic", 0);
+      $fclose(register_log);
+    end
+  endtask
+
   initial begin
     wait (start === 1'b1);
     if (register_requests) begin
@@ -938,6 +1038,8 @@ module top_tb;
       else if (request_sequence == "phy_reset") run_phy_reset;
       else if (request_sequence == "cluster_spy") run_cluster_spy;
       else if (request_sequence == "counters") run_counters;
+      else if (request_sequence == "error_counters") run_error_counters;
+      else if (request_sequence == "reset_counters") run_reset_counters;
       else run_requests;
     end
     requests_done = 1'b1;
@@ -980,7 +1082,7 @@ module top_tb;
         max_ns = $realtime / 1000.0 + 200000.0 + 22.0 * max_words(sender0.word_count, sender1.word_count,
                                                                   sender2.word_count, sender3.word_count);
       if (request_sequence == "phy_reset") max_ns = max_ns + PHY_RESET_NS;
-      if (request_sequence == "counters") max_ns = max_ns + 400000.0;
+      if (request_sequence == "counters" || request_sequence == "error_counters") max_ns = max_ns + 400000.0;
 
       while ((finished | stopped) !== 4'b1111 && $realtime < max_ns * 1000.0) #100000;
 

@@ -42,8 +42,34 @@ CASE_RULES = {
     "upset_header_trailing": [("clean", 3)],
 }
 
-# cases whose bench reads the control port's counters into registers.txt
-COUNTER_CASES = ("control_counters",)
+# Cases whose bench reads the control port's counters into registers.txt,
+# with their read phases. "links" gives, per input link, the counts that the
+# faults of the case add, each worked out from its link files and the event
+# rules. MISALIGNED_SYNC and SYNC_GAPS are counted in the link files. NOT_ENTERED is the number of events that have the link as a member
+# but which it never entered at its own header, so EVENT_HEADERS is that much
+# below the member count. ERROR_TRAILERS is always the link's error shares
+# less SKIPPED_EVENTS.
+COUNTER_CASES = {
+    "control_counters": {"phases": ("traffic", "loss", "clear"), "slots_taken": True},
+    # skipped_events with misaligned sync words and sync gaps (make_links.py)
+    "control_error_counters": {"phases": ("traffic",), "links": {
+        1: {"SKIPPED_EVENTS": 2, "NOT_ENTERED": 2},
+        2: {"SKIPPED_EVENTS": 1, "NOT_ENTERED": 1},
+        3: {"SKIPPED_EVENTS": 1, "NOT_ENTERED": 1}}},
+    # upset_header_behind: link 2's header 6 in event 46 is old and far behind
+    # the reference, so it loses sync with pos 49 and 46 closes with its error.
+    # Its headers 47 and 48 are then older than pos, and it rejoins at 49.
+    "control_old_headers": {"phases": ("traffic",), "links": {
+        2: {"OLD_HEADERS": 3, "OUT_OF_SYNC": 1, "REJOINS": 1, "NOT_ENTERED": 1}}},
+    # upset_header_far: link 0's header 44C with 64 the newest is beyond the
+    # window, so it loses sync with pos 67, with no event waiting on it. Its
+    # header 66 is then older than pos, and it rejoins at 67.
+    "control_far_headers": {"phases": ("traffic",), "links": {
+        0: {"FAR_HEADERS": 1, "OUT_OF_SYNC": 1, "OLD_HEADERS": 1, "REJOINS": 1}}},
+}
+
+# cases whose bench resets the core and the out domain and reads their counters
+RESET_COUNTER_CASES = ("control_reset_counters",)
 
 EVENT_LINE = re.compile(r"event ([0-9A-Fa-f]{6}) members ([0-9A-Fa-f]) errors ([0-9A-Fa-f]) "
                         r"overflow ([01]) skipped ([01]) cap ([01])$")
@@ -275,6 +301,23 @@ def read_link_file(path):
     return words
 
 
+def sync_faults(words):
+    """Slots with a sync word off the word boundary, and runs of 128 slots or
+    more without a sync word, as the receiver counts them while locked."""
+    text = "".join("%08X" % word for word in words)
+    slots = set()
+    position = text.find("F1AC3B5D")
+    while position >= 0:
+        if position % 8:
+            slots.add(position // 8)
+        position = text.find("F1AC3B5D", position + 1)
+    gaps = run = 0
+    for word in words:
+        run = 0 if word == SYNC else run + 1
+        gaps += run == 128
+    return len(slots), gaps
+
+
 def read_registers(path):
     """Register reads by phase and address, with the receivers' sync counts and the time."""
     reads = collections.defaultdict(dict)
@@ -331,44 +374,67 @@ def register_name(address):
     return "%04X" % address
 
 
-def counter_faults(expect_path, capture_dir, expected, captures):
+def counter_faults(name, link_dir, capture_dir, expected, captures):
     """Every counter and level read at the control port against the case files.
 
-    The bench reads the registers after the traffic ("traffic"), after link 3
-    has lost its clock for 2 us with no event open ("loss"), and once more
-    after CORE_CLEAR and OUT_CLEAR ("clear")."""
+    control_counters reads the registers after the traffic ("traffic"),
+    after link 3 has lost its clock for 2 us with no event open ("loss"), and
+    once more after CORE_CLEAR and OUT_CLEAR ("clear"). The other cases read
+    them once, after the traffic."""
     sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
     from schedclust import decoder
 
     reads, syncs, times = read_registers(os.path.join(capture_dir, "registers.txt"))
-    source = os.path.dirname(os.path.abspath(expect_path))
     faults = []
+    phases = COUNTER_CASES[name]["phases"]
+    added = COUNTER_CASES[name].get("links", {})
 
     # per input link: the file's words, its decoded items and its events
     links = []
     for link in range(INPUT_LINKS):
-        words = read_link_file(os.path.join(source, "link%d.hex" % link))
+        words = read_link_file(os.path.join(link_dir, "link%d.hex" % link))
         data = [w for w in words if w != SYNC]
         decoded = decoder.decode(data)
-        headers = [p for kind, p in decoded.items if kind == 1]
         expect_modules = [m for e in expected for m in e.modules if (m[0] >> 26) & 3 == link]
         events = [e.number for e in expected if e.members >> link & 1]
-        if len(headers) != len(expect_modules):
-            faults.append("link %d: the decoder model gives %d modules, expect.txt %d"
-                          % (link, len(headers), len(expect_modules)))
+        extra = added.get(link, {})
+
+        # a module is dispatched if it reaches the output, so its hits are
+        # taken from the decoder model's module of the same event and ID
+        decoded_hits = {}
+        for event in decoder.modules_by_event(decoded.items):
+            for module in event["modules"]:
+                decoded_hits[(event["event"], module.module_id)] = module.expected
+        hits = 0
+        for event in expected:
+            for module in event.modules:
+                if (module[0] >> 26) & 3 != link:
+                    continue
+                key = (event.number, module[0] & 0xFFF)
+                if key not in decoded_hits:
+                    faults.append("link %d: module %03X of event %06X is not in the decoder model's "
+                                  "stream" % (link, key[1], key[0]))
+                hits += decoded_hits.get(key, 0)
+
+        skipped = extra.get("SKIPPED_EVENTS", 0)
         links.append({
             "words": len(data),
             "syncs": len(words) - len(data),
-            "counts": [decoded.counts[name] for name in DECODER_COUNTERS],
-            "headers": len(events),
+            "counts": [decoded.counts[counter] for counter in DECODER_COUNTERS],
+            "headers": len(events) - extra.get("NOT_ENTERED", 0),
             "last": events[-1] if events else 0,
             "modules": len(expect_modules),
-            "hits": sum((p >> 21) & 0x1FF for p in headers),
+            "hits": hits,
             "overflow": sum(1 for m in expect_modules if m[0] >> 25 & 1),
-            "error_trailers": sum(1 for e in expected if e.errors >> link & 1),
+            "error_trailers": sum(1 for e in expected if e.errors >> link & 1) - skipped,
+            "sync_faults": list(sync_faults(words)) + [0],
+            "event_faults": [skipped] + [extra.get(counter, 0) for counter in
+                                         ("OLD_HEADERS", "FAR_HEADERS", "OUT_OF_SYNC", "REJOINS")],
         })
-    if any(e.skipped for e in expected):
-        faults.append("skipped events cannot be given per link from expect.txt")
+    skipped_events = sum(1 for e in expected if e.skipped)
+    if skipped_events and not any("SKIPPED_EVENTS" in extra for extra in added.values()):
+        faults.append("expect.txt has %d skipped events, but the case gives no SKIPPED_EVENTS"
+                      % skipped_events)
     modules = [m for e in expected for m in e.modules]
     last_event = expected[-1].number
 
@@ -389,7 +455,6 @@ def counter_faults(expect_path, capture_dir, expected, captures):
         check(phase, address, lambda v: low <= v <= high and v % step == 0,
               "%d to %d" % (low, high) + (" in steps of %d" % step if step > 1 else ""))
 
-    phases = ("traffic", "loss", "clear")
     for phase in phases:
         if phase not in reads or phase not in syncs:
             faults.append("no register reads of phase %s" % phase)
@@ -413,8 +478,8 @@ def counter_faults(expect_path, capture_dir, expected, captures):
             within(phase, base + 0x3, facts["syncs"], int(times[phase] / SLOT_NS))
             equal(phase, base + 0x4, 2 if again else 1)
             equal(phase, base + 0x5, 1 if again else 0)
-            for offset in (0x6, 0x7, 0x8):
-                equal(phase, base + offset, 0)
+            for offset, wanted in enumerate(facts["sync_faults"], 0x6):
+                equal(phase, base + offset, wanted)
             within(phase, base + 0x9, 1, 512)
 
         # core block, per input link
@@ -428,7 +493,7 @@ def counter_faults(expect_path, capture_dir, expected, captures):
             counts = [0] * 19 if cleared else (
                 [1 if again else 0, 1 if again else 0] + facts["counts"]
                 + [facts["headers"], facts["modules"], facts["hits"], facts["overflow"]]
-                + [0, facts["error_trailers"]] + [0] * 4)
+                + facts["event_faults"][:1] + [facts["error_trailers"]] + facts["event_faults"][1:])
             for offset, wanted in enumerate(counts, 2):
                 equal(phase, base + offset, wanted)
 
@@ -450,9 +515,12 @@ def counter_faults(expect_path, capture_dir, expected, captures):
             equal(phase, 0x28C, 0)
         else:
             within(phase, 0x284, 0x100, 0x1000, 0x100)
+            # Light traffic need never fill an input slot, so only the heavy
+            # traffic of control_counters must show fewer free slots.
+            fewest_slots = cores - 1 if COUNTER_CASES[name].get("slots_taken") else cores
             check(phase, 0x287, lambda v: v & 0x3F001F == cores * 0x10001 and (v >> 8 & 0xFF) < cores
-                  and (v >> 24) < cores,
-                  "%d idle cores and free slots now, fewer at some time" % cores)
+                  and (v >> 24) <= fewest_slots,
+                  "%d idle cores and free slots now, fewer idle cores at some time" % cores)
             low = CYCLE_CAP if any(m[0] >> 24 & 1 for m in modules) else 1
             within(phase, 0x28C, low, 0xFFFF)
         check(phase, 0x285, lambda v: v >> 24 == 0, "bit 31 clear with no event open")
@@ -476,6 +544,63 @@ def counter_faults(expect_path, capture_dir, expected, captures):
     return faults
 
 
+def reset_counter_faults(capture_dir, expected, per_link, found, headers, resets):
+    """CUT_EVENTS and OUT_RESET_DROPS against what the output pins showed.
+
+    The bench resets the core domain while both output links are inside an
+    event and reads the out block ("core_reset"), then resets the out domain
+    in mid-event and reads everything after the traffic ("traffic")."""
+    reads, _, times = read_registers(os.path.join(capture_dir, "registers.txt"))
+    faults = []
+    core = [r for r in resets if DOMAIN_NAMES[r[0]] == "core"]
+    out = [r for r in resets if DOMAIN_NAMES[r[0]] == "out"]
+    if len(core) != 1 or len(out) != 1 or "core_reset" not in times or "traffic" not in reads:
+        return ["the case needs one core reset, one out reset and both register reads"]
+
+    def value(phase, address):
+        status, read = reads[phase].get(address, (None, None))
+        if status != 0:
+            faults.append("%s: %s (%04X) status %s" % (phase, register_name(address), address, status))
+        return read
+
+    # a link inside an event when the core reset reaches it shows that event
+    # without a trailer, and the out reset comes after the read
+    cut = [sum(1 for event in per_link[link] if event.cut and event.header_ns < times["core_reset"])
+           for link in range(OUTPUT_LINKS)]
+    if sum(cut) == 0:
+        faults.append("the core reset cut no event, so CUT_EVENTS is not tested")
+    for link in range(OUTPUT_LINKS):
+        read = value("core_reset", 0x316 + 8 * link)
+        if read is not None and read != cut[link]:
+            faults.append("core_reset: out%d CUT_EVENTS reads %d, but the link showed %d event cut short"
+                          % (link, read, cut[link]))
+        read = value("traffic", 0x316 + 8 * link)
+        if read is not None and read != 0:
+            faults.append("traffic: out%d CUT_EVENTS reads %d after the out reset cleared it"
+                          % (link, read))
+
+    # every event that the out reset dropped is missing or cut short on some
+    # link, and the core reset cleared the count of the events before it
+    settled = core[0][2] + CORE_SETTLE_NS
+    dropped = []
+    for position, event in enumerate(expected):
+        starts = [headers[link][event.number] for link in range(INPUT_LINKS)
+                  if event.number in headers[link]]
+        whole = all(found[link].get(position) is not None and not found[link][position].cut
+                    and found[link][position].trailer is not None for link in range(OUTPUT_LINKS))
+        if starts and min(starts) > settled and not whole:
+            dropped.append(event.number)
+    if not dropped:
+        faults.append("the out reset dropped no event, so OUT_RESET_DROPS is not tested")
+    read = value("traffic", 0x28D)
+    if read is not None and read != len(dropped):
+        faults.append("traffic: OUT_RESET_DROPS reads %d, but %d events (%s) did not leave whole"
+                      % (read, len(dropped), " ".join("%06X" % n for n in dropped)))
+    print("INFO check_top: %d and %d events cut short by the core reset, events %s dropped by the out "
+          "reset" % (cut[0], cut[1], " ".join("%06X" % n for n in dropped) or "none"))
+    return faults
+
+
 def module_text(module):
     return "%08X with clusters %s" % (module[0], " ".join("%08X" % w for w in module[1]) or "none")
 
@@ -485,6 +610,8 @@ def main():
     parser.add_argument("--expect", required=True)
     parser.add_argument("--capture-dir", required=True)
     parser.add_argument("--name", default="")
+    parser.add_argument("--link-dir", default="",
+                        help="folder of the link files, when they are not beside expect.txt")
     args = parser.parse_args()
     name = args.name or os.path.basename(os.path.dirname(os.path.abspath(args.expect)))
 
@@ -650,8 +777,9 @@ def main():
                           % (link, delay, LOSS_LIMIT_NS))
 
     if name in COUNTER_CASES:
+        link_dir = args.link_dir or os.path.dirname(os.path.abspath(args.expect))
         try:
-            faults = counter_faults(args.expect, args.capture_dir, expected, captures)
+            faults = counter_faults(name, link_dir, args.capture_dir, expected, captures)
         except (OSError, ValueError, ImportError) as error:
             faults = ["no usable registers.txt (%s)" % error]
         for fault in faults:
@@ -660,6 +788,19 @@ def main():
             errors.append("%d register reads differ from the case files" % len(faults))
         else:
             print("INFO check_top %s: every register read matches the case files" % name)
+
+    if name in RESET_COUNTER_CASES:
+        try:
+            faults = reset_counter_faults(args.capture_dir, expected, per_link, found, headers,
+                                          read_resets(args.capture_dir))
+        except (OSError, ValueError) as error:
+            faults = ["no usable registers.txt (%s)" % error]
+        for fault in faults:
+            print("ERROR register " + fault)
+        if faults:
+            errors.append("%d register reads differ from the output pins" % len(faults))
+        else:
+            print("INFO check_top %s: CUT_EVENTS and OUT_RESET_DROPS match the output pins" % name)
 
     words = sum(len(c) for c in captures)
     if words == 0:
