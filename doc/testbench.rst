@@ -727,6 +727,35 @@ the link files of ``skipped_events`` in place of its own, the checker of
 ``SKIPPED_EVENTS``, link 2 ``OLD_HEADERS``, link 0 ``FAR_HEADERS``, out1
 ``CUT_EVENTS`` and ``OUT_RESET_DROPS`` set to 0, each was reported.
 
+Lock offset case
+~~~~~~~~~~~~~~~~
+
+``top/control_lock_offset`` (``requests lock_offset``) reads rx ``LINK_STATUS``
+of every link 2 us after the senders start, and again once every sender has
+finished and a slip in its last idle words has cost it the framing and it has
+locked at the new boundary. It takes the links and ``expect.txt`` of the
+strict case ``upset_header_far``, so the slips after the last event relax
+nothing. The slips are 1, -1, 2 and -3 bit times on links 0 to 3.
+
+The offset of a lock is its place among the eight bit times of a slot, which
+spans two receive cycles (``doc/link.rst``, *Word alignment and lock*), so its
+zero depends on the phase of the receive clock divider, which the pins do not
+fix. The case checks the two facts that do not depend on it:
+
+- The input cell takes the first of its four bit times on a rising edge of
+  the forwarded clock, so links 0 and 2, whose bit time 0 falls on a rising
+  edge, must read offsets of one parity and links 1 and 3 of the other.
+- A slip of s bit times moves the word boundary by s, and after a framing
+  loss the framer hunts again without a restart of the input cells, so the
+  new offset must be the old one plus s, modulo 8. Bit 8 must then be set.
+
+On the present RTL every offset reads 0, so the case fails with five
+differences (the parity and each link after its slip) and is listed in
+``tests/known_misses.txt``. That is the bad input it was seen to fail on. On a
+copy of the tree with a receiver that reports its offset, counted from the
+first bit time of a receive cycle, the case passed with offsets 0, 7, 4 and 3
+before the slips and 1, 6, 6 and 0 after them.
+
 Two counters cannot be given an exact value at the pins. ``FIFO_DROPS``
 counts only the words dropped after a core reset ends and before the write
 side sees the release, because the receiver sends no pulses during the reset
@@ -842,6 +871,9 @@ Hand cases
    * - ``top/control_counters``
      - on ``malformed``, every rx, core and out counter and level after the
        traffic, after a clock loss on link 3 and after the clears
+   * - ``top/control_lock_offset``
+     - rx ``LINK_STATUS`` [3:1] against the edge of bit time 0 and a slip of
+       each link (a known miss until the receiver reports its offset)
    * - ``top/control_error_counters``, ``top/control_old_headers``,
        ``top/control_far_headers``, ``top/control_reset_counters``
      - the error counters after misaligned sync words, sync gaps, skipped

@@ -247,6 +247,8 @@ def run_case(bench, case, sim, seed, rtl_list, extra):
         checker = [sys.executable, str(ROOT / spec["checker"]), "--expect",
                    str(case_file(spec["files"]["expect"])), "--capture-dir", str(run_dir),
                    "--name", case, "--link-dir", str(case_file("link0.hex").parent)]
+        if (case_dir / "control.txt").is_file():
+            checker += ["--control", str(case_dir / "control.txt")]
         code, output = run_logged(checker, log, 600)
         for line in output.splitlines():
             print(line)

@@ -159,7 +159,8 @@ module top_tb;
             if (second_token != "" && second_token != "timeout" && second_token != "eth_reset"
                 && second_token != "eth_reset_cut" && second_token != "phy_reset"
                 && second_token != "cluster_spy" && second_token != "counters"
-                && second_token != "error_counters" && second_token != "reset_counters") begin
+                && second_token != "error_counters" && second_token != "reset_counters"
+                && second_token != "lock_offset") begin
               $display("ERROR unknown request sequence '%s'", second_token);
               input_ok = 1'b0;
             end
@@ -1029,6 +1030,35 @@ module top_tb;
     end
   endtask
 
+  // LINK_STATUS of every link while the senders run, and again once the slips
+  // of control.txt in their last idle words have cost the framing and it is
+  // found at the new boundary
+  task status_phase(input string phase);
+    integer k, replies;
+    begin
+      host.clear_ops;
+      for (k = 0; k < 4; k = k + 1) host.read_any(16'h0100 + 16'h0040 * k[15:0], 3'd0);
+      replies = host.consumed;
+      host.transact({phase, " link status"}, 20);
+      log_reply(phase, replies);
+      $fdisplay(register_log, "time %s %0.1f", phase, $realtime / 1000.0);
+      $fflush(register_log);
+    end
+  endtask
+
+  task run_lock_offset;
+    begin
+      register_log = $fopen("registers.txt", "w");
+      #2000000;
+      status_phase("before");
+      wait ((finished | stopped) === 4'b1111);
+      #12000000;
+      wait (traffic_done === 1'b1);
+      status_phase("after");
+      $fclose(register_log);
+    end
+  endtask
+
   initial begin
     wait (start === 1'b1);
     if (register_requests) begin
@@ -1040,6 +1070,7 @@ module top_tb;
       else if (request_sequence == "counters") run_counters;
       else if (request_sequence == "error_counters") run_error_counters;
       else if (request_sequence == "reset_counters") run_reset_counters;
+      else if (request_sequence == "lock_offset") run_lock_offset;
       else run_requests;
     end
     requests_done = 1'b1;

@@ -68,6 +68,9 @@ COUNTER_CASES = {
         0: {"FAR_HEADERS": 1, "OUT_OF_SYNC": 1, "OLD_HEADERS": 1, "REJOINS": 1}}},
 }
 
+# cases whose bench reads LINK_STATUS before and after a slip of each link
+LOCK_OFFSET_CASES = ("control_lock_offset",)
+
 # cases whose bench resets the core and the out domain and reads their counters
 RESET_COUNTER_CASES = ("control_reset_counters",)
 
@@ -601,6 +604,52 @@ def reset_counter_faults(capture_dir, expected, per_link, found, headers, resets
     return faults
 
 
+def lock_offset_faults(capture_dir, control_path):
+    """LINK_STATUS [3:1] before and after the slips of control.txt.
+
+    The offset counts bit times within a slot of two receive cycles, so its
+    zero depends on the phase of the receive clock divider, which the pins do
+    not fix. Two facts do not depend on it. The input cell samples the first
+    bit time of each receive cycle on a rising edge, so links whose bit time 0
+    falls on a rising edge (0 and 2 in the bench) have an offset of one parity,
+    and links 1 and 3 the other. A slip of s bit times moves the word boundary
+    by s, and the framer hunts again without a restart of the input cells, so
+    the new lock's offset is the old one plus s, modulo 8."""
+    reads, _, _ = read_registers(os.path.join(capture_dir, "registers.txt"))
+    slips = [0] * INPUT_LINKS
+    for line in open(control_path):
+        parts = line.split("//", 1)[0].split()
+        if len(parts) == 5 and parts[0] == "link" and parts[2] == "slip":
+            slips[int(parts[1])] += int(parts[4])
+    faults = []
+    offsets = {}
+    for phase in ("before", "after"):
+        for link in range(INPUT_LINKS):
+            status, value = reads[phase].get(0x100 + 0x40 * link, (None, None))
+            if status != 0:
+                faults.append("%s: rx%d LINK_STATUS status %s" % (phase, link, status))
+                continue
+            lost = phase == "after" and slips[link] % 8 != 0
+            if value & ~0xE != (0x101 if lost else 0x001):
+                faults.append("%s: rx%d LINK_STATUS reads 0x%X, expected locked and bit 8 %s"
+                              % (phase, link, value, "set" if lost else "clear"))
+            offsets[(phase, link)] = (value >> 1) & 7
+    if faults:
+        return faults
+    before = [offsets[("before", link)] for link in range(INPUT_LINKS)]
+    print("INFO check_top: lock offsets %s before the slips of %s, %s after"
+          % (before, slips, [offsets[("after", link)] for link in range(INPUT_LINKS)]))
+    if before[0] % 2 != before[2] % 2 or before[1] % 2 != before[3] % 2 or before[0] % 2 == before[1] % 2:
+        faults.append("before: offsets %s, but links 0 and 2 (bit time 0 on a rising edge) must share "
+                      "a parity that links 1 and 3 do not have" % before)
+    for link in range(INPUT_LINKS):
+        wanted = (before[link] + slips[link]) % 8
+        if offsets[("after", link)] != wanted:
+            faults.append("after: rx%d offset %d, expected %d + %d modulo 8 = %d"
+                          % (link, offsets[("after", link)], before[link], slips[link], wanted))
+    return faults
+
+
 def module_text(module):
     return "%08X with clusters %s" % (module[0], " ".join("%08X" % w for w in module[1]) or "none")
 
@@ -612,6 +661,7 @@ def main():
     parser.add_argument("--name", default="")
     parser.add_argument("--link-dir", default="",
                         help="folder of the link files, when they are not beside expect.txt")
+    parser.add_argument("--control", default="", help="the case's control.txt")
     args = parser.parse_args()
     name = args.name or os.path.basename(os.path.dirname(os.path.abspath(args.expect)))
 
@@ -801,6 +851,18 @@ def main():
             errors.append("%d register reads differ from the output pins" % len(faults))
         else:
             print("INFO check_top %s: CUT_EVENTS and OUT_RESET_DROPS match the output pins" % name)
+
+    if name in LOCK_OFFSET_CASES:
+        try:
+            faults = lock_offset_faults(args.capture_dir, args.control)
+        except (OSError, ValueError, KeyError) as error:
+            faults = ["no usable registers.txt or control.txt (%s)" % error]
+        for fault in faults:
+            print("ERROR register " + fault)
+        if faults:
+            errors.append("%d lock offset reads differ from the slips" % len(faults))
+        else:
+            print("INFO check_top %s: the lock offsets follow the edges and the slips" % name)
 
     words = sum(len(c) for c in captures)
     if words == 0:
