@@ -514,7 +514,7 @@ each with what the case files give. It takes the links and ``expect.txt`` of
 ``malformed``, so the decoder's error counters, ``ERROR_EVENTS``,
 ``OVERFLOW_MODULES`` and ``CAP_MODULES`` have something to count. The bench
 reads the registers three times, each time in two requests (97 core reads,
-then ``VERSION`` and 50 rx and out reads):
+then ``VERSION``, ``LIMITS`` and 50 rx and out reads):
 
 1. after the traffic, once 260 us have passed since the power-on reset, so
    that ``CLOCK_RATE`` shows a window that lies wholly after it,
@@ -527,8 +527,9 @@ Every read goes to ``registers.txt`` in the run folder with its status and
 value, and ``tests/check_top.py`` compares it for this case only. Nothing is
 taken from the RTL. The decoder counts and the hit counts come from the
 reference model's decoder run on the words of each link file, and the module,
-cluster and event counts from ``expect.txt``. The checker fails if the
-model's module count for a link differs from ``expect.txt``. The out block is
+cluster and event counts from ``expect.txt``. The checker fails if a module
+of ``expect.txt`` is missing from the decoder model's stream of its link. The
+out block is
 compared with what the receivers captured. Every read must have status 0.
 
 .. list-table::
@@ -536,8 +537,12 @@ compared with what the receivers captured. Every read must have status 0.
 
    * - Register
      - After the traffic
+   * - ``LIMITS``
+     - 0x02000100 (a cycle cap of 512 and 256 hits per module), in every
+       phase
    * - rx ``LINK_STATUS``
-     - bit 0 set, bit 8 clear, bits 3 to 1 not compared
+     - bit 0 set, bit 8 clear, bits 3 to 1 not compared here (see the lock
+       offset case)
    * - rx ``WORDS``
      - the words of the link file other than sync words
    * - rx ``SYNC_WORDS``
@@ -726,6 +731,10 @@ the link files of ``skipped_events`` in place of its own, the checker of
 ``registers.txt`` with rx1 ``MISALIGNED_SYNC``, rx3 ``SYNC_GAPS``, link 1
 ``SKIPPED_EVENTS``, link 2 ``OLD_HEADERS``, link 0 ``FAR_HEADERS``, out1
 ``CUT_EVENTS`` and ``OUT_RESET_DROPS`` set to 0, each was reported.
+
+``LIMITS`` is read in every phase of these cases and of ``control_counters``.
+It reads 0x02000100 on the present RTL, and a copy of ``registers.txt`` with
+the cycle cap read as 2,048 (0x08000100) was reported.
 
 Lock offset case
 ~~~~~~~~~~~~~~~~

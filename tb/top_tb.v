@@ -885,9 +885,10 @@ module top_tb;
       host.transact({phase, " core block"}, 300);
       log_reply(phase, replies);
 
-      // VERSION, rx and out blocks, RX_CLEAR left out
+      // VERSION, LIMITS, rx and out blocks, RX_CLEAR left out
       host.clear_ops;
       host.read_any(16'h0001, 3'd0);
+      host.read_any(16'h0003, 3'd0);
       for (k = 0; k < 4; k = k + 1)
         for (offset = 0; offset <= 9; offset = offset + 1)
           if (offset != 1) host.read_any(16'h0100 + 16'h0040 * k[15:0] + offset[15:0], 3'd0);

@@ -360,6 +360,7 @@ CLOCK_RATE_MARGIN = 8
 SYNC_SLACK = 200
 SLOT_NS = 20.0
 CYCLE_CAP = 512
+HIT_CAP = 256
 LOST_LINK = 3
 
 
@@ -369,6 +370,8 @@ def register_name(address):
     if 0x200 <= address < 0x280:
         offset = address & 0x1F
         return "link %d %s" % ((address - 0x200) >> 5, LINK_NAMES[offset] if offset < 21 else "?")
+    if address == 0x0003:
+        return "LIMITS"
     if address in CORE_NAMES:
         return CORE_NAMES[address]
     if 0x310 <= address < 0x320:
@@ -468,6 +471,7 @@ def counter_faults(name, link_dir, capture_dir, expected, captures):
         return faults
 
     for phase in phases:
+        equal(phase, 0x0003, CYCLE_CAP << 16 | HIT_CAP)
         lost = phase != "traffic"
         cleared = phase == "clear"
 
