@@ -437,6 +437,24 @@ them.
        receiver 1 captured them on output link 1, which the checker matches
        with the model
 
+``control_spy_switch`` (``requests spy_switch``) moves the cluster spy from
+one output link to the other while words flow on both. In each of four rounds
+it arms spy 4 with no trigger for one link and, once that request is answered
+and the spy captures, arms it again for the other link, which sets the write
+address back to 0. After about 1 us it freezes the spy and reads
+``SPY_STATUS`` and the first 32 words of the window (fewer if fewer were
+written). Those words must be a run of consecutive words that the receiver of
+the second link captured, with at least 8 of them. A word of the first link
+taken in the cycles after the re-arm would break the run. Only the first
+words are read because that is where such a word would be, and because each
+read adds 8 bytes to the request and to the reply, so a whole window took
+about 20 us a round. The rounds start once both receivers have 20 words and
+alternate the links, so they end before the traffic of ``mix_short``.
+On the present RTL the four rounds captured 42, 96, 52 and 20 words, and the
+116 words read matched. With the three-cycle skip after an arm taken out of
+``control_spy.v`` in a copy of the tree, round 2 captured 54 words and its
+first 32 were no run of output link 1, so the case failed.
+
 The end of a requested PHY reset is not waited for, because each 10 ms costs
 about four minutes of Verilator. Even so ``control_phy_reset`` simulates
 10.2 ms, which took 272 s on a loaded machine, longer than the other top
@@ -880,6 +898,9 @@ Hand cases
    * - ``top/control_counters``
      - on ``malformed``, every rx, core and out counter and level after the
        traffic, after a clock loss on link 3 and after the clears
+   * - ``top/control_spy_switch``
+     - the cluster spy armed again for the other output link while it
+       captures, against what that link's receiver captured
    * - ``top/control_lock_offset``
      - rx ``LINK_STATUS`` [3:1] against the edge of bit time 0 and a slip of
        each link (a known miss until the receiver reports its offset)

@@ -160,7 +160,7 @@ module top_tb;
                 && second_token != "eth_reset_cut" && second_token != "phy_reset"
                 && second_token != "cluster_spy" && second_token != "counters"
                 && second_token != "error_counters" && second_token != "reset_counters"
-                && second_token != "lock_offset") begin
+                && second_token != "lock_offset" && second_token != "spy_switch") begin
               $display("ERROR unknown request sequence '%s'", second_token);
               input_ok = 1'b0;
             end
@@ -1060,6 +1060,72 @@ module top_tb;
     end
   endtask
 
+  // The cluster spy is armed for one output link and, while it captures,
+  // armed again for the other, in four rounds that alternate the links. After
+  // each freeze its first words must be a run of what the receiver of the
+  // second link captured. Only the first 32 are read, where a word of the
+  // other link would be, because each read costs 8 bytes of both frames.
+  localparam integer SPY_ROUNDS = 4;
+  localparam integer SPY_READS = 32;
+  integer spy_round, spy_link, spy_written, spy_words, spy_run, spy_checked;
+  reg [31:0] spy_word [0:2047];
+
+  function automatic reg [31:0] received(input integer link, input integer index);
+    received = link == 0 ? receiver0.captured[index] : receiver1.captured[index];
+  endfunction
+
+  task run_spy_switch;
+    integer i, j, total;
+    reg match;
+    begin
+      wait (receiver0.words > 20 && receiver1.words > 20);
+      $display("INFO spy rounds start at %0.3f ns", $realtime / 1000.0);
+      spy_checked = 0;
+      for (spy_round = 0; spy_round < SPY_ROUNDS; spy_round = spy_round + 1) begin
+        spy_link = (spy_round + 1) % 2;
+        host.clear_ops;
+        host.write_op(16'h0030, 32'h00000001 | ((1 - spy_link) << 8), 3'd0);
+        host.transact($sformatf("spy round %0d arm for link %0d", spy_round, 1 - spy_link), 20);
+        host.clear_ops;
+        host.write_op(16'h0030, 32'h00000001 | (spy_link << 8), 3'd0);
+        host.transact($sformatf("spy round %0d arm for link %0d", spy_round, spy_link), 20);
+        #1000000;
+        host.clear_ops;
+        host.write_op(16'h0030, 32'h00000002, 3'd0);
+        host.transact($sformatf("spy round %0d freeze", spy_round), 20);
+
+        host.clear_ops;
+        host.read_masked(16'h0032, 3'd0, 32'h00000003, 32'h0000001F);
+        host.transact($sformatf("spy round %0d status", spy_round), 20);
+        spy_written = (host.reply_data(0) >> 16) & 32'h7FF;
+        spy_words = spy_written < SPY_READS ? spy_written : SPY_READS;
+
+        host.clear_ops;
+        for (i = 0; i < spy_words; i = i + 1) host.read_any(16'h3000 + i[15:0], 3'd0);
+        if (spy_words > 0) host.transact($sformatf("spy round %0d window", spy_round), 20);
+        for (i = 0; i < spy_words; i = i + 1) spy_word[i] = host.reply_data(i);
+
+        total = spy_link == 0 ? receiver0.words : receiver1.words;
+        spy_run = -1;
+        for (j = 0; j + spy_words <= total && spy_run < 0; j = j + 1) begin
+          match = 1'b1;
+          for (i = 0; i < spy_words && match; i = i + 1)
+            if (spy_word[i] !== received(spy_link, j + i)) match = 1'b0;
+          if (match) spy_run = j;
+        end
+        $display("INFO spy round %0d: %0d words of link %0d captured, the first %0d from its word %0d, read by %0.3f ns",
+                 spy_round, spy_written, spy_link, spy_words, spy_run, $realtime / 1000.0);
+        if (spy_words < 8)
+          report($sformatf("spy round %0d captured only %0d words", spy_round, spy_written));
+        else if (spy_run < 0)
+          report($sformatf("spy round %0d: the %0d words are not a run of output link %0d", spy_round,
+                           spy_words, spy_link));
+        else spy_checked = spy_checked + spy_words;
+      end
+      $display("INFO %0d spy words compared with the receivers", spy_checked);
+    end
+  endtask
+
   initial begin
     wait (start === 1'b1);
     if (register_requests) begin
@@ -1072,6 +1138,7 @@ module top_tb;
       else if (request_sequence == "error_counters") run_error_counters;
       else if (request_sequence == "reset_counters") run_reset_counters;
       else if (request_sequence == "lock_offset") run_lock_offset;
+      else if (request_sequence == "spy_switch") run_spy_switch;
       else run_requests;
     end
     requests_done = 1'b1;
