@@ -411,7 +411,20 @@ runs between sync words, lost conflicts, spy order and completeness, the event
 pulses against the received words, the lanes at power-on and in a ser reset,
 and unknown control outputs after power-on. It runs random traffic with stalls,
 malformed commands, two links on one core, full rate on separate cores, and a
-reset of each domain alone in mid-copy. The resets are an out reset of four
+reset of each domain alone in mid-copy. Two directed phases follow the spy
+check. In the first, both links are given a one-word copy from core 9 in the
+same core cycle, eight times with a drain between, so the two reads meet
+afresh each time and nothing is replayed into a new read. The priority bit
+must then give the first read to each link in turn, so the bench fails when
+one link loses two meetings in a row or the eight are not shared four and
+four. In the second, link 0 alone gets 30 short copies with no header while
+the core side reads no returns, two-word copies alternating with one-word
+copies and then, in a second round, with zero-word copies. The last reads
+then come two and three cycles apart, so a return is still held in its
+register when the link sees a level of 14. No read is lost with one link, so
+the room check must stop the free FIFO at 15 entries (the bench watches the
+FIFO's write level), and every return must arrive once the core side reads
+again. The resets are an out reset of four
 cycles, a core reset of one cycle, a ser reset of one cycle, out resets during
 the handshake and in its first open cycle, and an out reset with the core clock
 at 4 MHz. After every reset it checks that each link takes a command in its
@@ -426,13 +439,15 @@ against planted faults, each in a copy of the RTL:
    * - Fault
      - Outcome
    * - arbiter priority never flips
-     - passes
+     - fails: the same link lost two meetings of new reads in a row, link 1
+       lost all eight
    * - lost read not replayed
      - fails: words out of order
    * - lost slot not turned into a sync word
      - fails: unknown words on the lanes
    * - free FIFO room ignores the held return
-     - passes
+     - fails: free FIFO not stopped at 15 entries (it reached 16 in both
+       rounds)
    * - no forced sync slot
      - fails: more than 1,023 words without a sync word
    * - free mask holds only the last block
@@ -453,10 +468,13 @@ against planted faults, each in a copy of the RTL:
      - passes
 
 The priority bit only decides which link goes first when two new reads meet.
-After that the replay alone makes the links take turns, so a bit that never
-flips does no harm that the testbench could see. The testbench does not bring a
-free FIFO close enough to full to catch a room check that ignores the held
-return. The last three guards never act in a zero-delay simulation. The port
+After that the replay alone makes the links take turns, so in traffic a bit
+that never flips does no harm, and only the meeting phase shows it. A room
+check that ignores the held return lets the free FIFO take its 16th entry.
+With the last reads at least two cycles apart no return is written to a full
+FIFO, so the bench found no lost return with that fault and catches it only
+through the level of 15. The last three guards never act in a zero-delay
+simulation. The port
 gate and the settle cycles cover a synchronizer that resolves one cycle later
 than another, and the empty flag covers a read in two cycles running, which
 this reader never does.

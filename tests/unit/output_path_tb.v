@@ -258,6 +258,8 @@ module output_path_tb;
 
     // Allocate blocks for a module of count words on core, fill its RAM
     // words and queue its header, copy and block list.
+    reg with_header = 1'b1;
+
     task queue_module_on(input integer link, input integer core, input integer count,
                          input integer count_field, input [15:0] allowed, output reg done);
         integer needed, found, block_number, entry, word_index;
@@ -288,7 +290,8 @@ module output_path_tb;
                 module_count[module_next]  = count[8:0];
                 module_mask[module_next]   = mask;
                 module_serial[module_next] = first;
-                push_entry(link, {4'b0000, 4'h9, 8'h00, take_serials(1)}, KIND_SEND, 0);
+                if (with_header)
+                    push_entry(link, {4'b0000, 4'h9, 8'h00, take_serials(1)}, KIND_SEND, 0);
                 push_entry(link, {4'b0001, core[4:0], count_field[8:0], 18'd0}, KIND_COPY, module_next);
                 push_entry(link, {4'b0010, block_list}, KIND_BLOCKS, module_next);
                 module_next = (module_next + 1) % MODULE_SIZE;
@@ -730,12 +733,28 @@ module output_path_tb;
         end
     endtask
 
+    integer round;
+    integer short_count;
+    integer free_top;
+    reg     watch_free = 1'b0;
+    integer mark_conflicts;
+    integer mark_losses [0:1];
+    integer last_losses [0:1];
+    integer meeting;
+    integer lost_now;
+    integer lost_before = -1;
+    reg [1:0] placed;
     integer mark_data [0:1];
     integer mark_sync [0:1];
     integer spy_mark;
     integer rises_mark;
     integer which_link;
     integer reset_count = 0;
+
+    // highest free FIFO level of link 0 while the core side reads none
+    always @(posedge clk_out)
+        if (watch_free && dut.free_wr_level[4:0] > free_top)
+            free_top = dut.free_wr_level[4:0];
 
     task mark_counts;
         begin
@@ -840,6 +859,64 @@ module output_path_tb;
             fail("copies and returns differ");
         $display("  %0d copies, %0d words on link 0, %0d on link 1, %0d spy words",
                  copies_written, rx_data[0], rx_data[1], spy_words);
+
+        // one-word copies of one core that meet afresh on both links, so
+        // that the priority bit gives the first read to each link in turn
+        $display("meeting reads");
+        drain(100);
+        write_percent = 100;
+        read_percent  = 100;
+        mark_conflicts = conflicts;
+        mark_losses[0] = losses[0];
+        mark_losses[1] = losses[1];
+        for (meeting = 0; meeting < 8; meeting = meeting + 1) begin
+            @(negedge clk_core);
+            queue_module_on(0, 9, 1, 1, 16'h00FF, placed[0]);
+            queue_module_on(1, 9, 1, 1, 16'hFF00, placed[1]);
+            if (placed != 2'b11)
+                fail("no blocks for the meeting reads");
+            last_losses[0] = losses[0];
+            last_losses[1] = losses[1];
+            drain(20);
+            lost_now = (losses[1] > last_losses[1]) ? 1 : (losses[0] > last_losses[0]) ? 0 : -1;
+            if (meeting > 0 && lost_now >= 0 && lost_now == lost_before)
+                fail("the same link lost two meetings of new reads in a row");
+            lost_before = lost_now;
+        end
+        $display("  %0d conflicts in 8 meetings, %0d lost by link 0, %0d by link 1",
+                 conflicts - mark_conflicts, losses[0] - mark_losses[0], losses[1] - mark_losses[1]);
+        if (conflicts - mark_conflicts != 8 || losses[0] - mark_losses[0] != 4 || losses[1] - mark_losses[1] != 4)
+            fail("the meeting reads were not shared four and four");
+
+        // Short copies with no header between them while the core side reads
+        // no returns. Two-word copies alternate with one-word and then with
+        // zero-word copies, so that the last reads come two and three cycles
+        // apart and a return is still held in its register when link 0 sees
+        // a level of 14. With link 0 alone no read is lost, so the room check
+        // must stop the free FIFO at 15, and every return must arrive once
+        // the returns are read again.
+        $display("free FIFO full");
+        for (round = 0; round < 2; round = round + 1) begin
+            drain(100);
+            with_header = 1'b0;
+            read_percent = 0;
+            free_top = 0;
+            watch_free = 1'b1;
+            for (meeting = 0; meeting < 30; meeting = meeting + 1) begin
+                short_count = (meeting % 2) ? 1 - round : 2;
+                queue_module_on(0, 10 + meeting % 2, short_count, short_count, 16'hFFFF, placed[0]);
+                if (!placed[0])
+                    fail("no blocks for the short copies");
+            end
+            wait_out(2000);
+            watch_free = 1'b0;
+            $display("  round %0d: free FIFO of link 0 at most %0d with its returns unread", round, free_top);
+            if (free_top != 15)
+                fail("free FIFO not stopped at 15 entries");
+            with_header = 1'b1;
+            read_percent = 100;
+            drain(100);
+        end
 
         // out domain reset in mid-traffic
         $display("out reset");
