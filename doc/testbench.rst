@@ -448,7 +448,7 @@ the second link captured, with at least 8 of them. A word of the first link
 taken in the cycles after the re-arm would break the run. Only the first
 words are read because that is where such a word would be, and because each
 read adds 8 bytes to the request and to the reply, so a whole window took
-about 20 us a round. The rounds start once both receivers have 20 words and
+20 to 30 us a round. The rounds start once both receivers have 20 words and
 alternate the links, so they end before the traffic of ``mix_short``.
 On the present RTL the four rounds captured 42, 96, 52 and 20 words, and the
 116 words read matched. With the three-cycle skip after an arm taken out of
@@ -750,7 +750,19 @@ the link files of ``skipped_events`` in place of its own, the checker of
 ``SKIPPED_EVENTS``, link 2 ``OLD_HEADERS``, link 0 ``FAR_HEADERS``, out1
 ``CUT_EVENTS`` and ``OUT_RESET_DROPS`` set to 0, each was reported.
 
-``LIMITS`` is read in every phase of these cases and of ``control_counters``.
+Two counters cannot be given an exact value at the pins. ``FIFO_DROPS``
+counts only the words dropped after a core reset ends and before the write
+side sees the release, because the receiver sends no pulses during the reset
+itself. In ``control_reset_counters`` it read 2, 3, 3 and 3 on links 0 to
+3, which depends on synchronizer timing that the register map does not fix,
+and a full FIFO needs the
+decoder held back for 512 words, which only an overloaded pool does. The case
+does not compare it. ``CORE_BUSY`` is a level of the cores that reads 0 once
+the traffic has drained, and what it shows during the traffic depends on
+timing, so it is still compared only at 0.
+
+``LIMITS`` is read and compared in every phase of ``control_counters`` and of
+the three ``error_counters`` cases.
 It reads 0x02000100 on the present RTL, and a copy of ``registers.txt`` with
 the cycle cap read as 2,048 (0x08000100) was reported.
 
@@ -782,16 +794,6 @@ differences (the parity and each link after its slip) and is listed in
 copy of the tree with a receiver that reports its offset, counted from the
 first bit time of a receive cycle, the case passed with offsets 0, 7, 4 and 3
 before the slips and 1, 6, 6 and 0 after them.
-
-Two counters cannot be given an exact value at the pins. ``FIFO_DROPS``
-counts only the words dropped after a core reset ends and before the write
-side sees the release, because the receiver sends no pulses during the reset
-itself. In ``control_reset_counters`` it read 2, 3, 3 and 3 on links 0 to
-3, which depends on the phase of the synchronizers, and a full FIFO needs the
-decoder held back for 512 words, which only an overloaded pool does. The case
-does not compare it. ``CORE_BUSY`` is a level of the cores that reads 0 once
-the traffic has drained, and what it shows during the traffic depends on
-timing, so it is still compared only at 0.
 
 Generated cases
 ---------------

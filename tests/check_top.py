@@ -45,10 +45,11 @@ CASE_RULES = {
 # Cases whose bench reads the control port's counters into registers.txt,
 # with their read phases. "links" gives, per input link, the counts that the
 # faults of the case add, each worked out from its link files and the event
-# rules. MISALIGNED_SYNC and SYNC_GAPS are counted in the link files. NOT_ENTERED is the number of events that have the link as a member
+# rules. NOT_ENTERED is the number of events that have the link as a member
 # but which it never entered at its own header, so EVENT_HEADERS is that much
 # below the member count. ERROR_TRAILERS is always the link's error shares
-# less SKIPPED_EVENTS.
+# less SKIPPED_EVENTS. MISALIGNED_SYNC and SYNC_GAPS are counted in the link
+# files themselves.
 COUNTER_CASES = {
     "control_counters": {"phases": ("traffic", "loss", "clear"), "slots_taken": True},
     # skipped_events with misaligned sync words and sync gaps (make_links.py)
