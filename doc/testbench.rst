@@ -437,6 +437,24 @@ them.
        receiver 1 captured them on output link 1, which the checker matches
        with the model
 
+``control_spy_switch`` (``requests spy_switch``) moves the cluster spy from
+one output link to the other while words flow on both. In each of four rounds
+it arms spy 4 with no trigger for one link and, once that request is answered
+and the spy captures, arms it again for the other link, which sets the write
+address back to 0. After about 1 us it freezes the spy and reads
+``SPY_STATUS`` and the first 32 words of the window (fewer if fewer were
+written). Those words must be a run of consecutive words that the receiver of
+the second link captured, with at least 8 of them. A word of the first link
+taken in the cycles after the re-arm would break the run. Only the first
+words are read because that is where such a word would be, and because each
+read adds 8 bytes to the request and to the reply, so a whole window took
+20 to 30 us a round. The rounds start once both receivers have 20 words and
+alternate the links, so they end before the traffic of ``mix_short``.
+On the present RTL the four rounds captured 42, 96, 52 and 20 words, and the
+116 words read matched. With the three-cycle skip after an arm taken out of
+``control_spy.v`` in a copy of the tree, round 2 captured 54 words and its
+first 32 were no run of output link 1, so the case failed.
+
 The end of a requested PHY reset is not waited for, because each 10 ms costs
 about four minutes of Verilator. Even so ``control_phy_reset`` simulates
 10.2 ms, which took 272 s on a loaded machine, longer than the other top
@@ -514,7 +532,7 @@ each with what the case files give. It takes the links and ``expect.txt`` of
 ``malformed``, so the decoder's error counters, ``ERROR_EVENTS``,
 ``OVERFLOW_MODULES`` and ``CAP_MODULES`` have something to count. The bench
 reads the registers three times, each time in two requests (97 core reads,
-then ``VERSION`` and 50 rx and out reads):
+then ``VERSION``, ``LIMITS`` and 50 rx and out reads):
 
 1. after the traffic, once 260 us have passed since the power-on reset, so
    that ``CLOCK_RATE`` shows a window that lies wholly after it,
@@ -527,8 +545,9 @@ Every read goes to ``registers.txt`` in the run folder with its status and
 value, and ``tests/check_top.py`` compares it for this case only. Nothing is
 taken from the RTL. The decoder counts and the hit counts come from the
 reference model's decoder run on the words of each link file, and the module,
-cluster and event counts from ``expect.txt``. The checker fails if the
-model's module count for a link differs from ``expect.txt``. The out block is
+cluster and event counts from ``expect.txt``. The checker fails if a module
+of ``expect.txt`` is missing from the decoder model's stream of its link. The
+out block is
 compared with what the receivers captured. Every read must have status 0.
 
 .. list-table::
@@ -536,8 +555,12 @@ compared with what the receivers captured. Every read must have status 0.
 
    * - Register
      - After the traffic
+   * - ``LIMITS``
+     - 0x02000100 (a cycle cap of 512 and 256 hits per module), in every
+       phase
    * - rx ``LINK_STATUS``
-     - bit 0 set, bit 8 clear, bits 3 to 1 not compared
+     - bit 0 set, bit 8 clear, bits 3 to 1 not compared here (see the lock
+       offset case)
    * - rx ``WORDS``
      - the words of the link file other than sync words
    * - rx ``SYNC_WORDS``
@@ -644,7 +667,133 @@ and link 3 ``CLOCK_LOSSES`` after the clear set to 1 in a copy of
 ``no usable registers.txt``. ``ERROR_TRAILERS``, ``SKIPPED_EVENTS``,
 ``OLD_HEADERS``, ``FAR_HEADERS``, ``OUT_OF_SYNC``, ``REJOINS``, ``DOWN_DROPS``,
 ``FIFO_DROPS``, ``CUT_EVENTS`` and ``OUT_RESET_DROPS`` are only compared at 0
-here, so a counter that never counts would pass them.
+here. The error counter cases below give most of them a non-zero value.
+
+Error counter cases
+~~~~~~~~~~~~~~~~~~~
+
+Four more cases read the counters after faults at the pins and compare each
+with the value that the register map gives for the stimulus. Three of them
+(``requests error_counters``) read the same registers as ``control_counters``
+once, after the traffic, and the checker applies the same rules. The faults of
+each case add the counts below, and everything else is as in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Counts added
+   * - ``control_error_counters``
+     - the links of ``skipped_events``, with idle sync words replaced slot for
+       slot by malformed words: pairs that carry the sync word across their
+       boundary at a nibble shift of 1, 2, 4, 5 or 7 bit times, and runs of
+       130 malformed words between two sync words
+     - rx ``MISALIGNED_SYNC`` 1, 2, 3 and 5 and ``SYNC_GAPS`` 2, 1, 0 and 3
+       on links 0 to 3, ``SKIPPED_EVENTS`` 2, 1 and 1 on links 1 to 3, and
+       the malformed words in ``MALFORMED``
+   * - ``control_old_headers``
+     - ``upset_header_behind``
+     - link 2: ``OLD_HEADERS`` 3, ``OUT_OF_SYNC`` 1, ``REJOINS`` 1,
+       ``ERROR_TRAILERS`` 1
+   * - ``control_far_headers``
+     - ``upset_header_far``
+     - link 0: ``FAR_HEADERS`` 1, ``OUT_OF_SYNC`` 1, ``OLD_HEADERS`` 1,
+       ``REJOINS`` 1
+   * - ``control_reset_counters``
+     - ``mix_short``, a core reset of 500 ns once both output links have
+       carried an event header and eight words after it, and an out reset of
+       2 us at the next such point
+     - out ``CUT_EVENTS`` 1 on each link after the core reset, 0 after the out
+       reset, and ``OUT_RESET_DROPS`` 1
+
+The link files of ``control_error_counters`` are written by its
+``make_links.py``, which keeps every word in its slot, so the case keeps the
+strict prediction of ``skipped_events``. The script checks that the decoder
+model gives the same items as before. The checker counts the misaligned sync
+words and the sync gaps in the link files themselves: a sync word whose
+nibbles do not start on a word boundary counts once for its slot, and a run of
+128 to 255 slots without a sync word counts once. It reads the link files from
+the case folder, and takes the hits of each module of ``expect.txt`` from the
+decoder model's module of the same event and ID, because in the header cases
+some modules are dropped with their refused headers.
+
+The event counts follow the steps of ``doc/events.rst``. In
+``skipped_events`` link 1 skips 0C and 0D, link 2 skips 0A and link 3 skips
+0F, so each of those links enters that many fewer headers than it is a member
+of events. In ``upset_header_behind`` link 2 is in 46 when its header reads
+6. The header is older than its position and more than the skew limit behind
+the reference, so it counts in ``OLD_HEADERS`` and the link loses sync with
+46 waiting on it, which closes 46 with its error. Its position becomes the
+newest event, 46, plus 3, so its headers 47 and 48 are older than its
+position and refused, and 49 is its rejoin. In ``upset_header_far`` header 44C
+comes when 64 is the newest event and nothing waits on link 0, so it is
+beyond the forward window and link 0 loses sync with position 67 and no
+error. Its header 66 is then refused as old, and 67 is its rejoin.
+
+``control_reset_counters`` uses the output pins for both counts. A link
+that is inside an event when the core reset reaches the output side shows
+that event with no trailer, so ``CUT_EVENTS`` must equal the events that each
+receiver captured cut short, read 10 us after the core reset. The core reset
+clears the core counters and the out reset clears the out counters, so
+``CUT_EVENTS`` is read between the two resets and must be 0 after the out
+reset. ``OUT_RESET_DROPS`` must equal the events opened after the core reset
+has settled that did not leave whole on both output links. The checker fails
+when the core reset cut no event or the out reset dropped none, because the
+counts would then prove nothing.
+
+All four pass on the present RTL. Each was seen to fail on bad input. With
+the link files of ``skipped_events`` in place of its own, the checker of
+``control_error_counters`` reported every planted count (``MISALIGNED_SYNC``,
+``SYNC_GAPS``, ``WORDS`` and ``MALFORMED`` of each link). In copies of
+``registers.txt`` with rx1 ``MISALIGNED_SYNC``, rx3 ``SYNC_GAPS``, link 1
+``SKIPPED_EVENTS``, link 2 ``OLD_HEADERS``, link 0 ``FAR_HEADERS``, out1
+``CUT_EVENTS`` and ``OUT_RESET_DROPS`` set to 0, each was reported.
+
+Two counters cannot be given an exact value at the pins. ``FIFO_DROPS``
+counts only the words dropped after a core reset ends and before the write
+side sees the release, because the receiver sends no pulses during the reset
+itself. In ``control_reset_counters`` it read 2, 3, 3 and 3 on links 0 to
+3, which depends on synchronizer timing that the register map does not fix,
+and a full FIFO needs the
+decoder held back for 512 words, which only an overloaded pool does. The case
+does not compare it. ``CORE_BUSY`` is a level of the cores that reads 0 once
+the traffic has drained, and what it shows during the traffic depends on
+timing, so it is still compared only at 0.
+
+``LIMITS`` is read and compared in every phase of ``control_counters`` and of
+the three ``error_counters`` cases.
+It reads 0x02000100 on the present RTL, and a copy of ``registers.txt`` with
+the cycle cap read as 2,048 (0x08000100) was reported.
+
+Lock offset case
+~~~~~~~~~~~~~~~~
+
+``top/control_lock_offset`` (``requests lock_offset``) reads rx ``LINK_STATUS``
+of every link 2 us after the senders start, and again once every sender has
+finished and a slip in its last idle words has cost it the framing and it has
+locked at the new boundary. It takes the links and ``expect.txt`` of the
+strict case ``upset_header_far``, so the slips after the last event relax
+nothing. The slips are 1, -1, 2 and -3 bit times on links 0 to 3.
+
+The offset of a lock is its place among the eight bit times of a slot, which
+spans two receive cycles (``doc/link.rst``, *Word alignment and lock*), so its
+zero depends on the phase of the receive clock divider, which the pins do not
+fix. The case checks the two facts that do not depend on it:
+
+- The input cell takes the first of its four bit times on a rising edge of
+  the forwarded clock, so links 0 and 2, whose bit time 0 falls on a rising
+  edge, must read offsets of one parity and links 1 and 3 of the other.
+- A slip of s bit times moves the word boundary by s, and after a framing
+  loss the framer hunts again without a restart of the input cells, so the
+  new offset must be the old one plus s, modulo 8. Bit 8 must then be set.
+
+On the present RTL every offset reads 0, so the case fails with five
+differences (the parity and each link after its slip) and is listed in
+``tests/known_misses.txt``. That is the bad input it was seen to fail on. On a
+copy of the tree with a receiver that reports its offset, counted from the
+first bit time of a receive cycle, the case passed with offsets 0, 7, 4 and 3
+before the slips and 1, 6, 6 and 0 after them.
 
 Generated cases
 ---------------
@@ -751,11 +900,23 @@ Hand cases
    * - ``top/control_counters``
      - on ``malformed``, every rx, core and out counter and level after the
        traffic, after a clock loss on link 3 and after the clears
+   * - ``top/control_spy_switch``
+     - the cluster spy armed again for the other output link while it
+       captures, against what that link's receiver captured
+   * - ``top/control_lock_offset``
+     - rx ``LINK_STATUS`` [3:1] against the edge of bit time 0 and a slip of
+       each link (a known miss until the receiver reports its offset)
+   * - ``top/control_error_counters``, ``top/control_old_headers``,
+       ``top/control_far_headers``, ``top/control_reset_counters``
+     - the error counters after misaligned sync words, sync gaps, skipped
+       events, refused headers, a loss of sync, a core reset and an out reset
+       (see error counter cases above)
 
 The top hand cases name a generated case in ``base.txt`` (``mix_short``,
-``cap_loss`` for ``hand_cap_clock_loss`` or ``malformed`` for
-``control_counters``) and take its link files and
-``expect.txt``, so only the faults are written by hand. In ``cap_loss`` link
+``cap_loss`` for ``hand_cap_clock_loss``, ``malformed`` for
+``control_counters``, or an event-rule case for the error counter cases) and
+take its link files and ``expect.txt``, so only the faults are written by
+hand. A link file in the case folder itself replaces the one of the base. In ``cap_loss`` link
 2 carries 12 and 16 modules in events 20 and 21 against 4 on each other link
 (5 on link 0 with the column stack), so it runs an event behind them.
 
