@@ -788,12 +788,11 @@ fix. The case checks the two facts that do not depend on it:
   loss the framer hunts again without a restart of the input cells, so the
   new offset must be the old one plus s, modulo 8. Bit 8 must then be set.
 
-On the present RTL every offset reads 0, so the case fails with five
-differences (the parity and each link after its slip) and is listed in
-``tests/known_misses.txt``. That is the bad input it was seen to fail on. On a
-copy of the tree with a receiver that reports its offset, counted from the
-first bit time of a receive cycle, the case passed with offsets 0, 7, 4 and 3
-before the slips and 1, 6, 6 and 0 after them.
+Before the receiver reported its offset every offset read 0, and the case
+failed with five differences (the parity and each link after its slip). That
+is the bad input it was seen to fail on. With the receiver's lock report
+(``doc/link.rst``) the case passes with offsets 0, 7, 4 and 3 before the slips
+and 1, 6, 6 and 0 after them.
 
 Generated cases
 ---------------
@@ -905,7 +904,7 @@ Hand cases
        captures, against what that link's receiver captured
    * - ``top/control_lock_offset``
      - rx ``LINK_STATUS`` [3:1] against the edge of bit time 0 and a slip of
-       each link (a known miss until the receiver reports its offset)
+       each link
    * - ``top/control_error_counters``, ``top/control_old_headers``,
        ``top/control_far_headers``, ``top/control_reset_counters``
      - the error counters after misaligned sync words, sync gaps, skipped
