@@ -111,6 +111,31 @@ The reference enters on A2, the dedicated input of the upper-left PLL. The two
 other PLLs take it through the primary clock network, which costs one primary
 clock. The fourth PLL of the device is unused.
 
+Global clocks
+-------------
+
+Every clock above and the reference take one of the device's 16 primary clock
+networks, 12 in all. Only networks 0 to 7 reach the clock inputs of block RAMs
+and multipliers, and seven of our clocks need that: core, out, eth and the
+four receive clocks. The reference needs it too, because nextpnr moves the
+PLLs' reference inputs onto its buffer. So eight clocks compete for eight
+networks, and the I/O clocks must not take any of them.
+
+nextpnr inserts a DCCA for each clock it promotes and hands out networks in
+the reverse order in which the buffers were created. A buffer that drives more
+than flip-flop and I/O clocks gets the lowest free network below 8, the others
+the lowest free one of all, and a buffer that finds nothing left is skipped.
+Its clock is then routed through the fabric like a data net. Left to itself,
+nextpnr gave networks 0 to 3 to eth90, the reference, ser90 and the PHY's
+receive clock, and core, out, eth and rx0 got none. So ser, ser90, eth90 and
+the PHY's receive clock have DCCAs of their own in the netlist
+(``clock_reset`` and the top level). Those are the oldest buffers and are
+served last, after the eight that need the lower networks.
+
+``flow/full_run.py`` reads the ``routing clock net ... using global`` lines of
+each log and fails a seed unless every DCCA of the utilization report is on
+a network.
+
 Edge clocks
 -----------
 
