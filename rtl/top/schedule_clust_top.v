@@ -43,11 +43,55 @@ module schedule_clust_top #(
     wire clk_eth90;
     wire por;
     wire rst_core;
+    wire rst_core_root;
     wire rst_out;
     wire rst_ser;
     wire rst_eth;
     wire [3:0] rst_rx_req;
     wire [6:0] soft_reset;
+
+    // Core reset tree. The core reset reaches about 14,000 flip-flops, and as
+    // one net the router has to take it through the whole die again every
+    // time it rips it up. Each core and decoder and the event unit take a copy
+    // of their own, and rst_core serves the small users. Every copy is set at
+    // once with the root and released one cycle after it, so the domain still
+    // leaves reset in a single cycle. The keep stops yosys merging the copies.
+    reg [CORES-1:0] rst_pool;
+    reg [3:0]       rst_decoder;
+    reg             rst_event;
+    reg             rst_rest;
+    assign rst_core = rst_rest;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < CORES; copy = copy + 1) begin : pool_reset
+            (* keep *) always @(posedge clk_core or posedge rst_core_root)
+                if (rst_core_root)
+                    rst_pool[copy] <= 1'b1;
+                else
+                    rst_pool[copy] <= 1'b0;
+        end
+
+        for (copy = 0; copy < 4; copy = copy + 1) begin : decoder_reset
+            (* keep *) always @(posedge clk_core or posedge rst_core_root)
+                if (rst_core_root)
+                    rst_decoder[copy] <= 1'b1;
+                else
+                    rst_decoder[copy] <= 1'b0;
+        end
+    endgenerate
+
+    (* keep *) always @(posedge clk_core or posedge rst_core_root)
+        if (rst_core_root)
+            rst_event <= 1'b1;
+        else
+            rst_event <= 1'b0;
+
+    (* keep *) always @(posedge clk_core or posedge rst_core_root)
+        if (rst_core_root)
+            rst_rest <= 1'b1;
+        else
+            rst_rest <= 1'b0;
 
     // receive clock of the PHY on its own global buffer (see clock_reset)
     wire eth_rx_clock;
@@ -64,7 +108,7 @@ module schedule_clust_top #(
         .clk_eth    (clk_eth),
         .clk_eth90  (clk_eth90),
         .por        (por),
-        .rst_core   (rst_core),
+        .rst_core   (rst_core_root),
         .rst_out    (rst_out),
         .rst_ser    (rst_ser),
         .rst_eth    (rst_eth),
@@ -179,7 +223,7 @@ module schedule_clust_top #(
         for (link = 0; link < 4; link = link + 1) begin : decoder
             hit_decoder #(.LINK(link)) u_hit_decoder (
                 .clk         (clk_core),
-                .rst         (rst_core),
+                .rst         (rst_decoder[link]),
                 .word_valid  (word_valid[link]),
                 .word_data   (word_data[32*link +: 32]),
                 .word_ready  (word_ready[link]),
@@ -227,7 +271,7 @@ module schedule_clust_top #(
 
     event_unit u_event_unit (
         .clk_core        (clk_core),
-        .rst_core        (rst_core),
+        .rst_core        (rst_event),
         .dec_valid       (dec_valid),
         .dec_data        (dec_data),
         .dec_ready       (dec_ready),
@@ -270,7 +314,7 @@ module schedule_clust_top #(
         for (core = 0; core < CORES; core = core + 1) begin : pool
             core_unit #(.CORE_ID(core)) u_core_unit (
                 .clk_core     (clk_core),
-                .rst_core     (rst_core),
+                .rst_core     (rst_pool[core]),
                 .in_valid     (core_in_valid[core]),
                 .in_desc      (core_in_desc[core]),
                 .in_data      (core_in_data[32*core +: 32]),
