@@ -679,6 +679,81 @@ so a few hundred LUTs can land in a neighboring unit.
 | 4 receivers | 1,469 | 2.3 % | 1,379 |
 | rest | 550 | 0.9 % | 437 |
 
+## Run 24: where the congestion sits, and four clocks off the global network
+
+`make full CORES=12 SEEDS="1 2 3 4"` and `make full SPEED=7 CORES=12` on
+seeds 1 and 2, on commit `8375b8a` (the dispatch and merger path cuts of
+`1d65782` in the image for the first time). It packs at 83 % of the logic
+cells (69,943 of 83,640), 49,131 flip-flops, 95 block RAMs and 96
+multipliers.
+
+| Grade, seed | Placer wirelength | clk_core estimate | Router1, arcs left |
+|---|---|---|---|
+| 8, 1 | 637,671 | 53.33 MHz | 268,682 after 2,548 s |
+| 8, 2 | 606,169 | 51.78 MHz | 194,192 after 2,685 s |
+| 8, 3 | 640,475 | 55.69 MHz | 301,522 after 2,617 s |
+| 8, 4 | 617,334 | 58.31 MHz | 297,640 after 2,684 s |
+| 7, 1 | 641,072 | 49.58 MHz | 211,528 after 2,660 s |
+| 7, 2 | 611,672 | 46.63 MHz | 273,394 after 123 s |
+
+Router1 stalled on every job within the first hour, with batches of 40 to
+300 s a thousand iterations. In run 20, which finished, nearly every batch
+took 1 to 3 s.
+
+Seed 1 of grade 8 was also placed once more and routed with router2 and
+`--router2-heatmap`, only to see where the overuse sits. The overused wires
+fell to 30,398 at iteration 8 and rose from there, and the job was stopped
+at iteration 13. Summed by the unit that owns each net at iteration 8, the
+grids of the cores hold 45 % of the overuse with 28 % of the logic cells:
+
+| Unit | Logic cells | Share | Overused wires | Share |
+|---|---|---|---|---|
+| core grids | 19,383 | 27.7 % | 28,264 | 44.8 % |
+| rest of the cores | 20,595 | 29.4 % | 20,366 | 32.3 % |
+| dispatch | 3,256 | 4.7 % | 4,156 | 6.6 % |
+| control port | 6,284 | 9.0 % | 3,004 | 4.8 % |
+| decoders | 5,329 | 7.6 % | 2,304 | 3.7 % |
+| merger | 2,904 | 4.2 % | 1,076 | 1.7 % |
+| event table | 3,646 | 5.2 % | 663 | 1.1 % |
+| output path, receivers, the rest | 8,546 | 12.2 % | 3,275 | 5.2 % |
+
+In the grids it is the cells' own S and H nets (27 % and 23 % of the grids'
+overuse), then the grow, next-S and spread nets. These feed the neighbor
+network of every cell, so a grid is about 1.6 times as hard to route as the
+average of the design. The control port, with 9 % of the cells, is easy.
+
+The placer's log then showed the cause of the slow batches. Only 8 of the 12
+global buffers were routed onto a global network:
+
+```
+Info:     routing clock net $glbnet$clk_eth90 using global 0
+Info:     routing clock net $glbnet$ref_clk$TRELLIS_IO_IN using global 1
+Info:     routing clock net $glbnet$clk_ser90 using global 2
+Info:     routing clock net $glbnet$eth_rxc$TRELLIS_IO_IN using global 3
+Info:     routing clock net $glbnet$clk_ser using global 4
+Info:     routing clock net $glbnet$clk_rx3 using global 5
+Info:     routing clock net $glbnet$clk_rx2 using global 6
+Info:     routing clock net $glbnet$clk_rx1 using global 7
+```
+
+nextpnr gives networks 0 to 7, the only ones that reach block RAM clocks, in
+the reverse order in which it made the buffers, and skips a buffer that
+finds none left. clk_core (42,483 clock pins), clk_eth, clk_out and clk_rx0
+were left to the router as fabric nets. The log of run 20 has the same eight
+lines. The logs of the older runs were not kept, but every run with the
+control port in the image (runs 13 to 23, with 2, 10 and 12 cores) had the
+same twelve clocks, so its routed figures very likely come from these four
+clocks on fabric routing as well. The I/O clocks now have their own DCCAs in the netlist, which
+nextpnr serves last (commit `dca169a`, `doc/clocks.rst`, *Global clocks*),
+and `flow/full_run.py` fails a seed unless every DCCA is on a network. On the
+logs of runs 20 and 24 the check reports 8 of 12.
+
+The same netlist has one more net that no earlier record named: the core
+reset, 13,878 flip-flop resets on one fabric net. Router1 re-routes a net
+whole when it rips it up, which fits batches of minutes. Commit `a8968d2`
+gives each core, each decoder and the event unit a registered copy. All jobs
+of this run were stopped.
+
 ## Not run or not met
 
 - The core clock is not met at full pool size: 76.91 MHz with 12 cores (run
