@@ -2,7 +2,7 @@
 -- S0 picks a link from last cycle's wishes and carries the link's oldest
 -- flag and block and budget fits registered last cycle, S1 builds the core
 -- vectors from base vectors counted a cycle earlier, S2 chooses the core and
--- S3 commits.
+-- takes its free block mask, S3 commits.
 -- The commit reaches the per-core state a cycle later (stage C), and S1
 -- leaves out the cores in S3, C and the stage after C. Blocks come back a
 -- cycle after the merger frees them. The event engine does one operation
@@ -15,8 +15,8 @@ const
   BLOCKS: 2;
   EVENTS: 2;
   RESERVE: 2;
-  BUDGET: 2;
-  PATIENCE: 20;
+  BUDGET: 3;
+  PATIENCE: 21;
 
 type
   link_t: 0..LINKS-1;
@@ -25,6 +25,8 @@ type
   block_t: 0..BLOCKS-1;
   ev_t: 0..EVENTS;
   size_t: 1..2;
+  units_t: 1..2;
+  mask_t: array[block_t] of boolean;
   mod_t: 0..LINKS*EVENTS-1;
   bits_t: array[core_t] of boolean;
 
@@ -57,9 +59,11 @@ type
     link: link_t;
     ev: ev_t;
     size: size_t;
+    units: units_t;
     oldest: boolean;
     vec: bits_t;
     core: core_t;
+    mask: mask_t;
   end;
 
   xfer_step: enum { X_NONE, X_PREP, X_DESC0, X_DESC1 };
@@ -73,6 +77,7 @@ type
   module_rec: record
     st: mstat;
     size: size_t;
+    units: units_t;
     ev: ev_t;
     core: core_t;
   end;
@@ -81,7 +86,7 @@ type
     slot: array[slot_t] of mod_t;
     used: 0..SLOTS;
     busy: boolean;
-    units: size_t;
+    units: units_t;
     held: array[block_t] of mod_t;
   end;
 
@@ -97,13 +102,17 @@ var
   s1: req_t;
   s2: req_t;
   s3: req_t;
+  settled: array[link_t] of boolean;
   want_r: array[link_t] of boolean;
+  old_r: ev_t;
   oldest_r: array[link_t] of boolean;
   fit_r: array[link_t] of bits_t;
   budget_r: array[link_t] of bits_t;
   c_valid: boolean;
   c_core: core_t;
   c_size: size_t;
+  c_units: units_t;
+  c_mask: mask_t;
   c_mod: mod_t;
   c2_valid: boolean;
   c2_core: core_t;
@@ -188,9 +197,10 @@ begin
   return modid(k, snd[k].ev);
 end;
 
+-- a head offered for a cycle already and not taken
 function wants_dispatch(k: link_t): boolean;
 begin
-  return snd[k].ready & snd[k].kind = I_MOD & !dl[k].down & dl[k].inev
+  return settled[k] & snd[k].ready & snd[k].kind = I_MOD & !dl[k].down & dl[k].inev
          & xf[k].step = X_NONE & !inpipe[k];
 end;
 
@@ -243,20 +253,21 @@ end;
 
 -- the unpipelined policy on the true state, as in protocol.m
 function placeable(k: link_t): boolean;
-var size: size_t; r: 0..CORES; any_idle: boolean; idle_ok: boolean; spare: boolean;
+var size: size_t; units: units_t; r: 0..CORES; idle_ok: boolean; spare: boolean;
     queue_ok: boolean; old: boolean;
 begin
   if !(snd[k].ready & snd[k].kind = I_MOD & !dl[k].down & dl[k].inev & xf[k].step = X_NONE) then
     return false;
   end;
   size := md[modid(k, dl[k].cur)].size;
+  units := md[modid(k, dl[k].cur)].units;
   old := dl[k].cur = oldest();
   r := reserve_now();
   for c: core_t do
     idle_ok := core[c].used = 0 & !core[c].busy & free_count(c) >= size;
     spare := core[c].used = 0 & !core[c].busy & free_count(c) >= RESERVE;
     queue_ok := core[c].used = 1 & !core[c].busy & free_count(c) >= size
-                & core[c].units + size <= BUDGET;
+                & core[c].units + units <= BUDGET;
     if old & (idle_ok | queue_ok) then return true; end;
     if !old & r >= 1 & ((idle_ok & (!spare | r >= 2)) | queue_ok) then return true; end;
   end;
@@ -293,12 +304,14 @@ begin
   undefine s1; s1.valid := false;
   undefine s2; s2.valid := false;
   undefine s3; s3.valid := false;
+  old_r := 0;
   for k: link_t do
+    settled[k] := false;
     want_r[k] := false;
     oldest_r[k] := false;
     for c: core_t do fit_r[k][c] := false; budget_r[k][c] := false; end;
   end;
-  c_valid := false; undefine c_core; undefine c_size; undefine c_mod;
+  c_valid := false; undefine c_core; undefine c_size; undefine c_units; undefine c_mask; undefine c_mod;
   c2_valid := false; undefine c2_core;
   for c: core_t do base_idle[c] := false; base_queue[c] := false; base_spare[c] := false; end;
   base_count := 0;
@@ -316,16 +329,24 @@ begin
   starve := 0;
 end;
 
+-- a module may be offered this cycle: its header is at the head or taken
+function may_offer(k: link_t): boolean;
+begin
+  return snd[k].kind = I_HDR | (snd[k].kind = I_MOD & !snd[k].ready);
+end;
+
 -- one clock. give: the decoders offer their next item; big: a module
--- offered now by link 1 needs two blocks (link 0 sends one-block modules); finish: that core ends its running module;
--- send: the merger sends one finished module of the oldest event; lose:
--- link_down of link 0 rises in this cycle
+-- offered now by link 1 takes two blocks and two units of the queue budget
+-- instead of one each (link 0 sends modules of one block and two units);
+-- finish: that core ends its running module; send: the merger sends one
+-- finished module of the oldest event; lose: link_down of link 0 rises in
+-- this cycle
 ruleset give0: boolean; give1: boolean; big: boolean; finish: 0..CORES; send: boolean;
         lose: boolean do
 rule "cycle"
   !fin & (!lose | (!calm & !down_in & snd[0].ev < EVENTS))
   & (!give0 | snd[0].ev < EVENTS) & (!give1 | snd[1].ev < EVENTS)
-  & (!big | snd[1].kind != I_TRL)
+  & (!big | (give1 & may_offer(1)))
   & (finish = CORES | core[finish].used > 0)
   & (!send | exists mm: mod_t do md[mm].st = M_DONE & md[mm].ev = oldest() end)
 ==>
@@ -343,8 +364,8 @@ var
   link_down: array[link_t] of boolean;
   k: link_t; e: ev_t; c: core_t; m: mod_t; v: bits_t; found: boolean;
   engine_busy: boolean; o: ev_t; later_commit: boolean; committed: boolean;
-  n_c_valid: boolean; n_c_core: core_t; n_c_size: size_t; n_c_mod: mod_t; got: 0..BLOCKS;
-  freeing: mod_t;
+  n_c_valid: boolean; n_c_core: core_t; n_c_size: size_t; n_c_units: units_t; n_c_mask: mask_t;
+  n_c_mod: mod_t; got: 0..BLOCKS; freeing: mod_t;
 begin
   n_snd := snd; n_dl := dl; n_tab := tab; n_md := md; n_inpipe := inpipe;
   n_xf := xf; n_core := core; n_rr := rr; n_erw := erw;
@@ -357,7 +378,7 @@ begin
   later_commit := false;
   committed := false;
   n_c_valid := false;
-  undefine n_c_core; undefine n_c_size; undefine n_c_mod;
+  undefine n_c_core; undefine n_c_size; undefine n_c_units; undefine n_c_mask; undefine n_c_mod;
   undefine freeing;
 
   -- engine: a link event first, else one control item round robin
@@ -413,9 +434,15 @@ begin
       if core[c].busy | in_c(c) | in_c2(c) then error "two modules committed to one core"; end;
       if !tab[s3.ev].open | tab[s3.ev].closed then error "commit into an event that is not open"; end;
       if free_count(c) < s3.size then error "committed without enough free blocks"; end;
+      if core[c].used = SLOTS then error "committed to a core with both slots used"; end;
+      if core[c].used = 1 then
+        if core[c].units + s3.units > BUDGET then error "a module queued over the queue budget"; end;
+      end;
       n_c_valid := true;
       n_c_core := c;
       n_c_size := s3.size;
+      n_c_units := s3.units;
+      n_c_mask := s3.mask;
       n_c_mod := m;
       n_tab[s3.ev].pending := tab[s3.ev].pending + 1;
       n_md[m].st := M_CORE;
@@ -424,7 +451,7 @@ begin
       n_xf[k].core := c;
       n_xf[k].module := m;
       take[k] := true;
-      later_commit := !s3.oldest;
+      later_commit := s3.ev != oldest();
       committed := true;
     end;
     n_inpipe[k] := false;
@@ -445,8 +472,10 @@ begin
         n_s3.link := s2.link;
         n_s3.ev := s2.ev;
         n_s3.size := s2.size;
+        n_s3.units := s2.units;
         n_s3.oldest := s2.oldest;
         n_s3.core := cc;
+        for b: block_t do n_s3.mask[b] := isundefined(core[cc].held[b]); end;
       end;
     end;
     if !found then n_inpipe[s2.link] := false; end;
@@ -461,6 +490,7 @@ begin
     n_s2.link := s1.link;
     n_s2.ev := s1.ev;
     n_s2.size := s1.size;
+    n_s2.units := s1.units;
     n_s2.oldest := s1.oldest;
     n_s2.vec := stage1(s1);
   end;
@@ -475,6 +505,7 @@ begin
       n_s1.stale := !dl[k].inev;
       n_s1.ev := (dl[k].inev ? dl[k].cur : 0);
       n_s1.size := (dl[k].inev ? md[modid(k, dl[k].cur)].size : 1);
+      n_s1.units := (dl[k].inev ? md[modid(k, dl[k].cur)].units : 1);
       n_s1.oldest := oldest_r[k];
       n_s1.fit := fit_r[k];
       n_s1.budget := budget_r[k];
@@ -483,19 +514,21 @@ begin
     end;
   end;
 
-  -- stage C: the commit of last cycle reaches the core's state
+  -- stage C: the commit of last cycle reaches the core's state, with the
+  -- lowest blocks of the mask that S2 read
   if c_valid then
     c := c_core;
     got := 0;
     for b: block_t do
-      if got < c_size & isundefined(core[c].held[b]) then
+      if got < c_size & c_mask[b] then
+        if !isundefined(core[c].held[b]) then error "a block of the S2 mask was taken meanwhile"; end;
         n_core[c].held[b] := c_mod;
         got := got + 1;
       end;
     end;
     if got != c_size then error "blocks taken meanwhile"; end;
     n_core[c].busy := true;
-    n_core[c].units := c_size;
+    n_core[c].units := c_units;
   end;
 
   -- blocks freed last cycle come back
@@ -591,6 +624,7 @@ begin
           m := modid(j, n_snd[j].ev);
           n_md[m].st := M_PIPE;
           n_md[m].size := (big & j = 1 ? 2 : 1);
+          n_md[m].units := (j = 0 | big ? 2 : 1);
           n_md[m].ev := n_snd[j].ev;
         end;
       end;
@@ -607,13 +641,16 @@ begin
   -- registered views of this cycle's state for the next: wishes, oldest
   -- flags, and for each link's head module the cores with enough free
   -- blocks and queue budget
+  -- The merger registers the oldest event and the dispatch registers its
+  -- compare with each link's event, so the flag is two cycles old.
   for j: link_t do
     want_r[j] := wants_dispatch(j);
-    oldest_r[j] := dl[j].inev & dl[j].cur = oldest();
+    settled[j] := snd[j].ready & !take[j];
+    oldest_r[j] := dl[j].inev & dl[j].cur = old_r;
     for cc: core_t do
       if snd[j].ready & snd[j].kind = I_MOD & dl[j].inev then
         fit_r[j][cc] := free_count(cc) >= md[modid(j, snd[j].ev)].size;
-        budget_r[j][cc] := !isundefined(core[cc].units) & core[cc].units + md[modid(j, snd[j].ev)].size <= BUDGET;
+        budget_r[j][cc] := !isundefined(core[cc].units) & core[cc].units + md[modid(j, snd[j].ev)].units <= BUDGET;
       else
         fit_r[j][cc] := false;
         budget_r[j][cc] := false;
@@ -635,11 +672,18 @@ begin
   if s3.valid then p3_core := s3.core; else undefine p3_core; end;
   c2_valid := c_valid;
   if c_valid then c2_core := c_core; else undefine c2_core; end;
+  old_r := oldest();
   c_valid := n_c_valid;
-  if n_c_valid then c_core := n_c_core; c_size := n_c_size; c_mod := n_c_mod;
-  else undefine c_core; undefine c_size; undefine c_mod; end;
+  if n_c_valid then c_core := n_c_core; c_size := n_c_size; c_units := n_c_units; c_mask := n_c_mask;
+    c_mod := n_c_mod;
+  else undefine c_core; undefine c_size; undefine c_units; undefine c_mask; undefine c_mod; end;
   f_valid := !isundefined(freeing);
   if f_valid then f_mod := freeing; else undefine f_mod; end;
+
+  -- an idle core's units are read by no one before its next commit sets them
+  for cc: core_t do
+    if n_core[cc].used = 0 & !n_core[cc].busy then undefine n_core[cc].units; end;
+  end;
 
   snd := n_snd; dl := n_dl; tab := n_tab; md := n_md; inpipe := n_inpipe;
   s1 := n_s1; s2 := n_s2; s3 := n_s3; xf := n_xf; core := n_core;

@@ -3,20 +3,22 @@
 -- pushed on its event's stack, kept in one RAM with a one-cycle read. A push
 -- takes one cycle and is decided from last cycle's pop wish; a pop reads in
 -- its first cycle and moves the head in its second, and nothing else uses
--- the stacks meanwhile. Each link reads its stack head from a mirror that
--- is refreshed after the link moves on, and its trailer flag and dropping
--- flag are registered. Each output link
--- writes header, module commands and trailer into a two-deep command FIFO,
--- keeps a ring of copies not yet returned, and matches free entries
--- against it. The output domain may be reset once, with the synchronizer
--- delay, the drop of events in flight, the reclaim of the rings and the
--- hold-off that drops stale free entries.
+-- the stacks meanwhile. The pop reaches the table's pending count two
+-- cycles after that. Each link reads its stack head from a mirror that is
+-- refreshed after the link moves on, and its trailer flag and dropping flag
+-- are registered. Each output link writes header, module commands and
+-- trailer into a two-word command stage, which feeds a command FIFO, keeps a
+-- ring of copies not yet returned, and matches free entries against it.
+-- Free entries are read from their FIFO into a one-entry register first.
+-- The output domain may be reset once, with the synchronizer delay, the
+-- drop of events in flight, the reclaim of the rings and the hold-off that
+-- drops stale free entries.
 
 const
   CORES: 2;
   EVENTS: 2;
   MODS: 4;
-  CMDQ: 2;
+  CMDQ: 1;
   RING: 2;
   HOLDOFF: 2;
 
@@ -54,6 +56,9 @@ type
     module: mod_t;
     ring: array[0..RING-1] of mod_t;
     rn: rn_t;
+    stage: array[0..1] of cmd_t;
+    sn: 0..2;
+    held: core_t;
   end;
 
   ostate: enum { O_OUT, O_IN, O_COPY, O_LIST };
@@ -92,6 +97,8 @@ var
   lu_link: out_t;
   lu_mod: mod_t;
   prefer_pop: boolean;
+  pop_strobe: ev_t;
+  fifo_rr: out_t;
   ml: array[out_t] of mlink_t;
   ol: array[out_t] of olink_t;
   raw_reset: boolean;
@@ -143,6 +150,15 @@ end;
 function referenced(m: mod_t): boolean;
 begin
   for j: out_t do
+    if !out_in_reset then
+      for i := 0 to 1 do
+        if i < ml[j].sn then
+          if (ml[j].stage[i].kind = C_COPY | ml[j].stage[i].kind = C_LIST) & ml[j].stage[i].module = m then
+            return true;
+          end;
+        end;
+      end;
+    end;
     if !isundefined(ol[j].copy) then
       if ol[j].copy = m then return true; end;
     end;
@@ -213,6 +229,8 @@ begin
   undefine lu_link;
   undefine lu_mod;
   prefer_pop := false;
+  undefine pop_strobe;
+  fifo_rr := 0;
   for j: out_t do
     ml[j].cur := 0;
     ml[j].phase := P_HEAD;
@@ -220,6 +238,9 @@ begin
     undefine ml[j].module;
     undefine ml[j].ring;
     ml[j].rn := 0;
+    undefine ml[j].stage;
+    ml[j].sn := 0;
+    undefine ml[j].held;
     undefine ol[j].q;
     ol[j].qn := 0;
     ol[j].st := O_OUT;
@@ -265,6 +286,7 @@ var
   push_ev: ev_t; push_mod: mod_t; pop_ev: ev_t; pop_next: mod_t;
   moving: array[out_t] of boolean;
   n_drain: boolean; n_holdoff: 0..HOLDOFF;
+  n_cand: core_t; n_strobe: ev_t; fl: out_t;
 begin
   n_md := md; n_head := head; n_pending := pending; n_tdone := tdone;
   n_ml := ml; n_ol := ol;
@@ -272,6 +294,12 @@ begin
   undefine cmd;
   port_used := false;
   undefine freeing;
+  undefine n_strobe;
+
+  -- the pop of two cycles ago reaches the pending count
+  if !isundefined(pop_strobe) then
+    n_pending[pop_strobe] := pending[pop_strobe] - 1;
+  end;
 
   -- drop marking: every event current on a link while the output side
   -- is in reset or being drained
@@ -297,7 +325,7 @@ begin
     if !isundefined(md[m].next) then pop_next := md[m].next; end;
     n_md[m].st := M_SEQ;
     undefine n_md[m].next;
-    n_pending[e] := pending[e] - 1;
+    n_strobe := e;
     n_ml[lu_link].seq := Q_MH;
     n_ml[lu_link].module := m;
     lu := L_IDLE;
@@ -334,6 +362,14 @@ begin
     push_mod := m;
   end;
 
+  -- next cycle's candidate, from this cycle's offers less the core granted
+  -- now
+  undefine n_cand;
+  for i: core_t do
+    c := (rrc + i) % CORES;
+    if isundefined(n_cand) & core_done_valid(c) & !(granted & c = grant) then n_cand := c; end;
+  end;
+
   -- the granted done is latched when the latch is free, which releases the
   -- core; a grant comes from last cycle's candidate if it is still offered
   taken := granted & (isundefined(loaded) | push_now);
@@ -355,11 +391,7 @@ begin
     granted := false;
     undefine grant;
   end;
-  undefine cand;
-  for i: core_t do
-    c := (rrc + i) % CORES;
-    if isundefined(cand) & core_done_valid(c) & !(granted & c = grant) then cand := c; end;
-  end;
+  if isundefined(n_cand) then undefine cand; else cand := n_cand; end;
 
   -- per output link: event header, trailer or the sequencer's next step
   for jj: out_t do moving[jj] := false; end;
@@ -369,7 +401,7 @@ begin
       if ml[jj].phase = P_HEAD then
         if dropping_r[jj] then
           n_ml[jj].phase := P_BODY;
-        elsif !cmd_hold() & ol[jj].qn < CMDQ then
+        elsif !cmd_hold() & ml[jj].sn < 2 then
           wrote[jj] := true;
           cmd[jj].kind := C_HDR;
           cmd[jj].ev := e;
@@ -381,7 +413,7 @@ begin
           n_ml[jj].cur := e + 1;
           n_ml[jj].phase := P_HEAD;
           moving[jj] := true;
-        elsif !cmd_hold() & ol[jj].qn < CMDQ then
+        elsif !cmd_hold() & ml[jj].sn < 2 then
           wrote[jj] := true;
           cmd[jj].kind := C_TRL;
           cmd[jj].ev := e;
@@ -402,7 +434,7 @@ begin
             n_ml[jj].seq := Q_IDLE;
             undefine n_ml[jj].module;
           end;
-        elsif !cmd_hold() & ol[jj].qn < CMDQ then
+        elsif !cmd_hold() & ml[jj].sn < 2 then
           wrote[jj] := true;
           cmd[jj].module := m;
           cmd[jj].ev := mev(m);
@@ -437,24 +469,28 @@ begin
     end;
   end;
 
-  -- free FIFOs: not read in reset; read and dropped while draining or in
-  -- hold-off; otherwise applied only when the entry matches the ring head
+  -- free registers, taken in turn: dropped while draining or in hold-off,
+  -- otherwise applied only when the entry matches the ring head
+  if !isundefined(ml[fifo_rr].held) then fl := fifo_rr; else fl := 1 - fifo_rr; end;
+  if !isundefined(ml[fl].held) & (cmd_hold() | !port_used) then
+    c := ml[fl].held;
+    undefine n_ml[fl].held;
+    fifo_rr := 1 - fl;
+    if !cmd_hold() & ml[fl].rn > 0 then
+      if mcore(ml[fl].ring[0]) = c then
+        port_used := true;
+        freeing := ml[fl].ring[0];
+        ring_pop(n_ml[fl]);
+      end;
+    end;
+  end;
+
+  -- an empty register takes its free FIFO's head, except in reset
   if !out_in_reset then
     for jj: out_t do
-      if !isundefined(ol[jj].fifo) then
-        c := ol[jj].fifo;
-        if cmd_hold() then
-          undefine n_ol[jj].fifo;
-        elsif !port_used then
-          undefine n_ol[jj].fifo;
-          if n_ml[jj].rn > 0 then
-            if mcore(n_ml[jj].ring[0]) = c then
-              port_used := true;
-              freeing := n_ml[jj].ring[0];
-              ring_pop(n_ml[jj]);
-            end;
-          end;
-        end;
+      if isundefined(ml[jj].held) & !isundefined(ol[jj].fifo) then
+        n_ml[jj].held := ol[jj].fifo;
+        undefine n_ol[jj].fifo;
       end;
     end;
   end;
@@ -466,13 +502,28 @@ begin
     n_md[freeing].st := M_FREE;
   end;
 
-  -- command FIFOs: a write while the output side is in reset is lost
+  -- command stages: the head word goes into the FIFO when it has room, and
+  -- a new word enters behind it. Both words are dropped while the core side
+  -- sees the output reset, and a FIFO write while the output side is in
+  -- reset is lost.
   for jj: out_t do
-    if wrote[jj] then
-      if cmd_hold() then error "command written while the output side is held"; end;
-      if !raw_reset then
-        n_ol[jj].q[ol[jj].qn] := cmd[jj];
-        n_ol[jj].qn := ol[jj].qn + 1;
+    if wrote[jj] & cmd_hold() then error "command written while the output side is held"; end;
+    if out_in_reset then
+      undefine n_ml[jj].stage;
+      n_ml[jj].sn := 0;
+    else
+      if ml[jj].sn > 0 & ol[jj].qn < CMDQ then
+        if !raw_reset then
+          n_ol[jj].q[ol[jj].qn] := ml[jj].stage[0];
+          n_ol[jj].qn := ol[jj].qn + 1;
+        end;
+        if ml[jj].sn = 2 then n_ml[jj].stage[0] := ml[jj].stage[1]; else undefine n_ml[jj].stage[0]; end;
+        undefine n_ml[jj].stage[1];
+        n_ml[jj].sn := ml[jj].sn - 1;
+      end;
+      if wrote[jj] then
+        n_ml[jj].stage[n_ml[jj].sn] := cmd[jj];
+        n_ml[jj].sn := n_ml[jj].sn + 1;
       end;
     end;
   end;
@@ -482,8 +533,9 @@ begin
     j := outside - 1;
     if n_ol[j].qn > 0 & isundefined(ol[j].copy) then
       cmd[j] := n_ol[j].q[0];
-      if n_ol[j].qn = 2 then n_ol[j].q[0] := n_ol[j].q[1]; else undefine n_ol[j].q[0]; end;
-      undefine n_ol[j].q[1];
+      for i := 0 to CMDQ-1 do
+        if i + 1 < n_ol[j].qn then n_ol[j].q[i] := n_ol[j].q[i + 1]; else undefine n_ol[j].q[i]; end;
+      end;
       n_ol[j].qn := n_ol[j].qn - 1;
       switch cmd[j].kind
       case C_HDR:
@@ -549,8 +601,9 @@ begin
   end;
 
   -- output reset: the out side is cleared at once; the core side sees it
-  -- one cycle later through the synchronizer
-  n_drain := (drain | out_in_reset) & !(!out_in_reset & n_ml[0].rn = 0 & n_ml[1].rn = 0);
+  -- one cycle later through the synchronizer. The drain ends on the
+  -- registered ring counts, so a cycle after the last reclaim.
+  n_drain := (drain | out_in_reset) & !(!out_in_reset & ml[0].rn = 0 & ml[1].rn = 0);
   n_holdoff := holdoff;
   if (drain | out_in_reset) & !n_drain then
     n_holdoff := HOLDOFF;
@@ -612,6 +665,7 @@ begin
 
   md := n_md; head := n_head; pending := n_pending; tdone := n_tdone;
   ml := n_ml; ol := n_ol;
+  if isundefined(n_strobe) then undefine pop_strobe; else pop_strobe := n_strobe; end;
 end;
 end;
 
@@ -682,7 +736,13 @@ invariant "each stack holds exactly the stacked modules of its event"
     e = EVENTS | stack_size(e) = stacked(e)
   end;
 
+function strobed(e: ev_t): 0..1;
+begin
+  if isundefined(pop_strobe) then return 0; end;
+  return (pop_strobe = e ? 1 : 0);
+end;
+
 invariant "pending counts the modules not yet popped"
   forall e: ev_t do
-    e = EVENTS | pending[e] = (sum_unpopped(e))
+    e = EVENTS | pending[e] = sum_unpopped(e) + strobed(e)
   end;
