@@ -508,9 +508,10 @@ reserve core. Blocks come back a cycle after the merger frees them, and the
 registered fit and budget vectors see them one cycle later again. A core
 leaves the reserve only through a commit, and joins it when it finishes or
 gets blocks back, where a cycle or two of delay only holds a later-event
-module back. The oldest event seen by S0 is a cycle old too, which can only
-make a module of a new oldest event look like a later one for a cycle. The
-ordering model checks all of this cycle by cycle.
+module back. The oldest flag seen by S0 is two cycles old, because the merger
+registers the oldest event and the dispatch registers each link's compare
+with it. That can only make a module of a new oldest event look like a later
+one for two cycles. The ordering model checks all of this cycle by cycle.
 
 Transfer
 ~~~~~~~~
@@ -823,19 +824,27 @@ model is cut to run within five minutes.
        any later time. Besides the checks above it fails when an upset
        header takes another link out of sync.
    * - ``dispatch.m``
-     - The dispatch pipeline cycle by cycle: three cores, two events, the
-       registered wishes, fits, oldest flags, base vectors, reserve count and
-       core flags, stages S0 to S3 and C to C3, busy flags, block lists, frees
-       a cycle late and one engine operation per cycle, with a loss of link 0.
-       Link 0 sends one-block modules and link 1 one- or two-block modules. A
+     - The dispatch pipeline cycle by cycle: three cores of two blocks, two
+       events, wishes only for a head offered for a cycle already, the fit
+       and budget vectors registered per link, oldest flags two cycles old,
+       base vectors, reserve count and core flags, stages S0 to S3 and C to
+       C3, blocks taken at C from the free mask that S2 read, busy flags, the
+       queue budget, frees a cycle late and one engine operation per cycle,
+       with a loss of link 0. Link 0 sends modules of one block and two
+       budget units, and link 1 modules of one block and one unit or of two
+       blocks and two units, against a budget of three units, so two link 0
+       modules may not share a core. It checks cores, blocks, the budget at
+       every commit and the reserve rule against the true oldest event. A
        watchdog fails when a module that the unpipelined policy could place
        waits 20 cycles.
    * - ``merger.m``
      - The merger cycle by cycle: two cores whose two modules reuse one
        block, two events, the completion candidate, grant and latch, the
-       stacks, the head mirrors and registered flags, the sequencers,
-       two-deep command FIFOs, two-deep rings, the free FIFOs and one output
-       reset with its synchronizer delay, drain and hold-off.
+       stacks, the head mirrors and registered flags, the pending count
+       lowered two cycles after a pop, the sequencers, a two-word command
+       stage per link in front of a one-entry command FIFO, two-deep rings,
+       one-entry free FIFOs read through the free registers in turn, and one
+       output reset with its synchronizer delay, drain and hold-off.
 
 Deadlock is checked without a liveness search. In the two message models
 every rule changes the state, and positions, the newest event and module
@@ -849,8 +858,16 @@ What the models leave out: events with no module on a link (a skip or a loss
 gives the same empty share; with them the pool model takes 245 s), a delayed
 event header on the pool model (the merger model has it), more than one
 loss, upset or skip per run, wrap-around of event numbers, module sizes
-other than one or two blocks and a budget of two small modules, and the
-latency itself. In the merger model every module owns one block, which its
+other than one or two blocks, and the latency itself. The dispatch model
+sends no hits, so a transfer is its two descriptor words, and it takes the
+budget in abstract units, so the units table and the hit room compare of
+the RTL are checked apart (exhaustively, over every hit count and room). Its
+cores have no done queue. In the RTL a core whose slots are empty reads as
+not idle while two finished modules wait for the merger, which can only
+keep it out of the idle and reserve vectors for longer. The early start of
+a module at its first hit needs nothing new, because the model lets a core
+end its running module in any cycle after the first descriptor word, even
+before the transfer ends, which the RTL never does. In the merger model every module owns one block, which its
 copy reads, so the early free of blocks that a copy does not read is checked
 only by the unit testbench. The message models use the RTL's skew limit
 and window of 2, so with three events a leading link is at most two events
@@ -863,6 +880,13 @@ behind the reference is covered by the testbench, not by the models.
 both links took 415 s with four threads (47 million states). The models do
 not check the error bits of an event, so the error of a suspect trailer
 (restored or mismatched) is checked by the testbenches only.
+
+``formal/mutants.py`` plants one fault at a time in copies of the two cycle
+models (the budget ignored, a block mask of every block at S2, idle vectors
+without the busy flags, every module flagged oldest, the command stage kept
+through an output reset, a free entry matched against the other link's ring)
+and fails unless rumur reports each. The runs and their counterexamples are
+in ``runs/ordering-model.md``.
 
 The models found these faults in the rules while they were being written:
 

@@ -16,7 +16,7 @@ const
   EVENTS: 2;
   RESERVE: 2;
   BUDGET: 3;
-  PATIENCE: 21;
+  PATIENCE: 20;
 
 type
   link_t: 0..LINKS-1;
