@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Plant one fault in a copy of a cycle model and check that rumur reports it."""
+"""Plant one fault in a copy of a Murphi model and check that rumur reports it."""
 
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -14,6 +15,14 @@ LIMIT = int(os.environ.get("LIMIT", "300"))
 
 # name, model, text to replace, replacement, message expected from rumur
 MUTANTS = [
+    ("no_closure_on_loss", "protocol",
+     "    if dl[k].st = L_LIVE then close_waiting(k); end;\n    dl[k].st := L_DOWN;",
+     "    dl[k].st := L_DOWN;",
+     "no event waits on a link that is down"),
+    ("restored_header_from_any_link", "event_rules",
+     "      elsif head[k].restored & !dl[k].joined then\n        undefine head[k];\n      elsif n < p then",
+     "      elsif n < p then",
+     "module behind a wrong restored header sent"),
     ("budget_ignored", "dispatch",
      "budget_r[j][cc] := !isundefined(core[cc].units) & core[cc].units + md[modid(j, snd[j].ev)].units <= BUDGET;",
      "budget_r[j][cc] := true;",
@@ -49,7 +58,7 @@ def run(name, model, old, new, expected):
         return "FAIL %s: the text to replace is not found once in %s.m" % (name, model)
     source = OUT / (name + ".m")
     source.write_text(text.replace(old, new))
-    mode = {"dispatch": "off", "merger": "stuttering"}[model]
+    mode = {"protocol": "stuck", "event_rules": "stuck", "dispatch": "off", "merger": "stuttering"}[model]
     log = OUT / (name + ".log")
     binary = OUT / name
     with open(log, "w") as out:
@@ -79,8 +88,16 @@ def run(name, model, old, new, expected):
 
 
 def main():
-    OUT.mkdir(parents=True, exist_ok=True)
+    for tool in ("rumur", "gcc"):
+        if shutil.which(tool) is None:
+            print("mutants.py: %s not found" % tool)
+            return 1
     chosen = sys.argv[1:]
+    unknown = set(chosen) - {mutant[0] for mutant in MUTANTS}
+    if unknown:
+        print("mutants.py: no mutant named " + " ".join(sorted(unknown)))
+        return 1
+    OUT.mkdir(parents=True, exist_ok=True)
     failed = 0
     for mutant in MUTANTS:
         if chosen and mutant[0] not in chosen:

@@ -178,3 +178,115 @@ later events, which the model size cannot reach. The ring check on free
 entries is never needed in the models. The models do not check an event's
 error bits, so the error from a restored or mismatched trailer (review row
 A3) is checked only by the testbenches.
+
+## Rerun of the cycle models against the RTL of commit `f95611e`
+
+The dispatch and the merger changed after the cycle models were last run:
+the queue budget derived from the cycle cap of 512 (`7e25dd2`), the input
+slices and their head decode (`55adb72`, `0413895`), the merger's FIFO port
+registers (`849771f`), the per-link fit and budget vectors and the one-hot
+S0 grant (`aa62a0e`, `1d65782`) and the merger's path cuts (`1c64220`,
+`44aaecc`). The core's early start (`2ff087b`) changes when a module can end.
+We compared `dispatch.m` and `merger.m` with `event_dispatch.v` and
+`event_merger.v` of `f95611e`, which is also the RTL of `8375b8a`, register by
+register. The message models follow the rules of `doc/events.rst`, and the
+event table has changed since `d51cc0a` only in its status counters, so
+`protocol.m` and `event_rules.m` are unchanged.
+
+| Model | RTL | Model before | Now |
+|---|---|---|---|
+| dispatch | a wish needs the head offered and not taken a cycle before (`settled`) | wished for a head in its first cycle | the same one-cycle wait |
+| dispatch | the oldest flag is two cycles old: the merger registers the oldest event, the dispatch its compare per link | one cycle old | two cycles old |
+| dispatch | S3 takes the lowest blocks of the core's free mask registered at S2 | lowest blocks free at stage C | blocks of the S2 mask, each checked to be still free at C |
+| dispatch | the budget counts units apart from blocks, `units(h1) + units(h2) <= 40` | units equal to blocks and a budget of 2, so with two blocks per core the budget never refused a module that fit, and no check of the budget | link 0 sends one block of two units, link 1 one block of one unit or two blocks of two units, budget 3, checked at every commit |
+| dispatch | the reserve rule holds for every module of a later event | checked with the request's own oldest flag | checked against the oldest event of the model's state, so a wrong flag is caught |
+| dispatch | fit and budget vectors read `nfree` and `room` of the cycle before, so a return from the free port at cycle t is in `nfree` at t + 2 and in the vectors at t + 3 | already so | unchanged |
+| dispatch | early start: a module can start at its first hit, but ends only after its last | a core may end its running module in any cycle after the first descriptor word | unchanged, it covers the early start |
+| merger | the sequencers write into a two-word stage (`cmd_head`, `cmd_next`) whenever `cmd_next` is empty, and the stage writes the 16-entry FIFO when it has room | wrote straight into a two-entry FIFO | the stage in front of a one-entry FIFO, emptied while `out_in_reset` is high |
+| merger | each free FIFO is read into a one-entry register when it is empty, and the port takes the registers in turn, dropping the entry while commands are held | the port read the FIFO heads directly | the registers and their turn |
+| merger | the drain ends on the registered `ring_used`, a cycle after the last reclaim | ended in the cycle of the last reclaim | as the RTL |
+| merger | `pop_valid` is registered in the cycle after the head update and the table counts it a cycle later | `pending` fell in the head update cycle | two cycles later |
+| merger | the completion candidate is picked from the offers less the core granted in that cycle | picked after this cycle's grant update | as the RTL |
+
+What the models still leave out is listed in the event page (*Ordering
+model*): hits on the dispatch buses, the units table and the hit room compare
+(checked apart over every hit count and room in `aa62a0e`), the cores' done
+queue, the one-cycle engine, the merger's unread blocks, the open test and
+the restart.
+
+The dispatch watchdog of 20 cycles still passes. A probe with 17 cycles
+fires after 1,765,732 states: link 0's request finds no core at S2 twice and
+is then cancelled at S3 by the loss of link 0, and link 1's module, which the
+unpipelined policy could place all along, is only in S3 when the watchdog
+fires. A bound of 18 cycles passes (5,039,848 states, 107 s), so no
+placeable module waits longer than that, and the bound stays at 20.
+
+No model found a counterexample against the present RTL, so no unit bench
+case was added.
+
+### Results
+
+`OUT=build/formal_final make model` on the models of this section, beside
+place-and-route jobs (load average about 22 on 15 cores), all passing:
+
+| Model | Detection | States | Rules fired | Time |
+|---|---|---|---|---|
+| protocol.m | stuck | 19,142,978 | 93,312,298 | 119 s |
+| event_rules.m | stuck | 30,848,747 | 117,199,681 | 139 s |
+| dispatch.m | watchdog | 5,039,848 | 46,191,596 | 114 s |
+| merger.m | stuttering | 758,130 | 81,959,947 | 124 s |
+
+On the same machine earlier the same day the models as they were before this
+rerun gave 3,099,866 states (92 s) for dispatch.m and 406,020 states (58 s)
+for merger.m. A first version of the new dispatch.m drew the two-unit choice
+for link 0's modules by a rule parameter as well. It passed with 16,908,022
+states but took 596 s, past the limit, so link 0 now always sends two-unit
+modules. merger.m keeps a one-entry command FIFO behind its stage. With the
+stage in front of the old two-entry FIFO the merger would hold four commands
+per link, and the one-entry FIFO keeps it at 124 s. Times move by a factor of
+about two with the load of the machine, so dispatch.m and merger.m are the
+ones to cut first.
+
+### Each model seen to fail
+
+`python3 formal/mutants.py` plants one fault at a time in a copy of a model.
+All eight are caught, and the script exits 0. The state counts vary a little
+between runs because the search runs on 15 threads.
+
+| Mutant | Model | Fault | Result |
+|---|---|---|---|
+| no_closure_on_loss | protocol | a lost link leaves its events waiting | "no event waits on a link that is down", 43 states |
+| restored_header_from_any_link | event_rules | a restored header is taken from a link that has not joined | "module behind a wrong restored header sent", 17,589 states |
+| budget_ignored | dispatch | every core passes the budget test | "a module queued over the queue budget", 159,686 states |
+| mask_all_free | dispatch | S2 registers every block as free | "a block of the S2 mask was taken meanwhile", 7,341 states |
+| idle_without_busy | dispatch | the base idle vector leaves out the busy flags | "committed without enough free blocks", 12,807 states |
+| every_module_oldest | dispatch | the oldest flag is set for every link in an event | "a later event took the last reserve core", 73,223 states |
+| stage_kept_in_reset | merger | the command stage is not emptied in an output reset | "module header outside an event", 7,016 states |
+| free_register_against_other_ring | merger | a free register is matched against the other link's ring | deadlock, 22,731 states |
+
+The budget counterexample runs 19 cycles. Link 0's module of event 0 (two
+units) goes to core 0, link 1's two-block module to core 1, and core 1
+finishes. Link 0's module of event 1, two units again, then commits to core
+0 behind the running one, four units against three. The `idle_without_busy`
+trace is the hazard named in the RTL: the fit vectors miss a commit in C3,
+and without the busy flag the base vectors offer that core again, so S3
+commits into blocks that the earlier module already holds.
+
+Two faults that we tried in the free registers are not caught, and we count
+them as equivalent. An entry applied during the hold-off still has to match
+its ring head, and no copy enters a ring during the hold-off. An entry kept
+in its register through the hold-off is taken in the first cycle after it,
+before any new copy can be in a ring.
+
+`mutants.py` fails (exit 1) when a mutant is not caught, when its text to
+replace is not found in the model, when a mutant named on the command line
+does not exist, and when rumur or gcc is missing. Given the equivalent fault
+above (an entry applied during the hold-off) it printed "no error found", and
+given a text that is not in `merger.m` it said so, and a `PATH` without rumur
+gave "rumur not found" and exit 1.
+
+### Not checked
+
+The cores' done queue, hits on the dispatch buses, the units table and the
+merger's unread blocks are still outside the models (see above). The unit
+testbench was not rerun, because neither the RTL nor its cases changed.
