@@ -867,8 +867,8 @@ not idle while two finished modules wait for the merger, which can only
 keep it out of the idle and reserve vectors for longer. The early start of
 a module at its first hit needs nothing new, because the model lets a core
 end its running module in any cycle after the first descriptor word, even
-before the transfer ends, which the RTL never does. In the merger model every module owns one block, which its
-copy reads, so the early free of blocks that a copy does not read is checked
+before the transfer ends, which the RTL never does. In the merger model every
+module owns one block, which its copy reads, so the early free of blocks that a copy does not read is checked
 only by the unit testbench. The message models use the RTL's skew limit
 and window of 2, so with three events a leading link is at most two events
 ahead, and in the pool model that is not enough to fill the cores with later
@@ -881,11 +881,12 @@ both links took 415 s with four threads (47 million states). The models do
 not check the error bits of an event, so the error of a suspect trailer
 (restored or mismatched) is checked by the testbenches only.
 
-``formal/mutants.py`` plants one fault at a time in copies of the two cycle
-models (the budget ignored, a block mask of every block at S2, idle vectors
-without the busy flags, every module flagged oldest, the command stage kept
-through an output reset, a free entry matched against the other link's ring)
-and fails unless rumur reports each. The runs and their counterexamples are
+``formal/mutants.py`` plants one fault at a time in copies of the models (a
+lost link that leaves its events waiting, a restored header taken from a link
+that has not joined, the budget ignored, a block mask of every block at S2,
+idle vectors without the busy flags, every module flagged oldest, the command
+stage kept through an output reset, a free entry matched against the other
+link's ring) and fails unless rumur reports each. The runs and their counterexamples are
 in ``runs/ordering-model.md``.
 
 The models found these faults in the rules while they were being written:

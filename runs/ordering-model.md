@@ -212,7 +212,10 @@ What the models still leave out is listed in the event page (*Ordering
 model*): hits on the dispatch buses, the units table and the hit room compare
 (checked apart over every hit count and room in `aa62a0e`), the cores' done
 queue, the one-cycle engine, the merger's unread blocks, the open test and
-the restart.
+the restart. The model's wish also ignores `link_down` in the cycle it rises,
+because the model's engine takes the loss into the link state at the end of
+that cycle, so it may pick a request that S3 then cancels. The RTL's wish
+falls in that cycle.
 
 The dispatch watchdog of 20 cycles still passes. A probe with 17 cycles
 fires after 1,765,732 states: link 0's request finds no core at S2 twice and
