@@ -229,7 +229,7 @@ case was added.
 
 ### Results
 
-`OUT=build/formal_final make model` on the models of this section, beside
+`OUT=build/formal_final make model` on the models of commit `f0bfa03`, beside
 place-and-route jobs (load average about 22 on 15 cores), all passing:
 
 | Model | Detection | States | Rules fired | Time |
