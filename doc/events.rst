@@ -864,7 +864,8 @@ budget in abstract units, so the units table and the hit room compare of
 the RTL are checked apart (exhaustively, over every hit count and room). Its
 cores have no done queue. In the RTL a core whose slots are empty reads as
 not idle while two finished modules wait for the merger, which can only
-keep it out of the idle and reserve vectors for longer. The early start of
+keep it out of the idle and reserve vectors for longer. A version with the
+done queue passed, but at 266 s it was too close to the limit to keep. The early start of
 a module at its first hit needs nothing new, because the model lets a core
 end its running module in any cycle after the first descriptor word, even
 before the transfer ends, which the RTL never does. In the merger model every

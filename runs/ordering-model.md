@@ -288,6 +288,22 @@ above (an entry applied during the hold-off) it printed "no error found", and
 given a text that is not in `merger.m` it said so, and a `PATH` without rumur
 gave "rumur not found" and exit 1.
 
+### Done queue
+
+We also tried the cores' done queue in a copy of dispatch.m. A finished
+module waits in a two-entry queue until a new rule parameter lets the merger
+latch it, a core may not end a module while two dones wait, and a core with
+empty slots and two dones waiting reads as not idle, as `in_idle` does. That
+version passed with 7,649,965 states and 90,235,660 rules fired in 266 s,
+alone on the machine at first and beside place-and-route jobs later. It is
+too close to the five-minute limit to keep, so the committed model still has
+no done queue.
+
+The second run of `make model` on this branch's head, beside that copy at
+first, gave the same states with protocol.m at 239 s, event_rules.m 186 s,
+dispatch.m 142 s and merger.m 193 s. Under that load protocol.m comes within
+a minute of the limit.
+
 ### Not checked
 
 The cores' done queue, hits on the dispatch buses, the units table and the
