@@ -230,7 +230,7 @@ case was added.
 ### Results
 
 `OUT=build/formal_final make model` on the models of commit `f0bfa03`, beside
-place-and-route jobs (load average about 22 on 15 cores), all passing:
+other jobs (load average about 22 on 15 cores), all passing:
 
 | Model | Detection | States | Rules fired | Time |
 |---|---|---|---|---|
@@ -295,7 +295,7 @@ module waits in a two-entry queue until a new rule parameter lets the merger
 latch it, a core may not end a module while two dones wait, and a core with
 empty slots and two dones waiting reads as not idle, as `in_idle` does. That
 version passed with 7,649,965 states and 90,235,660 rules fired in 266 s,
-alone on the machine at first and beside place-and-route jobs later. It is
+with the machine's load average at 6 when it started and 20 when it ended. It is
 too close to the five-minute limit to keep, so the committed model still has
 no done queue.
 
