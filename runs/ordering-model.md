@@ -242,13 +242,13 @@ other jobs (load average about 22 on 15 cores), all passing:
 On the same machine earlier the same day the models as they were before this
 rerun gave 3,099,866 states (92 s) for dispatch.m and 406,020 states (58 s)
 for merger.m. A first version of the new dispatch.m drew the two-unit choice
-for link 0's modules by a rule parameter as well. It passed with 16,908,022
-states but took 596 s, past the limit, so link 0 now always sends two-unit
-modules. merger.m keeps a one-entry command FIFO behind its stage. With the
-stage in front of the old two-entry FIFO the merger would hold four commands
-per link, and the one-entry FIFO keeps it at 124 s. Times move by a factor of
-about two with the load of the machine, so dispatch.m and merger.m are the
-ones to cut first.
+for link 0's modules by a rule parameter as well, with a budget of 2. It
+passed with 16,908,022 states but took 596 s, past the limit, so link 0 now
+always sends two-unit modules. merger.m has a one-entry command FIFO behind
+its stage. We did not run the stage in front of the old two-entry FIFO, which
+would hold four commands per link. Times move by a factor of about two with
+the load of the machine (see the second run below), and protocol.m is then
+the first to come near the limit.
 
 ### Each model seen to fail
 
