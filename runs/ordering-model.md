@@ -250,6 +250,12 @@ would hold four commands per link. Times move by a factor of about two with
 the load of the machine (see the second run below), and protocol.m is then
 the first to come near the limit.
 
+To see that the new registers are exercised, we added one false invariant at
+a time to copies of the models. "The command stage is never full" fails
+after 1,893 states and "both free registers are never held at once" after
+82,330 in merger.m, and "the S2 mask is the free set at C" fails after 2,447
+in dispatch.m, so a block does come back between S2 and C.
+
 ### Each model seen to fail
 
 `python3 formal/mutants.py` plants one fault at a time in a copy of a model.
