@@ -1,10 +1,12 @@
 // ECP5 block RAM, netlist simulation model
 // The array is 2,048 words of 9 bits. An 18-bit word n is {word 2n+1, word 2n}
 // and a 36-bit word n is words 4n to 4n+3, low word first, which is also how
-// each 20-bit group of INITVAL holds an 18-bit word. Only the non-registered
-// outputs and the 9, 18 and 36-bit widths are modeled. At 36 bits, port A
-// writes {DIB, DIA} and port B reads {DOB, DOA}, and the low address bits are
-// byte enables, as they are at 18 bits.
+// each 20-bit group of INITVAL holds an 18-bit word. Only the 9, 18 and 36-bit
+// widths are modeled. At 36 bits, port A writes {DIB, DIA} and port B reads
+// {DOB, DOA}, and the low address bits are byte enables, as they are at 18
+// bits. With REGMODE "OUTREG" a port's latch feeds an output register loaded
+// on the port's clock while its OCE is high (OCEB and REGMODE_B for the
+// 36-bit read, where both REGMODEs must agree).
 `timescale 1ns / 1ps
 
 module DP16KD #(
@@ -110,11 +112,6 @@ module DP16KD #(
     output wire DOB17
 );
 
-    // the output registers are not modeled, so OCE has no effect
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = OCEA ^ OCEB;
-    /* verilator lint_on UNUSEDSIGNAL */
-
     wire [17:0] dia = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
     wire [17:0] dib = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
     wire [13:0] ada = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
@@ -125,11 +122,19 @@ module DP16KD #(
     reg  [17:0] doa;
     reg  [17:0] dob;
     reg  [17:0] wide_low;
+    reg  [17:0] doa_reg;
+    reg  [17:0] dob_reg;
+    reg  [17:0] wide_low_reg;
 
     // at 36 bits the low half of a read leaves on DOA
-    wire [17:0] doa_pins = (DATA_WIDTH_B == 36) ? wide_low : doa;
+    wire outreg_a = (REGMODE_A == "OUTREG");
+    wire outreg_b = (REGMODE_B == "OUTREG");
+    wire [17:0] doa_latch = (DATA_WIDTH_B == 36) ? wide_low : doa;
+    wire [17:0] doa_held = (DATA_WIDTH_B == 36) ? wide_low_reg : doa_reg;
+    wire [17:0] doa_pins = outreg_a ? doa_held : doa_latch;
+    wire [17:0] dob_pins = outreg_b ? dob_reg : dob;
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa_pins;
-    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob_pins;
 
     // both ports write the one array, each on its own clock
     /* verilator lint_off MULTIDRIVEN */
@@ -154,11 +159,17 @@ module DP16KD #(
         doa = 18'd0;
         dob = 18'd0;
         wide_low = 18'd0;
+        doa_reg = 18'd0;
+        dob_reg = 18'd0;
+        wide_low_reg = 18'd0;
         for (word = 0; word < 2048; word = word + 1)
             memory[word] = initial_bits[20 * (word / 2) + 9 * (word % 2) +: 9];
-        if (!legal_width(DATA_WIDTH_A) || !legal_width(DATA_WIDTH_B) || REGMODE_A != "NOREG"
-            || REGMODE_B != "NOREG" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB"
-            || (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36)) begin
+        if (!legal_width(DATA_WIDTH_A) || !legal_width(DATA_WIDTH_B)
+            || !(REGMODE_A == "NOREG" || REGMODE_A == "OUTREG")
+            || !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG")
+            || CLKAMUX != "CLKA" || CLKBMUX != "CLKB"
+            || (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36)
+            || (DATA_WIDTH_A == 36 && REGMODE_A != REGMODE_B)) begin
             $display("FAIL DP16KD %m: mode not modeled");
             $finish;
         end
@@ -174,6 +185,22 @@ module DP16KD #(
     // nonblocking writes, so a read at the same edge sees the old word.
     wire wide = (DATA_WIDTH_A == 36);
     wire [35:0] wide_data = {dib, dia};
+
+    // output registers, which take the latch as it was before the edge
+    always @(posedge CLKA or posedge clear_a)
+        if (RSTA)
+            doa_reg <= 18'd0;
+        else if (OCEA)
+            doa_reg <= doa;
+
+    always @(posedge CLKB or posedge clear_b)
+        if (RSTB) begin
+            dob_reg <= 18'd0;
+            wide_low_reg <= 18'd0;
+        end else if (OCEB) begin
+            dob_reg <= dob;
+            wide_low_reg <= wide_low;
+        end
 
     // port A
     always @(posedge CLKA or posedge clear_a)

@@ -30,10 +30,11 @@ else
     echo "$stamp" > "$build/netlist.stamp"
 fi
 
-# netlist, the I/O and clock models and the cell models
+# netlist, the I/O and clock models and the cell models (the block RAM
+# from the cell models only, since both folders describe it)
 {
     echo "$build/netlist.v"
-    ls "$root"/sim/ecp5/*.v
+    ls "$root"/sim/ecp5/*.v | grep -v '/DP16KD\.v$'
     for cell in LUT4 CCU2C TRELLIS_FF TRELLIS_DPR16X4 DP16KD MULT18X18D TBUF; do
         echo "$root/tb/netlist/$cell.v"
     done

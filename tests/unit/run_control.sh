@@ -16,8 +16,8 @@ for tool in iverilog vvp verilator; do
     fi
 done
 
-models="sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v"
-for model in $models; do
+models="sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DP16KD.v"
+for model in $models tb/netlist/DP16KD.v; do
     if [ ! -f "$model" ]; then
         echo "FAIL: $model not found"
         exit 1
@@ -45,6 +45,19 @@ run() {
         failures=$((failures + 1))
     fi
 }
+
+# The block RAM check runs against the RTL model and the netlist model.
+for model in sim/ecp5/DP16KD.v tb/netlist/DP16KD.v; do
+    name=block_ram_$(basename "$(dirname "$model")")
+    if iverilog -g2012 -s block_ram_tb -o "$build/$name.vvp" tests/unit/block_ram_tb.v "$model" \
+        >"$build/$name.build.log" 2>&1 && vvp -n "$build/$name.vvp" >"$build/$name.log" 2>&1 &&
+        grep -q "^PASS block_ram_tb" "$build/$name.log" && ! grep -q "^FAIL" "$build/$name.log"; then
+        echo "pass  $name: $(grep '^PASS' "$build/$name.log")"
+    else
+        echo "FAIL  $name (see $build/$name.log)"
+        failures=$((failures + 1))
+    fi
+done
 
 if iverilog -g2012 -o "$build/control_port_tb.vvp" tests/unit/control_port_tb.v $rtl $models \
     >"$build/icarus_build.log" 2>&1; then
