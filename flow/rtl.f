@@ -22,6 +22,7 @@ rtl/event/event_dispatch.v
 rtl/event/event_merger.v
 rtl/event/event_slice.v
 rtl/event/event_unit.v
+rtl/control/control_block_ram.v
 rtl/control/control_crc32.v
 rtl/control/control_counter.v
 rtl/control/control_counter_bank.v

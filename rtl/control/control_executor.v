@@ -16,7 +16,7 @@ module control_executor (
     input  wire [15:0] request_sequence,
     input  wire [7:0]  request_count,
     output reg         request_done,
-    output wire [7:0]  operation_address,
+    output reg  [7:0]  operation_address,
     input  wire [31:0] operation_data,
 
     output reg         bus_start,
@@ -75,7 +75,6 @@ module control_executor (
 
     reg [2:0]  state;
     reg [6:0]  operation;
-    reg        second_word;
     reg        stored_slot;
     reg [7:0]  stored_flags;
     reg [15:0] stored_sequence;
@@ -112,13 +111,11 @@ module control_executor (
             last_operation <= ({1'b0, operation} + 8'd1 == request_count);
     end
 
-    assign operation_address = {operation, second_word};
-
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state                 <= IDLE;
             operation             <= 7'd0;
-            second_word           <= 1'b0;
+            operation_address     <= 8'd0;
             stored_slot           <= 1'b0;
             stored_flags          <= 8'd0;
             stored_sequence       <= 16'd0;
@@ -179,6 +176,7 @@ module control_executor (
                 IDLE:
                     if (request_valid && !reply_valid && !request_done) begin
                         state      <= DECIDE;
+                        operation_address <= 8'd0;
                         in_order   <= ~executed | request_flags[1] | (request_sequence == expected_sequence);
                         duplicate  <= executed & (request_sequence == last_sequence);
                         reply_mac  <= request_mac;
@@ -191,7 +189,7 @@ module control_executor (
                         if (build_free) begin
                             state             <= READ;
                             operation         <= 7'd0;
-                            second_word       <= 1'b0;
+                            operation_address <= 8'd1;
                             executed          <= 1'b1;
                             last_sequence     <= request_sequence;
                             expected_sequence <= request_sequence + 16'd1;
@@ -224,11 +222,11 @@ module control_executor (
                         sequence_error_pulse <= 1'b1;
                     end
 
-                // the operation store has one cycle of read latency
-                READ: begin
-                    state       <= HEADER;
-                    second_word <= 1'b1;
-                end
+                // The operation store answers two cycles after the address,
+                // so each word is asked for a cycle before READ and HEADER,
+                // the first in DECIDE or ANSWER and the second in READ.
+                READ:
+                    state <= HEADER;
 
                 // The address goes on the bus a cycle before the access
                 // starts, so the eth registers can decode it ahead.
@@ -243,6 +241,7 @@ module control_executor (
                     state     <= WAIT;
                     bus_start <= 1'b1;
                     bus_data  <= operation_data;
+                    operation_address <= {operation + 7'd1, 1'b0};
                 end
 
                 WAIT:
@@ -261,7 +260,7 @@ module control_executor (
                     store_address <= {build_slot, operation, 1'b1};
                     store_data    <= bus_write ? bus_data :
                                      (bus_status == 3'd0) ? bus_read_data : 32'd0;
-                    second_word   <= 1'b0;
+                    operation_address[0] <= 1'b1;
                     if (last_operation) begin
                         state <= FINISH;
                     end else begin

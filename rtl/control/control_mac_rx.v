@@ -28,7 +28,7 @@ module control_mac_rx #(
     output wire [7:0]  request_count,
     input  wire        request_done,
     input  wire [7:0]  operation_address,
-    output reg  [31:0] operation_data,
+    output wire [31:0] operation_data,
 
     output reg         arp_valid,
     output reg  [47:0] arp_mac,
@@ -221,7 +221,8 @@ module control_mac_rx #(
     reg         ending;
     reg         end_damaged;
     reg [10:0]  final_length;
-    reg [16:0]  final_room;
+    reg         room_short;
+    reg  [16:0] field_reach;
     reg         framed;
     reg         ip_good;
     reg         udp_good;
@@ -264,7 +265,7 @@ module control_mac_rx #(
             ending          <= 1'b0;
             end_damaged     <= 1'b0;
             final_length    <= 11'd0;
-            final_room      <= 17'd0;
+            room_short      <= 1'b0;
             framed          <= 1'b0;
             ip_good         <= 1'b0;
             udp_good        <= 1'b0;
@@ -273,7 +274,7 @@ module control_mac_rx #(
             if (end_mark) begin
                 ip_good    <= (ip_fold == 17'h0FFFF);
                 udp_good   <= (udp_fold == 17'h0FFFF);
-                final_room <= {6'd0, index} - 17'd18;
+                room_short <= (field_reach > {6'd0, index});
             end
 
             case (state)
@@ -379,19 +380,22 @@ module control_mac_rx #(
 
     // operation store, two slots of 256 words
     // A frame writes only into a slot that the engine does not read, so a read
-    // and a write of one address never meet, and the RAM needs no bypass.
-    (* no_rw_check *) reg [31:0] store [0:511];
-
+    // and a write of one address never meet. The engine gets a word two
+    // cycles after its address, through the RAM's output register.
     // store_index counts operation bytes, and a frame longer than 128
-    // operations writes nothing past its slot
+    // operations writes nothing past its slot.
     wire store_write = in_frame & slot_ok & flags_now[FLAG_STORE] & (store_index[1:0] == 2'd3) &
                        ~store_index[10];
 
-    always @(posedge clk) begin
-        if (store_write)
-            store[{write_slot, store_index[9:2]}] <= {operation_word, byte_data};
-        operation_data <= store[{head_slot, operation_address}];
-    end
+    control_block_ram #(.ADDRESS_BITS(9)) store (
+        .clk_write    (clk),
+        .write_enable (store_write),
+        .write_address({write_slot, store_index[9:2]}),
+        .write_data   ({operation_word, byte_data}),
+        .clk_read     (clk),
+        .read_address ({head_slot, operation_address}),
+        .read_data    (operation_data)
+    );
 
     // field checks, in the order of the drop counters
     function [7:0] field(input [399:0] bytes, input integer position);
@@ -443,8 +447,8 @@ module control_mac_rx #(
     reg        field_udp_zero;
     reg        field_protocol;
     reg        field_fcs;
-    reg [15:0] field_total;
     reg [16:0] field_udp_room;
+    reg        field_udp_long;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -457,8 +461,9 @@ module control_mac_rx #(
             field_udp_zero    <= 1'b0;
             field_protocol    <= 1'b0;
             field_fcs         <= 1'b0;
-            field_total       <= 16'd0;
+            field_reach       <= 17'd0;
             field_udp_room    <= 17'd0;
+            field_udp_long    <= 1'b0;
         end else begin
             field_arp         <= is_arp;
             field_ip          <= is_ip;
@@ -476,8 +481,12 @@ module control_mac_rx #(
                                  (magic == 16'h5343) & (version == 8'd1) & ((flags & 8'hFD) == 8'd0) &
                                  (count != 16'd0) & (count <= 16'd128);
             field_fcs         <= (crc == 32'hDEBB20E3);
-            field_total       <= total;
+            // These three settle from header fields long before the end
+            // mark of any frame of 64 bytes or more, and a shorter frame
+            // fails the size check first.
+            field_reach       <= {1'b0, total} + 17'd18;
             field_udp_room    <= {1'b0, total} - 17'd20;
+            field_udp_long    <= ({1'b0, udp_length} > field_udp_room);
         end
     end
 
@@ -504,8 +513,7 @@ module control_mac_rx #(
                                                     field_ip  ? ~field_udp_target : 1'b1);
 
             failed[DROP_HEADER] <= ~field_arp &
-                                   (~field_shape | ({1'b0, field_total} > final_room) | ~ip_good |
-                                    ({1'b0, udp_length} > field_udp_room) |
+                                   (~field_shape | room_short | ~ip_good | field_udp_long |
                                     (~field_udp_zero & ~udp_good));
 
             failed[DROP_PROTOCOL] <= ~field_arp & (~field_protocol | reserved_bad);

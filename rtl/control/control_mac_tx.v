@@ -127,23 +127,23 @@ module control_mac_tx #(
     wire [15:0] header_total = header_fold[15:0] + {15'd0, header_fold[16]};
 
     // reply store
-    // The store is read two bytes ahead, because its word passes a second
-    // register after the block RAM, and ahead_byte counts those two bytes in
+    // The store is read two bytes ahead, because its word comes through the
+    // block RAM's output register, and ahead_byte counts those two bytes in
     // front of operation_byte so that the RAM address comes from flops. The
-    // engine never builds in the slot that is being sent, so the RAM needs no
-    // bypass for a read and a write of one address.
+    // engine never builds in the slot that is being sent, so a read and a
+    // write of one address never meet.
     wire [7:0]  ahead_word = ahead_byte[9:2];
-    reg  [31:0] store_read;
-    reg  [31:0] store_word;
+    wire [31:0] store_word;
 
-    (* no_rw_check *) reg [31:0] store [0:511];
-
-    always @(posedge clk) begin
-        if (store_write)
-            store[store_address] <= store_data;
-        store_read <= store[{slot, ahead_word}];
-        store_word <= store_read;
-    end
+    control_block_ram #(.ADDRESS_BITS(9)) store (
+        .clk_write    (clk),
+        .write_enable (store_write),
+        .write_address(store_address),
+        .write_data   (store_data),
+        .clk_read     (clk),
+        .read_address ({slot, ahead_word}),
+        .read_data    (store_word)
+    );
 
     wire [4:0] lane_shift = {~operation_byte[1:0], 3'b000};
     wire [7:0] store_byte = store_word[lane_shift +: 8];

@@ -111,40 +111,58 @@ module control_spy #(
     wire arm_now    = (arm_seen != arm_last);
     wire freeze_now = (freeze_seen != freeze_last);
 
-    // an arm applies first, so a word of the same cycle is the first captured
-    wire [1:0]  state_armed   = arm_now ? CAPTURING : capture_state;
-    wire [10:0] address_armed = arm_now ? 11'd0 : address;
-    wire        wrapped_armed = arm_now ? 1'b0 : ring_wrapped;
-
     // The output path registers the cluster spy's link select once more and
     // then taps with it, so its words of the arm cycle and the two after it
     // may still come from the other link. They are not captured.
     reg link_quiet_first;
     reg link_quiet;
-    wire link_settling = (HIT == 0) & (arm_now | link_quiet);
 
-    wire running = (state_armed == CAPTURING) | (state_armed == TRIGGERED);
-    wire capture = running & capture_valid & ~link_settling;
+    // Each next value is formed once for a cycle without an arm and once for
+    // an arm cycle, and arm_now picks between them last. It used to pass the
+    // whole capture and trigger logic on its way to the state, nine LUTs that
+    // missed 133 MHz on grade 7. An arm applies first (address 0, wrapped
+    // clear, capturing), so the word of its cycle is the first captured.
+
+    // without an arm
+    wire running_plain = (capture_state == CAPTURING) | (capture_state == TRIGGERED);
+    wire capture_plain = running_plain & capture_valid & ~((HIT == 0) & link_quiet);
 
     // The trigger looks at the registered settings, so the word of the arm
-    // cycle is captured but cannot trigger. This keeps the arm out of the
-    // compare path.
+    // cycle is captured but cannot trigger.
     wire event_match = (capture_data[31:28] == 4'b1000) & (capture_data[23:0] == event_number);
     wire error_match = HIT ? 1'b0 :
                        (capture_data[31:28] == 4'b1011) & ((capture_data[23:20] != 4'd0) | capture_data[18]);
-    wire trigger_word = capture & ~arm_now & (capture_state == CAPTURING) &
+    wire trigger_word = capture_plain & (capture_state == CAPTURING) &
                         (((mode == TRIGGER_EVENT) & event_match) |
                          ((mode == TRIGGER_ERROR) & error_match));
-    wire lock_lost = (HIT != 0) & ~arm_now & (capture_state == CAPTURING) & (mode == TRIGGER_ERROR) &
+    wire lock_lost = (HIT != 0) & (capture_state == CAPTURING) & (mode == TRIGGER_ERROR) &
                      lock_last & ~lock_seen;
+    wire count_down = capture_plain & (capture_state == TRIGGERED);
 
-    wire [10:0] address_next = address_armed + {10'd0, capture};
+    reg [1:0] state_plain;
+
+    always @(*) begin
+        state_plain = capture_state;
+        if (trigger_word)
+            state_plain = (post == 11'd0) ? FROZEN : TRIGGERED;
+        else if (count_down && remaining == 11'd1)
+            state_plain = FROZEN;
+        if (lock_lost || (freeze_now && running_plain))
+            state_plain = FROZEN;
+    end
+
+    // in an arm cycle, where the cluster spy captures nothing
+    wire       capture_on_arm = (HIT != 0) & capture_valid;
+    wire [1:0] state_on_arm   = freeze_now ? FROZEN : CAPTURING;
+
+    wire        capture       = arm_now ? capture_on_arm : capture_plain;
+    wire [10:0] address_armed = arm_now ? 11'd0 : address;
+    wire [10:0] address_next  = arm_now ? {10'd0, capture_on_arm} : address + {10'd0, capture_plain};
 
     // The RAM write is registered and lands a cycle after the word is taken,
     // because the write enable fans out to four block RAMs. What eth sees of
     // the state, the write address and wrapped is delayed by the same cycle,
     // so eth never sees a frozen spy or an address ahead of the RAM.
-    reg [31:0] memory [0:2047];
     reg        write_enable;
     reg [10:0] write_address;
     reg [31:0] write_data;
@@ -155,8 +173,6 @@ module control_spy #(
     always @(posedge clk_capture) begin
         write_address <= address_armed;
         write_data    <= capture_data;
-        if (write_enable)
-            memory[write_address] <= write_data;
     end
 
     always @(posedge clk_capture or posedge por_capture) begin
@@ -209,21 +225,13 @@ module control_spy #(
                 end
                 address      <= address_next;
                 address_gray <= address_next ^ (address_next >> 1);
-                ring_wrapped <= wrapped_armed | (capture & (address_armed == 11'd2047));
+                ring_wrapped <= ~arm_now & (ring_wrapped | (capture_plain & (address == 11'd2047)));
 
-                capture_state <= state_armed;
-                if (trigger_word) begin
-                    remaining     <= post;
-                    capture_state <= (post == 11'd0) ? FROZEN : TRIGGERED;
-                end else if (capture && state_armed == TRIGGERED) begin
+                capture_state <= arm_now ? state_on_arm : state_plain;
+                if (!arm_now && trigger_word)
+                    remaining <= post;
+                if (!arm_now && count_down)
                     remaining <= remaining - 11'd1;
-                    if (remaining == 11'd1)
-                        capture_state <= FROZEN;
-                end
-                if (lock_lost)
-                    capture_state <= FROZEN;
-                if (freeze_now && running)
-                    capture_state <= FROZEN;
             end
         end
     end
@@ -260,18 +268,23 @@ module control_spy #(
     assign state      = state_seen;
     assign write_gray = gray_seen;
 
-    // read port, with two more registers because the block RAM's own output
-    // is late in the cycle
-    // read_hold drives nothing but read_data, so it can be placed beside the
-    // RAM, which read_data, pulled towards the bus, was not. read_data holds
-    // zero except in the cycle after a load, so the bus can OR the five spies.
-    reg [31:0] read_word;
-    reg [31:0] read_hold;
+    // read port
+    // The RAM answers through its output register two cycles after the
+    // address. read_data holds zero except in the cycle after a load, so the
+    // bus can OR the five spies.
+    wire [31:0] read_word;
 
-    always @(posedge clk_eth) begin
-        read_word <= memory[read_address];
-        read_hold <= read_word;
-        read_data <= read_load ? read_hold : 32'd0;
-    end
+    control_block_ram #(.ADDRESS_BITS(11)) ram (
+        .clk_write    (clk_capture),
+        .write_enable (write_enable),
+        .write_address(write_address),
+        .write_data   (write_data),
+        .clk_read     (clk_eth),
+        .read_address (read_address),
+        .read_data    (read_word)
+    );
+
+    always @(posedge clk_eth)
+        read_data <= read_load ? read_word : 32'd0;
 
 endmodule
