@@ -11,7 +11,9 @@ module control_bus (
 
     input  wire          start,
     input  wire          write,
-    input  wire [15:0]   address,
+    input  wire [10:0]   address,
+    input  wire [15:6]   address_ahead,
+    input  wire          address_load,
     input  wire [31:0]   write_data,
     output reg           done,
     output reg  [2:0]    status,
@@ -59,21 +61,37 @@ module control_bus (
     localparam [2:0] ETH      = 3'd5;
     localparam [2:0] SPY_HOLD = 3'd6;
 
-    // decode, a cycle ahead
+    // decode, two cycles ahead
     // The engine puts the address on the bus a cycle before it starts the
-    // access, so the decode is registered from it and the start only uses it.
+    // access, and the page decode below is registered from the operation word
+    // in the same edge (address_ahead with address_load), so the decode of
+    // the next cycle only combines registers and the start only uses it.
     // The domains' blocked and in-reset levels are registered and taken into
     // the decode too, so they are two cycles old at the start. Neither can
     // begin in that time: a block begins only with a time-out of the previous
     // access, and a soft reset with its write, both at least six cycles
     // earlier. A block that ends in that time is seen two cycles later, as if
     // the late acknowledge had come two cycles later.
-    wire [4:0] spy_block = address[15:11];
-    wire [4:0] spy_next  = {spy_block == 5'd6, spy_block == 5'd5, spy_block == 5'd4,
+    wire [4:0] spy_block = address_ahead[15:11];
+    wire       rx_space  = (address_ahead[15:8] == 8'h01);
+    reg        eth_next;
+    reg [4:0]  spy_next;
+    reg [5:0]  domain_next;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            eth_next    <= 1'b1;
+            spy_next    <= 5'd0;
+            domain_next <= 6'd0;
+        end else if (address_load) begin
+            eth_next    <= (address_ahead[15:8] == 8'h00);
+            spy_next    <= {spy_block == 5'd6, spy_block == 5'd5, spy_block == 5'd4,
                             spy_block == 5'd3, spy_block == 5'd2};
-    wire       rx_space    = (address[15:8] == 8'h01);
-    wire [5:0] domain_next = {address[15:8] == 8'h03, address[15:8] == 8'h02,
-                              {4{rx_space}} & (4'd1 << address[7:6])};
+            domain_next <= {address_ahead[15:8] == 8'h03, address_ahead[15:8] == 8'h02,
+                            {4{rx_space}} & (4'd1 << address_ahead[7:6])};
+        end
+    end
+
     reg        to_eth;
     reg        to_spy;
     reg        to_bridge;
@@ -109,7 +127,7 @@ module control_bus (
             bridge_open      <= 6'd0;
             spy_held         <= 1'b0;
         end else begin
-            to_eth           <= (address[15:8] == 8'h00);
+            to_eth           <= eth_next;
             to_spy           <= |spy_next;
             to_bridge        <= |domain_next;
             spy_hit          <= spy_next;

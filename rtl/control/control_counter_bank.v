@@ -154,18 +154,35 @@ module control_counter_bank #(
     // candidate and from this cycle's next, and registered, to keep the
     // subtractor out of the steal path. Next can move on by one meanwhile,
     // so the window reaches one place further up, to next+4.
-    // A single requester's index is taken as it is, so the request, which
+    // Each requester's window is worked out from its own index beside the
+    // priority choice, which then only selects one of them, so the request
+    // from a far end does not reach the subtractor.
+    function window(input [INDEX_BITS-1:0] index, input [INDEX_BITS-1:0] from);
+        reg [INDEX_BITS:0] offset;
+        begin
+            offset = {1'b0, index} - {1'b0, from};
+            window = (offset == OFFSET_MINUS_4) || (offset == OFFSET_MINUS_3) || (offset == OFFSET_MINUS_2) ||
+                     (offset == OFFSET_MINUS_1) || (offset == 0) || (offset == 1) || (offset == 2) ||
+                     (offset == 3) || (offset == 4) ||
+                     (offset == N - 4) || (offset == N - 3) || (offset == N - 2) || (offset == N - 1) ||
+                     (offset == OFFSET_MINUS_N) || (offset == OFFSET_MINUS_N + 1) ||
+                     (offset == OFFSET_MINUS_N + 2) || (offset == OFFSET_MINUS_N + 3) ||
+                     (offset == OFFSET_MINUS_N + 4);
+        end
+    endfunction
+
+    wire [REQUESTERS-1:0] near_each;
+
+    genvar requester;
+    generate
+        for (requester = 0; requester < REQUESTERS; requester = requester + 1) begin : windows
+            assign near_each[requester] = window(request_index[INDEX_BITS*requester +: INDEX_BITS], next);
+        end
+    endgenerate
+
+    // A single requester's window is taken as it is, so the request, which
     // only says whether there is a candidate, stays out of this path.
-    wire [INDEX_BITS-1:0] pick_index = (REQUESTERS == 1) ? request_index[INDEX_BITS-1:0] :
-                                                           pick[INDEX_BITS-1:0];
-    wire [INDEX_BITS:0]   offset     = {1'b0, pick_index} - {1'b0, next};
-    wire near_ahead = (offset == OFFSET_MINUS_4) || (offset == OFFSET_MINUS_3) || (offset == OFFSET_MINUS_2) ||
-                      (offset == OFFSET_MINUS_1) || (offset == 0) || (offset == 1) || (offset == 2) ||
-                      (offset == 3) || (offset == 4) ||
-                      (offset == N - 4) || (offset == N - 3) || (offset == N - 2) || (offset == N - 1) ||
-                      (offset == OFFSET_MINUS_N) || (offset == OFFSET_MINUS_N + 1) ||
-                      (offset == OFFSET_MINUS_N + 2) || (offset == OFFSET_MINUS_N + 3) ||
-                      (offset == OFFSET_MINUS_N + 4);
+    wire near_ahead = (REQUESTERS == 1) ? near_each[0] : |(pick[INDEX_BITS +: REQUESTERS] & near_each);
     reg near;
 
     wire steal = candidate_valid & (|(candidate & request)) & (cooldown == 3'd0) & ~near;

@@ -152,13 +152,18 @@ module control_eth_registers #(
     assign reset_eth_written = write_ok & target_soft & write_data[6];
 
     // PHY reset, low through por and for PHY_RESET_CYCLES after it or a request
+    // phy_done is phy_timer == 0 kept as a register, so that the start, which
+    // comes from the far side of the transmitter, meets only one gate on its
+    // way to the timer's enables.
     reg        phy_pending;
     reg [20:0] phy_timer;
+    reg        phy_done;
 
     always @(posedge clk or posedge por) begin
         if (por) begin
             phy_pending   <= 1'b0;
             phy_timer     <= PHY_RESET_CYCLES;
+            phy_done      <= (PHY_RESET_CYCLES == 0);
             eth_phy_rst_n <= 1'b0;
         end else begin
             if (write_ok && target_phy && write_data[0])
@@ -166,10 +171,12 @@ module control_eth_registers #(
             if (reset_phy_start) begin
                 phy_pending <= 1'b0;
                 phy_timer   <= PHY_RESET_CYCLES;
-            end else if (phy_timer != 21'd0) begin
+                phy_done    <= (PHY_RESET_CYCLES == 0);
+            end else if (!phy_done) begin
                 phy_timer <= phy_timer - 21'd1;
+                phy_done  <= (phy_timer == 21'd1);
             end
-            eth_phy_rst_n <= (phy_timer == 21'd0) & ~reset_phy_start;
+            eth_phy_rst_n <= phy_done & ~reset_phy_start;
         end
     end
 

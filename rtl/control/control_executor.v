@@ -22,6 +22,7 @@ module control_executor (
     output reg         bus_start,
     output reg         bus_write,
     output reg  [15:0] bus_address,
+    output reg         bus_address_load,
     // A copy of the low address byte for the eth registers alone, whose
     // decode is deep and sits apart from the bus.
     (* keep *)
@@ -126,6 +127,7 @@ module control_executor (
             bus_start             <= 1'b0;
             bus_write             <= 1'b0;
             bus_address           <= 16'd0;
+            bus_address_load      <= 1'b0;
             register_address      <= 8'd0;
             bus_data              <= 32'd0;
             store_write           <= 1'b0;
@@ -155,6 +157,7 @@ module control_executor (
         end else begin
             request_done          <= 1'b0;
             bus_start             <= 1'b0;
+            bus_address_load      <= 1'b0;
             store_write           <= 1'b0;
             request_pulse         <= 1'b0;
             repeat_pulse          <= 1'b0;
@@ -225,8 +228,10 @@ module control_executor (
                 // The operation store answers two cycles after the address,
                 // so each word is asked for a cycle before READ and HEADER,
                 // the first in DECIDE or ANSWER and the second in READ.
-                READ:
-                    state <= HEADER;
+                READ: begin
+                    state            <= HEADER;
+                    bus_address_load <= 1'b1;
+                end
 
                 // The address goes on the bus a cycle before the access
                 // starts, so the eth registers can decode it ahead.

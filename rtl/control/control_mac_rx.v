@@ -48,6 +48,7 @@ module control_mac_rx #(
     reg [7:0] byte_data;
     reg       byte_sfd;
     reg       byte_preamble;
+    reg       byte_low_zero;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -57,6 +58,7 @@ module control_mac_rx #(
             byte_data     <= 8'd0;
             byte_sfd      <= 1'b0;
             byte_preamble <= 1'b0;
+            byte_low_zero <= 1'b1;
         end else begin
             byte_valid    <= arriving_valid;
             byte_end      <= arriving_end;
@@ -64,6 +66,7 @@ module control_mac_rx #(
             byte_data     <= arriving_data;
             byte_sfd      <= arriving_sfd;
             byte_preamble <= arriving_preamble;
+            byte_low_zero <= (arriving_data[6:0] == 7'd0);
         end
     end
 
@@ -220,7 +223,7 @@ module control_mac_rx #(
     // byte path
     reg         ending;
     reg         end_damaged;
-    reg [10:0]  final_length;
+    reg         size_bad;
     reg         room_short;
     reg  [16:0] field_reach;
     reg         framed;
@@ -238,7 +241,6 @@ module control_mac_rx #(
             state           <= IDLE;
             index           <= 11'd0;
             crc             <= 32'hFFFFFFFF;
-            head            <= 400'd0;
             previous        <= 8'd0;
             ip_sum          <= 20'd0;
             udp_sum         <= 28'd0;
@@ -264,7 +266,7 @@ module control_mac_rx #(
             write_slot      <= 1'b0;
             ending          <= 1'b0;
             end_damaged     <= 1'b0;
-            final_length    <= 11'd0;
+            size_bad        <= 1'b1;
             room_short      <= 1'b0;
             framed          <= 1'b0;
             ip_good         <= 1'b0;
@@ -313,7 +315,7 @@ module control_mac_rx #(
                         ending       <= 1'b1;
                         framed       <= 1'b0;
                         end_damaged  <= byte_error;
-                        final_length <= 11'd0;
+                        size_bad     <= 1'b1;
                     end
                 JUNK:
                     if (end_mark) begin
@@ -321,7 +323,7 @@ module control_mac_rx #(
                         ending       <= 1'b1;
                         framed       <= 1'b0;
                         end_damaged  <= byte_error;
-                        final_length <= 11'd0;
+                        size_bad     <= 1'b1;
                     end
                 default:
                     if (end_mark) begin
@@ -329,7 +331,7 @@ module control_mac_rx #(
                         ending       <= 1'b1;
                         framed       <= 1'b1;
                         end_damaged  <= byte_error;
-                        final_length <= too_long ? 11'd2047 : index;
+                        size_bad     <= too_long | (index < 11'd64) | (index > 11'd1518);
                     end else if (data_byte) begin
                         index         <= index + 11'd1;
                         flags_now     <= flags_next;
@@ -339,8 +341,6 @@ module control_mac_rx #(
                         crc           <= crc_next;
                         previous      <= byte_data;
                         receive_error <= receive_error | byte_error;
-                        if (flags_now[FLAG_HEAD])
-                            head <= {head[391:0], byte_data};
                         // The slot is picked just before the first operation
                         // byte, long after the previous frame was committed.
                         if (flags_now[FLAG_PICK]) begin
@@ -369,12 +369,34 @@ module control_mac_rx #(
                             operation_phase <= operation_phase + 3'd1;
                             operation_word  <= {operation_word[15:0], byte_data};
                             if (udp_inside &&
-                                ((operation_phase == 3'd0 && byte_data[6:0] != 7'd0) ||
-                                 (operation_phase == 3'd1 && byte_data != 8'd0)))
+                                ((operation_phase == 3'd0 && !byte_low_zero) ||
+                                 (operation_phase == 3'd1 && !(byte_low_zero && !byte_data[7]))))
                                 reserved_bad <= 1'b1;
                         end
                     end
             endcase
+        end
+    end
+
+    // kept header bytes
+    // The header shifts a cycle after its byte is taken, from a registered
+    // enable, because the enable drives 400 flip-flops and did not meet
+    // 167 MHz on grade 7 through the frame state. The kept bytes end at
+    // byte 49, and a frame shorter than 64 bytes fails its size check first,
+    // so the delay is never seen.
+    reg       head_take;
+    reg [7:0] head_byte;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            head_take <= 1'b0;
+            head_byte <= 8'd0;
+            head      <= 400'd0;
+        end else begin
+            head_take <= (state == FRAME) & data_byte & flags_now[FLAG_HEAD];
+            head_byte <= byte_data;
+            if (head_take)
+                head <= {head[391:0], head_byte};
         end
     end
 
@@ -491,40 +513,46 @@ module control_mac_rx #(
     end
 
     // end of frame, stage 1: each check on its own
-    reg [5:0]  failed;
-    reg        evaluate;
-    reg        good_arp;
+    // The outcome is registered here too, so that stage 2 takes a slot or
+    // the ARP reply from one register rather than from the six checks.
+    wire [5:0] checks;
+
+    assign checks[DROP_SIZE] = ~framed | end_damaged | receive_error | size_bad;
+
+    assign checks[DROP_FCS] = ~field_fcs;
+
+    assign checks[DROP_OTHER] = ~field_address | (field_arp ? ~field_arp_request :
+                                                  field_ip  ? ~field_udp_target : 1'b1);
+
+    assign checks[DROP_HEADER] = ~field_arp &
+                                 (~field_shape | room_short | ~ip_good | field_udp_long |
+                                  (~field_udp_zero & ~udp_good));
+
+    assign checks[DROP_PROTOCOL] = ~field_arp & (~field_protocol | reserved_bad);
+
+    assign checks[DROP_BUSY] = field_arp ? arp_valid : ~slot_ok;
+
+    reg [5:0] failed;
+    reg       evaluate;
+    reg       take_slot;
+    reg       take_arp;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            failed   <= 6'd0;
-            evaluate <= 1'b0;
-            good_arp <= 1'b0;
+            failed    <= 6'd0;
+            evaluate  <= 1'b0;
+            take_slot <= 1'b0;
+            take_arp  <= 1'b0;
         end else begin
-            evaluate <= ending;
-            good_arp <= field_arp;
-
-            failed[DROP_SIZE] <= ~framed | end_damaged | receive_error |
-                                 (final_length < 11'd64) | (final_length > 11'd1518);
-
-            failed[DROP_FCS] <= ~field_fcs;
-
-            failed[DROP_OTHER] <= ~field_address | (field_arp ? ~field_arp_request :
-                                                    field_ip  ? ~field_udp_target : 1'b1);
-
-            failed[DROP_HEADER] <= ~field_arp &
-                                   (~field_shape | room_short | ~ip_good | field_udp_long |
-                                    (~field_udp_zero & ~udp_good));
-
-            failed[DROP_PROTOCOL] <= ~field_arp & (~field_protocol | reserved_bad);
-
-            failed[DROP_BUSY] <= field_arp ? arp_valid : ~slot_ok;
+            evaluate  <= ending;
+            failed    <= checks;
+            take_slot <= ending & ~field_arp & (checks == 6'd0);
+            take_arp  <= ending & field_arp & (checks == 6'd0);
         end
     end
 
     // end of frame, stage 2: count, drop or take
     wire [5:0] first_failure = failed & ~(failed - 6'd1);
-    wire       accept        = evaluate & (failed == 6'd0);
 
     // slot fields
     reg [47:0] slot_mac      [0:1];
@@ -535,7 +563,7 @@ module control_mac_rx #(
     reg [7:0]  slot_count    [0:1];
 
     always @(posedge clk) begin
-        if (accept && !good_arp) begin
+        if (take_slot) begin
             slot_mac[write_slot]      <= source;
             slot_ip[write_slot]       <= source_ip;
             slot_port[write_slot]     <= source_port;
@@ -563,7 +591,7 @@ module control_mac_rx #(
                 committed[head_slot] <= 1'b0;
                 head_slot            <= ~head_slot;
             end
-            if (accept && !good_arp) begin
+            if (take_slot) begin
                 committed[write_slot] <= 1'b1;
                 if (!committed[head_slot])
                     head_slot <= write_slot;
@@ -571,7 +599,7 @@ module control_mac_rx #(
 
             if (arp_take)
                 arp_valid <= 1'b0;
-            if (accept && good_arp) begin
+            if (take_arp) begin
                 arp_valid      <= 1'b1;
                 arp_mac        <= source;
                 arp_sender_mac <= arp_sha;

@@ -113,6 +113,7 @@ module control_mac_tx #(
     reg [3:0]   pad_length;
     reg [15:0]  checksum;
     reg [5:0]   header_position;
+    reg [7:0]   header_lane;
     reg [11:0]  left;
     reg [9:0]   operation_byte;
     reg [9:0]   ahead_byte;
@@ -156,85 +157,48 @@ module control_mac_tx #(
     reg [55:0] header_groups;
     reg [2:0] header_high;
 
+    // header_lane is header_position[2:0] as a one-hot register, so the
+    // byte choice needs no decode of the counter. The bytes are listed from
+    // position 0.
+    function [7:0] pick(input [7:0] lane, input [63:0] bytes);
+        integer position;
+        begin
+            pick = 8'd0;
+            for (position = 0; position < 8; position = position + 1)
+                pick = pick | ({8{lane[position]}} & bytes[8 * (7 - position) +: 8]);
+        end
+    endfunction
+
     always @(posedge clk) begin
         header_high <= header_position[5:3];
-        case (header_position[2:0])
-            3'd0: header_groups[0 +: 8] <= mac[47:40];
-            3'd1: header_groups[0 +: 8] <= mac[39:32];
-            3'd2: header_groups[0 +: 8] <= mac[31:24];
-            3'd3: header_groups[0 +: 8] <= mac[23:16];
-            3'd4: header_groups[0 +: 8] <= mac[15:8];
-            3'd5: header_groups[0 +: 8] <= mac[7:0];
-            3'd6: header_groups[0 +: 8] <= MAC_ADDRESS[47:40];
-            3'd7: header_groups[0 +: 8] <= MAC_ADDRESS[39:32];
-            default: header_groups[0 +: 8] <= 8'd0;
-        endcase
-        case (header_position[2:0])
-            3'd0: header_groups[8 +: 8] <= MAC_ADDRESS[31:24];
-            3'd1: header_groups[8 +: 8] <= MAC_ADDRESS[23:16];
-            3'd2: header_groups[8 +: 8] <= MAC_ADDRESS[15:8];
-            3'd3: header_groups[8 +: 8] <= MAC_ADDRESS[7:0];
-            3'd4: header_groups[8 +: 8] <= 8'h08;
-            3'd5: header_groups[8 +: 8] <= is_arp ? 8'h06 : 8'd0;
-            3'd6: header_groups[8 +: 8] <= is_arp ? 8'd0 : 8'h45;
-            3'd7: header_groups[8 +: 8] <= is_arp ? 8'h01 : 8'd0;
-            default: header_groups[8 +: 8] <= 8'd0;
-        endcase
-        case (header_position[2:0])
-            3'd0: header_groups[16 +: 8] <= is_arp ? 8'h08 : ip_total[15:8];
-            3'd1: header_groups[16 +: 8] <= is_arp ? 8'd0 : ip_total[7:0];
-            3'd2: header_groups[16 +: 8] <= is_arp ? 8'h06 : 8'd0;
-            3'd3: header_groups[16 +: 8] <= is_arp ? 8'h04 : 8'd0;
-            3'd4: header_groups[16 +: 8] <= is_arp ? 8'd0 : 8'h40;
-            3'd5: header_groups[16 +: 8] <= is_arp ? 8'h02 : 8'd0;
-            3'd6: header_groups[16 +: 8] <= is_arp ? MAC_ADDRESS[47:40] : 8'd64;
-            3'd7: header_groups[16 +: 8] <= is_arp ? MAC_ADDRESS[39:32] : 8'd17;
-            default: header_groups[16 +: 8] <= 8'd0;
-        endcase
-        case (header_position[2:0])
-            3'd0: header_groups[24 +: 8] <= is_arp ? MAC_ADDRESS[31:24] : checksum[15:8];
-            3'd1: header_groups[24 +: 8] <= is_arp ? MAC_ADDRESS[23:16] : checksum[7:0];
-            3'd2: header_groups[24 +: 8] <= is_arp ? MAC_ADDRESS[15:8] : IP_ADDRESS[31:24];
-            3'd3: header_groups[24 +: 8] <= is_arp ? MAC_ADDRESS[7:0] : IP_ADDRESS[23:16];
-            3'd4: header_groups[24 +: 8] <= is_arp ? IP_ADDRESS[31:24] : IP_ADDRESS[15:8];
-            3'd5: header_groups[24 +: 8] <= is_arp ? IP_ADDRESS[23:16] : IP_ADDRESS[7:0];
-            3'd6: header_groups[24 +: 8] <= is_arp ? IP_ADDRESS[15:8] : ip[31:24];
-            3'd7: header_groups[24 +: 8] <= is_arp ? IP_ADDRESS[7:0] : ip[23:16];
-            default: header_groups[24 +: 8] <= 8'd0;
-        endcase
-        case (header_position[2:0])
-            3'd0: header_groups[32 +: 8] <= is_arp ? sender_mac[47:40] : ip[15:8];
-            3'd1: header_groups[32 +: 8] <= is_arp ? sender_mac[39:32] : ip[7:0];
-            3'd2: header_groups[32 +: 8] <= is_arp ? sender_mac[31:24] : UDP_PORT[15:8];
-            3'd3: header_groups[32 +: 8] <= is_arp ? sender_mac[23:16] : UDP_PORT[7:0];
-            3'd4: header_groups[32 +: 8] <= is_arp ? sender_mac[15:8] : port[15:8];
-            3'd5: header_groups[32 +: 8] <= is_arp ? sender_mac[7:0] : port[7:0];
-            3'd6: header_groups[32 +: 8] <= is_arp ? ip[31:24] : udp_length[15:8];
-            3'd7: header_groups[32 +: 8] <= is_arp ? ip[23:16] : udp_length[7:0];
-            default: header_groups[32 +: 8] <= 8'd0;
-        endcase
-        case (header_position[2:0])
-            3'd0: header_groups[40 +: 8] <= is_arp ? ip[15:8] : 8'd0;
-            3'd1: header_groups[40 +: 8] <= is_arp ? ip[7:0] : 8'd0;
-            3'd2: header_groups[40 +: 8] <= is_arp ? 8'd0 : 8'h53;
-            3'd3: header_groups[40 +: 8] <= is_arp ? 8'd0 : 8'h43;
-            3'd4: header_groups[40 +: 8] <= is_arp ? 8'd0 : 8'h01;
-            3'd5: header_groups[40 +: 8] <= is_arp ? 8'd0 : flags;
-            3'd6: header_groups[40 +: 8] <= is_arp ? 8'd0 : sequence_number[15:8];
-            3'd7: header_groups[40 +: 8] <= is_arp ? 8'd0 : sequence_number[7:0];
-            default: header_groups[40 +: 8] <= 8'd0;
-        endcase
-        case (header_position[2:0])
-            3'd0: header_groups[48 +: 8] <= 8'd0;
-            3'd1: header_groups[48 +: 8] <= is_arp ? 8'd0 : count;
-            3'd2: header_groups[48 +: 8] <= 8'd0;
-            3'd3: header_groups[48 +: 8] <= 8'd0;
-            3'd4: header_groups[48 +: 8] <= 8'd0;
-            3'd5: header_groups[48 +: 8] <= 8'd0;
-            3'd6: header_groups[48 +: 8] <= 8'd0;
-            3'd7: header_groups[48 +: 8] <= 8'd0;
-            default: header_groups[48 +: 8] <= 8'd0;
-        endcase
+        header_groups[0 +: 8] <= pick(header_lane, {
+            mac[47:40], mac[39:32], mac[31:24], mac[23:16], mac[15:8], mac[7:0], MAC_ADDRESS[47:40],
+            MAC_ADDRESS[39:32]});
+        header_groups[8 +: 8] <= pick(header_lane, {
+            MAC_ADDRESS[31:24], MAC_ADDRESS[23:16], MAC_ADDRESS[15:8], MAC_ADDRESS[7:0], 8'h08,
+            is_arp ? 8'h06 : 8'd0, is_arp ? 8'd0 : 8'h45, is_arp ? 8'h01 : 8'd0});
+        header_groups[16 +: 8] <= pick(header_lane, {
+            is_arp ? 8'h08 : ip_total[15:8], is_arp ? 8'd0 : ip_total[7:0], is_arp ? 8'h06 : 8'd0,
+            is_arp ? 8'h04 : 8'd0, is_arp ? 8'd0 : 8'h40, is_arp ? 8'h02 : 8'd0,
+            is_arp ? MAC_ADDRESS[47:40] : 8'd64, is_arp ? MAC_ADDRESS[39:32] : 8'd17});
+        header_groups[24 +: 8] <= pick(header_lane, {
+            is_arp ? MAC_ADDRESS[31:24] : checksum[15:8],
+            is_arp ? MAC_ADDRESS[23:16] : checksum[7:0],
+            is_arp ? MAC_ADDRESS[15:8] : IP_ADDRESS[31:24],
+            is_arp ? MAC_ADDRESS[7:0] : IP_ADDRESS[23:16],
+            is_arp ? IP_ADDRESS[31:24] : IP_ADDRESS[15:8],
+            is_arp ? IP_ADDRESS[23:16] : IP_ADDRESS[7:0], is_arp ? IP_ADDRESS[15:8] : ip[31:24],
+            is_arp ? IP_ADDRESS[7:0] : ip[23:16]});
+        header_groups[32 +: 8] <= pick(header_lane, {
+            is_arp ? sender_mac[47:40] : ip[15:8], is_arp ? sender_mac[39:32] : ip[7:0],
+            is_arp ? sender_mac[31:24] : UDP_PORT[15:8], is_arp ? sender_mac[23:16] : UDP_PORT[7:0],
+            is_arp ? sender_mac[15:8] : port[15:8], is_arp ? sender_mac[7:0] : port[7:0],
+            is_arp ? ip[31:24] : udp_length[15:8], is_arp ? ip[23:16] : udp_length[7:0]});
+        header_groups[40 +: 8] <= pick(header_lane, {
+            is_arp ? ip[15:8] : 8'd0, is_arp ? ip[7:0] : 8'd0, is_arp ? 8'd0 : 8'h53,
+            is_arp ? 8'd0 : 8'h43, is_arp ? 8'd0 : 8'h01, is_arp ? 8'd0 : flags,
+            is_arp ? 8'd0 : sequence_number[15:8], is_arp ? 8'd0 : sequence_number[7:0]});
+        header_groups[48 +: 8] <= pick(header_lane, {8'd0, is_arp ? 8'd0 : count, 48'd0});
     end
 
     wire [7:0] header_ahead = header_groups[8*header_high +: 8];
@@ -313,6 +277,7 @@ module control_mac_tx #(
             sum_address     <= 20'd0;
             sum_total       <= 20'd0;
             header_position <= 6'd0;
+            header_lane     <= 8'd1;
             left            <= 12'd0;
             operation_byte  <= 10'd0;
             ahead_byte      <= 10'd2;
@@ -406,6 +371,7 @@ module control_mac_tx #(
                     ahead_byte     <= 10'd2;
                     crc            <= 32'hFFFFFFFF;
                     header_position <= 6'd0;
+                    header_lane     <= 8'd1;
                 end
 
                 // the header byte is selected a cycle ahead, so the position
@@ -418,6 +384,7 @@ module control_mac_tx #(
                         state           <= HEADER;
                         left            <= 12'd48;
                         header_position <= 6'd1;
+                        header_lane     <= 8'd2;
                     end
                 end
 
@@ -426,6 +393,7 @@ module control_mac_tx #(
                     stage_kind  <= KIND_DATA;
                     stage_byte      <= header_ahead;
                     header_position <= header_position + 6'd1;
+                    header_lane     <= {header_lane[6:0], header_lane[7]};
                     left        <= left - 12'd1;
                     if (part_end) begin
                         state <= after_header;

@@ -557,7 +557,11 @@ module control_port #(
 
     wire        bus_start;
     wire        bus_write;
+    // the bus takes its page from the operation word a cycle earlier
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] bus_address;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        bus_address_load;
     wire [7:0]  register_address;
     wire [31:0] bus_data;
     wire        bus_done;
@@ -606,6 +610,7 @@ module control_port #(
         .bus_start            (bus_start),
         .bus_write            (bus_write),
         .bus_address          (bus_address),
+        .bus_address_load     (bus_address_load),
         .register_address     (register_address),
         .bus_data             (bus_data),
         .bus_done             (bus_done),
@@ -652,7 +657,9 @@ module control_port #(
         .por               (por_eth),
         .start             (bus_start),
         .write             (bus_write),
-        .address           (bus_address),
+        .address           (bus_address[10:0]),
+        .address_ahead     (operation_data[15:6]),
+        .address_load      (bus_address_load),
         .write_data        (bus_data),
         .done              (bus_done),
         .status            (bus_status),
