@@ -212,10 +212,10 @@ module control_mac_rx #(
     wire [19:0] ip_add  = flags_now[FLAG_IP] ? {4'd0, word} : 20'd0;
     // The UDP addend is the word (pseudo-header and UDP bytes), twice the word
     // (the length, which the pseudo-header repeats) or a last odd byte. Its
-    // selects are one-hot registers, so the 28-bit adder sees one LUT level.
-    wire [27:0] udp_add = ({12'd0, word} & {28{add_word}}) |
-                          ({11'd0, word, 1'b0} & {28{add_double}}) |
-                          ({12'd0, byte_data, 8'd0} & {28{add_last}});
+    // selects are one-hot registers.
+    wire [16:0] udp_add = ({1'd0, word} & {17{add_word}}) |
+                          ({word, 1'b0} & {17{add_double}}) |
+                          ({1'd0, byte_data, 8'd0} & {17{add_last}});
 
     wire       inside_next = flags_now[FLAG_EARLY] | ~udp_left_zero;
     wire       last_next   = index[0] & ~flags_now[FLAG_EARLY] & udp_left_one;
@@ -243,7 +243,6 @@ module control_mac_rx #(
             crc             <= 32'hFFFFFFFF;
             previous        <= 8'd0;
             ip_sum          <= 20'd0;
-            udp_sum         <= 28'd0;
             udp_length      <= 16'd0;
             udp_operations  <= 13'h1FFE;
             udp_left        <= 16'd0;
@@ -287,7 +286,6 @@ module control_mac_rx #(
                             index           <= 11'd0;
                             crc             <= 32'hFFFFFFFF;
                             ip_sum          <= 20'd0;
-                            udp_sum         <= 28'd17;
                             udp_length      <= 16'd0;
                             udp_operations  <= 13'h1FFE;
                             udp_left        <= 16'd0;
@@ -348,7 +346,6 @@ module control_mac_rx #(
                             slot_ok    <= ~(committed[0] & committed[1]);
                         end
                         ip_sum  <= ip_sum + ip_add;
-                        udp_sum <= udp_sum + udp_add;
                         if (flags_now[FLAG_LENGTH]) begin
                             udp_length     <= word;
                             udp_operations <= word[15:3] - 13'd2;
@@ -375,6 +372,27 @@ module control_mac_rx #(
                         end
                     end
             endcase
+        end
+    end
+
+    // UDP sum
+    // The addend is registered before it is added, so the 28-bit carry chain
+    // starts at flip-flops. The sum then lags the bytes by a cycle, which the
+    // end mark never sees: the FCS follows the last UDP byte, and a UDP length
+    // that reaches past the IPv4 packet or the frame fails the header check
+    // with or without the sum.
+    reg [16:0] udp_addend;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            udp_addend <= 17'd0;
+            udp_sum    <= 28'd0;
+        end else begin
+            udp_addend <= (state == FRAME && data_byte) ? udp_add : 17'd0;
+            if ((state == IDLE || state == PREAMBLE) && data_byte && byte_sfd)
+                udp_sum <= 28'd17;
+            else
+                udp_sum <= udp_sum + {11'd0, udp_addend};
         end
     end
 
