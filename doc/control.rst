@@ -75,6 +75,9 @@ Structure
    * - ``control_counter_bank``
      - core, out, eth
      - counters of one clock in block RAM, with their prescalers
+   * - ``control_block_ram``
+     - any
+     - 32-bit block RAM read through the DP16KD output register
    * - ``control_counter``, ``control_crc32``
      - any
      - ``CLUSTERS``, one CRC byte step
@@ -307,13 +310,22 @@ a table indexed by the byte count, so they need no carry chains. The table gives
 the flags of the byte after next, so the flags of the byte being taken and of
 the one after it are both registers. The UDP byte count keeps three flags beside
 it (0, 1 and 2 bytes left), and the checksum selects of the next byte are worked
-out from these flags rather than from a compare of the count. From byte 50
+out from these flags rather than from a compare of the count. The UDP addend
+is registered before it goes into the sum, so the sum lags the bytes by a
+cycle. The end mark never sees that lag, because the FCS follows the last UDP
+byte, and a UDP length that reaches past the IPv4 packet or the frame fails
+the header check anyway. The kept header shifts a cycle after its byte, from a
+registered enable, because the enable drives 400 flip-flops. From byte 50
 on, the reserved bits of each operation are checked as they pass and
 the operation words are written into the receive slot. The field compares are
-registered in the end mark's cycle, every check of the frame table in *Ports
-and registers* is formed on its own in the next cycle, and the cycle after that
-counts the frame, counts the first failing cause in the order of the drop
-counters and commits the slot or the ARP reply. The next frame's bytes only
+registered in the end mark's cycle (the two length-room compares, the size
+check and the checksum folds from registers that settle earlier), every check
+of the frame table in *Ports and registers* is formed on its own in the next
+cycle together with the frame's outcome, and the cycle after that counts the
+frame, counts the first failing cause in the order of the drop counters and
+commits the slot or the ARP reply. A frame shorter than 64 bytes fails the
+size check, which comes first, so the values that settle early are always
+settled when they count. The next frame's bytes only
 reach the kept header after that, because its SFD comes first. Fields
 are taken at their offsets for a 20-byte IPv4 header, so a frame with options
 that also has a wrong address counts as ``RX_DROP_OTHER``.
@@ -379,11 +391,10 @@ decode their write targets, the status, the word of the constant registers and
 a select line for each variable register from it into registers in that cycle,
 so the access cycle only gates the writes and ORs the selected values. The eth
 registers get their own copy of the low address byte, because that decode sits
-apart from the bus. A spy word passes two registers after its block RAM,
-whose output comes 4.3 ns into the cycle (5.05 ns on grade 7). The first of
-them drives nothing else, so it can be placed next to the RAM. The second,
-like the eth registers' answer, holds zero outside the cycle in which it is
-taken, so the bus ORs them without a select. The reply data is the value read, or the value
+apart from the bus. A spy word leaves its block RAM through the cell's own
+output register (*Block RAM output registers*, below) and then passes one
+fabric register, which like the eth registers' answer holds zero outside the
+cycle in which it is taken, so the bus ORs them without a select. The reply data is the value read, or the value
 written whatever the status. The bus keeps the last word that it gathered and
 does not clear it, and the engine writes zero data for any status but 0. The
 data field of a read request is ignored.
@@ -402,14 +413,15 @@ transmitter computes the IPv4 header checksum over three cycles, sends the 50
 header bytes (42 for ARP, then zeros), then the operations from the reply slot
 and zero padding to 60 bytes, then the FCS. A header byte is picked from the
 frame's fields by its position, in two registered steps: each group of eight
-positions picks its byte by the low bits of the position, and the next cycle
+positions picks its byte by the low bits of the position, which a one-hot
+register beside the position counter gives without a decode, and the next cycle
 chooses the group.
 Each part is counted down on its own from its length less two, so its last
 byte is the one at which the counter turns negative and the end of a part is
 the counter's sign bit. The CRC is stepped in an output stage
 apart from the byte select. The reply slot is read two bytes ahead, from a byte
 counter kept two ahead of the one sent, because
-its word passes a second register after the block RAM. A frame is 8 bytes
+its word comes through the block RAM's output register. A frame is 8 bytes
 of preamble and SFD, at least 60 bytes of data and 4 of FCS, then 12 idle
 cycles. The largest reply, 128 operations, is 1,074 data bytes plus the FCS,
 1,078 bytes as specified.
@@ -423,11 +435,12 @@ Register bus and bridges
 ------------------------
 
 The bus decodes each address to the eth registers, a spy window, a bridge or
-nothing (status 1 at once). It registers that decode in the cycle before the
-access starts, from the address and write bit that the engine has already put
-on it, and with it whether the access writes a spy window and the busy flag
-of the addressed spy, so the start decides from registered flags through one
-gate. For a bridged block it checks the domain first:
+nothing (status 1 at once). The page of the address (eth, one of the spies
+or one of the domains) is decoded from the operation word as the engine loads
+the address, two cycles before the access starts. In the next cycle the bus
+registers the rest of the decode from it, with whether the access writes a spy
+window and the busy flag of the addressed spy, so the start decides from
+registered flags through one gate. For a bridged block it checks the domain first:
 blocked gives status 5, in reset gives status 3, and only then is the access
 forwarded. "In reset" is the domain's ``SOFT_RESET`` bit or its reset level
 seen through a ``sync_bit``, so every access after a soft-reset write gets
@@ -625,7 +638,10 @@ Two rules keep the RAM consistent and bound the prescalers:
   round-robin pointer (next - 4 to next + 3). The bank judges that window a
   cycle ahead, from the request that becomes the candidate and the pointer of
   that cycle, and the pointer can move on by one meanwhile, so the window it
-  applies is next - 4 to next + 4 and costs a steal at most nine cycles.
+  applies is next - 4 to next + 4 and costs a steal at most nine cycles. The
+  window of every requester is worked out from its own index, and the
+  priority choice only selects one of them, so a far end's request does not
+  pass the subtractor.
 
 An LFSR of K bits counts at most 2^K - 2 increments between two samples, so the
 longest gap between two samples of one counter, in cycles, must not exceed that.
@@ -674,9 +690,50 @@ out, ``rst_eth`` in eth), so a core reset does not stop the sweep of the rx
 counters, and an answer on its way still reaches its far end.
 
 The RAM is inferred with ``no_rw_check``, because a read and a write of one
-address never meet under the second rule. The receive and reply slots of the MAC
-carry the same attribute, because the MAC never reads the slot that it writes.
-Without it, yosys adds about 40 LUTs of bypass per RAM.
+address never meet under the second rule. Without it, yosys adds about 40 LUTs
+of bypass per RAM. The MAC's receive and reply slots need no bypass either,
+because the MAC never reads the slot that it writes, and they are placed by
+hand (next section).
+
+Block RAM output registers
+--------------------------
+
+A DP16KD without its output register puts its data out 4.26 ns after the
+clock on grade 8 and 5.05 ns on grade 7, which leaves less than a nanosecond
+of routing in a 167 MHz cycle. So the eth read ports of the five spies and of
+the MAC's receive and reply slots read through the cell's own output register
+(``REGMODE "OUTREG"``), which costs a cycle of latency. yosys never maps a
+register onto it, so ``control_block_ram`` places the cells by hand, four
+9-bit cells for the 2,048 words of a spy and one 36-bit cell for the 512 words
+of a slot RAM. In the 36-bit mode the read half is port B, and both
+``REGMODE_A`` and ``REGMODE_B`` are set, because nextpnr times ``DOA`` by the
+first and ``DOB`` by the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Read path before
+     - Read path now
+   * - spy window
+     - cell, two fabric registers
+     - cell, output register, one fabric register
+   * - reply slot
+     - cell, one fabric register
+     - cell, output register
+   * - receive slot
+     - cell
+     - cell, output register
+
+The spies and the transmitter lose a fabric register, so their latency is
+unchanged. The engine takes the receive slots' extra cycle by putting each
+word's address out a cycle earlier: the first word of an operation in
+``DECIDE`` or ``ANSWER`` and the second in ``READ``. An operation still takes
+eight eth cycles at least, and nothing changes at the pins.
+
+The core counter bank keeps its inferred block RAMs without the output
+register, since their outputs pass a register anyway (stage 3 above) and the
+core clock has room for it.
 
 Spy buffers
 -----------
@@ -692,7 +749,10 @@ In a capture cycle an arm applies first (address 0, wrapped clear, capturing),
 then the word of that cycle is captured, then a trigger or the post-trigger
 count can freeze the spy, and a freeze applies last. So a word and a freeze in
 one cycle keep the word, and a trigger word and a freeze give no post-trigger
-words, as *Ports and registers* requires. A freeze acts only on a running spy.
+words, as *Ports and registers* requires. The capture side works out every next value
+twice, for a cycle without an arm and for an arm cycle, and the synchronized
+arm only picks between the two at the end. It used to pass the whole capture
+and trigger logic, nine LUTs, and that missed 133 MHz on grade 7. A freeze acts only on a running spy.
 A reset of the capture domain freezes a running spy and leaves an idle one
 idle. During that reset the toggles are not read, so an arm takes effect in the
 first cycle after the reset.
@@ -894,6 +954,17 @@ words and the clock rate are checked by property rather than by value.
        once after
      - each read equals the number of counting cycles before its take cycle,
        less the last one for a core or rx counter
+
+The same script runs ``tests/unit/block_ram_tb.v`` twice, once on the
+simulation model of the hand-placed block RAM (``sim/ecp5/DP16KD.v``) and once
+on the netlist testbench's model (``tb/netlist/DP16KD.v``). It checks the read
+latency with and without the output register, the clock enables ``CE`` and
+``OCE`` and the 36-bit lane enables against its own copy of the contents, at
+9 bits on two clocks and at 36 bits on one. It failed on models whose outputs
+ignore ``OUTREG`` (5,678 of 14,000 checks wrong), on a model whose output
+register ignores ``OCE`` (700 wrong), and the netlist model from before this
+change stops on ``OUTREG``. The netlist smoke test lists only the netlist
+model, so that the cell is described once there.
 
 The checks were seen to fail on bad inputs: a wrong expected ID, a near end
 that never reports a blocked domain, a 16-cycle time-out, a MAC that skips the

@@ -49,6 +49,7 @@ module control_mac_rx #(
     reg       byte_sfd;
     reg       byte_preamble;
     reg       byte_low_zero;
+    reg [2:0] byte_small;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -59,6 +60,7 @@ module control_mac_rx #(
             byte_sfd      <= 1'b0;
             byte_preamble <= 1'b0;
             byte_low_zero <= 1'b1;
+            byte_small    <= 3'd0;
         end else begin
             byte_valid    <= arriving_valid;
             byte_end      <= arriving_end;
@@ -67,6 +69,7 @@ module control_mac_rx #(
             byte_sfd      <= arriving_sfd;
             byte_preamble <= arriving_preamble;
             byte_low_zero <= (arriving_data[6:0] == 7'd0);
+            byte_small    <= {arriving_data == 8'd8, arriving_data == 8'd7, arriving_data == 8'd6};
         end
     end
 
@@ -181,6 +184,7 @@ module control_mac_rx #(
     // udp_inside and the UDP addend's selects belong to the byte being taken
     // and are set one byte ahead from the count that udp_left will have then.
     wire [15:0] word        = {previous, byte_data};
+    reg         previous_zero;
     reg  [15:0] udp_left;
     reg         udp_inside;
     reg         add_word;
@@ -200,11 +204,13 @@ module control_mac_rx #(
 
     // At the length byte the count is compared through the length itself, so
     // the new byte does not pass the subtractor on its way to the flags.
-    wire udp_left_zero = flags_now[FLAG_LENGTH] ? (word == 16'd6) :
+    // The compares of the length with 6, 7 and 8 come from flags taken as
+    // the bytes arrive.
+    wire udp_left_zero = flags_now[FLAG_LENGTH] ? (previous_zero & byte_small[0]) :
                          udp_step ? udp_one : udp_empty;
-    wire udp_left_one  = flags_now[FLAG_LENGTH] ? (word == 16'd7) :
+    wire udp_left_one  = flags_now[FLAG_LENGTH] ? (previous_zero & byte_small[1]) :
                          udp_step ? udp_two : udp_one;
-    wire udp_left_two  = flags_now[FLAG_LENGTH] ? (word == 16'd8) :
+    wire udp_left_two  = flags_now[FLAG_LENGTH] ? (previous_zero & byte_small[2]) :
                          udp_step ? (udp_left == 16'd3) : udp_two;
 
     // The IPv4 header sums ten words and the UDP sum at most 760, so 20 and
@@ -242,6 +248,7 @@ module control_mac_rx #(
             index           <= 11'd0;
             crc             <= 32'hFFFFFFFF;
             previous        <= 8'd0;
+            previous_zero   <= 1'b1;
             ip_sum          <= 20'd0;
             udp_length      <= 16'd0;
             udp_operations  <= 13'h1FFE;
@@ -338,6 +345,7 @@ module control_mac_rx #(
                             too_long <= 1'b1;
                         crc           <= crc_next;
                         previous      <= byte_data;
+                        previous_zero <= byte_low_zero & ~byte_data[7];
                         receive_error <= receive_error | byte_error;
                         // The slot is picked just before the first operation
                         // byte, long after the previous frame was committed.
