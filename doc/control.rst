@@ -325,8 +325,8 @@ cycle together with the frame's outcome, and the cycle after that counts the
 frame, counts the first failing cause in the order of the drop counters and
 commits the slot or the ARP reply. A frame shorter than 64 bytes fails the
 size check, which comes first, so the values that settle early are always
-settled when they count. The next frame's bytes only
-reach the kept header after that, because its SFD comes first. Fields
+settled when they count. The next frame's bytes only reach the kept header
+after that, because its SFD comes first. Fields
 are taken at their offsets for a 20-byte IPv4 header, so a frame with options
 that also has a wrong address counts as ``RX_DROP_OTHER``.
 
@@ -394,8 +394,8 @@ registers get their own copy of the low address byte, because that decode sits
 apart from the bus. A spy word leaves its block RAM through the cell's own
 output register (*Block RAM output registers*, below) and then passes one
 fabric register, which like the eth registers' answer holds zero outside the
-cycle in which it is taken, so the bus ORs them without a select. The reply data is the value read, or the value
-written whatever the status. The bus keeps the last word that it gathered and
+cycle in which it is taken, so the bus ORs them without a select. The reply
+data is the value read, or the value written whatever the status. The bus keeps the last word that it gathered and
 does not clear it, and the engine writes zero data for any status but 0. The
 data field of a read request is ignored.
 
@@ -440,8 +440,8 @@ or one of the domains) is decoded from the operation word as the engine loads
 the address, two cycles before the access starts. In the next cycle the bus
 registers the rest of the decode from it, with whether the access writes a spy
 window and the busy flag of the addressed spy, so the start decides from
-registered flags through one gate. For a bridged block it checks the domain first:
-blocked gives status 5, in reset gives status 3, and only then is the access
+registered flags through one gate. For a bridged block it checks the domain
+first: blocked gives status 5, in reset gives status 3, and only then is the access
 forwarded. "In reset" is the domain's ``SOFT_RESET`` bit or its reset level
 seen through a ``sync_bit``, so every access after a soft-reset write gets
 status 3 until the release has been seen. ``DOMAIN_STATUS`` [5:0] shows the
@@ -700,7 +700,8 @@ Block RAM output registers
 
 A DP16KD without its output register puts its data out 4.26 ns after the
 clock on grade 8 and 5.05 ns on grade 7, which leaves less than a nanosecond
-of routing in a 167 MHz cycle. So the eth read ports of the five spies and of
+of routing in a 167 MHz cycle. With the register it is 0.74 and 0.86 ns. So
+the eth read ports of the five spies and of
 the MAC's receive and reply slots read through the cell's own output register
 (``REGMODE "OUTREG"``), which costs a cycle of latency. yosys never maps a
 register onto it, so ``control_block_ram`` places the cells by hand, four
@@ -749,11 +750,11 @@ In a capture cycle an arm applies first (address 0, wrapped clear, capturing),
 then the word of that cycle is captured, then a trigger or the post-trigger
 count can freeze the spy, and a freeze applies last. So a word and a freeze in
 one cycle keep the word, and a trigger word and a freeze give no post-trigger
-words, as *Ports and registers* requires. The capture side works out every next value
-twice, for a cycle without an arm and for an arm cycle, and the synchronized
-arm only picks between the two at the end. It used to pass the whole capture
-and trigger logic, nine LUTs, and that missed 133 MHz on grade 7. A freeze acts only on a running spy.
-A reset of the capture domain freezes a running spy and leaves an idle one
+words, as *Ports and registers* requires. The capture side works out every
+next value twice, for a cycle without an arm and for an arm cycle, and the
+synchronized arm only picks between the two at the end. It used to pass the
+whole capture and trigger logic, nine LUTs, and that missed 133 MHz on
+grade 7. A freeze acts only on a running spy. A reset of the capture domain freezes a running spy and leaves an idle one
 idle. During that reset the toggles are not read, so an arm takes effect in the
 first cycle after the reset.
 
@@ -846,16 +847,15 @@ Resets
 Size and timing
 ---------------
 
-Synthesized with ``CORES`` at 12, the unit takes 5,852 LUT sites (4,890 LUT4
-and 481 CCU2C) in the flattened synthesis of the timing runs and 6,101 with
-``-noflatten``, and nextpnr packs it into 6,528 TRELLIS_COMB. That is about the
-budget of 6,000 beside the pool of 12 cores, but well over the 4,000 that we
-aimed at so that the 12-core top level can route. It also takes 55
-TRELLIS_DPR16X4 (the MAC's slot fields, the elastic FIFO and the out and eth
-counter banks), 6,157 flip-flops and 25 block RAMs: 20 in the spies, one each
-for the receive and reply slots, and three for the core counter bank (two for
-the words, one for the LFSR position table). Before the counter banks it took
-about 17,700 LUT sites.
+Synthesized with ``CORES`` at 12, the unit takes 5,970 LUT sites (4,950 LUT4
+and 510 CCU2C) in the flattened synthesis of the timing runs, and nextpnr
+packs it into 6,670 TRELLIS_COMB. That is about the budget of 6,000 beside the
+pool of 12 cores, but well over the 4,000 that we aimed at so that the 12-core
+top level can route. It also takes 55 TRELLIS_DPR16X4 (the MAC's slot fields,
+the elastic FIFO and the out and eth counter banks), 6,610 flip-flops and 25
+block RAMs: 20 in the spies, one each for the receive and reply slots, and
+three for the core counter bank (two for the words, one for the LFSR position
+table). Before the counter banks it took about 17,700 LUT sites.
 
 Most of what is left is set by the register map. The core bank alone is about
 1,100 LUT sites. Its sample mux picks 8 bits of one of 110 prescalers and
@@ -864,12 +864,12 @@ needs, and the prescalers and the pipeline take the rest. The read muxes of
 the core and eth registers and of the bus come next, and they too are set by
 the number of register bits they select from.
 
-Alone on grade 8 the eth domain runs at 168 to 173 MHz on three of seeds 1 to
-4 and at 156 MHz on the fourth, so it meets a third above its clock on three.
-The core, out and receive domains are a third above their clocks on all four.
-On grade 7, seed 1, eth reaches 128 MHz and the worst receive clock 132.6 MHz,
-just short of its aim of 133. The run record *Control port, out-of-context
-timing* has the figures, the changes that got there and what is left.
+Alone, the eth domain reaches 173.91, 167.67 and 161.13 MHz on grade 7
+seeds 1 to 3 and 194.21 and 191.24 MHz on grade 8 seeds 1 and 2, so it is a
+third above its clock on all of them but grade 7 seed 3. The core, out and
+receive domains are a third above their clocks on all five. The run record
+*Control port, out-of-context timing* has the figures, the changes that got
+there and what is left.
 
 Verification
 ------------
@@ -962,9 +962,12 @@ latency with and without the output register, the clock enables ``CE`` and
 ``OCE`` and the 36-bit lane enables against its own copy of the contents, at
 9 bits on two clocks and at 36 bits on one. It failed on models whose outputs
 ignore ``OUTREG`` (5,678 of 14,000 checks wrong), on a model whose output
-register ignores ``OCE`` (700 wrong), and the netlist model from before this
-change stops on ``OUTREG``. The netlist smoke test lists only the netlist
-model, so that the cell is described once there.
+register ignores ``OCE`` (700 wrong), and on a netlist model that stops on
+any mode but ``NOREG``. The netlist smoke test lists only the netlist model,
+so that the cell is described once there. The control bench itself fails on
+an engine that asks for the operation words at the old time, one cycle too
+late for the output register (a reply differs in the eth reset case and the
+bench runs into its time limit).
 
 The checks were seen to fail on bad inputs: a wrong expected ID, a near end
 that never reports a blocked domain, a 16-cycle time-out, a MAC that skips the

@@ -484,3 +484,121 @@ Not checked: grade 7 beyond seeds 1 to 3, grade 8 beyond seeds 1 and 2, hold, th
 routed delays of the crossings, the RGMII pins (stand-ins here), and the port
 in the full image, so whether the transmitter path of the grade-7 image is
 gone there is not known.
+
+## Block RAM output registers on grade 7
+
+The previous section left clk_eth at 153 to 157 MHz on grade 7, against the
+aim of 167 MHz, with its worst paths starting at DP16KD outputs that have no
+output register. Those RAMs now read through the cell's own output register
+(`REGMODE "OUTREG"`), placed by hand in `control_block_ram` because yosys
+never maps a register onto it. doc/control.rst, *Block RAM output registers*,
+describes the cells and where the extra cycle went. nextpnr puts the
+registered output at 0.86 ns after the clock on grade 7 and 0.74 ns on
+grade 8, against 5.05 and 4.26 ns without the register. We took these figures
+from a small design with one 36-bit cell, run out of context in both modes.
+
+The synthesis, the stand-ins and the place-and-route command are those of
+the previous section (`CORES` at 12, static placer, `--freq 167`,
+`--speed 7` or `--speed 8`). As a baseline on this tree we reran grade 7
+seed 1 on commit `8375b8a`, whose control port is the source of the previous
+section's final row. The synthesis came out at the same 4,906 LUT4, 494 CCU2C
+and 6,760 flip-flops, and every clock reached the same figure as recorded
+there (eth 155.57, core 114.06, out 143.47, worst rx 123.08 MHz), so the other
+seeds' "before" figures below are taken from that row.
+
+With the output registers alone, grade 7 seed 1 gave 151.52 MHz for eth. The
+RAM paths had left the report and logic paths of 6.2 to 6.8 ns took their
+place, most of them inside the receive MAC, with 4 to 5.5 ns of routing each.
+As before, we cut each run's worst eth path and ran again, on two seeds at a
+time:
+
+| Worst eth path | Fix |
+|---|---|
+| MAC: the two length-room compares from the field registers into the header check (6.60 ns) | the compares taken from registers that settle before the end mark |
+| bus: the engine's address register through the page decode into the domain checks (6.68 ns) | the page decoded from the operation word as the engine loads the address |
+| transmitter: the header position counter through the byte choice (6.41 ns) | a one-hot lane register beside the counter |
+| MAC: the frame checks through the accept into the slot commit (6.38 ns) | the outcome registered with the checks |
+| MAC: the arriving byte through the reserved-bit check into its enable (6.34 ns) | a flag of a clear low byte taken on arrival |
+| MAC: the frame state into the enable of the 400-bit kept header (6.27 ns, 3.70 ns of routing) | the header shifted a cycle later from a registered enable |
+| eth registers: the PHY reset start from the transmitter through the timer's zero compare (6.20 ns, 3.07 ns of routing) | the timer's zero kept as a register |
+| MAC: the arriving byte through the UDP addend into the 28-bit sum (6.58 ns, and 6.02 ns on grade 8 seed 1) | the addend registered, the sum a cycle behind the bytes |
+| MAC: the length byte through a 16-bit compare into the UDP byte-count flags (7.14 ns, 5.22 ns of routing) | compares with 6, 7 and 8 from flags taken on arrival |
+
+The receive clock's miss on grade 7 seed 1 was spy 2's capture state, nine
+LUTs from the synchronized arm. The capture side now forms every next value
+for a cycle with and one without an arm and lets the arm pick last. The
+first run with it had every receive clock at 175 MHz or more on grade 7. One
+core path came up on the way (grade 7 seed 2, 103.97 MHz against 107): a far
+end's request through the core bank's priority choice into the subtractor of
+the steal window. The bank now works out the window of every requester beside
+the choice.
+
+Between runs whose changes were elsewhere, eth on grade 7 moved from 140 to
+175 MHz, so each row of the table above was judged by its own path, not by
+the figure. The eth figures of the intermediate sources on grade 7 were
+151.52 (output registers alone), 149.68 and 156.10, 174.49 and 156.81,
+160.57 and 157.78, 159.52 and 167.34, 162.50 and 161.34, 152.02, 146.24 and
+164.99, and 147.91, 140.11 and 169.72 MHz, the last one with grade 8 at
+174.09 and 163.16 MHz.
+
+Results of commit `8375b8a` (before) and of commit `06bc1d0` (after), in MHz.
+The aims are each clock plus a third.
+
+| Clock | Aim | G7 seed 1 | G7 seed 2 | G7 seed 3 | G8 seed 1 | G8 seed 2 |
+|---|---|---|---|---|---|---|
+| clk_eth, before | 167 | 155.57 | 156.67 | 153.30 | 180.12 | 182.38 |
+| clk_eth, after | 167 | 173.91 | 167.67 | 161.13 | 194.21 | 191.24 |
+| clk_core, before | 107 | 114.06 | 115.75 | 114.53 | 123.27 | 143.25 |
+| clk_core, after | 107 | 135.41 | 125.47 | 128.35 | 160.18 | 141.04 |
+| clk_out, before | 133 | 143.47 | 140.71 | 146.95 | 172.21 | 174.25 |
+| clk_out, after | 133 | 172.62 | 140.67 | 161.66 | 183.02 | 187.65 |
+| clk_rx[0] to [3] worst, before | 133 | 123.08 | 135.76 | 144.65 | 161.66 | 153.40 |
+| clk_rx[0] to [3] worst, after | 133 | 158.03 | 168.49 | 156.69 | 186.60 | 183.96 |
+| eth_rxc, before | 167 | 256.08 | 271.00 | 272.85 | 305.62 | 312.79 |
+| eth_rxc, after | 167 | 245.88 | 243.49 | 279.96 | 286.70 | 307.13 |
+
+```
+Info: Max frequency for clock   'clk_eth': 173.91 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'clk_eth': 167.67 MHz (PASS at 167.00 MHz)
+ERROR: Max frequency for clock   'clk_eth': 161.13 MHz (FAIL at 167.00 MHz)
+Info: 1.71 ns logic, 4.50 ns routing
+```
+
+So eth meets 167 MHz on grade 7 seeds 1 and 2 and on both grade-8 seeds, and
+misses it on grade 7 seed 3 by 5.9 MHz. That path runs inside the
+transmitter, from its state register through the choice of the next part's
+length into the part counter `left` (6.21 ns, six LUTs), and it was not cut.
+The worst eth paths of seeds 1 and 2 of grade 7 lie there too. Every receive
+clock meets its aim of 133 MHz on all five runs, as do core (107) and out
+(133). The core clock is higher than before on every run but grade 8 seed 2,
+and out is higher or level. eth_rxc stays far above its aim.
+
+The unit went from 4,906 LUT4, 494 CCU2C and 6,760 flip-flops to 4,950 LUT4,
+510 CCU2C and 6,610 flip-flops in the flattened synthesis, and nextpnr packs
+it into 6,670 TRELLIS_COMB against 6,578. The flip-flops that left are the
+fabric registers behind the spy and reply-slot RAMs (192), and the new ones
+are the page decode, the header lane, the registered addends, flags and
+enables. It still takes 25 DP16KD: the 20 of the spies and the 2 slot RAMs
+now with the output register, and the 3 of the core counter bank without it.
+
+On commit `06bc1d0` these pass: `python3 tests/run_all.py --only control
+--jobs 2` (8 passed: the unit bench with the block RAM check on both models,
+and the top cases `control_timeout`, `control_eth_reset`,
+`control_eth_reset_cut`, `control_cluster_spy`, `control_counters`,
+`control_requests` and `control_phy_reset`), `python3 tests/run_all.py --only
+synth --jobs 1` (no latch, 50,421 LUT4 for the whole design), the lint, the
+netlist cells check and the netlist smoke test, whose 2-core netlist has 22
+DP16KD with `OUTREG`. The block RAM check failed on models whose outputs
+ignore `OUTREG` and on one whose output register ignores `OCE`
+(doc/control.rst, *Verification*). The spy's new capture logic was also run
+against the previous one in lockstep, in a bench that was not committed,
+with random arms, freezes, triggers, lock losses and capture resets for 3 ms
+on both kinds of spy. Every status, capture state, write enable and read word
+matched, and the same bench found 2,307 differences in a copy whose arm cycle
+ignored a freeze.
+
+Not checked: hold, the routed delays of the crossings, the RGMII pins
+(stand-ins here), grade 8 seed 3 and seeds above 3, and the port in the full
+image. The four-state run and the line coverage were not rerun. The eth figure moves by up to 34 MHz between sources whose changes
+were elsewhere, so that grade 7 seed 3 misses, or that seeds 1 and 2 meet,
+says little about another source or the full image.
