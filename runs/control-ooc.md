@@ -568,7 +568,12 @@ So eth meets 167 MHz on grade 7 seeds 1 and 2 and on both grade-8 seeds, and
 misses it on grade 7 seed 3 by 5.9 MHz. That path runs inside the
 transmitter, from its state register through the choice of the next part's
 length into the part counter `left` (6.21 ns, six LUTs), and it was not cut.
-The worst eth paths of seeds 1 and 2 of grade 7 lie there too. Every receive
+The worst eth paths of seeds 1 and 2 of grade 7 lie there too. We tried a
+cut of it, with the part counter reloaded from a register that holds the next
+part's length and the counting states as flags, and did not keep it: grade 7
+seeds 1 and 3 gave 162.65 and 156.10 MHz with it, with worst paths in the
+transmitter's other state logic and from the MAC's slot commit into the
+engine. Every receive
 clock meets its aim of 133 MHz on all five runs, as do core (107) and out
 (133). The core clock is higher than before on every run but grade 8 seed 2,
 and out is higher or level. eth_rxc stays far above its aim.
