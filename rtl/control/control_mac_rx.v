@@ -28,7 +28,7 @@ module control_mac_rx #(
     output wire [7:0]  request_count,
     input  wire        request_done,
     input  wire [7:0]  operation_address,
-    output reg  [31:0] operation_data,
+    output wire [31:0] operation_data,
 
     output reg         arp_valid,
     output reg  [47:0] arp_mac,
@@ -48,6 +48,8 @@ module control_mac_rx #(
     reg [7:0] byte_data;
     reg       byte_sfd;
     reg       byte_preamble;
+    reg       byte_low_zero;
+    reg [2:0] byte_small;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -57,6 +59,8 @@ module control_mac_rx #(
             byte_data     <= 8'd0;
             byte_sfd      <= 1'b0;
             byte_preamble <= 1'b0;
+            byte_low_zero <= 1'b1;
+            byte_small    <= 3'd0;
         end else begin
             byte_valid    <= arriving_valid;
             byte_end      <= arriving_end;
@@ -64,6 +68,8 @@ module control_mac_rx #(
             byte_data     <= arriving_data;
             byte_sfd      <= arriving_sfd;
             byte_preamble <= arriving_preamble;
+            byte_low_zero <= (arriving_data[6:0] == 7'd0);
+            byte_small    <= {arriving_data == 8'd8, arriving_data == 8'd7, arriving_data == 8'd6};
         end
     end
 
@@ -178,6 +184,7 @@ module control_mac_rx #(
     // udp_inside and the UDP addend's selects belong to the byte being taken
     // and are set one byte ahead from the count that udp_left will have then.
     wire [15:0] word        = {previous, byte_data};
+    reg         previous_zero;
     reg  [15:0] udp_left;
     reg         udp_inside;
     reg         add_word;
@@ -197,11 +204,13 @@ module control_mac_rx #(
 
     // At the length byte the count is compared through the length itself, so
     // the new byte does not pass the subtractor on its way to the flags.
-    wire udp_left_zero = flags_now[FLAG_LENGTH] ? (word == 16'd6) :
+    // The compares of the length with 6, 7 and 8 come from flags taken as
+    // the bytes arrive.
+    wire udp_left_zero = flags_now[FLAG_LENGTH] ? (previous_zero & byte_small[0]) :
                          udp_step ? udp_one : udp_empty;
-    wire udp_left_one  = flags_now[FLAG_LENGTH] ? (word == 16'd7) :
+    wire udp_left_one  = flags_now[FLAG_LENGTH] ? (previous_zero & byte_small[1]) :
                          udp_step ? udp_two : udp_one;
-    wire udp_left_two  = flags_now[FLAG_LENGTH] ? (word == 16'd8) :
+    wire udp_left_two  = flags_now[FLAG_LENGTH] ? (previous_zero & byte_small[2]) :
                          udp_step ? (udp_left == 16'd3) : udp_two;
 
     // The IPv4 header sums ten words and the UDP sum at most 760, so 20 and
@@ -209,10 +218,10 @@ module control_mac_rx #(
     wire [19:0] ip_add  = flags_now[FLAG_IP] ? {4'd0, word} : 20'd0;
     // The UDP addend is the word (pseudo-header and UDP bytes), twice the word
     // (the length, which the pseudo-header repeats) or a last odd byte. Its
-    // selects are one-hot registers, so the 28-bit adder sees one LUT level.
-    wire [27:0] udp_add = ({12'd0, word} & {28{add_word}}) |
-                          ({11'd0, word, 1'b0} & {28{add_double}}) |
-                          ({12'd0, byte_data, 8'd0} & {28{add_last}});
+    // selects are one-hot registers.
+    wire [16:0] udp_add = ({1'd0, word} & {17{add_word}}) |
+                          ({word, 1'b0} & {17{add_double}}) |
+                          ({1'd0, byte_data, 8'd0} & {17{add_last}});
 
     wire       inside_next = flags_now[FLAG_EARLY] | ~udp_left_zero;
     wire       last_next   = index[0] & ~flags_now[FLAG_EARLY] & udp_left_one;
@@ -220,8 +229,9 @@ module control_mac_rx #(
     // byte path
     reg         ending;
     reg         end_damaged;
-    reg [10:0]  final_length;
-    reg [16:0]  final_room;
+    reg         size_bad;
+    reg         room_short;
+    reg  [16:0] field_reach;
     reg         framed;
     reg         ip_good;
     reg         udp_good;
@@ -237,10 +247,9 @@ module control_mac_rx #(
             state           <= IDLE;
             index           <= 11'd0;
             crc             <= 32'hFFFFFFFF;
-            head            <= 400'd0;
             previous        <= 8'd0;
+            previous_zero   <= 1'b1;
             ip_sum          <= 20'd0;
-            udp_sum         <= 28'd0;
             udp_length      <= 16'd0;
             udp_operations  <= 13'h1FFE;
             udp_left        <= 16'd0;
@@ -263,8 +272,8 @@ module control_mac_rx #(
             write_slot      <= 1'b0;
             ending          <= 1'b0;
             end_damaged     <= 1'b0;
-            final_length    <= 11'd0;
-            final_room      <= 17'd0;
+            size_bad        <= 1'b1;
+            room_short      <= 1'b0;
             framed          <= 1'b0;
             ip_good         <= 1'b0;
             udp_good        <= 1'b0;
@@ -273,7 +282,7 @@ module control_mac_rx #(
             if (end_mark) begin
                 ip_good    <= (ip_fold == 17'h0FFFF);
                 udp_good   <= (udp_fold == 17'h0FFFF);
-                final_room <= {6'd0, index} - 17'd18;
+                room_short <= (field_reach > {6'd0, index});
             end
 
             case (state)
@@ -284,7 +293,6 @@ module control_mac_rx #(
                             index           <= 11'd0;
                             crc             <= 32'hFFFFFFFF;
                             ip_sum          <= 20'd0;
-                            udp_sum         <= 28'd17;
                             udp_length      <= 16'd0;
                             udp_operations  <= 13'h1FFE;
                             udp_left        <= 16'd0;
@@ -312,7 +320,7 @@ module control_mac_rx #(
                         ending       <= 1'b1;
                         framed       <= 1'b0;
                         end_damaged  <= byte_error;
-                        final_length <= 11'd0;
+                        size_bad     <= 1'b1;
                     end
                 JUNK:
                     if (end_mark) begin
@@ -320,7 +328,7 @@ module control_mac_rx #(
                         ending       <= 1'b1;
                         framed       <= 1'b0;
                         end_damaged  <= byte_error;
-                        final_length <= 11'd0;
+                        size_bad     <= 1'b1;
                     end
                 default:
                     if (end_mark) begin
@@ -328,7 +336,7 @@ module control_mac_rx #(
                         ending       <= 1'b1;
                         framed       <= 1'b1;
                         end_damaged  <= byte_error;
-                        final_length <= too_long ? 11'd2047 : index;
+                        size_bad     <= too_long | (index < 11'd64) | (index > 11'd1518);
                     end else if (data_byte) begin
                         index         <= index + 11'd1;
                         flags_now     <= flags_next;
@@ -337,9 +345,8 @@ module control_mac_rx #(
                             too_long <= 1'b1;
                         crc           <= crc_next;
                         previous      <= byte_data;
+                        previous_zero <= byte_low_zero & ~byte_data[7];
                         receive_error <= receive_error | byte_error;
-                        if (flags_now[FLAG_HEAD])
-                            head <= {head[391:0], byte_data};
                         // The slot is picked just before the first operation
                         // byte, long after the previous frame was committed.
                         if (flags_now[FLAG_PICK]) begin
@@ -347,7 +354,6 @@ module control_mac_rx #(
                             slot_ok    <= ~(committed[0] & committed[1]);
                         end
                         ip_sum  <= ip_sum + ip_add;
-                        udp_sum <= udp_sum + udp_add;
                         if (flags_now[FLAG_LENGTH]) begin
                             udp_length     <= word;
                             udp_operations <= word[15:3] - 13'd2;
@@ -368,8 +374,8 @@ module control_mac_rx #(
                             operation_phase <= operation_phase + 3'd1;
                             operation_word  <= {operation_word[15:0], byte_data};
                             if (udp_inside &&
-                                ((operation_phase == 3'd0 && byte_data[6:0] != 7'd0) ||
-                                 (operation_phase == 3'd1 && byte_data != 8'd0)))
+                                ((operation_phase == 3'd0 && !byte_low_zero) ||
+                                 (operation_phase == 3'd1 && !(byte_low_zero && !byte_data[7]))))
                                 reserved_bad <= 1'b1;
                         end
                     end
@@ -377,21 +383,67 @@ module control_mac_rx #(
         end
     end
 
+    // UDP sum
+    // The addend is registered before it is added, so the 28-bit carry chain
+    // starts at flip-flops. The sum then lags the bytes by a cycle, which the
+    // end mark never sees: the FCS follows the last UDP byte, and a UDP length
+    // that reaches past the IPv4 packet or the frame fails the header check
+    // with or without the sum.
+    reg [16:0] udp_addend;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            udp_addend <= 17'd0;
+            udp_sum    <= 28'd0;
+        end else begin
+            udp_addend <= (state == FRAME && data_byte) ? udp_add : 17'd0;
+            if ((state == IDLE || state == PREAMBLE) && data_byte && byte_sfd)
+                udp_sum <= 28'd17;
+            else
+                udp_sum <= udp_sum + {11'd0, udp_addend};
+        end
+    end
+
+    // kept header bytes
+    // The header shifts a cycle after its byte is taken, from a registered
+    // enable, because the enable drives 400 flip-flops and did not meet
+    // 167 MHz on grade 7 through the frame state. The kept bytes end at
+    // byte 49, and a frame shorter than 64 bytes fails its size check first,
+    // so the delay is never seen.
+    reg       head_take;
+    reg [7:0] head_byte;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            head_take <= 1'b0;
+            head_byte <= 8'd0;
+            head      <= 400'd0;
+        end else begin
+            head_take <= (state == FRAME) & data_byte & flags_now[FLAG_HEAD];
+            head_byte <= byte_data;
+            if (head_take)
+                head <= {head[391:0], head_byte};
+        end
+    end
+
     // operation store, two slots of 256 words
     // A frame writes only into a slot that the engine does not read, so a read
-    // and a write of one address never meet, and the RAM needs no bypass.
-    (* no_rw_check *) reg [31:0] store [0:511];
-
+    // and a write of one address never meet. The engine gets a word two
+    // cycles after its address, through the RAM's output register.
     // store_index counts operation bytes, and a frame longer than 128
-    // operations writes nothing past its slot
+    // operations writes nothing past its slot.
     wire store_write = in_frame & slot_ok & flags_now[FLAG_STORE] & (store_index[1:0] == 2'd3) &
                        ~store_index[10];
 
-    always @(posedge clk) begin
-        if (store_write)
-            store[{write_slot, store_index[9:2]}] <= {operation_word, byte_data};
-        operation_data <= store[{head_slot, operation_address}];
-    end
+    control_block_ram #(.ADDRESS_BITS(9)) store (
+        .clk_write    (clk),
+        .write_enable (store_write),
+        .write_address({write_slot, store_index[9:2]}),
+        .write_data   ({operation_word, byte_data}),
+        .clk_read     (clk),
+        .read_address ({head_slot, operation_address}),
+        .read_data    (operation_data)
+    );
 
     // field checks, in the order of the drop counters
     function [7:0] field(input [399:0] bytes, input integer position);
@@ -443,8 +495,8 @@ module control_mac_rx #(
     reg        field_udp_zero;
     reg        field_protocol;
     reg        field_fcs;
-    reg [15:0] field_total;
     reg [16:0] field_udp_room;
+    reg        field_udp_long;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -457,8 +509,9 @@ module control_mac_rx #(
             field_udp_zero    <= 1'b0;
             field_protocol    <= 1'b0;
             field_fcs         <= 1'b0;
-            field_total       <= 16'd0;
+            field_reach       <= 17'd0;
             field_udp_room    <= 17'd0;
+            field_udp_long    <= 1'b0;
         end else begin
             field_arp         <= is_arp;
             field_ip          <= is_ip;
@@ -476,47 +529,56 @@ module control_mac_rx #(
                                  (magic == 16'h5343) & (version == 8'd1) & ((flags & 8'hFD) == 8'd0) &
                                  (count != 16'd0) & (count <= 16'd128);
             field_fcs         <= (crc == 32'hDEBB20E3);
-            field_total       <= total;
+            // These three settle from header fields long before the end
+            // mark of any frame of 64 bytes or more, and a shorter frame
+            // fails the size check first.
+            field_reach       <= {1'b0, total} + 17'd18;
             field_udp_room    <= {1'b0, total} - 17'd20;
+            field_udp_long    <= ({1'b0, udp_length} > field_udp_room);
         end
     end
 
     // end of frame, stage 1: each check on its own
-    reg [5:0]  failed;
-    reg        evaluate;
-    reg        good_arp;
+    // The outcome is registered here too, so that stage 2 takes a slot or
+    // the ARP reply from one register rather than from the six checks.
+    wire [5:0] checks;
+
+    assign checks[DROP_SIZE] = ~framed | end_damaged | receive_error | size_bad;
+
+    assign checks[DROP_FCS] = ~field_fcs;
+
+    assign checks[DROP_OTHER] = ~field_address | (field_arp ? ~field_arp_request :
+                                                  field_ip  ? ~field_udp_target : 1'b1);
+
+    assign checks[DROP_HEADER] = ~field_arp &
+                                 (~field_shape | room_short | ~ip_good | field_udp_long |
+                                  (~field_udp_zero & ~udp_good));
+
+    assign checks[DROP_PROTOCOL] = ~field_arp & (~field_protocol | reserved_bad);
+
+    assign checks[DROP_BUSY] = field_arp ? arp_valid : ~slot_ok;
+
+    reg [5:0] failed;
+    reg       evaluate;
+    reg       take_slot;
+    reg       take_arp;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            failed   <= 6'd0;
-            evaluate <= 1'b0;
-            good_arp <= 1'b0;
+            failed    <= 6'd0;
+            evaluate  <= 1'b0;
+            take_slot <= 1'b0;
+            take_arp  <= 1'b0;
         end else begin
-            evaluate <= ending;
-            good_arp <= field_arp;
-
-            failed[DROP_SIZE] <= ~framed | end_damaged | receive_error |
-                                 (final_length < 11'd64) | (final_length > 11'd1518);
-
-            failed[DROP_FCS] <= ~field_fcs;
-
-            failed[DROP_OTHER] <= ~field_address | (field_arp ? ~field_arp_request :
-                                                    field_ip  ? ~field_udp_target : 1'b1);
-
-            failed[DROP_HEADER] <= ~field_arp &
-                                   (~field_shape | ({1'b0, field_total} > final_room) | ~ip_good |
-                                    ({1'b0, udp_length} > field_udp_room) |
-                                    (~field_udp_zero & ~udp_good));
-
-            failed[DROP_PROTOCOL] <= ~field_arp & (~field_protocol | reserved_bad);
-
-            failed[DROP_BUSY] <= field_arp ? arp_valid : ~slot_ok;
+            evaluate  <= ending;
+            failed    <= checks;
+            take_slot <= ending & ~field_arp & (checks == 6'd0);
+            take_arp  <= ending & field_arp & (checks == 6'd0);
         end
     end
 
     // end of frame, stage 2: count, drop or take
     wire [5:0] first_failure = failed & ~(failed - 6'd1);
-    wire       accept        = evaluate & (failed == 6'd0);
 
     // slot fields
     reg [47:0] slot_mac      [0:1];
@@ -527,7 +589,7 @@ module control_mac_rx #(
     reg [7:0]  slot_count    [0:1];
 
     always @(posedge clk) begin
-        if (accept && !good_arp) begin
+        if (take_slot) begin
             slot_mac[write_slot]      <= source;
             slot_ip[write_slot]       <= source_ip;
             slot_port[write_slot]     <= source_port;
@@ -555,7 +617,7 @@ module control_mac_rx #(
                 committed[head_slot] <= 1'b0;
                 head_slot            <= ~head_slot;
             end
-            if (accept && !good_arp) begin
+            if (take_slot) begin
                 committed[write_slot] <= 1'b1;
                 if (!committed[head_slot])
                     head_slot <= write_slot;
@@ -563,7 +625,7 @@ module control_mac_rx #(
 
             if (arp_take)
                 arp_valid <= 1'b0;
-            if (accept && good_arp) begin
+            if (take_arp) begin
                 arp_valid      <= 1'b1;
                 arp_mac        <= source;
                 arp_sender_mac <= arp_sha;
