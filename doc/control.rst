@@ -153,6 +153,11 @@ output path's spy tap to one link.
      - 16
      - core
      - per link ``{rx_in_reset, clock_lost, framing_locked, overflow_sticky}``
+   * - ``link_lock_report``
+     - in
+     - 16
+     - core
+     - per link ``{lock_offset, locked}`` from one lock (``doc/link.rst``)
    * - ``link_down``
      - in
      - 4
@@ -534,7 +539,7 @@ then shows the pulses of the cycles before the one ahead of its take cycle.
      - ``link_count_pulse`` bits 0 to 6 of link k (bit 7, words discarded at
        the FIFO head, has no register)
    * - rx k ``LINK_STATUS``
-     - [0] the lock level, [8] set by a lock-loss pulse
+     - [3:0] ``link_lock_report`` of link k, [8] set by a lock-loss pulse
    * - ``CLOCK_LOSSES``, ``DOWN_EVENTS``
      - rising edges of ``clock_lost`` and of ``link_down``
    * - ``CLOCK_RATE``
@@ -1006,12 +1011,13 @@ In a copy of the bench with the 1 us wait removed, which was not committed,
 the request was answered at all three phases, and on the write side that
 kept the cut frame open it got no reply at any of them.
 
-No committed case re-arms the cluster spy for the other link while both links
-carry words. We ran it once, in a copy of the output path bench with a cluster
-spy whose link select drives ``spy_link`` and which is re-armed for the other
-link every 300 eth cycles. Over 237 arms it captured 47,783 words, all from
-the selected link. With the three-cycle skip removed, 597 words of the other
-link were captured.
+The top case ``control_spy_switch`` re-arms the cluster spy for the other
+output link while both links carry words and compares each capture with what
+that link's receiver captured (``doc/testbench.rst``). Before it, the same
+was run once in a copy of the output path bench with a cluster spy re-armed
+every 300 eth cycles. Over 237 arms it captured 47,783 words, all from the
+selected link. With the three-cycle skip removed, 597 words of the other link
+were captured.
 
 Rules settled here
 ------------------
@@ -1022,8 +1028,7 @@ chose. The register map is unchanged.
 - The receive-link blocks are kept in the core domain and reached through a
   relay in the receive clock, as above, because the receiver exports its
   counter events only in the core domain.
-- ``LINK_STATUS`` [3:1] (the lock offset) reads as zero, because the
-  receiver does not export the offset. ``FIFO_HIGH_WATER`` follows the
+- ``FIFO_HIGH_WATER`` follows the
   crossing FIFO's read-side level, which the receiver registers in the core
   domain, so the mark can lag the FIFO by the two cycles of its own and the
   port's input register.
