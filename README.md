@@ -67,15 +67,16 @@ The test figures are from `.ci/run` on a clean checkout of commit
 | Split clusters | 1.36 % of whole-module components split with the cycle cap of 512 (0.81 % with 2,048), every part flagged | `runs/model-mix.md` |
 | Hit decoder alone, grade 8 and 7 at 107 MHz | after the drain sequencer cut, 128.60, 127.50, 132.38 and 122.76 MHz on grade 8 seeds 1 to 4, and 107.76 to 112.30 MHz on grade 7 seeds 1 to 4 | `runs/decoder-ooc.md`, *Drain sequencer cut*, commit `a2d4246` |
 | Event unit with the four decoders, grade 8 at 107 MHz | after the dispatch and merger path cuts, 111.94, 110.38 and 112.59 MHz on seeds 1 to 3 (104.53 to 107.83 MHz before); grade 7 88.46 and 91.35 MHz on seeds 1 and 2 | `runs/event-ooc.md`, commit `1d65782` |
-| Control port alone, grade 8 | after the eth path cuts, seeds 1 and 2: clk_eth 180.12 and 182.38 MHz (aim 167), core 123.27 and 143.25, out 172.21 and 174.25, rx 161.66 and 153.40 at worst (grade 7 in item 6) | `runs/control-ooc.md`, *Eth paths for grade 7*, commit `3a5c69e` |
+| Control port alone, grade 8 | with the block RAM output registers, seeds 1 and 2: clk_eth 194.21 and 191.24 MHz (aim 167), the worst rx clock 186.60 and 183.96 (aim 133), core and out above their aims | `runs/control-ooc.md`, *Block RAM output registers on grade 7*, commit `06bc1d0` |
+| Control port alone, grade 7, seeds 1 and 2 | clk_eth 173.91 and 167.67 MHz (aim 167), the worst rx clock 158.03 and 168.49 (aim 133), core and out above their aims; seed 3 misses (item 6) | same |
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
-| Routed top level with 2 cores, grade 8 | every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
-| Routed top level with 2 cores, grade 7 | every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
-| 12-core image placed and routed, grade 8 | seed 1 routed: no hold violation, every clock but clk_core met (core 76.91 MHz against 80), crossings pass, bitstream packed | run 18, commit `0413895` |
-| 12-core image placed and routed, grade 7 | seed 1 routed: no hold violation, rx, out and ser met, crossings pass, bitstream packed; core and eth not met (item 5) | run 20, commit `8214504` |
+| Routed top level with 2 cores, grade 8 | with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
+| Routed top level with 2 cores, grade 7 | with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
+| 12-core image placed and routed, grade 8 | with four clocks on fabric routing (item 3), seed 1 routed: no hold violation, every clock but clk_core met (core 76.91 MHz against 80), crossings pass, bitstream packed | run 18, commit `0413895` |
+| 12-core image placed and routed, grade 7 | with four clocks on fabric routing (item 3), seed 1 routed: no hold violation, rx, out and ser met, crossings pass, bitstream packed; core and eth not met (item 5) | run 20, commit `8214504` |
 | Pins | every port with its pin and I/O standard, checked against the package database | `doc/pins.rst`, `flow/check_constraints.py` |
-| Event rules | checked with rumur before the RTL with the limits of 2 and the reference event (`runs/ordering-model.md`); the RTL follows `doc/events.rst`, including review rows A3 to A5, and passes 24 unit cases and the strict top-level cases of those rules | `tb/event/`, `doc/testbench.rst` |
-| Top-level cases at the pins | 43 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset, cluster spy and every counter and level at its pins | `make test` |
+| Event rules | checked with rumur before the RTL with the limits of 2 and the reference event; `dispatch.m` and `merger.m` brought to the RTL of commit `f95611e` and all four models rerun without an error, the slowest in 239 s, and `formal/mutants.py` catches each of its eight planted faults; the RTL follows `doc/events.rst`, including review rows A3 to A5, and passes 24 unit cases and the strict top-level cases of those rules | `runs/ordering-model.md`, *Rerun of the cycle models*, `tb/event/`, `doc/testbench.rst` |
+| Top-level cases at the pins | 49 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset, cluster spy and its switch between links, the lock offset, the error counters at non-zero counts, and every counter and level at its pins | `make test` |
 | Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b` |
 | Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
 | Line coverage | 97.4 % of RTL lines (3,929 of 4,035) over the 42 top cases (bar 90 %) | `make coverage` on commit `104e53b`, `doc/testbench.rst` |
@@ -143,31 +144,35 @@ These are the known issues, each with its reason.
    grade 7 is still that of run 20. The 2-core top level meets every clock on grade
    7 (run 16). The review finds no room in the 12-core pool for a slower core
    (row A2).
-6. **Control port.** Every counter and level of the register map now has
-   its source, and `top/control_counters` reads all of them at the pins after
-   traffic, after a clock loss and after the clears, each equal to the value
-   the register map gives for the stimulus. `LINK_STATUS` [3:1], the lock
-   offset, still reads zero, and several error counters are compared only at
-   zero (`doc/testbench.rst`, counter case). Alone on grade 7 the port
-   reaches 153.30 to 156.67 MHz for clk_eth on seeds 1 to 3 against the aim
-   of 167 MHz, and 123.08 MHz for a receive clock on seed 1 against 133. The
-   eth paths left start at block RAM outputs, whose clock-to-output without the
-   output register is 5.05 ns on grade 7 (`runs/control-ooc.md`, *Eth paths
-   for grade 7*). The port takes 5,852 LUT sites against about 2,500 in the estimate. The
-   elastic FIFO's flush at an eth reset has a case in the unit bench, which
-   fails on a read side that keeps its pointer through the reset. A read side
-   that hands over a byte while blocked passed in all four forms that we
-   tried, because the MAC is held in the same eth reset for every cycle of the
-   block but the last, and nothing can be queued in that cycle. We count it as
-   equivalent. The LIMITS register's default is read by no test.
+6. **Control port.** Every counter and level of the register map has its
+   source, and the top cases read all of them at the pins. `LINK_STATUS`
+   [3:1] now reports the receiver's lock offset (`top/control_lock_offset`),
+   the `LIMITS` default is read, and four cases drive the error counters to
+   known non-zero counts. `FIFO_DROPS` after a core reset depends on
+   synchronizer timing and is not compared, and `CORE_BUSY` is still
+   compared only at zero (`doc/testbench.rst`). With the block RAM output
+   registers the port alone meets every aim on grade 8 and on grade 7 seeds 1
+   and 2, but clk_eth reaches 161.13 MHz on grade 7 seed 3 against 167, on a
+   path from the transmitter's state into its part counter (6.21 ns, 4.50 ns
+   of routing). A cut of that path made seeds 1 and 3 worse and was reverted
+   (`runs/control-ooc.md`, *Block RAM output registers on grade 7*). The eth
+   figure moves by up to 34 MHz between runs of nearly the same source. Three
+   receive MAC cuts let a value settle a cycle late, which is safe because a
+   frame under 64 bytes fails the size check first. No boundary-frame case
+   covers it. The port took 5,852 LUT sites against about 2,500 in the
+   estimate before this change. The elastic FIFO's flush at an eth reset has
+   a case in the unit bench, which fails on a read side that keeps its
+   pointer through the reset. A read side that hands over a byte while
+   blocked passed in all four forms that we tried, because the MAC is held in
+   the same eth reset for every cycle of the block but the last, and nothing
+   can be queued in that cycle. We count it as equivalent.
 7. **Control port at the top level.** Top cases drive the time-out of a
    stopped receive clock, the eth reset (also cutting an incoming frame), the
-   `PHY_RESET` request and the cluster spy at the pins (`doc/testbench.rst`,
-   control port cases). `top/control_phy_reset` times the power-on pulse of
-   `eth_phy_rst_n` in full but the pulse of a `PHY_RESET` request only for its
-   first 100 us, because each 10 ms costs about four minutes of Verilator. No
-   committed case re-arms the cluster spy for the other link while words
-   flow.
+   `PHY_RESET` request, the cluster spy and its switch to the other link
+   while words flow (`doc/testbench.rst`, control port cases).
+   `top/control_phy_reset` times the power-on pulse of `eth_phy_rst_n` in
+   full but the pulse of a `PHY_RESET` request only for its first 100 us,
+   because each 10 ms costs about four minutes of Verilator.
 8. **Link-loss closure at the output.** The core's cycle cap is down from
    2,048 to 512 cycles. When the event's own last module is the capped one,
    its trailer leaves within 19.97 us of a loss by the sum in
@@ -197,10 +202,12 @@ These are the known issues, each with its reason.
     read-side reset of three cycles or less through (every reset in the design
     lasts at least eight). In the event merger one register can be written
     twice in a cycle in a combination that the cases never reach. The output
-    bench does not catch a stuck priority bit or a free-FIFO room check that
-    ignores the held return (`doc/output.rst`). `formal/merger.m` does not
-    model the merger's FIFO registers or the input slices, and `dispatch.m`
-    and `merger.m` were not rerun after the RTL's last changes. With a skew
+    bench catches a stuck priority bit and a free-FIFO room check that ignores
+    the held return only through internal probes (`doc/output.rst`). The
+    Murphi models still leave out the cores' done queue (a version of
+    `dispatch.m` with it passed in 266 s, too close to the five-minute limit
+    to keep), hits on the dispatch buses and the merger's unread blocks, and
+    `merger.m` runs a one-entry command FIFO. With a skew
     limit of 2, a link with no data for two events in a row loses sync unless
     its header arrives before another link opens the second. A lost trailer
     word flags its event although its hits are whole. Only a slip of exactly
@@ -210,10 +217,15 @@ These are the known issues, each with its reason.
     full-rate run the merger's command FIFOs now reach 16 of their 16 entries
     (no write is offered while full), against 5 in `runs/full-rate.md` on an
     older commit. The dispatch's registered fit and budget vectors cost about
-    690 LUT sites at 12 cores (`runs/event-ooc.md`). The
-    RTL after commit `e9b80b3` has been placed (runs 22 and 23) but no
-    12-core job of it finished routing, and the dispatch and merger changes
-    of commit `1d65782` have been timed only with the event unit alone.
+    690 LUT sites at 12 cores (`runs/event-ooc.md`). `POOL_STATUS` [12:8],
+    the fewest idle cores, read 0 after light traffic in the new counter
+    cases, which allow it; whether the mark takes a reset value of the idle
+    count in its first cycles was not looked into. While a forwarded clock is
+    stopped, `LINK_STATUS` keeps showing the old lock and offset until the
+    receiver's hold arrives. The core domain now leaves reset one cycle later
+    than before, through the reset copies (item 3). The allocation of the
+    primary clock networks rests on the order in which nextpnr serves its
+    buffers, which `flow/full_run.py` checks in every log.
 13. **Resource estimates.** The requirements' per-unit LUT figures are
     estimates. The event unit takes about 10,500 logic cells at 12 cores
     against 4,000 for the distributor and merger, and a core 3,450 against
