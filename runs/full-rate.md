@@ -533,3 +533,28 @@ much above 177 M hits/s whatever the pool does.
 - The model's full-rate timing (`system.FullRate`) follows neither change. It
   never queues a module in a second slot and it adds the whole transfer
   before T, so its latency column is unchanged.
+
+## Rerun on 3f70057
+
+The two deciding spacings were run again on the tree of commit `3f70057`,
+which adds to `2ff087b` the dispatch and merger path cuts, the reset copies
+of the core domain, the global buffers, the lock report and the control
+port's block RAM output registers:
+
+```
+JOBS=4 PERF_DIR=build/perf_rated sh tb/perf/run.sh 300 mix
+JOBS=4 PERF_DIR=build/perf_9030 sh tb/perf/run.sh 300 mix 9030
+```
+
+Both pass every check, with all 166,401 output words equal to the model's.
+
+| Figure | 10,000 ns | 9,030 ns |
+|---|---|---|
+| hits in | 160.4 M/s | 177.4 M/s |
+| cycles per hit at the done handshakes | 4.928 | 4.928 |
+| last hit to last cluster word, median, 99th percentile, largest | 4.53, 8.07, 8.19 us | 4.36, 7.74, 8.19 us |
+| crossing FIFO peak, links 0 to 3 | 75, 73, 98, 89 | 279, 339, 292, 195 |
+
+The figures at 9,030 ns are those of `2ff087b`. The command FIFOs reach 16 of
+16 on both links with no write offered while full. The spacings above 177.4 M
+hits/s and the monitor were not run.
