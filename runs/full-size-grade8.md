@@ -754,6 +754,44 @@ whole when it rips it up, which fits batches of minutes. Commit `a8968d2`
 gives each core, each decoder and the event unit a registered copy. All jobs
 of this run were stopped.
 
+## Runs 25 and 26: the clocks on globals, then the reset copies
+
+Run 25 is `make full CORES=12` on seeds 1 to 4 and `SPEED=7` on seeds 1 and 2
+on commit `dca169a`, which puts the I/O clocks on DCCAs of their own. Every
+job now routes all 12 buffers onto a network, clk_core on 7:
+
+```
+Info:     routing clock net $glbnet$clk_core using global 7
+Info:     routing clock net clk_ser using global 8
+Info:     routing clock net eth_rx_clock using global 11
+```
+
+Router1 still stalled in the same way. Run 26 is `make full CORES=12` on
+seeds 1 to 4 on commit `a8968d2`, which adds the copies of the core reset.
+A batch is a thousand router1 iterations; the table counts those of the first
+1,500 s of routing that took more than 20 s.
+
+| Run, commit | Seed | Batches over 20 s | Time in them | Iterations | Arcs left |
+|---|---|---|---|---|---|
+| 24, `8375b8a` | 1 | 14 | 1,225 s | 102,000 | 268,573 |
+| 24, `8375b8a` | 2 | 20 | 910 s | 250,000 | 193,278 |
+| 24, `8375b8a` | 3 | 21 | 1,282 s | 63,000 | 301,955 |
+| 24, `8375b8a` | 4 | 20 | 1,265 s | 65,000 | 297,180 |
+| 25, `dca169a` | 1 | 17 | 1,208 s | 173,000 | 216,462 |
+| 25, `dca169a` | 2 | 14 | 1,133 s | 152,000 | 237,005 |
+| 26, `a8968d2` | 1 | 18 | 829 s | 304,000 | 171,111 |
+| 26, `a8968d2` | 2 | 0 | 0 s | 486,000 | 118,323 |
+| 26, `a8968d2` | 3 | 3 | 91 s | 467,000 | 121,521 |
+| 26, `a8968d2` | 4 | 2 | 57 s | 430,000 | 117,913 |
+| 20, `8214504`, grade 7 | 1 | 1 | 24 s | 637,000 | 53,630 |
+
+The global buffers alone did not remove the slow batches. The reset copies
+did on three seeds of four, and those routed about 2.5 times as many arcs in
+the same time. Run 20, the one full pool that routed quickly, had a single
+slow batch. The jobs of run 25 were stopped after about 2,300 s, with 216,377
+and 222,256 arcs left on seeds 1 and 2 of grade 8 and 150,536 on seed 1 of
+grade 7.
+
 ## Not run or not met
 
 - The core clock is not met at full pool size: 76.91 MHz with 12 cores (run
