@@ -7,6 +7,8 @@ SPEED  ?= 8
 CORES  ?= 0
 # FLOORPLAN=1 fixes each core's multipliers and block RAMs in a rectangle of its own
 FLOORPLAN ?= 0
+# ROUTER=router2 routes with nextpnr's second router on four threads
+ROUTER ?= router1
 
 .PHONY: test lint synth pack pnr full perf model cases constraints
 
@@ -28,7 +30,7 @@ pack: synth
 # full-size runs: every seed placed and routed side by side, then the reports
 full:
 	$(PYTHON) flow/full_run.py --speed $(SPEED) --seeds $(SEEDS) --cores $(CORES) \
-		--build build/full_c$(CORES) $(if $(filter 1,$(FLOORPLAN)),--floorplan)
+		--build build/full_c$(CORES) --router $(ROUTER) $(if $(filter 1,$(FLOORPLAN)),--floorplan)
 
 # full-rate run of 300 events at the pins, in Verilator
 perf:

@@ -141,8 +141,8 @@ def pnr(args):
 
 
 def pnr_folder(args):
-    return os.path.join(args.build, "pnr", "grade%d_seed%d%s" % (args.speed, args.seed,
-                                                                "_floorplan" if args.floorplan else ""))
+    suffix = ("_floorplan" if args.floorplan else "") + ("_router2" if args.router == "router2" else "")
+    return os.path.join(args.build, "pnr", "grade%d_seed%d%s" % (args.speed, args.seed, suffix))
 
 
 def bitstream(args):

@@ -52,9 +52,10 @@ def main():
     parser.add_argument("--cores", type=int, default=0)
     parser.add_argument("--floorplan", action="store_true",
                         help="fix each core's multipliers and block RAMs in a rectangle of its own")
+    parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     args = parser.parse_args()
-    suffix = "_floorplan" if args.floorplan else ""
-    options = ["--floorplan"] if args.floorplan else []
+    suffix = ("_floorplan" if args.floorplan else "") + ("_router2" if args.router == "router2" else "")
+    options = (["--floorplan"] if args.floorplan else []) + ["--router", args.router]
     flow = [sys.executable, os.path.join(ROOT, "flow", "flow.py")]
 
     synth = flow + ["synth", "--build", args.build] + (["--cores", str(args.cores)] if args.cores else [])
