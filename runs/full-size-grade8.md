@@ -788,22 +788,62 @@ A batch is a thousand router1 iterations; the table counts those of the first
 The global buffers alone did not remove the slow batches. The reset copies
 did on three seeds of four, and those routed about 2.5 times as many arcs in
 the same time. Run 20, the one full pool that routed quickly, had a single
-slow batch. The jobs of run 25 were stopped after about 2,300 s, with 216,377
-and 222,256 arcs left on seeds 1 and 2 of grade 8 and 150,536 on seed 1 of
-grade 7.
+slow batch. Seeds 3 and 4 and grade 7 seed 2 of run 25 were stopped when run
+26 started, and the others after about 2,300 s, with 216,377 and 222,256
+arcs left on seeds 1 and 2 of grade 8 and 150,536 on seed 1 of grade 7.
+
+## Run 27: the merged tree on grades 8 and 7, and router2 once more
+
+`make full CORES=12` on seeds 1 to 4 and `SPEED=7` on seeds 1 and 2 on commit
+`53c9bfa`, which adds the control port's block RAM output registers to
+`a8968d2`. It packs at 83 % of the logic cells (70,188), 49,059 flip-flops,
+95 block RAMs, 96 multipliers and 12 DCCAs, all 12 on a network. The jobs of
+run 26 ran on beside them. Every job was stopped at 06:29 UTC, none had
+finished, so none is timed:
+
+| Run, commit | Grade, seed | Placer wirelength | clk_core estimate | Arcs left | Routing time |
+|---|---|---|---|---|---|
+| 26, `a8968d2` | 8, 1 | 653,092 | 52.83 MHz | 57,026 | 7,731 s |
+| 26, `a8968d2` | 8, 2 | 644,875 | 57.93 MHz | 55,473 | 7,860 s |
+| 26, `a8968d2` | 8, 3 | 708,849 | 53.89 MHz | 37,561 | 7,545 s |
+| 26, `a8968d2` | 8, 4 | 621,791 | 45.52 MHz | 55,268 | 7,844 s |
+| 27, `53c9bfa` | 8, 1 | 618,600 | 55.35 MHz | 46,054 | 6,734 s |
+| 27, `53c9bfa` | 8, 2 | 610,584 | 47.94 MHz | 35,431 | 6,643 s |
+| 27, `53c9bfa` | 8, 3 | 605,853 | 46.99 MHz | 45,721 | 6,034 s |
+| 27, `53c9bfa` | 8, 4 | 680,700 | 54.19 MHz | 54,843 | 6,033 s |
+| 27, `53c9bfa` | 7, 1 | 697,019 | 43.60 MHz | 66,397 | 5,927 s |
+| 27, `53c9bfa` | 7, 2 | 622,250 | 41.30 MHz | 37,188 | 5,885 s |
+
+After 1,500 s of routing, seeds 1 and 2 of this run had 93,842 and about
+85,000 arcs left, against 193,000 to 302,000 in run 24. But from about
+60,000 arcs left every job slowed to a few hundred arcs in ten minutes, as
+the jobs of runs 19 and 21 did near 11,000. So the reset copies and the
+global buffers fixed the start of routing and not its end, which the grids'
+congestion of run 24 explains.
+
+Router2 (`make full CORES=12 SEEDS=1 ROUTER=router2` on commit `ec3c9e2`,
+the same RTL) behaved as in runs 4, 5 and 23, so the fabric clocks were not
+what made it diverge:
+
+```
+Info:     iter=8 wires=1500779 overused=35973 overuse=36851 archfail=NA
+Info:     iter=10 wires=1527379 overused=37416 overuse=38244 archfail=NA
+```
+
+It was stopped at iteration 10.
 
 ## Not run or not met
 
-- The core clock is not met at full pool size: 76.91 MHz with 12 cores (run
-  18) and 75.39 MHz with 10 (run 17) against 80 MHz; the 107 MHz aim is met by
-  no top-level run. With 2 cores it is met on grades 8 and 7 (runs 15, 16).
-- 24 cores do not fit (run 1). Only one seed of four routed the 12-core image
-  (run 18), and no job of runs 19, 21, 22 and 23 finished routing, with or
-  without the floorplan.
-- The full pool on grade 7 misses the core clock (69.68 MHz) and the eth
-  clock (122.52 MHz) on seed 1 (run 20). The grade-7 jobs of runs 22 and 23
-  did not finish routing, so the decoder and eth path cuts are not measured
-  in the image.
-- The dispatch and merger changes of commit `1d65782` have not been placed in
-  the image.
+- No image of the RTL after commit `e9b80b3` has routed (runs 22 to 27), and
+  no image has routed with every clock on the global network. The routed
+  images of runs 13 to 23 very likely had clk_core, clk_eth, clk_out and
+  clk_rx0 on fabric routing (run 24), so their clock figures, 76.91 MHz for
+  the core clock of the full pool (run 18) among them, do not stand for the
+  design with a clock tree.
+- The core clock is not met at full pool size on either grade, and the
+  107 MHz aim is met by no top-level run.
+- 24 cores do not fit (run 1).
+- The full pool on grade 7 last routed in run 20 (core 69.68 MHz, eth 122.52
+  MHz, four clocks on fabric routing). The decoder, eth path and block RAM
+  register changes are not measured in a routed image.
 - No routed run has been simulated at the netlist level.
