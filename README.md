@@ -44,7 +44,7 @@ Other targets, run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make full` | synthesis, place and route of seeds 1 to 4 side by side on grade 8 (`SPEED=7` for grade 7, `CORES=8` for a smaller pool, `SEEDS="1 2"`, `FLOORPLAN=1` to fix each core's multipliers and block RAMs in its own rectangle), timing of every clock with hold, utilization, the routed clock-crossing report, a placement picture and the bitstream, in `build/full_c<CORES>` |
+| `make full` | synthesis, place and route of seeds 1 to 4 side by side on grade 8 (`SPEED=7` for grade 7, `CORES=8` for a smaller pool, `SEEDS="1 2"`, `FLOORPLAN=1` to fix each core's multipliers and block RAMs in its own rectangle, `ROUTER=router2` for nextpnr's second router), timing of every clock with hold, utilization, a check that every global buffer is on a primary clock network, the routed clock-crossing report, a placement picture and the bitstream, in `build/full_c<CORES>` |
 | `make model` | the Murphi models of the event protocol (needs the `rumur` package) |
 | `make cases` | regenerates every generated test case from the reference model |
 
@@ -102,30 +102,35 @@ These are the known issues, each with its reason.
    sites with its centroid unit (`runs/core-ooc.md`, *Grid area*), against about 1,550 in the requirements'
    estimate. The 12-core image with the control port packs at 82 % of the
    logic cells (69,025 of 83,640 in run 23, commit `563b5e8`), and at 83 %
-   (69,943) with the dispatch's registered fit and budget vectors (commit
-   `7f39178`). The cores take 61 % of the LUT sites
+   (70,188) with the dispatch's registered fit and budget vectors, the reset
+   copies and the control port's block RAM registers (run 27, commit
+   `53c9bfa`). The cores take 61 % of the LUT sites
    (`runs/full-size-grade8.md`, *Where the logic goes*).
-3. **The 12-core image misses the core clock on grade 8.** The full pool
-   routed on seed 1 only, after 3.7 hours of router1 (`runs/full-size-grade8.md`,
-   run 18, commit `0413895`): every other clock met, no hold violation, 77
-   crossing groups within their limits, bitstream packed, but clk_core reaches
-   76.91 MHz against 80. Its worst path ran from the merger's `load_valid`
-   into the control port's core-domain register enables, which commit
-   `8214504` takes apart with a register stage on the port's inputs. The
-   12-core runs of that commit (run 19) and of the merged tree (run 21) did
-   not finish routing on any seed: the best left about 12,700 and 11,400
-   arcs after 14,000 and 11,000 s of router1, and the others stalled near
-   180,000 arcs and were stopped. Runs 22 and 23 placed the present RTL
-   (commits `2df24b0` and `563b5e8`) and routed them with router1 on eight
-   grade-8 and three grade-7 jobs, with and without a floorplan that fixes
-   each core's multipliers and block RAMs in a rectangle of its own
-   (`FLOORPLAN=1`). The floorplan cuts the
-   placer's wirelength by about 18 %, but router1 slowed to a crawl on every
-   job, the best at 11,338 arcs left after 17,102 s, and none finished. Router2 diverged
-   after iteration 9 on the floorplanned placement, as before. Seven
-   attempts at routing the 12-core image on grade 8 have given one routed
-   seed, so the next step is area (the device is at 82 % of its logic
-   cells) rather than placement or seeds.
+3. **No image of the present RTL has routed, and the core clock of the full
+   pool is not met on grade 8.** The only routed 12-core image on grade 8 is
+   seed 1 of run 18 (commit `0413895`, 3.7 hours of router1): every other
+   clock met, no hold violation, 77 crossing groups within their limits,
+   bitstream packed, clk_core 76.91 MHz against 80. Run 24 then found that
+   in that image and in every run with the control port, nextpnr left
+   clk_core, clk_eth, clk_out and clk_rx0 off the global network and routed
+   them through the fabric, because it hands out the eight networks that
+   reach block RAM clocks in the reverse order of its buffers and the I/O
+   clocks took four of them. So the routed figures of runs 13 to 23 are not
+   those of a clock tree. Commit `dca169a` gives the I/O clocks DCCAs of
+   their own, and `flow/full_run.py` fails any seed that leaves a buffer
+   off a network (`doc/clocks.rst`, *Global clocks*). The same runs had the
+   core reset as one fabric net of 13,878 flip-flop resets, which fits
+   router1's batches of minutes. With a copy of the reset for each core,
+   decoder and the event unit (commit `a8968d2`), three seeds of four lost
+   those batches and routed about 2.5 times as many arcs in their first
+   1,500 s (runs 25 and 26). Still no job finished: on commit `53c9bfa`
+   the ten jobs of runs 26 and 27 slowed to a crawl at 35,000 to 66,000
+   arcs left after 1.6 to 2.2 hours of router1 and were stopped, and
+   router2 diverged after iteration 8 as before (`ROUTER=router2`).
+   A router2 run with its congestion map (run 24) puts 45 % of the overuse
+   in the cores' grids, which hold 28 % of the logic cells, so the cells'
+   neighbor nets are the next thing to make cheaper to route. The device is
+   at 83 % of its logic cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
    `0413895`). The worst paths were a decoder's output-stage reset and the
@@ -133,15 +138,19 @@ These are the known issues, each with its reason.
    (both now end at the port's input register), and the merger's `sword` into
    its `unread` flag, 8 to 11 ns of routing each. clk_eth reaches 166.44 and
    159.41 MHz in context against its 167 MHz aim, and 129.40 MHz with 12 cores.
+   These runs had four clocks on fabric routing (item 3).
 5. **Grade 7.** The full pool routed on grade 7, seed 1 (run 20, commit
-   `8214504`): no hold violation, crossings pass, bitstream packed, but
-   clk_core reaches 69.68 MHz against 80 and clk_eth 122.52 MHz against 125.
+   `8214504`, with four clocks on fabric routing, item 3): no hold
+   violation, crossings pass, bitstream packed, but clk_core reaches 69.68
+   MHz against 80 and clk_eth 122.52 MHz against 125.
    The worst core path runs inside a decoder, from `module_done` through the
    drain sequencer into the synchronous clear of `trailer_done`, 14.35 ns of
    which 11.66 ns is routing. Commit `a2d4246` takes that chain apart (the
-   decoder alone reaches 107.76 to 112.30 MHz on grade 7), but the grade-7
-   jobs of runs 22 and 23 did not finish routing, so the image's figure on
-   grade 7 is still that of run 20. The 2-core top level meets every clock on grade
+   decoder alone reaches 107.76 to 112.30 MHz on grade 7), and the block RAM
+   output registers bring the control port alone to its eth aim on grade 7
+   on two seeds of three (item 6), but the grade-7 jobs of runs 22, 23 and
+   27 did not finish routing, so the image's figure on grade 7 is still that
+   of run 20. The 2-core top level meets every clock on grade
    7 (run 16). The review finds no room in the 12-core pool for a slower core
    (row A2).
 6. **Control port.** Every counter and level of the register map has its
