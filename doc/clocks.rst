@@ -195,7 +195,12 @@ Domain resets
 Each domain has its own reset, made by a ``reset_sync`` cell in its own clock.
 The cell's asynchronous input is ``por`` or the domain's bit of the soft-reset
 register, so the reset is asserted at once and released three clock edges
-after both are low. The ser clock has its own ``reset_sync`` on the out reset
+after both are low. The core reset then goes through one more flop, copied
+for each core, each decoder, the event unit and the rest of the domain,
+because as one net it reached 13,878 flip-flops and the router had to take
+it through the whole die at every rip-up. Each copy is set together with the
+root and released on the fourth edge, so the whole domain still leaves reset
+in one cycle. The ser clock has its own ``reset_sync`` on the out reset
 input. The eth_rx side has no domain reset. Its elastic FIFO's write side is
 reset only by ``por`` and is closed by the FIFO's own block while eth is in
 reset, so a frame that starts right after an eth reset is still taken
