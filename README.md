@@ -228,8 +228,10 @@ These are the known issues, each with its reason.
     older commit. The dispatch's registered fit and budget vectors cost about
     690 LUT sites at 12 cores (`runs/event-ooc.md`). `POOL_STATUS` [12:8],
     the fewest idle cores, read 0 after light traffic in the new counter
-    cases, which allow it; whether the mark takes a reset value of the idle
-    count in its first cycles was not looked into. While a forwarded clock is
+    cases, which allow it. The modules of one event arrive together and can
+    take every core, and by a reading of the RTL the mark starts at the core
+    count after a reset, but no case checks a mark between 0 and the core
+    count. While a forwarded clock is
     stopped, `LINK_STATUS` keeps showing the old lock and offset until the
     receiver's hold arrives. The core domain now leaves reset one cycle later
     than before, through the reset copies (item 3). The allocation of the
