@@ -55,8 +55,8 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
-`7f39178`: 77 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
-8 minutes beside running place-and-route jobs.
+`2e5bf9d`: 83 passed, 0 failed, 1 known miss (`hand_clock_pause`), in 6
+minutes 45 seconds.
 
 ### Met
 
