@@ -111,12 +111,13 @@ These are the known issues, each with its reason.
    seed 1 of run 18 (commit `0413895`, 3.7 hours of router1): every other
    clock met, no hold violation, 77 crossing groups within their limits,
    bitstream packed, clk_core 76.91 MHz against 80. Run 24 then found that
-   in that image and in every run with the control port, nextpnr left
-   clk_core, clk_eth, clk_out and clk_rx0 off the global network and routed
-   them through the fabric, because it hands out the eight networks that
-   reach block RAM clocks in the reverse order of its buffers and the I/O
-   clocks took four of them. So the routed figures of runs 13 to 23 are not
-   those of a clock tree. Commit `dca169a` gives the I/O clocks DCCAs of
+   nextpnr left clk_core, clk_eth, clk_out and clk_rx0 off the global
+   network and routed them through the fabric, because it hands out the
+   eight networks that reach block RAM clocks in the reverse order of its
+   buffers and the I/O clocks took four of them. The log of run 20 shows the
+   same, and every run with the control port, run 18 among them, had the
+   same twelve clocks, so the routed figures of runs 13 to 23 are very likely
+   not those of a clock tree. Commit `dca169a` gives the I/O clocks DCCAs of
    their own, and `flow/full_run.py` fails any seed that leaves a buffer
    off a network (`doc/clocks.rst`, *Global clocks*). The same runs had the
    core reset as one fabric net of 13,878 flip-flop resets, which fits
