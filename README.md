@@ -70,14 +70,14 @@ minutes 45 seconds.
 | Control port alone, grade 8 | with the block RAM output registers, seeds 1 and 2: clk_eth 194.21 and 191.24 MHz (aim 167), the worst rx clock 186.60 and 183.96 (aim 133), core and out above their aims | `runs/control-ooc.md`, *Block RAM output registers on grade 7*, commit `06bc1d0` |
 | Control port alone, grade 7, seeds 1 and 2 | clk_eth 173.91 and 167.67 MHz (aim 167), the worst rx clock 158.03 and 168.49 (aim 133), core and out above their aims; seed 3 misses (item 6) | same |
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
-| Routed top level with 2 cores, grade 8 | with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
-| Routed top level with 2 cores, grade 7 | with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
-| 12-core image placed and routed, grade 8 | with four clocks on fabric routing (item 3), seed 1 routed: no hold violation, every clock but clk_core met (core 76.91 MHz against 80), crossings pass, bitstream packed | run 18, commit `0413895` |
+| Routed top level with 2 cores, grade 8 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
+| Routed top level with 2 cores, grade 7 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
+| 12-core image placed and routed, grade 8 | very likely with four clocks on fabric routing (item 3), seed 1 routed: no hold violation, every clock but clk_core met (core 76.91 MHz against 80), crossings pass, bitstream packed | run 18, commit `0413895` |
 | 12-core image placed and routed, grade 7 | with four clocks on fabric routing (item 3), seed 1 routed: no hold violation, rx, out and ser met, crossings pass, bitstream packed; core and eth not met (item 5) | run 20, commit `8214504` |
 | Pins | every port with its pin and I/O standard, checked against the package database | `doc/pins.rst`, `flow/check_constraints.py` |
 | Event rules | checked with rumur before the RTL with the limits of 2 and the reference event; `dispatch.m` and `merger.m` brought to the RTL of commit `f95611e` and all four models rerun without an error, the slowest in 239 s, and `formal/mutants.py` catches each of its eight planted faults; the RTL follows `doc/events.rst`, including review rows A3 to A5, and passes 24 unit cases and the strict top-level cases of those rules | `runs/ordering-model.md`, *Rerun of the cycle models*, `tb/event/`, `doc/testbench.rst` |
 | Top-level cases at the pins | 49 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset, cluster spy and its switch between links, the lock offset, the error counters at non-zero counts, and every counter and level at its pins | `make test` |
-| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b` |
+| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s; both spacings rerun with the same figures on commit `3f70057` | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b`, and *Rerun on 3f70057* |
 | Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
 | Line coverage | 97.4 % of RTL lines (3,929 of 4,035) over the 42 top cases (bar 90 %) | `make coverage` on commit `104e53b`, `doc/testbench.rst` |
 | Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models | `make netlist-smoke` on commit `094fd2c`, `doc/testbench.rst` |
@@ -96,8 +96,9 @@ These are the known issues, each with its reason.
    *Queue budget and early start*, commit `2ff087b`). The gate is missed by
    7.6 %. Above 177 M hits/s the stimulus itself runs a link out of the skew
    limit, and at 181.6 M hits/s, the most the mix offers at the pins, words
-   are dropped. Neither change has been placed and routed (review rows A1 and
-   A2 of `doc/design_review.rst`).
+   are dropped. The rerun on commit `3f70057` gave the same figures. Neither
+   change has been timed in a routed image (review rows A1 and A2 of
+   `doc/design_review.rst`).
 2. **24 cores do not fit, and 12 is the pool.** A core places as 3,450 LUT
    sites with its centroid unit (`runs/core-ooc.md`, *Grid area*), against about 1,550 in the requirements'
    estimate. The 12-core image with the control port packs at 82 % of the
@@ -124,9 +125,9 @@ These are the known issues, each with its reason.
    router1's batches of minutes. With a copy of the reset for each core,
    decoder and the event unit (commit `a8968d2`), three seeds of four lost
    those batches and routed about 2.5 times as many arcs in their first
-   1,500 s (runs 25 and 26). Still no job finished: on commit `53c9bfa`
-   the ten jobs of runs 26 and 27 slowed to a crawl at 35,000 to 66,000
-   arcs left after 1.6 to 2.2 hours of router1 and were stopped, and
+   1,500 s (runs 25 and 26). Still no job finished: the ten jobs of runs 26
+   (commit `a8968d2`) and 27 (commit `53c9bfa`) slowed to a crawl at 35,000
+   to 66,000 arcs left after 1.6 to 2.2 hours of router1 and were stopped, and
    router2 diverged after iteration 8 as before (`ROUTER=router2`).
    A router2 run with its congestion map (run 24) puts 45 % of the overuse
    in the cores' grids, which hold 28 % of the logic cells, so the cells'
