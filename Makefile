@@ -7,7 +7,8 @@ SPEED  ?= 8
 CORES  ?= 0
 # FLOORPLAN=1 fixes each core's multipliers and block RAMs in a rectangle of its own
 FLOORPLAN ?= 0
-# ROUTER=router2 routes with nextpnr's second router on four threads
+# ROUTER=router2 routes with nextpnr's second router on four threads, and
+# ROUTER=router2alt with its alternate congestion weights
 ROUTER ?= router1
 
 .PHONY: test lint synth pack pnr full perf model cases constraints

@@ -122,11 +122,13 @@ def pnr(args):
     command = ["nextpnr-ecp5"] + DEVICE + ["--speed", str(args.speed), "--json", netlist, "--lpf", args.lpf,
                                            "--textcfg", config, "--report", report, "--detailed-timing-report",
                                            "--pre-pack", EDGE_CLOCK, "--pre-place", EDGE_CLOCK,
-                                           "--placer", args.placer, "--router", args.router,
+                                           "--placer", args.placer, "--router", router_name(args),
                                            "--threads", str(args.threads), "--seed", str(args.seed),
                                            "--write", os.path.join(outdir, "routed.json"),
                                            "--sdf", os.path.join(outdir, "routed.sdf"),
                                            "--log", os.path.join(outdir, "pnr.log")]
+    if args.router == "router2alt":
+        command.append("--router2-alt-weights")
     inputs = [netlist, args.lpf, EDGE_CLOCK]
     if args.floorplan:
         command += ["--pre-place", FLOORPLAN]
@@ -140,8 +142,13 @@ def pnr(args):
                      [config, report], command, "nextpnr-ecp5", os.path.join(outdir, "pnr.out"), env=env)
 
 
+def router_name(args):
+    # router2alt is router2 with nextpnr's alternate congestion weights
+    return "router2" if args.router == "router2alt" else args.router
+
+
 def pnr_folder(args):
-    suffix = ("_floorplan" if args.floorplan else "") + ("_router2" if args.router == "router2" else "")
+    suffix = ("_floorplan" if args.floorplan else "") + ("_" + args.router if args.router != "router1" else "")
     return os.path.join(args.build, "pnr", "grade%d_seed%d%s" % (args.speed, args.seed, suffix))
 
 
@@ -166,7 +173,7 @@ def main():
     parser.add_argument("--placer", default="static")
     # router2 never converged on a pool of 8 or 12 cores, where router1 finished
     # the 8-core pool, so router1 is the default
-    parser.add_argument("--router", default="router1", choices=["router1", "router2"])
+    parser.add_argument("--router", default="router1", choices=["router1", "router2", "router2alt"])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--placement-picture", action="store_true")
     parser.add_argument("--floorplan", action="store_true",

@@ -52,9 +52,9 @@ def main():
     parser.add_argument("--cores", type=int, default=0)
     parser.add_argument("--floorplan", action="store_true",
                         help="fix each core's multipliers and block RAMs in a rectangle of its own")
-    parser.add_argument("--router", default="router1", choices=["router1", "router2"])
+    parser.add_argument("--router", default="router1", choices=["router1", "router2", "router2alt"])
     args = parser.parse_args()
-    suffix = ("_floorplan" if args.floorplan else "") + ("_router2" if args.router == "router2" else "")
+    suffix = ("_floorplan" if args.floorplan else "") + ("_" + args.router if args.router != "router1" else "")
     options = (["--floorplan"] if args.floorplan else []) + ["--router", args.router]
     flow = [sys.executable, os.path.join(ROOT, "flow", "flow.py")]
 
