@@ -135,7 +135,7 @@ def pnr(args):
         inputs.append(FLOORPLAN)
     env = None
     if args.placement_picture:
-        command += ["--post-route", os.path.join(ROOT, "flow", "placement_picture.py")]
+        command += ["--pre-route", os.path.join(ROOT, "flow", "placement_picture.py")]
         env = {"PLACEMENT_CSV": os.path.join(outdir, "placement.csv")}
     return run_stage("pnr seed %d grade %d%s" % (args.seed, args.speed, " floorplan" if args.floorplan else ""),
                      outdir, inputs,

@@ -108,6 +108,9 @@ def main():
     if os.path.isfile(csv):
         subprocess.run([sys.executable, os.path.join(ROOT, "flow", "draw_placement.py"), csv,
                         os.path.join(folder, "placement.png")])
+        with open(os.path.join(folder, "core_spread.md"), "w") as out:
+            spread = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "core_spread.py"), csv], stdout=out)
+        summary.append("core spread: %s" % ("core_spread.md" if spread.returncode == 0 else "FAILED"))
     bit = subprocess.run(flow + ["bitstream", "--build", args.build, "--speed", str(args.speed),
                                  "--seed", str(committed)] + options)
     summary.append("bitstream: %s" % ("packed" if bit.returncode == 0 else "FAILED"))

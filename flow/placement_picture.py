@@ -1,4 +1,5 @@
-# nextpnr post-route hook: dump every placed cell as x, y, type, name
+# nextpnr pre-route hook: dump every placed cell as x, y, type, name, so that a
+# run whose routing never finishes still leaves its placement (flow/core_spread.py)
 import os
 
 path = os.environ.get("PLACEMENT_CSV", "placement.csv")
