@@ -110,6 +110,20 @@ def main():
                 return value
         return None
 
+    # A clock buffer passes its input clock on, so its output net takes the
+    # period of its input when the constraints file does not name it.
+    for name, cell in cells.items():
+        if cell.get("type") != "DCCA":
+            continue
+        clock_in = cell["connections"].get("CLKI", [])
+        clock_out = cell["connections"].get("CLKO", [])
+        if not clock_in or not clock_out:
+            continue
+        out_name = bit_name.get(clock_out[0], "?")
+        in_period = period_of(bit_name.get(clock_in[0], "?"))
+        if period_of(out_name) is None and in_period is not None:
+            periods[out_name] = in_period
+
     groups = defaultdict(list)
     problems = []
     for name, cell in cells.items():
