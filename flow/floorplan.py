@@ -9,9 +9,16 @@
 # of its rectangle. The static placer then pulls the core's logic towards them,
 # while the placer's own legalisation of these blocks scattered the cores.
 #
-# Only the blocks are fixed. Keeping every cell of a core in its rectangle with
-# a region constraint left the static placer's legalisation running for over
-# an hour, because its global placement does not see regions.
+# Only the blocks and each grid's main carry chain are fixed. Keeping every
+# cell of a core in its rectangle with a region constraint left the static
+# placer's legalisation running for over an hour, because its global placement
+# does not see regions. With only the blocks fixed, the placer pushed the grids
+# up to 25 tiles away from the rest of their cores (runs/full-size-grade8.md,
+# run 28), so the grid's main chain, with the carry cells that nextpnr adds at
+# its ends and the flip-flop packed beside it, is fixed on one row of the
+# rectangle, half way between its multiplier row and its block RAM row, at the
+# rectangle's middle. The static placer does not place the rest of a chain
+# from a fixed first cell, so every cell of the chain gets a bel.
 
 import re
 
@@ -25,6 +32,62 @@ COLUMNS = {
 
 def stop(message):
     raise RuntimeError("floorplan.py: " + message)
+
+
+# logic row of each band for the grid's main chain, between its multiplier and
+# block RAM rows
+CHAIN_ROWS = [16, 40, 64]
+
+
+def chain_cells(start):
+    # walk back to the first cell of the carry chain, then forward to its end
+    cell = ctx.cells[start]
+    while "FCI" in cell.ports and cell.ports["FCI"].net is not None \
+            and cell.ports["FCI"].net.driver.cell is not None:
+        cell = cell.ports["FCI"].net.driver.cell
+    cells = []
+    while cell is not None:
+        cells.append(cell)
+        following = None
+        if "FCO" in cell.ports and cell.ports["FCO"].net is not None:
+            for user in cell.ports["FCO"].net.users:
+                if user.port == "FCI":
+                    following = user.cell
+        cell = following
+    return cells
+
+
+def fix_chain(core, x0, x1, y):
+    start = "pool[%d].u_core_unit.u_engine.u_grid.g_chain[0].u_cell$CCU2_COMB0" % core
+    found = False
+    for name, cell in ctx.cells:
+        if name == start:
+            found = True
+            break
+    if not found:
+        stop("no grid chain %s" % start)
+    cells = chain_cells(start)
+    slices = (len(cells) + 1) // 2
+    tiles = (slices + 3) // 4
+    if tiles > x1 - x0 + 1:
+        stop("core %d: a chain of %d tiles does not fit in x %d-%d" % (core, tiles, x0, x1))
+    left = (x0 + x1 + 1 - tiles) // 2
+    flops = 0
+    for index, cell in enumerate(cells):
+        if cell.type != "TRELLIS_COMB":
+            stop("core %d: chain cell %s is a %s" % (core, cell.name, cell.type))
+        slot = index // 2
+        bel = "X%d/Y%d/SLICE%s.K%d" % (left + slot // 4, y, "ABCD"[slot % 4], index % 2)
+        cell.setAttr("BEL", bel)
+        # a flip-flop that takes this cell's output joins the chain's slice
+        output = cell.ports["F"].net if "F" in cell.ports else None
+        if output is not None:
+            for user in output.users:
+                if user.port == "DI" and user.cell.type == "TRELLIS_FF":
+                    user.cell.setAttr("BEL", bel.replace(".K", ".FF"))
+                    flops += 1
+                    break
+    return len(cells), flops, left
 
 
 def rectangle(core):
@@ -67,7 +130,9 @@ def main():
                 ctx.cells[name].setAttr("BEL", str(pick[3]))
                 free[kind].remove(pick)
                 fixed += 1
-        print("floorplan.py: core %d in x %d-%d, y %d-%d, %d blocks fixed" % (core, x0, x1, y0, y1, fixed))
+        chain, flops, left = fix_chain(core, x0, x1, CHAIN_ROWS[core // 4])
+        print("floorplan.py: core %d in x %d-%d, y %d-%d, %d blocks fixed, grid chain of %d cells and %d flip-flops "
+              "at x %d, y %d" % (core, x0, x1, y0, y1, fixed, chain, flops, left, CHAIN_ROWS[core // 4]))
 
 
 main()
