@@ -832,6 +832,138 @@ Info:     iter=10 wires=1527379 overused=37416 overuse=38244 archfail=NA
 
 It was stopped at iteration 10.
 
+## Run 28: where the routing is lost, on the netlist of run 27
+
+Run 28 looks at the placement of the run-27 netlist (commit `53c9bfa`, the
+same RTL as `628aad0`) and at one core in a box as dense as the full image.
+Nothing in it is a routed full image.
+
+### Placement of the full image
+
+Seed 1 of grade 8 was placed again with the static placer, and once more with
+`FLOORPLAN=1`, and the placement was dumped before routing. `flow/core_spread.py`
+(commit `cbf920c`) gives each core's parts by mean position and standard
+deviation in tiles:
+
+| Placement | Grid spread | Rest of a core, spread | Multipliers of a core, spread in x | Grid to rest of its core |
+|---|---|---|---|---|
+| static | 6 to 8 x 3 to 4 | 9 to 26 x 5 to 16 | 5 to 40 | 12 to 45 |
+| static, `FLOORPLAN=1` | 6 to 7 x 3 to 4 | 7 to 20 x 5 to 16 | 5 | 12 to 25 |
+
+Without the floorplan the multipliers of one core lie across much of the die
+and the rest of the core follows them, so the cores' logic overlaps in the
+middle; with it the cores are compact but the grids are pushed to the die's
+edges, up to 25 tiles from their engines. Each grid is a tight block. In the
+placement without the floorplan, of the 2,552 tiles that hold mostly grid logic, 2,127 have all 8 LUTs in use
+(mean 7.4 of 8), against a mean of 6.6 in the 7,379 tiles with little grid
+logic.
+
+The heap placer was tried on the same netlist. With its default it spent more
+than 50 minutes in its first iteration and was stopped; with
+`--placer-heap-cell-placement-timeout 100000` it stopped at once:
+
+```
+ERROR: Unable to find legal placement for cell 'decoder[0].u_hit_decoder.held_next_LUT4_Z_9' of type 'TRELLIS_COMB' after 14677 attempts, check constraints and utilisation.
+```
+
+The packed image has 3,870 logic cells that nextpnr adds to carry chains (a
+constant carry-in or a carry-out into the fabric), 5.5 % of the 70,188, 180
+of them per core. Mapping the adders and compares of up to 8 or 12 bits to
+LUTs instead (a `techmap` of `$alu` before `map_gates`) made the core 63 or
+76 logic cells smaller out of context, but it reached 107.31 and 106.15 MHz
+(8 bits) and 108.78 and 104.69 MHz (12 bits) on seeds 1 and 2 against 108.21
+and 110.53 MHz, so it was not kept.
+
+### One core in a box as dense as the image
+
+`core_unit` out of context, every cell kept in a box by a region constraint,
+placed with the heap placer and routed with router1 at 107 MHz on grade 8.
+The box spans y 2 to 22 (19 logic rows, a multiplier row and a block RAM row)
+and x 2 to 26 (25 columns, 85 % of the LUTs) or x 2 to 29 (28 columns,
+76 %). A job stopped at the time-out has not finished routing.
+
+| Core | 25 columns, seeds 1, 2 | 28 columns, seeds 1 to 4 |
+|---|---|---|
+| present (`628aad0`) | no legal placement on either seed | 55 s; 3,180 arcs left at 762 s, time-out; 445 s; 434 s |
+| present, 8 copies of each grid phase flop | | 5,904 arcs left at 734 s; 2,590 left at 815 s; 830 s; placement not done in 900 s |
+| present, select and occupancy chains in 2 or 4 pieces | 4 pieces: no legal placement | |
+| before the read marks (`54524d6`) | 456 s, 498 s | 257 s, 443 s |
+| before the next-H LUTs (`9fabad4`) | 487 s, 725 s | |
+| before the grid area cut (`2df24b0`) | 1,725 arcs left at 1,399 s, stopped; 172 s | 59 s, 82 s |
+
+So a single core in a box reproduces the slow tail of the full image. With
+`--debug-router` on the stalled seed, 5,412 of the 7,000 arcs that router1
+routed between iterations 45,000 and 52,000 (4,844 to 4,207 arcs left) were
+grid nets, led by the phase copies (`block_copy`, `pick`, `left_first`,
+`take_all`, 42 to 86 sinks each), and 10,816 of the 12,206 sinks routed from
+iteration 45,000 on were LUT inputs. The router keeps ripping up the wires
+into the LUT inputs of the grid tiles. Eight phase copies, which halve those
+nets, routed fewer seeds, not more, and were not kept. The read-mark form of
+the grid (`73cb035`) is the first that cannot be placed in the 25-column box,
+but in the 28-column box it routed three seeds of four, so the box does not
+single it out as the cause of the stalls.
+
+Router2 on the stalled seed and on seed 4 of the 28-column box: with its
+default weights the overused wires fell to 2,092 and 1,648 by iteration 10 to
+16 and then rose to 3,866 and 3,329 by iteration 52 and 56; with
+`--router2-alt-weights` they fell to 1,635 and 853 and then stayed between
+about 850 and 1,900 for 191 and 286 iterations. None finished in 1,200 s.
+
+The chain geometry was measured too: the main chain covers two cells a carry
+cell and the select, gain and occupancy chains four, so the chains have
+different lengths and a cell's S and H nets run between them. Splitting the
+select and occupancy chains into 2 or 4 pieces cut the placer's wirelength of
+the S and H nets by about 8 % on seeds 1 and 2 out of context, with no change
+in the total, and the 4-piece form could not be placed in the 25-column box.
+It was not kept.
+
+## Run 29: 10 cores of the present RTL routed, with every clock on a global
+
+`make full CORES=10 SEEDS="1 2"` and `make full SPEED=7 CORES=10 SEEDS=1` on
+commit `628aad0`, the RTL of run 27 with a pool of 10 cores. It packs at 74 %
+of the logic cells (62,353 of 83,640), 43,556 flip-flops, 87 block RAMs, 80
+multipliers and 12 DCCAs, all 12 on a global network. Router1 finished every
+job: 4,294 s and 2,600 s on seeds 1 and 2 of grade 8 and 2,935 s on grade 7.
+This is the first routed image with a clock tree for every clock.
+
+| Clock | Target | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 |
+|---|---|---|---|---|
+| clk_core | 80 MHz | 82.14 | 87.09 | 72.35, fails |
+| clk_out | 100 MHz | 135.70 | 131.77 | 117.29 |
+| clk_ser | 200 MHz | 252.72 | 262.47 | 213.49 |
+| clk_eth | 125 MHz | 163.40 | 153.33 | 153.14 |
+| eth_rx_clock | 125 MHz | 291.97 | 328.84 | 237.70 |
+| clk_rx0 to clk_rx3 | 100 MHz | 144.99 to 170.42 | 159.64 to 175.38 | 138.29 to 150.53 |
+| hold violations | | 0 | 0 | 0 |
+
+Every job packed its bitstream. The crossing report of `make full` failed
+the four eth receive groups, because the eth receive clock's net has been
+`eth_rx_clock` since its DCCA (commit `dca169a`) and the constraints file
+names only the port. Commit `ef6e694` gives a clock buffer's output the
+period of its input, and the report then passes all 81 groups on the three
+jobs. The placement picture of grade 8 seed 1 is
+`full-size-grade8-10cores.png`.
+
+The worst core path is the same on all three jobs: inside one core's engine,
+from `state` through `last_cycle` and `begin_module` into the synchronous
+reset of `cycle_count`, 7 LUTs with 10.41 ns (grade 8, seed 1) and 11.76 ns
+(grade 7) of routing out of 12.17 and 13.82 ns. It crosses the core from
+(111, 21) to (88, 47) and (118, 23) on seed 2. `flow/core_spread.py` on
+seed 1 puts the grids 15 to 42 tiles from the rest of their cores, so the
+grade-7 miss comes from a core spread over the die, not from its logic depth.
+
+These figures are for 10 cores, which is not the product's pool. At the 5.04
+core cycles a hit of the full-rate run (`runs/full-rate.md`), 10 cores at
+80 MHz would take about 159 M hits/s, under the rated 160; that is worked
+out, not measured.
+
+Router2 with `--router2-alt-weights` (`make full CORES=12 SEEDS="1 2"
+ROUTER=router2alt`, commit `b349e0a`, the RTL of run 27) did not diverge as
+the default weights do, but its overused wires fell slowly: from 51,696 and
+55,148 at iteration 3 or 4 to 29,630 and 26,737 at iterations 38 and 48, about
+1.3 minutes an iteration, with the wire use flat at 1.44 to 1.46 million. The
+grade-7 job (39,721 at iteration 17) was stopped to free its threads.
+
 ## Not run or not met
 
 - No image of the RTL after commit `e9b80b3` has routed (runs 22 to 27), and
