@@ -964,6 +964,42 @@ the default weights do, but its overused wires fell slowly: from 51,696 and
 1.3 minutes an iteration, with the wire use flat at 1.44 to 1.46 million. The
 grade-7 job (39,721 at iteration 17) was stopped to free its threads.
 
+## Run 30: the floorplan with each grid's chain fixed
+
+Commit `c6ef810` makes `FLOORPLAN=1` also fix each grid's main carry chain
+(with the carry cells nextpnr adds at its ends and the flip-flop packed beside
+it) on a row of its core's rectangle, half way between the multiplier and
+block RAM rows. On the run-27 netlist, seed 1, the placement then puts each
+grid 1 to 9 tiles from the rest of its core (12 to 45 without the floorplan,
+12 to 25 with the blocks alone fixed), and the placer's wirelength is 580,117
+against 618,600 (run 27, seed 1).
+
+`make full SPEED=7 CORES=10 SEEDS=1 FLOORPLAN=1` and the same on grade 8, on
+commit `c6ef810` (the RTL of `628aad0`). Router1 finished in 1,508 s and
+1,387 s, against 2,935 s and 4,294 s without the floorplan (run 29). Both
+pack their bitstream, have no hold violation and pass all 81 crossing groups,
+and the grids sit 2 to 9 tiles from their cores. The core clock gains and
+two other clocks lose:
+
+| Clock | Target | Grade 8, run 29 | Grade 8, floorplan | Grade 7, run 29 | Grade 7, floorplan |
+|---|---|---|---|---|---|
+| clk_core | 80 MHz | 82.14 | 88.97 | 72.35, fails | 80.31 |
+| clk_out | 100 MHz | 135.70 | 103.63 | 117.29 | 92.64, fails |
+| clk_eth | 125 MHz | 163.40 | 124.88, fails | 153.14 | 117.98, fails |
+| clk_ser | 200 MHz | 252.72 | 297.09 | 213.49 | 233.26 |
+| clk_rx0 to clk_rx3 | 100 MHz | 144.99 to 170.42 | 151.86 to 163.13 | 138.29 to 150.53 | 137.34 to 144.99 |
+
+The worst core path is the same engine path as in run 29, now with 9.48 and
+10.39 ns of routing. The clk_out path starts at a core's output RAM, whose read
+port has no output register (5.05 ns clock to output), and runs 4.10 ns from
+(102, 22) to the output sequencer at (50, 47). The clk_eth path runs in the
+transmit MAC between (14, 4) and (38, 24) with two hops of about 2.5 ns. The Ethernet pins are on the top
+edge at x 49 to 60, inside the rectangle of core 1, and the control port's
+logic cells spread over the die (mean (65, 51), standard deviation 22 by 33
+tiles on grade 7), between and around the core rectangles. A floorplan that
+keeps the control port a region near its pins, and an output register on the
+core RAMs' read port, are the next steps; neither is done.
+
 ## Not run or not met
 
 - No image of the RTL after commit `e9b80b3` has routed (runs 22 to 27), and
