@@ -1000,10 +1000,48 @@ tiles on grade 7), between and around the core rectangles. A floorplan that
 keeps the control port a region near its pins, and an output register on the
 core RAMs' read port, are the next steps; neither is done.
 
+### The 12-core image with the chains fixed: routed on grade 8
+
+`make full CORES=12 SEEDS="1 2 3" FLOORPLAN=1` on commit `c6ef810` (the RTL
+of `628aad0`). It packs at 83 % of the logic cells (70,188). Router1 finished
+seeds 1 and 3 in 6,387 s and 7,306 s; seed 2 still had 6,798 arcs left after
+7,767 s when this record was written. These are the first routed 12-core
+images of the present RTL and the first with every clock on a global network
+(12 of 12 on both). No hold violation on either.
+
+| Clock | Target | Seed 1 | Seed 3 |
+|---|---|---|---|
+| clk_core | 80 MHz | 60.38, fails | 60.56, fails |
+| clk_out | 100 MHz | 106.85 | 107.50 |
+| clk_ser | 200 MHz | 229.57 | 183.86, fails |
+| clk_eth | 125 MHz | 127.45 | 127.84 |
+| eth_rx_clock | 125 MHz | 295.07 | 272.26 |
+| clk_rx0 to clk_rx3 | 100 MHz | 146.26 to 176.90 | 151.95 to 189.86 |
+
+On seed 1 the crossing report (with commit `ef6e694`) passes all 81 groups
+and the bitstream packs; they were run by hand, because `make full` waits
+for seed 2. Seed 3's crossings and bitstream were not run.
+
+The core paths are long in routing, not in logic. Seed 1: from one of the
+four first-leftover flip-flops of core 9's grid (`g_copy[0].u_left`), placed
+at (94, 5) although core 9's rectangle is x 29 to 53, y 47 to 70, into the
+grid's next-S logic, 16.56 ns with 10.66 ns of routing. The floorplan fixes
+only the flip-flop packed beside the chain; the other three copies of that
+flip-flop, which take the same chain output, are free and one was placed
+across the die. Seed 3: inside core 8, from `state` through `module_end` and
+`begin_module` into a reset, 16.51 ns with 14.21 ns of routing between
+(4, 76), (42, 30), (21, 65) and (57, 33), so core 8's engine spills far out
+of its rectangle (x 2 to 28, y 47 to 70). Fixing the three other phase
+flip-flops beside their chain and keeping each core's logic near its
+rectangle are the next steps for the core clock.
+
 ## Not run or not met
 
-- No image of the RTL after commit `e9b80b3` has routed (runs 22 to 27), and
-  no image has routed with every clock on the global network. The routed
+- The present RTL has routed at 12 cores only with the floorplan of commit
+  `c6ef810` (run 30, seeds 1 and 3 of grade 8), and its core clock reaches
+  60.38 and 60.56 MHz against 80. No 12-core job without that floorplan finished after
+  commit `e9b80b3` (runs 22 to 27), and no 12-core job has routed on grade 7
+  with the present RTL. The routed
   images of runs 13 to 23 very likely had clk_core, clk_eth, clk_out and
   clk_rx0 on fabric routing (run 24), so their clock figures, 76.91 MHz for
   the core clock of the full pool (run 18) among them, do not stand for the
@@ -1013,5 +1051,6 @@ core RAMs' read port, are the next steps; neither is done.
 - 24 cores do not fit (run 1).
 - The full pool on grade 7 last routed in run 20 (core 69.68 MHz, eth 122.52
   MHz, four clocks on fabric routing). The decoder, eth path and block RAM
-  register changes are not measured in a routed image.
+  register changes are measured on grade 7 only in the 10-core images of
+  runs 29 and 30.
 - No routed run has been simulated at the netlist level.
