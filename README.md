@@ -44,7 +44,7 @@ Other targets, run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make full` | synthesis, place and route of seeds 1 to 4 side by side on grade 8 (`SPEED=7` for grade 7, `CORES=8` for a smaller pool, `SEEDS="1 2"`, `FLOORPLAN=1` to fix each core's multipliers and block RAMs in its own rectangle, `ROUTER=router2` for nextpnr's second router), timing of every clock with hold, utilization, a check that every global buffer is on a primary clock network, the routed clock-crossing report, a placement picture and the bitstream, in `build/full_c<CORES>` |
+| `make full` | synthesis, place and route of seeds 1 to 4 side by side on grade 8 (`SPEED=7` for grade 7, `CORES=8` for a smaller pool, `SEEDS="1 2"`, `FLOORPLAN=1` to fix each core's multipliers, block RAMs and grid carry chain in its own rectangle, `ROUTER=router2` for nextpnr's second router and `ROUTER=router2alt` for it with its alternate congestion weights), timing of every clock with hold, utilization, a check that every global buffer is on a primary clock network, the routed clock-crossing report, a placement picture, each core's spread over the die (`flow/core_spread.py`) and the bitstream, in `build/full_c<CORES>` |
 | `make model` | the Murphi models of the event protocol (needs the `rumur` package) |
 | `make cases` | regenerates every generated test case from the reference model |
 
@@ -55,8 +55,8 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
-`2e5bf9d`: 83 passed, 0 failed, 1 known miss (`hand_clock_pause`), in 6
-minutes 45 seconds.
+`2e7e2c0`: 83 passed, 0 failed, 1 known miss (`hand_clock_pause`). The
+routed figures of runs 29 and 30 come from commits `628aad0` and `c6ef810`.
 
 ### Met
 
@@ -72,6 +72,8 @@ minutes 45 seconds.
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
 | Routed top level with 2 cores, grade 7 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
+| 12-core image of the present RTL routed, grade 8 | with the floorplan that fixes each core's blocks and grid chain, seeds 1 and 3: every clock on a global network, no hold violation, out 106.85 and 107.50 MHz, eth 127.45 and 127.84, rx 146.26 to 189.86 met; ser 229.57 met and 183.86 not; clk_core 60.38 and 60.56 not (item 3); seed 1's 81 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 30, commit `c6ef810` |
+| 10-core image of the present RTL routed, grade 8 | not the product's pool; every clock on a global network and met on seeds 1 and 2, no hold violation: core 82.14 and 87.09 MHz, out 135.70 and 131.77, ser 252.72 and 262.47, eth 163.40 and 153.33, rx 144.99 to 175.38; 81 crossing groups pass; bitstream packed | run 29, commit `628aad0` |
 | 12-core image placed and routed, grade 8 | very likely with four clocks on fabric routing (item 3), seed 1 routed: no hold violation, every clock but clk_core met (core 76.91 MHz against 80), crossings pass, bitstream packed | run 18, commit `0413895` |
 | 12-core image placed and routed, grade 7 | with four clocks on fabric routing (item 3), seed 1 routed: no hold violation, rx, out and ser met, crossings pass, bitstream packed; core and eth not met (item 5) | run 20, commit `8214504` |
 | Pins | every port with its pin and I/O standard, checked against the package database | `doc/pins.rst`, `flow/check_constraints.py` |
@@ -107,32 +109,30 @@ These are the known issues, each with its reason.
    copies and the control port's block RAM registers (run 27, commit
    `53c9bfa`). The cores take 61 % of the LUT sites
    (`runs/full-size-grade8.md`, *Where the logic goes*).
-3. **No image of the present RTL has routed, and the core clock of the full
-   pool is not met on grade 8.** The only routed 12-core image on grade 8 is
-   seed 1 of run 18 (commit `0413895`, 3.7 hours of router1): every other
-   clock met, no hold violation, 77 crossing groups within their limits,
-   bitstream packed, clk_core 76.91 MHz against 80. Run 24 then found that
-   nextpnr left clk_core, clk_eth, clk_out and clk_rx0 off the global
-   network and routed them through the fabric, because it hands out the
-   eight networks that reach block RAM clocks in the reverse order of its
-   buffers and the I/O clocks took four of them. The log of run 20 shows the
-   same, and every run with the control port, run 18 among them, had the
-   same twelve clocks, so the routed figures of runs 13 to 23 are very likely
-   not those of a clock tree. Commit `dca169a` gives the I/O clocks DCCAs of
-   their own, and `flow/full_run.py` fails any seed that leaves a buffer
-   off a network (`doc/clocks.rst`, *Global clocks*). The same runs had the
-   core reset as one fabric net of 13,878 flip-flop resets, which fits
-   router1's batches of minutes. With a copy of the reset for each core,
-   decoder and the event unit (commit `a8968d2`), three seeds of four lost
-   those batches and routed about 2.5 times as many arcs in their first
-   1,500 s (runs 25 and 26). Still no job finished: the ten jobs of runs 26
-   (commit `a8968d2`) and 27 (commit `53c9bfa`) slowed to a crawl at 35,000
-   to 66,000 arcs left after 1.6 to 2.2 hours of router1 and were stopped, and
-   router2 diverged after iteration 8 as before (`ROUTER=router2`).
-   A router2 run with its congestion map (run 24) puts 45 % of the overuse
-   in the cores' grids, which hold 28 % of the logic cells, so the cells'
-   neighbor nets are the next thing to make cheaper to route. The device is
-   at 83 % of its logic cells.
+3. **The core clock of the full pool is not met, and the 12-core image
+   routes only with a floorplan.** Run 24 found that nextpnr had left
+   clk_core, clk_eth, clk_out and clk_rx0 off the global network in every run
+   with the control port, so the routed figures of runs 13 to 23 (run 18's
+   76.91 MHz among them) are very likely not those of a clock tree. The I/O
+   clocks now have DCCAs of their own (commit `dca169a`, `doc/clocks.rst`,
+   *Global clocks*), `flow/full_run.py` fails a seed that leaves a buffer off
+   a network, and the core reset has a copy per core, decoder and event unit
+   (commit `a8968d2`). Without a floorplan no 12-core job of the present RTL
+   finished routing (runs 25 to 27: router1 crawls at 35,000 to 66,000 arcs
+   left after about 2 hours; router2 diverges after iteration 8, and with
+   its alternate weights it falls by a few hundred overused wires an
+   iteration, 25,319 left at iteration 109, run 29). Run 28 shows why: the
+   static placer spreads each core over much of the die, packs the grids'
+   tiles full (7.4 LUTs of 8), and router1's slow tail is the grids' LUT
+   inputs, reproduced with one core in a dense box. The floorplan of commit
+   `c6ef810` fixes each core's blocks and its grid's main chain in a
+   rectangle; with it 10 cores route in half the time and 12 cores routed on
+   grade 8, seeds 1 and 3, with every clock on a global and no hold
+   violation (run 30). clk_core reaches only 60.38 and 60.56 MHz against 80:
+   the worst paths are 10.7 to 14.2 ns of routing across the die, one from a
+   grid phase flip-flop that the floorplan leaves free, one through a core
+   engine that spills out of its rectangle. On seed 3 clk_ser also misses
+   (183.86 MHz). The 12-core image packs at 83 % of the logic cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
    `0413895`). The worst paths were a decoder's output-stage reset and the
@@ -151,8 +151,13 @@ These are the known issues, each with its reason.
    decoder alone reaches 107.76 to 112.30 MHz on grade 7), and the block RAM
    output registers bring the control port alone to its eth aim on grade 7
    on two seeds of three (item 6), but the grade-7 jobs of runs 22, 23 and
-   27 did not finish routing, so the image's figure on grade 7 is still that
-   of run 20. The 2-core top level meets every clock on grade
+   27 did not finish routing, so the 12-core figure on grade 7 is still that
+   of run 20. The 10-core image of the present RTL meets every clock on
+   grade 7 but the core clock without the floorplan (72.35 MHz), and with
+   it meets the core clock (80.31 MHz) but not clk_out (92.64) and clk_eth
+   (117.98), because the core rectangles spread the control port and put
+   the output path far from the cores' output RAMs (runs 29 and 30). No
+   12-core job was run on grade 7 with the present RTL this time. The 2-core top level meets every clock on grade
    7 (run 16). The review finds no room in the 12-core pool for a slower core
    (row A2).
 6. **Control port.** Every counter and level of the register map has its

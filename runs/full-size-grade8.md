@@ -962,7 +962,9 @@ ROUTER=router2alt`, commit `b349e0a`, the RTL of run 27) did not diverge as
 the default weights do, but its overused wires fell slowly: from 51,696 and
 55,148 at iteration 3 or 4 to 29,630 and 26,737 at iterations 38 and 48, about
 1.3 minutes an iteration, with the wire use flat at 1.44 to 1.46 million. The
-grade-7 job (39,721 at iteration 17) was stopped to free its threads.
+grade-7 job (39,721 at iteration 17) and seed 1 were stopped to free their
+threads; seed 2 had 25,319 overused wires at iteration 109, about 3.4 hours
+into routing, when this record was written.
 
 ## Run 30: the floorplan with each grid's chain fixed
 
