@@ -453,13 +453,14 @@ module core_tb;
         read_module = read_queue[read_head];
         read_list = in_word[module_first[read_module] + 1][31:0];
         repeat (2) @(negedge clk_out);
-        for (read_index = 0; read_index <= expect_clusters[read_module];
+        // rd_data follows rd_addr by two clk_out cycles
+        for (read_index = 0; read_index <= expect_clusters[read_module] + 1;
              read_index = read_index + 1) begin
-          if (read_index > 0) begin
-            if (rd_data !== expect_record[expect_first[read_module] + read_index - 1][31:0])
+          if (read_index > 1) begin
+            if (rd_data !== expect_record[expect_first[read_module] + read_index - 2][31:0])
               report($sformatf("module %0d cluster %0d: read %h, expected %h",
-                               read_module, read_index - 1, rd_data,
-                               expect_record[expect_first[read_module] + read_index - 1][31:0]));
+                               read_module, read_index - 2, rd_data,
+                               expect_record[expect_first[read_module] + read_index - 2][31:0]));
             words_compared = words_compared + 1;
           end
           if (read_index < expect_clusters[read_module])

@@ -220,17 +220,22 @@ module core_unit #(
 
     (* no_rw_check *) reg [31:0] out_ram [0:511];
     reg  [31:0] out_read;
+    reg  [31:0] out_word;
 
     always @(posedge clk_core) begin
         if (ram_write)
             out_ram[{block, word_index[4:0]}] <= word;
     end
 
+    // The read data is registered once more beside the RAM, so the route to
+    // the output sequencer starts at a flop and not at the block RAM's 5 ns
+    // clock-to-output. rd_data follows rd_addr by two clk_out cycles.
     always @(posedge clk_out) begin
         out_read <= out_ram[rd_addr];
+        out_word <= out_read;
     end
 
-    assign rd_data = out_read;
+    assign rd_data = out_word;
 
     always @(posedge clk_core) begin
         if (rst_core) begin

@@ -1,7 +1,7 @@
 // Output link sequencer
 // The sequencer pops merger commands into a three-entry queue and issues one
 // word slot per cycle from its head: a literal word, a read of a core output
-// RAM, or nothing. Slots pass a fixed three-stage pipeline that lines literal
+// RAM, or nothing. Slots pass a fixed four-stage pipeline that lines literal
 // words up with the read data, and an empty slot leaves as a sync word. A read
 // that loses arbitration is replayed by the arbiter in the next cycle while the
 // sequencer stalls, and the lost slot leaves as a sync word. A copy pushes its
@@ -255,26 +255,30 @@ module output_sequencer (
 
     // slot pipeline
     // The read address is registered next to the RAM at the end of the issue
-    // cycle and the RAM returns data one cycle later, so the data is on
-    // core_rd_data while the slot is in stage two. In a stall the lost read
-    // leaves stage one as an empty slot and the replay takes its place, so its
-    // data still arrives in stage two.
+    // cycle, the RAM returns data one cycle later and the core registers it
+    // once more, so the data is on core_rd_data while the slot is in stage
+    // three. In a stall the lost read leaves stage one as an empty slot and
+    // the replay takes its place, so its data still arrives in stage three.
     reg [1:0]  stage1_kind;
     reg [31:0] stage1_word;
     reg [4:0]  stage1_core;
     reg [1:0]  stage2_kind;
     reg [31:0] stage2_word;
-    reg [23:0] stage2_select;
-    reg [31:0] stage3_low;
-    reg [31:0] stage3_middle;
-    reg [31:0] stage3_high;
-    reg [31:0] stage3_literal;
-    reg        stage3_valid;
+    reg [4:0]  stage2_core;
+    reg [1:0]  stage3_kind;
+    reg [31:0] stage3_word;
+    reg [23:0] stage3_select;
+    reg [31:0] stage4_low;
+    reg [31:0] stage4_middle;
+    reg [31:0] stage4_high;
+    reg [31:0] stage4_literal;
+    reg        stage4_valid;
 
     wire [1:0] slot_kind = literal ? SLOT_LITERAL : (read_go ? SLOT_READ : SLOT_IDLE);
 
     // Cores are gathered as an AND-OR over a one-hot select in groups of
-    // eight, so the RAM outputs cross the die into two LUT levels only.
+    // eight, so the core read registers reach across the die into two LUT
+    // levels only.
     reg [3*32-1:0] group_word;
     integer group, member;
     always @(*) begin
@@ -282,7 +286,7 @@ module output_sequencer (
         for (group = 0; group < 3; group = group + 1)
             for (member = 0; member < 8; member = member + 1)
                 group_word[32*group +: 32] = group_word[32*group +: 32]
-                    | (core_rd_data[32*(8*group+member) +: 32] & {32{stage2_select[8*group+member]}});
+                    | (core_rd_data[32*(8*group+member) +: 32] & {32{stage3_select[8*group+member]}});
     end
 
     always @(posedge clk or posedge rst) begin
@@ -292,12 +296,15 @@ module output_sequencer (
             stage1_core     <= 5'd0;
             stage2_kind     <= SLOT_IDLE;
             stage2_word     <= 32'd0;
-            stage2_select   <= 24'd0;
-            stage3_low      <= 32'd0;
-            stage3_middle   <= 32'd0;
-            stage3_high     <= 32'd0;
-            stage3_literal  <= SYNC_WORD;
-            stage3_valid    <= 1'b0;
+            stage2_core     <= 5'd0;
+            stage3_kind     <= SLOT_IDLE;
+            stage3_word     <= 32'd0;
+            stage3_select   <= 24'd0;
+            stage4_low      <= 32'd0;
+            stage4_middle   <= 32'd0;
+            stage4_high     <= 32'd0;
+            stage4_literal  <= SYNC_WORD;
+            stage4_valid    <= 1'b0;
         end else begin
             stage1_kind <= stall ? SLOT_READ : slot_kind;
             if (~stall) begin
@@ -305,23 +312,27 @@ module output_sequencer (
                 stage1_core <= head_core;
             end
 
-            stage2_kind   <= stall ? SLOT_IDLE : stage1_kind;
-            stage2_word   <= stage1_word;
-            stage2_select <= (~stall & (stage1_kind == SLOT_READ)) ? (24'd1 << stage1_core) : 24'd0;
+            stage2_kind <= stall ? SLOT_IDLE : stage1_kind;
+            stage2_word <= stage1_word;
+            stage2_core <= stage1_core;
 
-            stage3_low    <= group_word[31:0];
-            stage3_middle <= group_word[63:32];
-            stage3_high   <= group_word[95:64];
-            case (stage2_kind)
-                SLOT_LITERAL: stage3_literal <= stage2_word;
-                SLOT_READ:    stage3_literal <= 32'd0;
-                default:      stage3_literal <= SYNC_WORD;
+            stage3_kind   <= stage2_kind;
+            stage3_word   <= stage2_word;
+            stage3_select <= (stage2_kind == SLOT_READ) ? (24'd1 << stage2_core) : 24'd0;
+
+            stage4_low    <= group_word[31:0];
+            stage4_middle <= group_word[63:32];
+            stage4_high   <= group_word[95:64];
+            case (stage3_kind)
+                SLOT_LITERAL: stage4_literal <= stage3_word;
+                SLOT_READ:    stage4_literal <= 32'd0;
+                default:      stage4_literal <= SYNC_WORD;
             endcase
-            stage3_valid <= (stage2_kind != SLOT_IDLE);
+            stage4_valid <= (stage3_kind != SLOT_IDLE);
         end
     end
 
-    assign word_data  = stage3_low | stage3_middle | stage3_high | stage3_literal;
-    assign word_valid = stage3_valid;
+    assign word_data  = stage4_low | stage4_middle | stage4_high | stage4_literal;
+    assign word_valid = stage4_valid;
 
 endmodule

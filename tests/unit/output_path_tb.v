@@ -122,13 +122,18 @@ module output_path_tb;
     );
 
     // core output RAMs
-    // Synchronous read: the address of one out cycle gives data in the next.
-    reg [31:0] ram [0:24*512-1];
+    // Synchronous read with the core's read register behind it: the RAM is
+    // read at the end of the cycle after the address is set, and the word is
+    // on core_rd_data one cycle later.
+    reg [31:0]       ram [0:24*512-1];
+    reg [24*32-1:0]  ram_read;
     integer ram_core;
 
-    always @(posedge clk_out)
+    always @(posedge clk_out) begin
         for (ram_core = 0; ram_core < 24; ram_core = ram_core + 1)
-            core_rd_data[32*ram_core +: 32] <= ram[512*ram_core + core_rd_addr[9*ram_core +: 9]];
+            ram_read[32*ram_core +: 32] <= ram[512*ram_core + core_rd_addr[9*ram_core +: 9]];
+        core_rd_data <= ram_read;
+    end
 
     // random numbers, one generator for the core side
     reg [31:0] random_state = 32'h2545F491;
