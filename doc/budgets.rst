@@ -466,6 +466,12 @@ that this leaves only 0.03 us, and the merger and output terms are allotted
 rather than measured. The loss detection and the table closure above (at
 most 5.52 us) run while the module does, so they add nothing.
 
+The read register of the core output RAMs made the output pipeline one out
+cycle longer (``doc/output.rst``, *Read pipeline*). The 0.13 us allotment was
+not derived term by term, and it has not been derived again. If the term grew
+by the whole 10 ns, the total would be 19.98 us and the bound on the cap 513
+cycles, so the cap of 512 still holds.
+
 The sum is not met when other capped modules end beside E's own. Three more
 capped 256-hit modules can end with it, one from each other input link, of E
 or of older open events. Each link's bus transfers one module at a time, so

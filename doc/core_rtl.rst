@@ -30,6 +30,7 @@ record is raised once its last word is in the RAM.
      - exhaustive check of the divider arithmetic
    * - ``tb/core_lockstep_tb.v``, ``tb/core_lockstep.sh``
      - the core against the core of a git revision, every port in every cycle
+       (``rd_data`` differs against a revision from before the read register)
    * - ``tb/core_grid_netlist_tb.v``, ``tb/core_grid_netlist.sh``
      - the grid against its own synthesized netlist
 
@@ -56,7 +57,7 @@ Ports
      - raised 16 cycles after the module's last cycle, held until
        ``done_ready``
    * - ``rd_addr``, ``rd_data``
-     - output RAM read port in the out domain, data one ``clk_out`` cycle
+     - output RAM read port in the out domain, data two ``clk_out`` cycles
        after the address
 
 ``in_slot_free``, ``in_idle`` and ``done_valid`` are forced low while
@@ -447,7 +448,10 @@ count and the split flag. T and the cap flag were stored in the entry in the
 module's last cycle. ``done_desc`` is
 ``{descriptor 1, descriptor 0 [31:12], cap, split, 0, words}``. The output RAM
 is a 512 x 32 block RAM with the write port on ``clk_core`` and the read port
-on ``clk_out``.
+on ``clk_out``. Its read data passes one more 32-bit register on ``clk_out``
+before ``rd_data``, so that the route to the output sequencer across the die
+starts at a flop rather than at the block RAM's output (``doc/output.rst``,
+*Read pipeline*).
 
 Reset
 -----
@@ -502,4 +506,6 @@ CCU2C, 2,680 flops, 5 TRELLIS_DPR16X4, 4 DP16KD and 8 MULT18X18D. That is
 737 flops in a synthesis without flattening, about 10.1 LUT sites a cell. With
 the static placer the core reaches 108.2, 110.5, 109.3 and 109.4 MHz on placer
 seeds 1 to 4, and 90.5 and 92.2 MHz on seeds 1 and 2 of grade 7. The runs are
-in ``runs/core-ooc.md``, *Grid area*.
+in ``runs/core-ooc.md``, *Grid area*. They were taken before the output
+RAM's read register, which adds 32 flops on ``clk_out``, and have not been
+repeated since.

@@ -60,12 +60,13 @@ is taken as 256, which is eight blocks.
 The sequencer keeps up to three commands in a queue and issues one word slot
 per out cycle from the head. A slot is a literal word, a granted read, or
 empty. The read address is registered next to the RAM at the end of the issue
-cycle, and the RAM returns the word one cycle later. The words of the 24 RAMs
+cycle, the RAM returns the word one cycle later, and a register in the core
+holds it for one more cycle (see *Read pipeline*). The words of the 24 cores
 are gathered with an AND-OR over a one-hot select, in three groups of eight
-cores, so the RAM outputs cross the die into two LUT levels and a register. A
-literal word passes the same stages, so words leave in command order. A slot
-enters the phase FIFO at the end of the third cycle after it was issued, and an
-empty slot enters as the sync word.
+cores, so the core read registers cross the die into two LUT levels and a
+register. A literal word passes the same stages, so words leave in command
+order. A slot enters the phase FIFO at the end of the fourth cycle after it
+was issued, and an empty slot enters as the sync word.
 
 A link sends one word per out cycle, 100 M words/s, whenever its command FIFO
 holds the commands and no copy waits on the arbiter or on the free FIFO, as
@@ -150,6 +151,57 @@ n, and so does the other link's copy. In the unit testbench, with both links
 copying 256-word modules from one core, the links sent 1,478 and 1,476 words in
 3,000 cycles. A core's address register keeps the last granted address while no
 link reads that core.
+
+Read pipeline
+-------------
+
+A read passes three registers on its way from the sequencer to the gather:
+the core's address register, the block RAM's read latch and a 32-bit read
+register in ``core_unit`` on ``clk_out``. The sequencer carries each slot
+through four stages so that the literal words and the select line up with the
+read data. Cycle 0 below is the issue cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Sequencer
+     - Core
+   * - 0
+     - slot issued, read request and address from flops
+     - address register loads at the end of the cycle
+   * - 1
+     - stage 1, a lost read turns the slot empty here
+     - RAM read at the end of the cycle
+   * - 2
+     - stage 2
+     - read register loads at the end of the cycle
+   * - 3
+     - stage 3, one-hot select over ``core_rd_data``
+     - word on ``rd_data``
+   * - 4
+     - stage 4, ``word_data`` written into the phase FIFO
+     -
+
+The read register was added because the clk_out path of the routed images
+started at a core's block RAM, whose read port has no output register and
+gives its data 5.05 ns after the clock on grade 7, and then ran 4.10 ns across
+the die to the sequencer (``runs/full-size-grade8.md``, run 30, where clk_out
+reached 92.64 MHz on grade 7 with 10 cores). With the register the long route
+starts at a flop, and the RAM only has to reach a flop placed beside it. The
+register is a plain fabric register in the synthesized netlist, because yosys
+does not map a register onto the DP16KD output register.
+
+The extra stage costs one out cycle (10 ns) of latency on every word and
+changes nothing else. The words, their order and the sync slots are those of
+the three-stage pipeline, and the unit testbench gives the same word and sync
+counts as before. A replayed read still lines up. The lost read's slot leaves
+stage 1 as an empty slot in the replay cycle, the replay takes its place in
+stage 1, and the arbiter loads the replay's address at the end of that cycle,
+so its word is on ``core_rd_data`` when the replay slot is in stage 3. The
+RAM still takes the last address of a copy at the clock edge that writes its
+return into the free FIFO. Only the data is held longer, so a block still
+cannot be rewritten under its last read.
 
 Sync words
 ----------
@@ -369,7 +421,7 @@ Ports
      - in
      - 768
      - out
-     - read data of core c at ``[32c+31:32c]``, valid in the cycle after the
+     - read data of core c at ``[32c+31:32c]``, valid two cycles after the
        address
    * - ``tx0_clk_pin``, ``tx0_data_pin``
      - out
@@ -402,7 +454,8 @@ Verification
 
 The unit testbench (``tests/unit/output_path_tb.v``) drives the command FIFOs
 from a model of the event unit that follows the rules above. It keeps 24
-stand-in core RAMs and a block pool per core, and poisons every block as soon
+stand-in core RAMs, each read through a register as in the core, and a block
+pool per core, and poisons every block as soon
 as its return is read, so a late read shows on the pins. A behavioral receiver
 per link samples the lanes on both edges of the forwarded clock, aligns on a
 sync word whose bit time 0 came on a rising edge, and checks every word against
@@ -456,6 +509,8 @@ against planted faults, each in a copy of the RTL:
      - fails: words never arrive
    * - copy index steps by two
      - fails: words out of order
+   * - slot pipeline of three stages against the registered RAMs
+     - fails: words out of order on the lanes and at the spy
    * - two-entry command queue
      - fails: link below 100 M words/s
    * - handshake does not wait for the answer

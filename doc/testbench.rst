@@ -77,8 +77,8 @@ asserted about 70 % of the time with stalls of up to 60 cycles.
 
 On each accepted done, the bench reads the module's cluster words on the
 100 MHz ``clk_out`` (200 ppm slow against the 80 MHz ``clk_core``, so the
-phase keeps moving) at ``{block[j >> 5], j[4:0]}`` and takes ``rd_data`` one
-``clk_out`` cycle after the address. It compares, per module in order:
+phase keeps moving) at ``{block[j >> 5], j[4:0]}`` and takes ``rd_data`` two
+``clk_out`` cycles after the address. It compares, per module in order:
 
 .. list-table::
    :header-rows: 1
