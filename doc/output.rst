@@ -188,20 +188,32 @@ started at a core's block RAM, whose read port has no output register and
 gives its data 5.05 ns after the clock on grade 7, and then ran 4.10 ns across
 the die to the sequencer (``runs/full-size-grade8.md``, run 30, where clk_out
 reached 92.64 MHz on grade 7 with 10 cores). With the register the long route
-starts at a flop, and the RAM only has to reach a flop placed beside it. The
-register is a plain fabric register in the synthesized netlist, because yosys
-does not map a register onto the DP16KD output register.
+starts at a flop, and the RAM only has to reach a flop placed beside it.
 
-The extra stage costs one out cycle (10 ns) of latency on every word and
-changes nothing else. The words, their order and the sync slots are those of
-the three-stage pipeline, and the unit testbench gives the same word and sync
-counts as before. A replayed read still lines up. The lost read's slot leaves
-stage 1 as an empty slot in the replay cycle, the replay takes its place in
-stage 1, and the arbiter loads the replay's address at the end of that cycle,
-so its word is on ``core_rd_data`` when the replay slot is in stage 3. The
-RAM still takes the last address of a copy at the clock edge that writes its
-return into the free FIFO. Only the data is held longer, so a block still
-cannot be rewritten under its last read.
+yosys does not map the register onto the DP16KD output register. In the
+synthesis of the 12-core top level it is 384 TRELLIS_FF cells on clk_out, each
+fed straight from a DP16KD output, and the core RAMs stay in NOREG mode, so
+the cycle count is the one of the RTL. The design has 49,521 flops against
+49,059 in the synthesis of run 30, 384 more here and 78 in the two
+sequencers' extra stage.
+
+A replayed read still lines up. The lost read's slot leaves stage 1 as an
+empty slot in the replay cycle, the replay takes its place in stage 1, and
+the arbiter loads the replay's address at the end of that cycle, so its word
+is on ``core_rd_data`` when the replay slot is in stage 3. The RAM still takes
+the last address of a copy at the clock edge that writes its return into the
+free FIFO. Only the data is held longer, so a block still cannot be rewritten
+under its last read.
+
+The extra stage costs one out cycle (10 ns) of latency on every word. In
+normal operation the words, their order and the sync slots are those of the
+three-stage pipeline, and the unit testbench gives the same word, sync and
+conflict counts in every phase before its resets. An out reset drops the
+slots in the pipeline with the copy under way, and the pipeline now holds one
+slot more, so by our reading a copy cut by a reset can put one word fewer on
+the link than before. Over the reset phases of the unit testbench each link
+received 4 words fewer under Verilator (50,916 and 45,879 in all) and 5 fewer
+under Icarus, and every check still passes.
 
 Sync words
 ----------
