@@ -215,6 +215,30 @@ the link than before. Over the reset phases of the unit testbench each link
 received 4 words fewer under Verilator (50,916 and 45,879 in all) and 5 fewer
 under Icarus, and every check still passes.
 
+At the top level the extra cycle shows only as 10 ns more latency. We ran the
+full-rate bench (``sh tb/perf/run.sh 300 mix``, 160.4 M hits/s) and two top
+cases that time the link-loss closure on the RTL before the register (commit
+``a6c4196``) and with it. The full-rate reports are the same word for word
+(166,401 words, every check met, the same FIFO peaks and link occupancy)
+except for the latency rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Before
+     - With the read register
+   * - full rate, last hit to last cluster word, median, 99th percentile and
+       largest
+     - 4.53, 8.07 and 8.19 us
+     - 4.54, 8.08 and 8.20 us
+   * - ``top/hand_cap_clock_loss``, last error trailer after the loss
+     - 13,106.2 ns
+     - 13,116.2 ns
+   * - ``top/hand_clock_pause`` (a known miss), the same
+     - 22,701.9 ns
+     - 22,711.9 ns
+
 Sync words
 ----------
 
