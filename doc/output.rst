@@ -156,8 +156,8 @@ Read pipeline
 -------------
 
 A read passes three registers on its way from the sequencer to the gather:
-the core's address register, the block RAM's read latch and a 32-bit read
-register in ``core_unit`` on ``clk_out``. The sequencer carries each slot
+the core's address register, the block RAM's synchronous read and a 32-bit
+read register in ``core_unit`` on ``clk_out``. The sequencer carries each slot
 through four stages so that the literal words and the select line up with the
 read data. Cycle 0 below is the issue cycle.
 
@@ -171,7 +171,7 @@ read data. Cycle 0 below is the issue cycle.
      - slot issued, read request and address from flops
      - address register loads at the end of the cycle
    * - 1
-     - stage 1, a lost read turns the slot empty here
+     - stage 1, a lost read leaves it as an empty slot
      - RAM read at the end of the cycle
    * - 2
      - stage 2
