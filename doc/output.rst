@@ -195,7 +195,8 @@ synthesis of the 12-core top level it is 384 TRELLIS_FF cells on clk_out, each
 fed straight from a DP16KD output, and the core RAMs stay in NOREG mode, so
 the cycle count is the one of the RTL. The design has 49,521 flops against
 49,059 in the synthesis of run 30, 384 more here and 78 in the two
-sequencers' extra stage.
+sequencers' extra stage. The ``top smoke`` case also passes on the
+synthesized netlist of a 2-core pool (``sh tb/netlist/run_smoke.sh``).
 
 A replayed read still lines up. The lost read's slot leaves stage 1 as an
 empty slot in the replay cycle, the replay takes its place in stage 1, and
