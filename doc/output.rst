@@ -189,6 +189,8 @@ gives its data 5.05 ns after the clock on grade 7, and then ran 4.10 ns across
 the die to the sequencer (``runs/full-size-grade8.md``, run 30, where clk_out
 reached 92.64 MHz on grade 7 with 10 cores). With the register the long route
 starts at a flop, and the RAM only has to reach a flop placed beside it.
+No image with the register has been placed and routed yet, so its effect on
+clk_out is not measured.
 
 yosys does not map the register onto the DP16KD output register. In the
 synthesis of the 12-core top level it is 384 TRELLIS_FF cells on clk_out, each
