@@ -2,11 +2,12 @@
 # and block RAMs in a rectangle of its own on the LFE5U-85F.
 #
 # The cores take three bands of rows, each with one multiplier row and one
-# block-RAM row (y 2-22, 23-46 and 47-70), four cores a band. In the two lower
-# bands the four rectangles leave columns 54-72 free for the event unit and
-# the decoders, and the rows below y 70 are left free of cores. A core's
-# multipliers, and its block RAMs, go on a contiguous run of bels at the middle
-# of its rectangle. The static placer then pulls the core's logic towards them,
+# block-RAM row (y 2-22, 23-46 and 47-70), four cores a band. In every band
+# the four rectangles leave columns 54-72 free, so the control port can sit
+# below its RGMII pins on the top edge and the event unit between the cores,
+# and the rows below y 70 are left free of cores. A core's multipliers, and
+# its block RAMs, go on a contiguous run of bels at the middle of its
+# rectangle. The static placer then pulls the core's logic towards them,
 # while the placer's own legalisation of these blocks scattered the cores.
 #
 # Only the blocks and each grid's main carry chain are fixed. Keeping every
@@ -19,12 +20,19 @@
 # rectangle, half way between its multiplier row and its block RAM row, at the
 # rectangle's middle. The static placer does not place the rest of a chain
 # from a fixed first cell, so every cell of the chain gets a bel.
+#
+# The grid's four copies of its phase flip-flops each drive a quarter of the
+# chain, and the placer once put one of them across the die. They go into
+# free flip-flop slots of the chain's own tiles in their quarter. The placer
+# takes a fixed bel without checking its tile, and a first try that put two
+# resets in one tile stopped nextpnr's refinement on an assertion, so every
+# fixed grid cell is bound here and its tile checked.
 
 import re
 
 BANDS = [(2, 22), (23, 46), (47, 70)]
 COLUMNS = {
-    0: [(2, 31), (32, 61), (62, 92), (93, 124)],
+    0: [(2, 28), (29, 53), (73, 97), (98, 124)],
     1: [(2, 28), (29, 53), (73, 97), (98, 124)],
     2: [(2, 28), (29, 53), (73, 97), (98, 124)],
 }
@@ -73,6 +81,7 @@ def fix_chain(core, x0, x1, y):
         stop("core %d: a chain of %d tiles does not fit in x %d-%d" % (core, tiles, x0, x1))
     left = (x0 + x1 + 1 - tiles) // 2
     flops = 0
+    taken = set()
     for index, cell in enumerate(cells):
         if cell.type != "TRELLIS_COMB":
             stop("core %d: chain cell %s is a %s" % (core, cell.name, cell.type))
@@ -85,8 +94,32 @@ def fix_chain(core, x0, x1, y):
             for user in output.users:
                 if user.port == "DI" and user.cell.type == "TRELLIS_FF":
                     user.cell.setAttr("BEL", bel.replace(".K", ".FF"))
+                    taken.add(bel.replace(".K", ".FF"))
                     flops += 1
                     break
+
+    # phase flop copies, near the middle of their quarter of the chain
+    grid = "pool[%d].u_core_unit.u_engine.u_grid." % core
+    for copy in range(4):
+        tiles = []
+        for offset in (0, 4, -4, 8, -8):
+            chain_bel = str(ctx.cells[grid + "g_chain[%d].u_cell$CCU2_COMB0" % (21 * copy + 10 + offset)].attrs["BEL"])
+            tile = chain_bel[:chain_bel.index("/SLICE")]
+            if tile not in tiles and not any(bel.startswith(tile + "/") for bel in taken):
+                tiles.append(tile)
+        if len(tiles) < 2:
+            stop("core %d: no free chain tiles for phase copy %d" % (core, copy))
+        # every flop of a tile shares one clock and one LSR, and u_left has a
+        # reset of its own, so it gets a tile of its own
+        for bel, flop in ((tiles[0] + "/SLICEA.FF0", "u_pick"), (tiles[0] + "/SLICEA.FF1", "u_prepare"),
+                          (tiles[0] + "/SLICEB.FF0", "u_block"), (tiles[1] + "/SLICEA.FF0", "u_left")):
+            cell = ctx.cells[grid + "g_copy[%d].%s" % (copy, flop)]
+            if "BEL" in cell.attrs:
+                taken.discard(str(cell.attrs["BEL"]))
+                flops -= 1
+            cell.setAttr("BEL", bel)
+            taken.add(bel)
+            flops += 1
     return len(cells), flops, left
 
 
@@ -133,6 +166,24 @@ def main():
         chain, flops, left = fix_chain(core, x0, x1, CHAIN_ROWS[core // 4])
         print("floorplan.py: core %d in x %d-%d, y %d-%d, %d blocks fixed, grid chain of %d cells and %d flip-flops "
               "at x %d, y %d" % (core, x0, x1, y0, y1, fixed, chain, flops, left, CHAIN_ROWS[core // 4]))
+
+    # bind the fixed grid cells and check their tiles
+    fixed_cells = {}
+    for name, cell in ctx.cells:
+        if ".u_grid." in name and "BEL" in cell.attrs:
+            fixed_cells[str(cell.attrs["BEL"])] = cell
+    bound = []
+    for bel in ctx.getBels():
+        cell = fixed_cells.get(str(bel))
+        if cell is not None:
+            ctx.bindBel(bel, cell, STRENGTH_USER)
+            bound.append(bel)
+    if len(bound) != len(fixed_cells):
+        stop("%d fixed grid cells, %d bels found" % (len(fixed_cells), len(bound)))
+    for bel in bound:
+        if not ctx.isBelLocationValid(bel, False):
+            stop("fixed grid cells make tile %s illegal" % bel)
+    print("floorplan.py: %d grid cells bound, every tile legal" % len(bound))
 
 
 main()
