@@ -554,8 +554,10 @@ captured 13.1 us after the stop (``stop_clock`` at 55,897.5 ns, trailer at
 ``tb/run.py top hand_cap_clock_loss --sim verilator``.
 
 Top case ``hand_clock_pause`` stops the clock of link 0 for 2 us and
-measures 24.5 us from the stop to the last trailer of an event that link 0's
-sender had opened. That event is ``000000``. It opened in the event table
+measured 24.5 us from the stop to the last trailer of an event that link 0's
+sender had opened (commit ``dadd592``). On commit ``593f8ec``, with the queue
+budget, the early start and the core read register, it measures 22.7 us
+(22,711.9 ns), and ``hand_cap_clock_loss`` 13.1 us (13,116.2 ns). That event is ``000000``. It opened in the event table
 only after link 0 was down, so its trailer shows link 0 as neither member
 nor error. The trailer waits for link 1, whose sender is most of an event
 behind and sends its last word of ``000000`` 15.7 us after the stop. The

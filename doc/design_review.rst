@@ -405,8 +405,8 @@ A cover that does not exist yet is marked pending.
        of its open event, a capped 256-hit column stack, and measures
        16.3 us (35.1 us with the cap of 2,048). Not met with four capped
        modules ending together (22.59 us), which is arithmetic only and has
-       no case. Not met either in ``hand_clock_pause``, which measures
-       24.5 us, against 27.3 us with the cap of 2,048 (both with
+       no case. Not met either in ``hand_clock_pause``, which measured
+       24.5 us (22.7 us on commit ``593f8ec``), against 27.3 us with the cap of 2,048 (both with
        ``tb/run.py top <case> --sim verilator``). Its last trailer is of an
        event that opened without link 0 and waits for link 1's words, which
        leave the sender 15.7 us after the loss, so no cap removes the miss,

@@ -193,13 +193,14 @@ These are the known issues, each with its reason.
    2,048 to 512 cycles. When the event's own last module is the capped one,
    its trailer leaves within 19.97 us of a loss by the sum in
    `doc/budgets.rst` (*Link-loss closure*), and `hand_cap_clock_loss`
-   measures 16.3 us. Not met: when four capped 256-hit modules end together
+   measures 13.1 us on commit `593f8ec` (16.3 us before the queue budget
+   and early start). Not met: when four capped 256-hit modules end together
    the sum gives (512 + 869) x 12.5 ns + 5.33 us = 22.6 us. Meeting it needs
    a cap of at most 304 cycles, which would stop several percent of the
    mix's modules (2.97 % at 384 and 10.19 % at 256) and split their clusters.
    At 512, 0.86 % are stopped and 1.36 % of the components are split against
-   0.81 %. `hand_clock_pause` measures 24.5 us (27.3 us with the cap of 2,048
-   and 21.9 us with 256). Its last trailer belongs to an event that opened
+   0.81 %. `hand_clock_pause` measures 22.7 us on commit `593f8ec` (24.5 us on
+   `dadd592`, 27.3 us with the cap of 2,048 and 21.9 us with 256). Its last trailer belongs to an event that opened
    without link 0 and waits for link 1's sender, which sends its last word of
    it 15.7 us after the stop. The case stays a known miss in
    `tests/known_misses.txt` (review row A6).
