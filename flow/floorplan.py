@@ -21,12 +21,8 @@
 # rectangle's middle. The static placer does not place the rest of a chain
 # from a fixed first cell, so every cell of the chain gets a bel.
 #
-# The grid's four copies of its phase flip-flops each drive a quarter of the
-# chain, and the placer once put one of them across the die. They go into
-# free flip-flop slots of the chain's own tiles in their quarter. The placer
-# takes a fixed bel without checking its tile, and a first try that put two
-# resets in one tile stopped nextpnr's refinement on an assertion, so every
-# fixed grid cell is bound here and its tile checked.
+# The placer does not check a fixed bel, so every fixed grid cell is bound
+# here and its tile checked.
 
 import re
 
@@ -81,7 +77,6 @@ def fix_chain(core, x0, x1, y):
         stop("core %d: a chain of %d tiles does not fit in x %d-%d" % (core, tiles, x0, x1))
     left = (x0 + x1 + 1 - tiles) // 2
     flops = 0
-    taken = set()
     for index, cell in enumerate(cells):
         if cell.type != "TRELLIS_COMB":
             stop("core %d: chain cell %s is a %s" % (core, cell.name, cell.type))
@@ -94,32 +89,9 @@ def fix_chain(core, x0, x1, y):
             for user in output.users:
                 if user.port == "DI" and user.cell.type == "TRELLIS_FF":
                     user.cell.setAttr("BEL", bel.replace(".K", ".FF"))
-                    taken.add(bel.replace(".K", ".FF"))
                     flops += 1
                     break
 
-    # phase flop copies, near the middle of their quarter of the chain
-    grid = "pool[%d].u_core_unit.u_engine.u_grid." % core
-    for copy in range(4):
-        tiles = []
-        for offset in (0, 4, -4, 8, -8):
-            chain_bel = str(ctx.cells[grid + "g_chain[%d].u_cell$CCU2_COMB0" % (21 * copy + 10 + offset)].attrs["BEL"])
-            tile = chain_bel[:chain_bel.index("/SLICE")]
-            if tile not in tiles and not any(bel.startswith(tile + "/") for bel in taken):
-                tiles.append(tile)
-        if len(tiles) < 2:
-            stop("core %d: no free chain tiles for phase copy %d" % (core, copy))
-        # every flop of a tile shares one clock and one LSR, and u_left has a
-        # reset of its own, so it gets a tile of its own
-        for bel, flop in ((tiles[0] + "/SLICEA.FF0", "u_pick"), (tiles[0] + "/SLICEA.FF1", "u_prepare"),
-                          (tiles[0] + "/SLICEB.FF0", "u_block"), (tiles[1] + "/SLICEA.FF0", "u_left")):
-            cell = ctx.cells[grid + "g_copy[%d].%s" % (copy, flop)]
-            if "BEL" in cell.attrs:
-                taken.discard(str(cell.attrs["BEL"]))
-                flops -= 1
-            cell.setAttr("BEL", bel)
-            taken.add(bel)
-            flops += 1
     return len(cells), flops, left
 
 
