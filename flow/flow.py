@@ -54,7 +54,8 @@ def stamp_of(inputs, command, tool):
         digest.update(path.replace(ROOT, "").encode())
         with open(path, "rb") as handle:
             digest.update(handle.read())
-    digest.update(json.dumps(command).encode())
+    # paths inside the checkout count relative to it, so a copy elsewhere reuses the stage
+    digest.update(json.dumps(command).replace(ROOT, "").encode())
     digest.update(tool_version(tool).encode())
     return digest.hexdigest()
 
