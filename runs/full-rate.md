@@ -558,3 +558,102 @@ Both pass every check, with all 166,401 output words equal to the model's.
 The figures at 9,030 ns are those of `2ff087b`. The command FIFOs reach 16 of
 16 on both links with no write offered while full. The spacings above 177.4 M
 hits/s and the monitor were not run.
+
+## Nothing merging on a192bd3
+
+We ran the `isolated` stimulus again on the tree of commit `a192bd3`, which
+has the cycle cap of 512 and gates each command write with the full flag of
+the same cycle. The model stops 2,996 of the 19,200 modules at the cap and
+flushes their remaining hits as single-hit clusters, so T falls from 11.24 to
+9.917 cycles per hit. Counted on T alone, 12 cores then take 12 x 80 MHz /
+9.917 = 96.8 M hits/s. Each spacing had its own build folder, and at most two
+ran at a time:
+
+```
+JOBS=2 PERF_DIR=build/perf_iso_10000 sh tb/perf/run.sh 300 isolated
+JOBS=2 PERF_DIR=build/perf_iso_17500 sh tb/perf/run.sh 300 isolated 17500
+```
+
+The other spacings ran the same way. A drop time is counted from the first
+event header.
+
+| Spacing | Hits in | Result | First crossing FIFO drop | Crossing FIFO peak, links 0 to 3 |
+|---|---|---|---|---|
+| 10,000 ns | 160.4 M/s | fails, 45,711 to 48,629 words dropped per receiver | 36.0 us | 512, 512, 512, 512 |
+| 17,250 ns | 93.2 M/s | fails, 445 to 1,277 dropped | 712.0 us | 512, 512, 512, 512 |
+| 17,400 ns | 92.4 M/s | fails, 112 to 236 dropped | 3,487.3 us | 512, 512, 512, 512 |
+| 17,450 ns | 92.1 M/s | fails, 27 on link 0 and 53 on link 3 | 1,821.0 us | 512, 494, 509, 512 |
+| 17,500 ns | 91.8 M/s | passes | none | 449, 428, 508, 419 |
+| 18,000 ns | 89.3 M/s | passes | none | 246, 245, 293, 344 |
+| 19,000 ns | 84.6 M/s | passes | none | 206, 187, 233, 199 |
+
+At the rated spacing the first word is lost in event 3, and the run fails on
+every count that follows from lost words. The bench captured 280,074 of
+501,998 words, `check_top` gave 16,110 errors with 7,812 of 19,200 modules
+matched, the decoders counted out-of-order hits, restored trailers,
+mismatched trailers and context drops, and every overflow sticky bit was set.
+The 11,635 modules that reached a done handshake took 10.194 cycles per hit,
+on hit counts that the drops had already changed. No command was offered to a
+full command FIFO on either link, although both filled to 16 of 16, so the
+lost commands of `4923e99` are gone. The output links were 50.1 % and 42.4 %
+busy over the run (90.4 % and 81.0 % in the busiest 10 us), so they were not
+what failed. In every failing run the first wrong word
+belongs to the event that was on the links at the first drop (events 3, 41,
+200 and 104). Every failure we saw follows a drop from overload, and we found
+no wrong word from the design.
+
+The isolated input therefore passes up to 91.8 M hits/s, 57 % of the rated
+rate, where T alone allowed 12 x 80 MHz / 11.24 = 85 M hits/s on `4923e99`.
+The passing run at 17,500 ns gave the figures below.
+
+| Figure | 17,500 ns |
+|---|---|
+| hits in | 481,598 in 5,243.5 us, 91.8 M/s |
+| output words equal to the model | 501,998, all 19,200 modules matched |
+| cycles per hit at the done handshakes | 9.917, every module's T equal to the model's |
+| last hit to last cluster word, median, 99th percentile, largest | 19.42, 28.21, 28.85 us |
+| crossing FIFO peak, links 0 to 3 | 449, 428, 508, 419 of 512 |
+| command FIFO peak, links 0 and 1 | 16, 16 of 16, no write offered while full |
+| free FIFO and phase FIFO peak | 4 and 3 of 16, 4 and 4 of 8 |
+| output link occupancy, run and busiest 10 us | 51.8 % and 83.1 % on link 0, 43.8 % and 80.2 % on link 1 |
+
+With the monitor built in (`MONITOR=1`, same spacing, same words), the pool
+was clustering or holding a result 94.8 % of the time, receiving a module with
+nothing else to do 0.1 %, and kept as the reserve core 5.1 %. That is 9.92
+pool cycles per hit, no more than T, because the engine starts on the first
+hit of a transfer and then needs about ten cycles for each hit, so the
+transfer is hidden. The rate sits between 11 x 80 MHz / 9.917 = 88.7 and
+12 x 80 MHz / 9.917 = 96.8 M hits/s, so the pool is the limit, as it was on
+the mix.
+
+To see whether the output links carry one word per hit at the rated rate, we
+also set `CORES` to 24 in an archived copy of the tree, as in *Above the rated
+rate*:
+
+```
+git archive HEAD rtl sim flow/rtl.f | tar -x -C build/perf_iso_10000_24cores/head
+sed -i 's/parameter CORES = 12/parameter CORES = 24/' \
+    build/perf_iso_10000_24cores/head/rtl/top/schedule_clust_top.v
+sed -e 's#//.*##' -e '/^[[:space:]]*$/d' -e "s#^#$(pwd)/build/perf_iso_10000_24cores/head/#" \
+    build/perf_iso_10000_24cores/head/flow/rtl.f > build/perf_iso_10000_24cores/head/rtl.f
+JOBS=2 PERF_DIR=build/perf_iso_10000_24cores \
+    RTL_LIST=build/perf_iso_10000_24cores/head/rtl.f sh tb/perf/run.sh 300 isolated
+```
+
+It passes every check at 160.4 M hits/s with all 501,998 words equal to the
+model's. The largest latency is 11.97 us (median 7.97 us), the crossing FIFOs
+peak at 75, 73, 98 and 89, and the command FIFOs at 16 of 16 with no write
+offered while full. The output links are 84.7 % and 82.2 % busy over the run
+and 99.9 % in their busiest 10 us, so with nothing merging they run full in
+bursts but keep up.
+
+### Not checked
+
+- One stimulus and seed per spacing, in steps of 50 ns at the limit. The
+  passing run at 17,500 ns reached 508 of 512 on crossing FIFO 2, and 17,400
+  ns dropped its first word later in the run than 17,450 ns, so the limit is
+  not sharp.
+- A pool of 24 cores does not fit the device. That run changed only `CORES`,
+  and its timing and fit were not looked at.
+- The model's full-rate timing was written for the rated spacing only and is
+  not used, for the reason given in *Queue budget and early start*.
