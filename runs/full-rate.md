@@ -564,10 +564,10 @@ hits/s and the monitor were not run.
 We ran the `isolated` stimulus again on the tree of commit `a192bd3`, which
 has the cycle cap of 512 and gates each command write with the full flag of
 the same cycle. The model stops 2,996 of the 19,200 modules at the cap and
-flushes their remaining hits as single-hit clusters, so T falls from 11.24 to
-9.917 cycles per hit. Counted on T alone, 12 cores then take 12 x 80 MHz /
-9.917 = 96.8 M hits/s. Each spacing had its own build folder, and at most two
-ran at a time:
+flushes their remaining hits as single-hit clusters, so the model's T over
+the 300 events falls from 11.38 cycles per hit with the cap of 2,048 to
+9.917. Counted on T alone, 12 cores then take 12 x 80 MHz / 9.917 = 96.8 M
+hits/s. Each spacing had its own build folder, and at most two ran at a time:
 
 ```
 JOBS=2 PERF_DIR=build/perf_iso_10000 sh tb/perf/run.sh 300 isolated
@@ -603,7 +603,7 @@ belongs to the event that was on the links at the first drop (events 3, 41,
 no wrong word from the design.
 
 The isolated input therefore passes up to 91.8 M hits/s, 57 % of the rated
-rate, where T alone allowed 12 x 80 MHz / 11.24 = 85 M hits/s on `4923e99`.
+rate, where T alone allowed about 85 M hits/s on `4923e99`.
 The passing run at 17,500 ns gave the figures below.
 
 | Figure | 17,500 ns |
