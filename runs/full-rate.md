@@ -597,14 +597,14 @@ on hit counts that the drops had already changed. No command was offered to a
 full command FIFO on either link, although both filled to 16 of 16, so the
 lost commands of `4923e99` are gone. The output links were 50.1 % and 42.4 %
 busy over the run (90.4 % and 81.0 % in the busiest 10 us), so they were not
-what failed. In every failing run the first wrong word
-belongs to the event that was on the links at the first drop (events 3, 41,
-200 and 104). Every failure we saw follows a drop from overload, and we found
-no wrong word from the design.
+what failed. In every failing run the first wrong word belongs to the event
+that was on the links at the first drop (events 3, 41, 200 and 104). Every
+failure we saw follows a drop from overload, and we found no wrong word from
+the design.
 
 The isolated input therefore passes up to 91.8 M hits/s, 57 % of the rated
-rate, where T alone allowed about 85 M hits/s on `4923e99`.
-The passing run at 17,500 ns gave the figures below.
+rate, where T alone allowed about 85 M hits/s on `4923e99`. The passing run
+at 17,500 ns gave the figures below.
 
 | Figure | 17,500 ns |
 |---|---|
