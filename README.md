@@ -208,11 +208,16 @@ These are the known issues, each with its reason.
 9. **Review faults pending.** Row A1 (the capacity count) is fixed in part
    (item 1), and row A2 (no grade-7 room) has no fix in the RTL. Rows A3 to
    A5 are fixed and covered by top cases, and A6 is fixed in part (item 8).
-10. **Nothing merging.** An input with nothing merging costs 11.24 cycles per
-    hit with the cycle cap of 2,048, so 12 cores then take only 85 M hits/s
-    (`runs/full-rate.md`). The lower cap stops such modules earlier, but that
-    run has not been repeated. The model's full-rate timing no longer follows
-    the distributor, so its latency figures are not used.
+10. **Nothing merging.** An input with nothing merging, each hit a cluster of
+    its own, costs 9.92 core cycles per hit with the cycle cap of 512 (11.24
+    with 2,048). At the rated 160 M hits/s the 12-core pool is overloaded and
+    the crossing FIFOs drop words 36 us after the first event. It passes every
+    check up to 91.8 M hits/s (all 501,998 words equal to the model, largest
+    latency 28.85 us), and the merger no longer offers a command to a full
+    FIFO. With `CORES` set to 24 in a copy of the tree (which does not fit
+    the device) it passes at the rated rate, with the output links 99.9 %
+    busy in their busiest 10 us (`runs/full-rate.md`, *Nothing merging on
+    a192bd3*).
 11. **Decoder input rate.** A 256-hit module followed by four or more
     near-empty ones, repeated, is taken at about 0.51 words per cycle, slower
     than a link delivers (`doc/decoder_rtl.rst`).

@@ -9,8 +9,9 @@ the count pulses hierarchically, and the captured words are compared with the
 reference model by `tests/check_top.py`. On commit 4923e99, with its pool of 12
 cores, every check passes. The largest latency is 15.40 us against the
 specification's 50 us, no word is dropped, and every one of the 163,722 output
-words matches the model. Two earlier commits failed this run, and an input with
-nothing merging still fails.
+words matches the model. Two earlier commits failed this run. An input with
+nothing merging failed there too; on a192bd3 it passes up to 91.8 M hits/s,
+where the 12-core pool runs out (*Nothing merging on a192bd3*).
 
 ## Commands
 
