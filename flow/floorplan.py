@@ -21,13 +21,8 @@
 # rectangle's middle. The static placer does not place the rest of a chain
 # from a fixed first cell, so every cell of the chain gets a bel.
 #
-# The grid's four copies of its phase flip-flops each drive a quarter of the
-# chain, and the placer once put one of them across the die, so they are
-# fixed in the row above their quarter. In the chain's own tiles the router
-# found no way into a copy's data input. The placer does not check a fixed
-# bel, and a first try with two resets in one tile stopped nextpnr's
-# refinement on an assertion, so every fixed grid cell is bound here and its
-# tile checked.
+# The placer does not check a fixed bel, so every fixed grid cell is bound
+# here and its tile checked.
 
 import re
 
@@ -97,23 +92,6 @@ def fix_chain(core, x0, x1, y):
                     flops += 1
                     break
 
-
-    # phase flop copies, in the row above the middle of their quarter of the
-    # chain, u_left in a tile of its own because every flop of a tile shares
-    # one LSR
-    grid = "pool[%d].u_core_unit.u_engine.u_grid." % core
-    for copy in range(4):
-        chain_bel = str(ctx.cells[grid + "g_chain[%d].u_cell$CCU2_COMB0" % (21 * copy + 10)].attrs["BEL"])
-        tile = int(re.match(r"X(\d+)/", chain_bel).group(1))
-        for bel, flop in (("X%d/Y%d/SLICEA.FF0" % (tile, y + 1), "u_pick"),
-                          ("X%d/Y%d/SLICEA.FF1" % (tile, y + 1), "u_prepare"),
-                          ("X%d/Y%d/SLICEB.FF0" % (tile, y + 1), "u_block"),
-                          ("X%d/Y%d/SLICEA.FF0" % (tile + 1, y + 1), "u_left")):
-            cell = ctx.cells[grid + "g_copy[%d].%s" % (copy, flop)]
-            if "BEL" in cell.attrs:
-                flops -= 1
-            cell.setAttr("BEL", bel)
-            flops += 1
     return len(cells), flops, left
 
 
