@@ -57,17 +57,20 @@ For each core the script fixes:
   of the rectangle's multiplier and block RAM rows;
 - the grid's main carry chain, 174 logic cells with the carry-out cell and
   the feed cells that nextpnr adds, on the chain row and centred in the
-  rectangle;
-- the grid's four copies of its pick, prepare, Blocked and first-leftover
-  flip-flops, each copy in free flip-flop slots of the chain tiles of the
-  quarter of the grid it drives.
+  rectangle, with the flip-flop that takes the chain's carry-out beside it.
 
 The chain row lies half way between the multiplier row and the block RAM row,
 so the grid sits between the two blocks that the engine and the centroid unit
-use. Every flip-flop of a logic tile shares one clock and one LSR net, and the
-first-leftover flops are reset by their own pick copy, so they take a tile of
-their own. The placer does not check a fixed bel, so the script binds every
-fixed grid cell itself and stops if any tile is illegal.
+use. The placer does not check a fixed bel, so the script binds every fixed
+grid cell itself and stops if any tile is illegal (every flip-flop of a logic
+tile shares one clock and one LSR net, for example).
+
+The grid's four copies of its pick, prepare, Blocked and first-leftover
+flip-flops are left to the placer, although one of them was once placed
+across the die (run 30). Fixed in free slots of the chain's carry tiles, they
+placed, but the router found no way into one copy's data input, the same arc
+in all five jobs. Fixed alone in ordinary tiles above the chain, they made
+nextpnr's refinement stop on an internal assertion (run 31).
 
 Nothing else is constrained. The event unit, the decoders, the receivers, the
 output path and the control port are placed where the static placer puts them.
