@@ -45,7 +45,7 @@ Other targets, run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make full` | synthesis, place and route of seeds 1 to 4 side by side on grade 8 (`SPEED=7` for grade 7, `CORES=8` for a smaller pool, `SEEDS="1 2"`, `FLOORPLAN=1` to fix each core's multipliers, block RAMs, grid carry chain and the grid's phase flop copies in its own rectangle, with columns 54 to 72 left free in every band, `ROUTER=router2` for nextpnr's second router and `ROUTER=router2alt` for it with its alternate congestion weights), timing of every clock with hold, utilization, a check that every global buffer is on a primary clock network, the routed clock-crossing report, a placement picture, each core's spread over the die (`flow/core_spread.py`) and the bitstream, in `build/full_c<CORES>` |
+| `make full` | synthesis, place and route of seeds 1 to 4 side by side on grade 8 (`SPEED=7` for grade 7, `CORES=8` for a smaller pool, `SEEDS="1 2"`, `FLOORPLAN=1` to fix each core's multipliers, block RAMs and grid carry chain in its own rectangle, with columns 54 to 72 left free in every band (`doc/floorplan.rst`), `ROUTER=router2` for nextpnr's second router and `ROUTER=router2alt` for it with its alternate congestion weights), timing of every clock with hold, utilization, a check that every global buffer is on a primary clock network, the routed clock-crossing report, a placement picture, each core's spread over the die (`flow/core_spread.py`) and the bitstream, in `build/full_c<CORES>` |
 | `make model` | the Murphi models of the event protocol (needs the `rumur` package) |
 | `make cases` | regenerates every generated test case from the reference model |
 
