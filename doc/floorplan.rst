@@ -74,6 +74,39 @@ nextpnr's refinement stop on an internal assertion (run 31).
 
 Nothing else is constrained. The event unit, the decoders, the receivers, the
 output path and the control port are placed where the static placer puts them.
+In run 32 (grade 8, seed 1) they landed as below, in logic cells and tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Mean position (x, y)
+     - Standard deviation (x, y)
+   * - control port
+     - 12,938
+     - 57, 50
+     - 12, 31
+   * - event dispatch
+     - 4,614
+     - 86, 35
+     - 18, 13
+   * - event table
+     - 4,703
+     - 94, 88
+     - 17, 6
+   * - event merger
+     - 4,175
+     - 57, 75
+     - 17, 27
+   * - output path
+     - 4,498
+     - 39, 78
+     - 17, 13
+
+The control port sits in the channel but spreads over the whole height of
+the die, and the event table below the cores at the right. Each decoder and
+input slice stays near its own link's side.
 
 Why so little is fixed
 ----------------------

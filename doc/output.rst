@@ -189,8 +189,11 @@ gives its data 5.05 ns after the clock on grade 7, and then ran 4.10 ns across
 the die to the sequencer (``runs/full-size-grade8.md``, run 30, where clk_out
 reached 92.64 MHz on grade 7 with 10 cores). With the register the long route
 starts at a flop, and the RAM only has to reach a flop placed beside it.
-No image with the register has been placed and routed yet, so its effect on
-clk_out is not measured.
+In the routed 12-core images of run 32 (``runs/full-size-grade8.md``, commit
+``77ab2f8``) clk_out reaches 126.95 and 124.30 MHz on grade 8 and 108.11 MHz
+on grade 7, against 106.85 and 107.50 MHz on grade 8 without the register
+(run 30). The floorplan also changed between the two runs, so not all of the
+gain is the register's.
 
 yosys does not map the register onto the DP16KD output register. In the
 synthesis of the 12-core top level it is 384 TRELLIS_FF cells on clk_out, each

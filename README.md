@@ -56,8 +56,9 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
-`2e7e2c0`: 83 passed, 0 failed, 1 known miss (`hand_clock_pause`). The
-routed figures of runs 29 and 30 come from commits `628aad0` and `c6ef810`.
+`29be484`: 83 passed, 0 failed, 1 known miss (`hand_clock_pause`). Later
+commits change only documents and run records. The routed figures of runs
+29, 30 and 32 come from commits `628aad0`, `c6ef810` and `77ab2f8`.
 
 ### Met
 
@@ -73,7 +74,9 @@ routed figures of runs 29 and 30 come from commits `628aad0` and `c6ef810`.
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
 | Routed top level with 2 cores, grade 7 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
-| 12-core image of the present RTL routed, grade 8 | with the floorplan that fixes each core's blocks and grid chain, seeds 1 and 3: every clock on a global network, no hold violation, out 106.85 and 107.50 MHz, eth 127.45 and 127.84, rx 146.26 to 189.86 met; ser 229.57 met and 183.86 not; clk_core 60.38 and 60.56 not (item 3); seed 1's 81 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 30, commit `c6ef810` |
+| 12-core image of the present RTL routed, grade 8, with the core read register | with the floorplan of `doc/floorplan.rst`, seeds 1 and 2: every clock on a global network, no hold violation, out 126.95 and 124.30 MHz, eth 141.30 and 162.84, rx 130.45 to 187.62 met; ser 208.86 met and 192.12 not; clk_core 62.96 and 64.50 not (item 3); seed 1's 81 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 32, commit `77ab2f8` |
+| 12-core image of the present RTL routed, grade 7 | same floorplan, seed 1: every clock on a global network, no hold violation, out 108.11 MHz, ser 202.06, rx 119.05 to 158.18 met; clk_core 60.65 and clk_eth 113.35 not (item 5); 81 crossing groups pass, bitstream packed | run 32, commit `77ab2f8` |
+| 12-core image routed, grade 8, before the core read register | with the floorplan that fixes each core's blocks and grid chain, seeds 1 and 3: every clock on a global network, no hold violation, out 106.85 and 107.50 MHz, eth 127.45 and 127.84, rx 146.26 to 189.86 met; ser 229.57 met and 183.86 not; clk_core 60.38 and 60.56 not (item 3); seed 1's 81 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 30, commit `c6ef810` |
 | 10-core image of the present RTL routed, grade 8 | not the product's pool; every clock on a global network and met on seeds 1 and 2, no hold violation: core 82.14 and 87.09 MHz, out 135.70 and 131.77, ser 252.72 and 262.47, eth 163.40 and 153.33, rx 144.99 to 175.38; 81 crossing groups pass; bitstream packed | run 29, commit `628aad0` |
 | 12-core image placed and routed, grade 8 | very likely with four clocks on fabric routing (item 3), seed 1 routed: no hold violation, every clock but clk_core met (core 76.91 MHz against 80), crossings pass, bitstream packed | run 18, commit `0413895` |
 | 12-core image placed and routed, grade 7 | with four clocks on fabric routing (item 3), seed 1 routed: no hold violation, rx, out and ser met, crossings pass, bitstream packed; core and eth not met (item 5) | run 20, commit `8214504` |
@@ -133,7 +136,19 @@ These are the known issues, each with its reason.
    the worst paths are 10.7 to 14.2 ns of routing across the die, one from a
    grid phase flip-flop that the floorplan leaves free, one through a core
    engine that spills out of its rectangle. On seed 3 clk_ser also misses
-   (183.86 MHz). The 12-core image packs at 83 % of the logic cells.
+   (183.86 MHz). Run 32 (commit `77ab2f8`) adds a channel in the top band
+   and the core read register: clk_core reaches 62.96 and 64.50 MHz on
+   grade 8, the best figures so far, and clk_ser misses on seed 2 (192.12
+   MHz). In all three jobs of run 32 the worst core path starts at a grid's
+   first-leftover copy placed across the die. Each of those copies has a
+   reset net of its own, and every flip-flop of a logic tile shares one, so
+   the legaliser can put it only in a tile free of other flops, which at 83 %
+   fill lies far away (29 of 48 copies more than 15 tiles from their grid).
+   Fixing the copies in the floorplan failed twice, once in routing and once
+   in nextpnr's refinement (run 31), so a shared reset in the RTL is the next
+   step, not yet tried. This is the third floorplan attempt at the full
+   pool's core clock (runs 30 to 32), so the miss stands with 64.50 MHz as
+   its best figure. The 12-core image packs at 83 % of the logic cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
    `0413895`). The worst paths were a decoder's output-stage reset and the
@@ -142,25 +157,15 @@ These are the known issues, each with its reason.
    its `unread` flag, 8 to 11 ns of routing each. clk_eth reaches 166.44 and
    159.41 MHz in context against its 167 MHz aim, and 129.40 MHz with 12 cores.
    These runs had four clocks on fabric routing (item 3).
-5. **Grade 7.** The full pool routed on grade 7, seed 1 (run 20, commit
-   `8214504`, with four clocks on fabric routing, item 3): no hold
-   violation, crossings pass, bitstream packed, but clk_core reaches 69.68
-   MHz against 80 and clk_eth 122.52 MHz against 125.
-   The worst core path runs inside a decoder, from `module_done` through the
-   drain sequencer into the synchronous clear of `trailer_done`, 14.35 ns of
-   which 11.66 ns is routing. Commit `a2d4246` takes that chain apart (the
-   decoder alone reaches 107.76 to 112.30 MHz on grade 7), and the block RAM
-   output registers bring the control port alone to its eth aim on grade 7
-   on two seeds of three (item 6), but the grade-7 jobs of runs 22, 23 and
-   27 did not finish routing, so the 12-core figure on grade 7 is still that
-   of run 20. The 10-core image of the present RTL meets every clock on
-   grade 7 but the core clock without the floorplan (72.35 MHz), and with
-   it meets the core clock (80.31 MHz) but not clk_out (92.64) and clk_eth
-   (117.98), because the core rectangles spread the control port and put
-   the output path far from the cores' output RAMs (runs 29 and 30). No
-   12-core job was run on grade 7 with the present RTL this time. The 2-core top level meets every clock on grade
-   7 (run 16). The review finds no room in the 12-core pool for a slower core
-   (row A2).
+5. **Grade 7.** The 12-core image of the present RTL routed on grade 7 once
+   (run 32, commit `77ab2f8`, seed 1): every clock on a global, no hold
+   violation, crossings pass, bitstream packed, out, ser and rx met, but
+   clk_core reaches 60.65 MHz against 80 (the same stranded first-leftover
+   copies as on grade 8, item 3) and clk_eth 113.35 MHz against 125, which
+   was not looked into. The 10-core image met every clock on grade 7 but the
+   core clock without the floorplan (72.35 MHz), and the 2-core top level
+   meets every clock on grade 7 (run 16). The review finds no room in the
+   12-core pool for a slower core (row A2).
 6. **Control port.** Every counter and level of the register map has its
    source, and the top cases read all of them at the pins. `LINK_STATUS`
    [3:1] now reports the receiver's lock offset (`top/control_lock_offset`),

@@ -1037,13 +1037,105 @@ of its rectangle (x 2 to 28, y 47 to 70). Fixing the three other phase
 flip-flops beside their chain and keeping each core's logic near its
 rectangle are the next steps for the core clock.
 
+## Run 31: placement trials, and the phase flop copies fixed
+
+Run 30's worst core paths came from a phase flip-flop copy of a grid placed
+across the die and from core logic spilling out of its rectangle, and its
+clk_eth path from a control port spread over the die. Before the next full
+run we placed run 30's netlist (seed 1, grade 8) with `--no-route` and a
+trial copy of `flow/floorplan.py`:
+
+| Trial | Result |
+|---|---|
+| the four copies of each grid's pick, prepare, Blocked and first-leftover flops fixed in the tile row above the chain, in one tile | refinement stops on `Assertion failure: slot == nullptr (arch.h:585)`; the tile held two LSR nets |
+| the same with columns 54-72 free in the top band too | the same assertion |
+| a region for the control port (x 50-76, y 0-40) | still legalising after 29 minutes, stopped |
+| a region for each core's logic, its rectangle with 3 tiles of margin | still legalising after 29 minutes, stopped |
+| regions for the copies only | still legalising after 14 minutes, stopped |
+| columns 54-72 free in the top band, nothing else | placed in 11.5 minutes, wirelength 583,844 (580,117 in run 30) |
+
+With the top band's channel alone the placer's estimate of clk_eth rose from
+98.47 to 107.68 MHz and of clk_out from 88.39 to 90.20 MHz, while clk_core
+stayed at 44.89 MHz. The channel narrowed the control port's spread across
+the die (mean x 60, standard deviation 10 columns, against 55 and 15 in run
+30), but it still spreads over the whole height (32 rows).
+
+`make full CORES=12 SEEDS="1 2 3" FLOORPLAN=1` and `SPEED=7 SEEDS="1 2"` then
+ran on commit `593f8ec`, which adds the core read register (`doc/output.rst`,
+*Read pipeline*) and fixes the copies in free flip-flop slots of the chain's
+own carry tiles, with every fixed cell bound and its tile checked by the
+script. The placer's clk_core estimates rose to 54.97, 58.50 and 49.90 MHz on
+grade 8 (44.90 for run 30, seed 1), but every job stopped after about 10
+minutes of routing on one arc:
+
+```
+Warning: Failed to find a route for arc 2 of net pool[6].u_core_unit.u_engine.u_grid.chain_none.
+ERROR: Routing design failed.
+```
+
+The arc is the same in all five jobs, so it comes from the fixed placement
+and not from congestion. We took the copies out again (commit `77ab2f8`,
+run 32) and, side by side, fixed them alone in ordinary tiles of the row
+above the chain, with every tile legal by the script's check (commit
+`3c3f483`, seeds 1 and 2 of grade 8). Both of those jobs stopped in
+refinement on the same assertion as the first trial, so the copies stay with
+the placer and `3c3f483` was reverted.
+
+## Run 32: the channel and the core read register, 12 cores on both grades
+
+`make full CORES=12 SEEDS="1 2" FLOORPLAN=1` and `SPEED=7 SEEDS=1` on commit
+`77ab2f8`: the RTL of `593f8ec` (with the core read register) and the
+floorplan of `doc/floorplan.rst`, which leaves columns 54 to 72 free in every
+band and fixes each core's blocks and grid chain but not the phase flop
+copies. All three jobs routed (router1 7,261 s and 6,771 s on grade 8,
+7,373 s on grade 7), with 12 of 12 buffers on a global network and no hold
+violation. This is the first 12-core image of the present RTL routed on
+grade 7. Seed 1 of each grade passes all 81 crossing groups and packs its
+bitstream. The image packs at 83 % of the logic cells (70,153).
+
+| Clock | Target | Grade 8, run 30, seed 1 | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 |
+|---|---|---|---|---|---|
+| clk_core | 80 MHz | 60.38, fails | 62.96, fails | 64.50, fails | 60.65, fails |
+| clk_out | 100 MHz | 106.85 | 126.95 | 124.30 | 108.11 |
+| clk_eth | 125 MHz | 127.45 | 141.30 | 162.84 | 113.35, fails |
+| clk_ser | 200 MHz | 229.57 | 208.86 | 192.12, fails | 202.06 |
+| clk_rx0 to clk_rx3 | 100 MHz | 146.26 to 176.90 | 156.40 to 187.62 | 130.45 to 162.55 | 119.05 to 158.18 |
+| eth_rx_clock | 125 MHz | 295.07 | 256.28 | 259.61 | 207.21 |
+
+The read register gives clk_out 17 to 20 MHz on grade 8, and the channel lets
+clk_eth meet on grade 8. The core clock gains only 2 to 4 MHz. On all three
+jobs its worst path starts at a first-leftover copy (`g_copy[k].u_left`)
+placed far from its grid: core 4's at (68, 90), core 8's at (77, 9) and
+core 9's at (16, 6), with 9.8 to 10.9 ns of routing on a 15.9 to 16.5 ns
+path. The placement of seed 1 shows why:
+
+| Copies on grade 8, seed 1 | u_left | u_prepare | u_pick | u_block |
+|---|---|---|---|---|
+| more than 15 tiles from their chain | 29 of 48 | 12 of 48 | 4 of 48 | 0 of 48 |
+
+Every flip-flop of an ECP5 logic tile shares one LSR net, and each u_left copy
+has a reset of its own (`left_clear[c]`, the inverted pick copy), so it can
+only go into a tile with no other flip-flop. In a die filled to 83 % the
+placer's legaliser finds such a tile only far away. The grade-7 job shows 27
+of 48. Fixing the copies failed in two ways (run 31), so the next step is in
+the RTL: a reset that the u_left copies share with other grid flops, or a
+data-input gate with the common reset, which the core alone measured one LUT
+slower (`runs/core-ooc.md`, *Area reduction*, run 11) but which would keep the
+copies beside their grid. It was not tried here.
+
+Seed 2's clk_ser and grade 7's clk_eth were not looked into. Seed 2 of grade
+8 had no crossing report or bitstream (`make full` runs them on the committed
+seed only).
+
+![Placement of the 12-core image, grade 8, seed 1](full-size-grade8-12cores.png)
+
 ## Not run or not met
 
-- The present RTL has routed at 12 cores only with the floorplan of commit
-  `c6ef810` (run 30, seeds 1 and 3 of grade 8), and its core clock reaches
-  60.38 and 60.56 MHz against 80. No 12-core job without that floorplan finished after
-  commit `e9b80b3` (runs 22 to 27), and no 12-core job has routed on grade 7
-  with the present RTL. The routed
+- The present RTL has routed at 12 cores only with a floorplan (run 30,
+  seeds 1 and 3 of grade 8, and run 32, seeds 1 and 2 of grade 8 and seed 1
+  of grade 7), and its core clock reaches at best 64.50 MHz against 80. No 12-core job without that floorplan finished after
+  commit `e9b80b3` (runs 22 to 27). On grade 7 the 12-core image of the
+  present RTL routed once (run 32, core 60.65 MHz, eth 113.35 MHz). The routed
   images of runs 13 to 23 very likely had clk_core, clk_eth, clk_out and
   clk_rx0 on fabric routing (run 24), so their clock figures, 76.91 MHz for
   the core clock of the full pool (run 18) among them, do not stand for the
@@ -1051,8 +1143,7 @@ rectangle are the next steps for the core clock.
 - The core clock is not met at full pool size on either grade, and the
   107 MHz aim is met by no top-level run.
 - 24 cores do not fit (run 1).
-- The full pool on grade 7 last routed in run 20 (core 69.68 MHz, eth 122.52
-  MHz, four clocks on fabric routing). The decoder, eth path and block RAM
-  register changes are measured on grade 7 only in the 10-core images of
-  runs 29 and 30.
+- The full pool on grade 7 routed with the present RTL only in run 32, one
+  seed (core 60.65 MHz, eth 113.35 MHz, every other clock met). Run 20's
+  69.68 MHz had four clocks on fabric routing and an older RTL.
 - No routed run has been simulated at the netlist level.
