@@ -1127,7 +1127,7 @@ Seed 2's clk_ser and grade 7's clk_eth were not looked into. Seed 2 of grade
 8 had no crossing report or bitstream (`make full` runs them on the committed
 seed only).
 
-![Placement of the 12-core image, grade 8, seed 1](full-size-grade8-12cores.png)
+![Placement of the 12-core image of run 32, grade 8, seed 1](full-size-grade8-run32.png)
 
 ## Not run or not met
 
