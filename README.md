@@ -56,8 +56,7 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
-`29be484`: 83 passed, 0 failed, 1 known miss (`hand_clock_pause`). Later
-commits change only documents and run records. The routed figures of runs
+`2aaf630`: 83 passed, 0 failed, 1 known miss (`hand_clock_pause`), in 339 s. The routed figures of runs
 29, 30 and 32 come from commits `628aad0`, `c6ef810` and `77ab2f8`.
 
 ### Met
