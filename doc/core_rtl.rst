@@ -165,8 +165,13 @@ Blocked-mode decode, which is a longer path.
 A pick feeds the free cells into the chain and sets S on the lowest. Whether
 one was found is the chain's carry out, registered. One more carry cell with
 its LUT at constant one puts the inverted carry out on its sum output. The
-first-leftover flops take it straight, with the inverted pick copy on their
-synchronous reset, so no LUT sits between the chain and them. The cycle after a
+first-leftover flops take it through one LUT that ANDs it with their pick
+copy, and their synchronous reset is the core reset, as for the other phase
+flops. An ECP5 logic tile has one reset net for all its flops, so a flop with
+a reset of its own takes a whole tile. With the pick copy on the reset, the
+placer of the full image found such tiles only far from the grid, and the
+first-leftover copies started the worst core-clock path (`runs/full-size-grade8.md`,
+run 32). The cycle after a
 pick reads the cluster that was found, or else it is the first leftover cycle.
 There every hit goes into the chain, the lowest is read and all the others take
 S, so the rest of the leftover phase reads from S like a cluster. The flush

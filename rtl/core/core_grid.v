@@ -194,7 +194,7 @@ module core_grid (
     endgenerate
     // One more carry cell with its LUT at constant one gives the carry out
     // inverted on S0 and passes it on to COUT. The first-leftover flops take the
-    // inverted carry straight, so no LUT sits between the chain and them.
+    // inverted carry through one LUT that gates it with their pick copy.
     wire chain_none;
     wire found_carry;
     CCU2C #(.INIT0(16'hFFFF), .INIT1(16'hFFFF), .INJECT1_0("NO"), .INJECT1_1("NO")) u_found (
@@ -358,7 +358,7 @@ module core_grid (
     // The copies are placed as flop primitives, which synthesis does not
     // merge back into one flop.
 `ifdef SYNTHESIS
-    wire [3:0] left_clear = ~pick | {4{rst}};
+    wire [3:0] left_d;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_copy
             (* keep *) TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"),
@@ -366,7 +366,12 @@ module core_grid (
                 u_pick (.CLK (clk), .LSR (rst), .CE (1'b1), .DI (pick_d), .Q (pick[c]));
             (* keep *) TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"),
                                     .SRMODE("LSR_OVER_CE"))
-                u_left (.CLK (clk), .LSR (left_clear[c]), .CE (1'b1), .DI (chain_none), .Q (left_first[c]));
+                u_left (.CLK (clk), .LSR (rst), .CE (1'b1), .DI (left_d[c]), .Q (left_first[c]));
+            // The pick copy gates the data input rather than the reset, so the
+            // copy shares its tile's reset with the other phase flops. A flop
+            // with a reset of its own needs a tile of its own, which the full
+            // device only has far from the grid.
+            (* keep *) LUT4 #(.INIT(16'h8888)) u_left_d (.A (chain_none), .B (pick[c]), .C (1'b0), .D (1'b0), .Z (left_d[c]));
             (* keep *) TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"),
                                     .SRMODE("LSR_OVER_CE"))
                 u_prepare (.CLK (clk), .LSR (rst), .CE (1'b1), .DI (prepare_d), .Q (prepare[c]));
