@@ -426,3 +426,38 @@ Not run: the heap placer, grade 7 on seeds 3 and 4, hold checks out of
 context, a place and route of the 12-core image with this core, and the
 full-rate capacity run. T and the done timing cannot have changed, because
 they matched the core of main in every lockstep cycle.
+
+## First-leftover copies on the core reset
+
+In the routed 12-core image of `runs/full-size-grade8.md`, run 32, the worst
+core-clock path of all three jobs starts at a first-leftover copy of a grid
+(`g_copy[k].u_left`) placed far from that grid. Each copy had the inverted
+pick copy on its synchronous reset. An ECP5 logic tile has one reset net for
+all its flops, and nextpnr places flops with different reset nets in different
+tiles, so each copy needed a tile with no other flop in it. At 83 % of the
+logic cells such tiles were far from the grids.
+
+The copies now take the core reset, like the other phase flops, and one LUT
+per copy ANDs the chain's inverted carry with the pick copy on their data
+input. The function is the same. This puts a LUT between the chain and the
+copies, the step that *Second area reduction*, run 5, had taken out. The core
+was placed alone with the commands of *Grid area* (static placer, 107 MHz) on
+commit `3ee13ee`:
+
+| Version | LUT sites | Grade 8, seeds 1, 2, 3, 4 | Grade 7, seed 1 |
+|---|---|---|---|
+| *Grid area*, run 7 | 3,450 | 108.21, 110.53, 109.28, 109.37 | 90.50 |
+| copies on the core reset | 3,444 | 102.12, 111.92, 110.41, 106.73 | 95.66 |
+
+Seeds 1 and 4 miss 107 MHz. On seeds 1 and 3 and on grade 7 the worst path is
+the readout loop, from a first-leftover copy through the candidate LUT, the
+chain and the read LUT into the next H (9.79 ns on seed 1, 5.71 ns of it
+logic). On seed 4 it is the new path, from a pick copy through the chain and
+the new LUT into a first-leftover copy (9.37 ns). On seed 2 it is in the
+engine, from the phase register into `ring_forward`. All are above the 80 MHz
+core clock.
+
+The grid netlist check (`tb/core_grid_netlist.sh`, 20,000 random cycles)
+passes with the change and fails with the new LUT set to OR instead of AND
+(11,106 mismatches). The behavioral model of the copies is unchanged, so the
+core and top-level cases run the same code as before.
