@@ -412,6 +412,10 @@ pass that pointer. So the skew of every pointer, including the clock skew at
 its source flip-flops, must stay below half of the sending period: 5 ns from
 rx, out and ser, 6.25 ns from core and 4 ns from eth and eth_rx.
 
+Every ``sync_bit`` keeps its own flip-flops in synthesis. Without that, yosys
+merges two synchronizers of the same signal into the same clock domain, and
+the one left drives every user, wherever on the die they are.
+
 ``flow/crossing_report.py`` finds every ``sync_bit`` flip-flop whose data
 comes from a flip-flop on another clock, groups the bits of each synchronizer
 bank, and checks both limits from nextpnr's routed netlist and SDF. It runs in

@@ -360,7 +360,8 @@ Each domain alone
 The word phase keeps running through a ser reset and the lanes carry sync
 words during it, so a receiver that stays aligned never takes the reset for
 data. Each serializer takes the stretched ser reset through a flop of its own,
-so the reset reaches the link one ser cycle late and also ends there one cycle
+kept apart in synthesis (the two links' flops have the same input, and merged
+they drove both links across the die), so the reset reaches the link one ser cycle late and also ends there one cycle
 late. One more word can therefore leave the phase FIFO as the reset starts,
 and from the next word boundary after it the lanes carry sync words.
 

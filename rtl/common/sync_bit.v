@@ -11,6 +11,10 @@ module sync_bit #(
 
     (* async_reg = "true" *) reg [STAGES-1:0] chain;
 
+    // Each synchronizer keeps its own flops. Without the keep, synthesis
+    // merges synchronizers of the same signal in the same domain, and the one
+    // that is left drives every user, wherever on the die they are.
+    (* keep *)
     always @(posedge clk or posedge arst) begin
         if (arst)
             chain <= {STAGES{RESET_VALUE}};

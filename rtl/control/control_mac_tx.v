@@ -278,7 +278,6 @@ module control_mac_tx #(
             sum_total       <= 20'd0;
             header_position <= 6'd0;
             header_lane     <= 8'd1;
-            left            <= 12'd0;
             operation_byte  <= 10'd0;
             ahead_byte      <= 10'd2;
             crc             <= 32'hFFFFFFFF;
@@ -366,7 +365,6 @@ module control_mac_tx #(
 
                 LOAD: begin
                     state          <= PREAMBLE;
-                    left           <= 12'd6;
                     operation_byte <= 10'd0;
                     ahead_byte     <= 10'd2;
                     crc            <= 32'hFFFFFFFF;
@@ -379,10 +377,8 @@ module control_mac_tx #(
                 PREAMBLE: begin
                     stage_valid <= 1'b1;
                     stage_kind  <= part_end ? KIND_SFD : KIND_PREAMBLE;
-                    left        <= left - 12'd1;
                     if (part_end) begin
                         state           <= HEADER;
-                        left            <= 12'd48;
                         header_position <= 6'd1;
                         header_lane     <= 8'd2;
                     end
@@ -394,11 +390,8 @@ module control_mac_tx #(
                     stage_byte      <= header_ahead;
                     header_position <= header_position + 6'd1;
                     header_lane     <= {header_lane[6:0], header_lane[7]};
-                    left        <= left - 12'd1;
-                    if (part_end) begin
+                    if (part_end)
                         state <= after_header;
-                        left  <= header_next_left;
-                    end
                 end
 
                 OPERATIONS: begin
@@ -407,38 +400,28 @@ module control_mac_tx #(
                     stage_byte     <= store_byte;
                     operation_byte <= operation_byte + 10'd1;
                     ahead_byte     <= ahead_byte + 10'd1;
-                    left           <= left - 12'd1;
-                    if (part_end) begin
+                    if (part_end)
                         state <= after_data;
-                        left  <= data_next_left;
-                    end
                 end
 
                 PAD: begin
                     stage_valid <= 1'b1;
                     stage_kind  <= KIND_DATA;
                     stage_byte  <= 8'd0;
-                    left        <= left - 12'd1;
-                    if (part_end) begin
+                    if (part_end)
                         state <= FCS;
-                        left  <= 12'd2;
-                    end
                 end
 
                 FCS: begin
                     stage_valid <= 1'b1;
                     stage_kind  <= KIND_FCS;
                     stage_fcs   <= 2'd2 - left[1:0];
-                    left        <= left - 12'd1;
-                    if (part_end) begin
+                    if (part_end)
                         state <= GAP;
-                        left  <= 12'd11;
-                    end
                 end
 
                 // one cycle for the last FCS byte, then 12 idle cycles
                 default: begin
-                    left <= left - 12'd1;
                     if (part_end) begin
                         state           <= IDLE;
                         sent_pulse      <= 1'b1;
@@ -448,6 +431,57 @@ module control_mac_tx #(
                     end
                 end
             endcase
+        end
+    end
+
+    // Part length counter
+    // Every sending state counts left down and reloads it from left_load when
+    // it turns negative, and left stays at the preamble length outside them,
+    // so the counter's next value is the decrement, left_load or a constant
+    // and no state decode sits in front of its flops. left_load is the length
+    // of the part that follows the one being sent, set as each part starts:
+    // 48 header bytes after the preamble, then header_next_left, then
+    // data_next_left after operations, 2 after the pad (3 FCS bytes) and 11
+    // after the FCS (12 gap cycles).
+    reg        sending;
+    reg [11:0] left_load;
+
+    function [11:0] part_after(input [3:0] next_state);
+        case (next_state)
+            OPERATIONS: part_after = data_next_left;
+            PAD:        part_after = 12'd2;
+            default:    part_after = 12'd11;
+        endcase
+    endfunction
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            sending   <= 1'b0;
+            left      <= 12'd6;
+            left_load <= 12'd48;
+        end else begin
+            if (!sending)
+                left <= 12'd6;
+            else if (part_end)
+                left <= left_load;
+            else
+                left <= left - 12'd1;
+
+            if (state == LOAD)
+                sending <= 1'b1;
+            else if (state == GAP && part_end)
+                sending <= 1'b0;
+
+            if (state == LOAD)
+                left_load <= 12'd48;
+            else if (part_end)
+                case (state)
+                    PREAMBLE:   left_load <= header_next_left;
+                    HEADER:     left_load <= part_after(after_header);
+                    OPERATIONS: left_load <= part_after(after_data);
+                    PAD:        left_load <= 12'd11;
+                    default:    left_load <= left_load;
+                endcase
         end
     end
 

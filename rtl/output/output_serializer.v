@@ -24,9 +24,11 @@ module output_serializer (
     // link reset
     // ser_reset passes a flop of this link's own and arrives one ser cycle
     // late. The two links sit on opposite sides of the die, and a single flop
-    // driving both missed the 200 MHz clock.
+    // driving both missed the 200 MHz clock. The keep stops synthesis from
+    // merging the two links' flops, which have the same input, back into one.
     reg link_reset;
 
+    (* keep *)
     always @(posedge clk_ser or posedge por) begin
         if (por)
             link_reset <= 1'b1;
