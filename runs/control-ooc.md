@@ -607,3 +607,47 @@ Not checked: hold, the routed delays of the crossings, the RGMII pins
 image. The four-state run and the line coverage were not rerun. The eth figure moves by up to 34 MHz between sources whose changes
 were elsewhere, so that grade 7 seed 3 misses, or that seeds 1 and 2 meet,
 says little about another source or the full image.
+
+## Part counter reload
+
+In the routed 12-core image on grade 7 (`runs/full-size-grade8.md`, run 32,
+commit `77ab2f8`) clk_eth reached 113.35 MHz against its 125 MHz clock. The
+worst path ran from the transmitter's frame state through seven LUTs and the
+decrement into its part counter `left` (8.82 ns, 7.11 ns of it routing):
+
+```
+  clk-to-q  0.46  0.46 Source u_control_port.mac_tx.choose_arp_TRELLIS_FF_DI_CE_..._TRELLIS_FF_Q.Q
+     setup  0.00  8.82 Source u_control_port.mac_tx.left_CCU2C_A0_COUT_CCU2C_CIN_COUT_CCU2C_CIN_A0_TRELLIS_FF_Q.DI
+1.71 ns logic, 7.11 ns routing
+```
+
+The counter's next value was a case over the frame state with a different
+length to load in each state. It now reloads from a register `left_load`,
+which holds the length of the part after the one being sent and is set as
+each part starts, and it stays at the preamble length while no frame is sent.
+Its next value is the decrement, `left_load` or a constant, chosen by the
+sign bit and one flag flop. This is the second cut of that path. The first
+(*Block RAM output registers on grade 7*) was reverted.
+
+The unit bench (`tests/unit/run_control.sh`) passes on Icarus and Verilator,
+and fails in all three runs on a copy whose pad part is one byte too long.
+The port was placed alone as in the previous sections (`CORES` at 12, static
+placer, `--freq 167`) on the source of commit `e948e9f`, which also keeps
+every synchronizer's flops apart in synthesis (6,639 flip-flops):
+
+| Clock | Aim | G7 seed 1 | G7 seed 2 | G7 seed 3 | G8 seed 1 | G8 seed 2 |
+|---|---|---|---|---|---|---|
+| clk_eth | 167 | 151.86 | 167.20 | 153.23 | 199.92 | 186.43 |
+| clk_core | 107 | 135.91 | 125.19 | 133.94 | 155.28 | 144.65 |
+| clk_out | 133 | 166.47 | 157.01 | 165.81 | 180.90 | 186.25 |
+| clk_rx[0] to [3] worst | 133 | 161.03 | 160.90 | 172.65 | 185.01 | 181.88 |
+| eth_rxc | 167 | 271.00 | 238.04 | 247.52 | 308.36 | 286.37 |
+
+The part counter is in no worst eth path. Grade 7 seeds 1 and 3 are below
+the previous figures (173.91 and 161.13 MHz) and below the aim, on paths
+elsewhere: seed 1 from the transmitter's state into the PHY reset start
+(6.59 ns, 4.88 ns of routing), seed 3 from the core bridge's acknowledge into
+the bus capture (6.53 ns, 4.61 ns of routing). As the previous section says,
+the eth figure moves this much between runs whose changes were elsewhere, so
+the change is judged by the in-context path it removes, and the full image
+is the test.
