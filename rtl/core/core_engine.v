@@ -240,14 +240,20 @@ module core_engine #(
     wire [4:0] take_row = take_place[4:0];
 
     // The decode is not gated. The write enable is a flop of its own, which
-    // keeps the window test off the 19 decode flops.
+    // keeps the window test off the 19 decode flops. Each decode bit is a
+    // compare rather than a bit of a shift, because synthesis turns the shift
+    // into a synchronous reset of each flop, each on a net of its own, and a
+    // logic tile has one reset net for all its flops.
+    integer hot;
     always @(posedge clk) begin
         if (rst)
             load_write <= 1'b0;
         else
             load_write <= take_inside;
-        load_column_hot <= 8'd1 << take_column;
-        load_row_pair <= 11'd1 << take_row[4:1];
+        for (hot = 0; hot < 8; hot = hot + 1)
+            load_column_hot[hot] <= take_column == hot[2:0];
+        for (hot = 0; hot < 11; hot = hot + 1)
+            load_row_pair[hot] <= take_row[4:1] == hot[3:0];
         load_row_odd <= take_row[0];
     end
 

@@ -461,3 +461,22 @@ The grid netlist check (`tb/core_grid_netlist.sh`, 20,000 random cycles)
 passes with the change and fails with the new LUT set to OR instead of AND
 (11,106 mismatches). The behavioral model of the copies is unchanged, so the
 core and top-level cases run the same code as before.
+
+The same reading of run 32's placement found more flip-flops alone on a reset
+net. 623 flip-flops of the image sit on reset nets with at most four
+flip-flops, and 114 of them lie more than 15 tiles from the mean of the cells
+they drive: 33 first-leftover copies and about 80 of the engine's load decode
+flops (`load_row_pair`, `load_column_hot`). The RTL gives those no reset.
+Synthesis turned the one-hot shift into a synchronous reset of each flop, each
+from a net of its own. Written as one compare per bit, the decode keeps its
+flops off the reset input, and a core has 15 flip-flops on such nets instead
+of 34, for 11 LUT4 more. Placed alone as above, on the source of commit
+`657d80c` before its compares were given explicit widths (the synthesis of
+both has the same 2,383 LUT4, 2,712 flip-flops and 15 flip-flops on small
+reset nets):
+
+| Version | LUT sites | Grade 8, seeds 1, 2, 3, 4 | Grade 7, seed 1 |
+|---|---|---|---|
+| decode as compares | 3,455 | 107.91, 108.92, 102.55, 109.33 | 95.51 |
+
+Seed 3's worst path is the readout loop from a first-leftover copy (9.75 ns).
