@@ -160,7 +160,8 @@ module top_tb;
                 && second_token != "eth_reset_cut" && second_token != "phy_reset"
                 && second_token != "cluster_spy" && second_token != "counters"
                 && second_token != "error_counters" && second_token != "reset_counters"
-                && second_token != "lock_offset" && second_token != "spy_switch") begin
+                && second_token != "lock_offset" && second_token != "spy_switch"
+                && second_token != "pool_mark" && second_token != "pool_reset") begin
               $display("ERROR unknown request sequence '%s'", second_token);
               input_ok = 1'b0;
             end
@@ -1126,6 +1127,104 @@ module top_tb;
     end
   endtask
 
+  // POOL_STATUS between events of few modules each. Every read must be
+  // answered before any link sends the next event's header, so the pool is
+  // idle while it is read, and tests/check_top.py compares the marks.
+  localparam integer POOL_EVENTS = 16;
+  integer pool_events;
+  integer pool_header [0:3][0:POOL_EVENTS-1];
+
+  task find_pool_headers;
+    integer link, i, count;
+    reg [31:0] word;
+    begin
+      pool_events = POOL_EVENTS;
+      for (link = 0; link < 4; link = link + 1) begin
+        count = 0;
+        for (i = 0; i < 65536; i = i + 1) begin
+          if (link == 0) word = i < sender0.word_count ? sender0.words[i] : SYNC;
+          if (link == 1) word = i < sender1.word_count ? sender1.words[i] : SYNC;
+          if (link == 2) word = i < sender2.word_count ? sender2.words[i] : SYNC;
+          if (link == 3) word = i < sender3.word_count ? sender3.words[i] : SYNC;
+          if (word[31:28] == 4'h8 && count < POOL_EVENTS) begin
+            pool_header[link][count] = i;
+            count = count + 1;
+          end
+        end
+        if (count < pool_events) pool_events = count;
+      end
+      if (pool_events == 0) report("no event header in the link files");
+    end
+  endtask
+
+  function automatic integer pool_event_sent(input integer index);
+    pool_event_sent = sender0.sent > pool_header[0][index] || sender1.sent > pool_header[1][index]
+                      || sender2.sent > pool_header[2][index] || sender3.sent > pool_header[3][index];
+  endfunction
+
+  task pool_phase(input string phase, input integer clear, input integer next_event);
+    integer replies;
+    begin
+      host.clear_ops;
+      if (clear) host.write_op(16'h0280, 32'h00000001, 3'd0);
+      host.read_any(16'h0001, 3'd0);
+      host.read_any(16'h0287, 3'd0);
+      replies = host.consumed;
+      host.transact({phase, " pool status"}, 20);
+      log_reply(phase, replies);
+      $fdisplay(register_log, "time %s %0.1f", phase, $realtime / 1000.0);
+      $fflush(register_log);
+      if (next_event < pool_events && pool_event_sent(next_event))
+        report($sformatf("the %s read ended after event %0d had started", phase, next_event));
+    end
+  endtask
+
+  function automatic integer trailers_out(input integer link);
+    integer i, total;
+    reg [31:0] word;
+    begin
+      total = 0;
+      for (i = 0; i < (link == 0 ? receiver0.words : receiver1.words) && i < (1 << 20); i = i + 1) begin
+        word = received(link, i);
+        if (word[31:28] == 4'hB) total = total + 1;
+      end
+      trailers_out = total;
+    end
+  endfunction
+
+  task run_pool_mark;
+    integer index;
+    begin
+      register_log = $fopen("registers.txt", "w");
+      wait (sender0.loaded && sender1.loaded && sender2.loaded && sender3.loaded);
+      find_pool_headers;
+      pool_phase("start", 1, 0);
+
+      // an event's trailer leaves both output links after its last module
+      for (index = 0; index < pool_events; index = index + 1) begin
+        while (trailers_out(0) <= index || trailers_out(1) <= index) #1000000;
+        pool_phase($sformatf("event%0d", index + 1), 0, index + 1);
+        pool_phase($sformatf("clear%0d", index + 1), 1, index + 1);
+      end
+      $fclose(register_log);
+    end
+  endtask
+
+  // POOL_STATUS after the power-on reset and after a core reset, both
+  // before the first event
+  task run_pool_reset;
+    begin
+      register_log = $fopen("registers.txt", "w");
+      wait (sender0.loaded && sender1.loaded && sender2.loaded && sender3.loaded);
+      find_pool_headers;
+      pool_phase("power_on", 0, 0);
+      pin_timed_reset(4, 1000.0);
+      #2000000;
+      pool_phase("core_reset", 0, 0);
+      $fclose(register_log);
+    end
+  endtask
+
   initial begin
     wait (start === 1'b1);
     if (register_requests) begin
@@ -1139,6 +1238,8 @@ module top_tb;
       else if (request_sequence == "reset_counters") run_reset_counters;
       else if (request_sequence == "lock_offset") run_lock_offset;
       else if (request_sequence == "spy_switch") run_spy_switch;
+      else if (request_sequence == "pool_mark") run_pool_mark;
+      else if (request_sequence == "pool_reset") run_pool_reset;
       else run_requests;
     end
     requests_done = 1'b1;

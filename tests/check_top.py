@@ -75,6 +75,18 @@ LOCK_OFFSET_CASES = ("control_lock_offset",)
 # cases whose bench resets the core and the out domain and reads their counters
 RESET_COUNTER_CASES = ("control_reset_counters",)
 
+# Cases whose bench reads POOL_STATUS with the pool idle, with their read
+# phases. After a reset or a clear every field is the number of cores. After
+# event n of expect.txt the fewest idle cores is the cores less the modules
+# of that event, because the case's links bring them all to the pool at once
+# and each holds its core until the last has one (make_case.py of
+# control_pool_mark checks this with the model's cycle counts). No core takes
+# a second module while another is idle, so the free slots never fall.
+POOL_CASES = {
+    "control_pool_mark": ("start", "event1", "clear1", "event2", "clear2"),
+    "control_pool_reset": ("power_on", "core_reset"),
+}
+
 EVENT_LINE = re.compile(r"event ([0-9A-Fa-f]{6}) members ([0-9A-Fa-f]) errors ([0-9A-Fa-f]) "
                         r"overflow ([01]) skipped ([01]) cap ([01])$")
 
@@ -655,6 +667,32 @@ def lock_offset_faults(capture_dir, control_path):
     return faults
 
 
+def pool_faults(name, capture_dir, expected):
+    reads, _, _ = read_registers(os.path.join(capture_dir, "registers.txt"))
+    faults = []
+    for phase in POOL_CASES[name]:
+        version = reads[phase].get(0x0001)
+        status = reads[phase].get(0x0287)
+        if version is None or status is None or version[0] != 0 or status[0] != 0:
+            faults.append("%s: VERSION and POOL_STATUS not both read with status 0" % phase)
+            continue
+        cores = version[1] & 0xFF
+        idle = cores
+        if phase.startswith("event"):
+            modules = len(expected[int(phase[5:]) - 1].modules)
+            if not 0 < modules < cores:
+                faults.append("%s: %d modules with %d cores, so no mark between 0 and the cores is "
+                              "tested" % (phase, modules, cores))
+            idle = cores - modules
+        wanted = cores << 24 | cores << 16 | idle << 8 | cores
+        print("INFO check_top %s: %s POOL_STATUS 0x%08X, expected 0x%08X"
+              % (name, phase, status[1], wanted))
+        if status[1] != wanted:
+            faults.append("%s: POOL_STATUS reads 0x%08X (fewest idle %d), expected 0x%08X "
+                          "(fewest idle %d)" % (phase, status[1], status[1] >> 8 & 0x1F, wanted, idle))
+    return faults
+
+
 def module_text(module):
     return "%08X with clusters %s" % (module[0], " ".join("%08X" % w for w in module[1]) or "none")
 
@@ -868,6 +906,18 @@ def main():
             errors.append("%d lock offset reads differ from the slips" % len(faults))
         else:
             print("INFO check_top %s: the lock offsets follow the edges and the slips" % name)
+
+    if name in POOL_CASES:
+        try:
+            faults = pool_faults(name, args.capture_dir, expected)
+        except (OSError, ValueError, IndexError) as error:
+            faults = ["no usable registers.txt (%s)" % error]
+        for fault in faults:
+            print("ERROR register " + fault)
+        if faults:
+            errors.append("%d POOL_STATUS reads differ from the case" % len(faults))
+        else:
+            print("INFO check_top %s: every POOL_STATUS read matches the case" % name)
 
     words = sum(len(c) for c in captures)
     if words == 0:
