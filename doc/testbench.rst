@@ -599,7 +599,9 @@ compared with what the receivers captured. Every read must have status 0.
      - bits 31 to 24 clear, and bit 31 with the last event
    * - ``POOL_STATUS``
      - idle cores and free slots now equal to the cores of ``VERSION``, and
-       the fewest of each below that
+       the fewest of each below that. The fewest idle cores reads 0 here
+       because of the reset fault found by ``control_pool_reset``, and its
+       exact value is checked by ``control_pool_mark`` (*Pool status cases*)
    * - ``CORE_BUSY``, ``OUT_RESET_DROPS``
      - 0
    * - ``CAP_MODULES``, ``SPLIT_MODULES``, ``CLUSTERS``
@@ -794,6 +796,84 @@ is the bad input it was seen to fail on. With the receiver's lock report
 (``doc/link.rst``) the case passes with offsets 0, 7, 4 and 3 before the slips
 and 1, 6, 6 and 0 after them.
 
+Pool status cases
+~~~~~~~~~~~~~~~~~
+
+``POOL_STATUS`` [12:8] is the fewest idle cores since the last clear or
+reset. During the traffic of the counter cases it can take any value, so two
+cases pin it down with the pool idle and a known number of modules in
+flight. The top bench builds the pool of 12 cores, and the checker takes the
+count from ``VERSION`` [7:0] read beside every ``POOL_STATUS``.
+
+``top/control_pool_mark`` (``requests pool_mark``) has its own link files and
+``expect.txt``, written from the model by its ``make_case.py``. Event 1 sends
+one module on each link at slot 1,500 (4 modules), and event 2 sends two on
+each of links 0 to 2 and one on link 3 at slot 4,500 (7 modules). Each module
+has 36 to 44 scattered hits, so nearly every hit is a cluster of its own and
+the model gives it about 400 core cycles, below the cycle cap.
+
+The expected mark follows from the dispatch policy (``doc/events.rst``,
+*Policy*). Every module belongs to the oldest event and an idle core is
+always left, so each module is given an idle core of its own, and an event of
+k modules can take at most k cores. It takes exactly k if every module still
+holds its core when the last one gets its core. ``make_case.py`` checks that
+for each event and stops if it does not hold. It puts the latest commit of a
+module no later than its trailer slot plus 1.48 us (the latency budget's
+1.0 us for the decoder and 0.38 us for the dispatch, and 0.1 us for the
+senders' offsets) plus the transfers of the modules before it on its link.
+It takes the earliest end of a module as its trailer slot plus its cycles in
+the model. The modules of event 1 overlap by at least 3,678 ns and those of
+event 2 by at least 2,340 ns. For example, after event 2 the fewest idle
+cores must read 12 - 7 = 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - When
+     - Expected ``POOL_STATUS``
+   * - ``start``
+     - a write of 1 to ``CORE_CLEAR``, then the read, before any event
+     - every field at the cores (0x0C0C0C0C)
+   * - ``event1``, ``event2``
+     - once the event's trailer has left both output links
+     - [12:8] at the cores less the event's modules of ``expect.txt``, the
+       other fields at the cores (0x0C0C080C and 0x0C0C050C)
+   * - ``clear1``, ``clear2``
+     - a write of 1 to ``CORE_CLEAR`` in the request of the read
+     - every field at the cores
+
+The free slots never fall in this case, because no core takes a second module
+while another one is idle. The bench fails if any read is answered after a
+link has sent the header of the next event. The checker fails if an event has
+no modules or as many as the cores, because the mark would then not lie
+between 0 and the core count. The case passes on the present RTL, and each
+read ends at least 28 us before the next event. It simulates 150 us in about
+8 s of Verilator after the shared build.
+
+``top/control_pool_reset`` (``requests pool_reset``) takes the links and
+``expect.txt`` of ``control_pool_mark``. Its first read of ``POOL_STATUS`` is
+answered 1.7 us after the senders start. The bench then holds the core
+domain in reset for 1 us and reads it again 2 us after the release. Both reads come before the first event, so every
+field must read the cores. The case fails on the present RTL and is listed in
+``tests/known_misses.txt``. Both reads give 0x0C0C000C, so the fewest idle
+cores is 0 with all 12 cores idle. After a reset the marks take the current
+level for two cycles (``control_core_registers.v``). The free slot count
+passes one register on its way into the port, and its mark is right. The idle
+count passes two, the port's input register and ``idle_now``, so in both of
+those cycles ``idle_now`` still holds the 0 of the reset, and the mark never
+rises after that. This alone makes the mark read 0 after the traffic of the
+counter cases, whose first read comes before any clear. In a copy of ``control_core_registers.v`` in which the idle
+mark takes the level for three cycles, the case passed. That copy was not
+committed.
+
+``control_pool_mark`` was seen to fail on bad input. With a copy of
+``control_core_registers.v`` whose idle mark never falls below the level at a
+clear, it failed with the mark read as 12 after both
+events, where 8 and 5 were expected. A copy of its ``registers.txt`` with the
+mark after event 2 set to 6 was reported, and a run folder without
+``registers.txt`` failed the checker.
+
 Generated cases
 ---------------
 
@@ -905,6 +985,9 @@ Hand cases
    * - ``top/control_lock_offset``
      - rx ``LINK_STATUS`` [3:1] against the edge of bit time 0 and a slip of
        each link
+   * - ``top/control_pool_mark``, ``top/control_pool_reset``
+     - ``POOL_STATUS`` with the pool idle after events of 4 and 7 modules, and
+       after the power-on reset and a core reset (see pool status cases above)
    * - ``top/control_error_counters``, ``top/control_old_headers``,
        ``top/control_far_headers``, ``top/control_reset_counters``
      - the error counters after misaligned sync words, sync gaps, skipped
