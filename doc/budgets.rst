@@ -300,7 +300,8 @@ Sum
      - 13.1 us
    * - output of the module: its header and 256 clusters on one link, with the
        command crossing and the output pipeline
-     - 257 words at 100 M/s, 2.57 us
+     - 257 words at 100 M/s, 2.57 us, and 0.13 us of pipeline (*Link-loss
+       closure*, *Output pipeline*)
      - 2.7 us
    * - fixed terms
      -
@@ -452,25 +453,181 @@ the sum holds for it as well.
    * - the output link: E's module header, 256 clusters and E's trailer
      - 258 words
      - 2.58 us
-   * - command crossing and output pipeline, as in the latency sum
-     -
+   * - command crossing and output pipeline, from the block-list write to
+       the first cluster word's first bit at the pins, less the header's
+       word (*Output pipeline* below)
+     - 10 out and 8 ser cycles, less one word
      - 0.13 us
    * - total
-     - 1,381 cycles and 258 words
+     - 1,381 cycles, 258 words and 0.13 us
      - 19.97 us
 
 Every cycle of cap adds 12.5 ns, so the bar holds for
 ``(CAP + 869) x 12.5 ns + 2.71 us <= 20 us``, that is for a cap of at most
 514 cycles. We take 512, and the counter of the core grows to 11 bits. Note
-that this leaves only 0.03 us, and the merger and output terms are allotted
-rather than measured. The loss detection and the table closure above (at
-most 5.52 us) run while the module does, so they add nothing.
+that this leaves only 27.5 ns (the total is 19,972.5 ns), and that the
+merger's 78 cycles are an allotment, while the output term is derived below.
+The loss detection and the table closure above (at most 5.52 us) run while
+the module does, so they add nothing.
 
-The read register of the core output RAMs made the output pipeline one out
-cycle longer (``doc/output.rst``, *Read pipeline*). The 0.13 us allotment was
-not derived term by term, and it has not been derived again. If the term grew
-by the whole 10 ns, the total would be 19.98 us and the bound on the cap 513
-cycles, so the cap of 512 still holds.
+Output pipeline
+~~~~~~~~~~~~~~~
+
+The output term starts at the core edge that writes E's block list into the
+command FIFO, which is where the merger row ends. The merger pops the module
+in its cycle 0 and writes the module header, the copy and the block list at
+the ends of cycles 3, 4 and 5. The trailer follows once the event is closed
+(one cycle later in the run below). The term ends
+at the first bit of the first cluster word at the pins. The module header
+leaves before that word and the link row already counts its 10 ns, so we take
+the time less one word. The words after it need no further term, because the
+copy reads one word per out cycle and the trailer waits in the sequencer's
+queue and takes the slot after the last read.
+
+Every stage is counted in edges of its own clock, at its worst. A
+synchronizer is worst when its first flop misses the first edge after the
+Gray pointer changes and takes it one edge later. The routed delay limit of
+the crossings (``doc/clocks.rst``, *Routed delay bounds*) keeps it from being
+later than that. The write pointer is loaded by the same edge that writes the
+entry, so its source cycle is the merger's cycle 5 and is not counted again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - Cycles
+     - Worst case
+     - Simulated
+   * - wait for the first out edge after the write, and a first synchronizer
+       flop that misses it
+     - out
+     - 2
+     - 20 ns
+     - 2.5 to 10 ns
+   * - second synchronizer flop, then the registered write pointer of
+       ``async_fifo`` that the empty flag is decoded from
+     - out
+     - 2
+     - 20 ns
+     - 20 ns
+   * - block list popped into the sequencer's queue
+     - out
+     - 1
+     - 10 ns
+     - 10 ns
+   * - first read of the copy issued
+     - out
+     - 1
+     - 10 ns
+     - 10 ns
+   * - slot stages 1 to 4 (address register, RAM, core read register,
+       gather), written into the phase FIFO at the end of stage 4
+     - out
+     - 4
+     - 40 ns
+     - 40 ns
+   * - phase FIFO: two synchronizer flops, the registered empty flag, the
+       wait for a word boundary, and a missed first edge
+     - ser
+     - 6
+     - 30 ns
+     - 25 ns
+   * - lane registers, then the ODDRX1F takes bit times 0 and 1 at the next
+       rising edge
+     - ser
+     - 2
+     - 10 ns
+     - 10 ns
+   * - less the module header's word, counted in the link row
+     -
+     -
+     - -10 ns
+     - -10 ns
+   * - term
+     -
+     - 10 out and 8 ser cycles, less one word
+     - 130 ns
+     - 107.5 to 115 ns
+
+The phase FIFO needs a word more care. It is written in every out cycle and
+read at every word boundary, at the same rate, so the wait that a link finds
+when it leaves reset holds for every word after it. That wait is four or five
+ser cycles, depending on where the word boundary falls against the out
+clock, and six if the first flop missed its edge. A miss at a later word can
+raise a wait of four to six once, and no higher. The alignment of a word on
+the lanes is fixed by the same boundary, so it costs nothing more.
+
+The derived term is 0.13 us, the figure that had been allotted before it was
+derived, with the core read register included. So the total stays at
+19.97 us, the bound on the cap at 514 cycles and the four-module sum at
+22.59 us. Three things are left out of it:
+
+- The figures are clock edges. The ODDRX1F's own delay to the pad and the
+  clock insertion delays are not in them, and the cell's latency is that of
+  our simulation model, which puts D0 on the pin from the rising edge that
+  takes it and has not been checked against the silicon. A few nanoseconds
+  there would still fit in the 27.5 ns left.
+- A read that loses on a core's read port costs one out cycle. The sum
+  assumes that no copy on the other link reads E's core at the same time.
+- A forced sync slot after 1,023 words in a row cannot fall among E's 258
+  words while the link holds no older backlog, which both sums assume.
+
+We checked the stages in ``top hand_cap_clock_loss`` under Verilator, on the
+RTL of commit ``37be785``. The probe ``tb/probe/output_latency_probe.v`` is
+bound into the testbench and logs every command FIFO write, every block-list
+pop, first read of a copy and lost read, and the phase FIFO wait of every
+word.
+``tb/probe/output_latency.py`` then matches the commands against the words
+that the receivers captured and times each copy from the core edge that
+writes its block list to the first bit of its first word. The receiver stamps
+a word when it samples the last bit time, so the first bit is taken 8.75 ns
+earlier. To repeat it, list the files of ``flow/rtl.f``, ``sim/ecp5/*.v`` and
+the probe in one file, pass it to ``tb/run.py top hand_cap_clock_loss --sim
+verilator`` with ``--rtl-list``, and run the script on the case's run folder.
+Icarus has no ``bind``, so the probe does not run there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Link 0
+     - Link 1
+   * - copies onto an idle link (the word before the header had left)
+     - 14 of 27
+     - 6 of 19
+   * - block-list write to its pop, idle link
+     - 32.5 to 40.0 ns
+     - 35.0 to 40.0 ns
+   * - pop to first read, idle link
+     - 10.0 ns
+     - 10.0 ns
+   * - first read to first bit at the pins, idle link
+     - 75.0 ns
+     - 75.0 ns
+   * - block-list write to first bit at the pins, idle link
+     - 117.5 to 125.0 ns
+     - 120.0 to 125.0 ns
+   * - phase FIFO wait, every word
+     - 25.0 ns
+     - 25.0 ns
+
+E's capped 256-hit module went to link 0. Its block list was written at
+66,320.0 ns and its first cluster word's first bit left at 66,445.0 ns,
+125.0 ns later, so the term was 115 ns. The trailer followed the 256th
+cluster word in the next slot and was stamped at 69,013.75 ns, 13,116.2 ns
+after the clock stopped. Copies that found words queued ahead of them took up
+to 292.5 ns, and one first read on link 1 that lost on a core's read port
+and was replayed took 85 ns from issue to the pins. That time is the link's backlog and the port
+conflict, not the pipeline.
+
+The simulation has no metastability, and its core and out edges meet in four
+phases 2.5 ns apart, so its first synchronizer flop always takes the first
+edge (2.5 to 10 ns). Its word boundary falls at the five-cycle phase of the
+phase FIFO. The 15 ns between the largest measured term (115 ns) and the
+derived one are these two misses, 10 ns on the command FIFO and 5 ns on the
+phase FIFO. A copy of the script's input with one captured word removed
+makes it fail at the first send that no longer matches.
 
 The sum is not met when other capped modules end beside E's own. Three more
 capped 256-hit modules can end with it, one from each other input link, of E

@@ -18,6 +18,7 @@ def read_probe(path):
     commands = {0: [], 1: []}
     blocks = {0: [], 1: []}
     issues = {0: [], 1: []}
+    lost = {0: [], 1: []}
     phase = {}
     for line in path.read_text().splitlines():
         fields = line.split()
@@ -30,9 +31,11 @@ def read_probe(path):
             blocks[link].append(float(fields[2]))
         elif kind == "issue":
             issues[link].append(float(fields[2]))
+        elif kind == "lost":
+            lost[link].append(float(fields[2]))
         elif kind == "phase":
             phase[link] = (float(fields[2]), float(fields[3]))
-    return commands, blocks, issues, phase
+    return commands, blocks, issues, lost, phase
 
 
 def read_capture(path):
@@ -116,7 +119,7 @@ def main():
     if not probe.is_file():
         print("FAIL %s is missing; build the bench with tb/probe/output_latency_probe.v" % probe)
         return 1
-    commands, blocks, issues, phase = read_probe(probe)
+    commands, blocks, issues, lost, phase = read_probe(probe)
 
     failed = False
     for link in (0, 1):
@@ -156,6 +159,15 @@ def main():
         if link in phase:
             print("  %-50s %.1f to %.1f ns" % ("phase FIFO write to word register, every word", *phase[link]))
 
+        # read_lost is set by the edge that ends the issue cycle, so the probe
+        # logs it one out cycle after the issue
+        lost_at = {round(t, 1) for t in lost[link]}
+        replayed = [c for c in copies
+                    if c["issue"] is not None and round(c["issue"] + 10.0, 1) in lost_at]
+        print("  %-50s %d" % ("copies whose first read lost and was replayed", len(replayed)))
+        for copy in replayed:
+            print("    list written at %.3f ns, first read to first bit %.1f ns"
+                  % (copy["list"], copy["first_bit"] - copy["issue"]))
         last = copies[-1]
         print("  last copy: %d words, list written at %.3f ns, first bit at %.3f ns, %.1f ns later"
               % (last["count"], last["list"], last["first_bit"], last["first_bit"] - last["list"]))

@@ -33,6 +33,10 @@ module output_latency_probe;
     if (top_tb.dut.u_output_path.output_link[1].u_sequencer.read_go
         && top_tb.dut.u_output_path.output_link[1].u_sequencer.index == 8'd0)
       $fdisplay(log_file, "issue 1 %0.3f", $realtime / 1000.0);
+    if (top_tb.dut.u_output_path.read_lost[0])
+      $fdisplay(log_file, "lost 0 %0.3f", $realtime / 1000.0);
+    if (top_tb.dut.u_output_path.read_lost[1])
+      $fdisplay(log_file, "lost 1 %0.3f", $realtime / 1000.0);
   end
 
   // phase FIFO, from the write edge to the edge that loads the word register
@@ -80,4 +84,8 @@ module output_latency_probe;
 
 endmodule
 
+// Icarus has no bind, so the probe is Verilator only. Under Icarus no log is
+// written and tb/probe/output_latency.py fails on the missing file.
+`ifdef VERILATOR
 bind top_tb output_latency_probe output_latency_probe ();
+`endif
