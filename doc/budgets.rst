@@ -477,12 +477,12 @@ The output term starts at the core edge that writes E's block list into the
 command FIFO, which is where the merger row ends. The merger pops the module
 in its cycle 0 and writes the module header, the copy and the block list at
 the ends of cycles 3, 4 and 5. The trailer follows once the event is closed
-(one cycle later in the run below). The term ends
-at the first bit of the first cluster word at the pins. The module header
-leaves before that word and the link row already counts its 10 ns, so we take
-the time less one word. The words after it need no further term, because the
-copy reads one word per out cycle and the trailer waits in the sequencer's
-queue and takes the slot after the last read.
+(one cycle later in the run below). The term ends at the first bit of the
+first cluster word at the pins. The module header leaves before that word and
+the link row already counts its 10 ns, so we take the time less one word. The
+words after it need no further term, because the copy reads one word per out
+cycle and the trailer waits in the sequencer's queue and takes the slot after
+the last read.
 
 Every stage is counted in edges of its own clock, at its worst. A
 synchronizer is worst when its first flop misses the first edge after the
