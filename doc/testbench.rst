@@ -599,9 +599,9 @@ compared with what the receivers captured. Every read must have status 0.
      - bits 31 to 24 clear, and bit 31 with the last event
    * - ``POOL_STATUS``
      - idle cores and free slots now equal to the cores of ``VERSION``, and
-       the fewest of each below that. The fewest idle cores reads 0 here
-       because of the reset fault found by ``control_pool_reset``, and its
-       exact value is checked by ``control_pool_mark`` (*Pool status cases*)
+       the fewest of each at most that. The exact value of the fewest idle
+       cores is checked by ``control_pool_mark`` and ``control_pool_reset``
+       (*Pool status cases*)
    * - ``CORE_BUSY``, ``OUT_RESET_DROPS``
      - 0
    * - ``CAP_MODULES``, ``SPLIT_MODULES``, ``CLUSTERS``
@@ -854,18 +854,17 @@ read ends at least 28 us before the next event. It simulates 150 us in about
 ``top/control_pool_reset`` (``requests pool_reset``) takes the links and
 ``expect.txt`` of ``control_pool_mark``. Its first read of ``POOL_STATUS`` is
 answered 1.7 us after the senders start. The bench then holds the core
-domain in reset for 1 us and reads it again 2 us after the release. Both reads come before the first event, so every
-field must read the cores. The case fails on the present RTL and is listed in
-``tests/known_misses.txt``. Both reads give 0x0C0C000C, so the fewest idle
-cores is 0 with all 12 cores idle. After a reset the marks take the current
-level for two cycles (``control_core_registers.v``). The free slot count
-passes one register on its way into the port, and its mark is right. The idle
-count passes two, the port's input register and ``idle_now``, so in both of
-those cycles ``idle_now`` still holds the 0 of the reset, and the mark never
-rises after that. This alone makes the mark read 0 after the traffic of the
-counter cases, whose first read comes before any clear. In a copy of ``control_core_registers.v`` in which the idle
-mark takes the level for three cycles, the case passed. That copy was not
-committed.
+domain in reset for 1 us and reads it again 2 us after the release. Both
+reads come before the first event, so every field must read the cores.
+
+The case found a reset fault. Both reads gave 0x0C0C000C, so the fewest idle
+cores was 0 with all 12 cores idle. After a reset the marks took the current
+level for two cycles, but the idle count passes two registers on its way in,
+the port's input register and ``idle_now``, so in both of those cycles
+``idle_now`` still held the 0 of the reset and the mark never rose after that.
+The marks now take the level for three cycles (``control_core_registers.v``),
+and the case passes. The free slot count passes one register, and its mark
+was right before.
 
 ``control_pool_mark`` was seen to fail on bad input. With a copy of
 ``control_core_registers.v`` whose idle mark never falls below the level at a

@@ -211,9 +211,10 @@ module control_core_registers #(
     end
 
     // levels and marks
-    // After a reset the marks take the current level for two cycles, because
-    // the idle count is registered and valid only in the second.
-    reg [1:0]  fresh;
+    // After a reset the marks take the current level for three cycles,
+    // because the idle count passes the port's input register and idle_now
+    // and is valid only in the third.
+    reg [2:0]  fresh;
     reg [4:0]  idle_now;
     reg [23:0] busy;
 
@@ -235,7 +236,7 @@ module control_core_registers #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            fresh        <= 2'b11;
+            fresh        <= 3'b111;
             idle_now     <= 5'd0;
             busy         <= 24'd0;
             open_most    <= 8'd0;
@@ -243,15 +244,15 @@ module control_core_registers #(
             slots_fewest <= 6'd0;
             longest      <= 16'd0;
         end else begin
-            fresh    <= {fresh[0], 1'b0};
+            fresh    <= {fresh[1:0], 1'b0};
             idle_now <= idle_sum;
             busy     <= ~core_idle & BUILT;
 
-            if (fresh[1] || clear || event_open > open_most)
+            if (fresh[2] || clear || event_open > open_most)
                 open_most <= event_open;
-            if (fresh[1] || clear || idle_now < idle_fewest)
+            if (fresh[2] || clear || idle_now < idle_fewest)
                 idle_fewest <= idle_now;
-            if (fresh[1] || clear || event_free_slots < slots_fewest)
+            if (fresh[2] || clear || event_free_slots < slots_fewest)
                 slots_fewest <= event_free_slots;
             if (clear)
                 longest <= event_module_done ? event_module_cycles : 16'd0;
