@@ -149,8 +149,34 @@ module core_unit #(
     reg  [1:0]  entry_cap;
     (* ram_style = "logic" *) reg [15:0] entry_cycles [0:1];
 
-    wire module_ready = slot_ready[start_slot] && (queue_count != 2'd2);
     wire handshake = done_valid && done_ready;
+
+    // registered module ready
+    // The engine's start test takes module_ready from a flop of its own, set
+    // from the next values of the slot and queue flops. Taken straight from
+    // those flops, which sit near the dispatch bus, the test ran from the
+    // engine out to them and back within one cycle.
+    wire       ready_set = ((write_phase == WRITE_DESC1) && in_valid && (write_hits == 9'd0))
+                         || (slot_write && (write_index == 8'd0));
+    wire [1:0] ready_after_set = slot_ready | ({1'b0, ready_set} << write_slot);
+    wire [1:0] slot_ready_next = module_end ? ready_after_set & ~(2'b01 << free_slot) : ready_after_set;
+    wire       start_slot_next = start_slot ^ module_start;
+    wire [1:0] queue_count_next = queue_count + {1'b0, module_start} - {1'b0, handshake};
+    reg        module_ready;
+
+    always @(posedge clk_core) begin
+        if (rst_core)
+            module_ready <= 1'b0;
+        else
+            module_ready <= slot_ready_next[start_slot_next] && (queue_count_next != 2'd2);
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk_core) begin
+        if (!rst_core && module_ready != (slot_ready[start_slot] && (queue_count != 2'd2)))
+            $fatal(1, "core %0d: registered module_ready differs from the slot and queue flops", CORE_ID);
+    end
+`endif
 
     // ---------------------------------------------------------------
     // engine and centroid unit

@@ -480,3 +480,39 @@ reset nets):
 | decode as compares | 3,455 | 107.91, 108.92, 102.55, 109.33 | 95.51 |
 
 Seed 3's worst path is the readout loop from a first-leftover copy (9.75 ns).
+
+## Registered module ready
+
+With the two changes above, the worst core-clock path of all three jobs of
+`runs/full-size-grade8.md`, run 33, runs from the engine's phase register
+through `last_cycle` to `module_end`, out to the start test `begin_module`
+and back into the engine's resets. The start test's LUT sits beside the
+core's slot and done-queue flops, which the placer pulls toward the dispatch
+bus, 40 rows or more from the engine:
+
+```
+  clk-to-q  0.40   0.40 pool[10].u_core_unit.u_engine.state_TRELLIS_FF_Q_1.Q
+   routing  2.84   7.95 pool[10].u_core_unit.module_end (90,74) -> (78,29)
+   routing  2.84  10.96 pool[10].u_core_unit.u_engine.begin_module (78,29) -> (94,71)
+     setup  0.29  13.64 pool[10].u_core_unit.u_engine.touched_TRELLIS_FF_Q_6.LSR
+2.30 ns logic, 11.34 ns routing
+```
+
+The engine now takes `module_ready` from a flop of its own, set from the next
+values of the slot-ready, start-slot and queue-count flops, so the start test
+has only engine inputs. A simulation check stops the run if the flop ever
+differs from the value formed from the flops themselves. It stopped at once
+on a copy that left the done handshake out of the next queue count. The core
+ran in lockstep with the core of commit `bf9c8e6` (`tb/core_lockstep.sh`) on
+six runs of 200 or 300 modules, with the full cap and caps of 64, 100 and 300,
+four of them with resets, and matched every port in every cycle. Every `core`
+and `core_reset` case and the top cases `reserve_core` and `hand_reset_core`
+pass. Placed alone as above:
+
+| Version | LUT4 | Grade 8, seeds 1, 2, 3, 4 | Grade 7, seed 1 |
+|---|---|---|---|
+| decode as compares | 2,383 | 107.91, 108.92, 102.55, 109.33 | 95.51 |
+| registered module ready | 2,405 | 103.87, 108.64, 107.18, 107.09 | 90.99 |
+
+The worst path of seed 1 and of grade 7 is the load stage, from `lb_hit` into
+`lc_hit`, mostly routing. This change has not been placed in the full image.
