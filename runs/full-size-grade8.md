@@ -1129,6 +1129,65 @@ seed only).
 
 ![Placement of the 12-core image of run 32, grade 8, seed 1](full-size-grade8-run32.png)
 
+## Run 33: the first-leftover copies on the core reset
+
+`make full CORES=12 SEEDS="1 2" FLOORPLAN=1` and `SPEED=7 SEEDS=1` on commit
+`3ee13ee`, which differs from run 32 only in the grid: the first-leftover
+copies take the core reset and a LUT gates their data input with the pick
+copy (`runs/core-ooc.md`, *First-leftover copies on the core reset*). All
+three jobs routed (router1 5,757 s and 6,603 s on grade 8, 6,822 s on grade
+7), with 12 of 12 buffers on a global network and no hold violation. Seed 1
+of each grade passes all 81 crossing groups and packs its bitstream. The image
+packs at 83 % of the logic cells (70,229).
+
+| Clock | Target | Grade 8, run 32, seed 2 | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 |
+|---|---|---|---|---|---|
+| clk_core | 80 MHz | 64.50, fails | 73.32, fails | 66.28, fails | 60.33, fails |
+| clk_out | 100 MHz | 124.30 | 135.85 | 134.16 | 102.65 |
+| clk_eth | 125 MHz | 162.84 | 143.55 | 144.86 | 116.23, fails |
+| clk_ser | 200 MHz | 192.12, fails | 237.98 | 246.61 | 126.89, fails |
+| clk_rx0 to clk_rx3 | 100 MHz | 130.45 to 162.55 | 146.78 to 178.99 | 145.69 to 188.86 | 132.57 to 152.46 |
+| eth_rx_clock | 125 MHz | 259.61 | 286.20 | 286.29 | 240.04 |
+
+The copies now stay with their grids. Measured from the mean of the cells
+each copy drives, on grade 8 seed 1:
+
+| Copies more than 15 tiles from their loads | u_left | u_pick | u_prepare | u_block |
+|---|---|---|---|---|
+| run 32 | 30 of 48 | 7 of 48 | 5 of 48 | 2 of 48 |
+| run 33 | 6 of 48 | 7 of 48 | 4 of 48 | 6 of 48 |
+
+The core clock gains 10 MHz on seed 1 and 2 MHz on seed 2, and grade 7 none.
+In all three jobs the worst core path is now a loop out of a core engine and
+back. It runs from the phase register through `last_cycle` to `module_end`,
+out to the start test `begin_module`, whose LUT sits beside the core's slot
+and done-queue flops, and back into the engine's resets. The placer pulls
+those flops toward the dispatch bus, 40 or more rows from the engine:
+
+```
+  clk-to-q  0.40   0.40 Source pool[10].u_core_unit.u_engine.state_TRELLIS_FF_Q_1.Q
+   routing  2.84   7.95 Net pool[10].u_core_unit.module_end (90,74) -> (78,29)
+   routing  2.84  10.96 Net pool[10].u_core_unit.u_engine.begin_module (78,29) -> (94,71)
+     setup  0.29  13.64 Source pool[10].u_core_unit.u_engine.touched_TRELLIS_FF_Q_6.LSR
+2.30 ns logic, 11.34 ns routing
+```
+
+Seed 2 and grade 7 show the same loop in core 11 (15.09 and 16.58 ns). The
+fix is a registered `module_ready` in the core (commit `3505e98`,
+`runs/core-ooc.md`, *Registered module ready*).
+
+Grade 7 misses two clocks that run 32 met or nearly met, for causes that
+commit `e948e9f` removes. clk_ser runs from one link's reset flop to the
+other link's lanes across the die (7.09 ns of routing on a 7.88 ns path),
+because yosys merged the two links' `link_reset` flops and the
+synchronizers behind them. clk_eth is again the transmitter's part counter
+(8.60 ns, 6.90 ns of routing).
+
+The same reading of seed 1's netlist counts 575 flip-flops on reset nets
+with at most four flip-flops, 84 of them more than 15 tiles from their loads,
+most of them the engine's load decode flops (`load_row_pair`,
+`load_column_hot`) and `r2_mode`. The decode is changed in commit `37be785`.
+
 ## Not run or not met
 
 - The present RTL has routed at 12 cores only with a floorplan (run 30,
