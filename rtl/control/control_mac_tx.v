@@ -437,22 +437,12 @@ module control_mac_tx #(
     // Part length counter
     // Every sending state counts left down and reloads it from left_load when
     // it turns negative, and left stays at the preamble length outside them,
-    // so the counter's next value is the decrement, left_load or a constant
-    // and no state decode sits in front of its flops. left_load is the length
-    // of the part that follows the one being sent, set as each part starts:
-    // 48 header bytes after the preamble, then header_next_left, then
-    // data_next_left after operations, 2 after the pad (3 FCS bytes) and 11
-    // after the FCS (12 gap cycles).
+    // so no state decode sits in front of the counter. left_load is the
+    // length to load at the end of the current part, decoded from the state
+    // a cycle late. That is safe because every part is at least two cycles
+    // long and left never starts a part negative.
     reg        sending;
     reg [11:0] left_load;
-
-    function [11:0] part_after(input [3:0] next_state);
-        case (next_state)
-            OPERATIONS: part_after = data_next_left;
-            PAD:        part_after = 12'd2;
-            default:    part_after = 12'd11;
-        endcase
-    endfunction
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -472,16 +462,13 @@ module control_mac_tx #(
             else if (state == GAP && part_end)
                 sending <= 1'b0;
 
-            if (state == LOAD)
-                left_load <= 12'd48;
-            else if (part_end)
-                case (state)
-                    PREAMBLE:   left_load <= header_next_left;
-                    HEADER:     left_load <= part_after(after_header);
-                    OPERATIONS: left_load <= part_after(after_data);
-                    PAD:        left_load <= 12'd11;
-                    default:    left_load <= left_load;
-                endcase
+            case (state)
+                HEADER:     left_load <= header_next_left;
+                OPERATIONS: left_load <= data_next_left;
+                PAD:        left_load <= 12'd2;
+                FCS:        left_load <= 12'd11;
+                default:    left_load <= 12'd48;
+            endcase
         end
     end
 
