@@ -651,3 +651,37 @@ the bus capture (6.53 ns, 4.61 ns of routing). As the previous section says,
 the eth figure moves this much between runs whose changes were elsewhere, so
 the change is judged by the in-context path it removes, and the full image
 is the test.
+
+In the full image of `runs/full-size-grade8.md`, run 34 (commit `e948e9f`),
+grade 7 still missed, at 116.04 MHz. The worst eth path now ended at the new
+`left_load`, five LUTs from the frame state, with a detour across the port:
+
+```
+  clk-to-q  0.46  0.46 Source u_control_port.mac_rx.arp_valid_..._TRELLIS_FF_CE_1.Q
+   routing  2.31  3.53 Net ... (15,3) -> (38,18)
+   routing  2.31  6.05 Net ... (38,18) -> (15,3)
+     setup  0.00  8.62 Source u_control_port.mac_tx.left_..._CCU2C_S1_TRELLIS_FF_Q.DI
+1.71 ns logic, 6.91 ns routing
+```
+
+(The names are yosys's, taken from nearby nets. The `src` attributes of the
+two flip-flops in the routed netlist put them in the frame state block and in
+the part counter block of `control_mac_tx.v`.) `left_load` was worked out
+from the next state, at the end of each part. It is now decoded from the
+present state a cycle late, as the length to load at the end of the part
+being sent. Every part is at least two cycles long and `left` never starts a
+part negative, so the counter never reads the value of the previous part.
+The unit bench passes, and fails in all three runs on a copy whose FCS part
+is one byte too long. The top case `control_requests` passes. Placed alone as
+above, on commit `d94ce9d`:
+
+| Clock | Aim | G7 seed 1 | G7 seed 2 | G7 seed 3 | G8 seed 1 | G8 seed 2 |
+|---|---|---|---|---|---|---|
+| clk_eth | 167 | 176.18 | 176.68 | 175.07 | 199.44 | 206.57 |
+| clk_core | 107 | 123.50 | 137.46 | 126.37 | 142.19 | 161.89 |
+| clk_out | 133 | 154.89 | 152.44 | 172.27 | 176.09 | 191.13 |
+| clk_rx[0] to [3] worst | 133 | 156.91 | 143.68 | 167.14 | 191.61 | 175.72 |
+| eth_rxc | 167 | 265.96 | 278.86 | 268.60 | 330.69 | 304.79 |
+
+Every clock meets its aim on all five runs, and grade 7 seed 3 meets clk_eth
+for the first time. This version has not been placed in the full image.
