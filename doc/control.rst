@@ -424,9 +424,10 @@ chooses the group.
 Each part is counted down on its own from its length less two, so its last
 byte is the one at which the counter turns negative and the end of a part is
 the counter's sign bit. The counter reloads from a register that holds the
-length of the part after the one being sent, set as each part starts, and
-stays at the preamble length between frames, so no decode of the frame state
-sits in front of its flip-flops. The CRC is stepped in an output stage
+length of the next part, decoded from the frame state a cycle late, and stays
+at the preamble length between frames, so no decode of the frame state sits
+in front of its flip-flops. The late decode is safe because every part lasts
+at least two cycles and the counter never starts a part negative. The CRC is stepped in an output stage
 apart from the byte select. The reply slot is read two bytes ahead, from a byte
 counter kept two ahead of the one sent, because
 its word comes through the block RAM's output register. A frame is 8 bytes
