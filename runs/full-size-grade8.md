@@ -1188,6 +1188,41 @@ with at most four flip-flops, 84 of them more than 15 tiles from their loads,
 most of them the engine's load decode flops (`load_row_pair`,
 `load_column_hot`) and `r2_mode`. The decode is changed in commit `37be785`.
 
+## Run 34: the link reset flops and synchronizers kept apart
+
+`make full CORES=12 SEEDS="1 2" FLOORPLAN=1` and `SPEED=7 SEEDS=1` on commit
+`e948e9f`: run 33's RTL with each link's `link_reset` flop and every
+`sync_bit` kept apart in synthesis, and the transmitter's part counter
+reloaded from a register (`runs/control-ooc.md`, *Part counter reload*). It
+ran beside run 33 and was started before run 33's results were in. All three
+jobs routed (router1 6,308 s and 6,489 s on grade 8, 5,957 s on grade 7),
+with 12 of 12 buffers on a global network and no hold violation. The
+crossing report now finds 86 groups, because the synchronizers that yosys
+had merged are separate, and seed 1 of each grade passes all of them and
+packs its bitstream. The image packs at 83 % of the logic cells (70,126).
+
+| Clock | Target | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 |
+|---|---|---|---|---|
+| clk_core | 80 MHz | 65.61, fails | 62.54, fails | 57.22, fails |
+| clk_out | 100 MHz | 123.44 | 136.11 | 108.98 |
+| clk_eth | 125 MHz | 143.86 | 170.59 | 116.04, fails |
+| clk_ser | 200 MHz | 284.82 | 269.32 | 217.96 |
+| clk_rx0 to clk_rx3 | 100 MHz | 152.04 to 169.84 | 145.35 to 165.78 | 135.41 to 155.28 |
+| eth_rx_clock | 125 MHz | 289.18 | 318.57 | 252.46 |
+
+clk_ser now meets on every job, with 70 to 85 MHz to spare on grade 8. The
+core clock has the engine's start-test loop of run 33 as its worst path on
+grade 8 seed 1 and grade 7 (15.24 and 17.48 ns, 13.30 and 15.20 ns of
+routing), and on seed 2 a path in decoder 0, from its LIFO through the
+output stage's data into `slot0`, which crosses the die twice (15.99 ns,
+13.61 ns of routing). The first-leftover copies stay with their grids (8 of
+48 more than 15 tiles from their loads).
+
+On grade 7 clk_eth misses again, now at the new reload register `left_load`,
+five LUTs from the frame state with a detour across the port (8.62 ns, 6.91
+ns of routing). Commit `d94ce9d` decodes that register from the present
+state a cycle late (`runs/control-ooc.md`).
+
 ## Not run or not met
 
 - The present RTL has routed at 12 cores only with a floorplan (run 30,
