@@ -1223,6 +1223,35 @@ five LUTs from the frame state with a detour across the port (8.62 ns, 6.91
 ns of routing). Commit `d94ce9d` decodes that register from the present
 state a cycle late (`runs/control-ooc.md`).
 
+## Run 35: the load decode as compares
+
+`make full CORES=12 SEEDS="1 2" FLOORPLAN=1` and `SPEED=7 SEEDS=1` on commit
+`37be785`: run 34's RTL with the core's load decode written as one compare
+per bit, so its 19 flops have no reset net of their own (`runs/core-ooc.md`,
+*First-leftover copies on the core reset*). Like run 34 it was started before
+run 33's results were in. All three jobs routed (router1 5,330 s and 6,435 s
+on grade 8, 6,075 s on grade 7), with 12 of 12 buffers on a global network
+and no hold violation. Seed 1 of each grade passes all 86 crossing groups
+and packs its bitstream. The image packs at 84 % of the logic cells
+(70,329).
+
+| Clock | Target | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 |
+|---|---|---|---|---|
+| clk_core | 80 MHz | 63.13, fails | 72.09, fails | 57.76, fails |
+| clk_out | 100 MHz | 121.85 | 124.86 | 110.06 |
+| clk_eth | 125 MHz | 135.08 | 160.26 | 121.39, fails |
+| clk_ser | 200 MHz | 254.52 | 259.74 | 236.02 |
+| clk_rx0 to clk_rx3 | 100 MHz | 146.97 to 172.41 | 140.37 to 167.81 | 121.79 to 145.73 |
+| eth_rx_clock | 125 MHz | 293.86 | 305.16 | 282.17 |
+
+Every worst core path of the three jobs is the start-test loop of run 33, in
+core 11, whose slot flops the placer put near (70, 40), 25 to 30 rows and 50
+columns from its engine (13.87 to 17.31 ns, 11.57 to 15.04 ns of routing).
+Across runs 33 to 35 the core clock moves between 57 and 73 MHz with where
+those flops land, so the load decode's effect cannot be read from these
+figures. Grade 7's clk_eth is the transmitter's reload register of run 34
+(8.24 ns, 6.74 ns of routing).
+
 ## Not run or not met
 
 - The present RTL has routed at 12 cores only with a floorplan (run 30,
