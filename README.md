@@ -57,7 +57,10 @@ when its inputs' content is unchanged, so a build folder can be reused.
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
 `2aaf630`: 83 passed, 0 failed, 1 known miss (`hand_clock_pause`), in 339 s. The routed figures of runs
-29, 30 and 32 come from commits `628aad0`, `c6ef810` and `77ab2f8`.
+29, 30, 32, 33, 34 and 35 come from commits `628aad0`, `c6ef810`, `77ab2f8`,
+`3ee13ee`, `e948e9f` and `37be785`. The last two RTL changes of main, the
+registered module ready of the cores (`3505e98`) and the transmitter's late
+reload decode (`d94ce9d`), were timed alone but not yet in a routed image.
 
 ### Met
 
@@ -68,12 +71,14 @@ The test figures are from `.ci/run` on a clean checkout of commit
 | Split clusters | 1.36 % of whole-module components split with the cycle cap of 512 (0.81 % with 2,048), every part flagged | `runs/model-mix.md` |
 | Hit decoder alone, grade 8 and 7 at 107 MHz | after the drain sequencer cut, 128.60, 127.50, 132.38 and 122.76 MHz on grade 8 seeds 1 to 4, and 107.76 to 112.30 MHz on grade 7 seeds 1 to 4 | `runs/decoder-ooc.md`, *Drain sequencer cut*, commit `a2d4246` |
 | Event unit with the four decoders, grade 8 at 107 MHz | after the dispatch and merger path cuts, 111.94, 110.38 and 112.59 MHz on seeds 1 to 3 (104.53 to 107.83 MHz before); grade 7 88.46 and 91.35 MHz on seeds 1 and 2 | `runs/event-ooc.md`, commit `1d65782` |
-| Control port alone, grade 8 | with the block RAM output registers, seeds 1 and 2: clk_eth 194.21 and 191.24 MHz (aim 167), the worst rx clock 186.60 and 183.96 (aim 133), core and out above their aims | `runs/control-ooc.md`, *Block RAM output registers on grade 7*, commit `06bc1d0` |
-| Control port alone, grade 7, seeds 1 and 2 | clk_eth 173.91 and 167.67 MHz (aim 167), the worst rx clock 158.03 and 168.49 (aim 133), core and out above their aims; seed 3 misses (item 6) | same |
+| Control port alone, grade 8 | with the part counter's late reload decode, seeds 1 and 2: clk_eth 199.44 and 206.57 MHz (aim 167), the worst rx clock 191.61 and 175.72 (aim 133), core and out above their aims | `runs/control-ooc.md`, *Part counter reload*, commit `d94ce9d` |
+| Control port alone, grade 7, seeds 1 to 3 | clk_eth 176.18, 176.68 and 175.07 MHz (aim 167), the worst rx clock 156.91, 143.68 and 167.14 (aim 133), core and out above their aims | same |
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
 | Routed top level with 2 cores, grade 7 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
+| 12-core image routed, grade 8, with the first-leftover copies on the core reset | runs 33 to 35, seeds 1 and 2 each, with the floorplan of `doc/floorplan.rst`: every clock on a global network, no hold violation, out 121.85 to 136.11 MHz, eth 135.08 to 170.59, rx 140.37 to 188.86 met, and ser 237.98 to 284.82 on all six jobs; clk_core 62.54 to 73.32 not (item 3); seed 1's crossing groups pass (81 in run 33, 86 once every synchronizer is kept apart) and its bitstream packs | `runs/full-size-grade8.md`, runs 33 to 35, commits `3ee13ee`, `e948e9f`, `37be785` |
 | 12-core image of the present RTL routed, grade 8, with the core read register | with the floorplan of `doc/floorplan.rst`, seeds 1 and 2: every clock on a global network, no hold violation, out 126.95 and 124.30 MHz, eth 141.30 and 162.84, rx 130.45 to 187.62 met; ser 208.86 met and 192.12 not; clk_core 62.96 and 64.50 not (item 3); seed 1's 81 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 32, commit `77ab2f8` |
+| 12-core image routed, grade 7, with the synchronizers kept apart | runs 34 and 35, seed 1: every clock on a global network, no hold violation, out 108.98 and 110.06 MHz, ser 217.96 and 236.02, rx 121.79 to 155.28 met; clk_core 57.22 and 57.76 and clk_eth 116.04 and 121.39 not (item 5); 86 crossing groups pass, bitstream packed | runs 34 and 35, commits `e948e9f` and `37be785` |
 | 12-core image of the present RTL routed, grade 7 | same floorplan, seed 1: every clock on a global network, no hold violation, out 108.11 MHz, ser 202.06, rx 119.05 to 158.18 met; clk_core 60.65 and clk_eth 113.35 not (item 5); 81 crossing groups pass, bitstream packed | run 32, commit `77ab2f8` |
 | 12-core image routed, grade 8, before the core read register | with the floorplan that fixes each core's blocks and grid chain, seeds 1 and 3: every clock on a global network, no hold violation, out 106.85 and 107.50 MHz, eth 127.45 and 127.84, rx 146.26 to 189.86 met; ser 229.57 met and 183.86 not; clk_core 60.38 and 60.56 not (item 3); seed 1's 81 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 30, commit `c6ef810` |
 | 10-core image of the present RTL routed, grade 8 | not the product's pool; every clock on a global network and met on seeds 1 and 2, no hold violation: core 82.14 and 87.09 MHz, out 135.70 and 131.77, ser 252.72 and 262.47, eth 163.40 and 153.33, rx 144.99 to 175.38; 81 crossing groups pass; bitstream packed | run 29, commit `628aad0` |
@@ -81,7 +86,7 @@ The test figures are from `.ci/run` on a clean checkout of commit
 | 12-core image placed and routed, grade 7 | with four clocks on fabric routing (item 3), seed 1 routed: no hold violation, rx, out and ser met, crossings pass, bitstream packed; core and eth not met (item 5) | run 20, commit `8214504` |
 | Pins | every port with its pin and I/O standard, checked against the package database | `doc/pins.rst`, `flow/check_constraints.py` |
 | Event rules | checked with rumur before the RTL with the limits of 2 and the reference event; `dispatch.m` and `merger.m` brought to the RTL of commit `f95611e` and all four models rerun without an error, the slowest in 239 s, and `formal/mutants.py` catches each of its eight planted faults; the RTL follows `doc/events.rst`, including review rows A3 to A5, and passes 24 unit cases and the strict top-level cases of those rules | `runs/ordering-model.md`, *Rerun of the cycle models*, `tb/event/`, `doc/testbench.rst` |
-| Top-level cases at the pins | 49 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset, cluster spy and its switch between links, the lock offset, the error counters at non-zero counts, and every counter and level at its pins | `make test` |
+| Top-level cases at the pins | 51 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset, cluster spy and its switch between links, the lock offset, the error counters at non-zero counts, every counter and level at its pins, and the pool's fewest idle cores at a known count and after a reset | `make test` |
 | Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s; both spacings rerun with the same figures on commit `3f70057` | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b`, and *Rerun on 3f70057* |
 | Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
 | Line coverage | 97.4 % of RTL lines (3,929 of 4,035) over the 42 top cases (bar 90 %) | `make coverage` on commit `104e53b`, `doc/testbench.rst` |
@@ -144,10 +149,24 @@ These are the known issues, each with its reason.
    the legaliser can put it only in a tile free of other flops, which at 83 %
    fill lies far away (29 of 48 copies more than 15 tiles from their grid).
    Fixing the copies in the floorplan failed twice, once in routing and once
-   in nextpnr's refinement (run 31), so a shared reset in the RTL is the next
-   step, not yet tried. This is the third floorplan attempt at the full
-   pool's core clock (runs 30 to 32), so the miss stands with 64.50 MHz as
-   its best figure. The 12-core image packs at 83 % of the logic cells.
+   in nextpnr's refinement (run 31). In run 33 (commit `3ee13ee`) the copies
+   take the core reset and a LUT gates their data input, and they stay with
+   their grids (6 of 48 more than 15 tiles from their loads). clk_core
+   reaches 73.32 and 66.28 MHz on grade 8, the best figure so far, and every
+   other grade-8 clock meets on both seeds. Runs 34 and 35 (commits
+   `e948e9f`, `37be785`) give 62.54 to 72.09 MHz. In all of their jobs but
+   one the worst core path is a loop out of a core engine and back: from the
+   phase register through `module_end` to the start test, whose LUT sits
+   beside the core's slot and done-queue flops, which the placer pulls 30 to
+   45 rows toward the dispatch bus, and back into the engine's resets (13.6
+   to 17.5 ns, 11.3 to 15.2 ns of routing). Commit `3505e98` takes the start
+   test's input from a flop of the engine's own, checked against the slot
+   flops in every simulated cycle and in lockstep with the previous core. It
+   was timed alone (103.87 to 108.64 MHz on grade 8, `runs/core-ooc.md`,
+   *Registered module ready*) and has not yet routed in the full image. The
+   miss has had three floorplan attempts (runs 30 to 32) and three RTL
+   changes (runs 33 to 35), so it stands with 73.32 MHz as its best figure.
+   The 12-core image packs at 83 to 84 % of the logic cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
    `0413895`). The worst paths were a decoder's output-stage reset and the
@@ -156,12 +175,17 @@ These are the known issues, each with its reason.
    its `unread` flag, 8 to 11 ns of routing each. clk_eth reaches 166.44 and
    159.41 MHz in context against its 167 MHz aim, and 129.40 MHz with 12 cores.
    These runs had four clocks on fabric routing (item 3).
-5. **Grade 7.** The 12-core image of the present RTL routed on grade 7 once
-   (run 32, commit `77ab2f8`, seed 1): every clock on a global, no hold
-   violation, crossings pass, bitstream packed, out, ser and rx met, but
-   clk_core reaches 60.65 MHz against 80 (the same stranded first-leftover
-   copies as on grade 8, item 3) and clk_eth 113.35 MHz against 125, which
-   was not looked into. The 10-core image met every clock on grade 7 but the
+5. **Grade 7.** The 12-core image routed on grade 7 in runs 32 to 35, one
+   seed each: every clock on a global, no hold violation, crossings pass,
+   bitstream packed, out and rx met, but clk_core reaches only 57.22 to 60.65
+   MHz against 80 (item 3's paths) and clk_eth 113.35 to 121.39 MHz against
+   125. The eth misses were the transmitter's part counter (runs 32 and 33),
+   then its new reload register (runs 34 and 35). Commit `d94ce9d` decodes
+   that register a cycle late, and the port alone then meets every aim on
+   grade 7 seeds 1 to 3 (eth 175.07 to 176.68 MHz), but it has not yet routed
+   in the full image. clk_ser missed in run 33 (126.89 MHz) because yosys had
+   merged the two links' reset flops, and meets since they are kept apart
+   (217.96 and 236.02 MHz). The 10-core image met every clock on grade 7 but the
    core clock without the floorplan (72.35 MHz), and the 2-core top level
    meets every clock on grade 7 (run 16). The review finds no room in the
    12-core pool for a slower core (row A2).
@@ -171,13 +195,11 @@ These are the known issues, each with its reason.
    the `LIMITS` default is read, and four cases drive the error counters to
    known non-zero counts. `FIFO_DROPS` after a core reset depends on
    synchronizer timing and is not compared, and `CORE_BUSY` is still
-   compared only at zero (`doc/testbench.rst`). With the block RAM output
-   registers the port alone meets every aim on grade 8 and on grade 7 seeds 1
-   and 2, but clk_eth reaches 161.13 MHz on grade 7 seed 3 against 167, on a
-   path from the transmitter's state into its part counter (6.21 ns, 4.50 ns
-   of routing). A cut of that path made seeds 1 and 3 worse and was reverted
-   (`runs/control-ooc.md`, *Block RAM output registers on grade 7*). The eth
-   figure moves by up to 34 MHz between runs of nearly the same source. Three
+   compared only at zero (`doc/testbench.rst`). With the transmitter's
+   part counter reloaded from a register decoded a cycle late (commit
+   `d94ce9d`), the port alone meets every aim on grade 7 seeds 1 to 3 and
+   grade 8 seeds 1 and 2 (`runs/control-ooc.md`, *Part counter reload*). The
+   eth figure moves by up to 34 MHz between runs of nearly the same source. Three
    receive MAC cuts let a value settle a cycle late, which is safe because a
    frame under 64 bytes fails the size check first. No boundary-frame case
    covers it. The port took 5,852 LUT sites against about 2,500 in the
@@ -199,7 +221,10 @@ These are the known issues, each with its reason.
    its trailer leaves within 19.97 us of a loss by the sum in
    `doc/budgets.rst` (*Link-loss closure*), and `hand_cap_clock_loss`
    measures 13.1 us on commit `593f8ec` (16.3 us before the queue budget
-   and early start). Not met: when four capped 256-hit modules end together
+   and early start). The sum's output term, 0.13 us from the merger's
+   block-list command to the first cluster bit at the pins, is derived stage
+   by stage (`doc/budgets.rst`, *Output pipeline*), and a probe measures 115
+   ns for it in `hand_cap_clock_loss`. Not met: when four capped 256-hit modules end together
    the sum gives (512 + 869) x 12.5 ns + 5.33 us = 22.6 us. Meeting it needs
    a cap of at most 304 cycles, which would stop several percent of the
    mix's modules (2.97 % at 384 and 10.19 % at 256) and split their clusters.
@@ -245,11 +270,12 @@ These are the known issues, each with its reason.
     (no write is offered while full), against 5 in `runs/full-rate.md` on an
     older commit. The dispatch's registered fit and budget vectors cost about
     690 LUT sites at 12 cores (`runs/event-ooc.md`). `POOL_STATUS` [12:8],
-    the fewest idle cores, read 0 after light traffic in the new counter
-    cases, which allow it. The modules of one event arrive together and can
-    take every core, and by a reading of the RTL the mark starts at the core
-    count after a reset, but no case checks a mark between 0 and the core
-    count. While a forwarded clock is
+    the fewest idle cores, read 0 after every reset, because the idle count
+    passes two registers and the mark took the level for only two cycles.
+    `top/control_pool_reset` found it and passes since the mark takes three;
+    `top/control_pool_mark` checks the mark at 8 and 5 with 4 and 7 modules
+    in flight. Neither covers two modules queued on one core, and the free
+    slot mark is checked only at the full count. While a forwarded clock is
     stopped, `LINK_STATUS` keeps showing the old lock and offset until the
     receiver's hold arrives. The core domain now leaves reset one cycle later
     than before, through the reset copies (item 3). The allocation of the
