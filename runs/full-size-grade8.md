@@ -1127,7 +1127,6 @@ Seed 2's clk_ser and grade 7's clk_eth were not looked into. Seed 2 of grade
 8 had no crossing report or bitstream (`make full` runs them on the committed
 seed only).
 
-![Placement of the 12-core image of run 32, grade 8, seed 1](full-size-grade8-run32.png)
 
 ## Run 33: the first-leftover copies on the core reset
 
@@ -1175,6 +1174,8 @@ those flops toward the dispatch bus, 40 or more rows from the engine:
 Seed 2 and grade 7 show the same loop in core 11 (15.09 and 16.58 ns). The
 fix is a registered `module_ready` in the core (commit `3505e98`,
 `runs/core-ooc.md`, *Registered module ready*).
+
+![Placement of the 12-core image of run 33, grade 8, seed 1](full-size-grade8-run33.png)
 
 Grade 7 misses two clocks that run 32 met or nearly met, for causes that
 commit `e948e9f` removes. clk_ser runs from one link's reset flop to the
@@ -1254,19 +1255,22 @@ figures. Grade 7's clk_eth is the transmitter's reload register of run 34
 
 ## Not run or not met
 
-- The present RTL has routed at 12 cores only with a floorplan (run 30,
-  seeds 1 and 3 of grade 8, and run 32, seeds 1 and 2 of grade 8 and seed 1
-  of grade 7), and its core clock reaches at best 64.50 MHz against 80. No 12-core job without that floorplan finished after
-  commit `e9b80b3` (runs 22 to 27). On grade 7 the 12-core image of the
-  present RTL routed once (run 32, core 60.65 MHz, eth 113.35 MHz). The routed
-  images of runs 13 to 23 very likely had clk_core, clk_eth, clk_out and
-  clk_rx0 on fabric routing (run 24), so their clock figures, 76.91 MHz for
-  the core clock of the full pool (run 18) among them, do not stand for the
-  design with a clock tree.
+- The present RTL has routed at 12 cores only with a floorplan (runs 30 and
+  32 to 35), and its core clock reaches at best 73.32 MHz against 80 (run 33,
+  grade 8 seed 1). No 12-core job without that floorplan finished after
+  commit `e9b80b3` (runs 22 to 27). The routed images of runs 13 to 23 very
+  likely had clk_core, clk_eth, clk_out and clk_rx0 on fabric routing (run
+  24), so their clock figures, 76.91 MHz for the core clock of the full pool
+  (run 18) among them, do not stand for the design with a clock tree.
 - The core clock is not met at full pool size on either grade, and the
-  107 MHz aim is met by no top-level run.
+  107 MHz aim is met by no top-level run. The registered module ready of
+  commit `3505e98`, the fix for the worst path of runs 33 to 35, has not
+  been routed in the full image.
 - 24 cores do not fit (run 1).
-- The full pool on grade 7 routed with the present RTL only in run 32, one
-  seed (core 60.65 MHz, eth 113.35 MHz, every other clock met). Run 20's
-  69.68 MHz had four clocks on fabric routing and an older RTL.
+- On grade 7 the full pool routed in runs 32 to 35, one seed each, with
+  clk_core at 57.22 to 60.65 MHz and clk_eth at 113.35 to 121.39 MHz. The
+  late reload decode of commit `d94ce9d` has not been routed in the full
+  image.
+- Seed 2 of each run has no crossing report or bitstream (`make full` runs
+  them on the committed seed only).
 - No routed run has been simulated at the netlist level.
