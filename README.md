@@ -56,7 +56,7 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
-`2aaf630`: 83 passed, 0 failed, 1 known miss (`hand_clock_pause`), in 339 s. The routed figures of runs
+`eab1fbf`: 85 passed, 0 failed, 1 known miss (`hand_clock_pause`), in 489 s. The routed figures of runs
 29, 30, 32, 33, 34 and 35 come from commits `628aad0`, `c6ef810`, `77ab2f8`,
 `3ee13ee`, `e948e9f` and `37be785`. The last two RTL changes of main, the
 registered module ready of the cores (`3505e98`) and the transmitter's late
