@@ -298,6 +298,10 @@ Sum
    * - module time on an idle core
      - 1,048 core cycles
      - 13.1 us
+   * - merger: completion taken and stacked, pop and commands
+       (``doc/events.rst``, *Latency budget*)
+     - 78 core cycles
+     - 1.0 us
    * - output of the module: its header and 256 clusters on one link, with the
        command crossing and the output pipeline
      - 257 words at 100 M/s, 2.57 us, and 0.13 us of pipeline (*Link-loss
@@ -305,11 +309,11 @@ Sum
      - 2.7 us
    * - fixed terms
      -
-     - 19.4 us
+     - 20.4 us
    * - waits: for a core or its bus, and behind earlier words on the output
        link
      - see below
-     - 30.6 us
+     - 29.6 us
 
 The waits are what the fixed terms leave. Two of them can be bounded:
 
@@ -321,7 +325,7 @@ The waits are what the fixed terms leave. Two of them can be bounded:
   event finished at the same moment, the lighter link holds at most
   (1,670 - 257) / 2 = 707 of them, 7.1 us.
 
-Together that is 10.3 us of the 30.6 us, which leaves 20.3 us. A module
+Together that is 10.3 us of the 29.6 us, which leaves 19.3 us. A module
 queues behind a running module only if the bounds of both fit in the
 transfer and core time of a module on an idle core. The dispatch counts the
 bounds with the cap of 512, and every pair that it admits ends within 1,278
