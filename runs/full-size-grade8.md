@@ -1253,6 +1253,44 @@ those flops land, so the load decode's effect cannot be read from these
 figures. Grade 7's clk_eth is the transmitter's reload register of run 34
 (8.24 ns, 6.74 ns of routing).
 
+## Run 36: the registered module ready
+
+`make full CORES=12 SEEDS=1 FLOORPLAN=1` on commit `3505e98`: run 35's RTL
+with the engine's `module_ready` taken from a flop set from the next slot and
+queue state (`runs/core-ooc.md`, *Registered module ready*). Grade 8, seed 1
+only. It routed (router1 5,612 s) with 12 of 12 buffers on a global network
+and no hold violation, passes all 86 crossing groups and packs its
+bitstream, at 84 % of the logic cells (70,403).
+
+| Clock | Target | Grade 8, seed 1 |
+|---|---|---|
+| clk_core | 80 MHz | 77.64, fails |
+| clk_out | 100 MHz | 111.32 |
+| clk_eth | 125 MHz | 131.77 |
+| clk_ser | 200 MHz | 292.14 |
+| clk_rx0 to clk_rx3 | 100 MHz | 147.62 to 166.06 |
+| eth_rx_clock | 125 MHz | 310.08 |
+
+The core clock reaches 77.64 MHz, the best 12-core figure so far, 0.38 ns
+short of its period. The worst path is still core 11's start-test loop, with
+less routing than in runs 33 to 35 (12.88 ns, 10.94 ns of routing):
+
+```
+  clk-to-q  0.40   0.40 Source pool[11].u_core_unit.u_engine.state_TRELLIS_FF_Q_2.Q
+   routing  1.89   6.71 Net pool[11].u_core_unit.module_end (101,73) -> (98,41)
+   routing  2.75   9.64 Net pool[11].u_core_unit.u_engine.begin_module (98,41) -> (120,69)
+   routing  2.77  12.59 Net pool[11].u_core_unit.u_engine.begin_module_LUT4_D_Z[1] (120,69) -> (79,54)
+     setup  0.29  12.88 Source pool[11].u_core_unit.u_engine.cap_due_TRELLIS_FF_Q.LSR
+1.94 ns logic, 10.94 ns routing
+```
+
+The new flop is placed beside the slot flops that form its data input, so the
+start test's LUT still sits out there, 30 rows from the engine, and the
+engine's own `cap_due` flop sits 40 columns away. Next steps, not tried: a
+copy of the flop per use inside the engine, or the start test taken out of
+the reset inputs it drives. One seed is no evidence of a gain over the seed
+spread of runs 33 to 35 (62.54 to 73.32 MHz).
+
 ## Not run or not met
 
 - The present RTL has routed at 12 cores only with a floorplan (runs 30 and
@@ -1263,9 +1301,8 @@ figures. Grade 7's clk_eth is the transmitter's reload register of run 34
   24), so their clock figures, 76.91 MHz for the core clock of the full pool
   (run 18) among them, do not stand for the design with a clock tree.
 - The core clock is not met at full pool size on either grade, and the
-  107 MHz aim is met by no top-level run. The registered module ready of
-  commit `3505e98`, the fix for the worst path of runs 33 to 35, has not
-  been routed in the full image.
+  107 MHz aim is met by no top-level run. With the registered module ready
+  of commit `3505e98` one seed of grade 8 reaches 77.64 MHz (run 36).
 - 24 cores do not fit (run 1).
 - On grade 7 the full pool routed in runs 32 to 35, one seed each, with
   clk_core at 57.22 to 60.65 MHz and clk_eth at 113.35 to 121.39 MHz. The
