@@ -57,10 +57,10 @@ when its inputs' content is unchanged, so a build folder can be reused.
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
 `eab1fbf`: 85 passed, 0 failed, 1 known miss (`hand_clock_pause`), in 489 s. The routed figures of runs
-29, 30, 32, 33, 34 and 35 come from commits `628aad0`, `c6ef810`, `77ab2f8`,
-`3ee13ee`, `e948e9f` and `37be785`. The last two RTL changes of main, the
-registered module ready of the cores (`3505e98`) and the transmitter's late
-reload decode (`d94ce9d`), were timed alone but not yet in a routed image.
+29, 30 and 32 to 36 come from commits `628aad0`, `c6ef810`, `77ab2f8`,
+`3ee13ee`, `e948e9f`, `37be785` and `3505e98`. The last RTL change of main,
+the transmitter's late reload decode (`d94ce9d`), was timed alone but not yet
+in a routed image.
 
 ### Met
 
@@ -76,6 +76,7 @@ reload decode (`d94ce9d`), were timed alone but not yet in a routed image.
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
 | Routed top level with 2 cores, grade 7 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
+| 12-core image routed, grade 8, with the registered module ready | seed 1: every clock on a global network, no hold violation, out 111.32 MHz, eth 131.77, ser 292.14, rx 147.62 to 166.06 met; clk_core 77.64 not, the best 12-core figure (item 3); 86 crossing groups pass, bitstream packed | `runs/full-size-grade8.md`, run 36, commit `3505e98` |
 | 12-core image routed, grade 8, with the first-leftover copies on the core reset | runs 33 to 35, seeds 1 and 2 each, with the floorplan of `doc/floorplan.rst`: every clock on a global network, no hold violation, out 121.85 to 136.11 MHz, eth 135.08 to 170.59, rx 140.37 to 188.86 met, and ser 237.98 to 284.82 on all six jobs; clk_core 62.54 to 73.32 not (item 3); seed 1's crossing groups pass (81 in run 33, 86 once every synchronizer is kept apart) and its bitstream packs | `runs/full-size-grade8.md`, runs 33 to 35, commits `3ee13ee`, `e948e9f`, `37be785` |
 | 12-core image of the present RTL routed, grade 8, with the core read register | with the floorplan of `doc/floorplan.rst`, seeds 1 and 2: every clock on a global network, no hold violation, out 126.95 and 124.30 MHz, eth 141.30 and 162.84, rx 130.45 to 187.62 met; ser 208.86 met and 192.12 not; clk_core 62.96 and 64.50 not (item 3); seed 1's 81 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 32, commit `77ab2f8` |
 | 12-core image routed, grade 7, with the synchronizers kept apart | runs 34 and 35, seed 1: every clock on a global network, no hold violation, out 108.98 and 110.06 MHz, ser 217.96 and 236.02, rx 121.79 to 155.28 met; clk_core 57.22 and 57.76 and clk_eth 116.04 and 121.39 not (item 5); 86 crossing groups pass, bitstream packed | runs 34 and 35, commits `e948e9f` and `37be785` |
@@ -160,12 +161,14 @@ These are the known issues, each with its reason.
    beside the core's slot and done-queue flops, which the placer pulls 30 to
    45 rows toward the dispatch bus, and back into the engine's resets (13.6
    to 17.5 ns, 11.3 to 15.2 ns of routing). Commit `3505e98` takes the start
-   test's input from a flop of the engine's own, checked against the slot
-   flops in every simulated cycle and in lockstep with the previous core. It
-   was timed alone (103.87 to 108.64 MHz on grade 8, `runs/core-ooc.md`,
-   *Registered module ready*) and has not yet routed in the full image. The
-   miss has had three floorplan attempts (runs 30 to 32) and three RTL
-   changes (runs 33 to 35), so it stands with 73.32 MHz as its best figure.
+   test's input from a flop set from the next slot and queue state, checked
+   against the slot flops in every simulated cycle and in lockstep with the
+   previous core (`runs/core-ooc.md`, *Registered module ready*). Run 36
+   (grade 8, seed 1 only) reaches 77.64 MHz, 0.38 ns short, still on the same
+   loop, because the new flop is placed beside the slot flops it is formed
+   from. A copy of it inside the engine is the next step, not tried. The
+   miss has had three floorplan attempts (runs 30 to 32) and four RTL
+   changes (runs 33 to 36), so it stands with 77.64 MHz as its best figure.
    The 12-core image packs at 83 to 84 % of the logic cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
