@@ -57,10 +57,8 @@ when its inputs' content is unchanged, so a build folder can be reused.
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
 `eab1fbf`: 85 passed, 0 failed, 1 known miss (`hand_clock_pause`), in 489 s. The routed figures of runs
-29, 30 and 32 to 36 come from commits `628aad0`, `c6ef810`, `77ab2f8`,
-`3ee13ee`, `e948e9f`, `37be785` and `3505e98`. The last RTL change of main,
-the transmitter's late reload decode (`d94ce9d`), was timed alone but not yet
-in a routed image.
+29, 30 and 32 to 37 come from commits `628aad0`, `c6ef810`, `77ab2f8`,
+`3ee13ee`, `e948e9f`, `37be785`, `3505e98` and `9d3cd54` (the RTL of main).
 
 ### Met
 
@@ -79,6 +77,7 @@ in a routed image.
 | 12-core image routed, grade 8, with the registered module ready | seed 1: every clock on a global network, no hold violation, out 111.32 MHz, eth 131.77, ser 292.14, rx 147.62 to 166.06 met; clk_core 77.64 not, the best 12-core figure (item 3); 86 crossing groups pass, bitstream packed | `runs/full-size-grade8.md`, run 36, commit `3505e98` |
 | 12-core image routed, grade 8, with the first-leftover copies on the core reset | runs 33 to 35, seeds 1 and 2 each, with the floorplan of `doc/floorplan.rst`: every clock on a global network, no hold violation, out 121.85 to 136.11 MHz, eth 135.08 to 170.59, rx 140.37 to 188.86 met, and ser 237.98 to 284.82 on all six jobs; clk_core 62.54 to 73.32 not (item 3); seed 1's crossing groups pass (81 in run 33, 86 once every synchronizer is kept apart) and its bitstream packs | `runs/full-size-grade8.md`, runs 33 to 35, commits `3ee13ee`, `e948e9f`, `37be785` |
 | 12-core image of the present RTL routed, grade 8, with the core read register | with the floorplan of `doc/floorplan.rst`, seeds 1 and 2: every clock on a global network, no hold violation, out 126.95 and 124.30 MHz, eth 141.30 and 162.84, rx 130.45 to 187.62 met; ser 208.86 met and 192.12 not; clk_core 62.96 and 64.50 not (item 3); seed 1's 81 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 32, commit `77ab2f8` |
+| 12-core image routed, grade 7, with the late reload decode | seed 1: every clock on a global network, no hold violation, eth 127.71 MHz, out 102.52, ser 209.56, rx 120.67 to 146.37 met, every clock but clk_core (58.09, item 5); 86 crossing groups pass, bitstream packed | `runs/full-size-grade8.md`, run 37, commit `9d3cd54` |
 | 12-core image routed, grade 7, with the synchronizers kept apart | runs 34 and 35, seed 1: every clock on a global network, no hold violation, out 108.98 and 110.06 MHz, ser 217.96 and 236.02, rx 121.79 to 155.28 met; clk_core 57.22 and 57.76 and clk_eth 116.04 and 121.39 not (item 5); 86 crossing groups pass, bitstream packed | runs 34 and 35, commits `e948e9f` and `37be785` |
 | 12-core image of the present RTL routed, grade 7 | same floorplan, seed 1: every clock on a global network, no hold violation, out 108.11 MHz, ser 202.06, rx 119.05 to 158.18 met; clk_core 60.65 and clk_eth 113.35 not (item 5); 81 crossing groups pass, bitstream packed | run 32, commit `77ab2f8` |
 | 12-core image routed, grade 8, before the core read register | with the floorplan that fixes each core's blocks and grid chain, seeds 1 and 3: every clock on a global network, no hold violation, out 106.85 and 107.50 MHz, eth 127.45 and 127.84, rx 146.26 to 189.86 met; ser 229.57 met and 183.86 not; clk_core 60.38 and 60.56 not (item 3); seed 1's 81 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 30, commit `c6ef810` |
@@ -185,8 +184,9 @@ These are the known issues, each with its reason.
    125. The eth misses were the transmitter's part counter (runs 32 and 33),
    then its new reload register (runs 34 and 35). Commit `d94ce9d` decodes
    that register a cycle late, and the port alone then meets every aim on
-   grade 7 seeds 1 to 3 (eth 175.07 to 176.68 MHz), but it has not yet routed
-   in the full image. clk_ser missed in run 33 (126.89 MHz) because yosys had
+   grade 7 seeds 1 to 3 (eth 175.07 to 176.68 MHz). In run 37 (commit
+   `9d3cd54`, seed 1) clk_eth meets at 127.71 MHz and every grade-7 clock but
+   the core clock (58.09 MHz) meets. clk_ser missed in run 33 (126.89 MHz) because yosys had
    merged the two links' reset flops, and meets since they are kept apart
    (217.96 and 236.02 MHz). The 10-core image met every clock on grade 7 but the
    core clock without the floorplan (72.35 MHz), and the 2-core top level

@@ -1291,6 +1291,29 @@ copy of the flop per use inside the engine, or the start test taken out of
 the reset inputs it drives. One seed is no evidence of a gain over the seed
 spread of runs 33 to 35 (62.54 to 73.32 MHz).
 
+## Run 37: the late reload decode on grade 7
+
+`make full CORES=12 SPEED=7 SEEDS=1 FLOORPLAN=1` and `SEEDS=2` on grade 8,
+on commit `9d3cd54`: run 36's RTL with the transmitter's reload length
+decoded a cycle late (`runs/control-ooc.md`, *Part counter reload*). Both
+jobs routed (router1 5,978 s on grade 7, 9,415 s on grade 8) with 12 of 12
+buffers on a global network and no hold violation. Grade 7 seed 1 passes all
+86 crossing groups and packs its bitstream, and grade 8 seed 2 packs too.
+
+| Clock | Target | Grade 7, seed 1 | Grade 8, seed 2 |
+|---|---|---|---|
+| clk_core | 80 MHz | 58.09, fails | 65.26, fails |
+| clk_out | 100 MHz | 102.52 | 127.49 |
+| clk_eth | 125 MHz | 127.71 | 144.49 |
+| clk_ser | 200 MHz | 209.56 | 232.45 |
+| clk_rx0 to clk_rx3 | 100 MHz | 120.67 to 146.37 | 152.79 to 173.91 |
+| eth_rx_clock | 125 MHz | 228.83 | 276.93 |
+
+For the first time on grade 7 every clock of the 12-core image but the core
+clock meets. The core clock's worst path on both jobs runs from core 8's
+phase register into its `cycle_count` reset (17.21 and 15.32 ns, 14.73 and
+13.20 ns of routing), which was not looked into further.
+
 ## Not run or not met
 
 - The present RTL has routed at 12 cores only with a floorplan (runs 30 and
@@ -1304,10 +1327,9 @@ spread of runs 33 to 35 (62.54 to 73.32 MHz).
   107 MHz aim is met by no top-level run. With the registered module ready
   of commit `3505e98` one seed of grade 8 reaches 77.64 MHz (run 36).
 - 24 cores do not fit (run 1).
-- On grade 7 the full pool routed in runs 32 to 35, one seed each, with
-  clk_core at 57.22 to 60.65 MHz and clk_eth at 113.35 to 121.39 MHz. The
-  late reload decode of commit `d94ce9d` has not been routed in the full
-  image.
+- On grade 7 the full pool routed in runs 32 to 35 and 37, one seed each, with
+  clk_core at 57.22 to 60.65 MHz. clk_eth missed at 113.35 to 121.39 MHz
+  until the late reload decode, and meets at 127.71 MHz in run 37.
 - Seed 2 of each run has no crossing report or bitstream (`make full` runs
   them on the committed seed only).
 - No routed run has been simulated at the netlist level.
