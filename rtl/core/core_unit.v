@@ -171,10 +171,34 @@ module core_unit #(
             module_ready <= slot_ready_next[start_slot_next] && (queue_count_next != 2'd2);
     end
 
+    // The hit count and slot of the next module come from flops of their own
+    // too. Taken from the slot table's read multiplexer, the engine's start
+    // selects for its input, fetch and item counts sat beside the slot flops,
+    // and the start test went out to them and back within one cycle. A slot's
+    // hit count is written with its descriptor, and its ready bit is set no
+    // earlier than the next cycle, so the count is in the table at least a
+    // cycle before module_ready can rise for it. The slot copy is kept apart
+    // from start_slot, which synthesis would merge it with.
+    wire [8:0] start_hits_next = slot_hits[start_slot_next];
+    reg  [8:0] module_hits;
+    (* keep *) reg module_slot;
+
+    always @(posedge clk_core) begin
+        module_hits <= start_hits_next;
+        if (rst_core)
+            module_slot <= 1'b0;
+        else
+            module_slot <= start_slot_next;
+    end
+
 `ifndef SYNTHESIS
     always @(posedge clk_core) begin
         if (!rst_core && module_ready != (slot_ready[start_slot] && (queue_count != 2'd2)))
             $fatal(1, "core %0d: registered module_ready differs from the slot and queue flops", CORE_ID);
+        if (!rst_core && module_slot != start_slot)
+            $fatal(1, "core %0d: module_slot copy differs from start_slot", CORE_ID);
+        if (!rst_core && module_ready && module_hits !== slot_hits[start_slot])
+            $fatal(1, "core %0d: registered module_hits differs from the slot table", CORE_ID);
     end
 `endif
 
@@ -195,8 +219,8 @@ module core_unit #(
         .clk                  (clk_core),
         .rst                  (rst_core),
         .module_ready         (module_ready),
-        .module_slot          (start_slot),
-        .module_hits          (slot_hits[start_slot]),
+        .module_slot          (module_slot),
+        .module_hits          (module_hits),
         .module_start         (module_start),
         .module_end           (module_end),
         .module_cycles        (module_cycles),
