@@ -93,6 +93,16 @@ oldest done has been taken. That wait comes before the module's first Start
 cycle and is not part of T. Because of it the writer never has to stall, and a
 second done is only presented after the first handshake.
 
+The engine's start test reads flops of its own rather than the slot table.
+``module_ready``, ``module_hits`` and ``module_slot`` are loaded from the next
+values of the slot-ready, start-pointer, queue-count and hit-count flops, so
+they hold the table's values for the start pointer in every cycle
+(``module_hits`` in every cycle with ``module_ready`` set, because a slot's hit
+count is written at least a cycle before its ready bit). The simulation stops
+if any of them differs. Read straight from the table, the test and the
+engine's start selects were placed beside the slot flops near the dispatch
+bus, and the path ran out of the engine and back within one cycle.
+
 Bits 31 to 12 of descriptor word 0 are only needed for ``done_desc``. They go
 into a ring of four records in distributed RAM, written at the first
 descriptor word and read at the head of the done queue. Modules are written,

@@ -516,3 +516,31 @@ pass. Placed alone as above:
 
 The worst path of seed 1 and of grade 7 is the load stage, from `lb_hit` into
 `lc_hit`, mostly routing. This change has not been placed in the full image.
+
+## Registered hit count and slot
+
+In run 36 of `runs/full-size-grade8.md` the worst core path still ran from
+the engine's phase register through `module_end` to the start test and back
+into the engine's resets, with the start test's LUT at (98,41), 30 rows from
+the engine. Its other loads are the start selects of the input, fetch and
+item counts, whose data came from the slot table's read multiplexer
+(`slot_hits[start_slot]`) beside the slot flops. So the engine now also takes
+the next module's hit count and slot from flops of their own, loaded from the
+hit count at the next start pointer and from the next start pointer. The slot
+copy carries `keep`, because synthesis would otherwise merge it with
+`start_slot`. Two simulation checks compare them with the table, and each
+stopped the lockstep run at once on a copy that read the wrong slot. The core
+ran in lockstep with the core of commit `29dde56` on the same six runs as
+above and matched every port in every cycle, and every `core` and
+`core_reset` case and the top cases `reserve_core` and `hand_reset_core`
+pass. Placed alone:
+
+| Version | LUT4 | Grade 8, seeds 1, 2, 3, 4 | Grade 7, seed 1 |
+|---|---|---|---|
+| registered module ready | 2,405 | 103.87, 108.64, 107.18, 107.09 | 90.99 |
+| registered hit count and slot | 2,393 | 109.64, 105.00, 105.92, 106.28 | 96.60 |
+
+The worst paths of grade 8 are the grid's selection ripple, from a
+first-leftover copy or a hit flop into the chain, and that of grade 7 the
+left-queue head into the spill-ready count. Run 38 places this core in the
+12-core image.
