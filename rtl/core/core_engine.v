@@ -156,6 +156,10 @@ module core_engine #(
     reg [8:0] left_count;
     reg [8:0] input_left;
     reg [8:0] items_left;
+    // items_left == 0 and == 1, kept as flops so that the start test does not
+    // wait for the count's compares
+    reg       items_none;
+    reg       items_one;
 
     // head buffers: {mark, tot[3:0], column[7:0], row[8:0]}
     wire [21:0] spill_head;
@@ -502,8 +506,8 @@ module core_engine #(
     wire flush_queue = (state == ST_FLUSH) && (cells_held[7:1] == 7'd0) && (cells_held[0] == read_valid);
     wire [1:0] flush_source = left_ready ? SRC_LEFT : spill_any ? SRC_SPILL : SRC_INPUT;
     wire last_cycle = ((state == ST_START2) && source_empty)
-                    || (preparing && (items_left == 9'd0))
-                    || ((state == ST_FLUSH) && (items_left == 9'd1));
+                    || (preparing && items_none)
+                    || ((state == ST_FLUSH) && items_one);
     wire begin_module = module_ready && ((state == ST_IDLE) || last_cycle);
 
     always @(*) begin
@@ -697,6 +701,8 @@ module core_engine #(
     wire [8:0] held_step = step(lc_write_cell, read_valid);
     /* verilator lint_on UNUSEDSIGNAL */
     wire [8:0] input_left_next = begin_module ? module_hits : input_left - {8'd0, take_queue_input};
+    // the flush emits one hit in each of its cycles
+    wire       item_step = cluster_read || state == ST_FLUSH;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -709,6 +715,8 @@ module core_engine #(
             left_ready <= 1'b0;
             input_ready <= 1'b0;
             items_left <= 9'd0;
+            items_none <= 1'b1;
+            items_one <= 1'b0;
             cells_held <= 8'd0;
             spill_old_end <= 8'd0;
         end else begin
@@ -723,11 +731,17 @@ module core_engine #(
             if (state == ST_START1)
                 spill_old_end <= spill_write_pointer;
             cells_held <= cells_held + held_step[7:0];
-            // the flush emits one hit in each of its cycles
-            if (begin_module)
+            if (begin_module) begin
                 items_left <= module_hits;
-            else
-                items_left <= items_left - {8'd0, cluster_read || state == ST_FLUSH};
+                items_none <= (module_hits == 9'd0);
+                items_one <= (module_hits == 9'd1);
+            end else begin
+                items_left <= items_left - {8'd0, item_step};
+                if (item_step) begin
+                    items_none <= items_one;
+                    items_one <= (items_left == 9'd2);
+                end
+            end
         end
     end
 
@@ -963,6 +977,8 @@ module core_engine #(
             $fatal(1, "core_engine: flush cell count and selection disagree");
         if (!rst && cluster_read && (preparing || state == ST_FLUSH))
             $fatal(1, "core_engine: cluster read counted in the flush");
+        if (!rst && (items_none != (items_left == 9'd0) || items_one != (items_left == 9'd1)))
+            $fatal(1, "core_engine: item flags differ from the item count");
         if (!rst && read_valid && r2_mode == MODE_OTHER && read_touch != 39'd0)
             $fatal(1, "core_engine: cluster next to an edge hit outside the seed readout");
     end
