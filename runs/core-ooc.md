@@ -539,8 +539,20 @@ pass. Placed alone:
 |---|---|---|---|
 | registered module ready | 2,405 | 103.87, 108.64, 107.18, 107.09 | 90.99 |
 | registered hit count and slot | 2,393 | 109.64, 105.00, 105.92, 106.28 | 96.60 |
+| item count flags | 2,396 | 109.58, 105.29, 106.16, 104.45 | 94.36 |
 
 The worst paths of grade 8 are the grid's selection ripple, from a
 first-leftover copy or a hit flop into the chain, and that of grade 7 the
-left-queue head into the spill-ready count. Run 38 places this core in the
-12-core image.
+left-queue head into the spill-ready count.
+
+The start test also waited for two 9-bit compares of the item count
+(`items_left` at 0 and at 1) inside `last_cycle`. Both are now flops,
+`items_none` and `items_one`, loaded at the start from the hit count and
+stepped with the count, and a simulation check compares them with the count in
+every cycle. It stopped the lockstep run at once on a copy that loaded
+`items_one` from a compare with 3 instead of 2. The same six lockstep runs
+against the core of commit `5356502` matched every port in every cycle, and
+the `core`, `core_reset`, `reserve_core` and `hand_reset_core` cases pass.
+Alone the change is within the seed spread (last row above), because the
+start test is not the worst path out of context. Runs 38 and 39 place the
+two versions in the 12-core image.
