@@ -1,7 +1,7 @@
 #!/bin/sh
 # Runs the core in the tree against the core of a git revision, port by port in
 # every cycle, on random modules.
-# usage: tb/core_lockstep.sh [revision] [seed] [modules] [cap] [resets]
+# usage: [LATE_END=1] tb/core_lockstep.sh [revision] [seed] [modules] [cap] [resets]
 set -e
 revision=${1:-HEAD}
 seed=${2:-1}
@@ -22,6 +22,8 @@ defines=""
 [ "$cap" != "0" ] && defines="-DSMALL_CAP=$cap"
 plusargs="+seed=$seed +modules=$modules"
 [ "$resets" != "0" ] && plusargs="$plusargs +resets"
+# LATE_END=1 lets the slot free and idle flags rise a cycle after the reference's
+[ -n "$LATE_END" ] && plusargs="$plusargs +late_end"
 
 iverilog -g2012 $defines -o "$work/lockstep.vvp" "$root/tb/core_lockstep_tb.v" "$work"/ref_core_*.v \
     "$root/rtl/core/core_fetch.v" "$root/rtl/core/core_grid.v" "$root/rtl/core/core_centroid.v" \

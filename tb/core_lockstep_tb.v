@@ -44,9 +44,17 @@ module lockstep_tb;
   endtask
 
   // port comparison every cycle
+  // With +late_end the core under test frees a slot one cycle after the
+  // reference, so its free and idle flags may read low where the reference's
+  // read high, for one cycle at a time and never the other way round.
+  reg free_late = 0, idle_late = 0;
   always @(negedge clk) begin
-    if (a_free !== b_free) fail("in_slot_free differs");
-    if (a_idle !== b_idle) fail("in_idle differs");
+    if (a_free !== b_free && !($test$plusargs("late_end") && a_free === 1'b1 && b_free === 1'b0 && !free_late))
+      fail("in_slot_free differs");
+    if (a_idle !== b_idle && !($test$plusargs("late_end") && a_idle === 1'b1 && b_idle === 1'b0 && !idle_late))
+      fail("in_idle differs");
+    free_late = (a_free === 1'b1 && b_free === 1'b0);
+    idle_late = (a_idle === 1'b1 && b_idle === 1'b0);
     if (a_done !== b_done) fail("done_valid differs");
     if (a_done === 1'b1 && (a_desc !== b_desc || a_cyc !== b_cyc)) begin
       $display("  desc %h / %h cycles %0d / %0d", a_desc, b_desc, a_cyc, b_cyc);

@@ -16,12 +16,13 @@ module core_engine #(
 
     // next module in the input slots
     input  wire        module_ready,
+    input  wire        module_ready_copy,
     input  wire        module_slot,
     input  wire [8:0]  module_hits,
     output reg         module_start,
     output wire        module_end,
-    output wire [15:0] module_cycles,
-    output wire        module_cap,
+    output reg  [15:0] module_cycles,
+    output reg         module_cap,
 
     // input slot read port, data one cycle after the address
     output wire [8:0]  slot_address,
@@ -508,7 +509,12 @@ module core_engine #(
     wire last_cycle = ((state == ST_START2) && source_empty)
                     || (preparing && items_none)
                     || ((state == ST_FLUSH) && items_one);
-    wire begin_module = module_ready && ((state == ST_IDLE) || last_cycle);
+    wire start_possible = (state == ST_IDLE) || last_cycle;
+    wire begin_module = module_ready && start_possible;
+    // The start flag for the core unit is formed again from a second ready
+    // flop, so that the start test that steers the engine's resets has no load
+    // out at the unit's slot and done-queue flops.
+    wire begin_copy = module_ready_copy && start_possible;
 
     always @(*) begin
         state_next = state;
@@ -539,9 +545,27 @@ module core_engine #(
             state_next = ST_START1;
     end
 
-    assign module_end = last_cycle;
-    assign module_cycles = {{(16-COUNT_BITS){1'b0}}, cycle_count};
-    assign module_cap = preparing || (state == ST_FLUSH);
+    // The end of a module, its T and its cap flag reach the core unit a cycle
+    // after the last cycle, from flops of their own. The unit's slot and done
+    // queue flops sit near the dispatch bus, and a cycle count or end test that
+    // also fed them was placed out there, away from the engine's resets.
+    // The end flop is kept apart from end_marker, which has the same input.
+    reg end_copy;
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst)
+            end_copy <= 1'b0;
+        else
+            end_copy <= last_cycle;
+    end
+
+    always @(posedge clk) begin
+        module_cycles <= {{(16-COUNT_BITS){1'b0}}, cycle_count};
+        module_cap <= preparing || (state == ST_FLUSH);
+    end
+
+    assign module_end = end_copy;
 
     // the end marker enters R1 in the cycle after the last one, which never reads
     reg        end_marker;
@@ -550,12 +574,18 @@ module core_engine #(
         if (rst) begin
             state <= ST_IDLE;
             module_start <= 1'b0;
-            end_marker <= 1'b0;
         end else begin
             state <= state_next;
-            module_start <= begin_module;
-            end_marker <= last_cycle;
+            module_start <= begin_copy;
         end
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst)
+            end_marker <= 1'b0;
+        else
+            end_marker <= last_cycle;
     end
 
     // module and pass bookkeeping
@@ -977,6 +1007,8 @@ module core_engine #(
             $fatal(1, "core_engine: flush cell count and selection disagree");
         if (!rst && cluster_read && (preparing || state == ST_FLUSH))
             $fatal(1, "core_engine: cluster read counted in the flush");
+        if (!rst && begin_copy != begin_module)
+            $fatal(1, "core_engine: start copy differs from the start test");
         if (!rst && (items_none != (items_left == 9'd0) || items_one != (items_left == 9'd1)))
             $fatal(1, "core_engine: item flags differ from the item count");
         if (!rst && read_valid && r2_mode == MODE_OTHER && read_touch != 39'd0)

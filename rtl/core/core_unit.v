@@ -126,7 +126,7 @@ module core_unit #(
             if (module_start)
                 start_slot <= ~start_slot;
 
-            // a slot is free again at the end of its module
+            // a slot is free again a cycle after its module's last cycle
             if (module_end) begin
                 slot_used[free_slot] <= 1'b0;
                 slot_ready[free_slot] <= 1'b0;
@@ -162,13 +162,25 @@ module core_unit #(
     wire [1:0] slot_ready_next = module_end ? ready_after_set & ~(2'b01 << free_slot) : ready_after_set;
     wire       start_slot_next = start_slot ^ module_start;
     wire [1:0] queue_count_next = queue_count + {1'b0, module_start} - {1'b0, handshake};
+    // two flops with one input, kept apart for the engine's two start tests
+    wire       ready_next = slot_ready_next[start_slot_next] && (queue_count_next != 2'd2);
     reg        module_ready;
+    reg        module_ready_copy;
 
+    (* keep *)
     always @(posedge clk_core) begin
         if (rst_core)
             module_ready <= 1'b0;
         else
-            module_ready <= slot_ready_next[start_slot_next] && (queue_count_next != 2'd2);
+            module_ready <= ready_next;
+    end
+
+    (* keep *)
+    always @(posedge clk_core) begin
+        if (rst_core)
+            module_ready_copy <= 1'b0;
+        else
+            module_ready_copy <= ready_next;
     end
 
     // The hit count and slot of the next module come from flops of their own
@@ -181,10 +193,13 @@ module core_unit #(
     // from start_slot, which synthesis would merge it with.
     wire [8:0] start_hits_next = slot_hits[start_slot_next];
     reg  [8:0] module_hits;
-    (* keep *) reg module_slot;
+    reg        module_slot;
 
-    always @(posedge clk_core) begin
+    always @(posedge clk_core)
         module_hits <= start_hits_next;
+
+    (* keep *)
+    always @(posedge clk_core) begin
         if (rst_core)
             module_slot <= 1'b0;
         else
@@ -219,6 +234,7 @@ module core_unit #(
         .clk                  (clk_core),
         .rst                  (rst_core),
         .module_ready         (module_ready),
+        .module_ready_copy    (module_ready_copy),
         .module_slot          (module_slot),
         .module_hits          (module_hits),
         .module_start         (module_start),
@@ -305,8 +321,9 @@ module core_unit #(
                 queue_start <= ~queue_start;
             end
 
-            // T and the cap flag are known in the module's last cycle, before its
-            // last words are written
+            // T and the cap flag come a cycle after the module's last cycle, long
+            // before its last words are written. The next module starts in the
+            // last cycle at the earliest, so queue_start has not moved yet.
             if (module_end) begin
                 entry_cycles[~queue_start] <= module_cycles;
                 entry_cap[~queue_start] <= module_cap;
