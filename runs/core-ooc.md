@@ -556,3 +556,45 @@ the `core`, `core_reset`, `reserve_core` and `hand_reset_core` cases pass.
 Alone the change is within the seed spread (last row above), because the
 start test is not the worst path out of context. Runs 38 and 39 place the
 two versions in the 12-core image.
+
+## Engine and unit apart
+
+Run 38 of `runs/full-size-grade8.md` placed the registered hit count, and
+the worst core path of all three grade-8 jobs was still the start loop, now
+out to the unit's flops and back (74.68, 68.82 and 66.19 MHz). The unit's
+slot and done-queue flops sit near the dispatch bus, 30 to 50 tiles from the
+engine, and three nets still spanned both. `module_end`, the engine's
+last-cycle test, fed the slot flops. The cycle count fed the done queue's T
+entries, so its flops and their reset went out there too. And the start test
+fed `module_start`, whose loads are all in the unit. A LUT whose nets already
+span both places costs the placer the same wherever it sits, so the start
+test was placed beside `module_ready` at the unit.
+
+The unit now takes the module's end, T and cap flag from engine flops a cycle
+after the last cycle, and frees the slot then. The done entry is still
+written before its module's first word can arrive, and the next module's
+start cannot move `queue_start` before that write. The start flag for the
+unit is formed from a second ready flop, so the engine's start test drives
+only engine logic. Every copy has `keep` on its always block. With `keep` on
+the register alone synthesis still merged the copies, which is also why the
+slot copy of the previous section was merged with `start_slot` in run 38. A
+simulation check stops the run if the two start tests ever differ, and it
+stopped the lockstep run at once on a copy whose ready flop ignored the done
+queue.
+
+Because the slot is freed a cycle later, `in_slot_free` and `in_idle` can rise
+a cycle after those of the previous core. `tb/core_lockstep.sh` with
+`LATE_END=1` allows exactly that, for one cycle at a time, and still compares
+every done record and output word. It failed on a copy that freed the slot
+two cycles late. The six lockstep runs against the core of commit `68ee786`
+pass in that mode, and the `core`, `core_reset`, `reserve_core` and
+`hand_reset_core` cases pass. Placed alone:
+
+| Version | LUT4 | Grade 8, seeds 1, 2, 3, 4 | Grade 7, seed 1 |
+|---|---|---|---|
+| item count flags | 2,396 | 109.58, 105.29, 106.16, 104.45 | 94.36 |
+| end, T and cap registered | 2,391 | 106.60, 107.57, 105.57, 108.64 | 89.06 |
+| and the start copy | 2,400 | 104.68, 103.06, 103.93, 109.30 | 92.69 |
+
+The worst paths are the load stage and the grid, as before. Run 40 places
+this core in the 12-core image.
