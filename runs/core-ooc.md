@@ -576,8 +576,9 @@ written before its module's first word can arrive, and the next module's
 start cannot move `queue_start` before that write. The start flag for the
 unit is formed from a second ready flop, so the engine's start test drives
 only engine logic. Every copy has `keep` on its always block. With `keep` on
-the register alone synthesis still merged the copies, which is also why the
-slot copy of the previous section was merged with `start_slot` in run 38. A
+the register alone synthesis still merged the two ready flops, and the end
+copy with `end_marker`. The slot copy of the previous section was not merged,
+because its input is formed differently from that of `start_slot`. A
 simulation check stops the run if the two start tests ever differ, and it
 stopped the lockstep run at once on a copy whose ready flop ignored the done
 queue.
