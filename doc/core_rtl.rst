@@ -50,7 +50,8 @@ Ports
      - two descriptor words, then the hits, on consecutive cycles
    * - ``in_slot_free``
      - at least one slot is not taken. A slot is taken from its first
-       descriptor word until the cycle after its module's last cycle.
+       descriptor word, and is free again two cycles after its module's
+       last cycle.
    * - ``in_idle``
      - both slots free and fewer than two done records outstanding
    * - ``done_valid``, ``done_desc``, ``done_cycles``
@@ -93,15 +94,20 @@ oldest done has been taken. That wait comes before the module's first Start
 cycle and is not part of T. Because of it the writer never has to stall, and a
 second done is only presented after the first handshake.
 
-The engine's start test reads flops of its own rather than the slot table.
-``module_ready``, ``module_hits`` and ``module_slot`` are loaded from the next
-values of the slot-ready, start-pointer, queue-count and hit-count flops, so
-they hold the table's values for the start pointer in every cycle
-(``module_hits`` in every cycle with ``module_ready`` set, because a slot's hit
-count is written at least a cycle before its ready bit). The simulation stops
-if any of them differs. Read straight from the table, the test and the
-engine's start selects were placed beside the slot flops near the dispatch
-bus, and the path ran out of the engine and back within one cycle.
+The slot and done-queue flops are placed near the dispatch bus, far from the
+engine, so every signal between the two passes through a flop. The engine's
+start test reads ``module_ready``, ``module_hits`` and ``module_slot``, loaded
+from the next values of the slot-ready, start-pointer, queue-count and
+hit-count flops. They hold the table's values for the start pointer in every
+cycle (``module_hits`` in every cycle with ``module_ready`` set, because a
+slot's hit count is written at least a cycle before its ready bit). The
+``module_start`` flag for the unit is formed from a second ready flop, so the
+start test that steers the engine's resets has no load in the unit. The
+engine hands the module's end, T and cap flag to the unit from flops, a cycle
+after the last cycle, and the slot is freed in that cycle. The simulation
+stops if a copy ever differs from its original. Without these flops the start
+test was placed beside the slot flops, and the path ran out of the engine and
+back within one cycle.
 
 Bits 31 to 12 of descriptor word 0 are only needed for ``done_desc``. They go
 into a ring of four records in distributed RAM, written at the first
@@ -507,7 +513,7 @@ keep them:
   core could not start a module at once;
 - a module that is written while two done records are outstanding waits to
   start until the older one is taken, and the wait is not counted in T;
-- the slot is free in the cycle after the module's last cycle, and the done
+- the slot is free two cycles after the module's last cycle, and the done
   record follows 16 cycles after that last cycle;
 - the hits of a module come without a gap, because the module may start
   from its first hit.
