@@ -359,11 +359,14 @@ Each domain alone
 
 The word phase keeps running through a ser reset and the lanes carry sync
 words during it, so a receiver that stays aligned never takes the reset for
-data. Each serializer takes the stretched ser reset through a flop of its own,
-kept apart in synthesis (the two links' flops have the same input, and merged
-they drove both links across the die), so the reset reaches the link one ser cycle late and also ends there one cycle
-late. One more word can therefore leave the phase FIFO as the reset starts,
-and from the next word boundary after it the lanes carry sync words.
+data. Each serializer takes the stretched ser reset through two flops of its
+own, kept apart in synthesis (the two links' flops have the same input, and
+merged they drove both links across the die, while one flop per link still
+left a 200 MHz path across half of it on grade 7). So the reset reaches the
+link two ser cycles late and also ends there two cycles late. The phase FIFO
+is read every other ser cycle, so one more word at most can leave it as the
+reset starts, and from the next word boundary after it the lanes carry sync
+words.
 
 The core and ser resets are stretched for a second reason. ``async_fifo`` blocks
 its write port only a few cycles into a reset of its read side, and a word
