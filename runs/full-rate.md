@@ -658,3 +658,29 @@ bursts but keep up.
   and its timing and fit were not looked at.
 - The model's full-rate timing was written for the rated spacing only and is
   not used, for the reason given in *Queue budget and early start*.
+
+## Rerun on 637d7ac
+
+Commit `637d7ac` frees a core's input slot one cycle later than before, because
+the core unit now takes the end of a module from an engine flop
+(`runs/core-ooc.md`, *Engine and unit apart*). Both deciding spacings were run
+again on that tree:
+
+```
+JOBS=4 PERF_DIR=build/perf_rated sh tb/perf/run.sh 300 mix
+JOBS=4 PERF_DIR=build/perf_9030 sh tb/perf/run.sh 300 mix 9030
+```
+
+Both pass every check, with T equal to the model's for all 19,200 modules.
+
+| Figure | 10,000 ns | 9,030 ns |
+|---|---|---|
+| hits in | 160.4 M/s | 177.4 M/s |
+| cycles per hit at the done handshakes | 4.928 | 4.928 |
+| last hit to last cluster word, median, 99th percentile, largest | 4.59, 8.08, 8.20 us | 4.37, 7.93, 8.55 us |
+| crossing FIFO peak, links 0 to 3 | 75, 73, 98, 89 | 279, 423, 329, 208 |
+
+At the rated spacing the figures are those of `3f70057` within 0.06 us. At
+9,030 ns the largest latency rises by 0.36 us and the fullest crossing FIFO
+from 339 to 423 of 512, so the later slot free uses some of the room left at
+177.4 M hits/s. Spacings between 9,030 and 9,000 ns were not run.
