@@ -1314,6 +1314,46 @@ clock meets. The core clock's worst path on both jobs runs from core 8's
 phase register into its `cycle_count` reset (17.21 and 15.32 ns, 14.73 and
 13.20 ns of routing), which was not looked into further.
 
+## Run 38: the registered hit count and slot
+
+`make full CORES=12 SEEDS="1 2 3" FLOORPLAN=1` and `SPEED=7 SEEDS="1 2"` on
+commit `5356502`, which gives the engine the next module's hit count and slot
+from flops of their own (`runs/core-ooc.md`, *Registered hit count and slot*).
+All five jobs routed (router1 3,613 to 4,928 s) with 12 of 12 buffers on a
+global network and no hold violation, at 84 % of the logic cells (70,329).
+Seed 1 of each grade passes all 86 crossing groups and packs its bitstream.
+
+| Clock | Target | Grade 8, seeds 1, 2, 3 | Grade 7, seeds 1, 2 |
+|---|---|---|---|
+| clk_core | 80 MHz | 74.68, 68.82, 66.19, all fail | 65.35, 54.43, both fail |
+| clk_out | 100 MHz | 129.95, 122.43, 121.36 | 113.47, 115.13 |
+| clk_eth | 125 MHz | 164.39, 135.78, 133.14 | 146.46, 125.52 |
+| clk_ser | 200 MHz | 290.95, 282.73, 287.77 | 191.98 fails, 250.88 |
+| clk_rx0 to clk_rx3 | 100 MHz | 141.66 to 172.09 | 115.17 to 144.55 |
+
+Grade 7 seed 1 gives the best grade-7 core figure so far (58.09 MHz before),
+but every worst core path is still the start loop. Only its placement has
+changed. The start test's LUT now sits beside the unit's `module_ready` and
+`module_start` flops, 30 to 50 tiles from the engine, and the cycle count that
+it resets sits near the done queue's T entries:
+
+```
+  clk-to-q  0.40   0.40 Source pool[11].u_core_unit.u_engine.state_TRELLIS_FF_Q_2.Q
+   routing  3.19   7.66 Net pool[11].u_core_unit.module_end (108,73) -> (73,44)
+   routing  3.09  10.93 Net pool[11].u_core_unit.u_engine.begin_module (73,44) -> (120,63)
+   routing  3.13  14.24 Net pool[11].u_core_unit.u_engine.begin_module_LUT4_D_Z[1] (120,63) -> (86,31)
+     setup  0.29  14.53 Source pool[11].u_core_unit.u_engine.cycle_count_TRELLIS_FF_Q_9.LSR
+1.94 ns logic, 12.59 ns routing
+```
+
+That is seed 2. A count of core 11's cells by name shows its engine at about
+(110, 75), below its rectangle, and its slot, descriptor and done-queue flops
+at about (65, 35), beside the event unit. So every net that joins the two
+must start at a flop, which commit `637d7ac` does (run 40). On grade 7 seed 1
+clk_ser misses by 0.2 ns, from the shared ser reset at (54,21) to link 0's own
+reset flop at (23,73), 4.75 ns of routing. Commit `2feec28` gives each link
+two reset flops (run 41).
+
 ## Not run or not met
 
 - The present RTL has routed at 12 cores only with a floorplan (runs 30 and
