@@ -1354,6 +1354,46 @@ clk_ser misses by 0.2 ns, from the shared ser reset at (54,21) to link 0's own
 reset flop at (23,73), 4.75 ns of routing. Commit `2feec28` gives each link
 two reset flops (run 41).
 
+## Run 39: the item count flags
+
+`make full CORES=12 SEEDS="1 2" FLOORPLAN=1` and `SPEED=7 SEEDS=1` on commit
+`68ee786`, which keeps the item count's zero and one tests as flops
+(`runs/core-ooc.md`, *Registered hit count and slot*). All three jobs routed
+(router1 4,040 to 4,836 s) with 12 of 12 buffers on a global network and no
+hold violation, at 84 % of the logic cells (70,425). Seed 1 of each grade
+passes all 86 crossing groups and packs its bitstream.
+
+| Clock | Target | Grade 8, seeds 1, 2 | Grade 7, seed 1 |
+|---|---|---|---|
+| clk_core | 80 MHz | 73.72, 70.20, both fail | 63.59, fails |
+| clk_out | 100 MHz | 131.80, 122.67 | 106.07 |
+| clk_eth | 125 MHz | 161.42, 154.99 | 135.81 |
+| clk_ser | 200 MHz | 255.95, 164.20 fails | 236.46 |
+| clk_rx0 to clk_rx3 | 100 MHz | 132.68 to 169.89 | 128.35 to 144.72 |
+
+The flags take one LUT level out of the start loop, which is still the worst
+core path on grade 8 seed 2 and grade 7 (`module_end` out to the unit and
+back). On seed 1 the worst core path is new, in the event merger, ten LUT
+levels from one link's drop flag through the free-port arbitration into the
+other link's copy step and list-head enable, across 70 columns of the bottom
+rows:
+
+```
+  clk-to-q  0.40   0.40 Source u_event_unit.u_merger.dropping_r[0]_TRELLIS_FF_Q.Q
+   routing  2.57   2.97 Net u_event_unit.u_merger.dropping[0] (96,90) -> (37,90)
+   routing  2.54   9.19 Net u_event_unit.u_merger.ring_in[1]_LUT4_Z_A[3] (46,92) -> (105,92)
+   routing  1.90  11.61 Net u_event_unit.u_merger.cur[1]_..._CCU2C_CIN_S1[3] (105,92) -> (62,92)
+     setup  0.00  13.56 Source u_event_unit.u_merger.lhead[1]_TRELLIS_FF_Q_7.CE
+2.38 ns logic, 11.19 ns routing
+```
+
+On seed 2 clk_ser misses because link 1's own reset flop was placed at
+(11,36), on the far side of the die from the 33 LUTs of link 1 that it feeds
+at about (97,73), 5.40 ns of routing. It takes `por` as its asynchronous
+reset, and the legaliser needs a tile whose flops share that reset and the
+ser clock, the same cause as the first-leftover copies of run 32. Not fixed
+yet.
+
 ## Not run or not met
 
 - The present RTL has routed at 12 cores only with a floorplan (runs 30 and
