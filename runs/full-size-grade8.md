@@ -1389,10 +1389,11 @@ rows:
 
 On seed 2 clk_ser misses because link 1's own reset flop was placed at
 (11,36), on the far side of the die from the 33 LUTs of link 1 that it feeds
-at about (97,73), 5.40 ns of routing. It takes `por` as its asynchronous
-reset, and the legaliser needs a tile whose flops share that reset and the
-ser clock, the same cause as the first-leftover copies of run 32. Not fixed
-yet.
+at about (97,73), 5.40 ns of routing. Link 0's reset flop sits in the same
+tile. Both have the same input and the same clock and reset, and the tiles
+near link 1 hold 73 other flops on the ser clock and `por`, so a lack of
+compatible tiles does not explain it. We did not find the cause. Commit
+`2feec28` (run 41) gives each link two reset flops, which does not remove it.
 
 ## Not run or not met
 
