@@ -1175,7 +1175,8 @@ Seed 2 and grade 7 show the same loop in core 11 (15.09 and 16.58 ns). The
 fix is a registered `module_ready` in the core (commit `3505e98`,
 `runs/core-ooc.md`, *Registered module ready*).
 
-![Placement of the 12-core image of run 33, grade 8, seed 1](full-size-grade8-run33.png)
+Run 33's placement picture was replaced by that of run 40, whose floorplan is
+the same.
 
 Grade 7 misses two clocks that run 32 met or nearly met, for causes that
 commit `e948e9f` removes. clk_ser runs from one link's reset flop to the
@@ -1394,6 +1395,51 @@ tile. Both have the same input and the same clock and reset, and the tiles
 near link 1 hold 73 other flops on the ser clock and `por`, so a lack of
 compatible tiles does not explain it. We did not find the cause. Commit
 `2feec28` (run 41) gives each link two reset flops, which does not remove it.
+
+## Run 40: the engine and unit apart
+
+`make full CORES=12 SEEDS="1 2 3" FLOORPLAN=1` and `SPEED=7 SEEDS=1` on commit
+`637d7ac`, in which every net between a core's engine and its unit starts at a
+flop (`runs/core-ooc.md`, *Engine and unit apart*). All four jobs routed
+(router1 4,604 to 6,377 s) with 12 of 12 buffers on a global network and no
+hold violation, at 84 % of the logic cells (70,465), 95 block RAMs and 96
+multipliers. Seed 1 of each grade passes all 86 crossing groups and packs its
+bitstream. The placer's core-clock estimate rose to 59.52, 55.62 and 62.04 MHz
+(53.85, 48.24 and 45.38 in run 38).
+
+| Clock | Target | Grade 8, seeds 1, 2, 3 | Grade 7, seed 1 |
+|---|---|---|---|
+| clk_core | 80 MHz | 73.05, 73.22, 79.31, all fail | 69.03, fails |
+| clk_out | 100 MHz | 127.24, 133.49, 133.30 | 122.00 |
+| clk_eth | 125 MHz | 139.90, 150.60, 141.56 | 121.85, fails |
+| clk_ser | 200 MHz | 250.94, 289.10, 283.37 | 254.26 |
+| clk_rx0 to clk_rx3 | 100 MHz | 136.74 to 178.00 | 122.56 to 153.73 |
+| eth_rx_clock | 125 MHz | 256.21 to 278.40 | 218.67 |
+
+The start loop is gone from every job. Seed 3 reaches 79.31 MHz, 0.11 ns
+short, and grade 7 69.03 MHz, the best figures of the 12-core image on both
+grades. The worst core path of all four jobs is now decoder 0's output: from
+a prefetch slot of its LIFO or FIFO through the merge of the two heads and
+the hit count into the output buffer's data input. The slots and the output
+buffer sit at the bottom of the die near the event unit, or near its link,
+and the merge logic 25 to 60 rows away, so the path has two long hops:
+
+```
+  clk-to-q  0.40   0.40 Source decoder[0].u_hit_decoder.pair[1].store.fifo_queue.slot1_TRELLIS_FF_Q_8.Q
+   routing  2.76   3.15 Net decoder[0].u_hit_decoder.pair[1].store.fifo_queue.slot1[8] (2,72) -> (29,43)
+   routing  2.68  12.61 Net decoder[0].u_hit_decoder.emit_data[7] (29,51) -> (15,84)
+     setup  0.00  12.61 Source decoder[0].u_hit_decoder.output_stage.slot0_TRELLIS_FF_Q_7.M
+2.38 ns logic, 10.23 ns routing
+```
+
+That is seed 3, with ten LUT levels between the two hops. A register between
+the emit multiplexer and the output buffer would take one hop out; the
+buffer's space count and its withdraw rule would then have to cover the item
+in that register. Not tried. On grade 7 clk_eth misses at 121.85 MHz in the
+transmitter, whose logic spreads from (8,3) to (45,15) (6.91 of 8.21 ns in
+routing); the same RTL met 135.81 to 146.46 MHz in runs 38 and 39.
+
+![Placement of the 12-core image of run 40, grade 8, seed 1](full-size-grade8-run40.png)
 
 ## Not run or not met
 
