@@ -1437,7 +1437,7 @@ the emit multiplexer and the output buffer would take one hop out; the
 buffer's space count and its withdraw rule would then have to cover the item
 in that register. Not tried. On grade 7 clk_eth misses at 121.85 MHz in the
 transmitter, whose logic spreads from (8,3) to (45,15) (6.91 of 8.21 ns in
-routing); the same RTL met 135.81 to 146.46 MHz in runs 38 and 39.
+routing); the same control-port RTL met 125.52 to 146.46 MHz in runs 38 and 39.
 
 ![Placement of the 12-core image of run 40, grade 8, seed 1](full-size-grade8-run40.png)
 
