@@ -56,9 +56,11 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
-`eab1fbf`: 85 passed, 0 failed, 1 known miss (`hand_clock_pause`), in 489 s. The routed figures of runs
-29, 30 and 32 to 37 come from commits `628aad0`, `c6ef810`, `77ab2f8`,
-`3ee13ee`, `e948e9f`, `37be785`, `3505e98` and `9d3cd54` (the RTL of main).
+`b32bb2e` (the RTL of main): 85 passed, 0 failed, 1 known miss
+(`hand_clock_pause`), in 503 s. The routed figures of runs 29, 30 and 32 to
+41 come from commits `628aad0`, `c6ef810`, `77ab2f8`, `3ee13ee`, `e948e9f`,
+`37be785`, `3505e98`, `9d3cd54`, `5356502`, `68ee786`, `637d7ac` and
+`2feec28` (the RTL of main).
 
 ### Met
 
@@ -74,6 +76,8 @@ The test figures are from `.ci/run` on a clean checkout of commit
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
 | Routed top level with 2 cores, grade 7 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
+| 12-core image routed, grade 8, with every engine-unit net starting at a flop | run 40, seeds 1 to 3: every clock on a global network, no hold violation, out 127.24 to 133.49 MHz, eth 139.90 to 150.60, ser 250.94 to 289.10, rx 136.74 to 178.00 met; clk_core 73.05, 73.22 and 79.31 not, 79.31 the best 12-core figure (item 3); seed 1's 86 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 40, commit `637d7ac` |
+| 12-core image routed, grade 7, with the item count flags | run 39, seed 1: every clock on a global network, no hold violation, eth 135.81 MHz, out 106.07, ser 236.46, rx 128.35 to 144.72 met, every clock but clk_core (63.59, item 5); 86 crossing groups pass, bitstream packed | run 39, commit `68ee786` |
 | 12-core image routed, grade 8, with the registered module ready | seed 1: every clock on a global network, no hold violation, out 111.32 MHz, eth 131.77, ser 292.14, rx 147.62 to 166.06 met; clk_core 77.64 not, the best 12-core figure (item 3); 86 crossing groups pass, bitstream packed | `runs/full-size-grade8.md`, run 36, commit `3505e98` |
 | 12-core image routed, grade 8, with the first-leftover copies on the core reset | runs 33 to 35, seeds 1 and 2 each, with the floorplan of `doc/floorplan.rst`: every clock on a global network, no hold violation, out 121.85 to 136.11 MHz, eth 135.08 to 170.59, rx 140.37 to 188.86 met, and ser 237.98 to 284.82 on all six jobs; clk_core 62.54 to 73.32 not (item 3); seed 1's crossing groups pass (81 in run 33, 86 once every synchronizer is kept apart) and its bitstream packs | `runs/full-size-grade8.md`, runs 33 to 35, commits `3ee13ee`, `e948e9f`, `37be785` |
 | 12-core image of the present RTL routed, grade 8, with the core read register | with the floorplan of `doc/floorplan.rst`, seeds 1 and 2: every clock on a global network, no hold violation, out 126.95 and 124.30 MHz, eth 141.30 and 162.84, rx 130.45 to 187.62 met; ser 208.86 met and 192.12 not; clk_core 62.96 and 64.50 not (item 3); seed 1's 81 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 32, commit `77ab2f8` |
@@ -87,7 +91,7 @@ The test figures are from `.ci/run` on a clean checkout of commit
 | Pins | every port with its pin and I/O standard, checked against the package database | `doc/pins.rst`, `flow/check_constraints.py` |
 | Event rules | checked with rumur before the RTL with the limits of 2 and the reference event; `dispatch.m` and `merger.m` brought to the RTL of commit `f95611e` and all four models rerun without an error, the slowest in 239 s, and `formal/mutants.py` catches each of its eight planted faults; the RTL follows `doc/events.rst`, including review rows A3 to A5, and passes 24 unit cases and the strict top-level cases of those rules | `runs/ordering-model.md`, *Rerun of the cycle models*, `tb/event/`, `doc/testbench.rst` |
 | Top-level cases at the pins | 51 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset, cluster spy and its switch between links, the lock offset, the error counters at non-zero counts, every counter and level at its pins, and the pool's fewest idle cores at a known count and after a reset | `make test` |
-| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s; both spacings rerun with the same figures on commit `3f70057` | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b`, and *Rerun on 3f70057* |
+| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s; both spacings rerun with the same figures on commit `3f70057`, and on `637d7ac`, which frees a slot a cycle later, with the largest latency 8.20 us at the rated rate and a crossing FIFO peak of 423 of 512 at 177.4 M hits/s | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b`, *Rerun on 3f70057* and *Rerun on 637d7ac* |
 | Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
 | Line coverage | 97.4 % of RTL lines (3,929 of 4,035) over the 42 top cases (bar 90 %) | `make coverage` on commit `104e53b`, `doc/testbench.rst` |
 | Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models | `make netlist-smoke` on commit `094fd2c`, `doc/testbench.rst` |
@@ -165,10 +169,27 @@ These are the known issues, each with its reason.
    previous core (`runs/core-ooc.md`, *Registered module ready*). Run 36
    (grade 8, seed 1 only) reaches 77.64 MHz, 0.38 ns short, still on the same
    loop, because the new flop is placed beside the slot flops it is formed
-   from. A copy of it inside the engine is the next step, not tried. The
-   miss has had three floorplan attempts (runs 30 to 32) and four RTL
-   changes (runs 33 to 36), so it stands with 77.64 MHz as its best figure.
-   The 12-core image packs at 83 to 84 % of the logic cells.
+   from. Runs 38 and 39 (commits `5356502` and `68ee786`) give the engine the
+   next module's hit count and slot from flops and keep the item count's
+   compares as flops. The loop then ran out to the unit's flops, which sit
+   near the dispatch bus 30 to 50 tiles from the engine (66.19 to 74.68 MHz on
+   grade 8). Commit `637d7ac` makes every net between a core's engine and its
+   unit start at a flop: the unit takes the module's end, T and cap flag a
+   cycle late (so a slot is freed a cycle later) and its start flag from a
+   second ready flop (`runs/core-ooc.md`, *Engine and unit apart*). In run 40
+   the start loop is gone from all four jobs, and the core clock reaches
+   73.05, 73.22 and 79.31 MHz on grade 8 seeds 1 to 3, 79.31 MHz the best
+   figure so far, 0.11 ns short. The worst core path of every job of run 40
+   is now decoder 0's output, from a LIFO or FIFO prefetch slot through the
+   merge of the two heads into the output buffer, with a long hop at each end
+   (12.61 to 14.49 ns, 10.23 to 11.74 ns of routing). A register in front of
+   the output buffer is the next step, not tried. Run 41 (commit `2feec28`,
+   the same core) gives 75.83 MHz on seed 1, where the worst path is the
+   done handshake, from the merger's grant through a core's done queue into
+   another core's `module_ready`. The miss has had three floorplan attempts
+   (runs 30 to 32) and seven RTL changes (runs 33 to 40), so it stands with
+   79.31 MHz as its best figure. The 12-core image packs at 84 % of the logic
+   cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
    `0413895`). The worst paths were a decoder's output-stage reset and the
@@ -186,7 +207,11 @@ These are the known issues, each with its reason.
    that register a cycle late, and the port alone then meets every aim on
    grade 7 seeds 1 to 3 (eth 175.07 to 176.68 MHz). In run 37 (commit
    `9d3cd54`, seed 1) clk_eth meets at 127.71 MHz and every grade-7 clock but
-   the core clock (58.09 MHz) meets. clk_ser missed in run 33 (126.89 MHz) because yosys had
+   the core clock (58.09 MHz) meets, and again in run 39 (core 63.59 MHz).
+   The core clock reaches 65.35 MHz in run 38 and 69.03 MHz in run 40, the
+   best grade-7 figure, where clk_eth misses again (121.85 MHz, the
+   transmitter spread over 37 columns), and clk_ser missed once in run 38
+   (191.98 MHz) from the shared ser reset to a link's reset flop. clk_ser missed in run 33 (126.89 MHz) because yosys had
    merged the two links' reset flops, and meets since they are kept apart
    (217.96 and 236.02 MHz). The 10-core image met every clock on grade 7 but the
    core clock without the floorplan (72.35 MHz), and the 2-core top level
