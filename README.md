@@ -308,7 +308,16 @@ These are the known issues, each with its reason.
     receiver's hold arrives. The core domain now leaves reset one cycle later
     than before, through the reset copies (item 3). The allocation of the
     primary clock networks rests on the order in which nextpnr serves its
-    buffers, which `flow/full_run.py` checks in every log.
+    buffers, which `flow/full_run.py` checks in every log. Three worst paths
+    of single jobs were not fixed: in run 39 seed 1 the event merger's path
+    from one link's drop flag through the free-port arbitration into the
+    other link's list-head enable (73.72 MHz), in run 39 seed 2 both links'
+    ser reset flops placed in one tile at the far side of the die from link 1
+    (clk_ser 164.20 MHz, cause not found), and in run 41 seed 1 the done
+    handshake into another core's `module_ready` (75.83 MHz). Since commit
+    `637d7ac` a core's slot is freed a cycle later, and its lockstep run
+    against an older core (`LATE_END=1 tb/core_lockstep.sh`) allows its free
+    and idle flags to rise a cycle late.
 13. **Resource estimates.** The requirements' per-unit LUT figures are
     estimates. The event unit takes about 10,500 logic cells at 12 cores
     against 4,000 for the distributor and merger, and a core 3,450 against
