@@ -1452,11 +1452,14 @@ routing); the same control-port RTL met 125.52 to 146.46 MHz in runs 38 and 39.
   (run 18) among them, do not stand for the design with a clock tree.
 - The core clock is not met at full pool size on either grade, and the
   107 MHz aim is met by no top-level run. With the registered module ready
-  of commit `3505e98` one seed of grade 8 reaches 77.64 MHz (run 36).
+  of commit `3505e98` one seed of grade 8 reaches 77.64 MHz (run 36), and
+  with every net between a core's engine and its unit starting at a flop
+  79.31 MHz (run 40, seed 3), where decoder 0's output path is the worst.
 - 24 cores do not fit (run 1).
-- On grade 7 the full pool routed in runs 32 to 35 and 37, one seed each, with
-  clk_core at 57.22 to 60.65 MHz. clk_eth missed at 113.35 to 121.39 MHz
-  until the late reload decode, and meets at 127.71 MHz in run 37.
+- On grade 7 the full pool routed in runs 32 to 35 and 37 to 40, with
+  clk_core at 54.43 to 69.03 MHz (69.03 in run 40). clk_eth missed at 113.35
+  to 121.39 MHz until the late reload decode, met at 125.52 to 146.46 MHz in
+  runs 37 to 39, and missed again at 121.85 MHz in run 40.
 - Seed 2 of each run has no crossing report or bitstream (`make full` runs
   them on the committed seed only).
 - No routed run has been simulated at the netlist level.
