@@ -684,3 +684,27 @@ At the rated spacing the figures are those of `3f70057` within 0.06 us. At
 9,030 ns the largest latency rises by 0.36 us and the fullest crossing FIFO
 from 339 to 423 of 512, so the later slot free uses some of the room left at
 177.4 M hits/s. Spacings between 9,030 and 9,000 ns were not run.
+
+## A later start after the done handshake, not kept
+
+In the 12-core image of commit `2feec28` (`runs/full-size-grade8.md`, run 41)
+the worst core path of three jobs runs from the merger's grant through a
+core's done handshake into that core's registered `module_ready`, whose next
+value counts the handshake. A working copy left the handshake out of that
+next value, so that a module waiting for a free done entry starts one cycle
+later. Its two simulation checks each stopped a core case at once on a copy
+that ignored the done queue or held `module_ready` low too long, and every
+`core` and `core_reset` case passed. The two deciding spacings, run on that
+working copy as in *Rerun on 637d7ac*:
+
+| Figure | 10,000 ns | 9,030 ns |
+|---|---|---|
+| result | passes every check | fails 3 checks, 184 errors |
+| last hit to last cluster word, largest | 8.20 us | 8.23 us |
+| crossing FIFO peak, links 0 to 3 | 96, 73, 98, 89 | 257, 395, 355, 232 |
+
+At 9,030 ns link 3 falls out of the skew limit twice (event unit pulse 11),
+as at 9,000 ns on `2ff087b`. Events 0xAB and 0xAC close with its error, and
+the modules of 0xAC are not sent. So one cycle more per start behind a full
+done queue takes the sustained rate below 177.4 M hits/s, and the change was
+not kept. The handshake path stays open.
