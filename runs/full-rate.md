@@ -688,9 +688,10 @@ from 339 to 423 of 512, so the later slot free uses some of the room left at
 ## A later start after the done handshake, not kept
 
 In the 12-core image of commit `2feec28` (`runs/full-size-grade8.md`, run 41)
-the worst core path of three jobs runs from the merger's grant through a
-core's done handshake into that core's registered `module_ready`, whose next
-value counts the handshake. A working copy left the handshake out of that
+the worst core path of three jobs runs from the merger's grant through one
+core's done handshake and the merger's candidate logic into another core's
+done handshake and its registered `module_ready`, whose next value counts the
+handshake. A working copy left the handshake out of that
 next value, so that a module waiting for a free done entry starts one cycle
 later. Its two simulation checks each stopped a core case at once on a copy
 that ignored the done queue or held `module_ready` low too long, and every
