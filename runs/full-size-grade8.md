@@ -1441,6 +1441,54 @@ routing); the same control-port RTL met 125.52 to 146.46 MHz in runs 38 and 39.
 
 ![Placement of the 12-core image of run 40, grade 8, seed 1](full-size-grade8-run40.png)
 
+## Run 41: two reset flops per output link, and every grade-8 clock met
+
+`make full CORES=12 SEEDS="1 2" FLOORPLAN=1` and `SPEED=7 SEEDS="1 2"` on
+commit `2feec28`: run 40's RTL with the ser reset taken through two flops of
+each link's own (`doc/output.rst`). Seeds 3 and 4 of grade 8 were placed and
+routed from the same netlist with `flow/flow.py pnr`. All four jobs of the
+`make full` calls routed (router1 4,546 to 6,854 s) with 12 of 12 buffers on a
+global network and no hold violation, at 84 % of the logic cells (70,390),
+95 block RAMs and 96 multipliers. Seed 1 of each grade passes all 86
+crossing groups and packs its bitstream. For grade 8 seed 2 the crossing
+report and the bitstream were run by hand with the commands of
+`flow/full_run.py`: 86 groups pass and the bitstream packs.
+
+| Clock | Target | Grade 8, seeds 1, 2 | Grade 7, seeds 1, 2 |
+|---|---|---|---|
+| clk_core | 80 MHz | 75.83 fails, 83.04 | 67.20, 65.04, both fail |
+| clk_out | 100 MHz | 131.91, 133.62 | 111.57, 111.05 |
+| clk_eth | 125 MHz | 153.92, 164.96 | 129.22, 142.90 |
+| clk_ser | 200 MHz | 286.29, 267.74 | 276.55, 279.41 |
+| clk_rx0 to clk_rx3 | 100 MHz | 145.10 to 172.35 | 118.54 to 151.58 |
+| eth_rx_clock | 125 MHz | 264.20, 272.48 | 240.85, 234.58 |
+
+On grade 8 seed 2 every clock of the 12-core image meets, for the first
+time, with no hold violation. Its worst core path runs from decoder 0's
+input slice through the event table into its item register (12.04 ns,
+10.21 ns of routing). On grade 7 every clock but the core clock meets on
+both seeds. The worst core path of grade 8 seed 1 and of both grade-7 jobs is
+the done handshake, from the merger's grant through one core's handshake and
+the merger's candidate logic into another core's handshake and its
+registered `module_ready` (13.19, 14.88 and 15.37 ns, 11.89 to 14.08 ns of
+routing):
+
+```
+  clk-to-q  0.40   0.40 Source u_event_unit.u_merger.grant_valid_TRELLIS_FF_Q.Q
+   routing  4.79   5.18 Net pool[0].u_core_unit.handshake_LUT4_Z_D[1] (90,3) -> (60,79)
+   routing  3.15   8.52 Net u_event_unit.u_merger.cand_valid_LUT4_B_Z[0] (60,79) -> (59,18)
+   routing  1.74  10.44 Net pool[8].u_core_unit.entry_complete_TRELLIS_FF_Q_DI_LUT4_Z_1_C[2] (59,18) -> (45,31)
+     setup  0.00  13.19 Source pool[8].u_core_unit.module_ready_TRELLIS_FF_Q.M
+1.29 ns logic, 11.89 ns routing
+```
+
+Leaving the handshake out of `module_ready`'s next value was tried and not
+kept, because the later start fails the 177.4 M hits/s run
+(`runs/full-rate.md`, *A later start after the done handshake, not kept*).
+With the two reset flops per link, link 1's second flop still sits 57
+columns from the link on grade 8 seed 2, but that hop now takes 3.04 ns and
+clk_ser meets on all four jobs.
+
 ## Not run or not met
 
 - The present RTL has routed at 12 cores only with a floorplan (runs 30 and
