@@ -76,6 +76,8 @@ The test figures are from `.ci/run` on a clean checkout of commit
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
 | Routed top level with 2 cores, grade 7 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
+| 12-core image routed, grade 8, every clock met | run 41, seed 2: every clock on a global network and met, no hold violation: core 83.04 MHz (80), out 133.62 (100), eth 164.96 (125), ser 267.74 (200), rx 146.58 to 172.35 (100), eth_rx_clock 272.48 (125); 86 crossing groups pass; bitstream packed. Seed 1, the committed seed, misses the core clock (75.83 MHz, item 3) | `runs/full-size-grade8.md`, run 41, commit `2feec28` (the RTL of main) |
+| 12-core image routed, grade 7, every clock but the core clock | run 41, seeds 1 and 2: every clock on a global network, no hold violation, eth 129.22 and 142.90 MHz, out 111.57 and 111.05, ser 276.55 and 279.41, rx 118.54 to 151.58 met; clk_core 67.20 and 65.04 not (item 5); seed 1's 86 crossing groups pass and its bitstream packs | run 41, commit `2feec28` |
 | 12-core image routed, grade 8, with every engine-unit net starting at a flop | run 40, seeds 1 to 3: every clock on a global network, no hold violation, out 127.24 to 133.49 MHz, eth 139.90 to 150.60, ser 250.94 to 289.10, rx 136.74 to 178.00 met; clk_core 73.05, 73.22 and 79.31 not, 79.31 the best 12-core figure (item 3); seed 1's 86 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 40, commit `637d7ac` |
 | 12-core image routed, grade 7, with the item count flags | run 39, seed 1: every clock on a global network, no hold violation, eth 135.81 MHz, out 106.07, ser 236.46, rx 128.35 to 144.72 met, every clock but clk_core (63.59, item 5); 86 crossing groups pass, bitstream packed | run 39, commit `68ee786` |
 | 12-core image routed, grade 8, with the registered module ready | seed 1: every clock on a global network, no hold violation, out 111.32 MHz, eth 131.77, ser 292.14, rx 147.62 to 166.06 met; clk_core 77.64 not, the best 12-core figure (item 3); 86 crossing groups pass, bitstream packed | `runs/full-size-grade8.md`, run 36, commit `3505e98` |
@@ -121,8 +123,9 @@ These are the known issues, each with its reason.
    copies and the control port's block RAM registers (run 27, commit
    `53c9bfa`). The cores take 61 % of the LUT sites
    (`runs/full-size-grade8.md`, *Where the logic goes*).
-3. **The core clock of the full pool is not met, and the 12-core image
-   routes only with a floorplan.** Run 24 found that nextpnr had left
+3. **The core clock of the full pool meets on one grade-8 seed but not on
+   the committed seed, and the 12-core image routes only with a
+   floorplan.** Run 24 found that nextpnr had left
    clk_core, clk_eth, clk_out and clk_rx0 off the global network in every run
    with the control port, so the routed figures of runs 13 to 23 (run 18's
    76.91 MHz among them) are very likely not those of a clock tree. The I/O
@@ -184,12 +187,17 @@ These are the known issues, each with its reason.
    merge of the two heads into the output buffer, with a long hop at each end
    (12.61 to 14.49 ns, 10.23 to 11.74 ns of routing). A register in front of
    the output buffer is the next step, not tried. Run 41 (commit `2feec28`,
-   the same core) gives 75.83 MHz on seed 1, where the worst path is the
-   done handshake, from the merger's grant through a core's done queue into
-   another core's `module_ready`. The miss has had three floorplan attempts
-   (runs 30 to 32) and seven RTL changes (runs 33 to 40), so it stands with
-   79.31 MHz as its best figure. The 12-core image packs at 84 % of the logic
-   cells.
+   the same core) meets every clock on grade 8 seed 2, the core clock at
+   83.04 MHz, with no hold violation, crossings passing and the bitstream
+   packed. On seed 1, the committed seed, it gives 75.83 MHz, where the worst
+   path is the done handshake, from the merger's grant through one core's
+   done queue into another core's `module_ready`. Leaving the handshake out
+   of that flop costs the 177.4 M hits/s run and was not kept
+   (`runs/full-rate.md`). The release needs every clock met on the committed
+   seed and on one other, so the miss stands, after three floorplan
+   attempts (runs 30 to 32) and seven RTL changes (runs 33 to 40), with
+   75.83 MHz on the committed seed and 83.04 MHz on seed 2 as its figures.
+   The 12-core image packs at 84 % of the logic cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
    `0413895`). The worst paths were a decoder's output-stage reset and the
