@@ -219,7 +219,10 @@ These are the known issues, each with its reason.
    The core clock reaches 65.35 MHz in run 38 and 69.03 MHz in run 40, the
    best grade-7 figure, where clk_eth misses again (121.85 MHz, the
    transmitter spread over 37 columns), and clk_ser missed once in run 38
-   (191.98 MHz) from the shared ser reset to a link's reset flop. clk_ser missed in run 33 (126.89 MHz) because yosys had
+   (191.98 MHz) from the shared ser reset to a link's reset flop. With two
+   reset flops per link (commit `2feec28`, run 41) every grade-7 clock but
+   the core clock meets on seeds 1 and 2 (core 67.20 and 65.04 MHz, limited
+   by the done handshake of item 3). clk_ser missed in run 33 (126.89 MHz) because yosys had
    merged the two links' reset flops, and meets since they are kept apart
    (217.96 and 236.02 MHz). The 10-core image met every clock on grade 7 but the
    core clock without the floorplan (72.35 MHz), and the 2-core top level
