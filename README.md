@@ -189,14 +189,16 @@ These are the known issues, each with its reason.
    the output buffer is the next step, not tried. Run 41 (commit `2feec28`,
    the same core) meets every clock on grade 8 seed 2, the core clock at
    83.04 MHz, with no hold violation, crossings passing and the bitstream
-   packed. On seed 1, the committed seed, it gives 75.83 MHz, where the worst
+   packed. Seeds 3 and 4 give 75.84 and 71.51 MHz, limited by decoder 0's
+   output. On seed 1, the committed seed, it gives 75.83 MHz, where the worst
    path is the done handshake, from the merger's grant through one core's
    done queue into another core's `module_ready`. Leaving the handshake out
    of that flop costs the 177.4 M hits/s run and was not kept
    (`runs/full-rate.md`). The release needs every clock met on the committed
    seed and on one other, so the miss stands, after three floorplan
    attempts (runs 30 to 32) and seven RTL changes (runs 33 to 40), with
-   75.83 MHz on the committed seed and 83.04 MHz on seed 2 as its figures.
+   75.83 MHz on the committed seed and 83.04 MHz on seed 2 (of four) as its
+   figures.
    The 12-core image packs at 84 % of the logic cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit

@@ -1463,8 +1463,17 @@ report and the bitstream were run by hand with the commands of
 | clk_rx0 to clk_rx3 | 100 MHz | 145.10 to 172.35 | 118.54 to 151.58 |
 | eth_rx_clock | 125 MHz | 264.20, 272.48 | 240.85, 234.58 |
 
+Seeds 3 and 4 of grade 8 (router1 6,513 and 6,205 s, 12 of 12 buffers on a
+global network, no hold violation) meet every clock but the core clock: core
+75.84 and 71.51 MHz, out 120.96 and 119.29, eth 160.59 and 156.84, ser
+290.36 and 272.11, rx 138.20 to 170.42. Their worst core path is decoder 0's
+output, as in run 40 (13.19 and 13.98 ns). Their crossing reports and
+bitstreams were not run.
+
 On grade 8 seed 2 every clock of the 12-core image meets, for the first
-time, with no hold violation. Its worst core path runs from decoder 0's
+time, with no hold violation. It is the only one of the four grade-8 seeds
+that meets, so the release rule (the committed seed and one of three others)
+is not met. Its worst core path runs from decoder 0's
 input slice through the event table into its item register (12.04 ns,
 10.21 ns of routing). On grade 7 every clock but the core clock meets on
 both seeds. The worst core path of grade 8 seed 1 and of both grade-7 jobs is
