@@ -552,7 +552,16 @@ One core with ``done_valid`` is picked a cycle ahead, round robin, and granted.
 The granted descriptor is latched in the cycle ``core_done_ready`` is high,
 which releases the core, and pushed onto its event's stack from the latch. A
 new grant follows a cycle after each latch, so a core never waits long on the
-merger whatever its event. A core frees its input slot when clustering ends.
+merger whatever its event.
+
+Each core's ``core_done_ready`` is a flop of its own, set a cycle ahead from
+the next values of the grant, the latch and the list unit's push and pop
+flags. It is high in exactly the cycles in which the latch takes that core's
+descriptor, which a simulation check compares every cycle. The ready reaches
+the core's start test in the same cycle, and from the merger's logic it
+crossed the die twice. A candidate is granted without looking at its
+``done_valid`` again, because only a take releases a done and the core being
+taken is never a candidate. The merger model checks this at every grant. A core frees its input slot when clustering ends.
 Its output blocks stay taken until the output link has sent the module.
 
 The store is one RAM of 512 words (two block RAMs) addressed by ``{core,
@@ -739,7 +748,7 @@ Ports
      - out
      - one-cycle pulses for the link monitors
 
-``dec_ready`` and ``dec_commit`` are registers. ``core_done_ready``,
+``dec_ready``, ``dec_commit`` and ``core_done_ready`` are registers.
 ``cmd_wr_en`` and ``free_rd_en`` are decided in the same cycle from registered
 state and the inputs of that cycle (``cmd_wr_full``, ``free_rd_empty``). None
 of ``core_done_valid`` or ``free_rd_empty`` may depend on the matching ready

@@ -371,7 +371,8 @@ begin
   end;
 
   -- the granted done is latched when the latch is free, which releases the
-  -- core; a grant comes from last cycle's candidate if it is still offered
+  -- core; a grant comes from last cycle's candidate, which is still offered
+  -- because only a take releases a done
   taken := granted & (isundefined(loaded) | push_now);
   if taken then
     m := done_module(grant);
@@ -382,11 +383,10 @@ begin
     undefine loaded;
   end;
   if !granted & !isundefined(cand) then
-    if core_done_valid(cand) then
-      granted := true;
-      grant := cand;
-      rrc := (cand + 1) % CORES;
-    end;
+    if !core_done_valid(cand) then error "granting a candidate that is no longer offered"; end;
+    granted := true;
+    grant := cand;
+    rrc := (cand + 1) % CORES;
   elsif taken then
     granted := false;
     undefine grant;

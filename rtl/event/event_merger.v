@@ -236,11 +236,42 @@ module event_merger #(
     wire [8:0] pop_addr = lhead[pop_link];
     assign take_done = grant_valid && (!load_valid || push_now);
 
-    generate
-        for (g = 0; g < CORES; g = g + 1) begin : g_ready
-            assign core_done_ready[g] = take_done && grant_core == g;
-        end
-    endgenerate
+    // registered done ready
+    // Each core's ready is a flop of its own, set from the next values of the
+    // flops that take_done reads. Formed from take_done, the ready ran from
+    // the merger out to every core and on into the core's start test within
+    // one cycle. A candidate is still offered when it is granted, because
+    // only a take releases a done and the granted core is never a candidate.
+    wire grant_set        = !grant_valid && cand_valid;
+    wire grant_valid_next = grant_valid ? !take_done : cand_valid;
+    wire load_valid_next  = take_done || (load_valid && !push_now);
+    wire want_next        = want_pop[0] || want_pop[1];
+    wire prefer_pop_next  = prefer_pop ^ (!lu_busy && load_valid && want_r);
+    wire take_next        = grant_valid_next &&
+                            (!load_valid_next || (!pop_now && !(want_next && prefer_pop_next)));
+    reg  [CORES-1:0] ready_hot;
+
+    always @(posedge clk) begin
+        if (rst)
+            ready_hot <= {CORES{1'b0}};
+        else
+            ready_hot <= {CORES{take_next}} & (grant_valid ? grant_hot : cand_hot);
+    end
+
+    assign core_done_ready = ready_hot;
+
+`ifndef SYNTHESIS
+    reg [CORES-1:0] ready_formed;
+    integer ready_core;
+    always @(posedge clk) begin
+        for (ready_core = 0; ready_core < CORES; ready_core = ready_core + 1)
+            ready_formed[ready_core] = take_done && grant_core == ready_core;
+        if (!rst && ready_hot != ready_formed)
+            $fatal(1, "merger: registered done ready differs from the granted take");
+        if (!rst && grant_set && !core_done_valid[cand_core])
+            $fatal(1, "merger: core %0d granted with no done offered", cand_core);
+    end
+`endif
 
     always @(posedge clk) begin
         if (push_now)
@@ -488,7 +519,7 @@ module event_merger #(
             cand_valid <= |pick_hot;
             cand_core  <= pick_core;
             cand_hot   <= pick_hot;
-            if (!grant_valid && cand_valid && core_done_valid[cand_core] && !take_done) begin
+            if (grant_set) begin
                 grant_valid <= 1'b1;
                 grant_core  <= cand_core;
                 grant_hot   <= cand_hot;
