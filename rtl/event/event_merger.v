@@ -261,11 +261,12 @@ module event_merger #(
     assign core_done_ready = ready_hot;
 
 `ifndef SYNTHESIS
-    reg [CORES-1:0] ready_formed;
-    integer ready_core;
+    wire [CORES-1:0] ready_formed;
+    for (g = 0; g < CORES; g = g + 1) begin : g_ready_check
+        assign ready_formed[g] = take_done && grant_core == g;
+    end
+
     always @(posedge clk) begin
-        for (ready_core = 0; ready_core < CORES; ready_core = ready_core + 1)
-            ready_formed[ready_core] = take_done && grant_core == ready_core;
         if (!rst && ready_hot != ready_formed)
             $fatal(1, "merger: registered done ready differs from the granted take");
         if (!rst && grant_set && !core_done_valid[cand_core])
