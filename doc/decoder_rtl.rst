@@ -19,7 +19,8 @@ header that the entry carries.
    * - ``hit_decoder_buffer.v``
      - a pair of module buffers in two block RAMs, with their read-ahead
    * - ``hit_decoder_output.v``
-     - two-entry output stage that can withdraw an ungiven module
+     - output stage, an entry register and a two-entry buffer, that can
+       withdraw an ungiven module
    * - ``hit_decoder.v``
      - decode, state machine, buffer control, item queue, drain sequencer,
        counter pulses
@@ -151,12 +152,44 @@ the LIFO head when its double column is lower or equal. So a tie goes to the
 LIFO, and the order is that of the formats page. A side with no hits left is
 simply skipped.
 
-The output stage is a two-entry buffer. The sequencer pushes only when the
-stage holds fewer than two items, which again is registered, so ``out_ready``
-never reaches the sequencer. With ``out_ready`` high the stage holds one item
-and passes one per cycle. ``out_ready`` is itself a register of the event
-unit's input slice, and ``out_commit`` too, so every path between the two
-units starts or ends at a flip-flop next to the boundary.
+Output stage
+------------
+
+Every item the sequencer pushes goes into an entry register. From there it
+moves into a two-entry buffer in any cycle in which the buffer holds fewer
+than two items, and the buffer alone drives ``out_valid`` and ``out_data``.
+The entry register is there for timing. The merge and the sequencer sit by the
+read-ahead queues, while the buffer is placed beside the event unit that reads
+it, often far across the die. Without the register the path from a read-ahead
+head through the merge compare and the item multiplexer into the buffer made
+two long routing hops, and it was the worst core path of the full image in
+runs 40 and 41 (12.61 to 13.98 ns, ``runs/full-size-grade8.md``). Now the
+second hop starts at a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Meaning
+   * - ``entry_valid``, ``entry_tag``, ``entry_data``
+     - the item pushed last, not yet moved into the buffer, and its tag
+   * - ``slot0``, ``slot1``, ``tag0``, ``tag1``
+     - the buffer's two items and their tags
+   * - ``read_index``, ``write_index``, ``fill``
+     - the buffer's head, its next free slot and its item count
+
+The sequencer pushes only while ``entry_valid`` is low or ``fill`` is not 2.
+That signal, ``space``, is formed from registers of the stage alone, and so is
+the move, so ``out_ready`` never reaches the sequencer. While the event unit
+takes an item in every cycle, the buffer holds one item, the entry register
+one, and one item per cycle goes through. ``out_ready`` is itself a register
+of the event unit's input slice, and ``out_commit`` too, so every path between
+the two units starts or ends at a flip-flop next to the boundary.
+
+The register adds one cycle between a push and ``out_valid``, two cycles in
+all. The stage holds up to three items. In simulation a push over an entry
+register that cannot move, an untagged item behind a tagged one, and a
+tagged push in a withdraw cycle stop the run.
 
 Throughput
 ----------
@@ -176,10 +209,19 @@ one module's drain is taken at one word per cycle.
 
 The output gives one item per cycle while ``out_ready`` is high and items are
 waiting. When a module completes while the output has nothing else to send,
-its header goes out at once and its first hit two cycles later (the read-ahead
-latency). A module is finished only once its header has been taken, at the
-earliest in the cycle its ``out_commit`` arrives, so the output idles behind a
-module of a few hits until the event unit takes its header.
+its header is pushed at once, reaches ``out_valid`` two cycles later, and its
+first hit follows two cycles behind it (the read-ahead latency). A module is
+finished only once its header has been taken, at the earliest in the cycle its
+``out_commit`` arrives, so the output idles behind a module of a few hits until
+the event unit takes its header. With the event unit taking in every cycle,
+that loop from one header push to the next is five cycles. A run of empty
+modules therefore goes out at one every five cycles (four before the entry
+register), and a module of at least three hits does not wait on it. We
+checked the cost with a throwaway testbench, not kept, that drives the
+decoder with and without the register side by side, each through its own
+input slice. Over 400 events of 16 modules, a stream of modules of 0 to 50
+hits (25 on average) took 178,869 cycles against 178,830, one of 0 to 5 hits
+33,858 against 30,186, and one of empty modules 32,808 against 26,407.
 
 Rules of the decoder page
 -------------------------
@@ -234,10 +276,15 @@ stage carry a tag. The event unit takes no header while ``link_down`` is high,
 so in the edge cycle ``given`` or ``out_commit`` covers every take. On a down
 edge without either, the tagged items still in the output stage are removed
 from its tail, the sequencer forgets the header it sent, and the buffer is
-discarded like the others. A tagged item that moves into the slice in the edge
-cycle is not counted here, because the slice drops it. A module is finished
-only after it is given, so nothing untagged can sit behind a tagged item, and
-nothing is pushed for an ungiven module in the edge cycle.
+discarded like the others. A tagged entry register is dropped too, whether
+or not it could have moved in that cycle. Because tagged items are always the
+newest, an untagged entry register means that no slot is tagged either. The
+commit clears every tag, the entry register's included, and an item pushed
+or moved in the commit cycle arrives untagged. A tagged item that moves into
+the slice in the edge cycle is not counted here, because the slice drops it.
+A module is finished only after it is given, so nothing untagged can sit
+behind a tagged item, and nothing is pushed for an ungiven module in the edge
+cycle.
 
 As a result, ``out_valid`` can fall without a transfer, but only in the cycle
 after a rising edge of ``link_down``. Event headers and trailers already in the
@@ -288,14 +335,45 @@ and the reference model agrees on every point it covers.
 Timing and resources
 --------------------
 
-Out of context, with the static placer, the unit reaches 122.76 to
-132.38 MHz on speed grade 8 (seeds 1 to 4) against its target of 107 MHz,
-and 107.76 to 112.30 MHz on grade 7. It takes 4 DP16KD, 1,065 LUT4, 106
-CCU2C, 15 TRELLIS_DPR16X4 and 797 flip-flops (1,453 logic cells in nextpnr).
-The worst paths are the merge, from a read-ahead queue index through the
-head multiplexers and the double-column compare into the output stage, and
-``hit_ready`` into the pops and the output stage's tags. The runs are in
-``runs/decoder-ooc.md``. The decoder has not been placed in context since
+Out of context, with the static placer and a target of 107 MHz, the unit
+gives the figures below. The runs without the entry register are those of
+``runs/decoder-ooc.md``, and on seeds 1 to 4 of grade 8 they reached 122.76
+to 132.38 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Without entry register
+     - With entry register
+   * - grade 8, seed 1
+     - 128.60 MHz
+     - 126.07 MHz
+   * - grade 8, seed 2
+     - 127.50 MHz
+     - 120.63 MHz
+   * - grade 7, seed 1
+     - 112.30 MHz
+     - 110.68 MHz
+   * - LUT4
+     - 1,065
+     - 1,061
+   * - flip-flops
+     - 797
+     - 833
+   * - logic cells in nextpnr
+     - 1,453
+     - 1,449
+
+Both versions take 4 DP16KD, 106 CCU2C and 15 TRELLIS_DPR16X4. Out of
+context nothing is far apart, so the entry register cannot show its gain
+there. The losses are smaller than the spread between seeds without it. With
+the register, the worst path of all three runs goes from a read-ahead
+queue's index through the head multiplexers, the double-column compare and
+the pop into a read-ahead queue's fill count (2.39 to 2.83 ns of logic).
+Without it, the worst path ended in the output stage on grade 8 seed 1
+(``slot0``) and grade 7 seed 1 (``tag0``), and in the item queue's fill count
+on grade 8 seed 2. The decoder has not been placed in context since
 the sequencer's registers were added. The four decoders are timed together
 with the event unit in the wrapper described on the event unit page.
 
@@ -321,3 +399,26 @@ random rate with long stalls. It is not part of the test suite, because it
 needs the reference revision. It was used to show that the sequencer's
 registers left the item stream unchanged, and it fails from cycle 434 of
 seed 1 if ``one_hit_left`` is loaded from a compare with 3 in place of 2.
+
+The entry register delays the output by a cycle, so the strict comparison
+fails against a revision without it. With ``LATE_OUTPUT=1`` the script
+compares the two decoders by what they deliver. Each decoder takes every word
+in its own time, the bench takes from each slice on its own, and a side that
+has taken more items than the other waits for it. Every item taken from the
+two slices is compared in order, each ``count_pulse`` bit by its total count,
+and ``word_ready`` in every cycle in which ``rst`` or ``link_down`` alone
+decides it. Because a down edge and a reset act on what has been taken so
+far, the bench raises ``link_down`` and ``rst`` only when both sides have
+taken the same number of items. ``DECODER_DIR`` points the script at another
+folder of decoder sources, for example a copy with a fault planted in it.
+
+.. code-block:: sh
+
+   LATE_OUTPUT=1 BUILD_DIR=build/decoder_lockstep sh tb/decoder_lockstep.sh HEAD 3 300
+
+Against the revision without the entry register, seeds 1 to 6 of 300 events
+each pass in this mode (12,753 to 15,954 items per seed, 1 to 6 withdraws).
+With the entry register moving into a full buffer, seed 1 fails at item 3 in
+cycle 406. With a withdraw that ignores the entry register's tag, seed 1
+fails at item 2,272 in cycle 14,782 and seed 2 at item 1,012 in cycle
+5,286.

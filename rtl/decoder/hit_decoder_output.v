@@ -1,7 +1,9 @@
-// Two-entry output buffer of the hit decoder.
-// Items of a module whose header has not yet been taken carry a tag. They are
-// always the newest entries, so a withdraw drops them from the tail. The tags
-// clear when the event unit reports the take of the tagged header (commit).
+// Output stage of the hit decoder, an entry register in front of a two-entry
+// buffer. Every push lands in the entry register, which moves into the buffer
+// whenever the buffer holds fewer than two items. Items of a module whose
+// header has not yet been taken carry a tag. They are always the newest, so a
+// withdraw drops them from the tail, and the event unit's report of the take
+// (commit) clears every tag.
 module hit_decoder_output (
     input  wire        clk,
     input  wire        rst,
@@ -16,6 +18,13 @@ module hit_decoder_output (
     output wire [33:0] out_data
 );
 
+    // The slots are placed by the event unit that reads them, often far from
+    // the merge. The entry register lets the push stay next to the merge, so
+    // the long hop to the slots starts at a flip-flop.
+    reg        entry_valid;
+    reg        entry_tag;
+    reg [33:0] entry_data;
+
     reg [33:0] slot0;
     reg [33:0] slot1;
     reg        tag0;
@@ -27,7 +36,7 @@ module hit_decoder_output (
     // Space counts registered state only, so out_ready never reaches the
     // sequencer. Only the output is gated in reset, which keeps the reset net
     // off the sequencer's paths.
-    assign space     = fill != 2'd2;
+    assign space     = !entry_valid || fill != 2'd2;
     assign out_valid = !rst && fill != 2'd0;
     assign out_data  = read_index ? slot1 : slot0;
 
@@ -37,18 +46,37 @@ module hit_decoder_output (
     // Withdraw
     // A tagged item that leaves in the withdraw cycle is dropped by the
     // event unit's input slice, so only the tagged items left here count.
-    wire       drop    = withdraw && !commit;
-    wire [1:0] removed = drop ? {1'b0, tag0} + {1'b0, tag1} - {1'b0, pop && head_tag} : 2'd0;
-    wire       slot    = write_index ^ removed[0];
-    wire       new_tag = push_tag && !commit;
+    // A tagged entry register is dropped whether or not it could move.
+    wire       drop       = withdraw && !commit;
+    wire [1:0] removed    = drop ? {1'b0, tag0} + {1'b0, tag1} - {1'b0, pop && head_tag} : 2'd0;
+    wire       entry_drop = drop && entry_tag;
+    wire       move       = entry_valid && !entry_drop && fill != 2'd2;
+    wire       slot       = write_index ^ removed[0];
+    wire       new_tag    = push_tag && !commit;
+    wire       move_tag   = entry_tag && !commit;
 
+    // Data
     always @(posedge clk) begin
-        if (push && !slot)
-            slot0 <= push_data;
-        if (push && slot)
-            slot1 <= push_data;
+        if (push)
+            entry_data <= push_data;
+        if (move && !slot)
+            slot0 <= entry_data;
+        if (move && slot)
+            slot1 <= entry_data;
     end
 
+    // Entry register state
+    always @(posedge clk) begin
+        if (rst) begin
+            entry_valid <= 1'b0;
+            entry_tag   <= 1'b0;
+        end else begin
+            entry_valid <= push || (entry_valid && !move && !entry_drop);
+            entry_tag   <= push ? new_tag : entry_tag && !move && !commit && !drop;
+        end
+    end
+
+    // Slot state
     always @(posedge clk) begin
         if (rst) begin
             tag0        <= 1'b0;
@@ -58,8 +86,8 @@ module hit_decoder_output (
             fill        <= 2'd0;
         end else begin
             read_index  <= read_index ^ pop;
-            write_index <= slot ^ push;
-            fill        <= fill + {1'b0, push} - {1'b0, pop} - removed;
+            write_index <= slot ^ move;
+            fill        <= fill + {1'b0, move} - {1'b0, pop} - removed;
 
             if (commit || drop) begin
                 tag0 <= 1'b0;
@@ -70,11 +98,26 @@ module hit_decoder_output (
                 else
                     tag0 <= 1'b0;
             end
-            if (push && !slot)
-                tag0 <= new_tag;
-            if (push && slot)
-                tag1 <= new_tag;
+            if (move && !slot)
+                tag0 <= move_tag;
+            if (move && slot)
+                tag1 <= move_tag;
         end
     end
+
+`ifndef SYNTHESIS
+    wire tail_tag = read_index ? tag0 : tag1;
+
+    always @(posedge clk) begin
+        if (!rst && push && entry_valid && !move && !entry_drop)
+            $fatal(1, "hit_decoder_output: push over a held entry register");
+        if (!rst && push && new_tag && drop)
+            $fatal(1, "hit_decoder_output: tagged push in a withdraw cycle");
+        if (!rst && entry_valid && !entry_tag && (tag0 || tag1))
+            $fatal(1, "hit_decoder_output: untagged entry register behind a tagged slot");
+        if (!rst && fill == 2'd2 && head_tag && !tail_tag)
+            $fatal(1, "hit_decoder_output: untagged slot behind a tagged one");
+    end
+`endif
 
 endmodule
