@@ -16,6 +16,7 @@ module event_dispatch #(
     input  wire [3:0]           dec_valid,
     input  wire [4*34-1:0]      dec_data,
     input  wire [4*4-1:0]       dec_info,
+    input  wire [4*4-1:0]       dec_blocks,
     input  wire [3:0]           link_down,
     output wire [3:0]           take,
 
@@ -150,9 +151,21 @@ module event_dispatch #(
             assign ltag[g]      = link_tag[4*g+3:4*g];
             assign lunits[g]    = units(hits[g]);
             assign hits[g]      = payload[g][29:21];
-            assign blocks[g]    = (hits[g] == 9'd0) ? 4'd1 : hits[g][8:5] + {3'd0, hits[g][4:0] != 5'd0};
+            assign blocks[g]    = dec_blocks[4*g+3:4*g];
         end
     endgenerate
+
+    // The block count comes from the slice, which works it out on entry, so
+    // the fit compares below start at a register.
+`ifndef SYNTHESIS
+    integer check_link;
+    always @(posedge clk) begin
+        for (check_link = 0; check_link < 4; check_link = check_link + 1)
+            if (!rst && dec_valid[check_link] && blocks[check_link] !=
+                ((hits[check_link] == 9'd0) ? 4'd1 : hits[check_link][8:5] + {3'd0, hits[check_link][4:0] != 5'd0}))
+                $fatal(1, "dispatch: block count of link %0d differs from its item", check_link);
+    end
+`endif
 
     // link and core state
     reg [4:0]  xstep [0:3];

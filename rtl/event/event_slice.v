@@ -4,8 +4,9 @@
 // cycle it is made. A module header and the hits behind it carry a tag until
 // the event unit takes the header, and the take goes back to the decoder as a
 // registered commit. On a rising link_down the tagged entries are dropped, as
-// the decoder withdraws its own. The item flags that the take decision reads
-// are decoded on entry and travel with the item.
+// the decoder withdraws its own. The item flags that the take decision reads,
+// and a module header's block count, are decoded on entry and travel with the
+// item.
 
 module event_slice (
     input  wire        clk,
@@ -20,12 +21,14 @@ module event_slice (
     output wire        out_valid,
     output wire [33:0] out_data,
     output wire [3:0]  out_info,
+    output wire [3:0]  out_blocks,
     input  wire        out_take
 );
 
     reg        head_valid, skid_valid;
     reg [33:0] head, skid;
     reg [3:0]  head_info, skid_info;
+    reg [3:0]  head_blocks, skid_blocks;
     reg        head_tag, skid_tag;
     reg        open;
     reg        down_last;
@@ -38,11 +41,16 @@ module event_slice (
     assign out_valid = head_valid;
     assign out_data  = head;
     assign out_info  = head_info;
+    assign out_blocks = head_blocks;
 
     // item flags: event header or trailer, hit, oversized module header, module header
     wire       in_header = in_data[33:32] == 2'd1;
     wire       in_hit    = in_data[33:32] == 2'd2;
     wire [3:0] in_info   = {in_data[33] == in_data[32], in_hit, in_header && in_data[29:21] > 9'd256, in_header};
+
+    // output blocks of a module header, 32 hits each and at least one
+    wire [8:0] in_hits   = in_data[29:21];
+    wire [3:0] in_blocks = (in_hits == 9'd0) ? 4'd1 : in_hits[8:5] + {3'd0, in_hits[4:0] != 5'd0};
 
     wire push      = in_valid && ready;
     wire edge_down = link_down && !down_last;
@@ -102,16 +110,19 @@ module event_slice (
     always @(posedge clk) begin
         if (out_take || !head_valid) begin
             if (skid_valid) begin
-                head      <= skid;
-                head_info <= skid_info;
+                head        <= skid;
+                head_info   <= skid_info;
+                head_blocks <= skid_blocks;
             end else if (push) begin
-                head      <= in_data;
-                head_info <= in_info;
+                head        <= in_data;
+                head_info   <= in_info;
+                head_blocks <= in_blocks;
             end
         end
         if (push) begin
-            skid      <= in_data;
-            skid_info <= in_info;
+            skid        <= in_data;
+            skid_info   <= in_info;
+            skid_blocks <= in_blocks;
         end
     end
 

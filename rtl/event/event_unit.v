@@ -65,6 +65,7 @@ module event_unit (
     wire [3:0]     item_valid;
     wire [4*34-1:0] item_data;
     wire [4*4-1:0] item_info;
+    wire [4*4-1:0] item_blocks;
     wire [3:0]     item_event = {item_info[15], item_info[11], item_info[7], item_info[3]};
     wire [3:0]     item_take = table_take | dispatch_take;
 
@@ -84,6 +85,7 @@ module event_unit (
                 .out_valid (item_valid[link]),
                 .out_data  (item_data[34*link +: 34]),
                 .out_info  (item_info[4*link +: 4]),
+                .out_blocks (item_blocks[4*link +: 4]),
                 .out_take  (item_take[link])
             );
         end
@@ -150,6 +152,7 @@ module event_unit (
         .dec_valid       (item_valid),
         .dec_data        (item_data),
         .dec_info        (item_info),
+        .dec_blocks      (item_blocks),
         .link_down       (link_down),
         .take            (dispatch_take),
         .link_is_down    (link_is_down),
