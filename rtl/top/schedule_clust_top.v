@@ -393,7 +393,14 @@ module schedule_clust_top #(
         end
     endfunction
 
-    assign free_slots = ones(core_slot_free);
+    // The slot flags are registered before the count, because the cores
+    // that drive them sit all over the die.
+    reg [PORTS-1:0] slot_free_seen;
+
+    always @(posedge clk_core)
+        slot_free_seen <= core_slot_free;
+
+    assign free_slots = ones(slot_free_seen);
 
     // A module finishing on a lower core in the same cycle hides the others.
     always @(*) begin
