@@ -405,11 +405,11 @@ what closure means).
    * - the event engine closes every one of the 16 table entries that waits on
        the link at once, after the operation under way and one change for each
        link ahead of it (``doc/events.rst``, *Link loss and return*)
-     - 28 core cycles, 0.35 us
-     - 0.35 us
+     - 24 core cycles, 0.30 us
+     - 0.30 us
    * - total
-     - 5.57 us
-     - 0.84 us
+     - 5.52 us
+     - 0.79 us
 
 The closure happens in the event table and needs no core slot, so the total
 holds whatever the pool is doing. It does not wait for a dispatch already
@@ -471,7 +471,7 @@ Every cycle of cap adds 12.5 ns, so the bar holds for
 514 cycles. We take 512, and the counter of the core grows to 11 bits. Note
 that this leaves only 27.5 ns (the total is 19,972.5 ns), and that the
 merger's 78 cycles are an allotment, while the output term is derived below.
-The loss detection and the table closure above (at most 5.57 us) run while
+The loss detection and the table closure above (at most 5.52 us) run while
 the module does, so they add nothing.
 
 Output pipeline

@@ -102,13 +102,9 @@ and the open events from ``pos`` onwards.
 Normal operation
 ~~~~~~~~~~~~~~~~
 
-The event engine does one operation at a time. Each takes seven cycles
-(select, load, compare, decide, prepare, apply, settle), and only the apply
-cycle changes the table or a link's state, so no operation sees another half
-done. The item is read from its slice in the load cycle, a cycle after the
-pick, because the pick and the item multiplexer together crossed the unit
-in one cycle. Only the engine takes an event item, so the picked item is
-still at the head of its slice, which a simulation check confirms.
+The event engine does one operation at a time. Each takes six cycles
+(select, compare, decide, prepare, apply, settle), and only the apply cycle
+changes the table or a link's state, so no operation sees another half done.
 The engine picks in this priority:
 
 1. Restart entry (see Restart).
@@ -676,7 +672,7 @@ header and the first of them opens its event. An event that the output links
 had started is cut short, so the output side must accept an event header at
 any point after a core reset. From the second cycle after the reset the input
 slices accept items again. A hit or a module header outside an event is dropped at
-once, and an event header is taken seven cycles after the reset ends, when
+once, and an event header is taken six cycles after the reset ends, when
 the engine applies it.
 
 For 512 cycles after the reset the merger writes no command and drops every

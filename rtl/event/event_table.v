@@ -198,7 +198,7 @@ module event_table #(
     // sees a half-done operation, and select reads flags registered after
     // the last apply.
     localparam [2:0] E_SELECT = 3'd0, E_COMPARE = 3'd1, E_DECIDE = 3'd2, E_PREPARE = 3'd3,
-                     E_APPLY = 3'd4, E_SETTLE = 3'd5, E_LOAD = 3'd6;
+                     E_APPLY = 3'd4, E_SETTLE = 3'd5;
     localparam [1:0] K_RESTART = 2'd0, K_CHANGE = 2'd1, K_ITEM = 2'd2;
     localparam [1:0] C_LOSS = 2'd0, C_BACK = 2'd1, C_UNSYNC = 2'd2;
     reg [2:0]  phase;
@@ -549,37 +549,25 @@ module event_table #(
             end
 
             gone <= phase != E_SELECT && (gone || link_down[e_link] || !dec_valid[e_link]);
-
-`ifndef SYNTHESIS
-            if (phase == E_LOAD && e_kind == K_ITEM && !(dec_valid[e_link] && dec_event[e_link]))
-                $fatal(1, "event_table: picked item of link %0d left the slice before its load", e_link);
-`endif
             a_take <= 4'd0;
 
             case (phase)
-                // The item is read a cycle after the pick. The pick runs from
-                // the slice heads through the round robin, and loading the
-                // item in the same cycle took its select across the unit.
-                // Only the engine takes an event item, so it is still there.
                 E_SELECT: begin
+                    e_item <= items[item_link];
                     if (restart_r) begin
                         e_kind <= K_RESTART;
-                        phase  <= E_LOAD;
+                        phase  <= E_COMPARE;
                     end else if (do_change) begin
                         e_kind   <= K_CHANGE;
                         e_link   <= change_link;
                         e_change <= loss_r[change_link] ? C_LOSS : back_r[change_link] ? C_BACK : C_UNSYNC;
-                        phase    <= E_LOAD;
+                        phase    <= E_COMPARE;
                     end else if (do_item) begin
                         e_kind <= K_ITEM;
                         e_link <= item_link;
                         rr     <= item_link + 2'd1;
-                        phase  <= E_LOAD;
+                        phase  <= E_COMPARE;
                     end
-                end
-                E_LOAD: begin
-                    e_item <= items[e_link];
-                    phase  <= E_COMPARE;
                 end
                 E_COMPARE: begin
                     pos_opened <= newest_valid && !lead[e_link][23];
