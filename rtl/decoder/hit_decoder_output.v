@@ -56,13 +56,21 @@ module hit_decoder_output (
     wire       move_tag   = entry_tag && !commit;
 
     // Data
+    // The data registers take the reset as well, only so that they can share
+    // logic tiles with the stage's other flip-flops (see the read-ahead queue).
     always @(posedge clk) begin
-        if (push)
-            entry_data <= push_data;
-        if (move && !slot)
-            slot0 <= entry_data;
-        if (move && slot)
-            slot1 <= entry_data;
+        if (rst) begin
+            entry_data <= 34'd0;
+            slot0      <= 34'd0;
+            slot1      <= 34'd0;
+        end else begin
+            if (push)
+                entry_data <= push_data;
+            if (move && !slot)
+                slot0 <= entry_data;
+            if (move && slot)
+                slot1 <= entry_data;
+        end
     end
 
     // Entry register state

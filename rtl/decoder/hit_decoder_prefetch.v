@@ -22,13 +22,23 @@ module hit_decoder_prefetch #(
     assign head  = read_index == 2'd0 ? slot0 :
                    read_index == 2'd1 ? slot1 : slot2;
 
+    // The slots are cleared with the indices although nothing reads them
+    // empty. A flip-flop without the clear cannot share a logic tile with
+    // the index flops, and in the full image the placer put such slots
+    // tens of tiles from the queue.
     always @(posedge clk) begin
-        if (push && write_index == 2'd0)
-            slot0 <= push_data;
-        if (push && write_index == 2'd1)
-            slot1 <= push_data;
-        if (push && write_index == 2'd2)
-            slot2 <= push_data;
+        if (clear) begin
+            slot0 <= {WIDTH{1'b0}};
+            slot1 <= {WIDTH{1'b0}};
+            slot2 <= {WIDTH{1'b0}};
+        end else begin
+            if (push && write_index == 2'd0)
+                slot0 <= push_data;
+            if (push && write_index == 2'd1)
+                slot1 <= push_data;
+            if (push && write_index == 2'd2)
+                slot2 <= push_data;
+        end
     end
 
     always @(posedge clk) begin
