@@ -290,7 +290,12 @@ These are the known issues, each with its reason.
     a192bd3*).
 11. **Decoder input rate.** A 256-hit module followed by four or more
     near-empty ones, repeated, is taken at about 0.51 words per cycle, slower
-    than a link delivers (`doc/decoder_rtl.rst`).
+    than a link delivers (`doc/decoder_rtl.rst`). Since the output entry
+    register (commit `bb08ff2`) a run of empty modules leaves at one module
+    every five cycles instead of four. With a header and a trailer word each
+    that is 0.4 words per cycle, below the link's 0.5. A throwaway bench
+    measured it, and the model's mix is not slowed (`doc/decoder_rtl.rst`,
+    *Throughput*).
 12. **Weaknesses found and left.** A crossing FIFO lets words written during a
     read-side reset of three cycles or less through (every reset in the design
     lasts at least eight). In the event merger one register can be written

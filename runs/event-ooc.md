@@ -189,3 +189,38 @@ with `rmask` and `umask`. It was not placed and was dropped.
   link, so the RTL now follows it more closely than before.
 - The merger's `sword` to `unread` path, long in context, was not changed. Out
   of context it is 8.65 ns on grade 8 seed 2.
+
+## Registered done ready
+
+In the 12-core image of run 41 the worst core path of grade 8 seed 1 and of
+both grade-7 jobs ran from the merger's grant through `take_done` out to one
+core's done handshake, back into the merger's candidate logic and on to
+another core's `module_ready` (13.19 ns on grade 8, 11.89 ns of it routing).
+Commit `dcaf5c3` makes each core's `core_done_ready` a flop, set from the
+next values of the flops that `take_done` reads. The wrapper above, same
+commands, before (`cd52f58`) and after (`dcaf5c3`):
+
+| Run | Before | After |
+|---|---|---|
+| grade 8, seed 1 | 111.94 MHz | 105.14 MHz |
+| grade 8, seed 2 | 110.38 MHz | 111.06 MHz |
+| grade 7, seed 1 | 88.46 MHz | 95.79 MHz |
+
+The before figures equal those of `1d65782` above to the hundredth. The worst
+path of the seed that fell is not in the merger. It runs from link 2's slice
+head through the event table's pick into `e_item` (9.51 ns, 7.32 ns of it
+routing). On grade 7 it is decoder 0's merge into a read-ahead queue's fill
+count. The wrapper ties the cores' side off, so the path the change removes
+is not in these runs, only the merger's new next-take logic, which is not the
+worst path of any of them.
+
+The flop is compared with `take_done` decoded by `grant_core` in every
+simulated cycle. That check stopped 5 of the 25 event-unit cases with the
+`pop_now` term left out of the next-take formula, and all 25 pass without the
+fault. The merger model now fails with "granting a candidate that is no
+longer offered" if a candidate can be the core being taken, and passes as
+committed (758,130 states, 75 s). With this change alone on the tree, both
+full-rate spacings pass: at 160.4 M hits/s the largest latency is 8.20 us,
+and at 177.4 M hits/s the crossing FIFO peak is 423 of 512, the figures of
+the rerun on `637d7ac` in the full-rate record (the whole reports were not
+compared line by line).

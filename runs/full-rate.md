@@ -709,3 +709,25 @@ as at 9,000 ns on `2ff087b`. Events 0xAB and 0xAC close with its error, and
 the modules of 0xAC are not sent. So one cycle more per start behind a full
 done queue takes the sustained rate below 177.4 M hits/s, and the change was
 not kept. The handshake path stays open.
+
+## An engine load cycle, not kept
+
+In run 41 the event engine's pick, from the slice heads through the round
+robin into the item register, was 12.04 to 12.38 ns on grade 8. Commit
+`0269539` moved the item load into a cycle of its own after the pick, so an
+engine operation took seven cycles instead of six. Every event-unit case
+and `make test` passed (85 passed, 0 failed, the known miss). The rated
+spacing passed (largest latency 8.24 us). The 9,030 ns spacing did not, and
+two copies of the tree, each with one of that session's changes taken out,
+show which change is to blame:
+
+| Tree | 9,030 ns result | crossing FIFO peak, links 0 to 3 | largest latency |
+|---|---|---|---|
+| `0269539` | fails 3 checks, 93 errors | 300, 385, 331, 224 | 8.21 us |
+| `0269539` without the load cycle | passes every check | 308, 375, 312, 210 | 8.21 us |
+| `0269539` without the decoder's entry register | fails 3 checks, 93 errors | 314, 361, 256, 187 | 8.20 us |
+
+In both failing runs link 3 falls out of the skew limit once (event unit
+pulse 11). Its trailers from event 0xAD close with its error bit and 629
+words are missing. The seventh cycle was taken out again (commit `489524b`),
+so the pick path stays as it was.
