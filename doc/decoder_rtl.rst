@@ -158,13 +158,19 @@ Output stage
 Every item the sequencer pushes goes into an entry register. From there it
 moves into a two-entry buffer in any cycle in which the buffer holds fewer
 than two items, and the buffer alone drives ``out_valid`` and ``out_data``.
-The entry register is there for timing. The merge and the sequencer sit by the
-read-ahead queues, while the buffer is placed beside the event unit that reads
-it, often far across the die. Without the register the path from a read-ahead
+The entry register is there for timing. Without it the path from a read-ahead
 head through the merge compare and the item multiplexer into the buffer made
 two long routing hops, and it was the worst core path of the full image in
 runs 40 and 41 (12.61 to 13.98 ns, ``runs/full-size-grade8.md``). Now the
 second hop starts at a flip-flop.
+
+The read-ahead slots and the stage's data registers are cleared with their
+queue's clear or the decoder reset, although nothing reads them empty. Every
+flip-flop of an ECP5 logic tile shares one LSR net. Without the clear these
+had no LSR, unlike most of the decoder's flip-flops, and in the 83 % full image of
+run 41 the legaliser placed most of decoder 0's slots 20 or more tiles from
+every cell they connect to (96 to 158 such cells per job). The clear costs no
+logic on their paths.
 
 .. list-table::
    :header-rows: 1
