@@ -599,3 +599,41 @@ pass in that mode, and the `core`, `core_reset`, `reserve_core` and
 
 The worst paths are the load stage and the grid, as before. Run 40 places
 this core in the 12-core image.
+
+## Data flops on the core reset
+
+In the 12-core image the legaliser leaves some flip-flops 20 or more tiles
+from every cell they connect to, for example `last_origin_row` of core 4 at
+(51, 84) with all its neighbours near (3, 35) on grade 8 seed 3 of run 41,
+where it starts the worst core path inside a core (12.87 ns). Every
+flip-flop of an ECP5 logic tile shares one LSR net, and about half of a
+core's flip-flops had no reset, so they could not share tiles with the
+other half. Commit `a96e74b` gives every clk_core data flip-flop of the core
+the core reset, except the memories (slot RAM, ring, ToT store, descriptor
+ring, output RAM), their read registers and the clk_out registers. Five
+clears of a constant that yosys had turned into private LSR nets
+(`record_count`, `r4_place_row[9]`, `r2_mode`, the centroid's input word and
+`out_word[7:4]`) are written as gates. Two private LSR nets on critical paths
+stay (load stage B's position on `first_load`, three state bits on
+`begin_module`), and yosys moves the reset of the kept copy pairs, the
+`write_phase` encoding and the centroid's seed table into their D logic.
+
+| `core_unit` alone | LUT4 | TRELLIS_FF | LSR nets | clk_core flip-flops without LSR |
+|---|---|---|---|---|
+| before | 2,400 | 2,739 | 21 | 1,503 |
+| after | 2,430 | 2,739 | 13 | 16 |
+
+CCU2C (430), DP16KD (4), TRELLIS_DPR16X4 (5) and MULT18X18D (8) are
+unchanged. Placed alone:
+
+| Version | Grade 8, seeds 1, 2, 3, 4 | Grade 7, seed 1 |
+|---|---|---|
+| before | 104.68, 103.06, 103.93, 109.30 | 92.69 |
+| after | 108.94, 106.30, 107.91, 107.14 | 94.90 |
+
+After the change the worst path of every run is the grid's `u_left` into a
+cell's hit flag. The strict lockstep bench against the previous core passes
+on seeds 1 to 6 (400 modules, cap 512, 5 resets), and it failed at once on a
+copy with two `r2_mode` encodings swapped. The `core` checks of
+`tests/run_all.py` pass. Out of context the die is nearly empty, so these
+runs cannot show the placement effect this change is for. Run 43 places it.
