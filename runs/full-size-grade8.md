@@ -1439,7 +1439,6 @@ in that register. Not tried. On grade 7 clk_eth misses at 121.85 MHz in the
 transmitter, whose logic spreads from (8,3) to (45,15) (6.91 of 8.21 ns in
 routing); the same control-port RTL met 125.52 to 146.46 MHz in runs 38 and 39.
 
-![Placement of the 12-core image of run 40, grade 8, seed 1](full-size-grade8-run40.png)
 
 ## Run 41: two reset flops per output link, and every grade-8 clock met
 
@@ -1497,6 +1496,81 @@ kept, because the later start fails the 177.4 M hits/s run
 With the two reset flops per link, link 1's second flop still sits 57
 columns from the link on grade 8 seed 2, but that hop now takes 3.04 ns and
 clk_ser meets on all four jobs.
+
+## Run 42: the registered done ready, the decoder's entry register and data clears, and the committed seed meets
+
+`make full CORES=12 SEEDS="1 2 3 4" FLOORPLAN=1` and `SPEED=7 SEEDS="1 2"` on
+commit `efcc323`. Against run 41 it has five changes, each aimed at a worst
+path of run 41 and each checked in simulation with a check seen to fail:
+
+| Commit | Change | Run 41 path it takes apart |
+|---|---|---|
+| `dcaf5c3` | each core's `core_done_ready` is a flop, set a cycle ahead | done handshake, grade 8 seed 1 and both grade-7 jobs (13.19 to 15.37 ns) |
+| `bb08ff2` | an entry register in front of the decoder's output buffer | decoder 0's merge into the output buffer, grade 8 seeds 3 and 4 (13.19, 13.98 ns) |
+| `e6b4da6` | the slice works out a header's block count on entry | slice head into the dispatch fit compares (12.05 ns on grade 8, 14.38 ns on grade 7) |
+| `516f271` | the cores' slot-free flags registered before the control port's count | core reset copy into the free-slot count (12.04 ns) |
+| `efcc323` | the decoder's read-ahead and output data registers take a clear | decoder 0's stray data flops |
+
+The last change comes from a count of stray cells, cells placed 20 or more
+tiles from every cell they share a net of at most 12 loads with. In run 41
+there were 277 to 407 per job, and decoder 0 had the most (96 to 158), all of
+them data registers of its read-ahead queues and output buffer. These had no
+LSR net, unlike most of the decoder's flip-flops, and every flip-flop of a
+logic tile shares one. In run 42 decoder 0 has 13 on grade 8 seed 4 and 33 on
+grade 7 seed 2, and its output is no longer the worst path of any job.
+
+All six jobs routed (router1 5,876 to 8,711 s on grade 8) with 12 of 12
+buffers on a global network and no hold violation, at 84 % of the logic
+cells (70,422), 95 block RAMs and 96 multipliers.
+
+| Clock | Target | Grade 8, seeds 1, 2, 3, 4 |
+|---|---|---|
+| clk_core | 80 MHz | 83.79, 74.14 fails, 84.50, 76.01 fails |
+| clk_out | 100 MHz | 114.74, 121.26, 127.86, 130.33 |
+| clk_eth | 125 MHz | 143.39, 154.11, 150.94, 161.97 |
+| clk_ser | 200 MHz | 289.35, 272.48, 268.02, 238.38 |
+| clk_rx0 to clk_rx3 | 100 MHz | 130.51 to 172.09 |
+| eth_rx_clock | 125 MHz | 284.50 to 315.86 |
+
+Grade 8 seeds 1 and 3 meet every clock with no hold violation, so the
+committed seed and one other meet. Seed 1 passes all 86 crossing groups and
+packs its bitstream in `make full`. For seed 3 the crossing report and the
+bitstream were run by hand with the commands of `flow/full_run.py`: 86 groups
+pass and the bitstream packs. Seeds 2 and 4 miss the core clock. Their worst
+paths are a decoder's input and output placed apart from the decoder: on seed
+2 link 1's crossing FIFO output register at (80, 16) drives decoder 1's input
+logic at (16, 89) (6.35 ns of routing, 13.49 ns in all), and on seed 4
+decoder 1's reset copy at (79, 65) and its output stage, split between
+columns 16 and 79, give 13.16 ns. The worst paths of the two seeds that meet
+are decoder 0's drain sequencer into its `header_sent` reset (11.94 ns,
+seed 1) and decoder 2's take into link 2's crossing FIFO read address
+(11.83 ns, seed 3):
+
+```
+  clk-to-q  0.40   0.40 Source decoder[0].u_hit_decoder.pair[0].store.fifo_issuing_TRELLIS_FF_Q.Q
+   routing  1.60   6.33 Net decoder[0].u_hit_decoder.output_stage.entry_valid_LUT4_C_1_Z[3] (22,32) -> (17,52)
+   routing  2.17  11.65 Net decoder[0].u_hit_decoder.header_sent_TRELLIS_FF_Q_LSR (34,53) -> (34,89)
+     setup  0.29  11.94 Source decoder[0].u_hit_decoder.header_sent_TRELLIS_FF_Q.LSR
+2.48 ns logic, 9.45 ns routing
+```
+
+![Placement of the 12-core image of run 42, grade 8, seed 1](full-size-grade8-run42.png)
+
+On grade 7 neither seed meets. The core clock reaches 73.38 and 72.27 MHz,
+the best grade-7 figures so far (69.03 in run 40), but seed 1 also misses
+clk_out (94.17 MHz) and clk_ser (195.35 MHz), seed 2 misses clk_ser (146.48
+MHz), and seed 1's crossing report fails one group. All three output-side
+misses are flip-flops of one output link placed on the far side of the die:
+seed 1's phase FIFO write-reset synchronizer of link 1 sits at (18, 74) and
+drives link 1's serializer at (102, 74) (4.33 ns of routing against 5 ns, and
+its crossing group's 7.66 ns against 5 ns), the out reset at (17, 9) reaches
+link 1's full flag through 9.74 ns of routing, and seed 2's link 0
+`link_reset_early` sits at (75, 7) with 6.37 ns to its second flop at
+(22, 75). eth (128.12, 135.92 MHz), rx (124.10 to 159.21 MHz) and the other
+crossing groups meet, and there is no hold violation. The worst grade-7 core
+paths are a core's load stage from a stray `last_origin_row` (seed 2, 13.84
+ns) and decoder 0's drain sequencer into its `trailer_done` reset (seed 1,
+13.63 ns).
 
 ## Not run or not met
 
