@@ -636,4 +636,7 @@ cell's hit flag. The strict lockstep bench against the previous core passes
 on seeds 1 to 6 (400 modules, cap 512, 5 resets), and it failed at once on a
 copy with two `r2_mode` encodings swapped. The `core` checks of
 `tests/run_all.py` pass. Out of context the die is nearly empty, so these
-runs cannot show the placement effect this change is for. Run 43 places it.
+runs cannot show the placement effect this change is for. Run 43
+(`runs/full-size-grade8.md`) places it. The change was taken off main again
+(commit `a927c09`) because run 43 had not finished routing its committed seed
+when main was last updated, while run 42 without it meets the release rule.

@@ -731,3 +731,21 @@ In both failing runs link 3 falls out of the skew limit once (event unit
 pulse 11). Its trailers from event 0xAD close with its error bit and 629
 words are missing. The seventh cycle was taken out again (commit `489524b`),
 so the pick path stays as it was.
+
+## Rerun on efcc323
+
+Commit `efcc323` is the RTL of run 42 (`runs/full-size-grade8.md`): the
+registered done ready, the decoder's output entry register and data clears,
+the slice's block count and the registered slot-free flags, without the
+seventh engine cycle. Both deciding spacings, `JOBS=3 sh tb/perf/run.sh 300
+mix` and the same with `9030`:
+
+| Figure | 10,000 ns | 9,030 ns |
+|---|---|---|
+| result | passes every check | passes every check |
+| last hit to last cluster word, largest | 8.22 us | 8.21 us |
+| crossing FIFO peak, links 0 to 3 | 80, 77, 98, 89 | 308, 375, 312, 210 |
+
+The two extra cycles in the decoder's output and the later commit cost
+0.02 us at the rated rate. A copy with every core data flop on the core
+reset (commit `a96e74b`) gave the same figures in both runs.
