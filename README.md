@@ -209,8 +209,10 @@ These are the known issues, each with its reason.
    engine cycle for the event table's pick was tried and not kept, because
    it fails the 177.4 M hits/s run (`runs/full-rate.md`, *An engine load
    cycle, not kept*). Giving every core data flop the core reset (commit
-   `a96e74b`) is placed in run 43 and kept off main until that run has
-   finished (`runs/full-size-grade8.md`, run 43).
+   `a96e74b`) was placed in run 43. Its grade 8 seeds 1 and 3 met every
+   clock (core 85.65 and 85.83 MHz), but seeds 2 and 4 and grade 7 had not
+   finished routing when main was last updated, so it is kept off main
+   (`runs/full-size-grade8.md`, run 43).
    The 12-core image packs at 84 % of the logic cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit

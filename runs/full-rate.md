@@ -746,6 +746,6 @@ mix` and the same with `9030`:
 | last hit to last cluster word, largest | 8.22 us | 8.21 us |
 | crossing FIFO peak, links 0 to 3 | 80, 77, 98, 89 | 308, 375, 312, 210 |
 
-The two extra cycles in the decoder's output and the later commit cost
-0.02 us at the rated rate. A copy with every core data flop on the core
+The largest latency at the rated rate is 0.02 us above that of `637d7ac`,
+which fits the decoder's extra output cycle. A copy with every core data flop on the core
 reset (commit `a96e74b`) gave the same figures in both runs.

@@ -1572,25 +1572,54 @@ paths are a core's load stage from a stray `last_origin_row` (seed 2, 13.84
 ns) and decoder 0's drain sequencer into its `trailer_done` reset (seed 1,
 13.63 ns).
 
+## Run 43: every core data flop on the core reset (not on main)
+
+`make full CORES=12 SEEDS="1 2 3 4" FLOORPLAN=1` and `SPEED=7 SEEDS="1 2"` on
+commit `a96e74b`: run 42's RTL with every clk_core data flip-flop of the core
+on the core reset, so that a core's flip-flops share one LSR net
+(`runs/core-ooc.md`, *Data flops on the core reset*). It started 50 minutes
+after run 42 and routed more slowly with twelve jobs on the machine. When
+main was last updated, grade 8 seeds 1 and 3 had routed (router1 11,428 and
+8,273 s) and seeds 2 and 4 and both grade-7 jobs were still routing, so the
+change was taken off main again (commit `a927c09`) and the figures below
+stand for `a96e74b` only.
+
+| Clock | Target | Grade 8, seeds 1, 3 |
+|---|---|---|
+| clk_core | 80 MHz | 85.65, 85.83 |
+| clk_out | 100 MHz | 132.61, 125.38 |
+| clk_eth | 125 MHz | 150.78, 142.88 |
+| clk_ser | 200 MHz | 246.12, 293.94 |
+| clk_rx0 to clk_rx3 | 100 MHz | 146.97 to 163.05 |
+| eth_rx_clock | 125 MHz | 277.78, 266.74 |
+
+Both have 12 of 12 buffers on a global network and no hold violation, at
+71,083 logic cells (85 %). Their crossing reports and bitstreams were run by
+hand with the commands of `flow/full_run.py`: 86 groups pass on each and
+both bitstreams pack. The worst core path of both is the control port's
+module-cycle statistic, from a core's reset copy through its done handshake
+and the top level's priority select of `done_cycles` into the port's input
+register (11.68 and 11.65 ns, 9.66 ns of routing). Seeds 2 and 4 and grade 7
+were not reported, so this run does not yet show the release rule.
+
 ## Not run or not met
 
-- The present RTL has routed at 12 cores only with a floorplan (runs 30 and
-  32 to 35), and its core clock reaches at best 73.32 MHz against 80 (run 33,
-  grade 8 seed 1). No 12-core job without that floorplan finished after
-  commit `e9b80b3` (runs 22 to 27). The routed images of runs 13 to 23 very
-  likely had clk_core, clk_eth, clk_out and clk_rx0 on fabric routing (run
-  24), so their clock figures, 76.91 MHz for the core clock of the full pool
-  (run 18) among them, do not stand for the design with a clock tree.
-- The core clock is not met at full pool size on either grade, and the
-  107 MHz aim is met by no top-level run. With the registered module ready
-  of commit `3505e98` one seed of grade 8 reaches 77.64 MHz (run 36), and
-  with every net between a core's engine and its unit starting at a flop
-  79.31 MHz (run 40, seed 3), where decoder 0's output path is the worst.
+- The release rule on grade 8 (every clock met on the committed seed and one
+  of three others) is met for the 12-core pool in run 42, seeds 1 and 3, on
+  the RTL of main. Seeds 2 and 4 miss the core clock (74.14 and 76.01 MHz),
+  and the committed seed has 0.57 ns of margin.
+- The 12-core image routes only with the floorplan (runs 30 and 32 to 43).
+  No 12-core job without it finished after commit `e9b80b3` (runs 22 to 27).
+  The routed images of runs 13 to 23 very likely had clk_core, clk_eth,
+  clk_out and clk_rx0 on fabric routing (run 24).
+- The 107 MHz aim for the core clock in context is met by no top-level run
+  (best 85.83 MHz, run 43 seed 3, not on main).
 - 24 cores do not fit (run 1).
-- On grade 7 the full pool routed in runs 32 to 35 and 37 to 40, with
-  clk_core at 54.43 to 69.03 MHz (69.03 in run 40). clk_eth missed at 113.35
-  to 121.39 MHz until the late reload decode, met at 125.52 to 146.46 MHz in
-  runs 37 to 39, and missed again at 121.85 MHz in run 40.
-- Seed 2 of each run has no crossing report or bitstream (`make full` runs
-  them on the committed seed only).
+- Grade 7 meets no job. The core clock reaches 73.38 MHz at best (run 42),
+  and in run 42 an output link's reset or phase FIFO synchronizer placed
+  across the die fails clk_ser on both seeds and clk_out and one crossing
+  group on seed 1.
+- Run 43 reports two grade-8 seeds of four and no grade-7 job.
+- Crossing reports and bitstreams of seeds other than the committed one were
+  run by hand, not by `make full`.
 - No routed run has been simulated at the netlist level.
