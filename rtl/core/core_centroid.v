@@ -115,19 +115,35 @@ module core_centroid (
     reg [15:0] row_sum1;
     reg [14:0] column_sum1;
     wire [3:0] count_field = (in_count > 8'd15) ? 4'd15 : in_count[3:0];
-    wire [31:0] word_in = (in_kind == KIND_SINGLE)
-                        ? {1'b0, in_split, 1'b1, in_origin_row[8:0], 4'd0, in_origin_column, 4'd0, 4'd1}
-                        : {1'b0, in_split, 1'b0, in_origin_row, in_origin_column, 7'd0, count_field};
+    // The two layouts are merged with gates rather than a select, because
+    // synthesis turns a select of constant bits into a reset net of its own.
+    wire        single_in = (in_kind == KIND_SINGLE);
+    wire [31:0] single_word = {1'b0, in_split, 1'b1, in_origin_row[8:0], 4'd0, in_origin_column, 4'd0, 4'd1};
+    wire [31:0] cluster_word = {1'b0, in_split, 1'b0, in_origin_row, in_origin_column, 7'd0, count_field};
+    wire [31:0] word_in = (single_word & {32{single_in}}) | (cluster_word & {32{!single_in}});
 
+    // Every stage takes the core reset, which nothing downstream needs, so that
+    // the data flops can share logic tiles with the valid flops.
     always @(posedge clk) begin
-        scale1 <= scale(in_weight);
-        weight1 <= in_weight;
-        row_sum1 <= in_row_sum;
-        column_sum1 <= in_column_sum;
-        row_low1 <= {in_row_sum[8:0], 5'd0} - {2'd0, in_weight};
-        column_low1 <= {in_column_sum[8:0], 5'd0} - {2'd0, in_weight};
-        divisor1 <= {in_weight, 1'b0};
-        word1 <= word_in;
+        if (rst) begin
+            scale1 <= 12'd0;
+            weight1 <= 12'd0;
+            row_sum1 <= 16'd0;
+            column_sum1 <= 15'd0;
+            row_low1 <= 14'd0;
+            column_low1 <= 14'd0;
+            divisor1 <= 13'd0;
+            word1 <= 32'd0;
+        end else begin
+            scale1 <= scale(in_weight);
+            weight1 <= in_weight;
+            row_sum1 <= in_row_sum;
+            column_sum1 <= in_column_sum;
+            row_low1 <= {in_row_sum[8:0], 5'd0} - {2'd0, in_weight};
+            column_low1 <= {in_column_sum[8:0], 5'd0} - {2'd0, in_weight};
+            divisor1 <= {in_weight, 1'b0};
+            word1 <= word_in;
+        end
     end
 
     // Stage 2 normalizes on three multipliers. Wn = W 2^s lies in 2,048 to
@@ -142,9 +158,15 @@ module core_centroid (
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
-        normal2 <= normal_product[11:0];
-        row_scaled2 <= row_scaled_product[16:0];
-        column_scaled2 <= column_scaled_product[16:0];
+        if (rst) begin
+            normal2 <= 12'd0;
+            row_scaled2 <= 17'd0;
+            column_scaled2 <= 17'd0;
+        end else begin
+            normal2 <= normal_product[11:0];
+            row_scaled2 <= row_scaled_product[16:0];
+            column_scaled2 <= column_scaled_product[16:0];
+        end
     end
 
     // Stage 3 looks up the seed and forms the estimate operand
@@ -156,10 +178,17 @@ module core_centroid (
     wire [8:0] seed2 = seed(normal2[10:6]);
 
     always @(posedge clk) begin
-        seed3 <= seed2;
-        product3 <= normal2 * seed2;
-        row_estimate3 <= {row_scaled2, 1'b0} + {10'd0, normal2[11:4]};
-        column_estimate3 <= {column_scaled2, 1'b0} + {10'd0, normal2[11:4]};
+        if (rst) begin
+            seed3 <= 9'd0;
+            product3 <= 21'd0;
+            row_estimate3 <= 18'd0;
+            column_estimate3 <= 18'd0;
+        end else begin
+            seed3 <= seed2;
+            product3 <= normal2 * seed2;
+            row_estimate3 <= {row_scaled2, 1'b0} + {10'd0, normal2[11:4]};
+            column_estimate3 <= {column_scaled2, 1'b0} + {10'd0, normal2[11:4]};
+        end
     end
 
     // stage 4: Newton step, 1/W near 2^28 / W
@@ -172,9 +201,15 @@ module core_centroid (
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
-        reciprocal4 <= refined3[26:9];
-        row_estimate4 <= row_estimate3;
-        column_estimate4 <= column_estimate3;
+        if (rst) begin
+            reciprocal4 <= 18'd0;
+            row_estimate4 <= 18'd0;
+            column_estimate4 <= 18'd0;
+        end else begin
+            reciprocal4 <= refined3[26:9];
+            row_estimate4 <= row_estimate3;
+            column_estimate4 <= column_estimate3;
+        end
     end
 
     // stages 5 and 6, the estimate and then the estimate times 2W on the same two multipliers
@@ -191,10 +226,17 @@ module core_centroid (
     reg  [8:0]  column_quotient6;
 
     always @(posedge clk) begin
-        row_product <= row_factor_a * row_factor_b;
-        column_product <= column_factor_a * column_factor_b;
-        row_quotient6 <= row_product[33:25];
-        column_quotient6 <= column_product[33:25];
+        if (rst) begin
+            row_product <= 36'd0;
+            column_product <= 36'd0;
+            row_quotient6 <= 9'd0;
+            column_quotient6 <= 9'd0;
+        end else begin
+            row_product <= row_factor_a * row_factor_b;
+            column_product <= column_factor_a * column_factor_b;
+            row_quotient6 <= row_product[33:25];
+            column_quotient6 <= column_product[33:25];
+        end
     end
 
     // Stage 7 corrects the estimate. X - D - q0 D lies in -D to D - 1, inside
@@ -209,10 +251,17 @@ module core_centroid (
     reg         column_low7;
 
     always @(posedge clk) begin
-        row_quotient7 <= row_quotient6;
-        column_quotient7 <= column_quotient6;
-        row_low7 <= !row_rest[13];
-        column_low7 <= !column_rest[13];
+        if (rst) begin
+            row_quotient7 <= 9'd0;
+            column_quotient7 <= 9'd0;
+            row_low7 <= 1'b0;
+            column_low7 <= 1'b0;
+        end else begin
+            row_quotient7 <= row_quotient6;
+            column_quotient7 <= column_quotient6;
+            row_low7 <= !row_rest[13];
+            column_low7 <= !column_rest[13];
+        end
     end
 
     // Stage 8 adds the correction as the carry in and places the centroid in
@@ -227,26 +276,37 @@ module core_centroid (
     always @(posedge clk) begin
         if (rst) begin
             valid <= {STAGES{1'b0}};
+            cluster <= {STAGES{1'b0}};
+            single <= {STAGES{1'b0}};
+            word_line <= {6*32{1'b0}};
+            divisor_line <= {4*13{1'b0}};
+            row_low_line <= {5*14{1'b0}};
+            column_low_line <= {5*14{1'b0}};
         end else begin
             valid <= {valid[STAGES-2:0], in_valid};
+            cluster <= {cluster[STAGES-2:0], in_kind == KIND_CLUSTER};
+            single <= {single[STAGES-2:0], in_kind == KIND_SINGLE};
+            word_line <= {word_line[5*32-1:0], word1};
+            divisor_line <= {divisor_line[3*13-1:0], divisor1};
+            row_low_line <= {row_low_line[4*14-1:0], row_low1};
+            column_low_line <= {column_low_line[4*14-1:0], column_low1};
         end
-        cluster <= {cluster[STAGES-2:0], in_kind == KIND_CLUSTER};
-        single <= {single[STAGES-2:0], in_kind == KIND_SINGLE};
-        word_line <= {word_line[5*32-1:0], word1};
-        divisor_line <= {divisor_line[3*13-1:0], divisor1};
-        row_low_line <= {row_low_line[4*14-1:0], row_low1};
-        column_low_line <= {column_low_line[4*14-1:0], column_low1};
     end
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             out_valid <= 1'b0;
-        else
+            out_end <= 1'b0;
+            out_word <= 32'd0;
+        end else begin
             out_valid <= valid[STAGES-2];
-        out_end <= !cluster[STAGES-2] && !single[STAGES-2];
-        out_word <= word7;
-        if (cluster[STAGES-2])
-            out_word[28:4] <= {row16[12:0], column16};
+            out_end <= !cluster[STAGES-2] && !single[STAGES-2];
+            out_word <= word7;
+            // bits 7..4 of word7 are zero in every layout
+            out_word[7:4] <= column16[3:0] & {4{cluster[STAGES-2]}};
+            if (cluster[STAGES-2])
+                out_word[28:8] <= {row16[12:0], column16[11:4]};
+        end
     end
 
 `ifndef SYNTHESIS

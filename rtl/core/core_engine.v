@@ -249,17 +249,26 @@ module core_engine #(
     // compare rather than a bit of a shift, because synthesis turns the shift
     // into a synchronous reset of each flop, each on a net of its own, and a
     // logic tile has one reset net for all its flops.
+    //
+    // For the same reason the data flops of the load and readout pipelines take
+    // the core reset, although nothing reads them before they are written. A
+    // flop without it cannot share a tile with the engine's control flops, and
+    // in the full image the placer put such flops tens of tiles away.
     integer hot;
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             load_write <= 1'b0;
-        else
+            load_column_hot <= 8'd0;
+            load_row_pair <= 11'd0;
+            load_row_odd <= 1'b0;
+        end else begin
             load_write <= take_inside;
-        for (hot = 0; hot < 8; hot = hot + 1)
-            load_column_hot[hot] <= take_column == hot[2:0];
-        for (hot = 0; hot < 11; hot = hot + 1)
-            load_row_pair[hot] <= take_row[4:1] == hot[3:0];
-        load_row_odd <= take_row[0];
+            for (hot = 0; hot < 8; hot = hot + 1)
+                load_column_hot[hot] <= take_column == hot[2:0];
+            for (hot = 0; hot < 11; hot = hot + 1)
+                load_row_pair[hot] <= take_row[4:1] == hot[3:0];
+            load_row_odd <= take_row[0];
+        end
     end
 
     // rows -1 to 21, the reach of the right edge vector
@@ -304,20 +313,28 @@ module core_engine #(
         if (rst) begin
             lb_valid <= 1'b0;
             lc_valid <= 1'b0;
+            lb_hit <= 22'd0;
+            lb_from_spill <= 1'b0;
+            {lb_inside, lb_column, lb_row} <= 15'd0;
+            lc_hit <= 22'd0;
+            lc_inside <= 1'b0;
+            lc_occupied <= 1'b0;
+            lc_column <= 4'd0;
+            lc_row <= 10'd0;
         end else begin
             lb_valid <= take_left || take_spill || take_input;
             lc_valid <= lb_valid;
+            lb_hit <= take_head;
+            lb_from_spill <= take_spill;
+            {lb_inside, lb_column, lb_row} <= take_place;
+            lc_hit <= {lb_hit[21] | (lb_from_spill & mark_lookup(lb_hit[8:0], lb_hit[12:9], last_origin_row,
+                                                                 last_origin_column, last_marks)),
+                       lb_hit[20:0]};
+            lc_inside <= lb_inside;
+            lc_occupied <= occupied;
+            lc_column <= lb_column;
+            lc_row <= lb_row;
         end
-        lb_hit <= take_head;
-        lb_from_spill <= take_spill;
-        {lb_inside, lb_column, lb_row} <= take_place;
-        lc_hit <= {lb_hit[21] | (lb_from_spill & mark_lookup(lb_hit[8:0], lb_hit[12:9], last_origin_row,
-                                                             last_origin_column, last_marks)),
-                   lb_hit[20:0]};
-        lc_inside <= lb_inside;
-        lc_occupied <= occupied;
-        lc_column <= lb_column;
-        lc_row <= lb_row;
     end
 
     // ---------------------------------------------------------------
@@ -400,7 +417,10 @@ module core_engine #(
             popped_left <= take_left;
             popped_spill <= take_spill;
         end
-        ring_forward_data <= ring_write_data;
+        if (rst)
+            ring_forward_data <= 22'd0;
+        else
+            ring_forward_data <= ring_write_data;
     end
 
     wire [21:0] ring_fill_data = ring_forward ? ring_forward_data : ring_read_data;
@@ -561,8 +581,13 @@ module core_engine #(
     end
 
     always @(posedge clk) begin
-        module_cycles <= {{(16-COUNT_BITS){1'b0}}, cycle_count};
-        module_cap <= preparing || (state == ST_FLUSH);
+        if (rst) begin
+            module_cycles <= 16'd0;
+            module_cap <= 1'b0;
+        end else begin
+            module_cycles <= {{(16-COUNT_BITS){1'b0}}, cycle_count};
+            module_cap <= preparing || (state == ST_FLUSH);
+        end
     end
 
     assign module_end = end_copy;
@@ -625,7 +650,10 @@ module core_engine #(
     end
 
     always @(posedge clk) begin
-        block_cap <= cap_due;
+        if (rst)
+            block_cap <= 1'b0;
+        else
+            block_cap <= cap_due;
     end
 
     // origin, marks and edge vectors
@@ -672,14 +700,22 @@ module core_engine #(
                 last_marks <= marks;
         end
 
-        if (state == ST_START1) begin
-            last_origin_row <= origin_row;
-            last_origin_column <= origin_column[3:0];
-        end
-        if (loading && first_load) begin
-            origin_row <= $signed({1'b0, first_row}) - 10'sd10;
-            origin_column <= {take_head[16:10], 1'b0};
-            guard_column <= {1'b0, take_head[16:10], 1'b0} + GUARD;
+        if (rst) begin
+            last_origin_row <= 10'sd0;
+            last_origin_column <= 4'd0;
+            origin_row <= 10'sd0;
+            origin_column <= 8'd0;
+            guard_column <= 9'd0;
+        end else begin
+            if (state == ST_START1) begin
+                last_origin_row <= origin_row;
+                last_origin_column <= origin_column[3:0];
+            end
+            if (loading && first_load) begin
+                origin_row <= $signed({1'b0, first_row}) - 10'sd10;
+                origin_column <= {take_head[16:10], 1'b0};
+                guard_column <= {1'b0, take_head[16:10], 1'b0} + GUARD;
+            end
         end
 
         if (rst || state == ST_START1) begin
@@ -780,6 +816,12 @@ module core_engine #(
 
     // R2
 
+    // The mode bits are formed as gates, not as a select of constants, which
+    // synthesis would turn into a reset net of their own.
+    wire mode_seed = (state == ST_SEED);
+    wire mode_other = (state == ST_READ) || picked_cluster;
+    wire mode_left = (state == ST_LEFT) || picked_none;
+
     always @(posedge clk) begin
         if (rst) begin
             r2_end <= 1'b0;
@@ -790,10 +832,13 @@ module core_engine #(
             r2_queue <= queue_item;
             r2_module_end <= end_marker;
         end
-        r2_source <= flush_source;
-        r2_mode <= (state == ST_SEED) ? MODE_SEED
-                 : (state == ST_READ || picked_cluster) ? MODE_OTHER
-                 : (state == ST_LEFT || picked_none) ? MODE_LEFT : MODE_FLUSH;
+        if (rst) begin
+            r2_source <= SRC_LEFT;
+            r2_mode <= MODE_SEED;
+        end else begin
+            r2_source <= flush_source;
+            r2_mode <= {!mode_seed && !mode_other, !mode_seed && (mode_other || !mode_left)};
+        end
     end
 
     // R3
@@ -825,13 +870,23 @@ module core_engine #(
             r3_queue <= r2_queue;
             r3_module_end <= r2_module_end;
         end
-        r3_source <= r2_source;
-        r3_mode <= r2_mode;
-        r3_column <= read_column;
-        r3_row <= read_row;
-        r3_abs_row <= r2_abs_row;
-        r3_abs_column <= origin_column + {5'd0, read_column};
-        r3_touch <= r2_seed_read && (read_touch != 39'd0);
+        if (rst) begin
+            r3_source <= SRC_LEFT;
+            r3_mode <= MODE_SEED;
+            r3_column <= 3'd0;
+            r3_row <= 5'd0;
+            r3_abs_row <= 10'd0;
+            r3_abs_column <= 8'd0;
+            r3_touch <= 1'b0;
+        end else begin
+            r3_source <= r2_source;
+            r3_mode <= r2_mode;
+            r3_column <= read_column;
+            r3_row <= read_row;
+            r3_abs_row <= r2_abs_row;
+            r3_abs_column <= origin_column + {5'd0, read_column};
+            r3_touch <= r2_seed_read && (read_touch != 39'd0);
+        end
     end
 
     assign left_write = r3_read && (r3_mode == MODE_LEFT);
@@ -869,12 +924,21 @@ module core_engine #(
             r4_end <= r3_end;
             r4_module_end <= r3_module_end;
         end
-        r4_weight <= {1'b0, tot_read[3:0]} + 5'd1;
-        r4_column <= r3_column;
-        r4_row <= r3_row;
-        r4_split <= r3_queue ? queue_mark : (tot_read[4] | r3_touch);
-        r4_place_row <= r3_queue ? {1'b0, queue_place[8:0]} : r3_abs_row;
-        r4_place_column <= r3_queue ? queue_place[16:9] : r3_abs_column;
+        if (rst) begin
+            r4_weight <= 5'd0;
+            r4_column <= 3'd0;
+            r4_row <= 5'd0;
+            r4_split <= 1'b0;
+            r4_place_row <= 10'd0;
+            r4_place_column <= 8'd0;
+        end else begin
+            r4_weight <= {1'b0, tot_read[3:0]} + 5'd1;
+            r4_column <= r3_column;
+            r4_row <= r3_row;
+            r4_split <= r3_queue ? queue_mark : (tot_read[4] | r3_touch);
+            r4_place_row <= {r3_abs_row[9] & !r3_queue, r3_queue ? queue_place[8:0] : r3_abs_row[8:0]};
+            r4_place_column <= r3_queue ? queue_place[16:9] : r3_abs_column;
+        end
     end
 
     // R5 and R6. One multiplier forms both weighted positions at once, w c in
@@ -902,12 +966,21 @@ module core_engine #(
             r5_end <= r4_end;
             r5_module_end <= r4_module_end;
         end
-        r5_weight <= r4_weight;
-        r5_column <= r4_column;
-        r5_row <= r4_row;
-        r5_split <= r4_split;
-        r5_place_row <= r4_place_row;
-        r5_place_column <= r4_place_column;
+        if (rst) begin
+            r5_weight <= 5'd0;
+            r5_column <= 3'd0;
+            r5_row <= 5'd0;
+            r5_split <= 1'b0;
+            r5_place_row <= 10'd0;
+            r5_place_column <= 8'd0;
+        end else begin
+            r5_weight <= r4_weight;
+            r5_column <= r4_column;
+            r5_row <= r4_row;
+            r5_split <= r4_split;
+            r5_place_row <= r4_place_row;
+            r5_place_column <= r4_place_column;
+        end
     end
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -937,12 +1010,21 @@ module core_engine #(
             r6_end <= r5_end;
             r6_module_end <= r5_module_end;
         end
-        r6_weight <= r5_weight;
-        r6_row_product <= r5_product[8:0];
-        r6_column_product <= r5_product[15:9];
-        r6_split <= r5_split;
-        r6_place_row <= r5_place_row;
-        r6_place_column <= r5_place_column;
+        if (rst) begin
+            r6_weight <= 5'd0;
+            r6_row_product <= 9'd0;
+            r6_column_product <= 7'd0;
+            r6_split <= 1'b0;
+            r6_place_row <= 10'd0;
+            r6_place_column <= 8'd0;
+        end else begin
+            r6_weight <= r5_weight;
+            r6_row_product <= r5_product[8:0];
+            r6_column_product <= r5_product[15:9];
+            r6_split <= r5_split;
+            r6_place_row <= r5_place_row;
+            r6_place_column <= r5_place_column;
+        end
     end
 
     // cluster sums
@@ -971,18 +1053,27 @@ module core_engine #(
 
     // records
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             record_valid <= 1'b0;
-        else
+            record_kind <= KIND_CLUSTER;
+            record_origin_row <= 10'd0;
+            record_origin_column <= 8'd0;
+            record_count <= 8'd0;
+            record_weight <= 12'd0;
+            record_row_sum <= 16'd0;
+            record_column_sum <= 15'd0;
+            record_split <= 1'b0;
+        end else begin
             record_valid <= r6_end || r6_single || r6_module_end;
-        record_kind <= r6_end ? KIND_CLUSTER : r6_single ? KIND_SINGLE : KIND_END;
-        record_origin_row <= r6_place_row;
-        record_origin_column <= r6_place_column;
-        record_count <= r6_single ? 8'd1 : sum_count;
-        record_weight <= sum_weight;
-        record_row_sum <= sum_row;
-        record_column_sum <= sum_column;
-        record_split <= r6_single ? r6_split : sum_split;
+            record_kind <= r6_end ? KIND_CLUSTER : r6_single ? KIND_SINGLE : KIND_END;
+            record_origin_row <= r6_place_row;
+            record_origin_column <= r6_place_column;
+            record_count <= {sum_count[7:1] & {7{!r6_single}}, sum_count[0] | r6_single};
+            record_weight <= sum_weight;
+            record_row_sum <= sum_row;
+            record_column_sum <= sum_column;
+            record_split <= r6_single ? r6_split : sum_split;
+        end
     end
 
 `ifndef SYNTHESIS

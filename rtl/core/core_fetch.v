@@ -24,9 +24,14 @@ module core_fetch #(
             count <= count - {1'b0, pop} + {1'b0, fill};
     end
 
-    // each slot takes its neighbor on a pop and the fill where the queue ends
+    // Each slot takes its neighbor on a pop and the fill where the queue ends.
+    // The slots are reset only so that they can share logic tiles with count.
     always @(posedge clk) begin
-        if (pop) begin
+        if (rst) begin
+            entry0 <= {WIDTH{1'b0}};
+            entry1 <= {WIDTH{1'b0}};
+            entry2 <= {WIDTH{1'b0}};
+        end else if (pop) begin
             entry0 <= (count >= 2'd2) ? entry1 : fill_data;
             entry1 <= (count == 2'd3) ? entry2 : fill_data;
             entry2 <= fill_data;

@@ -442,8 +442,12 @@ module core_grid (
         end
     endgenerate
 
+    // reset only to share tiles with the other grid flops
     always @(posedge clk) begin
-        column_reached <= borrow_at_column;
+        if (rst)
+            column_reached <= {(COLUMNS-1){1'b0}};
+        else
+            column_reached <= borrow_at_column;
     end
 
     // encode of the cell read, the row from the read marks

@@ -27,6 +27,11 @@ module core_unit #(
     // ---------------------------------------------------------------
     // input slots
 
+    // The slot and done-queue tables and the registered hit count take the
+    // core reset as well, only so that they can share logic tiles with the
+    // control flops. The slot RAM, the descriptor ring and the output RAM
+    // stay without one, because a reset would keep them out of RAM.
+
     reg  [1:0]  slot_used;
     reg  [1:0]  slot_ready;
     // Two-entry tables are kept in flops, which are cheaper to read than a
@@ -84,6 +89,10 @@ module core_unit #(
             write_hits <= 9'd0;
             write_index <= 8'd0;
             desc_write <= 2'd0;
+            slot_hits[0] <= 9'd0;
+            slot_hits[1] <= 9'd0;
+            slot_desc1[0] <= 32'd0;
+            slot_desc1[1] <= 32'd0;
         end else begin
             case (write_phase)
                 WRITE_IDLE:
@@ -195,8 +204,12 @@ module core_unit #(
     reg  [8:0] module_hits;
     reg        module_slot;
 
-    always @(posedge clk_core)
-        module_hits <= start_hits_next;
+    always @(posedge clk_core) begin
+        if (rst_core)
+            module_hits <= 9'd0;
+        else
+            module_hits <= start_hits_next;
+    end
 
     (* keep *)
     always @(posedge clk_core) begin
@@ -313,6 +326,14 @@ module core_unit #(
             word_index <= 9'd0;
             word_split <= 1'b0;
             desc_done <= 2'd0;
+            entry_desc1[0] <= 32'd0;
+            entry_desc1[1] <= 32'd0;
+            entry_words[0] <= 9'd0;
+            entry_words[1] <= 9'd0;
+            entry_split <= 2'b00;
+            entry_cap <= 2'b00;
+            entry_cycles[0] <= 16'd0;
+            entry_cycles[1] <= 16'd0;
         end else begin
             queue_count <= queue_count + {1'b0, module_start} - {1'b0, handshake};
 
