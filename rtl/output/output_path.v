@@ -255,6 +255,26 @@ module output_path (
             reset_sync #(.STAGES(12)) u_link_ser_reset (
                 .clk(clk_ser), .arst(ser_request), .rst(link_ser_reset));
 
+`ifndef SYNTHESIS
+            // The link's resets against the shared ones they stand in for: the
+            // out copy equals out_reset at every out edge, and the ser copy is
+            // released on the edge after the stretched ser reset, as the two
+            // flops fed from it were.
+            reg ser_reset_late;
+
+            always @(posedge clk_ser) begin
+                ser_reset_late <= ser_reset;
+                if (!por && !link_ser_reset && ser_reset_late)
+                    $fatal(1, "output link %0d: ser reset released before the stretched ser reset", link);
+                if (!por && link_ser_reset && !ser_reset_late && !ser_reset)
+                    $fatal(1, "output link %0d: ser reset held after the stretched ser reset", link);
+            end
+
+            always @(posedge clk_out)
+                if (!por && link_out_reset != out_reset)
+                    $fatal(1, "output link %0d: out reset differs from out_reset", link);
+`endif
+
             output_serializer u_serializer (
                 .por         (por),
                 .clk_out     (clk_out),
