@@ -1572,7 +1572,7 @@ paths are a core's load stage from a stray `last_origin_row` (seed 2, 13.84
 ns) and decoder 0's drain sequencer into its `trailer_done` reset (seed 1,
 13.63 ns).
 
-## Run 43: every core data flop on the core reset (not on main)
+## Run 43: every core data flop on the core reset
 
 `make full CORES=12 SEEDS="1 2 3 4" FLOORPLAN=1` and `SPEED=7 SEEDS="1 2"` on
 commit `a96e74b`: run 42's RTL with every clk_core data flip-flop of the core
@@ -1601,6 +1601,26 @@ module-cycle statistic, from a core's reset copy through its done handshake
 and the top level's priority select of `done_cycles` into the port's input
 register (11.68 and 11.65 ns, 9.66 ns of routing). Seeds 2 and 4 and grade 7
 were not reported, so this run does not yet show the release rule.
+
+Seed 4 had in fact finished routing (router1 12,712 s) before the jobs were
+stopped, only its crossing report and bitstream had not run. Both were run
+by hand afterwards: 86 groups pass and the bitstream packs. It meets every
+clock with 12 of 12 buffers on a global network and no hold violation.
+
+| Clock | Target | Grade 8, seed 4 |
+|---|---|---|
+| clk_core | 80 MHz | 87.97 |
+| clk_out | 100 MHz | 120.15 |
+| clk_eth | 125 MHz | 160.46 |
+| clk_ser | 200 MHz | 282.89 |
+| clk_rx0 to clk_rx3 | 100 MHz | 146.74 to 174.83 |
+| eth_rx_clock | 125 MHz | 268.60 |
+
+Its worst core path is again the module-cycle statistic (11.37 ns, 9.35 ns
+of routing). With seeds 1, 3 and 4 meeting, `a96e74b` meets the release
+rule on grade 8, and it went back on main (commit `f571379`). Seed 2 and
+both grade-7 jobs were restarted and then stopped again after about 25 minutes,
+in favour of run 44, which carries the same core change.
 
 ## Not run or not met
 
