@@ -10,6 +10,8 @@ FLOORPLAN ?= 0
 # ROUTER=router2 routes with nextpnr's second router on four threads, and
 # ROUTER=router2alt with its alternate congestion weights
 ROUTER ?= router1
+# REPORT=1 makes only the reports of the seeds already routed
+REPORT ?= 0
 
 .PHONY: test lint synth pack pnr full perf model cases constraints
 
@@ -31,7 +33,8 @@ pack: synth
 # full-size runs: every seed placed and routed side by side, then the reports
 full:
 	$(PYTHON) flow/full_run.py --speed $(SPEED) --seeds $(SEEDS) --cores $(CORES) \
-		--build build/full_c$(CORES) --router $(ROUTER) $(if $(filter 1,$(FLOORPLAN)),--floorplan)
+		--build build/full_c$(CORES) --router $(ROUTER) $(if $(filter 1,$(FLOORPLAN)),--floorplan) \
+		$(if $(filter 1,$(REPORT)),--report-only)
 
 # full-rate run of 300 events at the pins, in Verilator
 perf:

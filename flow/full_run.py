@@ -53,39 +53,44 @@ def main():
     parser.add_argument("--floorplan", action="store_true",
                         help="fix each core's multipliers and block RAMs in a rectangle of its own")
     parser.add_argument("--router", default="router1", choices=["router1", "router2", "router2alt"])
+    parser.add_argument("--report-only", action="store_true",
+                        help="skip synthesis and place and route, and report the seeds already routed")
     args = parser.parse_args()
     suffix = ("_floorplan" if args.floorplan else "") + ("_" + args.router if args.router != "router1" else "")
     options = (["--floorplan"] if args.floorplan else []) + ["--router", args.router]
     flow = [sys.executable, os.path.join(ROOT, "flow", "flow.py")]
 
-    synth = flow + ["synth", "--build", args.build] + (["--cores", str(args.cores)] if args.cores else [])
-    if subprocess.run(synth).returncode:
-        return 1
+    if not args.report_only:
+        synth = flow + ["synth", "--build", args.build] + (["--cores", str(args.cores)] if args.cores else [])
+        if subprocess.run(synth).returncode:
+            return 1
 
-    jobs = []
-    for index, seed in enumerate(args.seeds):
-        command = flow + ["pnr", "--build", args.build, "--speed", str(args.speed), "--seed", str(seed)] + options
-        if index == 0:
-            command.append("--placement-picture")
-        jobs.append((seed, subprocess.Popen(command)))
-    for seed, job in jobs:
-        job.wait()
+        jobs = []
+        for index, seed in enumerate(args.seeds):
+            command = flow + ["pnr", "--build", args.build, "--speed", str(args.speed), "--seed", str(seed)] + options
+            if index == 0:
+                command.append("--placement-picture")
+            jobs.append((seed, subprocess.Popen(command)))
+        for seed, job in jobs:
+            job.wait()
 
     summary = []
-    all_met = True
     committed = args.seeds[0]
+    passed = {}
     for seed in args.seeds:
         folder = os.path.join(args.build, "pnr", "grade%d_seed%d%s" % (args.speed, seed, suffix))
         result = parse_log(os.path.join(folder, "pnr.log"))
         met = result["finished"] and result["clocks"] and all(v[1] == "PASS" for v in result["clocks"].values()) \
             and result["hold"] == 0 and globals_complete(result)
-        all_met &= bool(met) if seed == committed else True
         summary.append("seed %d: %s" % (seed, "met" if met else "NOT met"))
         if not result["found"]:
             summary.append("  no log")
+            passed[seed] = False
             continue
         if not result["finished"]:
             summary.append("  routing did not finish")
+            passed[seed] = False
+            continue
         summary.append("  global buffers routed on a global: %d of %d%s" % (
             len(result["globals"]), result["utilisation"].get("DCCA", (0, 0))[0],
             "" if globals_complete(result) else ", NOT all"))
@@ -99,11 +104,18 @@ def main():
                 if used:
                     summary.append("  %-16s %6d / %6d" % (kind, used, total))
 
+        # crossings and bitstream of every routed seed
+        crossing = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "crossing_report.py"),
+                                   os.path.join(folder, "routed.json"), os.path.join(folder, "routed.sdf"), LPF,
+                                   "--out", os.path.join(folder, "crossings.md")], capture_output=True, text=True)
+        summary.append("  " + (crossing.stdout.strip().splitlines()[-1] if crossing.stdout.strip()
+                               else "crossings: no output"))
+        bit = subprocess.run(flow + ["bitstream", "--build", args.build, "--speed", str(args.speed),
+                                     "--seed", str(seed)] + options)
+        summary.append("  bitstream: %s" % ("packed" if bit.returncode == 0 else "FAILED"))
+        passed[seed] = bool(met) and crossing.returncode == 0 and bit.returncode == 0
+
     folder = os.path.join(args.build, "pnr", "grade%d_seed%d%s" % (args.speed, committed, suffix))
-    crossing = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "crossing_report.py"),
-                               os.path.join(folder, "routed.json"), os.path.join(folder, "routed.sdf"), LPF,
-                               "--out", os.path.join(folder, "crossings.md")], capture_output=True, text=True)
-    summary.append(crossing.stdout.strip().splitlines()[-1] if crossing.stdout.strip() else "crossings: no output")
     csv = os.path.join(folder, "placement.csv")
     if os.path.isfile(csv):
         subprocess.run([sys.executable, os.path.join(ROOT, "flow", "draw_placement.py"), csv,
@@ -111,14 +123,20 @@ def main():
         with open(os.path.join(folder, "core_spread.md"), "w") as out:
             spread = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "core_spread.py"), csv], stdout=out)
         summary.append("core spread: %s" % ("core_spread.md" if spread.returncode == 0 else "FAILED"))
-    bit = subprocess.run(flow + ["bitstream", "--build", args.build, "--speed", str(args.speed),
-                                 "--seed", str(committed)] + options)
-    summary.append("bitstream: %s" % ("packed" if bit.returncode == 0 else "FAILED"))
+
+    # release rule: the committed seed and at least one other, each with every
+    # clock and hold met, its crossings within their limits and its bitstream
+    others = [seed for seed in args.seeds if seed != committed and passed.get(seed)]
+    release = passed.get(committed, False) and bool(others)
+    summary.append("release rule (seed %d and one of %s): %s" % (
+        committed, ", ".join(str(seed) for seed in args.seeds if seed != committed) or "none",
+        "met, with seed%s %s" % ("s" if len(others) > 1 else "", ", ".join(map(str, others))) if release
+        else "NOT met"))
 
     text = "\n".join(summary) + "\n"
     open(os.path.join(args.build, "pnr", "summary_grade%d%s.txt" % (args.speed, suffix)), "w").write(text)
     print(text)
-    return 0 if all_met and crossing.returncode == 0 and bit.returncode == 0 else 1
+    return 0 if passed.get(committed, False) else 1
 
 
 if __name__ == "__main__":
