@@ -202,6 +202,33 @@ the pops (ten levels), and grade 7 seed 1 fell to 100.79 and 100.62 MHz in two
 forms of it, so it was dropped. The decoder has not been placed in the full
 image with these changes, and hold was not checked.
 
+## Clears as logic and the stage's own pop
+
+In run 42 of the full-size record the worst decoder paths on grade 7 were the
+finish logic into `trailer_done` and `header_sent` through a sync reset that
+synthesis had merged with `rst` (13.27 ns), and the output stage's reset copy
+into `tag1`'s enable through `pop` (13.61 ns). Commit `d5393a3` writes the
+four drain-state clears as data-input logic and takes the reset out of the
+output stage's own pop (`doc/decoder_rtl.rst`). The lockstep bench against
+commit `f571379`, which has the decoder of `efcc323`, passes on seeds 1 to 6
+with 300 events each, port by port in every cycle.
+
+Both were synthesized as above and placed with `--placer static` (before:
+`efcc323`, after: `dc6c475`).
+
+| Run | Before | After |
+|---|---|---|
+| grade 8, seeds 1 to 4 | 121.73, 136.26, 130.06, 127.40 MHz | 125.47, 134.21, 129.13, 125.75 MHz |
+| grade 7, seeds 1 to 4 | 110.55, 106.80, 111.15, 112.26 MHz | 114.21, 112.54, 114.53, 111.73 MHz |
+| LUT4 | 1,089 | 1,074 |
+| CCU2C | 110 | 106 |
+
+Grade 8 is unchanged within the spread of the seeds. On grade 7 every seed
+now passes 107 MHz, and the lowest rises from 106.80 to 111.73 MHz. The worst
+path of grade 7 seeds 1 and 2 is now a read-ahead queue's index through the
+head merge into the other queue's fill enable (8.76 and 8.89 ns, about 6 ns
+of routing).
+
 ## Buffer count
 
 The first version had two module buffers. A throwaway testbench, which is not
