@@ -1,9 +1,11 @@
 #!/bin/sh
 # Top-level case on the synthesized netlist: sh tb/netlist/run_smoke.sh [top case]
+# CORES sets the pool of the netlist (2 unless given).
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 case_name=${1:-smoke}
+cores=${CORES:-2}
 build=${BUILD_DIR:-$root/build/netlist}
 mkdir -p "$build"
 
@@ -14,9 +16,10 @@ done
 rtl=$(sed -e 's#//.*##' flow/rtl.f | grep -v '^[[:space:]]*$' | tr '\n' ' ')
 [ -n "$rtl" ] || { echo "FAIL netlist $case_name: flow/rtl.f lists no sources"; exit 1; }
 
-# Synthesis as in the flow with a pool of two cores. clock_reset keeps its
-# own level, because the testbench reaches its por and soft_reset by name.
-script="read_verilog -sv $rtl; chparam -set CORES 2 schedule_clust_top; setattr -mod -set keep_hierarchy 1 clock_reset; synth_ecp5 -nowidelut -top schedule_clust_top; delete t:\$scopeinfo; tee -q -o $build/stat.txt stat; write_verilog -noattr $build/netlist.v"
+# Synthesis as in the flow, with a pool of two cores unless CORES says
+# otherwise. clock_reset keeps its own level, because the testbench reaches
+# its por and soft_reset by name.
+script="read_verilog -sv $rtl; chparam -set CORES $cores schedule_clust_top; setattr -mod -set keep_hierarchy 1 clock_reset; synth_ecp5 -nowidelut -top schedule_clust_top; delete t:\$scopeinfo; tee -q -o $build/stat.txt stat; write_verilog -noattr $build/netlist.v"
 stamp=$( (echo "$script"; yosys -V; cat $rtl) | sha256sum | cut -d' ' -f1)
 if [ -f "$build/netlist.v" ] && [ "$(cat "$build/netlist.stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "netlist is up to date"
