@@ -437,3 +437,20 @@ With the entry register moving into a full buffer, seed 1 fails at item 3 in
 cycle 406. With a withdraw that ignores the entry register's tag, seed 1
 fails at item 2,272 in cycle 14,782 and seed 2 at item 1,012 in cycle
 5,286.
+
+``formal/equiv.sh`` proves a rewrite that should change no register, rather
+than sampling it. It flattens the decoder in the tree and the decoder of a
+git revision, matches registers and wires by name, and runs yosys's
+``equiv_simple`` and ``equiv_induct`` until every match is proven.
+``UNMATCHED`` names internal wires that are meant to differ. The clears as
+logic and the output stage's pop without the reset prove equal to the
+decoder of ``efcc323`` (2,283 cells), with ``pop``, ``removed`` and ``slot``
+of the output stage left unmatched, since they differ only in reset cycles.
+Against ``2feec28``, which has no entry register, 328 cells stay unproven
+and the script fails.
+
+.. code-block:: sh
+
+   UNMATCHED="output_stage.pop output_stage.removed output_stage.slot" \
+     sh formal/equiv.sh efcc323 hit_decoder rtl/decoder/hit_decoder_prefetch.v \
+     rtl/decoder/hit_decoder_buffer.v rtl/decoder/hit_decoder_output.v rtl/decoder/hit_decoder.v
