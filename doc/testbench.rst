@@ -1467,7 +1467,7 @@ Netlist smoke
 ~~~~~~~~~~~~~
 
 ``tb/netlist/run_smoke.sh`` synthesizes the top level with a pool of two
-cores by the script of ``flow/flow.py synth --cores 2``, with two additions:
+cores (``CORES`` sets another) by the script of ``flow/flow.py synth --cores 2``, with two additions:
 ``clock_reset`` keeps its own level, because the bench forces
 ``dut.u_clock_reset.soft_reset`` and watches ``dut.u_clock_reset.por`` and
 ``dut.u_clock_reset.rst_eth`` by name, and the ``$scopeinfo`` cells are deleted before ``write_verilog
@@ -1528,6 +1528,17 @@ words and the checker fails, and the netlist captures exactly the same words
 at the same times (1,007 and 119), so such a case says nothing about the
 netlist. The RTL run with ``SYNTHESIS`` defined, which takes the hand-placed
 carry chains and flop copies of ``core_grid.v``, gives the same words again.
+
+``CORES=12`` synthesizes the netlist with the pool of the routed images.
+On commit ``69f66f6`` (the RTL of run 44) that netlist has 51,278 LUT4, 50,275
+flip-flops, 95 block RAMs and 96 multipliers, and it passes ``smoke`` with 60
+and 51 words captured and 24 modules matched. Synthesis and the Verilator
+build took about 28 minutes, so the 12-core run is not part of
+``make netlist-smoke``, which stays at two cores.
+
+.. code-block:: sh
+
+   CORES=12 BUILD_DIR=build/netlist12 sh tb/netlist/run_smoke.sh
 
 With the inverted clock enable of ``TRELLIS_FF`` modeled as a plain one, the
 netlist run never left power-on reset, because the settle counter of
