@@ -97,7 +97,7 @@ and `efcc323` (the RTL of main).
 | Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s; both spacings rerun with the same figures on commit `3f70057`, and on `637d7ac`, which frees a slot a cycle later, with the largest latency 8.20 us at the rated rate and a crossing FIFO peak of 423 of 512 at 177.4 M hits/s, and on `efcc323` (the RTL of main) with 8.22 us and a peak of 375 | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b`, *Rerun on 3f70057*, *Rerun on 637d7ac* and *Rerun on efcc323* |
 | Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
 | Line coverage | 97.4 % of RTL lines (3,929 of 4,035) over the 42 top cases (bar 90 %) | `make coverage` on commit `104e53b`, `doc/testbench.rst` |
-| Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models | `make netlist-smoke` on commit `094fd2c`, `doc/testbench.rst` |
+| Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models, and on the 12-core netlist (run by hand, 28 minutes) | `make netlist-smoke` on commit `094fd2c`; `CORES=12 tb/netlist/run_smoke.sh` on commit `69f66f6`; `doc/testbench.rst` |
 
 ### Open
 
@@ -209,10 +209,12 @@ These are the known issues, each with its reason.
    engine cycle for the event table's pick was tried and not kept, because
    it fails the 177.4 M hits/s run (`runs/full-rate.md`, *An engine load
    cycle, not kept*). Giving every core data flop the core reset (commit
-   `a96e74b`) was placed in run 43. Its grade 8 seeds 1 and 3 met every
-   clock (core 85.65 and 85.83 MHz), but seeds 2 and 4 and grade 7 had not
-   finished routing when main was last updated, so it is kept off main
-   (`runs/full-size-grade8.md`, run 43).
+   `a96e74b`) was placed in run 43. Its grade 8 seeds 1, 3 and 4 meet every
+   clock (core 85.65, 85.83 and 87.97 MHz, the best figures so far), with
+   crossings passing and bitstreams packed, so it meets the release rule and
+   is on main again (commit `f571379`). In all three the worst core path is
+   the control port's module-cycle statistic, which now passes a register
+   beside each core and one per band of four (commit `3309a9a`).
    The 12-core image packs at 84 % of the logic cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
@@ -329,7 +331,8 @@ These are the known issues, each with its reason.
     its header arrives before another link opens the second. A lost trailer
     word flags its event although its hits are whole. Only a slip of exactly
     one bit time can be predicted by the model. The netlist smoke test covers
-    only a 2-core pool and the `smoke` case. The perf bench's stall monitor
+    only the `smoke` case, in CI with a 2-core pool; the 12-core netlist was
+    run once by hand. The perf bench's stall monitor
     (`MONITOR=1`) reads internal names and is not built by default. In the
     full-rate run the merger's command FIFOs now reach 16 of their 16 entries
     (no write is offered while full), against 5 in `runs/full-rate.md` on an
