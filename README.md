@@ -58,9 +58,9 @@ Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
 `460855c` (the RTL of main is that of `efcc323`): 85 passed, 0 failed, 1
 known miss (`hand_clock_pause`), in 412 s. The routed figures of runs 29, 30 and 32 to
-42 come from commits `628aad0`, `c6ef810`, `77ab2f8`, `3ee13ee`, `e948e9f`,
-`37be785`, `3505e98`, `9d3cd54`, `5356502`, `68ee786`, `637d7ac`, `2feec28`
-and `efcc323` (the RTL of main).
+43 come from commits `628aad0`, `c6ef810`, `77ab2f8`, `3ee13ee`, `e948e9f`,
+`37be785`, `3505e98`, `9d3cd54`, `5356502`, `68ee786`, `637d7ac`, `2feec28`,
+`efcc323` and `a96e74b`.
 
 ### Met
 
@@ -76,7 +76,8 @@ and `efcc323` (the RTL of main).
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
 | Routed top level with 2 cores, grade 7 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
-| 12-core image routed, grade 8, every clock met on the committed seed and one other | run 42, seeds 1 and 3 of 4: every clock on a global network and met, no hold violation: core 83.79 and 84.50 MHz (80), out 114.74 and 127.86 (100), eth 143.39 and 150.94 (125), ser 289.35 and 268.02 (200), rx 149.05 to 167.28 (100), eth_rx_clock 311.82 and 315.86 (125); 86 crossing groups pass on both; both bitstreams pack. Seeds 2 and 4 miss the core clock (74.14 and 76.01 MHz, item 3). This is the release rule for the 12-core pool, not for the 24-core product (item 2) | `runs/full-size-grade8.md`, run 42, commit `efcc323` (the RTL of main) |
+| 12-core image routed, grade 8, with every core data flop on the core reset | run 43, seeds 1, 3 and 4 (seed 2 stopped before routing finished): every clock on a global network and met, no hold violation: core 85.65, 85.83 and 87.97 MHz (80), out 132.61, 125.38 and 120.15 (100), eth 150.78, 142.88 and 160.46 (125), ser 246.12, 293.94 and 282.89 (200), rx 146.74 to 174.83 (100); 86 crossing groups pass on each (run by hand); all three bitstreams pack. This meets the release rule for the 12-core pool | `runs/full-size-grade8.md`, run 43, commit `a96e74b` (on main again as `f571379`) |
+| 12-core image routed, grade 8, every clock met on the committed seed and one other | run 42, seeds 1 and 3 of 4: every clock on a global network and met, no hold violation: core 83.79 and 84.50 MHz (80), out 114.74 and 127.86 (100), eth 143.39 and 150.94 (125), ser 289.35 and 268.02 (200), rx 149.05 to 167.28 (100), eth_rx_clock 311.82 and 315.86 (125); 86 crossing groups pass on both; both bitstreams pack. Seeds 2 and 4 miss the core clock (74.14 and 76.01 MHz, item 3). This is the release rule for the 12-core pool, not for the 24-core product (item 2) | `runs/full-size-grade8.md`, run 42, commit `efcc323` |
 | 12-core image routed, grade 8, every clock met on one seed | run 41, seed 2: every clock on a global network and met, no hold violation: core 83.04 MHz (80), out 133.62 (100), eth 164.96 (125), ser 267.74 (200), rx 146.58 to 172.35 (100), eth_rx_clock 272.48 (125); 86 crossing groups pass; bitstream packed. Seed 1, the committed seed, misses the core clock (75.83 MHz, item 3) | `runs/full-size-grade8.md`, run 41, commit `2feec28` |
 | 12-core image routed, grade 7, every clock but the core clock | run 41, seeds 1 and 2: every clock on a global network, no hold violation, eth 129.22 and 142.90 MHz, out 111.57 and 111.05, ser 276.55 and 279.41, rx 118.54 to 151.58 met; clk_core 67.20 and 65.04 not (item 5); seed 1's 86 crossing groups pass and its bitstream packs | run 41, commit `2feec28` |
 | 12-core image routed, grade 8, with every engine-unit net starting at a flop | run 40, seeds 1 to 3: every clock on a global network, no hold violation, out 127.24 to 133.49 MHz, eth 139.90 to 150.60, ser 250.94 to 289.10, rx 136.74 to 178.00 met; clk_core 73.05, 73.22 and 79.31 not, 79.31 the best 12-core figure (item 3); seed 1's 86 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 40, commit `637d7ac` |
@@ -94,7 +95,7 @@ and `efcc323` (the RTL of main).
 | Pins | every port with its pin and I/O standard, checked against the package database | `doc/pins.rst`, `flow/check_constraints.py` |
 | Event rules | checked with rumur before the RTL with the limits of 2 and the reference event; `dispatch.m` and `merger.m` brought to the RTL of commit `f95611e` and all four models rerun without an error, the slowest in 239 s, and `formal/mutants.py` catches each of its eight planted faults; the RTL follows `doc/events.rst`, including review rows A3 to A5, and passes 24 unit cases and the strict top-level cases of those rules | `runs/ordering-model.md`, *Rerun of the cycle models*, `tb/event/`, `doc/testbench.rst` |
 | Top-level cases at the pins | 51 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset, cluster spy and its switch between links, the lock offset, the error counters at non-zero counts, every counter and level at its pins, and the pool's fewest idle cores at a known count and after a reset | `make test` |
-| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s; both spacings rerun with the same figures on commit `3f70057`, and on `637d7ac`, which frees a slot a cycle later, with the largest latency 8.20 us at the rated rate and a crossing FIFO peak of 423 of 512 at 177.4 M hits/s, and on `efcc323` (the RTL of main) with 8.22 us and a peak of 375 | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b`, *Rerun on 3f70057*, *Rerun on 637d7ac* and *Rerun on efcc323* |
+| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s; both spacings rerun with the same figures on commit `3f70057`, and on `637d7ac`, which frees a slot a cycle later, with the largest latency 8.20 us at the rated rate and a crossing FIFO peak of 423 of 512 at 177.4 M hits/s, on `efcc323` with 8.22 us and a peak of 375, and on `90b6fc2` (the RTL of run 44) with the same figures | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b`, *Rerun on 3f70057*, *Rerun on 637d7ac*, *Rerun on efcc323* and *Rerun on 90b6fc2* |
 | Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
 | Line coverage | 97.4 % of RTL lines (3,929 of 4,035) over the 42 top cases (bar 90 %) | `make coverage` on commit `104e53b`, `doc/testbench.rst` |
 | Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models, and on the 12-core netlist (run by hand, 28 minutes) | `make netlist-smoke` on commit `094fd2c`; `CORES=12 tb/netlist/run_smoke.sh` on commit `69f66f6`; `doc/testbench.rst` |

@@ -749,3 +749,18 @@ mix` and the same with `9030`:
 The largest latency at the rated rate is 0.02 us above that of `637d7ac`,
 which fits the decoder's extra output cycle. A copy with every core data flop on the core
 reset (commit `a96e74b`) gave the same figures in both runs.
+
+## Rerun on 90b6fc2
+
+Commit `90b6fc2` is the RTL of run 44: every core data flop on the core
+reset, the decoder's clears as logic, the module-cycle statistic's registers
+and each output link's own reset synchronizers. The same two runs:
+
+| Figure | 10,000 ns | 9,030 ns |
+|---|---|---|
+| result | passes every check | passes every check |
+| last hit to last cluster word, largest | 8.22 us | 8.21 us |
+| crossing FIFO peak, links 0 to 3 | 80, 77, 98, 89 | 308, 375, 312, 210 |
+
+The figures are those of `efcc323`. T is 4.928 cycles per hit, equal to the
+model's for every module.
