@@ -229,6 +229,10 @@ path of grade 7 seeds 1 and 2 is now a read-ahead queue's index through the
 head merge into the other queue's fill enable (8.76 and 8.89 ns, about 6 ns
 of routing).
 
+The change was placed with the rest of run 44 and taken off main again with
+it, because that run's committed seed missed the core clock on a merger path
+(`runs/full-size-grade8.md`, run 44).
+
 ## Buffer count
 
 The first version had two module buffers. A throwaway testbench, which is not
