@@ -58,9 +58,9 @@ Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
 `460855c` (the RTL of main is that of `efcc323`): 85 passed, 0 failed, 1
 known miss (`hand_clock_pause`), in 412 s. The routed figures of runs 29, 30 and 32 to
-43 come from commits `628aad0`, `c6ef810`, `77ab2f8`, `3ee13ee`, `e948e9f`,
+45 come from commits `628aad0`, `c6ef810`, `77ab2f8`, `3ee13ee`, `e948e9f`,
 `37be785`, `3505e98`, `9d3cd54`, `5356502`, `68ee786`, `637d7ac`, `2feec28`,
-`efcc323` and `a96e74b`.
+`efcc323`, `a96e74b`, `90b6fc2` and `42f10b9`.
 
 ### Met
 
@@ -214,8 +214,16 @@ These are the known issues, each with its reason.
    clock (core 85.65, 85.83 and 87.97 MHz, the best figures so far), with
    crossings passing and bitstreams packed, so it meets the release rule and
    is on main again (commit `f571379`). In all three the worst core path is
-   the control port's module-cycle statistic, which now passes a register
-   beside each core and one per band of four (commit `3309a9a`).
+   the control port's module-cycle statistic. Run 44 (commit `90b6fc2`) puts
+   that statistic through a register beside each core and one per band of
+   four, writes the decoder's drain-state clears as logic and gives each
+   output link its own reset synchronizers. Seeds 2 and 4 then meet every
+   grade-8 clock (84.74 and 85.84 MHz) and pass their crossings and pack, but
+   the committed seed 1 misses at 78.83 MHz on a path inside the event
+   merger, from link 0's drop flag to link 1's `closed_ok` (12.69 ns, 10.31 ns
+   of routing across 58 columns of the bottom rows), the path noted in run
+   39. So the release rule is not met by run 44, and its three changes were
+   taken off main again (commit `a7a8436`). Main's RTL is that of run 43.
    The 12-core image packs at 84 % of the logic cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
@@ -246,7 +254,17 @@ These are the known issues, each with its reason.
    but one output link's reset or phase FIFO synchronizer is placed on the
    far side of the die: clk_ser misses on both seeds (195.35 and 146.48
    MHz), clk_out on seed 1 (94.17 MHz), and seed 1's crossing report fails
-   that group (7.66 ns against 5 ns). clk_ser missed in run 33 (126.89 MHz) because yosys had
+   that group (7.66 ns against 5 ns). In run 44 (not on main), with each
+   output link's own reset synchronizers, every grade-7 clock but the core
+   clock meets on all four seeds and all four crossing reports pass, while
+   the core clock reaches 61.02 to 76.06 MHz, limited by the event merger's
+   path of item 3 on three seeds and the dispatch bus into a core's
+   `module_ready` on the fourth. Run 45 (commit `42f10b9`, a branch off run
+   44 with three more cuts, grade 7 seeds 1 and 2) reaches 75.57 and 76.76
+   MHz, the best grade-7 core figure, both limited by the event table's pick
+   from a slice head. Seed 1 meets every other clock, but on seed 2 a link's
+   phase FIFO synchronizer was again placed across the die (clk_ser 164.47
+   MHz) and the eth transmitter spread (clk_eth 100.73 MHz). clk_ser missed in run 33 (126.89 MHz) because yosys had
    merged the two links' reset flops, and meets since they are kept apart
    (217.96 and 236.02 MHz). The 10-core image met every clock on grade 7 but the
    core clock without the floorplan (72.35 MHz), and the 2-core top level

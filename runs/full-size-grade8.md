@@ -1622,24 +1622,122 @@ rule on grade 8, and it went back on main (commit `f571379`). Seed 2 and
 both grade-7 jobs were restarted and then stopped again after about 25 minutes,
 in favour of run 44, which carries the same core change.
 
+## Run 44: the statistic's registers, the decoder clears and each output link's own resets (not kept)
+
+`make full CORES=12 SEEDS="1 2 3 4" FLOORPLAN=1` and `SPEED=7 SEEDS="1 2"`,
+then `SPEED=7 SEEDS="3 4"`, on commit `90b6fc2`: the RTL of run 43 with
+three changes, each aimed at a worst path of run 42 or 43.
+
+| Commit | Change | Path it takes apart |
+|---|---|---|
+| `d5393a3` | the decoder's drain-state clears as logic, and the output stage's pop without the reset | finish logic into `trailer_done` through a merged sync reset (13.27 ns) and the reset copy into `tag1`'s enable (13.61 ns), run 42 grade 7 seed 1 |
+| `3309a9a` | the module-cycle statistic passes a register beside each core and one per band of four | a core's reset copy through the done handshake into the control port, run 43 seeds 1, 3 and 4 (11.37 to 11.68 ns) and run 42 grade 7 (13.61, 13.78 ns) |
+| `90b6fc2` | each output link makes its out and ser resets from synchronizers of its own | the shared out reset and a link's ser reset flop placed across the die, run 42 grade 7 (clk_ser, clk_out and one crossing group) |
+
+The decoder change proves equal to the decoder of run 43 with
+`formal/equiv.sh` (`doc/decoder_rtl.rst`). The output links' resets have
+simulation checks against the shared resets, each seen to fail. `make test`
+passed (85 of 85) and the full-rate run passed at both spacings
+(`runs/full-rate.md`, *Rerun on 90b6fc2*).
+
+Before routing, the stray cells of the placement (20 tiles or more from
+every cell they share a net of at most 12 loads with) fell from 741 and 614
+in run 42 to 205 and 257 (grade 8 and grade 7, seed 1). Decoder 0 went from
+61 to 5 and core 0 from 118 to 22, mostly from run 43's core change.
+
+All eight jobs routed with 12 of 12 buffers on a global network and no hold
+violation (router1 7,214 to 12,348 s with ten jobs on the machine).
+
+| Clock | Target | Grade 8, seeds 1, 2, 3, 4 | Grade 7, seeds 1, 2, 3, 4 |
+|---|---|---|---|
+| clk_core | 80 MHz | 78.83 fails, 84.74, SEED3_CORE, 85.84 | 66.00, 72.43, 61.02, 76.06, all fail |
+| clk_out | 100 MHz | 127.45, 122.12, SEED3_OUT, 130.70 | 109.73, 108.83, 105.61, 105.17 |
+| clk_eth | 125 MHz | 149.30, 162.15, SEED3_ETH, 157.41 | 132.00, 138.87, 144.28, 134.61 |
+| clk_ser | 200 MHz | 299.22, 307.79, SEED3_SER, 306.56 | 257.67, 275.33, 262.26, 260.69 |
+| clk_rx0 to clk_rx3 | 100 MHz | 130.94 to 176.90 | 114.13 to 156.30 |
+| eth_rx_clock | 125 MHz | 285.39 to 310.17 | 247.95 to 292.65 |
+
+On grade 7 every clock but the core clock now meets on all four seeds, where
+clk_ser failed on both seeds of run 42, and the crossing reports of every
+grade-7 seed pass (86 groups). On these four seeds the output links' own
+resets did what they were for, but in run 45 a link's synchronizer was
+placed across the die again.
+
+On grade 8, seeds 2 and 4 meet every clock, pass their 86 crossing groups and
+pack. The committed seed 1 misses the core clock, so the release rule is not
+met. Its worst path, and that of seed 2 and of grade 7 seeds 1 to 3, is
+inside the event merger, from link 0's `dropping_r` to link 1's `closed_ok`
+or list-head enable, with the merger spread along the bottom rows from
+x 34 to x 100:
+
+```
+grade 8, seed 1
+  clk-to-q  0.40   0.40 Source u_event_unit.u_merger.dropping_r[0]_TRELLIS_FF_Q.Q
+   routing  2.75   3.15 Net u_event_unit.u_merger.dropping[0] (100,90) -> (42,89)
+   routing  2.05   8.56 Net ..._phase_TRELLIS_FF_Q_1_DI_LUT4_Z_C_LUT4_Z_D[3] (46,90) -> (89,90)
+   routing  1.63  12.39 Net ..._closed_ok_TRELLIS_FF_Q_1_DI_LUT4_Z_C[3] (64,91) -> (93,90)
+     setup  0.00  12.69 Source u_event_unit.u_merger.closed_ok_TRELLIS_FF_Q_1.DI
+2.38 ns logic, 10.31 ns routing
+grade 7, seed 3
+     setup  0.00  16.39 Source u_event_unit.u_merger.lhead[1]_TRELLIS_FF_Q_5.CE
+2.75 ns logic, 13.64 ns routing
+```
+
+The path is the one noted in run 39 and left there. The statistic's path,
+the worst of run 43, is gone, and with it the margin that hid this one. On
+grade 7 seed 4 the worst path is the dispatch bus into a core's
+`module_ready` (13.14 ns, 10.81 ns of routing).
+
+Because the committed seed misses, the three changes were taken off main
+again (commit `a7a8436`), which puts main back on the RTL of run 43, the last
+run that meets the release rule. They are the base for the next run,
+together with a fix of the merger path.
+
+## Run 45: three more cuts on top of run 44, grade 7 only (not on main)
+
+`make full CORES=12 SPEED=7 SEEDS="1 2" FLOORPLAN=1` on commit `42f10b9`, a
+branch off run 44's RTL with three more changes: the decoder's buffer flags
+cleared by logic (proved equal with `formal/equiv.sh`), returned blocks
+passing a register beside the dispatch (`dispatch.m` updated and passing,
+6,344,454 states in 142 s), and a slot's ready bit reaching the core's
+`module_ready` a cycle after it is set, so that the dispatch bus stays out of
+that flop's input (its check fails with the old formula). `make test` passed
+85 of 85, and the full-rate run passed at both spacings, at 9,030 ns with a
+crossing FIFO peak of 459 of 512 against 375.
+
+Seed 2 routed (router1 8,637 s): core 76.76 MHz, the best grade-7 core figure
+so far, but clk_ser 164.47 and clk_eth 100.73 MHz fail. The worst core path
+is the event table's pick from a slice head (13.03 ns, 10.90 ns of routing).
+clk_ser fails because link 1's phase FIFO synchronizer of the out reset was
+placed at (39, 35), 61 columns from the link, although its source is now the
+link's own out reset, so the output links' own resets do not keep every
+synchronizer at its link. clk_eth fails in the transmitter, spread from
+(7, 3) to (29, 24). Seed 1 (router1 8,955 s) meets every clock but the core
+clock (75.57 MHz), with clk_ser at 213.22 MHz, and its worst core path is the
+table's pick again (13.23 ns, 10.90 ns of routing). Both jobs have 12 of 12
+buffers on a global network and no hold violation. These changes are not on
+main. The table's pick is now the worst core path where the merger path is
+not, and neither has been cut.
+
 ## Not run or not met
 
 - The release rule on grade 8 (every clock met on the committed seed and one
-  of three others) is met for the 12-core pool in run 42, seeds 1 and 3, on
-  the RTL of main. Seeds 2 and 4 miss the core clock (74.14 and 76.01 MHz),
-  and the committed seed has 0.57 ns of margin.
+  of three others) is met for the 12-core pool in run 43, seeds 1, 3 and 4,
+  on the RTL of main (seed 2 did not finish routing), and in run 42 on the
+  RTL before it. Run 44 misses it on its committed seed (78.83 MHz).
+- Run 43's seed 2 and grade-7 jobs were not run to the end.
 - The 12-core image routes only with the floorplan (runs 30 and 32 to 43).
   No 12-core job without it finished after commit `e9b80b3` (runs 22 to 27).
   The routed images of runs 13 to 23 very likely had clk_core, clk_eth,
   clk_out and clk_rx0 on fabric routing (run 24).
 - The 107 MHz aim for the core clock in context is met by no top-level run
-  (best 85.83 MHz, run 43 seed 3, not on main).
+  (best 87.97 MHz, run 43 seed 4).
 - 24 cores do not fit (run 1).
-- Grade 7 meets no job. The core clock reaches 73.38 MHz at best (run 42),
-  and in run 42 an output link's reset or phase FIFO synchronizer placed
-  across the die fails clk_ser on both seeds and clk_out and one crossing
-  group on seed 1.
-- Run 43 reports two grade-8 seeds of four and no grade-7 job.
-- Crossing reports and bitstreams of seeds other than the committed one were
-  run by hand, not by `make full`.
+- Grade 7 meets no job. The core clock reaches 76.06 MHz at best (run 44
+  seed 4, not on main), limited by the merger path and the dispatch bus. Every
+  other grade-7 clock meets on all four seeds of run 44.
+- Until commit `37fdd11`, `make full` made the crossing report and bitstream
+  of the committed seed only, so those of other seeds in runs 42 to 44 were
+  run by hand with the commands of `flow/full_run.py` (for run 44 with its
+  `--report-only` mode).
 - No routed run has been simulated at the netlist level.
