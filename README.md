@@ -56,8 +56,8 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
-`460855c` (the RTL of main is that of `efcc323`): 85 passed, 0 failed, 1
-known miss (`hand_clock_pause`), in 412 s. The routed figures of runs 29, 30 and 32 to
+`4929cc0` (the RTL of main is that of `a96e74b`, run 43): 85 passed, 0
+failed, 1 known miss (`hand_clock_pause`), in about 440 s. The routed figures of runs 29, 30 and 32 to
 45 come from commits `628aad0`, `c6ef810`, `77ab2f8`, `3ee13ee`, `e948e9f`,
 `37be785`, `3505e98`, `9d3cd54`, `5356502`, `68ee786`, `637d7ac`, `2feec28`,
 `efcc323`, `a96e74b`, `90b6fc2` and `42f10b9`.
