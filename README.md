@@ -219,7 +219,7 @@ These are the known issues, each with its reason.
    four, writes the decoder's drain-state clears as logic and gives each
    output link its own reset synchronizers. Seeds 2 and 4 then meet every
    grade-8 clock (84.74 and 85.84 MHz) and pass their crossings and pack, but
-   the committed seed 1 misses at 78.83 MHz on a path inside the event
+   the committed seed 1 misses at 78.83 MHz (seed 3 at 76.55) on a path inside the event
    merger, from link 0's drop flag to link 1's `closed_ok` (12.69 ns, 10.31 ns
    of routing across 58 columns of the bottom rows), the path noted in run
    39. So the release rule is not met by run 44, and its three changes were

@@ -1646,14 +1646,14 @@ in run 42 to 205 and 257 (grade 8 and grade 7, seed 1). Decoder 0 went from
 61 to 5 and core 0 from 118 to 22, mostly from run 43's core change.
 
 All eight jobs routed with 12 of 12 buffers on a global network and no hold
-violation (router1 7,214 to 12,348 s with ten jobs on the machine).
+violation (router1 7,214 to 14,892 s with ten jobs on the machine).
 
 | Clock | Target | Grade 8, seeds 1, 2, 3, 4 | Grade 7, seeds 1, 2, 3, 4 |
 |---|---|---|---|
-| clk_core | 80 MHz | 78.83 fails, 84.74, SEED3_CORE, 85.84 | 66.00, 72.43, 61.02, 76.06, all fail |
-| clk_out | 100 MHz | 127.45, 122.12, SEED3_OUT, 130.70 | 109.73, 108.83, 105.61, 105.17 |
-| clk_eth | 125 MHz | 149.30, 162.15, SEED3_ETH, 157.41 | 132.00, 138.87, 144.28, 134.61 |
-| clk_ser | 200 MHz | 299.22, 307.79, SEED3_SER, 306.56 | 257.67, 275.33, 262.26, 260.69 |
+| clk_core | 80 MHz | 78.83 fails, 84.74, 76.55 fails, 85.84 | 66.00, 72.43, 61.02, 76.06, all fail |
+| clk_out | 100 MHz | 127.45, 122.12, 119.76, 130.70 | 109.73, 108.83, 105.61, 105.17 |
+| clk_eth | 125 MHz | 149.30, 162.15, 149.57, 157.41 | 132.00, 138.87, 144.28, 134.61 |
+| clk_ser | 200 MHz | 299.22, 307.79, 228.83, 306.56 | 257.67, 275.33, 262.26, 260.69 |
 | clk_rx0 to clk_rx3 | 100 MHz | 130.94 to 176.90 | 114.13 to 156.30 |
 | eth_rx_clock | 125 MHz | 285.39 to 310.17 | 247.95 to 292.65 |
 
@@ -1664,8 +1664,9 @@ resets did what they were for, but in run 45 a link's synchronizer was
 placed across the die again.
 
 On grade 8, seeds 2 and 4 meet every clock, pass their 86 crossing groups and
-pack. The committed seed 1 misses the core clock, so the release rule is not
-met. Its worst path, and that of seed 2 and of grade 7 seeds 1 to 3, is
+pack. The committed seed 1 and seed 3 miss the core clock, so the release
+rule is not met. The worst path of seeds 1 to 3 (12.69, 11.80 and 13.06 ns)
+and of grade 7 seeds 1 to 3 is
 inside the event merger, from link 0's `dropping_r` to link 1's `closed_ok`
 or list-head enable, with the merger spread along the bottom rows from
 x 34 to x 100:
