@@ -476,7 +476,6 @@ module hit_decoder #(
             last_event   <= 24'd0;
         end else begin
             if (send_module) begin
-                header_sent  <= 1'b1;
                 hits_left    <= drain_count;
                 no_hit_left  <= drain_info[23];
                 one_hit_left <= drain_info[24];
@@ -486,28 +485,22 @@ module hit_decoder #(
                 no_hit_left  <= one_hit_left;
                 one_hit_left <= hits_left == 9'd2;
             end
-            if (commit)
-                given <= 1'b1;
-            if (withdraw)
-                header_sent <= 1'b0;
-            if (module_finish) begin
+            if (module_finish)
                 drain_buffer <= drain_buffer + 2'd1;
-                header_sent  <= 1'b0;
-                given        <= 1'b0;
-            end
+
+            // The clears below are written as logic, not as branches to a
+            // constant, so that synthesis keeps module_finish and
+            // entry_finish on the data inputs. As branches they became sync
+            // resets merged with rst, and the finish logic then reached these
+            // flip-flops through a shared LSR net.
+            header_sent  <= (header_sent || send_module) && !withdraw && !module_finish;
+            given        <= (given || commit) && !module_finish;
 
             if (send_header)
                 last_event <= entry_event;
 
-            if (entry_finish) begin
-                module_done  <= 1'b0;
-                trailer_done <= 1'b0;
-            end else begin
-                if (module_finish)
-                    module_done <= 1'b1;
-                if (send_trailer)
-                    trailer_done <= 1'b1;
-            end
+            module_done  <= (module_done || module_finish) && !entry_finish;
+            trailer_done <= (trailer_done || send_trailer) && !entry_finish;
         end
     end
 

@@ -40,8 +40,12 @@ module hit_decoder_output (
     assign out_valid = !rst && fill != 2'd0;
     assign out_data  = read_index ? slot1 : slot0;
 
+    // The stage's own pop leaves the reset out: in a reset cycle every
+    // register below is cleared whatever pop is, and outside reset pop equals
+    // the take that the event unit sees. This keeps the reset net, which
+    // comes from the decoder's reset copy, off the slot and tag enables.
     wire head_tag = read_index ? tag1 : tag0;
-    wire pop      = out_valid && out_ready;
+    wire pop      = fill != 2'd0 && out_ready;
 
     // Withdraw
     // A tagged item that leaves in the withdraw cycle is dropped by the

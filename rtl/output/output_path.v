@@ -22,6 +22,7 @@ module output_path (
     input  wire              clk_ser,
     input  wire              clk_ser90,
     input  wire              rst_ser,
+    input  wire              ser_request,
     output wire [24*9-1:0]   core_rd_addr,
     input  wire [24*32-1:0]  core_rd_data,
     output wire              tx0_clk_pin,
@@ -70,8 +71,10 @@ module output_path (
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_ser_reset_at_out (
         .clk(clk_out), .arst(por), .d(ser_reset), .q(ser_reset_at_out));
 
+    wire out_request = rst_out | core_reset_at_out | ser_reset_at_out;
+
     reset_sync #(.STAGES(3)) u_out_reset (
-        .clk(clk_out), .arst(rst_out | core_reset_at_out | ser_reset_at_out), .rst(out_reset));
+        .clk(clk_out), .arst(out_request), .rst(out_reset));
 
     // reset handshake
     // After every reset the out side raises request and keeps both FIFO
@@ -230,15 +233,57 @@ module output_path (
                 .word_valid   (word_valid[link])
             );
 
+            // Link resets
+            // Each serializer takes its out and ser resets from synchronizers
+            // of its own, which sit beside it. The two links are on opposite
+            // edges of the die, and a shared reset, or a flop fed from one,
+            // was placed far from one of them (runs 41 and 42 on grade 7).
+            // The out copy has the same request and stages as out_reset, and
+            // every part of that request is an out-clock register, so both
+            // leave reset on the same edge. The ser copy takes the request
+            // that rst_ser comes from, through as many stages as rst_ser,
+            // u_ser_reset and the serializer's last flop together, so the
+            // link leaves reset where it did before, give or take a
+            // synchronizer's cycle (the phase FIFO's block handshake takes
+            // either order).
+            wire link_out_reset;
+            wire link_ser_reset;
+
+            reset_sync #(.STAGES(3)) u_link_out_reset (
+                .clk(clk_out), .arst(out_request), .rst(link_out_reset));
+
+            reset_sync #(.STAGES(12)) u_link_ser_reset (
+                .clk(clk_ser), .arst(ser_request), .rst(link_ser_reset));
+
+`ifndef SYNTHESIS
+            // The link's resets against the shared ones they stand in for: the
+            // out copy equals out_reset at every out edge, and the ser copy is
+            // released on the edge after the stretched ser reset, as the two
+            // flops fed from it were.
+            reg ser_reset_late;
+
+            always @(posedge clk_ser) begin
+                ser_reset_late <= ser_reset;
+                if (!por && !link_ser_reset && ser_reset_late)
+                    $fatal(1, "output link %0d: ser reset released before the stretched ser reset", link);
+                if (!por && link_ser_reset && !ser_reset_late && !ser_reset)
+                    $fatal(1, "output link %0d: ser reset held after the stretched ser reset", link);
+            end
+
+            always @(posedge clk_out)
+                if (!por && link_out_reset != out_reset)
+                    $fatal(1, "output link %0d: out reset differs from out_reset", link);
+`endif
+
             output_serializer u_serializer (
                 .por         (por),
                 .clk_out     (clk_out),
-                .out_reset   (out_reset),
+                .out_reset   (link_out_reset),
                 .word_data   (word_data[32*link +: 32]),
                 .word_full   (link_full[link]),
                 .clk_ser     (clk_ser),
                 .clk_ser90   (clk_ser90),
-                .ser_reset   (ser_reset),
+                .ser_reset   (link_ser_reset),
                 .tx_clk_pin  (tx_clk[link]),
                 .tx_data_pin (tx_data[8*link +: 8])
             );

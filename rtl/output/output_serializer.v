@@ -22,23 +22,18 @@ module output_serializer (
     localparam [31:0] SYNC_WORD = 32'hF1AC3B5D;
 
     // link reset
-    // ser_reset passes two flops of this link's own and arrives two ser cycles
-    // late. The two links sit on opposite sides of the die, and a single flop
-    // driving both missed the 200 MHz clock, as did one flop per link placed
-    // at the link. The keep stops synthesis from merging the two links' flops,
-    // which have the same input, back into one.
-    reg link_reset_early;
+    // ser_reset comes from this link's own synchronizer (output_path) and
+    // passes one more flop, which is cleared by por like the link's other
+    // ser flip-flops, so that it can share their logic tiles. The keep stops
+    // synthesis from merging the two links' flops back into one.
     reg link_reset;
 
     (* keep *)
     always @(posedge clk_ser or posedge por) begin
-        if (por) begin
-            link_reset_early <= 1'b1;
+        if (por)
             link_reset <= 1'b1;
-        end else begin
-            link_reset_early <= ser_reset;
-            link_reset <= link_reset_early;
-        end
+        else
+            link_reset <= ser_reset;
     end
 
     // phase FIFO

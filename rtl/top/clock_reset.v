@@ -17,6 +17,7 @@ module clock_reset (
     output wire       rst_core,
     output wire       rst_out,
     output wire       rst_ser,
+    output wire       ser_request,
     output wire       rst_eth,
     output wire [3:0] rst_rx_req
 );
@@ -213,10 +214,15 @@ module clock_reset (
     assign por = ~settle[10];
 
     // domain resets
+    // ser_request is the asynchronous request of a ser reset. The output
+    // links take it too, each through a synchronizer of its own beside its
+    // pins (output_path).
+    assign ser_request = por | soft_reset[5];
+
     // rst_ser takes part in rst_out's request, so out is released three out
     // cycles after ser and the output cells run before the framer does.
     reset_sync core_reset (.clk(clk_core), .arst(por | soft_reset[4]), .rst(rst_core));
-    reset_sync ser_reset  (.clk(clk_ser),  .arst(por | soft_reset[5]), .rst(rst_ser));
+    reset_sync ser_reset  (.clk(clk_ser),  .arst(ser_request), .rst(rst_ser));
     reset_sync out_reset  (.clk(clk_out),  .arst(por | soft_reset[5] | rst_ser), .rst(rst_out));
     reset_sync eth_reset  (.clk(clk_eth),  .arst(por | soft_reset[6]), .rst(rst_eth));
 

@@ -46,6 +46,7 @@ module schedule_clust_top #(
     wire rst_core_root;
     wire rst_out;
     wire rst_ser;
+    wire ser_request;
     wire rst_eth;
     wire [3:0] rst_rx_req;
     wire [6:0] soft_reset;
@@ -111,6 +112,7 @@ module schedule_clust_top #(
         .rst_core   (rst_core_root),
         .rst_out    (rst_out),
         .rst_ser    (rst_ser),
+        .ser_request(ser_request),
         .rst_eth    (rst_eth),
         .rst_rx_req (rst_rx_req)
     );
@@ -364,6 +366,7 @@ module schedule_clust_top #(
         .clk_ser       (clk_ser),
         .clk_ser90     (clk_ser90),
         .rst_ser       (rst_ser),
+        .ser_request   (ser_request),
         .core_rd_addr  (core_rd_addr),
         .core_rd_data  (core_rd_data),
         .tx0_clk_pin   (tx0_clk_p),
@@ -382,7 +385,6 @@ module schedule_clust_top #(
     wire [5:0]  free_slots;
     reg         module_done;
     reg  [15:0] module_cycles;
-    integer     port;
 
     function [5:0] ones(input [PORTS-1:0] bits);
         integer index;
@@ -402,14 +404,44 @@ module schedule_clust_top #(
 
     assign free_slots = ones(slot_free_seen);
 
-    // A module finishing on a lower core in the same cycle hides the others.
+    // The module-cycle statistic passes two registers on its way to the
+    // control port: one beside each core, which takes the handshake and the
+    // count, and one for each band of four cores, which takes the band's
+    // choice. The cores sit all over the die, and a single select from the
+    // handshakes into the port was the longest core-clock path of the
+    // 12-core image. The statistic arrives two cycles later, which no reader
+    // can tell. A module finishing on a lower core in the same cycle hides
+    // the others, as before.
+    localparam BANDS = (PORTS + 3) / 4;
+
+    reg  [PORTS-1:0]      done_seen;
+    reg  [PORTS*16-1:0]   cycles_seen;
+    reg  [BANDS-1:0]      band_done;
+    reg  [BANDS*16-1:0]   band_cycles;
+    integer               band;
+    integer               member;
+
+    always @(posedge clk_core) begin
+        done_seen   <= core_done_valid & core_done_ready;
+        cycles_seen <= core_done_cycles;
+        for (band = 0; band < BANDS; band = band + 1) begin
+            band_done[band] <= 1'b0;
+            band_cycles[16*band +: 16] <= 16'd0;
+            for (member = 3; member >= 0; member = member - 1)
+                if (4 * band + member < PORTS && done_seen[4 * band + member]) begin
+                    band_done[band] <= 1'b1;
+                    band_cycles[16*band +: 16] <= cycles_seen[16*(4*band + member) +: 16];
+                end
+        end
+    end
+
     always @(*) begin
         module_done   = 1'b0;
         module_cycles = 16'd0;
-        for (port = PORTS - 1; port >= 0; port = port - 1)
-            if (core_done_valid[port] && core_done_ready[port]) begin
+        for (band = BANDS - 1; band >= 0; band = band - 1)
+            if (band_done[band]) begin
                 module_done   = 1'b1;
-                module_cycles = core_done_cycles[16*port +: 16];
+                module_cycles = band_cycles[16*band +: 16];
             end
     end
 

@@ -107,6 +107,7 @@ module output_path_tb;
         .clk_ser       (clk_ser),
         .clk_ser90     (clk_ser90),
         .rst_ser       (rst_ser),
+        .ser_request   (rst_out | ser_alone | por),
         .core_rd_addr  (core_rd_addr),
         .core_rd_data  (core_rd_data),
         .tx0_clk_pin   (tx0_clk_pin),
