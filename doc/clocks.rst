@@ -201,7 +201,8 @@ because as one net it reached 13,878 flip-flops and the router had to take
 it through the whole die at every rip-up. Each copy is set together with the
 root and released on the fourth edge, so the whole domain still leaves reset
 in one cycle. The ser clock has its own ``reset_sync`` on the out reset
-input. The eth_rx side has no domain reset. Its elastic FIFO's write side is
+input. Each output link also makes its own out and ser resets beside its pins
+from the same requests (``doc/output.rst``, *Resets*). The eth_rx side has no domain reset. Its elastic FIFO's write side is
 reset only by ``por`` and is closed by the FIFO's own block while eth is in
 reset, so a frame that starts right after an eth reset is still taken
 (``doc/control.rst``).

@@ -91,7 +91,9 @@ status outputs, and the output path drives ``output_cut_pulse`` and
 ``output_queue_level``. Each of them leaves its unit from a flip-flop.
 ``event_free_slots`` is the number of cores with a free input slot,
 ``event_module_done`` and ``event_module_cycles`` come from the lowest core
-that hands over a module in the cycle, and ``cluster_spy_link`` steers the
+that hands over a module in the cycle, two cycles after the handover (the top
+level registers them beside each core and again for each band of four cores,
+because the cores sit all over the die), and ``cluster_spy_link`` steers the
 output path's spy tap to one link.
 
 .. list-table::

@@ -128,6 +128,13 @@ cycle, and the item stream is unchanged by them.
      - hits still to send, and whether that is one or none, loaded from the
        module info when the header item is pushed
 
+The clears of ``module_done``, ``trailer_done``, ``header_sent`` and
+``given`` are written as logic on the data input, not as branches that load a
+constant. Written as branches, synthesis turned them into sync resets merged
+with ``rst``, and ``module_finish`` and ``entry_finish`` then reached these
+flip-flops through a shared LSR net, the worst decoder path of run 42 on grade
+8 seed 1 and grade 7 seed 1 (11.94 and 13.27 ns, ``runs/full-size-grade8.md``).
+
 A module finishes when it is discarded, or when it is given and has no hit
 left or sends its last one (``last_hit``). For example, take a module of
 two hits whose header the event unit has taken, with one hit sent. When the
@@ -269,8 +276,10 @@ Rules of the decoder page
    * - no transfer in reset
      - ``word_ready`` and ``out_valid`` are gated by ``rst``, and
        ``count_pulse`` is a register cleared by it. The output stage's
-       ``space`` is not, because everything it feeds is reset in the same
-       cycle.
+       ``space`` is not, and neither is its own pop, because everything they
+       feed is reset in the same cycle. With the reset in its pop, the
+       decoder's reset copy reached the output stage's tag enables on the
+       worst core path of run 42 on grade 7 seed 1 (13.61 ns).
 
 Link down
 ---------
@@ -433,15 +442,12 @@ fails at item 2,272 in cycle 14,782 and seed 2 at item 1,012 in cycle
 than sampling it. It flattens the decoder in the tree and the decoder of a
 git revision, matches registers and wires by name, and runs yosys's
 ``equiv_simple`` and ``equiv_induct`` until every match is proven.
-``UNMATCHED`` names internal wires that are meant to differ. Commit
-``d5393a3`` wrote the clears of ``module_done``, ``trailer_done``,
-``header_sent`` and ``given`` as logic on the data input and took the reset
-out of the output stage's own pop. Run from that commit, the script proves
-its decoder equal to that of ``efcc323`` (2,283 cells), with ``pop``,
-``removed`` and ``slot`` of the output stage left unmatched, since they
-differ only in reset cycles. Against ``2feec28``, which has no entry
-register, 328 cells stay unproven and the script fails. The change was
-placed in run 44 and is not on main (``runs/full-size-grade8.md``).
+``UNMATCHED`` names internal wires that are meant to differ. The clears as
+logic and the output stage's pop without the reset prove equal to the
+decoder of ``efcc323`` (2,283 cells), with ``pop``, ``removed`` and ``slot``
+of the output stage left unmatched, since they differ only in reset cycles.
+Against ``2feec28``, which has no entry register, 328 cells stay unproven
+and the script fails.
 
 .. code-block:: sh
 

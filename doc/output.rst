@@ -28,6 +28,7 @@ knows which copies were lost. The top module is ``output_path``.
    * - ``output_serializer``
      - out, ser
      - link reset flop, phase FIFO, word and lane registers, ODDRX1F cells
+       (the link's reset synchronizers are in ``output_path``)
    * - ``output_phase_fifo``
      - out, ser
      - Gray-pointer FIFO for a reader that takes a word every second cycle
@@ -359,14 +360,29 @@ Each domain alone
 
 The word phase keeps running through a ser reset and the lanes carry sync
 words during it, so a receiver that stays aligned never takes the reset for
-data. Each serializer takes the stretched ser reset through two flops of its
-own, kept apart in synthesis (the two links' flops have the same input, and
-merged they drove both links across the die, while one flop per link still
-left a 200 MHz path across half of it on grade 7). So the reset reaches the
-link two ser cycles late and also ends there two cycles late. The phase FIFO
-is read every other ser cycle, so one more word at most can leave it as the
-reset starts, and from the next word boundary after it the lanes carry sync
-words.
+data. Each serializer has link resets of its own, made beside it by
+``output_path``. Its ser reset comes from a 12-stage ``reset_sync`` on the
+ser reset request (``por`` or the soft ser reset, the input of the clock unit's
+``rst_ser``) and passes one more flop that ``por`` clears, like the link's
+other ser flip-flops. Its out reset, which resets the phase FIFO's write side,
+comes from a 3-stage ``reset_sync`` on the same request as ``out_reset``.
+The two links sit on opposite edges of the die, and every shared form tried
+before left a timed net from one source to the far link: one flop driving
+both links, one flop per link, and two flops per link fed from the stretched
+ser reset, whose first flop was placed across the die on grade 7 (run 42,
+``runs/full-size-grade8.md``), as was the phase FIFO's synchronizer of the
+shared out reset. The request nets of the new synchronizers are not timed
+at 200 MHz: the ser request comes from the reference and eth domains, and
+the out request is an out-clock net into the synchronizers' resets only.
+The ser reset is asserted at once and reaches the link's flop one ser cycle
+later. It is released 13 ser edges after the request falls, as before (three
+for ``rst_ser``, eight for the stretch, two for the link's flops), give or
+take a synchronizer's cycle, since the link's synchronizer resolves the
+release on its own; the phase FIFO's block handshake takes either order.
+Every part of the out request is an out-clock register, so the link's out
+reset rises and falls with ``out_reset``. The phase FIFO is read every other
+ser cycle, so one more word at most can leave it as the reset starts, and
+from the next word boundary after it the lanes carry sync words.
 
 The core and ser resets are stretched for a second reason. ``async_fifo`` blocks
 its write port only a few cycles into a reset of its read side, and a word
