@@ -213,26 +213,25 @@ module hit_decoder #(
     reg  [1:0]  read_clear;
     wire [3:0]  kept_module  = given_now ? drain_select : 4'b0000;
 
+    // The buffer flags are written as logic on the data input. With the
+    // free as a branch to zero, synthesis merged it with rst into a sync
+    // reset of each buffer's own, so module_finish reached the flags through
+    // an LSR net that no other flip-flop could share a tile with.
     integer i;
     always @(posedge clk) begin
         for (i = 0; i < 4; i = i + 1) begin
-            if (rst || buffer_free[i]) begin
+            if (rst) begin
                 busy[i]      <= 1'b0;
                 full[i]      <= 1'b0;
                 discarded[i] <= 1'b0;
             end else if (down_edge) begin
-                if (filling[i])
-                    busy[i] <= 1'b0;
-                if (full[i] && !kept_module[i])
-                    discarded[i] <= 1'b1;
+                busy[i]      <= busy[i] && !filling[i] && !buffer_free[i];
+                full[i]      <= full[i] && !buffer_free[i];
+                discarded[i] <= (discarded[i] || (full[i] && !kept_module[i])) && !buffer_free[i];
             end else begin
-                if (open_select[i]) begin
-                    busy[i]      <= 1'b1;
-                    full[i]      <= 1'b0;
-                    discarded[i] <= 1'b0;
-                end
-                if (close_select[i])
-                    full[i] <= 1'b1;
+                busy[i]      <= (busy[i] || open_select[i]) && !buffer_free[i];
+                full[i]      <= ((full[i] && !open_select[i]) || close_select[i]) && !buffer_free[i];
+                discarded[i] <= discarded[i] && !open_select[i] && !buffer_free[i];
             end
         end
     end
