@@ -4,8 +4,8 @@
 -- vectors from base vectors counted a cycle earlier, S2 chooses the core and
 -- takes its free block mask, S3 commits.
 -- The commit reaches the per-core state a cycle later (stage C), and S1
--- leaves out the cores in S3, C and the stage after C. Blocks come back a
--- cycle after the merger frees them. The event engine does one operation
+-- leaves out the cores in S3, C and the stage after C. Blocks come back two
+-- cycles after the merger frees them. The event engine does one operation
 -- per cycle. Decoders, cores and the merger act at each clock edge by choice.
 
 const
@@ -128,6 +128,8 @@ var
   p3_core: core_t;
   f_valid: boolean;
   f_mod: mod_t;
+  r_valid: boolean;
+  r_mod: mod_t;
   xf: array[link_t] of xfer_t;
   core: array[core_t] of core_rec;
   calm: boolean;
@@ -319,6 +321,7 @@ begin
   c3_valid := false; undefine c3_core;
   p3_valid := false; undefine p3_core;
   f_valid := false; undefine f_mod;
+  r_valid := false; undefine r_mod;
   for c: core_t do
     undefine core[c];
     core[c].used := 0;
@@ -677,8 +680,10 @@ begin
   if n_c_valid then c_core := n_c_core; c_size := n_c_size; c_units := n_c_units; c_mask := n_c_mask;
     c_mod := n_c_mod;
   else undefine c_core; undefine c_size; undefine c_units; undefine c_mask; undefine c_mod; end;
-  f_valid := !isundefined(freeing);
-  if f_valid then f_mod := freeing; else undefine f_mod; end;
+  f_valid := r_valid;
+  if r_valid then f_mod := r_mod; else undefine f_mod; end;
+  r_valid := !isundefined(freeing);
+  if r_valid then r_mod := freeing; else undefine r_mod; end;
 
   -- an idle core's units are read by no one before its next commit sets them
   for cc: core_t do

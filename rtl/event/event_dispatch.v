@@ -539,8 +539,16 @@ module event_dispatch #(
         end
     end
 
-    // cores: blocks, busy, units of the running module; returned blocks are
-    // counted and applied a cycle later
+    // cores: blocks, busy, units of the running module; returned blocks pass
+    // a register beside the dispatch, are counted, and are applied a cycle
+    // later
+    // The return register is there because the merger is placed far from
+    // the dispatch, and the count behind the long hop was one of the longest
+    // core-clock paths. A block comes back one cycle later, which only delays
+    // its reuse.
+    reg       r_valid;
+    reg [4:0] r_core;
+    reg [15:0] r_blocks;
     reg       f_valid;
     reg [4:0] f_core;
     reg [15:0] f_blocks;
@@ -550,6 +558,9 @@ module event_dispatch #(
         if (rst) begin
             busy     <= {CORES{1'b0}};
             c_valid  <= 1'b0;
+            r_valid  <= 1'b0;
+            r_core   <= 5'd0;
+            r_blocks <= 16'd0;
             f_valid  <= 1'b0;
             f_core   <= 5'd0;
             f_blocks <= 16'd0;
@@ -561,10 +572,13 @@ module event_dispatch #(
             end
         end else begin
             c_valid  <= commit;
-            f_valid  <= free_valid;
-            f_core   <= free_core;
-            f_blocks <= free_blocks;
-            f_count  <= count24({8'd0, free_blocks});
+            r_valid  <= free_valid;
+            r_core   <= free_core;
+            r_blocks <= free_blocks;
+            f_valid  <= r_valid;
+            f_core   <= r_core;
+            f_blocks <= r_blocks;
+            f_count  <= count24({8'd0, r_blocks});
             // Loaded every cycle and read only with c_valid, to keep these
             // registers off the fanout of the commit decision.
             c_tag      <= s3_tag;
