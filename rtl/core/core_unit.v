@@ -164,11 +164,11 @@ module core_unit #(
     // The engine's start test takes module_ready from a flop of its own, set
     // from the next values of the slot and queue flops. Taken straight from
     // those flops, which sit near the dispatch bus, the test ran from the
-    // engine out to them and back within one cycle.
-    wire       ready_set = ((write_phase == WRITE_DESC1) && in_valid && (write_hits == 9'd0))
-                         || (slot_write && (write_index == 8'd0));
-    wire [1:0] ready_after_set = slot_ready | ({1'b0, ready_set} << write_slot);
-    wire [1:0] slot_ready_next = module_end ? ready_after_set & ~(2'b01 << free_slot) : ready_after_set;
+    // engine out to them and back within one cycle. A slot's ready bit
+    // reaches module_ready one cycle after it is set, so that the dispatch
+    // bus, which comes from across the die, stays out of the flop's input.
+    // Its clear by module_end still counts at once.
+    wire [1:0] slot_ready_next = module_end ? slot_ready & ~(2'b01 << free_slot) : slot_ready;
     wire       start_slot_next = start_slot ^ module_start;
     wire [1:0] queue_count_next = queue_count + {1'b0, module_start} - {1'b0, handshake};
     // two flops with one input, kept apart for the engine's two start tests
@@ -220,8 +220,16 @@ module core_unit #(
     end
 
 `ifndef SYNTHESIS
+    wire      ready_set = ((write_phase == WRITE_DESC1) && in_valid && (write_hits == 9'd0))
+                        || (slot_write && (write_index == 8'd0));
+    reg [1:0] ready_set_last;
+
+    always @(posedge clk_core)
+        ready_set_last <= {1'b0, ready_set} << write_slot;
+
     always @(posedge clk_core) begin
-        if (!rst_core && module_ready != (slot_ready[start_slot] && (queue_count != 2'd2)))
+        if (!rst_core && module_ready !=
+            (slot_ready[start_slot] && !ready_set_last[start_slot] && (queue_count != 2'd2)))
             $fatal(1, "core %0d: registered module_ready differs from the slot and queue flops", CORE_ID);
         if (!rst_core && module_slot != start_slot)
             $fatal(1, "core %0d: module_slot copy differs from start_slot", CORE_ID);
