@@ -562,12 +562,17 @@ module event_merger #(
                         sent[j7]  <= 8'd0;
                     end
                 end else if (trailer_ok[j7]) begin
-                    if (dropping[j7] || step[j7]) begin
+                    // moving is dropping || step here, written from the
+                    // link's own flags: step also decodes the free port,
+                    // which reads the other link's drop flag, and the
+                    // synthesized event change and list-head enable took
+                    // that path when both forms were present
+                    if (moving[j7]) begin
                         phase[j7]           <= 1'b0;
                         cur[j7]             <= cur[j7] + 24'd1;
                         pass_valid[j7]      <= 1'b1;
                         pass_tag[4*j7 +: 4] <= tag[j7];
-                        pulse_error[j7]     <= step[j7] && errors[j7] != 4'd0;
+                        pulse_error[j7]     <= !dropping[j7] && room[j7] && errors[j7] != 4'd0;
                     end
                 end else begin
                     case (seq[j7])
