@@ -672,8 +672,9 @@ header and the first of them opens its event. An event that the output links
 had started is cut short, so the output side must accept an event header at
 any point after a core reset. From the second cycle after the reset the input
 slices accept items again. A hit or a module header outside an event is dropped at
-once, and an event header is taken six cycles after the reset ends, when
-the engine applies it.
+once, and an event header is taken seven cycles after the reset ends, when
+the engine applies it (the select reads registered pick flags, which adds
+the seventh).
 
 For 512 cycles after the reset the merger writes no command and drops every
 free entry it reads. A copy that was running on the output side during the
@@ -1064,7 +1065,7 @@ trailer into the case's log.
        their sync.
    * - ``core_reset_in_traffic``
      - Core reset in traffic with an event header waiting at the release. No
-       command for the first 500 cycles, the header taken by the sixth cycle
+       command for the first 500 cycles, the header taken by the seventh cycle
        after the reset, and the events after the restart whole.
    * - ``output_reset_in_traffic``
      - Output reset for 40 cycles in traffic. Both links drop the same events

@@ -216,6 +216,28 @@ module event_table #(
     reg [1:0]  item_link;
     reg [1:0]  idx;
 
+    // The links whose head item the select may pick, registered. An item
+    // stays at its head until the table takes it, and the take and every
+    // change of st fall in the apply cycle, so in the select cycle these
+    // flags are those of the settle cycle or later and a set flag is never
+    // stale. An item that reaches its head in the select cycle itself is
+    // picked a cycle later. The slices sit beside their decoders, and the
+    // select no longer decodes their heads in the cycle that it picks.
+    reg [3:0] pickable;
+    always @(posedge clk) begin
+        if (rst)
+            pickable <= 4'd0;
+        else
+            pickable <= dec_valid & dec_event & ~link_is_down;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!rst && phase == E_SELECT && (pickable & ~(dec_valid & dec_event & ~link_is_down)) != 4'd0)
+            $fatal(1, "event table: a registered pick flag is set for a link with no event item to pick");
+    end
+`endif
+
     always @* begin
         do_change   = 1'b0;
         change_link = 2'd0;
@@ -229,7 +251,7 @@ module event_table #(
         item_link = 2'd0;
         for (i2 = 3; i2 >= 0; i2 = i2 - 1) begin
             idx = rr + i2[1:0];
-            if (dec_valid[idx] && st[idx] != DOWN && dec_event[idx]) begin
+            if (pickable[idx]) begin
                 do_item   = 1'b1;
                 item_link = idx;
             end

@@ -1554,7 +1554,7 @@ module event_tb;
             drain(300000);
             $display("INFO first event header taken %0d cycles after the reset, restart near event %0d",
                      first_header_take, t0);
-            expect_true(first_header_take >= 0 && first_header_take <= 6, "an event header taken by the sixth cycle");
+            expect_true(first_header_take >= 0 && first_header_take <= 7, "an event header taken by the seventh cycle");
             for (e = t0 + 2; e < 30; e = e + 1)
                 expect_true(field(trailer_of(0, e), 27, 20) == 8'hF0, "events after the restart whole");
         end
