@@ -240,6 +240,22 @@ command that waits on the open test, which compares the current event number
 with the table's newest, and that test does not reach ``moving``, ``seq`` or
 the stack-head mirror.
 
+A link moves to its next event on its own ``moving`` flag, which reads only
+that link's registers. It was written as ``dropping || step`` under the
+trailer test, which is the same function, but ``step`` also decodes the free
+port, and the free port reads the other link's drop flag. With both forms in
+the netlist, synthesis built link 1's event change, ``closed_ok`` and
+list-head enable through link 0's drop flag, a path that no input sensitizes
+but that timing analysis sees: it was the worst core-clock path of three
+grade-8 seeds of run 44 (``runs/full-size-grade8.md``). With the event change
+on ``moving``, ``flow/fanin.py`` finds none of link 1's ``closed_ok``,
+``phase``, ``cur`` and ``lhead`` flops reached from link 0's drop flag in the
+synthesized 12-core netlist of commit ``1b48bdf`` (all 33 were reached in
+that of ``90b6fc2``), and ``formal/equiv.sh`` proves the merger equal to the
+one before the change (3,660 equivalence cells). Link 1's command write
+still reads link 0's drop flag through the free port, as it must, since the
+two links share that port.
+
 Status outputs
 --------------
 
