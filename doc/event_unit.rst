@@ -691,7 +691,23 @@ tied one link's sequencer to the other's.
 
 The dispatch is no longer among the worst paths of any of these runs. The
 unit's own worst path is 8.65 to 8.74 ns on grade 8 and 10.26 to 10.52 ns on
-grade 7, where it is the event table's item select from a slice head. On
+grade 7, where it is the event table's item select from a slice head. That
+select now reads ``pickable``, a flag per link registered from the slice's
+``head_valid`` and event bit and the link's ``st``, so the slices, which sit
+beside their decoders, no longer reach ``rr``, ``e_link`` or ``e_kind`` in
+the cycle of the pick. A head item leaves only when the table takes it, and
+the take and every change of ``st`` fall in the apply cycle, so in the select
+cycle the flags are those of the settle cycle or later and a set flag is
+never stale; a simulation check stops the run if one is (seen to fail on all
+25 unit cases with flags that are never cleared). An item that reaches its
+head in the select cycle itself is picked a cycle later, and the first
+header after a core reset is taken in the seventh cycle instead of the
+sixth. The grade-7 worst core path of run 45 was this select (13.23 and
+13.03 ns); in the synthesized 12-core netlist of commit ``ae9d253``,
+``flow/fanin.py`` finds no slice flop in the fan-in of ``rr``, ``e_link``,
+``e_kind`` or the engine phase (all 13 reached one in that of
+``1b48bdf``). The full-rate runs of ``ae9d253`` pass at both spacings
+(``runs/full-rate.md``). On
 grade 7 the wrapper is limited by decoder 3 (10.95 and 11.31 ns), so its
 figure follows the decoders' placement. The per-link comparators cost about
 690 LUT sites of the dispatch at 12 cores (3,486 LUT4 and 153 CCU2C before,

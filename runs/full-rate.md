@@ -764,3 +764,23 @@ and each output link's own reset synchronizers. The same two runs:
 
 The figures are those of `efcc323`. T is 4.928 cycles per hit, equal to the
 model's for every module.
+
+## Rerun on 42f10b9 and ae9d253
+
+Commit `42f10b9` (run 45) adds to run 44's RTL the decoder's buffer flags as
+logic, a return register in the dispatch and `module_ready` set a cycle
+after a slot's ready bit. Commit `ae9d253` adds the merger's event change on
+its own `moving` flag (proven equal to the merger before it) and the event
+table's registered pick flags, which pick an item that reaches its slice
+head in the select cycle one cycle later. The same two runs:
+
+| Figure | `42f10b9`, 10,000 ns | `42f10b9`, 9,030 ns | `ae9d253`, 10,000 ns | `ae9d253`, 9,030 ns |
+|---|---|---|---|---|
+| result | passes every check | passes every check | passes every check | passes every check |
+| last hit to last cluster word, largest | 8.23 us | 9.08 us | 8.23 us | 8.45 us |
+| crossing FIFO peak, links 0 to 3 | 80, 73, 98, 89 | 345, 459, 307, 210 | 81, 73, 98, 89 | 293, 408, 322, 245 |
+
+At 9,030 ns the largest crossing FIFO fill of `42f10b9` is 459 of 512, the
+highest of any passing run; `ae9d253` brings it back to 408. A single run of
+each spacing was made, so this spread is between two event orders of the
+same stimulus and not a trend.
