@@ -56,12 +56,11 @@ when its inputs' content is unchanged, so a build folder can be reused.
 ## Status
 
 Figures below come from the runs named with them, on the commits named there.
-The test figures are from `.ci/run` on a clean checkout of commit
-`4929cc0` (the RTL of main is that of `a96e74b`, run 43): 85 passed, 0
-failed, 1 known miss (`hand_clock_pause`), in about 440 s. The routed figures of runs 29, 30 and 32 to
-45 come from commits `628aad0`, `c6ef810`, `77ab2f8`, `3ee13ee`, `e948e9f`,
+The test figures are from `make test` on commit `ae9d253`, the RTL of main
+(run 47): 85 passed, 0 failed, 1 known miss (`hand_clock_pause`). The routed figures of runs 29, 30 and 32 to
+47 come from commits `628aad0`, `c6ef810`, `77ab2f8`, `3ee13ee`, `e948e9f`,
 `37be785`, `3505e98`, `9d3cd54`, `5356502`, `68ee786`, `637d7ac`, `2feec28`,
-`efcc323`, `a96e74b`, `90b6fc2` and `42f10b9`.
+`efcc323`, `a96e74b`, `90b6fc2`, `42f10b9`, `1b48bdf` and `ae9d253`.
 
 ### Met
 
@@ -77,6 +76,8 @@ failed, 1 known miss (`hand_clock_pause`), in about 440 s. The routed figures of
 | Output links, grade 8 | alone: out 137 to 142 MHz, ser 331 to 341 MHz | `runs/output-ooc.md` |
 | Routed top level with 2 cores, grade 8 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 99.36 and 91.63 MHz (80), out 143.39 and 139.10 (100), ser 269.98 and 280.03 (200), eth 166.44 and 159.41 (125), rx 155.09 to 169.09 (100); 77 crossing groups within their limits; bitstream packed | `runs/full-size-grade8.md`, run 15, commit `0413895` |
 | Routed top level with 2 cores, grade 7 | very likely with four clocks on fabric routing (item 3): every clock met on seeds 1 and 2 with no hold violation: core 83.06 and 81.99 MHz (80), out 123.73 and 113.97, ser 226.40 and 246.79, eth 141.22 and 137.46, rx 133.74 to 150.31; crossings pass; bitstream packed | run 16, commit `0413895` |
+| 12-core image routed, grade 8, the RTL of main | run 47, seeds 1 and 2: every clock on a global network and met, no hold violation: core 87.84 and 85.76 MHz (80), out 124.81 and 137.29 (100), eth 128.12 and 132.40 (125), ser 318.88 and 322.27 (200), rx 140.00 to 165.23 (100), eth_rx_clock 309.69 and 292.48 (125); 86 crossing groups pass on each; both bitstreams pack. This meets the release rule for the 12-core pool. clk_eth has only 0.20 ns on seed 1 (item 12) | `runs/full-size-grade8.md`, run 47, commit `ae9d253` |
+| 12-core image routed, grade 8, with the merger's event change on its own flag | run 46, seeds 1 to 4: every clock on a global network, no hold violation, 86 crossing groups pass and the bitstream packs on each; seeds 1 and 3 meet every clock (core 94.22 and 89.63 MHz, the best 12-core figures; eth 142.31 and 127.65), seeds 2 and 4 meet the core clock (84.14 and 88.83 MHz) but miss clk_eth (121.48 and 122.38 MHz, item 12). This meets the release rule | `runs/full-size-grade8.md`, run 46, commit `1b48bdf` |
 | 12-core image routed, grade 8, with every core data flop on the core reset | run 43, seeds 1, 3 and 4 (seed 2 stopped before routing finished): every clock on a global network and met, no hold violation: core 85.65, 85.83 and 87.97 MHz (80), out 132.61, 125.38 and 120.15 (100), eth 150.78, 142.88 and 160.46 (125), ser 246.12, 293.94 and 282.89 (200), rx 146.74 to 174.83 (100); 86 crossing groups pass on each (run by hand); all three bitstreams pack. This meets the release rule for the 12-core pool | `runs/full-size-grade8.md`, run 43, commit `a96e74b` (on main again as `f571379`) |
 | 12-core image routed, grade 8, every clock met on the committed seed and one other | run 42, seeds 1 and 3 of 4: every clock on a global network and met, no hold violation: core 83.79 and 84.50 MHz (80), out 114.74 and 127.86 (100), eth 143.39 and 150.94 (125), ser 289.35 and 268.02 (200), rx 149.05 to 167.28 (100), eth_rx_clock 311.82 and 315.86 (125); 86 crossing groups pass on both; both bitstreams pack. Seeds 2 and 4 miss the core clock (74.14 and 76.01 MHz, item 3). This is the release rule for the 12-core pool, not for the 24-core product (item 2) | `runs/full-size-grade8.md`, run 42, commit `efcc323` |
 | 12-core image routed, grade 8, every clock met on one seed | run 41, seed 2: every clock on a global network and met, no hold violation: core 83.04 MHz (80), out 133.62 (100), eth 164.96 (125), ser 267.74 (200), rx 146.58 to 172.35 (100), eth_rx_clock 272.48 (125); 86 crossing groups pass; bitstream packed. Seed 1, the committed seed, misses the core clock (75.83 MHz, item 3) | `runs/full-size-grade8.md`, run 41, commit `2feec28` |
@@ -96,7 +97,7 @@ failed, 1 known miss (`hand_clock_pause`), in about 440 s. The routed figures of
 | Pins | every port with its pin and I/O standard, checked against the package database | `doc/pins.rst`, `flow/check_constraints.py` |
 | Event rules | checked with rumur before the RTL with the limits of 2 and the reference event; `dispatch.m` and `merger.m` brought to the RTL of commit `f95611e` and all four models rerun without an error, the slowest in 239 s, and `formal/mutants.py` catches each of its eight planted faults; the RTL follows `doc/events.rst`, including review rows A3 to A5, and passes 24 unit cases and the strict top-level cases of those rules | `runs/ordering-model.md`, *Rerun of the cycle models*, `tb/event/`, `doc/testbench.rst` |
 | Top-level cases at the pins | 51 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset, cluster spy and its switch between links, the lock offset, the error counters at non-zero counts, every counter and level at its pins, and the pool's fewest idle cores at a known count and after a reset | `make test` |
-| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s; both spacings rerun with the same figures on commit `3f70057`, and on `637d7ac`, which frees a slot a cycle later, with the largest latency 8.20 us at the rated rate and a crossing FIFO peak of 423 of 512 at 177.4 M hits/s, on `efcc323` with 8.22 us and a peak of 375, and on `90b6fc2` (the RTL of run 44) with the same figures | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b`, *Rerun on 3f70057*, *Rerun on 637d7ac*, *Rerun on efcc323* and *Rerun on 90b6fc2* |
+| Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s; both spacings rerun with the same figures on commit `3f70057`, and on `637d7ac`, which frees a slot a cycle later, with the largest latency 8.20 us at the rated rate and a crossing FIFO peak of 423 of 512 at 177.4 M hits/s, on `efcc323` with 8.22 us and a peak of 375, and on `90b6fc2` (the RTL of run 44) with the same figures; on `42f10b9` (run 45) 8.23 us and a peak of 459 of 512 at 177.4 M hits/s, and on `ae9d253` (the RTL of main) 8.23 us at the rated rate and 8.45 us with a peak of 408 of 512 at 177.4 M hits/s | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b`, *Rerun on 3f70057*, *Rerun on 637d7ac*, *Rerun on efcc323*, *Rerun on 90b6fc2* and *Rerun on 42f10b9 and ae9d253* |
 | Four-state run | no unknown control level after any reset in `smoke` (Icarus, in `make test`) | `make four-state`, `doc/testbench.rst` |
 | Line coverage | 97.4 % of RTL lines (3,929 of 4,035) over the 42 top cases (bar 90 %) | `make coverage` on commit `104e53b`, `doc/testbench.rst` |
 | Netlist smoke test | `top smoke` passes on the synthesized 2-core netlist with our own cell models, and on the 12-core netlist (run by hand, 28 minutes) | `make netlist-smoke` on commit `094fd2c`; `CORES=12 tb/netlist/run_smoke.sh` on commit `69f66f6`; `doc/testbench.rst` |
@@ -126,8 +127,10 @@ These are the known issues, each with its reason.
    copies and the control port's block RAM registers (run 27, commit
    `53c9bfa`). The cores take 61 % of the LUT sites
    (`runs/full-size-grade8.md`, *Where the logic goes*).
-3. **The core clock of the 12-core pool meets on two grade-8 seeds of four,
-   with little margin, and the image routes only with a floorplan.** Run 24 found that nextpnr had left
+3. **The 12-core pool meets grade 8 with a small margin, and the image
+   routes only with a floorplan.** Main's RTL is that of run 47 (commit
+   `ae9d253`), which meets every grade-8 clock on seeds 1 and 2 (core 87.84
+   and 85.76 MHz); the history follows. Run 24 found that nextpnr had left
    clk_core, clk_eth, clk_out and clk_rx0 off the global network in every run
    with the control port, so the routed figures of runs 13 to 23 (run 18's
    76.91 MHz among them) are very likely not those of a clock tree. The I/O
@@ -224,8 +227,20 @@ These are the known issues, each with its reason.
    merger, from link 0's drop flag to link 1's `closed_ok` (12.69 ns, 10.31 ns
    of routing across 58 columns of the bottom rows), the path noted in run
    39. So the release rule is not met by run 44, and its three changes were
-   taken off main again (commit `a7a8436`). Main's RTL is that of run 43.
-   The 12-core image packs at 84 % of the logic cells.
+   taken off main again (commit `a7a8436`). Run 45 added three cuts
+   (decoder buffer flags as logic, a return register in the dispatch,
+   `module_ready` a cycle after a slot's ready bit), and run 46 (commit
+   `1b48bdf`) takes the merger's event change from the link's own `moving`
+   flag, which removes the drop-flag path (`flow/fanin.py` finds it in run
+   44's netlist and not in this one). Run 46 meets the core clock on all four
+   grade-8 seeds (84.14 to 94.22 MHz, 94.22 the best 12-core figure) and
+   every clock on seeds 1 and 3, so it meets the release rule, while seeds 2
+   and 4 miss clk_eth (item 12). Run 47 (commit `ae9d253`) adds the event
+   table's registered pick flags for grade 7 (item 5) and meets every
+   grade-8 clock on both its seeds, so its RTL is on main. The worst core
+   paths are now spread over decoders, the merger, the dispatch's done
+   handshake and the core engines (10.61 to 11.89 ns). The 12-core image
+   packs at 85 % of the logic cells.
 4. **The core clock misses its 107 MHz aim in context.** With 2 cores it meets
    80 MHz on both seeds of grade 8, at 99.36 and 91.63 MHz (run 15, commit
    `0413895`). The worst paths were a decoder's output-stage reset and the
@@ -255,7 +270,7 @@ These are the known issues, each with its reason.
    but one output link's reset or phase FIFO synchronizer is placed on the
    far side of the die: clk_ser misses on both seeds (195.35 and 146.48
    MHz), clk_out on seed 1 (94.17 MHz), and seed 1's crossing report fails
-   that group (7.66 ns against 5 ns). In run 44 (not on main), with each
+   that group (7.66 ns against 5 ns). In run 44, with each
    output link's own reset synchronizers, every grade-7 clock but the core
    clock meets on all four seeds and all four crossing reports pass, while
    the core clock reaches 61.02 to 76.06 MHz, limited by the event merger's
@@ -265,7 +280,15 @@ These are the known issues, each with its reason.
    MHz, the best grade-7 core figure, both limited by the event table's pick
    from a slice head. Seed 1 meets every other clock, but on seed 2 a link's
    phase FIFO synchronizer was again placed across the die (clk_ser 164.47
-   MHz) and the eth transmitter spread (clk_eth 100.73 MHz). clk_ser missed in run 33 (126.89 MHz) because yosys had
+   MHz) and the eth transmitter spread (clk_eth 100.73 MHz). Run 46's grade-7
+   seeds 2 and 4 give 71.20 and 74.84 MHz on the table's pick, with clk_eth
+   114.64 and 113.10 MHz and, on seed 4, clk_ser 185.60 MHz. Seed 3 gives 79.46 MHz, the best
+   grade-7 core figure, 0.08 ns short, inside a core engine spread over 41
+   rows, with clk_eth 106.84 MHz. Run 47 (commit `ae9d253`, the RTL of
+   main) removes the table's pick path, but its grade-7 seed 2 gives 67.19
+   MHz on decoder 0's output stage, through a LUT placed 50 columns from the
+   decoder, and clk_eth 109.88 MHz; its seed 1 did not finish. clk_eth now
+   misses on every grade-7 job (item 12). clk_ser missed in run 33 (126.89 MHz) because yosys had
    merged the two links' reset flops, and meets since they are kept apart
    (217.96 and 236.02 MHz). The 10-core image met every clock on grade 7 but the
    core clock without the floorplan (72.35 MHz), and the 2-core top level
@@ -337,7 +360,11 @@ These are the known issues, each with its reason.
     that is 0.4 words per cycle, below the link's 0.5. A throwaway bench
     measured it, and the model's mix is not slowed (`doc/decoder_rtl.rst`,
     *Throughput*).
-12. **Weaknesses found and left.** A crossing FIFO lets words written during a
+12. **Weaknesses found and left.** The Ethernet transmitter's cells spread
+    over x 2 to 63 and y 2 to 55 of the die in runs 46 and 47, and clk_eth
+    misses on run 46's grade-8 seeds 2 and 4 (by 0.17 and 0.23 ns) and
+    passes with 0.20 ns on run 47's seed 1; we did not find the cause
+    (`runs/full-size-grade8.md`, run 46). A crossing FIFO lets words written during a
     read-side reset of three cycles or less through (every reset in the design
     lasts at least eight). In the event merger one register can be written
     twice in a cycle in a combination that the cases never reach. The output

@@ -640,3 +640,5 @@ runs cannot show the placement effect this change is for. Run 43
 (`runs/full-size-grade8.md`) places it. The change was taken off main again
 (commit `a927c09`) because run 43 had not finished routing its committed seed
 when main was last updated, while run 42 without it meets the release rule.
+It went back on main as commit `f571379` once run 43's seeds 1, 3 and 4 had
+met every clock, and it is part of the RTL of runs 44 to 47.

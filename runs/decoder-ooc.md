@@ -231,7 +231,8 @@ of routing).
 
 The change was placed with the rest of run 44 and taken off main again with
 it, because that run's committed seed missed the core clock on a merger path
-(`runs/full-size-grade8.md`, run 44).
+(`runs/full-size-grade8.md`, run 44). It is part of runs 45 to 47 and
+came back to main with the RTL of run 47 (commit `ae9d253`).
 
 ## Buffer count
 

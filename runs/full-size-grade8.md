@@ -1694,7 +1694,7 @@ again (commit `a7a8436`), which puts main back on the RTL of run 43, the last
 run that meets the release rule. They are the base for the next run,
 together with a fix of the merger path.
 
-## Run 45: three more cuts on top of run 44, grade 7 only (not on main)
+## Run 45: three more cuts on top of run 44, grade 7 only
 
 `make full CORES=12 SPEED=7 SEEDS="1 2" FLOORPLAN=1` on commit `42f10b9`, a
 branch off run 44's RTL with three more changes: the decoder's buffer flags
@@ -1716,27 +1716,128 @@ synchronizer at its link. clk_eth fails in the transmitter, spread from
 (7, 3) to (29, 24). Seed 1 (router1 8,955 s) meets every clock but the core
 clock (75.57 MHz), with clk_ser at 213.22 MHz, and its worst core path is the
 table's pick again (13.23 ns, 10.90 ns of routing). Both jobs have 12 of 12
-buffers on a global network and no hold violation. These changes are not on
-main. The table's pick is now the worst core path where the merger path is
-not, and neither has been cut.
+buffers on a global network and no hold violation. The table's pick is
+now the worst core path where the merger path is not; runs 46 and 47 cut
+both, and these three changes reached main with run 47.
+
+## Run 46: the merger's event change on its own flag, on top of run 45
+
+`make full CORES=12 SEEDS="1 2 3 4" FLOORPLAN=1` and `SPEED=7` with the same
+seeds on commit `1b48bdf`: the RTL of run 45 (run 44's three changes and
+run 45's three cuts) with the event merger's move to the next event taken
+from the link's own `moving` flag instead of `dropping || step`. The two are
+the same function (`formal/equiv.sh` proves the merger equal to the one
+before, 3,660 equivalence cells), but with both forms in the netlist
+synthesis had built link 1's event change, `closed_ok` and list-head enable
+through link 0's drop flag, the worst path of run 44. `flow/fanin.py` finds
+all 33 of link 1's `closed_ok`, `phase`, `cur` and `lhead` flops reached from
+link 0's drop flag in run 44's synthesized netlist and none in this one.
+`make test` passed 85 of 85 with the known miss. Twelve jobs shared the
+machine with run 47; router1 took 11,266 to 13,784 s on grade 8.
+
+| Clock | Target | Grade 8, seeds 1 to 4 |
+|---|---|---|
+| clk_core | 80 MHz | 94.22, 84.14, 89.63, 88.83 |
+| clk_out | 100 MHz | 117.03, 136.69, 139.08, 132.33 |
+| clk_eth | 125 MHz | 142.31, 121.48 fails, 127.65, 122.38 fails |
+| clk_ser | 200 MHz | 249.19, 285.39, 312.30, 227.69 |
+| clk_rx0 to clk_rx3 | 100 MHz | 133.24 to 175.07 |
+| eth_rx_clock | 125 MHz | 281.85 to 330.80 |
+
+Every job has 12 of 12 buffers on a global network and no hold violation,
+86 crossing groups pass on each and all four bitstreams pack, at 70,987
+logic cells (85 %) on seed 1. Seeds 1 and 3 meet every clock, so `1b48bdf`
+meets the release rule. 94.22 MHz is the best core figure of any 12-core
+run. The merger path is gone from every job. The worst core paths are
+decoder 3's trailer test into link 3's crossing FIFO read address (seed 1,
+10.61 ns), a core reset copy through the done handshake into the merger's
+candidate pick (seed 2, 11.89 ns), a core engine's spill head into its
+column load (seed 3, 11.16 ns) and the event table's pick from a slice head
+(seed 4, 11.26 ns).
+
+clk_eth misses on seeds 2 and 4 by 0.23 and 0.17 ns. The path is inside the
+Ethernet transmitter, from its frame-type flag out to a LUT at (35, 20) on
+seed 2 and (30, 20) on seed 4 and back to the flops near (10, 3); on seed 2
+all three inputs of that LUT come from flops at (14, 2) to (14, 4). The
+transmitter's 1,179 cells are spread over x 2 to 63 (median x 41 and 43)
+and y 2 to 55 on both seeds, in the area that also holds cores 0 and 1.
+Runs 37 to 44 met clk_eth on grade 8 with 127 to 165 MHz. We did not find
+why the transmitter spreads so far; it is noted as a weakness.
+
+Grade 7, seeds 2, 3 and 4 routed (router1 7,817, 14,340 and 13,723 s): the
+core clock gives 71.20, 79.46 and 74.84 MHz, 79.46 the best grade-7 figure,
+0.08 ns short, and clk_eth misses on all three (114.64, 106.84 and 113.10
+MHz), as does clk_ser on seed 4 (185.60 MHz). The worst core path of seeds 2
+and 4 is the event table's pick from a slice head into `e_item` (14.05 and
+13.36 ns), which run 47 cuts; that of seed 3 runs inside core 7's engine
+from its spill head to its spill count across 41 rows (12.59 ns, 9.28 ns of
+routing). Seed 1 was still routing when these records were written.
+
+## Run 47: the event table's registered pick flags
+
+`make full CORES=12 SEEDS="1 2" FLOORPLAN=1` and `SPEED=7` with the same
+seeds on commit `ae9d253`: run 46 with the event table's select taking its
+pick from `pickable`, a flag per link registered from the slice's head and
+the link's state, so that no slice flop reaches `rr`, `e_link`, `e_kind` or
+the engine phase in one cycle (`flow/fanin.py` finds all 13 reached in run
+46's netlist and none in this one). A simulation check stops the run if a
+set flag is stale, and fails all 25 event-unit cases when the flags are
+never cleared. The first header after a core reset is now taken in the
+seventh cycle, and the event bench's bound was moved with it. `make test`
+passed 85 of 85 with the known miss, and both full-rate runs pass
+(`runs/full-rate.md`, *Rerun on 42f10b9 and ae9d253*).
+
+| Clock | Target | Grade 8, seeds 1, 2 |
+|---|---|---|
+| clk_core | 80 MHz | 87.84, 85.76 |
+| clk_out | 100 MHz | 124.81, 137.29 |
+| clk_eth | 125 MHz | 128.12, 132.40 |
+| clk_ser | 200 MHz | 318.88, 322.27 |
+| clk_rx0 to clk_rx3 | 100 MHz | 140.00 to 165.23 |
+| eth_rx_clock | 125 MHz | 309.69, 292.48 |
+
+Both jobs (router1 11,802 and 10,046 s) have 12 of 12 buffers on a global
+network and no hold violation, pass their 86 crossing groups and pack, at
+71,196 logic cells (85 %). Both meet every clock, so `ae9d253` meets the
+release rule on grade 8 and is the RTL of main. The worst core paths are
+decoder 0's module flag through the crossing FIFO read into its held hit
+count (seed 1, 11.38 ns, 8.86 ns of routing) and the merger's current event
+through the oldest-event compare into `oldest_valid` (seed 2, 11.66 ns).
+clk_eth passes with 0.20 ns on seed 1, on a transmitter path from the
+receiver's ARP flag at (19, 3) out to LUTs at (50, 7) and (50, 6) and back,
+the same spread as in run 46.
+
+![Placement of the 12-core image of run 47, grade 8, seed 1](full-size-grade8-run47.png)
+
+On grade 7, seed 2 routed (router1 12,117 s): core 67.19 MHz and clk_eth
+109.88 MHz fail, every other clock meets. The table's pick is no longer the
+worst path; it is decoder 0's output stage, whose commit from the slice goes
+through a LUT at (77, 30), about 50 columns and 27 rows from the rest of the
+decoder near (14 to 30, 57), and back to the output stage's tag enable
+(14.88 ns, 13.18 ns of routing). Seed 1 was stopped at about 18,000 arcs
+left when main was updated.
 
 ## Not run or not met
 
 - The release rule on grade 8 (every clock met on the committed seed and one
-  of three others) is met for the 12-core pool in run 43, seeds 1, 3 and 4,
-  on the RTL of main (seed 2 did not finish routing), and in run 42 on the
-  RTL before it. Run 44 misses it on its committed seed (78.83 MHz).
+  of three others) is met for the 12-core pool in run 47, seeds 1 and 2, on
+  the RTL of main; in run 46, seeds 1 and 3; in run 43, seeds 1, 3 and 4; and
+  in run 42. Run 44 misses it on its committed seed (78.83 MHz). Run 47
+  routed grade-8 seeds 1 and 2 only.
 - Run 43's seed 2 and grade-7 jobs were not run to the end.
+- clk_eth misses on run 46's grade-8 seeds 2 and 4 and has 0.20 ns on run
+  47's seed 1, with the Ethernet transmitter spread over much of the upper
+  half of the die; the cause is not known.
 - The 12-core image routes only with the floorplan (runs 30 and 32 to 43).
   No 12-core job without it finished after commit `e9b80b3` (runs 22 to 27).
   The routed images of runs 13 to 23 very likely had clk_core, clk_eth,
   clk_out and clk_rx0 on fabric routing (run 24).
 - The 107 MHz aim for the core clock in context is met by no top-level run
-  (best 87.97 MHz, run 43 seed 4).
+  (best 94.22 MHz, run 46 seed 1).
 - 24 cores do not fit (run 1).
-- Grade 7 meets no job. The core clock reaches 76.06 MHz at best (run 44
-  seed 4, not on main), limited by the merger path and the dispatch bus. Every
-  other grade-7 clock meets on all four seeds of run 44.
+- Grade 7 meets no job. The core clock reaches 79.46 MHz at best (run 46
+  seed 3, 0.08 ns short). clk_eth misses on every grade-7 job of runs 46
+  and 47 (106.84 to 114.64 MHz), with the transmitter spread as on grade 8.
 - Until commit `37fdd11`, `make full` made the crossing report and bitstream
   of the committed seed only, so those of other seeds in runs 42 to 44 were
   run by hand with the commands of `flow/full_run.py` (for run 44 with its
