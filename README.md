@@ -56,8 +56,9 @@ when its inputs' content is unchanged, so a build folder can be reused.
 ## Status
 
 Figures below come from the runs named with them, on the commits named there.
-The test figures are from `make test` on commit `ae9d253`, the RTL of main
-(run 47): 85 passed, 0 failed, 1 known miss (`hand_clock_pause`). The routed figures of runs 29, 30 and 32 to
+The test figures are from `.ci/run` on a clean checkout of commit
+`b77e28c` (the RTL of main is that of `ae9d253`, run 47): 85 passed, 0
+failed, 1 known miss (`hand_clock_pause`), in about 490 s. The routed figures of runs 29, 30 and 32 to
 47 come from commits `628aad0`, `c6ef810`, `77ab2f8`, `3ee13ee`, `e948e9f`,
 `37be785`, `3505e98`, `9d3cd54`, `5356502`, `68ee786`, `637d7ac`, `2feec28`,
 `efcc323`, `a96e74b`, `90b6fc2`, `42f10b9`, `1b48bdf` and `ae9d253`.
@@ -284,7 +285,9 @@ These are the known issues, each with its reason.
    seeds 2 and 4 give 71.20 and 74.84 MHz on the table's pick, with clk_eth
    114.64 and 113.10 MHz and, on seed 4, clk_ser 185.60 MHz. Seed 3 gives 79.46 MHz, the best
    grade-7 core figure, 0.08 ns short, inside a core engine spread over 41
-   rows, with clk_eth 106.84 MHz. Run 47 (commit `ae9d253`, the RTL of
+   rows, with clk_eth 106.84 MHz, and seed 1 gives 77.80 MHz inside the
+   merger, with clk_eth 119.79 MHz; crossings pass and bitstreams pack on
+   all four. Run 47 (commit `ae9d253`, the RTL of
    main) removes the table's pick path, but its grade-7 seed 2 gives 67.19
    MHz on decoder 0's output stage, through a LUT placed 50 columns from the
    decoder, and clk_eth 109.88 MHz; its seed 1 did not finish. clk_eth now

@@ -1764,14 +1764,17 @@ and y 2 to 55 on both seeds, in the area that also holds cores 0 and 1.
 Runs 37 to 44 met clk_eth on grade 8 with 127 to 165 MHz. We did not find
 why the transmitter spreads so far; it is noted as a weakness.
 
-Grade 7, seeds 2, 3 and 4 routed (router1 7,817, 14,340 and 13,723 s): the
-core clock gives 71.20, 79.46 and 74.84 MHz, 79.46 the best grade-7 figure,
-0.08 ns short, and clk_eth misses on all three (114.64, 106.84 and 113.10
-MHz), as does clk_ser on seed 4 (185.60 MHz). The worst core path of seeds 2
-and 4 is the event table's pick from a slice head into `e_item` (14.05 and
-13.36 ns), which run 47 cuts; that of seed 3 runs inside core 7's engine
-from its spill head to its spill count across 41 rows (12.59 ns, 9.28 ns of
-routing). Seed 1 was still routing when these records were written.
+Grade 7, seeds 1 to 4 (router1 14,628, 7,817, 14,340 and 13,723 s): the
+core clock gives 77.80, 71.20, 79.46 and 74.84 MHz, 79.46 the best grade-7
+figure, 0.08 ns short, and clk_eth misses on all four (119.79, 114.64,
+106.84 and 113.10 MHz), as does clk_ser on seed 4 (185.60 MHz). Every job
+has 12 of 12 buffers on a global network and no hold violation, 86 crossing
+groups pass on each and all four bitstreams pack. The worst core path of
+seeds 2 and 4 is the event table's pick from a slice head into `e_item`
+(14.05 and 13.36 ns), which run 47 cuts; that of seed 3 runs inside core 7's
+engine from its spill head to its spill count across 41 rows (12.59 ns, 9.28
+ns of routing), and that of seed 1 inside the merger from link 0's popped
+module word to the unread flag (12.85 ns).
 
 ## Run 47: the event table's registered pick flags
 
@@ -1814,8 +1817,9 @@ On grade 7, seed 2 routed (router1 12,117 s): core 67.19 MHz and clk_eth
 worst path; it is decoder 0's output stage, whose commit from the slice goes
 through a LUT at (77, 30), about 50 columns and 27 rows from the rest of the
 decoder near (14 to 30, 57), and back to the output stage's tag enable
-(14.88 ns, 13.18 ns of routing). Seed 1 was stopped at about 18,000 arcs
-left when main was updated.
+(14.88 ns, 13.18 ns of routing). It has 12 of 12 buffers on a global network
+and no hold violation, passes its 86 crossing groups and packs. Seed 1 had
+about 18,000 arcs left when main was last updated and was not finished.
 
 ## Not run or not met
 
@@ -1837,7 +1841,7 @@ left when main was updated.
 - 24 cores do not fit (run 1).
 - Grade 7 meets no job. The core clock reaches 79.46 MHz at best (run 46
   seed 3, 0.08 ns short). clk_eth misses on every grade-7 job of runs 46
-  and 47 (106.84 to 114.64 MHz), with the transmitter spread as on grade 8.
+  and 47 (106.84 to 119.79 MHz), with the transmitter spread as on grade 8.
 - Until commit `37fdd11`, `make full` made the crossing report and bitstream
   of the committed seed only, so those of other seeds in runs 42 to 44 were
   run by hand with the commands of `flow/full_run.py` (for run 44 with its
