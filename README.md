@@ -366,7 +366,10 @@ These are the known issues, each with its reason.
 12. **Weaknesses found and left.** The Ethernet transmitter's cells spread
     over x 2 to 63 and y 2 to 55 of the die in runs 46 and 47, and clk_eth
     misses on run 46's grade-8 seeds 2 and 4 (by 0.17 and 0.23 ns) and
-    passes with 0.20 ns on run 47's seed 1; we did not find the cause
+    passes with 0.20 ns on run 47's seed 1. The control port sits in the
+    free channel and the MACs along the top rows, so the transmitter
+    stretches from the Ethernet pins in the corner to x 63; run 44 had the
+    same layout and met clk_eth, so we did not find what decides the miss
     (`runs/full-size-grade8.md`, run 46). A crossing FIFO lets words written during a
     read-side reset of three cycles or less through (every reset in the design
     lasts at least eight). In the event merger one register can be written

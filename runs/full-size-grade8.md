@@ -1760,9 +1760,16 @@ Ethernet transmitter, from its frame-type flag out to a LUT at (35, 20) on
 seed 2 and (30, 20) on seed 4 and back to the flops near (10, 3); on seed 2
 all three inputs of that LUT come from flops at (14, 2) to (14, 4). The
 transmitter's 1,179 cells are spread over x 2 to 63 (median x 41 and 43)
-and y 2 to 55 on both seeds, in the area that also holds cores 0 and 1.
-Runs 37 to 44 met clk_eth on grade 8 with 127 to 165 MHz. We did not find
-why the transmitter spreads so far; it is noted as a weakness.
+and y 2 to 55 on both seeds. The placer puts the control port's register
+bank and executor in the free channel (median x 56 to 59, y 41 to 51) and
+both MACs along the top rows (median x 41 to 57, y 4), so the transmitter
+stretches from its output flops near the Ethernet pins in the top-left
+corner to the receiver and the register bank, and 762 of its cells on run
+47 seed 1 lie at x 40 or more, most of them tied to the register bank's
+group reset, the receiver's address slots and the executor. Run 44 seed 1
+had the same layout (transmitter median x 43) and met clk_eth at 149.30 MHz,
+so the layout alone does not decide the miss, and we did not find what
+does; it is noted as a weakness.
 
 Grade 7, seeds 1 to 4 (router1 14,628, 7,817, 14,340 and 13,723 s): the
 core clock gives 77.80, 71.20, 79.46 and 74.84 MHz, 79.46 the best grade-7
