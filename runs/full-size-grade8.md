@@ -1765,8 +1765,9 @@ bank and executor in the free channel (median x 56 to 59, y 41 to 51) and
 both MACs along the top rows (median x 41 to 57, y 4), so the transmitter
 stretches from its output flops near the Ethernet pins in the top-left
 corner to the receiver and the register bank, and 762 of its cells on run
-47 seed 1 lie at x 40 or more, most of them tied to the register bank's
-group reset, the receiver's address slots and the executor. Run 44 seed 1
+47 seed 1 lie at x 40 or more; outside the transmitter their connections go
+mostly to the register bank's group reset, the receiver's address slots and
+ARP fields, and the executor. Run 44 seed 1
 had the same layout (transmitter median x 43) and met clk_eth at 149.30 MHz,
 so the layout alone does not decide the miss, and we did not find what
 does; it is noted as a weakness.
