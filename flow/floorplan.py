@@ -118,8 +118,11 @@ PIN_COLUMN = 55
 
 
 def fix_reply_store(free_rams):
-    cells = sorted(name for name, cell in ctx.cells
-                   if cell.type == "DP16KD" and re.match(REPLY_STORE, name))
+    cells = []
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD" and re.match(REPLY_STORE, name):
+            cells.append(name)
+    cells.sort()
     if not cells:
         stop("no block RAM of the transmitter's reply store")
     for name in cells:
