@@ -5,6 +5,9 @@
 # by name, memories by name and inputs, and every $equiv cell must be proven.
 # UNMATCHED lists internal wires that are meant to differ, which are then not
 # matched (they are still covered through the registers they feed).
+# BOXES lists files of blackbox modules read on both sides, for submodules
+# that are the same on both sides and hold cells yosys cannot prove through,
+# such as the grid's carry cells (formal/core_grid_box.v).
 set -u
 [ $# -ge 3 ] || { echo "usage: formal/equiv.sh REVISION TOP FILE..." >&2; exit 1; }
 revision=$1
@@ -20,6 +23,11 @@ done
 
 gold=""
 gate=""
+boxes=""
+for file in ${BOXES:-}; do
+    [ -f "$root/$file" ] || { echo "FAIL equiv $top: box $file not found"; exit 1; }
+    boxes="$boxes $root/$file"
+done
 for file in "$@"; do
     mkdir -p "$work/gold/$(dirname "$file")"
     git -C "$root" show "$revision:$file" > "$work/gold/$file" \
@@ -35,14 +43,14 @@ done > "$work/unmatched.txt"
 # Each side is flattened and stashed under its own name, so that submodules
 # of the same name do not collide. Memories stay whole.
 cat > "$work/equiv.ys" <<EOF
-read_verilog -sv $gold
+read_verilog -sv $gold $boxes
 prep -top $top
 flatten
 memory -nomap
 opt_clean
 rename $top gold
 design -stash gold
-read_verilog -sv $gate
+read_verilog -sv $gate $boxes
 prep -top $top
 flatten
 memory -nomap
@@ -51,6 +59,7 @@ rename $top gate
 design -stash gate
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
+${boxes:+read_verilog -sv $boxes}
 equiv_make -blacklist $work/unmatched.txt gold gate equiv
 hierarchy -top equiv
 async2sync
