@@ -642,3 +642,33 @@ runs cannot show the placement effect this change is for. Run 43
 when main was last updated, while run 42 without it meets the release rule.
 It went back on main as commit `f571379` once run 43's seeds 1, 3 and 4 had
 met every clock, and it is part of the RTL of runs 44 to 47.
+
+## Take selects among flop values
+
+In the 12-core image the worst core-clock endpoints of every grade-7 job of
+runs 46 and 47 included an engine path from a queue head's entry into the
+queue counts or the load decode. The path runs through the compare of the two
+heads' double columns (a carry chain), the merge choice, then the count's
+adder chain or the take_place mux and the decode, and the count flops were
+often placed tens of rows from the core. The engine now forms each count's
+value less one and plus one, and each head's decoded position (with the first
+hit of a pass folded in), before the choice is known, so the choice only
+selects. In the synthesized core the take reaches the count flops' clock
+enable after one carry chain, where it reached their data input after two.
+
+Same commands as *Grid area* (static placer, 107 MHz), on main (`b4fe41a`)
+and on the change (`a783832`):
+
+| Version | LUT4 | CCU2C | TRELLIS_COMB placed | Grade 8 seed 1 | Grade 8 seed 2 | Grade 7 seed 1 |
+|---|---|---|---|---|---|---|
+| before | 2,434 | 430 | 3,506 | 100.94 | 109.27 | 96.76 |
+| after | 2,498 | 440 | 3,598 | 105.74 | 107.64 | 96.55 |
+
+Out of context the worst path of all six runs is the grid's chain from a
+`g_copy` pick or first-leftover flop into a cell's hit flag, so the change
+shows no gain here, where the core is compact. It is for the full image.
+`formal/equiv.sh` with `BOXES=formal/core_grid_box.v` proves the engine
+equal to the one before (1,716 cells) and fails with 32 unproven cells on a
+copy whose count step swaps its two sums. The strict lockstep bench against
+main passes on seeds 1 to 6 (400 modules, cap 512, 5 resets). Not run:
+grade 7 seeds 2 to 4 and hold out of context.
