@@ -234,6 +234,24 @@ it, because that run's committed seed missed the core clock on a merger path
 (`runs/full-size-grade8.md`, run 44). It is part of runs 45 to 47 and
 came back to main with the RTL of run 47 (commit `ae9d253`).
 
+## Merge choice per pair
+
+Each pair's LIFO-or-FIFO choice is now formed from that pair's head flops, and
+`drain_pair` only selects a result, where before it selected the heads in
+front of the compare (run 47, grade 7 seed 2: 12.93 ns from `drain_pair` into
+a queue's fill enable in the full image). Commands as above, on main
+(`b4fe41a`) and on the change (`a968de3`):
+
+| Version | Grade 8 seed 1 | Grade 8 seed 2 | Grade 7 seed 1 |
+|---|---|---|---|
+| before | 132.42 | 124.83 | 114.01 |
+| after | 131.86 | 129.58 | 116.10 |
+
+The worst path of the grade-7 run after the change starts at a LIFO queue's
+read index and ends at the other pair's FIFO fill enable (8.61 ns).
+`formal/equiv.sh` proves the decoder equal to the one before (2,287 cells),
+and `tb/decoder_lockstep.sh` against main passes on seeds 1 to 4 (300 events).
+
 ## Buffer count
 
 The first version had two module buffers. A throwaway testbench, which is not
