@@ -1829,6 +1829,47 @@ decoder near (14 to 30, 57), and back to the output stage's tag enable
 and no hold violation, passes its 86 crossing groups and packs. Seed 1 had
 about 18,000 arcs left when main was last updated and was not finished.
 
+## Run 48: the transmitter's reply store fixed near the RGMII pins
+
+`make full CORES=12 SEEDS="1 2" FLOORPLAN=1` and `SPEED=7` with seeds 1 to 3
+on commit `b4fe41a`: the RTL of run 47 with one more fixed bel in the
+floorplan, the control port transmitter's reply store on the free block RAM
+of row 22 nearest column 55 (X55/Y22, `doc/floorplan.rst`). In run 47 the
+store sat at X49/Y46 beside the executor, the transmitter's state decode
+LUT at (33, 17) drove 28 loads from (8, 3) to (48, 50), and every clk_eth
+miss of runs 46 and 47 ran through it. Synthesis was reused from run 47.
+
+| Clock | Target | Grade 8, seeds 1, 2 | Grade 7, seed 2 |
+|---|---|---|---|
+| clk_core | 80 MHz | 72.80 fails, 68.77 fails | 60.43 fails |
+| clk_eth | 125 MHz | 162.71, 177.27 | 147.49 |
+| clk_out | 100 MHz | 131.80, 130.84 | 109.23 |
+| clk_ser | 200 MHz | 283.29, 235.07 | 250.56 |
+| clk_rx0 to clk_rx3 | 100 MHz | 147.86 to 167.28 | 129.80 to 143.20 |
+| eth_rx_clock | 125 MHz | 297.62, 294.90 | 255.95 |
+
+clk_eth now has its largest margins of any 12-core run, on grade 7 too
+(147.49 MHz against 106.84 to 119.79 in runs 46 and 47). The worst
+transmitter path of grade-7 seed 2 stays within x 24 to 43 and y 3 to 5
+(6.78 ns). Every job has 12 of 12 buffers on a global network and no hold
+violation, passes its 86 crossing groups and packs (router1 12,755 and
+9,497 s on grade 8, 9,600 s on grade-7 seed 2).
+
+The core clock fails on all three jobs, on one path. Link 3's crossing FIFO
+block RAM was placed in the free channel (X69/Y46 on grade-8 seed 1, X60/Y46
+on grade-8 seed 2, X69/Y46 on grade-7 seed 2), about 40 columns and 35 rows
+from decoder 3 at the lower right, and the path goes from the FIFO's level out to decoder 3's
+queue test and back into the FIFO's read pointer chain and RAM address
+(13.74 ns on grade-8 seed 1, 2.46 ns of it logic). On run 47's grade-7 seed
+2 that RAM sat at X100/Y70. The receiver's store moved as well, from X60/Y46
+in that job to row 22 (X73/Y22 and X69/Y22 here), and we think that the
+channel's row-46 block RAMs it left free drew link 3's FIFO, but this was
+not checked. `b4fe41a` misses the release rule. The next step is to fix each
+link's crossing FIFO RAM near its decoder as well.
+Grade-7 seeds 1 and 3 had not finished routing when this was written.
+
+![Placement of run 48, grade 8, seed 1](full-size-grade8-run48.png)
+
 ## Not run or not met
 
 - The release rule on grade 8 (every clock met on the committed seed and one
