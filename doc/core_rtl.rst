@@ -309,18 +309,6 @@ decode flops. The first hit of a pass lands at ``(column & 1, 10)`` by
 definition, so stage A uses that instead of the origin, which is only
 registered at the end of the first load cycle.
 
-The merge's choice (``take_left``, ``take_spill``) is the late signal of
-stage A. It starts with the compare of the two queue heads' double columns,
-a carry chain, and in the full image it reached the decode flops and the
-queue counts from tiles up to 40 rows away. So every value behind it is
-formed from flops before the choice is known: each head's window position,
-with the first-hit case folded in, is decoded to its own one-hot column and
-row pair, and each count has its value less one and plus one ready. The
-choice then only selects among them, and neither a decode nor a carry chain
-follows it. ``formal/equiv.sh`` proves the engine equal to the one before
-the change with the grid as a shared box (``formal/core_grid_box.v``, 1,716
-cells).
-
 Queues
 ------
 

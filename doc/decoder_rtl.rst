@@ -159,13 +159,6 @@ the LIFO head when its double column is lower or equal. So a tie goes to the
 LIFO, and the order is that of the formats page. A side with no hits left is
 simply skipped.
 
-Both pairs' choices are formed from their own head flops, and the drained
-pair only selects one. With the compare behind the pair select, the path
-from ``drain_pair`` went through three LUTs, the compare chain and five more
-LUTs into a queue's fill enable (12.93 ns, run 47 grade 7 seed 2).
-``formal/equiv.sh`` proves the decoder equal to the one before (2,287
-cells), and the decoder lockstep bench passes on seeds 1 to 4.
-
 Output stage
 ------------
 

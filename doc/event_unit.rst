@@ -256,24 +256,6 @@ one before the change (3,660 equivalence cells). Link 1's command write
 still reads link 0's drop flag through the free port, as it must, since the
 two links share that port.
 
-The free port's word (``free_core``, ``free_blocks``) is loaded in every
-cycle and read only with ``free_valid``, which keeps the full condition. Its
-select leaves out the copy's ``step``, which is the end of a long chain
-(drop flag, ``port_free``, ``copy_go``, ``room``) and was the second-worst
-core-clock path of run 47's grade-7 seed 2 (13.72 ns into ``free_blocks``).
-Two facts make that safe. A copy frees its unread blocks only through
-``unread_turn``, which needs ``free_held`` to be zero, so an unread free and
-``fifo_apply`` never meet, and the word is taken from the unread masks when
-``free_held`` is zero and from the FIFO entry otherwise. Link 1's unread
-turn also needs link 0 to want none, so ``unread_want[0]`` picks the link. A
-simulation check in the merger compares every valid word with the priority
-form of before, and it stops all 25 event unit cases when the
-``free_held`` test is inverted. ``formal/equiv.sh`` proves the rest of the
-merger, ``free_valid`` included, equal to the one before (3,639 cells, with
-``free_core`` and ``free_blocks`` unmatched). A copy in which link 1 is
-picked by its own ``unread_want`` passes all 25 cases, so the unit bench
-never has both links wanting an unread free in one cycle.
-
 Status outputs
 --------------
 

@@ -72,15 +72,6 @@ placed, but the router found no way into one copy's data input, the same arc
 in all five jobs. Fixed alone in ordinary tiles above the chain, they made
 nextpnr's refinement stop on an internal assertion (run 31).
 
-Outside the cores, one block is fixed: the control port transmitter's reply
-store, on the free DP16KD of the block RAM row at y 22 nearest to column 55,
-below the RGMII pins. The transmitter reads the store in every cycle of a
-frame, and its byte select, counter enables and state decode sit beside it.
-Left to the placer, the store went to the row at y 46 beside the executor,
-which writes it from flip-flops, while the rest of the transmitter lay along
-the top rows, and every clk_eth miss of runs 46 and 47 ran through a state
-decode stretched between the two.
-
 Nothing else is constrained. The event unit, the decoders, the receivers, the
 output path and the control port are placed where the static placer puts them.
 In run 32 (grade 8, seed 1) they landed as below, in logic cells and tiles.

@@ -245,14 +245,6 @@ same way, without the sticky bit. The spy tap (``spy_valid``, ``spy_data``) show
 every word at the locked offset that is not a sync word, dropped or not, in the
 receive domain.
 
-The read enable comes late, from the decoder's decisions, so the FIFO forms
-its stepped read pointer and the Gray value of each candidate pointer from
-flip-flops, and the enable only selects among them. Before, the path from
-the decoder's buffer flags through the enable, the pointer's carry chain and
-the Gray encode into a pointer synchronizer's first flop was among the worst
-grade-7 core paths (12.62 ns, run 47 seed 2). ``formal/equiv.sh`` proves the
-FIFO equal to the one before (426 cells).
-
 On the core side a register after the FIFO holds the head word, so that no
 decision waits on the block RAM output. When ``link_down`` rises, every word
 still queued is from before the next lock. The read side discards words

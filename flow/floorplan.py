@@ -104,37 +104,6 @@ def rectangle(core):
     return x0, y0, x1, y1
 
 
-# The transmitter of the control port reads its reply store every cycle of a
-# frame, and the byte select, the counter enables and the state decode that
-# share those cycles sit beside the store. Left to the placer, the store went
-# to the block RAM row at y 46 next to the executor, which writes it from
-# flip-flops, while the rest of the transmitter lay along the top rows below
-# the RGMII pins, so the state decode stretched over 44 rows and every clk_eth
-# miss of runs 46 and 47 ran through it. The store is fixed on the block RAM
-# row nearest the pins (y 22), at the free bel closest to the pins' columns.
-REPLY_STORE = r"u_control_port\.mac_tx\.store\."
-REPLY_STORE_ROW = 22
-PIN_COLUMN = 55
-
-
-def fix_reply_store(free_rams):
-    cells = []
-    for name, cell in ctx.cells:
-        if cell.type == "DP16KD" and re.match(REPLY_STORE, name):
-            cells.append(name)
-    cells.sort()
-    if not cells:
-        stop("no block RAM of the transmitter's reply store")
-    for name in cells:
-        row = [b for b in free_rams if b[1] == REPLY_STORE_ROW]
-        if not row:
-            stop("no free block RAM on row %d for %s" % (REPLY_STORE_ROW, name))
-        pick = min(row, key=lambda b: (abs(b[0] - PIN_COLUMN), b[0], b[2]))
-        ctx.cells[name].setAttr("BEL", str(pick[3]))
-        free_rams.remove(pick)
-        print("floorplan.py: %s at %s" % (name, pick[3]))
-
-
 def main():
     members = {}
     for name, cell in ctx.cells:
@@ -169,8 +138,6 @@ def main():
         chain, flops, left = fix_chain(core, x0, x1, CHAIN_ROWS[core // 4])
         print("floorplan.py: core %d in x %d-%d, y %d-%d, %d blocks fixed, grid chain of %d cells and %d flip-flops "
               "at x %d, y %d" % (core, x0, x1, y0, y1, fixed, chain, flops, left, CHAIN_ROWS[core // 4]))
-
-    fix_reply_store(free["DP16KD"])
 
     # bind the fixed grid cells and check their tiles
     fixed_cells = {}

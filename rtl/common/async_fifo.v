@@ -115,11 +115,7 @@ module async_fifo #(
     end
     wire rd_closed = rd_block | rd_rst;
     wire read = rd_en & ~empty_raw & ~rd_closed;
-    // read comes late from the reader, so the stepped pointer and every Gray
-    // value are formed from flops and read only selects
-    wire [DEPTH_LOG2:0] rd_step = rd_bin + 1'b1;
-    wire [DEPTH_LOG2:0] rd_next = rd_closed ? wr_bin_at_rd : read ? rd_step : rd_bin;
-    wire [DEPTH_LOG2:0] rd_gray_next = rd_closed ? to_gray(wr_bin_at_rd) : read ? to_gray(rd_step) : to_gray(rd_bin);
+    wire [DEPTH_LOG2:0] rd_next = rd_closed ? wr_bin_at_rd : rd_bin + {{DEPTH_LOG2{1'b0}}, read};
 
     always @(posedge rd_clk or posedge por) begin
         if (por) begin
@@ -127,7 +123,7 @@ module async_fifo #(
             rd_gray <= {(DEPTH_LOG2+1){1'b0}};
         end else begin
             rd_bin  <= rd_next;
-            rd_gray <= rd_gray_next;
+            rd_gray <= to_gray(rd_next);
         end
     end
 

@@ -221,21 +221,12 @@ module core_engine #(
         end
     endfunction
 
-    // The first load of a pass sets the origin from the hit it takes, which
-    // lands in window row 10 and in column 0 or 1. Each head's place includes
-    // that case, so the merge's late choice only selects among three places
-    // formed from flops.
-    function [14:0] head_place(input [8:0] row, input [3:0] column, input signed [9:0] base_row,
-                               input [3:0] base_column, input first);
-        begin
-            head_place = first ? {1'b1, 3'd0, column[0], 10'd10} : place(row, column, base_row, base_column);
-        end
-    endfunction
-
-    wire [14:0] left_place = head_place(left_head[8:0], left_head[12:9], origin_row, origin_column[3:0], first_load);
-    wire [14:0] spill_place = head_place(spill_head[8:0], spill_head[12:9], origin_row, origin_column[3:0], first_load);
-    wire [14:0] input_place = head_place(input_head[8:0], input_head[12:9], origin_row, origin_column[3:0], first_load);
-    wire [14:0] take_place = take_left ? left_place
+    wire [14:0] left_place = place(left_head[8:0], left_head[12:9], origin_row, origin_column[3:0]);
+    wire [14:0] spill_place = place(spill_head[8:0], spill_head[12:9], origin_row, origin_column[3:0]);
+    wire [14:0] input_place = place(input_head[8:0], input_head[12:9], origin_row, origin_column[3:0]);
+    wire [14:0] first_place = {1'b1, 3'd0, take_head[9], 10'd10};
+    wire [14:0] take_place = first_load ? first_place
+                           : take_left ? left_place
                            : take_spill ? spill_place
                            : input_place;
 
@@ -250,7 +241,8 @@ module core_engine #(
     // the cell is decoded in stage A so that the occupancy test starts from flops
     wire       take_any = take_left || take_spill || take_input;
     wire       take_inside = take_any && take_place[14];
-    wire       take_row_odd = take_place[0];
+    wire [2:0] take_column = take_place[12:10];
+    wire [4:0] take_row = take_place[4:0];
 
     // The decode is not gated. The write enable is a flop of its own, which
     // keeps the window test off the 19 decode flops. Each decode bit is a
@@ -262,26 +254,7 @@ module core_engine #(
     // the core reset, although nothing reads them before they are written. A
     // flop without it cannot share a tile with the engine's control flops, and
     // in the full image the placer put such flops tens of tiles away.
-    //
-    // Each head's place is decoded before the merge picks one, so the late
-    // choice is the last step in front of these flops.
-    function [18:0] place_decode(input [2:0] column, input [3:0] row_pair);
-        integer position;
-        begin
-            for (position = 0; position < 8; position = position + 1)
-                place_decode[position] = column == position[2:0];
-            for (position = 0; position < 11; position = position + 1)
-                place_decode[8 + position] = row_pair == position[3:0];
-        end
-    endfunction
-
-    wire [18:0] left_decode = place_decode(left_place[12:10], left_place[4:1]);
-    wire [18:0] spill_decode = place_decode(spill_place[12:10], spill_place[4:1]);
-    wire [18:0] input_decode = place_decode(input_place[12:10], input_place[4:1]);
-    wire [18:0] take_decode = take_left ? left_decode
-                            : take_spill ? spill_decode
-                            : input_decode;
-
+    integer hot;
     always @(posedge clk) begin
         if (rst) begin
             load_write <= 1'b0;
@@ -290,9 +263,11 @@ module core_engine #(
             load_row_odd <= 1'b0;
         end else begin
             load_write <= take_inside;
-            load_column_hot <= take_decode[7:0];
-            load_row_pair <= take_decode[18:8];
-            load_row_odd <= take_row_odd;
+            for (hot = 0; hot < 8; hot = hot + 1)
+                load_column_hot[hot] <= take_column == hot[2:0];
+            for (hot = 0; hot < 11; hot = hot + 1)
+                load_row_pair[hot] <= take_row[4:1] == hot[3:0];
+            load_row_odd <= take_row[0];
         end
     end
 
@@ -785,30 +760,13 @@ module core_engine #(
         end
     endfunction
 
-    // The up steps come from flops and the down steps from the merge's take,
-    // which is late, so each count less one and plus one is formed from flops
-    // and the take only picks among them: no carry chain follows the take.
-    function [8:0] stepped(input [8:0] count, input [8:0] less, input [8:0] more, input up, input down);
-        begin
-            stepped = (up == down) ? count : up ? more : less;
-        end
-    endfunction
-
-    wire [8:0] spill_count_less = spill_count - 9'd1;
-    wire [8:0] spill_count_more = spill_count + 9'd1;
-    wire [8:0] spill_old_less = spill_old - 9'd1;
-    wire [8:0] left_count_less = left_count - 9'd1;
-    wire [8:0] left_count_more = left_count + 9'd1;
-    wire [8:0] input_left_less = input_left - 9'd1;
-    wire [8:0] spill_count_next = stepped(spill_count, spill_count_less, spill_count_more, lc_spill,
-                                          take_queue_spill);
-    wire [8:0] spill_old_next = (state == ST_START1) ? spill_count : take_spill ? spill_old_less : spill_old;
-    wire [8:0] left_count_next = stepped(left_count, left_count_less, left_count_more, left_read,
-                                         take_queue_left);
+    wire [8:0] spill_count_next = spill_count + step(lc_spill, take_queue_spill);
+    wire [8:0] spill_old_next = (state == ST_START1) ? spill_count : spill_old - {8'd0, take_spill};
+    wire [8:0] left_count_next = left_count + step(left_read, take_queue_left);
     /* verilator lint_off UNUSEDSIGNAL */
     wire [8:0] held_step = step(lc_write_cell, read_valid);
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [8:0] input_left_next = begin_module ? module_hits : take_queue_input ? input_left_less : input_left;
+    wire [8:0] input_left_next = begin_module ? module_hits : input_left - {8'd0, take_queue_input};
     // the flush emits one hit in each of its cycles
     wire       item_step = cluster_read || state == ST_FLUSH;
 

@@ -426,8 +426,6 @@ module hit_decoder #(
     assign      given_now   = given || commit;
 
     // Merge by double column, ties to the LIFO
-    // Each pair's choice is made before the drained pair is selected, so the
-    // compare starts from the head flops and drain_pair only picks a result.
     wire [20:0] lifo_top   = drain_pair ? lifo_head[41:21] : lifo_head[20:0];
     wire [20:0] fifo_top   = drain_pair ? fifo_head[41:21] : fifo_head[20:0];
     wire        lifo_ahead = lifo_more[drain_pair];
@@ -435,10 +433,8 @@ module hit_decoder #(
     wire        hit_ready  = loaded[drain_pair] &&
                              (!lifo_ahead || lifo_valid[drain_pair]) &&
                              (!fifo_ahead || fifo_valid[drain_pair]);
-    wire [1:0]  lifo_first;
-    assign lifo_first[0] = lifo_more[0] && (!fifo_more[0] || lifo_head[11:5] <= fifo_head[11:5]);
-    assign lifo_first[1] = lifo_more[1] && (!fifo_more[1] || lifo_head[32:26] <= fifo_head[32:26]);
-    wire        take_lifo  = lifo_first[drain_pair];
+    wire        take_lifo  = lifo_ahead &&
+                             (!fifo_ahead || lifo_top[11:5] <= fifo_top[11:5]);
     wire [20:0] merged_hit = take_lifo ? lifo_top : fifo_top;
 
     // No item of an ungiven module is pushed in the cycle of a down edge,

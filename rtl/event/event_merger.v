@@ -379,29 +379,6 @@ module event_merger #(
         end
     end
 
-`ifndef SYNTHESIS
-    // free port word in its priority form
-    reg [4:0]  free_core_formed;
-    reg [15:0] free_blocks_formed;
-    always @(posedge clk) begin
-        if (port_seq[0] || port_seq[1]) begin
-            free_core_formed   <= port_seq[0] ? score[0] : score[1];
-            free_blocks_formed <= port_seq[0] ? smask[0] : smask[1];
-        end else if (port_claim[0] || port_claim[1]) begin
-            free_core_formed   <= ring_head[port_claim[1]][29:25];
-            free_blocks_formed <= ring_head[port_claim[1]][24:9];
-        end else if ((unread_want[0] && step[0]) || (unread_want[1] && step[1])) begin
-            free_core_formed   <= (unread_want[0] && step[0]) ? score[0] : score[1];
-            free_blocks_formed <= (unread_want[0] && step[0]) ? umask[0] : umask[1];
-        end else begin
-            free_core_formed   <= fifo_entry[20:16];
-            free_blocks_formed <= fifo_entry[15:0];
-        end
-        if (!rst && free_valid && (free_core != free_core_formed || free_blocks != free_blocks_formed))
-            $fatal(1, "merger: free port word differs from its priority form");
-    end
-`endif
-
     // Commands go out through a two-word stage per link, and the merger may
     // write whenever the second word is free. Nothing in the merger then
     // waits on cmd_wr_full, which the FIFO decodes from its write pointer.
@@ -642,22 +619,20 @@ module event_merger #(
             end
 
             // free port
-            // The core and blocks are loaded in every cycle and read only with
-            // free_valid, so their select leaves out the copy's step. Unread
-            // blocks are freed only while no free FIFO entry is held, which
-            // rules out fifo_apply, and link 1's only while link 0 wants none.
-            free_valid <= port_seq[0] || port_seq[1] || port_claim[0] || port_claim[1]
-                          || (unread_want[0] && step[0]) || (unread_want[1] && step[1]) || fifo_apply;
             if (port_seq[0] || port_seq[1]) begin
+                free_valid  <= 1'b1;
                 free_core   <= port_seq[0] ? score[0] : score[1];
                 free_blocks <= port_seq[0] ? smask[0] : smask[1];
             end else if (port_claim[0] || port_claim[1]) begin
+                free_valid  <= 1'b1;
                 free_core   <= ring_head[port_claim[1]][29:25];
                 free_blocks <= ring_head[port_claim[1]][24:9];
-            end else if (free_held == 2'b00) begin
-                free_core   <= unread_want[0] ? score[0] : score[1];
-                free_blocks <= unread_want[0] ? umask[0] : umask[1];
-            end else begin
+            end else if ((unread_want[0] && step[0]) || (unread_want[1] && step[1])) begin
+                free_valid  <= 1'b1;
+                free_core   <= (unread_want[0] && step[0]) ? score[0] : score[1];
+                free_blocks <= (unread_want[0] && step[0]) ? umask[0] : umask[1];
+            end else if (fifo_apply) begin
+                free_valid  <= 1'b1;
                 free_core   <= fifo_entry[20:16];
                 free_blocks <= fifo_entry[15:0];
             end
