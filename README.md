@@ -82,6 +82,7 @@ failed, 1 known miss (`hand_clock_pause`), in about 490 s. The routed figures of
 | 12-core image routed, grade 8, with every core data flop on the core reset | run 43, seeds 1, 3 and 4 (seed 2 stopped before routing finished): every clock on a global network and met, no hold violation: core 85.65, 85.83 and 87.97 MHz (80), out 132.61, 125.38 and 120.15 (100), eth 150.78, 142.88 and 160.46 (125), ser 246.12, 293.94 and 282.89 (200), rx 146.74 to 174.83 (100); 86 crossing groups pass on each (run by hand); all three bitstreams pack. This meets the release rule for the 12-core pool | `runs/full-size-grade8.md`, run 43, commit `a96e74b` (on main again as `f571379`) |
 | 12-core image routed, grade 8, every clock met on the committed seed and one other | run 42, seeds 1 and 3 of 4: every clock on a global network and met, no hold violation: core 83.79 and 84.50 MHz (80), out 114.74 and 127.86 (100), eth 143.39 and 150.94 (125), ser 289.35 and 268.02 (200), rx 149.05 to 167.28 (100), eth_rx_clock 311.82 and 315.86 (125); 86 crossing groups pass on both; both bitstreams pack. Seeds 2 and 4 miss the core clock (74.14 and 76.01 MHz, item 3). This is the release rule for the 12-core pool, not for the 24-core product (item 2) | `runs/full-size-grade8.md`, run 42, commit `efcc323` |
 | 12-core image routed, grade 8, every clock met on one seed | run 41, seed 2: every clock on a global network and met, no hold violation: core 83.04 MHz (80), out 133.62 (100), eth 164.96 (125), ser 267.74 (200), rx 146.58 to 172.35 (100), eth_rx_clock 272.48 (125); 86 crossing groups pass; bitstream packed. Seed 1, the committed seed, misses the core clock (75.83 MHz, item 3) | `runs/full-size-grade8.md`, run 41, commit `2feec28` |
+| 12-core image routed, grade 7, every clock but the core clock, with the reply store pin | run 48, seed 2: every clock on a global network, no hold violation, eth 147.49 MHz (the best grade-7 figure; 106.84 to 119.79 in runs 46 and 47), out 109.23, ser 250.56, rx 129.80 to 143.20 met; clk_core 60.43 not, on link 3's crossing FIFO RAM placed in the channel (item 5); 86 crossing groups pass, bitstream packed. On grade 8 the same floorplan gives eth 162.71 and 177.27 MHz and core 72.80 and 68.77 (not met), so the pin is not on main | `runs/full-size-grade8.md`, run 48, commit `b4fe41a` |
 | 12-core image routed, grade 7, every clock but the core clock | run 41, seeds 1 and 2: every clock on a global network, no hold violation, eth 129.22 and 142.90 MHz, out 111.57 and 111.05, ser 276.55 and 279.41, rx 118.54 to 151.58 met; clk_core 67.20 and 65.04 not (item 5); seed 1's 86 crossing groups pass and its bitstream packs | run 41, commit `2feec28` |
 | 12-core image routed, grade 8, with every engine-unit net starting at a flop | run 40, seeds 1 to 3: every clock on a global network, no hold violation, out 127.24 to 133.49 MHz, eth 139.90 to 150.60, ser 250.94 to 289.10, rx 136.74 to 178.00 met; clk_core 73.05, 73.22 and 79.31 not, 79.31 the best 12-core figure (item 3); seed 1's 86 crossing groups pass and its bitstream packs | `runs/full-size-grade8.md`, run 40, commit `637d7ac` |
 | 12-core image routed, grade 7, with the item count flags | run 39, seed 1: every clock on a global network, no hold violation, eth 135.81 MHz, out 106.07, ser 236.46, rx 128.35 to 144.72 met, every clock but clk_core (63.59, item 5); 86 crossing groups pass, bitstream packed | run 39, commit `68ee786` |
@@ -363,14 +364,16 @@ These are the known issues, each with its reason.
     that is 0.4 words per cycle, below the link's 0.5. A throwaway bench
     measured it, and the model's mix is not slowed (`doc/decoder_rtl.rst`,
     *Throughput*).
-12. **Weaknesses found and left.** The Ethernet transmitter's cells spread
-    over x 2 to 63 and y 2 to 55 of the die in runs 46 and 47, and clk_eth
-    misses on run 46's grade-8 seeds 2 and 4 (by 0.17 and 0.23 ns) and
-    passes with 0.20 ns on run 47's seed 1. The control port sits in the
-    free channel and the MACs along the top rows, so the transmitter
-    stretches from the Ethernet pins in the corner to x 63; run 44 had the
-    same layout and met clk_eth, so we did not find what decides the miss
-    (`runs/full-size-grade8.md`, run 46). A crossing FIFO lets words written during a
+12. **Weaknesses found and left.** clk_eth misses on run 46's grade-8 seeds
+    2 and 4 (by 0.17 and 0.23 ns) and passes with 0.20 ns on run 47's seed 1.
+    The cause is the transmitter's reply store, which the placer puts on the
+    block RAM row at y 46 beside the executor while the rest of the
+    transmitter lies along the top rows, so one state decode LUT drives 28
+    loads over 44 rows. Fixing the store on row 22 below the RGMII pins (run
+    48) lifts clk_eth to 162.71 and 177.27 MHz on grade 8 and 147.49 on grade
+    7, but link 3's crossing FIFO RAM then lands in the channel and the core
+    clock fails on every job, so main keeps run 47's floorplan
+    (`runs/full-size-grade8.md`, runs 46 and 48). A crossing FIFO lets words written during a
     read-side reset of three cycles or less through (every reset in the design
     lasts at least eight). In the event merger one register can be written
     twice in a cycle in a combination that the cases never reach. The output

@@ -671,4 +671,6 @@ shows no gain here, where the core is compact. It is for the full image.
 equal to the one before (1,716 cells) and fails with 32 unproven cells on a
 copy whose count step swaps its two sums. The strict lockstep bench against
 main passes on seeds 1 to 6 (400 modules, cap 512, 5 resets). Not run:
-grade 7 seeds 2 to 4 and hold out of context.
+grade 7 seeds 2 to 4 and hold out of context. The change was placed in the
+full image with run 49 (`runs/full-size-grade8.md`) and taken off main again,
+because that run had not met the release rule when main was last updated.

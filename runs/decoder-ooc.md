@@ -251,6 +251,8 @@ The worst path of the grade-7 run after the change starts at a LIFO queue's
 read index and ends at the other pair's FIFO fill enable (8.61 ns).
 `formal/equiv.sh` proves the decoder equal to the one before (2,287 cells),
 and `tb/decoder_lockstep.sh` against main passes on seeds 1 to 4 (300 events).
+The change went into run 49 (`runs/full-size-grade8.md`) with the crossing
+FIFO's read pointer change and was taken off main again with it.
 
 ## Buffer count
 

@@ -1829,7 +1829,7 @@ decoder near (14 to 30, 57), and back to the output stage's tag enable
 and no hold violation, passes its 86 crossing groups and packs. Seed 1 had
 about 18,000 arcs left when main was last updated and was not finished.
 
-## Run 48: the transmitter's reply store fixed near the RGMII pins
+## Run 48: the transmitter's reply store fixed near the RGMII pins (not kept)
 
 `make full CORES=12 SEEDS="1 2" FLOORPLAN=1` and `SPEED=7` with seeds 1 to 3
 on commit `b4fe41a`: the RTL of run 47 with one more fixed bel in the
@@ -1864,8 +1864,9 @@ queue test and back into the FIFO's read pointer chain and RAM address
 2 that RAM sat at X100/Y70. The receiver's store moved as well, from X60/Y46
 in that job to row 22 (X73/Y22 and X69/Y22 here), and we think that the
 channel's row-46 block RAMs it left free drew link 3's FIFO, but this was
-not checked. `b4fe41a` misses the release rule. The next step is to fix each
-link's crossing FIFO RAM near its decoder as well.
+not checked. `b4fe41a` misses the release rule, and the pin was taken off
+main again. The next step is to fix each link's crossing FIFO RAM near its
+decoder as well, together with the store.
 Grade-7 seeds 1 and 3 had not finished routing when this was written.
 
 ![Placement of run 48, grade 8, seed 1](full-size-grade8-run48.png)
