@@ -57,8 +57,10 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
-`b77e28c` (the RTL of main is that of `ae9d253`, run 47): 85 passed, 0
-failed, 1 known miss (`hand_clock_pause`), in about 490 s. The routed figures of runs 29, 30 and 32 to
+`c2ab55c` (the RTL and floorplan of main are those of `ae9d253`, run 47;
+later commits change only records): 85 passed, 0 failed, 1 known miss
+(`hand_clock_pause`), in about 480 s. Runs 48 and 49 (commits `b4fe41a` and
+`a968de3`) were taken off main again (item 5). The routed figures of runs 29, 30 and 32 to
 47 come from commits `628aad0`, `c6ef810`, `77ab2f8`, `3ee13ee`, `e948e9f`,
 `37be785`, `3505e98`, `9d3cd54`, `5356502`, `68ee786`, `637d7ac`, `2feec28`,
 `efcc323`, `a96e74b`, `90b6fc2`, `42f10b9`, `1b48bdf` and `ae9d253`.
@@ -291,8 +293,16 @@ These are the known issues, each with its reason.
    all four. Run 47 (commit `ae9d253`, the RTL of
    main) removes the table's pick path, but its grade-7 seed 2 gives 67.19
    MHz on decoder 0's output stage, through a LUT placed 50 columns from the
-   decoder, and clk_eth 109.88 MHz; its seed 1 did not finish. clk_eth now
-   misses on every grade-7 job (item 12). clk_ser missed in run 33 (126.89 MHz) because yosys had
+   decoder, and clk_eth 109.88 MHz; its seed 1 did not finish. clk_eth
+   missed on every grade-7 job of runs 46 and 47 (item 12). With the reply
+   store fixed below the RGMII pins (runs 48 and 49, not on main) clk_eth
+   meets on every grade-7 job that finished (147.49, 132.31 and 125.09 MHz),
+   but a link's crossing FIFO RAM is placed 30 to 40 columns from its decoder
+   and the core clock fails (60.43, 57.13 and 74.76 MHz). Run 49 adds four
+   path changes (engine take, merger free word, decoder merge choice,
+   crossing FIFO read pointer), all proven or checked equal; on its grade-7
+   seed 1 the engine's head paths end at 11.90 ns, and its other seeds had
+   not finished routing when main was last updated. clk_ser missed in run 33 (126.89 MHz) because yosys had
    merged the two links' reset flops, and meets since they are kept apart
    (217.96 and 236.02 MHz). The 10-core image met every clock on grade 7 but the
    core clock without the floorplan (72.35 MHz), and the 2-core top level

@@ -1871,6 +1871,57 @@ Grade-7 seeds 1 and 3 had not finished routing when this was written.
 
 ![Placement of run 48, grade 8, seed 1](full-size-grade8-run48.png)
 
+## Run 49: four path changes on top of run 48 (not kept)
+
+`make full CORES=12 SEEDS="1 2" FLOORPLAN=1` and `SPEED=7` with seeds 1 to 3
+on commit `a968de3`: run 48's floorplan with four changes, each of which
+leaves the late signal of a path to select among values formed from flops.
+
+- Core engine: each queue count's value less one and plus one, and each
+  head's decoded window position, are formed before the merge's choice,
+  which then only selects (`runs/core-ooc.md`, *Take selects among flop
+  values*). In the synthesized core the take reaches the counts through one
+  carry chain instead of two.
+- Event merger: the free port's core and blocks are loaded every cycle and
+  selected without the copy's `step` (13.72 ns into `free_blocks` on run 47's
+  grade-7 seed 2); `free_valid` keeps the full condition.
+- Decoder: each pair's LIFO-or-FIFO choice is formed from its own heads
+  (`runs/decoder-ooc.md`, *Merge choice per pair*).
+- Crossing FIFO: the stepped read pointer and each Gray value are formed from
+  flops, and the read enable only selects.
+
+`formal/equiv.sh` proves the engine (with the grid as a shared box), the
+decoder and the FIFO equal to those of run 47 (1,716, 2,287 and 426 cells),
+and the merger but for the free word (3,639 cells), whose simulation check
+stops all 25 event unit cases when the `free_held` test is inverted. The
+core and decoder lockstep benches pass against run 47's RTL, `make test`
+passed 85 of 85 with the known miss, and both full-rate runs give run 47's
+figures (8.23 us at the rated rate, 8.45 us and a crossing FIFO peak of 408
+of 512 at 9,030 ns spacing).
+
+Grade 7, seed 1 (router1 13,108 s): clk_core 74.76 MHz fails, every other
+clock meets (eth 125.09, out 117.84, ser 212.90, rx 134.61 to 139.45,
+eth_rx_clock 215.70 MHz), and it has 12 of 12 buffers on a global network.
+clk_eth's worst path is now in the control port's register bank, not the
+transmitter. The worst core path is again a crossing FIFO placed away from
+its decoder: link 2's RAM at X89/Y46 with its read logic at (70 to 78, 42 to
+45), decoder 2 at (115, 47 to 53), 13.38 ns with 10.85 ns of routing. The
+pointer's carry chain after the read enable is gone (one LUT from the enable
+to the RAM address), but the two crossings of 30 to 40 columns remain. Among
+flip-flop endpoints (a longest-path search over the routed SDF by a script
+not kept in the repository, top 40) the worst are the merger's unread flag from a popped module word and
+its done-ready flags from a drop flag (12.29 ns), which these changes do not
+touch, then decoder 0 into its crossing FIFO's pointer synchronizer (12.18
+ns). The engine's paths from a queue head end at 11.90 ns and below, and no
+path into the merger's `free_blocks` is among the 40.
+
+When main was last updated, grade-8 seed 2 had 90 arcs left to route,
+grade-8 seed 1 7,896, grade-7 seed 2 4,649 and grade-7 seed 3 35,369, so the
+release rule is not shown for `a968de3` and the four changes were taken off
+main with the reply store pin. Run 48's grade-7 seed 1 finished later:
+clk_core 57.13 MHz on link 3's crossing FIFO at X51/Y46 (17.50 ns), clk_eth
+132.31 MHz, every other clock met.
+
 ## Not run or not met
 
 - The release rule on grade 8 (every clock met on the committed seed and one
@@ -1891,7 +1942,12 @@ Grade-7 seeds 1 and 3 had not finished routing when this was written.
 - 24 cores do not fit (run 1).
 - Grade 7 meets no job. The core clock reaches 79.46 MHz at best (run 46
   seed 3, 0.08 ns short). clk_eth misses on every grade-7 job of runs 46
-  and 47 (106.84 to 119.79 MHz), with the transmitter spread as on grade 8.
+  and 47 (106.84 to 119.79 MHz), with the transmitter spread as on grade 8;
+  with the reply store pin of runs 48 and 49 it meets on all three grade-7
+  jobs that finished (125.09 to 147.49 MHz), but a crossing FIFO RAM then
+  lands far from its decoder and the core clock fails (57.13 to 74.76 MHz).
+- Runs 48 and 49 were not all routed to the end: run 48's grade-7 seed 3,
+  and run 49's grade-8 seeds 1 and 2 and grade-7 seeds 2 and 3.
 - Until commit `37fdd11`, `make full` made the crossing report and bitstream
   of the committed seed only, so those of other seeds in runs 42 to 44 were
   run by hand with the commands of `flow/full_run.py` (for run 44 with its
