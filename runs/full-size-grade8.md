@@ -1901,7 +1901,8 @@ of 512 at 9,030 ns spacing).
 
 Grade 7, seed 1 (router1 13,108 s): clk_core 74.76 MHz fails, every other
 clock meets (eth 125.09, out 117.84, ser 212.90, rx 134.61 to 139.45,
-eth_rx_clock 215.70 MHz), and it has 12 of 12 buffers on a global network.
+eth_rx_clock 215.70 MHz). It has 12 of 12 buffers on a global network and
+no hold violation, passes its 86 crossing groups and packs.
 clk_eth's worst path is now in the control port's register bank, not the
 transmitter. The worst core path is again a crossing FIFO placed away from
 its decoder: link 2's RAM at X89/Y46 with its read logic at (70 to 78, 42 to
@@ -1920,7 +1921,8 @@ grade-8 seed 1 7,896, grade-7 seed 2 4,649 and grade-7 seed 3 35,369, so the
 release rule is not shown for `a968de3` and the four changes were taken off
 main with the reply store pin. Run 48's grade-7 seed 1 finished later:
 clk_core 57.13 MHz on link 3's crossing FIFO at X51/Y46 (17.50 ns), clk_eth
-132.31 MHz, every other clock met.
+132.31 MHz, every other clock met, no hold violation, 86 crossing groups
+pass and the bitstream packs.
 
 ## Not run or not met
 
