@@ -1834,7 +1834,7 @@ about 18,000 arcs left when main was last updated and was not finished.
 `make full CORES=12 SEEDS="1 2" FLOORPLAN=1` and `SPEED=7` with seeds 1 to 3
 on commit `b4fe41a`: the RTL of run 47 with one more fixed bel in the
 floorplan, the control port transmitter's reply store on the free block RAM
-of row 22 nearest column 55 (X55/Y22, `doc/floorplan.rst`). In run 47 the
+of row 22 nearest column 55 (X55/Y22, set by `flow/floorplan.py` of that commit). In run 47 the
 store sat at X49/Y46 beside the executor, the transmitter's state decode
 LUT at (33, 17) drove 28 loads from (8, 3) to (48, 50), and every clk_eth
 miss of runs 46 and 47 ran through it. Synthesis was reused from run 47.
