@@ -57,20 +57,25 @@ when its inputs' content is unchanged, so a build folder can be reused.
 
 Figures below come from the runs named with them, on the commits named there.
 The test figures are from `.ci/run` on a clean checkout of commit
-`5fb9a00` (later commits change only the README): 91 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
-567 s. The RTL of main is that of commit `ac3d26d`. Its 12-core layout,
-run 51 (grade 8 seeds 1 to 4 and grade 7 seeds 1 to 3, with the floorplan),
-had routed grade-8 seed 2 and grade-7 seed 1 when main was last updated,
-after about 4 hours of routing. Grade-8 seeds 1, 3 and 4 still had about
-20,100, 20,200 and 8,100 arcs to route and grade-7 seeds 2 and 3 about
-17,700 and 5,200, so the release rule is not shown for the RTL of main
-(item 3). Grade-8 seed 2 meets every clock but clk_eth (core 85.75 MHz, eth
-122.58 MHz against 125, item 12), with no hold violation, 155 crossing groups
-in 7 kinds within their limits and the bitstream packed. Its 2-core layout, run 50 (commit `586ee2f`), meets every clock
-on both seeds with every crossing within its limit. The reports of run 51
-are made by the scripts of commit `53a6371` (the flow scripts are unchanged since) (`make full REPORT=1` with
-`CORES=12 FLOORPLAN=1`), and no ECO or hand change is applied to any routed
-image. The crossing figures of runs before 50 cover only the `sync_bit`
+`5fb9a00` (later commits change only the README and `runs/`): 91 passed, 0 failed, 1 known miss (`hand_clock_pause`), in about
+567 s. The RTL of main is that of commit `ac3d26d`. Its 12-core layout
+with the floorplan is run 51 (commit `ac3d26d`), whose unfinished jobs run
+52 routed to the end on commit `b889008` from the same netlist, with the
+same placement and router steps. All four grade-8 seeds are routed and
+reported, and **the release rule is not met** (item 3): the committed seed
+1 meets every clock (core 91.16 MHz, eth 139.94) with no hold violation and
+a packed bitstream, but fails two of its 155 crossing groups, the rx reset
+level from clk_rx1 and clk_rx3 into eth (8.88 and 8.02 ns against 8 ns;
+the rx1 and rx3 clocks reach their global buffers through about 5 ns of
+fabric routing, item 12). Seed 3 meets every clock and hold and passes
+every crossing (core 82.45 MHz), and seeds 2 and 4 meet the core clock but
+miss clk_eth (122.58 and 110.77 MHz, item 12). Grade-7 seeds 1 and 3 fail
+the core clock and five rx1 and rx3 crossing groups each (item 5); grade-7
+seed 2 was not routed to the end. Its 2-core layout, run 50 (commit `586ee2f`), meets every clock
+on both seeds with every crossing within its limit. The reports of runs 51
+and 52 are made by the scripts of commit `b889008` (the flow scripts are
+unchanged since `53a6371`) (`make full REPORT=1` with `CORES=12
+FLOORPLAN=1`), and no ECO or hand change is applied to any routed image. The crossing figures of runs before 50 cover only the `sync_bit`
 flip-flops. The bridges' held data, the refuse flags, the read data back to
 eth, the spies' arm settings and the LUT RAM reads were first bounded in run
 50. The routed figures of runs 29, 30 and 32 to 47 come from commits
@@ -115,7 +120,8 @@ eth, the spies' arm settings and the LUT RAM reads were first bounded in run
 | Pins | every port with its pin and I/O standard, checked against the package database | `doc/pins.rst`, `flow/check_constraints.py` |
 | Event rules | checked with rumur before the RTL with the limits of 2 and the reference event; `dispatch.m` and `merger.m` brought to the RTL of commit `f95611e` and all four models rerun without an error, the slowest in 239 s, and `formal/mutants.py` catches each of its eight planted faults; the RTL follows `doc/events.rst`, including review rows A3 to A5, and passes 24 unit cases and the strict top-level cases of those rules | `runs/ordering-model.md`, *Rerun of the cycle models*, `tb/event/`, `doc/testbench.rst` |
 | Top-level cases at the pins | 57 cases: clean and malformed traffic, clock and framing loss, bit slips, stalls, a silent link at full rate, a reset of each domain alone, rejoin, upset headers, skipped events, skew limit, silence timeout, restarts, reserve core, capped modules at a loss, and the control port's requests, time-out, eth reset, PHY reset, cluster spy and its switch between links, the lock offset, the error counters at non-zero counts, every counter and level at its pins, and the pool's fewest idle cores at a known count and after a reset, an event opening as the output side's drain ends after a core or out reset (`hand_reset_core_restart`, `hand_reset_out_skipped`), the out counters against the words at the pins across a core, out and ser reset (`control_counters_*_reset`), and the spy status crossing with a bench model of a late first stage (`control_spy_status_crossing`, passing on seeds 1, 2, 5, 6, 7 and 10 to 12) | `make test` |
-| Every clock crossing bounded in the routed delays, 12 cores, grade 8 | run 51, seed 2 (the only grade-8 seed routed when main was last updated): 155 groups in 7 kinds within their limits, no crossing of unknown kind, least margin 0.62 ns (a level through `sync_bit`); every clock but clk_eth met (core 85.75 MHz, eth 122.58 against 125), no hold violation, 12 of 12 buffers on globals, bitstream packed | `runs/full-size-grade8.md`, run 51, commit `ac3d26d` |
+| 12-core image of main's RTL routed on all four grade-8 seeds, every clock met on two | runs 51 and 52, seeds 1 to 4 all routed and reported: 12 of 12 buffers on globals, no hold violation and a packed bitstream on each; seeds 1 and 3 meet every clock (core 91.16 and 82.45 MHz, eth 139.94 and 133.21, out 120.44 and 120.19, ser 308.55 and 298.15, rx 134.19 to 160.15); seeds 2 and 4 meet every clock but clk_eth (core 85.75 and 91.38 MHz). The release rule is not met, because seed 1 fails two crossing groups (item 3) | `runs/full-size-grade8.md`, runs 51 and 52, commits `ac3d26d` and `b889008` |
+| Every clock crossing bounded in the routed delays, 12 cores, grade 8 | runs 51 and 52, seeds 2, 3 and 4: 155 groups in 7 kinds within their limits, no crossing of unknown kind, least margin 0.62, 1.00 and 0.34 ns, each a level launched on clk_rx1 into eth (the spy's freeze acknowledge on seed 2, the rx reset level on seeds 3 and 4). Seed 1 finds no crossing of unknown kind but fails two groups (item 3) | same |
 | Every clock crossing bounded in the routed delays, 2 cores | run 50, seeds 1 and 2: `flow/crossing_report.py` finds every crossing in the routed netlist and sorts it into the clock plan's kinds: 27 Gray pointers, 108 levels through `sync_bit`, the bridges' held data, refuse flags and read data, the spies' arm settings, 7 LUT RAM reads and 26 dual-clock block RAMs, all within their limits (least margin 0.40 ns, a ser pointer's skew on seed 2); no crossing of unknown kind; the 2-core image meets every clock on both seeds | `runs/full-size-grade8.md`, run 50, commit `586ee2f` |
 | Interface timing budgets | RGMII receive and transmit (`doc/budgets.rst`, *Control port timing*) and the output links (`doc/output.rst`, *Output timing budget*) from the pin figures of run 50, each assumed figure marked; the receive capture passes each data pin through a DELAYG in `SCLK_CENTERED` mode | run 50, commit `586ee2f` |
 | Full rate at the pins, 300 events, 12 cores | 160.4 M hits/s in, every check of the run met (every output word equal to the model), largest latency 8.19 us (bar 50 us), crossing FIFO peak 98 of 512, no drop; sustained up to 177.4 M hits/s; both spacings rerun with the same figures on commit `3f70057`, and on `637d7ac`, which frees a slot a cycle later, with the largest latency 8.20 us at the rated rate and a crossing FIFO peak of 423 of 512 at 177.4 M hits/s, on `efcc323` with 8.22 us and a peak of 375, and on `90b6fc2` (the RTL of run 44) with the same figures; on `42f10b9` (run 45) 8.23 us and a peak of 459 of 512 at 177.4 M hits/s, and on `ae9d253` (the RTL of main) 8.23 us at the rated rate and 8.45 us with a peak of 408 of 512 at 177.4 M hits/s | `runs/full-rate.md`, *Queue budget and early start*, commit `2ff087b`, *Rerun on 3f70057*, *Rerun on 637d7ac*, *Rerun on efcc323*, *Rerun on 90b6fc2* and *Rerun on 42f10b9 and ae9d253* |
@@ -148,18 +154,21 @@ These are the known issues, each with its reason.
    copies and the control port's block RAM registers (run 27, commit
    `53c9bfa`). The cores take 61 % of the LUT sites
    (`runs/full-size-grade8.md`, *Where the logic goes*).
-3. **The release rule is not shown for the RTL of main, the 12-core pool
+3. **The release rule is not met for the RTL of main, the 12-core pool
    meets grade 8 with a small margin, and the image routes only with a
-   floorplan.** Main's RTL is that of commit `ac3d26d`, run 51, which
-   had routed only grade-8 seed 2 and grade-7 seed 1 when main was last
-   updated. Seed 2 meets the core clock at 85.75 MHz and misses clk_eth at
-   122.58 MHz (item 12). The committed seed 1 and seeds 3 and 4 had not
-   finished routing, so the release rule is not shown for this RTL. The
-   nearest RTL routed to the end, run 47 (commit
-   `ae9d253`, before the reset and spy mends), meets every grade-8 clock on
-   seeds 1 and 2 (core 87.84 and 85.76 MHz), and its seeds 3 and 4 were not
-   run. Run 46 (commit `1b48bdf`) is the last image with all four seeds
-   reported, and it meets the rule on seeds 1 and 3. The history follows. Run 24 found that nextpnr had left
+   floorplan.** Main's RTL is that of commit `ac3d26d`, laid out once in
+   runs 51 and 52 with all four grade-8 seeds routed and reported. The
+   committed seed 1 meets every clock (core 91.16 MHz, eth 139.94) and hold
+   and packs, but its crossing report fails two groups: the rx reset level
+   that eth reads from clk_rx1 (8.88 ns against the 8 ns eth period) and
+   from clk_rx3 (8.02 ns). Of the 8.88 ns, 5.44 ns is the route from link
+   1's clock divider to its global buffer, which the report counts as the
+   source's clock arrival (`doc/clocks.rst`, *Crossing report*); rx0's
+   divider reaches its buffer in 0.15 ns. Seed 3 meets every clock (core
+   82.45 MHz) and passes every crossing, and seeds 2 and 4 miss clk_eth
+   (122.58 and 110.77 MHz, item 12). The rule asks for the committed seed,
+   so it is not met. Run 46 (commit `1b48bdf`) is the last image that meets
+   it, on seeds 1 and 3, before the crossing report covered every kind. The history follows. Run 24 found that nextpnr had left
    clk_core, clk_eth, clk_out and clk_rx0 off the global network in every run
    with the control port, so the routed figures of runs 13 to 23 (run 18's
    76.91 MHz among them) are very likely not those of a clock tree. The I/O
@@ -332,7 +341,12 @@ These are the known issues, each with its reason.
    (commit `ac3d26d`, the RTL of main) gives core 77.92 and eth 116.25 MHz
    and fails five crossing groups launched on clk_rx1, whose clock reaches
    its global buffer through about 5 ns of fabric routing (largest 12.77 ns
-   against 12.5 for link 1's refuse flag into core). clk_ser missed in run 33 (126.89 MHz) because yosys had
+   against 12.5 for link 1's refuse flag into core). Run 52's grade-7 seed 3
+   (same layout) gives core 78.35 MHz on the merger's `sword` to `unread`
+   path, meets every other clock (eth 125.22 MHz) and fails five crossing
+   groups launched on clk_rx1 or clk_rx3, whose dividers reach their global
+   buffers through 6.64 and 6.51 ns of routing there (links 1 and 3's
+   refuse flags into core 13.23 and 13.79 ns against 12.5). clk_ser missed in run 33 (126.89 MHz) because yosys had
    merged the two links' reset flops, and meets since they are kept apart
    (217.96 and 236.02 MHz). The 10-core image met every clock on grade 7 but the
    core clock without the floorplan (72.35 MHz), and the 2-core top level
@@ -405,8 +419,10 @@ These are the known issues, each with its reason.
     measured it, and the model's mix is not slowed (`doc/decoder_rtl.rst`,
     *Throughput*).
 12. **Weaknesses found and left.** clk_eth misses on run 46's grade-8 seeds
-    2 and 4 (by 0.17 and 0.23 ns) and on run 51's seed 2 (122.58 MHz), and
-    passes with 0.20 ns on run 47's seed 1.
+    2 and 4 (by 0.17 and 0.23 ns) and on main's seeds 2 and 4 (122.58 and
+    110.77 MHz, runs 51 and 52), and passes with 0.20 ns on run 47's seed 1.
+    On seed 4 of run 52 the path runs from `choose_arp` through a LUT placed
+    24 columns and 24 rows from the rest of `mac_tx` back to its slot flags.
     The cause is the transmitter's reply store, which the placer puts on the
     block RAM row at y 46 beside the executor while the rest of the
     transmitter lies along the top rows, so one state decode LUT drives 28
@@ -414,7 +430,13 @@ These are the known issues, each with its reason.
     48) lifts clk_eth to 162.71 and 177.27 MHz on grade 8 and 147.49 on grade
     7, but link 3's crossing FIFO RAM then lands in the channel and the core
     clock fails on every job, so main keeps run 47's floorplan
-    (`runs/full-size-grade8.md`, runs 46 and 48). A crossing FIFO lets words written during a
+    (`runs/full-size-grade8.md`, runs 46 and 48). The clocks of links 1 and 3 reach
+    their global buffers from their dividers through 5.21 to 6.64 ns of
+    fabric routing on the two jobs of run 52 where it was measured (grade-8
+    seed 1 and grade-7 seed 3; rx0 0.15 ns), and every crossing launched on
+    them starts that much later. That fails seed 1's two rx reset groups and
+    grade 7's rx1 and rx3 groups. Why the router takes those two clocks
+    through the fabric was not found. A crossing FIFO lets words written during a
     read-side reset of three cycles or less through (every reset in the design
     lasts at least eight). In the event merger one register can be written
     twice in a cycle in a combination that the cases never reach. The output

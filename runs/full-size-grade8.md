@@ -2034,6 +2034,105 @@ crossing out of rx1 starts late. The core clock fails inside core 5's engine
 The release rule is not shown for `ac3d26d`. The committed seed 1 and seeds
 3 and 4 of grade 8 were not routed to the end, and seed 2 misses clk_eth.
 
+## Run 52: run 51's unrouted jobs routed to the end
+
+`make full CORES=12 SEEDS="1 3 4" FLOORPLAN=1` and `SPEED=7 SEEDS="3"` on
+commit `b889008`, whose RTL, constraints, flow and synthesized netlist are
+those of run 51 (commit `ac3d26d`; the synthesis stage found its input
+stamp unchanged and was skipped). Placement is deterministic: seed 1's
+placement file is byte for byte run 51's, and every router line (iteration, arcs and overused wires) of the
+four jobs routed again matched run 51's log up to the point where run 51
+was stopped (1,113 to 1,233 lines each). Grade-8 seed 2 and grade-7 seed 1 were therefore not routed again,
+and their run 51 results stand for this layout. The reports of all six jobs
+were made with the scripts of `b889008` (the same as `53a6371`), and the
+release rule with `flow/full_run.py --report-only --seeds 1 2 3 4`.
+Grade-7 seed 2 was started and stopped after 30 minutes: at its run 51 pace
+it could not have finished before main was last updated, and it slowed the
+grade-8 jobs.
+
+Router1 took 16,981 s (seed 1), 17,907 s (seed 3) and 13,539 s (seed 4)
+on grade 8 and 15,934 s on grade-7 seed 3, with four jobs side by side for
+most of the time (run 51's 14,418 s for seed 2 was with seven).
+
+| Clock (MHz) | G8 seed 1 | G8 seed 2 (run 51) | G8 seed 3 | G8 seed 4 | G7 seed 1 (run 51) | G7 seed 3 | Aim |
+|---|---|---|---|---|---|---|---|
+| clk_core | 91.16 | 85.75 | 82.45 | 91.38 | 77.92 (fails) | 78.35 (fails) | 80 |
+| clk_eth | 139.94 | 122.58 (fails) | 133.21 | 110.77 (fails) | 116.25 (fails) | 125.22 | 125 |
+| clk_out | 120.44 | 133.96 | 120.19 | 121.60 | 103.62 | 100.69 | 100 |
+| clk_ser | 308.55 | 314.17 | 298.15 | 298.69 | 260.89 | 257.47 | 200 |
+| rx0 to rx3 | 142.65 to 160.03 | 137.57 to 174.03 | 134.19 to 160.15 | 148.28 to 169.26 | 133.58 to 141.56 | 132.47 to 142.88 | 100 |
+| eth_rx_clock | 242.90 | 267.52 | 287.03 | 244.26 | 212.04 | 241.08 | 125 |
+| Crossing groups out of limit | 2 (fails) | 0 | 0 | 0 | 5 (fails) | 5 (fails) | 0 |
+
+Every job has 12 of 12 buffers on global networks, no hold violation, its
+pin report and a packed bitstream. The crossing report finds 155 groups in
+7 kinds and no crossing of unknown kind on every job.
+
+Grade 8, seed 1 (the committed seed) meets every clock (core 91.16 MHz,
+eth 139.94) with no hold violation, but its crossing report fails two
+groups: the rx reset level seen in eth from clk_rx1 (8.88 ns against 8 ns)
+and from clk_rx3 (8.02 ns). Of the 8.88 ns, 5.44 ns is the route from link
+1's clock divider (`CDIVX`) to its global buffer; rx0's divider reaches its
+buffer in 0.15 ns. The report counts the source's clock arrival from its
+root in every crossing (`doc/clocks.rst`, *Crossing report*), so rx1 and
+rx3 start every crossing late; on seeds 2 to 4 the same groups pass with
+0.34 to 1.81 ns. This is the class of run 51's grade-7 seed 1 failures.
+Its worst core path lies in core 3's engine, from a spill head entry to the
+load write flag (10.97 ns, 8.41 ns of routing). 
+
+Seed 3 meets every clock (core 82.45 MHz, 0.37 ns of slack; eth 133.21)
+with no hold violation and passes all 155 crossing groups (least margin
+1.00 ns, the same rx1 reset level). Its worst core path runs from slice
+1's commit flag to an enable in decoder 1's output stage (12.13 ns, 10.47
+ns of routing).
+
+Seed 4 meets the core clock at 91.38 MHz, where the worst path runs from
+core 10's core reset copy through the done handshake of three cores into
+the merger's candidate flag (10.94 ns, 8.75 ns of routing), and misses
+clk_eth at 110.77 MHz inside the transmitter: `choose_arp` through a LUT
+placed at (32, 26), 24 columns and rows from the rest of `mac_tx`, back to
+`ahead_byte` and the slot flags (9.03 ns, 7.37 ns of routing), the class of
+run 46's and run 51's seed 2 misses.
+
+Grade-7 seed 3 meets clk_eth (125.22 MHz) and every clock but the core
+clock, 78.35 MHz, on the merger's `sword` to `unread` path (12.76 ns, 10.22
+ns of routing). Its crossing report fails five groups, all launched on
+clk_rx1 or clk_rx3: spy 1's Gray address (0.31 ns over), the rx reset level
+and the spy wrap flag seen in eth, and links 1 and 3's refuse flags into
+core (13.23 and 13.79 ns against 12.5 ns). Here rx1's and rx3's dividers
+reach their global buffers through 6.64 and 6.51 ns of routing.
+
+Excerpts of the reports (grade 8, seed 1, `crossings.md`, failing rows;
+columns: kind, crossing, from, to, paths, largest delay, bit skew, limit,
+margin, result; delays in ns):
+
+```
+| level through sync_bit | u_control_port.seen[*].rx_reset_sync | clk_rx1 | clk_eth | 1 | 8.88 |  | 8.00 | -0.88 | FAIL |
+| level through sync_bit | u_control_port.seen[*].rx_reset_sync | clk_rx3 | clk_eth | 1 | 8.02 |  | 8.00 | -0.02 | FAIL |
+```
+
+and the clock route of link 1's reset flop, from `flow/routed.py`'s clock
+walk on the same routed netlist (driver pin, sink pin, ns):
+
+```
+('u_link_rx1.divider/CDIVX', '$gbuf$clk_rx1/CLKI', 5.438)
+('$gbuf$clk_rx1/CLKO', 'u_control_port.rx[1].domain_reset.rst_TRELLIS_FF_Q/CLK', 0.0)
+```
+
+The release rule is not met for the RTL of main. All four grade-8 seeds are
+routed and reported, but the committed seed 1 fails its crossing report,
+and the rule asks for the committed seed. Seed 3 alone meets every clock and
+hold and passes its crossings and packs; with seed 1's two rx reset
+groups within their limit the rule would hold. The gate's last line:
+
+```
+release rule (seed 1 and one of 2, 3, 4, all four reported): NOT met, seed 1 fails
+```
+
+![Placement of run 52, grade 8, seed 1](full-size-grade8-run52.png)
+
+Placement of grade-8 seed 1, one colour per unit (`flow/draw_placement.py`).
+
 ## Not run or not met
 
 - The release rule on grade 8 asks for every clock and hold met on the
@@ -2042,12 +2141,17 @@ The release rule is not shown for `ac3d26d`. The committed seed 1 and seeds
   four seeds were all reported, and neither is the RTL of main. Runs 43 and
   47 met every clock on the seeds they routed but left seeds unreported, so
   the rule is not shown for them. Run 44 misses it on its committed seed
-  (78.83 MHz). For the RTL of main, run 51, only grade-8 seed 2 had finished routing when main was last updated, and it misses clk_eth, so the rule is not shown.
+  (78.83 MHz). For the RTL of main, runs 51 and 52 route and report all
+  four seeds, and the rule is not met: the committed seed 1 meets every
+  clock and hold but fails two crossing groups (the rx reset level from
+  clk_rx1 and clk_rx3 into eth, 8.88 and 8.02 ns against 8 ns), seeds 2 and
+  4 miss clk_eth, and seed 3 meets everything.
 - Before run 50 the crossing report measured only `sync_bit` flip-flops.
   The bridges' held data, the refuse flags, the read data back to eth and
   the LUT RAM reads of every earlier run are unchecked, and the spies' arm
   settings had no kind in the clock plan.
 - Run 43's seed 2 and grade-7 jobs were not run to the end.
+- Run 51's grade-7 seed 2 was not routed to the end, in run 51 or in run 52.
 - clk_eth misses on run 46's grade-8 seeds 2 and 4 and has 0.20 ns on run
   47's seed 1, with the Ethernet transmitter spread over much of the upper
   half of the die; the cause is not known.
@@ -2064,6 +2168,10 @@ The release rule is not shown for `ac3d26d`. The committed seed 1 and seeds
   with the reply store pin of runs 48 and 49 it meets on all three grade-7
   jobs that finished (125.09 to 147.49 MHz), but a crossing FIFO RAM then
   lands far from its decoder and the core clock fails (57.13 to 74.76 MHz).
+  On the RTL of main (runs 51 and 52) grade-7 seeds 1 and 3 fail the core
+  clock (77.92 and 78.35 MHz) and five crossing groups each, all launched
+  on clk_rx1 or clk_rx3, whose dividers reach their global buffers through
+  5 to 7 ns of fabric routing (rx0's in 0.15 ns).
 - Runs 48 and 49 were not all routed to the end: run 48's grade-7 seed 3,
   and run 49's grade-8 seeds 1 and 2 and grade-7 seeds 2 and 3.
 - Until commit `37fdd11`, `make full` made the crossing report and bitstream
